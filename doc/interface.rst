@@ -1,0 +1,272 @@
+Essexite-RTR interface
+======================
+
+Essexite-RTR is an eight-port, input-queued virtual-channel router for
+128-bit flits. Port 0 is the host port and ports 1 to 7 are fabric ports.
+Everything runs in one clock, ``clk``, at 1.0 GHz. This page gives what you
+see at the router's pins: the ports, the link protocol, the flit and table
+formats, configuration, counters, reset, and the outcome wherever two
+requests meet on one resource. Cycle numbers count clock cycles, and a
+signal "in cycle n" is the value sampled at the rising edge that ends
+cycle n.
+
+Ports
+-----
+
+Port ``p`` owns bits ``[p*W +: W]`` of each vector. ``rx_`` is the link
+into the router and ``tx_`` the link out of it.
+
+============  ====  =====  ==================================================
+Port          Dir   Width  Meaning
+============  ====  =====  ==================================================
+clk           in    1      core clock
+rst_n         in    1      synchronous reset, active low
+rx_valid      in    8      a flit is on the link
+rx_head       in    8      first flit of a packet
+rx_tail       in    8      last flit of a packet
+rx_vc         in    16     VC of the arriving flit
+rx_data       in    1024   flit payload
+rx_credit     out   32     one pulse per freed FIFO entry, per VC
+rx_ready      out   8      this router's input is out of reset and may receive
+tx_valid      out   8      a flit leaves on the link
+tx_head       out   8      first flit of a packet
+tx_tail       out   8      last flit of a packet
+tx_vc         out   16     VC on the next link
+tx_data       out   1024   flit payload
+tx_credit     in    32     credit pulses from the receiver, per VC
+tx_ready      in    8      the receiver's ``rx_ready``
+scan_en       in    1      scan shift enable, also the clock gates' test enable
+scan_in       in    36     scan chain inputs
+scan_out      out   36     scan chain outputs
+============  ====  =====  ==================================================
+
+Every output is driven from a register. ``scan_en`` must be 0 in
+functional operation.
+
+Sizes
+-----
+
+=======================  =====
+Item                     Value
+=======================  =====
+Ports                    8
+VCs per port             4
+FIFO entries per VC      ``DEPTH`` = 6
+Flit payload             128 bits
+Route table              64 entries of 28 bits in every port
+Counters                 4 per port, 32 bits, wrapping
+=======================  =====
+
+Link protocol
+-------------
+
+A link carries one flit a cycle. A flit is valid when ``valid`` is 1, and
+``head``, ``tail``, ``vc`` and ``data`` are then meaningful. A packet is a
+head flit, any number of body flits and a tail flit, all on one VC. A
+single-flit packet has ``head`` and ``tail`` both set. Flits of packets on
+different VCs may interleave, flits of one VC may not.
+
+The sender keeps one credit counter per VC, which starts at ``DEPTH``. It
+may send a flit on a VC only while that counter is above 0, and the
+counter falls by one with each flit. The receiver pulses ``credit[vc]``
+for one cycle each time it frees an entry of that VC, and the sender's
+counter rises by one for each pulse. At most one pulse per VC is given in
+a cycle. When two credits of one VC fall due in the same cycle, the second
+is given in a later cycle, in order.
+
+A router returns the credit of a flit that arrives at an idle VC, and that
+can leave at once, in cycle k + 4 for a flit on ``rx`` in cycle k. The
+test bench's receivers use the same delay. The credit loop, from the cycle
+in which a sender's switch allocation takes a credit to the first cycle in
+which the returned credit can win allocation again, is 8 cycles on a link
+of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.
+The workload spreads traffic over the VCs, so each port still reaches its
+rate.
+
+Both directions of link ``p`` also carry a ready level. ``rx_ready[p]`` is
+0 while the router is in reset and while input ``p`` is being flushed, and
+1 otherwise. The partner's level arrives on ``tx_ready[p]``. A sender sends
+nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
+
+* sends nothing on ``tx`` port ``p``, and holds that port's four credit
+  counters at ``DEPTH``;
+* flushes input ``p``. Every flit in its FIFOs is discarded and its credit
+  is not returned, every open packet is closed, and an output VC held by a
+  packet of that input is released. ``rx_ready[p]`` is 0 until the FIFOs of
+  input ``p`` are empty;
+* ignores flits on ``rx`` port ``p``.
+
+A flit that arrives while ``rx_ready[p]`` is 0 is ignored. It is not
+counted, and no credit is returned for it.
+
+Packets and flits
+-----------------
+
+The head flit carries the routing fields. Body and tail flits carry
+payload only.
+
+==========  =======  =====================================================
+Bits        Field    Meaning
+==========  =======  =====================================================
+5:0         dest     destination router
+8:6         hops     fabric hops already taken
+9           type     0 data, 1 configuration
+25:10       label    flow label
+127:26      --       payload, or the configuration command
+==========  =======  =====================================================
+
+A head flit that leaves on a fabric port leaves with ``hops + 1`` in bits
+8:6. Every other bit of every flit leaves as it arrived.
+
+Route table
+-----------
+
+Each port holds a 64-entry table, indexed by ``dest``. All eight tables are
+written together and hold the same data. An entry ranks four candidates;
+candidate k occupies bits ``[7k+6 : 7k]``.
+
+=====  ========  ===========================================================
+Bits   Field     Meaning
+=====  ========  ===========================================================
+2:0    port      output port
+4:3    distance  fabric hops that remain after this one, on a path that
+                 does not return over the link just taken
+6:5    weight    0 disables the candidate
+=====  ========  ===========================================================
+
+Reset clears every entry to 0, so an unconfigured router drops all traffic.
+
+Candidate k is legal for a head arriving on port ``a`` with hop count ``h``
+when its weight is not 0, its port is not ``a``, and, if its port is not 0,
+``h + 1 + distance <= 4``.
+
+The pick uses the flow label. Let ``x = label[15:8] ^ label[7:0]`` and ``S``
+the sum of the legal candidates' weights. With ``S > 0``, let
+``t = (x * S) >> 8``. The router takes the first legal candidate, in rank
+order, whose legal weights up to and including its own add up to more than
+``t``. Every packet of a flow therefore takes the same candidate while the
+entry holds.
+
+The output VC is ``h`` for a fabric port and the arrival VC for the host
+port. A packet on hop n of a fabric path therefore uses VC n-1.
+
+Drops and link errors
+---------------------
+
+These packets are dropped whole, and the port's drop counter rises by one
+for each:
+
+* a head with no legal candidate (``S = 0``), the router's own address
+  arriving on the host port included;
+* a configuration packet on a fabric port;
+* a head with ``hops`` above 4.
+
+A dropped packet leaves its FIFO at one flit a cycle, and each flit returns
+its credit.
+
+These flits are link errors. Each raises the port's error counter by one.
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+body or tail flit on a VC with no open packet  discarded, credit returned
+head on a VC whose packet has no tail yet      stored as a tail of the open packet, carrying the
+                                               head's payload, which closes it; the new packet is lost
+flit on a VC whose FIFO is full                discarded, no credit returned
+credit pulse on a VC whose counter is DEPTH    counter stays at DEPTH
+=============================================  =====================================================
+
+The stored tail travels on to the open packet's output, so the next router
+sees a complete packet, and its entry returns a credit when it leaves. The
+body flits of the lost packet then arrive with no open packet, and each
+returns its credit, so the sender keeps its credits.
+
+Configuration
+-------------
+
+The fabric manager configures the router with configuration packets on the
+host port (type 1). Only the head flit is read. Its command fields are:
+
+==========  ========  =====================================================
+Bits        Field     Meaning
+==========  ========  =====================================================
+25:10       label     tag, returned in the response
+27:26       opcode    0 table write, 1 table read, 2 counter read,
+                      3 counter read and clear
+30:28       target    port whose table is read, or whose counter is read
+32:31       counter   0 flits received, 1 flits sent, 2 packets dropped,
+                      3 link errors
+38:33       index     table entry
+66:39       wdata     entry to write
+==========  ========  =====================================================
+
+A table write writes entry ``index`` in all eight ports and sends no
+response. Every read sends one single-flit response packet on ``tx`` port 0,
+on the request's arrival VC. Its head flit has ``type`` 1, the request's
+label, opcode, target, counter and index in the same bits, the value read in
+bits 95:64 (a table entry in 91:64, zero above), and 0 in every other bit.
+Commands are carried out one at a time, in arrival order on the host VC.
+
+Counters
+--------
+
+=======  ================  ==================================================
+Counter  Name              Counts
+=======  ================  ==================================================
+0        flits received    flits written into the port's FIFOs
+1        flits sent        flits sent on the port's ``tx`` link, responses too
+2        packets dropped   packets dropped at the port's input
+3        link errors       link errors at the port's input, and excess credits
+                           on its ``tx`` link
+=======  ================  ==================================================
+
+Latency
+-------
+
+A head flit on ``rx`` in cycle 0 that meets no other traffic leaves on
+``tx`` in cycle 7. A body flit of a packet whose head has left, arriving at
+an empty VC with credit available, leaves 5 cycles after it arrives.
+
+Where requests meet
+-------------------
+
+===============================================  =====================================================
+Case                                             Outcome
+===============================================  =====================================================
+Two packets for one output VC                    One holds it from its head to its tail. The other
+                                                 waits. Which goes first is free.
+Flits of several inputs for one output           One a cycle, round-robin among the inputs that
+                                                 request. Each input with a flit and a credit is
+                                                 served within 8 cycles.
+Configuration response and traffic on output 0   The response is one more requester in that
+                                                 round-robin and needs a free output VC and a
+                                                 credit. Order with traffic is free; the response
+                                                 never splits a packet.
+Table write and a head that reads that entry     With the host VC otherwise idle, a write on ``rx``
+                                                 in cycle c is seen by heads on ``rx`` in cycle c+8
+                                                 or later and not by heads in cycle c+2 or earlier.
+                                                 Between them, either entry is used, never a mix.
+Counter read and an event of that counter        The read returns a value between the counts before
+                                                 and after the events of its own cycle.
+Counter read-and-clear and an event              No event is lost or counted twice. The returned
+                                                 value plus the next read's value equals the events
+                                                 in between.
+===============================================  =====================================================
+
+Reset
+-----
+
+``rst_n`` is sampled on the clock. It passes two register stages before it
+reaches the logic, so the router enters reset two cycles after ``rst_n``
+falls and leaves it two cycles after ``rst_n`` rises. The minimum reset
+length is 4 cycles. A reset:
+
+* empties every FIFO, closes every open packet and frees every output VC;
+* writes 0 into every table entry, so nothing is routed until the tables
+  are written again;
+* clears every counter, and sets every credit counter to ``DEPTH``;
+* drives 0 on ``tx_valid``, ``rx_credit`` and ``rx_ready``.
+
+``rx_ready`` rises no later than 6 cycles after ``rst_n`` rises. A router
+reset is a reset of all its links: its partners see ``tx_ready`` fall and
+flush and restore as described under the link protocol.
