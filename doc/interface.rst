@@ -88,12 +88,17 @@ Both directions of link ``p`` also carry a ready level. ``rx_ready[p]`` is
 1 otherwise. The partner's level arrives on ``tx_ready[p]``. A sender sends
 nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
 
-* sends nothing on ``tx`` port ``p``, and holds that port's four credit
-  counters at ``DEPTH``;
+* sends nothing on ``tx`` port ``p`` from the second cycle after
+  ``tx_ready[p]`` falls, and holds that port's four credit counters at
+  ``DEPTH``. A flit may still leave in the cycle in which the level falls
+  and in the next one, and the partner ignores it. A flit that was granted
+  to port ``p`` but has not left is discarded;
 * flushes input ``p``. Every flit in its FIFOs is discarded and its credit
   is not returned, every open packet is closed, and an output VC held by a
-  packet of that input is released. ``rx_ready[p]`` is 0 until the FIFOs of
-  input ``p`` are empty;
+  packet of that input is released. ``rx_ready[p]`` falls only if input
+  ``p`` held flits or output VCs, and rises again once they are gone. An
+  input that is already empty keeps its level high, so two partners never
+  flush each other in turn;
 * ignores flits on ``rx`` port ``p``.
 
 A flit that arrives while ``rx_ready[p]`` is 0 is ignored. It is not
@@ -205,7 +210,10 @@ response. Every read sends one single-flit response packet on ``tx`` port 0,
 on the request's arrival VC. Its head flit has ``type`` 1, the request's
 label, opcode, target, counter and index in the same bits, the value read in
 bits 95:64 (a table entry in 91:64, zero above), and 0 in every other bit.
-Commands are carried out one at a time, in arrival order on the host VC.
+Commands are carried out one at a time, in arrival order on the host VC. A
+read holds back every later command, on any host VC, until its response has
+won output 0. While ``tx_ready[0]`` is 0 a response keeps its output VC and
+waits, and it is sent once the link is up again.
 
 Counters
 --------
@@ -213,7 +221,8 @@ Counters
 =======  ================  ==================================================
 Counter  Name              Counts
 =======  ================  ==================================================
-0        flits received    flits written into the port's FIFOs
+0        flits received    flits written into the port's FIFOs (a stored
+                           tail counts, a discarded flit does not)
 1        flits sent        flits sent on the port's ``tx`` link, responses too
 2        packets dropped   packets dropped at the port's input
 3        link errors       link errors at the port's input, and excess credits
@@ -236,13 +245,14 @@ Case                                             Outcome
 Two packets for one output VC                    One holds it from its head to its tail. The other
                                                  waits. Which goes first is free.
 Flits of several inputs for one output           One a cycle, round-robin among the inputs that
-                                                 request. Each input with a flit and a credit is
-                                                 served within 8 cycles.
+                                                 request. An input that keeps requesting an
+                                                 output is granted within 8 of that output's
+                                                 grants.
 Configuration response and traffic on output 0   The response is one more requester in that
                                                  round-robin and needs a free output VC and a
                                                  credit. Order with traffic is free; the response
                                                  never splits a packet.
-Table write and a head that reads that entry     With the host VC otherwise idle, a write on ``rx``
+Table write and a head that reads that entry     With no earlier command in progress, a write on ``rx``
                                                  in cycle c is seen by heads on ``rx`` in cycle c+8
                                                  or later and not by heads in cycle c+2 or earlier.
                                                  Between them, either entry is used, never a mix.

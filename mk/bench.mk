@@ -40,7 +40,7 @@ define run_bench
 	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
-	  grep '^FIGURE' $(BENCH_DIR)/$$name.log; \
+	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	    printf '%-32s pass  %6.2f s\n' "$$run" $$seconds; \
 	  else \

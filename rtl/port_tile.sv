@@ -76,4 +76,153 @@ module port_tile
   output logic [3:0]                 scan_out
 );
 
+  // reset and link level
+  logic reset_q;
+  logic link_up_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+    link_up_q <= tx_ready;
+  end
+
+  // units
+  logic                 route_start;
+  logic [1:0]           route_start_vc;
+  logic [DEPTH-1:0]     route_start_entry;
+  logic [FLIT_W-1:0]    head_data;
+  logic                 route_valid;
+  logic [1:0]           route_vc;
+  logic [DEPTH-1:0]     route_entry;
+  logic [2:0]           route_port;
+  logic [1:0]           route_ovc;
+  logic                 route_drop;
+  logic                 route_config;
+  logic [FLIT_W-1:0]    read_data;
+  logic                 read_head;
+  logic                 read_tail;
+  logic                 event_rx_error;
+  logic                 event_tx_error;
+
+  input_unit u_input (
+    .clk               (clk),
+    .reset             (reset_q),
+    .scan_en           (scan_en),
+    .link_ready        (tx_ready),
+    .link_up           (link_up_q),
+    .rx_valid          (rx_valid),
+    .rx_head           (rx_head),
+    .rx_tail           (rx_tail),
+    .rx_vc             (rx_vc),
+    .rx_data           (rx_data),
+    .rx_credit         (rx_credit),
+    .rx_ready          (rx_ready),
+    .route_start       (route_start),
+    .route_start_vc    (route_start_vc),
+    .route_start_entry (route_start_entry),
+    .head_data         (head_data),
+    .route_valid       (route_valid),
+    .route_vc          (route_vc),
+    .route_entry       (route_entry),
+    .route_port        (route_port),
+    .route_ovc         (route_ovc),
+    .route_drop        (route_drop),
+    .route_config      (route_config),
+    .va_req            (va_req),
+    .va_port           (va_port),
+    .va_vc             (va_vc),
+    .va_release        (va_release),
+    .va_release_port   (va_release_port),
+    .va_release_vc     (va_release_vc),
+    .va_gnt            (va_gnt),
+    .sa_req            (sa_req),
+    .sa_port           (sa_port),
+    .sa_vc             (sa_vc),
+    .sa_tail           (sa_tail),
+    .sa_gnt            (sa_gnt),
+    .credit_one_in     (credit_one_in),
+    .credit_two_in     (credit_two_in),
+    .read_data         (read_data),
+    .read_head         (read_head),
+    .read_tail         (read_tail),
+    .cfg_cmd_valid     (cfg_cmd_valid),
+    .cfg_cmd_vc        (cfg_cmd_vc),
+    .cfg_cmd_data      (cfg_cmd_data),
+    .cfg_cmd_ready     (cfg_cmd_ready),
+    .event_rx_flit     (event_rx_flit),
+    .event_drop        (event_drop),
+    .event_error       (event_rx_error)
+  );
+
+  route_unit u_route (
+    .clk          (clk),
+    .reset        (reset_q),
+    .scan_en      (scan_en),
+    .tile_id      (tile_id),
+    .start        (route_start),
+    .start_vc     (route_start_vc),
+    .start_entry  (route_start_entry),
+    .head_data    (head_data),
+    .route_valid  (route_valid),
+    .route_vc     (route_vc),
+    .route_entry  (route_entry),
+    .route_port   (route_port),
+    .route_ovc    (route_ovc),
+    .route_drop   (route_drop),
+    .route_config (route_config),
+    .cfg_wr       (cfg_wr),
+    .cfg_index    (cfg_index),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  output_unit u_output (
+    .clk          (clk),
+    .reset        (reset_q),
+    .scan_en      (scan_en),
+    .link_up      (link_up_q),
+    .spine_in     (spine_in),
+    .xb_valid     (xb_valid),
+    .xb_sel       (xb_sel),
+    .xb_vc        (xb_vc),
+    .tx_valid     (tx_valid),
+    .tx_head      (tx_head),
+    .tx_tail      (tx_tail),
+    .tx_vc        (tx_vc),
+    .tx_data      (tx_data),
+    .tx_credit    (tx_credit),
+    .credit_one   (credit_one),
+    .credit_two   (credit_two),
+    .event_excess (event_tx_error)
+  );
+
+  // ST1 spine register, loaded on a switch grant. A head leaving on a
+  // fabric port takes one more hop in bits 8:6.
+  logic             spine_clk;
+  logic [FLIT_W-1:0] spine_data;
+
+  clock_gate u_spine_gate (
+    .clk       (clk),
+    .enable    ((sa_req & sa_gnt) | reset_q),
+    .scan_en   (scan_en),
+    .gated_clk (spine_clk)
+  );
+
+  always_comb begin
+    spine_data = read_data;
+    if (read_head & (sa_port != 3'd0)) begin
+      spine_data[HOPS_LSB +: 3] = read_data[HOPS_LSB +: 3] + 3'd1;
+    end
+  end
+
+  always_ff @(posedge spine_clk) begin
+    spine_out <= {sa_vc, read_tail, read_head, spine_data};
+  end
+
+  // events
+  assign event_tx_flit = tx_valid;
+  assign event_error = {event_tx_error, event_rx_error};
+
+  // Scan chains are stitched after synthesis.
+  assign scan_out = '0;
+
 endmodule

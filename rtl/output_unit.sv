@@ -1,0 +1,146 @@
+// Output unit
+
+module output_unit
+  import router_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+  input  logic                   link_up,
+
+  // column
+  input  logic [7*SPINE_W-1:0]   spine_in,
+  input  logic                   xb_valid,
+  input  logic [2:0]             xb_sel,
+  input  logic [1:0]             xb_vc,
+
+  // link out
+  output logic                   tx_valid,
+  output logic                   tx_head,
+  output logic                   tx_tail,
+  output logic [1:0]             tx_vc,
+  output logic [FLIT_W-1:0]      tx_data,
+  input  logic [VCS-1:0]         tx_credit,
+
+  // credit available per VC
+  output logic [VCS-1:0]         credit_one,
+  output logic [VCS-1:0]         credit_two,
+
+  // excess credit event
+  output logic                   event_excess
+);
+
+  localparam int SLOTS = 7;
+
+  // Register the column select one-hot, so that the late select from the
+  // allocator passes only a decoder before the flops.
+  logic [SLOTS-1:0] select_q;
+  logic             send_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_q <= '0;
+      send_q <= 1'b0;
+    end else begin
+      for (int j = 0; j < SLOTS; j++) begin
+        select_q[j] <= xb_valid & (xb_sel == 3'(j));
+      end
+      send_q <= xb_valid;
+    end
+  end
+
+  // 7:1 column
+  logic [SPINE_W-1:0] column;
+
+  always_comb begin
+    column = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      column |= select_q[j] ? spine_in[j*SPINE_W +: SPINE_W] : '0;
+    end
+  end
+
+  // Output register. The select is all zero in reset, so the enabled gate
+  // writes zeros into the payload.
+  logic payload_clk;
+
+  clock_gate u_payload_gate (
+    .clk       (clk),
+    .enable    (send_q | reset),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    tx_data <= column[FLIT_W-1:0];
+    tx_head <= column[SW_HEAD];
+    tx_tail <= column[SW_TAIL];
+    tx_vc <= column[SW_VC_LSB +: 2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_valid <= 1'b0;
+    end else begin
+      tx_valid <= send_q & link_up;
+    end
+  end
+
+  // Credit counters in thermometer code, bit i set while more than i
+  // credits remain, so that credit_one and credit_two come from flops.
+  logic [DEPTH-1:0] credits_q [VCS];
+  logic [VCS-1:0]   excess_q;
+  logic [VCS-1:0]   take;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      take[v] = xb_valid & (xb_vc == 2'(v));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (reset | ~link_up) begin
+        credits_q[v] <= '1;
+        excess_q[v] <= 1'b0;
+      end else begin
+        if (take[v] & ~tx_credit[v]) begin
+          credits_q[v] <= {1'b0, credits_q[v][DEPTH-1:1]};
+        end else if (tx_credit[v] & ~take[v]) begin
+          credits_q[v] <= {credits_q[v][DEPTH-2:0], 1'b1};
+        end
+        excess_q[v] <= tx_credit[v] & ~take[v] & credits_q[v][DEPTH-1];
+      end
+    end
+  end
+
+  for (genvar v = 0; v < VCS; v++) begin : g_credit
+    assign credit_one[v] = credits_q[v][0] & link_up;
+    assign credit_two[v] = credits_q[v][1] & link_up;
+  end
+
+  // Count excess credits of several VCs in one cycle out one a cycle.
+  logic [2:0] excess_pending_q;
+  logic [3:0] excess_total;
+
+  always_comb begin
+    excess_total = 4'(excess_pending_q);
+    for (int v = 0; v < VCS; v++) begin
+      excess_total += 4'(excess_q[v]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      excess_pending_q <= 3'd0;
+      event_excess <= 1'b0;
+    end else begin
+      event_excess <= excess_total != 4'd0;
+      if (excess_total > 4'd8) begin
+        excess_pending_q <= 3'd7;
+      end else if (excess_total != 4'd0) begin
+        excess_pending_q <= 3'(excess_total - 4'd1);
+      end
+    end
+  end
+
+endmodule
