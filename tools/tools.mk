@@ -1,0 +1,64 @@
+# Tool command lines
+
+THREADS ?= 8
+EQ_WALL ?= 1800
+
+# Tool names, for the versions in tools/README.rst
+TOOL_NAMES = gatesyn laypnr poppy eqcheck
+
+# Synthesis of one level
+#   $(call synthesize,TOP,OUT,FILES,SDC,BOXES)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
+	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(2)/synth.log
+endef
+
+# One layout stage, a Tcl script of OpenROAD commands; settings come by environment
+#   $(call layout,SCRIPT,LOG[,VARIABLE=VALUE ..])
+define layout
+	mkdir -p $(dir $(2))
+	$(3) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# A picture of a layout, drawn by OpenROAD without a display
+#   $(call picture,SCRIPT,LOG)
+define picture
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# A testbench run in four states
+#   $(call simulate,FILELIST,TOP,SEED,PLUSARGS,LOG)
+define simulate
+	mkdir -p $(dir $(5))
+	poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4) > $(5) 2>&1 \
+	  || { tail -30 $(5); exit 1; }
+endef
+
+# Equivalence of a layout's netlist with the RTL, in the real folder behind build/
+#   $(call equivalence,TOP,DIR,ODB,FILES,BOXES,STAGES)
+define equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	SYNTH_TOP=$(1) EQ_DIR=$(2) SYNTH_FILES="$(4)" SYNTH_BLACKBOXES="$(5)" EQ_WALL=$(EQ_WALL) \
+	  FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  gatesyn tools/reference.tcl > $(2)/reference.log 2>&1 \
+	  || { tail -20 $(2)/reference.log; exit 1; }
+	EQ_DIR=$(2) EQ_ODB=$(3) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  laypnr -threads $(THREADS) -no_splash -exit -log $(2)/netlist.log tools/eq_netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(2)/netlist.log; exit 1; }
+	cp -r $(6) $(2)/in/stages
+	cd $(2) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+# Versions of the four tools
+tool-versions:
+	@for tool in $(TOOL_NAMES); do printf '%-8s ' $$tool; $$tool --version 2>&1 | head -1; done
+
+.PHONY: tool-versions
