@@ -1,0 +1,46 @@
+{
+  "top": "router",
+  "files": [
+    "rtl/router_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/input_unit.sv",
+    "rtl/route_unit.sv",
+    "rtl/output_unit.sv",
+    "rtl/port_tile.sv",
+    "rtl/vc_allocator.sv",
+    "rtl/switch_allocator.sv",
+    "rtl/config_decoder.sv",
+    "rtl/port_counters.sv",
+    "rtl/spine.sv",
+    "rtl/router.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "router_tb",
+    "files": [
+      "model/router_model.sv",
+      "tb/random_stream.sv",
+      "tb/bench_log.sv",
+      "tb/expected_packet.sv",
+      "tb/scoreboard.sv",
+      "tb/link_source.sv",
+      "tb/traffic_generator.sv",
+      "tb/router_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",
+                 "+test=link_errors", "+test=config", "+test=starvation",
+                 "+test=reset_transfer", "+test=reset_minimum"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/router_model.sv",
+  "macros": ["port_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/router.sdc"]},
+  "goal": {"figure": "bench_accepted_ppm", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

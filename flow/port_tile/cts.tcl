@@ -1,0 +1,31 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/port_tile/layers.tcl
+
+# Build the tree on M4 to M6 with LVT buffers. Skew is bounded so that the
+# builder does not spend it on timing, since the top balances the tile clock
+# pins to 30 ps and counts on flat registers within the specification's skew.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 20
+
+# Read the constraints again behind the tree
+read_tree_constraints
+
+# Repair setup and hold behind the tree
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage

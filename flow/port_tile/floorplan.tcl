@@ -1,0 +1,171 @@
+# Port tile floorplan
+
+source $::env(FLOW_DIR)/common/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Add up the netlist's cells and what the scan swap will add to them
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[regexp {^(DFFHQNx[123])(_ASAP7_75t_\w+)$} [$master getName] -> base flavour]} {
+    set twin [$db findMaster [dict get $scan_twins $base]$flavour]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+
+# Size the core so that cells and taps fill 52% of it on the final layout.
+# Port buffers, clock tree, hold buffers at FF and timing repair added 15%
+# to the scan netlist's area on the first routed tiles.
+set utilization 0.52
+set layout_growth 1.15
+set row_height 0.27
+set site_width 0.054
+set margin_x 1.08
+set margin_y 1.35
+set tap_distance 25.0
+set tap_area [master_area [$db findMaster $tap_cell]]
+
+set core_area [expr {($cell_area + $scan_area) * $layout_growth / $utilization}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set b [expr {2 * $margin_x + 3 * $margin_y}]
+  set c [expr {4 * $margin_x * $margin_y - $core_area}]
+  set die_height [expr {($b + sqrt($b * $b - 6 * $c)) / 3}]
+  set rows [expr {2 * round(($die_height - 2 * $margin_y) / $row_height / 2)}]
+  set core_width [expr {1.5 * $die_height - 2 * $margin_x}]
+  set taps [expr {$rows * (2 + ceil($core_width / (2 * $tap_distance)) + 1)}]
+  set core_area [expr {(($cell_area + $scan_area) * $layout_growth + $taps * $tap_area) / $utilization}]
+}
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set sites [expr {int(floor((1.5 * $die_height - 2 * $margin_x) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+puts [format "cells %.1f um2, scan swap %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $scan_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Pins
+# The datapath is bit-sliced: bit b of rx_data and tx_data on the outer
+# (south) edge and bit b of spine_out and of the seven spine_in slots on the
+# inner (north) edge share one x band. Band 0 is at the west end, beside the
+# route table, and bands 128 to 131 carry head, tail and VC. The middle of
+# each long edge holds the control pins, with clk at the centre of the north edge.
+set spine_width 132
+set band_count $spine_width
+set edge_clear 1.0
+set control_gap 20.0
+set band_width [expr {($die_width - 2 * $edge_clear - $control_gap) / $band_count}]
+set pin_layers {M3 M5}
+
+# Collect every second track of the pin layers between two x values
+proc edge_slots {x0 x1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slots {}
+  foreach name $::pin_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set index 0
+    foreach x [$grid getGridX] {
+      set um [expr {double($x) / $dbu}]
+      if {$um > $x0 && $um < $x1 && $index % 2 == 0} {
+        lappend slots [list $um $name]
+      }
+      incr index
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# Place a list of pins on one edge, spread evenly over the free tracks of [x0, x1]
+proc place_edge_pins {names edge x0 x1} {
+  set slots [edge_slots $x0 $x1]
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  if {[llength $slots] < $count} {
+    error "pins: $count pins but [llength $slots] tracks between $x0 and $x1 on the $edge edge"
+  }
+  set y [expr {$edge eq "north" ? $::die_height : 0.0}]
+  set spacing [expr {double([llength $slots]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $slots [expr {int($i * $spacing + $spacing / 2)}]] x layer
+    place_pin -pin_name [lindex $names $i] -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+# Find each band's pins by name
+proc band_x {band} {
+  set west [expr {$band < $::band_count / 2 ? 0 : $::control_gap}]
+  expr {$::edge_clear + $west + $band * $::band_width}
+}
+set placed {}
+for {set bit 0} {$bit < $spine_width} {incr bit} {
+  set north [list "spine_out\[$bit\]"]
+  for {set slot 0} {$slot < 7} {incr slot} {
+    lappend north "spine_in\[[expr {$slot * $spine_width + $bit}]\]"
+  }
+  if {$bit < 128} {
+    set south [list "rx_data\[$bit\]" "tx_data\[$bit\]"]
+  } elseif {$bit == 128} {
+    set south {rx_head tx_head}
+  } elseif {$bit == 129} {
+    set south {rx_tail tx_tail}
+  } else {
+    set south [list "rx_vc\[[expr {$bit - 130}]\]" "tx_vc\[[expr {$bit - 130}]\]"]
+  }
+  foreach name [concat $north $south] {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: no port $name"
+    }
+  }
+  set x0 [band_x $bit]
+  set x1 [expr {$x0 + $band_width}]
+  place_edge_pins $north north $x0 $x1
+  place_edge_pins $south south $x0 $x1
+  lappend placed {*}$north {*}$south
+}
+
+# Control pins in the middle of each edge: link control on the outer edge,
+# allocator, credit, configuration, event, reset and scan pins on the inner one
+set centre [expr {$die_width / 2}]
+set gap_west [expr {$centre - $control_gap / 2}]
+set gap_east [expr {$centre + $control_gap / 2}]
+set south_control {}
+set north_west {}
+set north_east {}
+foreach term [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
+  if {$term in $placed || $term eq "clk" || [string match VDD* $term] || [string match VSS* $term]} {
+    continue
+  }
+  if {[regexp {^(rx_|tx_)} $term]} {
+    lappend south_control $term
+  } elseif {[regexp {^(va_|sa_|xb_|credit_)} $term]} {
+    lappend north_west $term
+  } else {
+    lappend north_east $term
+  }
+}
+place_edge_pins $south_control south $gap_west $gap_east
+place_edge_pins $north_west north $gap_west [expr {$centre - 0.2}]
+place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
+place_edge_pins $north_east north [expr {$centre + 0.2}] $gap_east
+puts "pins: [llength $placed] in bands, [llength $south_control] south control, [expr {[llength $north_west] + [llength $north_east] + 1}] north control"
+
+save_stage

@@ -1,0 +1,20 @@
+# Routing
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/port_tile/layers.tcl
+read_tree_constraints
+
+# Global route, then repair on its wires
+global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route on M2 to M6
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $::env(STAGE_OUTPUT).drc.rpt
+
+save_stage

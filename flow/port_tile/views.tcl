@@ -1,0 +1,17 @@
+# Views of the tile, one corner a session
+
+set ::no_driving_cell 1
+source $::env(FLOW_DIR)/common/load.tcl
+set view $::env(VIEW_DIR)
+file mkdir $view
+read_tree_constraints
+
+# Timing model at this corner
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name port_tile_$corner $view/port_tile_$corner.lib
+
+# Abstract and netlist, once, in the slow session
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $view/port_tile.lef
+  write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $view/port_tile.v
+}

@@ -1,0 +1,178 @@
+# Router clock tree
+
+source $::env(FLOW_DIR)/router/load.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M6
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Return the input pin of a buffer that insert_buffer made
+proc input_of {buffer} {
+  get_pins [get_full_name $buffer]/A
+}
+
+# Find the sinks: eight tile clock pins, the top's clock gates and the top's other clock pins
+set tile_pins [lmap inst [tiles] {get_pins [$inst getName]/clk}]
+set tile_names [lmap pin $tile_pins {get_full_name $pin}]
+set gate_pins {}
+set flop_pins {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  if {[get_full_name $pin] in $tile_names} {
+    continue
+  }
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_pins $pin
+  } else {
+    lappend flop_pins $pin
+  }
+}
+set flop_names [lmap pin $flop_pins {get_full_name $pin}]
+puts "cts: [llength $tile_pins] tile clock pins, [llength $gate_pins] clock gates, [llength $flop_pins] other top clock pins"
+
+# Find the spine centre and each tile's clock pin
+set spine_bottom [um [[[lindex [tiles] 0] getBBox] yMax]]
+set spine_top [um [[[lindex [tiles] 4] getBBox] yMin]]
+set centre_y [expr {($spine_bottom + $spine_top) / 2}]
+set columns {}
+foreach inst [lrange [tiles] 0 3] {
+  lassign [[$inst findITerm clk] getAvgXY] found x
+  lappend columns [um $x]
+}
+set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+
+# Tap the top's registers at the centre, the gated ones apart, since the tree
+# builder does not balance a gated branch against a free one
+set taps {}
+foreach name {flops gates} pins [list $flop_pins $gate_pins] {
+  if {[llength $pins]} {
+    dict set taps $name [insert_buffer -buffer_cell $tap_buffer -load_pins $pins -location [list $centre_x $centre_y] \
+      -buffer_name clk_top_$name -net_name clk_top_$name]
+  }
+}
+set tap_nets [lmap tap [dict values $taps] {get_full_name [get_nets -of_objects [get_pins [get_full_name $tap]/Y]]}]
+
+# Build the H-tree: a leaf buffer at each tile column drives the tile below and
+# the tile above, a branch buffer between each pair of columns drives two leaves
+set leaves {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend leaves [insert_buffer -buffer_cell $leaf_buffer -load_pins [list [lindex $tile_pins $k] [lindex $tile_pins [expr {$k + 4}]]] \
+    -location [list [lindex $columns $k] $centre_y] -buffer_name clk_leaf_$k -net_name clk_leaf_$k]
+}
+set branches {}
+foreach side {west east} pair {{0 1} {2 3}} {
+  set x [expr {([lindex $columns [lindex $pair 0]] + [lindex $columns [lindex $pair 1]]) / 2}]
+  lappend branches [insert_buffer -buffer_cell $branch_buffer \
+    -load_pins [list [input_of [lindex $leaves [lindex $pair 0]]] [input_of [lindex $leaves [lindex $pair 1]]]] \
+    -location [list $x $centre_y] -buffer_name clk_branch_$side -net_name clk_branch_$side]
+}
+set root [insert_buffer -buffer_cell $root_buffer \
+  -load_pins [concat [list [input_of [lindex $branches 0]] [input_of [lindex $branches 1]]] [lmap tap [dict values $taps] {input_of $tap}]] \
+  -location [list $centre_x $centre_y] -buffer_name clk_root -net_name clk_root]
+
+# Run the trunk from clk up the west margin and along the spine to the root,
+# with a buffer every trunk step, placed back from the root
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set pin_x [um $pin_x]
+set rise [expr {$centre_y - [um $pin_y]}]
+set length [expr {$rise + $centre_x - $pin_x}]
+set trunk {}
+set load [input_of $root]
+for {set distance [expr {$length - $trunk_step}]} {$distance > 0} {set distance [expr {$distance - $trunk_step}]} {
+  if {$distance <= $rise} {
+    set location [list $pin_x [expr {[um $pin_y] + $distance}]]
+  } else {
+    set location [list [expr {$pin_x + $distance - $rise}] $centre_y]
+  }
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [list $load] -location $location \
+    -buffer_name clk_trunk -net_name clk_trunk]
+  lappend trunk $buffer
+  set load [input_of $buffer]
+}
+puts [format "cts: trunk of %.0f um with %d buffers" $length [llength $trunk]]
+
+# Keep the hand-built tree as built, on M6 and M7 at twice the width and spacing
+set hand_built [concat $trunk [list $root] $branches $leaves]
+set hand_nets [list clk]
+foreach buffer $hand_built {
+  lappend hand_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+}
+set_dont_touch $hand_built
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $hand_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# Build the tree of the top's registers under the taps, with each gated branch listed
+foreach inst [get_cells -filter "ref_name =~ ICG*"] {
+  set gated [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/GCLK]]
+  if {[llength $gated]} {
+    lappend tap_nets [get_full_name $gated]
+  }
+}
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $tap_buffer -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the top's registers to meet the tile's registers, which see the
+# tile's own insertion delay behind their clock pin
+proc arrivals {pins} {
+  lmap pin $pins {get_property $pin arrival_max_rise}
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+report_worst_slack -max -digits 1
+set registers [dict create flops [get_pins $flop_names] gates {}]
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name $pin] ni $flop_names && [get_full_name $pin] ni $tile_names} {
+    dict lappend registers gates $pin
+  }
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  set target [expr {[tcl::mathfunc::max {*}[arrivals $tile_pins]] + $tile_insertion}]
+  set added 0
+  dict for {name tap} $taps {
+    if {[llength [dict get $registers $name]] == 0} {
+      continue
+    }
+    set lag [expr {$target - [mean [arrivals [dict get $registers $name]]]}]
+    puts [format "cts: %s registers %.1f ps before the tile registers" $name $lag]
+    if {$lag >= 20.0} {
+      set_dont_touch [insert_buffer -buffer_cell $delay_buffer -load_pins [list [input_of $tap]] \
+        -location [list $centre_x $centre_y] -buffer_name clk_delay_$name -net_name clk_delay_$name]
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set spread [expr {[tcl::mathfunc::max {*}[arrivals $tile_pins]] - [tcl::mathfunc::min {*}[arrivals $tile_pins]]}]
+puts [format "cts: tile clock pins within %.1f ps" $spread]
+
+# Read the constraints again, so port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold behind the tree
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage

@@ -1,0 +1,26 @@
+# Router fill and final checks
+
+source $::env(FLOW_DIR)/router/load.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Fill the rows and join the new cells to the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check that each grid is whole. The bumps feed it, so it has no pins.
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+# Time the extracted layout, with the tiles by their views
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+save_stage
+write_verilog $::env(STAGE_OUTPUT).v

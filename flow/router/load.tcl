@@ -1,0 +1,58 @@
+# Design load for a router stage
+
+source $::env(FLOW_DIR)/common/cells.tcl
+source $::env(FLOW_DIR)/router/settings.tcl
+set design router
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# Read the kit's libraries and the tile's timing view at the same corner
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_liberty $::env(TILE_LIB_DIR)/port_tile_$corner.lib
+
+# Read the netlist with the tile's abstract, or the previous checkpoint
+set input $::env(STAGE_INPUT)
+if {[file extension $input] eq ".v"} {
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+  read_lef $::env(TILE_LEF)
+  read_verilog $input
+  link_design $design
+} else {
+  read_db $input
+}
+
+# Constraints, wire values and cell choices
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+# and without which the drop analysis stops
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+# Return the tiles in port order
+proc tiles {} {
+  set block [ord::get_db_block]
+  set found {}
+  for {set k 0} {$k < 8} {incr k} {
+    set inst [$block findInst u_tile$k]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "port_tile"} {
+      error "no port_tile instance u_tile$k"
+    }
+    lappend found $inst
+  }
+  return $found
+}
+
+# Write the checkpoint of a stage, as database and DEF
+proc save_stage {} {
+  set stem $::env(STAGE_OUTPUT)
+  file mkdir [file dirname $stem]
+  write_db $stem.odb
+  write_def $stem.def
+  puts "checkpoint: $stem.odb $stem.def"
+}

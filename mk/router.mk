@@ -1,0 +1,113 @@
+# Router level and the project's own checks
+
+include tools/router_tools.mk
+PYTHON ?= python3
+
+# Tile views, read by the top's synthesis and layout
+ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
+ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
+ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
+ROUTER_TILE_GDS := $(BUILD)/flow/port_tile/final.gds
+
+$(BUILD)/synth/router/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router/synth.v: export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+
+$(BUILD)/flow/router/floorplan.odb: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
+$(BUILD)/flow/router/%.odb: export TILE_LEF = $(ROUTER_TILE_LEF)
+$(BUILD)/flow/router/%.odb: export TILE_LIB_DIR = $(ROUTER_TILE_VIEWS)
+$(BUILD)/flow/router/%.odb: export ROUTER_OUT = $(BUILD)/flow/router
+
+# Merge the tile's GDS into the top's
+$(BUILD)/flow/router/final.gds: $(ROUTER_TILE_GDS)
+$(BUILD)/flow/router/final.gds: GDS_CELLS += $(abspath $(ROUTER_TILE_GDS))
+
+router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
+.PHONY: router-views
+
+# Final netlists and parasitics of both levels, as sign-off writes them
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS := $(BUILD)/checks
+CHECK_INPUTS = TOP_NETLIST=$(SIGNOFF_OUT)/router/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/port_tile/layout/final.v \
+  TOP_SPEF_DIR=$(SIGNOFF_OUT)/router/parasitics TILE_SPEF_DIR=$(SIGNOFF_OUT)/port_tile/parasitics \
+  ROUTER_SDC=constraints/router.sdc
+NETLISTS = --top-netlist $(SIGNOFF_OUT)/router/layout/final.v --tile-netlist $(SIGNOFF_OUT)/port_tile/layout/final.v
+
+# Flat timing of both levels in each mode at the slow and fast corners
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  echo "== flat timing $$mode $$corner"; \
+	  $(CHECK_INPUTS) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS) \
+	    $(ROUTER_TCL) scripts/flat_timing.tcl | tee $(CHECKS)/flat_timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Clock insertion and skew over both levels at every corner
+check-clock:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS TT FF; do \
+	  echo "== clock $$corner"; \
+	  $(CHECK_INPUTS) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS) \
+	    $(ROUTER_TCL) scripts/clock_tree.tcl | tee $(CHECKS)/clock_$$corner.log || status=1; \
+	done; exit $$status
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
+
+# Floorplan of each level, on the final layout or, with CHECK_STAGE=placed, on the placed one
+CHECK_STAGE ?= final
+CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
+check-floorplan:
+	@mkdir -p $(CHECKS)
+	@status=0; for level in port_tile router; do \
+	  echo "== floorplan $$level"; \
+	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(BUILD)/flow/$$level/$(CHECK_DEF_STAGE).def TILE_LEF=$(ROUTER_TILE_LEF) \
+	    $(ROUTER_TCL) scripts/floorplan_check.tcl | tee $(CHECKS)/floorplan_$$level.log || status=1; \
+	done; exit $$status
+
+check-ir:
+	$(PYTHON) scripts/ir_maps.py --tile $(SIGNOFF_OUT)/port_tile/ir --top $(SIGNOFF_OUT)/router/ir --out $(CHECKS)/ir
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --out $(CHECKS)/scan
+
+check-reset:
+	$(PYTHON) scripts/reset_check.py --rtl --out $(CHECKS)/reset_rtl
+	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
+
+router-checks: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset
+.PHONY: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset router-checks
+
+# A testbench of the checks, from SIM_LIST, with SIM_TOP as its top
+router-sim:
+	$(ROUTER_SIM)
+.PHONY: router-sim
+
+# Run every check on its bad input under tests/cases, and fail unless each one fails with its own message
+CASES := tests/cases
+CASE_OUT := $(CHECKS)/cases
+define expect_failure
+	@echo "== case $(1)"
+	@mkdir -p $(CASE_OUT)
+	@if $(2) > $(CASE_OUT)/$(1).log 2>&1; then cat $(CASE_OUT)/$(1).log; echo "case $(1): passed a bad input"; exit 1; fi
+	@grep -- '$(3)' $(CASE_OUT)/$(1).log || { cat $(CASE_OUT)/$(1).log; echo "case $(1): failed without '$(3)'"; exit 1; }
+endef
+FLAT_CASE = TOP_NETLIST=$(CASES)/check_flat/router/final.v TILE_NETLIST=$(CASES)/check_flat/port_tile/final.v \
+  TOP_SPEF_DIR=$(CASES)/check_flat/router TILE_SPEF_DIR=$(CASES)/check_flat/port_tile \
+  ROUTER_SDC=$(CASES)/check_flat/router.sdc CHECK_OUT=$(CASE_OUT)
+
+check-cases:
+	$(call expect_failure,flat_timing,$(FLAT_CASE) $(ROUTER_TCL) scripts/flat_timing.tcl,FAIL: flat timing misses)
+	$(call expect_failure,clock_tree,$(FLAT_CASE) $(ROUTER_TCL) scripts/clock_tree.tcl,FAIL: tile clock pins spread)
+	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py port_tile=$(CASES)/check_slvt/port_tile.v,FAIL: port_tile SLVT share)
+	$(call expect_failure,floorplan_tile,CHECK_LEVEL=port_tile CHECK_DEF=$(CASES)/check_floorplan/port_tile.def \
+	  $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: link pin rx_data)
+	$(call expect_failure,floorplan_top,CHECK_LEVEL=router CHECK_DEF=$(CASES)/check_floorplan/router.def \
+	  TILE_LEF=$(CASES)/check_floorplan/port_tile.lef $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: channel of 20.00 um)
+	$(call expect_failure,ir_maps,$(PYTHON) scripts/ir_maps.py --tile $(CASES)/check_ir/port_tile --top $(CASES)/check_ir/router \
+	  --out $(CASE_OUT)/ir,FAIL: VDD drops)
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan/router.v \
+	  --tile-netlist $(CASES)/check_scan/port_tile.v --out $(CASE_OUT)/scan,FAIL: chain 3:)
+	$(call expect_failure,reset,$(PYTHON) scripts/reset_check.py --top-netlist $(CASES)/check_reset/router.v \
+	  --tile-netlist $(CASES)/check_reset/port_tile.v --out $(CASE_OUT)/reset,FAIL: a control output is unknown)
+	@echo "check-cases: every check failed on its bad input"
+.PHONY: check-cases

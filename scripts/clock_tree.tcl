@@ -1,0 +1,49 @@
+# Clock insertion and skew across both levels
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set max_insertion 600.0
+set max_skew 100.0
+set max_tile_spread 30.0
+
+# collect arrivals at every register
+set pins [all_registers -edge_triggered -clock_pins]
+if {[llength $pins] == 0} { fail "no register clock pins found" }
+set latest 0.0
+set earliest 1e9
+foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { fail "no clock arrival at [get_full_name $pin]" }
+    if {$arrival > $latest} { set latest $arrival; set late_pin [get_full_name $pin] }
+    if {$arrival < $earliest} { set earliest $arrival; set early_pin [get_full_name $pin] }
+}
+set skew [expr {$latest - $earliest}]
+puts "clock: [llength $pins] registers at $corner"
+puts [format "clock: latest %.1f ps at %s" $latest $late_pin]
+puts [format "clock: earliest %.1f ps at %s" $earliest $early_pin]
+
+# compare the tile clock pins through the first cell each copy drives
+set tile_arrivals {}
+foreach tile $tiles {
+    set name [get_full_name $tile]
+    set loads [lsort [lmap pin [get_pins -quiet -of_objects [get_nets -quiet $name/clk]] { get_full_name $pin }]]
+    set loads [lsearch -all -inline -glob $loads $name/*]
+    if {[llength $loads] == 0} { fail "no cell inside $name is driven from its clock pin" }
+    set arrival [get_property [get_pins [lindex $loads 0]] arrival_max_rise]
+    puts [format "clock: %s pin %.1f ps (at %s)" $name $arrival [lindex $loads 0]]
+    lappend tile_arrivals $arrival
+}
+set tile_arrivals [lsort -real $tile_arrivals]
+set spread [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]
+
+# judge against the limits
+puts [format "FIGURE flat_clock_insertion_%s_ps %.1f" $corner $latest]
+puts [format "FIGURE flat_clock_skew_%s_ps %.1f" $corner $skew]
+puts [format "FIGURE tile_clock_pin_spread_%s_ps %.1f" $corner $spread]
+set failed 0
+if {$latest > $max_insertion} { puts "FAIL: insertion delay over $max_insertion ps"; set failed 1 }
+if {$skew > $max_skew} { puts "FAIL: skew over $max_skew ps"; set failed 1 }
+if {$spread > $max_tile_spread} { puts "FAIL: tile clock pins spread over $max_tile_spread ps"; set failed 1 }
+if {$failed} { exit 1 }
+puts "PASS: clock tree at $corner"
+exit 0

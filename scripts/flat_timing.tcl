@@ -1,0 +1,30 @@
+# Flat timing across both levels
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+# find registers that no clock reaches
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [sta::redirect_string_end]
+if {[regexp {(\d+) unclocked register} $unclocked -> count] && $count > 0} {
+    puts $unclocked
+    fail "$count registers are not clocked in mode $mode"
+}
+
+# report the worst paths
+set report $out/flat_timing_${mode}_$corner.rpt
+puts "flat: writing $report"
+sta::redirect_file_begin $report
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded
+report_tns
+sta::redirect_file_end
+
+# judge setup and hold
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "FIGURE flat_setup_slack_%s_%s_ps %.1f" $mode $corner $setup]
+puts [format "FIGURE flat_hold_slack_%s_%s_ps %.1f" $mode $corner $hold]
+if {$setup < 0 || $hold < 0} { fail "flat timing misses in $mode at $corner, see $report" }
+puts "PASS: flat timing in $mode at $corner"
+exit 0

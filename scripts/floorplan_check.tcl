@@ -1,0 +1,187 @@
+# Floorplan, pin sides and layers of either level
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set failures 0
+proc fail {message} {
+    puts "FAIL: $message"
+    incr ::failures
+}
+
+proc need_file {path} {
+    if {![file readable $path]} {
+        puts "FAIL: missing $path"
+        exit 1
+    }
+    return $path
+}
+
+set level [setting CHECK_LEVEL port_tile]
+set stage [setting CHECK_STAGE final]
+set def [need_file [setting CHECK_DEF build/$level/final.def]]
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+
+# read the layout
+read_lef [need_file $platform/asap7_tech_1x_201209.lef]
+foreach flavour {R L SL} { read_lef [need_file $platform/asap7sc7p5t_28_${flavour}_1x_220121a.lef] }
+if {$level eq "router"} { read_lef [need_file [setting TILE_LEF build/port_tile/views/port_tile.lef]] }
+puts "floorplan: reading $def"
+read_def $def
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $micron}]
+set die_height [expr {double([$die dy]) / $micron}]
+puts [format "floorplan: %s die %.3f x %.3f um" $level $die_width $die_height]
+
+# find the die edge that a pin lies on
+proc pin_place {bterm} {
+    global die micron
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+            if {[$box yMin] <= [$die yMin]} { return [list south $layer $x $y] }
+            if {[$box yMax] >= [$die yMax]} { return [list north $layer $x $y] }
+            if {[$box xMin] <= [$die xMin]} { return [list west $layer $x $y] }
+            if {[$box xMax] >= [$die xMax]} { return [list east $layer $x $y] }
+            return [list inside $layer $x $y]
+        }
+    }
+    return [list none {} 0 0]
+}
+
+# check pin layers against the top signal layer
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set top_layer [expr {$level eq "router" ? "M7" : "M6"}]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $bterm] side layer
+    if {$side eq "none"} { fail "[$bterm getName] is not placed"; continue }
+    if {[lsearch $layer_order $layer] > [lsearch $layer_order $top_layer]} { fail "[$bterm getName] is on $layer, above $top_layer" }
+}
+
+# check that only supplies use M8 and M9
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[[$box getTechLayer] getName] in {M8 M9}} { fail "signal net [$net getName] has a special wire on M8 or M9" }
+        }
+    }
+}
+
+# sum cell and tap area over the core
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+if {$core_area <= 0} {
+    puts "FAIL: $def has no rows"
+    exit 1
+}
+set utilisation [expr {100.0 * $cell_area / $core_area}]
+puts [format "FIGURE %s_utilisation_pct %.2f" $level $utilisation]
+
+if {$level eq "port_tile"} {
+    # check the outline
+    set ratio [expr {$die_width / $die_height}]
+    puts [format "FIGURE port_tile_aspect_ratio %.3f" $ratio]
+    if {abs($ratio - 1.5) > 0.015} { fail [format "tile is %.3f wide for 1 high, not 3:2 with the long edge horizontal" $ratio] }
+    if {$stage eq "final" && abs($utilisation - 52.0) > 1.0} { fail [format "utilisation %.2f%% is not 52%% within one point" $utilisation] }
+    if {$stage ne "final" && $utilisation > 52.0} { fail [format "utilisation %.2f%% is already over 52%%" $utilisation] }
+
+    # check pin sides, link pins outside and the rest of the data path inside
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        lassign [pin_place $bterm] side layer x
+        if {[string match {[rt]x_*} $name]} {
+            if {$side ne "south"} { fail "link pin $name is on the $side edge, not the outer (south) one" }
+        } elseif {[regexp {^(spine_|va_|sa_|xb_|credit_|cfg_|event_|clk$)} $name]} {
+            if {$side ne "north"} { fail "pin $name is on the $side edge, not the inner (north) one" }
+        }
+        if {$name eq "clk"} { puts [format "floorplan: clk at %.2f um of %.2f" $x $die_width] }
+    }
+} else {
+    # find the tiles
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "port_tile"} { dict set tiles [$inst getName] $inst }
+    }
+    if {[dict size $tiles] != 8} {
+        puts "FAIL: found [dict size $tiles] port_tile instances, expected 8"
+        exit 1
+    }
+
+    # check rows, order and orientation
+    set south {}
+    set north {}
+    for {set k 0} {$k < 8} {incr k} {
+        if {![dict exists $tiles u_tile$k]} {
+            puts "FAIL: no instance u_tile$k"
+            exit 1
+        }
+        set inst [dict get $tiles u_tile$k]
+        set box [$inst getBBox]
+        set want [expr {$k < 4 ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $want} { fail "u_tile$k is [$inst getOrient], expected $want" }
+        if {$k < 4} { lappend south [list $k [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+        if {$k >= 4} { lappend north [list $k [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+        dict set span $k [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+    }
+    foreach row [list $south $north] name {south north} {
+        set widest 0.0
+        for {set i 1} {$i < 4} {incr i} {
+            lassign [lindex $row [expr {$i - 1}]] west_k - west_xhi west_ylo
+            lassign [lindex $row $i] east_k east_xlo - east_ylo
+            set channel [expr {double($east_xlo - $west_xhi) / $micron}]
+            if {$east_ylo != $west_ylo} { fail "u_tile$west_k and u_tile$east_k are not in one row" }
+            if {$channel < 0} { fail "u_tile$east_k is not east of u_tile$west_k" }
+            if {$channel > 12.0} { fail [format "channel of %.2f um between u_tile%d and u_tile%d is over 12 um" $channel $west_k $east_k] }
+            set widest [expr {max($widest, $channel)}]
+        }
+        puts [format "FIGURE router_%s_channel_um %.2f" $name $widest]
+    }
+    set spine [expr {double([lindex $north 0 3] - [lindex $south 0 4]) / $micron}]
+    puts [format "FIGURE router_spine_um %.2f" $spine]
+    if {$spine <= 0} { fail "the north row is not above the south row" }
+
+    # check port sides, each link over its own tile
+    set widths {rx_valid 1 rx_head 1 rx_tail 1 rx_vc 2 rx_data 128 rx_credit 4 rx_ready 1 tx_valid 1 tx_head 1 tx_tail 1 tx_vc 2 tx_data 128 tx_credit 4 tx_ready 1}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        lassign [pin_place $bterm] side layer x y
+        if {[regexp {^([rt]x_[a-z]+)(?:\[(\d+)\])?$} $name -> bus bit]} {
+            if {![dict exists $widths $bus]} { fail "unknown link port $name"; continue }
+            if {$bit eq ""} { set bit 0 }
+            set port [expr {$bit / [dict get $widths $bus]}]
+            set want [expr {$port < 4 ? "south" : "north"}]
+            lassign [dict get $span $port] west east
+            if {$side ne $want} { fail "$name is on the $side edge, not the $want edge" }
+            if {$x < $west || $x > $east} { fail [format "%s at x %.2f is not over u_tile%d (%.2f to %.2f)" $name $x $port $west $east] }
+        } elseif {$name eq "clk"} {
+            set corner_distance [expr {$x + $y}]
+            puts [format "floorplan: clk at (%.2f, %.2f) on the %s edge" $x $y $side]
+            if {$side ni {south west} || $x > 0.1 * $die_width || $y > 0.1 * $die_height} { fail "clk is not at the southwest corner" }
+        } elseif {[regexp {^(rst_n|scan_)} $name]} {
+            if {$side ne "west"} { fail "$name is on the $side edge, not the west edge" }
+        }
+    }
+}
+
+if {$failures > 0} {
+    puts "FAIL: $failures floorplan faults in $level"
+    exit 1
+}
+puts "PASS: floorplan of $level"
+exit 0

@@ -1,0 +1,24 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO port_tile
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  FOREIGN port_tile 0 0 ;
+  SIZE 86.4 BY 57.6 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 43.188 57.4 43.212 57.6 ;
+    END
+  END clk
+  OBS
+    LAYER M1 ;
+      RECT 0 0 86.4 57.6 ;
+  END
+END port_tile
+
+END LIBRARY

@@ -1,0 +1,3 @@
+// Empty tile of the toy reset design
+module port_tile ();
+endmodule

@@ -1,0 +1,33 @@
+// Router whose tx_valid[0] register has no reset
+module router (clk, rst_n, rx_valid, rx_head, rx_tail, rx_vc, rx_data, rx_credit, rx_ready, tx_valid, tx_head, tx_tail, tx_vc, tx_data, tx_credit, tx_ready, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input [7:0] rx_valid;
+  input [7:0] rx_head;
+  input [7:0] rx_tail;
+  input [15:0] rx_vc;
+  input [1023:0] rx_data;
+  output [31:0] rx_credit;
+  output [7:0] rx_ready;
+  output [7:0] tx_valid;
+  output [7:0] tx_head;
+  output [7:0] tx_tail;
+  output [15:0] tx_vc;
+  output [1023:0] tx_data;
+  input [31:0] tx_credit;
+  input [7:0] tx_ready;
+  input scan_en;
+  input [35:0] scan_in;
+  output [35:0] scan_out;
+  wire held;
+  DFFHQNx1_ASAP7_75t_R valid_0 (.CLK(clk), .D(held), .QN(tx_valid[0]));
+  INVx1_ASAP7_75t_R hold_0 (.A(tx_valid[0]), .Y(held));
+  assign rx_credit = 32'b0;
+  assign rx_ready = 8'b0;
+  assign tx_valid[7:1] = 7'b0;
+  assign tx_head = 8'b0;
+  assign tx_tail = 8'b0;
+  assign tx_vc = 16'b0;
+  assign tx_data = 1024'b0;
+  assign scan_out = 36'b0;
+endmodule
