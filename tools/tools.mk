@@ -62,3 +62,11 @@ tool-versions:
 	@for tool in $(TOOL_NAMES); do printf '%-8s ' $$tool; $$tool --version 2>&1 | head -1; done
 
 .PHONY: tool-versions
+
+# Fail when one of the four tools is missing
+tool-check:
+	@for tool in $(TOOL_NAMES); do \
+	  if command -v $$tool > /dev/null; then echo "found: $$tool"; else echo "missing: $$tool"; exit 1; fi; \
+	done
+
+.PHONY: tool-check
