@@ -106,20 +106,23 @@ $(eval $(call layout_level,port_tile,$(TILE_SYNTH)/synth.v,$(TILE_FLOW)))
 $(eval $(call layout_level,router,$(ROUTER_SYNTH)/synth.v,$(ROUTER_FLOW)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
-# technology file names its LEF relative to the flow's folder, so a run-time
-# copy in build/ names it by its full path, or the vias would be lost.
+# technology file names only the technology LEF, by a path relative to the
+# flow's folder. A run-time copy for each level names every LEF by its full
+# path, because without the cells' LEFs the DEF reader makes empty stand-ins
+# and draws every flipped cell one row too low.
 GDS_CELLS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-KIT_DIR := $(BUILD)/kit
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-$(KIT_DIR)/asap7.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(BUILD)/flow/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	mkdir -p $(@D)
-	sed 's|<lef-files>./platforms/asap7/|<lef-files>$(PLATFORM_DIR)/|' $< > $@
-	grep -q '<lef-files>$(PLATFORM_DIR)/lef/' $@
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+	test $$(grep -c '<lef-files>' $@) -eq $(words $(GDS_LEFS))
 
-$(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(KIT_DIR)/asap7.lyt
+$(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(BUILD)/flow/%/klayout.lyt
 	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _depth, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
-	  -rd seal_file= -rd out_file=final.gds -rd tech_file=$(abspath $(KIT_DIR)/asap7.lyt) -rd layer_map= \
+	  -rd seal_file= -rd out_file=final.gds -rd tech_file=$(abspath $(@D)/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	if grep -q 'Macro not found in LEF' $(@D)/gds.log; then grep -m 5 'Macro not found' $(@D)/gds.log; exit 1; fi
 
 # Views of the tile: LEF, Liberty at SS, TT and FF, each corner in a session of its own, and netlist
 VIEW_DIR := $(BUILD)/views/port_tile$(VARIANT)

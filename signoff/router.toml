@@ -2,6 +2,10 @@
 include = "signoff/router.limits.toml"
 design = "design.json"
 
+# Views of the hardened tile; CI points these at a folder without views
+[vars]
+tile_views = "build/views/port_tile"
+
 [files]
 synth = "build/synth/router/synth.v"
 def = "build/flow/router/finish.def"
@@ -25,6 +29,6 @@ reason = "scan flops and chains are added in layout"
 
 [[macro]]
 name = "port_tile"
-lef = "build/views/port_tile/port_tile.lef"
+lef = "$tile_views/port_tile.lef"
 gds = "build/flow/port_tile/final.gds"
-lib = { slow = "build/views/port_tile/port_tile_SS.lib", typical = "build/views/port_tile/port_tile_TT.lib", fast = "build/views/port_tile/port_tile_FF.lib" }
+lib = { slow = "$tile_views/port_tile_SS.lib", typical = "$tile_views/port_tile_TT.lib", fast = "$tile_views/port_tile_FF.lib" }
