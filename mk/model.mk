@@ -1,0 +1,35 @@
+# Cycle model and fabric table study
+
+MODEL_BUILD := build/model
+MODEL_CXX ?= g++
+MODEL_PYTHON ?= python3
+MODEL_FRAMES ?= 400
+MODEL_SEEDS ?= 3
+
+.PHONY: model-cycle model-fabric
+
+$(MODEL_BUILD)/cycle/router_model: model/cycle/router_model.cpp
+	mkdir -p $(@D)
+	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -pthread -o $@ $<
+
+# The model exits non-zero if the steered pick without its fix does not
+# starve the case input, or if any other design starves it.
+model-cycle: $(MODEL_BUILD)/cycle/router_model
+	$< --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS) --threads 2 \
+	  --out $(MODEL_BUILD)/cycle/results.txt \
+	  --command "make model-cycle (router_model --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS))"
+
+# The plain-distance tables and the mixed weights must drop (exit 3), and the
+# specified tables must deliver every flow.
+model-fabric:
+	mkdir -p $(MODEL_BUILD)/fabric
+	$(MODEL_PYTHON) model/fabric/route_study.py --distance spec \
+	  --out $(MODEL_BUILD)/fabric/spec.txt --tables $(MODEL_BUILD)/fabric/tables.txt
+	status=0; $(MODEL_PYTHON) model/fabric/route_study.py --distance plain \
+	  --out $(MODEL_BUILD)/fabric/plain.txt || status=$$?; \
+	  if [ $$status -ne 3 ]; then echo "FAIL: plain distance gave exit $$status, expected drops (3)"; exit 1; fi; \
+	  echo "plain distance drops, as expected"
+	status=0; $(MODEL_PYTHON) model/fabric/route_study.py --distance spec --weights mixed \
+	  --out $(MODEL_BUILD)/fabric/mixed.txt || status=$$?; \
+	  if [ $$status -ne 3 ]; then echo "FAIL: mixed weights gave exit $$status, expected drops (3)"; exit 1; fi; \
+	  echo "detours on some routers only drop, as expected"
