@@ -134,8 +134,9 @@ candidate k occupies bits ``[7k+6 : 7k]``.
 Bits   Field     Meaning
 =====  ========  ===========================================================
 2:0    port      output port
-4:3    distance  fabric hops that remain after this one, on a path that
-                 does not return over the link just taken
+4:3    distance  fabric hops that remain after this one, counted on the
+                 shortest path from the neighbour on ``port`` that does not
+                 come back over the link just taken (0 for port 0)
 6:5    weight    0 disables the candidate
 =====  ========  ===========================================================
 
@@ -151,6 +152,26 @@ the sum of the legal candidates' weights. With ``S > 0``, let
 order, whose legal weights up to and including its own add up to more than
 ``t``. Every packet of a flow therefore takes the same candidate while the
 entry holds.
+
+The router does not check the contents of an entry. The fabric manager must
+write tables that follow these rules:
+
+* The entry for the router's own address has port 0 as its only enabled
+  candidate.
+* In every other entry the candidates are ranked by distance, lowest first.
+  A neighbour whose distance would be above 3 is not listed.
+* If any entry of the pod enables a candidate after the first, every entry
+  for another router enables its first two candidates.
+
+With such tables, a packet that enters on a host port with ``hops`` 0 reaches
+its destination's host port within 4 fabric hops, and no router on the way
+finds ``S = 0`` for it. A router that sends a packet to a neighbour with
+distance ``d`` has checked ``h + 1 + d <= 4``, and the path that ``d`` counts
+leaves the neighbour over another link, so the neighbour's entry holds an
+enabled candidate other than the arrival port with a distance of at most
+``d - 1``. The plain shortest distance is not safe. In a pod of diameter 2, a
+detour from router A to a destination D next to A goes through a neighbour N
+whose only 2-hop path to D leads back through A, so N would drop the packet.
 
 The output VC is ``h`` for a fabric port and the arrival VC for the host
 port. A packet on hop n of a fabric path therefore uses VC n-1.
