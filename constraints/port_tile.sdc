@@ -21,10 +21,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds every scan mux and clock gate test pin open. In func mode
-# scan_en stays free, so the shift paths are timed and hold-repaired in the flow.
+# Shift mode holds every scan mux and clock gate test pin open, and sign-off's
+# func mode holds them closed. The flow leaves scan_en free, so that it times
+# and repairs the shift paths and the functional ones in one pass.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} elseif {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -58,12 +61,20 @@ set loop_inputs [get_ports {va_gnt sa_gnt xb_valid xb_sel* xb_vc* cfg_cmd_ready}
 set_input_delay {*}$outside -max 825 $loop_inputs
 set_input_delay {*}$outside -min 0 $loop_inputs
 
-# Spine, credit broadcast, configuration, reset and scan inputs from top registers
-set top_inputs [get_ports {spine_in* credit_one_in* credit_two_in* cfg_wr cfg_index* cfg_wdata* tile_id* rst_n scan_en scan_in*}]
+# Scan chains run from and to the router's own ports, like the links
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_input_delay {*}$outside -max 490 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 490 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Spine, credit broadcast, configuration and reset inputs from top registers
+set top_inputs [get_ports {spine_in* credit_one_in* credit_two_in* cfg_wr cfg_index* cfg_wdata* tile_id* rst_n}]
 set_input_delay {*}$outside -max 500 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 
 # Registered outputs to the top: spine, requests, credits, configuration, events, scan
-set top_outputs [get_ports {spine_out* va_req va_port* va_vc* va_release va_release_port* va_release_vc* sa_req sa_port* sa_vc* sa_tail credit_one[*] credit_two[*] cfg_cmd_valid cfg_cmd_vc* cfg_cmd_data* cfg_rdata* event_* scan_out*}]
+set top_outputs [get_ports {spine_out* va_req va_port* va_vc* va_release va_release_port* va_release_vc* sa_req sa_port* sa_vc* sa_tail credit_one[*] credit_two[*] cfg_cmd_valid cfg_cmd_vc* cfg_cmd_data* cfg_rdata* event_*}]
 set_output_delay {*}$outside -max 820 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs

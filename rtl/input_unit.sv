@@ -84,6 +84,29 @@ module input_unit
     return {pointer[DEPTH-2:0], pointer[DEPTH-1]};
   endfunction
 
+  // Occupancy is a thermometer code, bit i set while more than i flits wait.
+  function automatic logic [DEPTH-1:0] occupancy_after(input logic [DEPTH-1:0] occupancy, input logic push, input logic pop);
+    logic [DEPTH-1:0] result;
+    result = occupancy;
+    if (push & ~pop) begin
+      result = {occupancy[DEPTH-2:0], 1'b1};
+    end else if (pop & ~push) begin
+      result = {1'b0, occupancy[DEPTH-1:1]};
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] pending_after(input logic [2:0] pending, input logic freed, input logic stray);
+    logic [2:0] result;
+    result = pending;
+    if (freed & stray) begin
+      result = pending + 3'd1;
+    end else if (~freed & ~stray & (pending != 3'd0)) begin
+      result = pending - 3'd1;
+    end
+    return result;
+  endfunction
+
   // state per VC
   logic [DEPTH-1:0] write_pointer_q [VCS];
   logic [DEPTH-1:0] read_pointer_q [VCS];
@@ -131,6 +154,7 @@ module input_unit
   logic [FLIT_W-1:0]   in_data_q;
   logic                in_clk;
   logic                rx_take;
+  logic                rx_ignored_q;
 
   assign rx_take = rx_valid & rx_ready_q & link_ready;
 
@@ -148,11 +172,13 @@ module input_unit
   always_ff @(posedge clk) begin
     if (reset) begin
       in_valid_q <= 1'b0;
+      rx_ignored_q <= 1'b0;
       in_head_q <= 1'b0;
       in_tail_q <= 1'b0;
       in_vc_q <= 2'd0;
     end else begin
       in_valid_q <= rx_take;
+      rx_ignored_q <= rx_valid & rx_ready_q & ~link_ready;
       in_head_q <= rx_head;
       in_tail_q <= rx_tail;
       in_vc_q <= rx_vc;
@@ -187,7 +213,8 @@ module input_unit
   assign route_start_entry = write_pointer_q[in_vc_q];
   assign head_data = in_data_q;
 
-  // FIFO entries
+  // FIFO entries. In reset every entry loads the IN register, which holds
+  // zeros from the second reset cycle on.
   logic [FLIT_W-1:0] entry_data [VCS][DEPTH];
   logic              entry_head [VCS][DEPTH];
   logic              entry_tail [VCS][DEPTH];
@@ -292,22 +319,21 @@ module input_unit
     end
   end
 
-  // pops: switch grant, drop drain, accepted configuration command
-  logic           granted;
-  logic [VCS-1:0] sa_pop;
+  // Pops come from a drop drain, known early, or from a switch grant or an
+  // accepted configuration command, both late. Every register that a pop
+  // changes gets both next values ready, and the late pop only selects.
+  logic [VCS-1:0] requested;
+  logic [VCS-1:0] offered;
   logic [VCS-1:0] drain_pop;
-  logic [VCS-1:0] cfg_pop;
-  logic [VCS-1:0] pop;
+  logic [VCS-1:0] late_pop;
   logic [VCS-1:0] push;
-
-  assign granted = sa_req_q & sa_gnt;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      sa_pop[v] = granted & (read_vc_q == 2'(v));
+      requested[v] = sa_req_q & (read_vc_q == 2'(v));
+      offered[v] = cfg_valid_q & (cfg_vc_q == 2'(v));
       drain_pop[v] = ~flush & occupancy_q[v][0] & (draining_q[v] | (front_routed[v] & front_drop[v]));
-      cfg_pop[v] = cfg_valid_q & cfg_cmd_ready & (cfg_vc_q == 2'(v));
-      pop[v] = sa_pop[v] | drain_pop[v] | cfg_pop[v];
+      late_pop[v] = (sa_gnt & requested[v]) | (cfg_cmd_ready & offered[v]);
       push[v] = store & (in_vc_q == 2'(v));
     end
   end
@@ -326,15 +352,17 @@ module input_unit
           write_pointer_q[v] <= rotate(write_pointer_q[v]);
           open_q[v] <= ~store_tail;
         end
-        if (pop[v]) begin
+        if (late_pop[v]) begin
           read_pointer_q[v] <= rotate(read_pointer_q[v]);
+          occupancy_q[v] <= occupancy_after(occupancy_q[v], push[v], 1'b1);
+          draining_q[v] <= offered[v] & ~front_tail[v];
+        end else begin
+          if (drain_pop[v]) begin
+            read_pointer_q[v] <= rotate(read_pointer_q[v]);
+          end
+          occupancy_q[v] <= occupancy_after(occupancy_q[v], push[v], drain_pop[v]);
+          draining_q[v] <= (draining_q[v] | drain_pop[v]) & ~(drain_pop[v] & front_tail[v]);
         end
-        if (push[v] & ~pop[v]) begin
-          occupancy_q[v] <= {occupancy_q[v][DEPTH-2:0], 1'b1};
-        end else if (pop[v] & ~push[v]) begin
-          occupancy_q[v] <= {1'b0, occupancy_q[v][DEPTH-1:1]};
-        end
-        draining_q[v] <= (draining_q[v] | drain_pop[v] | cfg_pop[v]) & ~(pop[v] & front_tail[v]);
       end
     end
   end
@@ -362,12 +390,13 @@ module input_unit
   // Switch allocation pick, in two versions: one for the case that the
   // registered request is granted in this cycle and one for the case that it
   // is not. The late grant only selects between them.
-  logic [VCS-1:0] current;
   logic [VCS-1:0] eligible_held;
   logic [VCS-1:0] eligible_granted;
+  logic [1:0]     first_granted;
   logic [1:0]     pick_held;
   logic [1:0]     pick_granted;
-  logic [1:0]     sa_pick;
+  logic           tail_held;
+  logic           tail_granted;
   logic           sa_block;
 
   // A cycle that loads the command register borrows the FIFO read port.
@@ -375,15 +404,16 @@ module input_unit
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      current[v] = sa_req_q & (read_vc_q == 2'(v));
       eligible_held[v] = ~sa_block & owns_q[v] & occupancy_q[v][0] & credit_one[v];
-      eligible_granted[v] = current[v] ? (~sa_block & owns_q[v] & occupancy_q[v][1] & credit_two[v] & ~sa_tail_q) : eligible_held[v];
+      eligible_granted[v] = requested[v] ? (~sa_block & owns_q[v] & occupancy_q[v][1] & credit_two[v] & ~sa_tail_q) : eligible_held[v];
     end
   end
 
+  assign first_granted = sa_req_q ? read_vc_q + 2'd1 : sa_pointer_q;
   assign pick_held = round_robin(eligible_held, sa_pointer_q);
-  assign pick_granted = round_robin(eligible_granted, read_vc_q + 2'd1);
-  assign sa_pick = granted ? pick_granted : pick_held;
+  assign pick_granted = round_robin(eligible_granted, first_granted);
+  assign tail_held = front_tail[pick_held];
+  assign tail_granted = requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -393,15 +423,19 @@ module input_unit
       sa_vc_q <= 2'd0;
       sa_tail_q <= 1'b0;
       sa_pointer_q <= 2'd0;
+    end else if (sa_gnt) begin
+      sa_req_q <= eligible_granted != '0;
+      read_vc_q <= cfg_load ? cfg_pick : pick_granted;
+      sa_port_q <= out_port_q[pick_granted];
+      sa_vc_q <= out_vc_q[pick_granted];
+      sa_tail_q <= tail_granted;
+      sa_pointer_q <= first_granted;
     end else begin
-      sa_req_q <= granted ? (eligible_granted != '0) : (eligible_held != '0);
-      read_vc_q <= cfg_load ? cfg_pick : sa_pick;
-      sa_port_q <= out_port_q[sa_pick];
-      sa_vc_q <= out_vc_q[sa_pick];
-      sa_tail_q <= (granted & (pick_granted == read_vc_q)) ? second_tail[sa_pick] : front_tail[sa_pick];
-      if (granted) begin
-        sa_pointer_q <= read_vc_q + 2'd1;
-      end
+      sa_req_q <= eligible_held != '0;
+      read_vc_q <= cfg_load ? cfg_pick : pick_held;
+      sa_port_q <= out_port_q[pick_held];
+      sa_vc_q <= out_vc_q[pick_held];
+      sa_tail_q <= tail_held;
     end
   end
 
@@ -410,7 +444,6 @@ module input_unit
   logic [VCS-1:0] va_candidate;
   logic [VCS-1:0] va_current;
   logic [VCS-1:0] va_others;
-  logic           va_keep;
   logic           va_bypass;
   logic [1:0]     va_pick;
 
@@ -423,21 +456,27 @@ module input_unit
 
   assign va_others = va_candidate & ~va_current;
   assign va_pick = round_robin(va_others, va_source_q + 2'd1);
-  assign va_keep = ((va_candidate & va_current) != '0) & ~va_gnt;
   assign va_bypass = ~flush & route_valid & route_pending[route_vc] & ~route_drop & ~route_config;
 
+  logic           va_hold;
+  logic           va_fresh;
+
+  assign va_hold = (va_candidate & va_current) != '0;
+  assign va_fresh = va_others != '0;
+
+  // The late VC grant only decides whether a refused request is repeated.
   always_ff @(posedge clk) begin
     if (reset) begin
       va_req_q <= 1'b0;
       va_source_q <= 2'd0;
       va_port_q <= 3'd0;
       va_vc_q <= 2'd0;
-    end else if (va_others != '0) begin
+    end else if (va_fresh) begin
       va_req_q <= 1'b1;
       va_source_q <= va_pick;
       va_port_q <= front_port[va_pick];
       va_vc_q <= front_ovc[va_pick];
-    end else if (va_keep) begin
+    end else if (va_hold & ~va_gnt) begin
       va_req_q <= 1'b1;
     end else begin
       va_req_q <= va_bypass;
@@ -455,19 +494,20 @@ module input_unit
   assign release_now = flush & ~sa_req_q & ~va_req_q & (owns_q != '0);
   assign release_pick = round_robin(owns_q, 2'd0);
 
-  // output VC ownership
+  // Output VC ownership. The held port and VC are loaded while the request
+  // is out, so that the late grant sets only the ownership bit.
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (reset) begin
         owns_q[v] <= 1'b0;
         out_port_q[v] <= 3'd0;
         out_vc_q[v] <= 2'd0;
-      end else if (va_req_q & va_gnt & (va_source_q == 2'(v))) begin
-        owns_q[v] <= 1'b1;
-        out_port_q[v] <= va_port_q;
-        out_vc_q[v] <= va_vc_q;
-      end else if ((sa_pop[v] & sa_tail_q) | (release_now & (release_pick == 2'(v)))) begin
-        owns_q[v] <= 1'b0;
+      end else begin
+        owns_q[v] <= (va_gnt & va_current[v]) | (owns_q[v] & ~(sa_gnt & requested[v] & sa_tail_q) & ~(release_now & (release_pick == 2'(v))));
+        if (va_current[v]) begin
+          out_port_q[v] <= va_port_q;
+          out_vc_q[v] <= va_vc_q;
+        end
       end
     end
   end
@@ -532,12 +572,10 @@ module input_unit
 
   // Return credits, holding back a second credit of one VC due in the same
   // cycle (a freed entry and a discarded stray flit) for a later cycle.
-  logic [VCS-1:0] credit_freed;
   logic [VCS-1:0] credit_stray;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      credit_freed[v] = pop[v];
       credit_stray[v] = error_stray & (in_vc_q == 2'(v));
     end
   end
@@ -548,21 +586,23 @@ module input_unit
         rx_credit[v] <= 1'b0;
         credit_pending_q[v] <= 3'd0;
       end else begin
-        rx_credit[v] <= credit_freed[v] | credit_stray[v] | (credit_pending_q[v] != 3'd0);
-        if (credit_freed[v] & credit_stray[v]) begin
-          credit_pending_q[v] <= credit_pending_q[v] + 3'd1;
-        end else if (~credit_freed[v] & ~credit_stray[v] & (credit_pending_q[v] != 3'd0)) begin
-          credit_pending_q[v] <= credit_pending_q[v] - 3'd1;
+        rx_credit[v] <= late_pop[v] | drain_pop[v] | credit_stray[v] | (credit_pending_q[v] != 3'd0);
+        if (late_pop[v]) begin
+          credit_pending_q[v] <= pending_after(credit_pending_q[v], 1'b1, credit_stray[v]);
+        end else begin
+          credit_pending_q[v] <= pending_after(credit_pending_q[v], drain_pop[v], credit_stray[v]);
         end
       end
     end
   end
 
-  // ready level
+  // Drop the ready level for a flush that has something to clear. A flit
+  // ignored while the partner is down counts too, because the partner must
+  // then restore the credit that it spent.
   logic dirty;
 
   always_comb begin
-    dirty = in_valid_q | route_valid | va_req_q | sa_req_q | cfg_load_q | cfg_valid_q;
+    dirty = in_valid_q | rx_ignored_q | route_valid | va_req_q | sa_req_q | cfg_load_q | cfg_valid_q;
     for (int v = 0; v < VCS; v++) begin
       dirty |= occupancy_q[v][0] | owns_q[v] | draining_q[v];
     end

@@ -6,6 +6,7 @@ module output_unit
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
+  input  logic                   link_ready,
   input  logic                   link_up,
 
   // column
@@ -81,7 +82,7 @@ module output_unit
     if (reset) begin
       tx_valid <= 1'b0;
     end else begin
-      tx_valid <= send_q & link_up;
+      tx_valid <= send_q & link_ready;
     end
   end
 
@@ -97,17 +98,24 @@ module output_unit
     end
   end
 
+  // The late take only selects between the two prepared counter values.
+  logic [DEPTH-1:0] credits_taken [VCS];
+  logic [DEPTH-1:0] credits_kept [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      credits_taken[v] = tx_credit[v] ? credits_q[v] : {1'b0, credits_q[v][DEPTH-1:1]};
+      credits_kept[v] = tx_credit[v] ? {credits_q[v][DEPTH-2:0], 1'b1} : credits_q[v];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
       if (reset | ~link_up) begin
         credits_q[v] <= '1;
         excess_q[v] <= 1'b0;
       end else begin
-        if (take[v] & ~tx_credit[v]) begin
-          credits_q[v] <= {1'b0, credits_q[v][DEPTH-1:1]};
-        end else if (tx_credit[v] & ~take[v]) begin
-          credits_q[v] <= {credits_q[v][DEPTH-2:0], 1'b1};
-        end
+        credits_q[v] <= take[v] ? credits_taken[v] : credits_kept[v];
         excess_q[v] <= tx_credit[v] & ~take[v] & credits_q[v][DEPTH-1];
       end
     end
@@ -118,27 +126,31 @@ module output_unit
     assign credit_two[v] = credits_q[v][1] & link_up;
   end
 
-  // Count excess credits of several VCs in one cycle out one a cycle.
-  logic [2:0] excess_pending_q;
-  logic [3:0] excess_total;
+  // Count excess credits of several VCs in one cycle out one a cycle. The
+  // queue holds 63, so only a partner that keeps pulsing every VC for more
+  // than 21 cycles loses counts.
+  localparam int EXCESS_W = 6;
+
+  logic [EXCESS_W-1:0] excess_pending_q;
+  logic [EXCESS_W:0]   excess_total;
 
   always_comb begin
-    excess_total = 4'(excess_pending_q);
+    excess_total = (EXCESS_W+1)'(excess_pending_q);
     for (int v = 0; v < VCS; v++) begin
-      excess_total += 4'(excess_q[v]);
+      excess_total += (EXCESS_W+1)'(excess_q[v]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      excess_pending_q <= 3'd0;
+      excess_pending_q <= '0;
       event_excess <= 1'b0;
     end else begin
-      event_excess <= excess_total != 4'd0;
-      if (excess_total > 4'd8) begin
-        excess_pending_q <= 3'd7;
-      end else if (excess_total != 4'd0) begin
-        excess_pending_q <= 3'(excess_total - 4'd1);
+      event_excess <= excess_total != '0;
+      if (excess_total > (EXCESS_W+1)'(2**EXCESS_W)) begin
+        excess_pending_q <= '1;
+      end else if (excess_total != '0) begin
+        excess_pending_q <= EXCESS_W'(excess_total - 1'b1);
       end
     end
   end

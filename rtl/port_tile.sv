@@ -179,6 +179,7 @@ module port_tile
     .clk          (clk),
     .reset        (reset_q),
     .scan_en      (scan_en),
+    .link_ready   (tx_ready),
     .link_up      (link_up_q),
     .spine_in     (spine_in),
     .xb_valid     (xb_valid),
@@ -196,7 +197,8 @@ module port_tile
   );
 
   // ST1 spine register, loaded on a switch grant. A head leaving on a
-  // fabric port takes one more hop in bits 8:6.
+  // fabric port takes one more hop in bits 8:6. In reset it loads the FIFO
+  // read data, which is zero from the third reset cycle on.
   logic             spine_clk;
   logic [FLIT_W-1:0] spine_data;
 

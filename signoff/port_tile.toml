@@ -39,6 +39,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
 name = "va_gnt"
 input_ns = [0.0, 0.825]
 driver = "BUFx4_ASAP7_75t_R"
