@@ -101,8 +101,10 @@ nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
   flush each other in turn;
 * ignores flits on ``rx`` port ``p``.
 
-A flit that arrives while ``rx_ready[p]`` is 0 is ignored. It is not
-counted, and no credit is returned for it.
+A flit that arrives while ``rx_ready[p]`` or ``tx_ready[p]`` is 0 is
+ignored. It is not counted, and no credit is returned for it. Because the
+partner may send in the cycle in which ``rx_ready[p]`` falls, an ignored flit
+keeps ``rx_ready[p]`` low for a flush, so the partner restores its credits.
 
 Packets and flits
 -----------------
@@ -188,7 +190,8 @@ for each:
 * a head with ``hops`` above 4.
 
 A dropped packet leaves its FIFO at one flit a cycle, and each flit returns
-its credit.
+its credit. A configuration packet on the host port is not routed, so the
+table does not apply to it, and one with ``hops`` above 4 is dropped.
 
 These flits are link errors. Each raises the port's error counter by one.
 
@@ -198,7 +201,8 @@ Case                                           Outcome
 body or tail flit on a VC with no open packet  discarded, credit returned
 head on a VC whose packet has no tail yet      stored as a tail of the open packet, carrying the
                                                head's payload, which closes it; the new packet is lost
-flit on a VC whose FIFO is full                discarded, no credit returned
+flit on a VC whose FIFO is full                discarded, no credit returned (full means ``DEPTH``
+                                               flits held at the start of the cycle)
 credit pulse on a VC whose counter is DEPTH    counter stays at DEPTH
 =============================================  =====================================================
 
@@ -247,7 +251,9 @@ Counter  Name              Counts
 1        flits sent        flits sent on the port's ``tx`` link, responses too
 2        packets dropped   packets dropped at the port's input
 3        link errors       link errors at the port's input, and excess credits
-                           on its ``tx`` link
+                           on its ``tx`` link (counted one a cycle from a queue
+                           of 63, so the count is exact unless a partner sends
+                           excess credits on every VC for more than 21 cycles)
 =======  ================  ==================================================
 
 Latency
