@@ -1,0 +1,211 @@
+Essexite-RTR design review
+==========================
+
+Before design work began, the plan was read against the requirements by
+reviewers who had no part in it and were given only those two documents.
+They worked concrete cases through it and reported only faults that they
+could show. Cases R1 to R13 come from that review, and R14 to R17 from a
+second reading of the plan. Every fix below is now in *Essexite-RTR plan*
+or *Essexite-RTR interface*. A covering test is marked planned until it has
+run, and a run is marked with its outcome.
+
+Bench runs are named by the testbench's ``+test=`` argument, model runs by
+their make target and layout runs by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - On the workload the plan as first written accepted about 0.63 flits
+       per port per cycle at ``DEPTH`` 4 with per-VC upstream queues, and
+       0.53 with one upstream queue, against 0.78. The four FIFOs of each
+       input block at their heads, and the hop rule fixes each packet's
+       output VC.
+     - blocker
+     - The bench's upstream keeps one queue per VC, as a router's output
+       does. A cycle model compares three allocation designs that fit the
+       one-cycle loop at ``DEPTH`` 4 to 6, and the best goes into the RTL.
+       A miss stays pending with its figure and cause.
+     - ``make model-cycle``, then ``+test=workload``
+     - model run, misses (647,079 ppm at best), bench planned
+   * - R2
+     - Packet A on input 2, VC 1 waits for a busy output 3, and packet B
+       behind it is routed to port 5. A single route register per VC then
+       holds port 5, and A leaves on port 5 on a VC it never owned.
+     - serious
+     - The route is stored with each head's FIFO entry.
+     - ``+test=routing`` (three packets on input 2, VC 1, the first
+       blocked) with the scoreboard's exit-port check
+     - planned
+   * - R3
+     - Packet A of flow F waits on host VC 2 behind a blocked packet. The
+       next packet of F arrives on the idle VC 0 and leaves first.
+     - serious
+     - The host keeps every packet of a flow on one VC, and the bench draws
+       the host VC per flow.
+     - ``+test=routing`` (host flows behind a blocked start), and the
+       scoreboard's per-flow order check in every bench run
+     - planned
+   * - R4
+     - The credit loop is longer than any allowed ``DEPTH``. A lone 8-flit
+       packet at ``DEPTH`` 4 stalls after 4 flits until the first credit
+       returns.
+     - serious
+     - The loop is specified at 8 cycles, the bench's receivers return
+       credits after the router's own 4 cycles, and ``DEPTH`` is 6.
+     - ``+test=latency`` (one 8-flit packet, each flit's exit cycle
+       checked)
+     - planned
+   * - R5
+     - With random packet lengths the offered count over 8 ports and
+       100,000 cycles varies by about 2,200 ppm against a margin of 1,000,
+       so a router that keeps up fails about a third of runs.
+     - serious
+     - Exactly 781 flits are offered to each input in every 1000-cycle
+       frame, measured over whole frames and printed with the offered count
+       and the backlog.
+     - ``make bench-source`` (the bench's source into an ideal sink over
+       20 seeds, each printing 781,000)
+     - planned
+   * - R6
+     - An output register gated by its grant repeats ``tx_valid``. Table
+       rows gated by their write enable keep power-up or scan values, so an
+       unconfigured router misroutes. FIFO payload survives a reset into
+       scan.
+     - serious
+     - In reset every clock gate is forced open and zeros are written into
+       FIFO payload, table rows and output registers. Valid bits are never
+       gated. The minimum reset length is 4 cycles.
+     - ``make check-reset`` (four-state simulation from a random state),
+       ``make check-scan`` (shift through all 36 chains, payload and
+       weights read 0), and a bench assertion of one ``tx_valid`` cycle per
+       grant
+     - planned
+   * - R7
+     - A router reset in the middle of an 8-flit packet, with its partners
+       not reset, leaves the sender without the credits of the cleared
+       flits and the receiver's VC waiting for a tail, and a restored
+       counter can rise above ``DEPTH``.
+     - serious
+     - A router reset is a reset of all its links, and partners restore
+       credits and close open packets. Link errors are counted and
+       discarded, and credit counters saturate at ``DEPTH``.
+     - ``+test=reset_transfer`` (reset in each cycle of an 8-flit packet
+       on ``rx`` and on ``tx``, with credits, flits in flight and FIFO
+       occupancy adding up to ``DEPTH`` on every VC), ``+test=link_errors``
+     - planned
+   * - R8
+     - A host packet for its own router is routed to port 0, which input 0
+       can't reach. It waits for good, blocks its host VC and stops the
+       configuration packets behind it.
+     - serious
+     - The arrival-port rule applies to every candidate, so the packet has
+       no legal candidate and is dropped and counted. A dropped packet
+       leaves at one flit and one credit a cycle.
+     - ``+test=routing`` (own address on each host VC, drop counter up by
+       one, the next packet on that VC delivered)
+     - planned
+   * - R9
+     - The allocator loop was budgeted with SLVT cells and the skew inside
+       one tile. It runs between tiles, with about 70 ps of OCV and the skew
+       between tiles, and an output-first allocator over all VCs needs about
+       20 gate levels, 650 to 800 ps at LVT.
+     - serious
+     - The VC pick is in the tile and the top runs about ten levels of
+       output arbitration. The budget carries 70 ps of OCV and 30 ps of skew
+       between tile clock pins.
+     - synthesis of ``switch_allocator`` alone at SS under the loop's port
+       budgets, ``make check-flat-timing`` after the clock tree stage,
+       ``make check-slvt``
+     - planned
+   * - R10
+     - An 8 x 8 wavefront allocator, the planned fallback, has 15 diagonals
+       and 20 to 35 gate levels, 0.6 to 1.05 ns at SLVT, and can't fit the
+       one-cycle loop.
+     - serious
+     - The fallback is dropped. The cycle model compares only designs that
+       keep the loop's depth.
+     - ``make model-cycle``, synthesis of the chosen allocator
+     - model run, synthesis planned
+   * - R11
+     - Route computation is about 37 gate levels (1.3 to 1.6 ns) and switch
+       traversal over 450 um of spine about 950 to 1,000 ps at LVT, so each
+       needs two cycles and the latency bound has no spare cycle.
+     - minor
+     - Seven stages (RC1, RC2, ST1 with a spine register in the source tile,
+       ST2) meet the 7-cycle limit exactly.
+     - slack of ``route_unit`` and of the ST paths in ``make
+       port_tile-synth``, ``+test=latency``
+     - planned
+   * - R12
+     - The spine height counted only the broadcast wires. The busiest cut
+       carries about 1,600 wires.
+     - minor
+     - The spine starts at 65 um, with the allocators clear of the
+       broadcast run.
+     - route stage of the top (global routing congestion and overflow)
+     - planned
+   * - R13
+     - The units need about 11,000 to 15,000 cells a tile at ``DEPTH`` 4 and
+       13,000 to 17,000 at ``DEPTH`` 6, against 22,500, and the top's
+       repeaters and port buffers come on top of its 15,000.
+     - minor
+     - ``DEPTH`` is set within 3 to 6 to come nearest 22,500 while
+       throughput holds, the plan's counts are corrected from the first
+       synthesis, and nothing is padded.
+     - ``make port_tile-synth`` and ``make DEPTH=4 port_tile-synth``, the
+       top's count after its place stage
+     - planned
+   * - R14
+     - In a 50-router fabric of diameter two, a packet on a two-hop detour
+       reaches a router whose only short path to the destination returns
+       over the link it arrived on. That candidate is illegal, no other is
+       within the hop limit, and the packet and every later packet of its
+       flow are dropped.
+     - serious
+     - The distance in a table entry counts the hops on a path that does
+       not return over the link just taken.
+     - ``make model-fabric``
+     - run, passes
+   * - R15
+     - Resetting one router leaves its neighbours' credit counters wrong,
+       since the flits they sent and the credits they waited for are gone.
+       A host that sends in the first cycle after reset ends loses the
+       flit.
+     - serious
+     - Every link carries a ready level each way. While a partner's level is
+       0 the router sends nothing, holds its credit counters at ``DEPTH``
+       and flushes that input, and no sender sends into an input whose
+       level is 0.
+     - ``+test=reset_transfer``, ``+test=reset_minimum`` (minimum-length
+       resets of the router and of its partners, with flits sent in the
+       first cycles after each)
+     - planned
+   * - R16
+     - A packet that loses its tail holds its output VC for good. The flits
+       that follow are link errors, and since a discarded flit returned no
+       credit, the sender's counter runs down and the input VC stops for
+       good.
+     - serious
+     - A head on a VC with an open packet is stored as the open packet's
+       tail, which closes it and frees its output VC. Discarded flits return
+       their credit, except a flit into a full FIFO.
+     - ``+test=link_errors``
+     - planned
+   * - R17
+     - A pick steered by the last cycle's grants can starve an input. Each
+       time the input's turn at an output comes round, it has just lost
+       there and is steered to another output, so it is never granted.
+     - serious
+     - A VC is steered away once after a loss, and then holds its request
+       until it is granted.
+     - ``make model-cycle`` (the case without and with the fix), ``make
+       model`` (allocation model), ``+test=starvation``
+     - cycle model run, reproduces the case and passes with the fix, the rest planned

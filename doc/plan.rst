@@ -1,0 +1,1177 @@
+Essexite-RTR plan
+=================
+
+Essexite-RTR is the eight-port fabric router of the training accelerator's
+I/O die. It is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C) as eight identical hardened port tiles (``port_tile``, instances
+``u_tile0`` to ``u_tile7``, tile k serving port k) under one top
+(``router``). Port 0 is the host port and ports 1 to 7 are fabric ports.
+Each tile holds one port's input unit, route unit and output unit. The top
+holds the VC and switch allocators, the configuration decoder, the per-port
+counters and the spine, which carries every input's flit to the seven other
+tiles. What you see at the router's pins is specified in *Essexite-RTR
+interface*, and this plan describes how the router is built to meet it.
+
+Pipeline
+--------
+
+A flit passes seven stages, and each stage ends at a register edge. Edge En
+is the rising edge that ends cycle n-1, counting from a flit on the ``rx``
+pins in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Edge
+     - Registered at the edge
+   * - IN
+     - E1
+     - Link input register, from the ``rx`` pins while ``rx_ready`` is 1.
+   * - RC1
+     - E2
+     - FIFO entry (data, head, tail). For a head, the table row of ``dest``,
+       the flow-label hash ``x``, the hop count, the type and the arrival VC.
+   * - RC2
+     - E3
+     - Route (output port, output VC, drop, configuration), written into the
+       head's own FIFO entry.
+   * - VA
+     - E4
+     - Output VC now owned by the input VC. The request (``va_req``) leaves
+       the tile registers in cycle 3 and the grant returns in the same cycle.
+   * - SA
+     - E5
+     - The tile's pick of one VC, as its switch request (``sa_req``,
+       ``sa_port``, ``sa_vc``, ``sa_tail``).
+   * - ST1
+     - E6
+     - In the input tile, the FIFO front into the spine register, the freed
+       entry into the credit return register and the next pick. In the
+       output tile, the column select and the credit counter. In the top,
+       the output VC is freed by a granted tail.
+   * - ST2
+     - E7
+     - Output register (``tx`` pins), through the 7:1 column of ``spine_in``.
+
+An uncontended head flit on the ``rx`` pins in cycle 0 leaves on the ``tx``
+pins in cycle 7, which is the latency limit, so no stage can be added. A
+body flit of a packet that already owns its output VC skips RC2 and VA. It is
+written into the FIFO at E2, its pick is registered at E3 and granted in
+cycle 3, and it reaches the ``tx`` pins in cycle 5, so body latency is 5
+cycles.
+
+The route is stored with each head's FIFO entry rather than in one register
+per VC, because later packets on a VC are routed while earlier ones still
+wait. The switch allocator is separable and input-first. The tile picks one
+of its VCs that owns an output VC, has a flit and sees a credit, and
+registers that pick as its request. The top runs one round-robin arbiter per
+output and sends the grant back within the cycle. The grant is used at the
+next edge in the input tile, to read the FIFO and form the next pick, and in
+the output tile, to load the column select and take the credit. This path,
+from tile registers through the top into the registers of the same or
+another tile, is the allocator loop, and it must close in one cycle.
+Round-robin pointers move only on a grant. A VC with one credit left, or one
+flit left, whose request is being granted is not picked again for the next
+edge, so the pick depends on the grant.
+
+Credit loop
+~~~~~~~~~~~
+
+The credit loop runs from the cycle in which a sender's switch allocation
+takes a credit to the first cycle in which the returned credit can win
+allocation again. On a link of zero length it is 8 cycles.
+
+======  ==============================================  ==============================
+Cycle   Sender                                          Receiver
+======  ==============================================  ==============================
+0       grant takes the credit
+1       flit in the spine register
+2       flit on ``tx``                                  flit on ``rx``
+3                                                       link input register
+4                                                       FIFO entry, pick
+5                                                       grant, entry freed
+6       pulse on ``tx_credit``                          pulse on ``rx_credit``
+7       counter raised, credit seen by the pick
+8       grant with the returned credit
+======  ==============================================  ==============================
+
+One VC therefore carries at most ``DEPTH``/8 flits a cycle, which is 0.75 at
+``DEPTH`` 6. The workload spreads its packets over the four VCs, so a port
+still reaches its rate. Each cycle of delay that a link adds in either
+direction lengthens the loop by one cycle.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Level
+     - Contents
+   * - ``port_tile``
+     - tile
+     - One port, hardened once and placed eight times.
+   * - ``input_unit``
+     - tile
+     - Link input register, four VC FIFOs in flops with the route of each
+       head, VC state, the VC pick, the spine register, credit return and
+       the configuration command (used in tile 0 only).
+   * - ``route_unit``
+     - tile
+     - 64 x 28 route table, flow-label hash, legality and weighted pick.
+   * - ``output_unit``
+     - tile
+     - Column select, 7:1 column, output register and the four credit
+       counters of the ``tx`` link.
+   * - ``vc_allocator``
+     - top
+     - One round-robin arbiter per output VC (8 ports x 4 VCs) over the
+       eight tiles and, for output 0, the configuration response.
+   * - ``switch_allocator``
+     - top
+     - One round-robin arbiter per output over the requesting tiles and,
+       for output 0, the response.
+   * - ``config_decoder``
+     - top
+     - Command decode, table writes to all tiles, table and counter reads,
+       and the single-flit response.
+   * - ``port_counters``
+     - top
+     - Four 32-bit counters per port.
+   * - ``spine``
+     - top
+     - Broadcast of the eight spine words, the credit levels and the 2:1
+       multiplexer that puts the response on tile 0's slot from tile 1.
+   * - ``clock_gate``
+     - both
+     - Wrapper of the kit's integrated clock gate (``ICGx1``).
+
+Tile ports
+~~~~~~~~~~
+
+The tile keeps the link names of the router's ports, one port wide. Every
+tile output to the top comes from a tile register, through at most one AND
+gate with another register's output. The top's answers (``va_gnt``,
+``sa_gnt``, ``xb_*`` and ``cfg_cmd_ready``) are formed within the cycle from
+top registers and tile outputs, and tile registers take them at the next
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 6 8 40
+
+   * - Group
+     - Ports
+     - Dir
+     - Width
+     - Use
+   * - Clock and reset
+     - ``clk``
+     - in
+     - 1
+     - core clock
+   * -
+     - ``rst_n``
+     - in
+     - 1
+     - reset from the top's first reset register
+   * -
+     - ``tile_id``
+     - in
+     - 3
+     - port number, tied off by the top
+   * - Link in
+     - ``rx_valid``, ``rx_head``, ``rx_tail``, ``rx_vc``, ``rx_data``
+     - in
+     - 1, 1, 1, 2, 128
+     - as at the router's pins, for this port
+   * -
+     - ``rx_credit``, ``rx_ready``
+     - out
+     - 4, 1
+     -
+   * - Link out
+     - ``tx_valid``, ``tx_head``, ``tx_tail``, ``tx_vc``, ``tx_data``
+     - out
+     - 1, 1, 1, 2, 128
+     - as at the router's pins, for this port
+   * -
+     - ``tx_credit``, ``tx_ready``
+     - in
+     - 4, 1
+     -
+   * - Spine
+     - ``spine_out``
+     - out
+     - 132
+     - this input's word {output VC, tail, head, data} from the spine
+       register, loaded on a grant
+   * -
+     - ``spine_in``
+     - in
+     - 7 x 132
+     - the other tiles' words. Slot j of tile k carries tile j for j < k
+       and tile j+1 otherwise.
+   * - VC allocation
+     - ``va_req``, ``va_port``, ``va_vc``
+     - out
+     - 1, 3, 2
+     - request for one output VC
+   * -
+     - ``va_release``, ``va_release_port``, ``va_release_vc``
+     - out
+     - 1, 3, 2
+     - frees an output VC held by a flushed input
+   * -
+     - ``va_gnt``
+     - in
+     - 1
+     - grant of the request
+   * - Switch allocation
+     - ``sa_req``, ``sa_port``, ``sa_vc``, ``sa_tail``
+     - out
+     - 1, 3, 2, 1
+     - the registered pick
+   * -
+     - ``sa_gnt``
+     - in
+     - 1
+     - grant of the pick
+   * - Column and credits
+     - ``xb_valid``, ``xb_sel``, ``xb_vc``
+     - in
+     - 1, 3, 2
+     - column select and output VC for this tile's output
+   * -
+     - ``credit_one``, ``credit_two``
+     - out
+     - 4, 4
+     - this output's credit counters at 1 or more, and at 2 or more
+   * -
+     - ``credit_one_in``, ``credit_two_in``
+     - in
+     - 32, 32
+     - the same levels of all eight outputs
+   * - Configuration
+     - ``cfg_cmd_valid``, ``cfg_cmd_vc``, ``cfg_cmd_data``
+     - out
+     - 1, 2, 96
+     - configuration head at a FIFO front (tile 0)
+   * -
+     - ``cfg_cmd_ready``
+     - in
+     - 1
+     - command taken
+   * -
+     - ``cfg_wr``, ``cfg_index``, ``cfg_wdata``
+     - in
+     - 1, 6, 28
+     - table write, the same in all tiles
+   * -
+     - ``cfg_rdata``
+     - out
+     - 28
+     - table row at ``cfg_index``, registered
+   * - Counter events
+     - ``event_rx_flit``, ``event_tx_flit``, ``event_drop``
+     - out
+     - 1 each
+     - one-cycle pulses
+   * -
+     - ``event_error``
+     - out
+     - 2
+     - bit 0 a link error on ``rx``, bit 1 an excess credit on ``tx``
+   * - Scan
+     - ``scan_en``
+     - in
+     - 1
+     - shift enable and clock gate test enable
+   * -
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - chains 4k to 4k+3 of tile k
+
+The link groups hold 276 pins and go on the outer long edge. The other
+1,337 pins go on the inner long edge.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 3:2 rectangle, long edge horizontal, sized so that its cells
+and taps fill 52% of the core on the final layout. Its area follows from its
+registers, which are scan flops of 0.3645 um2 each at full scan. The
+register count below is planned from the pipeline at ``DEPTH`` 6.
+
+======================================================  ===========  =====
+Registers                                               Unit         Bits
+======================================================  ===========  =====
+link input register                                     input_unit   133
+FIFO entries, 4 VCs x 6 entries x 130                   input_unit   3,120
+route stored with each entry, 24 x 7                    input_unit   168
+FIFO pointers, open packet, owned output VC, 4 x 16     input_unit   64
+spine register                                          input_unit   132
+switch and VC requests                                  input_unit   19
+credit return, ready, events, configuration command     input_unit   109
+RC1 stage                                               route_unit   46
+route table, 64 x 28                                    route_unit   1,792
+table read-back                                         route_unit   28
+column select                                           output_unit  6
+output register                                         output_unit  133
+credit counters, credit levels, link state              output_unit  21
+reset stage                                             port_tile    1
+total                                                                5,772
+======================================================  ===========  =====
+
+The registers take 5,772 x 0.3645 = 2,100 um2. The logic (FIFO read
+multiplexers, table read, the 7:1 column, the pick and the legality check)
+is about 9,000 cells at an average near 0.07 um2, or 650 um2, and the 89
+clock gates add 23 um2, so the tile holds about 2,800 um2 of cells after the
+scan swap. The clock tree and timing repair are taken to add 10%, which is
+corrected from the routed tile, so the core needs
+2,800 x 1.10 / 0.52 = 5,900 um2 and about 6,000 um2 with the taps. A 3:2
+rectangle of that area is sqrt(1.5 x 6,000) = 95 um wide and 63 um high.
+The floorplan script does the same sum on the synthesized netlist and
+rounds the height to whole rows of 0.27 um, with margins of 1.08 um at the
+sides and 1.35 um at the long edges. The tile grows with the RTL. The latest
+tile views at ``DEPTH`` 6 give a core of 98.28 x 64.26 um (6,315 um2) and a
+tile of 100.44 x 66.96 um, and the sizes below that depend on the tile are
+derived from these.
+
+The datapath is bit-sliced into 132 bands, one for each bit of the spine
+word (128 data bits, head, tail and the two VC bits). The pins of one bit of
+``rx`` and ``tx`` on the outer edge, and of ``spine_out`` and the seven
+``spine_in`` slots on the inner edge, share one band. Each bit's FIFO
+entries, read multiplexer, spine register, column and output register then
+lie on a straight line between the two edges. Band 0 is at the west end,
+beside the route table and the header bits. A 20 um gap at the middle of
+each long edge holds the control pins, so a band is
+(100.44 - 2 - 20) / 132 = 0.59 um wide. That holds 8 M3 and 6 M5 pin sites
+at every other track for the band's eight inner-edge pins.
+
+The link pins are on the outer long edge (south in the tile's own
+orientation) and the spine pins on the inner long edge (north). The
+allocator, credit, configuration, event, scan and reset pins are in the
+inner edge's middle gap, with ``clk`` at its centre, and the link control
+pins are in the outer edge's gap. Pins are on M3 and M5. Tile signals are
+routed on M2 to M6 and the tile's clock on M4 to M6.
+
+Top
+~~~
+
+Tiles 0 to 3 are placed west to east in the south row in orientation R0, and
+tiles 4 to 7 west to east in the north row in orientation MX, so every inner
+edge faces the spine and each band lies at the same x in all eight tiles.
+The top's own logic (allocators, configuration decoder, port counters, spine
+multiplexer, reset stages and port buffers) is placed in the spine, in the
+strips along the north and south die edges and in the west margin. The
+floorplan script reads the tile's outline and pins from its abstract, so a
+new tile changes the die without an edit.
+
+=====================  ==========  ==============================================
+Item                   um          Reason
+=====================  ==========  ==============================================
+south and north strip  5.40        port buffers, 20 rows
+tile rows              66.96 each  from the tile's abstract
+spine                  64.80       busiest cut, 240 rows
+west margin            15.12       clock trunk and west pin buffers, in rows of
+                                   14.04 um, the shortest that get taps
+channel                2.16        40 sites, free of rows
+east margin            5.40        edge clearance
+core margin            0.54        two rows inside the die
+=====================  ==========  ==============================================
+
+The die's width is the west margin, three tile pitches (tile and channel,
+102.60 um), one tile and the east margin, 428.76 um. Its height is the two
+strips, the two tile rows and the spine, 209.52 um.
+
+No signal crosses between two tiles of a row, because a tile has pins on its
+long edges only. The channel only keeps the tiles' obstructions apart, so
+that the router has clearance at each tile corner, and it is far under the
+12 um limit. Rows are cut 0.54 um from each tile and pieces under 14 um are
+removed, so no cell lands in a channel.
+
+Each tile has 276 link pins on its outer edge. Every link port of the top is
+placed on the die edge exactly over its tile pin, on the pin's layer, and
+its buffer is kept in the strip between them. A ``BUFx2`` (0.087 um2) with
+room for three hold buffers a port takes about 100 um2 of the 500 um2 of
+strip in front of a tile. ``clk`` is on M7 on the south edge, 7.56 um from
+the southwest corner. ``rst_n``, ``scan_en`` and the scan chains' pins are
+spread over the west edge on M4, beside the spine.
+
+The spine runs east to west between the rows. Its busiest cut is at the die
+centre, between tiles 1 and 2 and between tiles 5 and 6.
+
+=====================================================================  =====
+Wires across the cut                                                   Count
+=====================================================================  =====
+spine words, four tiles each way, 8 x 132                              1,056
+configuration response to tile 0                                       132
+allocator, column, read-back and event wires of four tiles, 4 x 60     240
+credit levels of all outputs                                           64
+table write (``cfg_wr``, ``cfg_index``, ``cfg_wdata``)                 35
+configuration command of tile 0                                        100
+total                                                                  1,627
+=====================================================================  =====
+
+=======================  =============  ====================================
+Layer                    Tracks per um  Usable
+=======================  =============  ====================================
+M4 (pitch 0.048 um)      20.8           70% after vias, 14.6
+M6 (pitch 0.064 um)      15.6           70% after 7% for straps and vias, 10.2
+=======================  =============  ====================================
+
+M2 is left to pin access, and M8 and M9 carry only the supplies. The cut
+needs 1,627 / 24.8 = 66 um by this count, which is within the accuracy of
+the 70% estimate, so the spine starts at 64.8 um (240 rows) and is resized
+from the congestion report of the top's global routing.
+
+The cells of ``u_vc_allocator``, ``u_switch_allocator`` and
+``u_config_decoder`` are fenced in an exclusive region at the die centre, in
+the middle of the spine's height, sized for 55% density and clear of the
+main run of spine words. The port counters stay outside it, since their
+paths are not part of the allocator loop. Each tile's allocator pins lie in
+the middle of its inner edge, about 32 um from the fence centre across the
+spine and up to about 155 um along it. At 0.55 ps/um, 190 um is what the
+loop's 100 ps each way allows, so the floorplan script stops if any tile's
+allocator pins are farther from the fence centre. Each um of tile width
+adds about 1.5 um to that distance. Top signals are routed on M2 to M7, and
+M8 and M9 carry power only.
+
+The first run of the top, on tile views of 98.82 x 65.88 um, fenced 379
+cells (111 um2) in 14.04 x 14.31 um, and its farthest tile allocator pin was
+186.4 um from the fence centre. The latest tile is 1.62 um wider, which
+brings the farthest pin to about 189 um, so the tile can grow by less than
+1 um more before the fence must move off the centre or the spine must
+narrow.
+
+Timing budgets
+--------------
+
+Every path is timed at SS, 0.63 V, 100 C with 30 ps setup uncertainty and
+8 ps hold uncertainty, and 5% OCV on cells and nets. Flops are LVT, and SLVT
+cells are used only where a path needs them, at most 32% of the cells at
+each level. Repeated wire on M6 and M7 is planned at 0.55 ps/um. OCV is
+counted on the data path and on about 600 ps of unshared clock. That is
+about 300 ps from the clock's root at the die centre to a register (100 ps
+of H-tree and about 200 ps in the tile, from the first run of the top), once
+for the launching and once for the capturing register.
+
+Allocator loop
+~~~~~~~~~~~~~~
+
+=============================================  ====  =====
+Part of the loop                               ps    Level
+=============================================  ====  =====
+clock to output and path to the tile pin       150   tile
+wire to the allocators, up to 190 um           100   top
+allocator, about ten gate levels               330   top
+wire back                                      100   top
+input path with the next pick, and setup       145   tile
+setup uncertainty                              30    both
+OCV, 5% of 825 ps of data and 600 ps of clock  70    both
+skew between tile clock pins                   30    top
+total                                          955
+spare, kept by the top                         45
+=============================================  ====  =====
+
+The loop depends on the VC pick being in the tile, on an allocator of about
+ten gate levels and on repeaters on M6 and M7. The tile's output share is
+150 ps because the routed tile needs that much: 81 ps of clock to output of
+an ``SDFHx1`` at SS, 35 ps for the buffer that sign-off asks for at every
+switching pin, and up to 32 ps of the registers' spread around the mean
+clock arrival that the budgets count from. The input share is 80 ps of
+logic and 25 ps of setup, with 40 ps added because the next pick is formed
+from the grant.
+
+Spine (ST2)
+~~~~~~~~~~~
+
+A word crosses from tile 0 to tile 7 in the worst case, three tile pitches
+(307.8 um) along the spine and 64.8 um across it, 373 um in all. The budget
+allows 450 um, which covers 21% of detour around the fence.
+
+=============================================  ====
+Part of the path                               ps
+=============================================  ====
+clock to output and path to the pin            150
+spine wire, 450 um                             250
+7:1 column and its select                      110
+setup                                          25
+setup uncertainty                              30
+OCV, 5% of 510 ps of data and 600 ps of clock  55
+skew between tile clock pins                   30
+total                                          650
+=============================================  ====
+
+ST2 leaves 350 ps.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, at both
+levels, so the two levels add up without a clock latency term. The router's
+link ports have 450 ps outside the die. The top adds its port buffer (25 ps)
+and the short wire from the strip to the tile pin (15 ps), so the tile's
+link ports carry 490 ps and the tile keeps 480 ps after uncertainty.
+
+The tile's outputs keep the loop's 150 ps, so their output delay is
+1000 - 30 - 150 = 820 ps. The grants keep 145 ps, so their input delay is
+1000 - 30 - 145 = 825 ps. ``spine_in`` and the other inputs that leave a
+register in the top or in another tile and cross at most the spine's length
+get 500 ps. That leaves the tile 470 ps for the column and setup (135 ps
+needed). On the top's side the 500 ps hold the launching tile's 150 ps, the
+spine wire's 250 ps and the skew and OCV of ST2, with 15 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Tile pins
+     - Input (ps)
+     - Output (ps)
+     - Tile's share (ps)
+   * - ``rx_*``, ``tx_*``
+     - 490
+     - 490
+     - 480
+   * - ``va_gnt``, ``sa_gnt``, ``xb_*``, ``cfg_cmd_ready``
+     - 825
+     -
+     - 145
+   * - ``spine_in``, ``credit_one_in``, ``credit_two_in``, ``cfg_wr``,
+       ``cfg_index``, ``cfg_wdata``, ``tile_id``, ``rst_n``, ``scan_en``,
+       ``scan_in``
+     - 500
+     -
+     - 470
+   * - every other output (``va_*``, ``sa_*``, ``spine_out``,
+       ``credit_one``, ``credit_two``, ``cfg_cmd_*``, ``cfg_rdata``,
+       ``event_*``, ``scan_out``)
+     -
+     - 820
+     - 150
+
+Every input is driven by a ``BUFx4`` cell and every output carries 5 fF, as
+at the router's pins. The hold side of every budget is 0 ps.
+
+Known misses
+~~~~~~~~~~~~
+
+Both ends of the allocator loop miss at present.
+
+* In the tile, the first synthesis at ``DEPTH`` 6 (``make port_tile-synth``)
+  estimates about 210 ps with setup for the path from ``sa_gnt`` to the
+  credit and pick registers of the input unit, against the 145 ps share.
+  The first placement (``make port_tile-place``) shows about -55 ps at these
+  endpoints.
+* In the top's first run, after clock tree synthesis, the loop misses by up
+  to 117 ps (``va_gnt`` of tile 0, launched in tile 1). Of that path's
+  1,476 ps, the tile's clock and output take 316 ps, the VC allocator about
+  12 gate levels and 560 ps, and four repeaters about 180 ps between the
+  fence and the farthest tile. The fence is already at the centre, so the
+  loop needs a shallower VC allocator or faster cells in the fence. The
+  top's SLVT share in that run was 5%, far under 32%.
+
+Clocking
+--------
+
+``clk`` enters at the router's southwest corner. A trunk runs from it up
+the west margin to the spine's centre line and east along the spine to the
+root buffer at the die centre. From the root a balanced H-tree on M6 and M7
+reaches the eight tile clock pins at the middle of each inner edge. A fourth
+branch at the root, the tap, feeds a tree built by the clock tree tool for
+the top's own registers and clock gates.
+
+======  ===============  ==================================================
+Level   Buffers          Drives
+======  ===============  ==================================================
+trunk   ``BUFx16f``, 3   100 um segments, about 305 um from ``clk`` to the
+                         root
+root    ``BUFx24``       two branches one tile pitch away, and the tap
+branch  ``BUFx16f``, 2   two leaves half a tile pitch away
+leaf    ``BUFx12f``, 4   one tile below and one above, 32.4 um each
+tap     ``BUFx12f``      the top's register tree, delayed to match
+======  ===============  ==================================================
+
+The trunk and H-tree nets carry a non-default rule of twice the width and
+spacing on M6 and M7 and are kept as built. Every path from the root to a
+tile pin has the same buffers and lengths, so the tile clock pins can meet
+30 ps. The top's registers are delayed by buffers ahead of the tap until
+they arrive with the tile pins plus the tile's own insertion delay, because
+the skew limit covers the registers of both levels. The gated counter
+registers are tapped apart from the other top registers, because the tree
+tool does not balance a gated branch against a free one.
+
+================================================  ===========
+Limit                                             ps
+================================================  ===========
+insertion delay, every register of both levels    600 at most
+skew, every register of both levels               100 at most
+skew between the eight tile clock pins            30 at most
+================================================  ===========
+
+Insertion and skew are measured on the flat design. The 30 ps between tile
+clock pins comes from the allocator loop and leaves 70 ps of skew inside a
+tile.
+
+The first run of the top gave these figures at SS, with placement wires.
+A trunk stage took about 65 ps per 100 um, and the root's input was reached
+at about 210 ps.
+
+==========================================  ==================
+Item                                        ps
+==========================================  ==================
+tile clock pins                             309, within 2.8
+tile's own insertion delay                  185 to 234
+tile registers, expected                    494 to 543
+top registers, after two delay buffers      within 20 of the
+                                            target
+==========================================  ==================
+
+That leaves about 55 ps of the 600 ps limit. Timed flat on that run's own
+extraction, every register of both levels was clocked between 436 and
+492 ps, a skew of 56 ps, with the tile clock pins within 4 ps. These are
+estimates until the flat checks run on the final layout.
+
+The stock clock estimate gives about 730 ps, which is why the trunk and
+H-tree are built by hand on M6 and M7. The stock settings price every clock
+wire at the platform's default clock RC (51 ohm/um and 0.145 fF/um), more
+than four times the resistance of M6 and M7 (12 to 13 ohm/um). Repeated wire
+delay grows with the square root of the product of resistance and
+capacitance per um, so each um of the 490 um from the corner to a tile pin
+costs about 1.9 times as much as on M6 and M7, and the total passes the
+limit. The flow's clock wire estimate is therefore set to M6.
+
+Reset
+-----
+
+``rst_n`` is registered once in the top. That register drives every tile's
+``rst_n`` and a second top register, and the tile registers it once more, so
+the tiles and the top's own logic enter and leave reset at the same edge,
+two cycles after ``rst_n`` changes. The pipeline delays the reset without
+shortening it, so ``rst_n`` held low for the minimum of 4 cycles keeps the
+logic in reset for 4 cycles. Every flop has a synchronous reset or none,
+because the kit's scan flops have no asynchronous reset. The first edge in
+reset clears every register, the gated ones included. Each clock gate's
+enable is forced open by the reset and its latch takes that enable in the
+low phase before the edge, so the gated registers (FIFO payload, table rows,
+the output register's payload and the counters) are written with zeros at
+that edge. The second cycle in reset keeps the cleared outputs on the pins
+for a full cycle while the logic is still in reset. Valid bits are never
+behind a clock gate.
+
+A reset empties the FIFOs, closes open packets, frees output VCs, clears
+the tables and the counters and sets every credit counter to ``DEPTH``. An
+unconfigured router therefore drops traffic rather than misroutes it, and no
+traffic survives a reset into scan. ``rx_ready`` on every link is 0 in
+reset and rises within 6 cycles after ``rst_n`` rises. A router reset is a
+reset of all its links. Each partner sees its ``tx_ready`` fall, flushes
+that input, restores its credits and closes its open packets. Test inputs for
+these cases start from a random state and hold ``rst_n`` low for exactly 4
+cycles.
+
+Test
+----
+
+The router has full scan at both levels and two modes.
+
+========  ===============  ===========  ==========================================
+Mode      ``clk`` period   ``scan_en``  Use
+========  ===============  ===========  ==========================================
+func      1.000 ns         0            functional operation
+shift     10.000 ns        1            scan shift at 100 MHz, set by case analysis
+========  ===============  ===========  ==========================================
+
+There are 36 chains. Chains 4k to 4k+3 run through tile k and chains 32 to
+35 through the top's own logic. The flops are replaced by scan flops after
+the floorplan, and the chains are stitched by location after a first global
+placement. The top's flops are cut into four columns of equal count, west to
+east, and each column is walked in bands of four rows.
+
+=====================  ================  ==================================
+Chains                 Flops per chain   Run
+=====================  ================  ==================================
+tile, 4 per tile       1,467 and 1,468   stitch stage of the tile
+                                         (``make port_tile-stitch``)
+top, 4                 351 and 352       first run of the top
+=====================  ================  ==================================
+
+The tile chains set the shift length, so a full load takes 1,468 shift
+cycles, 14.7 us at 100 MHz. Every clock gate (``ICGx1`` in the
+``clock_gate`` wrapper) takes ``scan_en`` as its test enable, so gated
+registers shift. The gates cover each FIFO entry, each table row, the
+output register's payload and the counters.
+
+Power grid
+----------
+
+The package's bumps lie on a 50 um grid whose first bump is at (25, 25) um
+from the die's lower-left corner. A bump whose column and row indices add up
+to an even number is VDD, and one whose sum is odd is VSS. On the first
+run's die (422.28 x 207.36 um) the array holds 8 columns and 4 rows, 16
+bumps of each rail. The latest tile makes the die 428.76 um wide, which
+reaches a ninth column at x = 425 um, 3.76 um from the east edge, where an
+assumed 16 um pad would overhang the die. Whether that column is used must
+be settled with the package.
+
+The top's grid runs from the bumps on M9 through M8 and M7 down to the
+tiles' M6 straps, which are the tiles' supply pins, and down to M1 under
+the top's own cells. Inside the tile, cells draw current from the M1 and M2
+rails under every row. The rails feed vertical M5 straps through via stacks
+at every crossing, and the M5 straps feed the horizontal M6 straps.
+
+Top grid
+~~~~~~~~
+
+=====  ==========  ========  =========  ===============  =====
+Layer  Direction   Width um  Pitch um   Where            Share
+=====  ==========  ========  =========  ===============  =====
+M9     vertical    1.60      12.5 pair  whole die        25.6%
+M8     horizontal  1.60      12.5 pair  whole die        25.6%
+M7     vertical    0.544     10.8 pair  whole die        10.1%
+M6     horizontal  0.288     10.8 pair  top cells only   5.3%
+M5     vertical    0.120     10.8 pair  top cells only   2.2%
+M1/M2  rails       0.018     row        top cells only
+=====  ==========  ========  =========  ===============  =====
+
+A pair is one VDD and one VSS strap in each pitch, and the share counts both
+rails. On M8 and M9 the pairs are placed so that a VDD strap lies 3.125 um
+before each bump column or row and a VSS strap 3.125 um after it. Each
+bump's pad then covers a strap of its own net on both layers, whichever rail
+the bump is.
+
+==========  ===================  =========  ======
+Cut         Crossing (um)        Cut pitch  Array
+==========  ===================  =========  ======
+V8 (M8-M9)  1.60 x 1.60          0.114 um   14 x 14
+V7 (M7-M8)  0.544 x 1.60         default    21 x 7
+V6 (M6-M7)  0.288 x 0.544        0.078 um   4 x 7
+V5 (M5-M6)  0.120 x 0.288        default    1 x 2
+==========  ===================  =========  ======
+
+The V6 and V8 cut pitches are wider than the grid generator's default,
+which breaks the kit's via spacing. The via arrays above are from the power
+grid of the first run of the top. Each bump is fed as points on the M9 straps of its
+own net under an assumed pad of 16 um, at the bump centre and 8 um to either
+side. The pad size is an assumption until the package drawing gives it.
+
+Tile grid
+~~~~~~~~~
+
+=====  ==============  ========  ========  =============================
+Layer  Use             Width um  Pitch um  Offset um
+=====  ==============  ========  ========  =============================
+M1     rails           0.018     row       follows the rows
+M2     rails           0.018     row       follows the rows
+M5     straps          0.120     5.4       2.7, VSS 0.192 beyond VDD
+M6     straps, pins    0.288     10.8      2.7, VSS 0.384 beyond VDD
+=====  ==============  ========  ========  =============================
+
+Each pitch holds one VDD and one VSS strap. Vias join M1 to M2, M2 to M5 and
+M5 to M6 wherever straps of one net cross.
+
+Drop budget
+~~~~~~~~~~~
+
+The IR limit is 3% per rail at 1.25 times the power of the peak workload.
+Drop scales with current, so that is 3% / 1.25 = 2.4% at the workload's
+power. The two levels' drops add, so the limit is shared out between them.
+Sign-off takes the power at the typical corner (0.70 V), and each level is
+held to its own share.
+
+=====  =======================  ==========
+Level  Share at workload power  At 0.70 V
+=====  =======================  ==========
+tile   1.0%                     7.0 mV
+top    1.4%                     9.8 mV
+total  2.4%                     16.8 mV
+=====  =======================  ==========
+
+The peak workload is the testbench's link-rate run (``+test=workload``)
+with random payload on all eight ports, whose activity also sets the power.
+
+Tile grid sizing
+~~~~~~~~~~~~~~~~
+
+A vectorless power report on the first placed tile at ``DEPTH`` 6 gives
+12.4 mW at TT with an input activity of 0.4 and 18.0 mW at 0.8, before the
+clock tree. The grid is sized for 18.0 mW, which leaves room for the tree
+and for payload that toggles more than random data.
+
+=============================  ===========
+Figure                         Value
+=============================  ===========
+power, sized for               18.0 mW
+current per rail at 0.70 V     25.7 mA
+core area                      6,315 um2
+current density J              4.07 uA/um2
+=============================  ===========
+
+The drop along the path uses the sheet and cut resistances that sign-off
+uses for ASAP7 (M2 0.832, M5 0.463 and M6 0.380 ohm a square, V1 to V3 17.2
+and V4 and V5 11.8 ohm a cut). The M1 rails are left out, which overstates
+the rail drop.
+
+==============================  ===========================================  =====
+Part                            Estimate                                     mV
+==============================  ===========================================  =====
+M2 rail between M5 straps       J x 0.54 um x 46.2 ohm/um x (5.4 um)^2 / 8   0.37
+M5 strap between M6 straps      J x 5.4 um x 3.86 ohm/um x (10.8 um)^2 / 8   1.24
+via stack M1 to M5, one cut     J x 5.4 um x 0.54 um x 63.4 ohm              0.75
+vias M5 to M6, about 8 cuts     J x 5.4 um x 10.8 um x 1.5 ohm               0.36
+total                                                                        2.72
+==============================  ===========================================  =====
+
+The total is 0.39% of the supply against the tile's 1.0%, a factor of 2.6
+at the sizing power. The M6 straps are the sources in the tile's own
+sign-off, so the drop in the top's M7 to M9 belongs to the top's share.
+
+The straps take about 7% of the M5 tracks (two 0.12 um straps with their
+spacing in every 5.4 um) and about 7% of the M6 tracks (two 0.288 um straps
+in every 10.8 um). Each M2 to M5 via stack also blocks the M3 and M4 tracks
+under the M5 straps. An M5 pitch of 2.7 um would halve the strap drop but
+double the M5 and M3 cost where the spine pins and the crossbar columns
+need the tracks. A pitch of 10.8 um would bring the total to about 6.2 mV,
+too close to the limit.
+
+Top grid sizing
+~~~~~~~~~~~~~~~
+
+Until the workload gives the power, the top is sized for 1.6 W/mm2, which
+is 140 mW on the first run's die and 175 mW at 1.25 times, or 250 mA a rail
+and 15.6 mA a bump. Each bump feeds a checkerboard cell of 5,000 um2, taken as a
+disc of radius b = 40 um around a pad of radius a = 8 um. M8 and M9 at
+0.36 ohm a square and 12.8% per rail spread at 2.8 ohm a square in each
+direction. For a uniform load the spreading drop is
+I R / (2 pi) (ln(b/a) - (1 - a^2/b^2) / 2), which is 7.9 mV at 1.25 times.
+The M7 straps carry each 10.8 x 12.5 um piece (0.39 mA) at most 6.25 um to
+an M8 strap, about 0.9 mV, and the via arrays add under 0.5 mV. The top's
+drop at 1.25 times is then about 9.3 mV (1.3%), against its share of 1.75%
+(12.3 mV).
+
+These figures are hand estimates. The static drop of the routed tile and
+top at the workload's activity comes from the power and IR checks of
+sign-off, which have not been run.
+
+Throughput
+----------
+
+The router must accept 0.78 flits per port per cycle on the workload. The
+testbench reports this as ``FIGURE accepted_ppm``, and the limit is 780,000.
+Each input's link has 781 slots in every 1000-cycle frame, spread evenly,
+and one flit is offered in each slot into one of four per-VC queues in front
+of the link. In each slot the upstream sends one flit from a queue that has
+a flit and a credit, round-robin over the VCs. A credit pulse on
+``rx_credit`` in cycle c can carry a flit on ``rx`` in cycle c + 4, as an
+upstream router's output would. Packets are 1 to 8 flits long, their output
+is uniform over the seven other ports and their VC uniform over the four
+(chosen per flow on the host port). Host packets carry ``hops`` 0. A fabric
+input's ``hops`` is drawn from 1 to 3 for a fabric output and from 1 to 4
+for the host output. The link has no spare slots, so a slot in which no
+queued VC has a credit is lost, and an input that keeps up loses fewer than
+one slot in 1000 cycles.
+
+Cycle model
+~~~~~~~~~~~
+
+A cycle model of the pipeline (``make model-cycle``) compares three
+switch allocation designs that fit the one-cycle loop: the plain
+input-first pick, the pick steered away from the output lost in the
+previous cycle, and speculation, in which a head may request the switch in
+the cycle of its VC allocation. It follows the pipeline above cycle by
+cycle, with receivers that return each credit 4 cycles after the flit is on
+``tx``. On every grant it checks that the flit is in its FIFO, that its VC
+owns the output VC and has a credit, and that packets stay whole on each
+output VC, and it stops on any violation. It has no configuration traffic,
+drops, link errors, ready levels or reset.
+
+The table gives the results of ``make model-cycle`` (400 frames after 20
+frames of warm-up, mean of three seeds). The saturated run has traffic
+queued on every input in every cycle. Latencies are for one packet in an
+idle router.
+
+=================  =====  ============  ==============  ============  ============
+Design             DEPTH  Accepted ppm  Saturation ppm  Head latency  Body latency
+=================  =====  ============  ==============  ============  ============
+plain pick         3      593,571       604,204         7             5
+plain pick         4      622,942       626,609         7             5
+plain pick         5      632,475       632,044         7             5
+plain pick         6      635,493       634,669         7             5
+steered pick       3      584,366       593,159         7             5
+steered pick       4      613,992       618,318         7             5
+steered pick       5      623,712       623,262         7             5
+steered pick       6      627,267       624,163         7             5
+speculative        3      601,962       611,926         5             5
+speculative        4      632,582       636,390         5             5
+speculative        5      643,288       644,457         5             5
+speculative        6      647,079       646,756         5             5
+=================  =====  ============  ==============  ============  ============
+
+No design reaches 780,000. Every run was offered 781,000 ppm, and the
+backlog grew in every run (450,169 flits over all inputs at the end of the
+best one). The saturated figures match the link-rate figures, so the router
+and not the test sets the limit. With an upstream that sends one cycle after
+the credit pulse every figure rises by 559 to 14,065 ppm, to 648,574 ppm at
+best.
+
+Cause of the shortfall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loss is head-of-line blocking in the four FIFOs of each input. In the
+speculative design at ``DEPTH`` 6 an input VC spends 48.3% of its cycles
+with a head that waits for its output VC, and 50.8% with a packet that owns
+its output VC and could request the switch. Each input therefore shows the
+allocator about two candidate outputs, and two random candidates per input
+can't keep eight outputs busy. A packet holds its output VC for 14.3 cycles
+on average while it sends 4.5 flits, and the heads behind it wait.
+
+To find which limit matters, the model was also run with changes that the
+design does not allow (seed 1, 200 frames).
+
+=======================================================  =====  ============
+Run                                                      DEPTH  Accepted ppm
+=======================================================  =====  ============
+speculative, as designed                                 6      647,578
+speculative                                              16     649,925
+request-grant-accept over all four VCs, one iteration    6      626,870
+request-grant-accept over all four VCs, four iterations  6      680,139
+the same, with any free output VC at or above ``hops``   6      684,984
+plain pick, one input alone and seven idle               4      780,575
+=======================================================  =====  ============
+
+Deeper FIFOs and a free choice of output VC change little, and even a
+matching that no one-cycle loop can compute stays far below 780,000. One
+input alone keeps up, so the link, the credit loop and ``DEPTH`` can carry
+the rate, and the loss comes from contention between inputs. Reaching
+780,000 needs more candidates per input, for example more VCs or queues per
+output at each input. That is a change of the architecture, not of the
+allocator. The test is also strict at lower loads. With 500 slots per frame
+the speculative design at ``DEPTH`` 6 accepts 491,733 ppm, because a slot is
+lost whenever the few VCs that hold queued traffic are out of credit.
+
+The miss stands on the pending list with the model's figure until the
+testbench measures the RTL, whose ``FIGURE accepted_ppm`` must then be
+compared with this table.
+
+Choice of design
+~~~~~~~~~~~~~~~~
+
+The speculative design accepts the most at every ``DEPTH`` (1.8% more than
+the plain pick at ``DEPTH`` 6) and cuts the uncontended head latency from 7
+to 5 cycles. It holds only with these rules:
+
+* The tile registers the speculative request at the edge that registers
+  ``va_req``, for the same VC, and only when no VC that owns an output VC is
+  eligible.
+* Each output's arbiter ranks non-speculative requests above speculative
+  ones. With one rank the design loses about 47,000 ppm to grants that are
+  then cancelled.
+* A speculative grant counts only if the same head's VC allocation succeeds
+  in that cycle and the output VC shows a credit. A cancelled grant doesn't
+  move the pointer and sends nothing.
+* A packet whose speculative grant counts owns its output VC at that edge,
+  and its next flit may be picked in the same cycle.
+
+Without the second rank the model found a hazard. A cancelled grant leaves
+the pointer where it is, so a head that waits for a busy output VC wins the
+output every cycle, the packet that holds that VC never gets the switch and
+the output stops. The model accepted nothing in that case.
+
+The second rank and the cancel gate add about two gate levels after the
+allocator's two arbiters. Synthesis of ``switch_allocator`` alone at SS
+under the loop budget must show that the 330 ps still hold before the RTL
+takes this design, and the top's first run already misses the loop (see
+Known misses). The RTL has the plain pick at present, which loses
+11,600 ppm at ``DEPTH`` 6 against the speculative design and keeps the head
+latency at 7 cycles, as the pipeline above and the interface specify. If the
+speculative design goes in, the head latency of 5 cycles must be written
+into *Essexite-RTR interface*, section Latency.
+
+Steered pick
+~~~~~~~~~~~~
+
+The steered pick accepts less than the plain pick at every ``DEPTH``, and
+the model does not show why. A likely reason is that a tile that turns to
+another output gives up the priority that the round-robin pointer has just
+moved toward it.
+
+It can also starve an input. Inputs A, B and C (ports 1, 2 and 3) are in
+that round-robin order at output X (port 4). B and C send only to X, and A
+sends to X and to Y (port 5). A requests Y when B wins X, and requests X in
+the next cycle together with B and C, when the pointer stands at C. A loses,
+so it turns to Y, and its turn at X passes to B. The model reproduces the
+pattern, and A gets none of X in 2000 cycles. With the fix, which lets a VC
+be steered away once after a loss and then holds its request until it is
+granted, A gets 400 flits at X in 2000 cycles against 800 each for B and C.
+The plain and speculative picks give A 666 flits at X. ``make model-cycle``
+fails if the steered pick without the fix does not starve A, or if any
+other design does.
+
+Route tables of the pod
+-----------------------
+
+The pod of 50 routers of degree 7 and diameter 2 is the Hoffman-Singleton
+graph. The fabric study (``make model-fabric``) builds it from five
+pentagons and five pentagrams (vertex j of pentagon h joined to vertex
+``h*i + j`` mod 5 of pentagram i) and checks degree 7, diameter 2 and girth 5
+before it writes any table. Port 0 is the host port, and ports 1 to 7 lead
+to the neighbours in ascending router number.
+
+A packet on hop n uses VC n-1 and takes at most four fabric hops, so routes
+can't deadlock. The distance in each candidate counts the fabric hops that
+remain after this one on the shortest path from the neighbour that does not
+come back over the link just taken. The plain shortest distance is not safe.
+In a pod of diameter 2, a detour from router A toward a destination D next
+to A goes through a neighbour N whose only 2-hop path to D leads back
+through A. With ``hops`` 1 at A the check 1 + 1 + 2 <= 4 passes. At N the
+hop back to A is the arrival port and every other path needs 3 more hops,
+so N drops the packet and every later packet of the flow. The distance
+above counts that detour as 3, so A takes it only with ``hops`` 0.
+
+For each router and destination the study ranks the minimal next hop first
+and fills the other three ranks with the neighbours of lowest distance, with
+ties spread over the ports. The proposed weights are 3 for the minimal hop
+and 1 for each detour. Because the graph has girth 5 the distances take few
+values.
+
+=======================  ===========  ===============================
+Destination              Minimal hop  Detour distance
+=======================  ===========  ===============================
+next to the router       0            3 (2 by the plain distance)
+two hops away            1            2
+=======================  ===========  ===============================
+
+A detour to a neighbouring destination is therefore legal only at the
+source router, and a detour to a destination two hops away only with
+``hops`` 0 or 1.
+
+The study walks every source router, every destination other than the
+source and every one of the 256 hash values ``x``, hop by hop, with the
+legality check and the weighted pick of the interface specification and the
+hop count raised on every fabric hop. A walk ends as delivered (port 0 at
+the destination), dropped, a loop or misrouted. It repeats the walks for
+several weight rules. The table gives the results of ``make model-fabric``
+(627,200 walks per rule). The 4-hop share is taken over the delivered flows.
+
+===========================  =======================  ================  =========  ============
+Distance                     Weights                  Drops             4-hop      Mean hops
+===========================  =======================  ================  =========  ============
+without the link just taken  proposed                 0                 45.1%      2.880
+without the link just taken  rank 1 only              0                 20.1%      2.343
+without the link just taken  all 1                    0                 70.9%      3.423
+without the link just taken  random, four tables      0                 67 to 68%  3.38 to 3.40
+without the link just taken  detours on even routers  12,337            10.5%      2.231
+plain shortest               proposed                 0                 45.1%      2.880
+plain shortest               rank 1 only              0                 20.1%      2.343
+plain shortest               all 1                    0                 70.9%      3.423
+plain shortest               random, four tables      19,638 to 23,175  69 to 71%  3.43 to 3.45
+===========================  =======================  ================  =========  ============
+
+No walk loops or is misrouted. With the plain distance and the first random
+table, the first failure is the case above (source 0, destination 2,
+``x`` = 37). Router 1 takes the detour to router 36 with ``hops`` 1, and
+router 36 has only the way back to router 1 within reach.
+
+The plain distance passes with the proposed and with equal weights because
+every router hashes the same label. Where two entries have the same shape a
+flow takes the same rank at both, so a flow that takes the minimal hop at
+its source takes it again next to the destination. The fault shows only
+where the entries along a path carry different weights, so route tables
+must be verified with weights that differ between routers, and the
+testbench's pod tables do the same.
+
+The same correlation makes detours compound. A flow that takes a detour at
+its source takes another at its second router where that is legal, so with
+the proposed weights 45.1% of the flows use four hops and the mean path is
+2.880 hops, against 1.857 for minimal routing.
+
+The row with detours on even routers only shows a second rule. If some
+routers enable detours and others don't, a packet can reach a router whose
+only enabled candidate is the arrival port (source 0, destination 1,
+``x`` = 171, through router 45). The tables must therefore follow these
+rules, which the router does not check:
+
+* The entry for the router's own address has port 0 as its only enabled
+  candidate.
+* In every other entry the candidates are ranked by distance, lowest
+  first, and a neighbour whose distance would be above 3 is not listed.
+* If any entry of the pod enables a candidate after the first, every entry
+  for another router enables its first two candidates.
+
+With such tables, a packet from a host for another router reaches that
+router's host port within 4 fabric hops, and no router finds no legal
+candidate for it. A router that sends a packet to neighbour n with distance
+d has checked h + 1 + d <= 4, and the path that d counts leaves n over
+another link, so n's entry holds an enabled candidate other than the
+arrival port with a distance of at most d - 1.
+
+``make model-fabric`` requires the specified distance with the ranked weight
+rules to deliver every flow, and the plain distance and the mixed weights to
+drop. The study covers the pod with every link up. Tables for a pod with a
+failed link, and the load that the weights put on each link, were not
+studied.
+
+Protocol models
+---------------
+
+Two Murphi models (``make model``) check the link protocol and the
+allocation pipeline at the smallest size at which requests collide. Their
+results are not yet in.
+
+Size
+----
+
+``DEPTH`` is 6, the largest value that the requirements allow, because the
+planned units fall short of the estimated 22,500 cells a tile even there,
+and the cycle model gains 12,500 to 14,500 ppm from ``DEPTH`` 4 to 6 without
+reaching the limit at any depth. Nothing is padded to reach a count.
+
+=========================  ========  ================
+Cells                      Planned   Measured
+=========================  ========  ================
+tile, each of eight        22,500    not yet measured
+top's own logic            15,000    not yet measured
+unique                     37,500    not yet measured
+placed instances           195,000   not yet measured
+=========================  ========  ================
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Used here for
+   * - first synthesis of the tile at ``DEPTH`` 6 (``make port_tile-synth``)
+     - loop input path estimate
+   * - tile floorplan to placement (``make port_tile-floorplan`` to
+       ``make port_tile-place``)
+     - outline, chains, placement slack, power estimate
+   * - first run of the top on the tile's views, through routing
+     - fence, allocator reach, loop miss, clock figures, via arrays, top
+       chains
+   * - ``make model-cycle`` (71 s on two threads)
+     - throughput, choice of allocation design, starvation case
+   * - ``make model-fabric``
+     - route table rules and distances
+
+The first run of the top routed with no violations, and the scan shift and
+the four-state reset simulations passed on its netlists and on the tile's
+routed netlist. Its clock and timing figures rest on placement wires and
+its own extraction, so they are estimates. Fill, the GDS merge, sign-off at
+either level and the flat timing, clock and IR checks on the final layout
+have not been run, so no timing, IR or physical figure here is signed off.
+The Murphi models have not reported yet, and the testbench has not been run
+on the RTL for any figure here. Every other figure in this plan is a
+planning estimate or a derivation from the requirements.
