@@ -10,13 +10,13 @@ $(CI_OUT)/synth/router/synth.v: $(ROUTER_RTL) constraints/router.sdc tools/synth
 ci-router-synth: $(CI_OUT)/synth/router/synth.v
 
 # Hold the placed tile to its floorplan, pins, layers and chains
-ci-floorplan-check: $(TILE_FLOW)/stitch.odb
-	CHECK_LEVEL=port_tile CHECK_STAGE=placed CHECK_DEF=$(TILE_FLOW)/stitch.def \
+ci-floorplan-check: $(BUILD)/flow/port_tile/stitch.odb
+	CHECK_LEVEL=port_tile CHECK_STAGE=placed CHECK_DEF=$(BUILD)/flow/port_tile/stitch.def \
 	  $(ROUTER_TCL) scripts/floorplan_check.tcl
 
 # Early sign-off of each level
-ci-early-port_tile: $(TILE_FLOW)/stitch.odb
-	signoff run signoff/port_tile.toml --early $(TILE_FLOW)/stitch.def --out $(CI_OUT)/port_tile.early
+ci-early-port_tile: $(BUILD)/flow/port_tile/stitch.odb
+	signoff run signoff/port_tile.toml --early $(BUILD)/flow/port_tile/stitch.def --out $(CI_OUT)/port_tile.early
 
 ci-early-router: $(CI_OUT)/synth/router/synth.v
 	signoff run signoff/router.toml --early $< -D tile_views=$(CI_OUT)/no_views --out $(CI_OUT)/router.early
