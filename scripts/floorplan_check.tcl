@@ -179,6 +179,82 @@ if {$level eq "port_tile"} {
     }
 }
 
+# check the flow's signal layers against the level's top layer
+set layer_file [setting CHECK_LAYERS ""]
+if {$layer_file ne ""} {
+    set text [read [open [need_file $layer_file]]]
+    if {![regexp {set_routing_layers\s+-signal\s+(M\d)-(M\d)} $text -> low high]} {
+        fail "$layer_file sets no signal layers"
+    } elseif {[lsearch $layer_order $high] > [lsearch $layer_order $top_layer]} {
+        fail "signal layers in $layer_file reach $high, above $top_layer"
+    } else {
+        puts "floorplan: flow routes signals on $low to $high"
+    }
+}
+
+# trace the scan chains from scan_in to scan_out, through buffers
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# find the next scan input or the chain's port behind a net, through up to
+# four buffers; returns {kind object} with kind flop, port or none
+proc next_link {net port depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
+    }
+    if {$depth < 4} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set found [next_link [output_net $inst] $port [expr {$depth + 1}]]
+            if {[lindex $found 0] ne "none"} { return $found }
+        }
+    }
+    return [list none {}]
+}
+set chain_count [setting CHECK_CHAINS 0]
+if {$chain_count > 0} {
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} { incr scan_flops; continue }
+        if {[string match DFF* $master] || [string match ASYNC_DFF* $master]} { fail "flop [$inst getName] ($master) is not a scan flop" }
+    }
+    set on_chains 0
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set bterm [$block findBTerm "scan_in\[$k\]"]
+        if {$bterm eq "NULL"} { fail "no port scan_in\[$k\]"; continue }
+        set net [$bterm getNet]
+        set length 0
+        set ended 0
+        while {$net ne "NULL" && $length <= $scan_flops} {
+            lassign [next_link $net "scan_out\[$k\]" 0] kind object
+            if {$kind eq "port"} {
+                set ended 1
+                break
+            }
+            if {$kind eq "none"} break
+            incr length
+            set net [output_net $object]
+        }
+        if {!$ended} { fail "chain $k from scan_in\[$k\] stops after $length flops before scan_out\[$k\]" }
+        puts "floorplan: chain $k holds $length flops"
+        incr on_chains $length
+    }
+    puts [format "FIGURE %s_chain_flops %d of %d" $level $on_chains $scan_flops]
+    if {$on_chains != $scan_flops} { fail "$on_chains of $scan_flops scan flops lie on the chains" }
+}
+
 if {$failures > 0} {
     puts "FAIL: $failures floorplan faults in $level"
     exit 1
