@@ -21,10 +21,16 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode holds every scan mux and clock gate test pin open. In func mode
-# scan_en stays free, so the shift paths are timed and hold-repaired in the flow.
+# Scan enable
 if {$mode eq "shift"} {
+  # Hold scan_en at 1 in shift mode, because the chains only shift there and
+  # every scan mux and clock gate test pin is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Hold scan_en at 0 in func mode, where every scan mux passes functional
+  # data. Its 450 ps input delay into the scan muxes and clock gates is then
+  # no functional path.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # On-chip variation

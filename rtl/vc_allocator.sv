@@ -30,6 +30,7 @@ module vc_allocator
   // tiles in port order and 7 is the response on output 0.
   localparam int SLOTS = PORTS - 1;
   localparam int RESPONSE = PORTS - 1;
+  localparam int TARGETS = PORTS * VCS;
 
   logic [PORTS-1:0][VCS-1:0]            busy;
   logic [PORTS-1:0][VCS-1:0]            released;
@@ -38,12 +39,38 @@ module vc_allocator
   logic [PORTS-1:0][VCS-1:0][SLOTS-1:1] ahead;
   logic [VCS-1:0]                       response_ahead;
 
+  // terms from the state, per tile and output VC
+  logic [PORTS-1:0][TARGETS-1:0]               free_for;
+  logic [PORTS-1:0][PORTS-1:0][TARGETS-1:0]    beats;
+  logic [PORTS-1:0][VCS-1:0]                   response_beats;
+
+  // terms from the requests
+  logic [PORTS-1:0][4:0]                target;
+  logic [PORTS-1:0][PORTS-1:0]          same;
+  logic [PORTS-1:0]                     response_same;
+  logic [PORTS-1:0]                     beaten;
+
   function automatic int tile_at(input int port, input int slot);
     return (slot < port) ? slot : slot + 1;
   endfunction
 
-  // Pick the first request at or after the pointer, in the same flat form as
-  // the switch allocator.
+  function automatic int slot_of(input int port, input int tile);
+    return (tile < port) ? tile : tile - 1;
+  endfunction
+
+  // Position m blocks position j when it comes first from the pointer on
+  function automatic logic blocks(
+    input logic [PORTS-1:0] priority_mask,
+    input int m,
+    input int j
+  );
+    if (m < j) begin
+      return priority_mask[m] | ~priority_mask[j];
+    end
+    return priority_mask[m] & ~priority_mask[j];
+  endfunction
+
+  // Pick the first request at or after the pointer
   function automatic logic [PORTS-1:0] round_robin(
     input logic [PORTS-1:0] requests,
     input logic [PORTS-1:0] priority_mask
@@ -61,6 +88,63 @@ module vc_allocator
     return grants;
   endfunction
 
+  // tabulate, for each tile and output VC, whether it is free and who beats the tile
+  always_comb begin
+    free_for = '0;
+    beats = '0;
+    response_beats = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (p != i) begin
+            free_for[i][p*VCS+v] = ~busy[p][v];
+            for (int k = 0; k < PORTS; k++) begin
+              if (k != i && k != p) begin
+                beats[i][k][p*VCS+v] = blocks({(p == 0) & response_ahead[v], ahead[p][v], 1'b0}, slot_of(p, k), slot_of(p, i));
+              end
+            end
+          end
+        end
+      end
+      if (i != 0) begin
+        for (int v = 0; v < VCS; v++) begin
+          response_beats[i][v] = blocks({response_ahead[v], ahead[0][v], 1'b0}, RESPONSE, slot_of(0, i));
+        end
+      end
+    end
+  end
+
+  // compare each pair of requests
+  always_comb begin
+    same = '0;
+    response_same = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      target[i] = {va_port[i], va_vc[i]};
+      for (int k = 0; k < PORTS; k++) begin
+        if (k != i) begin
+          same[i][k] = va_req[k] & ({va_port[k], va_vc[k]} == {va_port[i], va_vc[i]});
+        end
+      end
+      response_same[i] = response_req & (va_port[i] == 3'd0) & (va_vc[i] == response_vc);
+    end
+  end
+
+  // Grant a tile whose output VC is free and that no other request for it
+  // beats. Each tile asks for one output VC, so the grant compares pairs of
+  // requests and looks up the pointer by the tile's own request, instead of
+  // gathering the grants of all 32 output VCs.
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      beaten[i] = response_same[i] & response_beats[i][va_vc[i]];
+      for (int k = 0; k < PORTS; k++) begin
+        if (k != i) begin
+          beaten[i] = beaten[i] | (same[i][k] & beats[i][k][target[i]]);
+        end
+      end
+      va_gnt[i] = va_req[i] & free_for[i][target[i]] & ~beaten[i];
+    end
+  end
+
   // gather requests for free output VCs
   always_comb begin
     request = '0;
@@ -76,23 +160,11 @@ module vc_allocator
     end
   end
 
-  // arbitrate each output VC
+  // arbitrate each output VC for the state and the response
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
         grant[p][v] = round_robin(request[p][v], {(p == 0) & response_ahead[v], ahead[p][v], 1'b0});
-      end
-    end
-  end
-
-  // grant back to the input tiles
-  always_comb begin
-    va_gnt = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      for (int v = 0; v < VCS; v++) begin
-        for (int j = 0; j < SLOTS; j++) begin
-          va_gnt[tile_at(p, j)] = va_gnt[tile_at(p, j)] | grant[p][v][j];
-        end
       end
     end
     response_gnt = 1'b0;

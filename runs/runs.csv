@@ -2,3 +2,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 port_tile_01,2026-12-25,port_tile,finish,-77.4,-9108,1.9,0,0,3263,first pass to GDS at DEPTH 6; misses on port paths only (flow report)
 port_tile_02,2026-12-25,port_tile,signoff,-76.9,-7121,0.7,0,28 rules,3239,first sign-off; GDS merge drew flipped cells one row low; gatesim fails before reset
 port_tile_03,2026-12-25,port_tile,signoff drc+lvs,,,,,0,3239,same layout; GDS merged with every cell LEF; drc and lvs pass
+router_01,2026-12-25,router,flat timing,-41.1,-1769,16.4,,0,55464,trial layout timed flat at SS; scan_en held at 0 in func mode (-175.8 ps and -1749685 ps TNS with it free)
+router_02,2026-12-25,router,finish,60.9,0,16.4,,0,57726,VC allocator grant by pairwise compare; loop and credit nets on M6-M7; routed repair; flat SS; hold at FF -6.4 ps
+router_03,2026-12-25,router,route (stopped),,,,,4871,,SS and FF read together; 1133 hold buffers on link inputs; M7 shorts at the tiles' link pins; strip of 8.1 um left 6503; flow back to SS alone
+router_04,2026-12-25,router,finish,58.9,0,16.4,,0,57726,scripts as left: flat func SS; va_gnt +89.4 sa_gnt +63.6; hold at FF -6.6 on link inputs (open)

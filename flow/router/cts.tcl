@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/router/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+raise_long_nets
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M6
 
@@ -160,7 +161,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold behind the tree
+# Repair setup and hold behind the tree. The scan flops keep their checks at
+# SI with scan_en at 0, so this also repairs hold along the chains.
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 10

@@ -28,6 +28,20 @@ set north_row [snap [expr {$spine_bottom + $spine_height}] $row_height]
 set die_height [snap [expr {$north_row + $tile_height + $strip_height}] $row_height]
 set die_width [snap [expr {$west_margin + 3 * $tile_pitch + $tile_width + $east_margin}] $site_width]
 set spine_top $north_row
+
+# Grow the die where the strap pair of the last bump column or row would end
+# past the core, because the power grid needs a strap of each bump's own net
+# under its pad on M8 and M9
+proc strap_room {size step} {
+  set last [expr {$::bump_offset + floor(($size - $::bump_offset) / $::bump_pitch) * $::bump_pitch}]
+  set needed [expr {$last + 3.125 + 1.6 + $::core_margin}]
+  if {$size < $needed} {
+    set size [expr {ceil($needed / $step) * $step}]
+  }
+  return $size
+}
+set die_width [strap_room $die_width $site_width]
+set die_height [strap_room $die_height $row_height]
 puts [format "die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height $spine_bottom $spine_top]
 
 initialize_floorplan -site asap7sc7p5t \

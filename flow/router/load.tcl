@@ -48,6 +48,28 @@ proc tiles {} {
   return $found
 }
 
+# Keep the allocator loop, credit and scan nets of the tiles on M6 and M7.
+# They run up to 400 um from a tile to the spine centre and on, and their
+# repeaters on the layers below took about three times the delay per mm of
+# the best wire.
+proc raise_long_nets {} {
+  set names {}
+  foreach inst [tiles] {
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(va_|sa_|xb_|credit_|scan_in|scan_out)} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  set_net_routing -layers M6-M7 [get_nets $names]
+  puts "long nets: [llength $names] kept on M6 and M7"
+}
+
 # Write the checkpoint of a stage, as database and DEF
 proc save_stage {} {
   set stem $::env(STAGE_OUTPUT)

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/router/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+raise_long_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

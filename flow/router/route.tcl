@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+raise_long_nets
+
 # Global route, with the congestion map that sizes the spine
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
@@ -19,5 +21,10 @@ global_route -end_incremental
 # Detailed route on M2 to M7
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $::env(STAGE_OUTPUT).drc.rpt
+
+# Repair on the extracted wires, routing late long nets again on faster layers
+repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 save_stage

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/router/load.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+raise_long_nets
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 4
@@ -101,9 +102,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "stitch: chain $port has [llength $order] flops"
 }
 
-# Buffer scan_en, the reset and every other net over its limits
+# Buffer scan_en, the reset and every other net over its limits. scan_en is
+# held at 0 in func mode, and repair leaves a port under case analysis
+# unbuffered unless told.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 puts "stitch: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins after buffering"
 
 save_stage
