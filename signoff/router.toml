@@ -1,5 +1,5 @@
 # Router top, with the eight hardened port tiles
-include = "signoff/router.limits.toml"
+include = ["signoff/router.limits.toml", "signoff/router_bumps.toml"]
 design = "design.json"
 
 # Views of the hardened tile; CI points these at a folder without views
