@@ -164,15 +164,23 @@ ci-flow: $(TILE_FLOW)/stitch.odb
 	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_RTL),,$(TILE_SYNTH)/stages)
 .PHONY: ci-flow
 
-# Sign-off: every level built to GDS and views, then judged one at a time
+# Sign-off: every level built to GDS and views, judged one at a time, then
+# the project's own checks and the hand-off views
 SIGNOFF_CHECKS ?=
 signoff: port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
-	signoff run signoff/port_tile.toml
-	signoff run signoff/router.toml
+	@failed=""; \
+	signoff run signoff/port_tile.toml || failed="$$failed port_tile"; \
+	signoff run signoff/router.toml || failed="$$failed router"; \
+	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
+	$(MAKE) --no-print-directory check-bumps || failed="$$failed check-bumps"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: both levels, the checks and the hand-off views pass"
 .PHONY: signoff
 
 help:
 	@echo "targets: port_tile-synth router-synth, LEVEL-STAGE for STAGE in $(LAYOUT_STAGES),"
-	@echo "         port_tile-views port_tile-gds router-gds ci-flow signoff tool-versions"
+	@echo "         port_tile-views port_tile-gds router-gds router-abstract grid-report handoff"
+	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth"
 .PHONY: help

@@ -4,7 +4,10 @@
 set spine_height 64.8
 set channel_width 2.16
 set strip_height 5.4
-set west_margin 15.12
+# The west margin keeps rows of at least 14 um beside the tiles at every
+# height. The legalizer and sign-off's placement check index rows by height
+# and stopped with a range error when the tile rows had no row at all.
+set west_margin 16.2
 set east_margin 5.4
 set core_margin 0.54
 set tap_distance 25.0

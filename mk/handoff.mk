@@ -1,0 +1,118 @@
+# Hand-off views of both levels
+
+# This file is read before the Makefile's own folders and before router.mk,
+# so its rule lines name their folders from BUILD alone.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LEVELS := port_tile router
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_RAILS := VDD VSS
+HANDOFF_SIGNOFF := $(BUILD)/signoff
+HANDOFF_CHECKS := $(BUILD)/checks
+TILE_VIEW_DIR := $(BUILD)/views/port_tile
+ROUTER_VIEW_DIR ?= $(BUILD)/views/router
+
+# Router abstract, timing models and netlist, each corner in a session of its own
+ROUTER_OWN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ROUTER_VIEW_DIR)/router_$(corner).lib)
+
+$(ROUTER_OWN_LIBS): export DESIGN = router
+$(ROUTER_OWN_LIBS): export STAGE_INPUT = $(BUILD)/flow/router/finish.odb
+$(ROUTER_OWN_LIBS): export SDC = constraints/router.sdc
+$(ROUTER_OWN_LIBS): export FLOW_DIR = flow
+$(ROUTER_OWN_LIBS): export TILE_LIB_DIR = $(TILE_VIEW_DIR)
+$(ROUTER_OWN_LIBS): export VIEW_DIR = $(ROUTER_VIEW_DIR)
+$(ROUTER_VIEW_DIR)/router_%.lib: $(BUILD)/flow/router/finish.odb $(TILE_VIEW_DIR)/port_tile_%.lib \
+    flow/router/views.tcl flow/router/load.tcl flow/router/settings.tcl constraints/router.sdc
+	$(call layout,flow/router/views.tcl,$(ROUTER_VIEW_DIR)/views_$*.log,CORNER=$*)
+
+# The abstract and netlist of a level come from its slow corner's session
+$(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v: $(ROUTER_VIEW_DIR)/router_SS.lib
+	@test -s $@ || { echo "handoff: $@ was not written by the slow corner's view session"; exit 1; }
+
+$(TILE_VIEW_DIR)/port_tile.lef $(TILE_VIEW_DIR)/port_tile.v: $(TILE_VIEW_DIR)/port_tile_SS.lib
+	@test -s $@ || { echo "handoff: $@ was not written by the slow corner's view session"; exit 1; }
+
+router-abstract: $(ROUTER_OWN_LIBS) $(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v
+.PHONY: router-abstract
+
+# The final DEF is written beside the final database
+$(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/router/finish.def: %.def: %.odb
+	@test -s $@ || { echo "handoff: $@ was not written by the finish stage"; exit 1; }
+
+$(BUILD)/flow/router/bumps.csv: $(BUILD)/flow/router/pdn.odb
+	@test -s $@ || { echo "handoff: $@ was not written by the power grid stage"; exit 1; }
+
+# Sign-off's netlist, parasitics, mode-resolved constraints and drop files.
+# No rule makes them but a whole sign-off run, so a missing file, or one
+# older than the layout it was judged on, stops the hand-off here.
+signoff_products = layout/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),timing/$(mode)/$(corner)/effective.sdc)) \
+  $(foreach rail,$(HANDOFF_RAILS),ir/$(rail).voltage.csv)
+
+define signoff_product_rule
+$(addprefix $(HANDOFF_SIGNOFF)/$(1)/,$(signoff_products)): $(BUILD)/flow/$(1)/finish.def
+	@if [ -f $$@ ]; then echo "handoff: $$@ is older than $$<, so sign-off has not judged this layout of $(1) (make signoff)"; \
+	  else echo "handoff: $$@ is missing, so no whole sign-off run of $(1) has finished (make signoff)"; fi; exit 1
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call signoff_product_rule,$(level))))
+
+# Grid report of each level, read from its final database
+GRID_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/grid/$(level).rpt)
+
+$(HANDOFF_CHECKS)/grid/router.rpt: $(BUILD)/flow/router/bumps.csv
+$(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(BUILD)/flow/router/bumps.csv
+$(HANDOFF_CHECKS)/grid/%.rpt: $(BUILD)/flow/%/finish.odb scripts/grid_report.tcl
+	@mkdir -p $(@D)
+	GRID_LEVEL=$* GRID_DATABASE=$< GRID_REPORT=$@ $(ROUTER_TCL) scripts/grid_report.tcl > $(@:.rpt=.log) 2>&1 \
+	  || { tail -20 $(@:.rpt=.log); exit 1; }
+	grep '^grid:' $(@:.rpt=.log)
+
+grid-report: $(GRID_REPORTS)
+.PHONY: grid-report
+
+# IR maps of both levels, drawn by the drop check from sign-off's drop files
+HANDOFF_IR_MAPS := $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_CHECKS)/ir/$(level)_$(rail).png))
+
+$(HANDOFF_IR_MAPS) &: $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_SIGNOFF)/$(level)/ir/$(rail).voltage.csv)) \
+    scripts/ir_maps.py
+	$(MAKE) --no-print-directory check-ir CHECKS=$(HANDOFF_CHECKS)
+
+# Copy one file into a level's hand-off folder
+#   $(call handoff_copy,LEVEL,NAME,SOURCE)
+define handoff_copy
+$(HANDOFF_DIR)/$(1)/$(2): $(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES_$(1) += $(HANDOFF_DIR)/$(1)/$(2)
+endef
+
+handoff_view_dir = $(if $(filter router,$(1)),$(ROUTER_VIEW_DIR),$(TILE_VIEW_DIR))
+
+define handoff_level
+$(call handoff_copy,$(1),$(1).gds,$(BUILD)/flow/$(1)/final.gds)
+$(call handoff_copy,$(1),$(1).lef,$(call handoff_view_dir,$(1))/$(1).lef)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(1),$(1)_$(corner).lib,$(call handoff_view_dir,$(1))/$(1)_$(corner).lib)
+$(call handoff_copy,$(1),$(1)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
+)
+$(call handoff_copy,$(1),$(1).v,$(HANDOFF_SIGNOFF)/$(1)/layout/final.v)
+$(call handoff_copy,$(1),$(1).sdc,constraints/$(1).sdc)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(1),$(1)_$(mode)_$(corner).sdc,$(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/effective.sdc)
+))
+$(call handoff_copy,$(1),grid.rst,doc/grid.rst)
+$(call handoff_copy,$(1),$(1)_grid.rpt,$(HANDOFF_CHECKS)/grid/$(1).rpt)
+$(foreach rail,$(HANDOFF_RAILS),$(call handoff_copy,$(1),$(1)_$(rail)_ir.png,$(HANDOFF_CHECKS)/ir/$(1)_$(rail).png)
+)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# List every file of a level with its checksum, once all are in place
+define handoff_sums
+$(HANDOFF_DIR)/$(1)/SHA256SUMS: $$(HANDOFF_FILES_$(1))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+	@echo "handoff: $$(words $$^) files of $(1) in $$(@D)"
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sums,$(level))))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
+.PHONY: handoff
