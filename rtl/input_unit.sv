@@ -109,28 +109,37 @@ module input_unit
 
   // state per VC
   logic [DEPTH-1:0] write_pointer_q [VCS];
-  logic [DEPTH-1:0] read_pointer_q [VCS];
-  logic [DEPTH-1:0] occupancy_q [VCS];
+  logic [DEPTH-1:0] read_base_q [VCS];
+  logic [DEPTH-1:0] occupancy_base_q [VCS];
+  logic [VCS-1:0]   pop_q;
   logic [VCS-1:0]   open_q;
-  logic [VCS-1:0]   draining_q;
-  logic [VCS-1:0]   owns_q;
+  logic [VCS-1:0]   draining;
+  logic [VCS-1:0]   draining_select_q;
+  logic [VCS-1:0]   draining_granted_q;
+  logic [VCS-1:0]   draining_held_q;
+  logic [VCS-1:0]   owns;
+  logic [VCS-1:0]   owns_won_q;
+  logic [VCS-1:0]   owns_kept_q;
+  logic [VCS-1:0]   owns_ending_q;
   logic [2:0]       out_port_q [VCS];
   logic [1:0]       out_vc_q [VCS];
 
   // pending credits per VC
   logic [2:0]       credit_pending_q [VCS];
+  logic [VCS-1:0]   pending_adjust_q;
 
   // allocation and configuration registers
-  logic             va_req_q;
-  logic [1:0]       va_source_q;
-  logic [2:0]       va_port_q;
-  logic [1:0]       va_vc_q;
-  logic             sa_req_q;
-  logic [1:0]       read_vc_q;
-  logic [2:0]       sa_port_q;
-  logic [1:0]       sa_vc_q;
-  logic             sa_tail_q;
-  logic [1:0]       sa_pointer_q;
+  logic             sa_granted_q;
+  logic             va_request;
+  logic [1:0]       va_source;
+  logic [2:0]       va_request_port;
+  logic [1:0]       va_request_vc;
+  logic             request_valid;
+  logic [1:0]       read_vc;
+  logic [2:0]       request_port;
+  logic [1:0]       request_vc;
+  logic             request_tail;
+  logic [1:0]       sa_pointer;
   logic             cfg_load_q;
   logic             cfg_valid_q;
   logic [1:0]       cfg_vc_q;
@@ -141,6 +150,19 @@ module input_unit
   logic             rx_ready_q;
 
   logic             flush;
+
+  // A pop by a late grant reaches the base read pointer and occupancy one
+  // cycle after its edge, so that the grant drives only pop_q. Every reader
+  // sees the pointer and occupancy with that pop applied.
+  logic [DEPTH-1:0] read_pointer [VCS];
+  logic [DEPTH-1:0] occupancy [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      read_pointer[v] = pop_q[v] ? rotate(read_base_q[v]) : read_base_q[v];
+      occupancy[v] = pop_q[v] ? {1'b0, occupancy_base_q[v][DEPTH-1:1]} : occupancy_base_q[v];
+    end
+  end
 
   // Flush the input while the link partner is down, and until every output
   // VC that this input held is released.
@@ -197,7 +219,7 @@ module input_unit
   logic store_tail;
 
   assign in_open = open_q[in_vc_q];
-  assign in_full = occupancy_q[in_vc_q][DEPTH-1];
+  assign in_full = occupancy[in_vc_q][DEPTH-1];
   assign accept = in_valid_q & ~flush;
   assign error_full = accept & in_full;
   assign error_stray = accept & ~in_full & ~in_head_q & ~in_open;
@@ -291,7 +313,7 @@ module input_unit
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      second_pointer[v] = rotate(read_pointer_q[v]);
+      second_pointer[v] = rotate(read_pointer[v]);
       front_head[v] = 1'b0;
       front_tail[v] = 1'b0;
       second_tail[v] = 1'b0;
@@ -300,13 +322,13 @@ module input_unit
       front_drop[v] = 1'b0;
       front_config[v] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        front_head[v] |= read_pointer_q[v][i] & entry_head[v][i];
-        front_tail[v] |= read_pointer_q[v][i] & entry_tail[v][i];
+        front_head[v] |= read_pointer[v][i] & entry_head[v][i];
+        front_tail[v] |= read_pointer[v][i] & entry_tail[v][i];
         second_tail[v] |= second_pointer[v][i] & entry_tail[v][i];
-        front_port[v] |= read_pointer_q[v][i] ? entry_port[v][i] : 3'd0;
-        front_ovc[v] |= read_pointer_q[v][i] ? entry_ovc[v][i] : 2'd0;
-        front_drop[v] |= read_pointer_q[v][i] & entry_drop[v][i];
-        front_config[v] |= read_pointer_q[v][i] & entry_config[v][i];
+        front_port[v] |= read_pointer[v][i] ? entry_port[v][i] : 3'd0;
+        front_ovc[v] |= read_pointer[v][i] ? entry_ovc[v][i] : 2'd0;
+        front_drop[v] |= read_pointer[v][i] & entry_drop[v][i];
+        front_config[v] |= read_pointer[v][i] & entry_config[v][i];
       end
     end
   end
@@ -314,56 +336,84 @@ module input_unit
   // The head in RC2 has no stored route yet.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      route_pending[v] = route_valid & (route_vc == 2'(v)) & ((route_entry & read_pointer_q[v]) != '0);
-      front_routed[v] = occupancy_q[v][0] & front_head[v] & ~route_pending[v];
+      route_pending[v] = route_valid & (route_vc == 2'(v)) & ((route_entry & read_pointer[v]) != '0);
+      front_routed[v] = occupancy[v][0] & front_head[v] & ~route_pending[v];
     end
   end
 
   // Pops come from a drop drain, known early, or from a switch grant or an
-  // accepted configuration command, both late. Every register that a pop
-  // changes gets both next values ready, and the late pop only selects.
+  // accepted configuration command, both late.
   logic [VCS-1:0] requested;
   logic [VCS-1:0] offered;
   logic [VCS-1:0] drain_pop;
-  logic [VCS-1:0] late_pop;
   logic [VCS-1:0] push;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      requested[v] = sa_req_q & (read_vc_q == 2'(v));
+      requested[v] = request_valid & (read_vc == 2'(v));
       offered[v] = cfg_valid_q & (cfg_vc_q == 2'(v));
-      drain_pop[v] = ~flush & occupancy_q[v][0] & (draining_q[v] | (front_routed[v] & front_drop[v]));
-      late_pop[v] = (sa_gnt & requested[v]) | (cfg_cmd_ready & offered[v]);
+      drain_pop[v] = ~flush & occupancy[v][0] & (draining[v] | (front_routed[v] & front_drop[v]));
       push[v] = store & (in_vc_q == 2'(v));
     end
   end
 
   // update pointers, occupancy and packet state
+  logic           reset_or_flush;
+  logic [VCS-1:0] draining_granted;
+  logic [VCS-1:0] draining_held;
+
+  assign reset_or_flush = reset | flush;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      draining_granted[v] = ~reset_or_flush & offered[v] & ~front_tail[v];
+      draining_held[v] = ~reset_or_flush & (draining[v] | drain_pop[v]) & ~(drain_pop[v] & front_tail[v]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      if (reset | flush) begin
+      if (reset_or_flush) begin
         write_pointer_q[v] <= DEPTH'(1);
-        read_pointer_q[v] <= DEPTH'(1);
-        occupancy_q[v] <= '0;
+        read_base_q[v] <= DEPTH'(1);
+        occupancy_base_q[v] <= '0;
         open_q[v] <= 1'b0;
-        draining_q[v] <= 1'b0;
       end else begin
         if (push[v]) begin
           write_pointer_q[v] <= rotate(write_pointer_q[v]);
           open_q[v] <= ~store_tail;
         end
-        if (late_pop[v]) begin
-          read_pointer_q[v] <= rotate(read_pointer_q[v]);
-          occupancy_q[v] <= occupancy_after(occupancy_q[v], push[v], 1'b1);
-          draining_q[v] <= offered[v] & ~front_tail[v];
-        end else begin
-          if (drain_pop[v]) begin
-            read_pointer_q[v] <= rotate(read_pointer_q[v]);
-          end
-          occupancy_q[v] <= occupancy_after(occupancy_q[v], push[v], drain_pop[v]);
-          draining_q[v] <= (draining_q[v] | drain_pop[v]) & ~(drain_pop[v] & front_tail[v]);
-        end
+        read_base_q[v] <= drain_pop[v] ? rotate(read_pointer[v]) : read_pointer[v];
+        occupancy_base_q[v] <= occupancy_after(occupancy[v], push[v], drain_pop[v]);
       end
+    end
+  end
+
+  // Registers that take a late pop, each through one gate. A drain pop in
+  // the same cycle already moved the base pointer, so pop_q stays clear
+  // then. The draining bit is selected behind its flops.
+  logic [VCS-1:0] pop_granted;
+  logic [VCS-1:0] pop_accepted;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      pop_granted[v] = ~reset_or_flush & requested[v];
+      pop_accepted[v] = ~reset_or_flush & offered[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      pop_q[v] <= (sa_gnt & pop_granted[v] & ~drain_pop[v]) | (cfg_cmd_ready & pop_accepted[v] & ~drain_pop[v]);
+      draining_select_q[v] <= (sa_gnt & pop_granted[v]) | (cfg_cmd_ready & pop_accepted[v]);
+      draining_granted_q[v] <= draining_granted[v];
+      draining_held_q[v] <= draining_held[v];
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      draining[v] = draining_select_q[v] ? draining_granted_q[v] : draining_held_q[v];
     end
   end
 
@@ -404,39 +454,36 @@ module input_unit
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible_held[v] = ~sa_block & owns_q[v] & occupancy_q[v][0] & credit_one[v];
-      eligible_granted[v] = requested[v] ? (~sa_block & owns_q[v] & occupancy_q[v][1] & credit_two[v] & ~sa_tail_q) : eligible_held[v];
+      eligible_held[v] = ~sa_block & owns[v] & occupancy[v][0] & credit_one[v];
+      eligible_granted[v] = requested[v] ? (~sa_block & owns[v] & occupancy[v][1] & credit_two[v] & ~request_tail) : eligible_held[v];
     end
   end
 
-  assign first_granted = sa_req_q ? read_vc_q + 2'd1 : sa_pointer_q;
-  assign pick_held = round_robin(eligible_held, sa_pointer_q);
+  assign first_granted = request_valid ? read_vc + 2'd1 : sa_pointer;
+  assign pick_held = round_robin(eligible_held, sa_pointer);
   assign pick_granted = round_robin(eligible_granted, first_granted);
   assign tail_held = front_tail[pick_held];
   assign tail_granted = requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted];
 
-  always_ff @(posedge clk) begin
+  // Both next requests carry the reset, so the grant is the last select in
+  // front of each register. The grant is also kept for the ownership bits.
+  logic [10:0] request_granted;
+  logic [10:0] request_held;
+
+  always_comb begin
+    request_granted = {eligible_granted != '0, cfg_load ? cfg_pick : pick_granted, out_port_q[pick_granted],
+                       out_vc_q[pick_granted], tail_granted, first_granted};
+    request_held = {eligible_held != '0, cfg_load ? cfg_pick : pick_held, out_port_q[pick_held],
+                    out_vc_q[pick_held], tail_held, sa_pointer};
     if (reset) begin
-      sa_req_q <= 1'b0;
-      read_vc_q <= 2'd0;
-      sa_port_q <= 3'd0;
-      sa_vc_q <= 2'd0;
-      sa_tail_q <= 1'b0;
-      sa_pointer_q <= 2'd0;
-    end else if (sa_gnt) begin
-      sa_req_q <= eligible_granted != '0;
-      read_vc_q <= cfg_load ? cfg_pick : pick_granted;
-      sa_port_q <= out_port_q[pick_granted];
-      sa_vc_q <= out_vc_q[pick_granted];
-      sa_tail_q <= tail_granted;
-      sa_pointer_q <= first_granted;
-    end else begin
-      sa_req_q <= eligible_held != '0;
-      read_vc_q <= cfg_load ? cfg_pick : pick_held;
-      sa_port_q <= out_port_q[pick_held];
-      sa_vc_q <= out_vc_q[pick_held];
-      sa_tail_q <= tail_held;
+      request_granted = '0;
+      request_held = '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    {request_valid, read_vc, request_port, request_vc, request_tail, sa_pointer} <= sa_gnt ? request_granted : request_held;
+    sa_granted_q <= sa_gnt & ~reset;
   end
 
   // VC allocation pick. Waiting heads take turns, and a head whose route is
@@ -449,13 +496,13 @@ module input_unit
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      va_candidate[v] = ~flush & front_routed[v] & ~front_drop[v] & ~front_config[v] & ~owns_q[v];
-      va_current[v] = va_req_q & (va_source_q == 2'(v));
+      va_candidate[v] = ~flush & front_routed[v] & ~front_drop[v] & ~front_config[v] & ~owns[v];
+      va_current[v] = va_request & (va_source == 2'(v));
     end
   end
 
   assign va_others = va_candidate & ~va_current;
-  assign va_pick = round_robin(va_others, va_source_q + 2'd1);
+  assign va_pick = round_robin(va_others, va_source + 2'd1);
   assign va_bypass = ~flush & route_valid & route_pending[route_vc] & ~route_drop & ~route_config;
 
   logic           va_hold;
@@ -464,26 +511,26 @@ module input_unit
   assign va_hold = (va_candidate & va_current) != '0;
   assign va_fresh = va_others != '0;
 
-  // The late VC grant only decides whether a refused request is repeated.
-  always_ff @(posedge clk) begin
+  // The late VC grant only decides whether a refused request is repeated,
+  // and selects between the two prepared next requests.
+  logic [7:0] va_next_granted;
+  logic [7:0] va_next_refused;
+
+  always_comb begin
     if (reset) begin
-      va_req_q <= 1'b0;
-      va_source_q <= 2'd0;
-      va_port_q <= 3'd0;
-      va_vc_q <= 2'd0;
+      va_next_granted = '0;
+      va_next_refused = '0;
     end else if (va_fresh) begin
-      va_req_q <= 1'b1;
-      va_source_q <= va_pick;
-      va_port_q <= front_port[va_pick];
-      va_vc_q <= front_ovc[va_pick];
-    end else if (va_hold & ~va_gnt) begin
-      va_req_q <= 1'b1;
+      va_next_granted = {1'b1, va_pick, front_port[va_pick], front_ovc[va_pick]};
+      va_next_refused = va_next_granted;
     end else begin
-      va_req_q <= va_bypass;
-      va_source_q <= route_vc;
-      va_port_q <= route_port;
-      va_vc_q <= route_ovc;
+      va_next_granted = {va_bypass, route_vc, route_port, route_ovc};
+      va_next_refused = va_hold ? {1'b1, va_source, va_request_port, va_request_vc} : va_next_granted;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    {va_request, va_source, va_request_port, va_request_vc} <= va_gnt ? va_next_granted : va_next_refused;
   end
 
   // Release held output VCs one a cycle during a flush, once no request is
@@ -491,23 +538,41 @@ module input_unit
   logic           release_now;
   logic [1:0]     release_pick;
 
-  assign release_now = flush & ~sa_req_q & ~va_req_q & (owns_q != '0);
-  assign release_pick = round_robin(owns_q, 2'd0);
+  assign release_now = flush & ~request_valid & ~va_request & (owns != '0);
+  assign release_pick = round_robin(owns, 2'd0);
 
   // Output VC ownership. The held port and VC are loaded while the request
-  // is out, so that the late grant sets only the ownership bit.
+  // is out, and the ownership bit is formed behind its flops from the
+  // registered grants, so that each grant reaches one gate and a flop.
+  logic [VCS-1:0] owns_won;
+  logic [VCS-1:0] owns_kept;
+  logic [VCS-1:0] owns_ending;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      owns[v] = owns_won_q[v] | (owns_kept_q[v] & ~(sa_granted_q & owns_ending_q[v]));
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      owns_won[v] = ~reset & va_current[v];
+      owns_kept[v] = ~reset & owns[v] & ~(release_now & (release_pick == 2'(v)));
+      owns_ending[v] = requested[v] & request_tail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
+      owns_won_q[v] <= va_gnt & owns_won[v];
+      owns_kept_q[v] <= owns_kept[v];
+      owns_ending_q[v] <= owns_ending[v];
       if (reset) begin
-        owns_q[v] <= 1'b0;
         out_port_q[v] <= 3'd0;
         out_vc_q[v] <= 2'd0;
-      end else begin
-        owns_q[v] <= (va_gnt & va_current[v]) | (owns_q[v] & ~(sa_gnt & requested[v] & sa_tail_q) & ~(release_now & (release_pick == 2'(v))));
-        if (va_current[v]) begin
-          out_port_q[v] <= va_port_q;
-          out_vc_q[v] <= va_vc_q;
-        end
+      end else if (va_current[v]) begin
+        out_port_q[v] <= va_request_port;
+        out_vc_q[v] <= va_request_vc;
       end
     end
   end
@@ -522,7 +587,7 @@ module input_unit
       release_q <= release_now;
       release_port_q <= out_port_q[release_pick];
       release_vc_q <= out_vc_q[release_pick];
-      flush_q <= flush & (sa_req_q | va_req_q | (owns_q != '0));
+      flush_q <= flush & (request_valid | va_request | (owns != '0));
     end
   end
 
@@ -561,7 +626,7 @@ module input_unit
     read_tail = 1'b0;
     for (int v = 0; v < VCS; v++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if ((read_vc_q == 2'(v)) & read_pointer_q[v][i]) begin
+        if ((read_vc == 2'(v)) & read_pointer[v][i]) begin
           read_data |= entry_data[v][i];
           read_head |= entry_head[v][i];
           read_tail |= entry_tail[v][i];
@@ -580,18 +645,30 @@ module input_unit
     end
   end
 
+  // The pending count also lags a late pop by one cycle: pending_adjust_q
+  // adds the credit that the pop kept back.
+  logic [2:0]     credit_pending [VCS];
+  logic [VCS-1:0] credit_early;
+  logic [VCS-1:0] adjust_granted;
+  logic [VCS-1:0] adjust_accepted;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      credit_pending[v] = credit_pending_q[v] + 3'(pending_adjust_q[v]);
+      credit_early[v] = ~reset_or_flush & (drain_pop[v] | credit_stray[v] | (credit_pending[v] != 3'd0));
+      adjust_granted[v] = pop_granted[v] & ~drain_pop[v] & (credit_stray[v] | (credit_pending[v] != 3'd0));
+      adjust_accepted[v] = pop_accepted[v] & ~drain_pop[v] & (credit_stray[v] | (credit_pending[v] != 3'd0));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      if (reset | flush) begin
-        rx_credit[v] <= 1'b0;
+      rx_credit[v] <= (sa_gnt & pop_granted[v]) | (cfg_cmd_ready & pop_accepted[v]) | credit_early[v];
+      pending_adjust_q[v] <= (sa_gnt & adjust_granted[v]) | (cfg_cmd_ready & adjust_accepted[v]);
+      if (reset_or_flush) begin
         credit_pending_q[v] <= 3'd0;
       end else begin
-        rx_credit[v] <= late_pop[v] | drain_pop[v] | credit_stray[v] | (credit_pending_q[v] != 3'd0);
-        if (late_pop[v]) begin
-          credit_pending_q[v] <= pending_after(credit_pending_q[v], 1'b1, credit_stray[v]);
-        end else begin
-          credit_pending_q[v] <= pending_after(credit_pending_q[v], drain_pop[v], credit_stray[v]);
-        end
+        credit_pending_q[v] <= pending_after(credit_pending[v], drain_pop[v], credit_stray[v]);
       end
     end
   end
@@ -602,9 +679,9 @@ module input_unit
   logic dirty;
 
   always_comb begin
-    dirty = in_valid_q | rx_ignored_q | route_valid | va_req_q | sa_req_q | cfg_load_q | cfg_valid_q;
+    dirty = in_valid_q | rx_ignored_q | route_valid | va_request | request_valid | cfg_load_q | cfg_valid_q;
     for (int v = 0; v < VCS; v++) begin
-      dirty |= occupancy_q[v][0] | owns_q[v] | draining_q[v];
+      dirty |= occupancy[v][0] | owns[v] | draining[v];
     end
   end
 
@@ -631,16 +708,16 @@ module input_unit
 
   // outputs
   assign rx_ready = rx_ready_q;
-  assign va_req = va_req_q;
-  assign va_port = va_port_q;
-  assign va_vc = va_vc_q;
+  assign va_req = va_request;
+  assign va_port = va_request_port;
+  assign va_vc = va_request_vc;
   assign va_release = release_q;
   assign va_release_port = release_port_q;
   assign va_release_vc = release_vc_q;
-  assign sa_req = sa_req_q;
-  assign sa_port = sa_port_q;
-  assign sa_vc = sa_vc_q;
-  assign sa_tail = sa_tail_q;
+  assign sa_req = request_valid;
+  assign sa_port = request_port;
+  assign sa_vc = request_vc;
+  assign sa_tail = request_tail;
   assign cfg_cmd_valid = cfg_valid_q;
   assign cfg_cmd_vc = cfg_vc_q;
 

@@ -33,20 +33,28 @@ module output_unit
 
   localparam int SLOTS = 7;
 
-  // Register the column select one-hot, so that the late select from the
-  // allocator passes only a decoder before the flops.
-  logic [SLOTS-1:0] select_q;
+  // Register the late column select and VC as they come, so that each goes
+  // straight to its flops, and decode them behind the flops.
+  logic [2:0]       slot_q;
+  logic [1:0]       send_vc_q;
   logic             send_q;
+  logic [SLOTS-1:0] select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_q <= '0;
+      slot_q <= 3'd0;
+      send_vc_q <= 2'd0;
       send_q <= 1'b0;
     end else begin
-      for (int j = 0; j < SLOTS; j++) begin
-        select_q[j] <= xb_valid & (xb_sel == 3'(j));
-      end
+      slot_q <= xb_sel;
+      send_vc_q <= xb_vc;
       send_q <= xb_valid;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      select[j] = send_q & (slot_q == 3'(j));
     end
   end
 
@@ -56,7 +64,7 @@ module output_unit
   always_comb begin
     column = '0;
     for (int j = 0; j < SLOTS; j++) begin
-      column |= select_q[j] ? spine_in[j*SPINE_W +: SPINE_W] : '0;
+      column |= select[j] ? spine_in[j*SPINE_W +: SPINE_W] : '0;
     end
   end
 
@@ -89,7 +97,8 @@ module output_unit
   // Credit counters in thermometer code, bit i set while more than i
   // credits remain, so that credit_one and credit_two come from flops.
   logic [DEPTH-1:0] credits_q [VCS];
-  logic [VCS-1:0]   excess_q;
+  logic [VCS-1:0]   excess_kept_q;
+  logic [VCS-1:0]   excess;
   logic [VCS-1:0]   take;
 
   always_comb begin
@@ -98,32 +107,55 @@ module output_unit
     end
   end
 
-  // The late take only selects between the two prepared counter values.
+  // The late take only clears the one bit that it costs, found from the
+  // prepared counter values, which carry the reset and the link level. The
+  // taken value never holds a bit that the kept one lacks, since both are
+  // thermometer codes one credit apart or equal.
   logic [DEPTH-1:0] credits_taken [VCS];
   logic [DEPTH-1:0] credits_kept [VCS];
+  logic [DEPTH-1:0] credits_cost [VCS];
+  logic [VCS-1:0]   excess_kept;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       credits_taken[v] = tx_credit[v] ? credits_q[v] : {1'b0, credits_q[v][DEPTH-1:1]};
       credits_kept[v] = tx_credit[v] ? {credits_q[v][DEPTH-2:0], 1'b1} : credits_q[v];
+      excess_kept[v] = tx_credit[v] & credits_q[v][DEPTH-1];
+      if (reset | ~link_up) begin
+        credits_taken[v] = '1;
+        credits_kept[v] = '1;
+        excess_kept[v] = 1'b0;
+      end
+      credits_cost[v] = credits_kept[v] & ~credits_taken[v];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      if (reset | ~link_up) begin
-        credits_q[v] <= '1;
-        excess_q[v] <= 1'b0;
-      end else begin
-        credits_q[v] <= take[v] ? credits_taken[v] : credits_kept[v];
-        excess_q[v] <= tx_credit[v] & ~take[v] & credits_q[v][DEPTH-1];
-      end
+      credits_q[v] <= credits_kept[v] & ~({DEPTH{take[v]}} & credits_cost[v]);
+      excess_kept_q[v] <= excess_kept[v];
     end
   end
 
+  // An excess credit is one that came while the counter was full and no
+  // flit took a credit of that VC at the same edge.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      excess[v] = excess_kept_q[v] & ~(send_q & (send_vc_q == 2'(v)));
+    end
+  end
+
+  // Gate the credit outputs with a copy of the link level of their own,
+  // since the tile's link_up register drives much of the input unit too.
+  logic credit_link_q;
+
+  always_ff @(posedge clk) begin
+    credit_link_q <= link_ready;
+  end
+
   for (genvar v = 0; v < VCS; v++) begin : g_credit
-    assign credit_one[v] = credits_q[v][0] & link_up;
-    assign credit_two[v] = credits_q[v][1] & link_up;
+    assign credit_one[v] = credits_q[v][0] & credit_link_q;
+    assign credit_two[v] = credits_q[v][1] & credit_link_q;
   end
 
   // Count excess credits of several VCs in one cycle out one a cycle. The
@@ -137,7 +169,7 @@ module output_unit
   always_comb begin
     excess_total = (EXCESS_W+1)'(excess_pending_q);
     for (int v = 0; v < VCS; v++) begin
-      excess_total += (EXCESS_W+1)'(excess_q[v]);
+      excess_total += (EXCESS_W+1)'(excess[v]);
     end
   end
 

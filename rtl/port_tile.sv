@@ -196,15 +196,19 @@ module port_tile
     .event_excess (event_tx_error)
   );
 
-  // ST1 spine register, loaded on a switch grant. A head leaving on a
-  // fabric port takes one more hop in bits 8:6. In reset it loads the FIFO
-  // read data, which is zero from the third reset cycle on.
+  // ST1 spine register. A head leaving on a fabric port takes one more hop
+  // in bits 8:6. In reset it loads the FIFO read data, which is zero from
+  // the third reset cycle on.
+  // The register loads the picked flit in every cycle with a switch request,
+  // granted or not, since the grant comes too late for the clock gate, which
+  // sits ahead of the register's own clock tree. The output tile reads
+  // spine_in only in the cycle after a grant, when it holds the granted flit.
   logic             spine_clk;
   logic [FLIT_W-1:0] spine_data;
 
   clock_gate u_spine_gate (
     .clk       (clk),
-    .enable    ((sa_req & sa_gnt) | reset_q),
+    .enable    (sa_req | reset_q),
     .scan_en   (scan_en),
     .gated_clk (spine_clk)
   );

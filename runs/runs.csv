@@ -6,3 +6,7 @@ router_01,2026-12-25,router,flat timing,-41.1,-1769,16.4,,0,55464,trial layout t
 router_02,2026-12-25,router,finish,60.9,0,16.4,,0,57726,VC allocator grant by pairwise compare; loop and credit nets on M6-M7; routed repair; flat SS; hold at FF -6.4 ps
 router_03,2026-12-25,router,route (stopped),,,,,4871,,SS and FF read together; 1133 hold buffers on link inputs; M7 shorts at the tiles' link pins; strip of 8.1 um left 6503; flow back to SS alone
 router_04,2026-12-25,router,finish,58.9,0,16.4,,0,57726,scripts as left: flat func SS; va_gnt +89.4 sa_gnt +63.6; hold at FF -6.6 on link inputs (open)
+port_tile_04,2026-12-25,port_tile,signoff slack+electrical+clocks,1.9,0,-4.6,0,0,,loop inputs reworked and in SLVT; setup met at every corner; hold misses xb_valid to credit counters
+port_tile_05,2026-12-25,port_tile,finish,3.5,0,-6.5,0,0,3320,scratch; credit update as a bit clear; request registers miss hold
+port_tile_06,2026-12-25,port_tile,finish,-14.6,-307.1,1.1,0,0,3317,scratch; every grant registered alone; request outputs behind a mux miss 820 ps
+port_tile_07,2026-12-25,port_tile,signoff slack+electrical+clocks,8.6,0,0.6,0,0,3263,draining and ownership behind registered grants; slack electrical clocks pass; GDS and views written

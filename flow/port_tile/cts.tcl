@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/port_tile/layers.tcl
+source $::env(FLOW_DIR)/port_tile/loop.tcl
 
 # Build the tree on M4 to M6 with LVT buffers. Skew is bounded so that the
 # builder does not spend it on timing, since the top balances the tile clock
@@ -13,9 +14,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 # Read the constraints again behind the tree
 read_tree_constraints
 
-# Repair setup and hold behind the tree
+# Repair setup and hold behind the tree, with the loop cells back in SLVT
+# before hold is repaired
 estimate_parasitics -placement
 repair_timing -setup
+loop_to_slvt
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -2,12 +2,14 @@
 
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/port_tile/layers.tcl
+source $::env(FLOW_DIR)/port_tile/loop.tcl
 read_tree_constraints
 
 # Global route, then repair on its wires
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+loop_to_slvt
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
