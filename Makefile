@@ -116,7 +116,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(P
 $(BUILD)/flow/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
-	test $$(grep -c '<lef-files>' $@) -eq $(words $(GDS_LEFS))
+	test $$(grep -o '<lef-files>' $@ | wc -l) -eq $(words $(GDS_LEFS))
 
 $(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(BUILD)/flow/%/klayout.lyt
 	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _depth, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
