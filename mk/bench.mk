@@ -17,7 +17,7 @@ BENCH_TOP_FILE := tb/router_tb.sv
 # one entry a run, plusargs joined by commas
 BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=link_errors \
                   test=config test=starvation test=reset_transfer test=reset_minimum \
-                  test=routing,seed=2 test=reset_minimum,seed=3
+                  test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(BENCH_JOBS)
 
@@ -84,7 +84,8 @@ bench-source: $(SOURCE_BIN)
 	@$(SOURCE_BIN) +seeds=1 +frame_flits=780 | grep -v '^- ' | tee $(BENCH_DIR)/source_short.log
 	@test "$$(tail -n 1 $(BENCH_DIR)/source_short.log)" = "BENCH FAIL"
 
-# Each patch in tests/faults is applied to a copy of the RTL and must make its run fail.
+# Each patch in tests/faults is applied to a copy of the RTL and must make its
+# run fail. A patch names its run on a line "run: test=..." above the diff.
 FAULT_PATCHES ?= $(sort $(wildcard tests/faults/*.patch))
 FAULT_RUN     ?= test=routing
 
@@ -92,13 +93,15 @@ bench-fault:
 	@for patch in $(FAULT_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
 	  work=$(BENCH_DIR)/fault_$$name; \
-	  echo "fault $$name"; \
+	  run=$$(sed -n 's/^run: //p' $$patch | head -n 1); \
+	  run=$${run:-$(FAULT_RUN)}; \
+	  echo "fault $$name, run $$run"; \
 	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/ || exit 1; \
 	  (cd $$work && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
 	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module router_tb -Mdir $$work/obj \
 	    $(BENCH_CELLS) $(patsubst rtl/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) $(BENCH_TOP_FILE) \
 	    > $$work/build.log 2>&1 || { tail -n 20 $$work/build.log; exit 1; }; \
-	  $$work/obj/Vrouter_tb $$(echo $(FAULT_RUN) | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) \
+	  $$work/obj/Vrouter_tb $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) \
 	    > $$work/run.log 2>&1; \
 	  grep -m 3 '^ERROR' $$work/run.log; \
 	  if grep -v '^- ' $$work/run.log | tail -n 1 | grep -qx 'BENCH FAIL'; then \
