@@ -144,7 +144,12 @@ router-gds: $(ROUTER_FLOW)/final.gds
 # Picture of a layout
 %.png: export FLOW_DIR = flow
 %.png: %.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ $(call picture,flow/common/picture.tcl,$*.picture.log)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(call picture,flow/common/picture.tcl,$*.picture.log)
+
+PICTURE_RESOLUTION ?= 0.1
+$(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(BUILD)/views/port_tile/port_tile.lef)
+$(BUILD)/flow/router/%.png: PICTURE_RESOLUTION = 0.25
 
 # CI: the tile through its first global placement and chains, held to its
 # constraints and supplies, then proved equal to the RTL

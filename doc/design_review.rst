@@ -7,7 +7,9 @@ They worked concrete cases through it and reported only faults that they
 could show. Cases R1 to R13 come from that review, and R14 to R17 from a
 second reading of the plan. Every fix below is now in *Essexite-RTR plan*
 or *Essexite-RTR interface*. A covering test is marked planned until it has
-run, and a run is marked with its outcome.
+run, and a run is marked with its outcome. Bench runs were judged by
+``make bench`` on the RTL with the plain pick at ``DEPTH`` 6, and runs with
+a name such as ``router_02`` have a record under ``runs/``.
 
 Bench runs are named by the testbench's ``+test=`` argument, model runs by
 their make target and layout runs by their stage.
@@ -34,7 +36,7 @@ their make target and layout runs by their stage.
        one-cycle loop at ``DEPTH`` 4 to 6, and the best goes into the RTL.
        A miss stays pending with its figure and cause.
      - ``make model-cycle``, then ``+test=workload``
-     - model run, misses (647,079 ppm at best), bench planned
+     - model and bench run, both miss (647,079 and 617,918 ppm)
    * - R2
      - Packet A on input 2, VC 1 waits for a busy output 3, and packet B
        behind it is routed to port 5. A single route register per VC then
@@ -43,7 +45,7 @@ their make target and layout runs by their stage.
      - The route is stored with each head's FIFO entry.
      - ``+test=routing`` (three packets on input 2, VC 1, the first
        blocked) with the scoreboard's exit-port check
-     - planned
+     - passed
    * - R3
      - Packet A of flow F waits on host VC 2 behind a blocked packet. The
        next packet of F arrives on the idle VC 0 and leaves first.
@@ -52,7 +54,7 @@ their make target and layout runs by their stage.
        the host VC per flow.
      - ``+test=routing`` (host flows behind a blocked start), and the
        scoreboard's per-flow order check in every bench run
-     - planned
+     - passed
    * - R4
      - The credit loop is longer than any allowed ``DEPTH``. A lone 8-flit
        packet at ``DEPTH`` 4 stalls after 4 flits until the first credit
@@ -62,7 +64,7 @@ their make target and layout runs by their stage.
        credits after the router's own 4 cycles, and ``DEPTH`` is 6.
      - ``+test=latency`` (one 8-flit packet, each flit's exit cycle
        checked)
-     - planned
+     - passed
    * - R5
      - With random packet lengths the offered count over 8 ports and
        100,000 cycles varies by about 2,200 ppm against a margin of 1,000,
@@ -87,7 +89,7 @@ their make target and layout runs by their stage.
        ``make check-scan`` (shift through all 36 chains, payload and
        weights read 0), and a bench assertion of one ``tx_valid`` cycle per
        grant
-     - planned
+     - simulations passed on the first routed netlists, assertion planned
    * - R7
      - A router reset in the middle of an 8-flit packet, with its partners
        not reset, leaves the sender without the credits of the cleared
@@ -100,7 +102,7 @@ their make target and layout runs by their stage.
      - ``+test=reset_transfer`` (reset in each cycle of an 8-flit packet
        on ``rx`` and on ``tx``, with credits, flits in flight and FIFO
        occupancy adding up to ``DEPTH`` on every VC), ``+test=link_errors``
-     - planned
+     - passed
    * - R8
      - A host packet for its own router is routed to port 0, which input 0
        can't reach. It waits for good, blocks its host VC and stops the
@@ -111,7 +113,7 @@ their make target and layout runs by their stage.
        leaves at one flit and one credit a cycle.
      - ``+test=routing`` (own address on each host VC, drop counter up by
        one, the next packet on that VC delivered)
-     - planned
+     - passed
    * - R9
      - The allocator loop was budgeted with SLVT cells and the skew inside
        one tile. It runs between tiles, with about 70 ps of OCV and the skew
@@ -124,7 +126,7 @@ their make target and layout runs by their stage.
      - synthesis of ``switch_allocator`` alone at SS under the loop's port
        budgets, ``make check-flat-timing`` after the clock tree stage,
        ``make check-slvt``
-     - planned
+     - met flat at SS (``router_04``), tile met (``port_tile_07``)
    * - R10
      - An 8 x 8 wavefront allocator, the planned fallback, has 15 diagonals
        and 20 to 35 gate levels, 0.6 to 1.05 ns at SLVT, and can't fit the
@@ -133,7 +135,7 @@ their make target and layout runs by their stage.
      - The fallback is dropped. The cycle model compares only designs that
        keep the loop's depth.
      - ``make model-cycle``, synthesis of the chosen allocator
-     - model run, synthesis planned
+     - model run, allocator synthesized (``router_02``)
    * - R11
      - Route computation is about 37 gate levels (1.3 to 1.6 ns) and switch
        traversal over 450 um of spine about 950 to 1,000 ps at LVT, so each
@@ -143,7 +145,7 @@ their make target and layout runs by their stage.
        ST2) meet the 7-cycle limit exactly.
      - slack of ``route_unit`` and of the ST paths in ``make
        port_tile-synth``, ``+test=latency``
-     - planned
+     - ``+test=latency`` passed (7 cycles), synthesis slack planned
    * - R12
      - The spine height counted only the broadcast wires. The busiest cut
        carries about 1,600 wires.
@@ -151,7 +153,7 @@ their make target and layout runs by their stage.
      - The spine starts at 65 um, with the allocators clear of the
        broadcast run.
      - route stage of the top (global routing congestion and overflow)
-     - planned
+     - routed with no violations (``router_02``)
    * - R13
      - The units need about 11,000 to 15,000 cells a tile at ``DEPTH`` 4 and
        13,000 to 17,000 at ``DEPTH`` 6, against 22,500, and the top's
@@ -162,7 +164,7 @@ their make target and layout runs by their stage.
        synthesis, and nothing is padded.
      - ``make port_tile-synth`` and ``make DEPTH=4 port_tile-synth``, the
        top's count after its place stage
-     - planned
+     - ``DEPTH`` 6 synthesized (13,687 cells), the rest planned
    * - R14
      - In a 50-router fabric of diameter two, a packet on a two-hop detour
        reaches a router whose only short path to the destination returns
@@ -173,7 +175,7 @@ their make target and layout runs by their stage.
      - The distance in a table entry counts the hops on a path that does
        not return over the link just taken.
      - ``make model-fabric``
-     - run, passes
+     - passed
    * - R15
      - Resetting one router leaves its neighbours' credit counters wrong,
        since the flits they sent and the credits they waited for are gone.
@@ -187,7 +189,7 @@ their make target and layout runs by their stage.
      - ``+test=reset_transfer``, ``+test=reset_minimum`` (minimum-length
        resets of the router and of its partners, with flits sent in the
        first cycles after each)
-     - planned
+     - passed
    * - R16
      - A packet that loses its tail holds its output VC for good. The flits
        that follow are link errors, and since a discarded flit returned no
@@ -198,7 +200,7 @@ their make target and layout runs by their stage.
        tail, which closes it and frees its output VC. Discarded flits return
        their credit, except a flit into a full FIFO.
      - ``+test=link_errors``
-     - planned
+     - passed
    * - R17
      - A pick steered by the last cycle's grants can starve an input. Each
        time the input's turn at an output comes round, it has just lost
@@ -208,4 +210,4 @@ their make target and layout runs by their stage.
        until it is granted.
      - ``make model-cycle`` (the case without and with the fix), ``make
        model`` (allocation model), ``+test=starvation``
-     - cycle model run, reproduces the case and passes with the fix, the rest planned
+     - cycle model passed, Murphi model planned, ``+test=starvation`` passed

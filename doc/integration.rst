@@ -59,37 +59,20 @@ Route tables
 
 The fabric manager writes the 64-entry table with configuration packets on
 the host port. One write updates the entry in all eight ports. After each
-re-patch of the pod, write every entry by these rules, which the router does
-not check:
+re-patch of the pod, write every entry by the rules of *Essexite-RTR
+interface*, section Route table, which the router does not check. Write
+weight 0 into the entries of addresses that are not in the pod, so that
+their packets are dropped and counted.
 
-* For each destination router, list up to four candidates, each with its
-  output port, its distance and its weight, ranked by distance, lowest
-  first.
-* The distance is the number of fabric hops that remain after this one, on
-  the shortest path from the neighbour on that port that does not come back
-  over the link just taken. A neighbour whose distance would be above 3 is
-  not listed.
-* A weight of 0 disables a candidate, and the weights set the share of
-  flows that take each enabled one.
-* If any entry of the pod enables a candidate after the first, every entry
-  for another router enables its first two candidates.
-* The entry of the router's own address has port 0 as its only enabled
-  candidate, with distance 0.
-* Write weight 0 into the entries of addresses that are not in the pod, so
-  that their packets are dropped and counted.
-
-With such tables a packet from a host reaches the host port of its
-destination within four fabric hops. A distance counted on a path back over
-the arrival link, or detours enabled on some routers and not on others, can
-leave a packet with no legal candidate at the next router, where it is
-dropped with every later packet of its flow. These faults show only where
-the entries along a path carry different weights, so verify your tables
-with weights that differ between routers. Detours compound, because every
-router hashes the same flow label, so a flow that takes a detour at its
-source tends to take another at its second router. Use detours sparingly
-for uniform traffic. *Essexite-RTR plan*, section Route tables of the pod,
-gives the study behind these rules. Tables for a pod with a failed link
-were not studied.
+A table that breaks the rules can leave a packet with no legal candidate at
+some router, where it is dropped with every later packet of its flow. Such
+faults show only where the entries along a path carry different weights,
+so verify your tables with weights that differ between routers. Detours
+compound, because every router hashes the same flow label, so a flow that
+takes a detour at its source tends to take another at its second router.
+Use detours sparingly for uniform traffic. *Essexite-RTR plan*, section
+Route tables of the pod, gives the study behind the rules. Tables for a pod
+with a failed link were not studied.
 
 Every packet of a flow takes the same candidate while its entry holds. A
 flow may change its path when its entry is rewritten, and packets on the
@@ -120,8 +103,9 @@ delay is at most 600 ps and its skew at most 100 ps over every register.
 The port delays of 450 ps count from the mean clock arrival at the port
 registers, so the link layers that share the clock must clock their own
 link registers with the same mean arrival. Any difference between the two
-comes out of the 450 ps on one side. The router's measured insertion delay
-will be given with the hand-off views. It is not yet measured.
+comes out of the 450 ps on one side. The router's insertion delay has not
+yet been measured on a final layout. *Essexite-RTR plan*, section Clocking,
+gives the estimates so far.
 
 Reset
 -----
@@ -145,37 +129,29 @@ ports are on the west edge.
 Hand-off views
 --------------
 
-================  =======================================================
-View              Contents
-================  =======================================================
-GDS               ``router`` with the eight ``port_tile`` copies merged
-LEF               abstracts of ``router`` and ``port_tile``
-Liberty           timing models of ``router`` and ``port_tile`` at SS,
-                  TT and FF
-netlist           Verilog netlist of each level, with scan stitched
-SPEF              parasitics of each level
-SDC               constraints of each level in the ``func`` and ``shift``
-                  modes
-grid description  straps, pitches, layer shares and via arrays of both
-                  levels
-IR maps           both rails at 1.25 times the peak workload's power
-================  =======================================================
+``make handoff`` collects the views of both levels into one folder for each
+level, and it stops on any view that is missing or older than the layout it
+was judged on. ``make signoff`` builds every level to GDS, runs sign-off on
+both, then the project's own checks and the hand-off, and fails if any of
+them fails. The netlists, parasitics, per-mode constraints and drop files
+come from a whole sign-off run, so the hand-off can't finish without one.
 
-The views are built by the make targets below. The router's own LEF,
-Liberty and netlist and one target for every view are not yet in the
-Makefile, and the list is final only when they are.
+================  ===============================================================
+View              Files for each level (``port_tile`` and ``router``)
+================  ===============================================================
+GDS               ``LEVEL.gds``, the router's with the tile merged
+LEF               ``LEVEL.lef``, the abstract
+Liberty           ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+netlist           ``LEVEL.v``, as sign-off wrote it, with scan stitched
+SPEF              ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+SDC               ``LEVEL.sdc``, and ``LEVEL_MODE_CORNER.sdc`` as sign-off read it
+                  in the ``func`` and ``shift`` modes
+grid description  ``grid.rst`` and ``LEVEL_grid.rpt`` (``make grid-report``)
+IR maps           ``LEVEL_VDD_ir.png``, ``LEVEL_VSS_ir.png``, both levels at
+                  1.25 times the peak workload's power (``make check-ir``)
+================  ===============================================================
 
-===========================  ======================================================
-Target                       Builds
-===========================  ======================================================
-``make port_tile-gds``       GDS of the tile
-``make router-gds``          GDS of the router, with the tile merged
-``make port_tile-views``     LEF, Liberty at SS, TT and FF, and netlist of the tile
-``make signoff``             every level to GDS, then the final netlists and SPEF of
-                             both levels as sign-off writes them
-``make check-ir``            IR maps of both rails at both levels, from the sign-off
-                             run's drop figures
-===========================  ======================================================
-
-The SDC of each level is kept in the repository with the constraints of
-both modes.
+*Essexite-RTR power grid* describes both grids as built, the bumps and their
+feed points. The router's LEF, Liberty and netlist are written by
+``make router-abstract`` and the tile's by ``make port_tile-views``. No
+hand-off has been made yet.

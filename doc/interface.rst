@@ -295,8 +295,12 @@ Reset
 
 ``rst_n`` is sampled on the clock. It passes two register stages before it
 reaches the logic, so the router enters reset two cycles after ``rst_n``
-falls and leaves it two cycles after ``rst_n`` rises. The minimum reset
-length is 4 cycles. A reset:
+falls and leaves it two cycles after ``rst_n`` rises. With ``rst_n`` falling
+in cycle f and rising in cycle r, ``tx_valid``, ``rx_credit`` and
+``rx_ready`` read 0 from cycle f+3 to cycle r+2. The minimum reset length is
+4 cycles: the two stages of the pipeline, and two cycles in which the logic
+holds its reset, which is as long as the zeros take to pass from the input
+registers through the FIFO and output payload. A reset:
 
 * empties every FIFO, closes every open packet and frees every output VC;
 * writes 0 into every table entry, so nothing is routed until the tables
@@ -304,6 +308,8 @@ length is 4 cycles. A reset:
 * clears every counter, and sets every credit counter to ``DEPTH``;
 * drives 0 on ``tx_valid``, ``rx_credit`` and ``rx_ready``.
 
-``rx_ready`` rises no later than 6 cycles after ``rst_n`` rises. A router
+``rx_ready`` rises no later than 6 cycles after ``rst_n`` rises, which
+leaves the ready register and the link-up register of the partner's level
+one cycle each after the logic leaves reset. A router
 reset is a reset of all its links: its partners see ``tx_ready`` fall and
 flush and restore as described under the link protocol.

@@ -209,7 +209,7 @@ edge.
      - out
      - 132
      - this input's word {output VC, tail, head, data} from the spine
-       register, loaded on a grant
+       register
    * -
      - ``spine_in``
      - in
@@ -344,7 +344,8 @@ rounds the height to whole rows of 0.27 um, with margins of 1.08 um at the
 sides and 1.35 um at the long edges. The tile grows with the RTL. The latest
 tile views at ``DEPTH`` 6 give a core of 98.28 x 64.26 um (6,315 um2) and a
 tile of 100.44 x 66.96 um, and the sizes below that depend on the tile are
-derived from these.
+derived from these. The routed tile of run ``port_tile_07`` holds
+3,263 um2 of cells at 52% utilization.
 
 The datapath is bit-sliced into 132 bands, one for each bit of the spine
 word (128 data bits, head, tail and the two VC bits). The pins of one bit of
@@ -382,16 +383,19 @@ Item                   um          Reason
 south and north strip  5.40        port buffers, 20 rows
 tile rows              66.96 each  from the tile's abstract
 spine                  64.80       busiest cut, 240 rows
-west margin            15.12       clock trunk and west pin buffers, in rows of
-                                   14.04 um, the shortest that get taps
+west margin            16.20       clock trunk and west pin buffers, wide enough
+                                   that rows of at least 14 um, the shortest
+                                   that get taps, stay beside the tiles at
+                                   every height
 channel                2.16        40 sites, free of rows
 east margin            5.40        edge clearance
 core margin            0.54        two rows inside the die
 =====================  ==========  ==============================================
 
 The die's width is the west margin, three tile pitches (tile and channel,
-102.60 um), one tile and the east margin, 428.76 um. Its height is the two
-strips, the two tile rows and the spine, 209.52 um.
+102.60 um), one tile and the east margin, 429.84 um, widened to 430.27 um
+for the bump grid (see Power grid). Its height is the two strips, the two
+tile rows and the spine, 209.52 um.
 
 No signal crosses between two tiles of a row, because a tile has pins on its
 long edges only. The channel only keeps the tiles' obstructions apart, so
@@ -446,18 +450,19 @@ allocator pins are farther from the fence centre. Each um of tile width
 adds about 1.5 um to that distance. Top signals are routed on M2 to M7, and
 M8 and M9 carry power only.
 
-The first run of the top, on tile views of 98.82 x 65.88 um, fenced 379
-cells (111 um2) in 14.04 x 14.31 um, and its farthest tile allocator pin was
-186.4 um from the fence centre. The latest tile is 1.62 um wider, which
-brings the farthest pin to about 189 um, so the tile can grow by less than
-1 um more before the fence must move off the centre or the spine must
+The fence holds 379 cells (111 um2) in 14.04 x 14.31 um. On tile views of
+98.82 x 65.88 um the farthest tile allocator pin was 186.4 um from its
+centre, and with the latest tile of 100.44 x 66.96 um it is 188.0 um (the
+floorplan of run ``router_04``). The tile can therefore grow by about 1 um
+in width before the fence must move off the centre or the spine must
 narrow.
 
 Timing budgets
 --------------
 
-Every path is timed at SS, 0.63 V, 100 C with 30 ps setup uncertainty and
-8 ps hold uncertainty, and 5% OCV on cells and nets. Flops are LVT, and SLVT
+Every path is timed at the slow corner (SS, 0.63 V, 100 C) and the fast
+corner, with 30 ps setup uncertainty, 8 ps hold uncertainty and 5% OCV on
+cells and nets, and the budgets below are at SS. Flops are LVT, and SLVT
 cells are used only where a path needs them, at most 32% of the cells at
 each level. Repeated wire on M6 and M7 is planned at 0.55 ps/um. OCV is
 counted on the data path and on about 600 ps of unshared clock. That is
@@ -539,7 +544,8 @@ spine wire's 250 ps and the skew and OCV of ST2, with 15 ps to spare.
      - Input (ps)
      - Output (ps)
      - Tile's share (ps)
-   * - ``rx_*``, ``tx_*``
+   * - ``rx_*``, ``tx_*``, and ``scan_en``, ``scan_in`` and ``scan_out``,
+       which run from and to the router's own ports
      - 490
      - 490
      - 480
@@ -548,14 +554,13 @@ spine wire's 250 ps and the skew and OCV of ST2, with 15 ps to spare.
      -
      - 145
    * - ``spine_in``, ``credit_one_in``, ``credit_two_in``, ``cfg_wr``,
-       ``cfg_index``, ``cfg_wdata``, ``tile_id``, ``rst_n``, ``scan_en``,
-       ``scan_in``
+       ``cfg_index``, ``cfg_wdata``, ``tile_id``, ``rst_n``
      - 500
      -
      - 470
    * - every other output (``va_*``, ``sa_*``, ``spine_out``,
        ``credit_one``, ``credit_two``, ``cfg_cmd_*``, ``cfg_rdata``,
-       ``event_*``, ``scan_out``)
+       ``event_*``)
      -
      - 820
      - 150
@@ -563,23 +568,86 @@ spine wire's 250 ps and the skew and OCV of ST2, with 15 ps to spare.
 Every input is driven by a ``BUFx4`` cell and every output carries 5 fF, as
 at the router's pins. The hold side of every budget is 0 ps.
 
-Known misses
-~~~~~~~~~~~~
+The VC allocator is built for the loop, which it can be because each tile
+asks for one output VC. A tile's grant is formed by comparing its request
+with every other tile's (5 bits) and by looking up, with its own request,
+whether that output VC is free and which tiles win over it at the pointer.
+The lookups come from registers only. Synthesized alone at SS with ideal
+wires, its worst path is 198 ps, against 237 ps for a plain gather of the
+grants of all 32 output VCs (run ``router_02``). The nets on the tiles'
+``va_*``, ``sa_*``, ``xb_*``, ``credit_*`` and scan pins are kept on M6 and
+M7 from global placement on, so that repair buffers them for those layers.
 
-Both ends of the allocator loop miss at present.
+Measured against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* In the tile, the first synthesis at ``DEPTH`` 6 (``make port_tile-synth``)
-  estimates about 210 ps with setup for the path from ``sa_gnt`` to the
-  credit and pick registers of the input unit, against the 145 ps share.
-  The first placement (``make port_tile-place``) shows about -55 ps at these
-  endpoints.
-* In the top's first run, after clock tree synthesis, the loop misses by up
-  to 117 ps (``va_gnt`` of tile 0, launched in tile 1). Of that path's
-  1,476 ps, the tile's clock and output take 316 ps, the VC allocator about
-  12 gate levels and 560 ps, and four repeaters about 180 ps between the
-  fence and the farthest tile. The fence is already at the centre, so the
-  loop needs a shallower VC allocator or faster cells in the fence. The
-  top's SLVT share in that run was 5%, far under 32%.
+On the routed top, timed flat at SS with both netlists and each level's
+parasitics, the loop meets with 88.3 ps to spare through ``va_gnt``,
+67.7 ps through ``sa_gnt`` and 70.9 ps through ``xb_*`` (run ``router_02``),
+and with 89.4 ps and 63.6 ps through ``va_gnt`` and ``sa_gnt`` on the
+latest layout (run ``router_04``). The worst ``sa_gnt`` path of
+``router_02`` divides as follows.
+
+==========================================  ======  ===========
+Part of the worst ``sa_gnt`` path           Budget  ``router_02``
+==========================================  ======  ===========
+tile, clock to pin                          150     126
+top, pin to pin                             530     533
+receiving tile, pin to register input       120     164
+==========================================  ======  ===========
+
+The budget of the receiving tile is its 145 ps share less 25 ps of setup.
+The receiving tile of that layout took 44 ps more, which the loop's spare
+time covered in the flat design but the tile's own sign-off did not. At the
+tile's first sign-off (run ``port_tile_02``) setup missed by 76.9 ps at SS
+on 147 endpoints, every one behind a loop input (``cfg_cmd_ready``,
+``sa_gnt`` or ``va_gnt``). Synthesis had folded the pop of each FIFO into
+the enables of about 80 registers, so each late input passed five gates.
+
+The tile now keeps every loop input within a gate or two of its register
+(runs ``port_tile_04`` to ``port_tile_07``):
+
+* A pop by a late grant or an accepted configuration command reaches the
+  read pointer and occupancy one cycle later, through a register per VC,
+  and every reader sees them with that pop applied, through a 2:1
+  multiplexer behind the flops. The pending credit count is adjusted the
+  same way.
+* The switch and VC request registers get both next values prepared, reset
+  included, and the grant selects last, so the requests still go straight
+  from their flops to the top.
+* The draining and ownership bits are formed behind their flops from
+  registered grants.
+* The output unit registers ``xb_sel`` and ``xb_vc`` as they come and
+  decodes the column select behind the flops. A taken credit clears one bit
+  of the credit counter, so the take has the same polarity as ``xb_valid``
+  and meets hold.
+* The spine register's clock gate is enabled by the registered request
+  rather than by the grant, so the register also loads a flit whose request
+  is not granted. The output tile reads ``spine_in`` only in the cycle after
+  a grant, so such a flit is never used.
+* The cells between the loop ports and their registers, about 290 of them,
+  are moved to SLVT after placement and after each setup repair.
+
+Sign-off of the tile's slack, electrical checks and clocks passes on run
+``port_tile_07``, with setup at +8.6, +47.3 and +67.8 ps at SS, TT and FF
+and hold at +2.8, +1.1 and +0.6 ps. The worst paths are ``sa_gnt`` into the
+pop register for setup at SS and ``va_gnt`` into the request registers for
+hold at FF. These margins are a few picoseconds, and the layout moves by
+more than that between netlists that differ only in register names (the
+same RTL with the request registers renamed missed hold by 5.5 ps in the
+flow), so any change to the tile's RTL or flow must be judged by sign-off
+again. Equivalence, DRC and LVS were not run on these layouts.
+
+Hold at FF misses by up to 6.4 ps on 220 link inputs into the tiles (run
+``router_03``), and by 6.6 ps on the latest layout (run ``router_04``). The
+input register sits behind a clock gate and is clocked 38 ps after the mean
+arrival that the 0 ps minimum input delay counts from, and the path holds
+only the top's port buffer and the tile's input buffer. Hold buffers in the
+top's strip could not be routed, because the link pins are 0.36 um apart on
+M5 and a second cell on each net leaves no room to reach them. The delay
+belongs in the tile behind each link pin, so the tile's link inputs are to
+get a minimum input delay of about -15 ps and the tile's own flow repairs
+them. Hold at FF stays open until such a tile is in the views.
 
 Clocking
 --------
@@ -594,7 +662,7 @@ the top's own registers and clock gates.
 ======  ===============  ==================================================
 Level   Buffers          Drives
 ======  ===============  ==================================================
-trunk   ``BUFx16f``, 3   100 um segments, about 305 um from ``clk`` to the
+trunk   ``BUFx16f``, 3   100 um segments, about 310 um from ``clk`` to the
                          root
 root    ``BUFx24``       two branches one tile pitch away, and the tap
 branch  ``BUFx16f``, 2   two leaves half a tile pitch away
@@ -639,15 +707,18 @@ top registers, after two delay buffers      within 20 of the
 
 That leaves about 55 ps of the 600 ps limit. Timed flat on that run's own
 extraction, every register of both levels was clocked between 436 and
-492 ps, a skew of 56 ps, with the tile clock pins within 4 ps. These are
-estimates until the flat checks run on the final layout.
+492 ps, a skew of 56 ps, with the tile clock pins within 4 ps. Sign-off of the
+tile's clocks (run ``port_tile_07``) gives a latency of 179 ps, a skew of
+17 ps and port registers within 9.8 ps of the mean arrival, and the routed
+top (run ``router_02``) keeps the tile clock pins within 3.3 ps. These are estimates until the flat clock check
+runs on the final layout of both levels.
 
 The stock clock estimate gives about 730 ps, which is why the trunk and
 H-tree are built by hand on M6 and M7. The stock settings price every clock
 wire at the platform's default clock RC (51 ohm/um and 0.145 fF/um), more
 than four times the resistance of M6 and M7 (12 to 13 ohm/um). Repeated wire
 delay grows with the square root of the product of resistance and
-capacitance per um, so each um of the 490 um from the corner to a tile pin
+capacitance per um, so each um of the 500 um from the corner to a tile pin
 costs about 1.9 times as much as on M6 and M7, and the total passes the
 limit. The flow's clock wire estimate is therefore set to M6.
 
@@ -674,8 +745,9 @@ the tables and the counters and sets every credit counter to ``DEPTH``. An
 unconfigured router therefore drops traffic rather than misroutes it, and no
 traffic survives a reset into scan. ``rx_ready`` on every link is 0 in
 reset and rises within 6 cycles after ``rst_n`` rises. A router reset is a
-reset of all its links. Each partner sees its ``tx_ready`` fall, flushes
-that input, restores its credits and closes its open packets. Test inputs for
+reset of all its links. Each partner sees the router's ``rx_ready`` fall,
+flushes its side of the link, restores its credits and closes its open
+packets. Test inputs for
 these cases start from a random state and hold ``rst_n`` low for exactly 4
 cycles.
 
@@ -688,8 +760,13 @@ The router has full scan at both levels and two modes.
 Mode      ``clk`` period   ``scan_en``  Use
 ========  ===============  ===========  ==========================================
 func      1.000 ns         0            functional operation
-shift     10.000 ns        1            scan shift at 100 MHz, set by case analysis
+shift     10.000 ns        1            scan shift at 100 MHz
 ========  ===============  ===========  ==========================================
+
+The constraints hold ``scan_en`` at its value in each mode by case
+analysis. Left free in func mode, its input delay ran through its buffer
+tree into every scan flop and clock gate and set the worst slack of both
+levels (run ``router_01``).
 
 There are 36 chains. Chains 4k to 4k+3 run through tile k and chains 32 to
 35 through the top's own logic. The flops are replaced by scan flops after
@@ -716,68 +793,24 @@ Power grid
 
 The package's bumps lie on a 50 um grid whose first bump is at (25, 25) um
 from the die's lower-left corner. A bump whose column and row indices add up
-to an even number is VDD, and one whose sum is odd is VSS. On the first
-run's die (422.28 x 207.36 um) the array holds 8 columns and 4 rows, 16
-bumps of each rail. The latest tile makes the die 428.76 um wide, which
-reaches a ninth column at x = 425 um, 3.76 um from the east edge, where an
-assumed 16 um pad would overhang the die. Whether that column is used must
-be settled with the package.
+to an even number is VDD, and one whose sum is odd is VSS. The tile array
+makes the die 429.84 um wide, which reaches a ninth bump column at
+x = 425 um. The VSS strap of that column's pair would fall outside the core,
+so the floorplan widens the die until the pair fits, to 430.27 um. An
+assumed pad of 16 um on that column would overhang the east edge by about
+3 um, so its use must be settled with the package.
 
 The top's grid runs from the bumps on M9 through M8 and M7 down to the
 tiles' M6 straps, which are the tiles' supply pins, and down to M1 under
-the top's own cells. Inside the tile, cells draw current from the M1 and M2
-rails under every row. The rails feed vertical M5 straps through via stacks
-at every crossing, and the M5 straps feed the horizontal M6 straps.
-
-Top grid
-~~~~~~~~
-
-=====  ==========  ========  =========  ===============  =====
-Layer  Direction   Width um  Pitch um   Where            Share
-=====  ==========  ========  =========  ===============  =====
-M9     vertical    1.60      12.5 pair  whole die        25.6%
-M8     horizontal  1.60      12.5 pair  whole die        25.6%
-M7     vertical    0.544     10.8 pair  whole die        10.1%
-M6     horizontal  0.288     10.8 pair  top cells only   5.3%
-M5     vertical    0.120     10.8 pair  top cells only   2.2%
-M1/M2  rails       0.018     row        top cells only
-=====  ==========  ========  =========  ===============  =====
-
-A pair is one VDD and one VSS strap in each pitch, and the share counts both
-rails. On M8 and M9 the pairs are placed so that a VDD strap lies 3.125 um
-before each bump column or row and a VSS strap 3.125 um after it. Each
-bump's pad then covers a strap of its own net on both layers, whichever rail
-the bump is.
-
-==========  ===================  =========  ======
-Cut         Crossing (um)        Cut pitch  Array
-==========  ===================  =========  ======
-V8 (M8-M9)  1.60 x 1.60          0.114 um   14 x 14
-V7 (M7-M8)  0.544 x 1.60         default    21 x 7
-V6 (M6-M7)  0.288 x 0.544        0.078 um   4 x 7
-V5 (M5-M6)  0.120 x 0.288        default    1 x 2
-==========  ===================  =========  ======
-
-The V6 and V8 cut pitches are wider than the grid generator's default,
-which breaks the kit's via spacing. The via arrays above are from the power
-grid of the first run of the top. Each bump is fed as points on the M9 straps of its
-own net under an assumed pad of 16 um, at the bump centre and 8 um to either
-side. The pad size is an assumption until the package drawing gives it.
-
-Tile grid
-~~~~~~~~~
-
-=====  ==============  ========  ========  =============================
-Layer  Use             Width um  Pitch um  Offset um
-=====  ==============  ========  ========  =============================
-M1     rails           0.018     row       follows the rows
-M2     rails           0.018     row       follows the rows
-M5     straps          0.120     5.4       2.7, VSS 0.192 beyond VDD
-M6     straps, pins    0.288     10.8      2.7, VSS 0.384 beyond VDD
-=====  ==============  ========  ========  =============================
-
-Each pitch holds one VDD and one VSS strap. Vias join M1 to M2, M2 to M5 and
-M5 to M6 wherever straps of one net cross.
+the top's own cells. M8 and M9 carry 1.6 um straps in pairs every 12.5 um,
+placed so that each bump's pad covers a strap of its own net on both
+layers, and M7 carries 0.544 um straps every 10.8 um over the whole die.
+Inside the tile, cells draw current from the M1 and M2 rails under every
+row. The rails feed vertical M5 straps (0.12 um every 5.4 um) through via
+stacks at every crossing, and the M5 straps feed horizontal M6 straps
+(0.288 um every 10.8 um). Each pitch holds one VDD and one VSS strap.
+*Essexite-RTR power grid* gives both grids as built, with every layer's
+straps, offsets and share, the via arrays and the bumps' feed points.
 
 Drop budget
 ~~~~~~~~~~~
@@ -846,21 +879,23 @@ too close to the limit.
 Top grid sizing
 ~~~~~~~~~~~~~~~
 
-Until the workload gives the power, the top is sized for 1.6 W/mm2, which
-is 140 mW on the first run's die and 175 mW at 1.25 times, or 250 mA a rail
-and 15.6 mA a bump. Each bump feeds a checkerboard cell of 5,000 um2, taken as a
+Until the workload gives the power, the top is sized for 1.6 W/mm2, which is
+140 mW on the first run's die and 175 mW at 1.25 times, or 250 mA a rail and
+15.6 mA a bump. Each bump feeds a checkerboard cell of 5,000 um2, taken as a
 disc of radius b = 40 um around a pad of radius a = 8 um. M8 and M9 at
 0.36 ohm a square and 12.8% per rail spread at 2.8 ohm a square in each
 direction. For a uniform load the spreading drop is
-I R / (2 pi) (ln(b/a) - (1 - a^2/b^2) / 2), which is 7.9 mV at 1.25 times.
-The M7 straps carry each 10.8 x 12.5 um piece (0.39 mA) at most 6.25 um to
-an M8 strap, about 0.9 mV, and the via arrays add under 0.5 mV. The top's
-drop at 1.25 times is then about 9.3 mV (1.3%), against its share of 1.75%
-(12.3 mV).
+``I R / (2 pi) (ln(b/a) - (1 - a^2/b^2) / 2)``, which is 7.9 mV at 1.25
+times. The M7 straps carry each
+10.8 x 12.5 um piece (0.39 mA) at most 6.25 um to an M8 strap, about 0.9 mV,
+and the via arrays add under 0.5 mV. The top's drop at 1.25 times is then
+about 9.3 mV (1.3%), against its share of 1.75% (12.3 mV).
 
-These figures are hand estimates. The static drop of the routed tile and
-top at the workload's activity comes from the power and IR checks of
-sign-off, which have not been run.
+These figures are hand estimates. The tile's first sign-off (run
+``port_tile_02``) measured 3.53 mW on the link-rate workload and a static
+drop of 0.25% against the tile's 1.0%, so the tile's grid has a wide margin
+and the vectorless sizing power was far above the workload's. The top's
+drop has not been measured.
 
 Throughput
 ----------
@@ -958,9 +993,13 @@ allocator. The test is also strict at lower loads. With 500 slots per frame
 the speculative design at ``DEPTH`` 6 accepts 491,733 ppm, because a slot is
 lost whenever the few VCs that hold queued traffic are out of credit.
 
-The miss stands on the pending list with the model's figure until the
-testbench measures the RTL, whose ``FIGURE accepted_ppm`` must then be
-compared with this table.
+The testbench on the RTL, which has the plain pick at ``DEPTH`` 6
+(``make bench``), gives 617,918 ppm on ``+test=workload`` (98,867 of 124,960
+offered flits accepted over 20 frames) and 595,250 ppm on
+``+test=saturation``. These are 17,575 and 39,419 ppm below the model's
+figures for the same design. The model runs 400 frames on three seeds and
+the bench 20 frames on one, and the difference is not yet explained. The
+miss stands on the pending list with the testbench's figure.
 
 Choice of design
 ~~~~~~~~~~~~~~~~
@@ -1027,15 +1066,11 @@ before it writes any table. Port 0 is the host port, and ports 1 to 7 lead
 to the neighbours in ascending router number.
 
 A packet on hop n uses VC n-1 and takes at most four fabric hops, so routes
-can't deadlock. The distance in each candidate counts the fabric hops that
-remain after this one on the shortest path from the neighbour that does not
-come back over the link just taken. The plain shortest distance is not safe.
-In a pod of diameter 2, a detour from router A toward a destination D next
-to A goes through a neighbour N whose only 2-hop path to D leads back
-through A. With ``hops`` 1 at A the check 1 + 1 + 2 <= 4 passes. At N the
-hop back to A is the arrival port and every other path needs 3 more hops,
-so N drops the packet and every later packet of the flow. The distance
-above counts that detour as 3, so A takes it only with ``hops`` 0.
+can't deadlock. Each candidate's distance is counted on the shortest path
+from the neighbour that does not come back over the link just taken, and
+the tables follow the rules of *Essexite-RTR interface*, section Route
+table. The study below shows why the plain shortest distance is not safe
+and why the rule on detours is needed.
 
 For each router and destination the study ranks the minimal next hop first
 and fills the other three ranks with the neighbours of lowest distance, with
@@ -1077,9 +1112,12 @@ plain shortest               random, four tables      19,638 to 23,175  69 to 71
 ===========================  =======================  ================  =========  ============
 
 No walk loops or is misrouted. With the plain distance and the first random
-table, the first failure is the case above (source 0, destination 2,
-``x`` = 37). Router 1 takes the detour to router 36 with ``hops`` 1, and
-router 36 has only the way back to router 1 within reach.
+table, the first failure is source 0, destination 2, ``x`` = 37. Router 0
+sends the packet to router 1, which is next to router 2. Router 1, with
+``hops`` 1, takes the detour to router 36 with a plain distance of 2, and
+router 36 has only the way back to router 1 within reach, so it drops the
+packet and every later packet of the flow. The specified distance counts
+that detour as 3, so router 1 can't take it.
 
 The plain distance passes with the proposed and with equal weights because
 every router hashes the same label. Where two entries have the same shape a
@@ -1087,32 +1125,18 @@ flow takes the same rank at both, so a flow that takes the minimal hop at
 its source takes it again next to the destination. The fault shows only
 where the entries along a path carry different weights, so route tables
 must be verified with weights that differ between routers, and the
-testbench's pod tables do the same.
+testbench's pod tables must do the same.
 
 The same correlation makes detours compound. A flow that takes a detour at
 its source takes another at its second router where that is legal, so with
 the proposed weights 45.1% of the flows use four hops and the mean path is
 2.880 hops, against 1.857 for minimal routing.
 
-The row with detours on even routers only shows a second rule. If some
-routers enable detours and others don't, a packet can reach a router whose
-only enabled candidate is the arrival port (source 0, destination 1,
-``x`` = 171, through router 45). The tables must therefore follow these
-rules, which the router does not check:
-
-* The entry for the router's own address has port 0 as its only enabled
-  candidate.
-* In every other entry the candidates are ranked by distance, lowest
-  first, and a neighbour whose distance would be above 3 is not listed.
-* If any entry of the pod enables a candidate after the first, every entry
-  for another router enables its first two candidates.
-
-With such tables, a packet from a host for another router reaches that
-router's host port within 4 fabric hops, and no router finds no legal
-candidate for it. A router that sends a packet to neighbour n with distance
-d has checked h + 1 + d <= 4, and the path that d counts leaves n over
-another link, so n's entry holds an enabled candidate other than the
-arrival port with a distance of at most d - 1.
+The row with detours on even routers only shows why every entry must enable
+its first two candidates once any entry enables a detour. If some routers
+enable detours and others don't, a packet can reach a router whose only
+enabled candidate is the arrival port (source 0, destination 1, ``x`` = 171,
+through router 45).
 
 ``make model-fabric`` requires the specified distance with the ranked weight
 rules to deliver every flow, and the plain distance and the mixed weights to
@@ -1123,55 +1147,125 @@ studied.
 Protocol models
 ---------------
 
-Two Murphi models (``make model``) check the link protocol and the
-allocation pipeline at the smallest size at which requests collide. Their
-results are not yet in.
+Two Murphi models (``make model``) check the protocol at the smallest size
+at which requests collide. The link model has one sender and one receiver
+with two VCs, ``DEPTH`` 2 and packets of up to 3 flits, with credits and
+ready levels, and resets of each side. The allocation model follows the
+allocation pipeline cycle by cycle with two or three inputs, two outputs,
+two input VCs and ``DEPTH`` 2, and it bounds how long an eligible VC may go
+without a grant. Each run sets the model's switches. A run that leaves out
+a rule of the design must fail with the error that the rule prevents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Model and switches
+     - Result
+   * - ``link_obey``
+     - link, an obeying sender that ends its packet when the level falls
+     - passes
+   * - ``link_continue``
+     - link, a sender that goes on with its packet when the level falls
+     - passes
+   * - ``link_misbehave``
+     - link, with a flit and a credit pulse that break the protocol
+     - passes
+   * - ``link_release``
+     - link, a flush that does not close an open output packet with a tail
+     - fails as required, the next hop sees a head inside an open packet
+   * - ``link_long``
+     - link, a reset shorter than the link's round trip
+     - fails as required, credits are not conserved
+   * - ``link_follow``
+     - link, ``rx_ready`` held low while ``tx_ready`` is low
+     - fails as required, deadlock
+   * - ``alloc_free``
+     - allocation, two inputs, any output, the steered pick with its fix
+     - passes
+   * - ``alloc_stall``
+     - allocation, one output VC per output, the next router draining at any
+       time
+     - passes
+   * - ``alloc_case4``
+     - allocation, the three-input starvation case, the steered pick with
+       its fix
+     - passes
+   * - ``alloc_case4_steer``
+     - the same without the fix
+     - fails as required, bounded waiting
+   * - ``alloc_tail``
+     - allocation, a VC whose tail is being granted may be picked again
+     - fails as required, a flit is sent on an output VC that its VC does
+       not own
+
+These are the results of ``make model`` at the time of writing, and the
+models were still being run. What the models found and what their writer
+had to decide is not yet written up here.
 
 Size
 ----
 
-``DEPTH`` is 6, the largest value that the requirements allow, because the
-planned units fall short of the estimated 22,500 cells a tile even there,
-and the cycle model gains 12,500 to 14,500 ppm from ``DEPTH`` 4 to 6 without
-reaching the limit at any depth. Nothing is padded to reach a count.
+``DEPTH`` is 6, the largest value that the requirements allow. The tile at
+``DEPTH`` 6 synthesizes to 13,687 cells, well short of the estimated 22,500
+even there, and the cycle model gains 12,500 to 14,500 ppm from ``DEPTH`` 4
+to 6 without reaching the limit at any depth. Nothing is padded to reach a
+count.
 
-=========================  ========  ================
-Cells                      Planned   Measured
-=========================  ========  ================
-tile, each of eight        22,500    not yet measured
+=========================  ========  ===========================  ==================
+Cells                      Planned   Measured                     Run
+=========================  ========  ===========================  ==================
+tile after synthesis       22,500    13,687                       ``port_tile_02``
+tile, placed                         18,228                       ``port_tile_07``
 top's own logic            15,000    not yet measured
 unique                     37,500    not yet measured
 placed instances           195,000   not yet measured
-=========================  ========  ================
+=========================  ========  ===========================  ==================
+
+The placed count leaves out fill, decaps and taps.
 
 What was run
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 60
 
    * - Run
      - Used here for
-   * - first synthesis of the tile at ``DEPTH`` 6 (``make port_tile-synth``)
-     - loop input path estimate
-   * - tile floorplan to placement (``make port_tile-floorplan`` to
+   * - synthesis and floorplan of the tile at ``DEPTH`` 6
+       (``make port_tile-synth``, ``make port_tile-floorplan``)
+     - tile outline
+   * - tile stitch and placement (``make port_tile-stitch``,
        ``make port_tile-place``)
-     - outline, chains, placement slack, power estimate
-   * - first run of the top on the tile's views, through routing
-     - fence, allocator reach, loop miss, clock figures, via arrays, top
-       chains
+     - chains, vectorless power for the grid
+   * - ``port_tile_01`` to ``port_tile_03``
+     - the tile to GDS and its first sign-off (cells, power, IR drop, the
+       loop inputs' miss)
+   * - ``port_tile_04`` to ``port_tile_07``
+     - the loop inputs closed in the tile, its clocks, SLVT share and
+       utilization
+   * - trial top on tile views written before the tile's clock tree, and
+       ``router_01``
+     - fence, allocator reach, clock figures, via arrays, top chains,
+       ``scan_en`` held by case analysis in func mode
+   * - ``router_02``, ``router_03``
+     - allocator loop and long nets met flat at SS, hold at FF on the link
+       inputs
    * - ``make model-cycle`` (71 s on two threads)
      - throughput, choice of allocation design, starvation case
    * - ``make model-fabric``
      - route table rules and distances
+   * - ``make bench``
+     - throughput and head latency on the RTL
+   * - ``make model``
+     - protocol model results
 
-The first run of the top routed with no violations, and the scan shift and
-the four-state reset simulations passed on its netlists and on the tile's
-routed netlist. Its clock and timing figures rest on placement wires and
-its own extraction, so they are estimates. Fill, the GDS merge, sign-off at
-either level and the flat timing, clock and IR checks on the final layout
-have not been run, so no timing, IR or physical figure here is signed off.
-The Murphi models have not reported yet, and the testbench has not been run
-on the RTL for any figure here. Every other figure in this plan is a
-planning estimate or a derivation from the requirements.
+The runs named ``port_tile_*`` and ``router_*`` have records under
+``runs/``. The top's layouts rest on tile views that are not final, so their
+timing, clock and IR figures are estimates. The top has not been through
+sign-off, and no level has passed it, so no figure here is signed off. The
+flat timing, clock and IR checks have not run on a final layout of both
+levels. Every other figure in this plan is a planning estimate or a
+derivation from the requirements.

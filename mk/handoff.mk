@@ -116,3 +116,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sums,$(level))))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
 .PHONY: handoff
+
+# Committed layout pictures of both levels, for the README and the plan
+doc/images/port_tile.png: $(BUILD)/flow/port_tile/finish.def flow/common/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.15 \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/doc_picture.log)
+
+doc/images/router.png: $(BUILD)/flow/router/finish.def flow/common/picture.tcl $(BUILD)/views/port_tile/port_tile.lef
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/doc_picture.log)
+
+pictures: doc/images/port_tile.png doc/images/router.png
+.PHONY: pictures
