@@ -63,7 +63,9 @@ router-synth: $(ROUTER_SYNTH)/synth.v
 .PHONY: port_tile-synth router-synth
 
 # Layout stages, one Tcl script each, with a database and DEF checkpoint after each
-LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route finish
+LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
+# Levels whose routed database gets an ECO stage ahead of finish
+ECO_LEVELS := router
 COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl
 
 # Settings of a level: its Tcl files other than the stage scripts
@@ -97,7 +99,8 @@ $(call layout_stage,$(1),stitch,$(3)/global_place.odb,$(3))
 $(call layout_stage,$(1),place,$(3)/stitch.odb,$(3))
 $(call layout_stage,$(1),cts,$(3)/place.odb,$(3))
 $(call layout_stage,$(1),route,$(3)/cts.odb,$(3))
-$(call layout_stage,$(1),finish,$(3)/route.odb,$(3))
+$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_stage,$(1),eco,$(3)/route.odb,$(3)))
+$(call layout_stage,$(1),finish,$(3)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb,$(3))
 endef
 
 TILE_FLOW := $(BUILD)/flow/port_tile$(VARIANT)

@@ -10,3 +10,4 @@ port_tile_04,2026-12-25,port_tile,signoff slack+electrical+clocks,1.9,0,-4.6,0,0
 port_tile_05,2026-12-25,port_tile,finish,3.5,0,-6.5,0,0,3320,scratch; credit update as a bit clear; request registers miss hold
 port_tile_06,2026-12-25,port_tile,finish,-14.6,-307.1,1.1,0,0,3317,scratch; every grant registered alone; request outputs behind a mux miss 820 ps
 port_tile_07,2026-12-25,port_tile,signoff slack+electrical+clocks,8.6,0,0.6,0,0,3263,draining and ownership behind registered grants; slack electrical clocks pass; GDS and views written
+router_05,2026-12-25,router,eco+finish (signoff slack),12.1,0,2.5,,0,57757,818 port buffers swapped for HB2xp67 on FF hold ends below 5 ps; hold at FF -6.1 (450 misses) to +2.5; rerouted clean

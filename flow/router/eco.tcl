@@ -1,0 +1,204 @@
+# Router hold ECO on the routed database
+
+source $::env(FLOW_DIR)/common/cells.tcl
+source $::env(FLOW_DIR)/router/settings.tcl
+
+# Read both corners, each with the tile's view of that corner, since hold
+# binds at FF and setup at SS
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $::env(TILE_LIB_DIR)/port_tile_$corner.lib
+}
+read_db $::env(STAGE_INPUT)
+
+# Constraints behind the built tree
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+proc corner_slack {corner side} {
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "eco: no $side path at $corner"
+  }
+  get_property [lindex $ends 0] slack
+}
+
+proc report_corners {label} {
+  foreach corner {SS FF} {
+    foreach side {max min} {
+      puts [format "eco: %s %s %s %.1f ps" $label $corner [dict get {max setup min hold} $side] [corner_slack $corner $side]]
+    }
+  }
+}
+
+# Return the hold ends at FF below the margin, worst first
+proc hold_ends {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -corner FF -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_full_name $pin] ni $pins} {
+      lappend pins [get_full_name $pin]
+      puts [format "eco: hold %-26s %5.1f ps from %s" [get_full_name $pin] [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]]]
+    }
+  }
+  return $pins
+}
+
+proc driver_of {pin} {
+  foreach iterm [[sta::sta_to_db_net [[get_pins $pin] net]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Time the extracted layout as routed
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_corners before
+
+# Find the hold ends at FF. Sign-off read these ends up to 2.6 ps worse than
+# this session, which picks its reference register over both corners and
+# sign-off at FF alone, hence the margin.
+set hold_margin 5.0
+set pins [hold_ends $hold_margin]
+puts "eco: [llength $pins] hold ends at FF below $hold_margin ps"
+
+# Stop short of an edit that is no longer small
+set most 1000
+if {[llength $pins] > $most} {
+  error "eco: [llength $pins] hold ends, more than $most for an ECO"
+}
+
+global_route -start_incremental
+
+# Swap the port buffer of each end for the hold buffer of the same width.
+# Every row near the tiles' link pins is full, and hold buffers added there
+# were legalised up to 89 um away. HB2xp67 is barred from repair, which used
+# it as a plain buffer on port paths. It costs about 31 ps of setup at SS,
+# so an end with less than the guard keeps its buffer.
+set port_buffer BUFx2_ASAP7_75t_R
+set delay_buffer HB2xp67_ASAP7_75t_R
+set setup_guard 45.0
+set touched {}
+set swapped {}
+foreach pin $pins {
+  set driver [driver_of $pin]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $port_buffer} {
+    continue
+  }
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
+  if {$setup < $setup_guard} {
+    puts [format "eco: kept %s, setup %.1f ps at SS" $pin $setup]
+    continue
+  }
+  set inst [$driver getInst]
+  replace_cell [get_cells [$inst getName]] $delay_buffer
+  lappend swapped [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+puts "eco: [llength $swapped] $port_buffer swapped for $delay_buffer"
+
+# Buffer the ends that still miss, beside the net's driver
+set pins [hold_ends 0.0]
+set added {}
+foreach pin $pins {
+  set driver [driver_of $pin]
+  if {$driver eq "NULL"} {
+    error "eco: $pin has no driving cell"
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pin] \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -buffer_name hold_eco -net_name hold_eco]
+  lappend added [get_full_name $buffer]
+  lappend touched [[$driver getNet] getName]
+  lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+}
+puts "eco: [llength $added] $port_buffer inserted"
+
+# Legalise the new cells alone
+if {[llength $added]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Route the touched nets again
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets to route again"
+global_route -end_incremental
+set drc_report $::env(STAGE_OUTPUT).drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
+
+# Time the extracted result
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_corners after
+report_checks -path_delay min -corner FF -group_path_count 3 -format end -digits 1
+report_checks -path_delay max -corner SS -group_path_count 3 -format end -digits 1
+
+# Fail on a miss or a routing violation
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+set misses {}
+foreach {corner side} {SS max FF min} {
+  if {[corner_slack $corner $side] < 0} {
+    lappend misses "$side at $corner"
+  }
+}
+if {$violations > 0} {
+  lappend misses "$violations routing violations"
+}
+if {[llength $misses]} {
+  error "eco: [join $misses {, }]"
+}
+
+# Write the checkpoint
+set stem $::env(STAGE_OUTPUT)
+write_db $stem.odb
+write_def $stem.def
+puts "checkpoint: $stem.odb $stem.def"
