@@ -11,3 +11,6 @@ port_tile_05,2026-12-25,port_tile,finish,3.5,0,-6.5,0,0,3320,scratch; credit upd
 port_tile_06,2026-12-25,port_tile,finish,-14.6,-307.1,1.1,0,0,3317,scratch; every grant registered alone; request outputs behind a mux miss 820 ps
 port_tile_07,2026-12-25,port_tile,signoff slack+electrical+clocks,8.6,0,0.6,0,0,3263,draining and ownership behind registered grants; slack electrical clocks pass; GDS and views written
 router_05,2026-12-25,router,eco+finish (signoff slack),12.1,0,2.5,,0,57757,818 port buffers swapped for HB2xp67 on FF hold ends below 5 ps; hold at FF -6.1 (450 misses) to +2.5; rerouted clean
+port_tile_08,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off of port_tile_07 with --record; SIGNOFF PASS
+router_06,2026-12-25,router,signoff,12.3,0,-6.1,0,not run,57757,first whole sign-off on final tile views before the ECO stage; IR 1.54% and 1.54% against 1.4%; hold at FF; mutants 22 of 30; stopped during drc when router_07 rewrote the GDS
+router_07,2026-12-25,router,finish,23.7,0,1.3,0,0,57724,M5 straps of the top at 5.4 um; ECO stage in the chain (flow report)

@@ -10,14 +10,17 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, then M5 and M6 straps as in the tile under the top's own cells, then
+# Rails, then M5 and M6 straps under the top's own cells, then
 # M7 over everything, which lands on the tiles' M6 straps. M8 and M9 run in
 # pairs, one VDD and one VSS strap every 12.5 um, so that each bump's pad
 # covers a strap of its own net on both layers.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# M5 straps stand twice as dense as in the tile, since the spine's repeaters
+# draw more current per row than the tile's cells and the rails between
+# straps set most of the top's drop.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 set pair_offset [expr {fmod($bump_offset - 3.125 - $core_margin, 12.5)}]
