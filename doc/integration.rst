@@ -90,8 +90,13 @@ zero length, and one VC carries at most ``DEPTH``/8 flits a cycle.
 A link that adds L cycles of delay in each direction lengthens the loop to
 8 + 2L cycles. One VC then carries at most ``DEPTH``/(8 + 2L) flits a cycle,
 and a port whose traffic is spread over all four VCs at most
-4 x ``DEPTH``/(8 + 2L). At ``DEPTH`` 6 a port keeps its full rate up to
-L = 8 only while all four VCs carry traffic. A link layer that passes
+4 x ``DEPTH``/(8 + 2L).
+
+L must not exceed 3. After a reset starts, the router holds ``rx_ready`` low
+for at most 8 cycles, and a flit or credit that was in flight when the level
+fell must arrive within that time, which takes 2L + 2 cycles. On a longer
+link a flit sent just before the reset can land in a FIFO whose credits the
+partner has already restored. A link layer that passes
 credits end to end over a long physical link, rather than buffering at the
 router, adds the whole physical round trip to L.
 

@@ -95,7 +95,9 @@ nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
   to port ``p`` but has not left is discarded;
 * flushes input ``p``. Every flit in its FIFOs is discarded and its credit
   is not returned, every open packet is closed, and an output VC held by a
-  packet of that input is released. ``rx_ready[p]`` falls only if input
+  packet of that input is released, also when its head has already left.
+  The next router then still holds that packet open, and it stores the next
+  head on that VC as the open packet's tail. ``rx_ready[p]`` falls only if input
   ``p`` held flits or output VCs, and rises again once they are gone. An
   input that is already empty keeps its level high, so two partners never
   flush each other in turn;
