@@ -14,3 +14,5 @@ router_05,2026-12-25,router,eco+finish (signoff slack),12.1,0,2.5,,0,57757,818 p
 port_tile_08,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off of port_tile_07 with --record; SIGNOFF PASS
 router_06,2026-12-25,router,signoff,12.3,0,-6.1,0,not run,57757,first whole sign-off on final tile views before the ECO stage; IR 1.54% and 1.54% against 1.4%; hold at FF; mutants 22 of 30; stopped during drc when router_07 rewrote the GDS
 router_07,2026-12-25,router,finish,23.7,0,1.3,0,0,57724,M5 straps of the top at 5.4 um; ECO stage in the chain (flow report)
+router_07s,2026-12-25,router,signoff (stopped after lvs),23.8,0,-4.0,0,not run,57724,whole sign-off of router_07; ir passes with M5 at 5.4 um; hold at FF -4.0 ps on 142 link inputs the ECO did not pick; stopped to rerun the ECO
+router_08,2026-12-25,router,eco+finish,23.8,0,1.3,0,0,57724,ECO margin 12 ps: 229 ends below it in the stage's own timing, 191 port buffers swapped, 382 nets rerouted

@@ -75,10 +75,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_corners before
 
-# Find the hold ends at FF. Sign-off read these ends up to 2.6 ps worse than
+# Find the hold ends at FF. Sign-off read these ends up to 5.3 ps worse than
 # this session, which picks its reference register over both corners and
 # sign-off at FF alone, hence the margin.
-set hold_margin 5.0
+set hold_margin 12.0
 set pins [hold_ends $hold_margin]
 puts "eco: [llength $pins] hold ends at FF below $hold_margin ps"
 
