@@ -16,3 +16,4 @@ router_06,2026-12-25,router,signoff,12.3,0,-6.1,0,not run,57757,first whole sign
 router_07,2026-12-25,router,finish,23.7,0,1.3,0,0,57724,M5 straps of the top at 5.4 um; ECO stage in the chain (flow report)
 router_07s,2026-12-25,router,signoff (stopped after lvs),23.8,0,-4.0,0,not run,57724,whole sign-off of router_07; ir passes with M5 at 5.4 um; hold at FF -4.0 ps on 142 link inputs the ECO did not pick; stopped to rerun the ECO
 router_08,2026-12-25,router,eco+finish,23.8,0,1.3,0,0,57724,ECO margin 12 ps: 229 ends below it in the stage's own timing, 191 port buffers swapped, 382 nets rerouted
+router_09,2026-12-25,router,eco+finish (signoff slack),23.8,0,0.0,0,0,57724,two buffers inserted on counter scan paths below 4 ps; sign-off slack 36 of 36 (router_08 had one end at -0.2 ps)

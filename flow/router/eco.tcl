@@ -121,8 +121,11 @@ foreach pin $pins {
 }
 puts "eco: [llength $swapped] $port_buffer swapped for $delay_buffer"
 
-# Buffer the ends that still miss, beside the net's driver
-set pins [hold_ends 0.0]
+# Buffer the ends that are still near the limit, beside the net's driver.
+# Scan paths between the top's counters sit in full rows too, and sign-off
+# read one of them 1.5 ps worse than this session.
+set insert_margin 4.0
+set pins [hold_ends $insert_margin]
 set added {}
 foreach pin $pins {
   set driver [driver_of $pin]
