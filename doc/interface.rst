@@ -272,7 +272,12 @@ Where requests meet
 Case                                             Outcome
 ===============================================  =====================================================
 Two packets for one output VC                    One holds it from its head to its tail. The other
-                                                 waits. Which goes first is free.
+                                                 waits. Which goes first is free, but each output VC
+                                                 is shared round-robin among the inputs and, on
+                                                 output 0, the response. While a head waits for an
+                                                 output VC and no other head of its input waits for
+                                                 one, no other input and no response is granted
+                                                 that output VC twice before it.
 Flits of several inputs for one output           One a cycle, round-robin among the inputs that
                                                  request. An input that keeps requesting an
                                                  output is granted within 8 of that output's
