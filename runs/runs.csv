@@ -17,3 +17,6 @@ router_07,2026-12-25,router,finish,23.7,0,1.3,0,0,57724,M5 straps of the top at 
 router_07s,2026-12-25,router,signoff (stopped after lvs),23.8,0,-4.0,0,not run,57724,whole sign-off of router_07; ir passes with M5 at 5.4 um; hold at FF -4.0 ps on 142 link inputs the ECO did not pick; stopped to rerun the ECO
 router_08,2026-12-25,router,eco+finish,23.8,0,1.3,0,0,57724,ECO margin 12 ps: 229 ends below it in the stage's own timing, 191 port buffers swapped, 382 nets rerouted
 router_09,2026-12-25,router,eco+finish (signoff slack),23.8,0,0.0,0,0,57724,two buffers inserted on counter scan paths below 4 ps; sign-off slack 36 of 36 (router_08 had one end at -0.2 ps)
+router_09s,2026-12-25,router,signoff,24.6,0,0.1,0,0,57724,whole sign-off of router_09 with --record: 27 passed; goals open (throughput); mutants failed only on a stale pending row
+router_10,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,ECO swaps every tiles' rx link-input port buffer; flat hold at FF -5.8 to -1.7 ps (tx_ready left)
+router_11,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,tx_ready and tx_credit added; 1108 buffers swapped; sign-off slack 36 of 36; flat hold at FF +2.2 ps; flat setup at SS -15.0 ps on scan_out (open)

@@ -15,3 +15,19 @@ port_tile,setup_slack_ns,0.008575
 port_tile,synth_cells,13836
 port_tile,timed_endpoints,24642
 port_tile,wire_length_um,111395
+router,bench_accepted_ppm,617918
+router,bench_cycles,31394
+router,bench_head_latency_cycles,7
+router,bench_saturation_ppm,595250
+router,cell_area_um2,3811.33
+router,core_area_um2,89460.8
+router,die_area_um2,90150.6
+router,excepted_endpoints,0
+router,exceptions,2
+router,hold_slack_ns,5.2e-05
+router,period_ns,1
+router,power_mw,46.2879
+router,setup_slack_ns,0.024643
+router,synth_cells,11442
+router,timed_endpoints,26750
+router,wire_length_um,914886

@@ -31,8 +31,16 @@ foreach file $sdc_files { need_file $file }
 
 # read the kit's cells at this corner
 set lib_dir [setting CHECK_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
-set libs [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]
-if {[llength $libs] != 15} { fail "found [llength $libs] of 15 Liberty files for $corner in $lib_dir" }
+# The kit ships two releases of some libraries; take the first of each, as
+# the flow does.
+set libs {}
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach flavour {LVT RVT SLVT} {
+        set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+        if {[llength $found] == 0} { fail "no $group $flavour Liberty file for $corner in $lib_dir" }
+        lappend libs [lindex $found 0]
+    }
+}
 puts "flat: reading [llength $libs] Liberty files at $corner"
 sta::redirect_string_begin
 foreach lib $libs {

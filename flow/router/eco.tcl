@@ -82,8 +82,24 @@ set hold_margin 12.0
 set pins [hold_ends $hold_margin]
 puts "eco: [llength $pins] hold ends at FF below $hold_margin ps"
 
+# Add every link input of the tiles. Flat timing of both levels counts the
+# port budgets from the mean clock arrival over the tiles' registers too,
+# and the tiles' input registers sit behind a clock gate about 40 ps after
+# that mean, so flat hold at FF missed by 5.8 ps on ends that this session
+# reads with more than 12 ps.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "port_tile"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(rx_(valid|head|tail|vc|data)|tx_(ready|credit))} [[$iterm getMTerm] getName]]} continue
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {$pin ni $pins} { lappend pins $pin }
+  }
+}
+puts "eco: [llength $pins] ends with the tiles' link inputs"
+
 # Stop short of an edit that is no longer small
-set most 1000
+set most 1300
 if {[llength $pins] > $most} {
   error "eco: [llength $pins] hold ends, more than $most for an ECO"
 }
