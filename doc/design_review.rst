@@ -75,7 +75,7 @@ their make target and layout runs by their stage.
        and the backlog.
      - ``make bench-source`` (the bench's source into an ideal sink over
        20 seeds, each printing 781,000)
-     - planned
+     - passed, 781,000 on every seed
    * - R6
      - An output register gated by its grant repeats ``tx_valid``. Table
        rows gated by their write enable keep power-up or scan values, so an
@@ -89,7 +89,7 @@ their make target and layout runs by their stage.
        ``make check-scan`` (shift through all 36 chains, payload and
        weights read 0), and a bench assertion of one ``tx_valid`` cycle per
        grant
-     - simulations passed on the first routed netlists, assertion planned
+     - both simulations passed on the final netlists (``make router-checks``); the bench assertion is not written
    * - R7
      - A router reset in the middle of an 8-flit packet, with its partners
        not reset, leaves the sender without the credits of the cleared
@@ -145,7 +145,7 @@ their make target and layout runs by their stage.
        ST2) meet the 7-cycle limit exactly.
      - slack of ``route_unit`` and of the ST paths in ``make
        port_tile-synth``, ``+test=latency``
-     - ``+test=latency`` passed (7 cycles), synthesis slack planned
+     - ``+test=latency`` passed (7 cycles); both levels meet setup at SS in sign-off (``port_tile_09``, ``router_12``)
    * - R12
      - The spine height counted only the broadcast wires. The busiest cut
        carries about 1,600 wires.
@@ -164,7 +164,7 @@ their make target and layout runs by their stage.
        synthesis, and nothing is padded.
      - ``make port_tile-synth`` and ``make DEPTH=4 port_tile-synth``, the
        top's count after its place stage
-     - ``DEPTH`` 6 synthesized (13,687 cells), the rest planned
+     - tile 13,687 cells at ``DEPTH`` 6 and 11,661 at ``DEPTH`` 4 in the first synthesis; top 11,442 after synthesis and 36,777 placed (``router_12``)
    * - R14
      - In a 50-router fabric of diameter two, a packet on a two-hop detour
        reaches a router whose only short path to the destination returns
@@ -210,4 +210,4 @@ their make target and layout runs by their stage.
        until it is granted.
      - ``make model-cycle`` (the case without and with the fix), ``make
        model`` (allocation model), ``+test=starvation``
-     - cycle model passed, Murphi model planned, ``+test=starvation`` passed
+     - cycle model passed, ``make model`` passed (``alloc_case4`` passes, ``alloc_case4_nohold`` fails as required), ``+test=starvation`` passed

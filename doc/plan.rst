@@ -1536,14 +1536,26 @@ count.
 =========================  ========  ===========================  ==================
 Cells                      Planned   Measured                     Run
 =========================  ========  ===========================  ==================
-tile after synthesis       22,500    13,687                       ``port_tile_02``
-tile, placed                         18,228                       ``port_tile_07``
-top's own logic            15,000    not yet measured
-unique                     37,500    not yet measured
-placed instances           195,000   not yet measured
+tile after synthesis       22,500    13,836                       ``port_tile_09``
+tile, placed                         18,228                       ``port_tile_09``
+top's own logic            15,000    11,442 after synthesis       ``router_12``
+top, placed                          36,777                       ``router_12``
+unique                     37,500    25,278 after synthesis
+placed instances           195,000   122,076                      ``router_12``
 =========================  ========  ===========================  ==================
 
-The placed count leaves out fill, decaps and taps.
+The placed count leaves out fill, decaps and taps. The top's placed count
+holds the spine's repeaters and about 2,200 port buffers on top of its own
+logic. The planned counts are corrected to these figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``41fe2ff``, the last change to ``rtl/``, with
+line and branch coverage above 90% at both levels in CI. The tile's outline
+is 100.44 x 66.96 um (6,725 um2) and the router's die 430.27 x 209.52 um
+(90,151 um2). A later change to the RTL needs a reason from a report, a
+review or a failing test, named in its commit.
 
 What was run
 ------------
