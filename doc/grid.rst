@@ -70,7 +70,7 @@ Layer  Direction   Width um  Pitch um  VDD offset  VSS offset  Share
 =====  ==========  ========  ========  ==========  ==========  =====
 M1     horizontal  0.018     0.54      0.270       0.000       2.1%
 M2     horizontal  0.018     0.54      0.270       0.000       2.1%
-M5     vertical    0.120     10.8      2.700       2.892       0.9%
+M5     vertical    0.120     5.4       2.700       2.892       1.5%
 M6     horizontal  0.288     10.8      2.700       3.084       2.3%
 M7     vertical    0.544     10.8      2.700       8.100       9.9%
 M8     horizontal  1.600     12.5      8.835       15.085      23.9%
@@ -131,14 +131,17 @@ The limit is 3% per rail at 1.25 times the power of the peak workload, with
 the two levels' drops added. Sign-off holds each level to its own share at
 the workload's power, and ``make check-ir`` scales both levels by 1.25, adds
 them and draws the maps that are handed over (``LEVEL_VDD_ir.png`` and
-``LEVEL_VSS_ir.png``).
+``LEVEL_VSS_ir.png``). The figures below come from ``make check-ir`` on the
+sign-off runs ``port_tile_09`` and ``router_12``, in which the tile dropped
+0.34% of its 1.0% share and the top 1.14% of its 1.4% share at the
+workload's power. The maps are also kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times
 =====  ====================  =====================  =====================
-tile   1.0%                  not yet measured       not yet measured
-top    1.4%                  not yet measured       not yet measured
-sum    3.0% at 1.25 times    not yet measured       not yet measured
+tile   1.0%                  0.414%                 0.423%
+top    1.4%                  1.419%                 1.352%
+sum    3.0% at 1.25 times    1.833%                 1.775%
 =====  ====================  =====================  =====================
 
 Rebuilding the report

@@ -130,3 +130,10 @@ doc/images/router.png: $(BUILD)/flow/router/finish.def flow/common/picture.tcl $
 
 pictures: doc/images/port_tile.png doc/images/router.png
 .PHONY: pictures
+
+# Committed copies of the IR maps that make check-ir draws
+ir-pictures:
+	mkdir -p doc/images/ir
+	cp $(BUILD)/checks/ir/port_tile_VDD.png $(BUILD)/checks/ir/port_tile_VSS.png \
+	  $(BUILD)/checks/ir/router_VDD.png $(BUILD)/checks/ir/router_VSS.png doc/images/ir/
+.PHONY: ir-pictures

@@ -28,9 +28,10 @@ Misses
   (245.808, 75.33)`` and ``drop/VSS 1.5446 %``. The map of
   ``scripts/ir_maps.py`` shows the drop in spots along the spine's south
   edge near its centre, next to the rows of repeaters, while the port strips
-  stay low. The tile, with the same M5 and M6 straps every 10.8 um, drops
-  0.25% at a similar current density, so the rails between the M5 straps were
-  taken as the cause. Run ``router_07`` puts the top's M5 straps every 5.4 um.
+  stay low. The tile, whose M5 straps stand every 5.4 um against the top's
+  10.8 um, drops 0.25% at a similar current density, so the rails between the
+  M5 straps were taken as the cause. Run ``router_07`` puts the top's M5 straps
+  every 5.4 um too.
 * slack: ``hold/func/FF -0.006102 ns, rx_data[676] to u_tile5/rx_data[36];
   450 of 12235 endpoints``. The ECO stage of run ``router_05`` now runs in
   the chain ahead of finish.

@@ -21,3 +21,4 @@ router_09s,2026-12-25,router,signoff,24.6,0,0.1,0,0,57724,whole sign-off of rout
 router_10,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,ECO swaps every tiles' rx link-input port buffer; flat hold at FF -5.8 to -1.7 ps (tx_ready left)
 router_11,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,tx_ready and tx_credit added; 1108 buffers swapped; sign-off slack 36 of 36; flat hold at FF +2.2 ps; flat setup at SS -15.0 ps on scan_out (open)
 port_tile_09,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off with --record after the bench's last changes; SIGNOFF PASS (mutants 26 of 30 and 17 of 20)
+router_12,2026-12-25,router,signoff,24.6,0,4.7,0,0,57724,whole sign-off of router_11 with --record: SIGNOFF OPEN, 28 passed, goals open (throughput); own checks: flat setup -15.0 ps at SS (scan_out), all others pass

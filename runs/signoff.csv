@@ -24,9 +24,9 @@ router,core_area_um2,89460.8
 router,die_area_um2,90150.6
 router,excepted_endpoints,0
 router,exceptions,2
-router,hold_slack_ns,5.2e-05
+router,hold_slack_ns,0.004677
 router,period_ns,1
-router,power_mw,46.2879
+router,power_mw,46.2101
 router,setup_slack_ns,0.024643
 router,synth_cells,11442
 router,timed_endpoints,26750

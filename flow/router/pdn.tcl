@@ -17,9 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-# M5 straps stand twice as dense as in the tile, since the spine's repeaters
-# draw more current per row than the tile's cells and the rails between
-# straps set most of the top's drop.
+# M5 straps stand every 5.4 um, as in the tile: at 10.8 um the rails between
+# them set most of the top's drop in the spine.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7

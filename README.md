@@ -12,19 +12,19 @@ Figures come from the runs named in the last column, at commit `RESULTS_COMMIT`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, SS 0.63 V 100 C | 1.000 ns | tile +8.6 ps setup, +0.6 ps hold; top (tile by its views) setup +TOP_SETUP ps, hold +TOP_HOLD ps; flat, both levels: hold met (+2.2 ps at FF), setup **misses by 15.0 ps** on four scan outputs in func mode | `port_tile_09`, `router_12`, `router_11` |
+| Clock period, SS 0.63 V 100 C | 1.000 ns | tile +8.6 ps setup, +0.6 ps hold; top (tile by its views) setup +24.6 ps, hold +4.7 ps; flat, both levels: hold met (+2.2 ps at FF), setup **misses by 15.0 ps** on four scan outputs in func mode | `port_tile_09`, `router_12`, `router_11` |
 | Setup and hold uncertainty | 30 ps and 8 ps | applied at both levels and in the flat check | as above |
 | Port input and output delay | 450 ps | met by sign-off in func and shift; flat miss as above | `router_12` |
 | Switch allocation, tile request to grant in the tile | one cycle | met: tile inputs at 825 ps with +8.6 ps, top loop paths met flat | `port_tile_09`, `router_11` |
 | Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_max_head_latency_cycles`) | `router_12` |
-| Clock insertion delay, both levels | 600 ps at most | 494.8 ps at SS, 370.3 at TT, 300.0 at FF | `make check-clock` on `router_09` |
-| Clock skew, both levels | 100 ps at most | 63.8 ps at SS; tile clock pins within 8.5 ps | `make check-clock` on `router_09` |
+| Clock insertion delay, both levels | 600 ps at most | 494.8 ps at SS, 370.3 at TT, 300.0 at FF | `make check-clock` on `router_12` |
+| Clock skew, both levels | 100 ps at most | 63.8 ps at SS; tile clock pins within 8.5 ps | `make check-clock` on `router_12` |
 | Tile outline and utilization | 3:2 at 52% | 100.44 x 66.96 um, 51.7% | `port_tile_09` |
 | Tile signal layers | M1 to M6 | met (sign-off routing, top layer M6) | `port_tile_09` |
 | Top channels | plain, 12 um at most | 2.23 um | `make check-floorplan` |
 | Top layers | signals to M7, M8 and M9 power only | met (sign-off routing, top layer M7, supply M9) | `router_12` |
 | SLVT share at each level | 32% of cells at most | tile 3.04%, top 2.95% | `make check-slvt` |
-| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | at the workload: tile 0.34%, top TOP_IR%; both levels added at 1.25 times: VDD 1.83%, VSS 1.78% | `port_tile_09`, `router_12`, `make check-ir` |
+| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | at the workload: tile 0.34%, top 1.14%; both levels added at 1.25 times: VDD 1.83%, VSS 1.78% | `port_tile_09`, `router_12`, `make check-ir` |
 | Throughput, link-rate workload | 780,000 ppm (0.78 flits per port per cycle) | **617,918 ppm** | `router_12` (`+test=workload`) |
 | Cells, planned | 22,500 a tile, 15,000 for the top's own logic | tile 13,836 after synthesis (18,228 placed), top 11,442 after synthesis; 122,076 placed over both levels | `port_tile_09`, `router_12` |
 | Coverage | 90% of lines and branches | router 99.3% and 98.7%; tile 99.4% and 98.8% | `router_12` |
