@@ -8,7 +8,7 @@ The specification is in `doc/`: `interface.rst` (what you see at the pins), `pla
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit `RESULTS_COMMIT`. A run name such as `router_11` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Figures come from the runs named in the last column, from layouts built at commit `110ea4c`; later commits change documents, run records, committed pictures and one comment in the router's power grid script. A run name such as `router_11` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
