@@ -5,6 +5,7 @@ MODEL_CXX ?= g++
 MODEL_PYTHON ?= python3
 MODEL_FRAMES ?= 400
 MODEL_SEEDS ?= 3
+MODEL_THREADS ?= 3
 
 .PHONY: model-cycle model-fabric
 
@@ -12,11 +13,13 @@ $(MODEL_BUILD)/cycle/router_model: model/cycle/router_model.cpp
 	mkdir -p $(@D)
 	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -pthread -o $@ $<
 
-# The model exits non-zero if the steered pick without its fix does not
-# starve the case input, or if any other design starves it.
+# The model exits non-zero if a plain-pick design's uncontended head latency
+# is not 7, if the steered pick without its fix does not starve the case
+# input or another design starves it, or if a run that drops the pair rule,
+# the queue limit or the cap's hop rule on purpose shows no fault.
 model-cycle: $(MODEL_BUILD)/cycle/router_model
-	$< --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS) --threads 2 \
-	  --out $(MODEL_BUILD)/cycle/results.txt \
+	$< --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS) --threads $(MODEL_THREADS) \
+	  --out model/cycle/results.txt \
 	  --command "make model-cycle (router_model --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS))"
 
 # The plain-distance tables and the mixed weights must drop (exit 3), and the
