@@ -211,3 +211,82 @@ their make target and layout runs by their stage.
      - ``make model-cycle`` (the case without and with the fix), ``make
        model`` (allocation model), ``+test=starvation``
      - cycle model passed, ``make model`` passed (``alloc_case4`` passes, ``alloc_case4_nohold`` fails as required), ``+test=starvation`` passed
+
+Throughput revision
+-------------------
+
+The output speedup, the VC request vector, the ownership cap and the ready
+rank change the architecture, so the plan with the revision was reviewed
+again in the same way, by hand on worked cases, without running anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The ownership cap deadlocks the fabric. On a five-router ring of the
+       pod, every link holds a packet on VC 0 owning output VC 1 without a
+       credit, a packet on VC 1 owning output VC 2 without a credit, and a
+       head on VC 2 that asks for the free output VC 3 but is held by the
+       cap of two. Each owner waits for a capped head one hop on, and each
+       capped head waits for the owners on its own input.
+     - blocker
+     - A cap may hold a head only while every output VC that its input
+       owns or asks for belongs to a packet with a higher ``hops``, so every
+       wait runs up the levels (*Essexite-RTR plan*, section Parts that were
+       not built). The cycle model then showed that the cap lowers the
+       link-rate figure in every form, so it is not built.
+     - the ordering argument in the plan, ``make model-cycle`` (ring of five
+       routers), the cap's rule in the allocation model
+     - ring run: locks in 3 of 3 seeds without the rule, none in 200,000
+       cycles with it; cap not built
+   * - T2
+     - With two grants per output, tile 1 and the configuration response
+       can both win output 0 in cycle c. Both reach tile 0 through tile 1's
+       one spine slot in cycle c+2, so one word is written twice and the
+       other is lost.
+     - major
+     - On output 0 the response and tile 1 count as one requester and are
+       never granted together.
+     - a bench case with a counter read response while port 1 streams to
+       the host port, a fault patch that drops the exclusion, the
+       allocation model
+     - planned
+   * - T3
+     - With the request vector, an input that owns one output VC asks for
+       two free ones, both arbiters grant, and it owns three. A check after
+       the arbiters needs a stage of about 500 ps against the allocator's
+       330 ps.
+     - major
+     - A cap would be enforced in the tile, which registers no more new
+       requests than the cap less the output VCs that it owns and the
+       requests it has registered. The cap is not built (see T1), so the
+       case can't arise.
+     - ``make model-cycle``: with the ``hops`` rule an input of the model
+       holds more than two output VCs in 26% of input cycles, so an
+       assertion of the plain cap would fail on correct logic
+     - not built
+   * - T4
+     - Arbitrating each output VC over the 29 input VCs that can ask for it
+       would cost about 17,000 cells in the top, more than the 15,000
+       planned for all of its own logic.
+     - minor
+     - Each tile sends at most one request per output VC, so every arbiter
+       keeps nine inputs.
+     - the cell counts of the top and of ``vc_allocator`` alone after
+       synthesis
+     - planned
+
+The same reading found these sound: a two-grant switch arbiter of about 12
+gate levels (an allocator loop of about 930 ps), exact occupancy tracking in
+the top across ST1 and ST2, per-flow order through one output queue, the
+ready rank with an 8-flit packet at ``DEPTH`` 6, and reset of the queue with
+the counters. It did not check the link ready levels, the inner-edge pin
+tracks, wire delay, ST2, the clock, the grid or the figures of the quick
+model that the revision started from.

@@ -52,6 +52,7 @@ Item                     Value
 Ports                    8
 VCs per port             4
 FIFO entries per VC      ``DEPTH`` = 6
+Output queue             ``QUEUE`` = 16 flits in every port
 Flit payload             128 bits
 Route table              64 entries of 28 bits in every port
 Counters                 4 per port, 32 bits, wrapping
@@ -92,15 +93,18 @@ nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
   ``tx_ready[p]`` falls, and holds that port's four credit counters at
   ``DEPTH``. A flit may still leave in the cycle in which the level falls
   and in the next one, and the partner ignores it. A flit that was granted
-  to port ``p`` but has not left is discarded;
+  to port ``p`` but has not left is discarded, and so is every flit in
+  port ``p``'s output queue;
 * flushes input ``p``. Every flit in its FIFOs is discarded and its credit
-  is not returned, every open packet is closed, and an output VC held by a
-  packet of that input is released, also when its head has already left.
-  The next router then still holds that packet open, and it stores the next
-  head on that VC as the open packet's tail. ``rx_ready[p]`` falls only if input
-  ``p`` held flits or output VCs, and rises again once they are gone. An
-  input that is already empty keeps its level high, so two partners never
-  flush each other in turn;
+  is not returned, and every open packet is closed. An output VC held by a
+  packet of that input whose head has not left is released. Where the head
+  has already left, the router closes the packet on its output with a zero
+  tail: a flit with ``tail`` 1, ``head`` 0 and all data bits 0 on that
+  output VC, sent like any flit once a credit allows, and the output VC is
+  free once it is granted. The next router therefore sees a complete packet.
+  ``rx_ready[p]`` falls only if input ``p`` held flits or output VCs, and
+  rises again once they are gone. An input that is already empty keeps its
+  level high, so two partners never flush each other in turn;
 * ignores flits on ``rx`` port ``p``.
 
 A flit that arrives while ``rx_ready[p]`` or ``tx_ready[p]`` is 0 is
@@ -250,12 +254,12 @@ Counter  Name              Counts
 =======  ================  ==================================================
 0        flits received    flits written into the port's FIFOs (a stored
                            tail counts, a discarded flit does not)
-1        flits sent        flits sent on the port's ``tx`` link, responses too
+1        flits sent        flits sent on the port's ``tx`` link, responses and
+                           zero tails too
 2        packets dropped   packets dropped at the port's input
 3        link errors       link errors at the port's input, and excess credits
-                           on its ``tx`` link (counted one a cycle from a queue
-                           of 63, so the count is exact unless a partner sends
-                           excess credits on every VC for more than 21 cycles)
+                           on its ``tx`` link, each one counted (up to five in
+                           a cycle)
 =======  ================  ==================================================
 
 Latency
@@ -272,19 +276,30 @@ Where requests meet
 Case                                             Outcome
 ===============================================  =====================================================
 Two packets for one output VC                    One holds it from its head to its tail. The other
-                                                 waits. Which goes first is free, but each output VC
+                                                 waits. Which goes first is free, but the output VC
                                                  is shared round-robin among the inputs and, on
-                                                 output 0, the response. While a head waits for an
-                                                 output VC and no other head of its input waits for
-                                                 one, no other input and no response is granted
-                                                 that output VC twice before it.
-Flits of several inputs for one output           One a cycle, round-robin among the inputs that
-                                                 request. An input that keeps requesting an
-                                                 output is granted within 8 of that output's
-                                                 grants.
+                                                 output 0, the response, and within an input
+                                                 round-robin among its heads that want it.
+Heads of one input for several output VCs        Each waiting head asks for its output VC on its own,
+                                                 so an input may be granted several output VCs in
+                                                 one cycle. While a head waits and no other head of
+                                                 its input wants the same output VC, no other input
+                                                 and no response is granted that output VC twice
+                                                 before it.
+Flits of several inputs for one output           Up to two a cycle are granted, from two different
+                                                 inputs, into the port's output queue. The link
+                                                 takes one a cycle from the queue. A flit that finds
+                                                 the queue empty goes straight to the link, so the
+                                                 latency below holds. A second flit is granted only
+                                                 while the queue has room. Order between inputs is
+                                                 free; flits of one input VC leave in order. An
+                                                 input that keeps requesting an output is granted
+                                                 within 8 of the cycles in which that output grants.
 Configuration response and traffic on output 0   The response is one more requester in that
                                                  round-robin and needs a free output VC and a
-                                                 credit. Order with traffic is free; the response
+                                                 credit. It is never granted in the same cycle as a
+                                                 flit from port 1, since both reach port 0 through
+                                                 one path. Order with traffic is free; the response
                                                  never splits a packet.
 Table write and a head that reads that entry     With no earlier command in progress, a write on ``rx``
                                                  in cycle c is seen by heads on ``rx`` in cycle c+8
@@ -309,7 +324,8 @@ in cycle f and rising in cycle r, ``tx_valid``, ``rx_credit`` and
 holds its reset, which is as long as the zeros take to pass from the input
 registers through the FIFO and output payload. A reset:
 
-* empties every FIFO, closes every open packet and frees every output VC;
+* empties every FIFO and output queue, closes every open packet and frees
+  every output VC;
 * writes 0 into every table entry, so nothing is routed until the tables
   are written again;
 * clears every counter, and sets every credit counter to ``DEPTH``;

@@ -53,7 +53,9 @@ pins in cycle 0.
        the output VC is freed by a granted tail.
    * - ST2
      - E7
-     - Output register (``tx`` pins), through the 7:1 column of ``spine_in``.
+     - Output register (``tx`` pins), through one of the two 7:1 columns of
+       ``spine_in`` when the output queue is empty, or from the queue's
+       oldest word. The other arriving words are written into the queue.
 
 An uncontended head flit on the ``rx`` pins in cycle 0 leaves on the ``tx``
 pins in cycle 7, which is the latency limit, so no stage can be added. A
@@ -125,16 +127,18 @@ Partitions
      - 64 x 28 route table, flow-label hash, legality and weighted pick.
    * - ``output_unit``
      - tile
-     - Column select, 7:1 column, output register and the four credit
+     - Two column selects, two 7:1 columns, the output queue of ``QUEUE``
+       words with its bypass, the output register and the four credit
        counters of the ``tx`` link.
    * - ``vc_allocator``
      - top
      - One round-robin arbiter per output VC (8 ports x 4 VCs) over the
-       eight tiles and, for output 0, the configuration response.
+       eight tiles and, for output 0, the configuration response, in two
+       ranks.
    * - ``switch_allocator``
      - top
-     - One round-robin arbiter per output over the requesting tiles and,
-       for output 0, the response.
+     - Two grants per output over the requesting tiles and, for output 0,
+       the response, with the occupancy of each output queue.
    * - ``config_decoder``
      - top
      - Command decode, table writes to all tiles, table and counter reads,
@@ -217,10 +221,11 @@ edge.
      - the other tiles' words. Slot j of tile k carries tile j for j < k
        and tile j+1 otherwise.
    * - VC allocation
-     - ``va_req``, ``va_port``, ``va_vc``
+     - ``va_req``, ``va_port``, ``va_vc``, ``va_ready``
      - out
-     - 1, 3, 2
-     - request for one output VC
+     - 4, 4 x 3, 4 x 2, 4
+     - one request per input VC, with its output port, output VC and
+       rank
    * -
      - ``va_release``, ``va_release_port``, ``va_release_vc``
      - out
@@ -229,8 +234,8 @@ edge.
    * -
      - ``va_gnt``
      - in
-     - 1
-     - grant of the request
+     - 4
+     - grant of each request
    * - Switch allocation
      - ``sa_req``, ``sa_port``, ``sa_vc``, ``sa_tail``
      - out
@@ -244,8 +249,8 @@ edge.
    * - Column and credits
      - ``xb_valid``, ``xb_sel``, ``xb_vc``
      - in
-     - 1, 3, 2
-     - column select and output VC for this tile's output
+     - 2, 2 x 3, 2 x 2
+     - select and output VC of each column of this tile's output
    * -
      - ``credit_one``, ``credit_two``
      - out
@@ -284,8 +289,13 @@ edge.
    * -
      - ``event_error``
      - out
-     - 2
-     - bit 0 a link error on ``rx``, bit 1 an excess credit on ``tx``
+     - 1
+     - a link error on ``rx``
+   * -
+     - ``event_excess``
+     - out
+     - 3
+     - excess credits on ``tx`` in the cycle, 0 to 4
    * - Scan
      - ``scan_en``
      - in
@@ -298,7 +308,88 @@ edge.
      - chains 4k to 4k+3 of tile k
 
 The link groups hold 276 pins and go on the outer long edge. The other
-1,337 pins go on the inner long edge.
+1,370 pins go on the inner long edge.
+
+Output speedup and VC allocation
+--------------------------------
+
+The first design kept an output VC for about 14 cycles for a packet of 4.5
+flits, because each input served two or three owning VCs at one flit a cycle
+in all, and each output took one flit a cycle. Heads waited for an output
+VC in about 47% of input VC cycles. Two changes shorten that hold, and
+two more were modelled and left out. Their shares were measured in the
+cycle model before the RTL changed (see *Throughput model* below).
+
+Two grants per output
+~~~~~~~~~~~~~~~~~~~~~
+
+The switch allocator grants up to two flits a cycle to each output, from
+two different inputs. The output unit has two 7:1 columns and an output
+queue of ``QUEUE`` words of 132 bits in front of the ``tx`` register. In the
+cycle after the grant, column 0's word goes straight into the ``tx``
+register when the queue is empty, so an uncontended head still leaves in
+cycle 7, and any other arriving word is appended to the queue. The queue
+moves one word into the ``tx`` register every cycle that it holds one.
+Column 0's word is always ahead of column 1's, and flits of one input VC are
+granted in order one a cycle, so per-flow order holds.
+
+Credits are still taken at the grant. A queued word therefore always has a
+place downstream, so the queue drains at one word a cycle without a stall,
+also while ``tx_ready`` is 0 (the words are then discarded). The switch
+allocator can then keep each output's occupancy from its own grants. Let
+``O(c)`` be the words in the queue at the start of the cycle in which the
+grants of cycle c arrive, and ``g(c)`` the grants of cycle c. Then
+``O(c+1) = max(O(c) + g(c) - 1, 0)``, and a second grant is given only
+while ``O(c) < QUEUE``. One grant a cycle always fits. The count comes from
+registers, so it is early in the allocator's cycle. ``QUEUE`` is 16.
+
+The configuration response reaches tile 0 through tile 1's spine slot. On
+output 0 the response and tile 1 therefore count as one requester, and they
+are never granted in the same cycle.
+
+VC request vector
+~~~~~~~~~~~~~~~~~
+
+A tile sends one VC-allocation request per input VC (``va_req[v]`` with its
+output port and output VC), so a waiting head no longer takes turns with the
+other heads of its input. Where two heads of one tile want the same output
+VC, the tile registers one of them, chosen round-robin, and the slots of one
+tile always name different output VCs. A registered request stays as it is
+until it is granted or the input is flushed. The VC allocator keeps one
+round-robin arbiter per output VC over the eight tiles and, on output 0,
+the response, so every arbiter has nine inputs at most, and a tile can win
+several output VCs in one cycle. The late grant of each slot only selects
+between that slot's two prepared next values.
+
+Parts that were not built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more parts were modelled and left out, because the model showed no gain
+that pays for their cost on the allocator loop.
+
+An ownership cap would let an input hold at most two output VCs, so that
+output VCs go to packets that are being served. It lowers the link-rate
+figure in every form that was modelled (with two grants and the vector at
+``DEPTH`` 6 and ``QUEUE`` 16: 766,210 ppm without a cap, 755,711 with a cap
+of 2, 766,337 with 3). A cap also needs an exemption to keep the fabric free
+of deadlock. Give each input channel (a link and a VC) the level ``hops`` of
+the packets that it carries: 0 on the host port, and k+1 on VC k of a fabric
+port. A packet at level h waits only for an output VC of level h+1, or of
+the host port, which drains, for credits of that channel and for the
+switch. A cap adds a wait for packets of the same input. If such a wait may
+go to a level at or below h, a head at level 3 can wait for owners at levels
+1 and 2, and on a five-router ring of the pod every link then holds a packet
+on VC 0 owning output VC 1 without a credit, a packet on VC 1 owning output
+VC 2 without a credit, and a capped head on VC 2, so nothing moves. A cap
+must therefore hold a head back only while every output VC that its input
+owns or asks for belongs to a packet of a higher level. The model's ring of
+five routers locks within 27,000 cycles without that rule and runs 200,000
+cycles with it.
+
+A ready rank would let a head whose tail is in its FIFO, or whose FIFO is
+full, win VC allocation over other heads. It adds about 800 ppm, less than
+the spread between seeds, and costs the VC allocator about 30 ps and 2,760
+cells.
 
 Floorplan
 ---------
@@ -918,142 +1009,273 @@ one slot in 1000 cycles.
 Cycle model
 ~~~~~~~~~~~
 
-A cycle model of the pipeline (``make model-cycle``) compares three
-switch allocation designs that fit the one-cycle loop: the plain
-input-first pick, the pick steered away from the output lost in the
-previous cycle, and speculation, in which a head may request the switch in
-the cycle of its VC allocation. It follows the pipeline above cycle by
-cycle, with receivers that return each credit 4 cycles after the flit is on
-``tx``. On every grant it checks that the flit is in its FIFO, that its VC
-owns the output VC and has a credit, and that packets stay whole on each
-output VC, and it stops on any violation. It has no configuration traffic,
-drops, link errors, ready levels or reset.
+The cycle model (``make model-cycle``) now follows the testbench's link-rate
+run flit for flit. On the plain pick at ``DEPTH`` 6 it prints the testbench's
+figure on every seed that was run, and it carries the four parts of the
+throughput revision, each switched on its own, as the tile and top interface
+of the revision defines them. Every figure below is a mean of seeds 1 to 3
+over 400 frames of 1000 cycles after 2 frames of warm-up, from
+``make model-cycle``, unless its table says otherwise. The first designs
+(plain, steered and speculative picks) are in the same file. The full tables, with
+``DEPTH`` 3 to 6 for the first designs and every ``DEPTH`` and Q for the
+revision, are in the results file that the target writes.
 
-The table gives the results of ``make model-cycle`` (400 frames after 20
-frames of warm-up, mean of three seeds). The saturated run has traffic
-queued on every input in every cycle. Latencies are for one packet in an
-idle router.
+Model and testbench
+~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ============  ==============  ============  ============
-Design             DEPTH  Accepted ppm  Saturation ppm  Head latency  Body latency
-=================  =====  ============  ==============  ============  ============
-plain pick         3      593,571       604,204         7             5
-plain pick         4      622,942       626,609         7             5
-plain pick         5      632,475       632,044         7             5
-plain pick         6      635,493       634,669         7             5
-steered pick       3      584,366       593,159         7             5
-steered pick       4      613,992       618,318         7             5
-steered pick       5      623,712       623,262         7             5
-steered pick       6      627,267       624,163         7             5
-speculative        3      601,962       611,926         5             5
-speculative        4      632,582       636,390         5             5
-speculative        5      643,288       644,457         5             5
-speculative        6      647,079       646,756         5             5
-=================  =====  ============  ==============  ============  ============
+The first model gave 635,493 ppm for the plain pick at ``DEPTH`` 6 where
+the testbench gave 617,918 (``+test=workload``, seed 1, 20 frames). Most of
+the difference lies in the workload, and the rest in three faults of the
+model. Its seeds shared one random stream (seed s started s draws along
+it). Its upstream saw a credit 4 cycles after the grant, where the RTL's
+``rx_credit`` register makes it 1. And it let a head ask for VA a cycle
+early in two cases that the RTL handles as follows:
 
-No design reaches 780,000. Every run was offered 781,000 ppm, and the
-backlog grew in every run (450,169 flits over all inputs at the end of the
-best one). The saturated figures match the link-rate figures, so the router
-and not the test sets the limit. With an upstream that sends one cycle after
-the credit pulse every figure rises by 559 to 14,065 ppm, to 648,574 ppm at
-best.
+* A head behind a tail that is granted in cycle c asks at the end of c+1,
+  because the input VC's ownership falls one cycle after the tail's grant.
+* A head whose route is written in this cycle asks only when no other head
+  of the tile waits.
 
-Cause of the shortfall
-~~~~~~~~~~~~~~~~~~~~~~
+The rest is the testbench's workload, which the model now draws exactly as
+the testbench does. The testbench fills a random route table and finds 4
+flows for each pair of input and output. A fabric packet's hop count is
+drawn from the counts that make its flow's route legal, starting at 0. So
+fabric traffic also leaves on output VC 0, which already carries all host
+traffic. The first model drew hop counts 1 to 3 and left
+VC 0 to the host. The testbench also queues each packet whole at the planned
+time of its head and sends a queued flit in any cycle, where the first model
+sent only in the link's 781 slots of a frame.
 
-The loss is head-of-line blocking in the four FIFOs of each input. In the
-speculative design at ``DEPTH`` 6 an input VC spends 48.3% of its cycles
-with a head that waits for its output VC, and 50.8% with a packet that owns
-its output VC and could request the switch. Each input therefore shows the
-allocator about two candidate outputs, and two random candidates per input
-can't keep eight outputs busy. A packet holds its output VC for 14.3 cycles
-on average while it sends 4.5 flits, and the heads behind it wait.
+The table shows each change applied alone to the first model and then on
+top of the changes above it. The last change needs the route table and the
+planned packets, so its figure alone includes them.
 
-To find which limit matters, the model was also run with changes that the
-design does not allow (seed 1, 200 frames).
+==========================================================  ==========  ==========
+Change                                                      Alone ppm   So far ppm
+==========================================================  ==========  ==========
+first model                                                 635,493     635,493
+each seed its own random stream                             635,384     635,384
+upstream sees a credit 1 cycle after the grant              637,097     636,748
+packets queued whole as planned, sent in any cycle          637,920     637,843
+testbench's route table, 4 flows a pair, hop counts from 0  620,594     627,484
+head behind a granted tail asks a cycle later               633,627     625,546
+head in RC2 asks only if no other head waits                635,304     624,547
+2 frames of warm-up instead of 20                           635,600     624,423
+testbench's own random draws                                627,907     625,396
+==========================================================  ==========  ==========
 
-=======================================================  =====  ============
-Run                                                      DEPTH  Accepted ppm
-=======================================================  =====  ============
-speculative, as designed                                 6      647,578
-speculative                                              16     649,925
-request-grant-accept over all four VCs, one iteration    6      626,870
-request-grant-accept over all four VCs, four iterations  6      680,139
-the same, with any free output VC at or above ``hops``   6      684,984
-plain pick, one input alone and seven idle               4      780,575
-=======================================================  =====  ============
+The route table is the main cause. The last step replays the testbench's
+random stream draw for draw (its table, flows, plan and packets), so the
+model's seed k is the testbench's seed k. The testbench binary for the
+comparison was built from the committed RTL and testbench with
+``make bench-one`` and run with the plusargs shown.
 
-Deeper FIFOs and a free choice of output VC change little, and even a
-matching that no one-cycle loop can compute stays far below 780,000. One
-input alone keeps up, so the link, the credit loop and ``DEPTH`` can carry
-the rate, and the loss comes from contention between inputs. Reaching
-780,000 needs more candidates per input, for example more VCs or queues per
-output at each input. That is a change of the architecture, not of the
-allocator. The test is also strict at lower loads. With 500 slots per frame
-the speculative design at ``DEPTH`` 6 accepts 491,733 ppm, because a slot is
-lost whenever the few VCs that hold queued traffic are out of credit.
+====  ====================  ====================  ========================
+Seed  ``+test=workload``    ``+frames=400``       ``+test=saturation``
+      testbench / model     testbench / model     testbench / model
+====  ====================  ====================  ========================
+1     617,918 / 617,919     619,837 / 619,838     595,250 / 595,250
+2     628,043 / 628,044     625,928 / 625,928     605,100 / 605,100
+3     634,268 / 634,269     630,422 / 630,422     610,400 / 610,400
+====  ====================  ====================  ========================
 
-The testbench on the RTL, which has the plain pick at ``DEPTH`` 6
-(``make bench``), gives 617,918 ppm on ``+test=workload`` (98,867 of 124,960
-offered flits accepted over 20 frames) and 595,250 ppm on
-``+test=saturation``. These are 17,575 and 39,419 ppm below the model's
-figures for the same design. The model runs 400 frames on three seeds and
-the bench 20 frames on one, and the difference is not yet explained. The
-miss stands on the pending list with the testbench's figure.
+The testbench truncates where the model rounds. Seeds 4 to 13 at 400 frames
+agree in the same way. Seeds differ by up to 11,000 ppm because each seed
+draws its own table, so a single seed's figure says little about a design.
+
+Four features of the testbench's runs move the figures. The testbench was
+not changed.
+
+* The source sends a queued flit in any cycle, up to one a cycle, while the
+  link carries at most 781 flits in 1000 cycles. It therefore makes up slots
+  that the workload of the architecture loses for good. Under that slot rule
+  the recommended design below accepts 743,004 ppm instead of 763,984 (10
+  seeds), and the plain pick loses 463 ppm.
+* Fabric inputs carry packets of hop count 0, which a packet on a fabric
+  link of the pod never has. Starting the count at 1 raises the recommended
+  design by 3,900 ppm (10 seeds, model's own draws).
+* The saturated run keeps only 24 flits queued at each input, so it reads
+  below the link-rate run, whose queues grow without bound and keep all four
+  VCs loaded. It doesn't show margin above the link rate.
+* With ``+frames=400`` the drain after the window needs more than its
+  20,000 cycles, so the run prints its figure and then fails.
+
+Revision in the model
+~~~~~~~~~~~~~~~~~~~~~
+
+The four parts are built on the plain pick, as the tile and top interface of
+the revision defines them.
+
+* With speedup 2, the output keeps the top's count O and grants a second word
+  only while O is below Q. Every cycle the model checks O against the real
+  fill of the queue. The word goes straight to ``tx`` when the queue is empty,
+  and credits return 4 cycles after the word's ``tx`` cycle. In the pairs of
+  any two requesters the pointer moves past the forward pick. In the pairs of
+  one per row, the row that gives the only grant alternates when O equals Q,
+  and the configuration response sits in the row of tiles 0 to 3 with
+  tile 1.
+* With the request vector, a slot stays registered until its grant, and
+  heads of one tile that want the same output VC take turns from the tile's
+  pointer. A head whose route is written in this cycle may register its
+  slot. Without that, the uncontended head latency would be 8 cycles.
+* The cap counts owned output VCs, registered slots and the slots picked
+  ahead of a head in this cycle, all from the cycle's registers. It holds the
+  head only while every owner and requester of its input has a higher hop
+  count.
+* With the ready rank, a slot whose FIFO holds its tail or is full wins its
+  output VC over the others.
+
+You can run one configuration with ``router_model --run`` and the options
+``--speedup 2``, ``--pair any`` or ``--pair row``, ``--queue Q``,
+``--vector``, ``--cap N``, ``--no-hop-rule`` and ``--rank``. With ``--ring``
+it runs the ring case below and prints every ring input's state if the ring
+locks.
+
+Every run on the plain pick, with or without the revision, gives an
+uncontended head latency of 7 cycles and a body latency of 5 in the idle
+router. The model has no flush, reset, link ready level, link errors or
+excess credits, and it carries configuration responses only in the check of
+output 0 below.
+
+Figures of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first table has every combination at ``DEPTH`` 6, with Q 16 where the
+output has speedup. The last four columns give the input VC states in percent
+of all input VC cycles. "No cap" is speedup, request vector and ready rank without the cap.
+
+====================  ========  =========  ==========  =======  ======  =======  ======  ======  ======
+Combination           Accepted  Slot rule  Saturation  Loaded   Hold    Asks VA  Not     Capped  Can
+                      ppm       ppm        ppm         latency  cycles           asked           send
+====================  ========  =========  ==========  =======  ======  =======  ======  ======  ======
+plain pick            625,396   625,036    605,783     44.8     13.8    22.0     29.8    0       47.8
+speedup, any two      754,488   721,000    722,927     38.0     10.9    21.9     30.2    0       44.3
+speedup, per row      710,930   696,396    683,974     40.5     11.8    22.0     30.6    0       46.3
+vector                641,511   640,761    612,565     43.5     13.8    40.9     9.6     0       49.1
+vector, cap           629,259   629,072    605,192     44.7     13.3    35.9     8.9     8.4     46.3
+vector, cap, rank     629,781   629,877    606,145     44.6     13.3    35.8     8.9     8.4     46.4
+all four, any two     756,835   733,705    721,474     38.5     10.6    35.7     9.5     8.1     43.0
+all four, per row     716,401   707,532    684,911     40.5     11.4    36.0     9.4     8.4     45.0
+no cap, any two       767,025   744,408    735,511     33.7     10.7    37.4     9.1     0       44.0
+no cap, per row       733,680   720,121    696,281     39.2     11.8    40.8     10.1    0       47.7
+====================  ========  =========  ==========  =======  ======  =======  ======  ======  ======
+
+The slot rule lets each input send only in the link's 781 slots of a frame.
+Loaded latency is the mean head latency from ``rx`` to ``tx`` in the
+link-rate run, and hold is the time from an output VC's grant to its tail's
+grant. The second table gives the accepted figure over ``DEPTH`` and Q.
+
+=================  =====  ========  ========  ========
+Combination        DEPTH  Q 4       Q 8       Q 16
+=================  =====  ========  ========  ========
+speedup, any two   4      704,885   714,377   714,377
+speedup, any two   5      721,428   736,543   741,328
+speedup, any two   6      727,800   745,249   754,488
+speedup, per row   4      679,011   682,795   682,795
+speedup, per row   5      692,659   701,039   701,824
+speedup, per row   6      697,792   707,855   710,930
+all four, any two  4      699,908   709,530   709,530
+all four, any two  5      719,486   736,219   740,297
+all four, any two  6      726,306   746,765   756,835
+all four, per row  4      676,369   682,609   682,609
+all four, per row  5      694,272   703,483   705,184
+all four, per row  6      700,210   712,357   716,401
+no cap, any two    4      721,434   732,451   732,451
+no cap, any two    5      737,854   753,519   758,171
+no cap, any two    6      743,747   760,085   767,025
+no cap, per row    4      696,488   702,138   702,138
+no cap, per row    5      710,858   721,219   723,796
+no cap, per row    6      715,869   728,571   733,680
+=================  =====  ========  ========  ========
+
+At ``DEPTH`` 4 the limit of Q 8 never stops a second grant, so Q 8 and Q 16
+give the same figures. Without speedup the request vector gives 632,340, 639,558
+and 641,511 ppm at ``DEPTH`` 4, 5 and 6, and with the cap 618,307, 626,570
+and 629,259.
+
+Below the link rate every combination with speedup keeps up to 700 flits a
+frame. The table gives accepted ppm and mean head latency at ``DEPTH`` 6 and
+Q 16.
+
+=================  ===============  ===============  ===============
+Combination        500 flits        600 flits        700 flits
+=================  ===============  ===============  ===============
+plain pick         499,997 / 11.0   599,158 / 25.0   625,440 / 44.6
+speedup, any two   500,000 / 9.6    600,000 / 12.4   699,933 / 21.0
+vector             499,998 / 10.8   599,716 / 22.5   641,660 / 43.3
+all four, any two  500,000 / 9.5    600,000 / 12.2   700,000 / 20.8
+all four, per row  500,000 / 9.7    600,002 / 13.3   696,391 / 29.6
+no cap, any two    500,000 / 9.5    600,000 / 12.0   700,011 / 19.2
+=================  ===============  ===============  ===============
+
+The cap lowers every figure because it holds back heads that the request
+vector would otherwise have placed. Under the hop rule it still binds in
+8.1% of input VC cycles, and inputs own more than two output VCs in 26% of
+input cycles (up to four). A testbench assertion that no input ever owns
+more output VCs than the cap would therefore fail on correct RTL. With the
+request vector and the cap but without the hop rule, the cap binds in 47.8%
+of input VC cycles and the figure falls to 585,299. In the full combination
+a cap of 3 binds in 1.9% of input VC cycles and costs 688 ppm against no cap,
+and a cap of 1 falls to 712,294. The ready rank changes the figure by less
+than 1,000 ppm in every combination (815 with speedup and request vector),
+which is below the spread between seeds.
+
+Model checks
+~~~~~~~~~~~~
+
+``make model-cycle`` fails unless each case below behaves as listed.
+
+==================================================  ========================  ===================================
+Case                                                Design                    Result
+==================================================  ========================  ===================================
+response every 8 cycles, saturated, Q 4, 20 frames  all four, any two         1,604 responses, never with tile 1
+the same                                            all four, per row         1,638 responses, never with tile 1
+the same, pair rule of output 0 dropped             all four, any two         83 pairs of tile 1 and the response
+the same, second grant without the queue limit      all four, any two         23,181 words beyond Q
+ring of five routers, DEPTH 4, 200,000 cycles       first VA, no cap          no lock in 3 seeds
+the same                                            vector, cap               no lock in 3 seeds
+the same                                            all four, any two         no lock in 3 seeds
+the same                                            no cap, any two           no lock in 3 seeds
+the same                                            vector, cap, no hop rule  locks in every seed
+the same                                            all four, no hop rule     locks in every seed
+==================================================  ========================  ===================================
+
+In the ring, port 1 of each router feeds port 2 of the next, and each host
+sends packets of 1 to 8 flits to a router 1 to 4 hops on. Without the hop
+rule the ring locks within 4,507 to 79,868 cycles, in the pattern of the
+review. In one lock that ``router_model --ring`` printed (seed 2, request
+vector and cap), a hop-4 head for the host is held by the cap behind owners
+of hop counts 1 and 2 whose output VCs have no credit. With the hop rule no
+seed locks, so the claim holds in this case.
 
 Choice of design
 ~~~~~~~~~~~~~~~~
 
-The speculative design accepts the most at every ``DEPTH`` (1.8% more than
-the plain pick at ``DEPTH`` 6) and cuts the uncontended head latency from 7
-to 5 cycles. It holds only with these rules:
+The RTL takes output speedup 2 with pairs of any two requesters and the
+request vector, at ``DEPTH`` 6 and ``QUEUE`` 16 (766,210 ppm in the model).
+Pairs of one per row lose 33,000 ppm. Synthesis of ``switch_allocator``
+alone at SS under the loop budget gave both pair forms within 330 ps (any
+two 302.7 ps placed and 1,774 cells, one per row 302.5 ps and 1,170 cells),
+so the pair form with the higher figure went in. The cap lowers every
+figure and is left out (see *Parts that were not built*). The ready rank
+would add 815 ppm, within the spread of the seeds, while ``vc_allocator``
+alone placed at 368 ps with the rank and 336.5 ps without it, against its
+330 ps share of the loop, so the rank is left out too.
 
-* The tile registers the speculative request at the edge that registers
-  ``va_req``, for the same VC, and only when no VC that owns an output VC is
-  eligible.
-* Each output's arbiter ranks non-speculative requests above speculative
-  ones. With one rank the design loses about 47,000 ppm to grants that are
-  then cancelled.
-* A speculative grant counts only if the same head's VC allocation succeeds
-  in that cycle and the output VC shows a credit. A cancelled grant doesn't
-  move the pointer and sends nothing.
-* A packet whose speculative grant counts owns its output VC at that edge,
-  and its next flit may be picked in the same cycle.
-
-Without the second rank the model found a hazard. A cancelled grant leaves
-the pointer where it is, so a head that waits for a busy output VC wins the
-output every cycle, the packet that holds that VC never gets the switch and
-the output stops. The model accepted nothing in that case.
-
-The second rank and the cancel gate add about two gate levels after the
-allocator's two arbiters. Synthesis of ``switch_allocator`` alone at SS
-under the loop budget must show that the 330 ps still hold before the RTL
-takes this design, and the top's first run already misses the loop (see
-Known misses). The RTL has the plain pick at present, which loses
-11,600 ppm at ``DEPTH`` 6 against the speculative design and keeps the head
-latency at 7 cycles, as the pipeline above and the interface specify. If the
-speculative design goes in, the head latency of 5 cycles must be written
-into *Essexite-RTR interface*, section Latency.
-
-Steered pick
-~~~~~~~~~~~~
-
-The steered pick accepts less than the plain pick at every ``DEPTH``, and
-the model does not show why. A likely reason is that a tile that turns to
-another output gives up the priority that the round-robin pointer has just
-moved toward it.
-
-It can also starve an input. Inputs A, B and C (ports 1, 2 and 3) are in
-that round-robin order at output X (port 4). B and C send only to X, and A
-sends to X and to Y (port 5). A requests Y when B wins X, and requests X in
-the next cycle together with B and C, when the pointer stands at C. A loses,
-so it turns to Y, and its turn at X passes to B. The model reproduces the
-pattern, and A gets none of X in 2000 cycles. With the fix, which lets a VC
-be steered away once after a loss and then holds its request until it is
-granted, A gets 400 flits at X in 2000 cycles against 800 each for B and C.
-The plain and speculative picks give A 666 flits at X. ``make model-cycle``
-fails if the steered pick without the fix does not starve A, or if any
-other design does.
+No combination reaches 780,000 ppm on the link-rate run. The limit is the
+wait for output VCs. In the best design a head waits for an output VC in
+46.5% of input VC cycles (37.4% with its request registered, 9.1% not yet
+registered, mostly behind another head of its tile that names the same
+output VC). An output VC is held for 10.7 cycles by a packet of 4.5 flits,
+because each input sends one flit a cycle to the 1.8 output VCs that it
+owns on average. Fabric output VC 0 carries the host's traffic and the
+testbench's hop-0 packets, and is owned in 60.7% of cycles against 40.1%
+for VCs 1 to 3. With the first model's mix, which spreads hop counts 1 to
+3 evenly, the same design accepts 779,372 ppm (10 seeds), so the
+testbench's table, with its 4 flows per pair, costs 15,000 to 18,000 ppm.
+Under the slot rule the design accepts 743,004 ppm. The shortfall and its
+cause stay on the pending list with the testbench's figure of the revised
+RTL.
 
 Route tables of the pod
 -----------------------
