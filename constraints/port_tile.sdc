@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max 490 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Allocator loop: grants and column selects that the top forms in the same cycle
-set loop_inputs [get_ports {va_gnt sa_gnt xb_valid xb_sel* xb_vc* cfg_cmd_ready}]
+set loop_inputs [get_ports {va_gnt* sa_gnt xb_valid* xb_sel* xb_vc* cfg_cmd_ready}]
 set_input_delay {*}$outside -max 825 $loop_inputs
 set_input_delay {*}$outside -min 0 $loop_inputs
 
@@ -75,6 +75,6 @@ set_input_delay {*}$outside -max 500 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 
 # Registered outputs to the top: spine, requests, credits, configuration, events, scan
-set top_outputs [get_ports {spine_out* va_req va_port* va_vc* va_release va_release_port* va_release_vc* sa_req sa_port* sa_vc* sa_tail credit_one[*] credit_two[*] cfg_cmd_valid cfg_cmd_vc* cfg_cmd_data* cfg_rdata* event_*}]
+set top_outputs [get_ports {spine_out* va_req* va_port* va_vc* va_release va_release_port* va_release_vc* sa_req sa_port* sa_vc* sa_tail credit_one[*] credit_two[*] cfg_cmd_valid cfg_cmd_vc* cfg_cmd_data* cfg_rdata* event_*}]
 set_output_delay {*}$outside -max 820 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs

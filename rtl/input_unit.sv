@@ -31,14 +31,14 @@ module input_unit
   input  logic                   route_drop,
   input  logic                   route_config,
 
-  // VC allocation
-  output logic                   va_req,
-  output logic [2:0]             va_port,
-  output logic [1:0]             va_vc,
+  // VC allocation, one slot per input VC
+  output logic [VCS-1:0]         va_req,
+  output logic [VCS-1:0][2:0]    va_port,
+  output logic [VCS-1:0][1:0]    va_vc,
   output logic                   va_release,
   output logic [2:0]             va_release_port,
   output logic [1:0]             va_release_vc,
-  input  logic                   va_gnt,
+  input  logic [VCS-1:0]         va_gnt,
 
   // switch allocation
   output logic                   sa_req,
@@ -121,6 +121,9 @@ module input_unit
   logic [VCS-1:0]   owns_won_q;
   logic [VCS-1:0]   owns_kept_q;
   logic [VCS-1:0]   owns_ending_q;
+  logic [VCS-1:0]   head_sent;
+  logic [VCS-1:0]   head_sent_q;
+  logic [VCS-1:0]   requested_q;
   logic [2:0]       out_port_q [VCS];
   logic [1:0]       out_vc_q [VCS];
 
@@ -130,15 +133,14 @@ module input_unit
 
   // allocation and configuration registers
   logic             sa_granted_q;
-  logic             va_request;
-  logic [1:0]       va_source;
-  logic [2:0]       va_request_port;
-  logic [1:0]       va_request_vc;
+  logic [VCS-1:0]   va_request_q;
+  logic [1:0]       va_pointer;
   logic             request_valid;
   logic [1:0]       read_vc;
   logic [2:0]       request_port;
   logic [1:0]       request_vc;
   logic             request_tail;
+  logic             request_zero;
   logic [1:0]       sa_pointer;
   logic             cfg_load_q;
   logic             cfg_valid_q;
@@ -449,12 +451,13 @@ module input_unit
   logic           tail_granted;
   logic           sa_block;
 
-  // A cycle that loads the command register borrows the FIFO read port.
+  // A cycle that loads the command register borrows the FIFO read port. A
+  // flush asks only for zero tails, on the output VCs whose head has left.
   assign sa_block = flush | cfg_load;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible_held[v] = ~sa_block & owns[v] & occupancy[v][0] & credit_one[v];
+      eligible_held[v] = owns[v] & credit_one[v] & (flush ? head_sent[v] : ~cfg_load & occupancy[v][0]);
       eligible_granted[v] = requested[v] ? (~sa_block & owns[v] & occupancy[v][1] & credit_two[v] & ~request_tail) : eligible_held[v];
     end
   end
@@ -462,8 +465,8 @@ module input_unit
   assign first_granted = request_valid ? read_vc + 2'd1 : sa_pointer;
   assign pick_held = round_robin(eligible_held, sa_pointer);
   assign pick_granted = round_robin(eligible_granted, first_granted);
-  assign tail_held = front_tail[pick_held];
-  assign tail_granted = requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted];
+  assign tail_held = flush | front_tail[pick_held];
+  assign tail_granted = flush | (requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted]);
 
   // Both next requests carry the reset, so the grant is the last select in
   // front of each register. The grant is also kept for the ownership bits.
@@ -481,69 +484,133 @@ module input_unit
     end
   end
 
+  // A zero tail reads no FIFO entry, so its word is zero but for the tail.
   always_ff @(posedge clk) begin
     {request_valid, read_vc, request_port, request_vc, request_tail, sa_pointer} <= sa_gnt ? request_granted : request_held;
     sa_granted_q <= sa_gnt & ~reset;
+    request_zero <= flush & ~reset;
   end
 
-  // VC allocation pick. Waiting heads take turns, and a head whose route is
-  // being written in this cycle asks only when no other head waits.
+  // VC allocation candidates. A head asks with its stored route, or with
+  // the route that is written in this cycle.
   logic [VCS-1:0] va_candidate;
-  logic [VCS-1:0] va_current;
-  logic [VCS-1:0] va_others;
-  logic           va_bypass;
-  logic [1:0]     va_pick;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      va_candidate[v] = ~flush & front_routed[v] & ~front_drop[v] & ~front_config[v] & ~owns[v];
-      va_current[v] = va_request & (va_source == 2'(v));
+      va_candidate[v] = ~flush & ~owns[v] & ~va_request_q[v] & ((front_routed[v] & ~front_drop[v] & ~front_config[v]) | (route_pending[v] & ~route_drop & ~route_config));
     end
   end
 
-  assign va_others = va_candidate & ~va_current;
-  assign va_pick = round_robin(va_others, va_source + 2'd1);
-  assign va_bypass = ~flush & route_valid & route_pending[route_vc] & ~route_drop & ~route_config;
-
-  logic           va_hold;
-  logic           va_fresh;
-
-  assign va_hold = (va_candidate & va_current) != '0;
-  assign va_fresh = va_others != '0;
-
-  // The late VC grant only decides whether a refused request is repeated,
-  // and selects between the two prepared next requests.
-  logic [7:0] va_next_granted;
-  logic [7:0] va_next_refused;
+  // Compare the output VCs that the slots name. The route being written
+  // comes late in the cycle, so it is compared on its own and selected
+  // last.
+  logic [VCS-1:0] route_same_front;
+  logic [VCS-1:0] route_same_request;
+  logic [VCS-1:0] front_same_front [VCS];
+  logic [VCS-1:0] front_same_request [VCS];
 
   always_comb begin
-    if (reset) begin
-      va_next_granted = '0;
-      va_next_refused = '0;
-    end else if (va_fresh) begin
-      va_next_granted = {1'b1, va_pick, front_port[va_pick], front_ovc[va_pick]};
-      va_next_refused = va_next_granted;
-    end else begin
-      va_next_granted = {va_bypass, route_vc, route_port, route_ovc};
-      va_next_refused = va_hold ? {1'b1, va_source, va_request_port, va_request_vc} : va_next_granted;
+    for (int u = 0; u < VCS; u++) begin
+      route_same_front[u] = (route_port == front_port[u]) & (route_ovc == front_ovc[u]);
+      route_same_request[u] = (route_port == out_port_q[u]) & (route_ovc == out_vc_q[u]);
+      for (int v = 0; v < VCS; v++) begin
+        front_same_front[v][u] = (u < v) & (front_port[v] == front_port[u]) & (front_ovc[v] == front_ovc[u]);
+        front_same_request[v][u] = (front_port[v] == out_port_q[u]) & (front_ovc[v] == out_vc_q[u]);
+      end
+    end
+  end
+
+  // Keep the output VCs of the slots distinct. A candidate waits while a
+  // registered request, or a candidate ahead of it from the pointer on,
+  // names the same output VC.
+  logic [VCS-1:0] va_pick;
+  logic [VCS-1:0] ahead [VCS];
+  logic           same_target;
+  logic           same_request;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      va_pick[v] = va_candidate[v];
+      for (int u = 0; u < VCS; u++) begin
+        ahead[v][u] = 2'(2'(u) - va_pointer) < 2'(2'(v) - va_pointer);
+        if (u != v) begin
+          same_target = route_pending[u] ? route_same_front[v] : (route_pending[v] ? route_same_front[u] : front_same_front[v][u] | front_same_front[u][v]);
+          same_request = route_pending[v] ? route_same_request[u] : front_same_request[v][u];
+          va_pick[v] &= ~(va_request_q[u] & same_request) & ~(va_candidate[u] & ahead[v][u] & same_target);
+        end
+      end
+    end
+  end
+
+  // move the pointer past the last new request
+  logic [VCS-1:0] va_last;
+  logic [1:0]     va_pointer_next;
+
+  always_comb begin
+    va_pointer_next = (va_pick == '0) ? va_pointer : 2'd0;
+    for (int v = 0; v < VCS; v++) begin
+      va_last[v] = va_pick[v];
+      for (int u = 0; u < VCS; u++) begin
+        va_last[v] &= ~(ahead[u][v] & va_pick[u]);
+      end
+      va_pointer_next |= va_last[v] ? 2'(v + 1) : 2'd0;
+    end
+  end
+
+  // The late VC grant only moves a requesting slot to owning, by selecting
+  // between the two prepared next request bits.
+  logic [VCS-1:0] va_next_granted;
+  logic [VCS-1:0] va_next_refused;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      va_next_granted[v] = ~reset & va_pick[v];
+      va_next_refused[v] = ~reset & (va_request_q[v] ? ~flush : va_pick[v]);
     end
   end
 
   always_ff @(posedge clk) begin
-    {va_request, va_source, va_request_port, va_request_vc} <= va_gnt ? va_next_granted : va_next_refused;
+    for (int v = 0; v < VCS; v++) begin
+      va_request_q[v] <= va_gnt[v] ? va_next_granted[v] : va_next_refused[v];
+    end
+    va_pointer <= reset ? 2'd0 : va_pointer_next;
   end
 
-  // Release held output VCs one a cycle during a flush, once no request is
-  // in flight, so that a grant and a release never meet on one output VC.
+  // The head of an owned output VC has left once a switch request of its
+  // VC was granted. The grant arrives late, so it is kept behind flops.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      head_sent[v] = owns[v] & (head_sent_q[v] | (sa_granted_q & requested_q[v]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      head_sent_q[v] <= head_sent[v];
+      requested_q[v] <= requested[v];
+    end
+  end
+
+  // Release owned output VCs whose head has not left, one a cycle during a
+  // flush, once no VC request is out. A VC whose head is in the switch
+  // request in flight waits until that grant is seen.
+  logic [VCS-1:0] release_candidate;
   logic           release_now;
   logic [1:0]     release_pick;
 
-  assign release_now = flush & ~request_valid & ~va_request & (owns != '0);
-  assign release_pick = round_robin(owns, 2'd0);
+  assign release_candidate = owns & ~head_sent & ~requested;
+  assign release_now = flush & (va_request_q == '0) & (release_candidate != '0);
+  assign release_pick = round_robin(release_candidate, 2'd0);
 
-  // Output VC ownership. The held port and VC are loaded while the request
-  // is out, and the ownership bit is formed behind its flops from the
-  // registered grants, so that each grant reaches one gate and a flop.
+  // Output VC ownership. The port and VC are loaded with the request, and
+  // the ownership bit is formed behind its flops from the registered
+  // grants, so that each grant reaches one gate and a flop. The request
+  // pins get copies of the port and VC of their own, because the held ones
+  // drive the pick and the credit selection.
+  logic [2:0]     target_port [VCS];
+  logic [1:0]     target_vc [VCS];
+  logic [2:0]     va_port_q [VCS];
+  logic [1:0]     va_vc_q [VCS];
   logic [VCS-1:0] owns_won;
   logic [VCS-1:0] owns_kept;
   logic [VCS-1:0] owns_ending;
@@ -551,12 +618,14 @@ module input_unit
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       owns[v] = owns_won_q[v] | (owns_kept_q[v] & ~(sa_granted_q & owns_ending_q[v]));
+      target_port[v] = route_pending[v] ? route_port : front_port[v];
+      target_vc[v] = route_pending[v] ? route_ovc : front_ovc[v];
     end
   end
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      owns_won[v] = ~reset & va_current[v];
+      owns_won[v] = ~reset & va_request_q[v];
       owns_kept[v] = ~reset & owns[v] & ~(release_now & (release_pick == 2'(v)));
       owns_ending[v] = requested[v] & request_tail;
     end
@@ -564,15 +633,19 @@ module input_unit
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      owns_won_q[v] <= va_gnt & owns_won[v];
+      owns_won_q[v] <= va_gnt[v] & owns_won[v];
       owns_kept_q[v] <= owns_kept[v];
       owns_ending_q[v] <= owns_ending[v];
       if (reset) begin
         out_port_q[v] <= 3'd0;
         out_vc_q[v] <= 2'd0;
-      end else if (va_current[v]) begin
-        out_port_q[v] <= va_request_port;
-        out_vc_q[v] <= va_request_vc;
+        va_port_q[v] <= 3'd0;
+        va_vc_q[v] <= 2'd0;
+      end else if (va_pick[v]) begin
+        out_port_q[v] <= target_port[v];
+        out_vc_q[v] <= target_vc[v];
+        va_port_q[v] <= target_port[v];
+        va_vc_q[v] <= target_vc[v];
       end
     end
   end
@@ -587,7 +660,7 @@ module input_unit
       release_q <= release_now;
       release_port_q <= out_port_q[release_pick];
       release_vc_q <= out_vc_q[release_pick];
-      flush_q <= flush & (request_valid | va_request | (owns != '0));
+      flush_q <= flush & (request_valid | (va_request_q != '0) | (owns != '0));
     end
   end
 
@@ -623,10 +696,10 @@ module input_unit
   always_comb begin
     read_data = '0;
     read_head = 1'b0;
-    read_tail = 1'b0;
+    read_tail = request_zero;
     for (int v = 0; v < VCS; v++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if ((read_vc == 2'(v)) & read_pointer[v][i]) begin
+        if (~request_zero & (read_vc == 2'(v)) & read_pointer[v][i]) begin
           read_data |= entry_data[v][i];
           read_head |= entry_head[v][i];
           read_tail |= entry_tail[v][i];
@@ -679,7 +752,7 @@ module input_unit
   logic dirty;
 
   always_comb begin
-    dirty = in_valid_q | rx_ignored_q | route_valid | va_request | request_valid | cfg_load_q | cfg_valid_q;
+    dirty = in_valid_q | rx_ignored_q | route_valid | (va_request_q != '0) | request_valid | cfg_load_q | cfg_valid_q;
     for (int v = 0; v < VCS; v++) begin
       dirty |= occupancy[v][0] | owns[v] | draining[v];
     end
@@ -708,9 +781,7 @@ module input_unit
 
   // outputs
   assign rx_ready = rx_ready_q;
-  assign va_req = va_request;
-  assign va_port = va_request_port;
-  assign va_vc = va_request_vc;
+  assign va_req = va_request_q;
   assign va_release = release_q;
   assign va_release_port = release_port_q;
   assign va_release_vc = release_vc_q;
@@ -720,5 +791,10 @@ module input_unit
   assign sa_tail = request_tail;
   assign cfg_cmd_valid = cfg_valid_q;
   assign cfg_cmd_vc = cfg_vc_q;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_va
+    assign va_port[v] = va_port_q[v];
+    assign va_vc[v] = va_vc_q[v];
+  end
 
 endmodule

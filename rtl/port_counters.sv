@@ -11,7 +11,8 @@ module port_counters
   input  logic [PORTS-1:0]              event_rx_flit,
   input  logic [PORTS-1:0]              event_tx_flit,
   input  logic [PORTS-1:0]              event_drop,
-  input  logic [PORTS-1:0][1:0]         event_error,
+  input  logic [PORTS-1:0]              event_error,
+  input  logic [PORTS-1:0][2:0]         event_excess,
 
   // read and read-and-clear
   input  logic [2:0]                    read_port,
@@ -21,17 +22,17 @@ module port_counters
 );
 
   logic [PORTS-1:0][COUNTERS-1:0][COUNT_W-1:0] count;
-  logic [PORTS-1:0][COUNTERS-1:0][1:0]         increment;
+  logic [PORTS-1:0][COUNTERS-1:0][2:0]         increment;
   logic [PORTS-1:0][COUNTERS-1:0]              cleared;
   logic [PORTS-1:0][COUNTERS-1:0]              enable;
 
   // sort the events by counter
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      increment[p][CNT_RX_FLITS] = {1'b0, event_rx_flit[p]};
-      increment[p][CNT_TX_FLITS] = {1'b0, event_tx_flit[p]};
-      increment[p][CNT_DROPS] = {1'b0, event_drop[p]};
-      increment[p][CNT_ERRORS] = {event_error[p][0] & event_error[p][1], event_error[p][0] ^ event_error[p][1]};
+      increment[p][CNT_RX_FLITS] = 3'(event_rx_flit[p]);
+      increment[p][CNT_TX_FLITS] = 3'(event_tx_flit[p]);
+      increment[p][CNT_DROPS] = 3'(event_drop[p]);
+      increment[p][CNT_ERRORS] = 3'(event_error[p]) + event_excess[p];
     end
   end
 

@@ -29,14 +29,14 @@ module port_tile
   output logic [SPINE_W-1:0]         spine_out,
   input  logic [7*SPINE_W-1:0]       spine_in,
 
-  // VC allocation
-  output logic                       va_req,
-  output logic [2:0]                 va_port,
-  output logic [1:0]                 va_vc,
+  // VC allocation, one slot per input VC
+  output logic [VCS-1:0]             va_req,
+  output logic [VCS-1:0][2:0]        va_port,
+  output logic [VCS-1:0][1:0]        va_vc,
   output logic                       va_release,
   output logic [2:0]                 va_release_port,
   output logic [1:0]                 va_release_vc,
-  input  logic                       va_gnt,
+  input  logic [VCS-1:0]             va_gnt,
 
   // switch allocation
   output logic                       sa_req,
@@ -45,10 +45,10 @@ module port_tile
   output logic                       sa_tail,
   input  logic                       sa_gnt,
 
-  // column select and credit for this tile's output
-  input  logic                       xb_valid,
-  input  logic [2:0]                 xb_sel,
-  input  logic [1:0]                 xb_vc,
+  // column selects and credit for this tile's output
+  input  logic [1:0]                 xb_valid,
+  input  logic [1:0][2:0]            xb_sel,
+  input  logic [1:0][1:0]            xb_vc,
   output logic [VCS-1:0]             credit_one,
   output logic [VCS-1:0]             credit_two,
   input  logic [PORTS*VCS-1:0]       credit_one_in,
@@ -68,7 +68,8 @@ module port_tile
   output logic                       event_rx_flit,
   output logic                       event_tx_flit,
   output logic                       event_drop,
-  output logic [1:0]                 event_error,
+  output logic                       event_error,
+  output logic [2:0]                 event_excess,
 
   // scan
   input  logic                       scan_en,
@@ -100,8 +101,6 @@ module port_tile
   logic [FLIT_W-1:0]    read_data;
   logic                 read_head;
   logic                 read_tail;
-  logic                 event_rx_error;
-  logic                 event_tx_error;
 
   input_unit u_input (
     .clk               (clk),
@@ -150,7 +149,7 @@ module port_tile
     .cfg_cmd_ready     (cfg_cmd_ready),
     .event_rx_flit     (event_rx_flit),
     .event_drop        (event_drop),
-    .event_error       (event_rx_error)
+    .event_error       (event_error)
   );
 
   route_unit u_route (
@@ -193,7 +192,7 @@ module port_tile
     .tx_credit    (tx_credit),
     .credit_one   (credit_one),
     .credit_two   (credit_two),
-    .event_excess (event_tx_error)
+    .event_excess (event_excess)
   );
 
   // ST1 spine register. A head leaving on a fabric port takes one more hop
@@ -226,7 +225,6 @@ module port_tile
 
   // events
   assign event_tx_flit = tx_valid;
-  assign event_error = {event_tx_error, event_rx_error};
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;

@@ -39,13 +39,13 @@ module router
   logic [PORTS-1:0][7*SPINE_W-1:0]      spine_in;
 
   // VC allocation
-  logic [PORTS-1:0]                     va_req;
-  logic [PORTS-1:0][2:0]                va_port;
-  logic [PORTS-1:0][1:0]                va_vc;
+  logic [PORTS-1:0][VCS-1:0]            va_req;
+  logic [PORTS-1:0][VCS-1:0][2:0]       va_port;
+  logic [PORTS-1:0][VCS-1:0][1:0]       va_vc;
   logic [PORTS-1:0]                     va_release;
   logic [PORTS-1:0][2:0]                va_release_port;
   logic [PORTS-1:0][1:0]                va_release_vc;
-  logic [PORTS-1:0]                     va_gnt;
+  logic [PORTS-1:0][VCS-1:0]            va_gnt;
 
   // switch allocation
   logic [PORTS-1:0]                     sa_req;
@@ -55,10 +55,10 @@ module router
   logic [PORTS-1:0]                     sa_gnt;
   logic [PORTS-1:0][VCS-1:0]            tail_free;
 
-  // column select and credit levels
-  logic [PORTS-1:0]                     xb_valid;
-  logic [PORTS-1:0][2:0]                xb_sel;
-  logic [PORTS-1:0][1:0]                xb_vc;
+  // column selects and credit levels
+  logic [PORTS-1:0][1:0]                xb_valid;
+  logic [PORTS-1:0][1:0][2:0]           xb_sel;
+  logic [PORTS-1:0][1:0][1:0]           xb_vc;
   logic [PORTS-1:0][VCS-1:0]            credit_one;
   logic [PORTS-1:0][VCS-1:0]            credit_two;
   logic [PORTS*VCS-1:0]                 credit_one_in;
@@ -96,7 +96,8 @@ module router
   logic [PORTS-1:0]                     event_rx_flit;
   logic [PORTS-1:0]                     event_tx_flit;
   logic [PORTS-1:0]                     event_drop;
-  logic [PORTS-1:0][1:0]                event_error;
+  logic [PORTS-1:0]                     event_error;
+  logic [PORTS-1:0][2:0]                event_excess;
 
   // Register the reset once for the tiles and twice for the top's own logic.
   // Each tile registers it once more, so every unit leaves reset together.
@@ -174,6 +175,7 @@ module router
     .event_tx_flit   (event_tx_flit[0]),
     .event_drop      (event_drop[0]),
     .event_error     (event_error[0]),
+    .event_excess    (event_excess[0]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[0*4 +: 4]),
@@ -240,6 +242,7 @@ module router
     .event_tx_flit   (event_tx_flit[1]),
     .event_drop      (event_drop[1]),
     .event_error     (event_error[1]),
+    .event_excess    (event_excess[1]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[1*4 +: 4]),
@@ -306,6 +309,7 @@ module router
     .event_tx_flit   (event_tx_flit[2]),
     .event_drop      (event_drop[2]),
     .event_error     (event_error[2]),
+    .event_excess    (event_excess[2]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[2*4 +: 4]),
@@ -372,6 +376,7 @@ module router
     .event_tx_flit   (event_tx_flit[3]),
     .event_drop      (event_drop[3]),
     .event_error     (event_error[3]),
+    .event_excess    (event_excess[3]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[3*4 +: 4]),
@@ -438,6 +443,7 @@ module router
     .event_tx_flit   (event_tx_flit[4]),
     .event_drop      (event_drop[4]),
     .event_error     (event_error[4]),
+    .event_excess    (event_excess[4]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[4*4 +: 4]),
@@ -504,6 +510,7 @@ module router
     .event_tx_flit   (event_tx_flit[5]),
     .event_drop      (event_drop[5]),
     .event_error     (event_error[5]),
+    .event_excess    (event_excess[5]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[5*4 +: 4]),
@@ -570,6 +577,7 @@ module router
     .event_tx_flit   (event_tx_flit[6]),
     .event_drop      (event_drop[6]),
     .event_error     (event_error[6]),
+    .event_excess    (event_excess[6]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[6*4 +: 4]),
@@ -636,6 +644,7 @@ module router
     .event_tx_flit   (event_tx_flit[7]),
     .event_drop      (event_drop[7]),
     .event_error     (event_error[7]),
+    .event_excess    (event_excess[7]),
 
     .scan_en         (scan_en),
     .scan_in         (scan_in[7*4 +: 4]),
@@ -710,6 +719,7 @@ module router
     .event_tx_flit   (event_tx_flit),
     .event_drop      (event_drop),
     .event_error     (event_error),
+    .event_excess    (event_excess),
     .read_port       (count_port),
     .read_counter    (count_select),
     .clear           (count_clear),

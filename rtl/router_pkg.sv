@@ -6,6 +6,7 @@ package router_pkg;
   localparam int PORTS = 8;
   localparam int VCS = 4;
   localparam int DEPTH = 6;
+  localparam int QUEUE = 16;
   localparam int FLIT_W = 128;
   localparam int SPINE_W = FLIT_W + 4;
   localparam int TABLE_ROWS = 64;

@@ -3,52 +3,41 @@
 module vc_allocator
   import router_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                            clk,
+  input  logic                            rst_n,
 
-  // tile requests
-  input  logic [PORTS-1:0]              va_req,
-  input  logic [PORTS-1:0][2:0]         va_port,
-  input  logic [PORTS-1:0][1:0]         va_vc,
-  output logic [PORTS-1:0]              va_gnt,
+  // tile requests, one per input VC
+  input  logic [PORTS-1:0][VCS-1:0]       va_req,
+  input  logic [PORTS-1:0][VCS-1:0][2:0]  va_port,
+  input  logic [PORTS-1:0][VCS-1:0][1:0]  va_vc,
+  output logic [PORTS-1:0][VCS-1:0]       va_gnt,
 
   // releases from flushed inputs
-  input  logic [PORTS-1:0]              va_release,
-  input  logic [PORTS-1:0][2:0]         va_release_port,
-  input  logic [PORTS-1:0][1:0]         va_release_vc,
+  input  logic [PORTS-1:0]                va_release,
+  input  logic [PORTS-1:0][2:0]           va_release_port,
+  input  logic [PORTS-1:0][1:0]           va_release_vc,
 
   // configuration response, output 0 only
-  input  logic                          response_req,
-  input  logic [1:0]                    response_vc,
-  output logic                          response_gnt,
+  input  logic                            response_req,
+  input  logic [1:0]                      response_vc,
+  output logic                            response_gnt,
 
   // output VCs whose tail flit is granted
-  input  logic [PORTS-1:0][VCS-1:0]     tail_free
+  input  logic [PORTS-1:0][VCS-1:0]       tail_free
 );
 
   // Arbiter positions follow the switch allocator: 0 to 6 are the other
   // tiles in port order and 7 is the response on output 0.
   localparam int SLOTS = PORTS - 1;
   localparam int RESPONSE = PORTS - 1;
-  localparam int TARGETS = PORTS * VCS;
 
-  logic [PORTS-1:0][VCS-1:0]            busy;
-  logic [PORTS-1:0][VCS-1:0]            released;
-  logic [PORTS-1:0][VCS-1:0][PORTS-1:0] request;
-  logic [PORTS-1:0][VCS-1:0][PORTS-1:0] grant;
-  logic [PORTS-1:0][VCS-1:0][SLOTS-1:1] ahead;
-  logic [VCS-1:0]                       response_ahead;
-
-  // terms from the state, per tile and output VC
-  logic [PORTS-1:0][TARGETS-1:0]               free_for;
-  logic [PORTS-1:0][PORTS-1:0][TARGETS-1:0]    beats;
-  logic [PORTS-1:0][VCS-1:0]                   response_beats;
-
-  // terms from the requests
-  logic [PORTS-1:0][4:0]                target;
-  logic [PORTS-1:0][PORTS-1:0]          same;
-  logic [PORTS-1:0]                     response_same;
-  logic [PORTS-1:0]                     beaten;
+  logic [PORTS-1:0][VCS-1:0]              busy;
+  logic [PORTS-1:0][VCS-1:0]              released;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0][VCS-1:0] names;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0]   request;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0]   grant;
+  logic [PORTS-1:0][VCS-1:0][SLOTS-1:1]   ahead;
+  logic [VCS-1:0]                         response_ahead;
 
   function automatic int tile_at(input int port, input int slot);
     return (slot < port) ? slot : slot + 1;
@@ -58,19 +47,9 @@ module vc_allocator
     return (tile < port) ? tile : tile - 1;
   endfunction
 
-  // Position m blocks position j when it comes first from the pointer on
-  function automatic logic blocks(
-    input logic [PORTS-1:0] priority_mask,
-    input int m,
-    input int j
-  );
-    if (m < j) begin
-      return priority_mask[m] | ~priority_mask[j];
-    end
-    return priority_mask[m] & ~priority_mask[j];
-  endfunction
-
-  // Pick the first request at or after the pointer
+  // Pick the first request at or after the pointer. Because the mask is a
+  // thermometer, the positions that can block position j depend on the
+  // pointer alone, so each grant is one AND-OR over the requests.
   function automatic logic [PORTS-1:0] round_robin(
     input logic [PORTS-1:0] requests,
     input logic [PORTS-1:0] priority_mask
@@ -88,83 +67,62 @@ module vc_allocator
     return grants;
   endfunction
 
-  // tabulate, for each tile and output VC, whether it is free and who beats the tile
+  // decode the output VC that each slot names
   always_comb begin
-    free_for = '0;
-    beats = '0;
-    response_beats = '0;
     for (int i = 0; i < PORTS; i++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        for (int v = 0; v < VCS; v++) begin
-          if (p != i) begin
-            free_for[i][p*VCS+v] = ~busy[p][v];
-            for (int k = 0; k < PORTS; k++) begin
-              if (k != i && k != p) begin
-                beats[i][k][p*VCS+v] = blocks({(p == 0) & response_ahead[v], ahead[p][v], 1'b0}, slot_of(p, k), slot_of(p, i));
-              end
-            end
+      for (int s = 0; s < VCS; s++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int v = 0; v < VCS; v++) begin
+            names[i][s][p][v] = va_req[i][s] & (va_port[i][s] == 3'(p)) & (va_vc[i][s] == 2'(v));
           end
         end
       end
-      if (i != 0) begin
-        for (int v = 0; v < VCS; v++) begin
-          response_beats[i][v] = blocks({response_ahead[v], ahead[0][v], 1'b0}, RESPONSE, slot_of(0, i));
-        end
-      end
     end
   end
 
-  // compare each pair of requests
-  always_comb begin
-    same = '0;
-    response_same = '0;
-    for (int i = 0; i < PORTS; i++) begin
-      target[i] = {va_port[i], va_vc[i]};
-      for (int k = 0; k < PORTS; k++) begin
-        if (k != i) begin
-          same[i][k] = va_req[k] & ({va_port[k], va_vc[k]} == {va_port[i], va_vc[i]});
-        end
-      end
-      response_same[i] = response_req & (va_port[i] == 3'd0) & (va_vc[i] == response_vc);
-    end
-  end
-
-  // Grant a tile whose output VC is free and that no other request for it
-  // beats. Each tile asks for one output VC, so the grant compares pairs of
-  // requests and looks up the pointer by the tile's own request, instead of
-  // gathering the grants of all 32 output VCs.
-  always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      beaten[i] = response_same[i] & response_beats[i][va_vc[i]];
-      for (int k = 0; k < PORTS; k++) begin
-        if (k != i) begin
-          beaten[i] = beaten[i] | (same[i][k] & beats[i][k][target[i]]);
-        end
-      end
-      va_gnt[i] = va_req[i] & free_for[i][target[i]] & ~beaten[i];
-    end
-  end
-
-  // gather requests for free output VCs
+  // Gather each tile's requests. The slots of one tile name distinct output
+  // VCs, so at most one slot of a tile matches. A busy output VC refuses
+  // every requester alike, so it is applied after the arbiter, which keeps
+  // the busy flops off the long path.
   always_comb begin
     request = '0;
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
         for (int j = 0; j < SLOTS; j++) begin
-          request[p][v][j] = va_req[tile_at(p, j)] & (va_port[tile_at(p, j)] == 3'(p)) & (va_vc[tile_at(p, j)] == 2'(v)) & ~busy[p][v];
+          for (int s = 0; s < VCS; s++) begin
+            request[p][v][j] = request[p][v][j] | names[tile_at(p, j)][s][p][v];
+          end
         end
       end
     end
+
+    // add the response on output 0
     for (int v = 0; v < VCS; v++) begin
-      request[0][v][RESPONSE] = response_req & (response_vc == 2'(v)) & ~busy[0][v];
+      request[0][v][RESPONSE] = response_req & (response_vc == 2'(v));
     end
   end
 
-  // arbitrate each output VC for the state and the response
+  // arbitrate each free output VC
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int v = 0; v < VCS; v++) begin
-        grant[p][v] = round_robin(request[p][v], {(p == 0) & response_ahead[v], ahead[p][v], 1'b0});
+        grant[p][v] = round_robin(request[p][v], {(p == 0) & response_ahead[v], ahead[p][v], 1'b0}) & {PORTS{~busy[p][v]}};
+      end
+    end
+  end
+
+  // return each grant to the slot that names its output VC
+  always_comb begin
+    va_gnt = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      for (int s = 0; s < VCS; s++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (p != i) begin
+            for (int v = 0; v < VCS; v++) begin
+              va_gnt[i][s] = va_gnt[i][s] | (names[i][s][p][v] & grant[p][v][slot_of(p, i)]);
+            end
+          end
+        end
       end
     end
     response_gnt = 1'b0;
@@ -192,7 +150,7 @@ module vc_allocator
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < VCS; v++) begin
-          busy[p][v] <= (|request[p][v]) | (busy[p][v] & ~tail_free[p][v] & ~released[p][v]);
+          busy[p][v] <= (|grant[p][v]) | (busy[p][v] & ~tail_free[p][v] & ~released[p][v]);
         end
       end
     end
@@ -207,14 +165,14 @@ module vc_allocator
       for (int p = 0; p < PORTS; p++) begin
         for (int v = 0; v < VCS; v++) begin
           for (int j = 1; j < SLOTS; j++) begin
-            if (|request[p][v]) begin
+            if (|grant[p][v]) begin
               ahead[p][v][j] <= |(grant[p][v] & PORTS'((1 << j) - 1));
             end
           end
         end
       end
       for (int v = 0; v < VCS; v++) begin
-        if (|request[0][v]) begin
+        if (|grant[0][v]) begin
           response_ahead[v] <= ~grant[0][v][RESPONSE];
         end
       end

@@ -46,7 +46,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "va_gnt"
+name = "va_gnt*"
 input_ns = [0.0, 0.825]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
