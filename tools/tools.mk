@@ -21,7 +21,7 @@ endef
 #   $(call layout,SCRIPT,LOG[,VARIABLE=VALUE ..])
 define layout
 	mkdir -p $(dir $(2))
-	$(3) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
