@@ -85,6 +85,7 @@ $(HANDOFF_DIR)/$(1)/$(2): $(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 HANDOFF_FILES_$(1) += $(HANDOFF_DIR)/$(1)/$(2)
+HANDOFF_SOURCES += $(1)|$(2)|$(3)
 endef
 
 handoff_view_dir = $(if $(filter router,$(1)),$(ROUTER_VIEW_DIR),$(TILE_VIEW_DIR))
@@ -114,7 +115,42 @@ $(HANDOFF_DIR)/$(1)/SHA256SUMS: $$(HANDOFF_FILES_$(1))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sums,$(level))))
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS)
+# The sign-off run of a level is the last one that runs/runs.csv records,
+# unless HANDOFF_RUN_port_tile or HANDOFF_RUN_router names it
+handoff_run = $(or $(HANDOFF_RUN_$(1)),$(shell awk -F, '$$3 == "$(1)" && $$4 ~ /^signoff/ && $$4 !~ /stopped/ {run = $$1} END {print run}' runs/runs.csv))
+
+# List every hand-off file with its size and what made it: the sign-off run
+# for sign-off's products, the last commit of a committed file, and the
+# checked-out commit for what make built from it. A missing or empty file,
+# or a level without a sign-off run or verdict, stops the hand-off.
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
+$(HANDOFF_MANIFEST): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/SHA256SUMS) runs/runs.csv
+	@commit=$$(git rev-parse --short HEAD) || { echo "handoff: no commit to name, not a checkout"; exit 1; }; \
+	if ! git diff --quiet HEAD --; then commit="$$commit+changes"; fi; \
+	$(foreach level,$(HANDOFF_LEVELS),run_$(level)="$(call handoff_run,$(level))"; \
+	verdict_$(level)=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(HANDOFF_SIGNOFF)/$(level)/report.json); \
+	if [ -z "$$run_$(level)" ] || [ -z "$$verdict_$(level)" ]; then \
+	  echo "handoff: no sign-off run or verdict of $(level) (runs/runs.csv, $(HANDOFF_SIGNOFF)/$(level)/report.json)"; exit 1; fi;) \
+	{ echo "# Hand-off files of Essexite-RTR, written by make handoff at commit $$commit"; \
+	  echo "# sign-off runs:$(foreach level,$(HANDOFF_LEVELS), $(level) $$run_$(level) ($$verdict_$(level)))"; \
+	  printf '%-32s %12s  %s\n' file bytes "made by"; \
+	  for entry in $(foreach entry,$(HANDOFF_SOURCES),'$(entry)') $(foreach level,$(HANDOFF_LEVELS),'$(level)|SHA256SUMS|make handoff'); do \
+	    IFS='|' read -r level name source <<< "$$entry"; \
+	    file=$(HANDOFF_DIR)/$$level/$$name; \
+	    if [ ! -s $$file ]; then echo "handoff: $$file is missing or empty" >&2; exit 1; fi; \
+	    run=run_$$level; \
+	    case $$source in \
+	      $(HANDOFF_SIGNOFF)/*) made="sign-off run $${!run}, $$source";; \
+	      "make handoff") made="make handoff at $$commit";; \
+	      *) if git ls-files --error-unmatch $$source > /dev/null 2>&1; then \
+	           made="commit $$(git log -1 --format=%h -- $$source)$$(git diff --quiet HEAD -- $$source || echo +changes), $$source"; \
+	         else made="build at $$commit, $$source"; fi;; \
+	    esac; \
+	    printf '%-32s %12d  %s\n' $$level/$$name $$(stat -c %s $$file) "$$made"; \
+	  done; } > $@
+	@echo "handoff: $$(($$(wc -l < $@) - 3)) files listed in $@"
+
+handoff: $(HANDOFF_MANIFEST)
 .PHONY: handoff
 
 # Committed layout pictures of both levels, for the README and the plan

@@ -10,7 +10,7 @@ ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(c
 ROUTER_TILE_GDS := $(BUILD)/flow/port_tile/final.gds
 
 $(BUILD)/synth/router/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
-$(BUILD)/synth/router/synth.v: export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
 
 $(BUILD)/flow/router/floorplan.odb: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 $(BUILD)/flow/router/%.odb: export TILE_LEF = $(ROUTER_TILE_LEF)

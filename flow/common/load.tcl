@@ -36,6 +36,11 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Settings of the layout tool itself, from the file that the make include names
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Supplies of every cell, also of those that later steps add
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

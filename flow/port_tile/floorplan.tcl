@@ -22,10 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core so that cells and taps fill 52% of it on the final layout.
-# Port buffers, clock tree, hold buffers at FF and timing repair added 15%
-# to the scan netlist's area on the first routed tiles.
+# Port buffers, clock tree, hold buffers and timing repair added 12% to the
+# scan netlist's area on the routed tile of the throughput revision.
 set utilization 0.52
-set layout_growth 1.15
+set layout_growth 1.12
 set row_height 0.27
 set site_width 0.054
 set margin_x 1.08
@@ -142,30 +142,69 @@ for {set bit 0} {$bit < $spine_width} {incr bit} {
   lappend placed {*}$north {*}$south
 }
 
-# Control pins in the middle of each edge: link control on the outer edge,
-# allocator, credit, configuration, event, reset and scan pins on the inner one
+# Find the ports whose bus names match one of the patterns, bits in order,
+# and leave out those already placed in bands
+proc bus_pins {patterns} {
+  set found {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set name [$term getName]
+    regsub {\[[0-9]+\]$} $name {} bus
+    foreach pattern $patterns {
+      if {[string match $pattern $bus] && $name ni $::placed} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Split a group into the late allocator loop inputs and the rest, since the
+# late ones fan out over the whole tile and go nearest the centre of the edge
+source $::env(FLOW_DIR)/port_tile/loop.tcl
+set late_pins [bus_pins $loop_input_names]
+proc split_late {names} {
+  set early {}
+  set late {}
+  foreach name $names {
+    if {$name in $::late_pins} {
+      lappend late $name
+    } else {
+      lappend early $name
+    }
+  }
+  list $early $late
+}
+
+# Place the control pins in the middle of each edge: link control on the
+# outer edge, the allocator and credit buses west of clk on the inner edge,
+# and the configuration, event, reset and scan pins east of it
 set centre [expr {$die_width / 2}]
 set gap_west [expr {$centre - $control_gap / 2}]
 set gap_east [expr {$centre + $control_gap / 2}]
-set south_control {}
-set north_west {}
-set north_east {}
-foreach term [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
-  if {$term in $placed || $term eq "clk" || [string match VDD* $term] || [string match VSS* $term]} {
-    continue
-  }
-  if {[regexp {^(rx_|tx_)} $term]} {
-    lappend south_control $term
-  } elseif {[regexp {^(va_|sa_|xb_|credit_)} $term]} {
-    lappend north_west $term
-  } else {
-    lappend north_east $term
-  }
-}
+set south_control [bus_pins {rx_* tx_*}]
+lassign [split_late [bus_pins {va_* sa_* xb_* credit_*}]] early late
+set north_west [concat $early $late]
+lassign [split_late [bus_pins {cfg_* event_* tile_id rst_n scan_*}]] early late
+set north_east [concat $late $early]
 place_edge_pins $south_control south $gap_west $gap_east
 place_edge_pins $north_west north $gap_west [expr {$centre - 0.2}]
 place_pin -pin_name clk -layer M5 -location [list $centre $die_height] -force_to_die_boundary
 place_edge_pins $north_east north [expr {$centre + 0.2}] $gap_east
-puts "pins: [llength $placed] in bands, [llength $south_control] south control, [expr {[llength $north_west] + [llength $north_east] + 1}] north control"
+
+# Leave no signal pin without a place
+set control [concat $south_control $north_west $north_east clk]
+set unplaced {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {$name ni $placed && $name ni $control && ![string match VDD* $name] && ![string match VSS* $name]} {
+    lappend unplaced $name
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: no place for [join $unplaced {, }]"
+}
+puts "pins: [llength $placed] in bands, [llength $south_control] link control, [llength $north_west] allocator\
+  and credit west of clk, [llength $north_east] configuration, event, reset and scan east of it"
 
 save_stage

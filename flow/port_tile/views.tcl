@@ -1,5 +1,10 @@
 # Views of the tile, one corner a session
 
+# Refuse a session without one named corner. The load would then read the
+# slow and fast corners together, and the fast view would get slow delays.
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS TT FF}} {
+  error "views: set CORNER to one of SS, TT and FF"
+}
 set ::no_driving_cell 1
 source $::env(FLOW_DIR)/common/load.tcl
 set view $::env(VIEW_DIR)

@@ -15,23 +15,30 @@ proc input_of {buffer} {
   get_pins [get_full_name $buffer]/A
 }
 
-# Find the sinks: eight tile clock pins, the top's clock gates and the top's other clock pins
+# Find the sinks: eight tile clock pins, the top's clock gates, the tile
+# chains' end and start registers on the west edge and the top's other clock pins
 set tile_pins [lmap inst [tiles] {get_pins [$inst getName]/clk}]
 set tile_names [lmap pin $tile_pins {get_full_name $pin}]
 set gate_pins {}
+set end_pins {}
 set flop_pins {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   if {[get_full_name $pin] in $tile_names} {
     continue
   }
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
     lappend gate_pins $pin
+  } elseif {[regexp {^scan_(end|start)_} [get_full_name $cell]]} {
+    lappend end_pins $pin
   } else {
     lappend flop_pins $pin
   }
 }
 set flop_names [lmap pin $flop_pins {get_full_name $pin}]
-puts "cts: [llength $tile_pins] tile clock pins, [llength $gate_pins] clock gates, [llength $flop_pins] other top clock pins"
+set end_names [lmap pin $end_pins {get_full_name $pin}]
+puts "cts: [llength $tile_pins] tile clock pins, [llength $gate_pins] clock gates, [llength $end_pins] chain ends,\
+  [llength $flop_pins] other top clock pins"
 
 # Find the spine centre and each tile's clock pin
 set spine_bottom [um [[[lindex [tiles] 0] getBBox] yMax]]
@@ -45,9 +52,12 @@ foreach inst [lrange [tiles] 0 3] {
 set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 
 # Tap the top's registers at the centre, the gated ones apart, since the tree
-# builder does not balance a gated branch against a free one
+# builder does not balance a gated branch against a free one. The tile chains'
+# end and start registers in the west strip get a tap of their own too. Hung on the
+# other registers' tap, they stretched that tree by some 300 um of wire, and
+# the link inputs lost 15 ps of hold at FF.
 set taps {}
-foreach name {flops gates} pins [list $flop_pins $gate_pins] {
+foreach name {flops gates ends} pins [list $flop_pins $gate_pins $end_pins] {
   if {[llength $pins]} {
     dict set taps $name [insert_buffer -buffer_cell $tap_buffer -load_pins $pins -location [list $centre_x $centre_y] \
       -buffer_name clk_top_$name -net_name clk_top_$name]
@@ -127,9 +137,10 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 report_worst_slack -max -digits 1
-set registers [dict create flops [get_pins $flop_names] gates {}]
+set registers [dict create flops [get_pins $flop_names] ends [expr {[llength $end_names] ? [get_pins $end_names] : {}}] gates {}]
 foreach pin [all_registers -clock_pins] {
-  if {[get_full_name $pin] ni $flop_names && [get_full_name $pin] ni $tile_names} {
+  set name [get_full_name $pin]
+  if {$name ni $flop_names && $name ni $end_names && $name ni $tile_names} {
     dict lappend registers gates $pin
   }
 }

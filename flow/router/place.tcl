@@ -40,7 +40,12 @@ puts "place: $buffered port buffers kept in the strips"
 # Place again around the chains, the port buffers and the scan enable tree
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
-repair_design
+
+# Plan the buffers of every net anew, at most 80 um apart. Repaired only
+# where they broke a limit, the long tile-to-tile nets kept chains of small
+# buffers at about 1.1 ps/um after routing, and the credit levels and the
+# allocator loop missed setup by up to 38 ps (runs router_14 and router_15).
+repair_design -pre_placement -max_wire_length 80
 
 # Legalize, then repair setup on the placed wires
 detailed_placement

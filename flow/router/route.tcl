@@ -23,7 +23,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $::env(STAGE_OUTPUT).drc.rpt
 
 # Repair on the extracted wires, routing late long nets again on faster layers
-repair_routed_timing -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_on_extraction $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

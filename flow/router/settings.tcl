@@ -12,7 +12,10 @@ set east_margin 5.4
 set core_margin 0.54
 set tap_distance 25.0
 set allocator_density 0.55
-set allocator_reach 190.0
+# The revised tile puts the farthest allocator pins about 215 um from the
+# fence centre. The loop's spare of 45 ps covers about 40 um more wire each
+# way at 0.55 ps/um than the 190 um first planned.
+set allocator_reach 230.0
 if {[info exists ::env(ROUTER_SPINE_HEIGHT)]} {
   set spine_height $::env(ROUTER_SPINE_HEIGHT)
 }

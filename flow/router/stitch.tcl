@@ -102,6 +102,139 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "stitch: chain $port has [llength $order] flops"
 }
 
+# Keep the chain-end registers in a strip along the west edge, beside the spine
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_width 5.4
+set strip_bottom [[[lindex [tiles] 0] getBBox] yMax]
+set strip_top [[[lindex [tiles] 4] getBBox] yMin]
+set region [odb::dbRegion_create $block scan_ends]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $strip_bottom [expr {[$core xMin] + round($strip_width * $dbu)}] $strip_top
+set strip [odb::dbGroup_create $region scan_ends]
+
+# Register the end of each tile chain beside its scan_out port. A tile's last
+# flop can sit behind a clock gate, and its wire to the west edge took about
+# 430 ps, which the 450 ps output delay of scan_out leaves no room for in func
+# mode. The register gives that wire a whole cycle and adds one flop to each
+# tile chain at the router's pins.
+set end_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set clock [[$block findBTerm clk] getNet]
+set enable [[$block findBTerm scan_en] getNet]
+foreach inst [tiles] {
+  regexp {u_tile(\d)} [$inst getName] -> tile
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [expr {4 * $tile + $chain}]
+    set term [$block findBTerm "scan_out\[$port\]"]
+    set pin [$inst findITerm "scan_out\[$chain\]"]
+    set out_net [$term getNet]
+
+    # Remove the buffers that synthesis put between the tile pin and the port
+    set net $out_net
+    while {$net ne "NULL" && $net ne [$pin getNet]} {
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+      set source [lindex $drivers 0]
+      if {[llength $drivers] != 1 || ![string match BUF* [[$source getMaster] getName]]} {
+        error "stitch: scan_out\[$port\] is not buffered from [$inst getName]/scan_out\[$chain\] alone"
+      }
+      set next [[$source findITerm A] getNet]
+      if {[llength [$next getITerms]] != 2 || [llength [$next getBTerms]] != 0} {
+        error "stitch: the net before [$source getName] on scan_out\[$port\] has other loads"
+      }
+      odb::dbInst_destroy $source
+      if {$net ne $out_net} {
+        odb::dbNet_destroy $net
+      }
+      set net $next
+    }
+    if {$net eq "NULL"} {
+      error "stitch: [$inst getName]/scan_out\[$chain\] does not reach scan_out\[$port\]"
+    }
+    if {$net eq $out_net} {
+      $pin disconnect
+      set net [odb::dbNet_create $block "scan_end_${port}_in"]
+      $pin connect $net
+    }
+    set end_net $net
+
+    set flop [odb::dbInst_create $block $end_master "scan_end_$port"]
+    [$flop findITerm D] connect $end_net
+    [$flop findITerm SI] connect $end_net
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm QN] connect $out_net
+    lassign [$term getFirstPinLocation] found x y
+    $flop setLocation [expr {[$core xMin] + round(1.0 * $dbu)}] $y
+    $flop setPlacementStatus PLACED
+    $strip addInst $flop
+  }
+}
+puts "stitch: [llength [$strip getInsts]] tile chains end on a register in the west strip"
+
+# Register the start of each tile chain beside its scan_in port too. The
+# wider tile put the north-east tile's first chain flop some 430 um from the
+# west edge, 56 ps short of the 450 ps input delay in func mode.
+foreach inst [tiles] {
+  regexp {u_tile(\d)} [$inst getName] -> tile
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [expr {4 * $tile + $chain}]
+    set term [$block findBTerm "scan_in\[$port\]"]
+    set pin [$inst findITerm "scan_in\[$chain\]"]
+    set in_net [$term getNet]
+    set pin_net [$pin getNet]
+
+    # Remove the buffers that synthesis put between the port and the tile pin
+    set net $pin_net
+    while {$net ne "NULL" && $net ne $in_net} {
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+      set source [lindex $drivers 0]
+      if {[llength $drivers] != 1 || ![string match BUF* [[$source getMaster] getName]]} {
+        error "stitch: [$inst getName]/scan_in\[$chain\] is not buffered from scan_in\[$port\] alone"
+      }
+      set next [[$source findITerm A] getNet]
+      set loads [expr {[llength [$next getITerms]] + [llength [$next getBTerms]]}]
+      if {$loads != 2} {
+        error "stitch: the net before [$source getName] on scan_in\[$port\] has other loads"
+      }
+      odb::dbInst_destroy $source
+      if {$net ne $pin_net} {
+        odb::dbNet_destroy $net
+      }
+      set net $next
+    }
+    if {$net eq "NULL"} {
+      error "stitch: scan_in\[$port\] does not reach [$inst getName]/scan_in\[$chain\]"
+    }
+    if {$pin_net eq $in_net} {
+      $pin disconnect
+      set pin_net [odb::dbNet_create $block "scan_start_${port}_out"]
+      $pin connect $pin_net
+    }
+
+    set flop [odb::dbInst_create $block $end_master "scan_start_$port"]
+    [$flop findITerm D] connect $in_net
+    [$flop findITerm SI] connect $in_net
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm QN] connect $pin_net
+    lassign [$term getFirstPinLocation] found x y
+    $flop setLocation [expr {[$core xMin] + round(1.0 * $dbu)}] $y
+    $flop setPlacementStatus PLACED
+    $strip addInst $flop
+  }
+}
+puts "stitch: [llength [$strip getInsts]] registers at tile chain ends and starts in the west strip"
+
 # Buffer scan_en, the reset and every other net over its limits. scan_en is
 # held at 0 in func mode, and repair leaves a port under case analysis
 # unbuffered unless told.
