@@ -30,6 +30,13 @@ router's level falls:
 
 While your own level is 0, ignore every flit from the router. The router
 may still send one in the cycle in which your level falls and in the next.
+Every flit that was queued for your link when your level fell is discarded
+inside the router, so none of them arrives after your level rises.
+
+When the router flushes one of its inputs, a packet from that input that
+had already won its output is closed towards the next hop with a zero tail:
+a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your receivers must
+take it as the packet's tail, like any other.
 Drive your level to 0 whenever the logic behind your side of the link is in
 reset, and send nothing before the router's level has risen.
 
@@ -59,10 +66,19 @@ Route tables
 
 The fabric manager writes the 64-entry table with configuration packets on
 the host port. One write updates the entry in all eight ports. After each
-re-patch of the pod, write every entry by the rules of *Essexite-RTR
-interface*, section Route table, which the router does not check. Write
-weight 0 into the entries of addresses that are not in the pod, so that
-their packets are dropped and counted.
+re-patch of the pod, program the tables in this order:
+
+1. Stop traffic into the pod and let the routers drain.
+2. Write every entry by the rules of *Essexite-RTR interface*, section
+   Route table, which the router does not check. Write weight 0 into the
+   entries of addresses that are not in the pod, so that their packets are
+   dropped and counted.
+3. Read every entry back (table read) and compare it with what you wrote.
+4. Clear the counters with a counter read-and-clear of each, then start
+   traffic.
+
+Commands run one at a time in arrival order, so a write is in place before
+any later read returns.
 
 A table that breaks the rules can leave a packet with no legal candidate at
 some router, where it is dropped with every later packet of its flow. Such
@@ -123,8 +139,9 @@ rises. ``rst_n`` is on the west edge.
 Scan
 ----
 
-The block has 36 scan chains. Chains 4k to 4k+3 run through tile k and
-chains 32 to 35 through the top's own logic. Shift at 100 MHz on ``clk``
+The block has 36 scan chains. Chains 4k to 4k+3 run through tile k, with
+one register of the top at each end beside the scan ports, and chains 32
+to 35 through the top's own logic. Shift at 100 MHz on ``clk``
 with ``scan_en`` at 1, and hold ``scan_en`` at 0 in functional operation.
 ``scan_en`` is also the test enable of every clock gate. The tile chains
 are the longest, so a full load takes as many shift cycles as a tile chain

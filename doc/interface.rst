@@ -97,11 +97,12 @@ nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
   port ``p``'s output queue;
 * flushes input ``p``. Every flit in its FIFOs is discarded and its credit
   is not returned, and every open packet is closed. An output VC held by a
-  packet of that input whose head has not left is released. Where the head
-  has already left, the router closes the packet on its output with a zero
-  tail: a flit with ``tail`` 1, ``head`` 0 and all data bits 0 on that
-  output VC, sent like any flit once a credit allows, and the output VC is
-  free once it is granted. The next router therefore sees a complete packet.
+  packet of that input whose head has not yet won the switch is released.
+  Where the head has won it, even if it still waits in the output queue,
+  the router closes the packet on its output with a zero tail: a flit with
+  ``tail`` 1, ``head`` 0 and all data bits 0 on that output VC, sent like
+  any flit once a credit allows, and the output VC is free once the zero
+  tail wins the switch. The next router therefore sees a complete packet.
   ``rx_ready[p]`` falls only if input ``p`` held flits or output VCs, and
   rises again once they are gone. An input that is already empty keeps its
   level high, so two partners never flush each other in turn;

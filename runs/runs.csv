@@ -22,3 +22,7 @@ router_10,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,ECO 
 router_11,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,tx_ready and tx_credit added; 1108 buffers swapped; sign-off slack 36 of 36; flat hold at FF +2.2 ps; flat setup at SS -15.0 ps on scan_out (open)
 port_tile_09,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off with --record after the bench's last changes; SIGNOFF PASS (mutants 26 of 30 and 17 of 20)
 router_12,2026-12-25,router,signoff,24.6,0,4.7,0,0,57724,whole sign-off of router_11 with --record: SIGNOFF OPEN, 28 passed, goals open (throughput); own checks: flat setup -15.0 ps at SS (scan_out), all others pass
+router_13,2026-12-25,router,finish (flat check),20.1,0,5.8,0,0,57724,tile chains end on a top register in the west strip; flat func setup +43.2 ps (was -10.0 on scan_out[28] by the same extraction)
+router_14,2026-12-25,router,route,-126.4,,29.9,0,0,,first route of the throughput revision; long tile-to-tile nets buffered at about 1.1 ps/um
+router_15,2026-12-25,router,route,-37.8,,32.8,0,0,,occupancy count selected by the late grants; tile chain starts registered; layout tool prices speed over area
+router_16,2026-12-25,router,eco+finish (signoff slack),71.3,0,6.7,0,0,,buffers of every net planned anew at most 80 um apart; sign-off slack 36 of 36
