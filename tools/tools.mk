@@ -1,6 +1,10 @@
 # Tool command lines
 
 THREADS ?= 8
+
+# Layout stages run on a fixed thread count, so that make rebuilds the same
+# layouts that were closed and signed off
+LAYOUT_THREADS := 6
 EQ_WALL ?= 1800
 
 # Tool names, for the versions in tools/README.rst
@@ -21,7 +25,7 @@ endef
 #   $(call layout,SCRIPT,LOG[,VARIABLE=VALUE ..])
 define layout
 	mkdir -p $(dir $(2))
-	LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
