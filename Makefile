@@ -175,10 +175,11 @@ ci-flow: $(TILE_FLOW)/stitch.odb
 # Sign-off: every level built to GDS and views, judged one at a time, then
 # the project's own checks and the hand-off views
 SIGNOFF_CHECKS ?=
+SIGNOFF_FLAGS ?=
 signoff: port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
 	@failed=""; \
-	signoff run signoff/port_tile.toml || failed="$$failed port_tile"; \
-	signoff run signoff/router.toml || failed="$$failed router"; \
+	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
+	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
 	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
 	$(MAKE) --no-print-directory check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \

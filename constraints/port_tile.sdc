@@ -56,9 +56,17 @@ set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 490 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
-# Allocator loop: grants and column selects that the top forms in the same cycle
+# Allocator loop: grants and column selects that the top forms in the same cycle.
+# Until the clock tree is built the clock is ideal and hides the spread between
+# the reference register's late arrival and a capture register's early one,
+# about 35 ps at SS, so synthesis and placement get the loop inputs 40 ps later
+# to keep their paths short.
 set loop_inputs [get_ports {va_gnt* sa_gnt xb_valid* xb_sel* xb_vc* cfg_cmd_ready}]
-set_input_delay {*}$outside -max 825 $loop_inputs
+set loop_delay 825
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set loop_delay 865
+}
+set_input_delay {*}$outside -max $loop_delay $loop_inputs
 set_input_delay {*}$outside -min 0 $loop_inputs
 
 # Scan chains run from and to the router's own ports, like the links

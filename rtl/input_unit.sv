@@ -557,21 +557,22 @@ module input_unit
     end
   end
 
-  // The late VC grant only moves a requesting slot to owning, by selecting
-  // between the two prepared next request bits.
-  logic [VCS-1:0] va_next_granted;
-  logic [VCS-1:0] va_next_refused;
+  // The late VC grant only ends a registered request, through one gate. A
+  // new request comes from a slot without one, since a candidate never has
+  // a registered request, so the grant has nothing to select there.
+  logic [VCS-1:0] va_new;
+  logic [VCS-1:0] va_waiting;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      va_next_granted[v] = ~reset & va_pick[v];
-      va_next_refused[v] = ~reset & (va_request_q[v] ? ~flush : va_pick[v]);
+      va_new[v] = ~reset & va_pick[v];
+      va_waiting[v] = ~reset & ~flush & va_request_q[v];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
-      va_request_q[v] <= va_gnt[v] ? va_next_granted[v] : va_next_refused[v];
+      va_request_q[v] <= va_new[v] | (va_waiting[v] & ~va_gnt[v]);
     end
     va_pointer <= reset ? 2'd0 : va_pointer_next;
   end

@@ -11,8 +11,8 @@ if {[info exists ::env(CORNER)]} {
     read_liberty $lib
   }
 } else {
-  define_corners SS FF
-  foreach corner {SS FF} {
+  define_corners SS TT FF
+  foreach corner {SS TT FF} {
     foreach lib [corner_libs $corner] {
       read_liberty -corner $corner $lib
     }

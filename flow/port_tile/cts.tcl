@@ -8,18 +8,22 @@ source $::env(FLOW_DIR)/port_tile/loop.tcl
 # builder does not spend it on timing, since the top balances the tile clock
 # pins to 30 ps and counts on flat registers within the specification's skew.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -max_skew 20
 
-# Read the constraints again behind the tree
+# Read the constraints again behind the tree, once its wires are estimated
+estimate_parasitics -placement
 read_tree_constraints
 
 # Repair setup and hold behind the tree, with the loop cells back in SLVT
 # before hold is repaired
-estimate_parasitics -placement
-repair_timing -setup
+repair_outside_loop -setup
 loop_to_slvt
-repair_timing -hold -hold_margin 5
+for {set round 0} {$round < 4 && [pad_loop_holds 10]} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+repair_outside_loop -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

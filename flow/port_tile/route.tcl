@@ -3,14 +3,15 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/port_tile/layers.tcl
 source $::env(FLOW_DIR)/port_tile/loop.tcl
-read_tree_constraints
 
 # Global route, then repair on its wires
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+read_tree_constraints
+repair_outside_loop -setup
 loop_to_slvt
-repair_timing -hold -hold_margin 5
+pad_loop_holds 10
+repair_outside_loop -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
