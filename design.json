@@ -34,7 +34,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",
                  "+test=link_errors", "+test=config", "+test=starvation",
-                 "+test=reset_transfer", "+test=reset_minimum"]
+                 "+test=reset_transfer", "+test=reset_minimum", "+test=excess_credits"]
   },
   "spec": "doc/plan.rst",
   "model": "model/router_model.sv",

@@ -14,6 +14,10 @@ BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/l
                   tb/expected_packet.sv tb/scoreboard.sv tb/traffic_generator.sv
 BENCH_TOP_FILE := tb/router_tb.sv
 
+# White-box checks on the allocators, bound into the router here only, since
+# the sign-off bench keeps to the ports and also runs on netlists
+BENCH_CHECKS   ?= tb/router_checks.sv
+
 # one entry a run, plusargs joined by commas
 BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=link_errors \
                   test=config test=starvation test=reset_transfer test=reset_minimum \
@@ -23,11 +27,11 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESC
 
 BENCH_BIN := $(BENCH_DIR)/rtl/Vrouter_tb
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_TOP_FILE)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE)
 	@echo "building the testbench"
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module router_tb -Mdir $(BENCH_DIR)/rtl \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_TOP_FILE) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Run each entry of $(2) with binary $(1) and fail if any run's last line is not BENCH PASS
@@ -86,20 +90,23 @@ bench-source: $(SOURCE_BIN)
 
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.
+# FAULT_RTL is the folder that BENCH_RTL lists.
 FAULT_PATCHES ?= $(sort $(wildcard tests/faults/*.patch))
 FAULT_RUN     ?= test=routing
+FAULT_RTL     ?= rtl
 
 bench-fault:
-	@for patch in $(FAULT_PATCHES); do \
+	@missed=0; \
+	for patch in $(FAULT_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
 	  work=$(BENCH_DIR)/fault_$$name; \
 	  run=$$(sed -n 's/^run: //p' $$patch | head -n 1); \
 	  run=$${run:-$(FAULT_RUN)}; \
 	  echo "fault $$name, run $$run"; \
-	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/ || exit 1; \
+	  rm -rf $$work && mkdir -p $$work/rtl && cp $(FAULT_RTL)/*.sv $$work/rtl/ || exit 1; \
 	  (cd $$work && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
 	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module router_tb -Mdir $$work/obj \
-	    $(BENCH_CELLS) $(patsubst rtl/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) $(BENCH_TOP_FILE) \
+	    $(BENCH_CELLS) $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) \
 	    > $$work/build.log 2>&1 || { tail -n 20 $$work/build.log; exit 1; }; \
 	  $$work/obj/Vrouter_tb $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) \
 	    > $$work/run.log 2>&1; \
@@ -107,6 +114,7 @@ bench-fault:
 	  if grep -v '^- ' $$work/run.log | tail -n 1 | grep -qx 'BENCH FAIL'; then \
 	    echo "fault $$name caught"; \
 	  else \
-	    echo "fault $$name NOT caught"; exit 1; \
+	    echo "fault $$name NOT caught"; missed=1; \
 	  fi; \
-	done
+	done; \
+	exit $$missed
