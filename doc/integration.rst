@@ -38,7 +38,11 @@ had already won its output is closed towards the next hop with a zero tail:
 a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your receivers must
 take it as the packet's tail, like any other.
 Drive your level to 0 whenever the logic behind your side of the link is in
-reset, and send nothing before the router's level has risen.
+reset, and send nothing before the router's level has risen. Whenever you
+lower your level, hold it at 0 for at least 3 cycles. The router discards
+its queued flits from the level itself but resets its credit counters one
+cycle later, so a shorter dip can let a flit through on a credit that the
+counters no longer count.
 
 A router reset is a reset of all its links. Every ``rx_ready`` falls, so
 every partner flushes and restores at once. No other signal tells you that

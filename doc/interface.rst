@@ -84,7 +84,10 @@ of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.
 The workload spreads traffic over the VCs, so each port still reaches its
 rate.
 
-Both directions of link ``p`` also carry a ready level. ``rx_ready[p]`` is
+Both directions of link ``p`` also carry a ready level. A partner that
+lowers its level must hold it at 0 for at least 3 cycles. The router lowers
+its own level only in reset, which lasts longer, and while the partner's
+level is 0. ``rx_ready[p]`` is
 0 while the router is in reset and while input ``p`` is being flushed, and
 1 otherwise. The partner's level arrives on ``tx_ready[p]``. A sender sends
 nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:

@@ -344,8 +344,9 @@ while ``O(c) < QUEUE``. One grant a cycle always fits. The count comes from
 registers, so it is early in the allocator's cycle. ``QUEUE`` is 16.
 
 The configuration response reaches tile 0 through tile 1's spine slot. On
-output 0 the response and tile 1 therefore count as one requester, and they
-are never granted in the same cycle.
+output 0 the response has its own place in the forward pick, and while the
+response and tile 1 both ask, the backward pick takes neither of them, so
+they are never granted in the same cycle.
 
 VC request vector
 ~~~~~~~~~~~~~~~~~
@@ -1369,381 +1370,302 @@ studied.
 Protocol models
 ---------------
 
-Two Murphi models check the link protocol and the allocation pipeline at
-the smallest size at which requests collide. ``make model`` writes each
-run's constants ahead of the model, translates it with rumur, compiles the
-result with ``-O2 -mcx16`` and runs it on 2 threads with a limit of 300 s.
-A run either passes, or must end with one named error, and ``make model``
-fails on any other outcome, a time-out included. A run that must fail uses
-one thread, so its trace is the shortest one and does not change between
-machines. ``make model`` is not part of CI. If rumur is missing,
-``make model-tools`` installs the Debian package.
+Two Murphi models check the link protocol and the allocation pipeline at the
+smallest size at which requests collide. ``make model`` writes each run's
+constants ahead of the model, translates it with rumur, compiles it with
+``-O2 -mcx16`` and runs it on 2 threads with a limit of 300 s. A run either
+passes or must end with one named error, and any other outcome fails, a
+time-out included. A run that must fail uses one thread, so its trace is the
+shortest one. Each model names situations that every passing run must reach
+(rumur ``cover``), and a run that misses one fails. ``make model`` is not
+part of CI, and ``make model-tools`` installs rumur from Debian.
 
-The rules in this section were decided while the models were written. The
-RTL follows rules 1, 4, 6 and 7, and uses the plain pick, so rule 8 does not
-apply. It does not follow rules 2, 3, 5 and 9, which the models found after
-the RTL was placed and routed. Those four stand as open items of the design,
-listed at the end of this section.
+The passing runs ``link_obey``, ``link_junk``, ``link_spurious``,
+``link_release`` and the three ``alloc_built`` runs follow the RTL as built.
+``link_continue`` checks a sender that finishes a cut packet, which was not
+built. ``alloc_output0``, ``alloc_outputs`` and ``alloc_stall`` add the
+ownership cap and the ready rank, which were modelled but not built (see
+*Parts that were not built*, which also gives the ordering argument for the
+cap). Every other run is a mutant that must fail.
 
 Link model
 ~~~~~~~~~~
 
 ``model/murphi/link.m`` holds the output unit of one router (the sender)
-and the input unit of its partner (the receiver). Each direction of the
-link is an ordered queue. The sender's direction carries flits and the
-changes of the sender's ``rx_ready``, and the receiver's direction carries
-credit pulses and the changes of the receiver's ``rx_ready``. A message can
-wait in its queue for any time, so a result holds for any link length
-unless the run assumes a bound.
+and the input unit of its partner (the receiver), with the receiver's path
+on to the next router. Each direction of the link is an ordered queue of
+flits or credit pulses and ready level changes, in which a message can wait
+for any time, so a result holds for any link length unless the run assumes
+a bound.
 
-==============================  ===================================================
-Item                            Model
-==============================  ===================================================
-VCs, ``DEPTH``                  2, 2
-packets                         1 to 3 flits, 2 per VC in each round (1 in
-                                ``link_misbehave``)
-resets                          at most one of each side in each round
-sender                          credit counter and the packet being sent, per VC
-receiver                        FIFO, open packet, credits owed but not yet
-                                pulsed, and the stream to the next router, per VC
-protocol breaks                 one flit with any ``head`` and ``tail`` on any VC,
-                                sent without a credit, and one credit pulse that
-                                nothing is owed for (``link_misbehave`` only)
-==============================  ===================================================
+=====================  ====================================================
+Item                   Model
+=====================  ====================================================
+VCs, ``DEPTH``         2, 2
+round                  packets of 1 to 3 flits, 2 per VC (1 in ``link_junk``,
+                       ``link_spurious`` and ``link_release*``), and at most
+                       one reset of each side
+sender                 credit counter and packet being sent, per VC, and
+                       the output queue, which takes a credit at the grant
+                       and sends or discards one flit at a time
+receiver               FIFO, open packet, credits owed but not yet pulsed,
+                       and whether the open packet's head was granted
+receiver's path on     switch grant into the output queue, the queue, and
+                       the next router, which checks framing and order
+output queues          1 flit (2 in ``link_release*``)
+=====================  ====================================================
 
 A round ends when every packet is through and the link is idle, and the
-model then starts the next round from the same state. A reset clears the
-side's state and lowers its ``rx_ready``. The side that sees its partner's
-level fall holds its counters at ``DEPTH``, flushes its input, and lowers
-its own level for the flush only while its FIFOs held flits.
+next round starts from the same state. A reset clears the side's state and
+lowers its ``rx_ready``. The sender that sees the receiver's level fall
+holds its counters at ``DEPTH`` and clears its output queue. The output unit
+as built marks those words stale instead (rule 11), which comes to the same
+because a stale word is never sent. The receiver that sees the sender's
+level fall flushes its input as rules 1 and 3 give.
 
-The model checks the following. A state that receives a message it does
-not expect stops the run.
+The model checks the following, and stops at an unexpected message.
 
-* With an obeying sender, no link error, no excess credit and no repeated
-  ready level occurs.
-* While both sides are up and no level change is in flight, the counter,
-  the flits in flight, the FIFO entries, the owed credits and the credits
-  in flight add up to ``DEPTH`` on every VC.
-* With an obeying sender, every packet that no reset or flush touched
-  reaches the next router whole, in order and once. A packet that a reset
-  cut may be lost, but its flits are never mixed with another packet's.
-* In every run, the next router never sees a head inside an open packet
-  or a body flit without one, the FIFO never holds more than ``DEPTH``
-  entries, and every counter is back at ``DEPTH`` once the link is idle.
-* No state is stuck (rumur's deadlock check).
+* With an obeying sender, no link error, excess credit or repeated ready
+  level occurs, and every packet that no reset or flush touched reaches the
+  next router whole, in order and once.
+* While both sides are up and no level change is in flight, credits are
+  conserved on every VC.
+* In every run, the next router sees only whole packets, the FIFO never
+  overflows, every counter is back at ``DEPTH`` once the link is idle, and
+  no state is stuck (rumur's deadlock check).
+* Every passing run reaches a zero tail waiting behind its own head in the
+  output queue, and a flit in the output queue while the receiver is in
+  reset.
 
 Allocation model
 ~~~~~~~~~~~~~~~~
 
 ``model/murphi/alloc.m`` follows the allocation pipeline between the tiles
-and the top cycle by cycle. One Murphi rule is one rising clock edge, and
-its parameters are what the outside does at that edge: the flit that each
-input's upstream writes into a FIFO, and, where a run allows it, which
-next routers free an entry. Everything else follows from the registers.
+and the top cycle by cycle, from the VC allocation request to the next
+router. One Murphi rule is one rising clock edge, whose parameters are the
+flit that each upstream writes, whether a counter read starts a response,
+and in the stall setting whether the next router frees an entry. The model
+has 2 inputs and 2 outputs with 2 output VCs each. Input 0 stands for tile
+1, whose spine slot the response shares on output 0.
 
-================================  ===============================================
-Register or table                 Model
-================================  ===============================================
-input FIFO                        per input VC, ``DEPTH`` entries, the route
-                                  (output, output VC) stored with each head
-output VC of an input VC          owned from the VA grant edge to the edge of its
-                                  tail's SA grant
-VA request                        one per tile, registered, held on one input VC
-                                  until granted
-VA arbiter                        per output VC, round-robin over the tiles,
-                                  grants a free output VC only
-output VC table                   owner of each output VC
-SA request                        the tile's registered pick (VC, output, output
-                                  VC, tail)
-SA arbiter                        per output, round-robin over the tiles
-tile VC pointer                   round-robin order of the pick within the tile
-steering state                    a mark per VC that was steered away, and the
-                                  held VC
-credit counter                    per output VC, reset to ``DEPTH``, decremented
-                                  at the edge where the grant is used, raised one
-                                  edge after the next router frees an entry
-================================  ===============================================
+========================  ===================================================
+Register or table         Model
+========================  ===================================================
+input FIFO                ``DEPTH`` = 2 entries per input VC, with the route
+                          of each head, whose output VC is its hop count
+VA request vector         one registered slot per input VC. An output VC is
+                          owned from its VA grant edge to its tail's SA grant.
+VA arbiter                per output VC, round-robin over the inputs and, on
+                          output VC 0 of output 0, the response. With the
+                          ready rank, ready requests go first.
+SA request                the tile's registered pick (VC, output, output VC,
+                          tail). After a grant the pick searches from the VC
+                          after the granted one, otherwise from the pointer,
+                          so a refused request may give way to another VC.
+SA arbiter                per output, a forward and a backward round-robin
+                          pick from one pointer, the second only while the
+                          top's count O(c) is below ``QUEUE``. On output 0
+                          the response has a place after the inputs.
+columns and output queue  last cycle's grants, column 0 first, and
+                          ``QUEUE`` = 1 word, the least at which the second
+                          grant's rule matters, bypassed when empty
+credit counter            per output VC, taken at the grant edge, returned
+                          one edge after the next router frees an entry
+========================  ===================================================
 
-Every round-robin pointer moves to the place after the winner, and only on
-a grant. At an edge the grant of the cycle is used: the granted flit leaves
-its FIFO and reaches the next router, the counter of its output VC falls, a
-granted tail frees its output VC, a VA grant records the owner, and each
-tile registers its next pick from the registered state and the grant of
-the cycle. A head waits for VA until the cycle after it reaches the front
-of its FIFO, and its first pick is registered at the edge after the VA
-grant. The model adds no other stall or bypass.
-
-The pick of a tile at each edge is made in this order.
-
-#. A VC is eligible when it owns an output VC, holds a flit, and
-   ``credit_one`` of its output VC is set. A VC whose registered request is
-   granted in this cycle is eligible only if the granted flit is not a
-   tail, the FIFO holds at least two flits, and ``credit_two`` is set.
-#. If a VC is held and eligible, the tile picks it.
-#. If the registered request lost and its VC is marked as steered, the
-   tile holds that VC and picks it.
-#. If the registered request lost, the tile picks the first eligible VC
-   after its VC pointer whose output is not the one lost, and marks the VC
-   that lost as steered.
-#. Otherwise the tile picks the first eligible VC after its VC pointer.
-
-A grant clears the VC's mark and releases the hold. The plain pick uses
-step 1 and step 5 only, and the steered pick without the fix leaves out
-steps 2 and 3.
+At each edge the switch grants, the VC grants, each tile's next pick and
+the new VA requests are decided from the registers, and then the columns,
+credits, FIFOs and owners move on. A head written into an empty FIFO
+registers its request at the same edge, which keeps the uncontended
+latency. The model adds no other stall or bypass. Tiles register requests
+as rule 13 gives. With the cap a tile also holds a head while the output VCs
+that its input owns or asks for, and the requests registered ahead of it,
+reach ``OWN_CAP`` (1 in the model), unless one of them carries a hop count
+no higher than its own.
 
 The model checks the following.
 
-* A flit is sent only on the output VC that its input VC owns, and heads
-  and tails alternate on every output VC, so packets never interleave.
-* No credit is overdrawn, the next router never holds more than ``DEPTH``
-  flits of an output VC, and the counter, the credit in return and the
-  next router's entries add up to ``DEPTH``.
-* No input FIFO overflows or underflows, and the registered tail matches
-  the flit that is sent.
-* Every owner in the output VC table matches the route of its input VC.
-* An eligible VC of input 0 goes without a grant for at most the run's
-  limit of consecutive edges (bounded waiting).
-* From every state the model can reach one with every input FIFO empty and
-  no output VC owned (a rumur liveness property, in the runs marked
-  drains).
-* No state is stuck.
+* A flit is sent only on the output VC that its input VC owns, no output VC
+  is owned twice, no spine slot is written twice, the queue never holds
+  more than ``QUEUE`` words, and the top's count always equals the words
+  that the next cycle's grants will find.
+* At ``tx``, packets are whole on every output VC, and packets of one flow
+  (input VC and output) leave in order, checked by a tag that alternates
+  between packets. No credit is overdrawn, and credits are conserved on
+  every output VC.
+* With the cap, an input holds or asks for more than ``OWN_CAP`` output VCs
+  only through the hop exception, and the cap never holds a head behind an
+  output VC of an equal or lower hop count on its input.
+* VA wait. While a head of input 0 waits, and neither another slot of its
+  tile nor the cap holds it back, no other input and no response is granted
+  its output VC twice before it. With the rank only ready heads count.
+* Switch wait. An eligible VC of input 0 goes without a switch grant for at
+  most ``SA_LIMIT`` edges in a row.
+* Progress. While the router holds flits or a response and every started
+  packet is whole or fills its FIFO, no two edges in a row pass without a
+  grant or a word on ``tx``. This stands in for rumur's liveness check,
+  which ran past 5 minutes.
+* Every passing run reaches two grants to one output, a second grant refused
+  by a full queue, two heads of one input for one output VC, each wait at
+  its limit, and the situations of the response, the cap and the rank where
+  a run has them. The VA wait needs input 0 to share an output VC with
+  input 1, which it does not with two outputs.
 
-The runs differ in their size and their outside.
+Input 0 sends single flits on VC 0 and two-flit packets on VC 1, input 1
+two-flit packets on VC 0, and the settings differ in their routes.
 
-==========================  =======================================================
-Setting                     Model
-==========================  =======================================================
-any route                   2 inputs and 2 outputs. Input 0 uses two VCs and
-                            input 1 one. Packets are one flit on VC 0 and two on
-                            VC 1, a head may go to either output, and the output
-                            VC is the input VC (one output VC in ``alloc_stall``).
-case 4                      3 inputs (A, B, C) and 2 outputs (X, Y) with 3
-                            output VCs each. A sends on VC 0 to X and on VC 1 to
-                            Y, and B and C send to X only, each on its own
-                            output VC. Packets never end, so each input VC is
-                            allocated once.
-next router                 frees one entry of every output VC each cycle, or in
-                            ``alloc_stall`` frees entries of each output or not
-                            in each cycle
-==========================  =======================================================
+===========  ================================================================
+Setting      Routes
+===========  ================================================================
+output 0     input 0 to output VC 0 or 1 of output 0 (hop count 0 or 1),
+             input 1 to output VC 0, which the response also uses, with tags
+two outputs  input 0 to output VC 1 of output 0 or output VC 0 of output 1,
+             input 1 to output VC 0 of output 0
+stall        as output 0 without the response and the tags, with a next
+             router on output 0 that may stall, and no progress check
+===========  ================================================================
+
+A plain cap holds a head of hop count 1 behind a request of hop count 0 on
+its input, the wait of case T1 of *Essexite-RTR design review*
+(``alloc_cap_plain``), and a cap that counts only owners is passed (case T3).
 
 Results
 ~~~~~~~
 
-The table gives the results of ``make model`` (rumur 2025.02.02-1, 2
-threads, one for the runs that must fail).
+``make model`` gave these results (rumur 2025.02.02-1, wall-clock seconds).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 14 26
+=======================  ==========================================  ====  =============================================================
+Run                      Setting                                     Must  Result
+=======================  ==========================================  ====  =============================================================
+``link_obey``            obeying sender, resets, short round trip    pass  3,401,369 states, 57 s
+``link_continue``        sender finishes a cut packet                pass  4,312,281 states, 71 s
+``link_junk``            one flit that breaks the protocol           pass  4,196,836 states, 38 s
+``link_spurious``        one credit pulse that nothing is owed for   pass  685,058 states, 6 s
+``link_release``         flush closes a granted head's packet        pass  301,052 states, 5 s
+``link_release_all``     flush releases every held output VC         fail  head inside an open packet, 77,404 states
+``link_release_sent``    zero tail only where the head left on tx    fail  head inside an open packet, 78,583 states
+``link_queue``           queue sends its flits after tx_ready rises  fail  credits conserved fails, 408 states
+``link_long``            no bound on the round trip                  fail  credits conserved fails, 1,457 states
+``link_follow``          rx_ready held at 0 while tx_ready is 0      fail  deadlock, 2,833 states
+``alloc_built_output0``  output 0                                    pass  411,768 states, 83 s
+``alloc_built_outputs``  two outputs                                 pass  336,308 states, 71 s
+``alloc_built_stall``    stall                                       pass  291,541 states, 68 s
+``alloc_built_move``     output 0, a VA request that moves on        fail  VA wait fails, 12,234 states
+``alloc_output0``        output 0, cap and rank                      pass  481,477 states, 104 s
+``alloc_outputs``        two outputs, cap and rank                   pass  329,300 states, 70 s
+``alloc_stall``          stall, cap and rank                         pass  333,743 states, 82 s
+``alloc_t2``             response and input 0 as plain requesters    fail  spine slot written twice, 1,781 states
+``alloc_second``         second grant into a full queue              fail  output queue overflow, 30,468 states
+``alloc_cap_plain``      cap without the hop exception               fail  cap holds a head behind an equal or lower hop count, 48 states
+``alloc_cap_late``       cap counts owned output VCs only            fail  ownership cap fails, 76 states
+``alloc_cap_zero``       cap of 0 without the exception              fail  progress fails, 193 states
+``alloc_move``           as ``alloc_built_move``, cap and rank       fail  VA wait fails, 10,980 states
+``alloc_tail``           pick without the tail clause                fail  flit on an output VC not owned, 5,370 states
+=======================  ==========================================  ====  =============================================================
 
-   * - Run
-     - Setting
-     - Must
-     - Result
-   * - ``link_obey``
-     - obeying sender, resets of both sides, round trip shorter than a reset
-     - pass
-     - pass, 629,239 states, 9 s
-   * - ``link_continue``
-     - as ``link_obey``, but a sender sends the rest of a cut packet once its
-       ``tx_ready`` rises
-     - pass
-     - pass, 907,155 states, 13 s
-   * - ``link_misbehave``
-     - one flit and one credit pulse that break the protocol, resets
-     - pass
-     - pass, 6,448,006 states, 59 s
-   * - ``link_release``
-     - a flush frees an output VC whose packet is open, as
-       *Essexite-RTR interface* says
-     - fail
-     - next router sees a head inside an open packet, 31,799 states
-   * - ``link_long``
-     - no bound on the round trip
-     - fail
-     - credits conserved fails, 2,099 states
-   * - ``link_follow``
-     - ``rx_ready`` held at 0 while ``tx_ready`` is 0
-     - fail
-     - deadlock, 8,340 states
-   * - ``alloc_plain``
-     - any route, plain pick, limit 3, drains
-     - pass
-     - pass, 293,933 states, 89 s
-   * - ``alloc_steer``
-     - any route, steered pick with the fix, limit 3, drains
-     - pass
-     - pass, 292,685 states, 97 s
-   * - ``alloc_stall``
-     - any route, one output VC per output, stalling next routers, steered
-       pick with the fix, limit 3
-     - pass
-     - pass, 549,975 states, 131 s
-   * - ``alloc_case4``
-     - case 4, steered pick with the fix, limit 7
-     - pass
-     - pass, 102,164 states, 16 s
-   * - ``alloc_case4_plain``
-     - case 4, plain pick, limit 6
-     - pass
-     - pass, 100,070 states, 16 s
-   * - ``alloc_case4_nohold``
-     - case 4, steered pick without the fix, limit 8
-     - fail
-     - bounded waiting fails, 102,512 states
-   * - ``alloc_tail``
-     - any route, eligibility without the tail clause of step 1
-     - fail
-     - flit sent on an output VC that its VC does not own, 4,342 states
+The other link runs change ``link_obey`` as named. The mutants from
+``alloc_t2`` on change ``alloc_output0``, and the two move runs send every
+head to output VC 0 with one VA request per tile that moves on when refused.
 
-The limits are the smallest that pass. Each was found by running the same
-model by hand with the limit one lower, where it fails: 5 for the plain
-pick and 6 for the steered pick with the fix in case 4, and 2 for both
-picks with any route. Bounded waiting is counted for input 0 only, which
-covers every input in the runs with any route, since their inputs are
-alike under rotation of the round-robin order, and covers A in case 4.
-
-Findings
-~~~~~~~~
-
-**Ready levels that follow each other deadlock** (``link_follow``).
-*Essexite-RTR interface*, section Link protocol, says that a router flushes
-input p while ``tx_ready[p]`` is 0, and that ``rx_ready[p]`` is 0 while
-input p is being flushed. If the flush is read as lasting while
-``tx_ready[p]`` is 0, the first reset stops the link: the partner that sees
-the reset holds its level at 0, and the router that leaves reset sees that
-0 and holds its own level at 0 in turn. The model ends in a state with both
-levels at 0 and no step left. Rule 1 closes this.
-
-**A flush loses an unrelated packet at the next router** (``link_release``).
-The interface frees an output VC held by a packet of a flushed input. If
-the packet's head has already left, the next router holds an open packet
-on that VC. The next head sent on it arrives inside the open packet and,
-under the interface's own link-error rule, is stored as the tail of the
-cut packet, so a packet of another flow is lost and its body flits are
-counted as link errors. In the model, a sender resets after the head of a
-2-flit packet has left the receiver, and the next single-flit packet on
-that VC arrives inside the open packet at the next router. Rule 3 closes
-this.
-
-**A long link carries flits and credits across a reset** (``link_long``).
-A partner may still send in the cycle in which it sees ``rx_ready`` fall and
-in the next, and a credit pulse that left before the reset is seen arrives
-one link delay later. If ``rx_ready`` rises, or the counters start to take
-credits, before they arrive, a flit is accepted against counters that were
-set to ``DEPTH``, or a stale credit raises a restored counter. In the model
-the sender sends one flit, the receiver resets and leaves reset before the
-flit arrives, and the counter (2) and the flit in flight add up to 3 on a
-``DEPTH`` of 2. Rule 5 bounds the link.
-
-**A VC can be picked again at its own tail's grant** (``alloc_tail``).
-The eligibility rule of *Essexite-RTR plan*, section Pipeline, excludes a
-VC with one credit or one flit left, but not a VC whose granted flit is a
-tail. Such a VC still owns its output VC at the edge, so with a second
-packet behind the tail and ``credit_two`` set, it is picked again for the
-old output VC. In the model, input 1 holds two single-flit packets on
-VC 0, the first for output 1 and the second for output 0. The second is
-picked at the edge of the first one's grant and is sent on output VC 0 of
-output 1, which its VC does not own. Step 1 of the pick closes this.
-
-**The steered pick starves an input** (``alloc_case4_nohold``). The trace
-is the starvation case R17 of the design review. A and C request X with the pointer at
-C, and C wins. A then turns to Y, and B wins X with the pointer at A. The
-pattern repeats, and A's VC for X, eligible throughout, passes the limit
-of 8 edges. With the fix A waits at most 7 edges, and with the plain pick
-at most 6. *Essexite-RTR interface*, section Where requests meet, promises
-service within 8 cycles, which every design except the steered pick
-without the fix meets in these runs.
+Every passing run reaches each wait that it checks at its limit (the VA
+wait not with two outputs), so a limit one lower fails. The switch wait is
+2 edges with output 0 and stall and 3 with two outputs, with or without the
+cap and the rank. An eligible VC of input 0 waits one edge for its own pick
+and one for the response, which wins output 0 while the backward pick takes
+neither it nor input 0. In the stall setting the other VC takes that edge,
+and with two outputs a refused request can also give way to it. The
+progress limit is 1 edge, and the VA wait allows one grant to each other
+requester. These limits hold for the model only.
 
 Rules
 ~~~~~
 
 #. ``rx_ready[p]`` is 0 in reset and, during a flush, until the FIFOs of
-   input p are empty. It never stays 0 only because ``tx_ready[p]`` is 0.
-#. When ``tx_ready[p]`` falls, the router ends every packet that it was
-   sending on ``tx`` port p, so that its next flit on each VC after the
-   level rises is a head. An input VC that owns an output VC of port p and
-   has sent its head discards the rest of its packet at one flit a cycle,
-   returning each credit, and frees the output VC with the tail.
-   ``link_continue`` shows that sending the rest after the level rises is
-   also safe, but the partner then counts each of those flits as a link
-   error.
-#. When input p is flushed, an input VC that owns an output VC and has
-   sent its head keeps that output VC and sends one tail flit with a
-   payload of 0 on it, through the switch allocator and with a credit like
-   any flit. The tail's grant frees the output VC. An input VC whose head
-   has not left frees its output VC at once through ``va_release``. The
-   model closes the packet at the flush itself, which leaves out the time
-   that the tail waits for its grant.
-#. A flush also drops the credits that are owed but not yet pulsed, such
-   as the second of two credits that fall due in one cycle.
+   input p are empty and its zero tails are granted. It never stays 0 only
+   because ``tx_ready[p]`` is 0, since partners that follow each other's
+   level deadlock (``link_follow``).
+#. When ``tx_ready[p]`` falls, an input VC that owns an output VC of port p
+   and has sent its head discards the rest of its packet at one flit a
+   cycle, returning each credit, and frees the output VC with the tail, so
+   the next flit on each VC is a head. Sending the rest after the level
+   rises is also safe (``link_continue``), but the partner counts those
+   flits as link errors.
+#. When input p is flushed, an input VC whose head has been granted, even if
+   the head still waits in the output queue, keeps its output VC and sends a
+   zero tail on it like any flit, and the tail's grant frees the output VC.
+   Any other owned output VC is freed at once through ``va_release``.
+   Releasing a granted head's output VC (``link_release_all``), or judging
+   the head by ``tx`` (``link_release_sent``), lets the head leave without
+   a tail, and the next packet on that output VC arrives inside it.
+#. A flush also drops the credits that are owed but not yet pulsed.
 #. After a reset starts, ``rx_ready`` stays 0 for at least 2L + 2 cycles,
-   where L is the link delay in cycles in each direction, and the credit
-   counters of the port stay at ``DEPTH`` and ignore ``tx_credit`` for the
-   same time. The 2 cycles are the cycle in which the partner sees the level
-   fall and the next, in which it may still send. The reset lasts at least
-   4 cycles and ``rx_ready`` may rise up to 4 cycles after it ends, so the
-   router can hold the level for 8 cycles and serve links with L up to 3.
+   where L is the link delay in cycles each way, and the credit counters
+   stay at ``DEPTH`` and ignore ``tx_credit`` as long. A reset of 4 cycles
+   and a rise up to 4 cycles after it serve links with L up to 3. Without a
+   bound, flits and credits cross a reset (``link_long``).
 #. A credit pulse on a VC whose counter is at ``DEPTH`` leaves the counter
    at ``DEPTH``, and the count of credits owed per VC stops at ``DEPTH``.
-   With a partner that breaks the protocol the FIFOs, the counters and the
-   framing toward the next router stay correct, and the counters return to
-   ``DEPTH`` once the link is idle.
-#. A VC is eligible for the pick as in step 1 above, with the tail clause.
-#. The steered pick is used only with the hold of steps 2 and 3.
-#. A tile keeps its VA request on one input VC until it is granted, and
-   chooses the lowest-numbered VC with a head at its front when it asks
-   anew. A tile that moved its request between VCs could miss every cycle
-   in which the output VC is free, as the steered pick does in case 4. The
-   model does not check a moving request.
-#. An output VC is free from the edge after its tail's grant. VA can't
-   grant it in the cycle of that grant.
+#. A VC is eligible for the pick as in *Pipeline*, and not at the grant of
+   its own tail, where it still owns its output VC and a second packet
+   behind the tail would be picked for it (``alloc_tail``). After a grant
+   the pick searches from the VC after the granted one.
+#. The steered pick is used only with a hold of the VC that was steered
+   away. The design keeps the plain pick, so no run checks this.
+#. A registered VA request stays on its input VC, unchanged, until it is
+   granted or the input is flushed. A request that moves on when refused
+   wins the output VC for another head of its input, which moves the
+   arbiter's pointer past the input, so the response takes it twice ahead
+   of the waiting head (``alloc_move``, ``alloc_built_move``).
+#. An output VC is free from the edge after its tail's grant. VA can't grant
+   it in the cycle of that grant.
+#. While ``tx_ready[p]`` is 0, the output unit of port p discards every
+   word that its columns deliver and marks every word in its queue, or
+   written into it, as stale. A stale word leaves the queue in its turn but
+   is never sent. A word sent after the level rises carries a credit taken
+   before the counters were set to ``DEPTH`` (``link_queue``), and a queue
+   of 16 words may take 19 cycles to drain, longer than a reset.
+#. On output 0 the response has its own place in the forward pick. While
+   the response and tile 1 both ask, the backward pick takes neither, so
+   they are never granted in one cycle. As two plain requesters both are
+   granted, and one spine slot is written twice (``alloc_t2``).
+#. A tile registers new VA requests in round-robin order, starting at the
+   VC after the last one that it registered, and skips a head while another
+   of its slots names the same output VC.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both models leave out the data path, route computation, drops,
-configuration, the configuration response as a ninth requester, counters
-and events. The link model keeps no time. It replaces the bound on the
-round trip by a guard: a side leaves reset only after its partner has seen
-its level fall and everything that the partner sent before, its flush
-included, has arrived. The sender's own input is not modelled, so whether
-its flush lowers its level is left open in every run.
+Both models leave out the data path, route computation, drops, the
+configuration decoder itself, counters and events. The link model replaces
+the bound on the round trip by a guard, so a side leaves reset only after
+its partner has seen its level fall and everything that the partner sent
+before has arrived. The sender's own input is not modelled, so whether its
+flush lowers its level is left open, and the receiver's router always has
+room at the next router. The two protocol breaks are checked apart, because
+together they gave 24,999,060 states in 242 s, and the ``link_release``
+runs send one packet per VC to afford queues of 2.
 
-The allocation model keeps route computation (RC1 and RC2), ST1, ST2 and
-the link out of the pipeline. A route is known when the head is written,
-and a granted flit reaches the next router at the grant edge. The upstream
-of each input sees a credit for every free FIFO entry at once, which lets
-it send more than a real link can, so the input FIFO overflow check guards
-only the model and the link model covers the upstream's credits. Flushes and ``va_release`` are left
-out. The runs with any route were cut from 3 inputs to 2, with a single VC
-on input 1, fixed packet lengths and the output VC tied to the input VC,
-because 3 inputs gave more than 2,000,000 states in 280 s with no end in
-sight. ``alloc_stall`` has no drains check, because rumur's liveness pass
-on it ran past 5 minutes. Case 4 is checked with fixed routes and packets
-that never end. The speculative switch allocation of the section
-Throughput is not modelled.
+The link model keeps no time, so the sender sees a level change as one
+event. In the RTL the output unit discards words and marks them stale from
+``tx_ready`` itself, while the credit counters and the tile's picks see the
+level one cycle later. The two agree only if ``tx_ready`` stays low for at
+least 3 cycles. After a low level of 1 or 2 cycles, a word granted in its
+last low cycle, or in the cycle after a 1-cycle level, leaves on the link
+although the counters were set back to ``DEPTH``. No run checks this.
 
-Rules that the RTL does not follow
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-These were read from the RTL, and none has a bench run of its own yet.
-
-* Rule 2. When ``tx_ready[p]`` falls, the output stops sending, and the rest
-  of a cut packet is sent once the level rises. The partner counts those
-  flits as link errors and discards them, which ``link_continue`` shows to
-  be safe.
-* Rule 3. A flush frees a held output VC through ``va_release`` even when the
-  packet's head has left, so the next router can lose the next packet on
-  that VC, as ``link_release`` shows.
-* Rule 5. The router holds ``rx_ready`` low for at most 8 cycles after a
-  reset starts, so links longer than 3 cycles in each direction are not
-  served. *Essexite-RTR integration notes* bound the link to 3 cycles.
-* Rule 9. A tile's VA request moves between its waiting input VCs, so a
-  waiting head has no bound on its wait for an output VC that others keep
-  taking.
+The allocation model keeps RC1, RC2 and the link out of the pipeline. A
+route is known when the head is written, a word on ``tx`` reaches the next
+router at once, and each upstream sees a credit for every free FIFO entry at
+once. Flushes, ``va_release`` and ``tx_ready`` are left out. Input 1 has
+one VC and one route, because 2 routes gave 1,091,954 states in 230 s with
+output 0 and ran past 300 s with two outputs, and the stall setting has no
+response, which gave 881,504 states in 284 s. With 2 inputs the two switch
+pair forms grant the same sets. The VA wait is counted for input 0 only, and
+a head has no bound while another slot of its tile asks for its output VC,
+or, with the ready rank, while it is not ready. A single router cannot show
+the deadlock of case T1 on a ring, so the runs with the cap check only the
+condition of its exception. The steered pick and the speculative switch
+allocation are not modelled.
 
 
 Size

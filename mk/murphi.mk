@@ -7,59 +7,122 @@ MODEL_CC ?= cc
 MODEL_RUMUR ?= rumur
 
 # Runs: model, constants, and the error that a run must end with
-MODEL_RUNS = link_obey link_continue link_misbehave link_release link_long link_follow \
-             alloc_plain alloc_steer alloc_stall alloc_case4 alloc_case4_plain \
-             alloc_case4_nohold alloc_tail
+MODEL_RUNS = link_obey link_continue link_junk link_spurious link_release \
+             link_release_all link_release_sent link_queue link_long link_follow \
+             alloc_built_output0 alloc_built_outputs alloc_built_stall alloc_built_move \
+             alloc_output0 alloc_outputs alloc_stall alloc_t2 alloc_second \
+             alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail
 
-LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1
+LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1
+LINK_RELEASE = PACKETS=1 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=2 QUEUE_CLEAR=true \
+               SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=false
 
 link_obey_MODEL = link
-link_obey_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=true CLOSE_OUTPUT=true FOLLOW_PARTNER=false
+link_obey_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=false
 
 link_continue_MODEL = link
-link_continue_CONST = $(LINK_OBEY) SENDER_ENDS=false BOUNDED_TRIP=true CLOSE_OUTPUT=true FOLLOW_PARTNER=false
+link_continue_CONST = $(LINK_OBEY) SENDER_ENDS=false BOUNDED_TRIP=true FOLLOW_PARTNER=false
 
-link_misbehave_MODEL = link
-link_misbehave_CONST = PACKETS=1 JUNK=1 SPURIOUS=1 RESETS=1 SENDER_ENDS=true \
-                       BOUNDED_TRIP=true CLOSE_OUTPUT=true FOLLOW_PARTNER=false
+link_junk_MODEL = link
+link_junk_CONST = PACKETS=1 JUNK=1 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1 \
+                  SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=false
+
+link_spurious_MODEL = link
+link_spurious_CONST = PACKETS=1 JUNK=0 SPURIOUS=1 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1 \
+                      SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=false
 
 link_release_MODEL = link
-link_release_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=true CLOSE_OUTPUT=false FOLLOW_PARTNER=false
-link_release_FAILS = next hop sees a head inside an open packet
+link_release_CONST = $(LINK_RELEASE) FLUSH_RULE=1
+
+link_release_all_MODEL = link
+link_release_all_CONST = $(LINK_RELEASE) FLUSH_RULE=0
+link_release_all_FAILS = next hop sees a head inside an open packet
+
+link_release_sent_MODEL = link
+link_release_sent_CONST = $(LINK_RELEASE) FLUSH_RULE=2
+link_release_sent_FAILS = next hop sees a head inside an open packet
+
+link_queue_MODEL = link
+link_queue_CONST = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=false FLUSH_RULE=1 \
+                   SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=false
+link_queue_FAILS = invariant "credits conserved" failed
 
 link_long_MODEL = link
-link_long_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=false CLOSE_OUTPUT=true FOLLOW_PARTNER=false
+link_long_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=false FOLLOW_PARTNER=false
 link_long_FAILS = invariant "credits conserved" failed
 
 link_follow_MODEL = link
-link_follow_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=true CLOSE_OUTPUT=true FOLLOW_PARTNER=true
+link_follow_CONST = $(LINK_OBEY) SENDER_ENDS=true BOUNDED_TRIP=true FOLLOW_PARTNER=true
 link_follow_FAILS = deadlock
 
-ALLOC_FREE = INPUTS=2 SCENARIO=0 OVCS=2 DRAIN_ANY=false DRAIN_CHECK=true
-ALLOC_CASE4 = INPUTS=3 SCENARIO=1 OVCS=3 DRAIN_ANY=false DRAIN_CHECK=false
+# Allocation: input 0 sends on both VCs, input 1 on VC 0, and the routes
+# are bit masks over (output, output VC), bit 2*output + output VC.
+# ALLOC_BUILT is the RTL as built, without the ownership cap and the ready
+# rank, and ALLOC adds both as first proposed.
+ALLOC_BUILT = QUEUE=1 OWN_CAP=1 T2_RULE=true SECOND_RULE=true CAP_RULE=0 \
+              CAP_COUNTS_REQUESTS=true READY_RANK=false MOVE_REQUEST=false TAIL_RULE=true
+ALLOC = $(filter-out CAP_RULE=% READY_RANK=%,$(ALLOC_BUILT)) CAP_RULE=2 READY_RANK=true
 
-alloc_plain_MODEL = alloc
-alloc_plain_CONST = $(ALLOC_FREE) STEER=false HOLD=false TAIL_RULE=true WAIT_LIMIT=3
+# Settings. SA_LIMIT is the smallest switch wait that passes in each.
+OUTPUT0 = RESPONSE=true STALLS=0 SA_LIMIT=2 PROGRESS_LIMIT=1 ORDER_TAGS=true \
+          LENGTH_1=2 ROUTES_0=3 ROUTES_1=1
+OUTPUTS = RESPONSE=true STALLS=0 SA_LIMIT=3 PROGRESS_LIMIT=1 ORDER_TAGS=false \
+          LENGTH_1=2 ROUTES_0=6 ROUTES_1=1
+STALL = RESPONSE=false STALLS=1 SA_LIMIT=2 PROGRESS_LIMIT=0 ORDER_TAGS=false \
+        LENGTH_1=2 ROUTES_0=3 ROUTES_1=1
 
-alloc_steer_MODEL = alloc
-alloc_steer_CONST = $(ALLOC_FREE) STEER=true HOLD=true TAIL_RULE=true WAIT_LIMIT=3
+alloc_built_output0_MODEL = alloc
+alloc_built_output0_CONST = $(ALLOC_BUILT) $(OUTPUT0)
+
+alloc_built_outputs_MODEL = alloc
+alloc_built_outputs_CONST = $(ALLOC_BUILT) $(OUTPUTS)
+
+alloc_built_stall_MODEL = alloc
+alloc_built_stall_CONST = $(ALLOC_BUILT) $(STALL)
+
+alloc_built_move_MODEL = alloc
+alloc_built_move_CONST = $(filter-out MOVE_REQUEST=%,$(ALLOC_BUILT)) MOVE_REQUEST=true \
+                         $(filter-out ROUTES_0=%,$(OUTPUT0)) ROUTES_0=1
+alloc_built_move_FAILS = output VC granted twice to another requester while a head waits
+
+ALLOC_OUTPUT0 = $(ALLOC) $(OUTPUT0)
+
+alloc_output0_MODEL = alloc
+alloc_output0_CONST = $(ALLOC_OUTPUT0)
+
+alloc_outputs_MODEL = alloc
+alloc_outputs_CONST = $(ALLOC) $(OUTPUTS)
 
 alloc_stall_MODEL = alloc
-alloc_stall_CONST = INPUTS=2 SCENARIO=0 OVCS=1 DRAIN_ANY=true DRAIN_CHECK=false \
-                    STEER=true HOLD=true TAIL_RULE=true WAIT_LIMIT=3
+alloc_stall_CONST = $(ALLOC) $(STALL)
 
-alloc_case4_MODEL = alloc
-alloc_case4_CONST = $(ALLOC_CASE4) STEER=true HOLD=true TAIL_RULE=true WAIT_LIMIT=7
+alloc_t2_MODEL = alloc
+alloc_t2_CONST = $(filter-out T2_RULE=%,$(ALLOC_OUTPUT0)) T2_RULE=false
+alloc_t2_FAILS = word written twice into one spine slot
 
-alloc_case4_plain_MODEL = alloc
-alloc_case4_plain_CONST = $(ALLOC_CASE4) STEER=false HOLD=false TAIL_RULE=true WAIT_LIMIT=6
+alloc_second_MODEL = alloc
+alloc_second_CONST = $(filter-out SECOND_RULE=%,$(ALLOC_OUTPUT0)) SECOND_RULE=false
+alloc_second_FAILS = output queue overflow
 
-alloc_case4_nohold_MODEL = alloc
-alloc_case4_nohold_CONST = $(ALLOC_CASE4) STEER=true HOLD=false TAIL_RULE=true WAIT_LIMIT=8
-alloc_case4_nohold_FAILS = invariant "bounded waiting" failed
+alloc_cap_plain_MODEL = alloc
+alloc_cap_plain_CONST = $(filter-out CAP_RULE=%,$(ALLOC_OUTPUT0)) CAP_RULE=1
+alloc_cap_plain_FAILS = cap holds a head behind an equal or lower hop count
+
+alloc_cap_late_MODEL = alloc
+alloc_cap_late_CONST = $(filter-out CAP_COUNTS_REQUESTS=%,$(ALLOC_OUTPUT0)) CAP_COUNTS_REQUESTS=false
+alloc_cap_late_FAILS = invariant "ownership cap" failed
+
+alloc_cap_zero_MODEL = alloc
+alloc_cap_zero_CONST = $(filter-out CAP_RULE=% OWN_CAP=%,$(ALLOC_OUTPUT0)) CAP_RULE=1 OWN_CAP=0
+alloc_cap_zero_FAILS = invariant "progress" failed
+
+alloc_move_MODEL = alloc
+alloc_move_CONST = $(filter-out MOVE_REQUEST=% CAP_RULE=% ROUTES_0=%,$(ALLOC_OUTPUT0)) \
+                   MOVE_REQUEST=true CAP_RULE=0 ROUTES_0=1
+alloc_move_FAILS = output VC granted twice to another requester while a head waits
 
 alloc_tail_MODEL = alloc
-alloc_tail_CONST = $(ALLOC_FREE) STEER=true HOLD=true TAIL_RULE=false WAIT_LIMIT=0
+alloc_tail_CONST = $(filter-out TAIL_RULE=%,$(ALLOC_OUTPUT0)) TAIL_RULE=false
 alloc_tail_FAILS = flit sent on an output VC that its VC does not own
 
 .PHONY: model model-tools model-clean
@@ -108,7 +171,8 @@ $(MODEL_DIR)/$(1).result: model/murphi/$($(1)_MODEL).m mk/murphi.mk | $(MODEL_DI
 	     echo "$(1): pass, $$$$states" > $$@; \
 	   else \
 	     echo "model $(1): FAIL, expected no error"; \
-	     grep -A2 'error trace for' $(MODEL_DIR)/$(1).log | tail -1; exit 1; \
+	     grep -A2 'error trace for' $(MODEL_DIR)/$(1).log | tail -1; \
+	     grep 'not hit' $(MODEL_DIR)/$(1).log; exit 1; \
 	   fi; \
 	 else \
 	   if [ $$$$status -ne 0 ] && grep -A2 'error trace for' $(MODEL_DIR)/$(1).log | grep -qF '$($(1)_FAILS)'; then \

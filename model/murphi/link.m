@@ -2,7 +2,8 @@
 
 -- PACKETS, JUNK, SPURIOUS, RESETS and the switches are set for each run by mk/murphi.mk.
 -- With SENDER_ENDS, a sender whose tx_ready falls ends the packet it was
--- sending, and the rest of that packet is never sent.
+-- sending, and the rest of that packet is never sent. The receiver's
+-- router forwards through its own output queue to the next hop.
 
 const
   VCS: 2;
@@ -12,6 +13,11 @@ const
 
   SENDER: 0;
   RECEIVER: 1;
+
+  -- what a flush does with an output VC whose packet is open
+  RELEASE_ALL: 0;
+  TAIL_IF_GRANTED: 1;
+  TAIL_IF_SENT: 2;
 
 type
   Side: 0..1;
@@ -23,6 +29,8 @@ type
   Position: 0..DEPTH-1;
   Slot: 0..CHAN-1;
   Fill: 0..CHAN;
+  QueueSlot: 0..QUEUE-1;
+  QueueFill: 0..QUEUE;
 
   Kind: enum { FLIT, CREDIT, READY_LOW, READY_HIGH };
 
@@ -54,6 +62,12 @@ type
     fill: Count;
   end;
 
+  -- output queue of granted flits, where a zero tail has seq PACKETS
+  Queue: record
+    slot: array [QueueSlot] of Message;
+    fill: QueueFill;
+  end;
+
 var
   -- both directions, indexed by the side that sends
   channel: array [Side] of Channel;
@@ -64,18 +78,23 @@ var
   partner_ready: array [Side] of boolean;
   resets_left: array [Side] of 0..RESETS;
 
-  -- sender: output unit
+  -- sender: output unit and its output queue
   credit: array [Vc] of Count;
+  sent: Queue;
   next_seq: array [Vc] of Seq;
   next_index: array [Vc] of Index;
   length: array [Vc] of Length;
   junk_left: 0..JUNK;
   spurious_left: 0..SPURIOUS;
 
-  -- receiver: input unit
+  -- receiver: input unit, flush and the output toward the next hop
   fifo: array [Vc] of Fifo;
   open: array [Vc] of boolean;
   owed: array [Vc] of Count;
+  flushing: boolean;
+  head_left: array [Vc] of boolean;
+  zero_tail: array [Vc] of boolean;
+  forward: Queue;
 
   -- receiver output as the next hop sees it
   out_open: array [Vc] of boolean;
@@ -120,8 +139,8 @@ begin
          end;
 end;
 
-function flits_in_flight(v: Vc): Fill;
-var n: Fill;
+function flits_in_flight(v: Vc): 0..CHAN+QUEUE;
+var n: 0..CHAN+QUEUE;
 begin
   n := 0;
   for i: Slot do
@@ -130,7 +149,20 @@ begin
       n := n + 1;
     end;
   end;
+  for i: QueueSlot do
+    if i < sent.fill & sent.slot[i].vc = v then
+      n := n + 1;
+    end;
+  end;
   return n;
+end;
+
+-- The head of VC v's open packet is still in the forward queue
+function head_queued(v: Vc): boolean;
+begin
+  return exists i: QueueSlot do
+           i < forward.fill & forward.slot[i].vc = v & forward.slot[i].head
+         end;
 end;
 
 function credits_in_flight(v: Vc): Fill;
@@ -168,6 +200,32 @@ begin
   if channel[s].stale > 0 then
     channel[s].stale := channel[s].stale - 1;
   end;
+end;
+
+procedure queue_push(var q: Queue; m: Message);
+begin
+  if q.fill = QUEUE then
+    error "output queue overflow";
+  end;
+  q.slot[q.fill] := m;
+  q.fill := q.fill + 1;
+end;
+
+procedure queue_pop(var q: Queue);
+begin
+  for i: QueueSlot do
+    if i + 1 < q.fill then
+      q.slot[i] := q.slot[i + 1];
+    end;
+  end;
+  q.fill := q.fill - 1;
+  undefine q.slot[q.fill];
+end;
+
+procedure queue_clear(var q: Queue);
+begin
+  undefine q;
+  q.fill := 0;
 end;
 
 procedure send_level(s: Side; level: boolean);
@@ -236,19 +294,9 @@ begin
   undefine fifo[v].entry[fifo[v].fill];
 end;
 
--- Close the next hop's open packets on a flush
-procedure close_outputs();
-begin
-  for v: Vc do
-    if out_open[v] & CLOSE_OUTPUT then
-      out_open[v] := false;
-      undefine out_seq[v];
-      undefine out_index[v];
-    end;
-  end;
-end;
-
--- Flush the receiver's input
+-- Flush the receiver's input. An output VC whose head was granted keeps
+-- its owner until a zero tail closes the packet, and any other held
+-- output VC is released at once.
 procedure flush_input();
 begin
   for v: Vc do
@@ -257,14 +305,21 @@ begin
     end;
     open[v] := false;
     owed[v] := 0;
+    if head_left[v] & !zero_tail[v] then
+      if FLUSH_RULE = TAIL_IF_GRANTED | (FLUSH_RULE = TAIL_IF_SENT & !head_queued(v)) then
+        zero_tail[v] := true;
+      else
+        head_left[v] := false;
+      end;
+    end;
   end;
-  close_outputs();
 end;
 
 -- Clear the sender to its reset state
 procedure reset_sender();
 begin
   mark_cut();
+  queue_clear(sent);
   for v: Vc do
     credit[v] := DEPTH;
     if next_index[v] > 0 then
@@ -279,12 +334,16 @@ end;
 procedure reset_receiver();
 begin
   mark_cut();
+  flushing := false;
+  queue_clear(forward);
   for v: Vc do
     while fifo[v].fill > 0 do
       fifo_pop(v);
     end;
     open[v] := false;
     owed[v] := 0;
+    head_left[v] := false;
+    zero_tail[v] := false;
     out_open[v] := false;
     undefine out_seq[v];
     undefine out_index[v];
@@ -365,6 +424,9 @@ begin
     -- partner down: hold credits, flush input, maybe dip rx_ready
     if s = SENDER then
       mark_cut();
+      if QUEUE_CLEAR then
+        queue_clear(sent);
+      end;
       for v: Vc do
         credit[v] := DEPTH;
         if SENDER_ENDS & next_index[v] > 0 then
@@ -375,16 +437,19 @@ begin
       end;
     else
       mark_cut();
-      if exists v: Vc do fifo[v].fill > 0 end then
-        dip := true;
-      else
-        dip := false;
-      end;
+      dip := exists v: Vc do fifo[v].fill > 0 | head_left[v] end;
       flush_input();
     end;
     if FOLLOW_PARTNER then
       if ready[s] then
         ready[s] := false;
+        send_level(s, false);
+      end;
+    elsif s = RECEIVER then
+      -- the level rises again in "end flush"
+      if dip & ready[s] then
+        ready[s] := false;
+        flushing := true;
         send_level(s, false);
       end;
     elsif dip & ready[s] then
@@ -424,8 +489,11 @@ begin
   end;
   junk_left := JUNK;
   spurious_left := SPURIOUS;
+  queue_clear(sent);
 
   undefine fifo;
+  flushing := false;
+  queue_clear(forward);
   undefine out_seq;
   undefine out_index;
   for v: Vc do
@@ -435,6 +503,8 @@ begin
     out_open[v] := false;
     out_expect[v] := 0;
     cut[v] := 0;
+    head_left[v] := false;
+    zero_tail[v] := false;
   end;
 end;
 
@@ -442,7 +512,7 @@ end;
 ruleset v: Vc; n: Length do
   rule "send flit"
     up[SENDER] & partner_ready[SENDER] & credit[v] > 0 & next_seq[v] < PACKETS
-    & (next_index[v] = 0 | n = length[v])
+    & (next_index[v] = 0 | n = length[v]) & sent.fill < QUEUE
   ==>
   var m: Message;
   begin
@@ -456,7 +526,7 @@ ruleset v: Vc; n: Length do
     m.index := next_index[v];
     m.head := next_index[v] = 0;
     m.tail := next_index[v] + 1 = length[v];
-    push(SENDER, m);
+    queue_push(sent, m);
     credit[v] := credit[v] - 1;
     if m.tail then
       next_seq[v] := next_seq[v] + 1;
@@ -466,6 +536,18 @@ ruleset v: Vc; n: Length do
       next_index[v] := next_index[v] + 1;
     end;
   end;
+end;
+
+-- Sender: the output queue's oldest flit leaves, or is discarded while
+-- tx_ready is 0
+rule "transmit"
+  up[SENDER] & sent.fill > 0
+==>
+begin
+  if partner_ready[SENDER] then
+    push(SENDER, sent.slot[0]);
+  end;
+  queue_pop(sent);
 end;
 
 -- Sender: a flit that breaks the protocol
@@ -487,55 +569,106 @@ ruleset v: Vc; h: boolean; t: boolean do
   end;
 end;
 
--- Receiver: front flit leaves toward the next hop
+-- Receiver: the switch grants the front flit into the output queue
 ruleset v: Vc do
-  rule "forward flit"
-    up[RECEIVER] & fifo[v].fill > 0
+  rule "grant flit"
+    up[RECEIVER] & fifo[v].fill > 0 & !zero_tail[v] & forward.fill < QUEUE
   ==>
   var e: Entry;
+      m: Message;
   begin
     e := fifo[v].entry[0];
     fifo_pop(v);
+    undefine m;
+    m.kind := FLIT;
+    m.vc := v;
+    m.seq := e.seq;
+    m.index := e.index;
+    m.head := e.head;
+    m.tail := e.tail;
+    queue_push(forward, m);
+    head_left[v] := !e.tail;
+    owe_credit(v);
+  end;
+end;
 
-    if e.head then
-      if out_open[v] then
-        error "next hop sees a head inside an open packet and loses the new packet";
+-- Receiver: the zero tail of a flushed packet is granted
+ruleset v: Vc do
+  rule "grant zero tail"
+    up[RECEIVER] & zero_tail[v] & forward.fill < QUEUE
+  ==>
+  var m: Message;
+  begin
+    undefine m;
+    m.kind := FLIT;
+    m.vc := v;
+    m.seq := PACKETS;
+    m.index := 0;
+    m.head := false;
+    m.tail := true;
+    queue_push(forward, m);
+    zero_tail[v] := false;
+    head_left[v] := false;
+  end;
+end;
+
+-- Receiver: the flush ends once every zero tail is granted
+rule "end flush"
+  up[RECEIVER] & flushing & forall v: Vc do !zero_tail[v] end
+==>
+begin
+  flushing := false;
+  ready[RECEIVER] := true;
+  send_level(RECEIVER, true);
+end;
+
+-- Receiver's router: the output queue's oldest flit reaches the next hop
+rule "forward flit"
+  up[RECEIVER] & forward.fill > 0
+==>
+var e: Message;
+    v: Vc;
+begin
+  e := forward.slot[0];
+  queue_pop(forward);
+  v := e.vc;
+
+  if e.head then
+    if out_open[v] then
+      error "next hop sees a head inside an open packet and loses the new packet";
+    end;
+    if obeying() & !suspect(v, e.seq) then
+      if e.seq < out_expect[v] then
+        error "packet delivered twice or out of order";
       end;
-      if obeying() & !suspect(v, e.seq) then
-        if e.seq < out_expect[v] then
-          error "packet delivered twice or out of order";
+      if e.seq > out_expect[v] then
+        if !suspect(v, e.seq - 1) then
+          error "uncut packet lost";
         end;
-        if e.seq > out_expect[v] then
-          if !suspect(v, e.seq - 1) then
-            error "uncut packet lost";
-          end;
-        end;
-      end;
-      out_open[v] := !e.tail;
-      if obeying() then
-        out_expect[v] := e.seq + 1;
-        out_seq[v] := e.seq;
-        out_index[v] := e.index;
-      end;
-    else
-      if !out_open[v] then
-        error "next hop sees a body flit with no open packet";
-      end;
-      if obeying() & !suspect(v, out_seq[v]) then
-        if e.seq != out_seq[v] | e.index != out_index[v] + 1 then
-          error "flits of a packet out of order or mixed";
-        end;
-      end;
-      out_open[v] := !e.tail;
-      if e.tail then
-        undefine out_seq[v];
-        undefine out_index[v];
-      elsif obeying() then
-        out_index[v] := e.index;
       end;
     end;
-
-    owe_credit(v);
+    out_open[v] := !e.tail;
+    if obeying() then
+      out_expect[v] := e.seq + 1;
+      out_seq[v] := e.seq;
+      out_index[v] := e.index;
+    end;
+  else
+    if !out_open[v] then
+      error "next hop sees a body flit with no open packet";
+    end;
+    if obeying() & e.seq != PACKETS & !suspect(v, out_seq[v]) then
+      if e.seq != out_seq[v] | e.index != out_index[v] + 1 then
+        error "flits of a packet out of order or mixed";
+      end;
+    end;
+    out_open[v] := !e.tail;
+    if e.tail then
+      undefine out_seq[v];
+      undefine out_index[v];
+    elsif obeying() then
+      out_index[v] := e.index;
+    end;
   end;
 end;
 
@@ -625,6 +758,8 @@ rule "restart"
   link_up() & !ready_in_flight()
   & forall v: Vc do next_seq[v] = PACKETS & fifo[v].fill = 0 & owed[v] = 0 end
   & channel[SENDER].fill = 0 & channel[RECEIVER].fill = 0
+  & sent.fill = 0 & forward.fill = 0 & !flushing
+  & forall v: Vc do !zero_tail[v] end
 ==>
 begin
   for v: Vc do
@@ -655,3 +790,10 @@ invariant "credits conserved"
 
 invariant "counters in range"
   forall v: Vc do credit[v] <= DEPTH & fifo[v].fill <= DEPTH end;
+
+-- Situations that the runs must reach
+cover "zero tail waits behind its head in the output queue"
+  exists v: Vc do zero_tail[v] & head_queued(v) end;
+
+cover "sender's output queue holds a flit while the receiver is in reset"
+  !up[RECEIVER] & sent.fill > 0;
