@@ -131,6 +131,17 @@ proc loop_balance {pin} {
   expr {min([get_property $pin slack_max], [get_property $pin slack_min])}
 }
 
+# Return the worst setup or hold slack of the design, in ps
+proc design_balance {} {
+  expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) * 1e12}
+}
+
+# Tell whether a change helped: it must raise the balance through its pin,
+# and leave no other path of the design worse than that
+proc change_helps {before after design} {
+  expr {$after > $before && [design_balance] >= min($design, $after) - 0.01}
+}
+
 # Return the smaller drives of a cell in its own threshold voltage, largest
 # first, and its LVT twin where the slow corner misses hold. SLVT keeps the
 # fast corner's delay highest for what the slow corner's setup pays, so a
@@ -207,8 +218,9 @@ proc pad_loop_holds {target} {
         $inst setDoNotTouch 0
         foreach slower [slower_masters $master $corner] {
           set before [loop_balance $output]
+          set design [design_balance]
           $inst swapMaster [$db findMaster $slower]
-          if {[loop_balance $output] > $before} {
+          if {[change_helps $before [loop_balance $output] $design]} {
             dict set changed [$inst getName] 1
             set done 1
             break
@@ -230,9 +242,10 @@ proc pad_loop_holds {target} {
           continue
         }
         set before [loop_balance $name]
+        set design [design_balance]
         set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name] \
                                      -buffer_name loop_hold -net_name loop_hold]]
-        if {[loop_balance $buffer/A] > $before} {
+        if {[change_helps $before [loop_balance $buffer/A] $design]} {
           set_dont_touch [get_cells $buffer]
           dict set changed $name 1
           break
@@ -282,7 +295,7 @@ proc speed_loop_setups {target} {
     }
     foreach output $outputs {
       set inst [$block findInst [string range $output 0 [expr {[string last / $output] - 1}]]]
-      if {$inst eq "NULL" || [dict exists $changed [$inst getName]]} {
+      if {$inst eq "NULL" || [dict exists $changed [$inst getName]] || [string match loop_hold* [$inst getName]]} {
         continue
       }
       set master [$inst getMaster]
@@ -298,8 +311,9 @@ proc speed_loop_setups {target} {
           continue
         }
         set before [loop_balance $output]
+        set design [design_balance]
         $inst swapMaster $swap
-        if {[loop_balance $output] > $before} {
+        if {[change_helps $before [loop_balance $output] $design]} {
           dict set changed [$inst getName] 1
           set done 1
           break
