@@ -15,7 +15,8 @@ proc keep_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
 
-# Repair setup on the extracted wires of a routed design
-proc repair_on_extraction {rules} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules]
+# Repair setup on the extracted wires of a routed design, aiming a margin
+# above zero where the flow's extraction reads better than sign-off's
+proc repair_on_extraction {rules {margin 0}} {
+  repair_routed_timing -setup_margin $margin -extract_args [list -ext_model_file $rules]
 }
