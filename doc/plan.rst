@@ -536,18 +536,17 @@ the middle of the spine's height, sized for 55% density and clear of the
 main run of spine words. The port counters stay outside it, since their
 paths are not part of the allocator loop. Each tile's allocator pins lie in
 the middle of its inner edge, about 32 um from the fence centre across the
-spine and up to about 155 um along it. At 0.55 ps/um, 190 um is what the
-loop's 100 ps each way allows, so the floorplan script stops if any tile's
-allocator pins are farther from the fence centre. Each um of tile width
-adds about 1.5 um to that distance. Top signals are routed on M2 to M7, and
-M8 and M9 carry power only.
+spine and up to about 180 um along it. The floorplan script stops if any
+tile's allocator pins are more than 230 um from the fence centre, which the
+loop's spare of 45 ps allows at 0.55 ps/um beyond the 190 um first planned.
+Each um of tile width adds about 1.5 um to that distance. Top signals are
+routed on M2 to M7, and M8 and M9 carry power only.
 
-The fence holds 379 cells (111 um2) in 14.04 x 14.31 um. On tile views of
-98.82 x 65.88 um the farthest tile allocator pin was 186.4 um from its
-centre, and with the latest tile of 100.44 x 66.96 um it is 188.0 um (the
-floorplan of run ``router_04``). The tile can therefore grow by about 1 um
-in width before the fence must move off the centre or the spine must
-narrow.
+The fence holds 419 cells (122 um2) in 14.96 x 14.85 um, since only the
+arbiters' registers and the cells that the placer puts in it are counted
+there, and the allocators' logic spreads along the spine around it. With
+the revised tile of 118.26 x 78.84 um the farthest tile allocator pin is
+214.3 um from the fence centre (the router's floorplan stage).
 
 Timing budgets
 --------------
@@ -1671,35 +1670,32 @@ allocation are not modelled.
 Size
 ----
 
-``DEPTH`` is 6, the largest value that the requirements allow. The tile at
-``DEPTH`` 6 synthesizes to 13,687 cells, well short of the estimated 22,500
-even there, and the cycle model gains 12,500 to 14,500 ppm from ``DEPTH`` 4
-to 6 without reaching the limit at any depth. Nothing is padded to reach a
-count.
+``DEPTH`` is 6, the largest value that the requirements allow, and
+``QUEUE`` is 16. Both were chosen by the link-rate figure of the cycle
+model, and the tile still synthesizes below the estimated 22,500 cells.
+Nothing is padded to reach a count.
 
-=========================  ========  ===========================  ==================
+=========================  ========  ===========================  ====================
 Cells                      Planned   Measured                     Run
-=========================  ========  ===========================  ==================
-tile after synthesis       22,500    13,836                       ``port_tile_09``
-tile, placed                         18,228                       ``port_tile_09``
-top's own logic            15,000    11,442 after synthesis       ``router_12``
-top, placed                          36,777                       ``router_12``
-unique                     37,500    25,278 after synthesis
-placed instances           195,000   122,076                      ``router_12``
-=========================  ========  ===========================  ==================
+=========================  ========  ===========================  ====================
+tile after synthesis       20,600    20,595                       ``port_tile_11``
+tile, placed                         26,612                       ``port_tile_11``
+top's own logic            12,600    12,576 after synthesis       ``router_17``
+=========================  ========  ===========================  ====================
 
-The placed count leaves out fill, decaps and taps. The top's placed count
-holds the spine's repeaters and about 2,200 port buffers on top of its own
-logic. The planned counts are corrected to these figures.
+The planned counts are corrected to the synthesis of the throughput
+revision; the first pass synthesized 13,836 cells in the tile and 11,442 in
+the top. The placed count leaves out fill, decaps and taps. ``make
+port_tile-synth`` and ``make router-synth`` print the counts (FLOW-040).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``41fe2ff``, the last change to ``rtl/``, with
-line and branch coverage above 90% at both levels in CI. The tile's outline
-is 100.44 x 66.96 um (6,725 um2) and the router's die 430.27 x 209.52 um
-(90,151 um2). A later change to the RTL needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL of the throughput revision is frozen at commit ``c0a014d``, the last
+change to ``rtl/``. The tile's outline is 118.26 x 78.84 um (9,324 um2) and
+the router's die 501.12 x 233.28 um (116,901 um2). A later change to the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 What was run
 ------------

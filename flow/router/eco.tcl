@@ -114,6 +114,13 @@ global_route -start_incremental
 set port_buffer BUFx2_ASAP7_75t_R
 set delay_buffer HB2xp67_ASAP7_75t_R
 set setup_guard 45.0
+
+# An end with less setup than that gets the smallest hold buffer, which
+# costs about half as much. With the closed tile's views a few link inputs
+# had under 30 ps of setup and under 4 ps of hold, and a buffer inserted on
+# them took 40 ps and missed setup (run router_17).
+set small_delay_buffer HB1xp67_ASAP7_75t_R
+set small_setup_guard 20.0
 set touched {}
 set swapped {}
 foreach pin $pins {
@@ -122,12 +129,16 @@ foreach pin $pins {
     continue
   }
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
-  if {$setup < $setup_guard} {
+  if {$setup < $small_setup_guard} {
     puts [format "eco: kept %s, setup %.1f ps at SS" $pin $setup]
     continue
   }
   set inst [$driver getInst]
-  replace_cell [get_cells [$inst getName]] $delay_buffer
+  if {$setup < $setup_guard} {
+    replace_cell [get_cells [$inst getName]] $small_delay_buffer
+  } else {
+    replace_cell [get_cells [$inst getName]] $delay_buffer
+  }
   lappend swapped [$inst getName]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
@@ -141,12 +152,18 @@ puts "eco: [llength $swapped] $port_buffer swapped for $delay_buffer"
 # Scan paths between the top's counters sit in full rows too, and sign-off
 # read one of them 1.5 ps worse than this session.
 set insert_margin 4.0
+set insert_setup_guard 40.0
 set pins [hold_ends $insert_margin]
 set added {}
 foreach pin $pins {
   set driver [driver_of $pin]
   if {$driver eq "NULL"} {
     error "eco: $pin has no driving cell"
+  }
+  set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
+  if {$setup < $insert_setup_guard} {
+    puts [format "eco: no buffer on %s, setup %.1f ps at SS" $pin $setup]
+    continue
   }
   lassign [$driver getAvgXY] found x y
   set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pin] \

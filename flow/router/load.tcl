@@ -34,7 +34,7 @@ set_dont_use $dont_use_cells
 proc keep_on_layers {nets layers} {
   puts "long nets: no layer range set for [llength $nets] nets"
 }
-proc repair_on_extraction {rules} {
+proc repair_on_extraction {rules {margin 0}} {
   puts "repair: no repair on the extracted wires"
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {

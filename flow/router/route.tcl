@@ -12,7 +12,7 @@ raise_long_nets
 # Global route, with the congestion map that sizes the spine
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
@@ -23,7 +23,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $::env(STAGE_OUTPUT).drc.rpt
 
 # Repair on the extracted wires, routing late long nets again on faster layers
-repair_on_extraction $platform_dir/rcx_patterns.rules
+repair_on_extraction $platform_dir/rcx_patterns.rules $route_setup_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -26,6 +26,11 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 set place_density 0.45
 
+# Setup margin of the routing stage's repairs. Sign-off read the credit
+# levels between tiles 6 ps worse than the flow's own extraction, and they
+# missed by 4.7 ps with no margin (run router_17).
+set route_setup_margin 15
+
 # Clock tree
 set trunk_step 100.0
 set trunk_buffer BUFx16f_ASAP7_75t_L
