@@ -121,11 +121,16 @@ set setup_guard 45.0
 # them took 40 ps and missed setup (run router_17).
 set small_delay_buffer HB1xp67_ASAP7_75t_R
 set small_setup_guard 20.0
+
+# Repair gave some ports an LVT buffer of the same footprint. Those ends were
+# skipped, then got a buffer inserted that the legaliser moved far from its
+# pin, and three link inputs missed setup by 27.8 ps (run router_17).
+set port_buffers [list $port_buffer BUFx2_ASAP7_75t_L]
 set touched {}
 set swapped {}
 foreach pin $pins {
   set driver [driver_of $pin]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $port_buffer} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $port_buffers} {
     continue
   }
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
