@@ -10,6 +10,10 @@ if {$design eq "router"} {
   set_opt_config -area_per_period 20 -disable_buffer_pruning 1 -wide_late_nets 2
 }
 
+# Keep quiet the note that the tile's loop balancing would print for every
+# cell that it swaps
+suppress_message LPN 131
+
 # Keep nets on a range of layers, also the nets behind buffers added later
 proc keep_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
