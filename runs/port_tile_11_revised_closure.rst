@@ -84,6 +84,7 @@ hold func/SS              -10.0 ps            +3.7 ps
 hold func/TT              -9.1 ps             +2.8 ps
 hold func/FF              -8.3 ps             +3.1 ps
 electrical                pass                pass
+clocks                    not run             pass
 routing violations        0                   0
 die                       119.88 x 79.92 um   118.26 x 78.84 um
 utilization, final        50.1%               52.8%
@@ -91,14 +92,17 @@ cells besides fill, taps  not counted         26,703
 SLVT share                not counted         3.7%
 ========================  ==================  ==================
 
-The shift mode has the same hold figures and 9 ns more setup. Synthesis gave
-20,595 cells, 8,103 of them registers. The worst end for setup is the
-register of the switch grant itself (``sa_gnt`` to ``sa_granted_q``, +1.3 ps
-at SS), and for hold a switch request register (``sa_gnt`` to
-``request_port[0]``, +2.8 ps at TT). The same scripts
-before the last guard on other paths (whether a change makes the design's
-worst path worse) gave setup +2.0 ps and hold +3.8 ps, with clocks and
-electrical checks passing.
+The shift mode has the same hold figures and 9 ns more setup. The clock
+check gives 196 ps of latency at SS, 21 ps of skew, registers on port paths
+within 12 ps of the mean and 42.5 ps of clock slew. Synthesis gave 20,595
+cells, 8,103 of them registers. The worst end for setup is the register of
+the switch grant itself (``sa_gnt`` to ``sa_granted_q``, +1.3 ps at SS), and
+for hold a switch request register (``sa_gnt`` to ``request_port[0]``, +2.8
+ps at TT). The same scripts before the last guard on other paths (whether a
+change makes the design's worst path worse) gave setup +2.0 ps and hold +3.8
+ps, with the electrical checks passing (its clock check did not finish). A
+further step that took back hold buffers which had become surplus gave setup
++1.6 ps and hold +1.5 ps and was not kept.
 
 The testbench passes ``workload`` (751,300 ppm), ``latency``, ``routing``,
 ``config``, ``link_errors`` and ``excess_credits`` on the changed RTL.

@@ -181,7 +181,6 @@ proc slower_masters {master corner} {
 # moves about twenty. The built-in hold repair buffers the shared input
 # nets, which costs the long paths of the late selects their setup.
 proc pad_loop_holds {target} {
-  suppress_message LPN 131
   set db [ord::get_db]
   set block [ord::get_db_block]
   set ports [get_ports [lmap name $::loop_input_names {string cat $name *}]]
