@@ -10,11 +10,13 @@ model or a chip-level grid over the router and check its drop. Why the grid
 is sized as it is, and the drop budget of each level, are given in
 *Essexite-RTR plan*, section Power grid.
 
-Every figure below was read by ``make grid-report`` from the final databases
-of the tile (100.44 x 66.96 um, 3,283 um2 of cells) and of the router (run
-``router_04``). The report of each level is handed over with its views as
-``LEVEL_grid.rpt``, so you can check these tables against the layout that
-you receive.
+The figures in the grid and bump sections come from the release build of
+commit ``89c51f9``. The script behind ``make grid-report`` read them from
+that build's final databases of the tile (118.26 x 78.84 um, 4,666 um2 of
+cells) and of the router (501.12 x 233.28 um), and its report of each level
+is handed over with the views as ``LEVEL_grid.rpt``, so you can check these
+tables against the layout that you receive. Where a figure comes from the
+router's final DEF of the same build instead, the text says so.
 
 In the tables, a pitch is the distance between two straps of one net, and
 each pitch holds one VDD and one VSS strap. An offset is the distance from
@@ -24,7 +26,7 @@ area of both nets' straps on a layer over the die area.
 Tile grid
 ---------
 
-The tile's die is 100.44 x 66.96 um, and its core starts 1.08 um from the
+The tile's die is 118.26 x 78.84 um, and its core starts 1.08 um from the
 west edge and 1.35 um from the south edge.
 
 =====  ===============  ==========  ========  ========  ==========  ==========  =====
@@ -32,13 +34,13 @@ Layer  Use              Direction   Width um  Pitch um  VDD offset  VSS offset  
 =====  ===============  ==========  ========  ========  ==========  ==========  =====
 M1     rails            horizontal  0.018     0.54      0.270       0.000       6.3%
 M2     rails            horizontal  0.018     0.54      0.270       0.000       6.3%
-M5     straps           vertical    0.120     5.4       2.892       2.700       4.1%
-M6     straps and pins  horizontal  0.288     10.8      3.084       2.700       5.1%
+M5     straps           vertical    0.120     5.4       2.892       2.700       4.2%
+M6     straps and pins  horizontal  0.288     10.8      3.084       2.700       5.0%
 =====  ===============  ==========  ========  ========  ==========  ==========  =====
 
-The tile has 18 M5 straps and 6 M6 straps of each net. Note that VSS is the
-first strap of each M5 and M6 pair, 0.192 um (M5) and 0.384 um (M6) before
-its VDD strap. The M6 straps are the tile's VDD and VSS pins in its
+The tile has 141 VDD and 142 VSS rails, 21 VDD and 22 VSS straps on M5,
+and 7 M6 straps of each net. Note that VSS is the first strap of each M5
+and M6 pair, 0.192 um (M5) and 0.384 um (M6) before its VDD strap. The M6 straps are the tile's VDD and VSS pins in its
 abstract, and nothing above M6 belongs to the tile.
 
 Vias join straps of one net wherever they cross. The M2 to M5 joint is a
@@ -47,11 +49,11 @@ stack of three arrays with small M3 landing pads between them.
 =============  ========  ============  =========  =========
 Cut            Array     Cut pitch um  VDD count  VSS count
 =============  ========  ============  =========  =========
-V1 (M1-M2)     1 x 2730  0.036         119        120
-V2 (M2-M3)     1 x 3     0.036         2142       2160
-V3 (M3-M4)     1 x 2     0.052         2142       2160
-V4 (M4-M5)     1 x 2     0.058         2142       2160
-V5 (M5-M6)     1 x 2     0.058         108        108
+V1 (M1-M2)     1 x 3225  0.036         141        142
+V2 (M2-M3)     1 x 3     0.036         2961       3124
+V3 (M3-M4)     1 x 2     0.052         2961       3124
+V4 (M4-M5)     1 x 2     0.058         2961       3124
+V5 (M5-M6)     1 x 2     0.058         147        154
 =============  ========  ============  =========  =========
 
 An array is given as rows by columns of cuts. Each V1 array runs the whole
@@ -60,69 +62,99 @@ length of one rail.
 Router grid
 -----------
 
-The router's die is 430.272 x 209.52 um, with its core 0.54 um inside each
+The router's die is 501.12 x 233.28 um, with its core 0.54 um inside each
 edge. M7, M8 and M9 cover the whole die. M5, M6 and the rails lie only where
-the top's own cells are placed (the strips, the spine and the west margin),
-because the tiles have their own grid below M7.
+the top's own cells are placed (the strips along the south and north edges,
+the spine and the margins at the west and east edges), because the tiles
+have their own grid below M7.
 
 =====  ==========  ========  ========  ==========  ==========  =====
 Layer  Direction   Width um  Pitch um  VDD offset  VSS offset  Share
 =====  ==========  ========  ========  ==========  ==========  =====
-M1     horizontal  0.018     0.54      0.270       0.000       2.1%
-M2     horizontal  0.018     0.54      0.270       0.000       2.1%
-M5     vertical    0.120     5.4       2.700       2.892       1.5%
-M6     horizontal  0.288     10.8      2.700       3.084       2.3%
+M1     horizontal  0.018     0.54      0.270       0.000       2.0%
+M2     horizontal  0.018     0.54      0.270       0.000       2.0%
+M5     vertical    0.120     5.4       2.700       2.892       1.4%
+M6     horizontal  0.288     10.8      2.700       3.084       2.0%
 M7     vertical    0.544     10.8      2.700       8.100       9.9%
-M8     horizontal  1.600     12.5      8.835       15.085      23.9%
-M9     vertical    1.600     12.5      8.835       15.085      22.8%
+M8     horizontal  1.600     12.5      8.835       15.085      24.3%
+M9     vertical    1.600     12.5      8.835       15.085      23.1%
 =====  ==========  ========  ========  ==========  ==========  =====
 
-Each net has 40 straps on M7, 16 on M8 and 34 on M9. The M7 straps cross
-the tiles' M6 straps and join them through V6 arrays, so the path from a
-bump to a tile's cells is M9, M8, M7 and then the tile's own M6.
+The top has 430 VDD and 431 VSS rails. Each net has 93 M5, 22 M6, 47 M7
+and 18 M8 straps, and M9 holds 40 VDD and 39 VSS straps. The path from a bump to a tile's cells is M9, M8,
+M7 and then the tile's own M6.
+
+The M7 straps cross the tiles' M6 straps and join them through V6 arrays of
+4 x 7 cuts. The tiles stand 120.384 um apart, which is not a multiple of the
+10.8 um M7 pitch, so the number of M7 straps over a tile differs between
+columns of tiles. The table counts them in the router's final DEF.
+
+=============  =======================  ===========================  ====================
+Tiles          M7 straps (VDD, VSS)     4 x 7 V6 arrays (VDD, VSS)   Other V6 arrays
+=============  =======================  ===========================  ====================
+0, 1, 4 and 5  11, 11                   77, 77                       none
+2 and 6        11, 10                   77, 70                       none
+3 and 7        11, 11                   77, 70                       7 of 4 x 4 on VSS
+=============  =======================  ===========================  ====================
+
+Each M7 strap that crosses a tile lands on all 7 of its M6 straps of that
+net. On tiles 3 and 7 the eleventh VSS strap (x = 494.64 um) overlaps only
+the east ends of the tiles' M6 straps, so it is joined by arrays of 4 x 4
+cuts.
 
 =============  =============  ============  =========  =========
 Cut            Array          Cut pitch um  VDD count  VSS count
 =============  =============  ============  =========  =========
-V1 (M1-M2)     1 x 11922      0.036         122        125
-V1 (M1-M2)     1 x 348        0.036         16         12
-V1 (M1-M2)     1 x 118        0.036         16         12
-V2 (M2-M3)     1 x 3          0.036         4929       5035
-V3 (M3-M4)     1 x 2          0.052         4929       5035
-V4 (M4-M5)     1 x 2          0.058         4929       5035
-V5 (M5-M6)     1 x 2          0.058         372        372
-V6 (M6-M7)     4 x 7          0.078         800        772
-V6 (M6-M7)     4 x 1          0.078                    16
-V7 (M7-M8)     21 x 7         0.078         640        636
-V7 (M7-M8)     21 x 1         0.078                    12
-V8 (M8-M9)     14 x 14        0.114         544        544
+V1 (M1-M2)     1 x 13890      0.036         122        125
+V1 (M1-M2)     1 x 381        0.036         308        306
+V1 (M1-M2)     1 x 79         0.036         16         12
+V2 (M2-M3)     1 x 3          0.036         12286      12555
+V3 (M3-M4)     1 x 2          0.052         12286      12555
+V4 (M4-M5)     1 x 2          0.058         12286      12555
+V5 (M5-M6)     1 x 2          0.058         800        814
+V6 (M6-M7)     4 x 7          0.078         1034       988
+V6 (M6-M7)     4 x 4          0.078                    14
+V6 (M6-M7)     4 x 2          0.078                    32
+V7 (M7-M8)     21 x 7         0.078         846        841
+V7 (M7-M8)     21 x 2         0.078                    13
+V7 (M7-M8)     4 x 7          0.078                    1
+V7 (M7-M8)     4 x 2          0.078                    1
+V8 (M8-M9)     14 x 14        0.114         720        702
 =============  =============  ============  =========  =========
 
-The V6 arrays include those onto the tiles' M6 straps, and a few VSS
-crossings hold a single column of cuts. Each V1 array runs the length of one
-row segment. The V6 and V8 cut pitches are set wider than the grid
-generator's default, because the default breaks the kit's via spacing on
-those layers.
+The V6 arrays include those onto the tiles' M6 straps. The smaller VSS
+arrays lie where a VSS strap overlaps the strap below it only in part: on
+tiles 3 and 7 as above, and on the short M6 and M7 pieces that the grid
+generator adds in the channel between tiles 2 and 3 (x = 376 um) and at the
+east edge (x = 498 um). Each V1 array runs the length of one row segment
+(500.04 um in the strips and the spine, 13.716 um in the west margin and
+2.862 um at the east edge). The V6 and V8 cut pitches are set wider than
+the grid generator's default, because the default breaks the kit's via
+spacing on those layers.
 
 Bumps and feed points
 ---------------------
 
 The bumps lie on a 50 um grid whose first bump is at (25, 25) um from the
 die's lower-left corner. A bump is VDD where its column and row numbers add
-up to an even number, and VSS otherwise. The die holds 9 columns and 4 rows,
-so 18 bumps of each net.
+up to an even number, and VSS otherwise. The die holds 10 columns and 5 rows,
+so 25 bumps of each net.
 
 On M8 and M9 the straps run in pairs placed so that a VDD strap's centre is
 3.125 um before each bump column or row and a VSS strap's centre 3.125 um
 after it. Each bump's pad then covers a strap of its own net on both layers.
 
-Each bump is fed in the drop analysis at three points on the M9 strap of its
-own net: at the bump's centre and 8 um to either side, for an assumed pad of
-16 um. That gives 54 feed points on each net. The power grid stage writes the
-points, and the sign-off configuration holds a copy that ``make check-bumps``
-compares with them. The pad size is an assumption until the package drawing
-gives it. A pad of 16 um on the ninth column (x = 425 um) overhangs the east
-edge of the die by about 3 um.
+Each bump is fed in the drop analysis at up to three points on the M9 strap
+of its own net: at the bump's centre and 8 um to either side along the strap,
+for an assumed pad of 16 um. A point counts only where the strap runs. In the
+final DEF the M9 straps end at the outermost M8 strap of their net, at
+y = 222.675 um (VDD) and y = 228.925 um (VSS). The bumps of the top row
+(y = 225 um) are therefore fed at one point (VDD) or two points (VSS), and
+every other bump at three. That gives 65 feed points on VDD and 70 on VSS.
+The power grid stage writes the points, and the sign-off configuration holds
+a copy that ``make check-bumps`` compares with them. The pad size is an
+assumption until the package drawing gives it. Every 16 um pad lies within
+the die, and those of the top row end 0.28 um inside the north edge.
 
 IR drop
 -------
@@ -132,16 +164,15 @@ the two levels' drops added. Sign-off holds each level to its own share at
 the workload's power, and ``make check-ir`` scales both levels by 1.25, adds
 them and draws the maps that are handed over (``LEVEL_VDD_ir.png`` and
 ``LEVEL_VSS_ir.png``). The figures below come from ``make check-ir`` on the
-sign-off runs ``port_tile_09`` and ``router_12``, in which the tile dropped
-0.34% of its 1.0% share and the top 1.14% of its 1.4% share at the
-workload's power. The maps are also kept in ``doc/images/ir/``.
+sign-off runs ``port_tile_12`` and ``router_18`` of the release build. The
+maps are also kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times
 =====  ====================  =====================  =====================
-tile   1.0%                  0.414%                 0.423%
-top    1.4%                  1.419%                 1.352%
-sum    3.0% at 1.25 times    1.833%                 1.775%
+tile   1.0%                  0.425%                 0.453%
+top    1.4%                  1.247%                 1.066%
+sum    3.0% at 1.25 times    1.672%                 1.519%
 =====  ====================  =====================  =====================
 
 Rebuilding the report

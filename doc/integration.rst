@@ -120,6 +120,39 @@ partner has already restored. A link layer that passes
 credits end to end over a long physical link, rather than buffering at the
 router, adds the whole physical round trip to L.
 
+Pin map
+-------
+
+The link pins lie on the south and north die edges, each port over its own
+tile, so ports 0 to 3 run west to east along the south edge and ports 4 to
+7 along the north edge. The other pins are on the west edge, except ``clk``
+near the southwest corner. The table is read from the PINS section of the
+router's final DEF in the release build of commit ``89c51f9``. A range
+covers the pin centres, in um from the die's lower-left corner, on a die of
+501.12 x 233.28 um.
+
+===============================  =====  ======  =========================
+Pins                             Edge   Layers  Range um
+===============================  =====  ======  =========================
+port 0 (host)                    south  M3, M5  x = 17.436 to 133.353
+port 1                           south  M3, M5  x = 137.820 to 253.737
+port 2                           south  M3, M5  x = 258.204 to 374.121
+port 3                           south  M3, M5  x = 378.588 to 494.505
+port 4                           north  M3, M5  x = 17.436 to 133.353
+port 5                           north  M3, M5  x = 137.820 to 253.737
+port 6                           north  M3, M5  x = 258.204 to 374.121
+port 7                           north  M3, M5  x = 378.588 to 494.505
+``clk``                          south  M7      x = 8.080
+``rst_n``                        west   M4      y = 85.116
+``scan_en``, ``scan_in``,        west   M4      y = 85.980 to 148.188
+``scan_out``
+===============================  =====  ======  =========================
+
+Each port has 276 pins, its bits of every ``rx_*`` and ``tx_*`` signal. Of
+these, 219 are on M3 and 57 on M5. The valid and ready levels are on M5.
+The head, tail and VC bits and ``tx_credit`` are on M3, and the data bits
+and ``rx_credit`` use both layers.
+
 Clock
 -----
 
@@ -128,9 +161,8 @@ delay is at most 600 ps and its skew at most 100 ps over every register.
 The port delays of 450 ps count from the mean clock arrival at the port
 registers, so the link layers that share the clock must clock their own
 link registers with the same mean arrival. Any difference between the two
-comes out of the 450 ps on one side. The router's insertion delay has not
-yet been measured on a final layout. *Essexite-RTR plan*, section Clocking,
-gives the estimates so far.
+comes out of the 450 ps on one side. The insertion delay and skew measured
+on the final layout are given in the README.
 
 Reset
 -----
@@ -155,12 +187,15 @@ ports are on the west edge.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels into one folder for each
-level, and it stops on any view that is missing or older than the layout it
-was judged on. ``make signoff`` builds every level to GDS, runs sign-off on
-both, then the project's own checks and the hand-off, and fails if any of
-them fails. The netlists, parasitics, per-mode constraints and drop files
-come from a whole sign-off run, so the hand-off can't finish without one.
+``make handoff`` collects the views of each level into a folder of its own
+(``build/handoff/port_tile`` and ``build/handoff/router``), writes the
+SHA-256 sum of every file into ``SHA256SUMS`` in each folder and then
+writes ``build/handoff/MANIFEST``. It stops on any view that is missing or
+older than the layout that sign-off judged. ``make signoff`` builds every
+level to GDS, runs sign-off on both, then the project's own checks, the
+bump check and the hand-off, and fails if any of them fails. The netlists,
+parasitics, per-mode constraints and drop files come from a whole sign-off
+run, so the hand-off can't finish without one.
 
 ================  ===============================================================
 View              Files for each level (``port_tile`` and ``router``)
@@ -175,9 +210,21 @@ SDC               ``LEVEL.sdc``, and ``LEVEL_MODE_CORNER.sdc`` as sign-off read 
 grid description  ``grid.rst`` and ``LEVEL_grid.rpt`` (``make grid-report``)
 IR maps           ``LEVEL_VDD_ir.png``, ``LEVEL_VSS_ir.png``, both levels at
                   1.25 times the peak workload's power (``make check-ir``)
+checksums         ``SHA256SUMS``
 ================  ===============================================================
 
+The MANIFEST lists every file of both folders with its size in bytes and
+what made it. Its header names the commit at which ``make handoff`` ran and
+the sign-off run of each level with that run's verdict. A file that
+sign-off wrote names the sign-off run. A committed file (the constraints
+and ``grid.rst``) names the last commit that changed it, and any other file
+names the commit that it was built at. A commit is marked ``+changes``
+where the checkout differed from it. The sign-off run of a level is the last
+one of that level in the project's run table (``runs/runs.csv``) that was
+not stopped, unless you name it with ``HANDOFF_RUN_port_tile`` or
+``HANDOFF_RUN_router``. The hand-off stops if a file is missing or empty,
+or if a level has no sign-off run or verdict.
+
 *Essexite-RTR power grid* describes both grids as built, the bumps and their
-feed points. The router's LEF, Liberty and netlist are written by
-``make router-abstract`` and the tile's by ``make port_tile-views``. No
-hand-off has been made yet.
+feed points. The router's LEF and Liberty are written by
+``make router-abstract`` and the tile's by ``make port_tile-views``.

@@ -485,9 +485,8 @@ core margin            0.54        two rows inside the die
 =====================  ==========  ==============================================
 
 The die's width is the west margin, three tile pitches (tile and channel,
-102.60 um), one tile and the east margin, 429.84 um, widened to 430.27 um
-for the bump grid (see Power grid). Its height is the two strips, the two
-tile rows and the spine, 209.52 um.
+120.42 um), one tile and the east margin, 501.12 um. Its height is the two
+strips, the two tile rows and the spine, 233.28 um.
 
 No signal crosses between two tiles of a row, because a tile has pins on its
 long edges only. The channel only keeps the tiles' obstructions apart, so
@@ -499,7 +498,7 @@ Each tile has 276 link pins on its outer edge. Every link port of the top is
 placed on the die edge exactly over its tile pin, on the pin's layer, and
 its buffer is kept in the strip between them. A ``BUFx2`` (0.087 um2) with
 room for three hold buffers a port takes about 100 um2 of the 500 um2 of
-strip in front of a tile. ``clk`` is on M7 on the south edge, 7.56 um from
+strip in front of a tile. ``clk`` is on M7 on the south edge, 8.08 um from
 the southwest corner. ``rst_n``, ``scan_en`` and the scan chains' pins are
 spread over the west edge on M4, beside the spine.
 
@@ -884,12 +883,11 @@ Power grid
 
 The package's bumps lie on a 50 um grid whose first bump is at (25, 25) um
 from the die's lower-left corner. A bump whose column and row indices add up
-to an even number is VDD, and one whose sum is odd is VSS. The tile array
-makes the die 429.84 um wide, which reaches a ninth bump column at
-x = 425 um. The VSS strap of that column's pair would fall outside the core,
-so the floorplan widens the die until the pair fits, to 430.27 um. An
-assumed pad of 16 um on that column would overhang the east edge by about
-3 um, so its use must be settled with the package.
+to an even number is VDD, and one whose sum is odd is VSS. The die of
+501.12 x 233.28 um holds 10 columns and 5 rows of bumps, 25 of each net,
+and every 16 um pad lies inside it. The M9 straps end a little below the top
+row of bumps, which is therefore fed at fewer points (*Essexite-RTR power
+grid*).
 
 The top's grid runs from the bumps on M9 through M8 and M7 down to the
 tiles' M6 straps, which are the tiles' supply pins, and down to M1 under
@@ -1733,11 +1731,19 @@ What was run
      - throughput and head latency on the RTL
    * - ``make model``
      - protocol model results
+   * - ``make model-cycle`` on the throughput revision (about 6 minutes on
+       three threads)
+     - the gap to the testbench, the revision's parts and their choice
+   * - synthesis of ``switch_allocator`` and ``vc_allocator`` alone, placed
+       and timed
+     - pair form, ready rank left out
+   * - ``port_tile_10``, ``port_tile_11``
+     - the revised tile's pins, outline and closure
+   * - ``router_13`` to ``router_17``
+     - chain-end registers, long-net buffering, the routing margin and the
+       hold ECO of the revised top
 
 The runs named ``port_tile_*`` and ``router_*`` have records under
-``runs/``. The top's layouts rest on tile views that are not final, so their
-timing, clock and IR figures are estimates. The top has not been through
-sign-off, and no level has passed it, so no figure here is signed off. The
-flat timing, clock and IR checks have not run on a final layout of both
-levels. Every other figure in this plan is a planning estimate or a
+``runs/``, and the README names the sign-off runs of the final layouts and
+their figures. Every other figure in this plan is a planning estimate or a
 derivation from the requirements.
