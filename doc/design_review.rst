@@ -254,10 +254,10 @@ again in the same way, by hand on worked cases, without running anything.
      - major
      - On output 0 the response and tile 1 count as one requester and are
        never granted together.
-     - a bench case with a counter read response while port 1 streams to
-       the host port, a fault patch that drops the exclusion, the
-       allocation model
-     - planned
+     - a bench case with counter read responses while port 1 streams to
+       the host port (``+test=config``), the fault patch
+       ``response_beside_port1``, the allocation model's ``alloc_t2``
+     - bench passed, fault caught, ``alloc_t2`` fails as required
    * - T3
      - With the request vector, an input that owns one output VC asks for
        two free ones, both arbiters grant, and it owns three. A check after
@@ -281,7 +281,7 @@ again in the same way, by hand on worked cases, without running anything.
        keeps nine inputs.
      - the cell counts of the top and of ``vc_allocator`` alone after
        synthesis
-     - planned
+     - ``vc_allocator`` alone 5,524 cells, the top's own logic 12,690
 
 The same reading found these sound: a two-grant switch arbiter of about 12
 gate levels (an allocator loop of about 930 ps), exact occupancy tracking in

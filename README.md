@@ -1,6 +1,6 @@
 # Essexite-RTR
 
-Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die: an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`).
+Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die: an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`). Each output takes up to two flits a cycle into a 16-word output queue, and each input asks for VC allocation once per input VC.
 
 ![Routed router: eight tiles in two rows around the spine](doc/images/router.png)
 
@@ -8,43 +8,49 @@ The specification is in `doc/`: `interface.rst` (what you see at the pins), `pla
 
 ## Targets and results
 
-Figures come from the runs named in the last column, from layouts built at commit `110ea4c`; later commits change documents, run records, committed pictures and one comment in the router's power grid script. A run name such as `router_11` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Figures come from the release build of commit `89c51f9`: a clean clone of that commit built from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`. That run built both levels and stopped at the router's hold ECO, which was fixed in the same commit's `flow/router/eco.tcl` before the remaining steps ran by hand in the same folder: the tile's sign-off, the router's sign-off, and `make router-checks`. Later commits change documents, `signoff/pending` and where one message of the layout tool is silenced. A run name such as `router_17` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, SS 0.63 V 100 C | 1.000 ns | tile +8.6 ps setup, +0.6 ps hold; top (tile by its views) setup +24.6 ps, hold +4.7 ps; flat, both levels: hold met (+2.2 ps at FF), setup **misses by 15.0 ps** on four scan outputs in func mode | `port_tile_09`, `router_12`, `router_11` |
+| Clock period, SS 0.63 V 100 C | 1.000 ns | tile setup +1.3 ps, hold +2.8 ps; top (tile by its views) setup +3.3 ps, hold +0.4 ps; flat, both levels: setup +10.4 ps at SS, hold +5.1 ps at FF | `port_tile_12`, `router_18`, `make check-flat-timing` |
 | Setup and hold uncertainty | 30 ps and 8 ps | applied at both levels and in the flat check | as above |
-| Port input and output delay | 450 ps | met by sign-off in func and shift; flat miss as above | `router_12` |
-| Switch allocation, tile request to grant in the tile | one cycle | met: tile inputs at 825 ps with +8.6 ps, top loop paths met flat | `port_tile_09`, `router_11` |
-| Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_max_head_latency_cycles`) | `router_12` |
-| Clock insertion delay, both levels | 600 ps at most | 494.8 ps at SS, 370.3 at TT, 300.0 at FF | `make check-clock` on `router_12` |
-| Clock skew, both levels | 100 ps at most | 63.8 ps at SS; tile clock pins within 8.5 ps | `make check-clock` on `router_12` |
-| Tile outline and utilization | 3:2 at 52% | 100.44 x 66.96 um, 51.7% | `port_tile_09` |
-| Tile signal layers | M1 to M6 | met (sign-off routing, top layer M6) | `port_tile_09` |
-| Top channels | plain, 12 um at most | 2.23 um | `make check-floorplan` |
-| Top layers | signals to M7, M8 and M9 power only | met (sign-off routing, top layer M7, supply M9) | `router_12` |
-| SLVT share at each level | 32% of cells at most | tile 3.04%, top 2.95% | `make check-slvt` |
-| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | at the workload: tile 0.34%, top 1.14%; both levels added at 1.25 times: VDD 1.83%, VSS 1.78% | `port_tile_09`, `router_12`, `make check-ir` |
-| Throughput, link-rate workload | 780,000 ppm (0.78 flits per port per cycle) | **617,918 ppm** | `router_12` (`+test=workload`) |
-| Cells, planned | 22,500 a tile, 15,000 for the top's own logic | tile 13,836 after synthesis (18,228 placed), top 11,442 after synthesis; 122,076 placed over both levels | `port_tile_09`, `router_12` |
-| Coverage | 90% of lines and branches | router 99.3% and 98.7%; tile 99.4% and 98.8% | `router_12` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `router_12` |
+| Port input and output delay | 450 ps | met by sign-off in func and shift, and flat | `router_18` |
+| Switch allocation, tile request to grant in the tile | one cycle | met: flat worst path at SS is a credit level at +10.4 ps, every allocator path above it | `make check-flat-timing` on `router_18` |
+| Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_max_head_latency_cycles`) | `router_18` |
+| Clock insertion delay, both levels | 600 ps at most | 528.1 ps at SS, 398.2 at TT, 332.3 at FF | `make check-clock` on `router_18` |
+| Clock skew, both levels | 100 ps at most | 52.3 ps at SS; tile clock pins within 12.6 ps | `make check-clock` on `router_18` |
+| Tile outline and utilization | 3:2 at 52% | 118.26 x 78.84 um, 52.8% | `port_tile_12`, `make check-floorplan` |
+| Tile signal layers | M1 to M6 | met (sign-off routing, top layer M6) | `port_tile_12` |
+| Top channels | plain, 12 um at most | 2.12 um | `make check-floorplan` |
+| Top layers | signals to M7, M8 and M9 power only | met (sign-off routing, top layer M7, supply M9) | `router_18` |
+| SLVT share at each level | 32% of cells at most | tile 3.74%, top 11.95% | `make check-slvt` |
+| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | both levels added at 1.25 times: VDD 1.672%, VSS 1.519% (tile 0.425% and 0.453%, top 1.247% and 1.066%) | `port_tile_12`, `router_18`, `make check-ir` |
+| Throughput, link-rate workload | 780,000 ppm (0.78 flits per port per cycle) | **751,300 ppm** (saturated 733,275) | `router_18` (`+test=workload`) |
+| Cells | estimate 22,500 a tile, 15,000 for the top's own logic | tile 20,595 after synthesis (26,703 placed), top 12,690 after synthesis | `port_tile_12`, `router_18` |
+| Coverage | 90% of lines and branches | passes at both levels | `port_tile_12`, `router_18` |
+| Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20; tile 26 of 30 and 19 of 20 | `port_tile_12`, `router_18` |
 
 ## Status
 
 Sign-off is the installed command `signoff`, which the project needs on the machine. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, `port_tile_09`). The router ends `SIGNOFF OPEN` (`router_12`): every check passes except the throughput goal, which stands in `signoff/pending`. The project's own flat timing check fails by 15.0 ps. `signoff/pending` lists every open item with its figure:
+The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run `port_tile_12`, recorded in `runs/signoff.csv`). The router ends `SIGNOFF FAIL` (run `router_18`): 26 checks pass, DRC, LVS and the levels check among them; the equivalence check and the throughput goal are open on the pending list, and the RTL check failed on two registers whose proof stayed undecided, which were listed in `signoff/pending` only after that run. The project's own checks pass on these layouts: flat timing in both modes at SS and FF, clock insertion and skew at three corners, SLVT share, floorplan of both levels, IR drop of both rails, scan shift through all 36 chains and the four-state reset.
 
-- Throughput is 617,918 ppm against 780,000. The cycle model (`make model-cycle`) reaches at most 647,079 ppm with any of three allocation designs that fit the one-cycle loop, and 680,139 with maximal matching, because four FIFOs per input block at their heads while output VCs are fixed by the hop rule. Closing it needs more queues or VCs per input, a change of the architecture. The RTL uses the plain input-first pick: the speculative design gains 1.8% in the model, but puts a second priority class and a cancel gate on a loop that closes by a few picoseconds.
-- Flat setup in func mode misses by 15.0 ps on `scan_out[28]` to `scan_out[31]`.
-- The excess-credit count is exact only up to 21 cycles of excess credits on every VC (`make bench`, run `test=excess_credits`, a listed miss).
-- Two weaknesses found by the protocol models (`make model`) are not built: a flush frees an open output VC without sending a tail, and a tile's VC-allocation request moves between its waiting VCs.
-- The locked `cells` limits are twice the specification's planned sizes.
+`signoff/pending` lists every open item with its figure and cause:
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs sign-off on each, the project's own checks and the hand-off (`make handoff`). It was not run end to end from a clean checkout in this form; the figures above come from the stage-by-stage runs named in the table.
+- Throughput is 751,300 ppm against 780,000, after three attempts: allocation designs (best 647,079 in the cycle model), output speedup 2 with a 16-word output queue, and the VA request per input VC (766,210 in the cycle model). A head still waits for an output VC in about 46% of input VC cycles, and fabric output VC 0 carries the host traffic as well as the testbench's hop-0 packets.
+- The testbench's link-rate sources send in any cycle, where the plan's workload sends only in the link's 781 slots of each 1000 cycles, and give fabric packets hop counts from 0. The cycle model, which replays the testbench's draws, gives 743,004 ppm under the slot rule, so the testbench's figure overstates the specified workload by about 20,000 ppm.
+- The router's equivalence and RTL checks find the 32 tile `scan_in` pins different in func mode, because each tile chain starts on a register that layout adds beside the scan ports. Sign-off's `[[inserted]]` names only the router's own ports. The scan shift check traces every chain through these registers. The fix is to write those registers into the RTL.
 
-The RTL is frozen at commit `41fe2ff`, the last change to `rtl/`. The outlines are the tile at 100.44 x 66.96 um (6,725 um2) and the router at 430.27 x 209.52 um (90,151 um2). Later RTL changes need a reason from a report, a review or a failing test.
+Known weaknesses that are not sign-off misses:
+
+- The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at, and the router's hold by 0.4 ps. A small change to the RTL, floorplan or tools needs sign-off again (`runs/port_tile_11_revised_closure.rst`).
+- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later (*Essexite-RTR integration notes*).
+- The ownership cap and the ready rank of the throughput revision are modelled but not built; the cycle model shows no gain worth their cost.
+
+The RTL of the throughput revision is frozen at commit `c0a014d`. The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
+
+Release 1.0 is not made: `make signoff` from a clean checkout stopped once at the router's hold ECO in this session and was completed by hand, and the router is not signed off. `make handoff` was not run on these layouts.
 
 ## Tools and tests
 
@@ -52,4 +58,4 @@ The tools that run synthesis, place and route, simulation and equivalence, with 
 
 CI calls `bash .ci/run`: the function checks of both levels (bench, coverage and mutants at the router), the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
 
-Other targets: `make bench`, `make model`, `make model-cycle`, `make model-fabric`, `make router-checks`, `make handoff`, `make pictures`, `make signoff`.
+Other targets: `make bench`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make router-checks`, `make handoff`, `make pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
