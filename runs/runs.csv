@@ -28,5 +28,5 @@ router_15,2026-12-25,router,route,-37.8,,32.8,0,0,,occupancy count selected by t
 router_16,2026-12-25,router,eco+finish (signoff slack),71.3,0,6.7,0,0,,buffers of every net planned anew at most 80 um apart; sign-off slack 36 of 36
 port_tile_11,2026-12-25,port_tile,signoff slack+electrical,1.3,0,2.8,0,0,,closure of the revised tile: late grants through one gate, loop paths balanced by their own steps, flow at SS TT FF; 52.8%, 118.26 x 78.84 um
 router_17,2026-12-25,router,eco (signoff slack),-4.7,,3.7,0,0,,closed tile's views: credit levels between east and west tiles -4.7 ps at sign-off; hold ECO buffer on three tight link inputs missed setup by 27.8 ps
-port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release build of 89c51f9 in a clean clone with --record; SIGNOFF PASS (26 passed)
-router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,release build of 89c51f9 with --record; SIGNOFF FAIL: rtl (tile scan_in pins and two undecided busy registers), open equiv and goals (751,300 ppm); own checks all pass
+port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF PASS (26 passed)
+router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF FAIL: rtl (tile scan_in pins and two undecided busy registers), open equiv and goals (751,300 ppm); own checks all pass
