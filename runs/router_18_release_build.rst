@@ -44,7 +44,10 @@ stage adds beside the scan ports, and sign-off compares them in func mode
 because ``[[inserted]]`` names only the router's own ports. The two busy
 registers were left undecided with that difference present. Both are listed
 in ``signoff/pending``; the second only after this run, so the run's verdict
-is FAIL and not OPEN. The throughput goal is the listed miss.
+is FAIL and not OPEN. The throughput goal is the listed miss. Run again on the same layouts at commit ``75306b2`` with
+``--only rtl,equiv,goals``, equiv and rtl ended open; goals could not be
+judged without the bench in that run. A whole run with the current list was
+not made.
 
 Own checks
 ----------

@@ -34,7 +34,7 @@ Figures come from the release build: a clean clone of commit `01fa9b3` built fro
 
 Sign-off is the installed command `signoff`, which the project needs on the machine. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run `port_tile_12`, recorded in `runs/signoff.csv`). The router ends `SIGNOFF FAIL` (run `router_18`): 26 checks pass, DRC, LVS and the levels check among them; the equivalence check and the throughput goal are open on the pending list, and the RTL check failed on two registers whose proof stayed undecided, which were listed in `signoff/pending` only after that run. The project's own checks pass on these layouts: flat timing in both modes at SS and FF, clock insertion and skew at three corners, SLVT share, floorplan of both levels, IR drop of both rails, scan shift through all 36 chains and the four-state reset.
+The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run `port_tile_12`, recorded in `runs/signoff.csv`). The router ends `SIGNOFF FAIL` (run `router_18`): 26 checks pass, DRC, LVS and the levels check among them; the equivalence check and the throughput goal are open on the pending list, and the RTL check failed on two registers whose proof stayed undecided, which were listed in `signoff/pending` only after that run. Run again on the same layouts with the current list (`--only rtl,equiv`), both checks end open; a whole run with that list was not made. The project's own checks pass on these layouts: flat timing in both modes at SS and FF, clock insertion and skew at three corners, SLVT share, floorplan of both levels, IR drop of both rails, scan shift through all 36 chains and the four-state reset.
 
 `signoff/pending` lists every open item with its figure and cause:
 
