@@ -110,7 +110,7 @@ bench-fault:
 	    > $$work/build.log 2>&1 || { tail -n 20 $$work/build.log; exit 1; }; \
 	  $$work/obj/Vrouter_tb $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) \
 	    > $$work/run.log 2>&1; \
-	  grep -m 3 '^ERROR' $$work/run.log; \
+	  grep -m 3 '^ERROR' $$work/run.log || true; \
 	  if grep -v '^- ' $$work/run.log | tail -n 1 | grep -qx 'BENCH FAIL'; then \
 	    echo "fault $$name caught"; \
 	  else \
