@@ -8,7 +8,7 @@ The specification is in `doc/`: `interface.rst` (what you see at the pins), `pla
 
 ## Targets and results
 
-Figures come from the release build: a clean clone of commit `01fa9b3` built from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`. That run built both levels and stopped at the router's hold ECO. The fix, commit `89c51f9`, was pulled into the clone, the ECO stage and the GDS were rebuilt, and the remaining steps ran by hand in the same folder: the tile's sign-off, the router's sign-off and `make router-checks`. The layouts are therefore those of `89c51f9`. Later commits change documents, `signoff/pending` and `runs/`, and move one message suppression of the layout tool from the tile's loop script into the tool settings file, which changes no command that builds a layout; the layouts were not rebuilt after that. A run name such as `router_17` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Figures come from the release build: a clean clone of commit `01fa9b3` built from an empty build folder with `make signoff SIGNOFF_FLAGS=--record`. That run built both levels and stopped at the router's hold ECO. The fix, commit `89c51f9`, was pulled into the clone, the ECO stage and the GDS were rebuilt, and the remaining steps ran by hand in the same folder: the tile's sign-off, the router's sign-off and `make router-checks`. The layouts are therefore those of `89c51f9`. Later commits change documents, `signoff/pending` and `runs/`, add one testbench case (a partner held in reset while its output queue runs full), and move one message suppression of the layout tool from the tile's loop script into the tool settings file, which changes no command that builds a layout; the layouts were not rebuilt after that. A run name such as `router_17` has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
