@@ -47,7 +47,7 @@ Known weaknesses that are not sign-off misses:
 - The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at, and the router's hold by 0.4 ps. A small change to the RTL, floorplan or tools needs sign-off again (`runs/port_tile_11_revised_closure.rst`).
 - A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later (*Essexite-RTR integration notes*).
 - The ownership cap and the ready rank of the throughput revision are modelled but not built; the cycle model shows no gain worth their cost.
-- Mutants pass the bars, but these survivors have no better test yet and were not analyzed in this session: at the router, 6 (`config_decoder` state compare feeding `cfg_cmd_ready`), 15 (`vc_allocator` release VC compare), 23 (`input_unit` grant of a pop into the draining select), 94 (`input_unit` held pick's request bit); at the tile, 4 (the spine gate's enable in reset), 6 (`eligible_granted`'s ownership term), 13 (reset value of a stored port field), 18 (`release_pick` compare in `owns_kept`), 105 (reset value of `release_q`). The numbers are those of `mutants/mutants.csv` in runs `router_18` and `port_tile_12`.
+- Mutants pass the bars with these survivors. At the router, each was reasoned from the RTL to make no difference at the ports (not proved): 6 (`config_decoder` state bit; the next command comes at least 3 cycles after one is taken, and the state lasts one cycle), 15 (release decode of tile 0 for output 0; a packet never leaves on its arrival port), 23 (`draining_select` of one VC; a switch grant never pops a VC whose drop drain is under way), 94 (first stage of `pick_held`; its choice stands only when no VC is eligible and no request goes out). At the tile, 4 (the spine gate's enable in reset), 6 (`eligible_granted`'s ownership term), 13 (reset value of a stored port field), 18 (`release_pick` compare in `owns_kept`) and 105 (reset value of `release_q`) have no better test and were not analyzed. The numbers are those of `mutants/mutants.csv` in runs `router_18` and `port_tile_12`.
 
 The RTL of the throughput revision is frozen at commit `c0a014d`. The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
 
