@@ -5,6 +5,10 @@ THREADS ?= 8
 # Layout stages run on a fixed thread count, so that make rebuilds the same
 # layouts that were closed and signed off
 LAYOUT_THREADS := 6
+
+# Files of the layout tool's own settings and commands, read by every stage
+LAYOUT_TOOL_FILES := tools/layout_hooks.tcl tools/layout_procs.tcl
+
 EQ_WALL ?= 1800
 
 # Tool names, for the versions in tools/README.rst
@@ -25,7 +29,7 @@ endef
 #   $(call layout,SCRIPT,LOG[,VARIABLE=VALUE ..])
 define layout
 	mkdir -p $(dir $(2))
-	LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_PROCS=tools/layout_procs.tcl $(3) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
