@@ -1,15 +1,16 @@
 Essexite-RTR design review
 ==========================
 
-Before design work began, the plan was read against the requirements by
-reviewers who had no part in it and were given only those two documents.
-They worked concrete cases through it and reported only faults that they
-could show. Cases R1 to R13 come from that review, and R14 to R17 from a
+Before design work began, the plan was checked against the requirements
+independently of its writing, from those two documents alone. Concrete
+cases were worked through it, and only faults that could be shown were
+reported. Cases R1 to R13 come from that review, and R14 to R17 from a
 second reading of the plan. Every fix below is now in *Essexite-RTR plan*
 or *Essexite-RTR interface*. A covering test is marked planned until it has
 run, and a run is marked with its outcome. Bench runs were judged by
-``make bench`` on the RTL with the plain pick at ``DEPTH`` 6, and runs with
-a name such as ``router_02`` have a record under ``runs/``.
+``make bench`` on the RTL with the plain pick at ``DEPTH`` 6. Runs with a
+name such as ``router_02`` have a row in the run table in ``runs/``, and
+those that decided something have a record there.
 
 Bench runs are named by the testbench's ``+test=`` argument, model runs by
 their make target and layout runs by their stage.

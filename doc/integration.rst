@@ -37,6 +37,7 @@ When the router flushes one of its inputs, a packet from that input that
 had already won its output is closed towards the next hop with a zero tail:
 a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your receivers must
 take it as the packet's tail, like any other.
+
 Drive your level to 0 whenever the logic behind your side of the link is in
 reset, and send nothing before the router's level has risen. Whenever you
 lower your level, hold it at 0 for at least 3 cycles. The router discards

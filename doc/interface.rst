@@ -3,10 +3,8 @@ Essexite-RTR interface
 
 Essexite-RTR is an eight-port, input-queued virtual-channel router for
 128-bit flits. Port 0 is the host port and ports 1 to 7 are fabric ports.
-Everything runs in one clock, ``clk``, at 1.0 GHz. This page gives what you
-see at the router's pins: the ports, the link protocol, the flit and table
-formats, configuration, counters, reset, and the outcome wherever two
-requests meet on one resource. Cycle numbers count clock cycles, and a
+Everything runs in one clock, ``clk``, at 1.0 GHz. This page specifies
+what you see at the router's pins. Cycle numbers count clock cycles, and a
 signal "in cycle n" is the value sampled at the rising edge that ends
 cycle n.
 
@@ -77,7 +75,7 @@ is given in a later cycle, in order.
 
 A router returns the credit of a flit that arrives at an idle VC, and that
 can leave at once, in cycle k + 4 for a flit on ``rx`` in cycle k. The
-test bench's receivers use the same delay. The credit loop, from the cycle
+testbench's receivers use the same delay. The credit loop, from the cycle
 in which a sender's switch allocation takes a credit to the first cycle in
 which the returned credit can win allocation again, is 8 cycles on a link
 of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.
@@ -139,8 +137,8 @@ Route table
 -----------
 
 Each port holds a 64-entry table, indexed by ``dest``. All eight tables are
-written together and hold the same data. An entry ranks four candidates;
-candidate k occupies bits ``[7k+6 : 7k]``.
+written together and hold the same data. An entry ranks four candidates,
+and candidate k occupies bits ``[7k+6 : 7k]``.
 
 =====  ========  ===========================================================
 Bits   Field     Meaning
@@ -210,7 +208,7 @@ Case                                           Outcome
 =============================================  =====================================================
 body or tail flit on a VC with no open packet  discarded, credit returned
 head on a VC whose packet has no tail yet      stored as a tail of the open packet, carrying the
-                                               head's payload, which closes it; the new packet is lost
+                                               head's payload, which closes it. The new packet is lost
 flit on a VC whose FIFO is full                discarded, no credit returned (full means ``DEPTH``
                                                flits held at the start of the cycle)
 credit pulse on a VC whose counter is DEPTH    counter stays at DEPTH
@@ -296,14 +294,14 @@ Flits of several inputs for one output           Up to two a cycle are granted, 
                                                  the queue empty goes straight to the link, so the
                                                  latency below holds. A second flit is granted only
                                                  while the queue has room. Order between inputs is
-                                                 free; flits of one input VC leave in order. An
+                                                 free, but flits of one input VC leave in order. An
                                                  input that keeps requesting an output is granted
                                                  within 8 of the cycles in which that output grants.
 Configuration response and traffic on output 0   The response is one more requester in that
                                                  round-robin and needs a free output VC and a
                                                  credit. It is never granted in the same cycle as a
                                                  flit from port 1, since both reach port 0 through
-                                                 one path. Order with traffic is free; the response
+                                                 one path. Order with traffic is free, and the response
                                                  never splits a packet.
 Table write and a head that reads that entry     With no earlier command in progress, a write on ``rx``
                                                  in cycle c is seen by heads on ``rx`` in cycle c+8
@@ -338,5 +336,5 @@ registers through the FIFO and output payload. A reset:
 ``rx_ready`` rises no later than 6 cycles after ``rst_n`` rises, which
 leaves the ready register and the link-up register of the partner's level
 one cycle each after the logic leaves reset. A router
-reset is a reset of all its links: its partners see ``tx_ready`` fall and
+reset is a reset of all its links. Its partners see ``tx_ready`` fall and
 flush and restore as described under the link protocol.

@@ -804,7 +804,7 @@ top (run ``router_02``) keeps the tile clock pins within 3.3 ps. These are estim
 runs on the final layout of both levels.
 
 The stock clock estimate gives about 730 ps, which is why the trunk and
-H-tree are built by hand on M6 and M7. The stock settings price every clock
+H-tree are built explicitly by the clock tree stage on M6 and M7. The stock settings price every clock
 wire at the platform's default clock RC (51 ohm/um and 0.145 fF/um), more
 than four times the resistance of M6 and M7 (12 to 13 ohm/um). Repeated wire
 delay grows with the square root of the product of resistance and
@@ -1240,8 +1240,8 @@ the same                                            all four, no hop rule     lo
 
 In the ring, port 1 of each router feeds port 2 of the next, and each host
 sends packets of 1 to 8 flits to a router 1 to 4 hops on. Without the hop
-rule the ring locks within 4,507 to 79,868 cycles, in the pattern of the
-review. In one lock that ``router_model --ring`` printed (seed 2, request
+rule the ring locks within 4,507 to 79,868 cycles, in the pattern of case T1 of
+*Essexite-RTR design review*. In one lock that ``router_model --ring`` printed (seed 2, request
 vector and cap), a hop-4 head for the host is held by the cap behind owners
 of hop counts 1 and 2 whose output VCs have no credit. With the hop rule no
 seed locks, so the claim holds in this case.
@@ -1684,7 +1684,7 @@ top's own logic            12,600    12,576 after synthesis       ``router_17``
 The planned counts are corrected to the synthesis of the throughput
 revision; the first pass synthesized 13,836 cells in the tile and 11,442 in
 the top. The placed count leaves out fill, decaps and taps. ``make
-port_tile-synth`` and ``make router-synth`` print the counts (FLOW-040).
+port_tile-synth`` and ``make router-synth`` print the counts.
 
 RTL freeze
 ----------
@@ -1743,7 +1743,7 @@ What was run
      - chain-end registers, long-net buffering, the routing margin and the
        hold ECO of the revised top
 
-The runs named ``port_tile_*`` and ``router_*`` have records under
-``runs/``, and the README names the sign-off runs of the final layouts and
-their figures. Every other figure in this plan is a planning estimate or a
+The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
+in ``runs/``, and those that decided something have records there. The
+README names the sign-off runs of the final layouts and their figures. Every other figure in this plan is a planning estimate or a
 derivation from the requirements.

@@ -40,9 +40,9 @@ Other misses
 * slack: setup ``func/SS`` -76.9 ps, ``cfg_cmd_ready`` to
   ``u_input.occupancy_q[2][0]``, 147 of 17,794 endpoints. Every failing path
   starts at an allocator-loop input (``cfg_cmd_ready``, ``sa_gnt``,
-  ``va_gnt``) whose budget leaves 145 ps inside the tile. The input unit is
-  being restructured so that these inputs reach only a few gates before a
-  register. ``output_setup/func/SS`` -13 ps on ``scan_out[0]``, which had the
+  ``va_gnt``) whose budget leaves 145 ps inside the tile. The input unit was
+  then restructured so that these inputs reach only a few gates before a
+  register (run ``port_tile_04``). ``output_setup/func/SS`` -13 ps on ``scan_out[0]``, which had the
   820 ps budget of the top's registered inputs. Scan ports now have the
   link budget of 490 ps, since they run to the router's own ports.
 * gatesim: every run fails at cycle 0 with ``credit returned beyond DEPTH``
@@ -51,6 +51,6 @@ Other misses
 * record: ``runs/signoff.csv`` has no row yet.
 
 Figures of this run: 13,687 cells after synthesis, 18,340 placed, 51.7%
-utilisation, 3.53 mW on the link-rate workload, IR drop 0.25% of 1.0%,
+utilization, 3.53 mW on the link-rate workload, IR drop 0.25% of 1.0%,
 clock latency 181 ps and skew 16 ps, line coverage 99.3%, branch coverage
 98.8%, mutants 93% and 95%.

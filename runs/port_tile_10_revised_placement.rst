@@ -3,8 +3,7 @@ Tile, first placement of the throughput revision
 
 The revised tile (two crossbar columns, four VC-allocation slots with their
 ready rank, the output queue and the exact excess-credit count) was placed
-from the netlist that synthesis wrote at 06:07 from the RTL then in
-progress, with the revision's tile constraints, which add ``va_ready`` to
+from a netlist that synthesis wrote from the RTL then in progress, with the revision's tile constraints, which add ``va_ready`` to
 the registered outputs and take every bit of the wider loop inputs. The
 stages ran from floorplan through placement (floorplan, scan, pdn,
 global_place, stitch, place) with the new pin plan, and stopped there.

@@ -20,8 +20,8 @@ Fix
 
 The router constraints now hold ``scan_en`` at 0 in func mode and at 1 in
 shift mode by case analysis, each with its reason. A port under case analysis
-is not buffered by repair unless asked, so the chain stage now calls
-``repair_design -case_ports`` and ``scan_en`` keeps its tree. The scan flops
+is not buffered by repair unless asked, so the chain stage now asks repair
+to buffer such ports too, and ``scan_en`` keeps its tree. The scan flops
 keep their setup and hold checks at SI with ``scan_en`` at 0 (flat timing in
 func mode still reports paths that end at SI pins), so the flow still
 repairs hold along the chains.

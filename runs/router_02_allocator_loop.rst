@@ -9,8 +9,8 @@ tiles and the spine were the worst paths::
     Endpoint: u_tile3/u_input.va_source_q[0]$_SDFFE_PP0P_
              -40.50   slack (VIOLATED)
 
-``report_failing_paths`` on the extracted top (tile views) split the time of
-these paths as below. The repeaters of the long nets took two to three times
+The layout tool's report of the failing paths on the extracted top (tile
+views) split the time of these paths as below. The repeaters of the long nets took two to three times
 the delay per mm of the best wire, because they were sized and spaced for the
 average signal wire of the lower layers.
 
@@ -45,7 +45,7 @@ Fix
 * Long nets. The nets on the tiles' ``va_*``, ``sa_*``, ``xb_*``,
   ``credit_*`` and scan pins (about 830) are kept on M6 and M7 from global
   placement on, so that repair buffers them for those layers, and routing
-  ends with ``repair_routed_timing`` on extracted wires.
+  ends with a setup repair on the extracted wires.
 * Die width. The latest tile (100.44 x 66.96 um) gave a die of 428.76 um,
   which put the VSS strap of the bump column at x = 425 um outside the core,
   and the power grid stage stopped. The floorplan now widens the die until

@@ -34,10 +34,10 @@ the link inputs have more than 250 ps. The stage keeps the port buffer of an
 end with less than 45 ps of setup at SS.
 
 The margin of 5 ps comes from a comparison of both timers on the same
-layout. Sign-off read the 487 ends that this session put below 2 ps between
+layout. Sign-off read the 487 ends that the stage put below 2 ps between
 2.6 ps worse and 0.4 ps better, and 28 of its 450 misses lay above 2 ps
-here. The session picks the reference register of the port delays over both
-corners, and sign-off at FF alone.
+in the stage. The stage picks the reference register of the port delays over
+both corners, and sign-off at FF alone.
 
 A first version inserted a buffer on each net beside the port buffer. On the
 earlier routed top (timed with the new views), 809 such buffers routed clean,

@@ -44,11 +44,11 @@ synthesized netlist and with the RTL, crossings, bench, coverage, gate
 simulation, power, routing, LVS, clocks, electrical and the constraint
 checks.
 
-=====================  ===========  ==============
-Figure                 Value        Limit
-=====================  ===========  ==============
-setup slack, SS        +12.3 ps     0
-hold slack, FF         -6.1 ps      0
-IR drop VDD / VSS      1.54 / 1.54% 1.4%
-top cells (synthesis)  11,420       45,000 (1.5 x 30,000)
-=====================  ===========  ==============
+=====================  =============  ==============
+Figure                 Value          Limit
+=====================  =============  ==============
+setup slack, SS        +12.3 ps       0
+hold slack, FF         -6.1 ps        0
+IR drop VDD / VSS      1.54 / 1.54%   1.4%
+top cells (synthesis)  11,420         45,000 (1.5 x 30,000)
+=====================  =============  ==============

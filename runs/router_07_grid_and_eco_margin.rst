@@ -24,7 +24,7 @@ Sign-off still missed hold at FF::
     u_tile1/rx_data[36]; 142 of 12235 endpoints miss
 
 The ECO stage had picked only two ends below its 5 ps margin, and none on
-the link inputs. It reads both corners in one session and picks each
+the link inputs. It reads both corners together and picks each
 path's reference register over both, while sign-off reads FF alone, and on
 this layout sign-off read the link inputs up to 5.3 ps worse. The margin is
 now 12 ps. On the same routed database (``router_08``) the stage then found

@@ -12,13 +12,17 @@ Run ``router_14``
 -----------------
 
 With the first pass's scripts the routed top missed setup by 126 ps on its
-own extraction. The timer's breakdown of each failing end showed that the
-time went into buffers, not logic, on every long net::
+own extraction. The layout tool's breakdown of each failing end showed that
+the time went into buffers, not logic, on every long net (times in ps,
+lengths in um).
 
-    end                        logic  buffers  wire  best wire  length  ps/mm  best ps/mm
-    u_tile7/scan_in[1]           0.0    336.5  56.4      170.5   463.9  847.0       367.6
-    u_tile7/va_gnt[2]          266.8    440.3 103.1        0.7   432.2 1257.2       367.9
-    u_tile7/credit_two_in[1]     0.0    401.6  81.3      157.3   431.8 1118.3       364.8
+============================  =====  =======  =====  =========  ======  ======  ==========
+End                           Logic  Buffers  Wire   Best wire  Length  ps/mm   Best ps/mm
+============================  =====  =======  =====  =========  ======  ======  ==========
+``u_tile7/scan_in[1]``        0.0    336.5    56.4   170.5      463.9   847.0   367.6
+``u_tile7/va_gnt[2]``         266.8  440.3    103.1  0.7        432.2   1257.2  367.9
+``u_tile7/credit_two_in[1]``  0.0    401.6    81.3   157.3      431.8   1118.3  364.8
+============================  =====  =======  =====  =========  ======  ======  ==========
 
 Repair had built the nets from chains of BUFx2 to BUFx5 cells, some less
 than 1 um apart, at about 1.1 ps/um against the 0.37 ps/um that the best

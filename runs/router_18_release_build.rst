@@ -14,8 +14,9 @@ That run built the tile and the router and stopped in the router's hold ECO::
 Repair had put an LVT ``BUFx2`` on some ports, which the ECO did not swap
 for a hold buffer, so it inserted a buffer on those ends instead, and the
 legaliser moved it far from the pin. The ECO now swaps both flavours
-(commit ``89c51f9``, pulled into the clone), and the rebuilt ECO stage ended at +16.4 ps setup at SS and +3.9 ps hold at FF
-in its own timing. The remaining steps then ran by hand in the same folder:
+(commit ``89c51f9``, pulled into the clone), and the rebuilt ECO stage
+ended at +16.4 ps setup at SS and +3.9 ps hold at FF in its own timing.
+The remaining steps were then run one at a time in the same folder:
 ``signoff run`` with ``--record`` on the tile, the same on the router, and
 ``make router-checks``. ``make handoff`` was not run.
 

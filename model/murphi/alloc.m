@@ -1,7 +1,7 @@
 -- Allocation pipeline, cycle by cycle
 
--- QUEUE, OWN_CAP, the limits and the switches are set for each run by mk/murphi.mk
-
+-- Take QUEUE, OWN_CAP, the limits and the switches from the constants that
+-- mk/murphi.mk writes ahead of this file for each run
 const
   INPUTS: 2;
   OUTPUTS: 2;

@@ -1,10 +1,7 @@
 -- Link protocol with credits and ready levels
 
--- PACKETS, JUNK, SPURIOUS, RESETS and the switches are set for each run by mk/murphi.mk.
--- With SENDER_ENDS, a sender whose tx_ready falls ends the packet it was
--- sending, and the rest of that packet is never sent. The receiver's
--- router forwards through its own output queue to the next hop.
-
+-- Take PACKETS, JUNK, SPURIOUS, RESETS and the switches from the constants
+-- that mk/murphi.mk writes ahead of this file for each run
 const
   VCS: 2;
   DEPTH: 2;
@@ -429,6 +426,7 @@ begin
       end;
       for v: Vc do
         credit[v] := DEPTH;
+        -- end the packet being sent, whose rest is never sent
         if SENDER_ENDS & next_index[v] > 0 then
           next_seq[v] := next_seq[v] + 1;
           next_index[v] := 0;
