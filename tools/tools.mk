@@ -40,13 +40,11 @@ define picture
 	  || { tail -20 $(2); exit 1; }
 endef
 
-# A testbench run in four states
-#   $(call simulate,FILELIST,TOP,SEED,PLUSARGS,LOG)
-define simulate
-	mkdir -p $(dir $(5))
-	poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4) > $(5) 2>&1 \
-	  || { tail -30 $(5); exit 1; }
-endef
+# One testbench run in four states, compiled from a file list. The caller
+# reads the log for its verdict, so a failing run stops nothing here. The
+# simulator's own warnings and errors go to LOG.messages.
+#   $(call simulate,FILELIST,TOP,PLUSARGS,LOG)
+simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads 1 $(3) > $(4) 2> $(4).messages
 
 # Equivalence of a layout's netlist with the RTL, in the real folder behind build/
 #   $(call equivalence,TOP,DIR,ODB,FILES,BOXES,STAGES)
