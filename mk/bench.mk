@@ -1,9 +1,7 @@
 # Testbench targets
 
 BENCH_DIR      ?= build/bench
-BENCH_JOBS     ?= 2
 BENCH_PERIOD   ?= 1.0
-VERILATOR      ?= verilator
 FLOW_HOME      ?= /opt/orfs/flow
 
 # The clock gate wrapper instantiates a library cell, so the kit's model of it is read too.
@@ -23,33 +21,32 @@ BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=l
                   test=config test=starvation test=reset_transfer test=reset_minimum \
                   test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits
 
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(BENCH_JOBS)
+# File list of the testbench, rewritten when its sources change
+BENCH_LIST := $(BENCH_DIR)/router_tb.f
 
-BENCH_BIN := $(BENCH_DIR)/rtl/Vrouter_tb
-
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE)
-	@echo "building the testbench"
+$(BENCH_LIST): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE)
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module router_tb -Mdir $(BENCH_DIR)/rtl \
-	  $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+	@printf '%s\n' $(BENCH_CELLS) $^ > $@
 
-# Run each entry of $(2) with binary $(1) and fail if any run's last line is not BENCH PASS
+# Run each entry of $(2) on file list $(1) and fail if any run ends with an
+# error or its last line is not BENCH PASS
 define run_bench
 	@failed=0; \
 	for run in $(2); do \
 	  name=$$(echo $$run | tr ',=' '_-'); \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  start=$$(date +%s.%N); \
-	  $(1) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(call simulate,$(1),router_tb,$$args +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/$$name.log); \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	    printf '%-32s pass  %6.2f s\n' "$$run" $$seconds; \
 	  else \
 	    printf '%-32s FAIL  %6.2f s  (%s)\n' "$$run" $$seconds $(BENCH_DIR)/$$name.log; \
 	    grep -m 5 '^ERROR' $(BENCH_DIR)/$$name.log; \
+	    grep -v -i 'warning' $(BENCH_DIR)/$$name.log.messages | head -n 5; \
 	    failed=1; \
 	  fi; \
 	done; \
@@ -59,33 +56,33 @@ endef
 .PHONY: bench bench-one bench-source bench-fault
 
 # run every run, or one with TEST= and SEED=
-bench: $(BENCH_BIN)
-	$(call run_bench,$(BENCH_BIN),$(BENCH_RUNS))
+bench: $(BENCH_LIST)
+	$(call run_bench,$(BENCH_LIST),$(BENCH_RUNS))
 
 TEST ?= workload
 SEED ?= 1
 
-bench-one: $(BENCH_BIN)
-	$(call run_bench,$(BENCH_BIN),test=$(TEST)$(if $(filter-out 1,$(SEED)),$(comma)seed=$(SEED)))
+bench-one: $(BENCH_LIST)
+	$(call run_bench,$(BENCH_LIST),test=$(TEST)$(if $(filter-out 1,$(SEED)),$(comma)seed=$(SEED)))
 
 comma := ,
 
 # source check
-SOURCE_BIN := $(BENCH_DIR)/source/Vsource_check_tb
+SOURCE_LIST := $(BENCH_DIR)/source_check_tb.f
 
-$(SOURCE_BIN): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
+$(SOURCE_LIST): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module source_check_tb -Mdir $(BENCH_DIR)/source \
-	  rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv > $(BENCH_DIR)/source_build.log 2>&1 \
-	  || { tail -n 40 $(BENCH_DIR)/source_build.log; exit 1; }
+	@printf '%s\n' $^ > $@
 
 # Check 20 seeds, then show that a source one flit short per frame is caught.
-bench-source: $(SOURCE_BIN)
+bench-source: $(SOURCE_LIST)
 	@echo "checking the workload source over 20 seeds"
-	@$(SOURCE_BIN) +seeds=20 | grep -v '^- ' | tee $(BENCH_DIR)/source_check.log
+	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=20,$(BENCH_DIR)/source_run.log); \
+	  grep -v '^- ' $(BENCH_DIR)/source_run.log | tee $(BENCH_DIR)/source_check.log
 	@test "$$(tail -n 1 $(BENCH_DIR)/source_check.log)" = "BENCH PASS"
 	@echo "checking that a short source fails"
-	@$(SOURCE_BIN) +seeds=1 +frame_flits=780 | grep -v '^- ' | tee $(BENCH_DIR)/source_short.log
+	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=1 +frame_flits=780,$(BENCH_DIR)/source_short_run.log); \
+	  grep -v '^- ' $(BENCH_DIR)/source_short_run.log | tee $(BENCH_DIR)/source_short.log
 	@test "$$(tail -n 1 $(BENCH_DIR)/source_short.log)" = "BENCH FAIL"
 
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
@@ -105,11 +102,10 @@ bench-fault:
 	  echo "fault $$name, run $$run"; \
 	  rm -rf $$work && mkdir -p $$work/rtl && cp $(FAULT_RTL)/*.sv $$work/rtl/ || exit 1; \
 	  (cd $$work && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
-	  $(VERILATOR) $(VERILATOR_FLAGS) --top-module router_tb -Mdir $$work/obj \
-	    $(BENCH_CELLS) $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) \
-	    > $$work/build.log 2>&1 || { tail -n 20 $$work/build.log; exit 1; }; \
-	  $$work/obj/Vrouter_tb $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD) \
-	    > $$work/run.log 2>&1; \
+	  printf '%s\n' $(BENCH_CELLS) $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) \
+	    $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $$work/router_tb.f; \
+	  $(call simulate,$$work/router_tb.f,router_tb,$$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD),$$work/run.log); \
+	  if [ ! -s $$work/run.log ]; then cat $$work/run.log.messages; echo "fault $$name: the testbench did not run"; exit 1; fi; \
 	  grep -m 3 '^ERROR' $$work/run.log || true; \
 	  if grep -v '^- ' $$work/run.log | tail -n 1 | grep -qx 'BENCH FAIL'; then \
 	    echo "fault $$name caught"; \
