@@ -58,6 +58,6 @@ Release 1.0 is not made. `make signoff` from a clean checkout stopped once at th
 
 The tools that run synthesis, place and route, simulation and equivalence, with their versions and the step each runs, are described in `tools/README.rst`. Open tools draw the pictures and merge the GDS.
 
-CI calls `bash .ci/run`: the function checks of both levels (bench, coverage and mutants at the router), the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
+CI calls `bash .ci/run`: the function checks of both levels (bench, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
 
 Other targets: `make bench`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make router-checks`, `make handoff`, `make pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
