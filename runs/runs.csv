@@ -26,6 +26,7 @@ router_13,2026-12-25,router,finish (flat check),20.1,0,5.8,0,0,57724,tile chains
 router_14,2026-12-25,router,route,-126.4,,29.9,0,0,,first route of the throughput revision; long tile-to-tile nets buffered at about 1.1 ps/um
 router_15,2026-12-25,router,route,-37.8,,32.8,0,0,,occupancy count selected by the late grants; tile chain starts registered; layout tool prices speed over area
 router_16,2026-12-25,router,eco+finish (signoff slack),71.3,0,6.7,0,0,,buffers of every net planned anew at most 80 um apart; sign-off slack 36 of 36
+port_tile_10,2026-12-25,port_tile,place,25.2,0,10.6,,,,first placement of the throughput revision from RTL in progress: 18,025 cells after synthesis; ideal clock; 48.32% after placement, 111.78 x 74.52 um; stopped after placement
 port_tile_11,2026-12-25,port_tile,signoff slack+electrical,1.3,0,2.8,0,0,,closure of the revised tile: late grants through one gate, loop paths balanced by their own steps, flow at SS TT FF; 52.8%, 118.26 x 78.84 um
 router_17,2026-12-25,router,eco (signoff slack),-4.7,,3.7,0,0,,closed tile's views: credit levels between east and west tiles -4.7 ps at sign-off; hold ECO buffer on three tight link inputs missed setup by 27.8 ps
 port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF PASS (26 passed)
