@@ -66,7 +66,7 @@ router-synth: $(ROUTER_SYNTH)/synth.v
 LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
 # Levels whose routed database gets an ECO stage ahead of finish
 ECO_LEVELS := router
-COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl tools/layout_hooks.tcl
+COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
 # Settings of a level: its Tcl files other than the stage scripts
 level_settings = $(filter-out $(foreach stage,$(LAYOUT_STAGES) views,flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))

@@ -36,7 +36,17 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# Settings of the layout tool itself, from the file that the make include names
+# Plain stand-ins for what the layout tool may do better, replaced by the
+# tool's own settings file that the make include names
+proc clock_tree_bounded {skew args} {
+  clock_tree_synthesis {*}$args
+}
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+}
+if {[info exists ::env(LAYOUT_PROCS)] && $::env(LAYOUT_PROCS) ne ""} {
+  source $::env(LAYOUT_PROCS)
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -8,8 +8,7 @@ source $::env(FLOW_DIR)/port_tile/loop.tcl
 # builder does not spend it on timing, since the top balances the tile clock
 # pins to 30 ps and counts on flat registers within the specification's skew.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 20
+clock_tree_bounded 20 -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Read the constraints again behind the tree, once its wires are estimated
 estimate_parasitics -placement

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/port_tile/loop.tcl
 
 # Pad the loop inputs on the extracted wires, against the reference register
 # that the extracted clock tree gives, and route the change
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 read_tree_constraints
 global_route -start_incremental
 set padded 0
@@ -36,7 +36,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Time the extracted layout
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -12,7 +12,7 @@ file mkdir $view
 read_tree_constraints
 
 # Timing model at this corner
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_timing_model -library_name port_tile_$corner $view/port_tile_$corner.lib
 
 # Abstract and netlist, once, in the slow session

@@ -20,6 +20,15 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 set_dont_use $dont_use_cells
+
+# Plain stand-in for the layout tool's own extraction, replaced by the file
+# of its commands that the make include names
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+}
+if {[info exists ::env(LAYOUT_PROCS)] && $::env(LAYOUT_PROCS) ne ""} {
+  source $::env(LAYOUT_PROCS)
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -70,7 +79,7 @@ proc driver_of {pin} {
 
 # Time the extracted layout as routed
 set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_corners before
@@ -210,7 +219,7 @@ set drc_report $::env(STAGE_OUTPUT).drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
 
 # Time the extracted result
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -16,7 +16,7 @@ check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
 # Time the extracted layout, with the tiles by their views
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

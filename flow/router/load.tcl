@@ -37,6 +37,15 @@ proc keep_on_layers {nets layers} {
 proc repair_on_extraction {rules {margin 0}} {
   puts "repair: no repair on the extracted wires"
 }
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules
+}
+proc repair_design_case_ports {} {
+  repair_design
+}
+if {[info exists ::env(LAYOUT_PROCS)] && $::env(LAYOUT_PROCS) ne ""} {
+  source $::env(LAYOUT_PROCS)
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -239,7 +239,7 @@ puts "stitch: [llength [$strip getInsts]] registers at tile chain ends and start
 # held at 0 in func mode, and repair leaves a port under case analysis
 # unbuffered unless told.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_case_ports
 puts "stitch: scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins after buffering"
 
 save_stage

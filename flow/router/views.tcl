@@ -12,7 +12,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Timing model at this corner, with the tiles by their own models
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_timing_model -library_name router_$corner $view/router_$corner.lib
 
 # Abstract and netlist, once, in the slow session
