@@ -1695,6 +1695,12 @@ the router's die 501.12 x 233.28 um (116,901 um2). A later change to the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
+One change followed the freeze. The register at the start of each tile
+chain, which layout had added beside the ``scan_in`` ports, is now written
+in the router's RTL (``scan_start``), since sign-off's equivalence and RTL
+checks compare the tiles' ``scan_in`` pins in functional mode and found the
+layout's registers there. Both checks pass with it (run ``router_19``).
+
 What was run
 ------------
 

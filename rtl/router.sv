@@ -106,13 +106,27 @@ module router
     top_rst_n <= tile_rst_n;
   end
 
-  // The top's own chains are stitched during synthesis.
+  // The top's own chains are stitched in layout.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]                           top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign top_scan_in = scan_in[35:32];
   assign scan_out[35:32] = '0;
+
+  // Start each tile chain on a register beside its scan_in port. The route
+  // to the farthest tile's first chain flop is about 430 um, which the input
+  // delay of scan_in leaves no room for. The tiles take the inverse so that
+  // the register maps onto a scan flop, whose only output is QN, with no
+  // inverter beside it.
+  logic [4*PORTS-1:0]                   scan_start;
+  logic [4*PORTS-1:0]                   tile_scan_in;
+
+  always_ff @(posedge clk) begin
+    scan_start <= scan_in[4*PORTS-1:0];
+  end
+
+  assign tile_scan_in = ~scan_start;
 
   // port tiles
   // port 0, host
@@ -178,7 +192,7 @@ module router
     .event_excess    (event_excess[0]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[0*4 +: 4]),
+    .scan_in         (tile_scan_in[0*4 +: 4]),
     .scan_out        (scan_out[0*4 +: 4])
   );
 
@@ -245,7 +259,7 @@ module router
     .event_excess    (event_excess[1]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[1*4 +: 4]),
+    .scan_in         (tile_scan_in[1*4 +: 4]),
     .scan_out        (scan_out[1*4 +: 4])
   );
 
@@ -312,7 +326,7 @@ module router
     .event_excess    (event_excess[2]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*4 +: 4]),
+    .scan_in         (tile_scan_in[2*4 +: 4]),
     .scan_out        (scan_out[2*4 +: 4])
   );
 
@@ -379,7 +393,7 @@ module router
     .event_excess    (event_excess[3]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3*4 +: 4]),
+    .scan_in         (tile_scan_in[3*4 +: 4]),
     .scan_out        (scan_out[3*4 +: 4])
   );
 
@@ -446,7 +460,7 @@ module router
     .event_excess    (event_excess[4]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[4*4 +: 4]),
+    .scan_in         (tile_scan_in[4*4 +: 4]),
     .scan_out        (scan_out[4*4 +: 4])
   );
 
@@ -513,7 +527,7 @@ module router
     .event_excess    (event_excess[5]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[5*4 +: 4]),
+    .scan_in         (tile_scan_in[5*4 +: 4]),
     .scan_out        (scan_out[5*4 +: 4])
   );
 
@@ -580,7 +594,7 @@ module router
     .event_excess    (event_excess[6]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[6*4 +: 4]),
+    .scan_in         (tile_scan_in[6*4 +: 4]),
     .scan_out        (scan_out[6*4 +: 4])
   );
 
@@ -647,7 +661,7 @@ module router
     .event_excess    (event_excess[7]),
 
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7*4 +: 4]),
+    .scan_in         (tile_scan_in[7*4 +: 4]),
     .scan_out        (scan_out[7*4 +: 4])
   );
 

@@ -16,7 +16,7 @@ proc input_of {buffer} {
 }
 
 # Find the sinks: eight tile clock pins, the top's clock gates, the tile
-# chains' end and start registers on the west edge and the top's other clock pins
+# chains' end registers on the west edge and the top's other clock pins
 set tile_pins [lmap inst [tiles] {get_pins [$inst getName]/clk}]
 set tile_names [lmap pin $tile_pins {get_full_name $pin}]
 set gate_pins {}
@@ -29,7 +29,7 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
   if {[string match ICG* [get_property $cell ref_name]]} {
     lappend gate_pins $pin
-  } elseif {[regexp {^scan_(end|start)_} [get_full_name $cell]]} {
+  } elseif {[regexp {^scan_end_} [get_full_name $cell]]} {
     lappend end_pins $pin
   } else {
     lappend flop_pins $pin
@@ -53,9 +53,11 @@ set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 
 # Tap the top's registers at the centre, the gated ones apart, since the tree
 # builder does not balance a gated branch against a free one. The tile chains'
-# end and start registers in the west strip get a tap of their own too. Hung on the
-# other registers' tap, they stretched that tree by some 300 um of wire, and
-# the link inputs lost 15 ps of hold at FF.
+# end registers in the west strip get a tap of their own too. Hung on the
+# other registers' tap, they and the start registers stretched that tree by
+# some 300 um of wire, and the link inputs lost 15 ps of hold at FF. The start
+# registers stay on that tap: with them on the end registers' tap, the setup
+# repair at global routing was taken back and routing missed by 72 ps.
 set taps {}
 foreach name {flops gates ends} pins [list $flop_pins $gate_pins $end_pins] {
   if {[llength $pins]} {

@@ -8,13 +8,23 @@ set db [ord::get_db]
 set chains 4
 set first_chain 32
 
-# Find the top's scan flops with their places
+# Find the top's scan flops with their places, keeping the tile chains'
+# start registers apart
 set flops {}
+set start_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[regexp {^scan_start\\?\[(\d+)\\?\]} [$inst getName] -> port]} {
+    dict set start_flops $port $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $x $y]
+}
+if {[dict size $start_flops] != 32} {
+  error "stitch: [dict size $start_flops] tile chain start registers, not 32"
 }
 set count [llength $flops]
 if {$count < $chains} {
@@ -176,21 +186,22 @@ foreach inst [tiles] {
 }
 puts "stitch: [llength [$strip getInsts]] tile chains end on a register in the west strip"
 
-# Register the start of each tile chain beside its scan_in port too. The
-# wider tile put the north-east tile's first chain flop some 430 um from the
-# west edge, 56 ps short of the 450 ps input delay in func mode.
+# Move the RTL's chain-start registers into the strip beside the scan_in
+# ports, and take out the buffers between each register and its tile pin.
+# Each register takes its scan input from the same net as its data input, so
+# that in shift mode it passes scan_in on to the tile chain.
 foreach inst [tiles] {
   regexp {u_tile(\d)} [$inst getName] -> tile
   for {set chain 0} {$chain < 4} {incr chain} {
     set port [expr {4 * $tile + $chain}]
+    set flop [dict get $start_flops $port]
     set term [$block findBTerm "scan_in\[$port\]"]
     set pin [$inst findITerm "scan_in\[$chain\]"]
-    set in_net [$term getNet]
-    set pin_net [$pin getNet]
+    set flop_net [[$flop findITerm QN] getNet]
 
-    # Remove the buffers that synthesis put between the port and the tile pin
-    set net $pin_net
-    while {$net ne "NULL" && $net ne $in_net} {
+    # Remove the buffers that synthesis put between the register and the tile pin
+    set net [$pin getNet]
+    while {$net ne "NULL" && $net ne $flop_net} {
       set drivers {}
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -199,34 +210,26 @@ foreach inst [tiles] {
       }
       set source [lindex $drivers 0]
       if {[llength $drivers] != 1 || ![string match BUF* [[$source getMaster] getName]]} {
-        error "stitch: [$inst getName]/scan_in\[$chain\] is not buffered from scan_in\[$port\] alone"
+        error "stitch: [$inst getName]/scan_in\[$chain\] is not buffered from [$flop getName] alone"
       }
       set next [[$source findITerm A] getNet]
-      set loads [expr {[llength [$next getITerms]] + [llength [$next getBTerms]]}]
-      if {$loads != 2} {
+      if {[llength [$next getITerms]] != 2 || [llength [$next getBTerms]] != 0} {
         error "stitch: the net before [$source getName] on scan_in\[$port\] has other loads"
       }
       odb::dbInst_destroy $source
-      if {$net ne $pin_net} {
-        odb::dbNet_destroy $net
-      }
+      $pin disconnect
+      odb::dbNet_destroy $net
+      $pin connect $next
       set net $next
     }
     if {$net eq "NULL"} {
-      error "stitch: scan_in\[$port\] does not reach [$inst getName]/scan_in\[$chain\]"
+      error "stitch: [$flop getName] does not reach [$inst getName]/scan_in\[$chain\]"
     }
-    if {$pin_net eq $in_net} {
-      $pin disconnect
-      set pin_net [odb::dbNet_create $block "scan_start_${port}_out"]
-      $pin connect $pin_net
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      error "stitch: [$flop getName] drives more than [$inst getName]/scan_in\[$chain\]"
     }
 
-    set flop [odb::dbInst_create $block $end_master "scan_start_$port"]
-    [$flop findITerm D] connect $in_net
-    [$flop findITerm SI] connect $in_net
-    [$flop findITerm SE] connect $enable
-    [$flop findITerm CLK] connect $clock
-    [$flop findITerm QN] connect $pin_net
+    [$flop findITerm SI] connect [[$flop findITerm D] getNet]
     lassign [$term getFirstPinLocation] found x y
     $flop setLocation [expr {[$core xMin] + round(1.0 * $dbu)}] $y
     $flop setPlacementStatus PLACED
