@@ -51,7 +51,8 @@
       "+test=config",
       "+test=starvation",
       "+test=reset_transfer",
-      "+test=reset_minimum"
+      "+test=reset_minimum",
+      "+test=excess_credits"
     ],
     "instance": "dut.u_tile1"
   },
