@@ -36,6 +36,45 @@ foreach tile $tiles {
 set tile_arrivals [lsort -real $tile_arrivals]
 set spread [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]
 
+# report arrivals at the link port registers
+proc port_register_arrivals {label registers} {
+    if {[llength $registers] == 0} { fail "no $label registers found" }
+    set sum 0.0
+    set low 1e9
+    set high 0.0
+    foreach register $registers {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin] != 1} { fail "no CLK pin on [get_full_name $register]" }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { fail "no clock arrival at [get_full_name $clock_pin]" }
+        set sum [expr {$sum + $arrival}]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    puts [format "clock: %s registers %d, mean %.1f ps, %.1f to %.1f ps" $label [llength $registers] $mean $low $high]
+    puts [format "FIGURE %s_register_clock_mean_%s_ps %.1f" [string map {" " _} $label] $::corner $mean]
+}
+set link_inputs [get_ports -quiet {rx_valid* rx_head* rx_tail* rx_vc* rx_data* tx_credit*}]
+set link_outputs [get_ports -quiet {tx_valid* tx_head* tx_tail* tx_vc* tx_data* rx_credit*}]
+if {[llength $link_inputs] == 0 || [llength $link_outputs] == 0} { fail "no link ports found" }
+set capture {}
+foreach pin [get_fanout -flat -endpoints_only -from $link_inputs] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend capture $cell
+}
+set launch {}
+foreach pin [get_fanin -flat -startpoints_only -to $link_outputs] {
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend launch $cell
+}
+port_register_arrivals "link input" [lsort -unique $capture]
+port_register_arrivals "link output" [lsort -unique $launch]
+
 # judge against the limits
 puts [format "FIGURE flat_clock_insertion_%s_ps %.1f" $corner $latest]
 puts [format "FIGURE flat_clock_skew_%s_ps %.1f" $corner $skew]
