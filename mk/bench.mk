@@ -74,7 +74,9 @@ $(SOURCE_LIST): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $^ > $@
 
-# Check 20 seeds, then show that a source one flit short per frame is caught.
+# Check 20 seeds, then show that each of these sources is caught: one flit
+# short per frame, sending outside the link's slots, using a credit a cycle
+# early, and giving fabric packets hop count 0.
 bench-source: $(SOURCE_LIST)
 	@echo "checking the workload source over 20 seeds"
 	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=20,$(BENCH_DIR)/source_run.log); \
@@ -84,6 +86,24 @@ bench-source: $(SOURCE_LIST)
 	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=1 +frame_flits=780,$(BENCH_DIR)/source_short_run.log); \
 	  grep -v '^- ' $(BENCH_DIR)/source_short_run.log | tee $(BENCH_DIR)/source_short.log
 	@test "$$(tail -n 1 $(BENCH_DIR)/source_short.log)" = "BENCH FAIL"
+	@echo "checking that a source outside the slots fails"
+	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=1 +unpaced,$(BENCH_DIR)/source_unpaced_run.log); \
+	  grep -v '^- ' $(BENCH_DIR)/source_unpaced_run.log > $(BENCH_DIR)/source_unpaced.log; \
+	  grep -m 3 '^ERROR' $(BENCH_DIR)/source_unpaced.log; grep -v '^ERROR' $(BENCH_DIR)/source_unpaced.log
+	@test "$$(tail -n 1 $(BENCH_DIR)/source_unpaced.log)" = "BENCH FAIL"
+	@grep -q '^ERROR.*sent outside its slots' $(BENCH_DIR)/source_unpaced.log
+	@echo "checking that a source with an early credit fails"
+	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=1 +credit_to_flit=3,$(BENCH_DIR)/source_early_run.log); \
+	  grep -v '^- ' $(BENCH_DIR)/source_early_run.log > $(BENCH_DIR)/source_early.log; \
+	  grep -m 3 '^ERROR' $(BENCH_DIR)/source_early.log; grep -v '^ERROR' $(BENCH_DIR)/source_early.log
+	@test "$$(tail -n 1 $(BENCH_DIR)/source_early.log)" = "BENCH FAIL"
+	@grep -q '^ERROR.*on a credit of the last' $(BENCH_DIR)/source_early.log
+	@echo "checking that a source with fabric hop count 0 fails"
+	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=1 +fabric_hops_from=0,$(BENCH_DIR)/source_hop_run.log); \
+	  grep -v '^- ' $(BENCH_DIR)/source_hop_run.log > $(BENCH_DIR)/source_hop.log; \
+	  grep -m 3 '^ERROR' $(BENCH_DIR)/source_hop.log; grep -v '^ERROR' $(BENCH_DIR)/source_hop.log
+	@test "$$(tail -n 1 $(BENCH_DIR)/source_hop.log)" = "BENCH FAIL"
+	@grep -q '^ERROR.*sent a head with hops 0' $(BENCH_DIR)/source_hop.log
 
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.

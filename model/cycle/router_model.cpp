@@ -407,10 +407,10 @@ class Router {
       output_free[p] = 0;
     }
     if (set.bench_stream) {
-      if (set.mix != MIX_TABLE || set.source != SOURCE_PLAN || set.fabric_min_hops != 0) {
+      if (set.mix != MIX_TABLE || set.source != SOURCE_PLAN) {
         fail("the testbench's stream needs its table and its source", 0);
       }
-      table.build(bench_random, BENCH_CONFIGURE_DRAWS, 0);
+      table.build(bench_random, BENCH_CONFIGURE_DRAWS, set.fabric_min_hops);
     } else if (set.mix == MIX_TABLE) {
       table.build(random, 0, set.fabric_min_hops);
     } else {
@@ -2183,7 +2183,6 @@ int main(int argc, char** argv) {
       one.bench_stream = false;
     } else if (arg == "--fabric-hops-from" && more) {
       one.fabric_min_hops = std::atoi(argv[++i]);
-      one.bench_stream = false;
     } else if (arg == "--mix" && more) {
       one.mix = std::string(argv[++i]) == "uniform" ? MIX_UNIFORM : MIX_TABLE;
       if (one.mix == MIX_UNIFORM) {
