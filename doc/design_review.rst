@@ -33,11 +33,15 @@ their make target and layout runs by their stage.
        output VC.
      - blocker
      - The bench's upstream keeps one queue per VC, as a router's output
-       does. A cycle model compares three allocation designs that fit the
-       one-cycle loop at ``DEPTH`` 4 to 6, and the best goes into the RTL.
-       A miss stays pending with its figure and cause.
+       does, sends only in its link's 781 slots of a frame and uses a
+       credit 4 cycles after its pulse. A cycle model compares three
+       allocation designs that fit the one-cycle loop at ``DEPTH`` 4 to 6,
+       and the best goes into the RTL. A miss stays pending with its figure
+       and cause.
      - ``make model-cycle``, then ``+test=workload``
-     - model and bench run, both miss (647,079 and 617,918 ppm)
+     - model and bench run, both miss (647,079 and 617,918 ppm in the
+       first pass, and the revised RTL 741,856 with the bench paced to the
+       slots)
    * - R2
      - Packet A on input 2, VC 1 waits for a busy output 3, and packet B
        behind it is routed to port 5. A single route register per VC then
@@ -74,9 +78,12 @@ their make target and layout runs by their stage.
      - Exactly 781 flits are offered to each input in every 1000-cycle
        frame, measured over whole frames and printed with the offered count
        and the backlog.
-     - ``make bench-source`` (the bench's source into an ideal sink over
-       20 seeds, each printing 781,000)
-     - passed, 781,000 on every seed
+     - ``make bench-source`` (the bench's source over 20 seeds into a sink
+       that returns each credit at once, each printing 781,000 with no slot
+       lost, and into a slow sink, with every flit's slot, credit, VC and
+       hop count checked. Sources one flit short, outside the slots, a
+       credit early or with fabric hop count 0 must fail.)
+     - passed, 781,000 on every seed, and every faulty source failed
    * - R6
      - An output register gated by its grant repeats ``tx_valid``. Table
        rows gated by their write enable keep power-up or scan values, so an

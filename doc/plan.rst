@@ -999,49 +999,69 @@ a flit and a credit, round-robin over the VCs. A credit pulse on
 upstream router's output would. Packets are 1 to 8 flits long, their output
 is uniform over the seven other ports and their VC uniform over the four
 (chosen per flow on the host port). Host packets carry ``hops`` 0. A fabric
-input's ``hops`` is drawn from 1 to 3 for a fabric output and from 1 to 4
-for the host output. The link has no spare slots, so a slot in which no
-queued VC has a credit is lost, and an input that keeps up loses fewer than
-one slot in 1000 cycles.
+input's ``hops`` is drawn from the counts at which its flow's route is
+legal, 1 to 3 for a fabric output and 1 to 4 for the host output. The link
+has no spare slots, so a slot in which no queued VC has a credit is lost,
+and an input that keeps up loses fewer than one slot in 1000 cycles. Cycle
+p of a frame (0 to 999) is a slot when 781(p + 1)/1000 and 781p/1000,
+rounded down, differ, so slots are at most 2 cycles apart.
+
+The delay of 4 cycles from credit to flit is the upstream router's part of
+the credit loop (section *Credit loop* above, and *Essexite-RTR interface*,
+section Link protocol). The loop is 8 cycles on a link of zero length, and
+the receiver takes 4 of them, from a flit on ``rx`` to its pulse on
+``rx_credit``. The other 4 are the sender's. A pulse on ``tx_credit`` in
+cycle c raises the counter, which the pick sees in cycle c + 1, the grant
+takes the credit in c + 2, the flit is in the spine register in c + 3 and
+on ``tx`` in c + 4. The workload's links have zero length. ``+test=latency``
+measures the same 4 cycles at the router's own outputs, since the flit that
+follows a VC's first ``DEPTH`` flits leaves 8 cycles after the flit whose
+credit it takes.
 
 Cycle model
 ~~~~~~~~~~~
 
-The cycle model (``make model-cycle``) now follows the testbench's link-rate
-run flit for flit. On the plain pick at ``DEPTH`` 6 it prints the testbench's
-figure on every seed that was run, and it carries the four parts of the
-throughput revision, each switched on its own, as the tile and top interface
-of the revision defines them. Every figure below is a mean of seeds 1 to 3
-over 400 frames of 1000 cycles after 2 frames of warm-up, from
-``make model-cycle``, unless its table says otherwise. The first designs
-(plain, steered and speculative picks) are in the same file. The full tables, with
-``DEPTH`` 3 to 6 for the first designs and every ``DEPTH`` and Q for the
-revision, are in the results file that the target writes.
+The cycle model (``make model-cycle``) follows the testbench's link-rate
+run as the testbench sent it before it was paced to the link's slots. On
+the plain pick at ``DEPTH`` 6 it printed the testbench's figure on every
+seed that was run. It carries the four parts of the throughput revision,
+each switched on its own, as the tile and top interface of the revision
+defines them. With ``--slot-rule --fabric-hops-from 1 --upstream-delay 4``
+it sends the workload of section *Throughput* on the testbench's draws.
+Every figure below is a mean of seeds 1 to 3 over 400 frames of 1000
+cycles after 2 frames of warm-up, from ``make model-cycle``, unless its
+table says otherwise. The first designs (plain, steered and speculative
+picks) are in the same file. The full tables, with ``DEPTH`` 3 to 6 for the
+first designs and every ``DEPTH`` and Q for the revision, are in the
+results file that the target writes.
 
 Model and testbench
 ~~~~~~~~~~~~~~~~~~~
 
 The first model gave 635,493 ppm for the plain pick at ``DEPTH`` 6 where
 the testbench gave 617,918 (``+test=workload``, seed 1, 20 frames). Most of
-the difference lies in the workload, and the rest in three faults of the
-model. Its seeds shared one random stream (seed s started s draws along
-it). Its upstream saw a credit 4 cycles after the grant, where the RTL's
-``rx_credit`` register makes it 1. And it let a head ask for VA a cycle
-early in two cases that the RTL handles as follows:
+the difference lies in the workload, and the rest in two faults of the
+model and in the testbench's credit timing. The model's seeds shared one
+random stream (seed s started s draws along it). Its upstream used a credit
+4 cycles after the pulse on ``rx_credit``, as the workload specifies, where
+the testbench's source of that time used it in the next cycle. The model
+was matched to that source, and the testbench now uses the workload's
+delay. And the model let a head ask for VA a cycle early in two cases that
+the RTL handles as follows:
 
 * A head behind a tail that is granted in cycle c asks at the end of c+1,
   because the input VC's ownership falls one cycle after the tail's grant.
 * A head whose route is written in this cycle asks only when no other head
   of the tile waits.
 
-The rest is the testbench's workload, which the model now draws exactly as
-the testbench does. The testbench fills a random route table and finds 4
-flows for each pair of input and output. A fabric packet's hop count is
-drawn from the counts that make its flow's route legal, starting at 0. So
-fabric traffic also leaves on output VC 0, which already carries all host
+The rest is the testbench's workload of that time, which the model draws
+exactly as the testbench did. The testbench fills a random route table and
+finds 4 flows for each pair of input and output. A fabric packet's hop count
+was drawn from the counts that make its flow's route legal, starting at 0.
+So fabric traffic also left on output VC 0, which already carries all host
 traffic. The first model drew hop counts 1 to 3 and left
-VC 0 to the host. The testbench also queues each packet whole at the planned
-time of its head and sends a queued flit in any cycle, where the first model
+VC 0 to the host. The testbench also queued each packet whole at the planned
+time of its head and sent a queued flit in any cycle, where the first model
 sent only in the link's 781 slots of a frame.
 
 The table shows each change applied alone to the first model and then on
@@ -1081,22 +1101,65 @@ The testbench truncates where the model rounds. Seeds 4 to 13 at 400 frames
 agree in the same way. Seeds differ by up to 11,000 ppm because each seed
 draws its own table, so a single seed's figure says little about a design.
 
-Four features of the testbench's runs move the figures. The testbench was
-not changed.
+Four features of the testbench's runs moved the figures. The testbench now
+follows the workload in the first two.
 
-* The source sends a queued flit in any cycle, up to one a cycle, while the
-  link carries at most 781 flits in 1000 cycles. It therefore makes up slots
+* The source sent a queued flit in any cycle, up to one a cycle, while the
+  link carries at most 781 flits in 1000 cycles. It therefore made up slots
   that the workload of the architecture loses for good. Under that slot rule
   the recommended design below accepts 743,004 ppm instead of 763,984 (10
-  seeds), and the plain pick loses 463 ppm.
-* Fabric inputs carry packets of hop count 0, which a packet on a fabric
+  seeds), and the plain pick loses 463 ppm. The link-rate source now sends
+  only in the link's slots, counted from the start of the first frame, also
+  while the backlog drains, and a credit pulse can carry a flit 4 cycles
+  later, where it could before carry one in the next cycle.
+* Fabric inputs carried packets of hop count 0, which a packet on a fabric
   link of the pod never has. Starting the count at 1 raises the recommended
-  design by 3,900 ppm (10 seeds, model's own draws).
-* The saturated run keeps only 24 flits queued at each input, so it reads
-  below the link-rate run, whose queues grow without bound and keep all four
-  VCs loaded. It doesn't show margin above the link rate.
+  design by 3,900 ppm (10 seeds, model's own draws). A fabric input's hop
+  count is now drawn from the legal counts of its flow's route from 1 up,
+  which are 1 to 3 for a fabric output and 1 to 4 for the host output. The
+  saturated run and the reset runs draw from the same flows. The directed
+  runs, such as ``+test=routing`` and ``+test=latency``, still choose their
+  own hop counts, 0 among them.
+* The saturated run keeps only 24 flits queued at each input and is not
+  paced to the slots. It reads above the link-rate run on 9 of seeds 1 to
+  10, but with so short a queue it doesn't show the router's margin above
+  the link rate.
 * With ``+frames=400`` the drain after the window needs more than its
   20,000 cycles, so the run prints its figure and then fails.
+
+With the slot rule, the credit timing and hop counts from 1, the testbench
+gives 741,856 ppm on seed 1 where it gave 751,300 (``make bench``,
+``+test=workload``, seed 1). The table gives the testbench before and after
+the change on the committed RTL, 20 frames after 2 (``make bench-one
+TEST=workload SEED=n``, and ``TEST=saturation`` for the saturated run), and
+the cycle model of the built design on the same draws (``router_model --run
+--speedup 2 --pair any --queue 16 --vector --frames 20 --seed n``, with
+``--slot-rule --fabric-hops-from 1 --upstream-delay 4`` for the new
+workload).
+
+=========  ==========================  ==========================  ==================
+Seeds      Workload before, ppm        Workload now, ppm           Saturation, ppm
+           testbench / model           testbench / model           before / now
+=========  ==========================  ==========================  ==================
+1          751,300 / 754,219           741,856 / 738,231           733,275 / 749,700
+2          763,375 / 767,006           737,550 / 740,900           726,800 / 745,400
+3          770,337 / 768,856           736,612 / 734,488           743,550 / 751,100
+mean 1-10  760,553 / 760,780           737,386 / 737,613           735,145 / 745,513
+=========  ==========================  ==========================  ==================
+
+The model does not follow the revised RTL flit for flit. On seeds 1 to 10
+it is within 3,700 ppm of the testbench on each seed and within 230 ppm on
+the mean, before the change and after it, so it checks the size of the
+change and not each seed. Over 400 frames and 10 seeds, on the same
+draws, it gives the built design 763,150 ppm as the testbench sent before,
+737,054 under the slot rule alone, 743,532 with hop counts from 1 as well
+and 738,471 with the credit timing too. The slot rule costs about
+26,000 ppm, hop counts from 1 give back about 6,500, and the later credit
+costs about 5,000 under the slot rule but under 200 without it (762,963).
+The 743,004 above includes the ready rank, which was not built. The
+saturated run takes the new hop counts but keeps its old source, which
+sends in any cycle and uses a credit in the next, and its column gives the
+testbench only.
 
 Revision in the model
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1266,14 +1329,15 @@ wait for output VCs. In the best design a head waits for an output VC in
 registered, mostly behind another head of its tile that names the same
 output VC). An output VC is held for 10.7 cycles by a packet of 4.5 flits,
 because each input sends one flit a cycle to the 1.8 output VCs that it
-owns on average. Fabric output VC 0 carries the host's traffic and the
-testbench's hop-0 packets, and is owned in 60.7% of cycles against 40.1%
-for VCs 1 to 3. With the first model's mix, which spreads hop counts 1 to
-3 evenly, the same design accepts 779,372 ppm (10 seeds), so the
-testbench's table, with its 4 flows per pair, costs 15,000 to 18,000 ppm.
-Under the slot rule the design accepts 743,004 ppm. The shortfall and its
-cause stay on the pending list with the testbench's figure of the revised
-RTL.
+owns on average. On the testbench's earlier workload, whose fabric inputs
+also sent packets of hop count 0, fabric output VC 0 carried those and the
+host's traffic and was owned in 60.7% of cycles against 40.1% for VCs 1
+to 3. With the first model's mix, which spreads hop counts 1 to 3 evenly,
+the same design accepts 779,372 ppm (10 seeds), so the testbench's table,
+with its 4 flows per pair, costs 15,000 to 18,000 ppm. Under the slot rule
+the design accepts 743,004 ppm. The shortfall and its cause stay on the
+pending list with the testbench's figure of the revised RTL, which *Model
+and testbench* gives.
 
 Route tables of the pod
 -----------------------
@@ -1748,6 +1812,11 @@ What was run
    * - ``router_13`` to ``router_17``
      - chain-end registers, long-net buffering, the routing margin and the
        hold ECO of the revised top
+   * - ``make bench``, ``make bench-source``, and ``make bench-one`` with
+       ``router_model --run`` on seeds 1 to 10, before and after the
+       link-rate source was paced to the link's slots
+     - the testbench's workload figure, its source's checks and the model's
+       agreement with it
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The
