@@ -16,7 +16,7 @@ BENCH_TOP_FILE := tb/router_tb.sv
 # the sign-off bench keeps to the ports and also runs on netlists
 BENCH_CHECKS   ?= tb/router_checks.sv
 
-# one entry a run, plusargs joined by commas
+# One entry a run, plusargs joined by commas
 BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=link_errors \
                   test=config test=starvation test=reset_transfer test=reset_minimum \
                   test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits
@@ -55,7 +55,7 @@ endef
 
 .PHONY: bench bench-one bench-source bench-fault
 
-# run every run, or one with TEST= and SEED=
+# Run every entry, or one with TEST= and SEED=
 bench: $(BENCH_LIST)
 	$(call run_bench,$(BENCH_LIST),$(BENCH_RUNS))
 
@@ -67,7 +67,7 @@ bench-one: $(BENCH_LIST)
 
 comma := ,
 
-# source check
+# Workload source check
 SOURCE_LIST := $(BENCH_DIR)/source_check_tb.f
 
 $(SOURCE_LIST): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
@@ -76,7 +76,7 @@ $(SOURCE_LIST): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
 
 # Check 20 seeds, then show that each of these sources is caught: one flit
 # short per frame, sending outside the link's slots, using a credit a cycle
-# early, and giving fabric packets hop count 0.
+# early, and giving fabric packets hop count 0
 bench-source: $(SOURCE_LIST)
 	@echo "checking the workload source over 20 seeds"
 	@$(call simulate,$(SOURCE_LIST),source_check_tb,+seeds=20,$(BENCH_DIR)/source_run.log); \

@@ -153,7 +153,7 @@ $(HANDOFF_MANIFEST): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/S
 handoff: $(HANDOFF_MANIFEST)
 .PHONY: handoff
 
-# Committed layout pictures of both levels, for the README and the plan
+# Committed layout pictures of both levels, for the README and the documents
 doc/images/port_tile.png: $(BUILD)/flow/port_tile/finish.def flow/common/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.15 \
