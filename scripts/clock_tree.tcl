@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] flat_load.tcl]
 
+# Limits in ps. The 30 ps spread between tile clock pins comes from the
+# allocator loop and leaves 70 ps of the skew inside a tile.
 set max_insertion 600.0
 set max_skew 100.0
 set max_tile_spread 30.0

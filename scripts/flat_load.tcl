@@ -29,10 +29,9 @@ set tile_spef [need_file [setting TILE_SPEF_DIR build/signoff/port_tile/parasiti
 set sdc_files [setting ROUTER_SDC constraints/router.sdc]
 foreach file $sdc_files { need_file $file }
 
-# read the kit's cells at this corner
+# Read the kit's cells at this corner. The kit ships two releases of some
+# libraries, and the first of each is taken, as the flow does.
 set lib_dir [setting CHECK_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
-# The kit ships two releases of some libraries; take the first of each, as
-# the flow does.
 set libs {}
 foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach flavour {LVT RVT SLVT} {

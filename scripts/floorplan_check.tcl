@@ -200,8 +200,8 @@ proc output_net {inst} {
     return NULL
 }
 
-# find the next scan input or the chain's port behind a net, through up to
-# four buffers; returns {kind object} with kind flop, port or none
+# Find the next scan input or the chain's port behind a net, through up to
+# four buffers, and return it as {kind object} with kind flop, port or none
 proc next_link {net port depth} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} { return [list port $bterm] }

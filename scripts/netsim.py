@@ -29,7 +29,7 @@ def cell_models(out):
 
 
 def simulate(out, top, sources, models, plusargs=()):
-    """Run the bench through the make target that holds the simulator's command line. Returns its output."""
+    """Run the bench through the make target that holds the simulator's command line, and return its exit code and output."""
     listing = os.path.join(out, f"{top}.f")
     with open(listing, "w") as stream:
         for path in sources:
