@@ -2285,7 +2285,8 @@ int main(int argc, char** argv) {
     emit("%-62s %10.0f %10.0f %10.0f\n", step.label, step.alone_ppm, step.cumulative_ppm,
          step.cumulative_saturation_ppm);
   }
-  emit("\nalone: the first rules with this one change; so far: with this and every change above it.\n");
+  emit("\nalone: the first rules with this one change\n");
+  emit("so far: with this and every change above it\n");
   emit("The last line is the rule set that every table below uses.\n");
 
   // replay the testbench's runs of the plain pick
@@ -2316,8 +2317,10 @@ int main(int argc, char** argv) {
   for (const Replay& replay : replays) {
     emit("%-6d %16.0f %16.0f %18.0f\n", replay.seed, replay.short_ppm, replay.long_ppm, replay.saturation_ppm);
   }
-  emit("\n+test=workload: 20 frames after 2; +frames=400: 400 frames after 2; +test=saturation: 5000 cycles\n");
-  emit("after 1000, every input kept 24 flits ahead. The testbench truncates where the model rounds.\n");
+  emit("\n+test=workload: 20 frames after 2\n");
+  emit("+frames=400: 400 frames after 2\n");
+  emit("+test=saturation: 5000 cycles after 1000, every input kept 24 flits ahead\n");
+  emit("The testbench truncates where the model rounds.\n");
 
   // list the designs
   std::vector<Row> rows;
@@ -2424,13 +2427,16 @@ int main(int argc, char** argv) {
   print_rows(first_revision, first_extra);
   emit("\nFurther combinations, DEPTH 6, Q 16, %d frames after 2 of warm-up, mean of %d seeds\n\n", frames, seeds);
   print_rows(first_extra, rows.size());
-  emit("\naccepted: flits on rx per million port-cycles over the measured frames; worst seed: lowest seed's figure\n");
+  emit("\naccepted: flits on rx per million port-cycles over the measured frames\n");
+  emit("worst seed: lowest seed's figure\n");
   emit("slot rule: accepted when each input may send only in the 781 link slots of a frame, one flit a slot\n");
   emit("saturation: every input kept 24 flits ahead, as in the testbench, over the same frames\n");
-  emit("loaded latency: mean head latency from rx to tx in the link-rate run; head and body latency: one\n");
-  emit("packet in an idle router, its body sent after the head has left; hold: cycles from VA grant to tail grant\n");
-  emit("Q: output queue words, - where the output takes one flit a cycle; all four: speedup, request vector,\n");
-  emit("cap of 2 output VCs an input may hold (exceeded only by the hop rule T1), ready rank;\n");
+  emit("loaded latency: mean head latency from rx to tx in the link-rate run\n");
+  emit("head and body latency: one packet in an idle router, its body sent after the head has left\n");
+  emit("hold: cycles from VA grant to tail grant\n");
+  emit("Q: output queue words, - where the output takes one flit a cycle\n");
+  emit("all four: speedup, request vector, ready rank and a cap of 2 output VCs an input may hold\n");
+  emit("          (exceeded only by the hop rule T1)\n");
   emit("no cap: the other three\n");
   for (const Row& row : rows) {
     bool plain = row.design == PLAIN || row.design == STEERED;
@@ -2467,8 +2473,9 @@ int main(int argc, char** argv) {
     }
     emit("\n");
   }
-  emit("\nsecond grants: share of granted flits that were an output's second grant in the cycle; busy: share of\n");
-  emit("cycles in which fabric output VC 0, fabric output VCs 1 to 3 and the host output's VCs are owned\n");
+  emit("\nsecond grants: share of granted flits that were an output's second grant in the cycle\n");
+  emit("busy: share of cycles in which fabric output VC 0, fabric output VCs 1 to 3 and the host output's\n");
+  emit("      VCs are owned\n");
   for (int s = 0; s < VC_STATES; s++) {
     emit("%-10s %s\n", state_column[s], state_name[s]);
   }
@@ -2590,8 +2597,9 @@ int main(int argc, char** argv) {
     }
     emit("\n");
   }
-  emit("\nslot rule: an input sends only in the 781 link slots of a frame; own draws: the same workload drawn\n");
-  emit("by the model's generator; fabric hop counts from 1: a fabric input carries no packet of hop count 0;\n");
+  emit("\nslot rule: an input sends only in the 781 link slots of a frame\n");
+  emit("own draws: the same workload drawn by the model's generator\n");
+  emit("fabric hop counts from 1: a fabric input carries no packet of hop count 0\n");
   emit("first model's mix: hop counts 1 to 3 uniform on fabric inputs, 4096 host flows, no route table\n");
 
   // find where the cycles go in the first designs, with the bounds
@@ -2609,8 +2617,8 @@ int main(int argc, char** argv) {
   std::fflush(stdout);
   run_parallel(causes.size(), threads, [&](size_t i) { measure_cause(causes[i], cause_frames); });
   emit("\nBounds on the first designs, link-rate workload, seed 1, %d frames\n", cause_frames);
-  emit("(free VC: a fabric packet may take any free output VC at or above its hop count, a host packet any;\n");
-  emit(" this breaks the hop rule and the per-flow VC and is shown as a bound only)\n\n");
+  emit("(free VC: a fabric packet may take any free output VC at or above its hop count, and a host packet\n");
+  emit(" any. This breaks the hop rule and the per-flow VC, and is shown as a bound only.)\n\n");
   emit("%-28s", "");
   for (const Cause& cause : causes) {
     emit(" %16s", cause.label);
@@ -2779,7 +2787,8 @@ int main(int argc, char** argv) {
       passed = false;
     }
   }
-  emit("\nlock @N: no flit granted anywhere for 2000 cycles after cycle N; N out: flits delivered to the hosts.\n");
+  emit("\nlock @N: no flit granted anywhere for 2000 cycles after cycle N\n");
+  emit("N out: flits delivered to the hosts\n");
   emit("The rows without the hop rule must lock.\n");
 
   if (results_file) {

@@ -175,7 +175,7 @@ begin
   return n;
 end;
 
--- Channel helpers
+-- Channel procedures
 procedure push(s: Side; m: Message);
 begin
   if channel[s].fill = CHAN then
@@ -270,7 +270,7 @@ begin
   end;
 end;
 
--- Receiver FIFO helpers
+-- Receiver FIFO procedures
 procedure fifo_push(v: Vc; s: Seq; i: Index; h: boolean; t: boolean);
 begin
   fifo[v].entry[fifo[v].fill].seq := s;
