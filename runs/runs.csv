@@ -32,3 +32,5 @@ router_17,2026-12-25,router,eco (signoff slack),-4.7,,3.7,0,0,,closed tile's vie
 port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF PASS (26 passed)
 router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF FAIL: rtl (tile scan_in pins and two undecided busy registers), open equiv and goals (751,300 ppm); own checks all pass
 router_19,2026-12-25,router,eco+finish (rtl and equiv),42.9,0,4.2,0,0,,tile chain-start registers written in the RTL; sign-off --only rtl,equiv: every item passes, the three pending rows removed
+port_tile_13,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release 1.0 build (clean clone of 8590c9f into an empty build folder) with make signoff and --record; SIGNOFF PASS (26 passed)
+router_20,2026-12-25,router,signoff,44.3,0,2.7,0,0,3908,release 1.0 build (clean clone of 8590c9f) with make signoff and --record; SIGNOFF OPEN (28 passed; goals open at 741,856 ppm); own checks, bump check and hand-off pass; flat hold +0.8 ps at FF

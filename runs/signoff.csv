@@ -1,8 +1,8 @@
 name,figure,value
-port_tile,bench_accepted_ppm,751300
-port_tile,bench_cycles,26622
+port_tile,bench_accepted_ppm,741856
+port_tile,bench_cycles,24502
 port_tile,bench_head_latency_cycles,7
-port_tile,bench_saturation_ppm,733275
+port_tile,bench_saturation_ppm,749700
 port_tile,cell_area_um2,4632.97
 port_tile,core_area_um2,8839.85
 port_tile,die_area_um2,9323.62
@@ -10,24 +10,24 @@ port_tile,excepted_endpoints,0
 port_tile,exceptions,2
 port_tile,hold_slack_ns,0.002781
 port_tile,period_ns,1
-port_tile,power_mw,5.28361
+port_tile,power_mw,5.67097
 port_tile,setup_slack_ns,0.001343
 port_tile,synth_cells,20595
 port_tile,timed_endpoints,33534
 port_tile,wire_length_um,162521
-router,bench_accepted_ppm,751300
-router,bench_cycles,26622
+router,bench_accepted_ppm,741856
+router,bench_cycles,24502
 router,bench_head_latency_cycles,7
-router,bench_saturation_ppm,733275
-router,cell_area_um2,4500.93
+router,bench_saturation_ppm,749700
+router,cell_area_um2,3907.53
 router,core_area_um2,116109
 router,die_area_um2,116901
 router,excepted_endpoints,0
 router,exceptions,2
-router,hold_slack_ns,0.000408
+router,hold_slack_ns,0.002743
 router,period_ns,1
-router,power_mw,64.5099
-router,setup_slack_ns,0.003293
-router,synth_cells,12690
+router,power_mw,66.1461
+router,setup_slack_ns,0.044342
+router,synth_cells,12795
 router,timed_endpoints,27310
-router,wire_length_um,995186
+router,wire_length_um,976264
