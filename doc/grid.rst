@@ -10,13 +10,13 @@ model or a chip-level grid over the router and check its drop. Why the grid
 is sized as it is, and the drop budget of each level, are given in
 *Essexite-RTR plan*, section Power grid.
 
-The figures in the grid and bump sections come from the release build of
-commit ``89c51f9``. The script behind ``make grid-report`` read them from
-that build's final databases of the tile (118.26 x 78.84 um, 4,666 um2 of
-cells) and of the router (501.12 x 233.28 um), and its report of each level
-is handed over with the views as ``LEVEL_grid.rpt``, so you can check these
-tables against the layout that you receive. Where a figure comes from the
-router's final DEF of the same build instead, the text says so.
+The figures in the grid and bump sections come from the build of release
+1.0, commit ``8590c9f``. The script behind ``make grid-report`` read them
+from that build's final databases of the tile (118.26 x 78.84 um) and of
+the router (501.12 x 233.28 um), and its report of each level is handed
+over with the views as ``LEVEL_grid.rpt``, so you can check these tables
+against the layout that you receive. Where a figure comes from the router's
+final DEF of the same build instead, the text says so.
 
 In the tables, a pitch is the distance between two straps of one net, and
 each pitch holds one VDD and one VSS strap. An offset is the distance from
@@ -164,16 +164,25 @@ the two levels' drops added. Sign-off holds each level to its own share at
 the workload's power, and ``make check-ir`` scales both levels by 1.25, adds
 them and draws the maps that are handed over (``LEVEL_VDD_ir.png`` and
 ``LEVEL_VSS_ir.png``). The figures below come from ``make check-ir`` on the
-sign-off runs ``port_tile_12`` and ``router_18`` of the release build. The
-maps are also kept in ``doc/images/ir/``.
+sign-off runs ``port_tile_13`` and ``router_20`` of release 1.0, whose power
+is 5.67 mW for the tile and 66.1 mW for the router. The maps are also kept
+in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times
 =====  ====================  =====================  =====================
-tile   1.0%                  0.425%                 0.453%
-top    1.4%                  1.247%                 1.066%
-sum    3.0% at 1.25 times    1.672%                 1.519%
+tile   1.0%                  0.451%                 0.484%
+top    1.4%                  1.604%                 1.601%
+sum    3.0% at 1.25 times    2.055%                 2.085%
 =====  ====================  =====================  =====================
+
+The earlier build of runs ``port_tile_12`` and ``router_18`` read 1.672% and
+1.519%. The tile's drop follows its power, which rose from 5.28 to 5.67 mW
+with the paced link-rate workload. The top's share rose from 1.247% to
+1.604% on VDD. Most of that rise came with the top's layout after the
+chain-start registers were written in the RTL (run ``router_19``), since a
+trial build of that layout with the former workload already read 1.492%.
+Its cause in the layout was not analyzed.
 
 Rebuilding the report
 ---------------------

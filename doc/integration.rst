@@ -121,6 +121,24 @@ partner has already restored. A link layer that passes
 credits end to end over a long physical link, rather than buffering at the
 router, adds the whole physical round trip to L.
 
+Port timing
+-----------
+
+Every input except ``clk`` has an input delay of 450 ps and every output an
+output delay of 450 ps, both counted from the mean clock arrival at the
+router's link registers. Your side of each link therefore has 450 ps of the
+1000 ps cycle for the path from your register to the router's pin, and the
+same for the path from the router's pin to your register, with your own
+clock arrival matched to the router's (section Clock). The constraints
+drive each input with a ``BUFx4`` and load each output with 5 fF, and
+leave 30 ps of setup and 8 ps of hold uncertainty. The hold check assumes
+no delay outside the pin, so your paths need no minimum delay.
+
+The router's 550 ps on the inside hold its port buffer, the wire to the
+tile pin and the tile's own share. *Essexite-RTR plan*, section Tile port
+budgets, derives them. ``scan_en``, ``scan_in``, ``scan_out`` and
+``rst_n`` have the same budget as the links.
+
 Pin map
 -------
 
@@ -128,7 +146,7 @@ The link pins lie on the south and north die edges, each port over its own
 tile, so ports 0 to 3 run west to east along the south edge and ports 4 to
 7 along the north edge. The other pins are on the west edge, except ``clk``
 near the southwest corner. The table is read from the PINS section of the
-router's final DEF in the release build of commit ``89c51f9``. A range
+router's final DEF in the build of release 1.0 (commit ``8590c9f``). A range
 covers the pin centres, in um from the die's lower-left corner, on a die of
 501.12 x 233.28 um.
 
@@ -162,8 +180,46 @@ delay is at most 600 ps and its skew at most 100 ps over every register.
 The port delays of 450 ps count from the mean clock arrival at the port
 registers, so the link layers that share the clock must clock their own
 link registers with the same mean arrival. Any difference between the two
-comes out of the 450 ps on one side. The insertion delay and skew measured
-on the final layout are given in the README.
+comes out of the 450 ps on one side.
+
+The table gives the clock on the final layout of release 1.0, timed flat
+over both levels with extracted parasitics (``make check-clock`` on
+sign-off runs ``port_tile_13`` and ``router_20``). The link input registers
+are the 1,296 registers that the ``rx_*`` data, control and ``tx_credit``
+inputs reach, and the link output registers the 1,096 that drive the
+``tx_*`` data, control and ``rx_credit`` outputs. Match your link
+registers to the mean arrival of the corner at which you time them.
+
+======================================  ========  ========  ========
+Figure at ``clk`` of the router         SS        TT        FF
+======================================  ========  ========  ========
+insertion delay, latest register        520.6 ps  393.6 ps  324.2 ps
+skew over every register                54.2 ps   33.3 ps   27.2 ps
+mean arrival, link input registers      479.3 ps  369.7 ps  307.5 ps
+mean arrival, link output registers     481.8 ps  372.9 ps  311.0 ps
+spread of the eight tile clock pins     7.0 ps    6.2 ps    5.7 ps
+======================================  ========  ========  ========
+
+The link input registers' arrivals span 469.8 to 489.4 ps at SS, and the
+output registers' 476.0 to 490.0 ps. The constraints set no transition
+limit of their own on clock paths, so clock pins are held to the
+320 ps slew limit that sign-off applies to every pin at each corner and
+mode. The worst pin of the top, a data buffer's input, has 267.5 ps at SS
+(run ``router_20``).
+
+Supplies and bumps
+------------------
+
+The router has one supply net, ``VDD``, and one ground net, ``VSS``, and
+takes them from the package's bumps on its M9 straps. The bumps stand on a
+50 um grid from (25, 25) um, 25 of each net, with ``VDD`` where the column
+and row numbers add up to an even number. Your bump map must put a bump of
+the right net over each of these points. *Essexite-RTR power grid*, section
+Bumps and feed points, gives the straps under them and the pad size that
+the drop analysis assumes (16 um). At 1.25 times the peak workload's power
+the drop inside the block, tile and top added, is 2.055% on ``VDD`` and
+2.085% on ``VSS`` against 3% (sign-off runs ``port_tile_13`` and ``router_20``). Your package and
+die grid add their own drop to these figures.
 
 Reset
 -----
@@ -229,3 +285,19 @@ or if a level has no sign-off run or verdict.
 *Essexite-RTR power grid* describes both grids as built, the bumps and their
 feed points. The router's LEF and Liberty are written by
 ``make router-abstract`` and the tile's by ``make port_tile-views``.
+
+Open items
+----------
+
+The items below are open at release 1.0 and concern you at integration.
+The README lists every open item of the design.
+
+* The router accepts 741,856 ppm of the link-rate workload against the
+  required 780,000 (sign-off run ``router_20``). Under that workload the
+  links lose slots in which no queued VC has a credit.
+* Each link must stay within 3 cycles of delay in each direction (section
+  Credit return and link length).
+* A link partner must hold its ready level low for at least 3 cycles
+  (section Link partners).
+* The bump pad size is assumed until the package drawing gives it.
+* Route tables for a pod with a failed link were not studied.

@@ -1740,14 +1740,16 @@ Nothing is padded to reach a count.
 =========================  ========  ===========================  ====================
 Cells                      Planned   Measured                     Run
 =========================  ========  ===========================  ====================
-tile after synthesis       20,600    20,595                       ``port_tile_11``
-tile, placed                         26,612                       ``port_tile_11``
-top's own logic            12,600    12,576 after synthesis       ``router_17``
+tile after synthesis       20,600    20,595                       ``port_tile_13``
+tile, placed                         26,703                       ``port_tile_13``
+top's own logic            12,600    12,795 after synthesis       ``router_20``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
 revision; the first pass synthesized 13,836 cells in the tile and 11,442 in
-the top. The placed count leaves out fill, decaps and taps. ``make
+the top. The top's count includes the 32 chain-start registers that were
+written in its RTL after the freeze. The placed count is read from the final
+layout and leaves out fill, decaps and taps. ``make
 port_tile-synth`` and ``make router-synth`` print the counts.
 
 RTL freeze
