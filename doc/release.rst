@@ -46,7 +46,7 @@ router       the same, the router's Liberty written on the tile's views
 ===========  ==========================================================
 
 Each Liberty view was written in a session that loaded only its own corner,
-from constraints without a driving cell on the clock port.
+from constraints that set no driving cell on the inputs.
 
 Changes since the first full pass
 ---------------------------------
@@ -71,7 +71,8 @@ in any cycle. Under the slot rule the cycle model puts the first pass's
 design 463 ppm lower (*Essexite-RTR plan*, section Model and testbench), so
 the two workload figures compare within about that much.
 
-The design changes are the throughput revision and two scan changes:
+The design changes are the throughput revision and the registers at the ends
+of the tile chains:
 
 * Each output takes up to two flits a cycle through two crossbar columns into
   a 16-word output queue, which is bypassed when empty. The switch allocator
@@ -80,9 +81,9 @@ The design changes are the throughput revision and two scan changes:
   never moves to another VC.
 * A flush sends a zero tail on each open output VC, and excess credits are
   counted exactly.
-* Each chain of the top and the tiles starts and ends at a register beside
-  the west edge, so the scan ports have the link's budget. The start
-  registers are in the router's RTL.
+* Each tile chain starts and ends at a register of the top beside the scan
+  ports on the west edge, so the scan ports have the link's budget. The
+  start registers are in the router's RTL.
 
 The layout of the top plans buffers on every long net at placement, routes
 with a setup margin of 15 ps and ends with a scripted hold ECO that swaps
