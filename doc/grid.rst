@@ -40,8 +40,9 @@ M6     straps and pins  horizontal  0.288     10.8      3.084       2.700       
 
 The tile has 141 VDD and 142 VSS rails, 21 VDD and 22 VSS straps on M5,
 and 7 M6 straps of each net. Note that VSS is the first strap of each M5
-and M6 pair, 0.192 um (M5) and 0.384 um (M6) before its VDD strap. The M6 straps are the tile's VDD and VSS pins in its
-abstract, and nothing above M6 belongs to the tile.
+and M6 pair, 0.192 um (M5) and 0.384 um (M6) before its VDD strap. The M6
+straps are the tile's VDD and VSS pins in its abstract, and nothing above
+M6 belongs to the tile.
 
 Vias join straps of one net wherever they cross. The M2 to M5 joint is a
 stack of three arrays with small M3 landing pads between them.
@@ -81,8 +82,8 @@ M9     vertical    1.600     12.5      8.835       15.085      23.1%
 =====  ==========  ========  ========  ==========  ==========  =====
 
 The top has 430 VDD and 431 VSS rails. Each net has 93 M5, 22 M6, 47 M7
-and 18 M8 straps, and M9 holds 40 VDD and 39 VSS straps. The path from a bump to a tile's cells is M9, M8,
-M7 and then the tile's own M6.
+and 18 M8 straps, and M9 holds 40 VDD and 39 VSS straps. The path from a
+bump to a tile's cells is M9, M8, M7 and then the tile's own M6.
 
 The M7 straps cross the tiles' M6 straps and join them through V6 arrays of
 4 x 7 cuts. The tiles stand 120.384 um apart, which is not a multiple of the
@@ -123,14 +124,14 @@ V8 (M8-M9)     14 x 14        0.114         720        702
 =============  =============  ============  =========  =========
 
 The V6 arrays include those onto the tiles' M6 straps. The smaller VSS
-arrays lie where a VSS strap overlaps the strap below it only in part: on
-tiles 3 and 7 as above, and on the short M6 and M7 pieces that the grid
-generator adds in the channel between tiles 2 and 3 (x = 376 um) and at the
-east edge (x = 498 um). Each V1 array runs the length of one row segment
+arrays lie where a VSS strap overlaps the strap below it only in part, which
+happens on tiles 3 and 7 as above and on the short M6 and M7 pieces that the
+grid generator adds in the channel between tiles 2 and 3 (x = 376 um) and at
+the east edge (x = 498 um). Each V1 array runs the length of one row segment
 (500.04 um in the strips and the spine, 13.716 um in the west margin and
-2.862 um at the east edge). The V6 and V8 cut pitches are set wider than
-the grid generator's default, because the default breaks the kit's via
-spacing on those layers.
+2.862 um at the east edge). The V6 and V8 cut pitches are set wider than the
+grid generator's default, because the default breaks the kit's via spacing
+on those layers.
 
 Bumps and feed points
 ---------------------
@@ -145,7 +146,7 @@ On M8 and M9 the straps run in pairs placed so that a VDD strap's centre is
 after it. Each bump's pad then covers a strap of its own net on both layers.
 
 Each bump is fed in the drop analysis at up to three points on the M9 strap
-of its own net: at the bump's centre and 8 um to either side along the strap,
+of its own net, at the bump's centre and 8 um to either side along the strap,
 for an assumed pad of 16 um. A point counts only where the strap runs. In the
 final DEF the M9 straps end at the outermost M8 strap of their net, at
 y = 222.675 um (VDD) and y = 228.925 um (VSS). The bumps of the top row
@@ -176,13 +177,13 @@ top    1.4%                  1.604%                 1.601%
 sum    3.0% at 1.25 times    2.055%                 2.085%
 =====  ====================  =====================  =====================
 
-The earlier build of runs ``port_tile_12`` and ``router_18`` read 1.672% and
-1.519%. The tile's drop follows its power, which rose from 5.28 to 5.67 mW
-with the paced link-rate workload. The top's share rose from 1.247% to
-1.604% on VDD. Most of that rise came with the top's layout after the
-chain-start registers were written in the RTL (run ``router_19``), since a
-trial build of that layout with the former workload already read 1.492%.
-Its cause in the layout was not analyzed.
+The earlier build of runs ``port_tile_12`` and ``router_18`` read 1.672%
+(VDD) and 1.519% (VSS). The tile's drop follows its power, which rose from
+5.28 to 5.67 mW with the paced link-rate workload. The top's drop on VDD
+rose from 1.247% to 1.604%. Most of that rise came with the top's layout
+after the chain-start registers were written in the RTL (run ``router_19``),
+since a trial build of that layout with the former workload already read
+1.492%. Its cause in the layout was not analyzed.
 
 Rebuilding the report
 ---------------------

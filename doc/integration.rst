@@ -34,9 +34,9 @@ Every flit that was queued for your link when your level fell is discarded
 inside the router, so none of them arrives after your level rises.
 
 When the router flushes one of its inputs, a packet from that input that
-had already won its output is closed towards the next hop with a zero tail:
-a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your receivers must
-take it as the packet's tail, like any other.
+had already won its output is closed towards the next hop with a zero tail,
+which is a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your
+receivers must take it as the packet's tail, like any other.
 
 Drive your level to 0 whenever the logic behind your side of the link is in
 reset, and send nothing before the router's level has risen. Whenever you
@@ -117,9 +117,9 @@ L must not exceed 3. After a reset starts, the router holds ``rx_ready`` low
 for at most 8 cycles, and a flit or credit that was in flight when the level
 fell must arrive within that time, which takes 2L + 2 cycles. On a longer
 link a flit sent just before the reset can land in a FIFO whose credits the
-partner has already restored. A link layer that passes
-credits end to end over a long physical link, rather than buffering at the
-router, adds the whole physical round trip to L.
+partner has already restored. A link layer that passes credits end to end
+over a long physical link, rather than buffering at the router, adds the
+whole physical round trip to L.
 
 Port timing
 -----------
@@ -150,22 +150,21 @@ router's final DEF in the build of release 1.0 (commit ``8590c9f``). A range
 covers the pin centres, in um from the die's lower-left corner, on a die of
 501.12 x 233.28 um.
 
-===============================  =====  ======  =========================
-Pins                             Edge   Layers  Range um
-===============================  =====  ======  =========================
-port 0 (host)                    south  M3, M5  x = 17.436 to 133.353
-port 1                           south  M3, M5  x = 137.820 to 253.737
-port 2                           south  M3, M5  x = 258.204 to 374.121
-port 3                           south  M3, M5  x = 378.588 to 494.505
-port 4                           north  M3, M5  x = 17.436 to 133.353
-port 5                           north  M3, M5  x = 137.820 to 253.737
-port 6                           north  M3, M5  x = 258.204 to 374.121
-port 7                           north  M3, M5  x = 378.588 to 494.505
-``clk``                          south  M7      x = 8.080
-``rst_n``                        west   M4      y = 85.116
-``scan_en``, ``scan_in``,        west   M4      y = 85.980 to 148.188
-``scan_out``
-===============================  =====  ======  =========================
+======================================  =====  ======  =========================
+Pins                                    Edge   Layers  Range um
+======================================  =====  ======  =========================
+port 0 (host)                           south  M3, M5  x = 17.436 to 133.353
+port 1                                  south  M3, M5  x = 137.820 to 253.737
+port 2                                  south  M3, M5  x = 258.204 to 374.121
+port 3                                  south  M3, M5  x = 378.588 to 494.505
+port 4                                  north  M3, M5  x = 17.436 to 133.353
+port 5                                  north  M3, M5  x = 137.820 to 253.737
+port 6                                  north  M3, M5  x = 258.204 to 374.121
+port 7                                  north  M3, M5  x = 378.588 to 494.505
+``clk``                                 south  M7      x = 8.080
+``rst_n``                               west   M4      y = 85.116
+``scan_en``, ``scan_in``, ``scan_out``  west   M4      y = 85.980 to 148.188
+======================================  =====  ======  =========================
 
 Each port has 276 pins, its bits of every ``rx_*`` and ``tx_*`` signal. Of
 these, 219 are on M3 and 57 on M5. The valid and ready levels are on M5.
@@ -218,8 +217,9 @@ the right net over each of these points. *Essexite-RTR power grid*, section
 Bumps and feed points, gives the straps under them and the pad size that
 the drop analysis assumes (16 um). At 1.25 times the peak workload's power
 the drop inside the block, tile and top added, is 2.055% on ``VDD`` and
-2.085% on ``VSS`` against 3% (sign-off runs ``port_tile_13`` and ``router_20``). Your package and
-die grid add their own drop to these figures.
+2.085% on ``VSS`` against 3% (sign-off runs ``port_tile_13`` and
+``router_20``). Your package and die grid add their own drop to these
+figures.
 
 Reset
 -----
@@ -234,8 +234,8 @@ Scan
 
 The block has 36 scan chains. Chains 4k to 4k+3 run through tile k, with
 one register of the top at each end beside the scan ports, and chains 32
-to 35 through the top's own logic. Shift at 100 MHz on ``clk``
-with ``scan_en`` at 1, and hold ``scan_en`` at 0 in functional operation.
+to 35 through the top's own logic. Shift at 100 MHz on ``clk`` with
+``scan_en`` at 1, and hold ``scan_en`` at 0 in functional operation.
 ``scan_en`` is also the test enable of every clock gate. The tile chains
 are the longest, so a full load takes as many shift cycles as a tile chain
 has flops (their lengths are in *Essexite-RTR plan*, section Test). The scan

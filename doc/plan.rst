@@ -1046,7 +1046,7 @@ random stream (seed s started s draws along it). Its upstream used a credit
 4 cycles after the pulse on ``rx_credit``, as the workload specifies, where
 the testbench's source of that time used it in the next cycle. The model
 was matched to that source, and the testbench now uses the workload's
-delay. And the model let a head ask for VA a cycle early in two cases that
+delay. The model also let a head ask for VA a cycle early in two cases that
 the RTL handles as follows:
 
 * A head behind a tail that is granted in cycle c asks at the end of c+1,
@@ -1058,11 +1058,11 @@ The rest is the testbench's workload of that time, which the model draws
 exactly as the testbench did. The testbench fills a random route table and
 finds 4 flows for each pair of input and output. A fabric packet's hop count
 was drawn from the counts that make its flow's route legal, starting at 0.
-So fabric traffic also left on output VC 0, which already carries all host
-traffic. The first model drew hop counts 1 to 3 and left
-VC 0 to the host. The testbench also queued each packet whole at the planned
-time of its head and sent a queued flit in any cycle, where the first model
-sent only in the link's 781 slots of a frame.
+Fabric traffic therefore also left on output VC 0, which already carries all
+host traffic. The first model drew hop counts 1 to 3 and left VC 0 to the
+host. The testbench also queued each packet whole at the planned time of its
+head and sent a queued flit in any cycle, where the first model sent only in
+the link's 781 slots of a frame.
 
 The table shows each change applied alone to the first model and then on
 top of the changes above it. The last change needs the route table and the
@@ -1202,8 +1202,9 @@ Figures of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The first table has every combination at ``DEPTH`` 6, with Q 16 where the
-output has speedup. The last four columns give the input VC states in percent
-of all input VC cycles. "No cap" is speedup, request vector and ready rank without the cap.
+output has speedup. The last four columns give the input VC states in
+percent of all input VC cycles. "No cap" is speedup, request vector and
+ready rank without the cap.
 
 ====================  ========  =========  ==========  =======  ======  =======  ======  ======  ======
 Combination           Accepted  Slot rule  Saturation  Loaded   Hold    Asks VA  Not     Capped  Can
@@ -1250,9 +1251,9 @@ no cap, per row    6      715,869   728,571   733,680
 =================  =====  ========  ========  ========
 
 At ``DEPTH`` 4 the limit of Q 8 never stops a second grant, so Q 8 and Q 16
-give the same figures. Without speedup the request vector gives 632,340, 639,558
-and 641,511 ppm at ``DEPTH`` 4, 5 and 6, and with the cap 618,307, 626,570
-and 629,259.
+give the same figures. Without speedup the request vector gives 632,340,
+639,558 and 641,511 ppm at ``DEPTH`` 4, 5 and 6, and with the cap 618,307,
+626,570 and 629,259.
 
 Below the link rate every combination with speedup keeps up to 700 flits a
 frame. The table gives accepted ppm and mean head latency at ``DEPTH`` 6 and
@@ -1303,11 +1304,11 @@ the same                                            all four, no hop rule     lo
 
 In the ring, port 1 of each router feeds port 2 of the next, and each host
 sends packets of 1 to 8 flits to a router 1 to 4 hops on. Without the hop
-rule the ring locks within 4,507 to 79,868 cycles, in the pattern of case T1 of
-*Essexite-RTR design review*. In one lock that ``router_model --ring`` printed (seed 2, request
-vector and cap), a hop-4 head for the host is held by the cap behind owners
-of hop counts 1 and 2 whose output VCs have no credit. With the hop rule no
-seed locks, so the claim holds in this case.
+rule the ring locks within 4,507 to 79,868 cycles, in the pattern of case T1
+of *Essexite-RTR design review*. In one lock that ``router_model --ring``
+printed (seed 2, request vector and cap), a hop-4 head for the host is held
+by the cap behind owners of hop counts 1 and 2 whose output VCs have no
+credit. With the hop rule no seed locks, so the claim holds in this case.
 
 Choice of design
 ~~~~~~~~~~~~~~~~
@@ -1318,7 +1319,7 @@ Pairs of one per row lose 33,000 ppm. Synthesis of ``switch_allocator``
 alone at SS under the loop budget gave both pair forms within 330 ps (any
 two 302.7 ps placed and 1,774 cells, one per row 302.5 ps and 1,170 cells),
 so the pair form with the higher figure went in. The cap lowers every
-figure and is left out (see *Parts that were not built*). The ready rank
+figure and is left out (section *Parts that were not built*). The ready rank
 would add 815 ppm, within the spread of the seeds, while ``vc_allocator``
 alone placed at 368 ps with the rank and 336.5 ps without it, against its
 330 ps share of the loop, so the rank is left out too.
@@ -1336,8 +1337,8 @@ to 3. With the first model's mix, which spreads hop counts 1 to 3 evenly,
 the same design accepts 779,372 ppm (10 seeds), so the testbench's table,
 with its 4 flows per pair, costs 15,000 to 18,000 ppm. Under the slot rule
 the design accepts 743,004 ppm. The shortfall and its cause stay on the
-pending list with the testbench's figure of the revised RTL, which *Model
-and testbench* gives.
+pending list with the testbench's figure of the revised RTL, which section
+*Model and testbench* gives.
 
 Route tables of the pod
 -----------------------
@@ -1732,10 +1733,10 @@ allocation are not modelled.
 Size
 ----
 
-``DEPTH`` is 6, the largest value that the requirements allow, and
-``QUEUE`` is 16. Both were chosen by the link-rate figure of the cycle
-model, and the tile still synthesizes below the estimated 22,500 cells.
-Nothing is padded to reach a count.
+``DEPTH`` is 6, the largest of the allowed depths (3 to 6), and ``QUEUE`` is
+16. Both were chosen by the link-rate figure of the cycle model, and the
+tile still synthesizes below the estimated 22,500 cells. Nothing is padded
+to reach a count.
 
 =========================  ========  ===========================  ====================
 Cells                      Planned   Measured                     Run
@@ -1746,11 +1747,11 @@ top's own logic            12,600    12,795 after synthesis       ``router_20``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
-revision; the first pass synthesized 13,836 cells in the tile and 11,442 in
+revision. The first pass synthesized 13,836 cells in the tile and 11,442 in
 the top. The top's count includes the 32 chain-start registers that were
 written in its RTL after the freeze. The placed count is read from the final
-layout and leaves out fill, decaps and taps. ``make
-port_tile-synth`` and ``make router-synth`` print the counts.
+layout and leaves out fill, decaps and taps. ``make port_tile-synth`` and
+``make router-synth`` print the counts.
 
 RTL freeze
 ----------
@@ -1762,10 +1763,11 @@ needs a reason from a report, a review or a failing test, named in its
 commit.
 
 One change followed the freeze. The register at the start of each tile
-chain, which layout had added beside the ``scan_in`` ports, is now written
-in the router's RTL (``scan_start``), since sign-off's equivalence and RTL
-checks compare the tiles' ``scan_in`` pins in functional mode and found the
-layout's registers there. Both checks pass with it (run ``router_19``).
+chain, which the layout flow had added beside the ``scan_in`` ports, is now
+written in the router's RTL (``scan_start``), since sign-off's equivalence
+and RTL checks compare the tiles' ``scan_in`` pins in functional mode and
+found the layout's registers there. Both checks pass with it (run
+``router_19``).
 
 What was run
 ------------

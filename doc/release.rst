@@ -19,15 +19,14 @@ Sign-off
 --------
 
 The tile passes sign-off (``SIGNOFF PASS``, 26 checks). The router ends
-``SIGNOFF OPEN``: its 28 other checks pass, DRC, LVS, equivalence, the RTL
-check and the levels check among them, and only the throughput goal is
-open, at 741,856 ppm against 780,000. The design is therefore not signed
-off. The project's own checks pass on both levels: flat timing in both
-modes at SS and FF, clock insertion and skew at three corners, the SLVT
-share, both floorplans, the IR drop of both rails, scan shift through all
-36 chains, the four-state reset and the bump feed points. Run record
-*Release 1.0 build of both levels* gives the figures beside those of the
-earlier build.
+``SIGNOFF OPEN`` with only the throughput goal open, at 741,856 ppm against
+780,000. Its 28 other checks pass, DRC, LVS, equivalence, the RTL check and
+the levels check among them. The design is therefore not signed off. The
+project's own checks pass on both levels: flat timing in both modes at SS
+and FF, clock insertion and skew at three corners, the SLVT share, both
+floorplans, the IR drop of both rails, scan shift through all 36 chains, the
+four-state reset and the bump feed points. Run record *Release 1.0 build of
+both levels* gives the figures beside those of the earlier build.
 
 Hand-off views
 --------------
@@ -98,9 +97,9 @@ The README lists every open item with its figure. In short:
 
 * Throughput is 741,856 ppm against 780,000 after three attempts, and stays
   on the pending list with its cause.
-* The margins are thin in a few places: the tile's allocator loop inputs
-  close by 1 to 4 ps at sign-off, and flat hold at FF by 0.8 ps on a scan
-  input.
+* The margins are thin in a few places. The tile's allocator loop inputs
+  close by 1 to 4 ps at sign-off, and flat hold at FF closes by 0.8 ps on a
+  scan input.
 * A link partner must hold its ready level low for at least 3 cycles, and
   links must stay within 3 cycles of delay.
 * Three mutants of the tile and four of the router survive, each with a

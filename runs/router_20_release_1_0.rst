@@ -21,9 +21,8 @@ ended with::
 The only open item is the throughput goal. With ``--record``, sign-off
 wrote the new figures to ``runs/signoff.csv`` and did not compare them, so
 the record check is not applicable in this run. The hand-off manifest
-names the commit as ``8590c9f+changes`` for the same reason, because the
-recorded figures had changed ``runs/signoff.csv`` in the clone before
-``make handoff`` ran.
+names the commit as ``8590c9f+changes``, because the recorded figures had
+changed ``runs/signoff.csv`` in the clone before ``make handoff`` ran.
 
 Trial build
 -----------
@@ -44,9 +43,9 @@ The layout had changed with the chain-start registers in the RTL (run
 build therefore records its figures. The commits between the trial
 and the release change only the testbench, documents and a check script,
 and the trial's layout figures (cell area, wire length, setup and hold
-slack) equal the release's. Its own checks gave the same flat timing and
-clock figures, and an IR drop of 1.917% (VDD) and 1.943% (VSS) with the
-former workload's power.
+slack) equal the release's. The project's own checks on the trial gave the
+same flat timing and clock figures, and an IR drop of 1.917% (VDD) and
+1.943% (VSS) with the former workload's power.
 
 Figures
 -------
@@ -70,7 +69,7 @@ mutants, router (all, control)                 27/30, 19/20        27/30, 19/20
 mutants, tile (all, control)                   26/30, 19/20        28/30, 19/20
 =============================================  ==================  ==================
 
-The tile's layout is unchanged from ``port_tile_12``: setup +1.3 ps and
+The tile's layout is unchanged from ``port_tile_12``, with setup +1.3 ps and
 hold +2.8 ps, 20,595 cells after synthesis, and a layout picture identical
 to the committed one. Its power rose from 5.28 to 5.67 mW with the paced
 workload.
@@ -85,8 +84,8 @@ The flat hold margin at FF fell to +0.8 ps, on ``scan_in[21]`` to the
 ``SI`` pin of ``scan_start[21]``. That register is clocked from the top's
 register tap at 322.5 ps, 54 ps after the arrival of 268.5 ps from which
 the constraints count the port's input delay at FF, and the five hold
-buffers on the port make up all but 0.8 ps of it. Sign-off's own hold on the router, with
-the tile by its views, is +2.7 ps.
+buffers on the port make up all but 0.8 ps of it. Sign-off's own hold on
+the router, with the tile by its views, is +2.7 ps.
 
 What was not checked
 --------------------

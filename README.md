@@ -1,6 +1,6 @@
 # Essexite-RTR
 
-Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die: an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`). Each output takes up to two flits a cycle into a 16-word output queue, and each input asks for VC allocation once per input VC.
+Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die. It is an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`). Each output takes up to two flits a cycle into a 16-word output queue, and each input asks for VC allocation once per input VC.
 
 ![Routed router: eight tiles in two rows around the spine](doc/images/router.png)
 
@@ -14,31 +14,33 @@ Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, SS 0.63 V 100 C | 1.000 ns | tile setup +1.3 ps, hold +2.8 ps; top (tile by its views) setup +44.3 ps, hold +2.7 ps; flat, both levels: setup +54.0 ps at SS, hold +0.8 ps at FF | `port_tile_13`, `router_20`, `make check-flat-timing` |
-| Setup and hold uncertainty | 30 ps and 8 ps | applied at both levels and in the flat check | as above |
+| Clock period, tile | 1.000 ns at SS 0.63 V 100 C | setup +1.3 ps, hold +2.8 ps | `port_tile_13` |
+| Clock period, top with the tile by its views | 1.000 ns at SS 0.63 V 100 C | setup +44.3 ps, hold +2.7 ps | `router_20` |
+| Clock period, flat over both levels | 1.000 ns at SS 0.63 V 100 C | setup +54.0 ps at SS, hold +0.8 ps at FF | `make check-flat-timing` on `router_20` |
+| Setup and hold uncertainty | 30 ps and 8 ps | applied at both levels and in the flat check | `port_tile_13`, `router_20`, `make check-flat-timing` |
 | Port input and output delay | 450 ps | met by sign-off in func and shift, and flat | `router_20` |
-| Switch allocation, tile request to grant in the tile | one cycle | met: the flat worst path at SS, a tile's route weight to its VA pointer, has +54.0 ps, and every allocator path more | `make check-flat-timing` on `router_20` |
+| Switch allocation, tile request to grant in the tile | one cycle | met, with +54.0 ps on the flat worst path at SS (a tile's route weight to its VA pointer) and more on every allocator path | `make check-flat-timing` on `router_20` |
 | Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_head_latency_cycles`) | `router_20` |
 | Clock insertion delay, both levels | 600 ps at most | 520.6 ps at SS, 393.6 at TT, 324.2 at FF | `make check-clock` on `router_20` |
-| Clock skew, both levels | 100 ps at most | 54.2 ps at SS; tile clock pins within 7.0 ps | `make check-clock` on `router_20` |
+| Clock skew, both levels | 100 ps at most | 54.2 ps at SS, tile clock pins within 7.0 ps | `make check-clock` on `router_20` |
 | Tile outline and utilization | 3:2 at 52% | 118.26 x 78.84 um, 52.8% | `port_tile_13`, `make check-floorplan` |
 | Tile signal layers | M1 to M6 | met (sign-off routing, top layer M6) | `port_tile_13` |
 | Top channels | plain, 12 um at most | 2.12 um | `make check-floorplan` on `router_20` |
 | Top layers | signals to M7, M8 and M9 power only | met (sign-off routing, top layer M7, supply M9) | `router_20` |
 | SLVT share at each level | 32% of cells at most | tile 3.74%, top 10.23% | `make check-slvt` on `router_20` |
-| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | both levels added at 1.25 times: VDD 2.055%, VSS 2.085% (tile 0.451% and 0.484%, top 1.604% and 1.601%) | `port_tile_13`, `router_20`, `make check-ir` |
+| Static IR drop per rail at 1.25 times peak | 3% (tile share 1.0%, top 1.4% at the workload's power) | VDD 2.055%, VSS 2.085% with both levels added at 1.25 times (tile 0.451% and 0.484%, top 1.604% and 1.601%) | `port_tile_13`, `router_20`, `make check-ir` |
 | Throughput, link-rate workload | 780,000 ppm (0.78 flits per port per cycle) | **741,856 ppm** (saturated 749,700) | `router_20` (`+test=workload`) |
 | Cells | estimate 22,500 a tile, 15,000 for the top's own logic | tile 20,595 after synthesis (26,703 placed), top 12,795 after synthesis | `port_tile_13`, `router_20` |
 | Coverage | 90% of lines and branches | tile 100% and 100%, router 99.7% and 99.4% | `port_tile_13`, `router_20` |
-| Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20; tile 28 of 30 and 19 of 20 | `port_tile_13`, `router_20` |
+| Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20, tile 28 of 30 and 19 of 20 | `port_tile_13`, `router_20` |
 
-The figures differ from those of the earlier build (runs `port_tile_12` and `router_18`) in two ways. The testbench's link-rate sources now send only in the link's 781 slots of each 1000 cycles, use a credit 4 cycles after its pulse and give fabric packets hop counts from 1, as the workload is specified, so the workload figure fell from 751,300 to 741,856 ppm and the power, and with it the IR drop, rose. The top's layout changed once the tile chains' start registers were written in the RTL (run `router_19`): its setup repair started from more slack, and its cell area fell from 4,501 to 3,908 um2. The top's IR drop also rose with that layout, for a reason that was not analyzed (*Essexite-RTR power grid*, section IR drop).
+The figures differ from those of the earlier build (runs `port_tile_12` and `router_18`) in two ways. The testbench's link-rate sources now send only in the link's 781 slots of each 1000 cycles, use a credit 4 cycles after its pulse and give fabric packets hop counts from 1, as the workload is specified, so the workload figure fell from 751,300 to 741,856 ppm and the power, and with it the IR drop, rose. The top's layout changed once the tile chains' start registers were written in the RTL (run `router_19`). Its setup repair started from more slack, and its cell area fell from 4,501 to 3,908 um2. The top's IR drop also rose with that layout, for a reason that was not analyzed (*Essexite-RTR power grid*, section IR drop).
 
 ## Status
 
-Sign-off is the installed command `signoff`, which the project needs on the machine. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
+Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run `port_tile_13`). The router ends `SIGNOFF OPEN` (run `router_20`): its 28 other checks pass, DRC, LVS, equivalence, the RTL check and the levels check among them, and only the throughput goal is open. The project's own checks pass on these layouts: flat timing in both modes at SS and FF, clock insertion and skew at three corners, SLVT share, floorplan of both levels, IR drop of both rails, scan shift through all 36 chains, the four-state reset and the bump feed points.
+The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run `port_tile_13`). The router ends `SIGNOFF OPEN` (run `router_20`) with only the throughput goal open. Its 28 other checks pass, DRC, LVS, equivalence, the RTL check and the levels check among them. The project's own checks pass on these layouts: flat timing in both modes at SS and FF, clock insertion and skew at three corners, SLVT share, floorplan of both levels, IR drop of both rails, scan shift through all 36 chains, the four-state reset and the bump feed points.
 
 `signoff/pending` lists the open item with its figure and cause:
 
@@ -47,17 +49,29 @@ The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run 
 Known weaknesses that are not sign-off misses:
 
 - The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at (run record *Tile, closure of the throughput revision*). Flat hold at FF closes by 0.8 ps, on `scan_in[21]` into its chain-start register, and the router's hold at sign-off by 2.7 ps. A small change to the RTL, floorplan or tools needs sign-off again.
-- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and each link must stay within 3 cycles of delay (*Essexite-RTR integration notes*).
+- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and each link must stay within 3 cycles of delay (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
 - The ownership cap and the ready rank of the throughput revision are modelled but not built. The cycle model shows no gain worth their cost.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
-- Mutants pass the bars with these survivors, each reasoned from the RTL to make no difference at the ports (not proved). At the router: 6 (`config_decoder` state bit; the next command comes at least 3 cycles after one is taken, and the state lasts one cycle), 15 (release decode of tile 0 for output 0; a packet never leaves on its arrival port), 23 (`draining_select` of one VC; a switch grant never pops a VC whose drop drain is under way), 94 (first stage of `pick_held`; its choice stands only when no VC is eligible and no request goes out). At the tile: 4 (the spine gate held open; the spine register then also loads in cycles without a request, and an output reads a tile's spine slot only in the cycle after granting it), 13 (reset value of a stored port field; the field is written with every head before it is read), 105 (reset value of `release_q`; a release in the first cycle after reset frees an output VC that reset has already freed). The numbers are those of `mutants/mutants.csv` in runs `router_20` and `port_tile_13`.
+- Mutants pass the bars with the seven survivors in the table below. Each was reasoned from the RTL to make no difference at the ports, and none was proved.
 
-The RTL of the throughput revision is frozen at commit `c0a014d`. One change followed, for sign-off's equivalence and RTL checks: the tile chains' start registers are written in the router's RTL (*Essexite-RTR plan*, section RTL freeze). The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
+| Level | Mutant | Change | Why the ports see no difference |
+|---|---|---|---|
+| router | 6 | `config_decoder` state bit | The next command comes at least 3 cycles after one is taken, and the state lasts one cycle. |
+| router | 15 | release decode of tile 0 for output 0 | A packet never leaves on its arrival port. |
+| router | 23 | `draining_select` of one VC | A switch grant never pops a VC whose drop drain is under way. |
+| router | 94 | first stage of `pick_held` | Its choice stands only when no VC is eligible and no request goes out. |
+| tile | 4 | spine gate held open | The spine register then also loads in cycles without a request, and an output reads a tile's spine slot only in the cycle after granting it. |
+| tile | 13 | reset value of a stored port field | The field is written with every head before it is read. |
+| tile | 105 | reset value of `release_q` | A release in the first cycle after reset frees an output VC that reset has already freed. |
+
+The mutant numbers are those of `mutants/mutants.csv` in runs `router_20` and `port_tile_13`.
+
+The RTL of the throughput revision is frozen at commit `c0a014d`. One change followed, for sign-off's equivalence and RTL checks. The tile chains' start registers are now written in the router's RTL (*Essexite-RTR plan*, section RTL freeze). The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
 
 ## Tools and tests
 
-The tools that run synthesis, place and route, simulation and equivalence, with their versions and the step each runs, are described in `tools/README.rst`. Open tools draw the pictures and merge the GDS. The sign-off command `signoff` must be installed on the machine.
+The tools that run synthesis, place and route, simulation and equivalence, with their versions and the step each runs, are described in *Tools* in `tools/`. Open tools draw the pictures and merge the GDS. The sign-off command `signoff` must be installed on the machine.
 
-CI calls `bash .ci/run`: the function checks of both levels (bench, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
+CI calls `bash .ci/run`, which runs the function checks of both levels (bench, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
 
 Other targets: `make bench`, `make bench-source`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make router-checks`, `make handoff`, `make pictures`, `make ir-pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
