@@ -38,25 +38,53 @@ foreach tile $tiles {
 set tile_arrivals [lsort -real $tile_arrivals]
 set spread [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]
 
-# report arrivals at the link port registers
-proc port_register_arrivals {label registers} {
-    if {[llength $registers] == 0} { fail "no $label registers found" }
+# report arrivals midway between early and late, as the port budgets count them
+proc midway_arrival {clock_pin} {
+    set early [get_property $clock_pin arrival_min_rise]
+    set late [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        fail "no clock arrival at [get_full_name $clock_pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc report_arrivals {label clock_pins} {
+    if {[llength $clock_pins] == 0} { fail "no $label found" }
     set sum 0.0
     set low 1e9
     set high 0.0
-    foreach register $registers {
-        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
-        if {[llength $clock_pin] != 1} { fail "no CLK pin on [get_full_name $register]" }
-        set arrival [get_property $clock_pin arrival_max_rise]
-        if {![string is double -strict $arrival]} { fail "no clock arrival at [get_full_name $clock_pin]" }
+    foreach clock_pin $clock_pins {
+        set arrival [midway_arrival $clock_pin]
         set sum [expr {$sum + $arrival}]
         set low [expr {min($low, $arrival)}]
         set high [expr {max($high, $arrival)}]
     }
-    set mean [expr {$sum / [llength $registers]}]
-    puts [format "clock: %s registers %d, mean %.1f ps, %.1f to %.1f ps" $label [llength $registers] $mean $low $high]
-    puts [format "FIGURE %s_register_clock_mean_%s_ps %.1f" [string map {" " _} $label] $::corner $mean]
+    set mean [expr {$sum / [llength $clock_pins]}]
+    puts [format "clock: %s %d, midway arrival mean %.1f ps, %.1f to %.1f ps" $label [llength $clock_pins] $mean $low $high]
+    puts [format "FIGURE %s_clock_mean_%s_ps %.1f" [string map {" " _} $label] $::corner $mean]
 }
+
+proc register_clock_pins {registers} {
+    set clock_pins {}
+    foreach register $registers {
+        set clock_pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $clock_pin] != 1} { fail "no CLK pin on [get_full_name $register]" }
+        lappend clock_pins $clock_pin
+    }
+    return $clock_pins
+}
+
+report_arrivals "all registers" $pins
+
+# name the register from which the constraints count the port delays
+set reference_words [at_mean_arrival clk]
+set at [lsearch -exact $reference_words -reference_pin]
+if {$at < 0} { fail "the constraints' helper named no reference register" }
+set reference [lindex $reference_words [expr {$at + 1}]]
+set reference_arrival [midway_arrival $reference]
+puts [format "clock: port delays count from %s, midway arrival %.1f ps" [get_full_name $reference] $reference_arrival]
+puts [format "FIGURE port_reference_clock_%s_ps %.1f" $corner $reference_arrival]
+
 set link_inputs [get_ports -quiet {rx_valid* rx_head* rx_tail* rx_vc* rx_data* tx_credit*}]
 set link_outputs [get_ports -quiet {tx_valid* tx_head* tx_tail* tx_vc* tx_data* rx_credit*}]
 if {[llength $link_inputs] == 0 || [llength $link_outputs] == 0} { fail "no link ports found" }
@@ -74,8 +102,8 @@ foreach pin [get_fanin -flat -startpoints_only -to $link_outputs] {
     if {[string match ICG* [get_property $cell ref_name]]} continue
     lappend launch $cell
 }
-port_register_arrivals "link input" [lsort -unique $capture]
-port_register_arrivals "link output" [lsort -unique $launch]
+report_arrivals "link input registers" [register_clock_pins [lsort -unique $capture]]
+report_arrivals "link output registers" [register_clock_pins [lsort -unique $launch]]
 
 # judge against the limits
 puts [format "FIGURE flat_clock_insertion_%s_ps %.1f" $corner $latest]
