@@ -125,8 +125,8 @@ Port timing
 -----------
 
 Every input except ``clk`` has an input delay of 450 ps and every output an
-output delay of 450 ps, both counted from the mean clock arrival at the
-router's link registers. Your side of each link therefore has 450 ps of the
+output delay of 450 ps, both counted from the mean clock arrival over the
+router's registers (section Clock). Your side of each link therefore has 450 ps of the
 1000 ps cycle for the path from your register to the router's pin, and the
 same for the path from the router's pin to your register, with your own
 clock arrival matched to the router's (section Clock). The constraints
@@ -176,35 +176,43 @@ Clock
 
 ``clk`` enters at the southwest corner of the block. The router's insertion
 delay is at most 600 ps and its skew at most 100 ps over every register.
-The port delays of 450 ps count from the mean clock arrival at the port
+The port delays of 450 ps count from the clock arrival at one reference
+register, the one whose arrival lies nearest the mean over all the router's
 registers, so the link layers that share the clock must clock their own
-link registers with the same mean arrival. Any difference between the two
-comes out of the 450 ps on one side.
+link registers with that arrival. Any difference between the two comes out
+of the 450 ps on one side.
 
 The table gives the clock on the final layout of release 1.0, timed flat
-over both levels with extracted parasitics (``make check-clock`` on
-sign-off runs ``port_tile_13`` and ``router_20``). The link input registers
+over both levels with extracted parasitics. An arrival is taken midway
+between its early and late values, as the constraints take it, and the
+insertion delay and skew from the late values. The link input registers
 are the 1,296 registers that the ``rx_*`` data, control and ``tx_credit``
 inputs reach, and the link output registers the 1,096 that drive the
 ``tx_*`` data, control and ``rx_credit`` outputs. Match your link
-registers to the mean arrival of the corner at which you time them.
+registers to the reference arrival of the corner at which you time them.
 
 ======================================  ========  ========  ========
 Figure at ``clk`` of the router         SS        TT        FF
 ======================================  ========  ========  ========
+reference arrival for port delays       449.3 ps  347.3 ps  289.3 ps
+mean arrival, link input registers      445.6 ps  344.3 ps  286.7 ps
+mean arrival, link output registers     447.5 ps  346.9 ps  289.6 ps
 insertion delay, latest register        520.6 ps  393.6 ps  324.2 ps
 skew over every register                54.2 ps   33.3 ps   27.2 ps
-mean arrival, link input registers      479.3 ps  369.7 ps  307.5 ps
-mean arrival, link output registers     481.8 ps  372.9 ps  311.0 ps
 spread of the eight tile clock pins     7.0 ps    6.2 ps    5.7 ps
 ======================================  ========  ========  ========
 
-The link input registers' arrivals span 469.8 to 489.4 ps at SS, and the
-output registers' 476.0 to 490.0 ps. The constraints set no transition
-limit of their own on clock paths, so clock pins are held to the
-320 ps slew limit that sign-off applies to every pin at each corner and
-mode. The worst pin of the top, a data buffer's input, has 267.5 ps at SS
-(run ``router_20``).
+The figures come from ``make check-clock`` at commit ``12dbfbe``,
+run on the sign-off outputs of runs ``port_tile_13`` and ``router_20``.
+The release's own run of the check gave the same insertion delay, skew and
+spread, and printed the link registers' late arrivals only. At SS the link
+input registers' arrivals span 436.6 to 456.7 ps and the output registers'
+442.1 to 456.9 ps.
+
+The constraints set no transition limit of their own on clock paths, so
+clock pins are held to the 320 ps slew limit that sign-off applies to every
+pin at each corner and mode. The worst pin of the top, a data buffer's
+input, has 267.5 ps at SS (run ``router_20``).
 
 Supplies and bumps
 ------------------

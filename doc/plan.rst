@@ -473,7 +473,7 @@ new tile changes the die without an edit.
 Item                   um          Reason
 =====================  ==========  ==============================================
 south and north strip  5.40        port buffers, 20 rows
-tile rows              66.96 each  from the tile's abstract
+tile rows              78.84 each  from the tile's abstract
 spine                  64.80       busiest cut, 240 rows
 west margin            16.20       clock trunk and west pin buffers, wide enough
                                    that rows of at least 14 um, the shortest
@@ -486,7 +486,11 @@ core margin            0.54        two rows inside the die
 
 The die's width is the west margin, three tile pitches (tile and channel,
 120.42 um), one tile and the east margin, 501.12 um. Its height is the two
-strips, the two tile rows and the spine, 233.28 um.
+strips, the two tile rows and the spine, 233.28 um. The tile of the
+throughput revision (118.26 x 78.84 um) gives these sizes. In the
+router's final DEF of release 1.0 the floorplan script has placed the tiles
+from x = 16.272 um at a pitch of 120.384 um, so the channels measure
+2.124 um and the east margin 5.436 um.
 
 No signal crosses between two tiles of a row, because a tile has pins on its
 long edges only. The channel only keeps the tiles' obstructions apart, so
@@ -1824,5 +1828,6 @@ What was run
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The
-README names the sign-off runs of the final layouts and their figures. Every other figure in this plan is a planning estimate or a
-derivation from the requirements.
+README names the sign-off runs of the final layouts and their figures.
+Every figure in this plan that names no run or make target is a planning
+estimate or a derivation from the specification's limits.

@@ -82,9 +82,10 @@ counts.
 
 The flat hold margin at FF fell to +0.8 ps, on ``scan_in[21]`` to the
 ``SI`` pin of ``scan_start[21]``. That register is clocked from the top's
-register tap at 322.5 ps, 54 ps after the arrival of 268.5 ps from which
-the constraints count the port's input delay at FF, and the five hold
-buffers on the port make up all but 0.8 ps of it. Sign-off's own hold on
+register tap. In the hold check its clock arrives at 322.5 ps, 54 ps after
+the early arrival (268.5 ps) of the reference register from which the
+constraints count the port's input delay, and the five hold buffers on the
+port make up all but 0.8 ps of it. Sign-off's own hold on
 the router, with the tile by its views, is +2.7 ps.
 
 What was not checked
