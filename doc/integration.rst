@@ -113,13 +113,21 @@ A link that adds L cycles of delay in each direction lengthens the loop to
 and a port whose traffic is spread over all four VCs at most
 4 x ``DEPTH``/(8 + 2L).
 
-L must not exceed 3. After a reset starts, the router holds ``rx_ready`` low
-for at most 8 cycles, and a flit or credit that was in flight when the level
-fell must arrive within that time, which takes 2L + 2 cycles. On a longer
-link a flit sent just before the reset can land in a FIFO whose credits the
-partner has already restored. A link layer that passes credits end to end
-over a long physical link, rather than buffering at the router, adds the
-whole physical round trip to L.
+L must not exceed 1. A router reset holds ``rx_ready`` at 0 for as many
+cycles as ``rst_n`` is low, so for at least 4 cycles, counted from the third
+cycle after the one in which ``rst_n`` falls (*Essexite-RTR interface*,
+section Reset). Every flit that your side sends before it sees the level
+fall, or in that cycle or the next, must arrive within those 4 cycles, so
+that the router ignores it. Counted from the first cycle of 0 as cycle 1,
+the level reaches you in cycle L + 1, your last flit leaves in cycle L + 2
+and arrives in cycle 2L + 2. On a longer link a flit sent just before the
+reset can land in a FIFO whose credits the partner has already restored. A
+credit that you return in the same cycles arrives by the same cycle, while
+the router's credit counters are still at ``DEPTH``. On a link with L of 1
+and a reset of 4 cycles the last such credit arrives after the router has
+left reset, and it is counted as an excess credit. A link layer that passes
+credits end to end over a long physical link, rather than buffering at the
+router, adds the whole physical round trip to L.
 
 Port timing
 -----------
@@ -303,7 +311,7 @@ The README lists every open item of the design.
 * The router accepts 741,856 ppm of the link-rate workload against the
   required 780,000 (sign-off run ``router_20``). Under that workload the
   links lose slots in which no queued VC has a credit.
-* Each link must stay within 3 cycles of delay in each direction (section
+* Each link must stay within 1 cycle of delay in each direction (section
   Credit return and link length).
 * A link partner must hold its ready level low for at least 3 cycles
   (section Link partners).

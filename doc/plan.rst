@@ -1666,9 +1666,10 @@ Rules
 #. A flush also drops the credits that are owed but not yet pulsed.
 #. After a reset starts, ``rx_ready`` stays 0 for at least 2L + 2 cycles,
    where L is the link delay in cycles each way, and the credit counters
-   stay at ``DEPTH`` and ignore ``tx_credit`` as long. A reset of 4 cycles
-   and a rise up to 4 cycles after it serve links with L up to 3. Without a
-   bound, flits and credits cross a reset (``link_long``).
+   stay at ``DEPTH`` and ignore ``tx_credit`` as long. ``rx_ready`` is 0
+   for as many cycles as ``rst_n`` is low, so a reset of 4 cycles serves
+   links with L up to 1. Without a bound, flits and credits cross a reset
+   (``link_long``).
 #. A credit pulse on a VC whose counter is at ``DEPTH`` leaves the counter
    at ``DEPTH``, and the count of credits owed per VC stops at ``DEPTH``.
 #. A VC is eligible for the pick as in *Pipeline*, and not at the grant of
