@@ -113,21 +113,25 @@ A link that adds L cycles of delay in each direction lengthens the loop to
 and a port whose traffic is spread over all four VCs at most
 4 x ``DEPTH``/(8 + 2L).
 
-L must not exceed 1. A router reset holds ``rx_ready`` at 0 for as many
-cycles as ``rst_n`` is low, so for at least 4 cycles, counted from the third
-cycle after the one in which ``rst_n`` falls (*Essexite-RTR interface*,
-section Reset). Every flit that your side sends before it sees the level
-fall, or in that cycle or the next, must arrive within those 4 cycles, so
-that the router ignores it. Counted from the first cycle of 0 as cycle 1,
-the level reaches you in cycle L + 1, your last flit leaves in cycle L + 2
-and arrives in cycle 2L + 2. On a longer link a flit sent just before the
-reset can land in a FIFO whose credits the partner has already restored. A
-credit that you return in the same cycles arrives by the same cycle, while
-the router's credit counters are still at ``DEPTH``. On a link with L of 1
-and a reset of 4 cycles the last such credit arrives after the router has
-left reset, and it is counted as an excess credit. A link layer that passes
-credits end to end over a long physical link, rather than buffering at the
-router, adds the whole physical round trip to L.
+A router reset holds ``rx_ready`` at 0 for as many cycles as ``rst_n`` is
+low, so for at least 4 cycles, from the third cycle after the one in which
+``rst_n`` falls (*Essexite-RTR interface*, section Reset). Every flit that
+your side sends before it sees the level fall, or in that cycle or the next,
+must arrive while the level is still 0, so that the router ignores it.
+Counted from the first cycle of 0 as cycle 1, the level reaches you in cycle
+L + 1, your last flit leaves in cycle L + 2 and arrives in cycle 2L + 2.
+Hold ``rst_n`` low for at least 2L + 2 cycles, so the minimum reset of 4
+cycles serves links with L up to 1. On a link too long for its reset, a flit
+sent just before the reset can land in a FIFO whose credits the partner has
+already restored.
+
+A credit that you return in the same cycles arrives by the same cycle. The
+router's credit counters stay at ``DEPTH`` through the reset and absorb
+credit pulses up to the last cycle but one of the level's 0, so a reset of
+at least 2L + 3 cycles also keeps your last credit from being counted as an
+excess credit. A link layer that passes credits end to end over a long
+physical link, rather than buffering at the router, adds the whole physical
+round trip to L.
 
 Port timing
 -----------
@@ -241,7 +245,8 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least
-4 cycles. The router enters and leaves reset two cycles after ``rst_n``
+4 cycles, and longer on links of more than 1 cycle of delay (section Credit
+return and link length). The router enters and leaves reset two cycles after ``rst_n``
 changes, and every ``rx_ready`` rises within 6 cycles after ``rst_n``
 rises. ``rst_n`` is on the west edge.
 
@@ -311,8 +316,9 @@ The README lists every open item of the design.
 * The router accepts 741,856 ppm of the link-rate workload against the
   required 780,000 (sign-off run ``router_20``). Under that workload the
   links lose slots in which no queued VC has a credit.
-* Each link must stay within 1 cycle of delay in each direction (section
-  Credit return and link length).
+* A link of L cycles of delay each way needs ``rst_n`` held low for at
+  least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up
+  to 1 cycle (section Credit return and link length).
 * A link partner must hold its ready level low for at least 3 cycles
   (section Link partners).
 * The bump pad size is assumed until the package drawing gives it.

@@ -1668,7 +1668,7 @@ Rules
    where L is the link delay in cycles each way, and the credit counters
    stay at ``DEPTH`` and ignore ``tx_credit`` as long. ``rx_ready`` is 0
    for as many cycles as ``rst_n`` is low, so a reset of 4 cycles serves
-   links with L up to 1. Without a bound, flits and credits cross a reset
+   links with L up to 1, and a longer link needs a longer reset. Without a bound, flits and credits cross a reset
    (``link_long``).
 #. A credit pulse on a VC whose counter is at ``DEPTH`` leaves the counter
    at ``DEPTH``, and the count of credits owed per VC stops at ``DEPTH``.

@@ -101,6 +101,6 @@ The README lists every open item with its figure. In short:
   close by 1 to 4 ps at sign-off, and flat hold at FF closes by 0.8 ps on a
   scan input.
 * A link partner must hold its ready level low for at least 3 cycles, and
-  links must stay within 1 cycle of delay.
+  a link of L cycles of delay needs a reset of at least 2L + 2 cycles.
 * Three mutants of the tile and four of the router survive, each with a
   reason read from the RTL and not proved.

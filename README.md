@@ -49,7 +49,7 @@ The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run 
 Known weaknesses that are not sign-off misses:
 
 - The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at (run record *Tile, closure of the throughput revision*). Flat hold at FF closes by 0.8 ps, on `scan_in[21]` into its chain-start register, and the router's hold at sign-off by 2.7 ps. A small change to the RTL, floorplan or tools needs sign-off again.
-- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and each link must stay within 1 cycle of delay (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
+- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and a link of L cycles of delay each way needs a reset of at least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up to 1 cycle (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
 - The ownership cap and the ready rank of the throughput revision are modelled but not built. The cycle model shows no gain worth their cost.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
 - Mutants pass the bars with the seven survivors in the table below. Each was reasoned from the RTL to make no difference at the ports, and none was proved.
