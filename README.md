@@ -8,7 +8,7 @@ The documents are in `doc/`. *Essexite-RTR interface* specifies what you see at 
 
 ## Release 1.0
 
-Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change only documents, run records, pictures, comments and printed messages. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change only documents, run records, pictures, comments and printed messages, and add the reference and link-register arrivals to the clock check's report. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 ## Targets and results
 
