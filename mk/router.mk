@@ -19,9 +19,9 @@ $(BUILD)/flow/router/%.odb: export ROUTER_OUT = $(BUILD)/flow/router
 
 # Merge the tile's GDS into the top's
 $(BUILD)/flow/router/final.gds: $(ROUTER_TILE_GDS)
-$(BUILD)/flow/router/final.gds: GDS_CELLS += $(abspath $(ROUTER_TILE_GDS))
+$(BUILD)/flow/router/final.gds: private GDS_CELLS += $(abspath $(ROUTER_TILE_GDS))
 $(BUILD)/flow/router/klayout.lyt: $(ROUTER_TILE_LEF)
-$(BUILD)/flow/router/klayout.lyt: GDS_LEFS += $(ROUTER_TILE_LEF)
+$(BUILD)/flow/router/klayout.lyt: private GDS_LEFS += $(ROUTER_TILE_LEF)
 
 router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
