@@ -178,12 +178,17 @@ sum    3.0% at 1.25 times    2.055%                 2.085%
 =====  ====================  =====================  =====================
 
 The earlier build of runs ``port_tile_12`` and ``router_18`` read 1.672%
-(VDD) and 1.519% (VSS). The tile's drop follows its power, which rose from
-5.28 to 5.67 mW with the paced link-rate workload. The top's drop on VDD
-rose from 1.247% to 1.604%. Most of that rise came with the top's layout
-after the chain-start registers were written in the RTL (run ``router_19``),
-since a trial build of that layout with the former workload already read
-1.492%. Its cause in the layout was not analyzed.
+(VDD) and 1.519% (VSS), but its top figures were solved with no current in
+the eight tiles. A rebuild of commit ``89c51f9`` checked with sign-off's
+power and ir checks only (run ``router_21``) gives router_18's top figures,
+1.247% and 1.066%, with the tiles at 0 mW, and 1.519% and 1.510% with each
+tile at the 5.28 mW of its own power check. Its sums would have read 1.944%
+and 1.963%. With the tiles counted, the layout of release 1.0 reads a
+little lower than that one at the same power (1.492% and 1.491%, run
+``router_22``), and its worst drop lies on the M6 pins of tile 5 (VDD) and
+tile 2 (VSS) on both layouts. The release's higher figures follow from its
+power, which rose with the paced link-rate workload to 5.67 mW a tile and
+20.8 mW for the top's own cells.
 
 Rebuilding the report
 ---------------------

@@ -13,8 +13,10 @@ are ``port_tile_13`` and ``router_20`` in the run table, and the README's
 figures come from it. Nothing was run by hand in its build folder until
 the run had ended. The committed pictures were then drawn from it with
 ``make pictures`` and ``make ir-pictures``. Commits after ``8590c9f`` change
-only documents, run records, pictures, comments and printed messages, and
-add the reference and link-register arrivals to the clock check's report.
+documents, run records, pictures, comments and printed messages, add the
+reference and link-register arrivals to the clock check's report, and keep
+``make router-gds`` from stopping on an empty build folder. None of them
+changes a layout stage's inputs.
 
 Sign-off
 --------

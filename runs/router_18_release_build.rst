@@ -74,3 +74,12 @@ tile's switch request registers::
     Startpoint: u_tile4/u_output.credit_link_q$_DFF_P_
     Endpoint: u_tile3/u_input.request_port[2]$_SDFF_PP0_
               10.36   slack (MET)
+
+Later finding
+-------------
+
+The top's IR figures of this run were solved with no current in the eight
+tiles. A rebuild of this layout with the tiles at their own power reads
+1.944% (VDD) and 1.963% (VSS) at 1.25 times, both levels added, against 3%
+(run ``router_21``, record *Router, IR drop with and without the tiles'
+current*).

@@ -62,12 +62,16 @@ clock skew at SS                               52.3 ps             54.2 ps
 top cell area                                  4,501 um2           3,908 um2
 top SLVT share                                 11.95%              10.23%
 router power, link-rate workload at TT         64.5 mW             66.1 mW
-IR drop at 1.25 times, VDD and VSS             1.672%, 1.519%      2.055%, 2.085%
+IR drop at 1.25 times, VDD and VSS             1.672%, 1.519% *    2.055%, 2.085%
 link-rate workload                             751,300 ppm         741,856 ppm
 saturated run                                  733,275 ppm         749,700 ppm
 mutants, router (all, control)                 27/30, 19/20        27/30, 19/20
 mutants, tile (all, control)                   26/30, 19/20        28/30, 19/20
 =============================================  ==================  ==================
+
+The figures marked * were solved without the tiles' current. With it,
+the same layout reads 1.944% and 1.963% (record *Router, IR drop with and
+without the tiles' current*).
 
 The tile's layout is unchanged from ``port_tile_12``, with setup +1.3 ps and
 hold +2.8 ps, 20,595 cells after synthesis, and a layout picture identical
@@ -91,7 +95,6 @@ the router, with the tile by its views, is +2.7 ps.
 What was not checked
 --------------------
 
-The throughput goal stays open. The cause of the top's higher IR drop on
-the new layout was not analyzed. The DRC deck ran on 36 of the router's 96
+The throughput goal stays open. The DRC deck ran on 36 of the router's 96
 windows, as sign-off chooses, and markers in the 11 rules that stock
 blocks also break are not judged.

@@ -34,3 +34,5 @@ router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,release build (clone of 0
 router_19,2026-12-25,router,eco+finish (rtl and equiv),42.9,0,4.2,0,0,,tile chain-start registers written in the RTL; sign-off --only rtl,equiv: every item passes, the three pending rows removed
 port_tile_13,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release 1.0 build (clean clone of 8590c9f into an empty build folder) with make signoff and --record; SIGNOFF PASS (26 passed)
 router_20,2026-12-25,router,signoff,44.3,0,2.7,0,0,3908,release 1.0 build (clean clone of 8590c9f) with make signoff and --record; SIGNOFF OPEN (28 passed; goals open at 741,856 ppm); own checks, bump check and hand-off pass; flat hold +0.8 ps at FF
+router_21,2026-12-25,router,finish (power and ir only),16.4,0,3.9,0,0,,rebuild of 89c51f9 (router_18's layout); tiles at 0 mW give router_18's IR figures exactly (VDD 1.247%); tiles at 5.28 mW give 1.519% and 1.510%: router_18 left the tiles' current out
+router_22,2026-12-25,router,finish (power and ir only),44.3,0,2.7,0,0,3908,release 1.0's layout in a clone of 7912c42 (former workload); tiles at 0 mW 1.207% and 1.188%; at 5.28 mW 1.492% and 1.491%

@@ -8,7 +8,7 @@ The documents are in `doc/`. *Essexite-RTR interface* specifies what you see at 
 
 ## Release 1.0
 
-Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change only documents, run records, pictures, comments and printed messages, and add the reference and link-register arrivals to the clock check's report. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change documents, run records, pictures, comments and printed messages, add the reference and link-register arrivals to the clock check's report, and keep `make router-gds` from stopping on an empty build folder. None of them changes a layout stage's inputs. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff 
 | Coverage | 90% of lines and branches | tile 100% and 100%, router 99.7% and 99.4% | `port_tile_13`, `router_20` |
 | Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20, tile 28 of 30 and 19 of 20 | `port_tile_13`, `router_20` |
 
-The figures differ from those of the earlier build (runs `port_tile_12` and `router_18`) in two ways. The testbench's link-rate sources now send only in the link's 781 slots of each 1000 cycles, use a credit 4 cycles after its pulse and give fabric packets hop counts from 1, as the workload is specified, so the workload figure fell from 751,300 to 741,856 ppm and the power, and with it the IR drop, rose. The top's layout changed once the tile chains' start registers were written in the RTL (run `router_19`). Its setup repair started from more slack, and its cell area fell from 4,501 to 3,908 um2. The top's IR drop also rose with that layout, for a reason that was not analyzed (*Essexite-RTR power grid*, section IR drop).
+The figures differ from those of the earlier build (runs `port_tile_12` and `router_18`) in two ways. The testbench's link-rate sources now send only in the link's 781 slots of each 1000 cycles, use a credit 4 cycles after its pulse and give fabric packets hop counts from 1, as the workload is specified, so the workload figure fell from 751,300 to 741,856 ppm and the power, and with it the IR drop, rose. The top's layout changed once the tile chains' start registers were written in the RTL (run `router_19`). Its setup repair started from more slack, and its cell area fell from 4,501 to 3,908 um2. The earlier build's IR figures for the top were solved without the tiles' current, and a rebuild of its layout with the tiles counted reads 1.944% and 1.963% (run `router_21`, *Essexite-RTR power grid*, section IR drop).
 
 ## Status
 
