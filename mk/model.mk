@@ -16,7 +16,8 @@ $(MODEL_BUILD)/cycle/router_model: model/cycle/router_model.cpp
 # The model exits non-zero if a plain-pick design's uncontended head latency
 # is not 7, if the steered pick without its fix does not starve the case
 # input or another design starves it, or if a run that drops the pair rule,
-# the queue limit or the cap's hop rule on purpose shows no fault.
+# the queue limit or the cap's hop rule on purpose shows no fault, or if a
+# shorter credit loop half misses its own body latency, credit return or loop.
 model-cycle: $(MODEL_BUILD)/cycle/router_model
 	$< --frames $(MODEL_FRAMES) --seeds $(MODEL_SEEDS) --threads $(MODEL_THREADS) \
 	  --out model/cycle/results.txt \

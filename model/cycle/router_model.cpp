@@ -43,10 +43,18 @@ constexpr int RECEIVER_DELAY = 4;
 constexpr int FIFO_VISIBLE = 2;
 constexpr int ROUTE_READY = 3;
 
+// A body flit that the pick may take from the link input register is picked in k + 1
+constexpr int LINK_REGISTER_VISIBLE = 1;
+
 enum Design { PLAIN, STEERED, SPECULATIVE, MATCHING };
 enum PairForm { ANY_TWO, ONE_PER_ROW };
 enum Mix { MIX_UNIFORM, MIX_TABLE };
 enum Source { SOURCE_SLOT, SOURCE_PLAN };
+
+// The pick checks an output VC's credit as built. The two other forms check
+// it in the switch allocator in the grant cycle, behind a pick that prefers
+// VCs with a credit or behind one that ignores credits.
+enum CreditCheck { CREDIT_AT_PICK, CREDIT_AT_GRANT, CREDIT_AT_GRANT_BLIND };
 
 enum VcState {
   IDLE,
@@ -358,6 +366,10 @@ struct Settings {
   bool ready_rank = false;
   bool pair_exclusion = true;
   int response_period = 0;
+
+  // shorter credit loop halves
+  bool link_register_pick = false;
+  CreditCheck credit_check = CREDIT_AT_PICK;
 };
 
 struct Result {
@@ -397,6 +409,9 @@ class Router {
     }
     if (set.cap > 0 && !set.va_vector) {
       fail("the cap needs the request vector", 0);
+    }
+    if ((set.link_register_pick || set.credit_check != CREDIT_AT_PICK) && set.design != PLAIN) {
+      fail("the shorter loop halves are modelled on the plain pick only", 0);
     }
     for (int p = 0; p < PORTS; p++) {
       for (int v = 0; v < VCS; v++) {
@@ -479,6 +494,15 @@ class Router {
   };
   std::vector<Sent> link_out;
   std::vector<Freed> credit_out;
+
+  // rx, grant and tx cycles of a directed run's flits
+  struct Logged {
+    int64_t rx;
+    int64_t grant;
+    int64_t tx;
+    bool head;
+  };
+  std::vector<Logged> flit_log;
   int64_t ejected = 0;
 
   // statistics
@@ -504,12 +528,20 @@ class Router {
   int64_t pair_collisions = 0;
   int64_t owned_above_cap = 0;
   int owned_max = 0;
+  int64_t slots_to_end = 0;
+  int64_t slots_lost_to_end = 0;
+  int64_t slots_measured = 0;
+  int64_t slots_lost_measured = 0;
+  int64_t masked_requests = 0;
+  int64_t lost_reason[4] = {};
 
   // trace of one output
   int trace_port = -1;
   int64_t trace_until = 0;
 
   bool eligible(int port, int vc) const;
+  bool front_visible(int port, int vc) const;
+  int lost_slot_reason(int port) const;
   bool va_ready(int port, int vc) const;
   void census();
   void match();
@@ -522,7 +554,7 @@ class Router {
   void offer_planned(int port, int64_t when);
   void plan_frame(int port, int64_t start);
   void offer_packet(int port, int length);
-  void send(int port);
+  bool send(int port);
   int round_robin(int port, int start, bool (*accept)(const Router&, int, int, int), int avoid) const;
   void pick(int port, bool granted, int granted_vc, const Request& old_request);
   void pick_vector(int port);
@@ -679,7 +711,7 @@ void Router::offer_planned(int port, int64_t when) {
 }
 
 // Send one flit on rx, round-robin over VCs with a flit and a credit
-void Router::send(int port) {
+bool Router::send(int port) {
   Upstream& up = upstream[port];
   for (int k = 0; k < VCS; k++) {
     int v = (up.pointer + k) % VCS;
@@ -694,8 +726,9 @@ void Router::send(int port) {
       up.backlog--;
     }
     deliver(port, v, flit, cycle);
-    return;
+    return true;
   }
+  return false;
 }
 
 void Router::deliver(int port, int vc, const Flit& arriving, int64_t when) {
@@ -711,15 +744,46 @@ void Router::deliver(int port, int vc, const Flit& arriving, int64_t when) {
   }
 }
 
-bool Router::eligible(int port, int vc) const {
+// Classify a slot lost with flits queued. It is 0 where a queued VC owns its
+// output VC and waits for credits on their way back, else 1 where a queued
+// VC's FIFO holds a head without an output VC, 2 where the FIFOs are full
+// behind a flit without a downstream credit and 3 behind one that can ask
+// for the switch.
+int Router::lost_slot_reason(int port) const {
+  int reason = 3;
+  for (int v = 0; v < VCS; v++) {
+    if (upstream[port].queue[v].empty()) {
+      continue;
+    }
+    const InputVc& in = input[port][v];
+    if (in.owns && in.fifo.count < set.depth) {
+      return 0;
+    }
+    if (!in.owns) {
+      reason = std::min(reason, 1);
+    } else if (credit[in.own_port][in.own_vc] == 0) {
+      reason = std::min(reason, 2);
+    }
+  }
+  return reason;
+}
+
+// An owning VC whose front flit the pick can see
+bool Router::front_visible(int port, int vc) const {
   const InputVc& in = input[port][vc];
   if (!in.owns || in.fifo.count == 0) {
     return false;
   }
   const Flit& flit = in.fifo.slot[in.fifo.first];
-  if (flit.rx_cycle + FIFO_VISIBLE > cycle) {
+  int visible = set.link_register_pick && !flit.head ? LINK_REGISTER_VISIBLE : FIFO_VISIBLE;
+  return flit.rx_cycle + visible <= cycle;
+}
+
+bool Router::eligible(int port, int vc) const {
+  if (!front_visible(port, vc)) {
     return false;
   }
+  const InputVc& in = input[port][vc];
   return credit[in.own_port][in.own_vc] >= 1;
 }
 
@@ -752,6 +816,10 @@ int Router::round_robin(int port, int start, bool (*accept)(const Router&, int, 
 
 bool accept_eligible(const Router& router, int port, int vc, int) {
   return router.eligible(port, vc);
+}
+
+bool accept_visible(const Router& router, int port, int vc, int) {
+  return router.front_visible(port, vc);
 }
 
 bool accept_steered(const Router& router, int port, int vc, int avoid) {
@@ -835,8 +903,13 @@ void Router::pick(int port, bool granted, int granted_vc, const Request& old_req
         choice = round_robin(port, pick_pointer[port], accept_eligible, -1);
       }
     }
+  } else if (set.credit_check == CREDIT_AT_GRANT_BLIND) {
+    choice = round_robin(port, pick_pointer[port], accept_visible, -1);
   } else {
     choice = round_robin(port, pick_pointer[port], accept_eligible, -1);
+    if (choice < 0 && set.credit_check == CREDIT_AT_GRANT) {
+      choice = round_robin(port, pick_pointer[port], accept_visible, -1);
+    }
   }
 
   const Request& va = va_request[port];
@@ -1010,6 +1083,10 @@ void Router::allocate_switch(bool granted[], bool& response_granted, int order[]
         if (!sa.valid || sa.port != out) {
           continue;
         }
+        if (set.credit_check != CREDIT_AT_PICK && !sa.spec && credit[out][sa.out_vc] < 1) {
+          masked_requests++;
+          continue;
+        }
         bool wanted = set.spec_low_priority ? (sa.spec == (pass == 1)) : pass == 0;
         if (wanted) {
           winner = p;
@@ -1044,6 +1121,10 @@ void Router::allocate_pairs(bool granted[], bool& response_granted, int order[][
     bool wants[POSITIONS] = {};
     for (int p = 0; p < PORTS; p++) {
       wants[p] = sa_request[p].valid && sa_request[p].port == out;
+      if (wants[p] && set.credit_check != CREDIT_AT_PICK && credit[out][sa_request[p].out_vc] < 1) {
+        wants[p] = false;
+        masked_requests++;
+      }
     }
     wants[RESPONSE] = out == 0 && response.sa_request;
 
@@ -1187,7 +1268,22 @@ void Router::step() {
     if (set.source == SOURCE_PLAN && !set.saturated && !directed && !(set.single_input && p != 1)) {
       offer_planned(p, now);
       if (slot(now)) {
-        send(p);
+        bool queued = false;
+        for (int v = 0; v < VCS; v++) {
+          queued = queued || !upstream[p].queue[v].empty();
+        }
+        bool lost = !send(p) && queued;
+        if (lost && now >= window_start && now < window_end) {
+          lost_reason[lost_slot_reason(p)]++;
+        }
+        if (now < window_end) {
+          slots_to_end++;
+          slots_lost_to_end += lost ? 1 : 0;
+        }
+        if (now >= window_start && now < window_end) {
+          slots_measured++;
+          slots_lost_measured += lost ? 1 : 0;
+        }
       }
       continue;
     }
@@ -1326,6 +1422,9 @@ void Router::step() {
       Flit word = flit;
       word.out_vc = sa.out_vc;
       send_word(sa.port, sa.out_vc, word, now, tx);
+      if (directed) {
+        flit_log.push_back(Logged{flit.rx_cycle, now, tx, flit.head});
+      }
       if (external_input[p]) {
         credit_out.push_back(Freed{now + 1, p, sa.vc});
       } else {
@@ -2089,6 +2188,276 @@ void va_routed_first(Settings& set) { set.va_routed_first = true; }
 void short_warm_up(Settings& set) { set.warm_frames = 2; }
 void bench_stream(Settings& set) { set.bench_stream = true; }
 
+// Shorter credit loop halves on the built design
+struct LoopRow {
+  const char* label;
+  int receiver_half;
+  int sender_half;
+  bool link_register_pick;
+  CreditCheck credit_check;
+  bool rank;
+  int depth;
+  bool bound;
+
+  double bench_ppm = 0;
+  int64_t bench_lost = 0;
+  int64_t bench_slots = 0;
+  double bench_saturation_ppm = 0;
+  double mean_ppm = 0;
+  double lowest_ppm = 0;
+  double saturation_ppm = 0;
+  double lost_share = 0;
+  double lost_cause[4] = {};
+  double va_wait = 0;
+  double credit_wait = 0;
+  double hold_cycles = 0;
+  double loaded_latency = 0;
+  int64_t head_latency = 0;
+  int64_t body_latency = 0;
+  int64_t measured_receiver_half = 0;
+  int64_t measured_loop = 0;
+};
+
+Settings loop_settings(const LoopRow& row) {
+  Settings set;
+  set.depth = row.depth;
+  set.speedup = 2;
+  set.pair = ANY_TWO;
+  set.queue = 16;
+  set.va_vector = true;
+  set.ready_rank = row.rank;
+  set.link_register_pick = row.link_register_pick;
+  set.credit_check = row.credit_check;
+  set.slots_only = true;
+  set.fabric_min_hops = 1;
+  set.upstream_delay = 4;
+  return set;
+}
+
+// One packet of 2 x DEPTH + 1 flits on one VC of an idle router, all queued
+// upstream at once, with an upstream that uses a credit the cycle after its
+// pulse so that the input keeps the VC's FIFO filled. The loop is the time from
+// flit 0 to flit DEPTH on tx, which takes flit 0's credit back.
+void measure_loop(LoopRow& row) {
+  Settings set = loop_settings(row);
+  set.saturated = true;
+  set.slots_only = false;
+  set.upstream_delay = 1;
+  Router router(set);
+  router.directed = true;
+  const int length = 2 * set.depth + 1;
+  for (int i = 0; i < length; i++) {
+    Flit flit;
+    flit.head = i == 0;
+    flit.tail = i == length - 1;
+    flit.out_port = 2;
+    flit.out_vc = 1;
+    flit.hops = 1;
+    flit.packet = 1;
+    router.upstream[1].queue[0].push_back(flit);
+  }
+  while (router.cycle < 100) {
+    router.step();
+  }
+  if (router.flit_log.size() != static_cast<size_t>(length)) {
+    fail("loop run lost a flit", router.cycle);
+  }
+  row.measured_loop = router.flit_log[static_cast<size_t>(set.depth)].tx - router.flit_log[0].tx;
+  row.measured_loop = router.flit_log[static_cast<size_t>(set.depth)].tx - router.flit_log[0].tx;
+
+  Row latency;
+  latency.depth = row.depth;
+  Settings idle = loop_settings(row);
+  idle.saturated = true;
+  idle.slots_only = false;
+  Router single(idle);
+  single.directed = true;
+  for (int i = 0; i < 3; i++) {
+    Flit flit;
+    flit.head = i == 0;
+    flit.tail = i == 2;
+    flit.out_port = 2;
+    flit.out_vc = 1;
+    flit.hops = 1;
+    flit.packet = 1;
+    single.upstream[1].queue[0].push_back(flit);
+    while (single.cycle < 20 * (i + 1)) {
+      single.step();
+    }
+  }
+  row.head_latency = single.head_latency_max;
+  row.body_latency = single.body_latency_max;
+
+  // the receiver half of the body flit, which reaches an empty VC
+  if (single.flit_log.size() != 3) {
+    fail("latency run lost a flit", single.cycle);
+  }
+  row.measured_receiver_half = single.flit_log[1].grant + 1 - single.flit_log[1].rx;
+}
+
+void measure_loop_row(LoopRow& row, int frames, int seeds) {
+  // testbench's workload run, seed 1, 20 frames after 2
+  {
+    Settings set = loop_settings(row);
+    set.frames = 20;
+    set.seed = 1;
+    Router router(set);
+    Result result = router.run_workload();
+    row.bench_ppm = result.ppm(result.accepted);
+    row.bench_lost = router.slots_lost_to_end;
+    row.bench_slots = router.slots_to_end;
+  }
+
+  // testbench's saturated run, 5 frames after 1, sent in any cycle with a credit used the next cycle
+  {
+    Settings set = loop_settings(row);
+    set.saturated = true;
+    set.slots_only = false;
+    set.upstream_delay = 1;
+    set.warm_frames = 1;
+    set.frames = 5;
+    set.seed = 1;
+    Router router(set);
+    Result result = router.run_workload();
+    row.bench_saturation_ppm = result.ppm(result.accepted);
+  }
+
+  std::vector<Result> paced;
+  std::vector<Result> saturated;
+  double lost = 0;
+  double slots = 0;
+  double causes[4] = {};
+  double states[VC_STATES] = {};
+  double hold_sum = 0;
+  double hold_packets = 0;
+  double latency_sum = 0;
+  double latency_count = 0;
+  for (int seed = 1; seed <= seeds; seed++) {
+    Settings set = loop_settings(row);
+    set.frames = frames;
+    set.seed = static_cast<uint64_t>(seed);
+    Router router(set);
+    paced.push_back(router.run_workload());
+    lost += static_cast<double>(router.slots_lost_measured);
+    slots += static_cast<double>(router.slots_measured);
+    for (int k = 0; k < 4; k++) {
+      causes[k] += static_cast<double>(router.lost_reason[k]);
+    }
+    for (int k = 0; k < VC_STATES; k++) {
+      states[k] += static_cast<double>(router.vc_state[k]);
+    }
+    hold_sum += static_cast<double>(router.hold_sum);
+    hold_packets += static_cast<double>(router.hold_packets);
+    latency_sum += static_cast<double>(router.head_latency_sum);
+    latency_count += static_cast<double>(router.head_count);
+
+    Settings full = set;
+    full.saturated = true;
+    full.slots_only = false;
+    full.upstream_delay = 1;
+    Router saturated_router(full);
+    saturated.push_back(saturated_router.run_workload());
+  }
+  row.mean_ppm = mean_ppm(paced, &row.lowest_ppm);
+  row.saturation_ppm = mean_ppm(saturated);
+  row.lost_share = lost / slots;
+  for (int k = 0; k < 4; k++) {
+    row.lost_cause[k] = lost > 0 ? causes[k] / lost : 0;
+  }
+  double total = 0;
+  for (double count : states) {
+    total += count;
+  }
+  row.va_wait = (states[WAIT_REQUESTED] + states[WAIT_UNREGISTERED] + states[WAIT_CAPPED]) / total;
+  row.credit_wait = states[WAIT_CREDIT] / total;
+  row.hold_cycles = hold_sum / hold_packets;
+  row.loaded_latency = latency_sum / latency_count;
+  measure_loop(row);
+}
+
+bool loop_section(int frames, int seeds, int threads) {
+  std::vector<LoopRow> rows = {
+      {"built", 4, 4, false, CREDIT_AT_PICK, false, 6, false},
+      {"R link-register pick", 3, 4, true, CREDIT_AT_PICK, false, 6, false},
+      {"S credit at grant", 4, 3, false, CREDIT_AT_GRANT, false, 6, false},
+      {"S0 credit at grant, blind", 4, 3, false, CREDIT_AT_GRANT_BLIND, false, 6, false},
+      {"R and S", 3, 3, true, CREDIT_AT_GRANT, false, 6, false},
+      {"R and S0", 3, 3, true, CREDIT_AT_GRANT_BLIND, false, 6, false},
+      {"built, ready rank", 4, 4, false, CREDIT_AT_PICK, true, 6, false},
+      {"R and S, ready rank", 3, 3, true, CREDIT_AT_GRANT, true, 6, false},
+      {"built, DEPTH 8", 4, 4, false, CREDIT_AT_PICK, false, 8, true},
+      {"built, DEPTH 16", 4, 4, false, CREDIT_AT_PICK, false, 16, true},
+      {"R and S, DEPTH 16", 3, 3, true, CREDIT_AT_GRANT, false, 16, true},
+  };
+  std::printf("measuring the shorter credit loop halves\n");
+  std::fflush(stdout);
+  run_parallel(rows.size(), threads, [&](size_t i) {
+    measure_loop_row(rows[i], frames, seeds);
+    std::printf("  done: %s\n", rows[i].label);
+    std::fflush(stdout);
+  });
+
+  emit("\nShorter credit loop halves, speedup 2 any two, Q 16, request vector, paced workload "
+       "(slot rule, fabric hop counts from 1, upstream uses a credit 4 cycles after its pulse)\n\n");
+  emit("%-26s %5s %4s %4s %8s %8s %8s %8s %8s %8s %5s %5s %4s %4s\n", "design", "DEPTH", "rx", "tx", "bench",
+       "mean", "lowest", "bench", "mean", "bench", "head", "body", "rx", "loop");
+  emit("%-26s %5s %4s %4s %8s %8s %8s %8s %8s %8s %5s %5s %4s %4s\n", "", "", "half", "half", "ppm", "ppm",
+       "seed ppm", "sat ppm", "sat ppm", "lost", "lat", "lat", "meas", "meas");
+  for (const LoopRow& row : rows) {
+    emit("%-26s %5d %4d %4d %8.0f %8.0f %8.0f %8.0f %8.0f %8lld %5lld %5lld %4lld %4lld\n", row.label, row.depth,
+         row.receiver_half, row.sender_half, row.bench_ppm, row.mean_ppm, row.lowest_ppm, row.bench_saturation_ppm,
+         row.saturation_ppm, static_cast<long long>(row.bench_lost), static_cast<long long>(row.head_latency),
+         static_cast<long long>(row.body_latency), static_cast<long long>(row.measured_receiver_half),
+         static_cast<long long>(row.measured_loop));
+  }
+  emit("\n%-26s %8s %8s %8s %8s %8s %8s %8s %8s %8s\n", "design", "lost", "owner", "head", "no", "switch", "VA",
+       "credit", "hold", "loaded");
+  emit("%-26s %8s %8s %8s %8s %8s %8s %8s %8s %8s\n", "", "slots", "credits", "without", "credit", "", "wait",
+       "wait", "cycles", "latency");
+  for (const LoopRow& row : rows) {
+    emit("%-26s %7.2f%% %7.1f%% %7.1f%% %7.1f%% %7.1f%% %7.1f%% %7.1f%% %8.1f %8.1f\n", row.label,
+         100.0 * row.lost_share, 100.0 * row.lost_cause[0], 100.0 * row.lost_cause[1], 100.0 * row.lost_cause[2],
+         100.0 * row.lost_cause[3], 100.0 * row.va_wait, 100.0 * row.credit_wait, row.hold_cycles,
+         row.loaded_latency);
+  }
+  emit("\nrx half: cycles from a flit on rx to its credit pulse on rx_credit, as designed\n");
+  emit("tx half: cycles from a pulse on tx_credit to the flit that uses it on tx, as designed\n");
+  emit("bench: the testbench's workload run on its own draws, seed 1, 20 frames after 2\n");
+  emit("mean, lowest seed: seeds 1 to %d, %d frames after 2\n", seeds, frames);
+  emit("bench sat: the testbench's saturated run, seed 1, 5 frames after 1, sent in any cycle with a credit\n");
+  emit("           used the next cycle; mean sat: the same source over the seeds and frames above\n");
+  emit("bench lost: slots of the bench run lost with flits queued, up to the window's end, of %lld\n",
+       static_cast<long long>(rows[0].bench_slots));
+  emit("head lat, body lat: one packet in an idle router, its body sent after the head has left\n");
+  emit("rx meas: cycles from that body flit on rx to its credit pulse\n");
+  emit("loop meas: cycles from flit 0 to flit DEPTH on tx of a packet of 2 DEPTH + 1 flits in an idle router,\n");
+  emit("  the lone VC's credit loop at an output, or DEPTH where the credits outlast the loop\n");
+  emit("lost slots: share of the link's slots lost with flits queued, over the seeds, split by cause:\n");
+  emit("  owner credits: a queued VC owns its output VC and waits for credits on their way back\n");
+  emit("  head without: else a queued VC's FIFO holds a head without an output VC\n");
+  emit("  no credit, switch: else every queued VC's FIFO is full behind a flit without a downstream\n");
+  emit("  credit, or behind a flit that can ask for the switch\n");
+  emit("VA wait, credit wait: share of input VC cycles in which a head waits for an output VC, and in\n");
+  emit("  which an owning VC waits for a downstream credit\n");
+  emit("hold: cycles from an output VC's VA grant to its tail's grant\n");
+  emit("DEPTH 8 and 16 lie outside the allowed 3 to 6 and are bounds only\n");
+
+  bool passed = true;
+  for (const LoopRow& row : rows) {
+    int64_t body = row.link_register_pick ? 4 : 5;
+    int64_t loop = std::max(row.sender_half + RECEIVER_DELAY, row.depth);
+    if (row.head_latency != 7 || row.body_latency != body || row.measured_receiver_half != row.receiver_half ||
+        row.measured_loop != loop) {
+      std::printf("FAIL: %s: head %lld, body %lld, rx half %lld, loop %lld; expected 7, %lld, %d, %lld\n", row.label,
+                  static_cast<long long>(row.head_latency), static_cast<long long>(row.body_latency),
+                  static_cast<long long>(row.measured_receiver_half), static_cast<long long>(row.measured_loop),
+                  static_cast<long long>(body), row.receiver_half, static_cast<long long>(loop));
+      passed = false;
+    }
+  }
+  return passed;
+}
+
 int usage(const char* name) {
   std::fprintf(stderr,
                "usage: %s [--frames N] [--seeds N] [--threads N] [--out FILE] [--command TEXT]\n"
@@ -2096,8 +2465,10 @@ int usage(const char* name) {
                "          [--pair any|row] [--queue Q] [--vector] [--cap N] [--no-hop-rule] [--rank]\n"
                "          [--load FLITS] [--saturated] [--slot-rule] [--first-source] [--mix uniform|table]\n"
                "          [--upstream-delay N] [--va-after-tail same|next] [--va-rc2 equal|last] [--warm N]\n"
-               "          [--own-draws] [--fabric-hops-from N] [--shared-seeds] [--frames N] [--seed N]\n",
-               name, name);
+               "          [--own-draws] [--fabric-hops-from N] [--shared-seeds] [--frames N] [--seed N]\n"
+               "          [--link-register-pick] [--credit-at-grant prefer|blind]\n"
+               "       %s --loop-halves [--frames N] [--seeds N] [--threads N]\n",
+               name, name, name);
   return 2;
 }
 
@@ -2112,6 +2483,14 @@ int run_one(const Settings& set) {
   std::printf("loaded_latency %.1f hold_cycles %.1f second_grants %lld owned_max %d\n",
               static_cast<double>(router.head_latency_sum) / heads, static_cast<double>(router.hold_sum) / packets,
               static_cast<long long>(router.second_grants), router.owned_max);
+  std::printf("slots_lost_with_flits_queued %lld of %lld up to the window's end, %lld of %lld in the window\n",
+              static_cast<long long>(router.slots_lost_to_end), static_cast<long long>(router.slots_to_end),
+              static_cast<long long>(router.slots_lost_measured), static_cast<long long>(router.slots_measured));
+  std::printf("requests_masked_for_credit %lld\n", static_cast<long long>(router.masked_requests));
+  std::printf("lost slots in the window: owner waits for returning credits %lld, head without output VC %lld, "
+              "full behind no credit %lld, full behind the switch %lld\n",
+              static_cast<long long>(router.lost_reason[0]), static_cast<long long>(router.lost_reason[1]),
+              static_cast<long long>(router.lost_reason[2]), static_cast<long long>(router.lost_reason[3]));
   double total = 0;
   for (int64_t count : router.vc_state) {
     total += static_cast<double>(count);
@@ -2132,6 +2511,7 @@ int main(int argc, char** argv) {
   std::string command = "router_model";
   bool single = false;
   bool ring = false;
+  bool loop_only = false;
   Settings one;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
@@ -2151,6 +2531,8 @@ int main(int argc, char** argv) {
       single = true;
     } else if (arg == "--ring") {
       ring = true;
+    } else if (arg == "--loop-halves") {
+      loop_only = true;
     } else if (arg == "--design" && more) {
       std::string name = argv[++i];
       one.design = name == "steered" ? STEERED : name == "speculative" ? SPECULATIVE : PLAIN;
@@ -2194,6 +2576,17 @@ int main(int argc, char** argv) {
       one.va_after_tail_next = std::string(argv[++i]) == "next";
     } else if (arg == "--va-rc2" && more) {
       one.va_routed_first = std::string(argv[++i]) == "last";
+    } else if (arg == "--link-register-pick") {
+      one.link_register_pick = true;
+    } else if (arg == "--credit-at-grant" && more) {
+      std::string form = argv[++i];
+      if (form == "prefer") {
+        one.credit_check = CREDIT_AT_GRANT;
+      } else if (form == "blind") {
+        one.credit_check = CREDIT_AT_GRANT_BLIND;
+      } else {
+        return usage(argv[0]);
+      }
     } else if (arg == "--shared-seeds") {
       one.scattered_seeds = false;
     } else if (arg == "--warm" && more) {
@@ -2218,6 +2611,9 @@ int main(int argc, char** argv) {
   }
   if (single) {
     return run_one(one);
+  }
+  if (loop_only) {
+    return loop_section(frames, seeds, threads) ? 0 : 1;
   }
   if (out_path) {
     results_file = std::fopen(out_path, "w");
@@ -2790,6 +3186,10 @@ int main(int argc, char** argv) {
   emit("\nlock @N: no flit granted anywhere for 2000 cycles after cycle N\n");
   emit("N out: flits delivered to the hosts\n");
   emit("The rows without the hop rule must lock.\n");
+
+  if (!loop_section(frames, seeds, threads)) {
+    passed = false;
+  }
 
   if (results_file) {
     std::fclose(results_file);
