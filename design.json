@@ -21,15 +21,18 @@
     "top": "router_tb",
     "files": [
       "model/router_model.sv",
+      "tb/router_pipeline.sv",
+      "tb/workload_pkg.sv",
       "tb/random_stream.sv",
       "tb/bench_log.sv",
       "tb/expected_packet.sv",
       "tb/scoreboard.sv",
       "tb/link_source.sv",
+      "tb/link_receiver.sv",
       "tb/traffic_generator.sv",
       "tb/router_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",

@@ -8,9 +8,18 @@ FLOW_HOME      ?= /opt/orfs/flow
 BENCH_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_RTL      ?= rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/link_source.sv \
-                  tb/expected_packet.sv tb/scoreboard.sv tb/traffic_generator.sv
+
+# Workload, link partners and scoreboard, none of which depends on the router's pipeline
+BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/workload_pkg.sv \
+                  tb/link_source.sv tb/link_receiver.sv tb/expected_packet.sv tb/scoreboard.sv \
+                  tb/traffic_generator.sv
+
+# Cycles of the router's pipeline that the directed runs expect
+BENCH_PIPELINE := tb/router_pipeline.sv
+
+# Top, with the workload runs included from tb/
 BENCH_TOP_FILE := tb/router_tb.sv
+BENCH_INCLUDES := tb/workload_runs.svh
 
 # White-box checks on the allocators, bound into the router here only, since
 # the sign-off bench keeps to the ports and also runs on netlists
@@ -24,9 +33,9 @@ BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=l
 # File list of the testbench, rewritten when its sources change
 BENCH_LIST := $(BENCH_DIR)/router_tb.f
 
-$(BENCH_LIST): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE)
+$(BENCH_LIST): $(BENCH_RTL) $(BENCH_PIPELINE) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_CELLS) $^ > $@
+	@printf '%s\n' $(BENCH_CELLS) +incdir+tb $(filter-out $(BENCH_INCLUDES),$^) > $@
 
 # Run each entry of $(2) on file list $(1) and fail if any run ends with an
 # error or its last line is not BENCH PASS
@@ -122,8 +131,8 @@ bench-fault:
 	  echo "fault $$name, run $$run"; \
 	  rm -rf $$work && mkdir -p $$work/rtl && cp $(FAULT_RTL)/*.sv $$work/rtl/ || exit 1; \
 	  (cd $$work && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
-	  printf '%s\n' $(BENCH_CELLS) $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) $(BENCH_SOURCES) \
-	    $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $$work/router_tb.f; \
+	  printf '%s\n' $(BENCH_CELLS) +incdir+tb $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) \
+	    $(BENCH_PIPELINE) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $$work/router_tb.f; \
 	  $(call simulate,$$work/router_tb.f,router_tb,$$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD),$$work/run.log); \
 	  if [ ! -s $$work/run.log ]; then cat $$work/run.log.messages; echo "fault $$name: the testbench did not run"; exit 1; fi; \
 	  grep -m 3 '^ERROR' $$work/run.log || true; \
