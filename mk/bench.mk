@@ -45,8 +45,8 @@ define run_bench
 	  name=$$(echo $$run | tr ',=' '_-'); \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  start=$$(date +%s.%N); \
-	  $(call simulate,$(1),router_tb,$$args +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/$$name.log); \
-	  status=$$?; \
+	  status=0; \
+	  $(call simulate,$(1),router_tb,$$args +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/$$name.log) || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
@@ -54,8 +54,8 @@ define run_bench
 	    printf '%-32s pass  %6.2f s\n' "$$run" $$seconds; \
 	  else \
 	    printf '%-32s FAIL  %6.2f s  (%s)\n' "$$run" $$seconds $(BENCH_DIR)/$$name.log; \
-	    grep -m 5 '^ERROR' $(BENCH_DIR)/$$name.log; \
-	    grep -v -i 'warning' $(BENCH_DIR)/$$name.log.messages | head -n 5; \
+	    grep -m 5 '^ERROR' $(BENCH_DIR)/$$name.log || true; \
+	    grep -v -i 'warning' $(BENCH_DIR)/$$name.log.messages | head -n 5 || true; \
 	    failed=1; \
 	  fi; \
 	done; \
