@@ -192,5 +192,5 @@ help:
 	@echo "         port_tile-views port_tile-gds router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth"
-	@echo "         loop-trials loop-bench synthesize, size and simulate the credit loop trials"
+	@echo "         loop-trials loop-bench loop-request synthesize, size, simulate and place the credit loop trials"
 .PHONY: help

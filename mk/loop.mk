@@ -15,7 +15,7 @@ LOOP_SHARES := 330 320
 
 LOOP_INPUTS := va_gnt sa_gnt xb_valid xb_sel xb_vc cfg_cmd_ready
 
-.PHONY: loop-trials loop-bench
+.PHONY: loop-trials loop-bench loop-request
 
 # Copy the RTL and the pipeline cycles and apply the trial's patch, which
 # must apply exactly and may touch only these files
@@ -55,10 +55,10 @@ $(LOOP_DIR)/%/tile/figures.txt: $(LOOP_DIR)/%/tile/synth.v
 	$(call synthesis_figures,$(@D),$(LOOP_INPUTS))
 
 # Layout settings of the trials' tiles
-$(LOOP_DIR)/%.odb: LAYOUT_THREADS = $(THREADS)
-$(LOOP_DIR)/%.odb: export DESIGN = port_tile
-$(LOOP_DIR)/%.odb: export SDC = constraints/port_tile.sdc
-$(LOOP_DIR)/%.odb: export FLOW_DIR = flow
+$(LOOP_DIR)/%.odb $(LOOP_DIR)/%.request: LAYOUT_THREADS = $(THREADS)
+$(LOOP_DIR)/%.odb $(LOOP_DIR)/%.request: export DESIGN = port_tile
+$(LOOP_DIR)/%.odb $(LOOP_DIR)/%.request: export SDC = constraints/port_tile.sdc
+$(LOOP_DIR)/%.odb $(LOOP_DIR)/%.request: export FLOW_DIR = flow
 
 # Size the tile with the floorplan stage itself and keep its outline
 $(LOOP_DIR)/%/floorplan.odb: $(LOOP_DIR)/%/tile/synth.v flow/port_tile/floorplan.tcl
@@ -83,13 +83,59 @@ $(foreach share,$(LOOP_SHARES),$(eval $(call loop_allocator,$(share))))
 LOOP_RESULTS := $(foreach trial,$(LOOP_TRIALS),$(LOOP_DIR)/$(trial)/tile/figures.txt $(LOOP_DIR)/$(trial)/outline.txt) \
   $(foreach trial,$(LOOP_ALLOCATOR_TRIALS),$(foreach share,$(LOOP_SHARES),$(LOOP_DIR)/$(trial)/allocator$(share)/figures.txt))
 
-# Keep the copies, netlists and floorplans, which make would take for
+# Keep the copies, netlists and layouts, which make would take for
 # intermediate files of the pattern rules
-.SECONDARY: $(foreach trial,$(LOOP_TRIALS),$(addprefix $(LOOP_DIR)/$(trial)/,copy.stamp rtl.hash tile/synth.v floorplan.odb)) \
+.SECONDARY: $(foreach trial,$(LOOP_TRIALS),$(addprefix $(LOOP_DIR)/$(trial)/,copy.stamp rtl.hash tile/synth.v \
+    $(addsuffix .odb,floorplan scan pdn global_place stitch place))) \
   $(foreach trial,$(LOOP_ALLOCATOR_TRIALS),$(foreach share,$(LOOP_SHARES),$(LOOP_DIR)/$(trial)/allocator$(share)/synth.v))
 
 loop-trials: $(LOOP_RESULTS) model/loop/table.tcl
 	tclsh model/loop/table.tcl $(LOOP_DIR) "$(LOOP_TRIALS)" "$(LOOP_ALLOCATOR_TRIALS)" "$(LOOP_SHARES)" | tee $(LOOP_DIR)/table.txt
+
+# Take each trial through the layout stages up to placement
+define loop_stage
+$(LOOP_DIR)/%/$(1).odb: $(LOOP_DIR)/%/$(2).odb flow/port_tile/$(1).tcl
+	$$(call layout,flow/port_tile/$(1).tcl,$(LOOP_DIR)/$$*/$(1).log,STAGE_INPUT=$$< STAGE_OUTPUT=$(LOOP_DIR)/$$*/$(1))
+endef
+
+$(eval $(call loop_stage,scan,floorplan))
+$(eval $(call loop_stage,pdn,scan))
+$(eval $(call loop_stage,global_place,pdn))
+$(eval $(call loop_stage,stitch,global_place))
+$(eval $(call loop_stage,place,stitch))
+
+# Worst paths into the switch request registers: after the first placement
+# with port buffers and design repair, before any timing repair, and after
+# the place stage
+$(LOOP_DIR)/%/buffered.request: $(LOOP_DIR)/%/stitch.odb model/loop/request_paths.tcl
+	$(call layout,model/loop/request_paths.tcl,$(LOOP_DIR)/$*/buffered.log,STAGE_INPUT=$< REQUEST_BUFFER=1)
+	sed -n 's/^request_slack //p' $(LOOP_DIR)/$*/buffered.log > $@
+	test "$$(wc -l < $@)" -eq 3 || { echo "no request slacks in $(LOOP_DIR)/$*/buffered.log"; exit 1; }
+
+$(LOOP_DIR)/%/placed.request: $(LOOP_DIR)/%/place.odb model/loop/request_paths.tcl
+	$(call layout,model/loop/request_paths.tcl,$(LOOP_DIR)/$*/placed.log,STAGE_INPUT=$< REQUEST_BUFFER=0)
+	sed -n 's/^request_slack //p' $(LOOP_DIR)/$*/placed.log > $@
+	test "$$(wc -l < $@)" -eq 3 || { echo "no request slacks in $(LOOP_DIR)/$*/placed.log"; exit 1; }
+
+LOOP_REQUEST_RESULTS := $(foreach trial,$(LOOP_TRIALS),$(LOOP_DIR)/$(trial)/buffered.request $(LOOP_DIR)/$(trial)/placed.request)
+
+loop-request: $(LOOP_REQUEST_RESULTS)
+	@printf '%-26s %-9s %-12s %8s  %s\n' trial layout from slack path
+	@for trial in $(LOOP_TRIALS); do \
+	  for stage in buffered placed; do \
+	    while read -r from slack start end; do \
+	      printf '%-26s %-9s %-12s %8.1f  %s to %s\n' $$trial $$stage $$from $$slack "$$start" "$$end"; \
+	    done < $(LOOP_DIR)/$$trial/$$stage.request; \
+	  done; \
+	done | tee $(LOOP_DIR)/request.txt
+	@printf '\n%-26s %12s %12s\n' trial "place worst" "place total" | tee -a $(LOOP_DIR)/request.txt
+	@for trial in $(LOOP_TRIALS); do \
+	  log=$(LOOP_DIR)/$$trial/place.log; \
+	  worst=$$(sed -n 's/^worst slack max //p' $$log | tail -n 1); \
+	  total=$$(sed -n 's/^tns max //p' $$log | tail -n 1); \
+	  [ -n "$$worst" ] && [ -n "$$total" ] || { echo "no worst or total slack in $$log"; exit 1; }; \
+	  printf '%-26s %12.1f %12.1f\n' $$trial $$worst $$total; \
+	done | tee -a $(LOOP_DIR)/request.txt
 
 # Testbench of a trial. The trial's RTL and pipeline cycles come from its
 # copy, and the files that the bench patches touch from copies in bench/tb.
