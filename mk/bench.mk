@@ -48,7 +48,7 @@ define run_bench
 	  status=0; \
 	  $(call simulate,$(1),router_tb,$$args +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/$$name.log) || status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1 || true); \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	    printf '%-32s pass  %6.2f s\n' "$$run" $$seconds; \
