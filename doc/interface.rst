@@ -75,7 +75,8 @@ is given in a later cycle, in order.
 
 A router returns the credit of a flit that arrives at an idle VC, and that
 can leave at once, in cycle k + 4 for a flit on ``rx`` in cycle k. The
-testbench's receivers use the same delay. The credit loop, from the cycle
+workload's partners take 4 cycles on each side of the loop as well
+(*Essexite-RTR plan*, section Throughput). The credit loop, from the cycle
 in which a sender's switch allocation takes a credit to the first cycle in
 which the returned credit can win allocation again, is 8 cycles on a link
 of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.

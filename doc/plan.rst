@@ -388,9 +388,10 @@ five routers locks within 27,000 cycles without that rule and runs 200,000
 cycles with it.
 
 A ready rank would let a head whose tail is in its FIFO, or whose FIFO is
-full, win VC allocation over other heads. It adds about 800 ppm, less than
-the spread between seeds, and costs the VC allocator about 30 ps and 2,760
-cells.
+full, win VC allocation over other heads. It adds about 800 ppm on the
+workload as the testbench then sent it, less than the spread between seeds,
+and about 6,000 on the paced workload (section *Fourth attempt: a shorter
+credit loop*), and costs the VC allocator about 30 ps and 2,760 cells.
 
 Floorplan
 ---------
@@ -995,32 +996,75 @@ Throughput
 
 The router must accept 0.78 flits per port per cycle on the workload. The
 testbench reports this as ``FIGURE accepted_ppm``, and the limit is 780,000.
-Each input's link has 781 slots in every 1000-cycle frame, spread evenly,
-and one flit is offered in each slot into one of four per-VC queues in front
-of the link. In each slot the upstream sends one flit from a queue that has
-a flit and a credit, round-robin over the VCs. A credit pulse on
-``rx_credit`` in cycle c can carry a flit on ``rx`` in cycle c + 4, as an
-upstream router's output would. Packets are 1 to 8 flits long, their output
-is uniform over the seven other ports and their VC uniform over the four
-(chosen per flow on the host port). Host packets carry ``hops`` 0. A fabric
-input's ``hops`` is drawn from the counts at which its flow's route is
-legal, 1 to 3 for a fabric output and 1 to 4 for the host output. The link
-has no spare slots, so a slot in which no queued VC has a credit is lost,
-and an input that keeps up loses fewer than one slot in 1000 cycles. Cycle
-p of a frame (0 to 999) is a slot when 781(p + 1)/1000 and 781p/1000,
-rounded down, differ, so slots are at most 2 cycles apart.
+Each input's link has 781 slots in every 1000-cycle frame, spread evenly.
+Cycle p of a frame (0 to 999) is a slot when 781(p + 1)/1000 and 781p/1000,
+rounded down, differ, so slots are at most 2 cycles apart. Each frame's 781
+flits are planned as packets of 1 to 8 flits, and a packet is queued whole,
+in one of four per-VC queues in front of the link, at the slot of its first
+flit. In each slot the upstream sends one flit from a queue that has a flit
+and a credit, round-robin over the VCs. It can use a credit pulse on
+``rx_credit`` in cycle c for a flit on ``rx`` in cycle c + 4. The link has
+no spare slots, so a slot in which no queued VC has a credit is lost for
+good. Each output's receiver takes every flit and pulses its credit on
+``tx_credit`` 4 cycles after the flit is on ``tx``.
 
-The delay of 4 cycles from credit to flit is the upstream router's part of
-the credit loop (section *Credit loop* above, and *Essexite-RTR interface*,
-section Link protocol). The loop is 8 cycles on a link of zero length, and
-the receiver takes 4 of them, from a flit on ``rx`` to its pulse on
-``rx_credit``. The other 4 are the sender's. A pulse on ``tx_credit`` in
-cycle c raises the counter, which the pick sees in cycle c + 1, the grant
-takes the credit in c + 2, the flit is in the spine register in c + 3 and
-on ``tx`` in c + 4. The workload's links have zero length. ``+test=latency``
-measures the same 4 cycles at the router's own outputs, since the flit that
-follows a VC's first ``DEPTH`` flits leaves 8 cycles after the flit whose
-credit it takes.
+The draws below are part of the workload, and so are the partners' delays
+of 4 cycles each way. They stay as they are when the router's own pipeline
+changes.
+
+=======================  ====================================================
+Item                     Draw
+=======================  ====================================================
+frames                   2 of warm-up and 20 measured (``+frames=N``), the
+                         first starting 4 cycles after the tables are written
+packets                  1 to 8 flits, uniform, and the last packet of a frame
+                         takes the rest once 8 or fewer flits are left, so no
+                         packet crosses a frame
+output port              uniform over the seven other ports
+route table              random, the same in every tile. Each candidate's port
+                         is uniform over 0 to 7, its distance is 0 to 3 one
+                         time in four and 0 or 1 otherwise, and its weight is
+                         0 one time in five and 1 to 3 otherwise. Entries 48
+                         to 55 and 63 are fixed.
+flows                    4 for each pair of input and output, each a
+                         destination and flow label that the table routes to
+                         that output, found in at most 20,000 tries
+hop count                0 on the host port. On a fabric input, drawn per
+                         packet from the counts at which its flow's route is
+                         legal, starting at 1, so 1 to 3 for a fabric output
+                         and 1 to 4 for the host output.
+VC                       per flow on the host port, and per packet on a fabric
+                         input, uniform over the four
+payload                  random in body flits. A head carries the testbench's
+                         tag, flow and sequence number in bits 127:64.
+figure                   flits accepted on ``rx`` in the 20 measured frames,
+                         per million port-cycles, rounded down
+=======================  ====================================================
+
+The VC of a fabric input's packet is spread evenly over the four, as the
+requirements give the traffic, and is not tied to the hop count as it would
+be on a link of the pod, where a packet on its nth hop arrives on VC n-1.
+The testbench prints the slots lost with flits queued and doesn't check
+them. The saturated run (``+test=saturation``) tops every input up with
+whole packets whenever fewer than 24 flits are queued, so 24 to 31 are
+queued after each top-up. Its source sends in any cycle and uses a credit
+in the cycle after its pulse. It measures 5,000 cycles after 1,000 of
+warm-up.
+
+The partners' delays equal the router's own halves of the credit loop as
+built (section *Credit loop* above, and *Essexite-RTR interface*, section
+Link protocol), so a workload link behaves like a link of zero length
+between two routers, and the loop is 8 cycles. The receiver takes 4 of
+them, from a flit on ``rx`` to its pulse on ``rx_credit``. The other 4 are
+the sender's. A pulse on ``tx_credit`` in cycle c raises the counter, which
+the pick sees in cycle c + 1, the grant takes the credit in c + 2, the flit
+is in the spine register in c + 3 and on ``tx`` in c + 4.
+``+test=latency`` measures the same 4 cycles at the router's own outputs,
+since the flit that follows a VC's first ``DEPTH`` flits leaves 8 cycles
+after the flit whose credit it takes. The cycles that the directed runs
+expect of the pipeline stand once, as named constants, in the testbench's
+pipeline package (``tb/router_pipeline.sv``), and the workload's own
+constants in ``tb/workload_pkg.sv``.
 
 Cycle model
 ~~~~~~~~~~~
@@ -1343,6 +1387,138 @@ with its 4 flows per pair, costs 15,000 to 18,000 ppm. Under the slot rule
 the design accepts 743,004 ppm. The shortfall and its cause stay on the
 pending list with the testbench's figure of the revised RTL, which section
 *Model and testbench* gives.
+
+Fourth attempt: a shorter credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of release 1.0 pointed next at the credit loop. One VC carries
+at most ``DEPTH``/8 = 0.75 flits a cycle over its loop of 8 cycles, less
+than the link's 0.781, and the workload run lost 7,384 of its 137,456 slots
+with flits queued. The fourth attempt cuts the router's own half of the
+loop from 4 cycles to 3 on each side of a link, with the partners kept at 4
+and 4 as the workload gives them. It was worked in the cycle model and in
+trial RTL, which was synthesized and simulated but not built. No form
+reaches the figures that a design needs to go forward, so the RTL stays as
+it is.
+
+=========================  ================  =====================================================
+Form                       Half cut          Change
+=========================  ================  =====================================================
+R, link-register pick      ``rx`` to         A body or tail flit in the link input register counts
+                           ``rx_credit``     as present for its VC's switch pick, so an owning VC
+                                             whose FIFO holds nothing else is picked at the edge
+                                             that writes the flit. The grant pops it in the next
+                                             cycle and its credit pulse follows, 3 cycles after
+                                             ``rx``. Body latency falls to 4 cycles. Heads still
+                                             pass RC and VA, so head latency stays at 7.
+S, credit at the grant     ``tx_credit`` to  The switch allocator masks each tile request whose
+                           ``tx``            output VC's counter is at 0 in the grant cycle, so the
+                                             tile may pick an owning VC without a credit, which it
+                                             does only while none of its VCs has one. A pulse in
+                                             cycle c raises the counter at the edge, the grant
+                                             follows in c + 1 and the flit leaves in c + 3.
+S0                         ``tx_credit`` to  As S, with a pick that ignores credits.
+                           ``tx``
+=========================  ================  =====================================================
+
+The table gives the cycle model on the paced workload, from ``make
+model-cycle`` (section *Shorter credit loop halves* of its results). Every
+form has speedup 2 with pairs of any two, ``QUEUE`` 16 and the request
+vector, as built. The testbench's draws are seed 1 over 20 frames, and the
+mean and lowest figure are over seeds 1 to 3 and 400 frames. The saturated
+figure is the testbench's saturated run on its draws.
+
+==========================  =====  =========  =========  =========  ==========  ======  =======  ======
+Form                        DEPTH  Draws ppm  Mean ppm   Lowest     Saturated   Lost    VA wait  Hold
+                                                         ppm        ppm         slots
+==========================  =====  =========  =========  =========  ==========  ======  =======  ======
+as built                    6      738,231    739,040    738,415    749,350     7,964   44.8%    12.0
+R                           6      741,550    742,004    741,720    749,475     7,228   44.1%    11.8
+S                           6      740,381    741,412    741,188    743,100     7,497   44.7%    12.0
+S0                          6      742,075    738,260    737,583    742,000     7,254   44.9%    12.0
+R and S                     6      743,694    743,144    742,378    761,150     6,808   44.0%    11.8
+R and S0                    6      742,631    740,770    739,608    740,675     7,108   44.1%    11.8
+as built, ready rank        6      744,338    745,691    744,927    758,225     6,759   44.5%    12.0
+R and S, ready rank         6      749,162    749,402    749,004    751,175     5,935   43.7%    11.8
+as built, bound             8      753,131    753,957    753,130    764,800     5,217   45.3%    11.7
+as built, bound             16     766,294    768,771    767,655    771,425     2,756   46.1%    11.4
+R and S, bound              16     765,456    769,199    768,586    773,950     2,803   45.6%    11.3
+==========================  =====  =========  =========  =========  ==========  ======  =======  ======
+
+Lost slots are those of the testbench's draws lost with flits queued, up to
+the window's end. VA wait is the share of input VC cycles in which a head
+waits for an output VC, and hold is the mean time in cycles from an output
+VC's VA grant to its tail's grant. Head latency is 7 cycles in every row,
+body latency 4 with R and 5 without, and the lone VC's loop at an output 7
+cycles with S or S0 and 8 without. The model measures all three and fails
+if one differs. ``DEPTH`` 8 and 16 lie outside the allowed 3 to 6 and are
+bounds only.
+
+In the model's mean R gains 2,964 ppm, S 2,372 and the two together 4,104.
+With both, the testbench's draws give 743,694 ppm against the 780,000
+needed, and the mean of three seeds 743,144 against 785,000. The loop is
+not what holds the figure down. With ``DEPTH`` 16, where no VC waits on its
+loop, the figure still stops at 768,771. Of the slots lost with both cuts,
+54% fall where a queued VC owns its output VC and waits for credits on
+their way back, 4 of whose 5 cycles from the grant to the credit's use are
+the partner's, and 46% where a queued VC's FIFO holds a head without an
+output VC. A head still waits for an output VC in 44% of input VC cycles,
+and an output VC is held 11.8 cycles for a packet of 4.5 flits. The ready
+rank, left out of the throughput revision for its cost on the VC allocator,
+gains about 6,000 ppm on the paced workload, more than the 815 on the
+earlier workload, and still leaves the figure near 750,000.
+
+The trial RTL is kept as patches against the RTL in ``model/loop/``, each
+touching the RTL and the testbench's pipeline package only. ``make
+loop-trials`` applies each to a copy, synthesizes the tile with its own
+constraints, sizes it with the tile's floorplan stage and synthesizes the
+switch allocator alone under its 330 ps share of the allocator loop and
+under 320 ps, the share less the 10 ps margin that a design needs. ``make
+loop-bench`` runs every testbench entry on each copy.
+
+==========  ==========  ==========  ================  ================  ==========  ==========
+Trial       Tile cells  Tile loop   Switch allocator  Tile outline, um  Workload    Saturated
+                        inputs, ps  alone at 320 ps                     ppm         ppm
+==========  ==========  ==========  ================  ================  ==========  ==========
+as built    20,595      -61.7       319.7 ps, 1,955   118.26 x 78.84    741,856     749,700
+R           20,667      -61.3       as built          118.26 x 78.84    739,825     744,150
+S           20,765      -55.6       330.6 ps, 2,245   118.26 x 78.84    739,981     743,375
+S0          20,375      -60.7       330.6 ps, 2,245   118.26 x 78.84    736,968     742,000
+R and S     20,719      -69.7       330.6 ps, 2,245   118.26 x 78.84    745,112     761,150
+==========  ==========  ==========  ================  ================  ==========  ==========
+
+The workload and saturated figures are the testbench's seed-1 runs on each
+copy, with the testbench's pipeline package changed as the trial's patch
+gives. Every trial passes every run of ``make bench`` and ``blocked_vc``,
+except S0, which fails ``blocked_vc``. Seeds 2 and 3, run by hand on the
+copies, give means of seeds 1 to 3 of 738,673 ppm as built and 743,266 with
+R and S, close to the model.
+
+The tile's loop-input figure is the worst slack of synthesis's own layout
+estimate at SS on paths from the loop inputs, and it moves by about 6 ps
+between netlists whose paths from those inputs are the same. Only the
+change with R and S is real. There synthesis folds the grant into the
+select of the request's tail bit, so the grant is no longer the last select
+in front of that register. ``make loop-request`` places each trial tile
+with the tile's own scripts up to the place stage, before the clock tree,
+and reports the paths into the request registers. As built, the paths from
+registers keep 136.1 ps and those from ``sa_gnt`` -0.6 ps, as in the tile's
+own flow. With R they keep 77.2 ps and 0.4 ps, so R fits the tile's part of
+the loop. With R and S the path from ``sa_gnt`` into the tail bit falls to
+-19.1 ps and is the tile's worst. The switch allocator meets 320 ps as
+built with 0.3 ps to spare, and the credit mask of S adds about 11 ps, from
+``sa_vc`` through the select of the output VC's level and the request's
+AND, so S misses the 10 ps margin. Every trial keeps the tile's outline. By
+the floorplan script's sizing rule, worked by hand, about 40 um2 more of
+cells would grow it to 119.07 x 79.38 um, past the goal. S0 fails a
+directed case (``blocked_vc``) in which one VC of an input has no credit
+while another has a flit and a credit. Its pick names the VC without a
+credit every cycle, because the pointer moves only on a grant, so the other
+VC is held back. ``make loop-bench`` requires that failure.
+
+No form goes forward. The shortfall stays on the pending list, and a fifth
+attempt has to shorten the time that an output VC is held or let a head
+wait for one without filling its FIFO.
 
 Route tables of the pod
 -----------------------
@@ -1826,6 +2002,10 @@ What was run
        link-rate source was paced to the link's slots
      - the testbench's workload figure, its source's checks and the model's
        agreement with it
+   * - ``make model-cycle`` with the shorter credit loop halves, ``make
+       loop-trials``, ``make loop-bench`` and ``make loop-request``
+     - the fourth attempt at the throughput, its cost in the allocator loop,
+       the tile's cells and outline, and its testbench runs
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The

@@ -8,7 +8,7 @@ The documents are in `doc/`. *Essexite-RTR interface* specifies what you see at 
 
 ## Release 1.0
 
-Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change documents, run records, pictures, comments and printed messages, add the reference and link-register arrivals to the clock check's report, and keep `make router-gds` from stopping on an empty build folder. None of them changes a layout stage's inputs. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
+Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build folder, which built both levels to GDS, ran sign-off on both, the project's own checks, the bump check and the hand-off views, with no step run by hand. Its sign-off runs are `port_tile_13` and `router_20` (run record *Release 1.0 build of both levels*). Later commits change documents, run records, pictures, comments and printed messages, add the reference and link-register arrivals to the clock check's report, keep `make router-gds` from stopping on an empty build folder, split the testbench's workload from its pipeline cycles without changing any of its figures, and add the study of a shorter credit loop in the cycle model and in trial RTL kept as patches. None of them changes the RTL or a layout stage's inputs. A run name has a row in `runs/runs.csv` and, where it decided something, a record in `runs/`. `make bench` and the model targets rebuild their figures from the sources.
 
 ## Targets and results
 
@@ -23,7 +23,8 @@ Release 1.0 is commit `8590c9f`. Its figures come from one run of `make signoff 
 | Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_head_latency_cycles`) | `router_20` |
 | Clock insertion delay, both levels | 600 ps at most | 520.6 ps at SS, 393.6 at TT, 324.2 at FF | `make check-clock` on `router_20` |
 | Clock skew, both levels | 100 ps at most | 54.2 ps at SS, tile clock pins within 7.0 ps | `make check-clock` on `router_20` |
-| Tile outline and utilization | 3:2 at 52% | 118.26 x 78.84 um, 52.8% | `port_tile_13`, `make check-floorplan` |
+| Tile outline and utilization | 3:2 at 52%, outline 9,400 um2 at most | 118.26 x 78.84 um (9,323.6 um2), 52.8% | `port_tile_13`, `make check-floorplan` |
+| Router die | 117,500 um2 at most | 501.12 x 233.28 um (116,901 um2) | `router_20` |
 | Tile signal layers | M1 to M6 | met (sign-off routing, top layer M6) | `port_tile_13` |
 | Top channels | plain, 12 um at most | 2.12 um | `make check-floorplan` on `router_20` |
 | Top layers | signals to M7, M8 and M9 power only | met (sign-off routing, top layer M7, supply M9) | `router_20` |
@@ -44,14 +45,15 @@ The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run 
 
 `signoff/pending` lists the open item with its figure and cause:
 
-- Throughput is 741,856 ppm against 780,000, after three attempts: allocation designs (best 647,079 in the cycle model), output speedup 2 with a 16-word output queue, and the VA request per input VC (738,471 in the cycle model on the paced workload). A head still waits for an output VC in about 46% of input VC cycles, and the link loses for good every slot in which no queued VC has a credit (7,384 of 137,456 slots on the run's seed).
+- Throughput is 741,856 ppm against 780,000, after four attempts: allocation designs (best 647,079 in the cycle model), output speedup 2 with a 16-word output queue, the VA request per input VC (738,471 in the cycle model on the paced workload), and the router's halves of the credit loop cut from 4 to 3 cycles each, which was modelled and tried in RTL but not built (743,144 in the cycle model, mean of three seeds, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop). Even a FIFO depth of 16, outside the allowed range, gives 768,771. A head still waits for an output VC in about 44% of input VC cycles, and the link loses for good every slot in which no queued VC has a credit (7,384 of 137,456 slots on the run's seed).
 
 Known weaknesses that are not sign-off misses:
 
 - The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at (run record *Tile, closure of the throughput revision*). Flat hold at FF closes by 0.8 ps, on `scan_in[21]` into its chain-start register, and the router's hold at sign-off by 2.7 ps. A small change to the RTL, floorplan or tools needs sign-off again.
 - A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and a link of L cycles of delay each way needs a reset of at least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up to 1 cycle (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
-- The ownership cap and the ready rank of the throughput revision are modelled but not built. The cycle model shows no gain worth their cost.
+- The ownership cap and the ready rank of the throughput revision are modelled but not built. The cap lowers the figure, and the rank gains about 6,000 ppm on the paced workload in the cycle model but costs the VC allocator about 30 ps, past its share of the allocator loop.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
+- The testbench's receivers lower their ready level for 1 or 2 cycles on a flush in the directed reset runs, where a partner must hold it low for at least 3. No run sends a flit, or changes a VC request, in the cycle after `tx_ready` falls while it is still low, so all runs still pass with the link-down delay of the pipeline package set to 1 instead of 2. The port-level credit check misses a credit overdrawn while words wait in an output queue, which a trial RTL with its credit mask removed showed, where only the excess-credit counters failed.
 - Mutants pass the bars with the seven survivors in the table below. Each was reasoned from the RTL to make no difference at the ports, and none was proved.
 
 | Level | Mutant | Change | Why the ports see no difference |
@@ -74,4 +76,4 @@ The tools that run synthesis, place and route, simulation and equivalence, with 
 
 CI calls `bash .ci/run`, which runs the function checks of both levels (bench, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, the tile's flow through global placement with its constraint, supply and equivalence gates, the floorplan and chain check with its bad cases, and early sign-off of both levels.
 
-Other targets: `make bench`, `make bench-source`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make router-checks`, `make handoff`, `make pictures`, `make ir-pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
+Other targets: `make bench`, `make bench-source`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make loop-trials`, `make loop-bench`, `make loop-request`, `make router-checks`, `make handoff`, `make pictures`, `make ir-pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
