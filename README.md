@@ -53,7 +53,7 @@ Known weaknesses that are not sign-off misses:
 - A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and a link of L cycles of delay each way needs a reset of at least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up to 1 cycle (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
 - The ownership cap and the ready rank of the throughput revision are modelled but not built. The cap lowers the figure, and the rank gains about 6,000 ppm on the paced workload in the cycle model but costs the VC allocator about 30 ps, past its share of the allocator loop.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
-- The testbench's receivers lower their ready level for 1 or 2 cycles on a flush in the directed reset runs, where a partner must hold it low for at least 3. No run sends a flit, or changes a VC request, in the cycle after `tx_ready` falls while it is still low, so all runs still pass with the link-down delay of the pipeline package set to 1 instead of 2. The port-level credit check misses a credit overdrawn while words wait in an output queue, which a trial RTL with its credit mask removed showed, where only the excess-credit counters failed.
+- No run sends a flit, or changes a VC request, in the cycle after `tx_ready` falls while it is still low, so all runs still pass with the link-down delay of the pipeline package set to 1 instead of 2. The port-level credit check misses a credit overdrawn while words wait in an output queue, which a trial RTL with its credit mask removed showed, where only the excess-credit counters failed.
 - Mutants pass the bars with the seven survivors in the table below. Each was reasoned from the RTL to make no difference at the ports, and none was proved.
 
 | Level | Mutant | Change | Why the ports see no difference |
