@@ -28,7 +28,9 @@ BENCH_CHECKS   ?= tb/router_checks.sv
 # One entry a run, plusargs joined by commas
 BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=link_errors \
                   test=config test=starvation test=reset_transfer test=reset_minimum \
-                  test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits
+                  test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits \
+                  test=link_dips,dip=1 test=link_dips,dip=2 test=link_dips,dip=3 test=link_dips,dip=4 \
+                  test=link_dips,delay=1
 
 # File list of the testbench, rewritten when its sources change
 BENCH_LIST := $(BENCH_DIR)/router_tb.f
