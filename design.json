@@ -37,7 +37,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",
                  "+test=link_errors", "+test=config", "+test=starvation",
-                 "+test=reset_transfer", "+test=reset_minimum", "+test=excess_credits"]
+                 "+test=reset_transfer", "+test=reset_minimum", "+test=excess_credits",
+                 "+test=link_dips", "+test=link_dips +delay=1"]
   },
   "spec": "doc/plan.rst",
   "model": "model/router_model.sv",

@@ -57,7 +57,9 @@
       "+test=starvation",
       "+test=reset_transfer",
       "+test=reset_minimum",
-      "+test=excess_credits"
+      "+test=excess_credits",
+      "+test=link_dips",
+      "+test=link_dips +delay=1"
     ],
     "instance": "dut.u_tile1"
   },
