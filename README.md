@@ -50,10 +50,10 @@ The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run 
 Known weaknesses that are not sign-off misses:
 
 - The tile's loop inputs close by 1 to 4 ps at sign-off, short of the 5 ps aimed at (run record *Tile, closure of the throughput revision*). Flat hold at FF closes by 0.8 ps, on `scan_in[21]` into its chain-start register, and the router's hold at sign-off by 2.7 ps. A small change to the RTL, floorplan or tools needs sign-off again, and the closure of a revision must give each of these at least 5 ps or say in its run record why not.
-- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and a link of L cycles of delay each way needs a reset of at least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up to 1 cycle (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length).
+- A link partner must hold its ready level low for at least 3 cycles, since the output queue discards from the level and the credit counters follow a cycle later, and a link of L cycles of delay each way needs a reset of at least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up to 1 cycle (*Essexite-RTR integration notes*, sections Link partners and Credit return and link length). The run `link_dips` lowers a partner's level at every offset of a burst and fails on this RTL for dips of 1 and 2 cycles (`+dip=1`, `+dip=2`), where a VC receives `DEPTH` + 1 or `DEPTH` + 2 flits and the link-error counter counts the excess credits. It passes for dips of 3 and 4 cycles. On a link of one cycle each way (`+delay=1`) it fails because a flush can hold the router's own level low for a single cycle, and the partner's flits sent before it sees that fall are taken after it has restored its credits. These runs stay in `make bench` and in the sign-off bench as misses until the level change is in.
 - The ownership cap and the ready rank of the throughput revision are modelled but not built. The cap lowers the figure, and the rank gains about 6,000 ppm on the paced workload in the cycle model but costs the VC allocator about 30 ps, past its share of the allocator loop.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
-- No run sends a flit, or changes a VC request, in the cycle after `tx_ready` falls while it is still low, so all runs still pass with the link-down delay of the pipeline package set to 1 instead of 2. The port-level credit check misses a credit overdrawn while words wait in an output queue, which a trial RTL with its credit mask removed showed, where only the excess-credit counters failed. Some constants of the pipeline package only place stimulus or are held within a range: on the trial copy with both loop cuts every run still passes with the VC request times of a head and of a table read's response, the table write window, the link-down delay, the minimum reset or the ready time after reset moved by one cycle, or with the grant-to-credit delay one longer or the grant-to-tx delay one shorter.
+- Some constants of the pipeline package only place stimulus or are held within a range: on the trial copy with both loop cuts every run still passes with the VC request times of a head and of a table read's response, the table write window, the minimum reset or the ready time after reset moved by one cycle.
 - Mutants pass the bars with the seven survivors in the table below. Each was reasoned from the RTL to make no difference at the ports, and none was proved.
 
 | Level | Mutant | Change | Why the ports see no difference |
