@@ -41,6 +41,38 @@ endef
 FORCE:
 .PHONY: FORCE
 
+# Release 1.1's RTL is a copy of rtl/ with the patches in eco/ applied, since
+# rtl/ stays as release 1.0 was built from it. The copy is rewritten only when
+# the content of the RTL or of a patch changes.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_DIR := $(BUILD)/eco/rtl
+ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+
+$(STAMPS)/eco_rtl.hash: FORCE
+	$(call hash_inputs,$(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES),)
+
+# Patch a fresh copy beside the old one and swap it in only when every patch
+# applies exactly, so that a failed patch stops make and leaves no half-patched RTL
+$(ECO_RTL) &: $(STAMPS)/eco_rtl.hash
+	rm -rf $(BUILD)/eco/new
+	mkdir -p $(BUILD)/eco/new/rtl
+	cp rtl/*.sv $(BUILD)/eco/new/rtl/
+	for patch in $(ECO_PATCHES); do \
+	  files=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch); \
+	  for file in $$files; do \
+	    [ -f $$file ] && [[ $$file == rtl/*.sv ]] || { echo "eco: $$patch patches $$file, which is not in rtl/"; exit 1; }; \
+	  done; \
+	  echo "eco: applying $$patch to $$(echo $$files)"; \
+	  (cd $(BUILD)/eco/new && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) \
+	    || { echo "eco: $$patch does not apply to rtl/"; exit 1; }; \
+	done
+	rm -rf $(ECO_RTL_DIR)
+	mv $(BUILD)/eco/new/rtl $(ECO_RTL_DIR)
+	rmdir $(BUILD)/eco/new
+
+eco-rtl: $(ECO_RTL)
+.PHONY: eco-rtl
+
 # Synthesis
 TILE_SYNTH := $(BUILD)/synth/port_tile$(VARIANT)
 ROUTER_SYNTH := $(BUILD)/synth/router
@@ -191,6 +223,7 @@ help:
 	@echo "targets: port_tile-synth router-synth, LEVEL-STAGE for STAGE in $(LAYOUT_STAGES),"
 	@echo "         port_tile-views port_tile-gds router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
+	@echo "         eco-rtl writes release 1.1's RTL, rtl/ with the patches in eco/, to $(ECO_RTL_DIR)"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth"
 	@echo "         loop-trials loop-bench loop-request synthesize, size, simulate and place the credit loop trials"
 .PHONY: help
