@@ -14,22 +14,6 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-# RTL of each level
-RTL_PACKAGE ?= rtl/router_pkg.sv
-TILE_RTL = $(RTL_PACKAGE) rtl/clock_gate.sv rtl/input_unit.sv rtl/route_unit.sv rtl/output_unit.sv rtl/port_tile.sv
-ROUTER_RTL = $(TILE_RTL) rtl/vc_allocator.sv rtl/switch_allocator.sv rtl/config_decoder.sv \
-  rtl/port_counters.sv rtl/spine.sv rtl/router.sv
-
-# A trial FIFO depth builds from a copy of the package in build/, under its own name
-ifneq ($(DEPTH),)
-VARIANT := _depth$(DEPTH)
-RTL_PACKAGE := $(BUILD)/variants/depth$(DEPTH)/router_pkg.sv
-$(RTL_PACKAGE): rtl/router_pkg.sv
-	mkdir -p $(@D)
-	sed -E 's/(localparam int DEPTH = )[0-9]+;/\1$(DEPTH);/' $< > $@
-	grep -q 'localparam int DEPTH = $(DEPTH);' $@
-endif
-
 # Write a hash of a stage's inputs, touching the file only when the hash changes,
 # so a stage reruns when the content of its inputs changes and never on time alone
 define hash_inputs
@@ -40,6 +24,14 @@ endef
 
 FORCE:
 .PHONY: FORCE
+
+# RTL of each level. Release 1.0 is frozen in rtl/ and make rebuilds its
+# layouts from it, as the start of release 1.1's ECO.
+TILE_SOURCES := router_pkg.sv clock_gate.sv input_unit.sv route_unit.sv output_unit.sv port_tile.sv
+ROUTER_SOURCES := $(TILE_SOURCES) vc_allocator.sv switch_allocator.sv config_decoder.sv \
+  port_counters.sv spine.sv router.sv
+TILE_RTL := $(addprefix rtl/,$(TILE_SOURCES))
+ROUTER_RTL := $(addprefix rtl/,$(ROUTER_SOURCES))
 
 # Release 1.1's RTL is a copy of rtl/ with the patches in eco/ applied, since
 # rtl/ stays as release 1.0 was built from it. The copy is rewritten only when
@@ -73,26 +65,48 @@ $(ECO_RTL) &: $(STAMPS)/eco_rtl.hash
 eco-rtl: $(ECO_RTL)
 .PHONY: eco-rtl
 
-# Synthesis
+# Release 1.1's tile RTL. A trial FIFO depth builds from a copy of its package
+# in build/, under its own name.
+ECO_PACKAGE := $(ECO_RTL_DIR)/router_pkg.sv
+ifneq ($(DEPTH),)
+VARIANT := _depth$(DEPTH)
+ECO_PACKAGE := $(BUILD)/variants/depth$(DEPTH)/router_pkg.sv
+$(ECO_PACKAGE): $(ECO_RTL_DIR)/router_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(localparam int DEPTH = )[0-9]+;/\1$(DEPTH);/' $< > $@
+	grep -q 'localparam int DEPTH = $(DEPTH);' $@
+endif
+ECO_TILE_RTL := $(ECO_PACKAGE) $(addprefix $(ECO_RTL_DIR)/,$(filter-out router_pkg.sv,$(TILE_SOURCES)))
+
+# Synthesis of release 1.0's tile and top, and of release 1.1's tile. The
+# top's logic is not synthesized again for release 1.1.
+TILE_1_0_SYNTH := $(BUILD)/synth/port_tile_1_0
+ROUTER_1_0_SYNTH := $(BUILD)/synth/router_1_0
 TILE_SYNTH := $(BUILD)/synth/port_tile$(VARIANT)
-ROUTER_SYNTH := $(BUILD)/synth/router
 SYNTH_SOURCES := tools/synth.tcl flow/common/cells.tcl
 
-$(STAMPS)/port_tile$(VARIANT).synth.hash: FORCE | $(RTL_PACKAGE)
-	$(call hash_inputs,$(TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,$(DEPTH))
+$(STAMPS)/port_tile_1_0.synth.hash: FORCE
+	$(call hash_inputs,$(TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,)
 
-$(TILE_SYNTH)/synth.v: $(STAMPS)/port_tile$(VARIANT).synth.hash
-	$(call synthesize,port_tile,$(TILE_SYNTH),$(TILE_RTL),constraints/port_tile.sdc,)
+$(TILE_1_0_SYNTH)/synth.v: $(STAMPS)/port_tile_1_0.synth.hash
+	$(call synthesize,port_tile,$(TILE_1_0_SYNTH),$(TILE_RTL),constraints/port_tile.sdc,)
 
-$(STAMPS)/router.synth.hash: FORCE
+$(STAMPS)/router_1_0.synth.hash: FORCE
 	$(call hash_inputs,$(ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
 
-$(ROUTER_SYNTH)/synth.v: $(STAMPS)/router.synth.hash
-	$(call synthesize,router,$(ROUTER_SYNTH),$(ROUTER_RTL),constraints/router.sdc,port_tile)
+$(ROUTER_1_0_SYNTH)/synth.v: $(STAMPS)/router_1_0.synth.hash
+	$(call synthesize,router,$(ROUTER_1_0_SYNTH),$(ROUTER_RTL),constraints/router.sdc,port_tile)
 
+$(STAMPS)/port_tile$(VARIANT).synth.hash: FORCE | $(ECO_TILE_RTL)
+	$(call hash_inputs,$(ECO_TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,$(DEPTH))
+
+$(TILE_SYNTH)/synth.v: $(STAMPS)/port_tile$(VARIANT).synth.hash
+	$(call synthesize,port_tile,$(TILE_SYNTH),$(ECO_TILE_RTL),constraints/port_tile.sdc,)
+
+port_tile_1_0-synth: $(TILE_1_0_SYNTH)/synth.v
+router_1_0-synth: $(ROUTER_1_0_SYNTH)/synth.v
 port_tile-synth: $(TILE_SYNTH)/synth.v
-router-synth: $(ROUTER_SYNTH)/synth.v
-.PHONY: port_tile-synth router-synth
+.PHONY: port_tile_1_0-synth router_1_0-synth port_tile-synth
 
 # Layout stages, one Tcl script each, with a database and DEF checkpoint after each
 LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
@@ -100,13 +114,15 @@ LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco fini
 ECO_LEVELS := router
 COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
-# Settings of a level: its Tcl files other than the stage scripts
-level_settings = $(filter-out $(foreach stage,$(LAYOUT_STAGES) views,flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
+# Settings of a level: its Tcl files other than the stage scripts. A change of
+# release 1.1's own stage scripts must leave release 1.0's stages as they are.
+STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco views
+level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
-# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER)
+# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT])
 define layout_stage
 $(STAMPS)/$(notdir $(4)).$(2).hash: FORCE | $(3)
-	$$(call hash_inputs,$(3) $(COMMON_FLOW) $$(call level_settings,$(1)) flow/$(1)/$(2).tcl constraints/$(1).sdc,)
+	$$(call hash_inputs,$(3) $(COMMON_FLOW) $$(call level_settings,$(1)) $(or $(5),flow/$(1)/$(2).tcl) constraints/$(1).sdc,)
 
 $(4)/$(2).odb: export DESIGN = $(1)
 $(4)/$(2).odb: export STAGE_INPUT = $(3)
@@ -115,10 +131,14 @@ $(4)/$(2).odb: export SDC = constraints/$(1).sdc
 $(4)/$(2).odb: export FLOW_DIR = flow
 $(4)/$(2).odb: $(STAMPS)/$(notdir $(4)).$(2).hash
 	@echo "layout: $(notdir $(4)) $(2)"
-	$$(call layout,flow/$(1)/$(2).tcl,$(4)/$(2).log)
+	$$(call layout,$(or $(5),flow/$(1)/$(2).tcl),$(4)/$(2).log)
 
-$(1)-$(2): $(4)/$(2).odb
-.PHONY: $(1)-$(2)
+# The stage writes its DEF beside its database
+$(4)/$(2).def: $(4)/$(2).odb
+	@test -s $$@ || { echo "layout: $$@ was not written by the $(2) stage"; exit 1; }
+
+$(notdir $(4))-$(2): $(4)/$(2).odb
+.PHONY: $(notdir $(4))-$(2)
 endef
 
 # $(call layout_level,LEVEL,NETLIST,FOLDER)
@@ -135,10 +155,21 @@ $(if $(filter $(1),$(ECO_LEVELS)),$(call layout_stage,$(1),eco,$(3)/route.odb,$(
 $(call layout_stage,$(1),finish,$(3)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb,$(3))
 endef
 
-TILE_FLOW := $(BUILD)/flow/port_tile$(VARIANT)
+# Release 1.0, every stage from its netlist
+TILE_1_0_FLOW := $(BUILD)/flow/port_tile_1_0
+ROUTER_1_0_FLOW := $(BUILD)/flow/router_1_0
+$(eval $(call layout_level,port_tile,$(TILE_1_0_SYNTH)/synth.v,$(TILE_1_0_FLOW)))
+$(eval $(call layout_level,router,$(ROUTER_1_0_SYNTH)/synth.v,$(ROUTER_1_0_FLOW)))
+
+# Release 1.1, an ECO stage on release 1.0's final database of each level,
+# then fill and the final checks. The top is timed again against the new
+# tile's views.
+TILE_FLOW := $(BUILD)/flow/port_tile
 ROUTER_FLOW := $(BUILD)/flow/router
-$(eval $(call layout_level,port_tile,$(TILE_SYNTH)/synth.v,$(TILE_FLOW)))
-$(eval $(call layout_level,router,$(ROUTER_SYNTH)/synth.v,$(ROUTER_FLOW)))
+$(eval $(call layout_stage,port_tile,eco,$(TILE_1_0_FLOW)/finish.odb,$(TILE_FLOW)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/eco.odb,$(TILE_FLOW)))
+$(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_FLOW),flow/router/tile_eco.tcl))
+$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
@@ -154,27 +185,44 @@ $(BUILD)/flow/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	test $$(grep -o '<lef-files>' $@ | wc -l) -eq $(words $(GDS_LEFS))
 
 $(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(BUILD)/flow/%/klayout.lyt
-	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _depth, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
+	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _1_0, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=final.gds -rd tech_file=$(abspath $(@D)/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 	if grep -q 'Macro not found in LEF' $(@D)/gds.log; then grep -m 5 'Macro not found' $(@D)/gds.log; exit 1; fi
 
-# Views of the tile: LEF, Liberty at SS, TT and FF, each corner in a session of its own, and netlist
-VIEW_DIR := $(BUILD)/views/port_tile$(VARIANT)
-TILE_VIEWS := $(foreach corner,SS TT FF,$(VIEW_DIR)/port_tile_$(corner).lib)
+# Views of a tile: LEF, Liberty at SS, TT and FF, each corner in a session of its own, and netlist
+#   $(call tile_views,FLOW,VIEWS)
+define tile_views
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export DESIGN = port_tile
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export STAGE_INPUT = $(1)/finish.odb
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export SDC = constraints/port_tile.sdc
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export FLOW_DIR = flow
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export VIEW_DIR = $(2)
+$(2)/port_tile_%.lib: $(1)/finish.odb flow/port_tile/views.tcl constraints/port_tile.sdc
+	$$(call layout,flow/port_tile/views.tcl,$(2)/views_$$*.log,CORNER=$$*)
 
-$(TILE_VIEWS): export DESIGN = port_tile
-$(TILE_VIEWS): export STAGE_INPUT = $(TILE_FLOW)/finish.odb
-$(TILE_VIEWS): export SDC = constraints/port_tile.sdc
-$(TILE_VIEWS): export FLOW_DIR = flow
-$(TILE_VIEWS): export VIEW_DIR := $(VIEW_DIR)
-$(VIEW_DIR)/port_tile_%.lib: $(TILE_FLOW)/finish.odb flow/port_tile/views.tcl constraints/port_tile.sdc
-	$(call layout,flow/port_tile/views.tcl,$(VIEW_DIR)/views_$*.log,CORNER=$*)
+# The abstract and netlist come from the slow corner's session
+$(2)/port_tile.lef $(2)/port_tile.v: $(2)/port_tile_SS.lib
+	@test -s $$@ || { echo "views: $$@ was not written by the slow corner's view session"; exit 1; }
 
-port_tile-views: $(TILE_VIEWS)
+$(notdir $(2))-views: $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib) $(2)/port_tile.lef $(2)/port_tile.v
+.PHONY: $(notdir $(2))-views
+endef
+
+TILE_1_0_VIEWS := $(BUILD)/views/port_tile_1_0
+VIEW_DIR := $(BUILD)/views/port_tile
+$(eval $(call tile_views,$(TILE_1_0_FLOW),$(TILE_1_0_VIEWS)))
+$(eval $(call tile_views,$(TILE_FLOW),$(VIEW_DIR)))
+
+port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
+router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
 port_tile-gds: $(TILE_FLOW)/final.gds
 router-gds: $(ROUTER_FLOW)/final.gds
-.PHONY: port_tile-views port_tile-gds router-gds
+.PHONY: port_tile_1_0-gds router_1_0-gds port_tile-gds router-gds
+
+# Release 1.0 as built and signed off, the start of release 1.1
+release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
+.PHONY: release_1_0
 
 # Picture of a layout
 %.png: export FLOW_DIR = flow
@@ -183,32 +231,36 @@ router-gds: $(ROUTER_FLOW)/final.gds
 	  $(call picture,flow/common/picture.tcl,$*.picture.log)
 
 PICTURE_RESOLUTION ?= 0.1
-$(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(BUILD)/views/port_tile/port_tile.lef)
-$(BUILD)/flow/router/%.png: PICTURE_RESOLUTION = 0.25
+$(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
+$(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
+$(BUILD)/flow/router%.png: PICTURE_RESOLUTION = 0.25
 
-# CI: the tile through its first global placement and chains, held to its
-# constraints and supplies, then proved equal to the RTL
-EQ_DIR = $(realpath $(BUILD))/eq/port_tile$(VARIANT)
+# CI: release 1.0's tile through its first global placement and chains, held
+# to its constraints and supplies, then proved equal to the frozen RTL that its
+# netlist was synthesized from
+EQ_DIR = $(realpath $(BUILD))/eq/port_tile_1_0
 
 ci-flow: export DESIGN = port_tile
-ci-flow: export STAGE_INPUT = $(TILE_FLOW)/stitch.odb
+ci-flow: export STAGE_INPUT = $(TILE_1_0_FLOW)/stitch.odb
 ci-flow: export SDC = constraints/port_tile.sdc
-ci-flow: export STAGE_OUTPUT = $(TILE_FLOW)/check
+ci-flow: export STAGE_OUTPUT = $(TILE_1_0_FLOW)/check
 ci-flow: export FLOW_DIR = flow
-ci-flow: $(TILE_FLOW)/stitch.odb
-	$(call layout,flow/common/check_stage.tcl,$(TILE_FLOW)/check_stage.log)
-	grep -E '^check:' $(TILE_FLOW)/check_stage.log
-	if grep -E 'STA-[0-9]+\] .* not found' $(TILE_FLOW)/check_stage.log; then \
+ci-flow: $(TILE_1_0_FLOW)/stitch.odb
+	$(call layout,flow/common/check_stage.tcl,$(TILE_1_0_FLOW)/check_stage.log)
+	grep -E '^check:' $(TILE_1_0_FLOW)/check_stage.log
+	if grep -E 'STA-[0-9]+\] .* not found' $(TILE_1_0_FLOW)/check_stage.log; then \
 	  echo "check: sdc FAIL a constraint matches nothing"; exit 1; fi
 	echo "check: sdc pass every constraint matches"
-	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_RTL),,$(TILE_SYNTH)/stages)
+	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_RTL),,$(TILE_1_0_SYNTH)/stages)
 .PHONY: ci-flow
 
-# Sign-off: every level built to GDS and views, judged one at a time, then
-# the project's own checks and the hand-off views
+# Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages,
+# views and GDS built on it, each level of release 1.1 judged one at a time,
+# then the project's own checks and the hand-off views
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
+signoff: release_1_0 $(TILE_1_0_FLOW)/finish.def $(ROUTER_1_0_FLOW)/finish.def $(ECO_RTL) \
+    port_tile-synth port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
@@ -220,10 +272,13 @@ signoff: port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
 .PHONY: signoff
 
 help:
-	@echo "targets: port_tile-synth router-synth, LEVEL-STAGE for STAGE in $(LAYOUT_STAGES),"
-	@echo "         port_tile-views port_tile-gds router-gds router-abstract grid-report handoff"
+	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
+	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
+	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
+	@echo "release 1.1: eco-rtl writes rtl/ with the patches in eco/ to $(ECO_RTL_DIR)"
+	@echo "         port_tile-synth port_tile-eco port_tile-finish port_tile-views port_tile-gds"
+	@echo "         router-eco router-finish router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
-	@echo "         eco-rtl writes release 1.1's RTL, rtl/ with the patches in eco/, to $(ECO_RTL_DIR)"
-	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth"
+	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
 	@echo "         loop-trials loop-bench loop-request synthesize, size, simulate and place the credit loop trials"
 .PHONY: help

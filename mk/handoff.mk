@@ -25,21 +25,15 @@ $(ROUTER_VIEW_DIR)/router_%.lib: $(BUILD)/flow/router/finish.odb $(TILE_VIEW_DIR
     flow/router/views.tcl flow/router/load.tcl flow/router/settings.tcl constraints/router.sdc
 	$(call layout,flow/router/views.tcl,$(ROUTER_VIEW_DIR)/views_$*.log,CORNER=$*)
 
-# The abstract and netlist of a level come from its slow corner's session
+# The abstract and netlist come from the slow corner's session
 $(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v: $(ROUTER_VIEW_DIR)/router_SS.lib
-	@test -s $@ || { echo "handoff: $@ was not written by the slow corner's view session"; exit 1; }
-
-$(TILE_VIEW_DIR)/port_tile.lef $(TILE_VIEW_DIR)/port_tile.v: $(TILE_VIEW_DIR)/port_tile_SS.lib
 	@test -s $@ || { echo "handoff: $@ was not written by the slow corner's view session"; exit 1; }
 
 router-abstract: $(ROUTER_OWN_LIBS) $(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v
 .PHONY: router-abstract
 
-# The final DEF is written beside the final database
-$(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/router/finish.def: %.def: %.odb
-	@test -s $@ || { echo "handoff: $@ was not written by the finish stage"; exit 1; }
-
-$(BUILD)/flow/router/bumps.csv: $(BUILD)/flow/router/pdn.odb
+# Release 1.1 keeps release 1.0's power grid, so the bumps are those of its stage
+$(BUILD)/flow/router_1_0/bumps.csv: $(BUILD)/flow/router_1_0/pdn.odb
 	@test -s $@ || { echo "handoff: $@ was not written by the power grid stage"; exit 1; }
 
 # Sign-off's netlist, parasitics, mode-resolved constraints and drop files.
@@ -60,8 +54,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call signoff_product_rule,$(level))))
 # Grid report of each level, read from its final database
 GRID_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/grid/$(level).rpt)
 
-$(HANDOFF_CHECKS)/grid/router.rpt: $(BUILD)/flow/router/bumps.csv
-$(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(BUILD)/flow/router/bumps.csv
+$(HANDOFF_CHECKS)/grid/router.rpt: $(BUILD)/flow/router_1_0/bumps.csv
+$(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(BUILD)/flow/router_1_0/bumps.csv
 $(HANDOFF_CHECKS)/grid/%.rpt: $(BUILD)/flow/%/finish.odb scripts/grid_report.tcl
 	@mkdir -p $(@D)
 	GRID_LEVEL=$* GRID_DATABASE=$< GRID_REPORT=$@ $(ROUTER_TCL) scripts/grid_report.tcl > $(@:.rpt=.log) 2>&1 \

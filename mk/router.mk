@@ -3,25 +3,36 @@
 include tools/router_tools.mk
 PYTHON ?= python3
 
-# Tile views, read by the top's synthesis and layout
+# Tile views and GDS of each release of the top. Release 1.0's top is
+# synthesized and laid out against release 1.0's tile, and release 1.1's ECO
+# stage times it again against release 1.1's tile.
+#   $(call router_tiles,FOLDER,TILE_VIEWS,TILE_GDS)
+define router_tiles
+$(1)/%.odb: export TILE_LEF = $(2)/port_tile.lef
+$(1)/%.odb: export TILE_LIB_DIR = $(2)
+$(1)/%.odb: export ROUTER_OUT = $(1)
+
+# Merge the tile's GDS into the top's
+$(1)/final.gds: $(3)
+$(1)/final.gds: private GDS_CELLS += $(abspath $(3))
+$(1)/klayout.lyt: $(2)/port_tile.lef
+$(1)/klayout.lyt: private GDS_LEFS += $(2)/port_tile.lef
+endef
+
 ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
 ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
 ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
-ROUTER_TILE_GDS := $(BUILD)/flow/port_tile/final.gds
+ROUTER_1_0_TILE_VIEWS := $(BUILD)/views/port_tile_1_0
+ROUTER_1_0_TILE_LEF := $(ROUTER_1_0_TILE_VIEWS)/port_tile.lef
+ROUTER_1_0_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_0_TILE_VIEWS)/port_tile_$(corner).lib)
 
-$(BUILD)/synth/router/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
-$(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(BUILD)/flow/port_tile_1_0/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
 
-$(BUILD)/flow/router/floorplan.odb: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
-$(BUILD)/flow/router/%.odb: export TILE_LEF = $(ROUTER_TILE_LEF)
-$(BUILD)/flow/router/%.odb: export TILE_LIB_DIR = $(ROUTER_TILE_VIEWS)
-$(BUILD)/flow/router/%.odb: export ROUTER_OUT = $(BUILD)/flow/router
-
-# Merge the tile's GDS into the top's
-$(BUILD)/flow/router/final.gds: $(ROUTER_TILE_GDS)
-$(BUILD)/flow/router/final.gds: private GDS_CELLS += $(abspath $(ROUTER_TILE_GDS))
-$(BUILD)/flow/router/klayout.lyt: $(ROUTER_TILE_LEF)
-$(BUILD)/flow/router/klayout.lyt: private GDS_LEFS += $(ROUTER_TILE_LEF)
+$(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router_1_0/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/flow/router_1_0/floorplan.odb: $(ROUTER_1_0_TILE_LEF) $(ROUTER_1_0_TILE_LIBS)
+$(BUILD)/flow/router/eco.odb: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 
 router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
@@ -55,14 +66,17 @@ check-clock:
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
-# Floorplan of each level, on the final layout or, with CHECK_STAGE=placed, on the placed one
+# Floorplan of each level, on the final layout or, with CHECK_STAGE=placed, on
+# the placed one. Release 1.1 places nothing anew, so the placed layout is release 1.0's.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
+CHECK_DEF_RELEASE = $(if $(filter final,$(CHECK_STAGE)),,_1_0)
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	@status=0; for level in port_tile router; do \
 	  echo "== floorplan $$level"; \
-	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(BUILD)/flow/$$level/$(CHECK_DEF_STAGE).def TILE_LEF=$(ROUTER_TILE_LEF) \
+	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(BUILD)/flow/$$level$(CHECK_DEF_RELEASE)/$(CHECK_DEF_STAGE).def \
+	    TILE_LEF=$(BUILD)/views/port_tile$(CHECK_DEF_RELEASE)/port_tile.lef \
 	    $(ROUTER_TCL) scripts/floorplan_check.tcl | tee $(CHECKS)/floorplan_$$level.log || status=1; \
 	done; exit $$status
 
