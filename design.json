@@ -1,18 +1,18 @@
 {
   "top": "router",
   "files": [
-    "rtl/router_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/input_unit.sv",
-    "rtl/route_unit.sv",
-    "rtl/output_unit.sv",
-    "rtl/port_tile.sv",
-    "rtl/vc_allocator.sv",
-    "rtl/switch_allocator.sv",
-    "rtl/config_decoder.sv",
-    "rtl/port_counters.sv",
-    "rtl/spine.sv",
-    "rtl/router.sv"
+    "build/eco/rtl/router_pkg.sv",
+    "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/input_unit.sv",
+    "build/eco/rtl/route_unit.sv",
+    "build/eco/rtl/output_unit.sv",
+    "build/eco/rtl/port_tile.sv",
+    "build/eco/rtl/vc_allocator.sv",
+    "build/eco/rtl/switch_allocator.sv",
+    "build/eco/rtl/config_decoder.sv",
+    "build/eco/rtl/port_counters.sv",
+    "build/eco/rtl/spine.sv",
+    "build/eco/rtl/router.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],

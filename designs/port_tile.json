@@ -1,12 +1,12 @@
 {
   "top": "port_tile",
   "files": [
-    "rtl/router_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/input_unit.sv",
-    "rtl/route_unit.sv",
-    "rtl/output_unit.sv",
-    "rtl/port_tile.sv"
+    "build/eco/rtl/router_pkg.sv",
+    "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/input_unit.sv",
+    "build/eco/rtl/route_unit.sv",
+    "build/eco/rtl/output_unit.sv",
+    "build/eco/rtl/port_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -24,12 +24,12 @@
   "bench": {
     "top": "router_tb",
     "files": [
-      "rtl/vc_allocator.sv",
-      "rtl/switch_allocator.sv",
-      "rtl/config_decoder.sv",
-      "rtl/port_counters.sv",
-      "rtl/spine.sv",
-      "rtl/router.sv",
+      "build/eco/rtl/vc_allocator.sv",
+      "build/eco/rtl/switch_allocator.sv",
+      "build/eco/rtl/config_decoder.sv",
+      "build/eco/rtl/port_counters.sv",
+      "build/eco/rtl/spine.sv",
+      "build/eco/rtl/router.sv",
       "model/router_model.sv",
       "tb/router_pipeline.sv",
       "tb/workload_pkg.sv",

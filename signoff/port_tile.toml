@@ -7,6 +7,14 @@ synth = "build/synth/port_tile/synth.v"
 def = "build/flow/port_tile/finish.def"
 gds = "build/flow/port_tile/final.gds"
 
+# Release 1.1 is an ECO on release 1.0's routed tile. Logic, netlist and clock
+# tree are left out, since the ECO adds registers and gates and clocks the new
+# registers from the tree, and so are base_layers and layers, since the new
+# cells sit in former fill sites and their nets are routed.
+[frozen]
+start = "build/flow/port_tile_1_0/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/port_tile.sdc"]

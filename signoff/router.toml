@@ -6,10 +6,19 @@ design = "design.json"
 [vars]
 tile_views = "build/views/port_tile"
 
+# Release 1.1 keeps release 1.0's top logic, so its synthesis is release 1.0's
 [files]
-synth = "build/synth/router/synth.v"
+synth = "build/synth/router_1_0/synth.v"
 def = "build/flow/router/finish.def"
 gds = "build/flow/router/final.gds"
+
+# Release 1.1 times release 1.0's routed top again against the new tile's
+# views and repairs hold by sizing and buffers. The netlist is left out, since
+# hold buffers may be added, and so are base_layers and layers, since the
+# buffers sit in former fill sites and their nets are routed.
+[frozen]
+start = "build/flow/router_1_0/finish.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
