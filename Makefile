@@ -33,36 +33,43 @@ ROUTER_SOURCES := $(TILE_SOURCES) vc_allocator.sv switch_allocator.sv config_dec
 TILE_RTL := $(addprefix rtl/,$(TILE_SOURCES))
 ROUTER_RTL := $(addprefix rtl/,$(ROUTER_SOURCES))
 
-# Release 1.1's RTL is a copy of rtl/ with the patches in eco/ applied, since
-# rtl/ stays as release 1.0 was built from it. The copy is rewritten only when
-# the content of the RTL or of a patch changes.
+# Release 1.1's RTL and fault patches are copies of rtl/ and tests/faults/
+# with the patches in eco/ applied, since both stay as release 1.0 was built
+# and tested from them. The copies are rewritten only when the content of the
+# RTL, of a fault patch or of an ECO patch changes.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tests/faults/*.patch))
 ECO_RTL_DIR := $(BUILD)/eco/rtl
-ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(filter rtl/%,$(ECO_SOURCES)))
+ECO_FAULTS := $(patsubst tests/%,$(BUILD)/eco/tests/%,$(filter tests/%,$(ECO_SOURCES)))
 
 $(STAMPS)/eco_rtl.hash: FORCE
-	$(call hash_inputs,$(sort $(wildcard rtl/*.sv)) $(ECO_PATCHES),)
+	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),)
 
-# Patch a fresh copy beside the old one and swap it in only when every patch
-# applies exactly, so that a failed patch stops make and leaves no half-patched RTL
-$(ECO_RTL) &: $(STAMPS)/eco_rtl.hash
+# Patch fresh copies beside the old ones and swap them in only when every
+# patch applies exactly, so that a failed patch stops make and leaves nothing
+# half patched
+$(ECO_RTL) $(ECO_FAULTS) &: $(STAMPS)/eco_rtl.hash
 	rm -rf $(BUILD)/eco/new
-	mkdir -p $(BUILD)/eco/new/rtl
+	mkdir -p $(BUILD)/eco/new/rtl $(BUILD)/eco/new/tests/faults
 	cp rtl/*.sv $(BUILD)/eco/new/rtl/
+	cp tests/faults/*.patch $(BUILD)/eco/new/tests/faults/
 	for patch in $(ECO_PATCHES); do \
 	  files=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch); \
 	  for file in $$files; do \
-	    [ -f $$file ] && [[ $$file == rtl/*.sv ]] || { echo "eco: $$patch patches $$file, which is not in rtl/"; exit 1; }; \
+	    [ -f $$file ] && [[ $$file == rtl/*.sv || $$file == tests/faults/*.patch ]] \
+	      || { echo "eco: $$patch patches $$file, which is neither in rtl/ nor a fault patch"; exit 1; }; \
 	  done; \
 	  echo "eco: applying $$patch to $$(echo $$files)"; \
 	  (cd $(BUILD)/eco/new && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) \
-	    || { echo "eco: $$patch does not apply to rtl/"; exit 1; }; \
+	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	rm -rf $(ECO_RTL_DIR)
+	rm -rf $(ECO_RTL_DIR) $(BUILD)/eco/tests
 	mv $(BUILD)/eco/new/rtl $(ECO_RTL_DIR)
+	mv $(BUILD)/eco/new/tests $(BUILD)/eco/tests
 	rmdir $(BUILD)/eco/new
 
-eco-rtl: $(ECO_RTL)
+eco-rtl: $(ECO_RTL) $(ECO_FAULTS)
 .PHONY: eco-rtl
 
 # Release 1.1's tile RTL. A trial FIFO depth builds from a copy of its package
@@ -275,7 +282,7 @@ help:
 	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
-	@echo "release 1.1: eco-rtl writes rtl/ with the patches in eco/ to $(ECO_RTL_DIR)"
+	@echo "release 1.1: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco"
 	@echo "         port_tile-synth port_tile-eco port_tile-finish port_tile-views port_tile-gds"
 	@echo "         router-eco router-finish router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"

@@ -7,7 +7,13 @@ FLOW_HOME      ?= /opt/orfs/flow
 # The clock gate wrapper instantiates a library cell, so the kit's model of it is read too.
 BENCH_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-BENCH_RTL      ?= rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Release 1.1's RTL and fault patches, the copies with the patches in eco/
+# that make writes first. BENCH_RELEASE=1.0 runs release 1.0's from rtl/ and
+# tests/faults/.
+BENCH_RELEASE  ?= 1.1
+BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl,$(BUILD)/eco/rtl)
+BENCH_RTL      ?= $(BENCH_RTL_DIR)/router_pkg.sv \
+                  $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # Workload, link partners and scoreboard, none of which depends on the router's pipeline
 BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/workload_pkg.sv \
@@ -32,12 +38,13 @@ BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=l
                   test=link_dips,dip=1 test=link_dips,dip=2 test=link_dips,dip=3 test=link_dips,dip=4 \
                   test=link_dips,delay=1
 
-# File list of the testbench, rewritten when its sources change
+# File list of the testbench, written on every call, since the RTL folder may
+# change between calls while no file in it does
 BENCH_LIST := $(BENCH_DIR)/router_tb.f
 
-$(BENCH_LIST): $(BENCH_RTL) $(BENCH_PIPELINE) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) $(BENCH_INCLUDES)
+$(BENCH_LIST): FORCE $(BENCH_RTL) $(BENCH_PIPELINE) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' $(BENCH_CELLS) +incdir+tb $(filter-out $(BENCH_INCLUDES),$^) > $@
+	@printf '%s\n' $(BENCH_CELLS) +incdir+tb $(filter-out FORCE $(BENCH_INCLUDES),$^) > $@
 
 # Run each entry of $(2) on file list $(1) and fail if any run ends with an
 # error or its last line is not BENCH PASS
@@ -81,7 +88,7 @@ comma := ,
 # Workload source check
 SOURCE_LIST := $(BENCH_DIR)/source_check_tb.f
 
-$(SOURCE_LIST): rtl/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
+$(SOURCE_LIST): $(BENCH_RTL_DIR)/router_pkg.sv $(BENCH_SOURCES) tb/source_check_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $^ > $@
 
@@ -119,11 +126,12 @@ bench-source: $(SOURCE_LIST)
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.
 # FAULT_RTL is the folder that BENCH_RTL lists.
-FAULT_PATCHES ?= $(sort $(wildcard tests/faults/*.patch))
+FAULT_DIR     ?= $(if $(filter 1.0,$(BENCH_RELEASE)),tests/faults,$(BUILD)/eco/tests/faults)
+FAULT_PATCHES ?= $(patsubst tests/faults/%,$(FAULT_DIR)/%,$(sort $(wildcard tests/faults/*.patch)))
 FAULT_RUN     ?= test=routing
-FAULT_RTL     ?= rtl
+FAULT_RTL     ?= $(BENCH_RTL_DIR)
 
-bench-fault:
+bench-fault: $(BENCH_RTL) $(FAULT_PATCHES)
 	@missed=0; \
 	for patch in $(FAULT_PATCHES); do \
 	  name=$$(basename $$patch .patch); \
