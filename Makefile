@@ -287,5 +287,4 @@ help:
 	@echo "         router-eco router-finish router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
-	@echo "         loop-trials loop-bench loop-request synthesize, size, simulate and place the credit loop trials"
 .PHONY: help
