@@ -25,12 +25,6 @@ define synthesize
 	grep -h 'FLOW-040' $(2)/synth.log
 endef
 
-# Figures of a synthesis run in plain words, for scripts outside this folder:
-# cells, area, the worst slack of the layout estimate and, where ports are
-# named, the worst slack of the estimate's paths from them
-#   $(call synthesis_figures,OUT,PORTS)
-synthesis_figures = tclsh tools/synth_figures.tcl $(1) $(2) > $(1)/figures.txt
-
 # One layout stage, a Tcl script of OpenROAD commands; settings come by environment
 #   $(call layout,SCRIPT,LOG[,VARIABLE=VALUE ..])
 define layout
