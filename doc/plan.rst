@@ -1468,13 +1468,15 @@ rank, left out of the throughput revision for its cost on the VC allocator,
 gains about 6,000 ppm on the paced workload, more than the 815 on the
 earlier workload, and still leaves the figure near 750,000.
 
-The trial RTL is kept as patches against the RTL in ``model/loop/``, each
-touching the RTL and the testbench's pipeline package only. ``make
-loop-trials`` applies each to a copy, synthesizes the tile with its own
-constraints, sizes it with the tile's floorplan stage and synthesizes the
-switch allocator alone under its 330 ps share of the allocator loop and
-under 320 ps, the share less the 10 ps margin that a design needs. ``make
-loop-bench`` runs every testbench entry on each copy.
+The trial RTL was kept as patches against the RTL, each touching the RTL
+and the testbench's pipeline package only. The patches and their make
+targets are no longer in the tree. Check out commit ``a4a5860`` to repeat
+the figures below with them. There ``make loop-trials`` applies each patch
+to a copy, synthesizes the tile with its own constraints, sizes it with the
+tile's floorplan stage and synthesizes the switch allocator alone under its
+330 ps share of the allocator loop and under 320 ps, the share less the
+10 ps margin that a design needs, and ``make loop-bench`` runs every
+testbench entry on each copy.
 
 ==========  ==========  ==========  ================  ================  ==========  ==========
 Trial       Tile cells  Tile loop   Switch allocator  Tile outline, um  Workload    Saturated
@@ -1499,9 +1501,9 @@ estimate at SS on paths from the loop inputs, and it moves by about 6 ps
 between netlists whose paths from those inputs are the same. Only the
 change with R and S is real. There synthesis folds the grant into the
 select of the request's tail bit, so the grant is no longer the last select
-in front of that register. ``make loop-request`` places each trial tile
+in front of that register. ``make loop-request`` placed each trial tile
 with the tile's own scripts up to the place stage, before the clock tree,
-and reports the paths into the request registers. As built, the paths from
+and reported the paths into the request registers. As built, the paths from
 registers keep 136.1 ps and those from ``sa_gnt`` -0.6 ps, as in the tile's
 own flow. With R they keep 77.2 ps and 0.4 ps, so R fits the tile's part of
 the loop. With R and S the path from ``sa_gnt`` into the tail bit falls to
@@ -1514,7 +1516,7 @@ cells would grow it to 119.07 x 79.38 um, past the goal. S0 fails a
 directed case (``blocked_vc``) in which one VC of an input has no credit
 while another has a flit and a credit. Its pick names the VC without a
 credit every cycle, because the pointer moves only on a grant, so the other
-VC is held back. ``make loop-bench`` requires that failure.
+VC is held back. ``make loop-bench`` required that failure.
 
 No form goes forward. The shortfall stays on the pending list, and a fifth
 attempt has to shorten the time that an output VC is held or let a head
@@ -2003,7 +2005,8 @@ What was run
      - the testbench's workload figure, its source's checks and the model's
        agreement with it
    * - ``make model-cycle`` with the shorter credit loop halves, ``make
-       loop-trials``, ``make loop-bench`` and ``make loop-request``
+       loop-trials``, ``make loop-bench`` and ``make loop-request`` (at
+       commit ``a4a5860``)
      - the fourth attempt at the throughput, its cost in the allocator loop,
        the tile's cells and outline, and its testbench runs
 
