@@ -298,3 +298,106 @@ ready rank with an 8-flit packet at ``DEPTH`` 6, and reset of the queue with
 the counters. It did not check the link ready levels, the inner-edge pin
 tracks, wire delay, ST2, the clock, the grid or the figures of the quick
 model that the revision started from.
+
+Release 1.1
+-----------
+
+The plan of release 1.1, a change for short level dips made as an ECO, was
+read against the requirements and the design as built, with cases worked
+by hand and nothing run. Cases E1 to E6 come from that reading. Each fix is
+in *Essexite-RTR plan* (section Short level dips), *Essexite-RTR
+interface* (section Link protocol) or *Essexite-RTR integration notes*. The
+bench runs were judged by ``make bench`` on release 1.0 (``rtl/``) and on
+release 1.1 (``rtl/`` with the patch in ``eco/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - With the input side's view of the level stretched, a partner that
+       is 0 in cycles 10 and 11 and sends in cycles 12 and 13 has its
+       second flit stored after the flush has ended, and then restores the
+       VC's credits while that flit holds an entry.
+     - blocker
+     - The input keeps release 1.0's view for its flush, and the IN
+       register drops a flit taken in the cycle before ``rx_ready`` falls,
+       so no flit reaches a FIFO while the router's own level is 0.
+     - ``link_dips``, where the partner sends in the cycle in which its
+       level rises, with the receiver and credit checks
+     - fails on the output change alone with ``dip=1`` (credit returned
+       beyond ``DEPTH``), passes on release 1.1
+   * - E2
+     - Reading one registered level for every use lets a word granted
+       before the fall leave after a dip of one cycle on a restored credit,
+       and loses the credit of a flit ignored just after a long dip.
+     - major
+     - That form is not used. The output side's level is held at 0 for 3
+       cycles from the fall, and the discard stays one cycle ahead of the
+       counters.
+     - ``link_dips`` with dips of 1 to 4 cycles at every offset against
+       granted and queued words and credit pulses
+     - ``dip=1`` and ``dip=2`` fail on release 1.0, all pass on release
+       1.1; the single-register form was not run
+   * - E3
+     - On a link of 1 cycle, the router's flits on the pins during a short
+       dip arrive after the partner's level has risen, on restored credits.
+       The router's own level can fall for a single cycle on a flush.
+     - major
+     - A level stays 0 for at least 2L + 1 cycles on a link of L cycles,
+       no rule at L = 0. The router's own level stays 0 for at least 3
+       cycles, and links of at most 1 cycle are supported.
+     - ``link_dips`` with ``delay=1`` (partner dips of 3 and 4 cycles and
+       the router's own flush dips, seen through a cycle of delay)
+     - fails on release 1.0 (the partner saw ``rx_ready`` low for 1
+       cycle), passes on release 1.1
+   * - E4
+     - A packet cut on an output by a dip is continued after the rise
+       without a head, while the plan's protocol rule said that the input
+       VC discards the rest, so a framing check that wants a head first
+       fails at every dip length.
+     - blocker for the test
+     - The plan's rule was wrong and is corrected. The RTL continues the
+       packet, and the partner counts its rest as link errors and returns
+       their credits. The framing check lets only the rest of a cut packet
+       come ahead of a head.
+     - ``link_dips``, which cuts an 8-flit packet on output VC 1 of port 5
+       (head in cycle 6324, level low in 6328 to 6330, body and tail in
+       6340 and 6343 without a head)
+     - passes on release 1.0 and 1.1
+   * - E5
+     - Router hold at +2.7 ps and flat hold at FF at +0.8 ps need added or
+       resized top cells, which a frozen netlist forbids.
+     - major
+     - The top's ``[frozen]`` table keeps logic, placement, ports, pins,
+       pin order, outline and clock tree, not the netlist. The tile's keeps
+       ports, pins, pin order, outline and placement, not logic, netlist or
+       clock tree.
+     - the ``frozen`` check of both levels in release 1.1's sign-off
+     - see *Essexite-RTR release 1.1*
+   * - E6
+     - A configuration response granted just before the host's level falls,
+       or waiting in the output queue, is discarded, while the interface
+       said that it is sent once the link is up.
+     - minor
+     - The interface says that such a response is lost, and the host keeps
+       its level high while responses are expected.
+     - ``link_dips`` with a table read's response queued for port 0
+     - the response is lost at 15 of the 16 offsets on port 0 at every
+       length, as stated; counted, not failed
+
+The same reading found these sound: the output side's stretch counted from
+the fall gives every dip at L = 0 the timing of a dip of 3 cycles, credit
+pulses during or just after a dip are absorbed, back-to-back dips join, a
+reset during a dip does no harm, and the change needs a few registers and
+gates and nothing on the late grant path. It did not check the ECO's
+placement, routing and timing, the scan chain order and length, the reset
+value of the new registers, two revised routers exchanging dips, or power
+and IR drop. Release 1.1's sign-off and own checks cover the layout items
+(*Essexite-RTR release 1.1*).

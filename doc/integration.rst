@@ -16,22 +16,32 @@ Every link carries a ready level in each direction. The router drives
 link must treat the router's level as the router treats yours. When the
 router's level falls:
 
-* Send nothing from the second cycle after it falls until it rises, and
-  hold your four credit counters for the link at ``DEPTH``. The router
-  ignores a flit that arrives while its level is 0 and returns no credit
-  for it.
-* Treat the packet you were sending as ended, so that the next flit you
-  send after the level rises is a head.
+* Send nothing from the cycle after it falls until it rises, and hold your
+  four credit counters for the link at ``DEPTH``. The router ignores a flit
+  that arrives while its level is 0 and returns no credit for it, and it
+  also drops a flit that it took in the cycle before its level fell.
+* Either treat the packet you were sending as ended, so that the next flit
+  you send after the level rises is a head, or send its rest as the router
+  does. The router counts such a rest as link errors and returns its
+  credits.
 * Discard what you hold from the router on that link, close any open
   packet and ignore the router's flits until its level rises.
 * Drop your own level only while you hold such flits, and raise it once
   they are gone. If you held nothing, keep your level high, so that the two
   sides never flush each other in turn.
 
-While your own level is 0, ignore every flit from the router. The router
-may still send one in the cycle in which your level falls and in the next.
-Every flit that was queued for your link when your level fell is discarded
-inside the router, so none of them arrives after your level rises.
+While your own level is 0, ignore every flit from the router, and return
+no credit for what you discard. The router may still send one flit in the
+cycle in which your level falls. Every flit that was granted or queued for
+your link is then discarded inside the router, and its credit counters for
+the link restart at ``DEPTH``. The router sends nothing for at least 3
+cycles after the fall, or as long as your level is 0 if that is longer,
+and for 3 cycles more after that (*Essexite-RTR interface*, section Link
+protocol). The only flits of an earlier packet that can arrive after your
+level rises are the rest of a packet that the dip cut on the router's
+output: body flits and a tail on a VC with no open packet. Discard them and
+return their credits, as the router's own inputs do (*Essexite-RTR
+interface*, section Drops and link errors).
 
 When the router flushes one of its inputs, a packet from that input that
 had already won its output is closed towards the next hop with a zero tail,
@@ -39,11 +49,16 @@ which is a flit with ``tail`` 1, ``head`` 0 and all data bits 0. Your
 receivers must take it as the packet's tail, like any other.
 
 Drive your level to 0 whenever the logic behind your side of the link is in
-reset, and send nothing before the router's level has risen. Whenever you
-lower your level, hold it at 0 for at least 3 cycles. The router discards
-its queued flits from the level itself but resets its credit counters one
-cycle later, so a shorter dip can let a flit through on a credit that the
-counters no longer count.
+reset, and send nothing before the router's level has risen. On a link of
+zero delay your level may fall for any number of cycles, a single cycle
+included, for example on a retrain or a link error. On a link of L cycles
+of delay each way, hold it at 0 for at least 2L + 1 cycles (3 cycles at
+L = 1). The router's flits that are on the link when your level falls
+arrive after you see the fall, and with a shorter dip they would arrive
+after your level has risen, on credits that the router has already
+restored. The router keeps the same rule for its own level, which stays 0
+for at least 3 cycles once it falls, also for a flush that lasts one
+cycle.
 
 A router reset is a reset of all its links. Every ``rx_ready`` falls, so
 every partner flushes and restores at once. No other signal tells you that
@@ -121,7 +136,9 @@ must arrive while the level is still 0, so that the router ignores it.
 Counted from the first cycle of 0 as cycle 1, the level reaches you in cycle
 L + 1, your last flit leaves in cycle L + 2 and arrives in cycle 2L + 2.
 Hold ``rst_n`` low for at least 2L + 2 cycles, so the minimum reset of 4
-cycles serves links with L up to 1. On a link too long for its reset, a flit
+cycles serves links with L up to 1. The router supports links of at most
+1 cycle of delay each way, because its own level stays 0 for 3 cycles
+after a flush, which is 2L + 1 for L = 1 (section Link partners). On a link too long for its reset, a flit
 sent just before the reset can land in a FIFO whose credits the partner has
 already restored.
 
@@ -310,16 +327,18 @@ feed points. The router's LEF and Liberty are written by
 Open items
 ----------
 
-The items below are open at release 1.0 and concern you at integration.
+The items below are open at release 1.1 and concern you at integration.
 The README lists every open item of the design.
 
 * The router accepts 741,856 ppm of the link-rate workload against the
   required 780,000 (sign-off run ``router_20``). Under that workload the
   links lose slots in which no queued VC has a credit.
-* A link of L cycles of delay each way needs ``rst_n`` held low for at
-  least 2L + 2 cycles, so the minimum reset of 4 cycles serves links of up
-  to 1 cycle (section Credit return and link length).
-* A link partner must hold its ready level low for at least 3 cycles
-  (section Link partners).
+* Links of at most 1 cycle of delay each way are supported. On a link of
+  1 cycle a partner must hold its ready level low for at least 3 cycles,
+  and ``rst_n`` must be held low for at least 4 cycles (sections Link
+  partners and Credit return and link length). On a link of zero delay a
+  level may fall for any number of cycles.
+* A configuration response that has won output 0 when the host's level
+  falls is lost (*Essexite-RTR interface*, section Configuration).
 * The bump pad size is assumed until the package drawing gives it.
 * Route tables for a pod with a failed link were not studied.

@@ -83,37 +83,70 @@ of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.
 The workload spreads traffic over the VCs, so each port still reaches its
 rate.
 
-Both directions of link ``p`` also carry a ready level. A partner that
-lowers its level must hold it at 0 for at least 3 cycles. The router lowers
-its own level only in reset, which lasts longer, and while the partner's
-level is 0. ``rx_ready[p]`` is
+Both directions of link ``p`` also carry a ready level. ``rx_ready[p]`` is
 0 while the router is in reset and while input ``p`` is being flushed, and
-1 otherwise. The partner's level arrives on ``tx_ready[p]``. A sender sends
-nothing while its ``tx_ready`` is 0. While ``tx_ready[p]`` is 0 the router:
+1 otherwise. Once it falls it stays 0 for at least 3 cycles. The partner's
+level arrives on ``tx_ready[p]``, and it may fall for any number of cycles,
+one included. A sender sends nothing while its ``tx_ready`` is 0.
 
-* sends nothing on ``tx`` port ``p`` from the second cycle after
-  ``tx_ready[p]`` falls, and holds that port's four credit counters at
-  ``DEPTH``. A flit may still leave in the cycle in which the level falls
-  and in the next one, and the partner ignores it. A flit that was granted
-  to port ``p`` but has not left is discarded, and so is every flit in
-  port ``p``'s output queue;
-* flushes input ``p``. Every flit in its FIFOs is discarded and its credit
-  is not returned, and every open packet is closed. An output VC held by a
-  packet of that input whose head has not yet won the switch is released.
-  Where the head has won it, even if it still waits in the output queue,
-  the router closes the packet on its output with a zero tail: a flit with
-  ``tail`` 1, ``head`` 0 and all data bits 0 on that output VC, sent like
-  any flit once a credit allows, and the output VC is free once the zero
-  tail wins the switch. The next router therefore sees a complete packet.
-  ``rx_ready[p]`` falls only if input ``p`` held flits or output VCs, and
-  rises again once they are gone. An input that is already empty keeps its
-  level high, so two partners never flush each other in turn;
-* ignores flits on ``rx`` port ``p``.
+Take the cycle in which ``tx_ready[p]`` falls as cycle 0, and let it stay 0
+for d cycles. The output side of port ``p`` then acts as if the level were 0
+for max(d, 3) cycles. The router:
+
+* sends nothing on ``tx`` port ``p`` from cycle 1 to cycle max(d, 3) + 3.
+  A flit may still leave in cycle 0, and the partner ignores it. Every flit
+  that was granted to port ``p`` but has not left is discarded, and so is
+  every flit in port ``p``'s output queue;
+* grants no flit to port ``p`` from cycle 2 to cycle max(d, 3) + 1, and
+  holds that port's four credit counters at ``DEPTH`` from cycle 1 to cycle
+  max(d, 3). Credit pulses in those cycles are absorbed;
+* flushes input ``p`` from cycle 1 to cycle d, and longer while the input
+  still owns output VCs. Every flit in its FIFOs is discarded and its
+  credit is not returned, and every open packet is closed. An output VC
+  held by a packet of that input whose head has not yet won the switch is
+  released. Where the head has won it, even if it still waits in the
+  output queue, the router closes the packet on its output with a zero
+  tail: a flit with ``tail`` 1, ``head`` 0 and all data bits 0 on that
+  output VC, sent like any flit once a credit allows, and the output VC is
+  free once the zero tail wins the switch. The next router therefore sees a
+  complete packet. ``rx_ready[p]`` falls only if input ``p`` held flits or
+  output VCs, and rises again once they are gone and it has been 0 for 3
+  cycles. An input that is already empty keeps its level high, so two
+  partners never flush each other in turn;
+* ignores flits on ``rx`` port ``p`` while ``tx_ready[p]`` is 0.
 
 A flit that arrives while ``rx_ready[p]`` or ``tx_ready[p]`` is 0 is
-ignored. It is not counted, and no credit is returned for it. Because the
-partner may send in the cycle in which ``rx_ready[p]`` falls, an ignored flit
-keeps ``rx_ready[p]`` low for a flush, so the partner restores its credits.
+ignored. It is not counted, and no credit is returned for it. A flit taken
+in the cycle before ``rx_ready[p]`` falls is discarded too, since the
+partner restores its credit once it sees the level fall. Because the
+partner may send in the cycle in which ``rx_ready[p]`` falls, an ignored
+flit keeps ``rx_ready[p]`` low for a flush, so the partner restores its
+credits.
+
+A partner on a link of zero delay therefore sees the following after its
+own level has been 0 for d cycles from cycle 0, for every d:
+
+==========================  ==================================================
+Item                        What the partner sees
+==========================  ==================================================
+flits from the router       one may arrive in cycle 0, which the partner
+                            ignores, then none up to cycle max(d, 3) + 3
+credits                     the router counts every VC from ``DEPTH`` again,
+                            and its counters take credit pulses again from
+                            cycle max(d, 3) + 1
+first flits on a VC         a head, or the rest of a packet that was cut at
+                            the dip (body flits and its tail without a head),
+                            which a receiver discards as link errors and
+                            returns their credits (section Drops and link
+                            errors)
+configuration response      lost if it won output 0 before cycle 2 and had
+                            not left on ``tx`` before cycle 0 (section
+                            Configuration)
+==========================  ==================================================
+
+The router continues a packet that a dip cut on its output, since the input
+VC that owns the output VC is not told of the dip. On the output side, dips
+of 1 and 2 cycles take as long as a dip of 3.
 
 Packets and flits
 -----------------
@@ -246,8 +279,12 @@ label, opcode, target, counter and index in the same bits, the value read in
 bits 95:64 (a table entry in 91:64, zero above), and 0 in every other bit.
 Commands are carried out one at a time, in arrival order on the host VC. A
 read holds back every later command, on any host VC, until its response has
-won output 0. While ``tx_ready[0]`` is 0 a response keeps its output VC and
-waits, and it is sent once the link is up again.
+won output 0. A response that has not yet won output 0 when ``tx_ready[0]``
+falls keeps its output VC and waits, and it is sent once the link is up
+again. A response that has won output 0, whether it is still on its way or
+waits in the output queue, is discarded with the port's other flits and is
+lost, and no later response replaces it. Keep the host's level high while
+responses are expected.
 
 Counters
 --------

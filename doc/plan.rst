@@ -873,7 +873,7 @@ east, and each column is walked in bands of four rows.
 Chains                 Flops per chain   Run
 =====================  ================  ==================================
 tile, 4 per tile       1,467 and 1,468   stitch stage of the tile
-                                         (``make port_tile-stitch``)
+                                         (``make port_tile_1_0-stitch``)
 top, 4                 351 and 352       first run of the top
 =====================  ================  ==================================
 
@@ -1625,9 +1625,10 @@ shortest one. Each model names situations that every passing run must reach
 part of CI, and ``make model-tools`` installs rumur from Debian.
 
 The passing runs ``link_obey``, ``link_junk``, ``link_spurious``,
-``link_release`` and the three ``alloc_built`` runs follow the RTL as built.
-``link_continue`` checks a sender that finishes a cut packet, which was not
-built. ``alloc_output0``, ``alloc_outputs`` and ``alloc_stall`` add the
+``link_release`` and the three ``alloc_built`` runs follow the RTL as built,
+except that their sender discards the rest of a packet that a fall of the
+partner's level cut (rule 2). The RTL sends that rest after the level
+rises, which ``link_continue`` checks. ``alloc_output0``, ``alloc_outputs`` and ``alloc_stall`` add the
 ownership cap and the ready rank, which were modelled but not built (see
 *Parts that were not built*, which also gives the ordering argument for the
 cap). Every other run is a mutant that must fail.
@@ -1829,11 +1830,13 @@ Rules
    because ``tx_ready[p]`` is 0, since partners that follow each other's
    level deadlock (``link_follow``).
 #. When ``tx_ready[p]`` falls, an input VC that owns an output VC of port p
-   and has sent its head discards the rest of its packet at one flit a
-   cycle, returning each credit, and frees the output VC with the tail, so
-   the next flit on each VC is a head. Sending the rest after the level
-   rises is also safe (``link_continue``), but the partner counts those
-   flits as link errors.
+   and has sent its head is not told of it, and sends the rest of its
+   packet once the level rises and credits allow. The partner, whose input
+   VC was closed by its flush, counts those flits as link errors and
+   returns their credits (``link_continue``). Discarding the rest at the
+   input VC, as the other link runs model, is also safe, but it was not
+   built, because no signal carries an output's level to the input VCs of
+   the other tiles.
 #. When input p is flushed, an input VC whose head has been granted, even if
    the head still waits in the output queue, keeps its output VC and sends a
    zero tail on it like any flit, and the tail's grant frees the output VC.
@@ -1863,9 +1866,10 @@ Rules
    of the waiting head (``alloc_move``, ``alloc_built_move``).
 #. An output VC is free from the edge after its tail's grant. VA can't grant
    it in the cycle of that grant.
-#. While ``tx_ready[p]`` is 0, the output unit of port p discards every
-   word that its columns deliver and marks every word in its queue, or
-   written into it, as stale. A stale word leaves the queue in its turn but
+#. From the fall of ``tx_ready[p]``, for at least 3 cycles and as long as
+   it is 0, the output unit of port p discards every word that its columns
+   deliver and marks every word in its queue, or written into it, as stale
+   (section Short level dips). A stale word leaves the queue in its turn but
    is never sent. A word sent after the level rises carries a credit taken
    before the counters were set to ``DEPTH`` (``link_queue``), and a queue
    of 16 words may take 19 cycles to drain, longer than a reset.
@@ -1891,12 +1895,8 @@ together they gave 24,999,060 states in 242 s, and the ``link_release``
 runs send one packet per VC to afford queues of 2.
 
 The link model keeps no time, so the sender sees a level change as one
-event. In the RTL the output unit discards words and marks them stale from
-``tx_ready`` itself, while the credit counters and the tile's picks see the
-level one cycle later. The two agree only if ``tx_ready`` stays low for at
-least 3 cycles. After a low level of 1 or 2 cycles, a word granted in its
-last low cycle, or in the cycle after a 1-cycle level, leaves on the link
-although the counters were set back to ``DEPTH``. No run checks this.
+event, and it cannot show a dip of a given length. The testbench carries
+the timed dips (section Short level dips).
 
 The allocation model keeps RC1, RC2 and the link out of the pipeline. A
 route is known when the head is written, a word on ``tx`` reaches the next
@@ -1912,6 +1912,98 @@ the deadlock of case T1 on a ring, so the runs with the cap check only the
 condition of its exception. The steered pick and the speculative switch
 allocation are not modelled.
 
+
+Short level dips
+----------------
+
+Release 1.0 read the partner's level ``tx_ready`` in two cycles. The output
+queue discarded words and marked them stale from the pin, while the credit
+counters, the credit outputs that gate the picks and the input's flush used
+a register of it, one cycle later. A word is picked in cycle c - 1, granted
+in cycle c, takes its credit at the end of c, is sent or discarded in
+c + 1 by the queue's view of the level in that cycle, and is on ``tx`` in
+c + 2. The two views agree only for a level that stays 0 for at least 3
+cycles, which release 1.0 required of every partner.
+
+Release 1.1 holds the output side's level (``out_ready``) at 0 for at least
+3 cycles from each fall of ``tx_ready``, by two registers of the fall
+(``fall_one_q``, ``fall_two_q``). The queue's discard and stale marking read
+``out_ready``, and the credit counters and credit outputs read a register of
+it (``out_up_q``). The table shows a dip of one cycle in cycle 0, where the
+counters are set to ``DEPTH`` at the end of each cycle marked D.
+
+=============================  ===  ===  ===  ===  ===  ===  ===
+Cycle                          -1   0    1    2    3    4    5
+=============================  ===  ===  ===  ===  ===  ===  ===
+``tx_ready``                   1    0    1    1    1    1    1
+release 1.0, queue's level     1    0    1    1    1    1    1
+release 1.0, pick level        1    1    0    1    1    1    1
+release 1.0, counters                    D
+release 1.1, queue's level     1    0    0    0    1    1    1
+release 1.1, pick level        1    1    0    0    0    1    1
+release 1.1, counters                    D    D    D
+=============================  ===  ===  ===  ===  ===  ===  ===
+
+In release 1.0 a word granted in cycle 0 is sent in cycle 1, since the queue
+sees the level up again, and reaches the partner in cycle 2, after the
+counters were set back to ``DEPTH`` at the end of cycle 1. The partner
+flushed its VC in cycle 0, so the VC can receive ``DEPTH`` + 1 flits. A word
+picked in cycle 0 and granted in cycle 1 leaves the same way in cycle 3.
+With a dip of 2 cycles, in cycles 0 and 1, the pick level is 0 in cycles 1
+and 2 and the counters are set in cycles 1 and 2, and a word granted in
+cycle 1 leaves in cycle 3. In release 1.1 the queue's level is 0 in cycles
+0 to 2 for both dips, so every word granted up to cycle 1 is discarded or
+marked stale, no word is granted in cycles 2 to 4, and the first grant, in
+cycle 5, takes its credit from a counter at ``DEPTH``. Credit pulses in
+cycles 1 to 3 are absorbed. A dip of 3 cycles or more behaves as in release
+1.0.
+
+Reading one registered level for every use does not fix this. A word
+granted before the fall then leaves after a dip of one cycle on a credit
+that is restored too, so a VC can receive ``DEPTH`` + 2 flits, and after a
+long dip a flit ignored in the cycle after the rise is never flushed, so its
+credit is lost for good.
+
+The input side keeps release 1.0's view for its flush. Stretching it
+stores a flit that a partner sends just after its level rises, after the
+flush has ended. One case remains. When the partner rises after a dip of
+one cycle and sends at once, the flush in cycle 1 can lower ``rx_ready`` in
+cycle 2, whenever it found something to clear, and the partner then
+restores the credit of the flit that it sent in cycle 1. The IN register
+therefore drops a flit taken in the cycle before ``rx_ready`` falls, so no
+flit reaches a FIFO while the router's own level is 0. With the output side
+alone, ``link_dips`` with ``dip=1`` failed with a credit returned beyond
+``DEPTH``.
+
+A flush can lower ``rx_ready`` for a single cycle. On a link of L cycles
+each way the partner's flits that are on the link when it sees the fall
+arrive up to 2L cycles after it, so a level must stay 0 for at least
+2L + 1 cycles. Two registers (``ready_low_one_q``, ``ready_low_two_q``) keep
+``rx_ready`` at 0 for at least 3 cycles after it falls, which serves links
+of up to 1 cycle, the longest that the minimum reset of 4 cycles serves.
+Reset holds ``rx_ready`` at 0 for 4 cycles or more, so its rise after reset
+is unchanged.
+
+The five new registers have no reset. They follow ``tx_ready`` and
+``rx_ready`` and hold known values within 4 cycles of the clock starting,
+before a reset of the minimum length has ended, and reset holds the
+counters, the queue and ``rx_ready`` in the meantime. The change adds the five registers and a few gates to
+the tile (20,630 cells after synthesis against 20,595) and nothing on the
+late grant path.
+
+The dip runs (``+test=link_dips``) drop ``tx_ready`` on the host port and
+on fabric port 5 for 1 to 4 cycles, at every offset against granted words,
+queued words, credit pulses, cut packets in both directions and a queued
+configuration response, with a partner that sends again as soon as it
+rises. ``+delay=1`` puts a cycle of delay on every wire of port 5 and runs
+dips of 3 and 4 cycles, and the router's own flush dips against that
+partner. On release 1.0 the dips of 1 and 2 cycles and the delayed run
+fail, and the dips of 3 and 4 cycles pass. On release 1.1 all pass. Every
+other run gives the figures of release 1.0, except that both
+``reset_minimum`` runs take 44 cycles more (24,630 and 24,428), because the
+router's own flush dips there now last 3 cycles. Two revised routers
+exchanging dips, and dips shorter than 2L + 1 cycles on a delayed link,
+were not run.
 
 Size
 ----
@@ -1933,8 +2025,9 @@ The planned counts are corrected to the synthesis of the throughput
 revision. The first pass synthesized 13,836 cells in the tile and 11,442 in
 the top. The top's count includes the 32 chain-start registers that were
 written in its RTL after the freeze. The placed count is read from the final
-layout and leaves out fill, decaps and taps. ``make port_tile-synth`` and
-``make router-synth`` print the counts.
+layout and leaves out fill, decaps and taps. ``make port_tile_1_0-synth``
+and ``make router_1_0-synth`` print the counts of release 1.0, and ``make
+port_tile-synth`` that of release 1.1's tile.
 
 RTL freeze
 ----------
@@ -1952,6 +2045,12 @@ and RTL checks compare the tiles' ``scan_in`` pins in functional mode and
 found the layout's registers there. Both checks pass with it (run
 ``router_19``).
 
+``rtl/`` stays as release 1.0 was built from it, so that ``make`` rebuilds
+release 1.0's routed databases as the start of release 1.1. Release 1.1
+changes the tile by the patch ``eco/port_tile_1_1.patch``, which ``make
+eco-rtl`` applies to a copy in the build folder (section Short level
+dips). Its reason is the failing dip runs.
+
 What was run
 ------------
 
@@ -1962,10 +2061,10 @@ What was run
    * - Run
      - Used here for
    * - synthesis and floorplan of the tile at ``DEPTH`` 6
-       (``make port_tile-synth``, ``make port_tile-floorplan``)
+       (``make port_tile_1_0-synth``, ``make port_tile_1_0-floorplan``)
      - tile outline
-   * - tile stitch and placement (``make port_tile-stitch``,
-       ``make port_tile-place``)
+   * - tile stitch and placement (``make port_tile_1_0-stitch``,
+       ``make port_tile_1_0-place``)
      - chains, vectorless power for the grid
    * - ``port_tile_01`` to ``port_tile_03``
      - the tile to GDS and its first sign-off (cells, power, IR drop, the
