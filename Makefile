@@ -126,10 +126,10 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
-# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT])
+# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
 define layout_stage
-$(STAMPS)/$(notdir $(4)).$(2).hash: FORCE | $(3)
-	$$(call hash_inputs,$(3) $(COMMON_FLOW) $$(call level_settings,$(1)) $(or $(5),flow/$(1)/$(2).tcl) constraints/$(1).sdc,)
+$(STAMPS)/$(notdir $(4)).$(2).hash: FORCE | $(3) $(6)
+	$$(call hash_inputs,$(3) $(6) $(COMMON_FLOW) $$(call level_settings,$(1)) $(or $(5),flow/$(1)/$(2).tcl) constraints/$(1).sdc,)
 
 $(4)/$(2).odb: export DESIGN = $(1)
 $(4)/$(2).odb: export STAGE_INPUT = $(3)
@@ -175,7 +175,7 @@ TILE_FLOW := $(BUILD)/flow/port_tile
 ROUTER_FLOW := $(BUILD)/flow/router
 $(eval $(call layout_stage,port_tile,eco,$(TILE_1_0_FLOW)/finish.odb,$(TILE_FLOW)))
 $(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/eco.odb,$(TILE_FLOW)))
-$(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_FLOW),flow/router/tile_eco.tcl))
+$(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_FLOW),flow/router/tile_eco.tcl,$(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
 $(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's

@@ -32,7 +32,6 @@ $(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/fl
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_0/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/flow/router_1_0/floorplan.odb: $(ROUTER_1_0_TILE_LEF) $(ROUTER_1_0_TILE_LIBS)
-$(BUILD)/flow/router/eco.odb: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 
 router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
