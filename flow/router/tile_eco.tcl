@@ -94,6 +94,27 @@ proc report_corners {label} {
 set top_margin 12.0
 set tile_margin 6.0
 
+# Return a pin or port by name, and the worst slack of the paths to it
+proc end_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
+proc end_slack {side corner pin} {
+  get_property [lindex [find_timing_paths -path_delay $side -corner $corner -to $pin] 0] slack
+}
+
+proc hold_margin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [get_property $cell ref_name] eq "port_tile"} {
+    return $::tile_margin
+  }
+  return $::top_margin
+}
+
 # Return the hold ends at FF below their margin, worst first, as pairs of
 # pin and slack
 proc hold_ends {} {
@@ -105,12 +126,7 @@ proc hold_ends {} {
     if {$name in $seen} continue
     lappend seen $name
     set slack [get_property $end slack]
-    set margin $::top_margin
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [get_property $cell ref_name] eq "port_tile"} {
-      set margin $::tile_margin
-    }
-    if {$slack < $margin} {
+    if {$slack < [hold_margin $pin]} {
       puts [format "tile_eco: hold %-60s %5.1f ps from %s" $name $slack [get_full_name [get_property $end startpoint]]]
       lappend found $name $slack
     }
@@ -126,10 +142,65 @@ remove_fillers
 set rules $platform_dir/rcx_patterns.rules
 extract_for_timing $rules
 report_corners before
-set ends [hold_ends]
-puts "tile_eco: [expr {[llength $ends] / 2}] hold ends at FF below their margin"
 
 global_route -start_incremental
+
+# Swap the delay cells on paths short of the setup margin at SS for faster
+# cells of the same width, slowest first, as far as the hold margin at FF
+# allows. Sign-off read setup 1.4 ps better than this session on release
+# 1.0 (run router_20). The earlier hold ECO put delay cells on the tiles'
+# link inputs, whose setup inside the tile can grow in a new view.
+set setup_margin 10.0
+set faster_cells {
+  HB2xp67_ASAP7_75t_R {HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
+  HB1xp67_ASAP7_75t_R {HB1xp67_ASAP7_75t_L}
+}
+set setup_ends {}
+foreach end [find_timing_paths -path_delay max -corner SS -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
+  lappend setup_ends [get_full_name [get_property $end endpoint]]
+}
+set swapped {}
+set touched {}
+foreach name [lsort -unique $setup_ends] {
+  set end_pin [end_pin $name]
+  set hold_floor [hold_margin $end_pin]
+  set delay_cells {}
+  foreach point [get_property [lindex [find_timing_paths -path_delay max -corner SS -to $end_pin] 0] points] {
+    set pin [get_property $point pin]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst ne "" && [get_property $pin direction] eq "output" && [dict exists $faster_cells [get_property $inst ref_name]]} {
+      lappend delay_cells [get_full_name $inst]
+    }
+  }
+  foreach inst $delay_cells {
+    set start_cell [get_property [get_cells $inst] ref_name]
+    set kept $start_cell
+    foreach cell [dict get $faster_cells $start_cell] {
+      replace_cell [get_cells $inst] $cell
+      if {[end_slack min FF $end_pin] < $hold_floor} {
+        replace_cell [get_cells $inst] $kept
+        break
+      }
+      set kept $cell
+      if {[end_slack max SS $end_pin] >= $setup_margin} break
+    }
+    if {$kept ne $start_cell} {
+      puts "tile_eco: $inst swapped from $start_cell to $kept"
+      lappend swapped $inst
+      foreach iterm [[$block findInst $inst] getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts [format "tile_eco: setup %-40s %5.1f ps at SS" $name [end_slack max SS $end_pin]]
+}
+puts "tile_eco: [llength [lsort -unique $swapped]] delay cells swapped for faster ones"
+
+# Find the hold ends
+set ends [hold_ends]
+puts "tile_eco: [expr {[llength $ends] / 2}] hold ends at FF below their margin"
 
 # Buffer the failing loads of each net with a delay cell beside them. The
 # delay cells are barred from repair, which used them as plain buffers, and
@@ -163,7 +234,6 @@ foreach {name slack} $ends {
 
 set added {}
 set aimed {}
-set touched {}
 dict for {key names} $groups {
   lassign $key net cell
   set x 0
