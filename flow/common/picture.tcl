@@ -17,5 +17,40 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
 } else {
   set resolution 0.1
 }
-save_image -resolution $resolution -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+set options {}
+
+# Highlight the cells that an ECO added, from its list of changes, and show
+# them without wires in a frame 8 um around them. Selection needs the GUI,
+# which runs without a display.
+if {[info exists ::env(PICTURE_CHANGES)]} {
+  set block [ord::get_db_block]
+  set channel [open $::env(PICTURE_CHANGES)]
+  set boxes {}
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] ne "added"} {
+      continue
+    }
+    set inst [$block findInst [lindex $line 1]]
+    select -type Inst -name [$inst getName] -highlight 0
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  close $channel
+  if {[llength $boxes] == 0} {
+    error "picture: no added cell in $::env(PICTURE_CHANGES)"
+  }
+  set microns [$block getDbUnitsPerMicron]
+  set area {}
+  foreach index {0 1} extreme {min min} {
+    lappend area [expr {[tcl::mathfunc::$extreme {*}[lmap box $boxes {lindex $box $index}]] / double($microns) - 8}]
+  }
+  foreach index {2 3} extreme {max max} {
+    lappend area [expr {[tcl::mathfunc::$extreme {*}[lmap box $boxes {lindex $box $index}]] / double($microns) + 8}]
+  }
+  lappend options -area $area
+  foreach group {Signal Power Ground Clock} {
+    lappend options -display_option [list Nets/$group false]
+  }
+}
+save_image -resolution $resolution -display_option {Layers/M1 false} -display_option {Layers/M2 false} {*}$options \
   $::env(PICTURE_FILE)
