@@ -123,7 +123,7 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
 # Settings of a level: its Tcl files other than the stage scripts. A change of
 # release 1.1's own stage scripts must leave release 1.0's stages as they are.
-STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco views
+STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
@@ -174,7 +174,7 @@ $(eval $(call layout_level,router,$(ROUTER_1_0_SYNTH)/synth.v,$(ROUTER_1_0_FLOW)
 TILE_FLOW := $(BUILD)/flow/port_tile
 ROUTER_FLOW := $(BUILD)/flow/router
 $(eval $(call layout_stage,port_tile,eco,$(TILE_1_0_FLOW)/finish.odb,$(TILE_FLOW)))
-$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/eco.odb,$(TILE_FLOW)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/eco.odb,$(TILE_FLOW),flow/port_tile/eco_finish.tcl))
 $(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_FLOW),flow/router/tile_eco.tcl,$(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
 $(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW)))
 

@@ -315,6 +315,17 @@ join_pin $next_gate B $may_rise
 join_pin $next_gate Y $next_d
 join_pin $rx_ready D $next_d
 
+# Drop a flit taken as the level falls: in_valid_q's next value ANDed with
+# rx_ready_q's new next value, which holds 0 in reset as in_valid_q does
+set in_valid [named_cell {u_input.in_valid_q$*}]
+set in_valid_d [pin_net $in_valid D]
+set valid_gate [new_cell AND2x2_ASAP7_75t_R eco_in_valid_gate]
+set valid_next [new_net eco_in_valid_d]
+join_pin $valid_gate A $in_valid_d
+join_pin $valid_gate B $next_d
+join_pin $valid_gate Y $valid_next
+join_pin $in_valid D $valid_next
+
 # Place each new cell at the middle of the placed cells that it joins,
 # copies beside their originals
 proc neighbour_middle {inst} {
