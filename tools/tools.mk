@@ -33,10 +33,11 @@ define layout
 	  || { tail -30 $(2); exit 1; }
 endef
 
-# A picture of a layout, drawn by OpenROAD without a display
-#   $(call picture,SCRIPT,LOG)
+# A picture of a layout, drawn by OpenROAD without a display. FLAGS -gui
+# lets the script select and highlight cells.
+#   $(call picture,SCRIPT,LOG[,FLAGS])
 define picture
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
+	QT_QPA_PLATFORM=offscreen openroad $(3) -no_splash -no_init -exit -log $(2) $(1) > /dev/null 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
 
