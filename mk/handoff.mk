@@ -158,7 +158,13 @@ doc/images/router.png: $(BUILD)/flow/router/finish.def flow/common/picture.tcl $
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/doc_picture.log)
 
-pictures: doc/images/port_tile.png doc/images/router.png
+# The cells that release 1.1's ECO added to the tile, highlighted
+doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/port_tile/eco.odb flow/common/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.01 PICTURE_CHANGES=$(BUILD)/flow/port_tile/eco.changes \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/eco_picture.log,-gui)
+
+pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png
 .PHONY: pictures
 
 # Committed copies of the IR maps that make check-ir draws
