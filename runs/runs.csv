@@ -36,3 +36,7 @@ port_tile_13,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release 1.0 build (
 router_20,2026-12-25,router,signoff,44.3,0,2.7,0,0,3908,release 1.0 build (clean clone of 8590c9f) with make signoff and --record; SIGNOFF OPEN (28 passed; goals open at 741,856 ppm); own checks, bump check and hand-off pass; flat hold +0.8 ps at FF
 router_21,2026-12-25,router,finish (power and ir only),16.4,0,3.9,0,0,,rebuild of 89c51f9 (router_18's layout); tiles at 0 mW give router_18's IR figures exactly (VDD 1.247%); tiles at 5.28 mW give 1.519% and 1.510%: router_18 left the tiles' current out
 router_22,2026-12-25,router,finish (power and ir only),44.3,0,2.7,0,0,3908,release 1.0's layout in a clone of 7912c42 (former workload); tiles at 0 mW 1.207% and 1.188%; at 5.28 mW 1.492% and 1.491%
+port_tile_14,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 trial build in the working folder (ECO stage on release 1.0's routed tile); SIGNOFF PASS (29 passed); frozen keeps ports pins pin_order outline placement; added 14 resized 22 moved 0 rerouted 77
+router_23,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 trial build in the working folder (timing ECO on release 1.0's top against the 1.1 tile views); SIGNOFF FAIL on record only (figures moved from router_20) and goals open; flat hold +5.1 ps at FF; own checks pass
+port_tile_15,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 build (clean clone of 42270e4 into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_14
+router_24,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 build (clean clone of 42270e4) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen keeps logic placement ports pins pin_order outline clock_tree; own checks, bump check and hand-off pass; flat hold +5.1 ps at FF
