@@ -380,7 +380,8 @@ release 1.1 (``rtl/`` with the patch in ``eco/``).
        ports, pins, pin order, outline and placement, not logic, netlist or
        clock tree.
      - the ``frozen`` check of both levels in release 1.1's sign-off
-     - see *Essexite-RTR release 1.1*
+     - passes at both levels (runs ``port_tile_15`` and ``router_24``);
+       top hold +9.5 ps, flat hold at FF +5.1 ps
    * - E6
      - A configuration response granted just before the host's level falls,
        or waiting in the output queue, is discarded, while the interface

@@ -175,9 +175,10 @@ The link pins lie on the south and north die edges, each port over its own
 tile, so ports 0 to 3 run west to east along the south edge and ports 4 to
 7 along the north edge. The other pins are on the west edge, except ``clk``
 near the southwest corner. The table is read from the PINS section of the
-router's final DEF in the build of release 1.0 (commit ``8590c9f``). A range
-covers the pin centres, in um from the die's lower-left corner, on a die of
-501.12 x 233.28 um.
+router's final DEF in the build of release 1.0 (commit ``8590c9f``), and
+release 1.1 keeps every pin, its shape and its order (sign-off's frozen
+check, run ``router_24``). A range covers the pin centres, in um from the
+die's lower-left corner, on a die of 501.12 x 233.28 um.
 
 ======================================  =====  ======  =========================
 Pins                                    Edge   Layers  Range um
@@ -236,7 +237,10 @@ run on the sign-off outputs of runs ``port_tile_13`` and ``router_20``.
 The release's own run of the check gave the same insertion delay, skew and
 spread, and printed the link registers' late arrivals only. At SS the link
 input registers' arrivals span 436.6 to 456.7 ps and the output registers'
-442.1 to 456.9 ps.
+442.1 to 456.9 ps. Release 1.1 keeps the clock tree of the top, and its run
+of ``make check-clock`` on runs ``port_tile_15`` and ``router_24`` gives the
+same figures within 0.1 ps (skew 54.3 ps at SS and 33.4 ps at TT, reference
+arrival 347.2 ps at TT).
 
 The constraints set no transition limit of their own on clock paths, so
 clock pins are held to the 320 ps slew limit that sign-off applies to every
@@ -253,17 +257,17 @@ and row numbers add up to an even number. Your bump map must put a bump of
 the right net over each of these points. *Essexite-RTR power grid*, section
 Bumps and feed points, gives the straps under them and the pad size that
 the drop analysis assumes (16 um). At 1.25 times the peak workload's power
-the drop inside the block, tile and top added, is 2.055% on ``VDD`` and
-2.085% on ``VSS`` against 3% (sign-off runs ``port_tile_13`` and
-``router_20``). Your package and die grid add their own drop to these
+the drop inside the block, tile and top added, is 2.054% on ``VDD`` and
+2.084% on ``VSS`` against 3% (sign-off runs ``port_tile_15`` and
+``router_24``). Your package and die grid add their own drop to these
 figures.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and must be held low for at least
-4 cycles, and longer on links of more than 1 cycle of delay (section Credit
-return and link length). The router enters and leaves reset two cycles after ``rst_n``
+4 cycles. Links of more than 1 cycle of delay are not supported (section
+Credit return and link length). The router enters and leaves reset two cycles after ``rst_n``
 changes, and every ``rx_ready`` rises within 6 cycles after ``rst_n``
 rises. ``rst_n`` is on the west edge.
 

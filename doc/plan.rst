@@ -1988,8 +1988,8 @@ The five new registers have no reset. They follow ``tx_ready`` and
 ``rx_ready`` and hold known values within 4 cycles of the clock starting,
 before a reset of the minimum length has ended, and reset holds the
 counters, the queue and ``rx_ready`` in the meantime. The change adds the five registers and a few gates to
-the tile (20,630 cells after synthesis against 20,595) and nothing on the
-late grant path.
+the tile (20,607 cells after synthesis against 20,595, run ``port_tile_15``)
+and nothing on the late grant path.
 
 The dip runs (``+test=link_dips``) drop ``tx_ready`` on the host port and
 on fabric port 5 for 1 to 4 cycles, at every offset against granted words,
