@@ -2005,6 +2005,379 @@ router's own flush dips there now last 3 cycles. Two revised routers
 exchanging dips, and dips shorter than 2L + 1 cycles on a delayed link,
 were not run.
 
+Spare cells
+-----------
+
+Release 1.2 places spare cells on the routed databases of release 1.1, so
+that a later fix can be made by changing metal alone. It changes no
+function. Neither level of release 1.1 holds a spare, and any fix to them,
+even of one gate, changes the base layers.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a small set of cells side by side from which a late fix
+can build a small function. It holds a register of the design's scan flop
+type, inverters, two-input NAND and NOR gates, an AND-OR-invert and an
+OR-AND-invert, an XOR for a compare or a count, a two-input AND of larger
+drive, a hold delay cell, a buffer for a long net, and one faster gate and
+buffer, always at these positions.
+
+====  ==========================  ========================================
+PP    Cell                        Role
+====  ==========================  ========================================
+00    ``SDFHx1_ASAP7_75t_R``      register, the design's scan flop
+01    ``TIELOx1_ASAP7_75t_R``     tie low for every data input of the group
+02    ``INVx1_ASAP7_75t_R``       inverter
+03    ``INVx1_ASAP7_75t_R``       inverter
+04    ``NAND2xp5_ASAP7_75t_R``    two-input NAND
+05    ``NOR2xp33_ASAP7_75t_R``    two-input NOR
+06    ``AOI21xp5_ASAP7_75t_R``    AND-OR-invert
+07    ``OAI21xp5_ASAP7_75t_R``    OR-AND-invert
+08    ``XOR2xp5_ASAP7_75t_R``     XOR, for a compare or a count
+09    ``AND2x2_ASAP7_75t_R``      two-input AND of larger drive
+10    ``HB1xp67_ASAP7_75t_R``     hold delay cell
+11    ``BUFx4f_ASAP7_75t_R``      buffer for a long net
+12    ``NAND2xp5_ASAP7_75t_L``    faster gate (LVT)
+13    ``BUFx2_ASAP7_75t_L``       faster buffer (LVT)
+====  ==========================  ========================================
+
+The top has two more kinds of group. A port group adds position 14
+(``HB2xp67_ASAP7_75t_L``, the faster delay cell) and position 15
+(``HB1xp67_ASAP7_75t_R``). A hold group adds six more hold delay cells
+(``HB1xp67_ASAP7_75t_R``) at positions 14 to 19.
+
+Every spare cell is named ``spare_gGG_PP``, where GG is the group's number,
+two digits counted from 00 at each level, and PP is its position. The tie
+net of a group is ``spare_gGG_tie``. The tile's spares appear at the top as
+``u_tileN/spare_gGG_PP``. Scripts find every spare by the pattern
+``spare_g*`` and a kind by its position.
+
+The tie cell drives every data input of its group, and every output is left
+open. The register's clock pin joins the nearest ungated leaf net of the
+clock tree, so every spare register is clocked, and timing, the flat check
+and the clock check see no unclocked register. Its D, scan enable and scan
+input are on the tie, so it is on no chain and its scan enable is inactive.
+
+A later metal-only change wires a spare in by taking its inputs off the tie
+and onto the nets of the fix, and its output onto the loads. A spare
+register that is used gets its D from the fix, and its scan input, scan
+output and scan enable are stitched into the nearest chain. All of this is
+done in metal. The sign-off of that release then takes the used spares out
+of the exception that its ``[frozen]`` table lists for spares (section
+Checks of the spares).
+
+Count, area and places
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =================  ======  =====  ===========  =============
+Level  Group              Cells   Count  Area (um2)   Total (um2)
+=====  =================  ======  =====  ===========  =============
+tile   standard           14      12     1.2828       15.39
+top    port               16      8      1.4140       11.31
+top    hold               20      6      1.6326       9.80
+top    standard           14      14     1.2828       17.96
+=====  =================  ======  =====  ===========  =============
+
+The count of the tile is set by its area first. The floorplan check holds
+the final tile at 52% utilization within one point. Release 1.1 reads
+52.81%, from 4,668.2 um2 of cells with taps in a core of 116.10 x 76.14 um
+(8,839.85 um2), in the floorplan check of the build that gave run
+``port_tile_15``. With 12 groups the tile holds 4,683.6 um2 of cells, so
+the predicted utilization is 52.98%. The stage that places the spares stops
+with an error if the tile's utilization would pass 53.0%.
+
+The top's groups take 39.07 um2, which is 1.00% of the top's own cell area
+without the tiles (3,909.6 um2, run ``router_24``).
+
+Spares go by the control logic, where late fixes are made, and never over
+the bit-sliced datapath (FIFO entries, output queue words, route table rows
+and spine registers), whose bands have no room and need no fix of this
+kind. Each group is placed at the mean place of the start cells that its
+patterns match, and then legalized into free sites with every start cell
+locked.
+
+=====  ===============================================  =======================
+Group  Start cells (pattern)                            Logic
+=====  ===============================================  =======================
+g00    ``fall_one_q*``                                  output side's level
+g01    ``fall_two_q*``                                  output side's level
+g02    ``out_up_q*``                                    output side's level
+g03    ``u_input.ready_low_one_q*``                     input unit's flush
+g04    ``u_input.ready_low_two_q*``                     input unit's flush
+g05    ``u_output.credits_q[0]*``, ``credits_q[1]*``    credit counters
+g06    ``u_output.credits_q[2]*``, ``credits_q[3]*``    credit counters
+g07    ``u_output.queue_count_q*``, ``queue_read_q*``,  output queue control
+       ``queue_write_q*``, ``send_q*``
+g08    ``u_input.owns_*``, ``draining_*``,              input unit's VC control
+       ``head_sent_q*``
+g09    ``u_input.va_request_q*``, ``requested_q*``,     input unit's allocation
+       ``credit_pending_q*``, ``sa_granted_q*``         control
+g10    ``u_input.write_pointer_q*``, ``read_base_q*``,  FIFO pointers
+       ``occupancy_base_q*``
+g11    ``u_route.port_q*``, ``ovc_q*``, ``valid_q*``,   route unit control
+       ``weight_q*``
+=====  ===============================================  =======================
+
+The patterns after the first of a row belong to the same unit.
+
+At the top, every tile's port group lies beside that tile's port buffers
+and never in the channels between the tiles.
+
+=======  =====================  =================================================
+Groups   Kind                   Place
+=======  =====================  =================================================
+g00-g07  port                   group i between the buffers on ``tx_ready[i]``
+                                and ``rx_ready[i]``
+g08-g10  hold                   by ``scan_start[0-10]``, ``[11-21]`` and
+                                ``[22-31]``
+g11-g13  hold                   by ``u_port_counters.g_port[0-2]``, ``[3-5]`` and
+                                ``[6-7]``
+g14-g17  standard               ``u_config_decoder``, its registers split into
+                                four clusters by place
+g18-g22  standard               ``u_switch_allocator``, in five clusters
+g23-g27  standard               ``u_vc_allocator``, in five clusters
+=======  =====================  =================================================
+
+Note that ``scan_start[11-15]`` sit with ``[0-10]`` and ``[16-21]`` with
+``[22-31]``, in two runs of rows at the west edge (86 to 99 um and 133 to
+143 um from the south edge in release 1.1's top, run ``router_24``), so g09
+lies between them, about 20 um from each.
+
+Case (a): release 1.1 from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix and the places are checked by making release 1.1's change again
+from spares alone, at both levels.
+
+In the tile, release 1.1 added 5 registers and 9 gates (run
+``port_tile_15``). Two of the gates are copies of gates that fed both
+units (an ``OR2x2`` and a ``BUFx2``), made so that the output unit reads
+``out_ready`` while the input unit keeps ``tx_ready``. The table maps every
+cell onto groups g00 to g04, which lie at the places of the five registers.
+QN is the only output of the scan flop.
+
+===============================  ===========================================  ==========================
+Release 1.1 cell                 Function                                     Spares (group.position)
+===============================  ===========================================  ==========================
+``fall_one_q``                   register                                     g00.00
+``fall_two_q``                   register                                     g01.00
+``out_up_q``                     register                                     g02.00
+``u_input.ready_low_one_q``      register, D from QN of ``rx_ready_q``        g03.00
+``u_input.ready_low_two_q``      register                                     g04.00
+``NOR2xp33``                     ``link_up_q & ~tx_ready``                    g00.05
+``INVxp33``                      D of ``fall_two_q``                          g01.02
+``AND3x1``                       ``out_ready``                                NAND2 g02.04 of the two
+                                                                              QN, inverter g02.02, AND2
+                                                                              g02.09 with ``tx_ready``
+``OR2x2`` copy                   OR of ``out_ready`` and one other net,       NOR2 g01.05, inverter
+                                 16 loads                                     g01.03
+``BUFx2`` copy                   ``out_ready`` to ``credit_link_q`` and one   LVT buffer g00.13
+                                 gate
+``INVxp33``                      D of ``ready_low_two_q``                     g04.02
+``OAI21xp33``                    ``ready_may_rise``                           g03.07
+``AND2x2``                       next value of ``rx_ready_q``                 g03.09
+``AND2x2``                       next value of ``in_valid_q``                 g04.09
+===============================  ===========================================  ==========================
+
+``tx_ready`` passes one gate on its way to ``out_ready``, as in release 1.1,
+since the NAND2 and the inverter work on register outputs alone. Where the
+inverter of the ``OR2x2`` copy proves too slow for its 16 loads, the
+group's ``BUFx4f`` (g01.11) follows it.
+
+=====  =========  ===========  ===========
+Group  Registers  Gates used   Gates left
+=====  =========  ===========  ===========
+g00    1 of 1     2 of 12      10
+g01    1 of 1     3 of 12      9
+g02    1 of 1     3 of 12      9
+g03    1 of 1     2 of 12      10
+g04    1 of 1     2 of 12      10
+=====  =========  ===========  ===========
+
+The five groups by that logic cover the change, with 12 of their 60 gates
+in use and no gate taken from a neighbour. The nearest reserves are g07
+(output queue control) and g08 (the input unit's VC control). Release
+1.1's stage also resized 22 cells on the allocator loop inputs for their
+margin, which is no part of the function. A metal-only change cannot
+resize, so the loop inputs would keep the setup that release 1.1's stage
+read before its sizing (2.0 ps).
+
+At the top, release 1.1's timing ECO (run ``router_24``) made two base
+layer changes. Its log shows the following.
+
+* Eight swaps. The tiles' new gate on ``tx_ready`` left the top's paths
+  into every tile's ``tx_ready`` at -4.7 ps at SS. The stage swapped the
+  delay cell that drives each ``u_tileN/tx_ready`` (``input27922`` to
+  ``input27929``, the top's input buffer of ``tx_ready[i]``) from
+  ``HB2xp67`` RVT to LVT, which gave 10.9 to 17.1 ps at SS.
+* 35 hold cells (``HB1xp67_ASAP7_75t_R``), for the flat hold margin aim
+  at FF. Fifteen are in front of the chain-start registers
+  ``scan_start[*]`` (scan input, D or both) by the ``scan_in`` ports, and
+  twenty are in front of the scan inputs of the port counters' chain links.
+  None of the 35 is on ``tx_ready`` or ``rx_ready``.
+
+From spares, each swap becomes a rewire at tile i's port group. The
+``tx_ready[i]`` net is taken onto the group's LVT delay cell (position 14),
+whose output drives ``u_tileN/tx_ready``. The old delay cell's input goes
+onto the group's tie and its output is left open. The hold cells come from
+the hold groups.
+
+=============================================  ===========  ======================
+Ends that took a hold cell                     Hold cells   Spares
+=============================================  ===========  ======================
+``scan_start[0, 1, 5-9]``                      7            g08 (7)
+``scan_start[21, 24-29, 31]``                  8            g10 (7), g09 (1)
+``u_port_counters.g_port[1-2]``                8            g11 (7), g12 (1)
+``u_port_counters.g_port[4-5]``                6            g12 (6)
+``u_port_counters.g_port[6-7]``                6            g13 (6)
+=============================================  ===========  ======================
+
+The hold groups hold 42 hold cells, of which the case takes 35. Every end
+but two finds its hold cell in the group beside it. ``scan_start[21]``
+takes one from g09, about 20 um away, and the eighth end of
+``g_port[1-2]`` takes one from g12, about 26 um away. Both ends had at
+least 60 ps of setup at SS before their hold cell, the guard of release
+1.1's stage, and the longer wire must be timed when it is used. The hold
+cells of the port groups lie by the link pins, far from these
+ends, and are kept for hold fixes on the tiles' link paths. A spare in the
+spine, about 79 um from the port buffers, would add about 90 ps of detour
+to a link path, which is why the port groups sit beside the port buffers
+and the hold groups beside the chain starts and the port counters.
+
+Case (b): the configuration response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration response that has won output 0 is lost when ``tx_ready[0]``
+falls before it leaves (*Essexite-RTR interface*, section Configuration).
+The fix is worked here at gate level to size the top's spares. It is not
+made in this release, and ``rtl/`` is unchanged.
+
+The response's path follows from the RTL. The decoder asks for the switch
+in ``SWITCH_WAIT`` while tile 0's credit level for its VC is 1, and
+returns to ``IDLE`` at the grant, in cycle g. The word reaches tile 0 in
+cycle g + 1, waits behind k words, is sent in cycle s = g + 1 + k and is on
+``tx`` in cycle s + 1. The switch allocator keeps the count of output 0's
+queue as the tile will hold it when the grant arrives
+(``u_switch_allocator.occupancy``), and the queue drains one word every
+cycle whatever the link does, so k is that count, plus one when the
+response won as output 0's second word.
+
+Tile 0 discards the word if ``out_ready`` is 0 in any cycle from g + 1 to
+s, and the host ignores it if ``tx_ready[0]`` is 0 in cycle s + 1.
+``out_ready`` stays 0 for 3 cycles from each fall, and a grant in cycle g
+needs ``out_ready`` at 1 in cycle g - 1, so no earlier fall reaches the
+word. The response is therefore lost exactly when ``tx_ready[0]`` falls in
+a cycle from g to s + 1. The fix
+must send the response again in that case and in no other, or a response
+that the host took is sent twice.
+
+The fix keeps the decoder busy until the response has left tile 0.
+
+* A register of ``tx_ready[0]`` by tile 0's port buffer, and a second
+  register of it by the decoder, give a fall one cycle late.
+* At the grant the decoder enters a new state, ``LEAVE_WAIT``, on the
+  unused code of its 3-bit state register, and loads a 5-bit counter with
+  output 0's occupancy. A register keeps whether the response won as the
+  second word.
+* In ``LEAVE_WAIT`` a fall returns the decoder to ``VC_WAIT``. The grant
+  freed the output VC, since the response is a single flit with its tail.
+  The command's fields and the value read stay in their registers, so a
+  counter read and clear is not read again. Without a fall the decoder
+  returns to ``IDLE`` once the counter has counted the k + 3 cycles from
+  g + 1 to s + 2, in which a fall from g to s + 1 is seen.
+
+Commands then wait until the response has left, not only until it has
+won output 0, and the interface's section Configuration must say so when
+the fix is made.
+
+======================================  ==========  ==========================
+Registers                               Count       Spares
+======================================  ==========  ==========================
+``tx_ready[0]``, by the port            1           g00.00 (port group)
+``tx_ready[0]`` again, by the decoder   1           g14 to g22, position 00
+window counter                          5           g14 to g22, position 00
+second word                             1           g14 to g22, position 00
+state                                   0           unused code of the state
+======================================  ==========  ==========================
+
+The gates were counted by writing the added logic and the change to the
+state's next value as a sketch, not kept in the repository, and mapping it
+with Yosys and ABC onto the spare kinds (inverter, NAND2, NOR2, AOI21,
+OAI21, XOR2 and AND2). The window (fall, counter with its load and end,
+second word) took 34 gates, and the state's next value 17, as gates placed
+in front of the three state registers so that the old logic stays. One
+more inverter turns a NAND2 into the tenth AND2, and one ``BUFx4f`` drives
+the net from the port register to the decoder.
+
+========  ======  =====================  ==========
+Kind      Needed  In g14-g22             Left
+========  ======  =====================  ==========
+register  7       9                      2
+AND2      9       9                      0
+NAND2     13      18 (9 of them LVT)     5
+NOR2      6       9                      3
+inverter  10      18                     8
+AOI21     2       9                      7
+OAI21     8       9                      1
+XOR2      4       9                      5
+========  ======  =====================  ==========
+
+The fix therefore fits in spares, with 8 registers and about 53 gates
+against an earlier estimate of about 9 registers and 40 gates. It joins one net from
+``tx_ready[0]`` at tile 0's port group, five nets from the allocator's
+output 0 occupancy, four from tile 0's second column (``xb_valid[0][1]``
+and ``xb_sel[0][1]``) and the decoder's ``response_sa_gnt``. That grant is
+as late as every other grant of the allocator loop, and the counter's load
+and the new state add about seven loads to it, so the change must be timed
+on the loop and may need the groups' LVT buffer to keep the load off the
+late net.
+
+Reading the RTL for this case shows that the response reads tile 0's credit
+level in its grant cycle, where a tile reads it a cycle earlier at its
+pick. The response can therefore win output 0 in cycle max(d, 3) + 1 of a
+dip and be on ``tx`` in cycle max(d, 3) + 3, one cycle earlier than
+*Essexite-RTR interface*, section Link protocol, states for every flit. The
+host's level has risen by then, so nothing is lost. This was found by
+reading alone, and no run has shown it.
+
+Budget and what is measured again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares add leakage, and each spare register adds a clock pin to a leaf.
+The power and IR drop figures of both rails include them. The spares are RVT but for one LVT gate and one LVT buffer in every
+group and the LVT delay cell of every port group, and none is SLVT. The
+following are measured again at both levels: the SLVT share, cell counts,
+clock insertion and skew, flat timing, and the die area goals.
+
+The spares move no start cell and no start wire except where the detailed
+router must, and add only leaf load to the clock, so setup and hold of
+each level should stay within a few picoseconds of release 1.1. The run
+record names every path that moved by more, and why. Release 1.1 paid for
+the loop inputs' setup with the tile's hold, which fell from 2.8 ps to
+1.4 ps at TT. Release 1.2 sizes cells within the kept logic to bring the
+tile's hold back to at least 2.8 ps, without the allocator loop inputs
+falling below 5 ps of setup, or its run record says why not.
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+The scan shift simulation and the floorplan check's chain count leave out
+every cell that matches ``spare_g*``, since no spare is on a chain. Both
+check that the scan enable of each spare is tied inactive, and each is seen
+to fail once on a bad input (a spare whose scan enable is on the chain's
+enable). The scan shift runs through all 36 chains and the four-state
+reset check runs on the final netlists, with the spares' open outputs
+driving nothing.
+
+The sign-off of each level names the routed release 1.1 database as
+``start`` in its ``[frozen]`` table and keeps logic, placement, clock tree,
+ports, pins, pin order and outline. The netlist and the base layers are
+left out, because cells are added. The table lists the spares under
+``except`` by the pattern ``spare_g*``, with the reason: their inputs are
+tied, their outputs open and their clock pins on leaves. The tile stays
+``SIGNOFF PASS`` and the router open only on throughput.
+
 Size
 ----
 
@@ -2108,6 +2481,10 @@ What was run
        commit ``a4a5860``)
      - the fourth attempt at the throughput, its cost in the allocator loop,
        the tile's cells and outline, and its testbench runs
+   * - the logs and change lists of release 1.1's ECO stages (runs
+       ``port_tile_15`` and ``router_24``), and a sketch of case (b)'s
+       added logic mapped with Yosys and ABC
+     - spare cells, cases (a) and (b)
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The
