@@ -122,6 +122,8 @@ check-cases:
 	  --out $(CASE_OUT)/ir,FAIL: VDD drops)
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan/router.v \
 	  --tile-netlist $(CASES)/check_scan/port_tile.v --out $(CASE_OUT)/scan,FAIL: chain 3:)
+	$(call expect_failure,scan_spare,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan_spare/router.v \
+	  --tile-netlist $(CASES)/check_scan_spare/port_tile.v --out $(CASE_OUT)/scan_spare,FAIL: spare spare_g01_00 in router has SE on scan_en)
 	$(call expect_failure,reset,$(PYTHON) scripts/reset_check.py --top-netlist $(CASES)/check_reset/router.v \
 	  --tile-netlist $(CASES)/check_reset/port_tile.v --out $(CASE_OUT)/reset,FAIL: a control output is unknown)
 	@echo "check-cases: every check failed on its bad input"

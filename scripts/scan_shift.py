@@ -13,15 +13,85 @@ TILES = 8
 WINDOW = 64
 
 
-def flops(path, module):
-    """Scan and plain flip-flops of one module of a netlist."""
+SPARE = re.compile(r"(?:^|/)spare_g\d{2}_\d{2}$")
+TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_$][\w$]*|\d+|\S", re.S)
+DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg", "parameter", "localparam"}
+
+
+def constant_zero(net):
+    """Whether a connection is the constant 0."""
+    found = re.fullmatch(r"\d*'[sS]?[bBoOdDhH]([0-9a-fA-F_]+)", net)
+    return bool(found) and set(found.group(1)) <= {"0", "_"}
+
+
+def cells(path, module):
+    """Masters, instance names and pin connections of one module of a netlist."""
     with open(path) as stream:
         text = stream.read()
     body = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule\b", text, re.S)
     if not body:
         raise ValueError(f"{path} has no module {module}")
-    masters = re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", body.group(1), re.M)
-    return sum(m.startswith("SDF") for m in masters), sum(m.startswith(("DFF", "ASYNC_DFF")) for m in masters)
+    words = [word[1:] if word.startswith("\\") else word for word in TOKEN.findall(body.group(1))
+             if not word.startswith(("//", "/*"))]
+    found = []
+    aliases = {}
+    start = words.index(";") + 1
+    while start < len(words):
+        end = words.index(";", start)
+        statement = words[start:end]
+        start = end + 1
+        if not statement or statement[0] in DECLARATIONS:
+            continue
+        if statement[0] == "assign":
+            if "=" in statement:
+                split = statement.index("=")
+                aliases["".join(statement[1:split])] = "".join(statement[split + 1:])
+            continue
+        if len(statement) < 3 or statement[2] != "(":
+            raise ValueError(f"{path}: unparsed statement in {module}: {' '.join(statement[:8])}")
+        pins = {}
+        index = 3
+        while index < len(statement) and statement[index] == ".":
+            pin = statement[index + 1]
+            depth = 0
+            close = index + 2
+            while True:
+                if close >= len(statement):
+                    raise ValueError(f"{path}: unbalanced connection of {statement[1]} in {module}")
+                depth += {"(": 1, ")": -1}.get(statement[close], 0)
+                if depth == 0:
+                    break
+                close += 1
+            pins[pin] = "".join(statement[index + 3:close])
+            index = close + 1
+            if index < len(statement) and statement[index] == ",":
+                index += 1
+        found.append((statement[0], statement[1], pins))
+    return found, aliases
+
+
+def tally(path, module):
+    """Scan flops on chains, plain flops and spare registers of one module, with the faults of the spares."""
+    found, aliases = cells(path, module)
+    tie_low = {pins.get("L") for master, _, pins in found if master.startswith("TIELO")}
+    scan = plain = 0
+    spares = []
+    faults = []
+    for master, name, pins in found:
+        if master.startswith(("DFF", "ASYNC_DFF")):
+            plain += 1
+        if not master.startswith("SDF"):
+            continue
+        if not SPARE.search(name):
+            scan += 1
+            continue
+        spares.append(name)
+        net = pins.get("SE", "")
+        for _ in range(len(aliases)):
+            net = aliases.get(net, net)
+        if not (constant_zero(net) or (net and net in tie_low)):
+            faults.append(f"spare {name} in {module} has SE on {net or 'no net'}, not on a TIELO output or 1'b0")
+    return scan, plain, spares, faults
 
 
 def chain_length(bits_in, bits_out, start):
@@ -49,13 +119,20 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     try:
-        top_scan, top_plain = flops(args.top_netlist, "router")
-        tile_scan, tile_plain = flops(args.tile_netlist, "port_tile")
+        top_scan, top_plain, top_spares, top_faults = tally(args.top_netlist, "router")
+        tile_scan, tile_plain, tile_spares, tile_faults = tally(args.tile_netlist, "port_tile")
         models = netsim.cell_models(args.out)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
     print(f"scan: top has {top_scan} scan and {top_plain} plain flops, each tile {tile_scan} and {tile_plain}")
+    print(f"scan: found {len(top_spares)} spare registers in the top and {len(tile_spares)} in each tile, "
+          "left out of the expected chain length")
+
+    # check that every spare's scan enable is tied low
+    spare_faults = top_faults + tile_faults
+    for fault in spare_faults:
+        print(f"FAIL: {fault}")
     expected = top_scan + TILES * tile_scan
     if expected == 0:
         print("FAIL: no scan flops")
@@ -92,6 +169,9 @@ def main():
     print(f"FIGURE scan_chain_flops {total}")
     if total != expected:
         print(f"FAIL: the chains hold {total} flops, the netlists {expected} scan flops")
+        return 1
+    if spare_faults:
+        print(f"FAIL: {len(spare_faults)} spare registers have their scan enable not tied low")
         return 1
     print(f"PASS: scan shift through {CHAINS} chains")
     return 0

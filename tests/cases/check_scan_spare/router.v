@@ -1,0 +1,36 @@
+// Top whose spare register g01 has its scan enable on scan_en
+module router (clk, rst_n, rx_valid, rx_head, rx_tail, rx_vc, rx_data, rx_credit, rx_ready, tx_valid, tx_head, tx_tail, tx_vc, tx_data, tx_credit, tx_ready, scan_en, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input [7:0] rx_valid;
+  input [7:0] rx_head;
+  input [7:0] rx_tail;
+  input [15:0] rx_vc;
+  input [1023:0] rx_data;
+  output [31:0] rx_credit;
+  output [7:0] rx_ready;
+  output [7:0] tx_valid;
+  output [7:0] tx_head;
+  output [7:0] tx_tail;
+  output [15:0] tx_vc;
+  output [1023:0] tx_data;
+  input [31:0] tx_credit;
+  input [7:0] tx_ready;
+  input scan_en;
+  input [35:0] scan_in;
+  output [35:0] scan_out;
+  port_tile u_tile0 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[3:0]), .scan_out(scan_out[3:0]));
+  port_tile u_tile1 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[7:4]), .scan_out(scan_out[7:4]));
+  port_tile u_tile2 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[11:8]), .scan_out(scan_out[11:8]));
+  port_tile u_tile3 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[15:12]), .scan_out(scan_out[15:12]));
+  port_tile u_tile4 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[19:16]), .scan_out(scan_out[19:16]));
+  port_tile u_tile5 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[23:20]), .scan_out(scan_out[23:20]));
+  port_tile u_tile6 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[27:24]), .scan_out(scan_out[27:24]));
+  port_tile u_tile7 (.clk(clk), .scan_en(scan_en), .scan_in(scan_in[31:28]), .scan_out(scan_out[31:28]));
+  SDFHx1_ASAP7_75t_SL top_32 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[32]), .QN(scan_out[32]));
+  SDFHx1_ASAP7_75t_SL top_33 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[33]), .QN(scan_out[33]));
+  SDFHx1_ASAP7_75t_SL top_34 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[34]), .QN(scan_out[34]));
+  SDFHx1_ASAP7_75t_SL top_35 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[35]), .QN(scan_out[35]));
+  SDFHx1_ASAP7_75t_R spare_g00_00 (.CLK(clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());
+  SDFHx1_ASAP7_75t_R spare_g01_00 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(1'b0), .QN());
+endmodule
