@@ -118,6 +118,8 @@ check-cases:
 	  $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: link pin rx_data)
 	$(call expect_failure,floorplan_top,CHECK_LEVEL=router CHECK_DEF=$(CASES)/check_floorplan/router.def \
 	  TILE_LEF=$(CASES)/check_floorplan/port_tile.lef $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: channel of 20.00 um)
+	$(call expect_failure,floorplan_spare,CHECK_LEVEL=port_tile CHECK_STAGE=placed CHECK_CHAINS=1 \
+	  CHECK_DEF=$(CASES)/check_floorplan/port_tile_spare.def $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: spare spare_g01_00 has SE on scan_en)
 	$(call expect_failure,ir_maps,$(PYTHON) scripts/ir_maps.py --tile $(CASES)/check_ir/port_tile --top $(CASES)/check_ir/router \
 	  --out $(CASE_OUT)/ir,FAIL: VDD drops)
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan/router.v \

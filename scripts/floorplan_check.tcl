@@ -192,6 +192,11 @@ if {$layer_file ne ""} {
     }
 }
 
+# match spare cells by their name
+proc is_spare {inst} {
+    return [regexp {(^|/)spare_g[0-9]{2}_[0-9]{2}$} [$inst getName]]
+}
+
 # trace the scan chains from scan_in to scan_out, through buffers
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -208,6 +213,7 @@ proc next_link {net port depth} {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
+        if {[is_spare [$iterm getInst]]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
     }
@@ -222,14 +228,42 @@ proc next_link {net port depth} {
     }
     return [list none {}]
 }
+
+# Pass a spare register only where a TIELO cell alone drives its SE net,
+# because a port such as scan_en or a second driver would let it shift
+proc check_spare_enable {inst} {
+    set name [$inst getName]
+    set iterm [$inst findITerm SE]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+        fail "spare $name has no net on SE"
+        return
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend drivers [[[$other getInst] getMaster] getName] }
+    }
+    set ports [llength [$net getBTerms]]
+    if {$ports > 0 || [llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
+        fail "spare $name has SE on [$net getName], not driven by a TIELO cell alone"
+    }
+}
+
 set chain_count [setting CHECK_CHAINS 0]
 if {$chain_count > 0} {
     set scan_flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [is_spare $inst]} {
+            incr spares
+            check_spare_enable $inst
+            continue
+        }
         if {[string match SDF* $master]} { incr scan_flops; continue }
         if {[string match DFF* $master] || [string match ASYNC_DFF* $master]} { fail "flop [$inst getName] ($master) is not a scan flop" }
     }
+    puts "floorplan: found $spares spare registers, left out of the chains"
     set on_chains 0
     for {set k 0} {$k < $chain_count} {incr k} {
         set bterm [$block findBTerm "scan_in\[$k\]"]
