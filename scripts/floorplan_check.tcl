@@ -249,21 +249,24 @@ proc check_spare_enable {inst} {
     }
 }
 
+# check every spare register's scan enable
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || ![is_spare $inst]} continue
+    incr spares
+    check_spare_enable $inst
+}
+puts "floorplan: found $spares spare registers, left out of the chains"
+
 set chain_count [setting CHECK_CHAINS 0]
 if {$chain_count > 0} {
     set scan_flops 0
-    set spares 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [is_spare $inst]} {
-            incr spares
-            check_spare_enable $inst
-            continue
-        }
+        if {[string match SDF* $master] && [is_spare $inst]} continue
         if {[string match SDF* $master]} { incr scan_flops; continue }
         if {[string match DFF* $master] || [string match ASYNC_DFF* $master]} { fail "flop [$inst getName] ($master) is not a scan flop" }
     }
-    puts "floorplan: found $spares spare registers, left out of the chains"
     set on_chains 0
     for {set k 0} {$k < $chain_count} {incr k} {
         set bterm [$block findBTerm "scan_in\[$k\]"]
