@@ -38,6 +38,15 @@ foreach tile $tiles {
 set tile_arrivals [lsort -real $tile_arrivals]
 set spread [expr {[lindex $tile_arrivals end] - [lindex $tile_arrivals 0]}]
 
+# judge against the limits
+puts [format "FIGURE flat_clock_insertion_%s_ps %.1f" $corner $latest]
+puts [format "FIGURE flat_clock_skew_%s_ps %.1f" $corner $skew]
+puts [format "FIGURE tile_clock_pin_spread_%s_ps %.1f" $corner $spread]
+set failed 0
+if {$latest > $max_insertion} { puts "FAIL: insertion delay over $max_insertion ps"; set failed 1 }
+if {$skew > $max_skew} { puts "FAIL: skew over $max_skew ps"; set failed 1 }
+if {$spread > $max_tile_spread} { puts "FAIL: tile clock pins spread over $max_tile_spread ps"; set failed 1 }
+
 # report arrivals midway between early and late, as the port budgets count them
 proc midway_arrival {clock_pin} {
     set early [get_property $clock_pin arrival_min_rise]
@@ -105,14 +114,6 @@ foreach pin [get_fanin -flat -startpoints_only -to $link_outputs] {
 report_arrivals "link input registers" [register_clock_pins [lsort -unique $capture]]
 report_arrivals "link output registers" [register_clock_pins [lsort -unique $launch]]
 
-# judge against the limits
-puts [format "FIGURE flat_clock_insertion_%s_ps %.1f" $corner $latest]
-puts [format "FIGURE flat_clock_skew_%s_ps %.1f" $corner $skew]
-puts [format "FIGURE tile_clock_pin_spread_%s_ps %.1f" $corner $spread]
-set failed 0
-if {$latest > $max_insertion} { puts "FAIL: insertion delay over $max_insertion ps"; set failed 1 }
-if {$skew > $max_skew} { puts "FAIL: skew over $max_skew ps"; set failed 1 }
-if {$spread > $max_tile_spread} { puts "FAIL: tile clock pins spread over $max_tile_spread ps"; set failed 1 }
 if {$failed} { exit 1 }
 puts "PASS: clock tree at $corner"
 exit 0
