@@ -123,7 +123,7 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
 # Settings of a level: its Tcl files other than the stage scripts. A change of
 # release 1.1's own stage scripts must leave release 1.0's stages as they are.
-STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish views
+STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
@@ -171,12 +171,23 @@ $(eval $(call layout_level,router,$(ROUTER_1_0_SYNTH)/synth.v,$(ROUTER_1_0_FLOW)
 # Release 1.1, an ECO stage on release 1.0's final database of each level,
 # then fill and the final checks. The top is timed again against the new
 # tile's views.
+TILE_1_1_FLOW := $(BUILD)/flow/port_tile_1_1
+ROUTER_1_1_FLOW := $(BUILD)/flow/router_1_1
+$(eval $(call layout_stage,port_tile,eco,$(TILE_1_0_FLOW)/finish.odb,$(TILE_1_1_FLOW)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_1_1_FLOW)/eco.odb,$(TILE_1_1_FLOW),flow/port_tile/eco_finish.tcl))
+$(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_1_1_FLOW),flow/router/tile_eco.tcl,$(ROUTER_1_1_TILE_LEF) $(ROUTER_1_1_TILE_LIBS)))
+$(eval $(call layout_stage,router,finish,$(ROUTER_1_1_FLOW)/eco.odb,$(ROUTER_1_1_FLOW)))
+
+# Release 1.2, spare cells on release 1.1's final database of each level,
+# then fill and the final checks. The top is timed against the tile's views
+# with its spares.
+SPARE_FLOW := flow/common/spares.tcl
 TILE_FLOW := $(BUILD)/flow/port_tile
 ROUTER_FLOW := $(BUILD)/flow/router
-$(eval $(call layout_stage,port_tile,eco,$(TILE_1_0_FLOW)/finish.odb,$(TILE_FLOW)))
-$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/eco.odb,$(TILE_FLOW),flow/port_tile/eco_finish.tcl))
-$(eval $(call layout_stage,router,eco,$(ROUTER_1_0_FLOW)/finish.odb,$(ROUTER_FLOW),flow/router/tile_eco.tcl,$(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
-$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW)))
+$(eval $(call layout_stage,port_tile,spares,$(TILE_1_1_FLOW)/finish.odb,$(TILE_FLOW),,$(SPARE_FLOW)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/spares.odb,$(TILE_FLOW),flow/port_tile/eco_finish.tcl))
+$(eval $(call layout_stage,router,spares,$(ROUTER_1_1_FLOW)/finish.odb,$(ROUTER_FLOW),,$(SPARE_FLOW) $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
+$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/spares.odb,$(ROUTER_FLOW)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
@@ -192,7 +203,7 @@ $(BUILD)/flow/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	test $$(grep -o '<lef-files>' $@ | wc -l) -eq $(words $(GDS_LEFS))
 
 $(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(BUILD)/flow/%/klayout.lyt
-	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _1_0, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
+	cd $(@D) && klayout -zz -rd design_name=$(firstword $(subst _1_, ,$*)) -rd in_def=finish.def -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file= -rd out_file=final.gds -rd tech_file=$(abspath $(@D)/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 	if grep -q 'Macro not found in LEF' $(@D)/gds.log; then grep -m 5 'Macro not found' $(@D)/gds.log; exit 1; fi
@@ -217,19 +228,27 @@ $(notdir $(2))-views: $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib) $(
 endef
 
 TILE_1_0_VIEWS := $(BUILD)/views/port_tile_1_0
+TILE_1_1_VIEWS := $(BUILD)/views/port_tile_1_1
 VIEW_DIR := $(BUILD)/views/port_tile
 $(eval $(call tile_views,$(TILE_1_0_FLOW),$(TILE_1_0_VIEWS)))
+$(eval $(call tile_views,$(TILE_1_1_FLOW),$(TILE_1_1_VIEWS)))
 $(eval $(call tile_views,$(TILE_FLOW),$(VIEW_DIR)))
 
 port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
 router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
+port_tile_1_1-gds: $(TILE_1_1_FLOW)/final.gds
+router_1_1-gds: $(ROUTER_1_1_FLOW)/final.gds
 port_tile-gds: $(TILE_FLOW)/final.gds
 router-gds: $(ROUTER_FLOW)/final.gds
-.PHONY: port_tile_1_0-gds router_1_0-gds port_tile-gds router-gds
+.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile-gds router-gds
 
 # Release 1.0 as built and signed off, the start of release 1.1
 release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
 .PHONY: release_1_0
+
+# Release 1.1 as built and signed off, the start of release 1.2
+release_1_1: port_tile-synth port_tile_1_1-gds port_tile_1_1-views router_1_1-gds
+.PHONY: release_1_1
 
 # Picture of a layout
 %.png: export FLOW_DIR = flow
@@ -240,6 +259,7 @@ release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
 PICTURE_RESOLUTION ?= 0.1
 $(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
 $(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
+$(BUILD)/flow/router_1_1/%.png: PICTURE_LEFS = $(abspath $(TILE_1_1_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router%.png: PICTURE_RESOLUTION = 0.25
 
 # CI: release 1.0's tile through its first global placement and chains, held
@@ -261,12 +281,13 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_RTL),,$(TILE_1_0_SYNTH)/stages)
 .PHONY: ci-flow
 
-# Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages,
-# views and GDS built on it, each level of release 1.1 judged one at a time,
-# then the project's own checks and the hand-off views
+# Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages on
+# it, release 1.2's spare stages, views and GDS on that, each level of
+# release 1.2 judged one at a time, then the project's own checks and the
+# hand-off views
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: release_1_0 $(TILE_1_0_FLOW)/finish.def $(ROUTER_1_0_FLOW)/finish.def $(ECO_RTL) \
+signoff: release_1_0 release_1_1 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_1_FLOW)/finish.def $(ECO_RTL) \
     port_tile-synth port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
@@ -282,9 +303,11 @@ help:
 	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
-	@echo "release 1.1: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco"
-	@echo "         port_tile-synth port_tile-eco port_tile-finish port_tile-views port_tile-gds"
-	@echo "         router-eco router-finish router-gds router-abstract grid-report handoff"
+	@echo "release 1.1, the start of release 1.2: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco"
+	@echo "         release_1_1 port_tile-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"
+	@echo "         router_1_1-eco router_1_1-finish router_1_1-gds"
+	@echo "release 1.2: port_tile-spares port_tile-finish port_tile-views port_tile-gds"
+	@echo "         router-spares router-finish router-gds router-abstract grid-report handoff"
 	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
 .PHONY: help

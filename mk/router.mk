@@ -4,8 +4,9 @@ include tools/router_tools.mk
 PYTHON ?= python3
 
 # Tile views and GDS of each release of the top. Release 1.0's top is
-# synthesized and laid out against release 1.0's tile, and release 1.1's ECO
-# stage times it again against release 1.1's tile.
+# synthesized and laid out against release 1.0's tile, release 1.1's ECO
+# stage times it again against release 1.1's tile, and release 1.2's spare
+# stage against the tile with its spares.
 #   $(call router_tiles,FOLDER,TILE_VIEWS,TILE_GDS)
 define router_tiles
 $(1)/%.odb: export TILE_LEF = $(2)/port_tile.lef
@@ -22,11 +23,15 @@ endef
 ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
 ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
 ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
+ROUTER_1_1_TILE_VIEWS := $(BUILD)/views/port_tile_1_1
+ROUTER_1_1_TILE_LEF := $(ROUTER_1_1_TILE_VIEWS)/port_tile.lef
+ROUTER_1_1_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_1_TILE_VIEWS)/port_tile_$(corner).lib)
 ROUTER_1_0_TILE_VIEWS := $(BUILD)/views/port_tile_1_0
 ROUTER_1_0_TILE_LEF := $(ROUTER_1_0_TILE_VIEWS)/port_tile.lef
 ROUTER_1_0_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_0_TILE_VIEWS)/port_tile_$(corner).lib)
 
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(BUILD)/flow/port_tile_1_0/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_1,$(ROUTER_1_1_TILE_VIEWS),$(BUILD)/flow/port_tile_1_1/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
 
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
@@ -66,7 +71,7 @@ check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
 # Floorplan of each level, on the final layout or, with CHECK_STAGE=placed, on
-# the placed one. Release 1.1 places nothing anew, so the placed layout is release 1.0's.
+# the placed one. Releases 1.1 and 1.2 place nothing anew, so the placed layout is release 1.0's.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
 CHECK_DEF_RELEASE = $(if $(filter final,$(CHECK_STAGE)),,_1_0)

@@ -7,13 +7,19 @@ synth = "build/synth/port_tile/synth.v"
 def = "build/flow/port_tile/finish.def"
 gds = "build/flow/port_tile/final.gds"
 
-# Release 1.1 is an ECO on release 1.0's routed tile. Logic, netlist and clock
-# tree are left out, since the ECO adds registers and gates and clocks the new
-# registers from the tree, and so are base_layers and layers, since the new
-# cells sit in former fill sites and their nets are routed.
+# Release 1.2 adds spare cells to release 1.1's routed tile and resizes a few
+# cells in place for hold. Every start cell keeps its logic, place and clock
+# tree. The spares are named spare_gGG_PP and excepted: their inputs are tied,
+# their outputs open, and each spare register's clock pin is on a leaf of the
+# tree, so they add registers, gates and clock sinks that serve no function
+# until a metal-only change wires them in. Netlist, base layers and layers
+# are left out, since cells are added in former fill sites and their tie and
+# clock nets are routed.
 [frozen]
-start = "build/flow/port_tile_1_0/finish.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+start = "build/flow/port_tile_1_1/finish.def"
+keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_g*"]
+reason = "spare cells of release 1.2: inputs tied, outputs open, registers clocked from leaves of the tree and on no chain"
 
 [[mode]]
 name = "func"

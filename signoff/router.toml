@@ -6,19 +6,25 @@ design = "design.json"
 [vars]
 tile_views = "build/views/port_tile"
 
-# Release 1.1 keeps release 1.0's top logic, so its synthesis is release 1.0's
+# Releases 1.1 and 1.2 keep release 1.0's top logic, so its synthesis is release 1.0's
 [files]
 synth = "build/synth/router_1_0/synth.v"
 def = "build/flow/router/finish.def"
 gds = "build/flow/router/final.gds"
 
-# Release 1.1 times release 1.0's routed top again against the new tile's
-# views and repairs hold by sizing and buffers. The netlist is left out, since
-# hold buffers may be added, and so are base_layers and layers, since the
-# buffers sit in former fill sites and their nets are routed.
+# Release 1.2 adds spare cells to release 1.1's routed top, timed against the
+# tile's views with its own spares. Every start cell keeps its logic, place
+# and clock tree. The spares are named spare_gGG_PP and excepted: their
+# inputs are tied, their outputs open, and each spare register's clock pin is
+# on a leaf of the tree, so they add registers, gates and clock sinks that
+# serve no function until a metal-only change wires them in. Netlist, base
+# layers and layers are left out, since cells are added in former fill sites
+# and their tie and clock nets are routed.
 [frozen]
-start = "build/flow/router_1_0/finish.def"
+start = "build/flow/router_1_1/finish.def"
 keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g*"]
+reason = "spare cells of release 1.2: inputs tied, outputs open, registers clocked from leaves of the tree and on no chain"
 
 [[mode]]
 name = "func"
