@@ -159,12 +159,26 @@ doc/images/router.png: $(BUILD)/flow/router/finish.def flow/common/picture.tcl $
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/doc_picture.log)
 
 # The cells that release 1.1's ECO added to the tile, highlighted
-doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/port_tile/eco.odb flow/common/picture.tcl
+doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile_1_1/finish.def $(BUILD)/flow/port_tile_1_1/eco.odb flow/common/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.01 PICTURE_CHANGES=$(BUILD)/flow/port_tile/eco.changes \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/eco_picture.log,-gui)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.01 PICTURE_CHANGES=$(BUILD)/flow/port_tile_1_1/eco.changes \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile_1_1/eco_picture.log,-gui)
 
-pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png
+# The spare groups of release 1.2 at each level, highlighted
+doc/images/port_tile_spares.png: $(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/port_tile/spares.odb flow/common/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.08 PICTURE_CHANGES=$(BUILD)/flow/port_tile/spares.changes \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/spares_picture.log,-gui)
+
+doc/images/router_spares.png: $(BUILD)/flow/router/finish.def $(BUILD)/flow/router/spares.odb flow/common/picture.tcl \
+    $(BUILD)/views/port_tile/port_tile.lef
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_CHANGES=$(BUILD)/flow/router/spares.changes PICTURE_WHOLE=1 \
+	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/spares_picture.log,-gui)
+
+pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png \
+  doc/images/port_tile_spares.png doc/images/router_spares.png
 .PHONY: pictures
 
 # Committed copies of the IR maps that make check-ir draws

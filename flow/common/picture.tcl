@@ -47,6 +47,11 @@ if {[info exists ::env(PICTURE_CHANGES)]} {
   foreach index {2 3} extreme {max max} {
     lappend area [expr {[tcl::mathfunc::$extreme {*}[lmap box $boxes {lindex $box $index}]] / double($microns) + 8}]
   }
+  # keep the whole die where the changes are spread over it
+  if {[info exists ::env(PICTURE_WHOLE)]} {
+    set die [$block getDieArea]
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $microns}}]
+  }
   lappend options -area $area
   foreach group {Signal Power Ground Clock} {
     lappend options -display_option [list Nets/$group false]
