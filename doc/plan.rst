@@ -2045,7 +2045,11 @@ PP    Cell                        Role
 The top has two more kinds of group. A port group adds position 14
 (``HB2xp67_ASAP7_75t_L``, the faster delay cell) and position 15
 (``HB1xp67_ASAP7_75t_R``). A hold group adds six more hold delay cells
-(``HB1xp67_ASAP7_75t_R``) at positions 14 to 19.
+(``HB1xp67_ASAP7_75t_R``) at positions 14 to 19. The port groups and the
+hold groups by the port counters leave position 00 empty. No ungated leaf
+of the top's clock runs near them (the nearest lies 30 to 290 um away, the
+counters' own leaves being gated), and a spare register there would hang
+that much wire on a leaf.
 
 Every spare cell is named ``spare_gGG_PP``, where GG is the group's number,
 two digits counted from 00 at each level, and PP is its position. The tie
@@ -2054,9 +2058,12 @@ net of a group is ``spare_gGG_tie``. The tile's spares appear at the top as
 ``spare_g*`` and a kind by its position.
 
 The tie cell drives every data input of its group, and every output is left
-open. The register's clock pin joins the nearest ungated leaf net of the
-clock tree, so every spare register is clocked, and timing, the flat check
-and the clock check see no unclocked register. Its D, scan enable and scan
+open. The register's clock pin joins an ungated leaf net of the clock tree
+near it, so every spare register is clocked, and timing, the flat check
+and the clock check see no unclocked register. Of the leaves within 5 um of
+the nearest, one that has no spare yet and whose registers have the most
+slack is taken, since the leaf's wire is routed again and its arrival moves
+by a picosecond or so. Its D, scan enable and scan
 input are on the tie, so it is on no chain and its scan enable is inactive.
 
 A later metal-only change wires a spare in by taking its inputs off the tie
@@ -2070,14 +2077,15 @@ Checks of the spares).
 Count, area and places
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=====  =================  ======  =====  ===========  =============
-Level  Group              Cells   Count  Area (um2)   Total (um2)
-=====  =================  ======  =====  ===========  =============
-tile   standard           14      12     1.2828       15.39
-top    port               16      8      1.4140       11.31
-top    hold               20      6      1.6326       9.80
-top    standard           14      14     1.2828       17.96
-=====  =================  ======  =====  ===========  =============
+=====  =========================  ======  =====  ===========  =============
+Level  Group                      Cells   Count  Area (um2)   Total (um2)
+=====  =========================  ======  =====  ===========  =============
+tile   standard                   14      12     1.2828       15.39
+top    port, no register          15      8      1.0495       8.40
+top    hold, by the chain starts  20      3      1.6326       4.90
+top    hold, by the counters      19      3      1.2681       3.80
+top    standard                   14      14     1.2828       17.96
+=====  =========================  ======  =====  ===========  =============
 
 The count of the tile is set by its area first. The floorplan check holds
 the final tile at 52% utilization within one point. Release 1.1 reads
@@ -2087,15 +2095,18 @@ the final tile at 52% utilization within one point. Release 1.1 reads
 the predicted utilization is 52.98%. The stage that places the spares stops
 with an error if the tile's utilization would pass 53.0%.
 
-The top's groups take 39.07 um2, which is 1.00% of the top's own cell area
-without the tiles (3,909.6 um2, run ``router_24``).
+The top's groups take 35.06 um2, which is 0.90% of the top's own cell area
+without the tiles (3,909.6 um2, run ``router_24``), with 17 spare registers.
 
 Spares go by the control logic, where late fixes are made, and never over
 the bit-sliced datapath (FIFO entries, output queue words, route table rows
 and spine registers), whose bands have no room and need no fix of this
 kind. Each group is placed at the mean place of the start cells that its
-patterns match, and then legalized into free sites with every start cell
-locked.
+patterns match. In the tile it is then legalized into free sites with
+every start cell locked. At the top the legalizer keeps out of the edge
+strips, which lie in the tiles' halo although the port buffers stand there,
+so the stage puts each group's cells side by side in the free sites of the
+nearest row that holds them all.
 
 =====  ===============================================  =======================
 Group  Start cells (pattern)                            Logic
@@ -2294,12 +2305,16 @@ the fix is made.
 ======================================  ==========  ==========================
 Registers                               Count       Spares
 ======================================  ==========  ==========================
-``tx_ready[0]``, by the port            1           g00.00 (port group)
-``tx_ready[0]`` again, by the decoder   1           g14 to g22, position 00
+``tx_ready[0]``, first register         1           g14 to g22, position 00
+``tx_ready[0]`` again                   1           g14 to g22, position 00
 window counter                          5           g14 to g22, position 00
 second word                             1           g14 to g22, position 00
 state                                   0           unused code of the state
 ======================================  ==========  ==========================
+
+The port group of tile 0 holds no register, so both registers of
+``tx_ready[0]`` lie by the decoder, and the net from the port to them
+takes the port group's ``BUFx4f`` (g00.11) and the decoder group's.
 
 The gates were counted by writing the added logic and the change to the
 state's next value as a sketch, not kept in the repository, and mapping it
@@ -2313,7 +2328,7 @@ the net from the port register to the decoder.
 ========  ======  =====================  ==========
 Kind      Needed  In g14-g22             Left
 ========  ======  =====================  ==========
-register  7       9                      2
+register  8       9                      1
 AND2      9       9                      0
 NAND2     13      18 (9 of them LVT)     5
 NOR2      6       9                      3
@@ -2325,7 +2340,7 @@ XOR2      4       9                      5
 
 The fix therefore fits in spares, with 8 registers and about 53 gates
 against an earlier estimate of about 9 registers and 40 gates. It joins one net from
-``tx_ready[0]`` at tile 0's port group, five nets from the allocator's
+``tx_ready[0]`` through tile 0's port group, five nets from the allocator's
 output 0 occupancy, four from tile 0's second column (``xb_valid[0][1]``
 and ``xb_sel[0][1]``) and the decoder's ``response_sa_gnt``. That grant is
 as late as every other grant of the allocator loop, and the counter's load
