@@ -2103,9 +2103,9 @@ the bit-sliced datapath (FIFO entries, output queue words, route table rows
 and spine registers), whose bands have no room and need no fix of this
 kind. Each group is placed at the mean place of the start cells that its
 patterns match. In the tile it is then legalized into free sites with
-every start cell locked. At the top the legalizer keeps out of the edge
-strips, which lie in the tiles' halo although the port buffers stand there,
-so the stage puts each group's cells side by side in the free sites of the
+every start cell locked. At the top the legalizer moved groups up to
+92 um from their places, out of free rows beside the port buffers, so the
+stage puts each group's cells side by side in the free sites of the
 nearest row that holds them all.
 
 =====  ===============================================  =======================
