@@ -40,3 +40,8 @@ port_tile_14,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 trial b
 router_23,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 trial build in the working folder (timing ECO on release 1.0's top against the 1.1 tile views); SIGNOFF FAIL on record only (figures moved from router_20) and goals open; flat hold +5.1 ps at FF; own checks pass
 port_tile_15,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 build (clean clone of 42270e4 into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_14
 router_24,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 build (clean clone of 42270e4) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen keeps logic placement ports pins pin_order outline clock_tree; own checks, bump check and hand-off pass; flat hold +5.1 ps at FF
+port_tile_16,2026-12-26,port_tile,signoff,5.0,0,2.2,0,0,4651,release 1.2 trial in the working folder (spare stage on release 1.1's routed tile; hold step with setup aim 5.5 ps); SIGNOFF PASS (29 passed); sign-off read the loop inputs 0.6 ps under the stage so the aim went to 6.0; added 168 resized 19 moved 0 rerouted 74
+port_tile_17,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 trial in the working folder (setup aim 6.0 ps, clock leaf within 5 um with most slack); SIGNOFF PASS (29 passed); frozen keeps logic placement clock_tree ports pins pin_order outline with spare_g* excepted; utilisation 52.98%; added 168 resized 21 moved 0 rerouted 73
+router_25,2026-12-26,router,signoff,11.5,0,8.4,0,0,3945,release 1.2 trial in the working folder (spare stage on release 1.1's routed top; groups placed in row sites by the stage); SIGNOFF OPEN (30 passed; goals open at 741,856 ppm); added 433 resized 0 moved 0 rerouted 109; own checks pass; flat hold +5.1 ps at FF; skew 58.9 ps at SS
+port_tile_18,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 build (clean clone of 626aaaf into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_17; releases 1.0 and 1.1 rebuilt byte for byte (netlists, final DEFs, tile views)
+router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,release 1.2 build (clean clone of 626aaaf) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.1 with spare_g* excepted; layout equal to router_25; own checks, bump check and hand-off (42 files) pass; flat hold +5.1 ps at FF

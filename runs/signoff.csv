@@ -3,31 +3,31 @@ port_tile,bench_accepted_ppm,741856
 port_tile,bench_cycles,24502
 port_tile,bench_head_latency_cycles,7
 port_tile,bench_saturation_ppm,749700
-port_tile,cell_area_um2,4635.16
+port_tile,cell_area_um2,4650.52
 port_tile,core_area_um2,8839.85
 port_tile,die_area_um2,9323.62
 port_tile,excepted_endpoints,0
 port_tile,exceptions,2
-port_tile,hold_slack_ns,0.001397
+port_tile,hold_slack_ns,0.001887
 port_tile,period_ns,1
-port_tile,power_mw,5.67752
-port_tile,setup_slack_ns,0.006262
+port_tile,power_mw,5.69738
+port_tile,setup_slack_ns,0.005806
 port_tile,synth_cells,20607
 port_tile,timed_endpoints,33554
-port_tile,wire_length_um,162629
+port_tile,wire_length_um,162760
 router,bench_accepted_ppm,741856
 router,bench_cycles,24502
 router,bench_head_latency_cycles,7
 router,bench_saturation_ppm,749700
-router,cell_area_um2,3909.57
+router,cell_area_um2,3944.63
 router,core_area_um2,116109
 router,die_area_um2,116901
 router,excepted_endpoints,0
 router,exceptions,2
-router,hold_slack_ns,0.009466
+router,hold_slack_ns,0.008384
 router,period_ns,1
-router,power_mw,66.1989
-router,setup_slack_ns,0.012266
+router,power_mw,66.3942
+router,setup_slack_ns,0.011558
 router,synth_cells,12795
 router,timed_endpoints,27310
-router,wire_length_um,976282
+router,wire_length_um,976551
