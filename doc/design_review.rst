@@ -402,3 +402,93 @@ placement, routing and timing, the scan chain order and length, the reset
 value of the new registers, two revised routers exchanging dips, or power
 and IR drop. Release 1.1's sign-off and own checks cover the layout items
 (*Essexite-RTR release 1.1*).
+
+Release 1.2
+-----------
+
+The plan of release 1.2, spare cells for metal-only changes, was read
+against the requirements, the sign-off command's notes on frozen checks
+and ECOs, and the design as built (release 1.1's records, the floorplan
+check, the tile's ECO stage, the configuration decoder, the output unit and
+the switch allocator), with nothing run. Cases S1 to S5 come from that
+reading, and each fix is in *Essexite-RTR plan*, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A spare scan flop whose clock pin is on a tie net is an unclocked
+       register, which the timing tool lists and which fails sign-off's
+       constraint check, the flat timing check and the clock check at
+       both levels.
+     - blocker
+     - Each spare register's clock pin joins an ungated leaf near it, with
+       D, scan enable and scan input tied. Groups with no leaf near them
+       (the top's port groups and the hold groups by the port counters)
+       hold no register.
+     - sign-off of both levels, ``make check-flat-timing`` and ``make
+       check-clock`` on the release 1.2 layouts
+     - passes: every spare register is clocked (12 in the tile, 17 at the
+       top), the constraint and clock checks of both levels pass (runs
+       ``port_tile_18`` and ``router_26``), and the clock check reads
+       58.9 ps of skew at SS with a spare as the latest register
+   * - S2
+     - The scan shift check takes every scan flop of the netlists as the
+       expected chain length, and the floorplan check's chain count does
+       the same, so both fail when spares are added.
+     - major
+     - Both leave out cells named ``spare_g*`` and check that each spare's
+       scan enable is driven by a tie-low cell.
+     - ``make check-scan`` and ``make check-floorplan`` on the release 1.2
+       layouts, and the bad cases ``scan_spare`` and ``floorplan_spare``
+       of ``make check-cases`` (a spare with its scan enable on
+       ``scan_en``)
+     - passes: 17 top and 8 x 12 tile spares left out, 36 chains shift;
+       both bad cases fail with their messages
+   * - S3
+     - A group within 20 um of every cell of the tile needs about 15 groups
+       before those by the control logic, 20 to 25 um2 in all, which takes
+       the tile to 53.03 to 53.1% and fails the floorplan check's band.
+     - major
+     - The count is set from the area: 12 groups of one register each,
+       placed by the control logic. The plan predicts 52.98%, and the stage
+       stops above 53.0%.
+     - the floorplan check on the release 1.2 tile
+     - passes at 52.98%, as predicted; the stage stopped with an error
+       when its limit was set to 52.9% in a copy
+   * - S4
+     - Sizing case (a) left out the top's part of release 1.1, which swapped
+       8 delay cells on the tiles' ``tx_ready`` paths and added 35 hold
+       cells, both base-layer changes. Spares in the spine, a tile's
+       height from the port buffers, would add about 90 ps of detour.
+     - major
+     - Case (a) is worked at both levels. Every tile has a port group
+       beside its ``tx_ready`` and ``rx_ready`` port buffers with a faster
+       delay cell, and hold groups lie by the chain starts and the port
+       counters, where release 1.1's hold cells went.
+     - the plan's case (a), and the top's placement in run record *Router, spare cells of release 1.2*
+     - passes: 8 port groups in the edge rows beside each tile's port
+       buffers, 6 hold groups, none in a channel
+   * - S5
+     - Keeping logic and clock tree while registers and gates are added
+       fails the frozen check, since logic allows only sizes, buffers,
+       inverter pairs, cloned gates and pin swaps, and the clock tree item
+       counts an added sink.
+     - major
+     - Both ``[frozen]`` tables list ``spare_g*`` under ``except`` with the
+       reason, so logic and clock tree stay kept for every start cell.
+     - the ``frozen`` check of both levels
+     - passes at both levels with 12 and 17 spare registers excepted
+       (runs ``port_tile_18`` and ``router_26``)
+
+The same reading worked the fix of the configuration response at gate
+level (case (b) of the plan). It did not check the stage's placement,
+routing and timing, the choice of clock leaves, power and IR drop, or
+whether the spares' mix serves fixes other than the two cases.

@@ -240,7 +240,12 @@ input registers' arrivals span 436.6 to 456.7 ps and the output registers'
 442.1 to 456.9 ps. Release 1.1 keeps the clock tree of the top, and its run
 of ``make check-clock`` on runs ``port_tile_15`` and ``router_24`` gives the
 same figures within 0.1 ps (skew 54.3 ps at SS and 33.4 ps at TT, reference
-arrival 347.2 ps at TT).
+arrival 347.2 ps at TT). Release 1.2 hangs its spare registers on leaves of
+both trees, and its run on runs ``port_tile_18`` and ``router_26`` gives
+525.2, 397.6 and 324.3 ps of insertion and 58.9, 37.3 and 27.3 ps of skew
+at SS, TT and FF, the latest register at SS being a spare of the top,
+with the tile pins' spread unchanged and the reference arrival 347.3 ps at
+TT.
 
 The constraints set no transition limit of their own on clock paths, so
 clock pins are held to the 320 ps slew limit that sign-off applies to every
@@ -257,9 +262,9 @@ and row numbers add up to an even number. Your bump map must put a bump of
 the right net over each of these points. *Essexite-RTR power grid*, section
 Bumps and feed points, gives the straps under them and the pad size that
 the drop analysis assumes (16 um). At 1.25 times the peak workload's power
-the drop inside the block, tile and top added, is 2.054% on ``VDD`` and
-2.084% on ``VSS`` against 3% (sign-off runs ``port_tile_15`` and
-``router_24``). Your package and die grid add their own drop to these
+the drop inside the block, tile and top added, is 2.062% on ``VDD`` and
+2.092% on ``VSS`` against 3% (sign-off runs ``port_tile_18`` and
+``router_26``). Your package and die grid add their own drop to these
 figures.
 
 Reset
@@ -282,6 +287,21 @@ to 35 through the top's own logic. Shift at 100 MHz on ``clk`` with
 are the longest, so a full load takes as many shift cycles as a tile chain
 has flops (their lengths are in *Essexite-RTR plan*, section Test). The scan
 ports are on the west edge.
+
+Spare cells
+-----------
+
+From release 1.2 the netlists and GDS of both levels hold spare cells for
+metal-only changes, named ``spare_gGG_PP`` (group and position, *Essexite-RTR
+plan*, section Spare cells): 12 groups in each tile and 28 at the top. Every
+data input of a spare is on its group's tie-low cell and every output is
+open. Each spare register (12 in each tile, 17 at the top) is an
+``SDFHx1`` clocked from a leaf of the tree, with D,
+scan enable and scan input tied low, so it is on no chain and a full load
+does not shift through it. Your test tools should treat the spares as
+unused logic with tied inputs, and your equivalence and LVS runs see them
+as extra cells with no load. A later release that wires a spare in says so
+in its own document.
 
 Hand-off views
 --------------
