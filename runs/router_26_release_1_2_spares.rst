@@ -92,8 +92,9 @@ power at the workload                  66.20 mW          66.39 mW
 IR drop at 1.25 times, VDD / VSS       2.054% / 2.084%   2.062% / 2.092%
 =====================================  ================  ================
 
-Setup and hold moved by about a picosecond, from the tiles' new views and
-the rerouted leaves. The clock figures moved most: the latest register at
+Setup and hold moved by 2.1 ps at most. The stage resized no top cell, so
+the moves come from the tiles' new views and the rerouted tie and clock
+nets. The clock figures moved most: the latest register at
 SS is now a spare, ``spare_g26_00``, 23 um from the register of its leaf,
 at 525.2 ps, so insertion and skew grew by 4.6 ps (limits 600 and 100 ps).
 The clock figures include the spares, as the plan asks.

@@ -39,7 +39,7 @@ Release 1.1 is commit `42270e4`, with sign-off runs `port_tile_15` and `router_2
 | Spare cells | tile within the floorplan's band (at most 53.0%), top about 1% of its own cells | tile 12 groups, 168 cells, 12 registers, 52.98%; top 28 groups, 433 cells, 17 registers, 35.06 um2 (0.90%) | `port_tile_18`, `router_26` |
 | Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20, tile 28 of 30 and 19 of 20 | `port_tile_18`, `router_26` |
 
-Against release 1.1, the tile's hold rose from 1.4 to 1.9 ps by sizing in place and its loop inputs' setup fell from 6.3 to 5.8 ps, both on the same paths, so release 1.0's 2.8 ps of hold was not reached. Every other margin moved by about a picosecond, and the clock's insertion and skew by 4.6 ps, since the latest register at SS is now a spare.
+Against release 1.1, the tile's hold rose from 1.4 to 1.9 ps by sizing in place and its loop inputs' setup fell from 6.3 to 5.8 ps, both on the same paths, so release 1.0's 2.8 ps of hold was not reached. Every other margin moved by 2.1 ps or less, and the clock's insertion and skew by 4.6 ps, since the latest register at SS is now a spare.
 
 ## Status
 
