@@ -60,6 +60,27 @@ restored. The router keeps the same rule for its own level, which stays 0
 for at least 3 cycles once it falls, also for a flush that lasts one
 cycle.
 
+On the host link, a fall of your level can discard a configuration
+response that has already won output 0. The router watches the cycles from
+the response's grant to the cycle after it sends it, which on a link of zero
+delay are exactly the cycles in which a fall loses it, and after a fall in
+them it sends the same response again once the level is back. With zero
+delay you therefore get exactly one response for each read, whatever your
+level does, unless the router's own level on link 0 is still 0 when the
+response leaves. That can happen when the flush that your dip started
+outlasts the response's wait for output 0, and you then ignore the response
+by the rule above, and the router does not send it again.
+
+On a host link of one cycle each way the router sees your level one cycle
+late and you see its flits one cycle late. A fall of your level in the cycle
+before the response reaches you, or in the cycle in which it does, comes
+after the router's watch has ended, so that response is lost and the read
+gets none. A dip shorter than the 3 cycles that such a link needs can give
+you the response twice. *Essexite-RTR interface*, section Configuration,
+gives the outcome for each cycle. Where a read gets no response, issue it
+again. A counter read-and-clear whose response is lost has cleared its
+counter, and that count is gone.
+
 A router reset is a reset of all its links. Every ``rx_ready`` falls, so
 every partner flushes and restores at once. No other signal tells you that
 the router was reset.
@@ -77,9 +98,11 @@ different input VCs can pass each other in the router, so a flow spread
 over VCs can arrive out of order. Host packets carry a hop count of 0.
 Configuration packets are accepted only on the host port, and each read
 returns its response on ``tx`` port 0 on the request's VC. A read holds back
-every later command until its response is on its way, and while your level
-on link 0 is 0 the response waits, so keep that level high while you expect
-responses.
+every later command until its response has left with your level high. A
+dip of your level sends a response again or holds it back, so that each
+read gets one response on a link of zero delay (section Link partners). To
+lose none, keep your level high while you expect responses, above all on a
+host link of one cycle.
 
 Route tables
 ------------
@@ -351,7 +374,7 @@ feed points. The router's LEF and Liberty are written by
 Open items
 ----------
 
-The items below are open at release 1.1 and concern you at integration.
+The items below are open at release 1.3 and concern you at integration.
 The README lists every open item of the design.
 
 * The router accepts 741,856 ppm of the link-rate workload against the
@@ -362,7 +385,11 @@ The README lists every open item of the design.
   and ``rst_n`` must be held low for at least 4 cycles (sections Link
   partners and Credit return and link length). On a link of zero delay a
   level may fall for any number of cycles.
-* A configuration response that has won output 0 when the host's level
-  falls is lost (*Essexite-RTR interface*, section Configuration).
+* A configuration response is lost when the host's level falls in the
+  cycle before it reaches the host, or in that cycle, on a host link of one
+  cycle, and when it leaves while ``rx_ready[0]`` is still 0 after a dip
+  (*Essexite-RTR interface*, section Configuration). Releases 1.2 and
+  earlier lose every response that has won output 0 when the host's level
+  falls before it has left.
 * The bump pad size is assumed until the package drawing gives it.
 * Route tables for a pod with a failed link were not studied.

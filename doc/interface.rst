@@ -97,9 +97,10 @@ for max(d, 3) cycles. The router:
   A flit may still leave in cycle 0, and the partner ignores it. Every flit
   that was granted to port ``p`` but has not left is discarded, and so is
   every flit in port ``p``'s output queue;
-* grants no flit to port ``p`` from cycle 2 to cycle max(d, 3) + 1, and
-  holds that port's four credit counters at ``DEPTH`` from cycle 1 to cycle
-  max(d, 3). Credit pulses in those cycles are absorbed;
+* grants no flit to port ``p``, a configuration response included, from
+  cycle 2 to cycle max(d, 3) + 1, and holds that port's four credit
+  counters at ``DEPTH`` from cycle 1 to cycle max(d, 3). Credit pulses in
+  those cycles are absorbed;
 * flushes input ``p`` from cycle 1 to cycle d, and longer while the input
   still owns output VCs. Every flit in its FIFOs is discarded and its
   credit is not returned, and every open packet is closed. An output VC
@@ -139,8 +140,11 @@ first flits on a VC         a head, or the rest of a packet that was cut at
                             which a receiver discards as link errors and
                             returns their credits (section Drops and link
                             errors)
-configuration response      lost if it won output 0 before cycle 2 and had
-                            not left on ``tx`` before cycle 0 (section
+configuration response      one that won output 0 in cycle 0 or earlier and
+                            had not left on ``tx`` before cycle 0 is discarded
+                            or ignored, and the router sends it again after
+                            the dip. A response arrives no earlier than cycle
+                            max(d, 3) + 4, and each read gets one (section
                             Configuration)
 ==========================  ==================================================
 
@@ -279,12 +283,97 @@ label, opcode, target, counter and index in the same bits, the value read in
 bits 95:64 (a table entry in 91:64, zero above), and 0 in every other bit.
 Commands are carried out one at a time, in arrival order on the host VC. A
 read holds back every later command, on any host VC, until its response has
-won output 0. A response that has not yet won output 0 when ``tx_ready[0]``
-falls keeps its output VC and waits, and it is sent once the link is up
-again. A response that has won output 0, whether it is still on its way or
-waits in the output queue, is discarded with the port's other flits and is
-lost, and no later response replaces it. Keep the host's level high while
-responses are expected.
+left on ``tx`` port 0 with the host's level high. Three figures place the
+response on port 0:
+
+=====  ===================================================================
+Name   Meaning
+=====  ===================================================================
+g      the cycle in which the response wins output 0
+k      the words ahead of it in port 0's output queue: the words that wait
+       there when it arrives in cycle g + 1, plus one if a flit of another
+       input won output 0 in cycle g and goes first
+s      g + 1 + k, the cycle in which port 0 sends it. The response is on
+       ``tx[0]`` in cycle s + 1.
+=====  ===================================================================
+
+The queue passes one word every cycle, also while it discards words after a
+fall of ``tx_ready[0]``, so a dip does not move s. With the level high you
+find s as the cycle before the response appears on ``tx[0]``, and with an
+empty queue and no other flit for port 0, s = g + 1. Without a dip, commands
+are taken again from cycle s + 3.
+
+A response is lost at port 0 when ``tx_ready[0]`` falls in a cycle from g to
+s + 1. Port 0 discards it with its other words (section Link protocol), or,
+for a fall in s + 1, the host ignores it on ``tx``. The router watches
+exactly that window. After a fall in it, the router asks for output 0 again
+and sends the same response once more, with the same label, fields and
+value, so a counter read-and-clear is not read twice. A fall outside the
+window does not send it again. A response that has not won output 0 when the
+level falls waits and wins after the dip. Every response, the first or a
+repeat, keeps the rule of section Link protocol: after a fall in cycle 0
+with the level 0 for d cycles, it wins output 0 no earlier than cycle
+max(d, 3) + 2 and is on ``tx`` no earlier than cycle max(d, 3) + 4. On a
+host link of zero delay each read therefore gets exactly one response,
+whatever the dips, as long as ``rx_ready[0]`` is 1 when the response is on
+``tx``.
+
+``rx_ready[0]`` is not part of the window. After a dip, the flush of input 0
+can keep it at 0 for longer than the response waits for output 0, when a
+packet of input 0 still has to close an output VC (section Link protocol).
+A response on ``tx[0]`` in such a cycle is ignored by the host like any
+flit, and it is not sent again, so the read gets no response.
+
+On a host link of one cycle each way, the response on ``tx[0]`` in s + 1
+reaches the host in s + 2, and the host's level in cycle c is
+``tx_ready[0]`` in cycle c + 1. A fall of the host's level in s + 1 or s + 2
+reaches the router in s + 2 or s + 3, after its window has closed, so the
+response is lost and not sent again. A window widened by those two cycles
+would send a second response on a link of zero delay, and the router does
+not widen it. Every other fall gives exactly one response, provided that the
+host keeps its level low for at least 3 cycles, as a link of one cycle
+requires (*Essexite-RTR integration notes*, section Link partners). A dip
+of 1 or 2 cycles that starts in s lets the host take two responses.
+
+The table gives the outcome of a fall of the host's level in each cycle
+around the response, with the level 0 for d cycles (3 or more on a link of
+one cycle) and ``rx_ready[0]`` at 1 while the response is on its way to the
+host. For a fall before g, g is the cycle in which the response would
+have won without the dip. At zero delay the host's level is
+``tx_ready[0]``.
+
+==========  ======================================  ======================================
+Fall in     Link of zero delay                      Link of one cycle
+==========  ======================================  ======================================
+g - 2       waits, wins output 0 in g + max(d, 3)   waits, wins output 0 in
+            or later, one response                  g + max(d, 3) + 1 or later, one
+                                                    response
+g - 1       waits, wins output 0 in                 discarded, sent again, one response
+            g + max(d, 3) + 1 or later, one
+            response
+g           discarded, sent again, one response     discarded, sent again, one response
+g + 1 to s  discarded, sent again, one response     discarded, or ignored by the host for
+                                                    a fall in s, sent again, one response
+s + 1       ignored by the host, sent again, one    ignored by the host, not sent again,
+            response                                no response
+s + 2       taken in s + 1, one response            ignored by the host, not sent again,
+                                                    no response
+s + 3       taken in s + 1, one response            taken in s + 2, one response
+==========  ======================================  ======================================
+
+A response sent again wins output 0 no earlier than cycle f + max(d, 3) + 2
+for a fall of ``tx_ready[0]`` in cycle f, and then has its own g, k and s.
+In the router's cycles, the falls that lose the response on a link of one
+cycle are falls of ``tx_ready[0]`` in s + 2 and s + 3.
+
+A reset of the router ends a read in progress. No response of that read is
+sent once the router is in reset, and the first command after the reset is
+taken as usual.
+
+Release 1.2 and earlier take the next command once the response has won
+output 0. A response that the host's dip discards is lost there and never
+sent again, and one that waited through a dip can be on ``tx`` in cycle
+max(d, 3) + 3.
 
 Counters
 --------
@@ -341,6 +430,10 @@ Configuration response and traffic on output 0   The response is one more reques
                                                  flit from port 1, since both reach port 0 through
                                                  one path. Order with traffic is free, and the response
                                                  never splits a packet.
+Configuration response and a dip on port 0       The response is sent again after a fall from its
+                                                 grant g to s + 1 and not after any other, so each
+                                                 read gets one response at zero delay. Section
+                                                 Configuration gives the outcome for each cycle.
 Table write and a head that reads that entry     With no earlier command in progress, a write on ``rx``
                                                  in cycle c is seen by heads on ``rx`` in cycle c+8
                                                  or later and not by heads in cycle c+2 or earlier.
