@@ -1614,8 +1614,9 @@ studied.
 Protocol models
 ---------------
 
-Two Murphi models check the link protocol and the allocation pipeline at the
-smallest size at which requests collide. ``make model`` writes each run's
+Three Murphi models check the link protocol, the allocation pipeline and
+the replay rule of the configuration response at the smallest size at which
+requests collide. ``make model`` writes each run's
 constants ahead of the model, translates it with rumur, compiles it with
 ``-O2 -mcx16`` and runs it on 2 threads with a limit of 300 s. A run either
 passes or must end with one named error, and any other outcome fails, a
@@ -1631,7 +1632,10 @@ partner's level cut (rule 2). The RTL sends that rest after the level
 rises, which ``link_continue`` checks. ``alloc_output0``, ``alloc_outputs`` and ``alloc_stall`` add the
 ownership cap and the ready rank, which were modelled but not built (see
 *Parts that were not built*, which also gives the ordering argument for the
-cap). Every other run is a mutant that must fail.
+cap). The ``response`` runs follow release 1.3's rule for the
+configuration response as planned, ahead of its RTL. Every other run is a
+mutant that must fail, or a response run in a setting where the planned
+rule falls short.
 
 Link model
 ~~~~~~~~~~
@@ -1774,43 +1778,155 @@ A plain cap holds a head of hop count 1 behind a request of hop count 0 on
 its input, the wait of case T1 of *Essexite-RTR design review*
 (``alloc_cap_plain``), and a cap that counts only owners is passed (case T3).
 
+Response model
+~~~~~~~~~~~~~~
+
+``model/murphi/response.m`` follows the configuration response of release
+1.3 through dips of the host's level (*Essexite-RTR interface*, section
+Configuration). One Murphi rule is one rising clock edge of the whole
+router, whose parameters are the host's level in that cycle, the words that
+tiles win on output 0, whether the response wins when it asks and as which
+column, the VC grant, a new read and, in the level runs, tile 0's own level
+in the next cycle. The link delay (``DELAY``, 0 or 1) is a constant of each
+run.
+
+==========================  ==================================================
+Register or part            Model
+==========================  ==================================================
+decoder                     ``IDLE``, ``VC_WAIT``, ``SWITCH_WAIT`` and
+                            ``LEAVE_WAIT``, with one counter of the cycles
+                            left in ``LEAVE_WAIT``, loaded with
+                            k + ``WINDOW`` - 1 at the grant (``WINDOW`` = 3
+                            as planned). A fall seen in ``LEAVE_WAIT`` leads
+                            to ``VC_WAIT``.
+response's switch request   tile 0's credit level of the cycle and, with the
+                            credit rule, of the cycle before. The response
+                            wins or loses against the tiles at will.
+tile 0's level              ``link_up_q``, ``fall_one_q``, ``fall_two_q`` and
+                            ``out_ready``, and ``out_ready`` of the last 4
+                            cycles for the quiet time
+output 0                    the top's count (``QUEUE`` = 16), tile words won
+                            at will while the tiles' credit level of the cycle
+                            before is 1, a second word only with room, and
+                            every copy of the response in tile 0 with the
+                            words ahead of it and its stale mark
+host                        its level, low for at least ``MIN_LOW`` cycles
+                            once it falls (1 at zero delay, 3 at one cycle),
+                            and the copies that it takes while both levels
+                            are high
+tile 0's own level          ``rx_ready[0]`` in the level runs. It falls only
+                            in the cycle after a flush starts, stays 0 for at
+                            least 3 cycles and rises at will.
+==========================  ==================================================
+
+A read ends once the decoder is idle and no copy is left in tile 0 or on the
+link, and the host starts the next read only then. The model checks the
+following.
+
+* No host takes a second copy of a response.
+* Every finished read took exactly one copy. ``response_delay`` checks the
+  stated outcome of a link of one cycle instead: none where the host's level
+  fell in s + 1 or s + 2 of the last copy, one otherwise.
+* Every copy on ``tx`` keeps the quiet time of *Essexite-RTR interface*,
+  section Link protocol, so ``out_ready`` was 1 in each of the 4 cycles
+  before.
+* Every passing run reaches a fall of the host's level in g - 1 (while the
+  response asks and loses), g, s + 1 and s + 2, a response behind a full
+  count and as the second word, and a copy sent again that the host takes.
+  ``response_delay`` also reaches a read that gets no response.
+
+The model leaves out the response's data, the command's own cycles before
+``VC_WAIT``, the VC allocator, whose grant comes at will, and the credit
+counts, which the response's free loss of the switch stands for. Tile 1's
+exclusion on output 0 is not modelled, since its words are among the tile
+words. A reset of the router is not modelled, so its cancel of a read is
+left to the testbench. Links longer than one cycle are not modelled. The
+host's level is free within ``MIN_LOW``, which includes its dips after
+ignored flits. Outside the level runs tile 0's own level stays at 1, and in
+them its flush may last any length, longer than a flush that has no output
+VC to close. Only one read is open at a time.
+
+The failing runs give these testbench cases. Each starts from an idle
+router, with the response the only word for port 0, so s = g + 1. Dip
+starts are given in the host's cycles, and the response cycles in
+``response_early`` count from the fall as cycle 0.
+
+=========================  =========  ======  =====  =====  ============================================
+Run                        Dip start  Length  Queue  Delay  Expected outcome
+=========================  =========  ======  =====  =====  ============================================
+``response_1_2``           g          1       0      0      release 1.2 none, release 1.3 one, sent
+                                                            again
+``response_early``         g - 4      3       0      0      read accepted in cycle 2, response on
+                                                            ``tx`` in cycle 7 or later (release 1.2 in
+                                                            cycle 6)
+``response_window_short``  s + 1      1       0      0      one, sent again (a window one cycle
+                                                            shorter loses it)
+``response_window_long``   s + 2      1       0      0      one, not sent again (a window one cycle
+                                                            longer sends two)
+``response_delay_once``    s + 1      3       0      1      none, the stated loss
+``response_delay_short``   s          2       0      1      two, the dip is below the 3 cycles that
+                                                            the link needs
+``response_level``         g - 5      3       0      0      none with ``rx_ready[0]`` still 0 in
+                                                            s + 1, one with the request held while
+                                                            ``rx_ready[0]`` is 0
+=========================  =========  ======  =====  =====  ============================================
+
+In ``response_early`` g is the grant of release 1.2's request, the first
+cycle after the dip in which tile 0's credit level is 1. In
+``response_level`` input 0's flush must outlast the dip, which needs an
+output VC of input 0 whose zero tail waits for a credit.
+
 Results
 ~~~~~~~
 
 ``make model`` gave these results (rumur 2025.02.02-1, wall-clock seconds).
 
-=======================  ==========================================  ====  =============================================================
-Run                      Setting                                     Must  Result
-=======================  ==========================================  ====  =============================================================
-``link_obey``            obeying sender, resets, short round trip    pass  3,401,369 states, 57 s
-``link_continue``        sender finishes a cut packet                pass  4,312,281 states, 71 s
-``link_junk``            one flit that breaks the protocol           pass  4,196,836 states, 38 s
-``link_spurious``        one credit pulse that nothing is owed for   pass  685,058 states, 6 s
-``link_release``         flush closes a granted head's packet        pass  301,052 states, 5 s
-``link_release_all``     flush releases every held output VC         fail  head inside an open packet, 77,404 states
-``link_release_sent``    zero tail only where the head left on tx    fail  head inside an open packet, 78,583 states
-``link_queue``           queue sends its flits after tx_ready rises  fail  credits conserved fails, 408 states
-``link_long``            no bound on the round trip                  fail  credits conserved fails, 1,457 states
-``link_follow``          rx_ready held at 0 while tx_ready is 0      fail  deadlock, 2,833 states
-``alloc_built_output0``  output 0                                    pass  411,768 states, 83 s
-``alloc_built_outputs``  two outputs                                 pass  336,308 states, 71 s
-``alloc_built_stall``    stall                                       pass  291,541 states, 68 s
-``alloc_built_move``     output 0, a VA request that moves on        fail  VA wait fails, 12,234 states
-``alloc_output0``        output 0, cap and rank                      pass  481,477 states, 104 s
-``alloc_outputs``        two outputs, cap and rank                   pass  329,300 states, 70 s
-``alloc_stall``          stall, cap and rank                         pass  333,743 states, 82 s
-``alloc_t2``             response and input 0 as plain requesters    fail  spine slot written twice, 1,781 states
-``alloc_second``         second grant into a full queue              fail  output queue overflow, 30,468 states
-``alloc_cap_plain``      cap without the hop exception               fail  cap holds a head behind an equal or lower hop count, 48 states
-``alloc_cap_late``       cap counts owned output VCs only            fail  ownership cap fails, 76 states
-``alloc_cap_zero``       cap of 0 without the exception              fail  progress fails, 193 states
-``alloc_move``           as ``alloc_built_move``, cap and rank       fail  VA wait fails, 10,980 states
-``alloc_tail``           pick without the tail clause                fail  flit on an output VC not owned, 5,370 states
-=======================  ==========================================  ====  =============================================================
+=========================  ==========================================  ====  =============================================================
+Run                        Setting                                     Must  Result
+=========================  ==========================================  ====  =============================================================
+``link_obey``              obeying sender, resets, short round trip    pass  3,401,369 states, 57 s
+``link_continue``          sender finishes a cut packet                pass  4,312,281 states, 71 s
+``link_junk``              one flit that breaks the protocol           pass  4,196,836 states, 38 s
+``link_spurious``          one credit pulse that nothing is owed for   pass  685,058 states, 6 s
+``link_release``           flush closes a granted head's packet        pass  301,052 states, 5 s
+``link_release_all``       flush releases every held output VC         fail  head inside an open packet, 77,404 states
+``link_release_sent``      zero tail only where the head left on tx    fail  head inside an open packet, 78,583 states
+``link_queue``             queue sends its flits after tx_ready rises  fail  credits conserved fails, 408 states
+``link_long``              no bound on the round trip                  fail  credits conserved fails, 1,457 states
+``link_follow``            rx_ready held at 0 while tx_ready is 0      fail  deadlock, 2,833 states
+``alloc_built_output0``    output 0                                    pass  411,768 states, 83 s
+``alloc_built_outputs``    two outputs                                 pass  336,308 states, 71 s
+``alloc_built_stall``      stall                                       pass  291,541 states, 68 s
+``alloc_built_move``       output 0, a VA request that moves on        fail  VA wait fails, 12,234 states
+``alloc_output0``          output 0, cap and rank                      pass  481,477 states, 104 s
+``alloc_outputs``          two outputs, cap and rank                   pass  329,300 states, 70 s
+``alloc_stall``            stall, cap and rank                         pass  333,743 states, 82 s
+``alloc_t2``               response and input 0 as plain requesters    fail  spine slot written twice, 1,781 states
+``alloc_second``           second grant into a full queue              fail  output queue overflow, 30,468 states
+``alloc_cap_plain``        cap without the hop exception               fail  cap holds a head behind an equal or lower hop count, 48 states
+``alloc_cap_late``         cap counts owned output VCs only            fail  ownership cap fails, 76 states
+``alloc_cap_zero``         cap of 0 without the exception              fail  progress fails, 193 states
+``alloc_move``             as ``alloc_built_move``, cap and rank       fail  VA wait fails, 10,980 states
+``alloc_tail``             pick without the tail clause                fail  flit on an output VC not owned, 5,370 states
+``response_once``          release 1.3, host link of zero delay        pass  586,737 states, 12 s
+``response_delay``         host link of one cycle, stated outcome      pass  537,140 states, 10 s
+``response_delay_once``    host link of one cycle, exactly one         fail  finished read got its response fails, 322 states
+``response_delay_short``   one cycle, dips of 1 and 2 cycles           fail  no second copy fails, 7,949 states
+``response_1_2``           release 1.2, IDLE at the grant              fail  finished read got its response fails, 95 states
+``response_early``         request without the last credit level       fail  copy on tx after the quiet time fails, 367 states
+``response_window_short``  LEAVE_WAIT one cycle shorter                fail  finished read got its response fails, 369 states
+``response_window_long``   LEAVE_WAIT one cycle longer                 fail  no second copy fails, 3,847 states
+``response_level``         tile 0's own level                          fail  finished read got its response fails, 3,451 states
+``response_level_gate``    tile 0's level, request held while it is 0  pass  1,754,832 states, 37 s
+=========================  ==========================================  ====  =============================================================
 
 The other link runs change ``link_obey`` as named. The mutants from
 ``alloc_t2`` on change ``alloc_output0``, and the two move runs send every
 head to output VC 0 with one VA request per tile that moves on when refused.
+The response runs from ``response_delay_once`` on change
+``response_once`` or ``response_delay`` as named. ``response_level_gate``
+holds the response's switch request while ``rx_ready[0]`` is 0, which
+release 1.3's patch as planned does not do.
 
 Every passing run reaches each wait that it checks at its limit (the VA
 wait not with two outputs), so a limit one lower fails. The switch wait is
@@ -1880,12 +1996,29 @@ Rules
 #. A tile registers new VA requests in round-robin order, starting at the
    VC after the last one that it registered, and skips a head while another
    of its slots names the same output VC.
+#. The decoder keeps a read in ``LEAVE_WAIT`` from g + 1 to s + 2 and asks
+   for output 0 again after a fall of ``tx_ready[0]`` from g to s + 1. A
+   window one cycle shorter loses a response (``response_window_short``),
+   one cycle longer sends two (``response_window_long``), and release 1.2's
+   return to ``IDLE`` at the grant loses one (``response_1_2``). The
+   response's switch request reads tile 0's credit level of the cycle before
+   as well, or a response waiting through a dip is on ``tx`` inside the
+   quiet time (``response_early``).
+#. On a host link of one cycle no window serves, and a fall of the host's
+   level in s + 1 or s + 2 loses the response (``response_delay_once``). A
+   dip shorter than 3 cycles there gives two (``response_delay_short``).
+#. ``rx_ready[0]`` is not in the window. A response on ``tx`` while a flush
+   of input 0 still holds it at 0 is ignored by the host and lost
+   (``response_level``). A switch request held while ``rx_ready[0]`` is 0
+   gives one response in every case (``response_level_gate``), because
+   ``rx_ready[0]`` falls again only behind a fall of ``tx_ready[0]``, which
+   the window sees. The request as planned does not hold.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both models leave out the data path, route computation, drops, the
-configuration decoder itself, counters and events. The link model replaces
+The link and allocation models leave out the data path, route
+computation, drops, the configuration decoder itself, counters and events. The link model replaces
 the bound on the round trip by a guard, so a side leaves reset only after
 its partner has seen its level fall and everything that the partner sent
 before has arrived. The sender's own input is not modelled, so whether its

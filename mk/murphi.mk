@@ -11,7 +11,10 @@ MODEL_RUNS = link_obey link_continue link_junk link_spurious link_release \
              link_release_all link_release_sent link_queue link_long link_follow \
              alloc_built_output0 alloc_built_outputs alloc_built_stall alloc_built_move \
              alloc_output0 alloc_outputs alloc_stall alloc_t2 alloc_second \
-             alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail
+             alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail \
+             response_once response_delay response_delay_once response_delay_short \
+             response_1_2 response_early response_window_short response_window_long \
+             response_level response_level_gate
 
 LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1
 LINK_RELEASE = PACKETS=1 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=2 QUEUE_CLEAR=true \
@@ -124,6 +127,51 @@ alloc_move_FAILS = output VC granted twice to another requester while a head wai
 alloc_tail_MODEL = alloc
 alloc_tail_CONST = $(filter-out TAIL_RULE=%,$(ALLOC_OUTPUT0)) TAIL_RULE=false
 alloc_tail_FAILS = flit sent on an output VC that its VC does not own
+
+# Configuration response: release 1.3's rule on a host link of zero delay,
+# and the runs that change it as named. WINDOW is the decoder's wait after
+# the grant in cycles beyond the words ahead, OUTCOME 0 asks one copy of
+# every read, 1 the stated outcome on a link of one cycle, 2 no second copy.
+RESPONSE = DELAY=0 MIN_LOW=1 QUEUE=16 WINDOW=3 LEAVE_RULE=true CREDIT_RULE=true \
+           ROUTER_LEVEL=false LEVEL_GATE=false OUTCOME=0
+RESPONSE_DELAY = $(filter-out DELAY=% MIN_LOW=%,$(RESPONSE)) DELAY=1 MIN_LOW=3
+
+response_once_MODEL = response
+response_once_CONST = $(RESPONSE)
+
+response_delay_MODEL = response
+response_delay_CONST = $(filter-out OUTCOME=%,$(RESPONSE_DELAY)) OUTCOME=1
+
+response_delay_once_MODEL = response
+response_delay_once_CONST = $(RESPONSE_DELAY)
+response_delay_once_FAILS = invariant "finished read got its response" failed
+
+response_delay_short_MODEL = response
+response_delay_short_CONST = $(filter-out MIN_LOW=% OUTCOME=%,$(RESPONSE_DELAY)) MIN_LOW=1 OUTCOME=2
+response_delay_short_FAILS = invariant "no second copy" failed
+
+response_1_2_MODEL = response
+response_1_2_CONST = $(filter-out LEAVE_RULE=% CREDIT_RULE=%,$(RESPONSE)) LEAVE_RULE=false CREDIT_RULE=false
+response_1_2_FAILS = invariant "finished read got its response" failed
+
+response_early_MODEL = response
+response_early_CONST = $(filter-out CREDIT_RULE=%,$(RESPONSE)) CREDIT_RULE=false
+response_early_FAILS = invariant "copy on tx after the quiet time" failed
+
+response_window_short_MODEL = response
+response_window_short_CONST = $(filter-out WINDOW=%,$(RESPONSE)) WINDOW=2
+response_window_short_FAILS = invariant "finished read got its response" failed
+
+response_window_long_MODEL = response
+response_window_long_CONST = $(filter-out WINDOW=%,$(RESPONSE)) WINDOW=4
+response_window_long_FAILS = invariant "no second copy" failed
+
+response_level_MODEL = response
+response_level_CONST = $(filter-out ROUTER_LEVEL=%,$(RESPONSE)) ROUTER_LEVEL=true
+response_level_FAILS = invariant "finished read got its response" failed
+
+response_level_gate_MODEL = response
+response_level_gate_CONST = $(filter-out ROUTER_LEVEL=% LEVEL_GATE=%,$(RESPONSE)) ROUTER_LEVEL=true LEVEL_GATE=true
 
 .PHONY: model model-tools model-clean
 
