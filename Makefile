@@ -33,47 +33,68 @@ ROUTER_SOURCES := $(TILE_SOURCES) vc_allocator.sv switch_allocator.sv config_dec
 TILE_RTL := $(addprefix rtl/,$(TILE_SOURCES))
 ROUTER_RTL := $(addprefix rtl/,$(ROUTER_SOURCES))
 
-# Release 1.1's RTL and fault patches are copies of rtl/ and tests/faults/
-# with the patches in eco/ applied, since both stay as release 1.0 was built
-# and tested from them. The copies are rewritten only when the content of the
-# RTL, of a fault patch or of an ECO patch changes.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# RTL and fault patches of the later releases are copies of rtl/ and
+# tests/faults/ with patches from eco/ applied, since both stay as release 1.0
+# was built and tested from them. Releases 1.1 and 1.2 take the tile's patches
+# alone (release 1.2 changed no function), release 1.3 every patch in eco/.
+# A copy is rewritten only when the content of the RTL, of a fault patch or of
+# one of its patches changes.
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv tests/faults/*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_1_2_PATCHES := $(sort $(wildcard eco/port_tile_*.patch))
 ECO_RTL_DIR := $(BUILD)/eco/rtl
+ECO_TESTS_DIR := $(BUILD)/eco/tests
+ECO_1_2_RTL_DIR := $(BUILD)/eco/rtl_1_2
+ECO_1_2_TESTS_DIR := $(BUILD)/eco/tests_1_2
 ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(filter rtl/%,$(ECO_SOURCES)))
-ECO_FAULTS := $(patsubst tests/%,$(BUILD)/eco/tests/%,$(filter tests/%,$(ECO_SOURCES)))
+ECO_FAULTS := $(patsubst tests/%,$(ECO_TESTS_DIR)/%,$(filter tests/%,$(ECO_SOURCES)))
+ECO_1_2_RTL := $(patsubst rtl/%,$(ECO_1_2_RTL_DIR)/%,$(filter rtl/%,$(ECO_SOURCES)))
+ECO_1_2_FAULTS := $(patsubst tests/%,$(ECO_1_2_TESTS_DIR)/%,$(filter tests/%,$(ECO_SOURCES)))
 
-$(STAMPS)/eco_rtl.hash: FORCE
-	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),)
-
-# Patch fresh copies beside the old ones and swap them in only when every
-# patch applies exactly, so that a failed patch stops make and leaves nothing
-# half patched
-$(ECO_RTL) $(ECO_FAULTS) &: $(STAMPS)/eco_rtl.hash
-	rm -rf $(BUILD)/eco/new
-	mkdir -p $(BUILD)/eco/new/rtl $(BUILD)/eco/new/tests/faults
-	cp rtl/*.sv $(BUILD)/eco/new/rtl/
-	cp tests/faults/*.patch $(BUILD)/eco/new/tests/faults/
-	for patch in $(ECO_PATCHES); do \
+# Patch fresh copies in a folder of their own and swap them in only when
+# every patch applies exactly, so that a failed patch stops make and leaves
+# nothing half patched
+#   $(call eco_copy,RELEASE,PATCHES,WORK,RTL_FOLDER,TESTS_FOLDER)
+define eco_copy
+	rm -rf $(3)
+	mkdir -p $(3)/rtl $(3)/tests/faults
+	cp rtl/*.sv $(3)/rtl/
+	cp tests/faults/*.patch $(3)/tests/faults/
+	for patch in $(2); do \
 	  files=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch); \
 	  for file in $$files; do \
 	    [ -f $$file ] && [[ $$file == rtl/*.sv || $$file == tests/faults/*.patch ]] \
 	      || { echo "eco: $$patch patches $$file, which is neither in rtl/ nor a fault patch"; exit 1; }; \
 	  done; \
-	  echo "eco: applying $$patch to $$(echo $$files)"; \
-	  (cd $(BUILD)/eco/new && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) \
+	  echo "eco: applying $$patch to release $(1)'s $$(echo $$files)"; \
+	  (cd $(3) && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) \
 	    || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
-	rm -rf $(ECO_RTL_DIR) $(BUILD)/eco/tests
-	mv $(BUILD)/eco/new/rtl $(ECO_RTL_DIR)
-	mv $(BUILD)/eco/new/tests $(BUILD)/eco/tests
-	rmdir $(BUILD)/eco/new
+	rm -rf $(4) $(5)
+	mv $(3)/rtl $(4)
+	mv $(3)/tests $(5)
+	rmdir $(3)
+endef
 
-eco-rtl: $(ECO_RTL) $(ECO_FAULTS)
+$(STAMPS)/eco_rtl.hash: FORCE
+	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),)
+
+$(ECO_RTL) $(ECO_FAULTS) &: $(STAMPS)/eco_rtl.hash
+	$(call eco_copy,1.3,$(ECO_PATCHES),$(BUILD)/eco/new,$(ECO_RTL_DIR),$(ECO_TESTS_DIR))
+
+$(STAMPS)/eco_rtl_1_2.hash: FORCE
+	$(call hash_inputs,$(ECO_SOURCES) $(ECO_1_2_PATCHES),)
+
+$(ECO_1_2_RTL) $(ECO_1_2_FAULTS) &: $(STAMPS)/eco_rtl_1_2.hash
+	$(call eco_copy,1.2,$(ECO_1_2_PATCHES),$(BUILD)/eco/new_1_2,$(ECO_1_2_RTL_DIR),$(ECO_1_2_TESTS_DIR))
+
+eco-rtl: $(ECO_RTL) $(ECO_FAULTS) $(ECO_1_2_RTL) $(ECO_1_2_FAULTS)
 .PHONY: eco-rtl
 
-# Release 1.1's tile RTL. A trial FIFO depth builds from a copy of its package
-# in build/, under its own name.
+# The tile's RTL of releases 1.1 to 1.3, which the tile's patches alone
+# change, is read from release 1.3's copy, the one that the design files name.
+# A trial FIFO depth builds from a copy of its package in build/, under its
+# own name.
 ECO_PACKAGE := $(ECO_RTL_DIR)/router_pkg.sv
 ifneq ($(DEPTH),)
 VARIANT := _depth$(DEPTH)
@@ -303,7 +324,8 @@ help:
 	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
-	@echo "release 1.1, the start of release 1.2: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco"
+	@echo "release 1.1, the start of release 1.2: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco,"
+	@echo "         with the tile's patches alone to rtl_1_2 and tests_1_2 (releases 1.1 and 1.2) and every patch to rtl and tests (release 1.3)"
 	@echo "         release_1_1 port_tile-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"
 	@echo "         router_1_1-eco router_1_1-finish router_1_1-gds"
 	@echo "release 1.2: port_tile-spares port_tile-finish port_tile-views port_tile-gds"

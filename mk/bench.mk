@@ -7,11 +7,16 @@ FLOW_HOME      ?= /opt/orfs/flow
 # The clock gate wrapper instantiates a library cell, so the kit's model of it is read too.
 BENCH_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Release 1.1's RTL and fault patches, the copies with the patches in eco/
-# that make writes first. BENCH_RELEASE=1.0 runs release 1.0's from rtl/ and
-# tests/faults/.
-BENCH_RELEASE  ?= 1.1
-BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl,$(BUILD)/eco/rtl)
+# Release 1.3's RTL and fault patches, the copies with every patch in eco/
+# that make writes first. BENCH_RELEASE=1.2 runs the copies with the tile's
+# patches alone, which are release 1.1's too, and BENCH_RELEASE=1.0 runs
+# release 1.0's from rtl/ and tests/faults/.
+BENCH_RELEASE  ?= 1.3
+ifeq ($(filter $(BENCH_RELEASE),1.0 1.1 1.2 1.3),)
+$(error BENCH_RELEASE=$(BENCH_RELEASE) names no release: 1.0, 1.1, 1.2 or 1.3)
+endif
+BENCH_COPY     := $(if $(filter 1.1 1.2,$(BENCH_RELEASE)),_1_2)
+BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl,$(BUILD)/eco/rtl$(BENCH_COPY))
 BENCH_RTL      ?= $(BENCH_RTL_DIR)/router_pkg.sv \
                   $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
@@ -126,7 +131,7 @@ bench-source: $(SOURCE_LIST)
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.
 # FAULT_RTL is the folder that BENCH_RTL lists.
-FAULT_DIR     ?= $(if $(filter 1.0,$(BENCH_RELEASE)),tests/faults,$(BUILD)/eco/tests/faults)
+FAULT_DIR     ?= $(if $(filter 1.0,$(BENCH_RELEASE)),tests/faults,$(BUILD)/eco/tests$(BENCH_COPY)/faults)
 FAULT_PATCHES ?= $(patsubst tests/faults/%,$(FAULT_DIR)/%,$(sort $(wildcard tests/faults/*.patch)))
 FAULT_RUN     ?= test=routing
 FAULT_RTL     ?= $(BENCH_RTL_DIR)
