@@ -387,8 +387,7 @@ The README lists every open item of the design.
   level may fall for any number of cycles.
 * A configuration response is lost when the host's level falls in the
   cycle before it reaches the host, or in that cycle, on a host link of one
-  cycle, and when it leaves while ``rx_ready[0]`` is still 0 after a dip
-  (*Essexite-RTR interface*, section Configuration). Releases 1.2 and
+  cycle (*Essexite-RTR interface*, section Configuration). Releases 1.2 and
   earlier lose every response that has won output 0 when the host's level
   falls before it has left.
 * The bump pad size is assumed until the package drawing gives it.

@@ -315,14 +315,15 @@ repeat, keeps the rule of section Link protocol: after a fall in cycle 0
 with the level 0 for d cycles, it wins output 0 no earlier than cycle
 max(d, 3) + 2 and is on ``tx`` no earlier than cycle max(d, 3) + 4. On a
 host link of zero delay each read therefore gets exactly one response,
-whatever the dips, as long as ``rx_ready[0]`` is 1 when the response is on
-``tx``.
+whatever the dips.
 
-``rx_ready[0]`` is not part of the window. After a dip, the flush of input 0
-can keep it at 0 for longer than the response waits for output 0, when a
-packet of input 0 still has to close an output VC (section Link protocol).
-A response on ``tx[0]`` in such a cycle is ignored by the host like any
-flit, and it is not sent again, so the read gets no response.
+The host ignores every flit while ``rx_ready[0]`` is 0, and after a dip the
+flush of input 0 can keep it at 0 for longer than the response waits for
+output 0, when a packet of input 0 still has to close an output VC (section
+Link protocol). The response therefore wins output 0 only when
+``rx_ready[0]`` was 1 in the cycle before. It then stays 1 until the
+response is on ``tx``, since it falls again only in the cycle after a fall
+of ``tx_ready[0]``, and such a fall lies in the window.
 
 On a host link of one cycle each way, the response on ``tx[0]`` in s + 1
 reaches the host in s + 2, and the host's level in cycle c is
@@ -337,8 +338,7 @@ of 1 or 2 cycles that starts in s lets the host take two responses.
 
 The table gives the outcome of a fall of the host's level in each cycle
 around the response, with the level 0 for d cycles (3 or more on a link of
-one cycle) and ``rx_ready[0]`` at 1 while the response is on its way to the
-host. For a fall before g, g is the cycle in which the response would
+one cycle). For a fall before g, g is the cycle in which the response would
 have won without the dip. At zero delay the host's level is
 ``tx_ready[0]``.
 

@@ -1814,9 +1814,10 @@ host                        its level, low for at least ``MIN_LOW`` cycles
                             once it falls (1 at zero delay, 3 at one cycle),
                             and the copies that it takes while both levels
                             are high
-tile 0's own level          ``rx_ready[0]`` in the level runs. It falls only
-                            in the cycle after a flush starts, stays 0 for at
-                            least 3 cycles and rises at will.
+tile 0's own level          ``rx_ready[0]``. It falls only in the cycle after
+                            a flush starts, stays 0 for at least 3 cycles and
+                            rises at will. The response's switch request
+                            needs it at 1 in the cycle before.
 ==========================  ==================================================
 
 A read ends once the decoder is idle and no copy is left in tile 0 or on the
@@ -1842,9 +1843,8 @@ exclusion on output 0 is not modelled, since its words are among the tile
 words. A reset of the router is not modelled, so its cancel of a read is
 left to the testbench. Links longer than one cycle are not modelled. The
 host's level is free within ``MIN_LOW``, which includes its dips after
-ignored flits. Outside the level runs tile 0's own level stays at 1, and in
-them its flush may last any length, longer than a flush that has no output
-VC to close. Only one read is open at a time.
+ignored flits. Tile 0's flush may last any length, longer than a flush that
+has no output VC to close. Only one read is open at a time.
 
 The failing runs give these testbench cases. Each starts from an idle
 router, with the response the only word for port 0, so s = g + 1. Dip
@@ -1868,7 +1868,7 @@ Run                        Dip start  Length  Queue  Delay  Expected outcome
                                                             the link needs
 ``response_level``         g - 5      3       0      0      none with ``rx_ready[0]`` still 0 in
                                                             s + 1, one with the request held while
-                                                            ``rx_ready[0]`` is 0
+                                                            ``rx_ready[0]`` was 0 in the cycle before
 =========================  =========  ======  =====  =====  ============================================
 
 In ``response_early`` g is the grant of release 1.2's request, the first
@@ -1908,25 +1908,23 @@ Run                        Setting                                     Must  Res
 ``alloc_cap_zero``         cap of 0 without the exception              fail  progress fails, 193 states
 ``alloc_move``             as ``alloc_built_move``, cap and rank       fail  VA wait fails, 10,980 states
 ``alloc_tail``             pick without the tail clause                fail  flit on an output VC not owned, 5,370 states
-``response_once``          release 1.3, host link of zero delay        pass  586,737 states, 12 s
-``response_delay``         host link of one cycle, stated outcome      pass  537,140 states, 10 s
-``response_delay_once``    host link of one cycle, exactly one         fail  finished read got its response fails, 322 states
-``response_delay_short``   one cycle, dips of 1 and 2 cycles           fail  no second copy fails, 7,949 states
-``response_1_2``           release 1.2, IDLE at the grant              fail  finished read got its response fails, 95 states
-``response_early``         request without the last credit level       fail  copy on tx after the quiet time fails, 367 states
-``response_window_short``  LEAVE_WAIT one cycle shorter                fail  finished read got its response fails, 369 states
-``response_window_long``   LEAVE_WAIT one cycle longer                 fail  no second copy fails, 3,847 states
-``response_level``         tile 0's own level                          fail  finished read got its response fails, 3,451 states
-``response_level_gate``    tile 0's level, request held while it is 0  pass  1,754,832 states, 37 s
+``response_once``          release 1.3, host link of zero delay        pass  1,754,832 states, 58 s
+``response_delay``         host link of one cycle, stated outcome      pass  1,557,335 states, 50 s
+``response_delay_once``    host link of one cycle, exactly one         fail  finished read got its response fails, 650 states
+``response_delay_short``   one cycle, dips of 1 and 2 cycles           fail  no second copy fails, 23,494 states
+``response_1_2``           release 1.2, IDLE at the grant              fail  finished read got its response fails, 185 states
+``response_early``         request without the last credit level       fail  copy on tx after the quiet time fails, 792 states
+``response_window_short``  LEAVE_WAIT one cycle shorter                fail  finished read got its response fails, 812 states
+``response_window_long``   LEAVE_WAIT one cycle longer                 fail  no second copy fails, 11,498 states
+``response_level``         request without tile 0's own level          fail  finished read got its response fails, 3,451 states
 =========================  ==========================================  ====  =============================================================
 
 The other link runs change ``link_obey`` as named. The mutants from
 ``alloc_t2`` on change ``alloc_output0``, and the two move runs send every
 head to output VC 0 with one VA request per tile that moves on when refused.
 The response runs from ``response_delay_once`` on change
-``response_once`` or ``response_delay`` as named. ``response_level_gate``
-holds the response's switch request while ``rx_ready[0]`` is 0, which
-release 1.3's patch as planned does not do.
+``response_once`` or ``response_delay`` as named. The response runs were
+timed on two threads, and the runs that must fail on one.
 
 Every passing run reaches each wait that it checks at its limit (the VA
 wait not with two outputs), so a limit one lower fails. The switch wait is
@@ -2009,10 +2007,12 @@ Rules
    dip shorter than 3 cycles there gives two (``response_delay_short``).
 #. ``rx_ready[0]`` is not in the window. A response on ``tx`` while a flush
    of input 0 still holds it at 0 is ignored by the host and lost
-   (``response_level``). A switch request held while ``rx_ready[0]`` is 0
-   gives one response in every case (``response_level_gate``), because
-   ``rx_ready[0]`` falls again only behind a fall of ``tx_ready[0]``, which
-   the window sees. The request as planned does not hold.
+   (``response_level``). A switch request that also needs ``rx_ready[0]``
+   at 1 in the cycle before gives one response in every case
+   (``response_once``), because ``rx_ready[0]`` falls again only in the
+   cycle after a fall of ``tx_ready[0]``, which the window sees, so it is
+   still 1 when the response is on ``tx``. Release 1.3 holds the request
+   so.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ MODEL_RUNS = link_obey link_continue link_junk link_spurious link_release \
              alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail \
              response_once response_delay response_delay_once response_delay_short \
              response_1_2 response_early response_window_short response_window_long \
-             response_level response_level_gate
+             response_level
 
 LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1
 LINK_RELEASE = PACKETS=1 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=2 QUEUE_CLEAR=true \
@@ -133,7 +133,7 @@ alloc_tail_FAILS = flit sent on an output VC that its VC does not own
 # the grant in cycles beyond the words ahead, OUTCOME 0 asks one copy of
 # every read, 1 the stated outcome on a link of one cycle, 2 no second copy.
 RESPONSE = DELAY=0 MIN_LOW=1 QUEUE=16 WINDOW=3 LEAVE_RULE=true CREDIT_RULE=true \
-           ROUTER_LEVEL=false LEVEL_GATE=false OUTCOME=0
+           ROUTER_LEVEL=true LEVEL_GATE=true OUTCOME=0
 RESPONSE_DELAY = $(filter-out DELAY=% MIN_LOW=%,$(RESPONSE)) DELAY=1 MIN_LOW=3
 
 response_once_MODEL = response
@@ -151,7 +151,8 @@ response_delay_short_CONST = $(filter-out MIN_LOW=% OUTCOME=%,$(RESPONSE_DELAY))
 response_delay_short_FAILS = invariant "no second copy" failed
 
 response_1_2_MODEL = response
-response_1_2_CONST = $(filter-out LEAVE_RULE=% CREDIT_RULE=%,$(RESPONSE)) LEAVE_RULE=false CREDIT_RULE=false
+response_1_2_CONST = $(filter-out LEAVE_RULE=% CREDIT_RULE=% LEVEL_GATE=%,$(RESPONSE)) LEAVE_RULE=false CREDIT_RULE=false \
+  LEVEL_GATE=false
 response_1_2_FAILS = invariant "finished read got its response" failed
 
 response_early_MODEL = response
@@ -167,11 +168,8 @@ response_window_long_CONST = $(filter-out WINDOW=%,$(RESPONSE)) WINDOW=4
 response_window_long_FAILS = invariant "no second copy" failed
 
 response_level_MODEL = response
-response_level_CONST = $(filter-out ROUTER_LEVEL=%,$(RESPONSE)) ROUTER_LEVEL=true
+response_level_CONST = $(filter-out LEVEL_GATE=%,$(RESPONSE)) LEVEL_GATE=false
 response_level_FAILS = invariant "finished read got its response" failed
-
-response_level_gate_MODEL = response
-response_level_gate_CONST = $(filter-out ROUTER_LEVEL=% LEVEL_GATE=%,$(RESPONSE)) ROUTER_LEVEL=true LEVEL_GATE=true
 
 .PHONY: model model-tools model-clean
 

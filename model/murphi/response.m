@@ -52,6 +52,7 @@ var
   ready_three: boolean;
   ready_four: boolean;
   router_low: boolean;
+  router_low_last: boolean;
   router_low_run: Low;
 
   -- output 0: the top's count, copies in the tile, and copies on tx and on
@@ -82,6 +83,7 @@ begin
   ready_three := true;
   ready_four := true;
   router_low := false;
+  router_low_last := false;
   router_low_run := 0;
   occupancy := 0;
   for c: Copy do
@@ -97,11 +99,11 @@ end;
 
 -- The response asks for the switch with tile 0's credit level of this cycle
 -- and, with CREDIT_RULE, of the last one, which the tiles' picks read. With
--- LEVEL_GATE it also waits for tile 0's own level.
+-- LEVEL_GATE it also needs tile 0's own level of the last cycle.
 function asks(): boolean;
 begin
   return state = SWITCH_WAIT & ready_one & (!CREDIT_RULE | ready_two)
-         & (!LEVEL_GATE | !router_low);
+         & (!LEVEL_GATE | !router_low_last);
 end;
 
 -- copies in tile 0
@@ -271,6 +273,7 @@ begin
   ready_two := ready_one;
   ready_one := out_ready;
   router_low_run := router_next ? (router_low_run < 3 ? router_low_run + 1 : 3) : 0;
+  router_low_last := router_low;
   router_low := router_next;
   host_low := level ? 0 : (host_low < 3 ? host_low + 1 : 3);
   host_q := level;
