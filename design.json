@@ -33,12 +33,12 @@
       "tb/router_tb.sv"
     ],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases/response_dips/queue_states.txt"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",
                  "+test=link_errors", "+test=config", "+test=starvation",
                  "+test=reset_transfer", "+test=reset_minimum", "+test=excess_credits",
-                 "+test=link_dips", "+test=link_dips +delay=1"]
+                 "+test=link_dips +responses", "+test=link_dips +delay=1 +responses"]
   },
   "spec": "doc/plan.rst",
   "model": "model/router_model.sv",

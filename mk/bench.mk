@@ -28,9 +28,9 @@ BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/w
 # Cycles of the router's pipeline that the directed runs expect
 BENCH_PIPELINE := tb/router_pipeline.sv
 
-# Top, with the workload runs included from tb/
+# Top, with the workload and response runs included from tb/
 BENCH_TOP_FILE := tb/router_tb.sv
-BENCH_INCLUDES := tb/workload_runs.svh
+BENCH_INCLUDES := tb/workload_runs.svh tb/response_runs.svh
 
 # White-box checks on the allocators, bound into the router here only, since
 # the sign-off bench keeps to the ports and also runs on netlists
@@ -41,7 +41,7 @@ BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=l
                   test=config test=starvation test=reset_transfer test=reset_minimum \
                   test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits \
                   test=link_dips,dip=1 test=link_dips,dip=2 test=link_dips,dip=3 test=link_dips,dip=4 \
-                  test=link_dips,delay=1
+                  test=link_dips,delay=1 test=response_dips test=response_dips,delay=1 test=response_resets
 
 # File list of the testbench, written on every call, since the RTL folder may
 # change between calls while no file in it does
