@@ -33,7 +33,7 @@
       "tb/router_tb.sv"
     ],
     "inc": ["tb"],
-    "data": ["tests/cases/response_dips/queue_states.txt"],
+    "data": ["tests/cases/response_dips/queue_states.txt", "tests/cases/response_dips/model_cases.txt"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=saturation", "+test=latency", "+test=routing",
                  "+test=link_errors", "+test=config", "+test=starvation",

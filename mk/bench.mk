@@ -41,7 +41,8 @@ BENCH_RUNS     ?= test=workload test=saturation test=latency test=routing test=l
                   test=config test=starvation test=reset_transfer test=reset_minimum \
                   test=routing,seed=2 test=reset_minimum,seed=3 test=excess_credits \
                   test=link_dips,dip=1 test=link_dips,dip=2 test=link_dips,dip=3 test=link_dips,dip=4 \
-                  test=link_dips,delay=1 test=response_dips test=response_dips,delay=1 test=response_resets
+                  test=link_dips,delay=1 test=response_dips test=response_dips,delay=1 test=response_resets \
+                  test=response_model
 
 # File list of the testbench, written on every call, since the RTL folder may
 # change between calls while no file in it does
