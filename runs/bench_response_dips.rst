@@ -33,12 +33,64 @@ Run                         Cases and what must hold
                             rises) gets one response 11 cycles later, and the
                             cancelled read's response never comes after the
                             reset (79 cases)
+``response_model``          the response model's counterexamples that the
+                            sweep does not reach, at both link delays, each
+                            with its stated outcome (4 cases, below)
 ==========================  ==================================================
 
 Every flit on every ``tx`` port in every run is held to the rule of
 *Essexite-RTR interface*, section Link protocol: nothing from cycle 1 to
 cycle max(d, 3) + 3 of a dip that starts in cycle 0. ``link_dips`` now fails
 on a lost table read response instead of noting it.
+
+Cases from the response model
+-----------------------------
+
+The response model (*Essexite-RTR plan*, section Response model) gave seven
+counterexamples. Four of them lie inside the sweep at its empty queue:
+``response_1_2`` is the dip of 1 cycle from g, ``response_window_short`` and
+``response_window_long`` are the dips of 1 cycle from s + 1 and s + 2, and
+``response_delay_once`` is the dip of 3 cycles from s + 1 on the delayed
+link. The other three start outside the sweep's falls or lengths, or need
+input 0 to hold flits, and have cases of their own in
+``tests/cases/response_dips/model_cases.txt``. Each starts from an idle
+router with the response as the only word for port 0, calibrates g and s
+without a dip as the sweep does, and fails unless the read is taken in its
+calibrated cycle again. Cycles count from the case's origin.
+
+========================  ==========================  ==========================================
+Case                      Dip of the host's level     What must hold
+========================  ==========================  ==========================================
+``response_early``        3 cycles from g - 4, zero   one response, on ``tx`` no earlier than
+                          delay (g = 10, fall in 6)   cycle max(d, 3) + 4 = 7 of the dip
+``response_level``        3 cycles from g - 5, zero   input 0 holds an open packet of 6 flits on
+                          delay (g = 21, fall in 16)  output 2 VC 1, whose partner keeps every
+                                                      credit until s + 6, so its flush waits for
+                                                      the zero tail. ``rx_ready[0]`` must be 0
+                                                      in s + 1, no copy may be on ``tx`` while
+                                                      it is 0, and the host takes one response
+``response_delay_short``  2 cycles, and 1 cycle,      two responses, as *Essexite-RTR
+                          from s on a link of one     interface*, section Configuration, states
+                          cycle (g = 11, s = 12)      for a dip below the link's 3 cycles. The
+                                                      run prints each case as outside that rule
+========================  ==========================  ==========================================
+
+``response_level`` first took its read in cycle 6 (g = 15). The sixth flit
+of the open packet had not left when input 0's flush began, so the zero
+tail went at once with the credit that was left, and the case failed on
+its own check::
+
+  ERROR cycle 306: response_level, delay 0, dip of 3 from g-5: rx_ready[0] is 1 in s + 1 = 17, so the case does not hold the response
+  ERROR cycle 306: response_level, delay 0, dip of 3 from g-5: the zero tail left before the credits came back, after 5 of 6 flits
+
+With the read in cycle 12 every flit leaves before the dip, and the case
+prints on both releases::
+
+  response model case response_level, delay 0, dip of 3 from g-5: rx_ready[0] 0 from cycle 18 to 33, 0 in s + 1 = 23, credits returned from 28, zero tail on tx in 33
+
+The model's table gives the 2-cycle dip for ``response_delay_short``. The
+1-cycle dip from s is run beside it, since the interface states two
+responses for both.
 
 Release 1.2
 -----------
@@ -55,6 +107,22 @@ Release 1.2
   response runs: FAIL one_second, delay 1, dip of 3 from s: 0 responses taken by the host, 1 stated
   response dips: delay 1, 186 cases: 116 lost, 0 delivered where lost is stated, 0 extra copies, 0 wrong, 16 with a flit too early; 15 kinds of case skipped as printed
   test=response_resets             pass    1.63 s
+
+``make bench`` with the model's cases (``response_model``)::
+
+  test=response_model              FAIL    0.41 s
+  ERROR cycle 170: response_early, delay 0, dip of 3 from g-4: response on tx in cycle 6 of the dip, stated no earlier than 7
+  ERROR cycle 318: response_level, delay 0, dip of 3 from g-5: response on tx in cycle 23 while rx_ready[0] is 0
+  ERROR cycle 318: response_level, delay 0, dip of 3 from g-5: 0 responses taken by the host, 1 stated
+  ERROR cycle 440: response_delay_short, delay 1, dip of 2 from s: 1 responses taken by the host, 2 stated
+  ERROR cycle 562: response_delay_short, delay 1, dip of 1 from s: 1 responses taken by the host, 2 stated
+  response model cases: 4 cases: 3 lost, 0 extra copies, 0 wrong, 1 with a flit too early, 1 with a response while rx_ready[0] was 0
+
+Every model case fails on release 1.2. Its request has neither the credit
+level of the cycle before nor ``rx_ready[0]``, and it sends nothing again,
+so the short dips give one response where two are stated. The summary counts
+as lost every case with fewer responses than stated, the short dips
+included.
 
 The response is lost for every dip that falls from g to s + 1, at every
 length and in every queue state, and nowhere else. On the delayed link the
@@ -84,13 +152,27 @@ Cycles count from each case's origin and are those of the zero-delay lines.
 On the delayed link g and s are one cycle later for the empty and one-word
 states and the same for the others.
 
+========================  ========================================  ========================================
+Model case                Release 1.2                               Release 1.3
+========================  ========================================  ========================================
+``response_early``        FAIL, on ``tx`` in 12 (cycle 6 of the     pass, on ``tx`` in 13 (cycle 7 of the
+                          dip), 1 taken                             dip), 1 taken
+``response_level``        FAIL, on ``tx`` in 23 = s + 1 with        pass, on ``tx`` in 37, after
+                          ``rx_ready[0]`` at 0, 0 taken             ``rx_ready[0]`` rose in 34, 1 taken
+``response_delay_short``  FAIL, on ``tx`` in 13, 1 taken            pass, on ``tx`` in 13 and 20 (cycles 0
+dip of 2                                                            and 7 of the router's dip), 2 taken
+``response_delay_short``  FAIL, on ``tx`` in 13, 1 taken            pass, on ``tx`` in 13 and 20, 2 taken
+dip of 1
+========================  ========================================  ========================================
+
 Release 1.3
 -----------
 
 ``make bench`` with ``eco/router_1_3.patch`` applied after the tile patch
 passes every run: 0 lost, 0 extra copies and 0 early flits in all 530 dip
-cases, 0 failures in the 79 reset cases, ``link_dips`` with 0 lost
-responses. The workload stays at 741,856 ppm and saturation at 749,700 ppm.
+cases, 0 failures in the 79 reset cases and the 4 model cases, ``link_dips``
+with 0 lost responses. The workload stays at 741,856 ppm and saturation at
+749,700 ppm.
 Cycles figures grow slightly because a read now holds back later commands
 until its response has left (``config`` 11,451 to 14,610 cycles), and the
 four ``link_dips,dip=N`` runs end sooner, 9,037 to 9,211 cycles, because no
@@ -101,6 +183,17 @@ The first of them also loses 63 responses in the older dips on port 0, the
 number that the unchanged bench printed as discarded there. ``make
 bench-fault`` catches all 24 fault patches on both releases with the new
 bench.
+
+The model's cases join sign-off's two ``link_dips +responses`` entries at
+their link delay, ``response_early`` and ``response_level`` at zero delay and
+both short dips at one cycle, so the twelve entries stay as they were. The
+bench check (``--only design,bench``, out ``build/so-bench``) passes 15 of
+15 items on release 1.3 with them, and its logs print the same model lines
+as ``make bench``. On release 1.2 the same two entries were run through
+``make bench`` and fail, their model cases ending in::
+
+  response model cases: 2 cases: 1 lost, 0 extra copies, 0 wrong, 1 with a flit too early, 1 with a response while rx_ready[0] was 0
+  response model cases: 2 cases: 2 lost, 0 extra copies, 0 wrong, 0 with a flit too early, 0 with a response while rx_ready[0] was 0
 
 Three changes to the release 1.3 copy were run outside the repository to see
 the new checks fail. Each was caught by the part aimed at it:
@@ -117,6 +210,20 @@ new state terms not gated by reset           39 cancelled responses after the re
                                              reset
 ===========================================  =========================================
 
+Two more changes to the release 1.3 copy, run the same way, show that the
+model's cases catch the rules that the model found:
+
+===========================================  =========================================
+Change to release 1.3                        Result of ``response_model``
+===========================================  =========================================
+response request without ``rx_ready[0]``     ``response_level`` fails, on ``tx`` in 23
+of the cycle before                          while ``rx_ready[0]`` is 0, 0 taken. The
+                                             other three pass
+response request without the register        all four fail. ``response_early`` and
+of the cycle before (credit level and        both short dips are on ``tx`` in cycle 6
+``rx_ready[0]``)                             of the dip, ``response_level`` as above
+===========================================  =========================================
+
 Run times
 ---------
 
@@ -125,6 +232,14 @@ In ``make bench`` (the simulator, one thread) the three runs take 3.6 s,
 take 2.9 s and 1.0 s against 1.6 s and 0.6 s without the response runs, and
 the twelve runs together 14.7 s of simulation on release 1.2 and 15.0 s on
 release 1.3, against 10.1 s before.
+
+``response_model`` takes 0.4 s and 629 cycles in ``make bench``. In
+sign-off's bench the model's cases start in cycle 67,055 of the zero-delay
+``link_dips +responses`` run, which ends in 67,390, and in cycle 23,152 of
+the delayed one, which ends in 23,463. With them the twelve runs took 13.8 s
+of simulation on release 1.3, 3.9 s and 1.9 s of it in the two
+``link_dips +responses`` runs, and the bench check 306 s in all with its
+build.
 
 Not checked
 -----------
@@ -141,3 +256,9 @@ cycle gave it the response, against the stated loss. The finding of g from
 the ports holds only while the response's VC is free and keeps a credit,
 which each case checks from the pulses. Gate-level runs, coverage and
 mutants were not run.
+
+The model's cases run with the empty queue alone, as the model gave them.
+``response_level`` is built at one point (output 2 VC 1, credits back from
+s + 6) and shows the rule for one length of flush. Sign-off's bench was not
+run on release 1.2 with the model's cases. ``make bench`` ran its two
+``link_dips +responses`` entries there instead.
