@@ -106,11 +106,17 @@ $(ECO_PACKAGE): $(ECO_RTL_DIR)/router_pkg.sv
 endif
 ECO_TILE_RTL := $(ECO_PACKAGE) $(addprefix $(ECO_RTL_DIR)/,$(filter-out router_pkg.sv,$(TILE_SOURCES)))
 
-# Synthesis of release 1.0's tile and top, and of release 1.1's tile. The
-# top's logic is not synthesized again for release 1.1.
+ECO_ROUTER_RTL := $(addprefix $(ECO_RTL_DIR)/,$(ROUTER_SOURCES))
+
+# Synthesis of release 1.0's tile and top, of release 1.1's tile, which
+# releases 1.2 and 1.3 keep, and of release 1.3's top. Releases 1.1 and 1.2
+# keep release 1.0's top logic. Release 1.3's top is synthesized only as the
+# reference that its metal-only change is proved against, and is never laid
+# out.
 TILE_1_0_SYNTH := $(BUILD)/synth/port_tile_1_0
 ROUTER_1_0_SYNTH := $(BUILD)/synth/router_1_0
 TILE_SYNTH := $(BUILD)/synth/port_tile$(VARIANT)
+ROUTER_1_3_SYNTH := $(BUILD)/synth/router_1_3
 SYNTH_SOURCES := tools/synth.tcl flow/common/cells.tcl
 
 $(STAMPS)/port_tile_1_0.synth.hash: FORCE
@@ -131,10 +137,17 @@ $(STAMPS)/port_tile$(VARIANT).synth.hash: FORCE | $(ECO_TILE_RTL)
 $(TILE_SYNTH)/synth.v: $(STAMPS)/port_tile$(VARIANT).synth.hash
 	$(call synthesize,port_tile,$(TILE_SYNTH),$(ECO_TILE_RTL),constraints/port_tile.sdc,)
 
+$(STAMPS)/router_1_3.synth.hash: FORCE | $(ECO_ROUTER_RTL)
+	$(call hash_inputs,$(ECO_ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
+
+$(ROUTER_1_3_SYNTH)/synth.v: $(STAMPS)/router_1_3.synth.hash
+	$(call synthesize,router,$(ROUTER_1_3_SYNTH),$(ECO_ROUTER_RTL),constraints/router.sdc,port_tile)
+
 port_tile_1_0-synth: $(TILE_1_0_SYNTH)/synth.v
 router_1_0-synth: $(ROUTER_1_0_SYNTH)/synth.v
 port_tile-synth: $(TILE_SYNTH)/synth.v
-.PHONY: port_tile_1_0-synth router_1_0-synth port_tile-synth
+router_1_3-synth: $(ROUTER_1_3_SYNTH)/synth.v
+.PHONY: port_tile_1_0-synth router_1_0-synth port_tile-synth router_1_3-synth
 
 # Layout stages, one Tcl script each, with a database and DEF checkpoint after each
 LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
