@@ -157,7 +157,7 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
 # Settings of a level: its Tcl files other than the stage scripts. A change of
 # release 1.1's own stage scripts must leave release 1.0's stages as they are.
-STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares views
+STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares metal_eco views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
@@ -214,14 +214,21 @@ $(eval $(call layout_stage,router,finish,$(ROUTER_1_1_FLOW)/eco.odb,$(ROUTER_1_1
 
 # Release 1.2, spare cells on release 1.1's final database of each level,
 # then fill and the final checks. The top is timed against the tile's views
-# with its spares.
+# with its spares. Release 1.3 keeps this tile as it is.
 SPARE_FLOW := flow/common/spares.tcl
 TILE_FLOW := $(BUILD)/flow/port_tile
-ROUTER_FLOW := $(BUILD)/flow/router
+ROUTER_1_2_FLOW := $(BUILD)/flow/router_1_2
 $(eval $(call layout_stage,port_tile,spares,$(TILE_1_1_FLOW)/finish.odb,$(TILE_FLOW),,$(SPARE_FLOW)))
 $(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/spares.odb,$(TILE_FLOW),flow/port_tile/eco_finish.tcl))
-$(eval $(call layout_stage,router,spares,$(ROUTER_1_1_FLOW)/finish.odb,$(ROUTER_FLOW),,$(SPARE_FLOW) $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
-$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/spares.odb,$(ROUTER_FLOW)))
+$(eval $(call layout_stage,router,spares,$(ROUTER_1_1_FLOW)/finish.odb,$(ROUTER_1_2_FLOW),,$(SPARE_FLOW) $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
+$(eval $(call layout_stage,router,finish,$(ROUTER_1_2_FLOW)/spares.odb,$(ROUTER_1_2_FLOW)))
+
+# Release 1.3, a metal-only change on release 1.2's final top that wires
+# spare cells in, from the list of spares that it uses, then the final
+# checks. The stage fails while its script is missing.
+ROUTER_FLOW := $(BUILD)/flow/router
+$(eval $(call layout_stage,router,metal_eco,$(ROUTER_1_2_FLOW)/finish.odb,$(ROUTER_FLOW),,flow/router/metal_eco_spares.tsv))
+$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/metal_eco.odb,$(ROUTER_FLOW)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
@@ -273,8 +280,9 @@ router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
 port_tile_1_1-gds: $(TILE_1_1_FLOW)/final.gds
 router_1_1-gds: $(ROUTER_1_1_FLOW)/final.gds
 port_tile-gds: $(TILE_FLOW)/final.gds
+router_1_2-gds: $(ROUTER_1_2_FLOW)/final.gds
 router-gds: $(ROUTER_FLOW)/final.gds
-.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile-gds router-gds
+.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile-gds router_1_2-gds router-gds
 
 # Release 1.0 as built and signed off, the start of release 1.1
 release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
@@ -284,6 +292,11 @@ release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
 release_1_1: port_tile-synth port_tile_1_1-gds port_tile_1_1-views router_1_1-gds
 .PHONY: release_1_1
 
+# Release 1.2 as built and signed off, the start of release 1.3, whose tile
+# it is too
+release_1_2: port_tile-synth port_tile-gds port_tile-views router_1_2-gds
+.PHONY: release_1_2
+
 # Picture of a layout
 %.png: export FLOW_DIR = flow
 %.png: %.def flow/common/picture.tcl
@@ -292,6 +305,7 @@ release_1_1: port_tile-synth port_tile_1_1-gds port_tile_1_1-views router_1_1-gd
 
 PICTURE_RESOLUTION ?= 0.1
 $(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
+$(BUILD)/flow/router_1_2/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
 $(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_1/%.png: PICTURE_LEFS = $(abspath $(TILE_1_1_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router%.png: PICTURE_RESOLUTION = 0.25
@@ -316,13 +330,14 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 .PHONY: ci-flow
 
 # Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages on
-# it, release 1.2's spare stages, views and GDS on that, each level of
-# release 1.2 judged one at a time, then the project's own checks and the
-# hand-off views
+# it, release 1.2's spare stages on that, and release 1.3's metal-only stage
+# on release 1.2's top, with release 1.3's RTL and the top's synthesis from
+# it. Each level of release 1.3 is judged one at a time (the tile is release
+# 1.2's), then the project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: release_1_0 release_1_1 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_1_FLOW)/finish.def $(ECO_RTL) \
-    port_tile-synth port_tile-gds port_tile-views router-gds $(SIGNOFF_CHECKS)
+signoff: release_1_0 release_1_1 release_1_2 $(TILE_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def $(ECO_RTL) \
+    router_1_3-synth router-gds $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
@@ -337,12 +352,15 @@ help:
 	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
-	@echo "release 1.1, the start of release 1.2: eco-rtl writes rtl/ and tests/faults/ with the patches in eco/ to $(BUILD)/eco,"
-	@echo "         with the tile's patches alone to rtl_1_2 and tests_1_2 (releases 1.1 and 1.2) and every patch to rtl and tests (release 1.3)"
+	@echo "eco-rtl: rtl/ and tests/faults/ with the tile's patches in eco/ to $(ECO_1_2_RTL_DIR) and $(ECO_1_2_TESTS_DIR)"
+	@echo "         (releases 1.1 and 1.2), and with every patch in eco/ to $(ECO_RTL_DIR) and $(ECO_TESTS_DIR) (release 1.3)"
+	@echo "release 1.1, the start of release 1.2:"
 	@echo "         release_1_1 port_tile-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"
 	@echo "         router_1_1-eco router_1_1-finish router_1_1-gds"
-	@echo "release 1.2: port_tile-spares port_tile-finish port_tile-views port_tile-gds"
-	@echo "         router-spares router-finish router-gds router-abstract grid-report handoff"
-	@echo "         ci-flow signoff tool-versions model model-cycle model-fabric bench"
+	@echo "release 1.2, the start of release 1.3: release_1_2 port_tile-spares port_tile-finish port_tile-views port_tile-gds"
+	@echo "         router_1_2-spares router_1_2-finish router_1_2-gds"
+	@echo "release 1.3, with release 1.2's tile: router_1_3-synth router-metal_eco router-finish router-gds"
+	@echo "         router-abstract grid-report handoff signoff"
+	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0, 1.2 or 1.3)"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
 .PHONY: help

@@ -170,12 +170,12 @@ doc/images/port_tile_spares.png: $(BUILD)/flow/port_tile/finish.def $(BUILD)/flo
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.08 PICTURE_CHANGES=$(BUILD)/flow/port_tile/spares.changes \
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/spares_picture.log,-gui)
 
-doc/images/router_spares.png: $(BUILD)/flow/router/finish.def $(BUILD)/flow/router/spares.odb flow/common/picture.tcl \
+doc/images/router_spares.png: $(BUILD)/flow/router_1_2/finish.def $(BUILD)/flow/router_1_2/spares.odb flow/common/picture.tcl \
     $(BUILD)/views/port_tile/port_tile.lef
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_CHANGES=$(BUILD)/flow/router/spares.changes PICTURE_WHOLE=1 \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_CHANGES=$(BUILD)/flow/router_1_2/spares.changes PICTURE_WHOLE=1 \
 	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/spares_picture.log,-gui)
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_2/spares_picture.log,-gui)
 
 pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png \
   doc/images/port_tile_spares.png doc/images/router_spares.png

@@ -6,7 +6,7 @@ PYTHON ?= python3
 # Tile views and GDS of each release of the top. Release 1.0's top is
 # synthesized and laid out against release 1.0's tile, release 1.1's ECO
 # stage times it again against release 1.1's tile, and release 1.2's spare
-# stage against the tile with its spares.
+# stage against the tile with its spares, which release 1.3 keeps.
 #   $(call router_tiles,FOLDER,TILE_VIEWS,TILE_GDS)
 define router_tiles
 $(1)/%.odb: export TILE_LEF = $(2)/port_tile.lef
@@ -32,6 +32,7 @@ ROUTER_1_0_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_0_TILE_VIEWS)/port_
 
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(BUILD)/flow/port_tile_1_0/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_1,$(ROUTER_1_1_TILE_VIEWS),$(BUILD)/flow/port_tile_1_1/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_2,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
 
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
