@@ -336,7 +336,7 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 # 1.2's), then the project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: release_1_0 release_1_1 release_1_2 $(TILE_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def $(ECO_RTL) \
+signoff: release_1_0 release_1_1 release_1_2 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def $(ECO_RTL) \
     router_1_3-synth router-gds $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \

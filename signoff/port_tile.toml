@@ -7,6 +7,10 @@ synth = "build/synth/port_tile/synth.v"
 def = "build/flow/port_tile/finish.def"
 gds = "build/flow/port_tile/final.gds"
 
+# Release 1.3 keeps release 1.2's routed tile as built, so this table stays
+# release 1.2's. It cannot name release 1.2's tile as its start, because that
+# is the final layout itself, which the frozen check refuses.
+#
 # Release 1.2 adds spare cells to release 1.1's routed tile and resizes a few
 # cells in place for hold. Every start cell keeps its logic, place and clock
 # tree. The spares are named spare_gGG_PP and excepted: their inputs are tied,

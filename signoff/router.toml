@@ -6,25 +6,25 @@ design = "design.json"
 [vars]
 tile_views = "build/views/port_tile"
 
-# Releases 1.1 and 1.2 keep release 1.0's top logic, so its synthesis is release 1.0's
+# Release 1.3 changes the top's function, so its reference is the synthesis
+# of release 1.3's RTL copy
 [files]
-synth = "build/synth/router_1_0/synth.v"
+synth = "build/synth/router_1_3/synth.v"
 def = "build/flow/router/finish.def"
 gds = "build/flow/router/final.gds"
 
-# Release 1.2 adds spare cells to release 1.1's routed top, timed against the
-# tile's views with its own spares. Every start cell keeps its logic, place
-# and clock tree. The spares are named spare_gGG_PP and excepted: their
-# inputs are tied, their outputs open, and each spare register's clock pin is
-# on a leaf of the tree, so they add registers, gates and clock sinks that
-# serve no function until a metal-only change wires them in. Netlist, base
-# layers and layers are left out, since cells are added in former fill sites
-# and their tie and clock nets are routed.
+# Release 1.3 wires spare cells of release 1.2's routed top into the
+# configuration decoder and the switch allocator in metal alone. Cells, their
+# places, the clock tree and the base layers stay as release 1.2 left them.
+# Logic and netlist change with the function, which equiv proves against the
+# synthesis of release 1.3's RTL and rtl against that RTL. The spares are
+# excepted by the naming rule until the stage's list of used spares names the
+# ones that come out of the exception.
 [frozen]
-start = "build/flow/router_1_1/finish.def"
-keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/flow/router_1_2/finish.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["spare_g*"]
-reason = "spare cells of release 1.2: inputs tied, outputs open, registers clocked from leaves of the tree and on no chain"
+reason = "functional change in metal alone: logic and netlist proved by equiv against the synthesis of release 1.3's patched RTL and by rtl against the patched copy; unused spares keep their tied inputs and open outputs"
 
 [[mode]]
 name = "func"
