@@ -95,8 +95,10 @@ check-ir:
 check-scan:
 	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --out $(CHECKS)/scan
 
-check-reset:
-	$(PYTHON) scripts/reset_check.py --rtl --out $(CHECKS)/reset_rtl
+# Four-state reset of release 1.3's RTL copy and of the final netlists
+RESET_RTL_DIR := $(BUILD)/eco/rtl
+check-reset: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
+	$(PYTHON) scripts/reset_check.py --rtl $(RESET_RTL_DIR) --out $(CHECKS)/reset_rtl
 	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
 
 router-checks: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset

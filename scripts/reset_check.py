@@ -12,7 +12,8 @@ import netsim
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL instead of the netlists")
+    parser.add_argument("--rtl", nargs="?", const="rtl", metavar="FOLDER",
+                        help="simulate the RTL in FOLDER (rtl/ if none is given) instead of the netlists")
     parser.add_argument("--top-netlist", default="build/signoff/router/layout/final.v")
     parser.add_argument("--tile-netlist", default="build/signoff/port_tile/layout/final.v")
     parser.add_argument("--reset-cycles", type=int, default=4)
@@ -22,7 +23,7 @@ def main():
 
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_tb.sv")
     if args.rtl:
-        sources = sorted(glob.glob("rtl/*.sv"), key=lambda path: not path.endswith("_pkg.sv"))
+        sources = sorted(glob.glob(os.path.join(args.rtl, "*.sv")), key=lambda path: not path.endswith("_pkg.sv"))
     else:
         sources = [args.tile_netlist, args.top_netlist]
     try:
@@ -32,7 +33,7 @@ def main():
         return 1
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing or not sources:
-        print(f"FAIL: missing {' '.join(missing) or 'rtl/*.sv'}")
+        print(f"FAIL: missing {' '.join(missing) or os.path.join(args.rtl, '*.sv')}")
         return 1
 
     code, output = netsim.simulate(args.out, "reset_tb", sources + [bench], models, [f"+reset_cycles={args.reset_cycles}"])
