@@ -2526,6 +2526,106 @@ left out, because cells are added. The table lists the spares under
 tied, their outputs open and their clock pins on leaves. The tile stays
 ``SIGNOFF PASS`` and the router open only on throughput.
 
+Configuration response kept across a dip
+----------------------------------------
+
+Release 1.3 makes the fix of case (b) at the top, in metal alone from the
+top's spares, and leaves the tile as release 1.2 built it. Its RTL is a
+copy of ``rtl/`` with the tile's patch and then ``eco/router_1_3.patch``
+applied. That patch changes the configuration decoder, the switch allocator
+and the wiring between them in ``router.sv``.
+
+A read now holds back every later command until its response has left tile
+0 while the host's level is high, not only until it has won output 0. At
+the grant in cycle g the decoder enters a new state, ``LEAVE_WAIT`` (code
+6 of its 3-bit state), instead of ``IDLE``, and stays there in cycles g + 1
+to s + 2, which is k + 3 cycles. As in case (b), k is the number of words
+ahead of the response in output 0's queue and s = g + 1 + k is the cycle in
+which tile 0 sends it. A register of ``tx_ready[0]`` (``host_ready_q``)
+gives the decoder the host's level of the cycle before, so in those cycles
+it sees exactly the cycles g to s + 1 in which a fall loses the word. If
+that register reads 0, the decoder goes to ``VC_WAIT`` in the next cycle
+and asks for an output VC and then the switch again. The label, the fields
+and the value read stay in their registers, so the response is the same
+and a counter read and clear is not read again. Otherwise the decoder
+returns to ``IDLE`` after cycle s + 2, and ``cfg_cmd_ready`` is 1 again
+from cycle s + 3. On a host link of zero delay every read therefore gets
+exactly one response, whatever the dips.
+
+The window's length comes from the switch allocator. At the grant the
+decoder loads a 5-bit counter (``leave_count``) with output 0's queue count
+(``occupancy[0]``) and a 2-bit tail (``leave_tail``) with 1 above a bit that
+is set when the response won as output 0's second word of the cycle
+(``response_second``). The counter runs down to 0 first and then the tail,
+and ``LEAVE_WAIT`` ends in the cycle in which both are 0. With k equal to
+the queue count plus that bit, this is cycle g + 1 + k + 2 = s + 2. The
+table follows one response with k of at least 1 (with k = 0, cycle g + 1 is
+cycle s).
+
+=========  ===============  ================  =======================  =================================
+Cycle      Decoder state    Counter, tail     Response word            A fall of ``tx_ready[0]``
+=========  ===============  ================  =======================  =================================
+g - 1      ``SWITCH_WAIT``                    asks for output 0        stops the grant in cycle g
+g          ``SWITCH_WAIT``  loaded            wins output 0            is seen in g + 1, sent again
+g + 1      ``LEAVE_WAIT``   queue count,      reaches tile 0           is seen in g + 2, sent again
+                            2 or 3
+g + 2 to   ``LEAVE_WAIT``   count down        waits in the queue       sent again
+s - 1
+s          ``LEAVE_WAIT``   0, 2              sent by tile 0           sent again
+s + 1      ``LEAVE_WAIT``   0, 1              on ``tx[0]``             the host ignores it, sent again
+s + 2      ``LEAVE_WAIT``   0, 0              taken in s + 1           not sent again
+s + 3      ``IDLE``                                                    ``cfg_cmd_ready`` is 1
+=========  ===============  ================  =======================  =================================
+
+The response's switch request also needs tile 0's credit level for its VC
+in the cycle before (``host_credit_q``), as a tile's pick reads that level
+a cycle early. After a dip of d cycles that starts in cycle 0, a response,
+first or sent again, then wins output 0 no earlier than cycle max(d, 3) + 2
+and is on ``tx`` no earlier than cycle max(d, 3) + 4, as *Essexite-RTR
+interface*, section Link protocol, requires of every flit. Release 1.2's
+response could win one cycle earlier.
+
+The change adds nine registers, all of the spares' kind, a scan flop
+without reset. None needs a reset, because each is loaded before it is
+read, and the parts that are not loaded every cycle are read only in the
+new state.
+
+=====================  ====  ===========================================  ===========================================
+Register               Bits  Function                                     Why it needs no reset
+=====================  ====  ===========================================  ===========================================
+``host_ready_q``       1     ``tx_ready[0]`` of the cycle before          loaded every cycle, read only in
+                                                                          ``LEAVE_WAIT``
+``host_credit_q``      1     tile 0's credit level for the response's     loaded every cycle, read only in
+                             VC, of the cycle before                      ``SWITCH_WAIT``
+``leave_count[4:0]``   5     words ahead of the response, counted down    loaded at the grant that enters
+                                                                          ``LEAVE_WAIT``, read only there
+``leave_tail[1:0]``    2     the last two or three cycles of the window   loaded at the grant that enters
+                                                                          ``LEAVE_WAIT``, read only there
+=====================  ====  ===========================================  ===========================================
+
+The decoder leaves reset in ``IDLE`` and reaches ``SWITCH_WAIT`` no earlier
+than 3 cycles later, after a command, a read and a VC grant, so both level
+registers have been loaded by then. The counter and the tail may count
+down from any value before their first load, which nothing reads.
+
+The state register keeps its reset. The new terms in front of it, entering
+``LEAVE_WAIT`` at the grant and leaving it, are gated by the decoder's
+reset, so that in reset the old next value, ``IDLE``, wins. A reset of the
+router during the window therefore cancels it. The decoder is in ``IDLE``
+after reset exactly as before, no response of a read cancelled by the
+reset is sent, and a command in the first cycle after reset is accepted.
+
+On a host link of one cycle each way the router sees the host's level one
+cycle late and the host sees the response one cycle late, on ``tx[0]`` in
+s + 1 and at the host in s + 2. A fall at the host in its cycles g - 1 to s
+reaches ``tx_ready[0]`` in g to s + 1 and is seen in the window. A fall at
+the host in cycle s + 1 or s + 2 reaches the router after the window has
+closed, and with a dip of at least 3 cycles, as such a link requires, the
+host ignores the response, which is lost. A window one
+cycle longer would send a second copy on a link of zero delay, so the
+window is not widened, and exactly one response is stated only for a host
+link of zero delay.
+
 Size
 ----
 
