@@ -54,6 +54,10 @@ CHECK_INPUTS = TOP_NETLIST=$(SIGNOFF_OUT)/router/layout/final.v TILE_NETLIST=$(S
   ROUTER_SDC=constraints/router.sdc
 NETLISTS = --top-netlist $(SIGNOFF_OUT)/router/layout/final.v --tile-netlist $(SIGNOFF_OUT)/port_tile/layout/final.v
 
+# Spares that the metal-only change wires in, which the scan checks take as
+# chain flops. A run on an earlier release passes USED_SPARES=none.
+USED_SPARES ?= flow/router/metal_eco_spares.tsv
+
 # Flat timing of both levels in each mode at the slow and fast corners
 check-flat-timing:
 	@mkdir -p $(CHECKS)
@@ -75,17 +79,20 @@ check-clock:
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
-# Floorplan of each level, on the final layout or, with CHECK_STAGE=placed, on
-# the placed one. Releases 1.1 and 1.2 place nothing anew, so the placed layout is release 1.0's.
+# Floorplan and chains of each level, on the final layout or, with
+# CHECK_STAGE=placed, on the placed one. Later releases place nothing anew, so
+# the placed layout is release 1.0's, which has no spares.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
 CHECK_DEF_RELEASE = $(if $(filter final,$(CHECK_STAGE)),,_1_0)
+CHECK_SPARES = $(if $(filter final,$(CHECK_STAGE)),$(USED_SPARES),none)
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	@status=0; for level in port_tile router; do \
 	  echo "== floorplan $$level"; \
 	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(BUILD)/flow/$$level$(CHECK_DEF_RELEASE)/$(CHECK_DEF_STAGE).def \
 	    TILE_LEF=$(BUILD)/views/port_tile$(CHECK_DEF_RELEASE)/port_tile.lef \
+	    CHECK_CHAINS=$$([ $$level = router ] && echo 36 || echo 4) CHECK_USED_SPARES=$(CHECK_SPARES) \
 	    $(ROUTER_TCL) scripts/floorplan_check.tcl | tee $(CHECKS)/floorplan_$$level.log || status=1; \
 	done; exit $$status
 
@@ -93,7 +100,7 @@ check-ir:
 	$(PYTHON) scripts/ir_maps.py --tile $(SIGNOFF_OUT)/port_tile/ir --top $(SIGNOFF_OUT)/router/ir --out $(CHECKS)/ir
 
 check-scan:
-	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --out $(CHECKS)/scan
+	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --used-spares $(USED_SPARES) --out $(CHECKS)/scan
 
 # Four-state reset of release 1.3's RTL copy and of the final netlists
 RESET_RTL_DIR := $(BUILD)/eco/rtl
@@ -121,6 +128,12 @@ endef
 FLAT_CASE = TOP_NETLIST=$(CASES)/check_flat/router/final.v TILE_NETLIST=$(CASES)/check_flat/port_tile/final.v \
   TOP_SPEF_DIR=$(CASES)/check_flat/router TILE_SPEF_DIR=$(CASES)/check_flat/port_tile \
   ROUTER_SDC=$(CASES)/check_flat/router.sdc CHECK_OUT=$(CASE_OUT)
+FLOORPLAN_USED_CASE = CHECK_LEVEL=router CHECK_DEF=$(CASES)/check_floorplan_used/router.def \
+  TILE_LEF=$(CASES)/check_floorplan_used/port_tile.lef CHECK_CHAINS=2 \
+  CHECK_USED_SPARES=$(CASES)/check_floorplan_used/metal_eco_spares.tsv $(ROUTER_TCL) scripts/floorplan_check.tcl
+SCAN_USED_CASE = $(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan_used/router.v \
+  --tile-netlist $(CASES)/check_scan_spare/port_tile.v --used-spares $(CASES)/check_scan_used/metal_eco_spares.tsv \
+  --out $(CASE_OUT)/scan_used
 
 check-cases:
 	$(call expect_failure,flat_timing,$(FLAT_CASE) $(ROUTER_TCL) scripts/flat_timing.tcl,FAIL: flat timing misses)
@@ -129,15 +142,19 @@ check-cases:
 	$(call expect_failure,floorplan_tile,CHECK_LEVEL=port_tile CHECK_DEF=$(CASES)/check_floorplan/port_tile.def \
 	  $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: link pin rx_data)
 	$(call expect_failure,floorplan_top,CHECK_LEVEL=router CHECK_DEF=$(CASES)/check_floorplan/router.def \
-	  TILE_LEF=$(CASES)/check_floorplan/port_tile.lef $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: channel of 20.00 um)
+	  TILE_LEF=$(CASES)/check_floorplan/port_tile.lef CHECK_USED_SPARES=none $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: channel of 20.00 um)
 	$(call expect_failure,floorplan_spare,CHECK_LEVEL=port_tile CHECK_STAGE=placed CHECK_CHAINS=1 \
 	  CHECK_DEF=$(CASES)/check_floorplan/port_tile_spare.def $(ROUTER_TCL) scripts/floorplan_check.tcl,FAIL: spare spare_g01_00 has SE on scan_en)
+	$(call expect_failure,floorplan_used_enable,$(FLOORPLAN_USED_CASE),FAIL: used spare spare_g15_00 has SE on spare_g15_tie)
+	$(call expect_failure,floorplan_used_input,$(FLOORPLAN_USED_CASE),FAIL: used spare spare_g16_00 is on no chain)
 	$(call expect_failure,ir_maps,$(PYTHON) scripts/ir_maps.py --tile $(CASES)/check_ir/port_tile --top $(CASES)/check_ir/router \
 	  --out $(CASE_OUT)/ir,FAIL: VDD drops)
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan/router.v \
-	  --tile-netlist $(CASES)/check_scan/port_tile.v --out $(CASE_OUT)/scan,FAIL: chain 3:)
+	  --tile-netlist $(CASES)/check_scan/port_tile.v --used-spares none --out $(CASE_OUT)/scan,FAIL: chain 3:)
 	$(call expect_failure,scan_spare,$(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_scan_spare/router.v \
-	  --tile-netlist $(CASES)/check_scan_spare/port_tile.v --out $(CASE_OUT)/scan_spare,FAIL: spare spare_g01_00 in router has SE on scan_en)
+	  --tile-netlist $(CASES)/check_scan_spare/port_tile.v --used-spares none --out $(CASE_OUT)/scan_spare,FAIL: spare spare_g01_00 in router has SE on scan_en)
+	$(call expect_failure,scan_used_enable,$(SCAN_USED_CASE),FAIL: used spare spare_g15_00 in router has SE on spare_g15_tie)
+	$(call expect_failure,scan_used_input,$(SCAN_USED_CASE),FAIL: used spare spare_g16_00 in router has SI on spare_g16_tie)
 	$(call expect_failure,reset,$(PYTHON) scripts/reset_check.py --top-netlist $(CASES)/check_reset/router.v \
 	  --tile-netlist $(CASES)/check_reset/port_tile.v --out $(CASE_OUT)/reset,FAIL: a control output is unknown)
 	@echo "check-cases: every check failed on its bad input"

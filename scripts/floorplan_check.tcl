@@ -192,12 +192,43 @@ if {$layer_file ne ""} {
     }
 }
 
-# match spare cells by their name
+# read the used spares of the metal-only change, which only the top has
+set used_spares {}
+if {$level eq "router"} {
+    set spare_list [setting CHECK_USED_SPARES flow/router/metal_eco_spares.tsv]
+    if {$spare_list ne "none"} {
+        set stream [open [need_file $spare_list]]
+        set lines [split [string trimright [read $stream] "\n"] "\n"]
+        close $stream
+        if {[string trim [lindex $lines 0]] eq ""} {
+            puts "FAIL: $spare_list has no header line"
+            exit 1
+        }
+        set number 1
+        foreach line [lrange $lines 1 end] {
+            incr number
+            if {[string trim $line] eq ""} continue
+            set fields [split $line "\t"]
+            if {[llength $fields] < 3 || ![regexp {^spare_g[0-9]{2}_[0-9]{2}$} [lindex $fields 0]]} {
+                puts "FAIL: $spare_list line $number is not parsed: $line"
+                exit 1
+            }
+            if {[string match *_00 [lindex $fields 0]]} { lappend used_spares [lindex $fields 0] }
+        }
+    }
+    puts "floorplan: [llength $used_spares] used spare registers from $spare_list"
+}
+
+# match spare cells by their name, and the spares that the change left out
 proc is_spare {inst} {
     return [regexp {(^|/)spare_g[0-9]{2}_[0-9]{2}$} [$inst getName]]
 }
 
-# trace the scan chains from scan_in to scan_out, through buffers
+proc is_unused_spare {inst} {
+    return [expr {[is_spare $inst] && [$inst getName] ni $::used_spares}]
+}
+
+# trace the scan chains from scan_in to scan_out, through buffers and tiles
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
@@ -206,22 +237,30 @@ proc output_net {inst} {
 }
 
 # Find the next scan input or the chain's port behind a net, through up to
-# four buffers, and return it as {kind object} with kind flop, port or none
+# sixteen buffers or inverters, and return it as {kind object} with kind flop,
+# tile, port or none. A tile's scan input leads on to its scan output of the
+# same bit.
 proc next_link {net port depth} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} { return [list port $bterm] }
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[is_spare [$iterm getInst]]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { return [list flop [$iterm getInst]] }
+        set inst [$iterm getInst]
+        if {[is_unused_spare $inst]} continue
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* [$master getName]] && $pin eq "SI"} { return [list flop $inst] }
+        if {[$master isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> bit]} {
+            set out [$inst findITerm "scan_out$bit"]
+            if {$out ne "NULL"} { return [list tile $out] }
+        }
     }
-    if {$depth < 4} {
+    if {$depth < 16} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
             set found [next_link [output_net $inst] $port [expr {$depth + 1}]]
             if {[lindex $found 0] ne "none"} { return $found }
         }
@@ -229,8 +268,8 @@ proc next_link {net port depth} {
     return [list none {}]
 }
 
-# Pass a spare register only where a TIELO cell alone drives its SE net,
-# because a port such as scan_en or a second driver would let it shift
+# Pass an unused spare register only where a TIELO cell alone drives its SE
+# net, because a port such as scan_en or a second driver would let it shift
 proc check_spare_enable {inst} {
     set name [$inst getName]
     set iterm [$inst findITerm SE]
@@ -249,44 +288,90 @@ proc check_spare_enable {inst} {
     }
 }
 
-# check every spare register's scan enable
+# find whether a net is scan_en or a buffer of it
+proc from_enable {net depth} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$depth < 16 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return [from_enable [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return 0
+}
+
+# check every unused spare's scan enable, and that each used one shifts on scan_en
 set spares 0
+set used {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]] || ![is_spare $inst]} continue
-    incr spares
-    check_spare_enable $inst
+    if {[is_unused_spare $inst]} {
+        incr spares
+        check_spare_enable $inst
+        continue
+    }
+    lappend used [$inst getName]
+    set net [[$inst findITerm SE] getNet]
+    if {![from_enable $net 0]} {
+        fail "used spare [$inst getName] has SE on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on scan_en"
+    }
 }
-puts "floorplan: found $spares spare registers, left out of the chains"
+foreach name $used_spares {
+    if {$name ni $used} { fail "used spare $name is not a scan flop in $def" }
+}
+puts "floorplan: found $spares unused spare registers, left out of the chains, and [llength $used] used ones"
 
 set chain_count [setting CHECK_CHAINS 0]
+if {[llength $used] > 0 && $chain_count == 0} {
+    fail "used spares are given but no chains are traced (CHECK_CHAINS)"
+}
 if {$chain_count > 0} {
     set scan_flops 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [is_spare $inst]} continue
+        if {[string match SDF* $master] && [is_unused_spare $inst]} continue
         if {[string match SDF* $master]} { incr scan_flops; continue }
         if {[string match DFF* $master] || [string match ASYNC_DFF* $master]} { fail "flop [$inst getName] ($master) is not a scan flop" }
     }
     set on_chains 0
+    set chained {}
     for {set k 0} {$k < $chain_count} {incr k} {
         set bterm [$block findBTerm "scan_in\[$k\]"]
         if {$bterm eq "NULL"} { fail "no port scan_in\[$k\]"; continue }
         set net [$bterm getNet]
         set length 0
         set ended 0
-        while {$net ne "NULL" && $length <= $scan_flops} {
+        set seen {}
+        while {$net ne "NULL" && ![dict exists $seen $net]} {
+            dict set seen $net 1
             lassign [next_link $net "scan_out\[$k\]" 0] kind object
             if {$kind eq "port"} {
                 set ended 1
                 break
             }
             if {$kind eq "none"} break
+            if {$kind eq "tile"} {
+                set net [$object getNet]
+                continue
+            }
             incr length
+            dict set chained [$object getName] $k
             set net [output_net $object]
         }
         if {!$ended} { fail "chain $k from scan_in\[$k\] stops after $length flops before scan_out\[$k\]" }
         puts "floorplan: chain $k holds $length flops"
         incr on_chains $length
+    }
+    foreach name $used {
+        if {[dict exists $chained $name]} {
+            puts "floorplan: used spare $name is on chain [dict get $chained $name]"
+        } else {
+            fail "used spare $name is on no chain"
+        }
     }
     puts [format "FIGURE %s_chain_flops %d of %d" $level $on_chains $scan_flops]
     if {$on_chains != $scan_flops} { fail "$on_chains of $scan_flops scan flops lie on the chains" }

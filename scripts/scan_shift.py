@@ -11,9 +11,13 @@ import netsim
 CHAINS = 36
 TILES = 8
 WINDOW = 64
+DEPTH = 16
 
 
 SPARE = re.compile(r"(?:^|/)spare_g\d{2}_\d{2}$")
+SPARE_NAME = re.compile(r"spare_g\d{2}_\d{2}")
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
+TILE = "port_tile"
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[A-Za-z_$][\w$]*|\d+|\S", re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg", "parameter", "localparam"}
 
@@ -70,13 +74,93 @@ def cells(path, module):
     return found, aliases
 
 
-def tally(path, module):
-    """Scan flops on chains, plain flops and spare registers of one module, with the faults of the spares."""
+def used_registers(path):
+    """Names of the used spare registers in the metal-only stage's table, or none for an earlier release."""
+    if path == "none":
+        return set()
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines or not lines[0].strip():
+        raise ValueError(f"{path} has no header line")
+    names = set()
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) < 3 or not SPARE_NAME.fullmatch(fields[0]):
+            raise ValueError(f"{path}:{number}: unparsed line: {line}")
+        if fields[0].endswith("_00"):
+            names.add(fields[0])
+    return names
+
+
+def bits(connection):
+    """The nets of a connection, one per bit of a concatenation."""
+    return [net for net in re.split(r"[{},]", connection) if net]
+
+
+class Nets:
+    """Drivers and loads of every net of one module, for tracing a chain through buffers and tiles."""
+
+    def __init__(self, found, aliases):
+        self.aliases = aliases
+        self.pins = {name: pins for _, name, pins in found}
+        self.drivers = {}
+        self.loads = {}
+        for master, name, pins in found:
+            for pin, connection in pins.items():
+                for net in bits(connection) if master == TILE else [connection]:
+                    net = self.resolve(net)
+                    output = pin == "scan_out" if master == TILE else pin in OUTPUT_PINS
+                    (self.drivers if output else self.loads).setdefault(net, []).append((master, name, pin))
+
+    def resolve(self, net):
+        for _ in range(len(self.aliases)):
+            net = self.aliases.get(net, net)
+        return net
+
+    def from_enable(self, net, depth=0):
+        """Whether a net is scan_en or a buffer of it."""
+        if net == "scan_en":
+            return True
+        for master, name, _ in self.drivers.get(net, []):
+            if master.startswith(("BUF", "HB")) and depth < DEPTH:
+                return self.from_enable(self.resolve(self.pins[name].get("A", "")), depth + 1)
+        return False
+
+    def from_chain(self, net, depth=0):
+        """Whether a net carries a chain: a scan flop's output, a tile's scan_out or a scan_in port, through buffers."""
+        if re.fullmatch(r"scan_in\[\d+\]", net):
+            return True
+        for master, name, pin in self.drivers.get(net, []):
+            if master.startswith("SDF") or master == TILE:
+                return True
+            if master.startswith(("BUF", "HB", "INV")) and depth < DEPTH:
+                return self.from_chain(self.resolve(self.pins[name].get("A", "")), depth + 1)
+        return False
+
+    def to_chain(self, net, depth=0):
+        """Whether a net reaches a scan input, a tile's scan_in or a scan_out port, through buffers."""
+        if re.fullmatch(r"scan_out\[\d+\]", net):
+            return True
+        for master, name, pin in self.loads.get(net, []):
+            if (master.startswith("SDF") and pin == "SI") or (master == TILE and pin == "scan_in"):
+                return True
+            if master.startswith(("BUF", "HB", "INV")) and depth < DEPTH and \
+                    self.to_chain(self.resolve(self.pins[name].get("Y", "")), depth + 1):
+                return True
+        return False
+
+
+def tally(path, module, used):
+    """Scan flops on chains, plain flops and unused spare registers of one module, with the faults of the spares."""
     found, aliases = cells(path, module)
-    tie_low = {pins.get("L") for master, _, pins in found if master.startswith("TIELO")}
+    nets = Nets(found, aliases)
+    tie_low = {nets.resolve(pins.get("L", "")) for master, _, pins in found if master.startswith("TIELO")}
     scan = plain = 0
     spares = []
     faults = []
+    stitched = set()
     for master, name, pins in found:
         if master.startswith(("DFF", "ASYNC_DFF")):
             plain += 1
@@ -85,12 +169,26 @@ def tally(path, module):
         if not SPARE.search(name):
             scan += 1
             continue
+
+        # count a used spare as a chain flop and check that it is stitched in
+        if name in used:
+            scan += 1
+            stitched.add(name)
+            enable, data, output = (nets.resolve(pins.get(pin, "")) for pin in ("SE", "SI", "QN"))
+            if not nets.from_enable(enable):
+                faults.append(f"used spare {name} in {module} has SE on {enable or 'no net'}, not on scan_en")
+            if not nets.from_chain(data):
+                faults.append(f"used spare {name} in {module} has SI on {data or 'no net'}, not on a chain")
+            if not nets.to_chain(output):
+                faults.append(f"used spare {name} in {module} has QN on {output or 'no net'}, which reaches no scan input")
+            continue
+
         spares.append(name)
-        net = pins.get("SE", "")
-        for _ in range(len(aliases)):
-            net = aliases.get(net, net)
+        net = nets.resolve(pins.get("SE", ""))
         if not (constant_zero(net) or (net and net in tie_low)):
             faults.append(f"spare {name} in {module} has SE on {net or 'no net'}, not on a TIELO output or 1'b0")
+    for name in sorted(used - stitched):
+        faults.append(f"used spare {name} is not a scan flop in {module}")
     return scan, plain, spares, faults
 
 
@@ -114,22 +212,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", default="build/signoff/router/layout/final.v")
     parser.add_argument("--tile-netlist", default="build/signoff/port_tile/layout/final.v")
+    parser.add_argument("--used-spares", default="flow/router/metal_eco_spares.tsv")
     parser.add_argument("--out", default="build/checks/scan")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    # read the used spares, which only the top has
     try:
-        top_scan, top_plain, top_spares, top_faults = tally(args.top_netlist, "router")
-        tile_scan, tile_plain, tile_spares, tile_faults = tally(args.tile_netlist, "port_tile")
+        used = used_registers(args.used_spares)
+        top_scan, top_plain, top_spares, top_faults = tally(args.top_netlist, "router", used)
+        tile_scan, tile_plain, tile_spares, tile_faults = tally(args.tile_netlist, "port_tile", set())
         models = netsim.cell_models(args.out)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: {error}")
         return 1
     print(f"scan: top has {top_scan} scan and {top_plain} plain flops, each tile {tile_scan} and {tile_plain}")
-    print(f"scan: found {len(top_spares)} spare registers in the top and {len(tile_spares)} in each tile, "
+    print(f"scan: {len(used)} used spare registers in the top from {args.used_spares}, counted as chain flops")
+    print(f"scan: found {len(top_spares)} unused spare registers in the top and {len(tile_spares)} in each tile, "
           "left out of the expected chain length")
 
-    # check that every spare's scan enable is tied low
+    # check each used spare's stitching and each unused one's tied scan enable
     spare_faults = top_faults + tile_faults
     for fault in spare_faults:
         print(f"FAIL: {fault}")
@@ -171,7 +273,7 @@ def main():
         print(f"FAIL: the chains hold {total} flops, the netlists {expected} scan flops")
         return 1
     if spare_faults:
-        print(f"FAIL: {len(spare_faults)} spare registers have their scan enable not tied low")
+        print(f"FAIL: {len(spare_faults)} faults of spare registers")
         return 1
     print(f"PASS: scan shift through {CHAINS} chains")
     return 0
