@@ -342,6 +342,7 @@ signoff: release_1_0 release_1_1 release_1_2 $(TILE_1_1_FLOW)/finish.def $(ROUTE
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
 	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
+	$(MAKE) --no-print-directory -k mask-checks || failed="$$failed mask-checks"; \
 	$(MAKE) --no-print-directory check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \

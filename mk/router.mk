@@ -157,5 +157,26 @@ check-cases:
 	$(call expect_failure,scan_used_input,$(SCAN_USED_CASE),FAIL: used spare spare_g16_00 in router has SI on spare_g16_tie)
 	$(call expect_failure,reset,$(PYTHON) scripts/reset_check.py --top-netlist $(CASES)/check_reset/router.v \
 	  --tile-netlist $(CASES)/check_reset/port_tile.v --out $(CASE_OUT)/reset,FAIL: a control output is unknown)
+	@$(MASK_PYTHON) tests/cases/check_masks/make_layouts.py $(CASE_OUT)/masks
+	$(call expect_failure,masks,$(MASK_PYTHON) scripts/mask_diff.py $(CASE_OUT)/masks/start.gds $(CASE_OUT)/masks/base.gds,FAIL: base layer 7/0)
+	@echo "== case masks_metal, a metal change alone that must pass"
+	@$(MASK_PYTHON) scripts/mask_diff.py $(CASE_OUT)/masks/start.gds $(CASE_OUT)/masks/metal.gds > $(CASE_OUT)/masks_metal.log 2>&1 \
+	  || { cat $(CASE_OUT)/masks_metal.log; echo "case masks_metal: failed a metal change"; exit 1; }
+	@grep '^PASS' $(CASE_OUT)/masks_metal.log
 	@echo "check-cases: every check failed on its bad input"
 .PHONY: check-cases
+
+# Masks that change from release 1.2 to release 1.3, which must be metal and
+# via layers alone
+MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+check-masks:
+	@mkdir -p $(CHECKS)
+	$(MASK_PYTHON) scripts/mask_diff.py $(BUILD)/flow/router_1_2/final.gds $(BUILD)/flow/router/final.gds | tee $(CHECKS)/masks.log
+
+# Release 1.1 against release 1.2, where cells were added, must fail on base layers
+check-masks-1-1:
+	$(call expect_failure,masks_1_1,$(MASK_PYTHON) scripts/mask_diff.py $(BUILD)/flow/router_1_1/final.gds \
+	  $(BUILD)/flow/router_1_2/final.gds,FAIL: base layer)
+
+mask-checks: check-masks check-masks-1-1
+.PHONY: check-masks check-masks-1-1 mask-checks
