@@ -1786,7 +1786,7 @@ Response model
 Configuration). One Murphi rule is one rising clock edge of the whole
 router, whose parameters are the host's level in that cycle, the words that
 tiles win on output 0, whether the response wins when it asks and as which
-column, the VC grant, a new read and, in the level runs, tile 0's own level
+column, the VC grant, a new read and tile 0's own level
 in the next cycle. The link delay (``DELAY``, 0 or 1) is a constant of each
 run.
 
@@ -2556,34 +2556,39 @@ The window's length comes from the switch allocator. At the grant the
 decoder loads a 5-bit counter (``leave_count``) with output 0's queue count
 (``occupancy[0]``) and a 2-bit tail (``leave_tail``) with 1 above a bit that
 is set when the response won as output 0's second word of the cycle
-(``response_second``). The counter runs down to 0 first and then the tail,
-and ``LEAVE_WAIT`` ends in the cycle in which both are 0. With k equal to
-the queue count plus that bit, this is cycle g + 1 + k + 2 = s + 2. The
-table follows one response with k of at least 1 (with k = 0, cycle g + 1 is
-cycle s).
+(``response_second``). In ``LEAVE_WAIT`` the tail runs down to 0 first and
+then the counter, and ``LEAVE_WAIT`` ends in the cycle in which both are 0.
+With k equal to the queue count plus that bit, this is cycle g + 1 + 2 +
+k = s + 2. The counter runs only in ``LEAVE_WAIT``, and it steps past 0 in
+the last cycle, which nothing reads, since the next grant loads it again.
 
-=========  ===============  ================  =======================  =================================
-Cycle      Decoder state    Counter, tail     Response word            A fall of ``tx_ready[0]``
-=========  ===============  ================  =======================  =================================
-g - 1      ``SWITCH_WAIT``                    asks for output 0        stops the grant in cycle g
-g          ``SWITCH_WAIT``  loaded            wins output 0            is seen in g + 1, sent again
-g + 1      ``LEAVE_WAIT``   queue count,      reaches tile 0           is seen in g + 2, sent again
-                            2 or 3
-g + 2 to   ``LEAVE_WAIT``   count down        waits in the queue       sent again
-s - 1
-s          ``LEAVE_WAIT``   0, 2              sent by tile 0           sent again
-s + 1      ``LEAVE_WAIT``   0, 1              on ``tx[0]``             the host ignores it, sent again
-s + 2      ``LEAVE_WAIT``   0, 0              taken in s + 1           not sent again
-s + 3      ``IDLE``                                                    ``cfg_cmd_ready`` is 1
-=========  ===============  ================  =======================  =================================
+=========  ===============  ====================  =======================  =================================
+Cycle      Decoder state    Counter, tail         Response word            A fall of ``tx_ready[0]``
+=========  ===============  ====================  =======================  =================================
+g - 1      ``SWITCH_WAIT``                        asks for output 0        stops the grant in cycle g
+g          ``SWITCH_WAIT``  loaded                wins output 0            is seen in g + 1, sent again
+g + 1      ``LEAVE_WAIT``   queue count, 2 or 3   reaches tile 0           is seen in g + 2, sent again
+g + 2 to   ``LEAVE_WAIT``   tail, then counter,   waits in the queue,      sent again
+s                           down                  sent by tile 0 in s
+s + 1      ``LEAVE_WAIT``   0, 1 or 1, 0          on ``tx[0]``             the host ignores it, sent again
+s + 2      ``LEAVE_WAIT``   0, 0                  taken in s + 1           not sent again
+s + 3      ``IDLE``                                                        ``cfg_cmd_ready`` is 1
+=========  ===============  ====================  =======================  =================================
 
 The response's switch request also needs tile 0's credit level for its VC
-in the cycle before (``host_credit_q``), as a tile's pick reads that level
-a cycle early. After a dip of d cycles that starts in cycle 0, a response,
-first or sent again, then wins output 0 no earlier than cycle max(d, 3) + 2
-and is on ``tx`` no earlier than cycle max(d, 3) + 4, as *Essexite-RTR
-interface*, section Link protocol, requires of every flit. Release 1.2's
-response could win one cycle earlier.
+in the cycle before, as a tile's pick reads that level a cycle early, and
+port 0's own ready level ``rx_ready[0]`` in the cycle before. One register
+(``host_credit_q``) holds the AND of both. After a dip of d cycles that
+starts in cycle 0, a response, first or sent again, then wins output 0 no
+earlier than cycle max(d, 3) + 2 and is on ``tx`` no earlier than cycle
+max(d, 3) + 4, as *Essexite-RTR interface*, section Link protocol, requires
+of every flit. Release 1.2's response could win one cycle earlier. The host
+ignores every flit while ``rx_ready[0]`` is 0, and after a dip a flush of
+input 0 that still has to close an output VC can hold it at 0 longer than
+the response waits (model run ``response_level``). ``rx_ready[0]`` falls
+only in the cycle after a fall of ``tx_ready[0]`` or in reset, so once the
+response has won with it at 1 in the cycle before, it stays 1 until the
+response is on ``tx`` or a fall in the window sends the response again.
 
 The change adds nine registers, all of the spares' kind, a scan flop
 without reset. None needs a reset, because each is loaded before it is
@@ -2596,17 +2601,18 @@ Register               Bits  Function                                     Why it
 ``host_ready_q``       1     ``tx_ready[0]`` of the cycle before          loaded every cycle, read only in
                                                                           ``LEAVE_WAIT``
 ``host_credit_q``      1     tile 0's credit level for the response's     loaded every cycle, read only in
-                             VC, of the cycle before                      ``SWITCH_WAIT``
+                             VC and ``rx_ready[0]``, of the cycle before  ``SWITCH_WAIT``
 ``leave_count[4:0]``   5     words ahead of the response, counted down    loaded at the grant that enters
                                                                           ``LEAVE_WAIT``, read only there
-``leave_tail[1:0]``    2     the last two or three cycles of the window   loaded at the grant that enters
+``leave_tail[1:0]``    2     the first two or three cycles of the window  loaded at the grant that enters
                                                                           ``LEAVE_WAIT``, read only there
 =====================  ====  ===========================================  ===========================================
 
 The decoder leaves reset in ``IDLE`` and reaches ``SWITCH_WAIT`` no earlier
 than 3 cycles later, after a command, a read and a VC grant, so both level
-registers have been loaded by then. The counter and the tail may count
-down from any value before their first load, which nothing reads.
+registers have been loaded by then. The tail may count down from any value
+before its first load, which nothing reads, and the counter moves only in
+``LEAVE_WAIT``.
 
 The state register keeps its reset. The new terms in front of it, entering
 ``LEAVE_WAIT`` at the grant and leaving it, are gated by the decoder's
@@ -2625,6 +2631,148 @@ host ignores the response, which is lost. A window one
 cycle longer would send a second copy on a link of zero delay, so the
 window is not widened, and exactly one response is stated only for a host
 link of zero delay.
+
+Spare map
+~~~~~~~~~
+
+The metal-only stage (``flow/router/metal_eco.tcl``) wires the change from
+the top's spares as the table ``flow/router/metal_eco_spares.tsv`` lists
+them, one row a spare: its cell, its function, each pin's net and the
+start pins that move onto its output. The logic is written for the spare
+kinds by hand, from the patch's next-state functions, with the late grant
+in the last two gates of each counter bit. A pin's net is a new net, the
+net on a start register's or the tile's pin, a port's net, or a net of
+release 1.2's top by name. The named nets were found by simulating release
+1.2's final netlist with random register values and comparing each net with
+the function wanted, and then read gate by gate.
+
+* ``_06453_`` is tile 0's credit level for the response's VC, the mux that
+  feeds the response's request.
+* ``net18314`` is ``SWITCH_WAIT``. The request is formed in two gates,
+  ``_17786_`` (its inverse, pin B) and ``_17754_`` (pin B2), which take it
+  there, and both pins move onto ``SWITCH_WAIT`` ANDed with
+  ``host_credit_q``.
+* ``_15253_`` and ``_06605_`` to ``_06607_`` are output 0's second column
+  valid and select, at their first gates beside the allocator, ahead of the
+  buffers that carry them to tile 0.
+* ``net20637`` is the decoder's reset, active high, from the reset tree.
+
+The two state bits that change take the old next value ORed with the new
+terms, gated by the reset. Bit 0 is unchanged, since ``LEAVE_WAIT`` (110)
+and the grant both lead to states with bit 0 clear, and release 1.2's
+logic gives 000 in those cases. ``tx_ready[0]`` reaches the decoder from
+its port through the port group's delay cell, which puts the least load on
+the tile's own ``tx_ready`` path, and two ``BUFx4f``. ``rx_ready[0]``
+comes from tile 0's pin through the port group's LVT buffer and one more
+by the decoder. The grant drives its new loads through two LVT buffers.
+The four gates that find the second word come from g23, by the VC
+allocator, the group nearest to the allocator's output 0 logic. No
+``XOR2xp5`` is used, because the kit's fast library has no timing arc for
+it, so its paths would go untimed at FF. An XOR is an ``AOI21`` fed by a
+``NOR2`` of the same two inputs.
+
+================  ==============  ========================================================
+Spare             Cell            Function
+================  ==============  ========================================================
+``spare_g00_10``  HB1xp67         tx_ready[0] at its port, the least load on the tile path
+``spare_g00_11``  BUFx4f          tx_ready[0] toward the decoder
+``spare_g00_13``  BUFx2 (LVT)     rx_ready[0] toward the decoder
+``spare_g14_00``  SDFHx1          leave_count[0]
+``spare_g14_02``  INVx1           response_sa_gnt inverted
+``spare_g14_03``  INVx1           old next state bit 1 inverted
+``spare_g14_04``  NAND2xp5        count bit 0 and borrow
+``spare_g14_05``  NOR2xp33        count bit 0 kept
+``spare_g14_06``  AOI21xp5        count bit 0 loaded
+``spare_g14_07``  OAI21xp5        count bit 0 counted
+``spare_g14_09``  AND2x2          state bit 1 term inverted
+``spare_g14_12``  NAND2xp5 (LVT)  host credit and port 0 level inverted
+``spare_g14_13``  BUFx2 (LVT)     response_sa_gnt, bits 0 to 2 and the tail
+``spare_g15_00``  SDFHx1          leave_count[1]
+``spare_g15_04``  NAND2xp5        count bit 1 and borrow
+``spare_g15_05``  NOR2xp33        count bit 1 kept
+``spare_g15_06``  AOI21xp5        count bit 1 loaded
+``spare_g15_07``  OAI21xp5        count bit 1 counted
+``spare_g15_09``  AND2x2          borrow into bit 1
+``spare_g16_00``  SDFHx1          host_credit_q
+``spare_g16_02``  INVx1           host_credit_q
+``spare_g16_03``  INVx1           old next state bit 2 inverted
+``spare_g16_04``  NAND2xp5        not LEAVE_WAIT
+``spare_g16_05``  NOR2xp33        state bits 2 and 1 set
+``spare_g16_06``  AOI21xp5        count enable (as NOR2)
+``spare_g16_07``  OAI21xp5        state bit 1 next
+``spare_g16_09``  AND2x2          SWITCH_WAIT and host_credit_q
+``spare_g16_12``  NAND2xp5 (LVT)  SWITCH_WAIT and host_credit_q inverted
+``spare_g17_00``  SDFHx1          leave_count[2]
+``spare_g17_02``  INVx1           host credit and port 0 level
+``spare_g17_04``  NAND2xp5        count bit 2 and borrow
+``spare_g17_05``  NOR2xp33        count bit 2 kept
+``spare_g17_06``  AOI21xp5        count bit 2 loaded
+``spare_g17_07``  OAI21xp5        count bit 2 counted
+``spare_g17_09``  AND2x2          borrow into bit 2
+``spare_g17_12``  NAND2xp5 (LVT)  count bits 2 and 3 not both clear
+``spare_g18_00``  SDFHx1          leave_count[3]
+``spare_g18_04``  NAND2xp5        count bit 3 and borrow
+``spare_g18_05``  NOR2xp33        count bit 3 kept
+``spare_g18_06``  AOI21xp5        count bit 3 loaded
+``spare_g18_07``  OAI21xp5        count bit 3 counted
+``spare_g18_09``  AND2x2          borrow into bit 3
+``spare_g18_13``  BUFx2 (LVT)     response_sa_gnt, bits 3 and 4
+``spare_g19_00``  SDFHx1          leave_count[4]
+``spare_g19_04``  NAND2xp5        count bit 4 and borrow
+``spare_g19_05``  NOR2xp33        count bit 4 kept
+``spare_g19_06``  AOI21xp5        count bit 4 loaded
+``spare_g19_07``  OAI21xp5        count bit 4 counted
+``spare_g19_09``  AND2x2          borrow into bit 4
+``spare_g19_12``  NAND2xp5 (LVT)  count not zero
+``spare_g20_00``  SDFHx1          host_ready_q
+``spare_g20_02``  INVx1           window not done
+``spare_g20_03``  INVx1           host level
+``spare_g20_04``  NAND2xp5        count bits 0 and 1 not both clear
+``spare_g20_05``  NOR2xp33        count bits 0 to 3 clear
+``spare_g20_06``  AOI21xp5        window done (as NOR2)
+``spare_g20_07``  OAI21xp5        state bit 2 next
+``spare_g20_09``  AND2x2          state bit 2 term inverted
+``spare_g20_11``  BUFx4f          tx_ready[0] at the decoder
+``spare_g20_12``  NAND2xp5 (LVT)  no stay in LEAVE_WAIT
+``spare_g20_13``  BUFx2 (LVT)     rx_ready[0] at the decoder
+``spare_g21_00``  SDFHx1          leave_tail[0]
+``spare_g21_02``  INVx1           LEAVE_WAIT
+``spare_g21_04``  NAND2xp5        tail not zero
+``spare_g21_05``  NOR2xp33        tail bit 0 kept
+``spare_g21_06``  AOI21xp5        tail bit 0 loaded
+``spare_g21_09``  AND2x2          tail 2 counts to 1
+``spare_g21_12``  NAND2xp5 (LVT)  not done with the host level high
+``spare_g22_00``  SDFHx1          leave_tail[1]
+``spare_g22_02``  INVx1           tail bit 1
+``spare_g22_06``  AOI21xp5        LEAVE_WAIT with the host level high (as NOR2)
+``spare_g22_07``  OAI21xp5        tail bit 1 next
+``spare_g22_12``  NAND2xp5 (LVT)  no LEAVE_WAIT term
+``spare_g23_02``  INVx1           second column select bit 2 clear
+``spare_g23_04``  NAND2xp5        response not the second word
+``spare_g23_05``  NOR2xp33        second column select bits 0 and 1 clear
+``spare_g23_09``  AND2x2          second column valid from slot 0
+================  ==============  ========================================================
+
+=====  ====  ====  ========================================================================================================
+Group  Used  Left  Cells left
+=====  ====  ====  ========================================================================================================
+g00    3     11    AND2x2, AOI21xp5, HB1xp67, HB2xp67 (LVT), 2 INVx1, NAND2xp5, NAND2xp5 (LVT), NOR2xp33, OAI21xp5, XOR2xp5
+g14    10    3     BUFx4f, HB1xp67, XOR2xp5
+g15    6     7     BUFx2 (LVT), BUFx4f, HB1xp67, 2 INVx1, NAND2xp5 (LVT), XOR2xp5
+g16    9     4     BUFx2 (LVT), BUFx4f, HB1xp67, XOR2xp5
+g17    8     5     BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, XOR2xp5
+g18    7     6     BUFx4f, HB1xp67, 2 INVx1, NAND2xp5 (LVT), XOR2xp5
+g19    7     6     BUFx2 (LVT), BUFx4f, HB1xp67, 2 INVx1, XOR2xp5
+g20    11    2     HB1xp67, XOR2xp5
+g21    7     6     BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, OAI21xp5, XOR2xp5
+g22    5     8     AND2x2, BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, NAND2xp5, NOR2xp33, XOR2xp5
+g23    4     9     AOI21xp5, BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, NAND2xp5 (LVT), OAI21xp5, SDFHx1, XOR2xp5
+=====  ====  ====  ========================================================================================================
+
+The nine used registers are stitched into the nearest chain, each ahead of
+the chain register nearest to it, with that register's scan enable. Every
+group keeps its tie cell for the spares that are left.
+
 
 Size
 ----
