@@ -157,7 +157,7 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 
 # Settings of a level: its Tcl files other than the stage scripts. A change of
 # release 1.1's own stage scripts must leave release 1.0's stages as they are.
-STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares metal_eco views
+STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares metal_eco metal_finish views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
 # $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
@@ -225,10 +225,10 @@ $(eval $(call layout_stage,router,finish,$(ROUTER_1_2_FLOW)/spares.odb,$(ROUTER_
 
 # Release 1.3, a metal-only change on release 1.2's final top that wires
 # spare cells in, from the list of spares that it uses, then the final
-# checks. The stage fails while its script is missing.
+# checks, with the fill left as release 1.2 placed it
 ROUTER_FLOW := $(BUILD)/flow/router
 $(eval $(call layout_stage,router,metal_eco,$(ROUTER_1_2_FLOW)/finish.odb,$(ROUTER_FLOW),,flow/router/metal_eco_spares.tsv))
-$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/metal_eco.odb,$(ROUTER_FLOW)))
+$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/metal_eco.odb,$(ROUTER_FLOW),flow/router/metal_finish.tcl))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
