@@ -220,12 +220,19 @@ if {$level eq "router"} {
 }
 
 # match spare cells by their name, and the spares that the change left out
+# A used spare register carries the name of the register that it holds,
+# with its spare name at the end of the name
+proc spare_name {inst} {
+    if {[regexp {(?:^|/|_)(spare_g[0-9]{2}_[0-9]{2})$} [$inst getName] -> name]} { return $name }
+    return ""
+}
+
 proc is_spare {inst} {
-    return [regexp {(^|/)spare_g[0-9]{2}_[0-9]{2}$} [$inst getName]]
+    return [expr {[spare_name $inst] ne ""}]
 }
 
 proc is_unused_spare {inst} {
-    return [expr {[is_spare $inst] && [$inst getName] ni $::used_spares}]
+    return [expr {[is_spare $inst] && [spare_name $inst] ni $::used_spares}]
 }
 
 # trace the scan chains from scan_in to scan_out, through buffers and tiles
@@ -314,7 +321,7 @@ foreach inst [$block getInsts] {
         check_spare_enable $inst
         continue
     }
-    lappend used [$inst getName]
+    lappend used [spare_name $inst]
     set net [[$inst findITerm SE] getNet]
     if {![from_enable $net 0]} {
         fail "used spare [$inst getName] has SE on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on scan_en"
@@ -359,7 +366,7 @@ if {$chain_count > 0} {
                 continue
             }
             incr length
-            dict set chained [$object getName] $k
+            dict set chained [expr {[is_spare $object] ? [spare_name $object] : [$object getName]}] $k
             set net [output_net $object]
         }
         if {!$ended} { fail "chain $k from scan_in\[$k\] stops after $length flops before scan_out\[$k\]" }

@@ -14,7 +14,9 @@ WINDOW = 64
 DEPTH = 16
 
 
-SPARE = re.compile(r"(?:^|/)spare_g\d{2}_\d{2}$")
+# A used spare register carries the name of the register that it holds,
+# with its spare name at the end of the name
+SPARE = re.compile(r"(?:^|/|_)(spare_g\d{2}_\d{2})$")
 SPARE_NAME = re.compile(r"spare_g\d{2}_\d{2}")
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
 TILE = "port_tile"
@@ -166,14 +168,15 @@ def tally(path, module, used):
             plain += 1
         if not master.startswith("SDF"):
             continue
-        if not SPARE.search(name):
+        match = SPARE.search(name)
+        if not match:
             scan += 1
             continue
 
         # count a used spare as a chain flop and check that it is stitched in
-        if name in used:
+        if match.group(1) in used:
             scan += 1
-            stitched.add(name)
+            stitched.add(match.group(1))
             enable, data, output = (nets.resolve(pins.get(pin, "")) for pin in ("SE", "SI", "QN"))
             if not nets.from_enable(enable):
                 faults.append(f"used spare {name} in {module} has SE on {enable or 'no net'}, not on scan_en")
