@@ -2656,6 +2656,10 @@ the function wanted, and then read gate by gate.
   valid and select, at their first gates beside the allocator, ahead of the
   buffers that carry them to tile 0.
 * ``net20637`` is the decoder's reset, active high, from the reset tree.
+* ``net20279`` is the response's grant ahead of the reset gate in front of
+  ``response_select``, whose input is the grant ANDed with the decoder's
+  reset. The counter and the tail load on the grant itself, in reset too,
+  as the RTL does.
 
 The two state bits that change take the old next value ORed with the new
 terms, gated by the reset. Bit 0 is unchanged, since ``LEAVE_WAIT`` (110)
@@ -2770,8 +2774,13 @@ g23    4     9     AOI21xp5, BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, NAND2xp5 (LVT)
 =====  ====  ====  ========================================================================================================
 
 The nine used registers are stitched into the nearest chain, each ahead of
-the chain register nearest to it, with that register's scan enable. Every
-group keeps its tie cell for the spares that are left.
+the chain register nearest to it, with that register's scan enable. Each
+takes the name of the RTL register that it holds, followed by ``$_DFF_P_$``
+and its spare name (``u_config_decoder.leave_count[0]$_DFF_P_$spare_g14_00``),
+because sign-off's equivalence and RTL checks pair registers by their names
+without such a suffix. Renaming changes no mask. The project's checks take
+the spare name after the last dollar sign. Every group keeps its tie cell
+for the spares that are left.
 
 
 Size

@@ -17,14 +17,16 @@ gds = "build/flow/router/final.gds"
 # configuration decoder and the switch allocator in metal alone. Cells, their
 # places, the clock tree and the base layers stay as release 1.2 left them.
 # Logic and netlist change with the function, which equiv proves against the
-# synthesis of release 1.3's RTL and rtl against that RTL. The spares are
-# excepted by the naming rule until the stage's list of used spares names the
-# ones that come out of the exception.
+# synthesis of release 1.3's RTL and rtl against that RTL. The nine used
+# spare registers take the names of the RTL registers that they hold, with
+# the spare name at the end, so placement and clock tree see each as a
+# removed and an added cell; they are listed under except. The unused spares
+# keep their names, places and tie nets and need no exception.
 [frozen]
 start = "build/flow/router_1_2/finish.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g*"]
-reason = "functional change in metal alone: logic and netlist proved by equiv against the synthesis of release 1.3's patched RTL and by rtl against the patched copy; unused spares keep their tied inputs and open outputs"
+except = ["spare_g14_00", "spare_g15_00", "spare_g16_00", "spare_g17_00", "spare_g18_00", "spare_g19_00", "spare_g20_00", "spare_g21_00", "spare_g22_00", "*$_DFF_P_spare_g*"]
+reason = "functional change in metal alone: logic and netlist proved by equiv against the synthesis of release 1.3's patched RTL and by rtl against the patched copy; the nine used spare registers are renamed after the RTL registers that they hold, in place, so that the equivalence checks pair them"
 
 [[mode]]
 name = "func"
