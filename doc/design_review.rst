@@ -492,3 +492,104 @@ The same reading worked the fix of the configuration response at gate
 level (case (b) of the plan). It did not check the stage's placement,
 routing and timing, the choice of clock leaves, power and IR drop, or
 whether the spares' mix serves fixes other than the two cases.
+
+Release 1.3
+-----------
+
+The plan of release 1.3, the configuration response kept across a host dip
+and made from the top's spares in metal alone, was read against the
+requirements, *Essexite-RTR plan*, section Spare cells, *Essexite-RTR
+interface*, sections Link protocol and Configuration, the configuration
+decoder and switch allocator with release 1.1's patch applied, the spare
+stages and both sign-off configurations, with nothing run. Cases M1 to M4
+come from that reading. Case M5 came later from the response model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - A one-cycle dip at the grant with output 0's queue empty: the
+       response is asked for again and wins in cycle max(d, 3) + 1, so it
+       is on ``tx`` in max(d, 3) + 3, where the Link protocol allows no
+       flit before max(d, 3) + 4. The same holds for every dip once the
+       queue has drained, and release 1.2's response does it too.
+     - blocker
+     - The response's switch request also needs tile 0's credit level of
+       the cycle before (``host_credit_q``), as a tile's pick does.
+     - the response runs' quiet-cycle check on every flit after a dip,
+       re-sent responses included (``make bench``, and sign-off's bench
+       with ``+responses``), and model run ``response_early``
+     - passes on release 1.3; on release 1.2, 32 early responses at delay
+       0 and 16 at delay 1 (run record *Response runs*)
+   * - M2
+     - On a host link of one cycle, a fall of the host's level in s + 1 or
+       s + 2 is seen after the window has closed, so nothing is sent again
+       and a counter read-and-clear loses its count. A window widened for
+       it sends a second copy at zero delay.
+     - major
+     - Exactly one response is stated for a host link of zero delay. For
+       one cycle the interface and the integration notes state the loss.
+       The response runs put port 0 on a link of zero and of one cycle.
+     - ``response_dips`` and ``response_dips,delay=1``, model runs
+       ``response_delay`` and ``response_delay_once``
+     - passes: exactly one response in every case at delay 0, the stated
+       outcome at delay 1; the model fails plain exactly-once at delay 1,
+       as stated
+   * - M3
+     - The new terms in front of the decoder's state registers bypass its
+       synchronous reset, so a reset in the window leaves the decoder busy
+       for up to 20 cycles, refuses a command in the first cycle after
+       reset and can send a cancelled read's response.
+     - major
+     - Both new terms are gated by the decoder's reset, so that the old
+       next value, ``IDLE``, wins in reset.
+     - ``response_resets`` (a reset in each cycle around the response and
+       a read in the first cycle after it), ``equiv`` and the four-state
+       reset check on the changed netlist
+     - passes: 79 reset cases on release 1.3, and a copy without the gate
+       failed 39 of them; equiv passes
+   * - M4
+     - The re-send is a replay rule of the link protocol, and neither
+       Murphi model had the response together with dips, so it was not
+       model-checked before its RTL.
+     - major
+     - A model of the response's states, output 0's queue count, tile 0's
+       level and the host's level, with an exactly-once check for each
+       read and covers for a fall at g - 1, g, s + 1 and s + 2, run at
+       delays 0 and 1 by ``make model`` before the patch. Each
+       counterexample is a testbench case.
+     - ``make model`` (``response_*`` runs), and the model's cases in the
+       response runs (``+test=response_model`` and the sweep)
+     - passes: every run gives its expected result (*Essexite-RTR plan*,
+       section Protocol models)
+   * - M5
+     - After a dip, a flush of input 0 that must still close an output VC
+       keeps ``rx_ready[0]`` low after the response has won output 0 again.
+       The host ignores the response on ``tx`` and no fall of
+       ``tx_ready[0]`` lies in the window, so it is not sent again.
+     - major
+     - The response's switch request also needs ``rx_ready[0]`` at 1 in
+       the cycle before, held in the same register as the credit level.
+       ``rx_ready[0]`` falls again only in the cycle after a fall of
+       ``tx_ready[0]``, which the window sees.
+     - model run ``response_once`` (tile 0's level free) and
+       ``response_level`` (the request without it, which must fail), and
+       the testbench case ``response_level`` of ``+test=response_model``
+     - passes: in the model, and in the testbench case, where
+       ``rx_ready[0]`` stays 0 from cycle 18 to 33 and the response
+       leaves in cycle 37 (release 1.2 sends it in cycle 23 and it is
+       lost)
+
+The same reading found sound the window from g to s + 1 at zero link
+delay, the queue count taken from the allocator, the ``tx_ready[0]`` path
+from tile 0's port group to the decoder, the new loads on the grant, the
+36 chains and the kept frozen items. It left to the designers the case of
+a full queue with the response as the second word, which cannot occur,
+since a full queue refuses a second grant.

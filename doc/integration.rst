@@ -326,6 +326,18 @@ unused logic with tied inputs, and your equivalence and LVS runs see them
 as extra cells with no load. A later release that wires a spare in says so
 in its own document.
 
+Release 1.3 wires 77 of the top's spares into the configuration decoder's
+fix in metal alone (*Essexite-RTR release 1.3*, and *Essexite-RTR plan*,
+section Spare map): 9 registers and 65 gates and buffers from the groups by
+the decoder and the allocators (g14 to g23), and 3 cells of tile 0's port
+group (g00), which carry ``tx_ready[0]`` and ``rx_ready[0]`` to the
+decoder. The 9 used registers are on scan chains 34 and 35, so each of
+those chains is longer by its used spares, and each carries the name of
+the RTL register that it holds, followed by ``$_DFF_P_`` and its spare
+name. The tile and its views are release 1.2's. The top's base layers are
+unchanged, and only metal and via layers M2 to M7 and V1 to V6 differ from
+release 1.2's GDS.
+
 Hand-off views
 --------------
 

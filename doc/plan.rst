@@ -1871,6 +1871,12 @@ Run                        Dip start  Length  Queue  Delay  Expected outcome
                                                             ``rx_ready[0]`` was 0 in the cycle before
 =========================  =========  ======  =====  =====  ============================================
 
+The testbench runs every case. The sweep of the response runs holds
+``response_1_2``, the two window cases and ``response_delay_once``, and
+``+test=response_model`` holds ``response_early``, ``response_level`` and
+``response_delay_short``, with a dip of 1 cycle beside the 2-cycle one
+(``tests/cases/response_dips/model_cases.txt``).
+
 In ``response_early`` g is the grant of release 1.2's request, the first
 cycle after the dip in which tile 0's credit level is 1. In
 ``response_level`` input 0's flush must outlast the dip, which needs an
@@ -2775,11 +2781,11 @@ g23    4     9     AOI21xp5, BUFx2 (LVT), BUFx4f, HB1xp67, INVx1, NAND2xp5 (LVT)
 
 The nine used registers are stitched into the nearest chain, each ahead of
 the chain register nearest to it, with that register's scan enable. Each
-takes the name of the RTL register that it holds, followed by ``$_DFF_P_$``
-and its spare name (``u_config_decoder.leave_count[0]$_DFF_P_$spare_g14_00``),
+takes the name of the RTL register that it holds, followed by ``$_DFF_P_`` and
+its spare name (``u_config_decoder.leave_count[0]$_DFF_P_spare_g14_00``),
 because sign-off's equivalence and RTL checks pair registers by their names
 without such a suffix. Renaming changes no mask. The project's checks take
-the spare name after the last dollar sign. Every group keeps its tie cell
+the spare name at the end of the name. Every group keeps its tie cell
 for the spares that are left.
 
 
