@@ -177,8 +177,16 @@ doc/images/router_spares.png: $(BUILD)/flow/router_1_2/finish.def $(BUILD)/flow/
 	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_2/spares_picture.log,-gui)
 
+# The spares that release 1.3's metal-only change uses, highlighted
+doc/images/router_metal_eco.png: $(BUILD)/flow/router/finish.def flow/router/metal_eco_spares.tsv flow/common/picture.tcl \
+    $(BUILD)/views/port_tile/port_tile.lef
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 PICTURE_SPARES=flow/router/metal_eco_spares.tsv \
+	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/metal_eco_picture.log,-gui)
+
 pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png \
-  doc/images/port_tile_spares.png doc/images/router_spares.png
+  doc/images/port_tile_spares.png doc/images/router_spares.png doc/images/router_metal_eco.png
 .PHONY: pictures
 
 # Committed copies of the IR maps that make check-ir draws

@@ -19,25 +19,47 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
 }
 set options {}
 
-# Highlight the cells that an ECO added, from its list of changes, and show
-# them without wires in a frame 8 um around them. Selection needs the GUI,
-# which runs without a display.
+# Highlight the cells that an ECO added, from its list of changes, or the
+# spares that a metal-only change used, from its spare map, and show them
+# without wires in a frame 8 um around them. Selection needs the GUI, which
+# runs without a display.
+set names {}
 if {[info exists ::env(PICTURE_CHANGES)]} {
-  set block [ord::get_db_block]
   set channel [open $::env(PICTURE_CHANGES)]
-  set boxes {}
   foreach line [split [read $channel] \n] {
-    if {[lindex $line 0] ne "added"} {
-      continue
+    if {[lindex $line 0] eq "added"} {
+      lappend names [lindex $line 1]
     }
-    set inst [$block findInst [lindex $line 1]]
+  }
+  close $channel
+} elseif {[info exists ::env(PICTURE_SPARES)]} {
+  set channel [open $::env(PICTURE_SPARES)]
+  gets $channel header
+  foreach line [split [read $channel] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] >= 6} {
+      lappend names [expr {[lindex $fields 5] eq "-" ? [lindex $fields 0] : [lindex $fields 5]}]
+    }
+  }
+  close $channel
+}
+if {[info exists ::env(PICTURE_CHANGES)] || [info exists ::env(PICTURE_SPARES)]} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "picture: no cell $name"
+    }
     select -type Inst -name [$inst getName] -highlight 0
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  close $channel
   if {[llength $boxes] == 0} {
-    error "picture: no added cell in $::env(PICTURE_CHANGES)"
+    error "picture: no cell to highlight"
   }
   set microns [$block getDbUnitsPerMicron]
   set area {}
