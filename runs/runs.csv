@@ -45,3 +45,6 @@ port_tile_17,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 trial i
 router_25,2026-12-26,router,signoff,11.5,0,8.4,0,0,3945,release 1.2 trial in the working folder (spare stage on release 1.1's routed top; groups placed in row sites by the stage); SIGNOFF OPEN (30 passed; goals open at 741,856 ppm); added 433 resized 0 moved 0 rerouted 109; own checks pass; flat hold +5.1 ps at FF; skew 58.9 ps at SS
 port_tile_18,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 build (clean clone of 626aaaf into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_17; releases 1.0 and 1.1 rebuilt byte for byte (netlists, final DEFs, tile views)
 router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,release 1.2 build (clean clone of 626aaaf) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.1 with spare_g* excepted; layout equal to router_25; own checks, bump check and hand-off (42 files) pass; flat hold +5.1 ps at FF
+router_27,2026-12-26,router,signoff,11.6,0,8.3,0,0,3945,release 1.3 trial in the working folder (metal-only stage on release 1.2's routed top; used spare registers renamed with two dollar signs and unescaped brackets); SIGNOFF FAIL: power and IR (the parasitics reader found no instance u_config_decoder.leave_count\[1\]$_DFF_P_$spare_g15_00) and parasitics (35 nets); levels (no tile run in that folder); every other check passed (DRC LVS equiv rtl frozen bench gatesim mutants); added 0 resized 0 moved 0 rerouted 148
+port_tile_19,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.3 build (clean clone of 52a2663 into an empty build folder) with make signoff and --record; the tile is release 1.2's (netlist DEF and views byte for byte); SIGNOFF PASS (28 passed)
+router_28,2026-12-26,router,signoff,11.4,0,8.3,0,0,3945,release 1.3 build (clean clone of 52a2663) with make signoff and --record; metal-only stage: added 0 removed 0 resized 0 moved 0 rerouted 148 with 77 spares wired in; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.2 keeping base layers; equiv against release 1.3's synthesis and rtl pass; masks M2-M7 V1-V6 only; own checks and hand-off (42 files) pass; flat +44.0 / +5.1 ps
