@@ -527,7 +527,7 @@ come from that reading. Case M5 came later from the response model.
        re-sent responses included (``make bench``, and sign-off's bench
        with ``+responses``), and model run ``response_early``
      - passes on release 1.3; on release 1.2, 32 early responses at delay
-       0 and 16 at delay 1 (run record *Response runs*)
+       0 and 16 at delay 1 (run record *Testbench, configuration response across host dips on release 1.2 and release 1.3*)
    * - M2
      - On a host link of one cycle, a fall of the host's level in s + 1 or
        s + 2 is seen after the window has closed, so nothing is sent again

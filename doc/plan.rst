@@ -2896,6 +2896,12 @@ What was run
        ``port_tile_15`` and ``router_24``), and a sketch of case (b)'s
        added logic mapped with Yosys and ABC
      - spare cells, cases (a) and (b)
+   * - ``make model`` (the ``response_*`` runs), ``make bench`` with the
+       response runs on release 1.2 and release 1.3, and a simulation of
+       release 1.2's final top with random register values
+     - the response's rule and the spare map
+   * - ``router_27`` and ``router_28``
+     - release 1.3's metal-only stage, its equivalence, names and figures
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The
