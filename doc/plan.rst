@@ -2400,8 +2400,9 @@ Case (b): the configuration response
 
 A configuration response that has won output 0 is lost when ``tx_ready[0]``
 falls before it leaves (*Essexite-RTR interface*, section Configuration).
-The fix is worked here at gate level to size the top's spares. It is not
-made in this release, and ``rtl/`` is unchanged.
+The fix is worked here at gate level to size the top's spares. Release 1.2
+does not make it. Release 1.3 makes it in metal alone, in a form that the
+sections Configuration response kept across a dip and Spare map give.
 
 The response's path follows from the RTL. The decoder asks for the switch
 in ``SWITCH_WAIT`` while tile 0's credit level for its VC is 1, and
@@ -2493,7 +2494,8 @@ pick. The response can therefore win output 0 in cycle max(d, 3) + 1 of a
 dip and be on ``tx`` in cycle max(d, 3) + 3, one cycle earlier than
 *Essexite-RTR interface*, section Link protocol, states for every flit. The
 host's level has risen by then, so nothing is lost. This was found by
-reading alone, and no run has shown it.
+reading, and the response runs of the testbench later showed it on
+release 1.2 (32 early responses at zero delay). Release 1.3 mends it.
 
 Budget and what is measured again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

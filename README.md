@@ -60,7 +60,7 @@ Known weaknesses that are not sign-off misses:
 - The tile's frozen table in release 1.3 is release 1.2's, against release 1.1's routed tile, because the tile is release 1.2's and sign-off refuses a start that is the final layout itself. Release 1.3's build wrote the tile's netlist, DEF and views byte for byte as release 1.2's build did.
 - The nine used spare registers carry the names of the RTL registers that they hold, with their spare names at the end, so that sign-off's equivalence pairs them. The start nets that the metal-only change reads are named in its spare map as release 1.2's top has them, found by simulating that netlist.
 - The top's port groups and the hold groups by the port counters hold no register, since no ungated clock leaf runs near them. The kit's `XOR2xp5` has no timing arc in its fast library, so the spares' XOR gates serve no timed path at FF, and release 1.3 builds its XOR from an AOI21 and a NOR2. After release 1.3 the groups g14 to g23 keep 1 register and 55 other cells, and g24 to g27 are untouched.
-- Links of at most one cycle of delay each way are supported. On a link of one cycle a partner must hold its level low for at least 3 cycles, and the router's own level stays low that long (*Essexite-RTR integration notes*, section Link partners). Dips shorter than 2L + 1 cycles on a delayed link, and two revised routers exchanging dips, were not run.
+- Links of at most one cycle of delay each way are supported. On a link of one cycle a partner must hold its level low for at least 3 cycles, and the router's own level stays low that long (*Essexite-RTR integration notes*, section Link partners). Apart from the configuration response's cases on port 0, dips shorter than 2L + 1 cycles on a delayed link, and two revised routers exchanging dips, were not run.
 - The router continues a packet that a dip cut on its output, and the partner counts the rest as link errors (*Essexite-RTR plan*, section Protocol models, rule 2).
 - The ownership cap and the ready rank of the throughput revision are modelled but not built. The cap lowers the figure, and the rank gains about 6,000 ppm on the paced workload in the cycle model but costs the VC allocator about 30 ps, past its share of the allocator loop.
 - The saturated run is not paced to the link's slots, and the directed runs send hop count 0 on fabric inputs by design (*Essexite-RTR plan*, section Model and testbench).
