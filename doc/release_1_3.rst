@@ -46,7 +46,11 @@ The response model (``make model``) checks the rule before the RTL, and
 the testbench's response runs check it on the RTL: 530 dip cases, 79 reset
 cases and the model's four extra cases pass on release 1.3, while release
 1.2 loses the response in 232 cases at zero delay and sends it early in 32
-(run record *Testbench, configuration response across host dips on release 1.2 and release 1.3*).
+(run record *Testbench, configuration response across host dips on release 1.2 and release 1.3*). The
+testbench's fault patches apply to the patched copy unchanged, and ``make
+bench-fault`` catches 24 of 24 on both releases. Coverage and mutants keep
+release 1.2's figures, and the four-state reset check passes on the patched
+RTL and on the final netlists.
 
 The spares
 ----------
