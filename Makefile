@@ -25,31 +25,32 @@ endef
 FORCE:
 .PHONY: FORCE
 
-# RTL of each level. Release 1.0 is frozen in rtl/ and make rebuilds its
+# RTL of each level. Release 1.0 is frozen in rtl_1_0/ and make rebuilds its
 # layouts from it, as the start of release 1.1's ECO.
 TILE_SOURCES := router_pkg.sv clock_gate.sv input_unit.sv route_unit.sv output_unit.sv port_tile.sv
 ROUTER_SOURCES := $(TILE_SOURCES) vc_allocator.sv switch_allocator.sv config_decoder.sv \
   port_counters.sv spine.sv router.sv
-TILE_RTL := $(addprefix rtl/,$(TILE_SOURCES))
-ROUTER_RTL := $(addprefix rtl/,$(ROUTER_SOURCES))
+TILE_1_0_RTL := $(addprefix rtl_1_0/,$(TILE_SOURCES))
+ROUTER_1_0_RTL := $(addprefix rtl_1_0/,$(ROUTER_SOURCES))
 
-# RTL and fault patches of the later releases are copies of rtl/ and
-# tests/faults/ with patches from eco/ applied, since both stay as release 1.0
-# was built and tested from them. Releases 1.1 and 1.2 take the tile's patches
-# alone (release 1.2 changed no function), release 1.3 every patch in eco/.
-# A copy is rewritten only when the content of the RTL, of a fault patch or of
-# one of its patches changes.
-ECO_SOURCES := $(sort $(wildcard rtl/*.sv tests/faults/*.patch))
+# RTL and fault patches of releases 1.1 to 1.3 are copies of rtl_1_0/ and
+# tests/faults_1_0/ with patches from eco/ applied, since both stay as release
+# 1.0 was built and tested from them. Releases 1.1 and 1.2 take the tile's
+# patches alone (release 1.2 changed no function), release 1.3 every patch in
+# eco/. The patches name the files as rtl/ and tests/faults/, which is where
+# the copies are patched. A copy is rewritten only when the content of the
+# RTL, of a fault patch or of one of its patches changes.
+ECO_SOURCES := $(sort $(wildcard rtl_1_0/*.sv tests/faults_1_0/*.patch))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_1_2_PATCHES := $(sort $(wildcard eco/port_tile_*.patch))
 ECO_RTL_DIR := $(BUILD)/eco/rtl
 ECO_TESTS_DIR := $(BUILD)/eco/tests
 ECO_1_2_RTL_DIR := $(BUILD)/eco/rtl_1_2
 ECO_1_2_TESTS_DIR := $(BUILD)/eco/tests_1_2
-ECO_RTL := $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(filter rtl/%,$(ECO_SOURCES)))
-ECO_FAULTS := $(patsubst tests/%,$(ECO_TESTS_DIR)/%,$(filter tests/%,$(ECO_SOURCES)))
-ECO_1_2_RTL := $(patsubst rtl/%,$(ECO_1_2_RTL_DIR)/%,$(filter rtl/%,$(ECO_SOURCES)))
-ECO_1_2_FAULTS := $(patsubst tests/%,$(ECO_1_2_TESTS_DIR)/%,$(filter tests/%,$(ECO_SOURCES)))
+ECO_RTL := $(patsubst rtl_1_0/%,$(ECO_RTL_DIR)/%,$(filter rtl_1_0/%,$(ECO_SOURCES)))
+ECO_FAULTS := $(patsubst tests/faults_1_0/%,$(ECO_TESTS_DIR)/faults/%,$(filter tests/%,$(ECO_SOURCES)))
+ECO_1_2_RTL := $(patsubst rtl_1_0/%,$(ECO_1_2_RTL_DIR)/%,$(filter rtl_1_0/%,$(ECO_SOURCES)))
+ECO_1_2_FAULTS := $(patsubst tests/faults_1_0/%,$(ECO_1_2_TESTS_DIR)/faults/%,$(filter tests/%,$(ECO_SOURCES)))
 
 # Patch fresh copies in a folder of their own and swap them in only when
 # every patch applies exactly, so that a failed patch stops make and leaves
@@ -58,13 +59,13 @@ ECO_1_2_FAULTS := $(patsubst tests/%,$(ECO_1_2_TESTS_DIR)/%,$(filter tests/%,$(E
 define eco_copy
 	rm -rf $(3)
 	mkdir -p $(3)/rtl $(3)/tests/faults
-	cp rtl/*.sv $(3)/rtl/
-	cp tests/faults/*.patch $(3)/tests/faults/
+	cp rtl_1_0/*.sv $(3)/rtl/
+	cp tests/faults_1_0/*.patch $(3)/tests/faults/
 	for patch in $(2); do \
 	  files=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $$patch); \
 	  for file in $$files; do \
-	    [ -f $$file ] && [[ $$file == rtl/*.sv || $$file == tests/faults/*.patch ]] \
-	      || { echo "eco: $$patch patches $$file, which is neither in rtl/ nor a fault patch"; exit 1; }; \
+	    [ -f $(3)/$$file ] && [[ $$file == rtl/*.sv || $$file == tests/faults/*.patch ]] \
+	      || { echo "eco: $$patch patches $$file, which is neither release 1.0's RTL nor a fault patch"; exit 1; }; \
 	  done; \
 	  echo "eco: applying $$patch to release $(1)'s $$(echo $$files)"; \
 	  (cd $(3) && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(CURDIR)/$$patch) \
@@ -120,16 +121,16 @@ ROUTER_1_3_SYNTH := $(BUILD)/synth/router_1_3
 SYNTH_SOURCES := tools/synth.tcl flow/common/cells.tcl
 
 $(STAMPS)/port_tile_1_0.synth.hash: FORCE
-	$(call hash_inputs,$(TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,)
+	$(call hash_inputs,$(TILE_1_0_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,)
 
 $(TILE_1_0_SYNTH)/synth.v: $(STAMPS)/port_tile_1_0.synth.hash
-	$(call synthesize,port_tile,$(TILE_1_0_SYNTH),$(TILE_RTL),constraints/port_tile.sdc,)
+	$(call synthesize,port_tile,$(TILE_1_0_SYNTH),$(TILE_1_0_RTL),constraints/port_tile.sdc,)
 
 $(STAMPS)/router_1_0.synth.hash: FORCE
-	$(call hash_inputs,$(ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
+	$(call hash_inputs,$(ROUTER_1_0_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
 
 $(ROUTER_1_0_SYNTH)/synth.v: $(STAMPS)/router_1_0.synth.hash
-	$(call synthesize,router,$(ROUTER_1_0_SYNTH),$(ROUTER_RTL),constraints/router.sdc,port_tile)
+	$(call synthesize,router,$(ROUTER_1_0_SYNTH),$(ROUTER_1_0_RTL),constraints/router.sdc,port_tile)
 
 $(STAMPS)/port_tile$(VARIANT).synth.hash: FORCE | $(ECO_TILE_RTL)
 	$(call hash_inputs,$(ECO_TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,$(DEPTH))
@@ -326,7 +327,7 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 	if grep -E 'STA-[0-9]+\] .* not found' $(TILE_1_0_FLOW)/check_stage.log; then \
 	  echo "check: sdc FAIL a constraint matches nothing"; exit 1; fi
 	echo "check: sdc pass every constraint matches"
-	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_RTL),,$(TILE_1_0_SYNTH)/stages)
+	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_1_0_RTL),,$(TILE_1_0_SYNTH)/stages)
 .PHONY: ci-flow
 
 # Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages on
@@ -350,10 +351,10 @@ signoff: release_1_0 release_1_1 release_1_2 $(TILE_1_1_FLOW)/finish.def $(ROUTE
 .PHONY: signoff
 
 help:
-	@echo "release 1.0, rebuilt from rtl/ as the start of release 1.1's ECO:"
+	@echo "release 1.0, rebuilt from rtl_1_0/ as the start of release 1.1's ECO:"
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
-	@echo "eco-rtl: rtl/ and tests/faults/ with the tile's patches in eco/ to $(ECO_1_2_RTL_DIR) and $(ECO_1_2_TESTS_DIR)"
+	@echo "eco-rtl: rtl_1_0/ and tests/faults_1_0/ with the tile's patches in eco/ to $(ECO_1_2_RTL_DIR) and $(ECO_1_2_TESTS_DIR)"
 	@echo "         (releases 1.1 and 1.2), and with every patch in eco/ to $(ECO_RTL_DIR) and $(ECO_TESTS_DIR) (release 1.3)"
 	@echo "release 1.1, the start of release 1.2:"
 	@echo "         release_1_1 port_tile-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"

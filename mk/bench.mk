@@ -10,15 +10,15 @@ BENCH_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 # Release 1.3's RTL and fault patches, the copies with every patch in eco/
 # that make writes first. BENCH_RELEASE=1.2 runs the copies with the tile's
 # patches alone, which are release 1.1's too, and BENCH_RELEASE=1.0 runs
-# release 1.0's from rtl/ and tests/faults/.
+# release 1.0's from rtl_1_0/ and tests/faults_1_0/.
 BENCH_RELEASE  ?= 1.3
 ifeq ($(filter $(BENCH_RELEASE),1.0 1.1 1.2 1.3),)
 $(error BENCH_RELEASE=$(BENCH_RELEASE) names no release: 1.0, 1.1, 1.2 or 1.3)
 endif
 BENCH_COPY     := $(if $(filter 1.1 1.2,$(BENCH_RELEASE)),_1_2)
-BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl,$(BUILD)/eco/rtl$(BENCH_COPY))
+BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl_1_0,$(BUILD)/eco/rtl$(BENCH_COPY))
 BENCH_RTL      ?= $(BENCH_RTL_DIR)/router_pkg.sv \
-                  $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+                  $(addprefix $(BENCH_RTL_DIR)/,$(filter-out router_pkg.sv,$(sort $(notdir $(wildcard rtl_1_0/*.sv)))))
 
 # Workload, link partners and scoreboard, none of which depends on the router's pipeline
 BENCH_SOURCES  := model/router_model.sv tb/bench_log.sv tb/random_stream.sv tb/workload_pkg.sv \
@@ -132,8 +132,8 @@ bench-source: $(SOURCE_LIST)
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.
 # FAULT_RTL is the folder that BENCH_RTL lists.
-FAULT_DIR     ?= $(if $(filter 1.0,$(BENCH_RELEASE)),tests/faults,$(BUILD)/eco/tests$(BENCH_COPY)/faults)
-FAULT_PATCHES ?= $(patsubst tests/faults/%,$(FAULT_DIR)/%,$(sort $(wildcard tests/faults/*.patch)))
+FAULT_DIR     ?= $(if $(filter 1.0,$(BENCH_RELEASE)),tests/faults_1_0,$(BUILD)/eco/tests$(BENCH_COPY)/faults)
+FAULT_PATCHES ?= $(addprefix $(FAULT_DIR)/,$(sort $(notdir $(wildcard tests/faults_1_0/*.patch))))
 FAULT_RUN     ?= test=routing
 FAULT_RTL     ?= $(BENCH_RTL_DIR)
 

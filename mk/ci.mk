@@ -4,8 +4,8 @@ CI_OUT := $(BUILD)/ci
 
 # Synthesize the router with the tile as a box that has no views yet, so CI
 # needs no routed tile
-$(CI_OUT)/synth/router/synth.v: $(ROUTER_RTL) constraints/router.sdc tools/synth.tcl flow/common/cells.tcl
-	$(call synthesize,router,$(@D),$(ROUTER_RTL),constraints/router.sdc,port_tile)
+$(CI_OUT)/synth/router/synth.v: $(ROUTER_1_0_RTL) constraints/router.sdc tools/synth.tcl flow/common/cells.tcl
+	$(call synthesize,router,$(@D),$(ROUTER_1_0_RTL),constraints/router.sdc,port_tile)
 
 ci-router-synth: $(CI_OUT)/synth/router/synth.v
 

@@ -104,7 +104,7 @@ check-scan:
 
 # Four-state reset of release 1.3's RTL copy and of the final netlists
 RESET_RTL_DIR := $(BUILD)/eco/rtl
-check-reset: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
+check-reset: $(addprefix $(RESET_RTL_DIR)/,$(notdir $(wildcard rtl_1_0/*.sv)))
 	$(PYTHON) scripts/reset_check.py --rtl $(RESET_RTL_DIR) --out $(CHECKS)/reset_rtl
 	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
 
