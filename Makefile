@@ -43,12 +43,12 @@ ROUTER_1_0_RTL := $(addprefix rtl_1_0/,$(ROUTER_SOURCES))
 ECO_SOURCES := $(sort $(wildcard rtl_1_0/*.sv tests/faults_1_0/*.patch))
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_1_2_PATCHES := $(sort $(wildcard eco/port_tile_*.patch))
-ECO_RTL_DIR := $(BUILD)/eco/rtl
-ECO_TESTS_DIR := $(BUILD)/eco/tests
+ECO_1_3_RTL_DIR := $(BUILD)/eco/rtl_1_3
+ECO_1_3_TESTS_DIR := $(BUILD)/eco/tests_1_3
 ECO_1_2_RTL_DIR := $(BUILD)/eco/rtl_1_2
 ECO_1_2_TESTS_DIR := $(BUILD)/eco/tests_1_2
-ECO_RTL := $(patsubst rtl_1_0/%,$(ECO_RTL_DIR)/%,$(filter rtl_1_0/%,$(ECO_SOURCES)))
-ECO_FAULTS := $(patsubst tests/faults_1_0/%,$(ECO_TESTS_DIR)/faults/%,$(filter tests/%,$(ECO_SOURCES)))
+ECO_1_3_RTL := $(patsubst rtl_1_0/%,$(ECO_1_3_RTL_DIR)/%,$(filter rtl_1_0/%,$(ECO_SOURCES)))
+ECO_1_3_FAULTS := $(patsubst tests/faults_1_0/%,$(ECO_1_3_TESTS_DIR)/faults/%,$(filter tests/%,$(ECO_SOURCES)))
 ECO_1_2_RTL := $(patsubst rtl_1_0/%,$(ECO_1_2_RTL_DIR)/%,$(filter rtl_1_0/%,$(ECO_SOURCES)))
 ECO_1_2_FAULTS := $(patsubst tests/faults_1_0/%,$(ECO_1_2_TESTS_DIR)/faults/%,$(filter tests/%,$(ECO_SOURCES)))
 
@@ -77,11 +77,11 @@ define eco_copy
 	rmdir $(3)
 endef
 
-$(STAMPS)/eco_rtl.hash: FORCE
+$(STAMPS)/eco_rtl_1_3.hash: FORCE
 	$(call hash_inputs,$(ECO_SOURCES) $(ECO_PATCHES),)
 
-$(ECO_RTL) $(ECO_FAULTS) &: $(STAMPS)/eco_rtl.hash
-	$(call eco_copy,1.3,$(ECO_PATCHES),$(BUILD)/eco/new,$(ECO_RTL_DIR),$(ECO_TESTS_DIR))
+$(ECO_1_3_RTL) $(ECO_1_3_FAULTS) &: $(STAMPS)/eco_rtl_1_3.hash
+	$(call eco_copy,1.3,$(ECO_PATCHES),$(BUILD)/eco/new_1_3,$(ECO_1_3_RTL_DIR),$(ECO_1_3_TESTS_DIR))
 
 $(STAMPS)/eco_rtl_1_2.hash: FORCE
 	$(call hash_inputs,$(ECO_SOURCES) $(ECO_1_2_PATCHES),)
@@ -89,25 +89,24 @@ $(STAMPS)/eco_rtl_1_2.hash: FORCE
 $(ECO_1_2_RTL) $(ECO_1_2_FAULTS) &: $(STAMPS)/eco_rtl_1_2.hash
 	$(call eco_copy,1.2,$(ECO_1_2_PATCHES),$(BUILD)/eco/new_1_2,$(ECO_1_2_RTL_DIR),$(ECO_1_2_TESTS_DIR))
 
-eco-rtl: $(ECO_RTL) $(ECO_FAULTS) $(ECO_1_2_RTL) $(ECO_1_2_FAULTS)
+eco-rtl: $(ECO_1_3_RTL) $(ECO_1_3_FAULTS) $(ECO_1_2_RTL) $(ECO_1_2_FAULTS)
 .PHONY: eco-rtl
 
 # The tile's RTL of releases 1.1 to 1.3, which the tile's patches alone
-# change, is read from release 1.3's copy, the one that the design files name.
-# A trial FIFO depth builds from a copy of its package in build/, under its
-# own name.
-ECO_PACKAGE := $(ECO_RTL_DIR)/router_pkg.sv
+# change, is read from release 1.3's copy. A trial FIFO depth builds from a
+# copy of its package in build/, under its own name.
+ECO_PACKAGE := $(ECO_1_3_RTL_DIR)/router_pkg.sv
 ifneq ($(DEPTH),)
 VARIANT := _depth$(DEPTH)
 ECO_PACKAGE := $(BUILD)/variants/depth$(DEPTH)/router_pkg.sv
-$(ECO_PACKAGE): $(ECO_RTL_DIR)/router_pkg.sv
+$(ECO_PACKAGE): $(ECO_1_3_RTL_DIR)/router_pkg.sv
 	mkdir -p $(@D)
 	sed -E 's/(localparam int DEPTH = )[0-9]+;/\1$(DEPTH);/' $< > $@
 	grep -q 'localparam int DEPTH = $(DEPTH);' $@
 endif
-ECO_TILE_RTL := $(ECO_PACKAGE) $(addprefix $(ECO_RTL_DIR)/,$(filter-out router_pkg.sv,$(TILE_SOURCES)))
+ECO_TILE_RTL := $(ECO_PACKAGE) $(addprefix $(ECO_1_3_RTL_DIR)/,$(filter-out router_pkg.sv,$(TILE_SOURCES)))
 
-ECO_ROUTER_RTL := $(addprefix $(ECO_RTL_DIR)/,$(ROUTER_SOURCES))
+ECO_ROUTER_RTL := $(addprefix $(ECO_1_3_RTL_DIR)/,$(ROUTER_SOURCES))
 
 # Synthesis of release 1.0's tile and top, of release 1.1's tile, which
 # releases 1.2 and 1.3 keep, and of release 1.3's top. Releases 1.1 and 1.2
@@ -116,7 +115,7 @@ ECO_ROUTER_RTL := $(addprefix $(ECO_RTL_DIR)/,$(ROUTER_SOURCES))
 # out.
 TILE_1_0_SYNTH := $(BUILD)/synth/port_tile_1_0
 ROUTER_1_0_SYNTH := $(BUILD)/synth/router_1_0
-TILE_SYNTH := $(BUILD)/synth/port_tile$(VARIANT)
+TILE_1_1_SYNTH := $(BUILD)/synth/port_tile_1_1$(VARIANT)
 ROUTER_1_3_SYNTH := $(BUILD)/synth/router_1_3
 SYNTH_SOURCES := tools/synth.tcl flow/common/cells.tcl
 
@@ -132,11 +131,11 @@ $(STAMPS)/router_1_0.synth.hash: FORCE
 $(ROUTER_1_0_SYNTH)/synth.v: $(STAMPS)/router_1_0.synth.hash
 	$(call synthesize,router,$(ROUTER_1_0_SYNTH),$(ROUTER_1_0_RTL),constraints/router.sdc,port_tile)
 
-$(STAMPS)/port_tile$(VARIANT).synth.hash: FORCE | $(ECO_TILE_RTL)
+$(STAMPS)/port_tile_1_1$(VARIANT).synth.hash: FORCE | $(ECO_TILE_RTL)
 	$(call hash_inputs,$(ECO_TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,$(DEPTH))
 
-$(TILE_SYNTH)/synth.v: $(STAMPS)/port_tile$(VARIANT).synth.hash
-	$(call synthesize,port_tile,$(TILE_SYNTH),$(ECO_TILE_RTL),constraints/port_tile.sdc,)
+$(TILE_1_1_SYNTH)/synth.v: $(STAMPS)/port_tile_1_1$(VARIANT).synth.hash
+	$(call synthesize,port_tile,$(TILE_1_1_SYNTH),$(ECO_TILE_RTL),constraints/port_tile.sdc,)
 
 $(STAMPS)/router_1_3.synth.hash: FORCE | $(ECO_ROUTER_RTL)
 	$(call hash_inputs,$(ECO_ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
@@ -146,9 +145,9 @@ $(ROUTER_1_3_SYNTH)/synth.v: $(STAMPS)/router_1_3.synth.hash
 
 port_tile_1_0-synth: $(TILE_1_0_SYNTH)/synth.v
 router_1_0-synth: $(ROUTER_1_0_SYNTH)/synth.v
-port_tile-synth: $(TILE_SYNTH)/synth.v
+port_tile_1_1-synth: $(TILE_1_1_SYNTH)/synth.v
 router_1_3-synth: $(ROUTER_1_3_SYNTH)/synth.v
-.PHONY: port_tile_1_0-synth router_1_0-synth port_tile-synth router_1_3-synth
+.PHONY: port_tile_1_0-synth router_1_0-synth port_tile_1_1-synth router_1_3-synth
 
 # Layout stages, one Tcl script each, with a database and DEF checkpoint after each
 LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
@@ -217,19 +216,19 @@ $(eval $(call layout_stage,router,finish,$(ROUTER_1_1_FLOW)/eco.odb,$(ROUTER_1_1
 # then fill and the final checks. The top is timed against the tile's views
 # with its spares. Release 1.3 keeps this tile as it is.
 SPARE_FLOW := flow/common/spares.tcl
-TILE_FLOW := $(BUILD)/flow/port_tile
+TILE_1_2_FLOW := $(BUILD)/flow/port_tile_1_2
 ROUTER_1_2_FLOW := $(BUILD)/flow/router_1_2
-$(eval $(call layout_stage,port_tile,spares,$(TILE_1_1_FLOW)/finish.odb,$(TILE_FLOW),,$(SPARE_FLOW)))
-$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/spares.odb,$(TILE_FLOW),flow/port_tile/eco_finish.tcl))
-$(eval $(call layout_stage,router,spares,$(ROUTER_1_1_FLOW)/finish.odb,$(ROUTER_1_2_FLOW),,$(SPARE_FLOW) $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
+$(eval $(call layout_stage,port_tile,spares,$(TILE_1_1_FLOW)/finish.odb,$(TILE_1_2_FLOW),,$(SPARE_FLOW)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_1_2_FLOW)/spares.odb,$(TILE_1_2_FLOW),flow/port_tile/eco_finish.tcl))
+$(eval $(call layout_stage,router,spares,$(ROUTER_1_1_FLOW)/finish.odb,$(ROUTER_1_2_FLOW),,$(SPARE_FLOW) $(ROUTER_1_2_TILE_LEF) $(ROUTER_1_2_TILE_LIBS)))
 $(eval $(call layout_stage,router,finish,$(ROUTER_1_2_FLOW)/spares.odb,$(ROUTER_1_2_FLOW)))
 
 # Release 1.3, a metal-only change on release 1.2's final top that wires
 # spare cells in, from the list of spares that it uses, then the final
 # checks, with the fill left as release 1.2 placed it
-ROUTER_FLOW := $(BUILD)/flow/router
-$(eval $(call layout_stage,router,metal_eco,$(ROUTER_1_2_FLOW)/finish.odb,$(ROUTER_FLOW),,flow/router/metal_eco_spares.tsv))
-$(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/metal_eco.odb,$(ROUTER_FLOW),flow/router/metal_finish.tcl))
+ROUTER_1_3_FLOW := $(BUILD)/flow/router_1_3
+$(eval $(call layout_stage,router,metal_eco,$(ROUTER_1_2_FLOW)/finish.odb,$(ROUTER_1_3_FLOW),,flow/router/metal_eco_spares.tsv))
+$(eval $(call layout_stage,router,finish,$(ROUTER_1_3_FLOW)/metal_eco.odb,$(ROUTER_1_3_FLOW),flow/router/metal_finish.tcl))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
@@ -271,32 +270,37 @@ endef
 
 TILE_1_0_VIEWS := $(BUILD)/views/port_tile_1_0
 TILE_1_1_VIEWS := $(BUILD)/views/port_tile_1_1
-VIEW_DIR := $(BUILD)/views/port_tile
+TILE_1_2_VIEWS := $(BUILD)/views/port_tile_1_2
 $(eval $(call tile_views,$(TILE_1_0_FLOW),$(TILE_1_0_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_1_FLOW),$(TILE_1_1_VIEWS)))
-$(eval $(call tile_views,$(TILE_FLOW),$(VIEW_DIR)))
+$(eval $(call tile_views,$(TILE_1_2_FLOW),$(TILE_1_2_VIEWS)))
 
 port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
 router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
 port_tile_1_1-gds: $(TILE_1_1_FLOW)/final.gds
 router_1_1-gds: $(ROUTER_1_1_FLOW)/final.gds
-port_tile-gds: $(TILE_FLOW)/final.gds
+port_tile_1_2-gds: $(TILE_1_2_FLOW)/final.gds
 router_1_2-gds: $(ROUTER_1_2_FLOW)/final.gds
-router-gds: $(ROUTER_FLOW)/final.gds
-.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile-gds router_1_2-gds router-gds
+router_1_3-gds: $(ROUTER_1_3_FLOW)/final.gds
+.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile_1_2-gds router_1_2-gds router_1_3-gds
 
 # Release 1.0 as built and signed off, the start of release 1.1
 release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
 .PHONY: release_1_0
 
 # Release 1.1 as built and signed off, the start of release 1.2
-release_1_1: port_tile-synth port_tile_1_1-gds port_tile_1_1-views router_1_1-gds
+release_1_1: port_tile_1_1-synth port_tile_1_1-gds port_tile_1_1-views router_1_1-gds
 .PHONY: release_1_1
 
 # Release 1.2 as built and signed off, the start of release 1.3, whose tile
 # it is too
-release_1_2: port_tile-synth port_tile-gds port_tile-views router_1_2-gds
+release_1_2: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_2-gds
 .PHONY: release_1_2
+
+# Release 1.3 as built and signed off, release 1.2's tile under the top's
+# metal-only change
+release_1_3: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_3-synth router_1_3-gds
+.PHONY: release_1_3
 
 # Picture of a layout
 %.png: export FLOW_DIR = flow
@@ -305,8 +309,8 @@ release_1_2: port_tile-synth port_tile-gds port_tile-views router_1_2-gds
 	  $(call picture,flow/common/picture.tcl,$*.picture.log)
 
 PICTURE_RESOLUTION ?= 0.1
-$(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
-$(BUILD)/flow/router_1_2/%.png: PICTURE_LEFS = $(abspath $(VIEW_DIR)/port_tile.lef)
+$(BUILD)/flow/router_1_3/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
+$(BUILD)/flow/router_1_2/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_1/%.png: PICTURE_LEFS = $(abspath $(TILE_1_1_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router%.png: PICTURE_RESOLUTION = 0.25
@@ -337,8 +341,8 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 # 1.2's), then the project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: release_1_0 release_1_1 release_1_2 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def $(ECO_RTL) \
-    router_1_3-synth router-gds $(SIGNOFF_CHECKS)
+signoff: release_1_0 release_1_1 release_1_2 release_1_3 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def \
+    $(ECO_1_3_RTL) $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
@@ -355,14 +359,16 @@ help:
 	@echo "         release_1_0 port_tile_1_0-synth router_1_0-synth port_tile_1_0-views port_tile_1_0-gds router_1_0-gds,"
 	@echo "         port_tile_1_0-STAGE for STAGE in $(filter-out eco,$(LAYOUT_STAGES)), router_1_0-STAGE for STAGE in $(LAYOUT_STAGES)"
 	@echo "eco-rtl: rtl_1_0/ and tests/faults_1_0/ with the tile's patches in eco/ to $(ECO_1_2_RTL_DIR) and $(ECO_1_2_TESTS_DIR)"
-	@echo "         (releases 1.1 and 1.2), and with every patch in eco/ to $(ECO_RTL_DIR) and $(ECO_TESTS_DIR) (release 1.3)"
+	@echo "         (releases 1.1 and 1.2), and with every patch in eco/ to $(ECO_1_3_RTL_DIR) and $(ECO_1_3_TESTS_DIR) (release 1.3)"
 	@echo "release 1.1, the start of release 1.2:"
-	@echo "         release_1_1 port_tile-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"
+	@echo "         release_1_1 port_tile_1_1-synth port_tile_1_1-eco port_tile_1_1-finish port_tile_1_1-views port_tile_1_1-gds"
 	@echo "         router_1_1-eco router_1_1-finish router_1_1-gds"
-	@echo "release 1.2, the start of release 1.3: release_1_2 port_tile-spares port_tile-finish port_tile-views port_tile-gds"
+	@echo "release 1.2, the start of release 1.3:"
+	@echo "         release_1_2 port_tile_1_2-spares port_tile_1_2-finish port_tile_1_2-views port_tile_1_2-gds"
 	@echo "         router_1_2-spares router_1_2-finish router_1_2-gds"
-	@echo "release 1.3, with release 1.2's tile: router_1_3-synth router-metal_eco router-finish router-gds"
+	@echo "release 1.3, with release 1.2's tile:"
+	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
 	@echo "         router-abstract grid-report handoff signoff"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0, 1.2 or 1.3)"
-	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
+	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"
 .PHONY: help

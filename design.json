@@ -1,18 +1,18 @@
 {
   "top": "router",
   "files": [
-    "build/eco/rtl/router_pkg.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/input_unit.sv",
-    "build/eco/rtl/route_unit.sv",
-    "build/eco/rtl/output_unit.sv",
-    "build/eco/rtl/port_tile.sv",
-    "build/eco/rtl/vc_allocator.sv",
-    "build/eco/rtl/switch_allocator.sv",
-    "build/eco/rtl/config_decoder.sv",
-    "build/eco/rtl/port_counters.sv",
-    "build/eco/rtl/spine.sv",
-    "build/eco/rtl/router.sv"
+    "build/eco/rtl_1_3/router_pkg.sv",
+    "build/eco/rtl_1_3/clock_gate.sv",
+    "build/eco/rtl_1_3/input_unit.sv",
+    "build/eco/rtl_1_3/route_unit.sv",
+    "build/eco/rtl_1_3/output_unit.sv",
+    "build/eco/rtl_1_3/port_tile.sv",
+    "build/eco/rtl_1_3/vc_allocator.sv",
+    "build/eco/rtl_1_3/switch_allocator.sv",
+    "build/eco/rtl_1_3/config_decoder.sv",
+    "build/eco/rtl_1_3/port_counters.sv",
+    "build/eco/rtl_1_3/spine.sv",
+    "build/eco/rtl_1_3/router.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],

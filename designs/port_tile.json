@@ -1,12 +1,12 @@
 {
   "top": "port_tile",
   "files": [
-    "build/eco/rtl/router_pkg.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/input_unit.sv",
-    "build/eco/rtl/route_unit.sv",
-    "build/eco/rtl/output_unit.sv",
-    "build/eco/rtl/port_tile.sv"
+    "build/eco/rtl_1_3/router_pkg.sv",
+    "build/eco/rtl_1_3/clock_gate.sv",
+    "build/eco/rtl_1_3/input_unit.sv",
+    "build/eco/rtl_1_3/route_unit.sv",
+    "build/eco/rtl_1_3/output_unit.sv",
+    "build/eco/rtl_1_3/port_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -24,12 +24,12 @@
   "bench": {
     "top": "router_tb",
     "files": [
-      "build/eco/rtl/vc_allocator.sv",
-      "build/eco/rtl/switch_allocator.sv",
-      "build/eco/rtl/config_decoder.sv",
-      "build/eco/rtl/port_counters.sv",
-      "build/eco/rtl/spine.sv",
-      "build/eco/rtl/router.sv",
+      "build/eco/rtl_1_3/vc_allocator.sv",
+      "build/eco/rtl_1_3/switch_allocator.sv",
+      "build/eco/rtl_1_3/config_decoder.sv",
+      "build/eco/rtl_1_3/port_counters.sv",
+      "build/eco/rtl_1_3/spine.sv",
+      "build/eco/rtl_1_3/router.sv",
       "model/router_model.sv",
       "tb/router_pipeline.sv",
       "tb/workload_pkg.sv",

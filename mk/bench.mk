@@ -15,7 +15,7 @@ BENCH_RELEASE  ?= 1.3
 ifeq ($(filter $(BENCH_RELEASE),1.0 1.1 1.2 1.3),)
 $(error BENCH_RELEASE=$(BENCH_RELEASE) names no release: 1.0, 1.1, 1.2 or 1.3)
 endif
-BENCH_COPY     := $(if $(filter 1.1 1.2,$(BENCH_RELEASE)),_1_2)
+BENCH_COPY     := $(if $(filter 1.1 1.2,$(BENCH_RELEASE)),_1_2,_1_3)
 BENCH_RTL_DIR  ?= $(if $(filter 1.0,$(BENCH_RELEASE)),rtl_1_0,$(BUILD)/eco/rtl$(BENCH_COPY))
 BENCH_RTL      ?= $(BENCH_RTL_DIR)/router_pkg.sv \
                   $(addprefix $(BENCH_RTL_DIR)/,$(filter-out router_pkg.sv,$(sort $(notdir $(wildcard rtl_1_0/*.sv)))))

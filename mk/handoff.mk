@@ -9,19 +9,23 @@ HANDOFF_MODES := func shift
 HANDOFF_RAILS := VDD VSS
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_CHECKS := $(BUILD)/checks
-TILE_VIEW_DIR := $(BUILD)/views/port_tile
+
+# Layouts and tile views of the release that is handed off
+HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile_1_2
+HANDOFF_FLOW_router := $(BUILD)/flow/router_1_3
+TILE_VIEW_DIR := $(BUILD)/views/port_tile_1_2
 ROUTER_VIEW_DIR ?= $(BUILD)/views/router
 
 # Router abstract, timing models and netlist, each corner in a session of its own
 ROUTER_OWN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(ROUTER_VIEW_DIR)/router_$(corner).lib)
 
 $(ROUTER_OWN_LIBS): export DESIGN = router
-$(ROUTER_OWN_LIBS): export STAGE_INPUT = $(BUILD)/flow/router/finish.odb
+$(ROUTER_OWN_LIBS): export STAGE_INPUT = $(HANDOFF_FLOW_router)/finish.odb
 $(ROUTER_OWN_LIBS): export SDC = constraints/router.sdc
 $(ROUTER_OWN_LIBS): export FLOW_DIR = flow
 $(ROUTER_OWN_LIBS): export TILE_LIB_DIR = $(TILE_VIEW_DIR)
 $(ROUTER_OWN_LIBS): export VIEW_DIR = $(ROUTER_VIEW_DIR)
-$(ROUTER_VIEW_DIR)/router_%.lib: $(BUILD)/flow/router/finish.odb $(TILE_VIEW_DIR)/port_tile_%.lib \
+$(ROUTER_VIEW_DIR)/router_%.lib: $(HANDOFF_FLOW_router)/finish.odb $(TILE_VIEW_DIR)/port_tile_%.lib \
     flow/router/views.tcl flow/router/load.tcl flow/router/settings.tcl constraints/router.sdc
 	$(call layout,flow/router/views.tcl,$(ROUTER_VIEW_DIR)/views_$*.log,CORNER=$*)
 
@@ -45,7 +49,7 @@ signoff_products = layout/final.v \
   $(foreach rail,$(HANDOFF_RAILS),ir/$(rail).voltage.csv)
 
 define signoff_product_rule
-$(addprefix $(HANDOFF_SIGNOFF)/$(1)/,$(signoff_products)): $(BUILD)/flow/$(1)/finish.def
+$(addprefix $(HANDOFF_SIGNOFF)/$(1)/,$(signoff_products)): $(HANDOFF_FLOW_$(1))/finish.def
 	@if [ -f $$@ ]; then echo "handoff: $$@ is older than $$<, so sign-off has not judged this layout of $(1) (make signoff)"; \
 	  else echo "handoff: $$@ is missing, so no whole sign-off run of $(1) has finished (make signoff)"; fi; exit 1
 endef
@@ -56,9 +60,11 @@ GRID_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/grid/$(level
 
 $(HANDOFF_CHECKS)/grid/router.rpt: $(BUILD)/flow/router_1_0/bumps.csv
 $(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(BUILD)/flow/router_1_0/bumps.csv
-$(HANDOFF_CHECKS)/grid/%.rpt: $(BUILD)/flow/%/finish.odb scripts/grid_report.tcl
+$(HANDOFF_CHECKS)/grid/port_tile.rpt: $(HANDOFF_FLOW_port_tile)/finish.odb
+$(HANDOFF_CHECKS)/grid/router.rpt: $(HANDOFF_FLOW_router)/finish.odb
+$(HANDOFF_CHECKS)/grid/%.rpt: scripts/grid_report.tcl
 	@mkdir -p $(@D)
-	GRID_LEVEL=$* GRID_DATABASE=$< GRID_REPORT=$@ $(ROUTER_TCL) scripts/grid_report.tcl > $(@:.rpt=.log) 2>&1 \
+	GRID_LEVEL=$* GRID_DATABASE=$(HANDOFF_FLOW_$*)/finish.odb GRID_REPORT=$@ $(ROUTER_TCL) scripts/grid_report.tcl > $(@:.rpt=.log) 2>&1 \
 	  || { tail -20 $(@:.rpt=.log); exit 1; }
 	grep '^grid:' $(@:.rpt=.log)
 
@@ -85,7 +91,7 @@ endef
 handoff_view_dir = $(if $(filter router,$(1)),$(ROUTER_VIEW_DIR),$(TILE_VIEW_DIR))
 
 define handoff_level
-$(call handoff_copy,$(1),$(1).gds,$(BUILD)/flow/$(1)/final.gds)
+$(call handoff_copy,$(1),$(1).gds,$(HANDOFF_FLOW_$(1))/final.gds)
 $(call handoff_copy,$(1),$(1).lef,$(call handoff_view_dir,$(1))/$(1).lef)
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(1),$(1)_$(corner).lib,$(call handoff_view_dir,$(1))/$(1)_$(corner).lib)
 $(call handoff_copy,$(1),$(1)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
@@ -148,15 +154,15 @@ handoff: $(HANDOFF_MANIFEST)
 .PHONY: handoff
 
 # Committed layout pictures of both levels, for the README and the documents
-doc/images/port_tile.png: $(BUILD)/flow/port_tile/finish.def flow/common/picture.tcl
+doc/images/port_tile.png: $(HANDOFF_FLOW_port_tile)/finish.def flow/common/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.15 \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/doc_picture.log)
+	  $(call picture,flow/common/picture.tcl,$(HANDOFF_FLOW_port_tile)/doc_picture.log)
 
-doc/images/router.png: $(BUILD)/flow/router/finish.def flow/common/picture.tcl $(BUILD)/views/port_tile/port_tile.lef
+doc/images/router.png: $(HANDOFF_FLOW_router)/finish.def flow/common/picture.tcl $(TILE_VIEW_DIR)/port_tile.lef
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/doc_picture.log)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(abspath $(TILE_VIEW_DIR)/port_tile.lef) \
+	  $(call picture,flow/common/picture.tcl,$(HANDOFF_FLOW_router)/doc_picture.log)
 
 # The cells that release 1.1's ECO added to the tile, highlighted
 doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile_1_1/finish.def $(BUILD)/flow/port_tile_1_1/eco.odb flow/common/picture.tcl
@@ -165,25 +171,25 @@ doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile_1_1/finish.def $(BUILD)/fl
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile_1_1/eco_picture.log,-gui)
 
 # The spare groups of release 1.2 at each level, highlighted
-doc/images/port_tile_spares.png: $(BUILD)/flow/port_tile/finish.def $(BUILD)/flow/port_tile/spares.odb flow/common/picture.tcl
+doc/images/port_tile_spares.png: $(BUILD)/flow/port_tile_1_2/finish.def $(BUILD)/flow/port_tile_1_2/spares.odb flow/common/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.08 PICTURE_CHANGES=$(BUILD)/flow/port_tile/spares.changes \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile/spares_picture.log,-gui)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.08 PICTURE_CHANGES=$(BUILD)/flow/port_tile_1_2/spares.changes \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile_1_2/spares_picture.log,-gui)
 
 doc/images/router_spares.png: $(BUILD)/flow/router_1_2/finish.def $(BUILD)/flow/router_1_2/spares.odb flow/common/picture.tcl \
-    $(BUILD)/views/port_tile/port_tile.lef
+    $(BUILD)/views/port_tile_1_2/port_tile.lef
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_CHANGES=$(BUILD)/flow/router_1_2/spares.changes PICTURE_WHOLE=1 \
-	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
+	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile_1_2/port_tile.lef) \
 	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_2/spares_picture.log,-gui)
 
 # The spares that release 1.3's metal-only change uses, highlighted
-doc/images/router_metal_eco.png: $(BUILD)/flow/router/finish.def flow/router/metal_eco_spares.tsv flow/common/picture.tcl \
-    $(BUILD)/views/port_tile/port_tile.lef
+doc/images/router_metal_eco.png: $(BUILD)/flow/router_1_3/finish.def flow/router/metal_eco_spares.tsv flow/common/picture.tcl \
+    $(BUILD)/views/port_tile_1_2/port_tile.lef
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 PICTURE_SPARES=flow/router/metal_eco_spares.tsv \
-	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile/port_tile.lef) \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router/metal_eco_picture.log,-gui)
+	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile_1_2/port_tile.lef) \
+	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_3/metal_eco_picture.log,-gui)
 
 pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png \
   doc/images/port_tile_spares.png doc/images/router_spares.png doc/images/router_metal_eco.png

@@ -20,9 +20,9 @@ $(1)/klayout.lyt: $(2)/port_tile.lef
 $(1)/klayout.lyt: private GDS_LEFS += $(2)/port_tile.lef
 endef
 
-ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
-ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
-ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
+ROUTER_1_2_TILE_VIEWS := $(BUILD)/views/port_tile_1_2
+ROUTER_1_2_TILE_LEF := $(ROUTER_1_2_TILE_VIEWS)/port_tile.lef
+ROUTER_1_2_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_2_TILE_VIEWS)/port_tile_$(corner).lib)
 ROUTER_1_1_TILE_VIEWS := $(BUILD)/views/port_tile_1_1
 ROUTER_1_1_TILE_LEF := $(ROUTER_1_1_TILE_VIEWS)/port_tile.lef
 ROUTER_1_1_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_1_TILE_VIEWS)/port_tile_$(corner).lib)
@@ -32,18 +32,18 @@ ROUTER_1_0_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_0_TILE_VIEWS)/port_
 
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(BUILD)/flow/port_tile_1_0/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_1,$(ROUTER_1_1_TILE_VIEWS),$(BUILD)/flow/port_tile_1_1/final.gds))
-$(eval $(call router_tiles,$(BUILD)/flow/router_1_2,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
-$(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_2,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_3,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
 
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_0/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/flow/router_1_0/floorplan.odb: $(ROUTER_1_0_TILE_LEF) $(ROUTER_1_0_TILE_LIBS)
 
 # Release 1.3's top is synthesized against the tile that it keeps, release 1.2's
-$(BUILD)/synth/router_1_3/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
-$(BUILD)/synth/router_1_3/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router_1_3/synth.v: $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router_1_3/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
 
-router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
+router-views: $(ROUTER_1_2_TILE_LEF) $(ROUTER_1_2_TILE_LIBS)
 .PHONY: router-views
 
 # Final netlists and parasitics of both levels, as sign-off writes them
@@ -80,19 +80,21 @@ check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
 # Floorplan and chains of each level, on the final layout or, with
-# CHECK_STAGE=placed, on the placed one. Later releases place nothing anew, so
-# the placed layout is release 1.0's, which has no spares.
+# CHECK_STAGE=placed, on the placed one. Release 1.3 places nothing anew, so
+# its placed layout is release 1.0's, which has no spares.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
-CHECK_DEF_RELEASE = $(if $(filter final,$(CHECK_STAGE)),,_1_0)
+CHECK_FLOW_port_tile = $(BUILD)/flow/$(if $(filter final,$(CHECK_STAGE)),port_tile_1_2,port_tile_1_0)
+CHECK_FLOW_router = $(BUILD)/flow/$(if $(filter final,$(CHECK_STAGE)),router_1_3,router_1_0)
+CHECK_TILE_VIEWS = $(BUILD)/views/$(if $(filter final,$(CHECK_STAGE)),port_tile_1_2,port_tile_1_0)
 CHECK_SPARES = $(if $(filter final,$(CHECK_STAGE)),$(USED_SPARES),none)
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	@status=0; for level in port_tile router; do \
 	  echo "== floorplan $$level"; \
-	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(BUILD)/flow/$$level$(CHECK_DEF_RELEASE)/$(CHECK_DEF_STAGE).def \
-	    TILE_LEF=$(BUILD)/views/port_tile$(CHECK_DEF_RELEASE)/port_tile.lef \
-	    CHECK_CHAINS=$$([ $$level = router ] && echo 36 || echo 4) CHECK_USED_SPARES=$(CHECK_SPARES) \
+	  if [ $$level = router ]; then flow=$(CHECK_FLOW_router); chains=36; else flow=$(CHECK_FLOW_port_tile); chains=4; fi; \
+	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$$flow/$(CHECK_DEF_STAGE).def \
+	    TILE_LEF=$(CHECK_TILE_VIEWS)/port_tile.lef CHECK_CHAINS=$$chains CHECK_USED_SPARES=$(CHECK_SPARES) \
 	    $(ROUTER_TCL) scripts/floorplan_check.tcl | tee $(CHECKS)/floorplan_$$level.log || status=1; \
 	done; exit $$status
 
@@ -103,7 +105,7 @@ check-scan:
 	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --used-spares $(USED_SPARES) --out $(CHECKS)/scan
 
 # Four-state reset of release 1.3's RTL copy and of the final netlists
-RESET_RTL_DIR := $(BUILD)/eco/rtl
+RESET_RTL_DIR := $(BUILD)/eco/rtl_1_3
 check-reset: $(addprefix $(RESET_RTL_DIR)/,$(notdir $(wildcard rtl_1_0/*.sv)))
 	$(PYTHON) scripts/reset_check.py --rtl $(RESET_RTL_DIR) --out $(CHECKS)/reset_rtl
 	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
@@ -171,7 +173,7 @@ check-cases:
 MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 check-masks:
 	@mkdir -p $(CHECKS)
-	$(MASK_PYTHON) scripts/mask_diff.py $(BUILD)/flow/router_1_2/final.gds $(BUILD)/flow/router/final.gds | tee $(CHECKS)/masks.log
+	$(MASK_PYTHON) scripts/mask_diff.py $(BUILD)/flow/router_1_2/final.gds $(BUILD)/flow/router_1_3/final.gds | tee $(CHECKS)/masks.log
 
 # Release 1.1 against release 1.2, where cells were added, must fail on base layers
 check-masks-1-1:

@@ -3,9 +3,9 @@ include = "signoff/port_tile.limits.toml"
 design = "designs/port_tile.json"
 
 [files]
-synth = "build/synth/port_tile/synth.v"
-def = "build/flow/port_tile/finish.def"
-gds = "build/flow/port_tile/final.gds"
+synth = "build/synth/port_tile_1_1/synth.v"
+def = "build/flow/port_tile_1_2/finish.def"
+gds = "build/flow/port_tile_1_2/final.gds"
 
 # Release 1.3 keeps release 1.2's routed tile as built, so this table stays
 # release 1.2's. It cannot name release 1.2's tile as its start, because that

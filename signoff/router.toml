@@ -4,14 +4,14 @@ design = "design.json"
 
 # Views of the hardened tile; CI points these at a folder without views
 [vars]
-tile_views = "build/views/port_tile"
+tile_views = "build/views/port_tile_1_2"
 
 # Release 1.3 changes the top's function, so its reference is the synthesis
 # of release 1.3's RTL copy
 [files]
 synth = "build/synth/router_1_3/synth.v"
-def = "build/flow/router/finish.def"
-gds = "build/flow/router/final.gds"
+def = "build/flow/router_1_3/finish.def"
+gds = "build/flow/router_1_3/final.gds"
 
 # Release 1.3 wires spare cells of release 1.2's routed top into the
 # configuration decoder and the switch allocator in metal alone. Cells, their
@@ -47,5 +47,5 @@ reason = "scan flops and chains are added in layout"
 [[macro]]
 name = "port_tile"
 lef = "$tile_views/port_tile.lef"
-gds = "build/flow/port_tile/final.gds"
+gds = "build/flow/port_tile_1_2/final.gds"
 lib = { slow = "$tile_views/port_tile_SS.lib", typical = "$tile_views/port_tile_TT.lib", fast = "$tile_views/port_tile_FF.lib" }
