@@ -33,6 +33,11 @@ ROUTER_SOURCES := $(TILE_SOURCES) vc_allocator.sv switch_allocator.sv config_dec
 TILE_1_0_RTL := $(addprefix rtl_1_0/,$(TILE_SOURCES))
 ROUTER_1_0_RTL := $(addprefix rtl_1_0/,$(ROUTER_SOURCES))
 
+# Release 1.4's RTL in rtl/, release 1.3's function with the patches of
+# releases 1.1 and 1.3 written in, read without a patch
+TILE_RTL := $(addprefix rtl/,$(TILE_SOURCES))
+ROUTER_RTL := $(addprefix rtl/,$(ROUTER_SOURCES))
+
 # RTL and fault patches of releases 1.1 to 1.3 are copies of rtl_1_0/ and
 # tests/faults_1_0/ with patches from eco/ applied, since both stay as release
 # 1.0 was built and tested from them. Releases 1.1 and 1.2 take the tile's

@@ -1,12 +1,12 @@
 {
   "top": "port_tile",
   "files": [
-    "build/eco/rtl_1_3/router_pkg.sv",
-    "build/eco/rtl_1_3/clock_gate.sv",
-    "build/eco/rtl_1_3/input_unit.sv",
-    "build/eco/rtl_1_3/route_unit.sv",
-    "build/eco/rtl_1_3/output_unit.sv",
-    "build/eco/rtl_1_3/port_tile.sv"
+    "rtl/router_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/input_unit.sv",
+    "rtl/route_unit.sv",
+    "rtl/output_unit.sv",
+    "rtl/port_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -24,12 +24,12 @@
   "bench": {
     "top": "router_tb",
     "files": [
-      "build/eco/rtl_1_3/vc_allocator.sv",
-      "build/eco/rtl_1_3/switch_allocator.sv",
-      "build/eco/rtl_1_3/config_decoder.sv",
-      "build/eco/rtl_1_3/port_counters.sv",
-      "build/eco/rtl_1_3/spine.sv",
-      "build/eco/rtl_1_3/router.sv",
+      "rtl/vc_allocator.sv",
+      "rtl/switch_allocator.sv",
+      "rtl/config_decoder.sv",
+      "rtl/port_counters.sv",
+      "rtl/spine.sv",
+      "rtl/router.sv",
       "model/router_model.sv",
       "tb/router_pipeline.sv",
       "tb/workload_pkg.sv",

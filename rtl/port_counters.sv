@@ -1,0 +1,79 @@
+// Port counters
+
+module port_counters
+  import router_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // event pulses from the tiles
+  input  logic [PORTS-1:0]              event_rx_flit,
+  input  logic [PORTS-1:0]              event_tx_flit,
+  input  logic [PORTS-1:0]              event_drop,
+  input  logic [PORTS-1:0]              event_error,
+  input  logic [PORTS-1:0][2:0]         event_excess,
+
+  // read and read-and-clear
+  input  logic [2:0]                    read_port,
+  input  logic [1:0]                    read_counter,
+  input  logic                          clear,
+  output logic [COUNT_W-1:0]            read_value
+);
+
+  logic [PORTS-1:0][COUNTERS-1:0][COUNT_W-1:0] count;
+  logic [PORTS-1:0][COUNTERS-1:0][2:0]         increment;
+  logic [PORTS-1:0][COUNTERS-1:0]              cleared;
+  logic [PORTS-1:0][COUNTERS-1:0]              enable;
+
+  // sort the events by counter
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      increment[p][CNT_RX_FLITS] = 3'(event_rx_flit[p]);
+      increment[p][CNT_TX_FLITS] = 3'(event_tx_flit[p]);
+      increment[p][CNT_DROPS] = 3'(event_drop[p]);
+      increment[p][CNT_ERRORS] = 3'(event_error[p]) + event_excess[p];
+    end
+  end
+
+  // Clear a counter with the events of the read's own cycle counted in, so
+  // the value read plus the next value read covers every event once.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        cleared[p][c] = clear & (read_port == 3'(p)) & (read_counter == 2'(c));
+        enable[p][c] = ~rst_n | cleared[p][c] | (|increment[p][c]);
+      end
+    end
+  end
+
+  // count behind one clock gate per counter
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
+      logic                 gated_clk;
+      logic [COUNT_W-1:0]   total;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable[p][c]),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          total <= '0;
+        end else if (cleared[p][c]) begin
+          total <= COUNT_W'(increment[p][c]);
+        end else begin
+          total <= total + COUNT_W'(increment[p][c]);
+        end
+      end
+
+      assign count[p][c] = total;
+    end
+  end
+
+  assign read_value = count[read_port][read_counter];
+
+endmodule
