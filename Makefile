@@ -114,14 +114,16 @@ ECO_TILE_RTL := $(ECO_PACKAGE) $(addprefix $(ECO_1_3_RTL_DIR)/,$(filter-out rout
 ECO_ROUTER_RTL := $(addprefix $(ECO_1_3_RTL_DIR)/,$(ROUTER_SOURCES))
 
 # Synthesis of release 1.0's tile and top, of release 1.1's tile, which
-# releases 1.2 and 1.3 keep, and of release 1.3's top. Releases 1.1 and 1.2
-# keep release 1.0's top logic. Release 1.3's top is synthesized only as the
-# reference that its metal-only change is proved against, and is never laid
-# out.
+# releases 1.2 and 1.3 keep, of release 1.3's top, and of release 1.4's tile
+# and top. Releases 1.1 and 1.2 keep release 1.0's top logic. Release 1.3's
+# top is synthesized only as the reference that its metal-only change is
+# proved against, and is never laid out.
 TILE_1_0_SYNTH := $(BUILD)/synth/port_tile_1_0
 ROUTER_1_0_SYNTH := $(BUILD)/synth/router_1_0
 TILE_1_1_SYNTH := $(BUILD)/synth/port_tile_1_1$(VARIANT)
 ROUTER_1_3_SYNTH := $(BUILD)/synth/router_1_3
+TILE_SYNTH := $(BUILD)/synth/port_tile
+ROUTER_SYNTH := $(BUILD)/synth/router
 SYNTH_SOURCES := tools/synth.tcl flow/common/cells.tcl
 
 $(STAMPS)/port_tile_1_0.synth.hash: FORCE
@@ -148,11 +150,25 @@ $(STAMPS)/router_1_3.synth.hash: FORCE | $(ECO_ROUTER_RTL)
 $(ROUTER_1_3_SYNTH)/synth.v: $(STAMPS)/router_1_3.synth.hash
 	$(call synthesize,router,$(ROUTER_1_3_SYNTH),$(ECO_ROUTER_RTL),constraints/router.sdc,port_tile)
 
+$(STAMPS)/port_tile.synth.hash: FORCE
+	$(call hash_inputs,$(TILE_RTL) $(SYNTH_SOURCES) constraints/port_tile.sdc,)
+
+$(TILE_SYNTH)/synth.v: $(STAMPS)/port_tile.synth.hash
+	$(call synthesize,port_tile,$(TILE_SYNTH),$(TILE_RTL),constraints/port_tile.sdc,)
+
+$(STAMPS)/router.synth.hash: FORCE
+	$(call hash_inputs,$(ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc,)
+
+$(ROUTER_SYNTH)/synth.v: $(STAMPS)/router.synth.hash
+	$(call synthesize,router,$(ROUTER_SYNTH),$(ROUTER_RTL),constraints/router.sdc,port_tile)
+
 port_tile_1_0-synth: $(TILE_1_0_SYNTH)/synth.v
 router_1_0-synth: $(ROUTER_1_0_SYNTH)/synth.v
 port_tile_1_1-synth: $(TILE_1_1_SYNTH)/synth.v
 router_1_3-synth: $(ROUTER_1_3_SYNTH)/synth.v
-.PHONY: port_tile_1_0-synth router_1_0-synth port_tile_1_1-synth router_1_3-synth
+port_tile-synth: $(TILE_SYNTH)/synth.v
+router-synth: $(ROUTER_SYNTH)/synth.v
+.PHONY: port_tile_1_0-synth router_1_0-synth port_tile_1_1-synth router_1_3-synth port_tile-synth router-synth
 
 # Layout stages, one Tcl script each, with a database and DEF checkpoint after each
 LAYOUT_STAGES := floorplan scan pdn global_place stitch place cts route eco finish
@@ -235,6 +251,65 @@ ROUTER_1_3_FLOW := $(BUILD)/flow/router_1_3
 $(eval $(call layout_stage,router,metal_eco,$(ROUTER_1_2_FLOW)/finish.odb,$(ROUTER_1_3_FLOW),,flow/router/metal_eco_spares.tsv))
 $(eval $(call layout_stage,router,finish,$(ROUTER_1_3_FLOW)/metal_eco.odb,$(ROUTER_1_3_FLOW),flow/router/metal_finish.tcl))
 
+# Release 1.4, a new build of both levels from rtl/ on release 1.3's
+# floorplans: every stage from the netlist, a resize stage between the clock
+# tree and routing, and spare cells on the routed database as in release 1.2.
+# Each stage's script is a variable. Release 1.4's own scripts go under
+# flow/release_1_4/, where no earlier release reads them, and until a stage
+# has one it runs the script of the earlier releases unchanged. The resize
+# stage passes the database on until then.
+TILE_1_4_FLOORPLAN_SCRIPT ?= flow/port_tile/floorplan.tcl
+TILE_1_4_SCAN_SCRIPT ?= flow/port_tile/scan.tcl
+TILE_1_4_PDN_SCRIPT ?= flow/port_tile/pdn.tcl
+TILE_1_4_GLOBAL_PLACE_SCRIPT ?= flow/port_tile/global_place.tcl
+TILE_1_4_STITCH_SCRIPT ?= flow/port_tile/stitch.tcl
+TILE_1_4_PLACE_SCRIPT ?= flow/port_tile/place.tcl
+TILE_1_4_CTS_SCRIPT ?= flow/port_tile/cts.tcl
+TILE_1_4_RESIZE_SCRIPT ?= flow/release_1_4/common/pass_through.tcl
+TILE_1_4_ROUTE_SCRIPT ?= flow/port_tile/route.tcl
+TILE_1_4_SPARES_SCRIPT ?= flow/port_tile/spares.tcl
+TILE_1_4_FINISH_SCRIPT ?= flow/port_tile/finish.tcl
+
+ROUTER_1_4_FLOORPLAN_SCRIPT ?= flow/router/floorplan.tcl
+ROUTER_1_4_SCAN_SCRIPT ?= flow/router/scan.tcl
+ROUTER_1_4_PDN_SCRIPT ?= flow/router/pdn.tcl
+ROUTER_1_4_GLOBAL_PLACE_SCRIPT ?= flow/router/global_place.tcl
+ROUTER_1_4_STITCH_SCRIPT ?= flow/router/stitch.tcl
+ROUTER_1_4_PLACE_SCRIPT ?= flow/router/place.tcl
+ROUTER_1_4_CTS_SCRIPT ?= flow/router/cts.tcl
+ROUTER_1_4_RESIZE_SCRIPT ?= flow/release_1_4/common/pass_through.tcl
+ROUTER_1_4_ROUTE_SCRIPT ?= flow/router/route.tcl
+ROUTER_1_4_ECO_SCRIPT ?= flow/router/eco.tcl
+ROUTER_1_4_SPARES_SCRIPT ?= flow/router/spares.tcl
+ROUTER_1_4_FINISH_SCRIPT ?= flow/router/finish.tcl
+
+# Settings of a level in release 1.4: the Tcl files under flow/release_1_4/
+# other than stage scripts, which every stage of the level hashes
+RELEASE_1_4_STAGES := $(STAGE_SCRIPTS) resize pass_through
+release_1_4_settings = $(filter-out $(foreach folder,common $(1),$(foreach stage,$(RELEASE_1_4_STAGES),flow/release_1_4/$(folder)/$(stage).tcl)), \
+  $(wildcard flow/release_1_4/common/*.tcl flow/release_1_4/$(1)/*.tcl))
+
+# $(call layout_level_1_4,LEVEL,PREFIX,NETLIST,FOLDER,MORE_INPUTS)
+define layout_level_1_4
+$(call layout_stage,$(1),floorplan,$(3),$(4),$($(2)_FLOORPLAN_SCRIPT),$(5) $(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),scan,$(4)/floorplan.odb,$(4),$($(2)_SCAN_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),pdn,$(4)/scan.odb,$(4),$($(2)_PDN_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),global_place,$(4)/pdn.odb,$(4),$($(2)_GLOBAL_PLACE_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),stitch,$(4)/global_place.odb,$(4),$($(2)_STITCH_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),place,$(4)/stitch.odb,$(4),$($(2)_PLACE_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),cts,$(4)/place.odb,$(4),$($(2)_CTS_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),resize,$(4)/cts.odb,$(4),$($(2)_RESIZE_SCRIPT),$(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),route,$(4)/resize.odb,$(4),$($(2)_ROUTE_SCRIPT),$(call release_1_4_settings,$(1)))
+$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_stage,$(1),eco,$(4)/route.odb,$(4),$($(2)_ECO_SCRIPT),$(call release_1_4_settings,$(1))))
+$(call layout_stage,$(1),spares,$(4)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb,$(4),$($(2)_SPARES_SCRIPT),$(SPARE_FLOW) $(5) $(call release_1_4_settings,$(1)))
+$(call layout_stage,$(1),finish,$(4)/spares.odb,$(4),$($(2)_FINISH_SCRIPT),$(call release_1_4_settings,$(1)))
+endef
+
+TILE_FLOW := $(BUILD)/flow/port_tile
+ROUTER_FLOW := $(BUILD)/flow/router
+$(eval $(call layout_level_1_4,port_tile,TILE_1_4,$(TILE_SYNTH)/synth.v,$(TILE_FLOW)))
+$(eval $(call layout_level_1_4,router,ROUTER_1_4,$(ROUTER_SYNTH)/synth.v,$(ROUTER_FLOW),$(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
+
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
 # flow's folder. A run-time copy for each level names every LEF by its full
@@ -276,9 +351,11 @@ endef
 TILE_1_0_VIEWS := $(BUILD)/views/port_tile_1_0
 TILE_1_1_VIEWS := $(BUILD)/views/port_tile_1_1
 TILE_1_2_VIEWS := $(BUILD)/views/port_tile_1_2
+TILE_VIEWS := $(BUILD)/views/port_tile
 $(eval $(call tile_views,$(TILE_1_0_FLOW),$(TILE_1_0_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_1_FLOW),$(TILE_1_1_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_2_FLOW),$(TILE_1_2_VIEWS)))
+$(eval $(call tile_views,$(TILE_FLOW),$(TILE_VIEWS)))
 
 port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
 router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
@@ -287,7 +364,10 @@ router_1_1-gds: $(ROUTER_1_1_FLOW)/final.gds
 port_tile_1_2-gds: $(TILE_1_2_FLOW)/final.gds
 router_1_2-gds: $(ROUTER_1_2_FLOW)/final.gds
 router_1_3-gds: $(ROUTER_1_3_FLOW)/final.gds
-.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile_1_2-gds router_1_2-gds router_1_3-gds
+port_tile-gds: $(TILE_FLOW)/final.gds
+router-gds: $(ROUTER_FLOW)/final.gds
+.PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile_1_2-gds router_1_2-gds router_1_3-gds \
+  port_tile-gds router-gds
 
 # Release 1.0 as built and signed off, the start of release 1.1
 release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
@@ -307,6 +387,10 @@ release_1_2: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_
 release_1_3: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_3-synth router_1_3-gds
 .PHONY: release_1_3
 
+# Release 1.4, both levels built anew from rtl/
+release_1_4: port_tile-synth port_tile-gds port_tile-views router-synth router-gds
+.PHONY: release_1_4
+
 # Picture of a layout
 %.png: export FLOW_DIR = flow
 %.png: %.def flow/common/picture.tcl
@@ -314,6 +398,7 @@ release_1_3: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_
 	  $(call picture,flow/common/picture.tcl,$*.picture.log)
 
 PICTURE_RESOLUTION ?= 0.1
+$(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(TILE_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_3/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_2/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
@@ -374,6 +459,10 @@ help:
 	@echo "release 1.3, with release 1.2's tile:"
 	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
 	@echo "         router-abstract grid-report handoff signoff"
-	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0, 1.2 or 1.3)"
+	@echo "release 1.4, from rtl/: release_1_4 port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
+	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route spares finish,"
+	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
+	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
+	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0 to 1.4, 1.4 by default)"
 	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"
 .PHONY: help

@@ -6,7 +6,8 @@ PYTHON ?= python3
 # Tile views and GDS of each release of the top. Release 1.0's top is
 # synthesized and laid out against release 1.0's tile, release 1.1's ECO
 # stage times it again against release 1.1's tile, and release 1.2's spare
-# stage against the tile with its spares, which release 1.3 keeps.
+# stage against the tile with its spares, which release 1.3 keeps. Release
+# 1.4's top is synthesized and laid out against release 1.4's tile.
 #   $(call router_tiles,FOLDER,TILE_VIEWS,TILE_GDS)
 define router_tiles
 $(1)/%.odb: export TILE_LEF = $(2)/port_tile.lef
@@ -20,6 +21,9 @@ $(1)/klayout.lyt: $(2)/port_tile.lef
 $(1)/klayout.lyt: private GDS_LEFS += $(2)/port_tile.lef
 endef
 
+ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
+ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
+ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
 ROUTER_1_2_TILE_VIEWS := $(BUILD)/views/port_tile_1_2
 ROUTER_1_2_TILE_LEF := $(ROUTER_1_2_TILE_VIEWS)/port_tile.lef
 ROUTER_1_2_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_2_TILE_VIEWS)/port_tile_$(corner).lib)
@@ -34,6 +38,7 @@ $(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(B
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_1,$(ROUTER_1_1_TILE_VIEWS),$(BUILD)/flow/port_tile_1_1/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_2,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_3,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
+$(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
 
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_0/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
@@ -43,7 +48,10 @@ $(BUILD)/flow/router_1_0/floorplan.odb: $(ROUTER_1_0_TILE_LEF) $(ROUTER_1_0_TILE
 $(BUILD)/synth/router_1_3/synth.v: $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_3/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
 
-router-views: $(ROUTER_1_2_TILE_LEF) $(ROUTER_1_2_TILE_LIBS)
+$(BUILD)/synth/router/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+
+router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
 
 # Final netlists and parasitics of both levels, as sign-off writes them
