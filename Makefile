@@ -424,15 +424,14 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_1_0_RTL),,$(TILE_1_0_SYNTH)/stages)
 .PHONY: ci-flow
 
-# Sign-off: release 1.0 of both levels rebuilt, release 1.1's ECO stages on
-# it, release 1.2's spare stages on that, and release 1.3's metal-only stage
-# on release 1.2's top, with release 1.3's RTL and the top's synthesis from
-# it. Each level of release 1.3 is judged one at a time (the tile is release
-# 1.2's), then the project's own checks and the hand-off views.
+# Sign-off: releases 1.0 to 1.3 rebuilt as they were signed off, since
+# release 1.3's layouts are the frozen starts, and release 1.4 built anew
+# from rtl/. Each level of release 1.4 is judged one at a time, then the
+# project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
-signoff: release_1_0 release_1_1 release_1_2 release_1_3 $(TILE_1_1_FLOW)/finish.def $(ROUTER_1_2_FLOW)/finish.def \
-    $(ECO_1_3_RTL) $(SIGNOFF_CHECKS)
+signoff: release_1_0 release_1_1 release_1_2 release_1_3 $(TILE_1_2_FLOW)/finish.def $(ROUTER_1_3_FLOW)/finish.def \
+    release_1_4 $(SIGNOFF_CHECKS)
 	@failed=""; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
@@ -458,11 +457,11 @@ help:
 	@echo "         router_1_2-spares router_1_2-finish router_1_2-gds"
 	@echo "release 1.3, with release 1.2's tile:"
 	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
-	@echo "         router-abstract grid-report handoff signoff"
 	@echo "release 1.4, from rtl/: release_1_4 port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
 	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route spares finish,"
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
+	@echo "         router-abstract grid-report handoff signoff"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0 to 1.4, 1.4 by default)"
 	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"
 .PHONY: help

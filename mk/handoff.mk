@@ -11,9 +11,9 @@ HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_CHECKS := $(BUILD)/checks
 
 # Layouts and tile views of the release that is handed off
-HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile_1_2
-HANDOFF_FLOW_router := $(BUILD)/flow/router_1_3
-TILE_VIEW_DIR := $(BUILD)/views/port_tile_1_2
+HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile
+HANDOFF_FLOW_router := $(BUILD)/flow/router
+TILE_VIEW_DIR := $(BUILD)/views/port_tile
 ROUTER_VIEW_DIR ?= $(BUILD)/views/router
 
 # Router abstract, timing models and netlist, each corner in a session of its own
@@ -36,8 +36,8 @@ $(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v: $(ROUTER_VIEW_DIR)/ro
 router-abstract: $(ROUTER_OWN_LIBS) $(ROUTER_VIEW_DIR)/router.lef $(ROUTER_VIEW_DIR)/router.v
 .PHONY: router-abstract
 
-# Release 1.1 keeps release 1.0's power grid, so the bumps are those of its stage
-$(BUILD)/flow/router_1_0/bumps.csv: $(BUILD)/flow/router_1_0/pdn.odb
+# The bumps are those that the power grid stage of the handed-off top writes
+$(HANDOFF_FLOW_router)/bumps.csv: $(HANDOFF_FLOW_router)/pdn.odb
 	@test -s $@ || { echo "handoff: $@ was not written by the power grid stage"; exit 1; }
 
 # Sign-off's netlist, parasitics, mode-resolved constraints and drop files.
@@ -58,8 +58,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call signoff_product_rule,$(level))))
 # Grid report of each level, read from its final database
 GRID_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/grid/$(level).rpt)
 
-$(HANDOFF_CHECKS)/grid/router.rpt: $(BUILD)/flow/router_1_0/bumps.csv
-$(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(BUILD)/flow/router_1_0/bumps.csv
+$(HANDOFF_CHECKS)/grid/router.rpt: $(HANDOFF_FLOW_router)/bumps.csv
+$(HANDOFF_CHECKS)/grid/router.rpt: export GRID_BUMPS = $(HANDOFF_FLOW_router)/bumps.csv
 $(HANDOFF_CHECKS)/grid/port_tile.rpt: $(HANDOFF_FLOW_port_tile)/finish.odb
 $(HANDOFF_CHECKS)/grid/router.rpt: $(HANDOFF_FLOW_router)/finish.odb
 $(HANDOFF_CHECKS)/grid/%.rpt: scripts/grid_report.tcl

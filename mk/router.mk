@@ -62,9 +62,10 @@ CHECK_INPUTS = TOP_NETLIST=$(SIGNOFF_OUT)/router/layout/final.v TILE_NETLIST=$(S
   ROUTER_SDC=constraints/router.sdc
 NETLISTS = --top-netlist $(SIGNOFF_OUT)/router/layout/final.v --tile-netlist $(SIGNOFF_OUT)/port_tile/layout/final.v
 
-# Spares that the metal-only change wires in, which the scan checks take as
-# chain flops. A run on an earlier release passes USED_SPARES=none.
-USED_SPARES ?= flow/router/metal_eco_spares.tsv
+# Spares that a metal-only change wires in, which the scan checks take as
+# chain flops. Release 1.4 uses none. A run on release 1.3 passes
+# USED_SPARES=flow/router/metal_eco_spares.tsv.
+USED_SPARES ?= none
 
 # Flat timing of both levels in each mode at the slow and fast corners
 check-flat-timing:
@@ -87,20 +88,22 @@ check-clock:
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
-# Floorplan and chains of each level, on the final layout or, with
-# CHECK_STAGE=placed, on the placed one. Release 1.3 places nothing anew, so
-# its placed layout is release 1.0's, which has no spares.
+# Floorplan and chains of each level, on release 1.4's final layout or, with
+# CHECK_STAGE=placed, on its placed one, which has no spares yet. Release
+# 1.3's final layouts are checked with CHECK_TILE_FLOW=$(BUILD)/flow/port_tile_1_2
+# CHECK_ROUTER_FLOW=$(BUILD)/flow/router_1_3 CHECK_TILE_VIEWS=$(BUILD)/views/port_tile_1_2
+# and its USED_SPARES.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
-CHECK_FLOW_port_tile = $(BUILD)/flow/$(if $(filter final,$(CHECK_STAGE)),port_tile_1_2,port_tile_1_0)
-CHECK_FLOW_router = $(BUILD)/flow/$(if $(filter final,$(CHECK_STAGE)),router_1_3,router_1_0)
-CHECK_TILE_VIEWS = $(BUILD)/views/$(if $(filter final,$(CHECK_STAGE)),port_tile_1_2,port_tile_1_0)
+CHECK_TILE_FLOW ?= $(BUILD)/flow/port_tile
+CHECK_ROUTER_FLOW ?= $(BUILD)/flow/router
+CHECK_TILE_VIEWS ?= $(BUILD)/views/port_tile
 CHECK_SPARES = $(if $(filter final,$(CHECK_STAGE)),$(USED_SPARES),none)
 check-floorplan:
 	@mkdir -p $(CHECKS)
 	@status=0; for level in port_tile router; do \
 	  echo "== floorplan $$level"; \
-	  if [ $$level = router ]; then flow=$(CHECK_FLOW_router); chains=36; else flow=$(CHECK_FLOW_port_tile); chains=4; fi; \
+	  if [ $$level = router ]; then flow=$(CHECK_ROUTER_FLOW); chains=36; else flow=$(CHECK_TILE_FLOW); chains=4; fi; \
 	  CHECK_LEVEL=$$level CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$$flow/$(CHECK_DEF_STAGE).def \
 	    TILE_LEF=$(CHECK_TILE_VIEWS)/port_tile.lef CHECK_CHAINS=$$chains CHECK_USED_SPARES=$(CHECK_SPARES) \
 	    $(ROUTER_TCL) scripts/floorplan_check.tcl | tee $(CHECKS)/floorplan_$$level.log || status=1; \
@@ -112,9 +115,9 @@ check-ir:
 check-scan:
 	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --used-spares $(USED_SPARES) --out $(CHECKS)/scan
 
-# Four-state reset of release 1.3's RTL copy and of the final netlists
-RESET_RTL_DIR := $(BUILD)/eco/rtl_1_3
-check-reset: $(addprefix $(RESET_RTL_DIR)/,$(notdir $(wildcard rtl_1_0/*.sv)))
+# Four-state reset of release 1.4's RTL and of the final netlists
+RESET_RTL_DIR ?= rtl
+check-reset: $(addprefix $(RESET_RTL_DIR)/,$(notdir $(wildcard rtl/*.sv)))
 	$(PYTHON) scripts/reset_check.py --rtl $(RESET_RTL_DIR) --out $(CHECKS)/reset_rtl
 	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
 

@@ -3,27 +3,17 @@ include = "signoff/port_tile.limits.toml"
 design = "designs/port_tile.json"
 
 [files]
-synth = "build/synth/port_tile_1_1/synth.v"
-def = "build/flow/port_tile_1_2/finish.def"
-gds = "build/flow/port_tile_1_2/final.gds"
+synth = "build/synth/port_tile/synth.v"
+def = "build/flow/port_tile/finish.def"
+gds = "build/flow/port_tile/final.gds"
 
-# Release 1.3 keeps release 1.2's routed tile as built, so this table stays
-# release 1.2's. It cannot name release 1.2's tile as its start, because that
-# is the final layout itself, which the frozen check refuses.
-#
-# Release 1.2 adds spare cells to release 1.1's routed tile and resizes a few
-# cells in place for hold. Every start cell keeps its logic, place and clock
-# tree. The spares are named spare_gGG_PP and excepted: their inputs are tied,
-# their outputs open, and each spare register's clock pin is on a leaf of the
-# tree, so they add registers, gates and clock sinks that serve no function
-# until a metal-only change wires them in. Netlist, base layers and layers
-# are left out, since cells are added in former fill sites and their tie and
-# clock nets are routed.
+# Release 1.4 builds the tile anew for power on release 1.3's floorplan, so
+# only the abstract is kept from release 1.3's tile, which is release 1.2's
+# layout. Logic, netlist, placement and clock tree are built anew.
 [frozen]
-start = "build/flow/port_tile_1_1/finish.def"
-keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g*"]
-reason = "spare cells of release 1.2: inputs tied, outputs open, registers clocked from leaves of the tree and on no chain"
+start = "build/flow/port_tile_1_2/finish.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base-layer build for power; logic, netlist, placement and clock tree are left out, and the function is shown by the locked bench, the trace comparison, and equiv and rtl against release 1.4's RTL"
 
 [[mode]]
 name = "func"

@@ -4,29 +4,20 @@ design = "design.json"
 
 # Views of the hardened tile; CI points these at a folder without views
 [vars]
-tile_views = "build/views/port_tile_1_2"
+tile_views = "build/views/port_tile"
 
-# Release 1.3 changes the top's function, so its reference is the synthesis
-# of release 1.3's RTL copy
 [files]
-synth = "build/synth/router_1_3/synth.v"
-def = "build/flow/router_1_3/finish.def"
-gds = "build/flow/router_1_3/final.gds"
+synth = "build/synth/router/synth.v"
+def = "build/flow/router/finish.def"
+gds = "build/flow/router/final.gds"
 
-# Release 1.3 wires spare cells of release 1.2's routed top into the
-# configuration decoder and the switch allocator in metal alone. Cells, their
-# places, the clock tree and the base layers stay as release 1.2 left them.
-# Logic and netlist change with the function, which equiv proves against the
-# synthesis of release 1.3's RTL and rtl against that RTL. The nine used
-# spare registers take the names of the RTL registers that they hold, with
-# the spare name at the end, so placement and clock tree see each as a
-# removed and an added cell; they are listed under except. The unused spares
-# keep their names, places and tie nets and need no exception.
+# Release 1.4 builds the top anew for power on release 1.3's floorplan, so
+# only the abstract is kept from release 1.3's top. Logic, netlist,
+# placement and clock tree are built anew.
 [frozen]
-start = "build/flow/router_1_2/finish.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_g14_00", "spare_g15_00", "spare_g16_00", "spare_g17_00", "spare_g18_00", "spare_g19_00", "spare_g20_00", "spare_g21_00", "spare_g22_00", "*$_DFF_P_spare_g*"]
-reason = "functional change in metal alone: logic and netlist proved by equiv against the synthesis of release 1.3's patched RTL and by rtl against the patched copy; the nine used spare registers are renamed after the RTL registers that they hold, in place, so that the equivalence checks pair them"
+start = "build/flow/router_1_3/finish.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base-layer build for power; logic, netlist, placement and clock tree are left out, and the function is shown by the locked bench, the trace comparison, and equiv and rtl against release 1.4's RTL"
 
 [[mode]]
 name = "func"
@@ -47,5 +38,5 @@ reason = "scan flops and chains are added in layout"
 [[macro]]
 name = "port_tile"
 lef = "$tile_views/port_tile.lef"
-gds = "build/flow/port_tile_1_2/final.gds"
+gds = "build/flow/port_tile/final.gds"
 lib = { slow = "$tile_views/port_tile_SS.lib", typical = "$tile_views/port_tile_TT.lib", fast = "$tile_views/port_tile_FF.lib" }
