@@ -426,13 +426,15 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 
 # Sign-off: releases 1.0 to 1.3 rebuilt as they were signed off, since
 # release 1.3's layouts are the frozen starts, and release 1.4 built anew
-# from rtl/. Each level of release 1.4 is judged one at a time, then the
+# from rtl/. Release 1.3 is first compared byte for byte with its signed-off
+# build, then each level of release 1.4 is judged one at a time, then the
 # project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 signoff: release_1_0 release_1_1 release_1_2 release_1_3 $(TILE_1_2_FLOW)/finish.def $(ROUTER_1_3_FLOW)/finish.def \
     release_1_4 $(SIGNOFF_CHECKS)
 	@failed=""; \
+	$(MAKE) --no-print-directory check-release-1-3 || failed="$$failed check-release-1-3"; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
 	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
@@ -457,6 +459,7 @@ help:
 	@echo "         router_1_2-spares router_1_2-finish router_1_2-gds"
 	@echo "release 1.3, with release 1.2's tile:"
 	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
+	@echo "         check-release-1-3 (byte for byte against runs/router_28.sha256)"
 	@echo "release 1.4, from rtl/: release_1_4 port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
 	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route spares finish,"
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"

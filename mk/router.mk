@@ -176,6 +176,15 @@ check-cases:
 	@$(MASK_PYTHON) scripts/mask_diff.py $(CASE_OUT)/masks/start.gds $(CASE_OUT)/masks/metal.gds > $(CASE_OUT)/masks_metal.log 2>&1 \
 	  || { cat $(CASE_OUT)/masks_metal.log; echo "case masks_metal: failed a metal change"; exit 1; }
 	@grep '^PASS' $(CASE_OUT)/masks_metal.log
+	$(call expect_failure,release_changed,$(MAKE) --no-print-directory check-release-1-3 \
+	  RELEASE_1_3_SUMS=$(CASES)/check_release/changed.sha256 RELEASE_1_3_ROOT=$(CASES)/check_release/files,router_1_3/finish.def: FAILED)
+	$(call expect_failure,release_missing,$(MAKE) --no-print-directory check-release-1-3 \
+	  RELEASE_1_3_SUMS=$(CASES)/check_release/missing.sha256 RELEASE_1_3_ROOT=$(CASES)/check_release/files,router_1_3/synth.v: FAILED open or read)
+	@echo "== case release_same, equal files that must pass"
+	@$(MAKE) --no-print-directory check-release-1-3 RELEASE_1_3_SUMS=$(CASES)/check_release/same.sha256 \
+	  RELEASE_1_3_ROOT=$(CASES)/check_release/files > $(CASE_OUT)/release_same.log 2>&1 \
+	  || { cat $(CASE_OUT)/release_same.log; echo "case release_same: failed equal files"; exit 1; }
+	@grep '^release 1.3:' $(CASE_OUT)/release_same.log
 	@echo "check-cases: every check failed on its bad input"
 .PHONY: check-cases
 
@@ -193,3 +202,22 @@ check-masks-1-1:
 
 mask-checks: check-masks check-masks-1-1
 .PHONY: check-masks check-masks-1-1 mask-checks
+
+# Release 1.3 rebuilt byte for byte: its netlists, final DEFs and tile views
+# against those of run router_28. The sums name build/, which stands for
+# RELEASE_1_3_ROOT here. A missing file fails as a changed one does.
+RELEASE_1_3_SUMS ?= runs/router_28.sha256
+RELEASE_1_3_ROOT ?= $(BUILD)
+check-release-1-3:
+	@echo "== release 1.3 against $(RELEASE_1_3_SUMS)"
+	@if grep -v '^#' $(RELEASE_1_3_SUMS) | sed 's|  build/|  $(RELEASE_1_3_ROOT)/|' | sha256sum --check --strict --quiet; then \
+	  echo "release 1.3: $$(grep -cv '^#' $(RELEASE_1_3_SUMS)) files equal to $(RELEASE_1_3_SUMS)"; \
+	else echo "FAIL: release 1.3 differs from $(RELEASE_1_3_SUMS)"; exit 1; fi
+
+# Write the sums from release 1.3's release build of commit 52a2663
+RELEASE_1_3_BUILD ?=
+release-1-3-sums:
+	@test -n "$(RELEASE_1_3_BUILD)" || { echo "release-1-3-sums: RELEASE_1_3_BUILD names no build folder"; exit 1; }
+	$(PYTHON) scripts/release_sums.py $(RELEASE_1_3_BUILD) --out $(RELEASE_1_3_SUMS)
+
+.PHONY: check-release-1-3 release-1-3-sums
