@@ -2539,7 +2539,7 @@ Configuration response kept across a dip
 
 Release 1.3 makes the fix of case (b) at the top, in metal alone from the
 top's spares, and leaves the tile as release 1.2 built it. Its RTL is a
-copy of ``rtl/`` with the tile's patch and then ``eco/router_1_3.patch``
+copy of ``rtl_1_0/`` with the tile's patch and then ``eco/router_1_3.patch``
 applied. That patch changes the configuration decoder, the switch allocator
 and the wiring between them in ``router.sv``.
 
@@ -2813,13 +2813,13 @@ the top. The top's count includes the 32 chain-start registers that were
 written in its RTL after the freeze. The placed count is read from the final
 layout and leaves out fill, decaps and taps. ``make port_tile_1_0-synth``
 and ``make router_1_0-synth`` print the counts of release 1.0, and ``make
-port_tile-synth`` that of release 1.1's tile.
+port_tile_1_1-synth`` that of release 1.1's tile.
 
 RTL freeze
 ----------
 
 The RTL of the throughput revision is frozen at commit ``c0a014d``, the last
-change to ``rtl/``. The tile's outline is 118.26 x 78.84 um (9,324 um2) and
+change to release 1.0's RTL. The tile's outline is 118.26 x 78.84 um (9,324 um2) and
 the router's die 501.12 x 233.28 um (116,901 um2). A later change to the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit.
@@ -2831,8 +2831,10 @@ and RTL checks compare the tiles' ``scan_in`` pins in functional mode and
 found the layout's registers there. Both checks pass with it (run
 ``router_19``).
 
-``rtl/`` stays as release 1.0 was built from it, so that ``make`` rebuilds
-release 1.0's routed databases as the start of release 1.1. Release 1.1
+Release 1.0's RTL stays in ``rtl_1_0/`` as release 1.0 was built from it,
+so that ``make`` rebuilds release 1.0's routed databases as the start of
+release 1.1. ``rtl/`` holds release 1.4's RTL, release 1.0's with the
+patches of releases 1.1 and 1.3 written in. Release 1.1
 changes the tile by the patch ``eco/port_tile_1_1.patch``, which ``make
 eco-rtl`` applies to a copy in the build folder (section Short level
 dips). Its reason is the failing dip runs.

@@ -79,12 +79,12 @@ Known weaknesses that are not sign-off misses:
 
 The mutant numbers are those of `mutants/mutants.csv` in runs `router_28` and `port_tile_19`.
 
-The RTL of the throughput revision is frozen at commit `c0a014d`. One change followed, for sign-off's equivalence and RTL checks. The tile chains' start registers are now written in the router's RTL (*Essexite-RTR plan*, section RTL freeze). Release 1.1's change is the patch `eco/port_tile_1_1.patch`, release 1.2 adds only spare cells in layout, release 1.3's change is the patch `eco/router_1_3.patch`, and `rtl/` is unchanged since release 1.0. The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
+The RTL of the throughput revision is frozen at commit `c0a014d`. One change followed, for sign-off's equivalence and RTL checks. The tile chains' start registers are now written in the router's RTL (*Essexite-RTR plan*, section RTL freeze). Release 1.1's change is the patch `eco/port_tile_1_1.patch`, release 1.2 adds only spare cells in layout, release 1.3's change is the patch `eco/router_1_3.patch`, and release 1.0's RTL is kept unchanged in `rtl_1_0/`. `rtl/` holds release 1.4's RTL, release 1.0's with the patches of releases 1.1 and 1.3 written in. The outlines are the tile at 118.26 x 78.84 um (9,324 um2) and the router at 501.12 x 233.28 um (116,901 um2).
 
 ## Tools and tests
 
 The tools that run synthesis, place and route, simulation and equivalence, with their versions and the step each runs, are described in *Tools* in `tools/`. Open tools draw the pictures and merge the GDS. The sign-off command `signoff` must be installed on the machine.
 
-CI calls `bash .ci/run`, which writes release 1.3's and release 1.2's RTL copies, runs the function checks of both levels on release 1.3's (bench with the dip and response runs, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, release 1.0's tile flow through global placement with its constraint, supply and equivalence gates against the frozen `rtl/`, the floorplan and chain check with its bad cases, every own check on its bad input (`make check-cases`), and early sign-off of both levels.
+CI calls `bash .ci/run`, which writes release 1.3's and release 1.2's RTL copies, runs the function checks of both levels on release 1.4's RTL in `rtl/` (bench with the dip and response runs, coverage and mutants at the router), the testbench runs and fault patches in the four-state simulator, release 1.0's tile flow through global placement with its constraint, supply and equivalence gates against the frozen `rtl_1_0/`, the floorplan and chain check with its bad cases, every own check on its bad input (`make check-cases`), and early sign-off of both levels.
 
-Other targets: `make bench` (`BENCH_RELEASE=1.2` for release 1.2's RTL), `make bench-source`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make eco-rtl`, `make release_1_0`, `make release_1_1`, `make release_1_2`, `make router_1_3-synth`, `make router-checks`, `make mask-checks`, `make handoff`, `make pictures`, `make ir-pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
+Other targets: `make bench` (`BENCH_RELEASE=1.3` or `1.2` for an earlier release's RTL), `make bench-source`, `make bench-fault`, `make model`, `make model-cycle`, `make model-fabric`, `make eco-rtl`, `make release_1_0`, `make release_1_1`, `make release_1_2`, `make release_1_3`, `make check-release-1-3`, `make release_1_4`, `make router-checks`, `make mask-checks`, `make handoff`, `make pictures`, `make ir-pictures`, `make signoff` (with `SIGNOFF_FLAGS=--record` to add the runs to `runs/signoff.csv`).
