@@ -78,3 +78,22 @@ trace-compare: eco-rtl
 	echo "trace: $$failed of $(words $(TRACE_NAMES)) runs failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 .PHONY: trace-compare
+
+# A copy of TRACE_RTL in which tile 2 sends its first flit one cycle late
+# must fail the comparison, at the cycle in which that flit was due
+TRACE_LATE_DIR   := $(BUILD)/trace_late
+TRACE_LATE_PATCH := tests/cases/trace_late/late_flit.patch
+TRACE_LATE_RUN   := test=routing
+TRACE_LATE_ERROR := first difference in cycle 521 port 2: tx_valid 0 (reference 1)
+
+check-trace-late: eco-rtl
+	@rm -rf $(TRACE_LATE_DIR)
+	@mkdir -p $(TRACE_LATE_DIR)/rtl
+	@cp $(TRACE_RTL)/*.sv $(TRACE_LATE_DIR)/rtl/
+	@cd $(TRACE_LATE_DIR) && patch -p1 -f -s --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(TRACE_LATE_PATCH) \
+	  || { echo "trace: $(TRACE_LATE_PATCH) does not apply to $(TRACE_RTL)"; exit 1; }
+	$(call expect_failure,trace_late,$(MAKE) --no-print-directory trace-compare TRACE_RTL=$(TRACE_LATE_DIR)/rtl \
+	  TRACE_DIR=$(TRACE_LATE_DIR)/runs TRACE_RUNS=$(TRACE_LATE_RUN),$(TRACE_LATE_ERROR))
+.PHONY: check-trace-late
+
+check-cases: check-trace-late
