@@ -102,11 +102,32 @@ check-ir:
 check-scan:
 	$(PYTHON) scripts/scan_shift.py $(NETLISTS) --used-spares $(USED_SPARES) --out $(CHECKS)/scan
 
-# Four-state reset of release 1.3's RTL copy and of the final netlists
-RESET_RTL_DIR := $(BUILD)/eco/rtl
+# Reset of the RTL and of the synthesis and final netlists of both levels,
+# each from unknown and from random register values. Each netlist is held to
+# the RTL's registers, and each random start to the values that the start
+# from unknowns leaves known. The RTL and its synthesis are release 1.3's
+# unless the variables name others.
+RESET_RTL_DIR ?= $(BUILD)/eco/rtl
+RESET_TILE_SYNTH ?= $(BUILD)/synth/port_tile/synth.v
+RESET_TOP_SYNTH ?= $(BUILD)/synth/router_1_3/synth.v
+RESET_SEED := 1
+RESET_TABLE := $(CHECKS)/reset_rtl/registers.tsv
+
+#   $(call reset_runs,NAME,INPUTS,TABLE)
+define reset_runs
+	echo "== reset $(1) from unknown values"; \
+	$(PYTHON) scripts/reset_check.py $(2) $(if $(3),--expect $(3)) --out $(CHECKS)/reset_$(1) || status=1; \
+	echo "== reset $(1) from random values"; \
+	$(PYTHON) scripts/reset_check.py $(2) --start random:$(RESET_SEED) --expect $(CHECKS)/reset_$(1)/registers.tsv \
+	  --out $(CHECKS)/reset_$(1)_random || status=1;
+endef
+
 check-reset: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
-	$(PYTHON) scripts/reset_check.py --rtl $(RESET_RTL_DIR) --out $(CHECKS)/reset_rtl
-	$(PYTHON) scripts/reset_check.py $(NETLISTS) --out $(CHECKS)/reset
+	@status=0; \
+	$(call reset_runs,rtl,--rtl $(RESET_RTL_DIR),) \
+	$(call reset_runs,synth,--tile-netlist $(RESET_TILE_SYNTH) --top-netlist $(RESET_TOP_SYNTH),$(RESET_TABLE)) \
+	$(call reset_runs,final,$(NETLISTS),$(RESET_TABLE)) \
+	exit $$status
 
 router-checks: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset
 .PHONY: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset router-checks

@@ -28,8 +28,9 @@ def cell_models(out):
     return models
 
 
-def simulate(out, top, sources, models, plusargs=()):
-    """Run the bench through the make target that holds the simulator's command line, and return its exit code and output."""
+def simulate(out, top, sources, models, plusargs=(), settings=()):
+    """Run the bench through the make target that holds the simulator's command line, with make variables from
+    settings, and return its exit code and output."""
     listing = os.path.join(out, f"{top}.f")
     with open(listing, "w") as stream:
         for path in sources:
@@ -40,7 +41,8 @@ def simulate(out, top, sources, models, plusargs=()):
             stream.write(f"{word}\n")
     print(f"sim: running {top} on {len(sources)} sources", flush=True)
     command = os.environ.get("ROUTER_MAKE", "make").split()
-    result = subprocess.run(command + ["-s", "--no-print-directory", "router-sim", f"SIM_LIST={listing}", f"SIM_TOP={top}"],
+    result = subprocess.run(command + ["-s", "--no-print-directory", "router-sim", f"SIM_LIST={listing}", f"SIM_TOP={top}",
+                                       *settings],
                             capture_output=True, text=True)
     with open(os.path.join(out, f"{top}.log"), "w") as stream:
         stream.write(result.stdout + result.stderr)

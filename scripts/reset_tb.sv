@@ -8,6 +8,11 @@ module reset_tb;
   int watch_cycles = 40;
   int unknown_cycles = 0;
   int unknown_data = 0;
+  string register_file;
+
+  // Cycles from a rise of rst_n to the first cycle out of reset, through
+  // the top's and the tile's reset registers
+  localparam int PIPELINE_CYCLES = 2;
 
   wire [31:0] rx_credit;
   wire [7:0] rx_ready;
@@ -62,6 +67,20 @@ module reset_tb;
     $display("RESET unknown_cycles %0d unknown_data_bits %0d", unknown_cycles, unknown_data);
     $display("RESET done");
     $finish;
+  end
+
+  // Dump every signal once, in the first cycle out of reset, and stop
+  // dumping there, since only that cycle's register values are read.
+  initial begin
+    if ($value$plusargs("registers=%s", register_file)) begin
+      @(posedge rst_n);
+      repeat (PIPELINE_CYCLES) @(posedge clk);
+      @(negedge clk);
+      $dumpfile(register_file);
+      $dumpvars(0, dut);
+      $display("RESET registers dumped at %0t", $time);
+      #1 $dumpoff;
+    end
   end
 
 endmodule
