@@ -156,7 +156,18 @@ SCAN_USED_CASE = $(PYTHON) scripts/scan_shift.py --top-netlist $(CASES)/check_sc
   --tile-netlist $(CASES)/check_scan_spare/port_tile.v --used-spares $(CASES)/check_scan_used/metal_eco_spares.tsv \
   --out $(CASE_OUT)/scan_used
 
-check-cases:
+# A copy of the reset check's RTL with one bank's clock gate enable stripped
+# of its reset term
+#   $(call reset_case_rtl,NAME,PATCH)
+define reset_case_rtl
+	@rm -rf $(CASE_OUT)/$(1)/rtl
+	@mkdir -p $(CASE_OUT)/$(1)/rtl
+	@cp $(RESET_RTL_DIR)/*.sv $(CASE_OUT)/$(1)/rtl/
+	@patch -d $(CASE_OUT)/$(1)/rtl -p1 -f -s --fuzz=0 --no-backup-if-mismatch -r - < $(2) \
+	  || { echo "case $(1): $(2) does not apply to $(RESET_RTL_DIR)"; exit 1; }
+endef
+
+check-cases: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
 	$(call expect_failure,flat_timing,$(FLAT_CASE) $(ROUTER_TCL) scripts/flat_timing.tcl,FAIL: flat timing misses)
 	$(call expect_failure,clock_tree,$(FLAT_CASE) $(ROUTER_TCL) scripts/clock_tree.tcl,FAIL: tile clock pins spread)
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py port_tile=$(CASES)/check_slvt/port_tile.v,FAIL: port_tile SLVT share)
@@ -178,6 +189,12 @@ check-cases:
 	$(call expect_failure,scan_used_input,$(SCAN_USED_CASE),FAIL: used spare spare_g16_00 in router has SI on spare_g16_tie)
 	$(call expect_failure,reset,$(PYTHON) scripts/reset_check.py --top-netlist $(CASES)/check_reset/router.v \
 	  --tile-netlist $(CASES)/check_reset/port_tile.v --out $(CASE_OUT)/reset,FAIL: a control output is unknown)
+	$(call reset_case_rtl,reset_fifo_gate,$(CASES)/check_reset/fifo_gate_without_reset.patch)
+	$(call expect_failure,reset_fifo_gate,$(PYTHON) scripts/reset_check.py --rtl $(CASE_OUT)/reset_fifo_gate/rtl \
+	  --out $(CASE_OUT)/reset_fifo_gate,unknown u_tile\*\.u_input\.g_vc\[0\]\.g_entry\[0\]\.data_q:)
+	$(call reset_case_rtl,reset_table_gate,$(CASES)/check_reset/table_gate_without_reset.patch)
+	$(call expect_failure,reset_table_gate,$(PYTHON) scripts/reset_check.py --rtl $(CASE_OUT)/reset_table_gate/rtl \
+	  --start random:$(RESET_SEED) --out $(CASE_OUT)/reset_table_gate,nonzero u_tile\*\.u_route\.g_row\[0\]\.row_q:)
 	@$(MASK_PYTHON) tests/cases/check_masks/make_layouts.py $(CASE_OUT)/masks
 	$(call expect_failure,masks,$(MASK_PYTHON) scripts/mask_diff.py $(CASE_OUT)/masks/start.gds $(CASE_OUT)/masks/base.gds,FAIL: base layer 7/0)
 	@echo "== case masks_metal, a metal change alone that must pass"
