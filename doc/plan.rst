@@ -846,6 +846,31 @@ packets. Test inputs for
 these cases start from a random state and hold ``rst_n`` low for exactly 4
 cycles.
 
+``make check-reset`` holds ``rst_n`` low for those 4 cycles with every
+link idle, ``tx_ready`` high and ``scan_en`` low, and reads every register
+in the first cycle out of reset, on the RTL and on the synthesis and final
+netlists of both levels. Each runs twice, once from every register unknown
+and once from random register values. The rules are these:
+
+- Every register is known.
+- Every register reads 0, except the pointers, credit counters, ready
+  levels and reset registers that ``scripts/reset_check.py`` lists, each
+  with its reason.
+- Each netlist equals the RTL register by register, by the names that
+  synthesis keeps.
+- A random start gives every value that the start from unknowns leaves
+  known.
+- No control output is unknown in the 40 cycles after reset.
+
+The random start is needed because an unknown clock gate enable gives an
+unknown clock edge, which the simulator takes as a rising one. A bank whose
+gate lacks the reset term, but whose write data the reset forces to zero
+(the table rows), then reads 0 from unknowns. Both cases of a gate without
+the reset are kept in ``tests/cases/check_reset`` and fail in ``make
+check-cases``. The spare registers are left out. Their data input is tied
+low and their clock pin is on a leaf, so they read 0. The top's 32
+chain-end registers, which layout adds, must be known.
+
 Test
 ----
 
