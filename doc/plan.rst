@@ -2864,6 +2864,110 @@ changes the tile by the patch ``eco/port_tile_1_1.patch``, which ``make
 eco-rtl`` applies to a copy in the build folder (section Short level
 dips). Its reason is the failing dip runs.
 
+Known weaknesses
+----------------
+
+The weaknesses below are not sign-off misses. They hold for release 1.3
+(commit ``52a2663``, sign-off runs ``port_tile_19`` and ``router_28``), and
+the README lists the one sign-off miss.
+
+* Flat hold at FF closes by 5.1 ps, on a path inside a tile. The tile's own
+  hold closes by 1.9 ps at FF, under release 1.0's 2.8 ps. Release 1.2
+  sized cells in place for it, but the worst hold paths share their cells
+  with the loop inputs' setup paths, which keep 5.8 ps (run record *Tile,
+  spare cells of release 1.2*). The top's setup closes by 11.4 ps on the
+  tiles' ``tx_ready`` pins.
+* On a host link of one cycle each way, a configuration response is lost
+  when the host's level falls in the two cycles after the window, and a
+  host dip of 1 or 2 cycles, below the 3 cycles that such a link needs,
+  gives the host two copies (*Essexite-RTR interface*, section
+  Configuration). Exactly one response per read holds for a host link of
+  zero delay.
+* The tile's frozen table in release 1.3 is release 1.2's, against release
+  1.1's routed tile, because the tile is release 1.2's and sign-off refuses
+  a start that is the final layout itself. Release 1.3's build wrote the
+  tile's netlist, DEF and views byte for byte as release 1.2's build did.
+* The nine used spare registers carry the names of the RTL registers that
+  they hold, with their spare names at the end, so that sign-off's
+  equivalence pairs them. The start nets that the metal-only change reads
+  are named in its spare map as release 1.2's top has them, found by
+  simulating that netlist.
+* The top's port groups and the hold groups by the port counters hold no
+  register, since no ungated clock leaf runs near them. The kit's
+  ``XOR2xp5`` has no timing arc in its fast library, so the spares' XOR
+  gates serve no timed path at FF, and release 1.3 builds its XOR from an
+  AOI21 and a NOR2. After release 1.3 the groups g14 to g23 keep 1 register
+  and 55 other cells, and g24 to g27 are untouched.
+* Links of at most one cycle of delay each way are supported. On a link of
+  one cycle a partner must hold its level low for at least 3 cycles, and
+  the router's own level stays low that long (*Essexite-RTR integration
+  notes*, section Link partners). Apart from the configuration response's
+  cases on port 0, dips shorter than 2L + 1 cycles on a delayed link, and
+  two revised routers exchanging dips, were not run.
+* The router continues a packet that a dip cut on its output, and the
+  partner counts the rest as link errors (section Protocol models,
+  rule 2).
+* The ownership cap and the ready rank of the throughput revision are
+  modelled but not built. The cap lowers the figure, and the rank gains
+  about 6,000 ppm on the paced workload in the cycle model but costs the VC
+  allocator about 30 ps, past its share of the allocator loop.
+* The saturated run is not paced to the link's slots, and the directed
+  runs send hop count 0 on fabric inputs by design (section Model and
+  testbench).
+* Some constants of the pipeline package only place stimulus or are held
+  within a range. On the trial copy with both loop cuts (commit
+  ``a4a5860``) every run still passed with the VC request times of a head
+  and of a table read's response, the table write window, the minimum
+  reset or the ready time after reset moved by one cycle.
+* Mutants pass the bars with the seven survivors in the table below. Each
+  was reasoned from the RTL to make no difference at the ports, and none
+  was proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 24 60
+
+   * - Level
+     - Mutant
+     - Change
+     - Why the ports see no difference
+   * - router
+     - 6
+     - ``config_decoder`` state bit
+     - The next command comes at least 3 cycles after one is taken, and the
+       state lasts one cycle.
+   * - router
+     - 15
+     - release decode of tile 0 for output 0
+     - A packet never leaves on its arrival port.
+   * - router
+     - 23
+     - ``draining_select`` of one VC
+     - A switch grant never pops a VC whose drop drain is under way.
+   * - router
+     - 94
+     - first stage of ``pick_held``
+     - Its choice stands only when no VC is eligible and no request goes
+       out.
+   * - tile
+     - 4
+     - spine gate held open
+     - The spine register then also loads in cycles without a request, and
+       an output reads a tile's spine slot only in the cycle after granting
+       it.
+   * - tile
+     - 14
+     - reset value of a stored port field
+     - The field is written with every head before it is read.
+   * - tile
+     - 105
+     - reset value of ``release_q``
+     - A release in the first cycle after reset frees an output VC that
+       reset has already freed.
+
+The mutant numbers are those of ``mutants/mutants.csv`` in runs
+``router_28`` and ``port_tile_19``.
+
 What was run
 ------------
 
