@@ -96,7 +96,9 @@ send only in the link's slots and give fabric packets hop counts from 1.
 What is open
 ------------
 
-The README lists every open item with its figure. In short:
+The README lists the open sign-off item with its figure, and
+*Essexite-RTR plan*, section Known weaknesses, lists the weaknesses and
+the surviving mutants. In short:
 
 * Throughput is 741,856 ppm against 780,000 after three attempts, and stays
   on the pending list with its cause.

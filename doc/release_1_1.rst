@@ -104,7 +104,9 @@ IR maps                                the new power
 What is open
 ------------
 
-The README lists every open item. In short:
+The README lists the open sign-off item with its figure, and
+*Essexite-RTR plan*, section Known weaknesses, lists the weaknesses and
+the surviving mutants. In short:
 
 * Throughput is 741,856 ppm against 780,000 after four attempts, and stays
   on the pending list with its cause.

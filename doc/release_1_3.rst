@@ -16,9 +16,9 @@ release 1.3's top from its patched RTL copy, ran the metal-only stage on
 release 1.2's routed top, wrote both GDS files, ran sign-off on the tile
 and then on the router, the project's own checks, the mask comparison, the
 bump check and the hand-off views. Its sign-off runs are ``port_tile_19``
-and ``router_28``. Nothing was run by hand in its build folder until the
-run had ended. Later commits change documents, run records, pictures and
-the run table only.
+and ``router_28`` (run record *Router, metal-only change of release 1.3*).
+Nothing was run by hand in its build folder until the run had ended. Later
+commits change documents, run records, pictures and the run table only.
 
 ``make release_1_0``, ``make release_1_1`` and ``make release_1_2`` still
 build the earlier releases, into folders of their own. In the release 1.3 build, the
@@ -167,7 +167,10 @@ corners, the SLVT share, both floorplans (the used spare registers on
 chains 34 and 35, 1,518 of 1,518 top flops on chains), the IR drop of both
 rails, scan shift through all 36 chains (66,382 flops), the four-state
 reset on the RTL and on both netlists, the mask comparison and the bump
-feed points.
+feed points. The scan shift and the floorplan check put the used spare
+registers on their chains and leave the unused ones out. Both fail on a
+used spare off its chain and on an unused one whose scan enable is not tied
+low (``make check-cases``).
 
 Hand-off views
 --------------
@@ -196,7 +199,9 @@ IR maps                                the new power
 What is open
 ------------
 
-The README lists every open item. In short:
+The README lists the open sign-off item with its figure, and
+*Essexite-RTR plan*, section Known weaknesses, lists the weaknesses and
+the surviving mutants. In short:
 
 * Throughput is 741,856 ppm against 780,000 after four attempts, and stays
   on the pending list with its cause.
