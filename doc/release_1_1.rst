@@ -46,21 +46,21 @@ the build of release 1.0.
 The ECO
 -------
 
-=====================================  ==============  ==============
-Figure at sign-off                     Release 1.0     Release 1.1
-=====================================  ==============  ==============
-tile setup at SS (loop inputs)         +1.3 ps         +6.3 ps
-tile hold, worst corner                +2.8 ps         +1.4 ps
-top setup at SS                        +44.3 ps        +12.3 ps
-top hold at FF                         +2.7 ps         +9.5 ps
-flat setup at SS                       +54.0 ps        +46.0 ps
-flat hold at FF                        +0.8 ps         +5.1 ps
-tile cells added, resized, moved       --              14, 22, 0
-tile nets rerouted                     --              77
-top cells added, resized, moved        --              35, 8, 0
-top nets rerouted                      --              73
-IR drop at 1.25 times, VDD / VSS       2.055% / 2.085%  2.054% / 2.084%
-=====================================  ==============  ==============
+=====================================  ================  ================
+Figure at sign-off                     Release 1.0       Release 1.1
+=====================================  ================  ================
+tile setup at SS (loop inputs)         +1.3 ps           +6.3 ps
+tile hold, worst corner                +2.8 ps           +1.4 ps
+top setup at SS                        +44.3 ps          +12.3 ps
+top hold at FF                         +2.7 ps           +9.5 ps
+flat setup at SS                       +54.0 ps          +46.0 ps
+flat hold at FF                        +0.8 ps           +5.1 ps
+tile cells added, resized, moved       --                14, 22, 0
+tile nets rerouted                     --                77
+top cells added, resized, moved        --                35, 8, 0
+top nets rerouted                      --                73
+IR drop at 1.25 times, VDD / VSS       2.055% / 2.085%   2.054% / 2.084%
+=====================================  ================  ================
 
 Sign-off's frozen check compares each level with release 1.0's routed
 database. The tile keeps its ports, pins, pin order, outline and placement,
