@@ -593,3 +593,133 @@ from tile 0's port group to the decoder, the new loads on the grant, the
 36 chains and the kept frozen items. It left to the designers the case of
 a full queue with the response as the second word, which cannot occur,
 since a full queue refuses a second grant.
+
+Release 1.4
+-----------
+
+The plan of release 1.4, which takes the power at the link-rate workload
+down in a new base-layer build of both levels with the function unchanged,
+was read against the requirements with nothing run. The reading covered
+the README, *Essexite-RTR interface*, sections Link protocol, Configuration
+and Reset, and *Essexite-RTR plan*, sections Floorplan, Timing budgets,
+Measured against the budgets, Clocking, Reset, Test and RTL freeze. It also
+covered the tile's RTL in full, the top's in part with both patches, the
+sign-off configurations and design descriptions of both levels, the run
+records *Router, metal-only change of release 1.3*, *Tile, spare cells of
+release 1.2* and *Router, IR drop with and without the tiles' current*, the
+Makefile's RTL rules and the sign-off command's notes on its checks, the
+function checks and the lock. The allocators, the port counters, the
+constraints, most flow scripts, the plan's sections on spare cells and on
+the models, the integration notes and the release pages were not read.
+Cases P1 to P5 come from that reading, and each fix is in the plan of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Two candidates, the crossbar column's inputs without a grant and a
+       spine slot without a flit, can only be built from the allocator
+       loop's late grant. The spine register is already gated by
+       ``sa_req | reset_q`` and loads the same flit again after a refused
+       request, so only ``sa_gnt`` tells whether a word will be read. That
+       is the loop's latest net (+5.8 ps in the tile, run
+       ``port_tile_19``), and a gate on it costs an estimated 15 to 25 ps
+       at SS. Loading a cycle later makes a head leave in cycle 8, and
+       gating the spine's branches changes the broadcast. A gate enable
+       that takes ``tx_ready`` (+11.4 ps at the top) fails the same way.
+     - serious
+     - Both candidates are dropped. No new clock-gate enable or load goes
+       on ``va_gnt``, ``sa_gnt``, the crossbar selects or
+       ``cfg_cmd_ready``, and a new load on ``tx_ready`` is timed against
+       its margin.
+     - the floors of the sign-off margins at both levels, and ``make
+       check-flat-timing``
+     - planned
+   * - P2
+     - Writing the patches into ``rtl/`` breaks the earlier releases'
+       builds and the frozen start. The Makefile built release 1.0 from
+       ``rtl/`` and applied the patches in ``eco/`` with no fuzz. After the
+       change, release 1.1's patch no longer applies and ``make
+       release_1_0`` synthesizes release 1.4's RTL. Release 1.3's spare map
+       names nets (``_06453_``, ``net18314``) that exist only when release
+       1.0's RTL is synthesized unchanged, so release 1.3's layout, the
+       frozen start, cannot be built and the frozen check fails. The fault
+       patches were written against ``rtl/`` as well.
+     - serious
+     - Release 1.0's sources move to a folder of their own (``rtl_1_0/``)
+       first, and the earlier releases' builds, patches and benches read
+       from it. Release 1.4's flow changes go where those builds do not
+       read them, and the fault patches are rebased onto release 1.4's
+       RTL.
+     - ``make release_1_3`` in the release build, with ``make
+       check-release-1-3`` against the sums of run ``router_28``
+       (netlists, final DEFs and tile views byte for byte)
+     - planned
+   * - P3
+     - The plan's margin rule, at most 5 ps lower unless the path is
+       named, admitted a tile setup of +0.8 ps and a tile hold of -3.1 ps.
+       The worst hold path (``va_gnt[3]`` to ``va_request_q[3]``, +1.9 ps
+       at FF) shares its cells with a setup path of +7.6 ps, and the cells
+       at the loop ports are SLVT by design. A swap back to RVT after
+       repair works on exactly those cells, for a leakage of 21.6 uW a
+       tile (0.4%). New gates also move the clock arrival of boundary
+       registers. The gated IN register is clocked 38 ps late, which cost
+       220 link inputs about 6.5 ps of hold at FF.
+     - serious
+     - Every margin has a floor with no exception. The tile keeps at least
+       +5.0 ps of setup and +2.8 ps of hold, the top +10.0 ps and +8.0 ps,
+       and the flat check +40 ps of setup at SS and +5.0 ps of hold at FF.
+       No threshold swap is made. Cells are downsized only outside the
+       cones of the loop ports and link inputs, before the final repair,
+       and registers at loop and link pins stay on ungated leaves.
+     - sign-off at both levels, and ``make check-flat-timing``
+     - planned
+   * - P4
+     - The goal could be met by measuring differently, and nothing held
+       release 1.4 to release 1.3 cycle for cycle. The power figure is an
+       average over the whole workload run, and every flit is carried in
+       the end, so a router that drains more slowly runs longer and reads
+       lower (about 6% lower at 700,000 ppm, an estimate) with no energy
+       saved. A ``[power]`` window, the bench's plusargs (``+frames``) and
+       the tile instance that the router counts eight times were not held,
+       and ``equiv`` and ``rtl`` compare release 1.4 only with its own RTL.
+       About half of the top's 20.8 mW is estimated to be the spine's
+       broadcast, which the plan keeps.
+     - serious
+     - The power is measured as release 1.3 measures it. Every FIGURE line
+       stays release 1.3's (741,856 and 749,700 ppm, 7 cycles, 24,511
+       cycles). Each port's trace on every bench run must equal release
+       1.3's, with ``head``, ``tail``, ``vc`` and ``data`` compared only
+       while ``valid`` is 1, by a comparison that is seen to fail on a
+       flit one cycle late. If the allowed changes cannot reach the goal,
+       the plan says so after the breakdown and the README lists the miss.
+     - ``make trace-compare``, and the FIGURE lines of the release build's
+       bench runs
+     - planned
+   * - P5
+     - Registers that stop loading keep data through reset and into scan.
+       The route unit's RC1 registers (about 70) load from ``in_data_q``
+       in every cycle. Gated by a head alone they pass the bench, since
+       they are read only under ``route_valid``, but they keep the last
+       entry and hash through a reset and into scan, against *Essexite-RTR
+       plan*, section Reset. The four-state check looked only at control
+       outputs. Sign-off's mutants count an output in every cycle, so a
+       held bus adds survivors that the locked testbench cannot catch,
+       against a bar of 19 of 20.
+     - serious
+     - Each new gate's enable includes the reset, and no valid, credit,
+       ready or state bit goes behind a gate. The four-state check also
+       requires every data register to read 0 after a minimum reset. A new
+       survivor gets a test in a new bench file or is listed with its
+       reason, and the sign-off bars hold.
+     - the widened ``make check-reset`` and its bad cases in ``make
+       check-cases``, and the mutant runs
+     - planned
