@@ -19,15 +19,15 @@ Release 1.4 is in progress. It is a new base-layer build of both levels that aim
 | Clock period, flat | the same | setup +44.0 ps at SS, hold +5.1 ps at FF | `make check-flat-timing` |
 | Port input and output delay | 450 ps | met in both modes | `router_28` |
 | Switch allocation | one cycle, tile request to grant | met (+5.8 ps in the tile) | `port_tile_19` |
-| Head latency, uncontended | 7 cycles at most | 7 cycles | `router_28` |
+| Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_head_latency_cycles`) | `router_28` |
 | Ready level dips, link of zero delay | any length | dips of 1 to 4 cycles at every offset pass (`+test=link_dips`) | `router_28` |
 | Configuration response across a host dip | one for each read (*Essexite-RTR interface*, section Configuration) | exactly one at zero delay, in 344 dip and 79 reset cases | `router_28` |
 | Clock insertion and skew | 600 ps and 100 ps at most | 525.4 ps and 59.0 ps at SS | `make check-clock` |
-| Tile outline and utilization | 3:2 at 52% | 118.26 x 78.84 um, 52.98% with the spares | `port_tile_19` |
+| Tile outline and utilization | 3:2 at 52%, 9,400 um2 at most | 118.26 x 78.84 um (9,323.6 um2), 52.98% with the spares | `port_tile_19` |
 | Router die and channels | 117,500 um2, plain channels of 12 um at most | 501.12 x 233.28 um, channels 2.12 um | `make check-floorplan` |
 | Signal layers | tile M1 to M6, top to M7, M8 and M9 for power only | met | `port_tile_19`, `router_28` |
 | SLVT share | 32% of cells at most | tile 3.74%, top 10.09% | `make check-slvt` |
-| Static IR drop at 1.25 times peak | 3% per rail | VDD 2.062%, VSS 2.091%, both levels added | `make check-ir` |
+| Static IR drop at 1.25 times peak | 3% per rail, tile 1.0% and top 1.4% at the workload's power | VDD 2.062%, VSS 2.091%, both levels added (tile 0.451% and 0.483%, top 1.611% and 1.608%) | `make check-ir` |
 | Throughput, link-rate workload | 780,000 ppm | **741,856 ppm** (saturated 749,700), open | `router_28` |
 | Power at the link-rate workload | 59.7 mW at most (10% under release 1.3's 66.38 mW) | 66.38 mW (release 1.3) | `router_28` |
 | Function cycle for cycle against release 1.3 | FIGURE lines and port traces equal | not yet run on release 1.4 | `make trace-compare` |
@@ -61,7 +61,8 @@ The tools for synthesis, place and route, simulation and equivalence, their vers
 |---|---|
 | `make release_1_4` | release 1.4 of both levels to GDS |
 | `make release_1_0` to `release_1_3` | an earlier release |
-| `make bench` | the testbench (`BENCH_RELEASE=1.0` to `1.4`) |
+| `make check-release-1-3` | release 1.3's build against the sums of run `router_28` |
+| `make bench`, `make bench-fault` | the testbench (`BENCH_RELEASE=1.0` to `1.4`), and its fault patches |
 | `make trace-compare` | release 1.4's port traces against release 1.3's |
 | `make model` | the protocol models |
 | `make router-checks` | the own checks on the final layouts |
