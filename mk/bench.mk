@@ -136,6 +136,8 @@ bench-source: $(SOURCE_LIST)
 
 # Each patch in tests/faults is applied to a copy of the RTL and must make its
 # run fail. A patch names its run on a line "run: test=..." above the diff.
+# The simulator exits with an error when an assertion in the RTL fails, so
+# its exit status is not read here; the log's last line decides.
 # FAULT_RTL is the folder that BENCH_RTL lists.
 FAULT_DIR_1.0 := tests/faults_1_0
 FAULT_DIR_1.1 := $(BUILD)/eco/tests_1_2/faults
@@ -159,7 +161,7 @@ bench-fault: $(BENCH_RTL) $(FAULT_PATCHES)
 	  (cd $$work && patch -s -p1 < $(CURDIR)/$$patch) || exit 1; \
 	  printf '%s\n' $(BENCH_CELLS) +incdir+tb $(patsubst $(FAULT_RTL)/%,$$work/rtl/%,$(BENCH_RTL)) \
 	    $(BENCH_PIPELINE) $(BENCH_SOURCES) $(BENCH_CHECKS) $(BENCH_TOP_FILE) > $$work/router_tb.f; \
-	  $(call simulate,$$work/router_tb.f,router_tb,$$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD),$$work/run.log); \
+	  $(call simulate,$$work/router_tb.f,router_tb,$$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(BENCH_PERIOD),$$work/run.log) || true; \
 	  if [ ! -s $$work/run.log ]; then cat $$work/run.log.messages; echo "fault $$name: the testbench did not run"; exit 1; fi; \
 	  grep -m 3 '^ERROR' $$work/run.log || true; \
 	  if grep -v '^- ' $$work/run.log | tail -n 1 | grep -qx 'BENCH FAIL'; then \
