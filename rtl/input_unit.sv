@@ -253,6 +253,7 @@ module input_unit
   for (genvar v = 0; v < VCS; v++) begin : g_vc
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic              entry_clk;
+      logic              route_clk;
       logic              write;
       logic              route_write;
       logic [FLIT_W-1:0] data_q;
@@ -279,20 +280,54 @@ module input_unit
         tail_q <= store_tail;
       end
 
-      // route arrives one cycle after the flit
+      // The route arrives one cycle after the flit. Its port and VC sit
+      // behind a gate of their own, while the drop and configuration bits,
+      // which decide what the input does with the packet, stay on the free
+      // clock.
+      clock_gate u_route_gate (
+        .clk       (clk),
+        .enable    (route_write | reset),
+        .scan_en   (scan_en),
+        .gated_clk (route_clk)
+      );
+
+      always_ff @(posedge route_clk) begin
+        port_q <= reset ? 3'd0 : route_port;
+        ovc_q <= reset ? 2'd0 : route_ovc;
+      end
+
       always_ff @(posedge clk) begin
         if (reset) begin
-          port_q <= 3'd0;
-          ovc_q <= 2'd0;
           drop_q <= 1'b0;
           config_q <= 1'b0;
         end else if (route_write) begin
-          port_q <= route_port;
-          ovc_q <= route_ovc;
           drop_q <= route_drop;
           config_q <= route_config;
         end
       end
+
+`ifndef SYNTHESIS
+      // compare the gated route fields with an enable-mux copy
+      logic [2:0] port_copy_q;
+      logic [1:0] ovc_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          port_copy_q <= 3'd0;
+          ovc_copy_q <= 2'd0;
+        end else if (route_write) begin
+          port_copy_q <= route_port;
+          ovc_copy_q <= route_ovc;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset) begin
+          assert ({port_q, ovc_q} === {port_copy_q, ovc_copy_q})
+            else $error("VC %0d entry %0d: route fields %0d/%0d, enable-mux copy %0d/%0d", v, i, port_q, ovc_q, port_copy_q, ovc_copy_q);
+        end
+      end
+`endif
 
       assign entry_data[v][i] = data_q;
       assign entry_head[v][i] = head_q;
