@@ -19,6 +19,7 @@ module input_unit
   output logic                   rx_ready,
 
   // route unit
+  output logic                   head_valid,
   output logic                   route_start,
   output logic [1:0]             route_start_vc,
   output logic [DEPTH-1:0]       route_start_entry,
@@ -235,6 +236,7 @@ module input_unit
   assign store_head = in_head_q & ~in_open;
   assign store_tail = in_tail_q | (in_head_q & in_open);
 
+  assign head_valid = in_valid_q & in_head_q;
   assign route_start = store & store_head;
   assign route_start_vc = in_vc_q;
   assign route_start_entry = write_pointer_q[in_vc_q];

@@ -103,6 +103,7 @@ module port_tile
   assign out_ready = tx_ready & ~fall_one_q & ~fall_two_q;
 
   // units
+  logic                 head_valid;
   logic                 route_start;
   logic [1:0]           route_start_vc;
   logic [DEPTH-1:0]     route_start_entry;
@@ -131,6 +132,7 @@ module port_tile
     .rx_data           (rx_data),
     .rx_credit         (rx_credit),
     .rx_ready          (rx_ready),
+    .head_valid        (head_valid),
     .route_start       (route_start),
     .route_start_vc    (route_start_vc),
     .route_start_entry (route_start_entry),
@@ -173,6 +175,7 @@ module port_tile
     .reset        (reset_q),
     .scan_en      (scan_en),
     .tile_id      (tile_id),
+    .head_valid   (head_valid),
     .start        (route_start),
     .start_vc     (route_start_vc),
     .start_entry  (route_start_entry),

@@ -9,6 +9,7 @@ module route_unit
   input  logic [2:0]           tile_id,
 
   // head entering RC1
+  input  logic                 head_valid,
   input  logic                 start,
   input  logic [1:0]           start_vc,
   input  logic [DEPTH-1:0]     start_entry,
@@ -66,15 +67,24 @@ module route_unit
     cfg_rdata <= table_rows[cfg_index];
   end
 
+  // Hold the head fields at zero unless the IN register holds a head, so
+  // that body flits and idle cycles leave the table read, the hash and the
+  // legality logic still. head_valid is set whenever start can be.
+  localparam int FIELDS_W = LABEL_LSB + 16;
+
+  logic [FIELDS_W-1:0] head_fields;
+
+  assign head_fields = head_data[FIELDS_W-1:0] & {FIELDS_W{head_valid}};
+
   // RC1 table read and head fields
   logic [ENTRY_W-1:0] entry;
   logic [2:0]         hops;
   logic [7:0]         hash;
   logic [3:0]         reach;
 
-  assign entry = table_rows[head_data[DEST_LSB +: 6]];
-  assign hops = head_data[HOPS_LSB +: 3];
-  assign hash = head_data[LABEL_LSB + 8 +: 8] ^ head_data[LABEL_LSB +: 8];
+  assign entry = table_rows[head_fields[DEST_LSB +: 6]];
+  assign hops = head_fields[HOPS_LSB +: 3];
+  assign hash = head_fields[LABEL_LSB + 8 +: 8] ^ head_fields[LABEL_LSB +: 8];
 
   // decode from the hop count alone which distances stay within MAX_HOPS
   for (genvar distance = 0; distance < 4; distance++) begin : g_reach
@@ -117,16 +127,30 @@ module route_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    vc_q <= start_vc;
-    entry_q <= start_entry;
-    hops_bad_q <= hops > 3'(MAX_HOPS);
-    config_q <= head_data[TYPE_BIT];
+  // Load the route registers only with a head, behind one gate. The
+  // hop-count and packet-type decision bits stay on the free clock.
+  logic rc1_clk;
+
+  clock_gate u_rc1_gate (
+    .clk       (clk),
+    .enable    (start | reset),
+    .scan_en   (scan_en),
+    .gated_clk (rc1_clk)
+  );
+
+  always_ff @(posedge rc1_clk) begin
+    vc_q <= reset ? 2'd0 : start_vc;
+    entry_q <= reset ? '0 : start_entry;
     for (int k = 0; k < CANDIDATES; k++) begin
-      weight_q[k] <= legal_weight[k];
-      port_q[k] <= entry[7*k +: 3];
-      ovc_q[k] <= candidate_ovc[k];
+      weight_q[k] <= reset ? 2'd0 : legal_weight[k];
+      port_q[k] <= reset ? 3'd0 : entry[7*k +: 3];
+      ovc_q[k] <= reset ? 2'd0 : candidate_ovc[k];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hops_bad_q <= hops > 3'(MAX_HOPS);
+    config_q <= head_fields[TYPE_BIT];
   end
 
   // Scale the hash by every possible weight sum in RC1, because the sum
@@ -141,8 +165,8 @@ module route_unit
     localparam int WIDTH = $clog2(s);
     logic [WIDTH-1:0] scaled_q;
 
-    always_ff @(posedge clk) begin
-      scaled_q <= WIDTH'((12'(hash) * 12'(s)) >> 8);
+    always_ff @(posedge rc1_clk) begin
+      scaled_q <= reset ? '0 : WIDTH'((12'(hash) * 12'(s)) >> 8);
     end
 
     assign scaled[s] = 4'(scaled_q);
@@ -189,5 +213,66 @@ module route_unit
   assign route_entry = entry_q;
   assign route_config = config_q & host & ~hops_bad_q;
   assign route_drop = hops_bad_q | (config_q & ~host) | (~config_q & (sum == 4'd0));
+
+`ifndef SYNTHESIS
+  // Ungated copies of the RC1 registers load from the raw head in every
+  // cycle. The input unit reads the route only while route_valid is set, so
+  // the gated registers must equal the copies then.
+  logic [1:0]       vc_copy_q;
+  logic [DEPTH-1:0] entry_copy_q;
+  logic [1:0]       weight_copy_q [CANDIDATES];
+  logic [2:0]       port_copy_q [CANDIDATES];
+  logic [1:0]       ovc_copy_q [CANDIDATES];
+  logic [3:0]       scaled_copy_q [MAX_SUM + 1];
+  logic             hops_bad_copy_q;
+  logic             config_copy_q;
+
+  always_ff @(posedge clk) begin
+    logic [ENTRY_W-1:0] raw_entry;
+    logic [2:0]         raw_hops;
+    logic [7:0]         raw_hash;
+    logic [2:0]         port;
+    logic [1:0]         distance;
+    logic [1:0]         weight;
+    logic               legal;
+
+    raw_entry = table_rows[head_data[DEST_LSB +: 6]];
+    raw_hops = head_data[HOPS_LSB +: 3];
+    raw_hash = head_data[LABEL_LSB + 8 +: 8] ^ head_data[LABEL_LSB +: 8];
+    vc_copy_q <= start_vc;
+    entry_copy_q <= start_entry;
+    hops_bad_copy_q <= raw_hops > 3'(MAX_HOPS);
+    config_copy_q <= head_data[TYPE_BIT];
+    for (int k = 0; k < CANDIDATES; k++) begin
+      port = raw_entry[7*k +: 3];
+      distance = raw_entry[7*k + 3 +: 2];
+      weight = raw_entry[7*k + 5 +: 2];
+      legal = (weight != 2'd0) & (port != tile_id) & ((port == 3'd0) | (4'(raw_hops) + 4'(distance) + 4'd1 <= 4'(MAX_HOPS)));
+      weight_copy_q[k] <= legal ? weight : 2'd0;
+      port_copy_q[k] <= port;
+      ovc_copy_q[k] <= (port == 3'd0) ? start_vc : raw_hops[1:0];
+    end
+    for (int s = 0; s <= MAX_SUM; s++) begin
+      scaled_copy_q[s] <= (s < 2) ? 4'd0 : 4'((12'(raw_hash) * 12'(s)) >> 8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && valid_q) begin
+      assert (vc_q === vc_copy_q && entry_q === entry_copy_q && hops_bad_q === hops_bad_copy_q && config_q === config_copy_q)
+        else $error("RC2 reads route state %0d/%0h/%0d/%0d against ungated copies %0d/%0h/%0d/%0d",
+                    vc_q, entry_q, hops_bad_q, config_q, vc_copy_q, entry_copy_q, hops_bad_copy_q, config_copy_q);
+      for (int k = 0; k < CANDIDATES; k++) begin
+        assert (weight_q[k] === weight_copy_q[k] && port_q[k] === port_copy_q[k] && ovc_q[k] === ovc_copy_q[k])
+          else $error("RC2 reads candidate %0d as %0d/%0d/%0d against ungated copies %0d/%0d/%0d",
+                      k, weight_q[k], port_q[k], ovc_q[k], weight_copy_q[k], port_copy_q[k], ovc_copy_q[k]);
+      end
+      for (int s = 0; s <= MAX_SUM; s++) begin
+        assert (scaled[s] === scaled_copy_q[s])
+          else $error("RC2 reads the hash scaled by %0d as %0d against an ungated copy %0d", s, scaled[s], scaled_copy_q[s]);
+      end
+    end
+  end
+`endif
 
 endmodule
