@@ -47,11 +47,22 @@ module port_counters
     end
   end
 
-  // count behind one clock gate per counter
+  // Count in a low part behind one clock gate per counter and a high part
+  // behind a second gate that opens only on a carry out of the low part or
+  // a clear. An increment is at most 5, so one cycle carries at most once.
+  localparam int LOW_W = 4;
+  localparam int HIGH_W = COUNT_W - LOW_W;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
       logic                 gated_clk;
-      logic [COUNT_W-1:0]   total;
+      logic                 high_clk;
+      logic [LOW_W-1:0]     low;
+      logic [HIGH_W-1:0]    high;
+      logic [LOW_W-1:0]     low_sum;
+      logic                 carry;
+
+      assign {carry, low_sum} = (LOW_W + 1)'(low) + (LOW_W + 1)'(increment[p][c]);
 
       clock_gate u_gate (
         .clk       (clk),
@@ -60,17 +71,54 @@ module port_counters
         .gated_clk (gated_clk)
       );
 
+      clock_gate u_high_gate (
+        .clk       (clk),
+        .enable    (~rst_n | cleared[p][c] | carry),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk)
+      );
+
       always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
-          total <= '0;
+          low <= '0;
         end else if (cleared[p][c]) begin
-          total <= COUNT_W'(increment[p][c]);
+          low <= LOW_W'(increment[p][c]);
         end else begin
-          total <= total + COUNT_W'(increment[p][c]);
+          low <= low_sum;
         end
       end
 
-      assign count[p][c] = total;
+      always_ff @(posedge high_clk) begin
+        if (!rst_n | cleared[p][c]) begin
+          high <= '0;
+        end else begin
+          high <= high + HIGH_W'(1);
+        end
+      end
+
+      assign count[p][c] = {high, low};
+
+`ifndef SYNTHESIS
+      // compare with a plain counter of the full width
+      logic [COUNT_W-1:0] total_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          total_copy_q <= '0;
+        end else if (cleared[p][c]) begin
+          total_copy_q <= COUNT_W'(increment[p][c]);
+        end else begin
+          total_copy_q <= total_copy_q + COUNT_W'(increment[p][c]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert ({high, low} === total_copy_q)
+            else $error("port %0d counter %0d reads %0d against a plain counter's %0d", p, c, {high, low}, total_copy_q);
+        end
+      end
+`endif
     end
   end
 
