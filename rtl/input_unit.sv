@@ -242,8 +242,30 @@ module input_unit
   assign route_start_entry = write_pointer_q[in_vc_q];
   assign head_data = in_data_q;
 
-  // FIFO entries. In reset every entry loads the IN register, which holds
-  // zeros from the second reset cycle on.
+  // Give each VC's entries a copy of the IN register's data that moves only
+  // with a flit of that VC, so that the other entries' D pins stay still.
+  logic [FLIT_W-1:0] write_data [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      write_data[v] = in_data_q & {FLIT_W{in_valid_q & (in_vc_q == 2'(v))}};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // check that every stored flit finds its data in its VC's copy
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (!reset && store && in_vc_q == 2'(v)) begin
+        assert (write_data[v] === in_data_q)
+          else $error("VC %0d stores a flit whose data its copy of the IN register lacks", v);
+      end
+    end
+  end
+`endif
+
+  // FIFO entries. In reset every entry loads its VC's copy of the IN
+  // register, which is zero from the second reset cycle on.
   logic [FLIT_W-1:0] entry_data [VCS][DEPTH];
   logic              entry_head [VCS][DEPTH];
   logic              entry_tail [VCS][DEPTH];
@@ -277,7 +299,7 @@ module input_unit
       );
 
       always_ff @(posedge entry_clk) begin
-        data_q <= in_data_q;
+        data_q <= write_data[v];
         head_q <= store_head;
         tail_q <= store_tail;
       end
