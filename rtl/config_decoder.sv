@@ -5,6 +5,7 @@ module config_decoder
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // command from the host tile, bits 66:10 used
   input  logic                          cfg_cmd_valid,
@@ -154,10 +155,21 @@ module config_decoder
   assign count_clear = (state == COUNT_READ) & (fields[OPCODE_LSB - LABEL_LSB +: 2] == OP_COUNT_CLEAR);
 
   // capture the value read
-  always_ff @(posedge clk) begin
-    if (state == TABLE_READ) begin
+  logic value_clk;
+
+  clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    ((state == TABLE_READ) | (state == COUNT_READ) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (!rst_n) begin
+      value <= '0;
+    end else if (state == TABLE_READ) begin
       value <= COUNT_W'(cfg_rdata[target]);
-    end else if (state == COUNT_READ) begin
+    end else begin
       value <= count_value;
     end
   end

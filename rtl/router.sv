@@ -707,6 +707,7 @@ module router
   config_decoder u_config_decoder (
     .clk             (clk),
     .rst_n           (top_rst_n),
+    .scan_en         (scan_en),
     .cfg_cmd_valid   (cfg_cmd_valid[0]),
     .cfg_cmd_vc      (cfg_cmd_vc[0]),
     .cfg_cmd_data    (cfg_cmd_data[0]),
