@@ -253,6 +253,16 @@ module input_unit
   end
 
 `ifndef SYNTHESIS
+  // Compare gated registers with their copies only once a reset has
+  // cleared both, since they start from unrelated values.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that every stored flit finds its data in its VC's copy
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin
@@ -346,7 +356,7 @@ module input_unit
       end
 
       always_ff @(posedge clk) begin
-        if (!reset) begin
+        if (reset_seen && !reset) begin
           assert ({port_q, ovc_q} === {port_copy_q, ovc_copy_q})
             else $error("VC %0d entry %0d: route fields %0d/%0d, enable-mux copy %0d/%0d", v, i, port_q, ovc_q, port_copy_q, ovc_copy_q);
         end

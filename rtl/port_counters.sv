@@ -99,8 +99,16 @@ module port_counters
       assign count[p][c] = {high, low};
 
 `ifndef SYNTHESIS
-      // compare with a plain counter of the full width
+      // Compare with a plain counter of the full width once a reset has
+      // cleared both, since they start from unrelated values.
       logic [COUNT_W-1:0] total_copy_q;
+      bit                 reset_seen = 1'b0;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          reset_seen <= 1'b1;
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -113,7 +121,7 @@ module port_counters
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_seen && rst_n) begin
           assert ({high, low} === total_copy_q)
             else $error("port %0d counter %0d reads %0d against a plain counter's %0d", p, c, {high, low}, total_copy_q);
         end

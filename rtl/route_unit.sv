@@ -215,6 +215,16 @@ module route_unit
   assign route_drop = hops_bad_q | (config_q & ~host) | (~config_q & (sum == 4'd0));
 
 `ifndef SYNTHESIS
+  // Compare only after a first reset, since valid_q and the gated
+  // registers start from unrelated values.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Ungated copies of the RC1 registers load from the raw head in every
   // cycle. The input unit reads the route only while route_valid is set, so
   // the gated registers must equal the copies then.
@@ -258,7 +268,7 @@ module route_unit
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && valid_q) begin
+    if (reset_seen && !reset && valid_q) begin
       assert (vc_q === vc_copy_q && entry_q === entry_copy_q && hops_bad_q === hops_bad_copy_q && config_q === config_copy_q)
         else $error("RC2 reads route state %0d/%0h/%0d/%0d against ungated copies %0d/%0h/%0d/%0d",
                     vc_q, entry_q, hops_bad_q, config_q, vc_copy_q, entry_copy_q, hops_bad_copy_q, config_copy_q);
