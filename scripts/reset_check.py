@@ -22,7 +22,6 @@ NONZERO = [
     ("u_tile*.u_input.read_base_q[*]", "one-hot FIFO read pointer, reset to entry 0"),
     ("u_tile*.u_input.ready_low_one_q", "ready state, set while rx_ready is low"),
     ("u_tile*.u_input.ready_low_two_q", "ready state, set while rx_ready is low"),
-    ("u_tile*.u_route.entry_q", "one-hot FIFO entry pointer of the head in RC1, a copy of the write pointer"),
     ("u_tile*.u_output.credits_q[*]", "credit counter, reset to DEPTH"),
     ("u_tile*.u_output.queue_write_q", "one-hot output queue write pointer, reset to entry 0"),
     ("u_tile*.u_output.queue_read_q", "one-hot output queue read pointer, reset to entry 0"),
@@ -70,12 +69,37 @@ def always_blocks(body):
             raise ValueError("an always_ff block has no matching end")
 
 
+def synthesized(text):
+    """The text as synthesis reads it: branches under `ifdef SYNTHESIS kept and those under `ifndef SYNTHESIS
+    dropped. Other conditionals are kept whole, as before."""
+    kept = []
+    stack = []
+    for piece in re.split(r"(`(?:ifdef|ifndef|elsif)[ \t]+\w+|`(?:else|endif)\b)", text):
+        word = re.fullmatch(r"`(ifdef|ifndef|elsif|else|endif)[ \t]*(\w*)", piece)
+        if not word:
+            if False not in stack:
+                kept.append(piece)
+        elif word.group(1) in ("ifdef", "ifndef"):
+            stack.append(word.group(1) == "ifdef" if word.group(2) == "SYNTHESIS" else None)
+        elif not stack:
+            raise ValueError(f"`{word.group(1)} without `ifdef")
+        elif word.group(1) == "endif":
+            stack.pop()
+        elif stack[-1] is not None:
+            if word.group(1) == "elsif":
+                raise ValueError("`elsif after `ifdef SYNTHESIS")
+            stack[-1] = not stack[-1]
+    if stack:
+        raise ValueError("`ifdef without `endif")
+    return "".join(kept)
+
+
 def rtl_modules(sources):
     """For each module of the RTL, the variables that its always_ff blocks assign, and its instances."""
     texts = {}
     for path in sources:
         with open(path) as stream:
-            text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", stream.read(), flags=re.S)
+            text = synthesized(re.sub(r"//[^\n]*|/\*.*?\*/", " ", stream.read(), flags=re.S))
         for module in re.finditer(r"\bmodule\s+([A-Za-z_]\w*)(.*?)\bendmodule\b", text, re.S):
             texts[module.group(1)] = module.group(2)
     registers = {}
