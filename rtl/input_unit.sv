@@ -19,6 +19,7 @@ module input_unit
   output logic                   rx_ready,
 
   // route unit
+  output logic                   head_valid,
   output logic                   route_start,
   output logic [1:0]             route_start_vc,
   output logic [DEPTH-1:0]       route_start_entry,
@@ -235,13 +236,46 @@ module input_unit
   assign store_head = in_head_q & ~in_open;
   assign store_tail = in_tail_q | (in_head_q & in_open);
 
+  assign head_valid = in_valid_q & in_head_q;
   assign route_start = store & store_head;
   assign route_start_vc = in_vc_q;
   assign route_start_entry = write_pointer_q[in_vc_q];
   assign head_data = in_data_q;
 
-  // FIFO entries. In reset every entry loads the IN register, which holds
-  // zeros from the second reset cycle on.
+  // Give each VC's entries a copy of the IN register's data that moves only
+  // with a flit of that VC, so that the other entries' D pins stay still.
+  logic [FLIT_W-1:0] write_data [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      write_data[v] = in_data_q & {FLIT_W{in_valid_q & (in_vc_q == 2'(v))}};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Compare gated registers with their copies only once a reset has
+  // cleared both, since they start from unrelated values.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // check that every stored flit finds its data in its VC's copy
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (!reset && store && in_vc_q == 2'(v)) begin
+        assert (write_data[v] === in_data_q)
+          else $error("VC %0d stores a flit whose data its copy of the IN register lacks", v);
+      end
+    end
+  end
+`endif
+
+  // FIFO entries. In reset every entry loads its VC's copy of the IN
+  // register, which is zero from the second reset cycle on.
   logic [FLIT_W-1:0] entry_data [VCS][DEPTH];
   logic              entry_head [VCS][DEPTH];
   logic              entry_tail [VCS][DEPTH];
@@ -253,6 +287,7 @@ module input_unit
   for (genvar v = 0; v < VCS; v++) begin : g_vc
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
       logic              entry_clk;
+      logic              route_clk;
       logic              write;
       logic              route_write;
       logic [FLIT_W-1:0] data_q;
@@ -274,25 +309,59 @@ module input_unit
       );
 
       always_ff @(posedge entry_clk) begin
-        data_q <= in_data_q;
+        data_q <= write_data[v];
         head_q <= store_head;
         tail_q <= store_tail;
       end
 
-      // route arrives one cycle after the flit
+      // The route arrives one cycle after the flit. Its port and VC sit
+      // behind a gate of their own, while the drop and configuration bits,
+      // which decide what the input does with the packet, stay on the free
+      // clock.
+      clock_gate u_route_gate (
+        .clk       (clk),
+        .enable    (route_write | reset),
+        .scan_en   (scan_en),
+        .gated_clk (route_clk)
+      );
+
+      always_ff @(posedge route_clk) begin
+        port_q <= reset ? 3'd0 : route_port;
+        ovc_q <= reset ? 2'd0 : route_ovc;
+      end
+
       always_ff @(posedge clk) begin
         if (reset) begin
-          port_q <= 3'd0;
-          ovc_q <= 2'd0;
           drop_q <= 1'b0;
           config_q <= 1'b0;
         end else if (route_write) begin
-          port_q <= route_port;
-          ovc_q <= route_ovc;
           drop_q <= route_drop;
           config_q <= route_config;
         end
       end
+
+`ifndef SYNTHESIS
+      // compare the gated route fields with an enable-mux copy
+      logic [2:0] port_copy_q;
+      logic [1:0] ovc_copy_q;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          port_copy_q <= 3'd0;
+          ovc_copy_q <= 2'd0;
+        end else if (route_write) begin
+          port_copy_q <= route_port;
+          ovc_copy_q <= route_ovc;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset_seen && !reset) begin
+          assert ({port_q, ovc_q} === {port_copy_q, ovc_copy_q})
+            else $error("VC %0d entry %0d: route fields %0d/%0d, enable-mux copy %0d/%0d", v, i, port_q, ovc_q, port_copy_q, ovc_copy_q);
+        end
+      end
+`endif
 
       assign entry_data[v][i] = data_q;
       assign entry_head[v][i] = head_q;
