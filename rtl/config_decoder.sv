@@ -117,7 +117,9 @@ module config_decoder
 
   // hold the command fields that the response returns
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!rst_n) begin
+      fields <= '0;
+    end else if (accept) begin
       fields <= cfg_cmd_data[LABEL_LSB +: FIELDS_W];
     end
   end
@@ -206,7 +208,10 @@ module config_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (response_sa_gnt) begin
+    if (!rst_n) begin
+      leave_count <= '0;
+      leave_tail <= '0;
+    end else if (response_sa_gnt) begin
       leave_count <= host_queue;
       leave_tail <= {1'b1, response_second};
     end else if (leave_tail != '0) begin
