@@ -1,0 +1,41 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/port_tile/layers.tcl
+source $::env(FLOW_DIR)/port_tile/loop.tcl
+
+# Build the tree on M4 to M6 with LVT buffers. Skew is bounded so that the
+# builder does not spend it on timing, since the top balances the tile clock
+# pins to 30 ps and counts on flat registers within the specification's skew.
+# Buffers stop at BUFx8, and the root of each branch, behind the clock port
+# and behind every clock gate, is a BUFx12f. With BUFx24 roots and BUFx12f
+# to BUFx24 inner levels the tree took a quarter more power for no gain in
+# insertion or skew.
+set_wire_rc -clock -layer M5
+clock_tree_bounded 20 -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Read the constraints again behind the tree, once its wires are estimated
+estimate_parasitics -placement
+read_tree_constraints
+
+# Repair setup and hold behind the tree, with the loop cells back in SLVT
+# before hold is repaired
+repair_outside_loop -setup
+loop_to_slvt
+for {set round 0} {$round < 4 && [pad_loop_holds 10]} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+repair_outside_loop -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage
