@@ -7,6 +7,8 @@ if {$design eq "router"} {
   source $::env(FLOW_DIR)/router/load.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   raise_long_nets
+  source $::env(FLOW_DIR)/release_1_4/router/spine.tcl
+  keep_spine_low
 } else {
   source $::env(FLOW_DIR)/common/load.tcl
   source $::env(FLOW_DIR)/port_tile/layers.tcl
