@@ -18,6 +18,29 @@ clock_tree_bounded 20 -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 read_tree_constraints
 
+# Take the registers of the configuration and event outputs to LVT where
+# the port has under 20 ps of setup. Their budget counts from the mean
+# clock arrival, which the gated FIFO registers set about 40 ps before the
+# free leaves that clock these, and repair never picks a scan flop itself.
+source $::env(FLOW_DIR)/release_1_4/common/downsize.tcl
+set block [ord::get_db_block]
+set late_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(cfg_rdata|cfg_cmd_data|event_)} [$bterm getName]] && [$bterm getNet] ne "NULL"
+      && [get_property [get_ports [$bterm getName]] slack_max] < 20.0} {
+    lappend late_ports [$bterm getNet]
+  }
+}
+set swapped 0
+foreach name [cone_cells $late_ports back] {
+  set inst [$block findInst $name]
+  if {[regexp {^(SDFH.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "cts: [llength $late_ports] configuration and event outputs under 20 ps, $swapped registers to LVT"
+
 # Repair setup and hold behind the tree, with the loop cells back in SLVT
 # before hold is repaired
 repair_outside_loop -setup
