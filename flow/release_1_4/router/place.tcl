@@ -81,11 +81,14 @@ unset_dont_touch [spine_nets]
 # next column out, so the broadcast crosses at most four repeaters and about
 # 120 um of wire between two. The repeater of the driving tile's own column
 # takes the tile's output, which drove about 50 fF and broke the slew limit
-# at 854 pins without it. Repeaters that drive a further column are BUFx6f,
-# since with BUFx4 the paths from an end column to the far one missed the
-# top's floor by up to 6.5 ps, and the last of a row is a BUFx2. Each
+# at 854 pins without it. It is a BUFx8, since it drives a column each way
+# and a BUFx6f there left 8 pins up to 17% over the slew limit. Repeaters
+# that drive a further column are BUFx6f, since with BUFx4 the paths from
+# an end column to the far one missed the top's floor by up to 6.5 ps, and
+# the last of a row is a BUFx2. Each
 # driving tile's repeaters take one eighth of the spine's height, so that
 # they do not crowd the rows of the clock's H-tree on the centre line.
+set home_buffer BUFx8_ASAP7_75t_L
 set trunk_buffer BUFx6f_ASAP7_75t_L
 set end_buffer BUFx2_ASAP7_75t_L
 proc um {value} {
@@ -161,16 +164,18 @@ foreach net [lmap name [lsort -unique [lmap load [spine_loads] {[$load getNet] g
     }
   }
   set pins [concat [lmap pin [dict get $columns $home] {sta_pin $pin}] $heads]
-  set repeater [insert_buffer -buffer_cell $trunk_buffer -load_pins $pins -location [list [dict get $column_x $home] $y] \
+  set repeater [insert_buffer -buffer_cell $home_buffer -load_pins $pins -location [list [dict get $column_x $home] $y] \
     -buffer_name spine_repeater -net_name spine_net]
   lappend spine_repeaters [get_full_name $repeater]
 
   # A net that the configuration response multiplexer drives gets a
-  # repeater beside the multiplexer too, since its OAI22x1 broke the slew
-  # limit over the 150 um to the home column's repeater
+  # repeater halfway to the home column's repeater too. The multiplexer's
+  # OAI22x1 broke the slew limit over the 150 um to that repeater, and a
+  # BUFx6f beside the multiplexer still did over 173 um.
   if {![dict exists $column_of [$driver_inst getName]]} {
+    set halfway [list [expr {($driver_x + [dict get $column_x $home]) / 2}] [expr {($driver_y + $y) / 2}]]
     set repeater [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [get_pins [get_full_name $repeater]/A]] \
-      -location [list $driver_x $driver_y] -buffer_name spine_repeater -net_name spine_net]
+      -location $halfway -buffer_name spine_repeater -net_name spine_net]
     lappend spine_repeaters [get_full_name $repeater]
   }
 }
