@@ -103,6 +103,22 @@ their wires, and hold buffers 0.04 to 0.07 mW. The downsizing stage took
 saved 0.03 mW. The buffers that are many and large in the tile are those of
 the clock tree.
 
+Top clock tree
+--------------
+
+The top's tree is built by hand from the clock port to the tile clock pins:
+a BUFx16f every 100 um of trunk, a BUFx24 root, BUFx16f branches and a
+BUFx12f leaf for each column of two tiles, on M6 and M7 at twice the width
+and spacing. The tile clock pins lie within 3 to 4 ps of each other at 293
+to 297 ps of insertion behind the tree stage, which leaves about 300 ps
+under the specification's 600 ps for the tile's own tree, which takes 195
+to 211 ps in release 1.4. The builder's trees under the taps of the top's
+registers take BUFx4 to BUFx12f with BUFx12f roots, and they were most of
+the top's clock power (0.69 of 1.05 mW behind the tree). With BUFx4 to
+BUFx8 and BUFx8 roots the builder made 252 buffers against 125, for 1.154
+against 1.026 mW, so release 1.4 keeps the top's tree. Its only change is
+the tap of the spare registers below.
+
 Top repeaters
 -------------
 
@@ -156,8 +172,8 @@ repeater beside the multiplexer, and each driving tile's repeaters in a
 band of one eighth of the spine's height, two pins remain over the limit by
 up to 6%, both on multiplexer nets whose home repeater stood at the
 multiplexer, with 181 um of wire to tile 0's pin. Release 1.4's placement
-therefore puts the home repeater at its column and a second one beside the
-multiplexer.
+therefore puts the home repeater, a BUFx8, at its column and a second one
+halfway to the multiplexer.
 
 Against release 1.3's scripts the top's own power falls from 27.02 to 19.89
 mW in this estimate (7.1 mW, 26%), the repeaters' internal power from 8.0
@@ -170,3 +186,61 @@ input cones a drive or more down (about 1.2 mW at the placement), but the
 repair at global routing sized 16,593 cells again and 0.3 mW of it was
 left.
 
+
+Release 1.4's stages end to end
+-------------------------------
+
+Both levels were then built with release 1.4's scripts of
+``flow/release_1_4``, the tile from its netlist and the top from the
+stitched database that every top trial shares. The tile repeats exactly at
+3 threads from its netlist.
+
+=========================  ========  ========  ==========  ===========  ===========
+Level                      Before    After     Clock mW    Setup (SS)   Hold (FF)
+=========================  ========  ========  ==========  ===========  ===========
+tile, finished             6.580     6.156     1.026       -1.4         -0.9
+top, hold ECO              27.02     20.14     1.327       +16.1        -1.2
+=========================  ========  ========  ==========  ===========  ===========
+
+Power is the estimate on a global route of the routed database, before the
+spares and fill, against release 1.3's scripts on the same netlist. The
+tile's clock tree and output registers are release 1.4's, its downsizing
+stage took 1,061 cells down, and its spares stage placed the 12 groups with
+the LVT XOR (utilization 51.8%). The tile has 703 SLVT cells of 26,265
+(2.68%).
+
+The top's power falls by 6.9 mW, 25%, with its spare registers' tap
+included. Setup is the hold ECO's last figure on the flow's extraction,
+with the routing stage at +16.1 ps of setup and +41.4 ps of hold at SS. Two
+home repeaters of the spine, each a BUFx8 with 322 um of wire to its two
+neighbours and its tile, leave two pins over the slew limit by 6% and 0.6%.
+The top has 11.2% SLVT cells.
+
+The tile misses its floors of +5.0 ps of setup and +2.8 ps of hold at FF.
+Behind the tree, 15 registers of the configuration and event outputs took
+LVT, which moved the finished tile's worst setup from -19.7 ps to the
+allocator loop, ``u_input.sa_pointer`` at -1.4 ps. Hold at FF misses on the
+same register's loop path from ``sa_gnt``, by 0.9 ps. The spares stage's
+hold tuning, by drive alone, ends 0.5 ps better than none (-1.5 ps). The
+tile still needs the loop closure that release 1.1's ECO gave release 1.3.
+
+The top's hold ECO (``flow/router/eco.tcl``) fails on every rebuild here,
+release 1.3's own scripts included. It inserts a hold buffer on each
+``tx_ready`` end, which had about +49 ps of setup, and those ends then miss
+setup by 54 to 69 ps. Release 1.4's copy
+(``flow/release_1_4/router/eco.tcl``) also swaps the port buffers that
+repair left as BUFx3, swaps back a hold buffer whose end falls under the
+routing stage's setup margin (the ``tx_credit`` ends lost about 120 ps to
+HB2xp67), and takes back an inserted buffer that the legaliser placed more
+than 5 um from its driver (5 of 10 in the end-to-end build). Setup then
+holds (+16.1 ps), but the ``tx_ready`` ends keep -1.2 ps of hold at FF,
+under the top's floor of +8.0 ps.
+
+The spare port groups of the top now hold a register at position 00. The
+clock tree stage makes the groups, fixed in place, before the tree, and
+their registers get a tap of their own (19 buffers and 1,862 um of clock
+wire to the edge strips, insertion 181.9 to 183.3 ps, 131 ps of slew at the
+registers). That costs about 0.27 mW of clock power, 1.331 against 1.061 mW
+on the same placement without them. Without fixing the groups in place,
+repair behind the tree split a group's tie and moved its register 84 um
+away.
