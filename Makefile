@@ -254,20 +254,19 @@ $(eval $(call layout_stage,router,finish,$(ROUTER_1_3_FLOW)/metal_eco.odb,$(ROUT
 # Release 1.4, a new build of both levels from rtl/ on release 1.3's
 # floorplans: every stage from the netlist, a resize stage between the clock
 # tree and routing, and spare cells on the routed database as in release 1.2.
-# Each stage's script is a variable. Release 1.4's own scripts go under
-# flow/release_1_4/, where no earlier release reads them, and until a stage
-# has one it runs the script of the earlier releases unchanged. The resize
-# stage passes the database on until then.
-TILE_1_4_FLOORPLAN_SCRIPT ?= flow/port_tile/floorplan.tcl
+# Each stage's script is a variable. Release 1.4's own scripts are under
+# flow/release_1_4/, where no earlier release reads them, and the other
+# stages run the earlier releases' scripts unchanged.
+TILE_1_4_FLOORPLAN_SCRIPT ?= flow/release_1_4/port_tile/floorplan.tcl
 TILE_1_4_SCAN_SCRIPT ?= flow/port_tile/scan.tcl
 TILE_1_4_PDN_SCRIPT ?= flow/port_tile/pdn.tcl
 TILE_1_4_GLOBAL_PLACE_SCRIPT ?= flow/port_tile/global_place.tcl
 TILE_1_4_STITCH_SCRIPT ?= flow/port_tile/stitch.tcl
 TILE_1_4_PLACE_SCRIPT ?= flow/port_tile/place.tcl
-TILE_1_4_CTS_SCRIPT ?= flow/port_tile/cts.tcl
-TILE_1_4_RESIZE_SCRIPT ?= flow/release_1_4/common/pass_through.tcl
+TILE_1_4_CTS_SCRIPT ?= flow/release_1_4/port_tile/cts.tcl
+TILE_1_4_RESIZE_SCRIPT ?= flow/release_1_4/port_tile/resize.tcl
 TILE_1_4_ROUTE_SCRIPT ?= flow/port_tile/route.tcl
-TILE_1_4_SPARES_SCRIPT ?= flow/port_tile/spares.tcl
+TILE_1_4_SPARES_SCRIPT ?= flow/release_1_4/port_tile/spares.tcl
 TILE_1_4_FINISH_SCRIPT ?= flow/port_tile/finish.tcl
 
 ROUTER_1_4_FLOORPLAN_SCRIPT ?= flow/router/floorplan.tcl
@@ -275,19 +274,19 @@ ROUTER_1_4_SCAN_SCRIPT ?= flow/router/scan.tcl
 ROUTER_1_4_PDN_SCRIPT ?= flow/router/pdn.tcl
 ROUTER_1_4_GLOBAL_PLACE_SCRIPT ?= flow/router/global_place.tcl
 ROUTER_1_4_STITCH_SCRIPT ?= flow/router/stitch.tcl
-ROUTER_1_4_PLACE_SCRIPT ?= flow/router/place.tcl
-ROUTER_1_4_CTS_SCRIPT ?= flow/router/cts.tcl
-ROUTER_1_4_RESIZE_SCRIPT ?= flow/release_1_4/common/pass_through.tcl
-ROUTER_1_4_ROUTE_SCRIPT ?= flow/router/route.tcl
-ROUTER_1_4_ECO_SCRIPT ?= flow/router/eco.tcl
-ROUTER_1_4_SPARES_SCRIPT ?= flow/router/spares.tcl
+ROUTER_1_4_PLACE_SCRIPT ?= flow/release_1_4/router/place.tcl
+ROUTER_1_4_CTS_SCRIPT ?= flow/release_1_4/router/cts.tcl
+ROUTER_1_4_RESIZE_SCRIPT ?= flow/release_1_4/router/resize.tcl
+ROUTER_1_4_ROUTE_SCRIPT ?= flow/release_1_4/router/route.tcl
+ROUTER_1_4_ECO_SCRIPT ?= flow/release_1_4/router/eco.tcl
+ROUTER_1_4_SPARES_SCRIPT ?= flow/release_1_4/router/spares.tcl
 ROUTER_1_4_FINISH_SCRIPT ?= flow/router/finish.tcl
 
 # Settings of a level in release 1.4: the Tcl files under flow/release_1_4/
 # other than stage scripts, which every stage of the level hashes
 RELEASE_1_4_STAGES := $(STAGE_SCRIPTS) resize pass_through
 release_1_4_settings = $(filter-out $(foreach folder,common $(1),$(foreach stage,$(RELEASE_1_4_STAGES),flow/release_1_4/$(folder)/$(stage).tcl)), \
-  $(wildcard flow/release_1_4/common/*.tcl flow/release_1_4/$(1)/*.tcl))
+  $(wildcard flow/release_1_4/common/*.tcl flow/release_1_4/$(1)/*.tcl)) $(SPARE_FLOW)
 
 # $(call layout_level_1_4,LEVEL,PREFIX,NETLIST,FOLDER,MORE_INPUTS)
 define layout_level_1_4
