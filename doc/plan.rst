@@ -2816,6 +2816,98 @@ the spare name at the end of the name. Every group keeps its tie cell
 for the spares that are left.
 
 
+Power recovery
+--------------
+
+At the link-rate workload release 1.3 takes 66.38 mW by sign-off's power
+check (run ``router_28``). The router's figure counts each tile at its own
+run's power, 5.696 mW (run ``port_tile_19``), eight times, which gives 45.57
+mW, and adds 20.81 mW for the top's own cells and wires. Leakage is 0.4% of
+the tile and 0.2% of the top, so the power is dynamic. Release 1.4 must bring
+the router to 59.7 mW at most, 10% under release 1.3, with the function
+unchanged in every cycle and the abstract of both levels kept. The power is
+measured as release 1.3 measures it, over the whole workload run, with no
+window and the same tile instance.
+
+The breakdown by class and unit is in the run record *Release 1.3, power at
+the workload*. The share that a candidate can remove comes from that
+breakdown and from the per-instance power of runs ``port_tile_19`` and
+``router_28``. The layout candidates were also laid out on release 1.3's
+netlists and estimated with one activity for every trial (run record
+*Release 1.4, layout trials for power*). That estimate reads 17% over
+sign-off at the tile and 14% over it at the top on release 1.3's own
+layouts, so its savings below are scaled down by those factors.
+
+Most of the top's own power is the spine. Release 1.3's top holds 17,796
+repeaters, 11,745 of them on the spine's broadcast nets, and these take
+16.3 mW of the 20.81 mW (5.6 mW internal, 10.6 mW switching). The 978 mm of
+wire stays, because the broadcast stays, but timing-driven placement and
+repair had put about 16,000 buffers on those nets, most of them sized up,
+while the spine's paths kept 40 to 500 ps of slack. In the tile the clock
+tree takes 1.23 mW of the 5.70, and its 108 clock gates another 0.05 mW.
+About 7,200 of the tile's 8,108 registers sit behind gates that open in 3%
+of cycles or less, yet the tree put a ``BUFx24`` at the root of almost
+every gated branch. Registers that are clocked in every cycle and hold
+their value through an enable are the next share. The 120 route fields of
+the FIFO entries take 0.13 mW a tile, the route unit's 69 RC1 registers 0.12
+mW, and the top's port counters 0.47 mW, most of it in the upper bits of the
+flit counters, which change once in many increments.
+
+The candidates are ranked by the saving that each is estimated to give the
+router, before any is built.
+
+====  ==========================================================  ==========  =========
+Rank  Candidate                                                   Breakdown   Estimate
+====  ==========================================================  ==========  =========
+1     Spine nets buffered once per tile column on M2 to M5,       16.3 mW     -6.0 mW
+      each repeater beside its column (top placement)
+2     Tile clock tree from ``BUFx4``, ``BUFx6f`` and ``BUFx8``    1.28 mW     -2.4 mW
+      with ``BUFx12f`` roots, skew bound 20 ps kept               a tile
+3     Route port and VC of each FIFO entry behind a clock         0.13 mW     -1.2 mW
+      gate per entry, enabled by the route write                  a tile
+4     Route unit's RC1 registers behind one gate enabled by a     0.12 mW     -1.2 mW
+      head, and the table read and hash held at zero without      a tile
+      a head
+5     Each port counter split into a low nibble and an upper      0.47 mW     -0.35 mW
+      part behind its own gate, enabled by the nibble's carry
+6     Each virtual channel's FIFO entries fed a copy of the       0.20 mW     -0.4 mW
+      write data that switches only with that channel's flits     a tile
+7     Cells outside the loop and link-input cones a drive         about 1%    -0.3 mW
+      smaller where slack allows, before the final repair
+8     Configuration decoder's ``value`` register behind a         0.04 mW     -0.04 mW
+      gate open only in its two read states
+====  ==========================================================  ==========  =========
+
+Candidates 1 to 5 together are estimated at -11.2 mW, which brings the
+router to about 55.2 mW, 17% under release 1.3, and candidates 1 and 2 alone
+to about 58.0 mW. Every candidate is built, in this order, so that the goal
+is met with margin against the estimate's own error. The breakdown of
+candidate 6 is the IN register's own power, since its 128 nets reach all
+3,072 entry registers, and the 512 gates that it adds switch on the same
+flits.
+
+The rules of the change follow from the allocator loop and from the reset.
+The spine's broadcast and the one-cycle allocator loop stay as they are. No
+new gate enable or load goes on ``va_gnt``, ``sa_gnt``, the crossbar
+selects or ``cfg_cmd_ready``, since these are the loop's latest nets and
+the grant comes too late to gate the spine register. A new load on
+``tx_ready`` is timed against the top's +11.4 ps on it. Cells in SLVT and
+LVT stay in their threshold voltage, and registers that launch or capture
+at a tile's loop or link pins stay on ungated leaves. No valid, credit,
+ready or state bit goes behind a new gate. Each new gate's enable includes
+the reset and its registers load zeros in reset, so every data register
+reads 0 after a minimum reset (section Reset). The configuration decoder's
+``fields``, ``value``, ``leave_count`` and ``leave_tail`` get a reset for
+the same reason. Where a register no longer loads in a cycle in which
+release 1.3 loaded it, an assertion in the RTL compares it with an ungated
+copy in every cycle in which it is read, and every bench run checks that.
+
+The timing floors have no exception. The tile keeps at least +5.0 ps of
+setup and +2.8 ps of hold at FF, the top +10.0 ps and +8.0 ps, and the flat
+check +40 ps of setup at SS and +5.0 ps of hold at FF. Clock insertion stays
+at 600 ps and skew at 100 ps at most.
+
+
 Size
 ----
 
