@@ -39,8 +39,11 @@ report_activity_annotation > activity_annotation.txt
 
 # Check that every signal pin of a cell got its activity from the workload.
 # A pin left to the tool's default would give a figure that looks plausible.
+# The timer gives the pins of the ungated clock tree the clock's own activity,
+# two transitions a cycle, which is what the workload gives them too.
 set missing [open unannotated.txt w]
 set pins 0
+set clock_pins 0
 set unannotated 0
 foreach inst [get_cells *] {
   if {[$inst liberty_cell] eq "NULL"} {
@@ -52,14 +55,16 @@ foreach inst [get_cells *] {
     }
     incr pins
     set origin [lindex [get_property $pin activity] 2]
-    if {$origin ne "user"} {
+    if {$origin eq "clock"} {
+      incr clock_pins
+    } elseif {$origin ne "saif"} {
       incr unannotated
       puts $missing "[get_full_name $pin] $origin"
     }
   }
 }
 close $missing
-puts "power: $pins pins, $unannotated without workload activity"
+puts "power: $pins pins, $clock_pins on the ungated clock tree, $unannotated without workload activity"
 
 # Write every instance's power
 set scene [sta::cmd_scene]

@@ -103,12 +103,14 @@ def simulate(args):
     models = cell_models(out, cells)
     print(f"power: {len(cells)} cell types in the two netlists", flush=True)
 
-    # Keep the bench out of the dump. The cells' pins are dumped, because the
-    # timer takes a SAIF file's activity for the pins of instances alone.
+    # Keep the reference model and the package out of the dump. The bench
+    # stays in, because the simulator stops tracing every instance below a
+    # module that is kept out. The cells' pins are dumped, since the timer
+    # takes a SAIF file's activity for the pins of instances alone.
     config = os.path.join(out, "trace.vlt")
     with open(config, "w") as stream:
         stream.write("`verilator_config\n")
-        for pattern in ("*/tb/*", "*/model/*", "*/router_pkg.sv"):
+        for pattern in ("*/model/*", "*/router_pkg.sv"):
             stream.write(f'tracing_off -file "{pattern}"\n')
 
     root = os.getcwd()
@@ -122,7 +124,7 @@ def simulate(args):
     objects = os.path.join(out, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--x-initial", "unique",
-               "--x-assign", "unique", "-O1", f"-j", str(args.threads), "--build-jobs", str(args.threads),
+               "--x-assign", "unique", "-O1", "-j", str(args.threads), "--build-jobs", str(args.threads),
                "--Mdir", objects, "--top-module", "router_tb", "-o", "bench", f"-I{root}/tb", config] + sources
     run(command, os.path.join(out, "build.log"))
 
@@ -580,7 +582,7 @@ def block_nets(path, volts):
         text = stream.read()
     rates = {}
     for pin, net, density, origin in re.findall(r"^pin (\S+) (\S+) (\S+) (\S+)$", text, flags=re.M):
-        if origin != "user":
+        if origin != "saif":
             fail(f"{path}: tile pin {pin} has no activity from the workload")
         rates[net] = (pin, float(density))
     buses = {}
