@@ -519,14 +519,42 @@ def liberties(corner):
     return files
 
 
+def pins_only(lib, out):
+    """Write a copy of a block's Liberty view without its timing groups.
+
+    The timer propagates activity forward from the design's start points and
+    never through a block's clock-to-output arcs, so every net behind a tile's
+    outputs would keep no activity, whatever the SAIF file gives it. Without
+    arcs the tile's outputs are start points and take their own activity."""
+    with open(lib) as stream:
+        text = stream.read()
+    kept = []
+    position = 0
+    for match in re.finditer(r"\btiming\s*\(\s*\)\s*\{", text):
+        if match.start() < position:
+            continue
+        depth = 0
+        for index in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            if depth == 0:
+                break
+        kept.append(text[position:match.start()])
+        position = index + 1
+    kept.append(text[position:])
+    path = os.path.join(out, "block_pins.lib")
+    with open(path, "w") as stream:
+        stream.write("".join(kept))
+    return path
+
+
 def timer(args, saif):
     """Run the timer's power analysis of both levels side by side."""
     libs = " ".join(liberties(args.corner))
     jobs = []
     for level, netlist, spef, sdc, scope, macros, macro in (
             ("port_tile", args.tile_netlist, args.tile_spef, args.tile_sdc, f"router_tb/dut/{args.instance}", "", ""),
-            ("router", args.router_netlist, args.router_spef, args.router_sdc, "router_tb/dut", args.tile_lib,
-             "port_tile")):
+            ("router", args.router_netlist, args.router_spef, args.router_sdc, "router_tb/dut",
+             pins_only(args.tile_lib, os.path.abspath(args.out)), "port_tile")):
         out = os.path.abspath(os.path.join(args.out, level))
         os.makedirs(out, exist_ok=True)
         environment = dict(os.environ, POWER_LIBS=libs, POWER_MACRO_LIBS=macros, POWER_NETLIST=os.path.abspath(netlist),
@@ -590,11 +618,14 @@ def block_nets(path, volts):
         if net not in rates:
             continue
         pin, density = rates.pop(net)
-        wire = float(re.search(r"Wire capacitance: [\d.e+-]+-([\d.e+-]+)", body).group(1))
+        wire = re.search(r"Wire capacitance: ([\d.]+)(?:-([\d.]+))?", body)
+        if not wire:
+            fail(f"{path}: no wire capacitance for net {net}")
+        wire = float(wire.group(2) or wire.group(1))
         loads = re.search(r"Load pins\n(.*)", body, flags=re.S)
-        load = sum(float(value) for value in re.findall(r"\) [\d.e+-]+-([\d.e+-]+)$|\) ([\d.e+-]+)$",
-                                                                    loads.group(1) if loads else "", flags=re.M)
-                   for value in value if value)
+        load = 0.0
+        for low, high in re.findall(r"\) ([\d.]+)(?:-([\d.]+))?$", loads.group(1) if loads else "", flags=re.M):
+            load += float(high or low)
         bus = bus_name(pin.split("/", 1)[1])
         buses[bus] = buses.get(bus, 0.0) + 0.5 * (wire + load) * 1e-15 * volts ** 2 * density
     if rates:
