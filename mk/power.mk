@@ -52,7 +52,8 @@ power-breakdown-bad: $(POWER_DIR)/breakdown.json tests/cases/power_bad_activity.
 	      --out $(POWER_BAD_DIR) > $(POWER_BAD_DIR).log 2>&1; then \
 	    echo "power-breakdown-bad: FAIL the breakdown accepted $$kind $$value"; exit 1; \
 	  fi; \
-	  grep -m 1 'power: FAIL' $(POWER_BAD_DIR).log; \
+	  grep -m 1 'without workload activity' $(POWER_BAD_DIR).log \
+	    || { echo "power-breakdown-bad: FAIL refused for another reason, see $(POWER_BAD_DIR).log"; exit 1; }; \
 	done
 	@echo "power-breakdown-bad: every bad activity input was refused"
 .PHONY: power-breakdown-bad

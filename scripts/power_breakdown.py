@@ -375,7 +375,9 @@ def read_table(path):
 
 
 def bank_name(register):
-    return re.sub(r"\[\d+\]", "", register.split("$")[0])
+    """A register's RTL name without indices, with numbered scan and spare registers as one bank each."""
+    name = re.sub(r"\[\d+\]", "", register.split("$")[0])
+    return re.sub(r"_g?\d+(_\d+)?$", "_*", name)
 
 
 class Level:
@@ -679,8 +681,9 @@ def report(args):
         for bank, row in sorted(banks.items(), key=lambda item: -item[1]["power"]):
             gated = row["registers"] - row["ungated"]
             gates = len(row["gates"])
-            gate_text = "none" if not gates else (sorted(row["gates"])[0] if gates == 1 else f"{gates} gates")
-            rate = f"{row['rate'] / gated:.3f}" if gated else "every cycle"
+            patterns = sorted({re.sub(r"\[\d+\]", "[*]", gate) for gate in row["gates"]})
+            gate_text = "none" if not gates else ", ".join(patterns) + (f" ({gates})" if gates > 1 else "")
+            rate = f"{row['rate'] / gated:.4f}" if gated else "every cycle"
             table.append([bank, row["registers"], gate_text, rate, f"{row['power'] / row['registers'] * 1e6:.2f}",
                           f"{row['power'] * 1e3:.4f}"])
             result[level.name]["banks"][bank] = {"registers": row["registers"], "gates": sorted(row["gates"]),
@@ -779,6 +782,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--step", choices=["simulate", "power", "report", "all"], default="all")
     args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
 
     if args.cut:
         cut(args.saif, args.cut, args.out)
