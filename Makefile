@@ -364,4 +364,5 @@ help:
 	@echo "         router-abstract grid-report handoff signoff"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0, 1.2 or 1.3)"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of release 1.1's tile"
+	@echo "power:   power-breakdown power-breakdown-bad, on this build's sign-off netlists or on POWER_BUILD=DIR's"
 .PHONY: help

@@ -17,10 +17,7 @@ foreach lib [concat [setting POWER_LIBS] $::env(POWER_MACRO_LIBS)] {
 }
 read_verilog [setting POWER_NETLIST]
 link_design [setting POWER_TOP]
-set spef [setting POWER_SPEF]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
+read_spef [setting POWER_SPEF]
 
 # Constrain the func mode after the clock tree, with propagated clocks
 set ::SIGNOFF_MODE func
