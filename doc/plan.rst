@@ -2829,8 +2829,8 @@ unchanged in every cycle and the abstract of both levels kept. The power is
 measured as release 1.3 measures it, over the whole workload run, with no
 window and the same tile instance.
 
-The breakdown by class and unit is in the run record *Release 1.3, power at
-the workload*. The share that a candidate can remove comes from that
+The breakdown by class and unit is in the run record *Power breakdown of
+release 1.3 at the workload*. The share that a candidate can remove comes from that
 breakdown and from the per-instance power of runs ``port_tile_19`` and
 ``router_28``. The layout candidates were also laid out on release 1.3's
 netlists and estimated with one activity for every trial (run record
