@@ -353,7 +353,9 @@ Not checked or not done:
 * Scan shift and the shift mode are not measured. ``scan_en`` is 0 through
   the run.
 * The simulation takes about 15 minutes, most of it compiling the two
-  netlists. The timer's two runs take a minute.
+  netlists. The timer's two runs take a minute. Two whole runs of
+  ``make power-breakdown`` wrote byte-identical SAIF files and the same
+  tables.
 
 You rerun it on another build with ``make power-breakdown POWER_BUILD=DIR``,
 where DIR holds ``signoff/{port_tile,router}/layout/final.v``, their
