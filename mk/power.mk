@@ -9,7 +9,7 @@ POWER_ROUTER_NETLIST ?= $(POWER_SIGNOFF)/router/layout/final.v
 POWER_TILE_SPEF ?= $(POWER_SIGNOFF)/port_tile/parasitics/TT.spef
 POWER_ROUTER_SPEF ?= $(POWER_SIGNOFF)/router/parasitics/TT.spef
 POWER_TILE_LIB ?= $(POWER_BUILD)/views/port_tile/port_tile_TT.lib
-POWER_RTL ?= $(POWER_BUILD)/eco/rtl
+POWER_RTL ?= rtl
 POWER_DIR ?= $(BUILD)/power
 POWER_THREADS ?= 4
 
