@@ -171,3 +171,48 @@ bench-fault: $(BENCH_RTL) $(FAULT_PATCHES)
 	  fi; \
 	done; \
 	exit $$missed
+
+# A directed bench of the project's own beside the locked testbench, for the
+# registers behind release 1.4's clock gates. Each run must pass on the RTL.
+# Each patch in tests/cases/gated_state/ names its run on a line "run: ..."
+# above the diff, like a fault patch, and that run must fail by the bench's
+# own checks (ERROR cycle lines), not by the RTL's assertions, which
+# sign-off's mutants leave out.
+EXTRA_BENCH := tests/bench/gated_state_tb.sv
+EXTRA_TOP   := gated_state_tb
+EXTRA_RUNS  ?= test=counters test=held_route
+EXTRA_CASES ?= $(sort $(wildcard tests/cases/gated_state/*.patch))
+EXTRA_DIR   := $(BENCH_DIR)/gated_state
+
+bench-extra: $(BENCH_RTL) $(EXTRA_BENCH) $(EXTRA_CASES)
+	@failed=0; \
+	rm -rf $(EXTRA_DIR) && mkdir -p $(EXTRA_DIR); \
+	printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(EXTRA_BENCH) > $(EXTRA_DIR)/list.f; \
+	for run in $(EXTRA_RUNS); do \
+	  name=$$(echo $$run | tr ',=' '_-'); \
+	  $(call simulate,$(EXTRA_DIR)/list.f,$(EXTRA_TOP),+$$run +period_ns=$(BENCH_PERIOD),$(EXTRA_DIR)/$$name.log) || true; \
+	  if [ "$$(grep -v '^- ' $(EXTRA_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "$(EXTRA_TOP) $$run pass"; \
+	  else \
+	    echo "$(EXTRA_TOP) $$run FAIL ($(EXTRA_DIR)/$$name.log)"; grep -m 5 '^ERROR' $(EXTRA_DIR)/$$name.log; failed=1; \
+	  fi; \
+	done; \
+	for patch in $(EXTRA_CASES); do \
+	  name=$$(basename $$patch .patch); \
+	  run=$$(sed -n 's/^run: //p' $$patch | head -n 1); \
+	  work=$(EXTRA_DIR)/$$name; \
+	  mkdir -p $$work/rtl && cp $(BENCH_RTL_DIR)/*.sv $$work/rtl/; \
+	  patch -d $$work/rtl -p1 -s --fuzz=0 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  printf '%s\n' $(BENCH_CELLS) $(patsubst $(BENCH_RTL_DIR)/%,$$work/rtl/%,$(BENCH_RTL)) $(EXTRA_BENCH) > $$work/list.f; \
+	  echo "case $$name, run $$run"; \
+	  $(call simulate,$$work/list.f,$(EXTRA_TOP),+$$run +period_ns=$(BENCH_PERIOD),$$work/run.log) || true; \
+	  grep -m 3 '^ERROR cycle' $$work/run.log || true; \
+	  if [ "$$(grep -v '^- ' $$work/run.log | tail -n 1)" = "BENCH FAIL" ] && grep -q '^ERROR cycle' $$work/run.log; then \
+	    echo "case $$name caught"; \
+	  else \
+	    echo "case $$name NOT caught"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: bench-extra
