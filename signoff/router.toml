@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout"
 
+# Runs of the registers behind release 1.4's new gates, which the locked
+# bench does not reach: every counter past its low part before a reset, and a
+# dropped head's route held while other heads wait
+[[extra_bench]]
+top = "gated_state_tb"
+files = ["tests/bench/gated_state_tb.sv"]
+plusargs = ["+test=counters", "+test=held_route"]
+
 [[macro]]
 name = "port_tile"
 lef = "$tile_views/port_tile.lef"
