@@ -18,10 +18,12 @@ proc input_of {buffer} {
 }
 
 # Make the spare port groups ahead of the tree, one for each tile between
-# the buffers of tx_ready and rx_ready, so that the tree gives each group's
-# register a leaf. Release 1.2 left that register out, since no leaf ran
-# within 30 um of the edge strips. The rest of the spares come in on the
-# routed top.
+# the buffers of tx_ready and rx_ready, so that they hold their places
+# before repair fills the strips. The rest of the spares come in on the
+# routed top. Position 00 stays empty, as in release 1.2. The nearest
+# ungated leaf of the top's tree lies 99 to 287 um from a group, and a tap
+# of their own for the eight registers took 19 buffers and 1,862 um of
+# clock wire, 0.27 mW of clock power.
 source $::env(FLOW_DIR)/common/spares.tcl
 lset spare_positions 8 XOR2xp5_ASAP7_75t_L
 proc port_buffer {port side} {
@@ -36,8 +38,7 @@ proc port_buffer {port side} {
   }
   error "spares: no $side on $port"
 }
-set port_positions [concat $spare_positions HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R]
-set clock_net [[$block findBTerm clk] getNet]
+set port_positions [concat [lreplace $spare_positions 0 0 none] HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R]
 set port_groups {}
 for {set tile 0} {$tile < 8} {incr tile} {
   set buffers [list [port_buffer "tx_ready\[$tile\]" load] [port_buffer "rx_ready\[$tile\]" driver]]
@@ -55,11 +56,9 @@ dict for {group entry} $port_groups {
 }
 check_placement -verbose
 
-# Tie every data input of a group to its tie cell, and clock its register
-# from the clock port, where the tree takes it as a sink. Fix the groups in
-# place and keep their tie nets, since the repairs behind the tree split a
-# group's tie cell and moved its register 84 um otherwise. The register
-# itself is kept only once the tree has buffered its clock.
+# Tie every data input of a group to its tie cell. Fix the groups in place
+# and keep them and their tie nets, since the repairs behind the tree split
+# a group's tie cell and moved a cell 84 um otherwise.
 dict for {group entry} $port_groups {
   set cells [lindex $entry 0]
   set tie [odb::dbNet_create $block [format "spare_g%02d_tie" $group]]
@@ -68,29 +67,23 @@ dict for {group entry} $port_groups {
       set pin [[$term getMTerm] getName]
       if {[string match TIELO* [[$inst getMaster] getName]] && $pin eq "L"} {
         $term connect $tie
-      } elseif {$pin eq "CLK"} {
-        $term connect $clock_net
       } elseif {[$term isInputSignal]} {
         $term connect $tie
       }
     }
     $inst setPlacementStatus FIRM
-    if {![[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
   }
   $tie setDoNotTouch 1
 }
 report_groups [dict map {group entry} $port_groups {lindex $entry 0}]
 
 # Find the sinks: eight tile clock pins, the top's clock gates, the tile
-# chains' end registers on the west edge, the spare registers in the edge
-# strips and the top's other clock pins
+# chains' end registers on the west edge and the top's other clock pins
 set tile_pins [lmap inst [tiles] {get_pins [$inst getName]/clk}]
 set tile_names [lmap pin $tile_pins {get_full_name $pin}]
 set gate_pins {}
 set end_pins {}
-set spare_pins {}
 set flop_pins {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   if {[get_full_name $pin] in $tile_names} {
@@ -101,17 +94,14 @@ foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
     lappend gate_pins $pin
   } elseif {[regexp {^scan_end_} [get_full_name $cell]]} {
     lappend end_pins $pin
-  } elseif {[regexp {^spare_g} [get_full_name $cell]]} {
-    lappend spare_pins $pin
   } else {
     lappend flop_pins $pin
   }
 }
 set flop_names [lmap pin $flop_pins {get_full_name $pin}]
 set end_names [lmap pin $end_pins {get_full_name $pin}]
-set spare_names [lmap pin $spare_pins {get_full_name $pin}]
 puts "cts: [llength $tile_pins] tile clock pins, [llength $gate_pins] clock gates, [llength $end_pins] chain ends,\
-  [llength $spare_pins] spare registers, [llength $flop_pins] other top clock pins"
+  [llength $flop_pins] other top clock pins"
 
 # Find the spine centre and each tile's clock pin
 set spine_bottom [um [[[lindex [tiles] 0] getBBox] yMax]]
@@ -130,12 +120,9 @@ set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
 # other registers' tap, they and the start registers stretched that tree by
 # some 300 um of wire, and the link inputs lost 15 ps of hold at FF. The start
 # registers stay on that tap: with them on the end registers' tap, the setup
-# repair at global routing was taken back and routing missed by 72 ps. The
-# spare registers of the port groups, 115 um and more from the centre, get a
-# tap of their own for the same reason: on the other registers' tap they
-# spread that tree's insertion over 220 to 358 ps.
+# repair at global routing was taken back and routing missed by 72 ps.
 set taps {}
-foreach name {flops gates ends spares} pins [list $flop_pins $gate_pins $end_pins $spare_pins] {
+foreach name {flops gates ends} pins [list $flop_pins $gate_pins $end_pins] {
   if {[llength $pins]} {
     dict set taps $name [insert_buffer -buffer_cell $tap_buffer -load_pins $pins -location [list $centre_x $centre_y] \
       -buffer_name clk_top_$name -net_name clk_top_$name]
@@ -206,12 +193,51 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf $tap_buffer -balance_levels \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Keep the spare registers as they are from here on
-dict for {group entry} $port_groups {
-  foreach inst [lindex $entry 0] {
-    $inst setDoNotTouch 1
+# Read the tile's insertion delay from its slow view: its latest register,
+# at the slew that the tree gives its clock pin. The link input registers
+# sit behind a clock gate and are among the tile's latest, and the top's
+# port budgets count from its own registers, so the middle of the tile's
+# registers (191 ps) took the link inputs from -11.1 to -19.8 ps of hold at
+# FF ahead of the hold ECO. The shared setting of 210 ps came from release
+# 1.0's tile.
+proc quoted_after {text start key} {
+  set at [string first $key $text $start]
+  if {$at < 0} {
+    return {}
   }
+  set from [expr {[string first \" $text $at] + 1}]
+  set to [string first \" $text $from]
+  list $to [string range $text $from [expr {$to - 1}]]
 }
+proc view_insertion {lib slew} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set at [string first "timing_type : max_clock_tree_path;" $text]
+  set rise [string first "cell_rise(" $text $at]
+  if {$at < 0 || $rise < 0} {
+    error "cts: no max_clock_tree_path in $lib"
+  }
+  set template [string range $text [expr {$rise + 10}] [expr {[string first ")" $text $rise] - 1}]]
+  lassign [quoted_after $text $rise values(] found values
+  lassign [quoted_after $text [string first "lu_table_template($template)" $text] index_1(] found index
+  if {$values eq "" || $index eq ""} {
+    error "cts: no table of the max_clock_tree_path in $lib"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  set at 0
+  while {$at < [llength $slews] - 2 && [lindex $slews [expr {$at + 1}]] < $slew} {
+    incr at
+  }
+  lassign [lrange $slews $at [expr {$at + 1}]] s0 s1
+  lassign [lrange $delays $at [expr {$at + 1}]] d0 d1
+  expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}
+}
+estimate_parasitics -placement
+set tile_slew [tcl::mathfunc::max {*}[lmap pin $tile_pins {get_property $pin slew_max}]]
+set tile_insertion [view_insertion $::env(TILE_LIB_DIR)/port_tile_SS.lib $tile_slew]
+puts [format "cts: tile insertion %.1f ps from the tile's view, at %.1f ps of slew" $tile_insertion $tile_slew]
 
 # Delay the top's registers to meet the tile's registers, which see the
 # tile's own insertion delay behind their clock pin
@@ -222,14 +248,16 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 report_worst_slack -max -digits 1
-set registers [dict create flops [get_pins $flop_names] ends [expr {[llength $end_names] ? [get_pins $end_names] : {}}] \
-  spares [expr {[llength $spare_names] ? [get_pins $spare_names] : {}}] gates {}]
+set registers [dict create flops [get_pins $flop_names] ends [expr {[llength $end_names] ? [get_pins $end_names] : {}}] gates {}]
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {$name ni $flop_names && $name ni $end_names && $name ni $spare_names && $name ni $tile_names} {
+  if {$name ni $flop_names && $name ni $end_names && $name ni $tile_names} {
     dict lappend registers gates $pin
   }
 }
+# A delay buffer adds about 26 ps at SS, so a tap takes one more while its
+# registers are at least half of that early
+set delay_step 26.0
 for {set pass 0} {$pass < 30} {incr pass} {
   set target [expr {[tcl::mathfunc::max {*}[arrivals $tile_pins]] + $tile_insertion}]
   set added 0
@@ -239,7 +267,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
     }
     set lag [expr {$target - [mean [arrivals [dict get $registers $name]]]}]
     puts [format "cts: %s registers %.1f ps before the tile registers" $name $lag]
-    if {$lag >= 20.0} {
+    if {$lag >= $delay_step / 2} {
       set_dont_touch [insert_buffer -buffer_cell $delay_buffer -load_pins [list [input_of $tap]] \
         -location [list $centre_x $centre_y] -buffer_name clk_delay_$name -net_name clk_delay_$name]
       incr added

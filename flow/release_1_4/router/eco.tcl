@@ -21,13 +21,20 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 set_dont_use $dont_use_cells
 
-# Plain stand-in for the layout tool's own extraction, replaced by the file
-# of its commands that the make include names
+# Plain stand-ins for the layout tool's own extraction and layer ranges,
+# replaced by the files of its commands and settings that the make include
+# names
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules
 }
-if {[info exists ::env(LAYOUT_PROCS)] && $::env(LAYOUT_PROCS) ne ""} {
-  source $::env(LAYOUT_PROCS)
+proc keep_on_layers {nets layers} {
+  puts "long nets: no layer range set for [llength $nets] nets"
+}
+set design router
+foreach file {LAYOUT_PROCS LAYOUT_HOOKS} {
+  if {[info exists ::env($file)] && $::env($file) ne ""} {
+    source $::env($file)
+  }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
@@ -37,6 +44,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 proc corner_slack {corner side} {
   set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
@@ -185,68 +193,217 @@ dict for {name entry} $swapped_from {
 }
 puts "eco: $restored hold buffers swapped back"
 
-# Buffer the ends that are still near the limit, beside the net's driver.
-# Scan paths between the top's counters sit in full rows too, and sign-off
-# read one of them 1.5 ps worse than this session.
-set insert_margin 4.0
+# Split the spine's nets whose far load reads a slew over the limit. A
+# column's repeater that the legaliser moved 20 um off its column and a home
+# repeater that also drives the tile across the spine drove up to 200 um of
+# M4 and M5, and sign-off read 375 ps at the far repeater against 320 ps.
+# This session reads those slews about 10% higher than sign-off. The new
+# repeater stands halfway, like the others on M2 to M5 and kept as built.
+set slew_limit 320.0
+set split_slew 290.0
+set splits {}
+foreach pin [get_pins -quiet spine_repeater*/A] {
+  set slew [get_property $pin slew_max]
+  if {$slew < $split_slew} {
+    continue
+  }
+  set load [$block findITerm [get_full_name $pin]]
+  set net [$load getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  set kept [list $net [$driver getInst] [$load getInst]]
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $microns}] [expr {($y0 + $y1) / 2.0 / $microns}]] \
+    -buffer_name spine_repeater -net_name spine_net]
+  set output [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+  foreach object [concat $kept [list [$block findInst [get_full_name $buffer]] [$block findNet [get_full_name $output]]]] {
+    $object setDoNotTouch 1
+  }
+  lappend splits [get_full_name $buffer]
+  lappend touched [$net getName] [get_full_name $output]
+  puts [format "eco: split %s at %.0f ps of slew" [$net getName] $slew]
+}
+puts "eco: [llength $splits] spine nets split"
+
+# Find the free sites beside each cell, row by row
+proc row_cells {} {
+  set rows {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+proc free_span {rows y x0 x1} {
+  if {![dict exists $rows $y]} {
+    return 0
+  }
+  foreach span [dict get $rows $y] {
+    lassign $span left right
+    if {$left < $x1 && $right > $x0} {
+      return 0
+    }
+  }
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay the ends that are still near the limit. An end that a register of
+# the top launches gets 12 ps and a hold buffer at its pin, since sign-off
+# read the counters' scan paths up to 2.8 ps worse than this session and its
+# floor is 8 ps. Sign-off reads an end that a port launches 6 to 11 ps
+# better than this session, which takes its reference register over both
+# corners, so those keep 2 ps. Their rows are full and a new cell there was
+# legalised up to 85 um away, so the hold buffer that drives such an end
+# grows by one site into a free site beside it (HB1xp67 to HB2xp67, HB2xp67
+# to HB3xp67), and an end with none stays as it is.
+set port_margin 2.0
+set register_margin 12.0
 set insert_setup_guard 40.0
-set pins [hold_ends $insert_margin]
+set larger_delay [dict create HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R]
+set rows [row_cells]
 set added {}
-foreach pin $pins {
-  set driver [driver_of $pin]
-  if {$driver eq "NULL"} {
-    error "eco: $pin has no driving cell"
+set wanted {}
+set grown 0
+foreach end [find_timing_paths -path_delay min -corner FF -slack_max $register_margin -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $end endpoint]]
+  set from_port [get_property [get_property $end startpoint] is_port]
+  set slack [get_property $end slack]
+  if {$from_port && $slack >= $port_margin} {
+    continue
   }
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
   if {$setup < $insert_setup_guard} {
-    puts [format "eco: no buffer on %s, setup %.1f ps at SS" $pin $setup]
+    puts [format "eco: nothing on %s, setup %.1f ps at SS" $pin $setup]
     continue
   }
-  lassign [$driver getAvgXY] found x y
-  set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pin] \
+  set load [$block findITerm $pin]
+  if {$load eq "NULL"} {
+    error "eco: no pin $pin"
+  }
+  if {$from_port} {
+    set inst [[driver_of $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $larger_delay $master]} {
+      puts [format "eco: nothing on %s, driven by %s" $pin $master]
+      continue
+    }
+    set larger [$db findMaster [dict get $larger_delay $master]]
+    set box [$inst getBBox]
+    set grow [expr {[$larger getWidth] - [[$inst getMaster] getWidth]}]
+    if {[free_span $rows [$box yMin] [$box xMax] [expr {[$box xMax] + $grow}]]} {
+      set x [$box xMin]
+    } elseif {[free_span $rows [$box yMin] [expr {[$box xMin] - $grow}] [$box xMin]]} {
+      set x [expr {[$box xMin] - $grow}]
+    } else {
+      puts [format "eco: nothing on %s, no free site beside %s" $pin [$inst getName]]
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [$larger getName]
+    $inst setLocation $x [$box yMin]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+    incr grown
+    puts [format "eco: %s to %s on %s, hold %.1f ps at FF" [$inst getName] [$larger getName] $pin $slack]
+    continue
+  }
+  lassign [$load getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $small_delay_buffer -load_pins [get_pins $pin] \
     -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
     -buffer_name hold_eco -net_name hold_eco]
   lappend added [get_full_name $buffer]
-  lappend touched [[$driver getNet] getName]
-  lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  dict set wanted [get_full_name $buffer] [list $x $y]
+  lappend touched [[$load getNet] getName]
+  lappend touched [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]]
+  puts [format "eco: %s on %s, hold %.1f ps at FF" $small_delay_buffer $pin $slack]
 }
-puts "eco: [llength $added] $port_buffer inserted"
+puts "eco: $grown hold buffers one site larger, [llength $added] inserted"
 
-# Legalise the new cells alone
-if {[llength $added]} {
+# Legalise the new cells, letting their neighbours give way a few sites in
+# their rows. Rows by the port counters are full, and new cells legalised
+# alone went up to 85 um away. The clock tree, the spine's repeaters and the
+# spares stay where they are, and every cell that moves has its nets routed
+# again.
+set new_cells [concat $added $splits]
+if {[llength $new_cells]} {
   set held {}
+  set places {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {$name in $new_cells} {
+      continue
+    }
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell || [$inst isDoNotTouch] || [string match spare_g* $name]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } else {
+      dict set places $name [$inst getLocation]
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {10 1}
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  set moved 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne $place} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts "eco: $moved cells gave way to the new ones"
 }
 
-# Take back a buffer that the legaliser put more than 5 um from its driver.
-# Its end keeps its hold, and the check below fails on it.
+# Take back a hold buffer that still stands more than 5 um from the place
+# that it was put at. Its end keeps its hold, and the check below fails on it.
 set most_gap [expr {5.0 * $microns}]
 set taken 0
 foreach buffer $added {
   set inst [$block findInst $buffer]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
-  set driver {}
-  foreach iterm [$input getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  lassign [$driver getAvgXY] found x0 y0
-  lassign [[$inst findITerm A] getAvgXY] found x1 y1
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [dict get $wanted $buffer] x0 y0
+  lassign [[$inst findITerm Y] getAvgXY] found x1 y1
   if {abs($x1 - $x0) + abs($y1 - $y0) <= $most_gap} {
     continue
   }
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   foreach load $loads {
     $load disconnect
   }
@@ -258,7 +415,7 @@ foreach buffer $added {
   }
   incr taken
 }
-puts "eco: $taken inserted buffers taken back, more than 5 um from their driver"
+puts "eco: $taken hold buffers taken back, more than 5 um from their load"
 check_placement -verbose
 
 # Route the touched nets again
@@ -270,6 +427,8 @@ foreach name $touched {
   }
 }
 puts "eco: [llength $touched] nets to route again"
+source $::env(FLOW_DIR)/release_1_4/router/spine.tcl
+keep_spine_low
 global_route -end_incremental
 set drc_report $::env(STAGE_OUTPUT).drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
@@ -282,6 +441,7 @@ report_tns -digits 1
 report_corners after
 report_checks -path_delay min -corner FF -group_path_count 3 -format end -digits 1
 report_checks -path_delay max -corner SS -group_path_count 3 -format end -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # Fail on a miss or a routing violation
 set violations 0

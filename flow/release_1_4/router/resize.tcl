@@ -40,8 +40,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Keep the loop's cones and the link inputs' cones as repair left them
-set kept [concat [cone_cells $loop_inputs back] [cone_cells $loop_outputs forward] [cone_cells $link_inputs forward]]
+# Keep the loop's cones and the link inputs' cones as repair left them, and
+# the scan enable's buffer tree. The timer reads no slew on a net under case
+# analysis, and downsizing took its buffers from BUFx5 to BUFx2 with 32 to
+# 38 loads each, on which sign-off read up to 334 ps of slew at 108 pins
+# against the limit of 320 ps.
+set scan_enable [list [[$block findBTerm scan_en] getNet]]
+set kept [concat [cone_cells $loop_inputs back] [cone_cells $loop_outputs forward] [cone_cells $link_inputs forward] \
+  [cone_cells $scan_enable forward]]
 puts "resize: [llength [lsort -unique $kept]] cells of the loop and link input cones kept"
 
 # Take every other cell a drive down while its path keeps the routing

@@ -11,10 +11,16 @@ raise_long_nets
 source $::env(FLOW_DIR)/release_1_4/router/spine.tcl
 keep_spine_low
 
+# Aim the setup repairs at 50 ps. The flat check asks 40 ps of the credit
+# levels and the allocator loop between tiles, and the credit levels read
+# 9 ps worse there than on the flow's extraction of the routed top, where
+# sign-off's own extraction reads their M6 wires up to 17 ps slower again.
+set repair_setup_margin 50
+
 # Global route, with the congestion map that sizes the spine
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -start_incremental
@@ -25,7 +31,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $::env(STAGE_OUTPUT).drc.rpt
 
 # Repair on the extracted wires, routing late long nets again on faster layers
-repair_on_extraction $platform_dir/rcx_patterns.rules $route_setup_margin
+repair_on_extraction $platform_dir/rcx_patterns.rules $repair_setup_margin
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

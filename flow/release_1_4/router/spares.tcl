@@ -88,12 +88,15 @@ set rules $platform_dir/rcx_patterns.rules
 extract_for_timing $rules
 report_corners before
 
-# Port groups: the clock tree stage made one for each tile, register
-# included, ahead of the tree, as groups 00 to 07. The other groups follow
+# Port groups: the clock tree stage made one for each tile ahead of the
+# tree, as groups 00 to 07, with position 00 empty. The other groups follow
 # them.
 set port_groups 8
 for {set group 0} {$group < $port_groups} {incr group} {
-  foreach position {00 01 15} {
+  if {[$block findInst [format "spare_g%02d_00" $group]] ne "NULL"} {
+    error [format "spares: port group %02d has a register" $group]
+  }
+  foreach position {01 15} {
     if {[$block findInst [format "spare_g%02d_%s" $group $position]] eq "NULL"} {
       error [format "spares: port group %02d has no cell at position %s" $group $position]
     }
