@@ -178,14 +178,17 @@ foreach pin $pins {
 }
 puts "eco: [llength $swapped] $port_buffer swapped for $delay_buffer"
 
-# Swap back a hold buffer whose end fell under the routing stage's setup
-# margin. On release 1.4's top some link inputs lost up to 120 ps to it,
-# not the 31 ps of release 1.3.
+# Swap back a hold buffer whose end fell under 40 ps of setup. On release
+# 1.4's top some link inputs lost up to 120 ps to it, not the 31 ps of
+# release 1.3, and the flat check, which asks 40 ps, read tx_ready into
+# tile 0 with its hold buffer at 37.3 ps, only 3.6 ps better than this
+# session. Sign-off then read every tx_ready at 18 ps or more of hold at FF.
+set port_setup_guard 40.0
 set restored 0
 dict for {name entry} $swapped_from {
   lassign $entry master pin
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner SS -to [get_pins $pin]] 0] slack]
-  if {$setup < $route_setup_margin} {
+  if {$setup < $port_setup_guard} {
     replace_cell [get_cells $name] $master
     incr restored
     puts [format "eco: %s back to %s, setup %.1f ps at SS" $name $master $setup]
