@@ -774,6 +774,15 @@ the skew limit covers the registers of both levels. The gated counter
 registers are tapped apart from the other top registers, because the tree
 tool does not balance a gated branch against a free one.
 
+From release 1.4 on, the clock tree stage reads the tile's insertion delay
+from the tile's slow view, as the clock path to its latest register
+(``max_clock_tree_path``) at the slew of the tile clock pin, and adds a
+delay buffer to a tap while its registers are at least half a buffer's
+delay early. The tile's link input registers sit behind a clock gate among
+its latest registers, and the top's port budgets count from the top's own
+registers, so a top tree timed to the middle of the tile's registers costs
+every link input hold at FF.
+
 ================================================  ===========
 Limit                                             ps
 ================================================  ===========

@@ -22,8 +22,8 @@ proc input_of {buffer} {
 # before repair fills the strips. The rest of the spares come in on the
 # routed top. Position 00 stays empty, as in release 1.2. The nearest
 # ungated leaf of the top's tree lies 99 to 287 um from a group, and a tap
-# of their own for the eight registers took 19 buffers and 1,862 um of
-# clock wire, 0.27 mW of clock power.
+# of their own for the eight registers took 22 more clock cells and 0.25 mW
+# more clock power (1.502 against 1.257 mW on the placement, at TT).
 source $::env(FLOW_DIR)/common/spares.tcl
 lset spare_positions 8 XOR2xp5_ASAP7_75t_L
 proc port_buffer {port side} {
