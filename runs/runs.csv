@@ -48,3 +48,5 @@ router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,release 1.2 build (clean
 router_27,2026-12-26,router,signoff,11.6,0,8.3,0,0,3945,release 1.3 trial in the working folder (metal-only stage on release 1.2's routed top; used spare registers renamed with two dollar signs and unescaped brackets); SIGNOFF FAIL: power and IR (the parasitics reader found no instance u_config_decoder.leave_count\[1\]$_DFF_P_$spare_g15_00) and parasitics (35 nets); levels (no tile run in that folder); every other check passed (DRC LVS equiv rtl frozen bench gatesim mutants); added 0 resized 0 moved 0 rerouted 148
 port_tile_19,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.3 build (clean clone of 52a2663 into an empty build folder) with make signoff and --record; the tile is release 1.2's (netlist DEF and views byte for byte); SIGNOFF PASS (28 passed)
 router_28,2026-12-26,router,signoff,11.4,0,8.3,0,0,3945,release 1.3 build (clean clone of 52a2663) with make signoff and --record; metal-only stage: added 0 removed 0 resized 0 moved 0 rerouted 148 with 77 spares wired in; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.2 keeping base layers; equiv against release 1.3's synthesis and rtl pass; masks M2-M7 V1-V6 only; own checks and hand-off (42 files) pass; flat +44.0 / +5.1 ps
+router_29,2026-12-26,router,finish,3.0,0,3.3,0,0,2844,release 1.4 top from rtl/ with flow/release_1_4 as merged (tile from main's scripts with its spare stage passed over); signoff --only slack and electrical: setup +3.0 ps (credit_two tile 4 to tile 3) and hold +3.3 ps at FF (port counters' scan path); slew 115 pins over at SS (108 on the scan enable tree and 7 spine repeaters); flat +11.0 / +3.4 ps; clock skew 88.7 ps at SS
+router_30,2026-12-26,router,finish,42.3,0,10.2,0,0,2925,release 1.4 top with the tile insertion read from the tile's view and the scan enable tree kept from downsizing; routing repairs at 50 ps; spine nets split where slew reads high; hold ECO by register and port ends (same tile as router_29); signoff --only slack and electrical pass with no pin over; flat +22.7 / +5.7 ps with the worst paths inside tiles (+49.3 / +9.4 ps through the top); clock 552.8 ps insertion and 71.7 ps skew at SS

@@ -12,9 +12,10 @@ source $::env(FLOW_DIR)/release_1_4/router/spine.tcl
 keep_spine_low
 
 # Aim the setup repairs at 50 ps. The flat check asks 40 ps of the credit
-# levels and the allocator loop between tiles, and the credit levels read
-# 9 ps worse there than on the flow's extraction of the routed top, where
-# sign-off's own extraction reads their M6 wires up to 17 ps slower again.
+# levels and the allocator loop between tiles, and read the worst credit
+# level 9.3 ps below this stage's extraction (run router_29). Sign-off's
+# extraction gives some of these M6 nets up to 39% more capacitance than
+# this stage's and read one of them 36.5 ps later.
 set repair_setup_margin 50
 
 # Global route, with the congestion map that sizes the spine
