@@ -219,9 +219,10 @@ proc view_insertion {lib slew} {
     error "cts: no max_clock_tree_path in $lib"
   }
   set template [string range $text [expr {$rise + 10}] [expr {[string first ")" $text $rise] - 1}]]
-  lassign [quoted_after $text $rise values(] found values
-  lassign [quoted_after $text [string first "lu_table_template($template)" $text] index_1(] found index
-  if {$values eq "" || $index eq ""} {
+  set table [string first "lu_table_template($template)" $text]
+  lassign [quoted_after $text $rise values(] end values
+  lassign [quoted_after $text $table index_1(] end index
+  if {$table < 0 || $values eq "" || $index eq ""} {
     error "cts: no table of the max_clock_tree_path in $lib"
   }
   set slews [split $index ,]
