@@ -97,9 +97,9 @@ hold at FF, sign-off                         +3.3 ps       +10.2 ps
 slew, pins over at SS / TT / FF              115 / 3 / 2   0 / 0 / 0
 capacitance, pins over                       0             0
 flat setup at SS                             +11.0 ps      +22.7 ps
-flat setup at SS, top and tile or two tiles  +11.0 ps      +49.3 ps
+flat setup at SS, not within one tile        +11.0 ps      +49.3 ps
 flat hold at FF                              +3.4 ps       +5.7 ps
-flat hold at FF, top and tile or two tiles   +3.4 ps       +9.4 ps
+flat hold at FF, not within one tile         +3.4 ps       +9.4 ps
 clock insertion at SS, flat                  553.8 ps      552.8 ps
 clock skew at SS / TT / FF, flat             88.7 / 61.6 / 46.0  71.7 / 48.5 / 39.0
 tile clock pins at SS                        7.8 ps        7.8 ps
@@ -115,10 +115,9 @@ The worst setup at sign-off is ``u_tile4/credit_one[3]`` to
 path into ``g_port[6].g_counter[3].high[23]``. The worst flat setup
 (+22.7 ps, ``weight_q`` to ``va_pointer`` inside tile 5) and the worst flat
 hold (+5.7 ps, a scan path inside tile 0) lie inside a tile, so the top
-cannot raise them. Every flat path from the top into a tile, from a tile
-into the top or from one tile to another has +49.3 ps of setup at SS and
-+9.4 ps of hold at FF, and no path under +49.3 ps of setup passes a cell
-of the top. The setup repairs at 50 ps raised
+cannot raise them. Every flat path that does not start and end in one
+tile has +49.3 ps of setup at SS and +9.4 ps of hold at FF, and no path
+under +49.3 ps of setup passes a cell of the top. The setup repairs at 50 ps raised
 the top's SLVT share from 5.1% to 13.6%, under the limit of 32%.
 
 Power
