@@ -1,5 +1,5 @@
 Router, release 1.4's top closed to its floors
-=============================================
+==============================================
 
 Release 1.4's top was built from ``rtl/`` with the stages of
 ``flow/release_1_4/router`` against the views of release 1.4's tile, and
@@ -87,28 +87,28 @@ in release 1.2.
 Results
 -------
 
-===========================================  ============  ============
-Figure                                       ``router_29``  ``router_30``
-===========================================  ============  ============
-setup at SS, sign-off                        +3.0 ps       +42.3 ps
-setup at TT / FF, sign-off                   +176.6 / +261.2  +197.9 / +277.6
-hold at SS / TT, sign-off                    +29.6 / +14.8  +38.3 / +21.5
-hold at FF, sign-off                         +3.3 ps       +10.2 ps
-slew, pins over at SS / TT / FF              115 / 3 / 2   0 / 0 / 0
-capacitance, pins over                       0             0
-flat setup at SS                             +11.0 ps      +22.7 ps
-flat setup at SS, not within one tile        +11.0 ps      +49.3 ps
-flat hold at FF                              +3.4 ps       +5.7 ps
-flat hold at FF, not within one tile         +3.4 ps       +9.4 ps
-clock insertion at SS, flat                  553.8 ps      552.8 ps
-clock skew at SS / TT / FF, flat             88.7 / 61.6 / 46.0  71.7 / 48.5 / 39.0
-tile clock pins at SS                        7.8 ps        7.8 ps
-top's SLVT share                             5.13%         13.64%
-top's cells (no fill or taps)                26,393        26,038
-spine repeaters / other repeaters            4,488 / 5,761  4,490 / 5,604
-hold buffers / clock cells                   349 / 166     285 / 144
-top's own cell area before spares            2,817.0 um2   2,898.8 um2
-===========================================  ============  ============
+============================================  ======================  ======================
+Figure                                        ``router_29``           ``router_30``
+============================================  ======================  ======================
+setup at SS, sign-off                         +3.0 ps                 +42.3 ps
+setup at TT / FF, sign-off                    +176.6 / +261.2 ps      +197.9 / +277.6 ps
+hold at SS / TT, sign-off                     +29.6 / +14.8 ps        +38.3 / +21.5 ps
+hold at FF, sign-off                          +3.3 ps                 +10.2 ps
+slew, pins over at SS / TT / FF               115 / 3 / 2             0 / 0 / 0
+capacitance, pins over                        0                       0
+flat setup at SS                              +11.0 ps                +22.7 ps
+flat setup at SS, not within one tile         +11.0 ps                +49.3 ps
+flat hold at FF                               +3.4 ps                 +5.7 ps
+flat hold at FF, not within one tile          +3.4 ps                 +9.4 ps
+clock insertion at SS, flat                   553.8 ps                552.8 ps
+clock skew at SS / TT / FF, flat              88.7 / 61.6 / 46.0 ps   71.7 / 48.5 / 39.0 ps
+tile clock pins at SS                         within 7.8 ps           within 7.8 ps
+top's SLVT share                              5.13%                   13.64%
+top's cells (no fill or taps)                 26,393                  26,038
+spine / other repeaters                       4,488 / 5,761           4,490 / 5,604
+hold buffers / clock cells                    349 / 166               285 / 144
+top's own cell area before spares             2,817.0 um2             2,898.8 um2
+============================================  ======================  ======================
 
 The worst setup at sign-off is ``u_tile4/credit_one[3]`` to
 ``u_tile3/credit_one_in[19]`` and the worst hold the port counters' scan
