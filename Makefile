@@ -265,9 +265,10 @@ TILE_1_4_STITCH_SCRIPT ?= flow/port_tile/stitch.tcl
 TILE_1_4_PLACE_SCRIPT ?= flow/port_tile/place.tcl
 TILE_1_4_CTS_SCRIPT ?= flow/release_1_4/port_tile/cts.tcl
 TILE_1_4_RESIZE_SCRIPT ?= flow/release_1_4/port_tile/resize.tcl
-TILE_1_4_ROUTE_SCRIPT ?= flow/port_tile/route.tcl
+TILE_1_4_ROUTE_SCRIPT ?= flow/release_1_4/port_tile/route.tcl
+TILE_1_4_ECO_SCRIPT ?= flow/release_1_4/port_tile/eco.tcl
 TILE_1_4_SPARES_SCRIPT ?= flow/release_1_4/port_tile/spares.tcl
-TILE_1_4_FINISH_SCRIPT ?= flow/port_tile/finish.tcl
+TILE_1_4_FINISH_SCRIPT ?= flow/port_tile/eco_finish.tcl
 
 ROUTER_1_4_FLOORPLAN_SCRIPT ?= flow/router/floorplan.tcl
 ROUTER_1_4_SCAN_SCRIPT ?= flow/router/scan.tcl
@@ -288,6 +289,10 @@ RELEASE_1_4_STAGES := $(STAGE_SCRIPTS) resize pass_through
 release_1_4_settings = $(filter-out $(foreach folder,common $(1),$(foreach stage,$(RELEASE_1_4_STAGES),flow/release_1_4/$(folder)/$(stage).tcl)), \
   $(wildcard flow/release_1_4/common/*.tcl flow/release_1_4/$(1)/*.tcl)) $(SPARE_FLOW)
 
+# Levels whose routed database gets an ECO stage ahead of the spares in
+# release 1.4: the top's hold ECO and the tile's loop balance
+ECO_LEVELS_1_4 := router port_tile
+
 # $(call layout_level_1_4,LEVEL,PREFIX,NETLIST,FOLDER,MORE_INPUTS)
 define layout_level_1_4
 $(call layout_stage,$(1),floorplan,$(3),$(4),$($(2)_FLOORPLAN_SCRIPT),$(5) $(call release_1_4_settings,$(1)))
@@ -299,8 +304,8 @@ $(call layout_stage,$(1),place,$(4)/stitch.odb,$(4),$($(2)_PLACE_SCRIPT),$(call 
 $(call layout_stage,$(1),cts,$(4)/place.odb,$(4),$($(2)_CTS_SCRIPT),$(call release_1_4_settings,$(1)))
 $(call layout_stage,$(1),resize,$(4)/cts.odb,$(4),$($(2)_RESIZE_SCRIPT),$(call release_1_4_settings,$(1)))
 $(call layout_stage,$(1),route,$(4)/resize.odb,$(4),$($(2)_ROUTE_SCRIPT),$(call release_1_4_settings,$(1)))
-$(if $(filter $(1),$(ECO_LEVELS)),$(call layout_stage,$(1),eco,$(4)/route.odb,$(4),$($(2)_ECO_SCRIPT),$(call release_1_4_settings,$(1))))
-$(call layout_stage,$(1),spares,$(4)/$(if $(filter $(1),$(ECO_LEVELS)),eco,route).odb,$(4),$($(2)_SPARES_SCRIPT),$(SPARE_FLOW) $(5) $(call release_1_4_settings,$(1)))
+$(if $(filter $(1),$(ECO_LEVELS_1_4)),$(call layout_stage,$(1),eco,$(4)/route.odb,$(4),$($(2)_ECO_SCRIPT),$(call release_1_4_settings,$(1))))
+$(call layout_stage,$(1),spares,$(4)/$(if $(filter $(1),$(ECO_LEVELS_1_4)),eco,route).odb,$(4),$($(2)_SPARES_SCRIPT),$(SPARE_FLOW) $(5) $(call release_1_4_settings,$(1)))
 $(call layout_stage,$(1),finish,$(4)/spares.odb,$(4),$($(2)_FINISH_SCRIPT),$(call release_1_4_settings,$(1)))
 endef
 
@@ -460,7 +465,7 @@ help:
 	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
 	@echo "         check-release-1-3 (byte for byte against runs/router_28.sha256)"
 	@echo "release 1.4, from rtl/: release_1_4 port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
-	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route spares finish,"
+	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish,"
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/port_tile/layers.tcl
 source $::env(FLOW_DIR)/port_tile/loop.tcl
+source $::env(FLOW_DIR)/release_1_4/port_tile/balance.tcl
 
 # Build the tree on M4 to M6 with LVT buffers. Skew is bounded so that the
 # builder does not spend it on timing, since the top balances the tile clock
@@ -17,6 +18,9 @@ clock_tree_bounded 20 -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L
 # Read the constraints again behind the tree, once its wires are estimated
 estimate_parasitics -placement
 read_tree_constraints
+
+# Bring the loop registers' leaves to the mean clock arrival
+balance_loop_leaves
 
 # Take the registers of the configuration and event outputs to LVT where
 # the port has under 20 ps of setup. Their budget counts from the mean
@@ -41,15 +45,16 @@ foreach name [cone_cells $late_ports back] {
 }
 puts "cts: [llength $late_ports] configuration and event outputs under 20 ps, $swapped registers to LVT"
 
-# Repair setup and hold behind the tree, with the loop cells back in SLVT
-# before hold is repaired
+# Repair setup behind the tree, with the loop cells back in SLVT, then pad
+# the registers' hold with delay cells, repair what is left and balance the
+# loop inputs
 repair_outside_loop -setup
 loop_to_slvt
-for {set round 0} {$round < 4 && [pad_loop_holds 10]} {incr round} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-repair_outside_loop -hold -hold_margin 5
+pad_holds 5 20
+detailed_placement
+estimate_parasitics -placement
+repair_outside_loop -hold
+balance_loop_paths 4
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/port_tile/layers.tcl
 source $::env(FLOW_DIR)/port_tile/loop.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/release_1_4/port_tile/balance.tcl
 
 # Take the LVT XOR, since the fast corner's RVT library has no arc that the
 # slow corner's XOR2xp5 matches, so the fast corner does not time it
@@ -202,7 +203,7 @@ proc tune_paths {} {
       set name [get_full_name $pin]
       set inst [$::block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
       if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]
-          || [clock_cell $inst]} {
+          || [clock_cell $inst] || [dict exists $::loop_cone [$inst getName]]} {
         continue
       }
       set master [$inst getMaster]
@@ -249,29 +250,42 @@ proc report_margins {label} {
     [get_full_name [get_property $setup endpoint]]]
 }
 
-set sized_from {}
-foreach inst [$block getInsts] {
-  dict set sized_from [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 report_margins spared
 global_route -start_incremental
+
+# Balance the loop inputs again behind the spare registers' load on the
+# clock leaves, each cell sized in its own place, then share the other
+# paths' margins out with the loop cone left as the balance made it
+set balance_in_place 1
+set balance_pads 0
+balance_loop_paths 3 margin
+set loop_cone {}
+foreach inst [loop_cells] {
+  dict set loop_cone [$inst getName] 1
+}
 for {set round 0} {$round < 8 && [tune_paths]} {incr round} {
 }
 report_margins sized
 
-# Route the nets of every cell that took another drive. A cell that took
-# another threshold voltage alone keeps its pins and wires.
+# Route the nets of every cell that took another drive, each legalised in
+# its row. A cell that took another threshold voltage alone keeps its pins
+# and wires.
+set changed [changed_cells $masters]
+legalise_only $changed
 set touched {}
-foreach inst [$block getInsts] {
-  set before [regsub {_ASAP7_75t_\w+$} [dict get $sized_from [$inst getName]] {}]
-  if {$before eq [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]} {
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $masters $name]
+      && [regsub {_ASAP7_75t_\w+$} [[dict get $masters $name] getName] {}] eq [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]} {
     continue
   }
-  foreach term [$inst getITerms] {
-    if {[$term getSigType] eq "SIGNAL" && [$term getNet] ne "NULL"} {
-      dict set touched [[$term getNet] getName] 1
-    }
+  foreach net [cell_nets [list $inst]] {
+    dict set touched $net 1
   }
+}
+foreach net [unrouted_nets] {
+  dict set touched $net 1
 }
 puts "spares: [dict size $touched] nets of resized cells to route again"
 if {[dict size $touched]} {
