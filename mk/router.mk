@@ -67,12 +67,19 @@ NETLISTS = --top-netlist $(SIGNOFF_OUT)/router/layout/final.v --tile-netlist $(S
 # USED_SPARES=flow/router/metal_eco_spares.tsv.
 USED_SPARES ?= none
 
-# Flat timing of both levels in each mode at the slow and fast corners
+# Flat timing of both levels in each mode at the slow and fast corners,
+# held to release 1.4's floors of 40 ps of setup at SS and 5 ps of hold at FF
+FLAT_SETUP_FLOOR_SS := 40
+FLAT_HOLD_FLOOR_FF := 5
+
 check-flat-timing:
 	@mkdir -p $(CHECKS)
 	@status=0; for mode in func shift; do for corner in SS FF; do \
 	  echo "== flat timing $$mode $$corner"; \
+	  setup_floor=0; hold_floor=0; \
+	  if [ $$corner = SS ]; then setup_floor=$(FLAT_SETUP_FLOOR_SS); else hold_floor=$(FLAT_HOLD_FLOOR_FF); fi; \
 	  $(CHECK_INPUTS) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS) \
+	    CHECK_SETUP_FLOOR=$$setup_floor CHECK_HOLD_FLOOR=$$hold_floor \
 	    $(ROUTER_TCL) scripts/flat_timing.tcl | tee $(CHECKS)/flat_timing_$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 

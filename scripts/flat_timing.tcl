@@ -25,6 +25,11 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "FIGURE flat_setup_slack_%s_%s_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_slack_%s_%s_ps %.1f" $mode $corner $hold]
-if {$setup < 0 || $hold < 0} { fail "flat timing misses in $mode at $corner, see $report" }
+set setup_floor [expr {[info exists ::env(CHECK_SETUP_FLOOR)] ? $::env(CHECK_SETUP_FLOOR) : 0}]
+set hold_floor [expr {[info exists ::env(CHECK_HOLD_FLOOR)] ? $::env(CHECK_HOLD_FLOOR) : 0}]
+if {$setup < $setup_floor || $hold < $hold_floor} {
+  fail [format "flat timing misses in %s at %s: setup %.1f ps against %.1f, hold %.1f ps against %.1f, see %s" \
+    $mode $corner $setup $setup_floor $hold $hold_floor $report]
+}
 puts "PASS: flat timing in $mode at $corner"
 exit 0
