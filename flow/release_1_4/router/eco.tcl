@@ -268,6 +268,24 @@ proc free_span {rows y x0 x1} {
   return 0
 }
 
+# Find the nearest place in a cell's own row, within reach of it, where the
+# cell fits at a new width, its own sites counted free
+proc nearby_span {rows inst width reach} {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set site [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set others [lsearch -all -inline -not -exact [dict get $rows $y] [list [$box xMin] [$box xMax]]]
+  set trial [dict replace $rows $y $others]
+  for {set step 1} {$step * $site <= $reach} {incr step} {
+    foreach x [list [expr {[$box xMin] - $step * $site}] [expr {[$box xMin] + $step * $site}]] {
+      if {[free_span $trial $y $x [expr {$x + $width}]]} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
 # Delay the ends that are still near the limit. An end that a register of
 # the top launches gets 12 ps and a hold buffer at its pin, since sign-off
 # read the counters' scan paths up to 2.8 ps worse than this session and its
@@ -278,6 +296,7 @@ proc free_span {rows y x0 x1} {
 # grows by one site into a free site beside it (HB1xp67 to HB2xp67, HB2xp67
 # to HB3xp67), and an end with none stays as it is.
 set port_margin 2.0
+set reach [expr {round(3.0 * $microns)}]
 set register_margin 12.0
 set insert_setup_guard 40.0
 set larger_delay [dict create HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R]
@@ -316,8 +335,12 @@ foreach end [find_timing_paths -path_delay min -corner FF -slack_max $register_m
     } elseif {[free_span $rows [$box yMin] [expr {[$box xMin] - $grow}] [$box xMin]]} {
       set x [expr {[$box xMin] - $grow}]
     } else {
-      puts [format "eco: nothing on %s, no free site beside %s" $pin [$inst getName]]
-      continue
+      set x [nearby_span $rows $inst [$larger getWidth] $reach]
+      if {$x eq ""} {
+        puts [format "eco: nothing on %s, no free site within %.1f um of %s" $pin [expr {double($reach) / $microns}] [$inst getName]]
+        continue
+      }
+      puts [format "eco: %s moves %.2f um to grow" [$inst getName] [expr {double($x - [$box xMin]) / $microns}]]
     }
     replace_cell [get_cells [$inst getName]] [$larger getName]
     $inst setLocation $x [$box yMin]
