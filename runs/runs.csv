@@ -48,3 +48,5 @@ router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,release 1.2 build (clean
 router_27,2026-12-26,router,signoff,11.6,0,8.3,0,0,3945,release 1.3 trial in the working folder (metal-only stage on release 1.2's routed top; used spare registers renamed with two dollar signs and unescaped brackets); SIGNOFF FAIL: power and IR (the parasitics reader found no instance u_config_decoder.leave_count\[1\]$_DFF_P_$spare_g15_00) and parasitics (35 nets); levels (no tile run in that folder); every other check passed (DRC LVS equiv rtl frozen bench gatesim mutants); added 0 resized 0 moved 0 rerouted 148
 port_tile_19,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.3 build (clean clone of 52a2663 into an empty build folder) with make signoff and --record; the tile is release 1.2's (netlist DEF and views byte for byte); SIGNOFF PASS (28 passed)
 router_28,2026-12-26,router,signoff,11.4,0,8.3,0,0,3945,release 1.3 build (clean clone of 52a2663) with make signoff and --record; metal-only stage: added 0 removed 0 resized 0 moved 0 rerouted 148 with 77 spares wired in; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.2 keeping base layers; equiv against release 1.3's synthesis and rtl pass; masks M2-M7 V1-V6 only; own checks and hand-off (42 files) pass; flat +44.0 / +5.1 ps
+port_tile_20,2026-12-26,port_tile,signoff slack+electrical,-3.0,-13.8,-3.2,,,4686,release 1.4's tile stages on release 1.4's netlist with the chain links padded by delay cells (the stages as they were stopped at the spares at 54.3%); loop registers' leaves 10.5 ps after the mean clock arrival at SS; misses sa_gnt to rx_credit[2] (setup) and request_port[0] (hold at FF)
+port_tile_21,2026-12-26,port_tile,signoff slack+electrical,5.7,0,3.0,,,4658,release 1.4 tile closed: delay-cell hold pads; loop leaves at the mean; loop balance in the routing stage and a new eco stage; hold +2.5 TT +3.3 SS; power 4.840 mW at the workload; SLVT 2.96%; utilization 52.70% with spares; two builds byte for byte equal
