@@ -2654,7 +2654,10 @@ The decoder leaves reset in ``IDLE`` and reaches ``SWITCH_WAIT`` no earlier
 than 3 cycles later, after a command, a read and a VC grant, so both level
 registers have been loaded by then. The tail may count down from any value
 before its first load, which nothing reads, and the counter moves only in
-``LEAVE_WAIT``.
+``LEAVE_WAIT``. Release 1.4 gives ``leave_count`` and ``leave_tail`` a reset
+all the same, with the command fields and the ``value`` register, because
+the reset check now asks every data register to read 0 after a minimum
+reset (section Reset). No port sees the change.
 
 The state register keeps its reset. The new terms in front of it, entering
 ``LEAVE_WAIT`` at the grant and leaving it, are gated by the decoder's
