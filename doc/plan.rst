@@ -839,8 +839,10 @@ because the kit's scan flops have no asynchronous reset. The first edge in
 reset clears every register, the gated ones included. Each clock gate's
 enable is forced open by the reset and its latch takes that enable in the
 low phase before the edge, so the gated registers (FIFO payload, table rows,
-the output register's payload and the counters) are written with zeros at
-that edge. The second cycle in reset keeps the cleared outputs on the pins
+the output register's payload and the counters, and from release 1.4 the
+FIFO entries' route fields, the route unit's RC1 registers, the counters'
+upper parts and the decoder's ``value``) are written with zeros at that
+edge. The second cycle in reset keeps the cleared outputs on the pins
 for a full cycle while the logic is still in reset. Valid bits are never
 behind a clock gate.
 
