@@ -244,7 +244,7 @@ proc output_net {inst} {
 }
 
 # Find the next scan input or the chain's port behind a net, through up to
-# sixteen buffers or inverters, and return it as {kind object} with kind flop,
+# 32 buffers or inverters, and return it as {kind object} with kind flop,
 # tile, port or none. A tile's scan input leads on to its scan output of the
 # same bit.
 proc next_link {net port depth} {
@@ -263,7 +263,7 @@ proc next_link {net port depth} {
             if {$out ne "NULL"} { return [list tile $out] }
         }
     }
-    if {$depth < 16} {
+    if {$depth < 32} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
