@@ -52,3 +52,5 @@ router_29,2026-12-26,router,finish,3.0,0,3.3,0,0,2844,release 1.4 top from rtl/ 
 router_30,2026-12-26,router,finish,42.3,0,10.2,0,0,2925,release 1.4 top with the tile insertion read from the tile's view and the scan enable tree kept from downsizing; routing repairs at 50 ps; spine nets split where slew reads high; hold ECO by register and port ends (same tile as router_29); signoff --only slack and electrical pass with no pin over; flat +22.7 / +5.7 ps with the worst paths inside tiles (+49.3 / +9.4 ps through the top); clock 552.8 ps insertion and 71.7 ps skew at SS
 port_tile_20,2026-12-26,port_tile,signoff slack+electrical,-3.0,-13.8,-3.2,,,4686,release 1.4's tile stages on release 1.4's netlist with the chain links padded by delay cells (the stages as they were stopped at the spares at 54.3%); loop registers' leaves 10.5 ps after the mean clock arrival at SS; misses sa_gnt to rx_credit[2] (setup) and request_port[0] (hold at FF)
 port_tile_21,2026-12-26,port_tile,signoff slack+electrical,5.7,0,3.0,,,4658,release 1.4 tile closed: delay-cell hold pads; loop leaves at the mean; loop balance in the routing stage and a new eco stage; hold +2.5 TT +3.3 SS; power 4.840 mW at the workload; SLVT 2.96%; utilization 52.70% with spares; two builds byte for byte equal
+port_tile_22,2026-12-26,port_tile,signoff,5.7,0,2.5,0,0,4625,release 1.4 build (clean clone of 8bb8cd6 into an empty build folder) with make signoff and --record; new base-layer build from rtl/ with flow/release_1_4; SIGNOFF PASS (28 passed); hold +3.0 ps at FF (+2.5 at TT); power 4.840 mW against 5.696; mutants 29 of 30 and 19 of 20; utilization 52.70% with the spares
+router_31,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,release 1.4 build (clean clone of 8bb8cd6) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); power 54.57 mW against 66.38 (17.8% less); frozen against release 1.3 keeping ports pins pin order outline; release 1.3 rebuilt byte for byte (26 files); make signoff FAIL router-checks: flat setup +22.0 ps at SS against 40 (RC1 to the VC allocation registers inside each tile) and flat hold +3.8 ps at FF against 5.0 (a FIFO entry inside each tile), and the floorplan check's chain trace (fixed after the run); IR 1.821% / 1.826%; clock 580.1 ps and 98.5 ps at SS
