@@ -169,8 +169,10 @@ sign-off runs ``port_tile_13`` and ``router_20`` of release 1.0, whose power
 is 5.67 mW for the tile and 66.1 mW for the router. Release 1.2 reads
 2.062% (VDD) and 2.092% (VSS), with the spare cells' power (runs
 ``port_tile_18`` and ``router_26``). Release 1.3 reads 2.062% and 2.091%
-(runs ``port_tile_19`` and ``router_28``), and its maps are the ones kept
-in ``doc/images/ir/``.
+(runs ``port_tile_19`` and ``router_28``). Release 1.4, with the same grid
+and 54.57 mW at the workload, reads 1.821% (VDD) and 1.826% (VSS), the tile
+0.453% and 0.472% and the top 1.368% and 1.354% (runs ``port_tile_22`` and
+``router_31``), and its maps are the ones kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times
