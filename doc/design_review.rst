@@ -611,8 +611,8 @@ Makefile's RTL rules and the sign-off command's notes on its checks, the
 function checks and the lock. The allocators, the port counters, the
 constraints, most flow scripts, the plan's sections on spare cells and on
 the models, the integration notes and the release pages were not read.
-Cases P1 to P5 come from that reading, and each fix is in the plan of
-release 1.4.
+Cases P1 to P5 come from that reading, and each fix is in *Essexite-RTR plan*,
+section Power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +642,9 @@ release 1.4.
        its margin.
      - the floors of the sign-off margins at both levels, and ``make
        check-flat-timing``
-     - planned
+     - held at sign-off (tile +5.7 ps, top +41.2 ps, runs ``port_tile_22``
+       and ``router_31``); the flat check missed, +22.0 ps against 40 on
+       the RC1 registers behind their new gate
    * - P2
      - Writing the patches into ``rtl/`` breaks the earlier releases'
        builds and the frozen start. The Makefile built release 1.0 from
@@ -662,7 +664,8 @@ release 1.4.
      - ``make release_1_3`` in the release build, with ``make
        check-release-1-3`` against the sums of run ``router_28``
        (netlists, final DEFs and tile views byte for byte)
-     - planned
+     - passed: 26 files equal to run ``router_28``'s sums in the release
+       build
    * - P3
      - The plan's margin rule, at most 5 ps lower unless the path is
        named, admitted a tile setup of +0.8 ps and a tile hold of -3.1 ps.
@@ -681,7 +684,8 @@ release 1.4.
        cones of the loop ports and link inputs, before the final repair,
        and registers at loop and link pins stay on ungated leaves.
      - sign-off at both levels, and ``make check-flat-timing``
-     - planned
+     - partly met: tile +5.7 and +3.0 ps, top +41.2 and +8.4 ps; flat +22.0
+       ps of setup and +3.8 ps of hold, under the floors
    * - P4
      - The goal could be met by measuring differently, and nothing held
        release 1.4 to release 1.3 cycle for cycle. The power figure is an
@@ -703,7 +707,9 @@ release 1.4.
        the plan says so after the breakdown and the README lists the miss.
      - ``make trace-compare``, and the FIGURE lines of the release build's
        bench runs
-     - planned
+     - passed: traces equal on all 24 runs, FIGURE lines equal (741,856 and
+       749,700 ppm, 7 and 24,511 cycles); seen to fail on a flit one cycle
+       late
    * - P5
      - Registers that stop loading keep data through reset and into scan.
        The route unit's RC1 registers (about 70) load from ``in_data_q``
@@ -722,4 +728,6 @@ release 1.4.
        reason, and the sign-off bars hold.
      - the widened ``make check-reset`` and its bad cases in ``make
        check-cases``, and the mutant runs
-     - planned
+     - passed: every register known and every data register 0 on the RTL and
+       both netlists; the bad gates fail; mutants 19 of 20 with the gated
+       registers' bench
