@@ -2973,37 +2973,30 @@ dips). Its reason is the failing dip runs.
 Known weaknesses
 ----------------
 
-The weaknesses below are not sign-off misses. They hold for release 1.3
-(commit ``52a2663``, sign-off runs ``port_tile_19`` and ``router_28``), and
-the README lists the one sign-off miss.
+The weaknesses below are not sign-off misses. They hold for release 1.4
+(commit ``8bb8cd6``, sign-off runs ``port_tile_22`` and ``router_31``), and
+the README lists the one sign-off miss and the missed floors of the flat
+check.
 
-* Flat hold at FF closes by 5.1 ps, on a path inside a tile. The tile's own
-  hold closes by 1.9 ps at FF, under release 1.0's 2.8 ps. Release 1.2
-  sized cells in place for it, but the worst hold paths share their cells
-  with the loop inputs' setup paths, which keep 5.8 ps (run record *Tile,
-  spare cells of release 1.2*). The top's setup closes by 11.4 ps on the
-  tiles' ``tx_ready`` pins.
+* The flat check misses release 1.4's floors, with +22.0 ps of setup at SS
+  against 40 (the route unit's RC1 registers, now behind their gate, into
+  the VC allocation registers) and +3.8 ps of hold at FF against 5.0 (a
+  FIFO entry's data register), both inside each tile (*Essexite-RTR release
+  1.4*, section What is open). The tile's own margins are +0.7 ps of setup
+  and +0.2 ps of hold over its floors.
 * On a host link of one cycle each way, a configuration response is lost
   when the host's level falls in the two cycles after the window, and a
   host dip of 1 or 2 cycles, below the 3 cycles that such a link needs,
   gives the host two copies (*Essexite-RTR interface*, section
   Configuration). Exactly one response per read holds for a host link of
   zero delay.
-* The tile's frozen table in release 1.3 is release 1.2's, against release
-  1.1's routed tile, because the tile is release 1.2's and sign-off refuses
-  a start that is the final layout itself. Release 1.3's build wrote the
-  tile's netlist, DEF and views byte for byte as release 1.2's build did.
-* The nine used spare registers carry the names of the RTL registers that
-  they hold, with their spare names at the end, so that sign-off's
-  equivalence pairs them. The start nets that the metal-only change reads
-  are named in its spare map as release 1.2's top has them, found by
-  simulating that netlist.
 * The top's port groups and the hold groups by the port counters hold no
-  register, since no ungated clock leaf runs near them. The kit's
-  ``XOR2xp5`` has no timing arc in its fast library, so the spares' XOR
-  gates serve no timed path at FF, and release 1.3 builds its XOR from an
-  AOI21 and a NOR2. After release 1.3 the groups g14 to g23 keep 1 register
-  and 55 other cells, and g24 to g27 are untouched.
+  register. The nearest free leaf of release 1.4's tree lies 99 to 287 um
+  from a port group, and a tap of their own cost about 0.25 mW of clock
+  power. Release 1.4's spares take the LVT ``XOR2xp5``, which the fast
+  library times, but about 20 logic cells of the netlists are RVT
+  ``XNOR2xp5`` or ``XOR2xp5``, which the kit's fast library leaves without
+  an arc, so their paths are not timed at FF.
 * Links of at most one cycle of delay each way are supported. On a link of
   one cycle a partner must hold its level low for at least 3 cycles, and
   the router's own level stays low that long (*Essexite-RTR integration
@@ -3025,7 +3018,7 @@ the README lists the one sign-off miss.
   ``a4a5860``) every run still passed with the VC request times of a head
   and of a table read's response, the table write window, the minimum
   reset or the ready time after reset moved by one cycle.
-* Mutants pass the bars with the seven survivors in the table below. Each
+* Mutants pass the bars with the six survivors in the table below. Each
   was reasoned from the RTL to make no difference at the ports, and none
   was proved.
 
@@ -3051,7 +3044,7 @@ the README lists the one sign-off miss.
      - ``draining_select`` of one VC
      - A switch grant never pops a VC whose drop drain is under way.
    * - router
-     - 94
+     - 95
      - first stage of ``pick_held``
      - Its choice stands only when no VC is eligible and no request goes
        out.
@@ -3062,17 +3055,17 @@ the README lists the one sign-off miss.
        an output reads a tile's spine slot only in the cycle after granting
        it.
    * - tile
-     - 14
-     - reset value of a stored port field
-     - The field is written with every head before it is read.
-   * - tile
-     - 105
+     - 104
      - reset value of ``release_q``
      - A release in the first cycle after reset frees an output VC that
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_28`` and ``port_tile_19``.
+``router_31`` and ``port_tile_22``. The router's two survivors in release
+1.4's new enables (the counters' upper part without the reset and a route
+field loaded in every cycle) are caught by the bench of the gated
+registers, ``tests/bench/gated_state_tb.sv``, which sign-off runs beside
+the locked bench. Without it the control draw reads 17 of 20.
 
 What was run
 ------------
