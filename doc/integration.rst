@@ -270,6 +270,21 @@ at SS, TT and FF, the latest register at SS being a spare of the top,
 with the tile pins' spread unchanged and the reference arrival 347.3 ps at
 TT.
 
+Release 1.4 builds both trees anew, and its run of ``make check-clock`` on
+runs ``port_tile_22`` and ``router_31`` gives these figures. Match your
+link registers to them when you integrate release 1.4.
+
+======================================  ========  ========  ========
+Figure at ``clk`` of the router         SS        TT        FF
+======================================  ========  ========  ========
+reference arrival for port delays       463.2 ps  353.0 ps  290.8 ps
+mean arrival, link input registers      459.9 ps  351.6 ps  290.4 ps
+mean arrival, link output registers     459.9 ps  351.0 ps  289.2 ps
+insertion delay, latest register        580.1 ps  433.0 ps  349.1 ps
+skew over every register                98.5 ps   67.5 ps   52.5 ps
+spread of the eight tile clock pins     7.0 ps    6.2 ps    5.7 ps
+======================================  ========  ========  ========
+
 The constraints set no transition limit of their own on clock paths, so
 clock pins are held to the 320 ps slew limit that sign-off applies to every
 pin at each corner and mode. The worst pin of the top, a data buffer's
@@ -386,7 +401,7 @@ feed points. The router's LEF and Liberty are written by
 Open items
 ----------
 
-The items below are open at release 1.3 and concern you at integration.
+The items below are open at release 1.4 and concern you at integration.
 The README lists every open item of the design.
 
 * The router accepts 741,856 ppm of the link-rate workload against the
