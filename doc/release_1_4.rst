@@ -58,7 +58,7 @@ placement and repair had put about 16,000. A downsizing stage at both levels
 takes cells outside the cones of the loop ports and the link inputs a drive
 down before the final repair. The trials are in the run records *Release
 1.4, layout trials for power*, *Router, release 1.4's top closed to its
-floors* and *Tile, release 1.4 closed to its floors*.
+floors* and *Tile, release 1.4 closed on its own netlist*.
 
 Power
 -----
@@ -236,8 +236,8 @@ What is open
 * Throughput stays 741,856 ppm against 780,000 (the pending row).
 * The tile's margins are thin, +0.7 ps of setup and +0.2 ps of hold over
   its floors. Builds that differed only in the balance stage's settings
-  fell on either side of them (run record *Tile, release 1.4 closed to its
-  floors*).
+  fell on either side of them (run record *Tile, release 1.4 closed on its
+  own netlist*).
 * The top's port groups hold no spare register. The nearest free leaf lies
   99 to 287 um from a port group, and a tap of their own cost about 0.25
   mW of clock power (run record *Router, release 1.4's top closed to its
