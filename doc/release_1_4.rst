@@ -18,7 +18,8 @@ stages of ``flow/release_1_4/``, ran sign-off on the tile and then on the
 router, the project's own checks and the hand-off views. Its sign-off runs
 are ``port_tile_22`` and ``router_31``. Nothing was run by hand in its build
 folder until the run had ended. Later commits change documents, run records,
-pictures and the run table only.
+pictures and the run table, and one check script, the floorplan check's
+chain trace (section Sign-off).
 
 The change
 ----------
