@@ -14,3 +14,8 @@ proc extract_for_timing {rules} {
 proc repair_design_case_ports {} {
   repair_design -case_ports
 }
+
+# Repair setup by threshold swaps alone, each change timed
+proc repair_setup_vt_only {args} {
+  repair_timing -setup -sequence vt_swap {*}$args
+}
