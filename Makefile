@@ -253,7 +253,8 @@ $(eval $(call layout_stage,router,finish,$(ROUTER_1_3_FLOW)/metal_eco.odb,$(ROUT
 
 # Release 1.4, a new build of both levels from rtl/ on release 1.3's
 # floorplans: every stage from the netlist, a resize stage between the clock
-# tree and routing, and spare cells on the routed database as in release 1.2.
+# tree and routing, spare cells on the routed database as in release 1.2,
+# and in the tile a stage for the paths inside it, by threshold swaps alone.
 # Each stage's script is a variable. Release 1.4's own scripts are under
 # flow/release_1_4/, where no earlier release reads them, and the other
 # stages run the earlier releases' scripts unchanged.
@@ -268,6 +269,7 @@ TILE_1_4_RESIZE_SCRIPT ?= flow/release_1_4/port_tile/resize.tcl
 TILE_1_4_ROUTE_SCRIPT ?= flow/release_1_4/port_tile/route.tcl
 TILE_1_4_ECO_SCRIPT ?= flow/release_1_4/port_tile/eco.tcl
 TILE_1_4_SPARES_SCRIPT ?= flow/release_1_4/port_tile/spares.tcl
+TILE_1_4_INSIDE_SCRIPT ?= flow/release_1_4/port_tile/inside.tcl
 TILE_1_4_FINISH_SCRIPT ?= flow/port_tile/eco_finish.tcl
 
 ROUTER_1_4_FLOORPLAN_SCRIPT ?= flow/router/floorplan.tcl
@@ -285,13 +287,18 @@ ROUTER_1_4_FINISH_SCRIPT ?= flow/router/finish.tcl
 
 # Settings of a level in release 1.4: the Tcl files under flow/release_1_4/
 # other than stage scripts, which every stage of the level hashes
-RELEASE_1_4_STAGES := $(STAGE_SCRIPTS) resize pass_through
+RELEASE_1_4_STAGES := $(STAGE_SCRIPTS) resize inside pass_through
 release_1_4_settings = $(filter-out $(foreach folder,common $(1),$(foreach stage,$(RELEASE_1_4_STAGES),flow/release_1_4/$(folder)/$(stage).tcl)), \
   $(wildcard flow/release_1_4/common/*.tcl flow/release_1_4/$(1)/*.tcl)) $(SPARE_FLOW)
 
 # Levels whose routed database gets an ECO stage ahead of the spares in
 # release 1.4: the top's hold ECO and the tile's loop balance
 ECO_LEVELS_1_4 := router port_tile
+
+# Levels whose database with its spares gets the stage for the paths inside
+# the level, ahead of the fill: the tile, whose paths inside are held to the
+# router's flat floors
+INSIDE_LEVELS_1_4 := port_tile
 
 # $(call layout_level_1_4,LEVEL,PREFIX,NETLIST,FOLDER,MORE_INPUTS)
 define layout_level_1_4
@@ -306,13 +313,24 @@ $(call layout_stage,$(1),resize,$(4)/cts.odb,$(4),$($(2)_RESIZE_SCRIPT),$(call r
 $(call layout_stage,$(1),route,$(4)/resize.odb,$(4),$($(2)_ROUTE_SCRIPT),$(call release_1_4_settings,$(1)))
 $(if $(filter $(1),$(ECO_LEVELS_1_4)),$(call layout_stage,$(1),eco,$(4)/route.odb,$(4),$($(2)_ECO_SCRIPT),$(call release_1_4_settings,$(1))))
 $(call layout_stage,$(1),spares,$(4)/$(if $(filter $(1),$(ECO_LEVELS_1_4)),eco,route).odb,$(4),$($(2)_SPARES_SCRIPT),$(SPARE_FLOW) $(5) $(call release_1_4_settings,$(1)))
-$(call layout_stage,$(1),finish,$(4)/spares.odb,$(4),$($(2)_FINISH_SCRIPT),$(call release_1_4_settings,$(1)))
+$(if $(filter $(1),$(INSIDE_LEVELS_1_4)),$(call layout_stage,$(1),inside,$(4)/spares.odb,$(4),$($(2)_INSIDE_SCRIPT),$(call release_1_4_settings,$(1))))
+$(call layout_stage,$(1),finish,$(4)/$(if $(filter $(1),$(INSIDE_LEVELS_1_4)),inside,spares).odb,$(4),$($(2)_FINISH_SCRIPT),$(call release_1_4_settings,$(1)))
 endef
 
 TILE_FLOW := $(BUILD)/flow/port_tile
 ROUTER_FLOW := $(BUILD)/flow/router
 $(eval $(call layout_level_1_4,port_tile,TILE_1_4,$(TILE_SYNTH)/synth.v,$(TILE_FLOW)))
-$(eval $(call layout_level_1_4,router,ROUTER_1_4,$(ROUTER_SYNTH)/synth.v,$(ROUTER_FLOW),$(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)))
+$(eval $(call layout_level_1_4,router,ROUTER_1_4,$(ROUTER_SYNTH)/synth.v,$(ROUTER_FLOW),$(ROUTER_LAYOUT_TILE_LEF) $(ROUTER_LAYOUT_TILE_LIBS)))
+
+# The tile as its loop stage balanced it, with its spares and fill but
+# before the stage for its paths inside: the top is synthesized and laid out
+# against this tile's views, and signed off against the final tile's views.
+# The stage for the paths inside changed the views' port arcs by 0.01 ps at
+# most (their minimum period by 28 ps), and the top, which is laid out again
+# whenever the views change, is then the top that was closed against the
+# balanced tile.
+TILE_BALANCED_FLOW := $(BUILD)/flow/port_tile_balanced
+$(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/spares.odb,$(TILE_BALANCED_FLOW),$(TILE_1_4_FINISH_SCRIPT),$(call release_1_4_settings,port_tile)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
@@ -356,10 +374,12 @@ TILE_1_0_VIEWS := $(BUILD)/views/port_tile_1_0
 TILE_1_1_VIEWS := $(BUILD)/views/port_tile_1_1
 TILE_1_2_VIEWS := $(BUILD)/views/port_tile_1_2
 TILE_VIEWS := $(BUILD)/views/port_tile
+TILE_BALANCED_VIEWS := $(BUILD)/views/port_tile_balanced
 $(eval $(call tile_views,$(TILE_1_0_FLOW),$(TILE_1_0_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_1_FLOW),$(TILE_1_1_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_2_FLOW),$(TILE_1_2_VIEWS)))
 $(eval $(call tile_views,$(TILE_FLOW),$(TILE_VIEWS)))
+$(eval $(call tile_views,$(TILE_BALANCED_FLOW),$(TILE_BALANCED_VIEWS)))
 
 port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
 router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
@@ -465,7 +485,8 @@ help:
 	@echo "         release_1_3 router_1_3-synth router_1_3-metal_eco router_1_3-finish router_1_3-gds"
 	@echo "         check-release-1-3 (byte for byte against runs/router_28.sha256)"
 	@echo "release 1.4, from rtl/: release_1_4 port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
-	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish,"
+	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares inside finish,"
+	@echo "         port_tile_balanced-finish port_tile_balanced-views (the tile before its inside stage, whose views the top is laid out against),"
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"

@@ -7,7 +7,8 @@ PYTHON ?= python3
 # synthesized and laid out against release 1.0's tile, release 1.1's ECO
 # stage times it again against release 1.1's tile, and release 1.2's spare
 # stage against the tile with its spares, which release 1.3 keeps. Release
-# 1.4's top is synthesized and laid out against release 1.4's tile.
+# 1.4's top is synthesized and laid out against release 1.4's tile as its
+# loop stage balanced it, and signed off against the final tile's views.
 #   $(call router_tiles,FOLDER,TILE_VIEWS,TILE_GDS)
 define router_tiles
 $(1)/%.odb: export TILE_LEF = $(2)/port_tile.lef
@@ -24,6 +25,9 @@ endef
 ROUTER_TILE_VIEWS := $(BUILD)/views/port_tile
 ROUTER_TILE_LEF := $(ROUTER_TILE_VIEWS)/port_tile.lef
 ROUTER_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_TILE_VIEWS)/port_tile_$(corner).lib)
+ROUTER_LAYOUT_TILE_VIEWS := $(BUILD)/views/port_tile_balanced
+ROUTER_LAYOUT_TILE_LEF := $(ROUTER_LAYOUT_TILE_VIEWS)/port_tile.lef
+ROUTER_LAYOUT_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_LAYOUT_TILE_VIEWS)/port_tile_$(corner).lib)
 ROUTER_1_2_TILE_VIEWS := $(BUILD)/views/port_tile_1_2
 ROUTER_1_2_TILE_LEF := $(ROUTER_1_2_TILE_VIEWS)/port_tile.lef
 ROUTER_1_2_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_2_TILE_VIEWS)/port_tile_$(corner).lib)
@@ -38,7 +42,16 @@ $(eval $(call router_tiles,$(BUILD)/flow/router_1_0,$(ROUTER_1_0_TILE_VIEWS),$(B
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_1,$(ROUTER_1_1_TILE_VIEWS),$(BUILD)/flow/port_tile_1_1/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_2,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
 $(eval $(call router_tiles,$(BUILD)/flow/router_1_3,$(ROUTER_1_2_TILE_VIEWS),$(BUILD)/flow/port_tile_1_2/final.gds))
-$(eval $(call router_tiles,$(BUILD)/flow/router,$(ROUTER_TILE_VIEWS),$(BUILD)/flow/port_tile/final.gds))
+
+# Release 1.4's top is laid out against the views of the tile as its loop
+# stage balanced it, and its GDS takes the final tile's GDS and abstract
+$(BUILD)/flow/router/%.odb: export TILE_LEF = $(ROUTER_LAYOUT_TILE_LEF)
+$(BUILD)/flow/router/%.odb: export TILE_LIB_DIR = $(ROUTER_LAYOUT_TILE_VIEWS)
+$(BUILD)/flow/router/%.odb: export ROUTER_OUT = $(BUILD)/flow/router
+$(BUILD)/flow/router/final.gds: $(BUILD)/flow/port_tile/final.gds
+$(BUILD)/flow/router/final.gds: private GDS_CELLS += $(abspath $(BUILD)/flow/port_tile/final.gds)
+$(BUILD)/flow/router/klayout.lyt: $(ROUTER_TILE_LEF)
+$(BUILD)/flow/router/klayout.lyt: private GDS_LEFS += $(ROUTER_TILE_LEF)
 
 $(BUILD)/synth/router_1_0/synth.v: $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_0/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_0_TILE_VIEWS)/port_tile_SS.lib
@@ -48,8 +61,8 @@ $(BUILD)/flow/router_1_0/floorplan.odb: $(ROUTER_1_0_TILE_LEF) $(ROUTER_1_0_TILE
 $(BUILD)/synth/router_1_3/synth.v: $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router_1_3/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_2_TILE_VIEWS)/port_tile_SS.lib
 
-$(BUILD)/synth/router/synth.v: $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
-$(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router/synth.v: $(ROUTER_LAYOUT_TILE_VIEWS)/port_tile_SS.lib
+$(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_LAYOUT_TILE_VIEWS)/port_tile_SS.lib
 
 router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
