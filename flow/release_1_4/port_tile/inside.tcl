@@ -13,7 +13,7 @@
 # within 0.005 ps of the mean differ by up to 3 ps in their late arrival. In
 # trials that added hold pads on scan links and routed their nets, even with
 # every other net held, sign-off took another register, and the loop paths,
-# unchanged, read up to 1.1 ps less setup and 1.2 ps less hold, under the
+# unchanged, read up to 1.3 ps less setup and 1.2 ps less hold, under the
 # tile's floors. A threshold swap changes neither a wire nor the clock
 # network, so the budgets stay as the loop stage balanced them.
 
@@ -54,23 +54,25 @@ proc without_port_paths {script} {
 # Repair setup between the tile's own registers and clock gates to the
 # margin, with the allocator loop's inputs and cells held, which the loop
 # balance has set. With the port paths out of the timing, a repair free to
-# size every cell for area took the port paths to -919 ps in a trial. RVT
-# cells are barred for the repair, since release 1.4 takes no cell back to
-# RVT: in a trial the swaps took one cell from LVT to a smaller RVT one.
+# size every cell for area took the port paths to -919 ps in a trial. Only
+# SLVT cells may be chosen, so that every swap goes to the fastest
+# threshold, as a setup repair: in trials the swaps also took one cell from
+# LVT to a smaller RVT one and one from SLVT to a larger LVT one, and
+# release 1.4 swaps no cell to a slower threshold.
 proc repair_internal_setup {margin} {
   set before [sta::worst_slack -max]
   set nets [get_nets [lmap net [loop_input_nets] {$net getName}]]
   set cells [get_cells [lmap inst [loop_cells] {expr {[$inst isDoNotTouch] ? [continue] : [$inst getName]}}]]
-  set rvt [get_lib_cells */*_ASAP7_75t_R]
+  set slower [get_lib_cells [list */*_ASAP7_75t_R */*_ASAP7_75t_L]]
   set_dont_touch $nets
   set_dont_touch $cells
-  set_dont_use $rvt
+  set_dont_use $slower
   without_port_paths {
     puts [format "inside: worst setup inside the tile %.1f ps before repair" [sta::worst_slack -max]]
     repair_setup_vt_only -setup_margin $margin
     puts [format "inside: worst setup inside the tile %.1f ps after repair to %.1f ps" [sta::worst_slack -max] $margin]
   }
-  unset_dont_use $rvt
+  unset_dont_use $slower
   set_dont_use $::dont_use_cells
   unset_dont_touch $nets
   unset_dont_touch $cells
@@ -115,8 +117,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getWidth] != $width || [$inst getLocation] ne $place} {
       error "inside: $name changed its footprint or place"
     }
-    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
-      error "inside: $name went to RVT"
+    if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      error "inside: $name went to [[$inst getMaster] getName], not to SLVT"
     }
     lappend swapped "$name [$master getName] -> [[$inst getMaster] getName]"
   }
