@@ -15,42 +15,53 @@ port_tile_08,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off of p
 router_06,2026-12-25,router,signoff,12.3,0,-6.1,0,not run,57757,first whole sign-off on final tile views before the ECO stage; IR 1.54% and 1.54% against 1.4%; hold at FF; mutants 22 of 30; stopped during drc when router_07 rewrote the GDS
 router_07,2026-12-25,router,finish,23.7,0,1.3,0,0,57724,M5 straps of the top at 5.4 um; ECO stage in the chain (flow report)
 router_07s,2026-12-25,router,signoff (stopped after lvs),23.8,0,-4.0,0,not run,57724,whole sign-off of router_07; ir passes with M5 at 5.4 um; hold at FF -4.0 ps on 142 link inputs the ECO did not pick; stopped to rerun the ECO
-router_08,2026-12-25,router,eco+finish,23.8,0,1.3,0,0,57724,ECO margin 12 ps: 229 ends below it in the stage's own timing, 191 port buffers swapped, 382 nets rerouted
+router_08,2026-12-25,router,eco+finish,23.8,0,1.3,0,0,57724,"ECO margin 12 ps: 229 ends below it in the stage's own timing, 191 port buffers swapped, 382 nets rerouted"
 router_09,2026-12-25,router,eco+finish (signoff slack),23.8,0,0.0,0,0,57724,two buffers inserted on counter scan paths below 4 ps; sign-off slack 36 of 36 (router_08 had one end at -0.2 ps)
 router_09s,2026-12-25,router,signoff,24.6,0,0.1,0,0,57724,whole sign-off of router_09 with --record: 27 passed; goals open (throughput); mutants failed only on a stale pending row
 router_10,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,ECO swaps every tiles' rx link-input port buffer; flat hold at FF -5.8 to -1.7 ps (tx_ready left)
 router_11,2026-12-25,router,eco+finish (signoff slack),23.8,0,5.8,0,0,57724,tx_ready and tx_credit added; 1108 buffers swapped; sign-off slack 36 of 36; flat hold at FF +2.2 ps; flat setup at SS -15.0 ps on scan_out (open)
 port_tile_09,2026-12-25,port_tile,signoff,8.6,0,0.6,0,0,3238,whole sign-off with --record after the bench's last changes; SIGNOFF PASS (mutants 26 of 30 and 17 of 20)
-router_12,2026-12-25,router,signoff,24.6,0,4.7,0,0,57724,whole sign-off of router_11 with --record: SIGNOFF OPEN, 28 passed, goals open (throughput); own checks: flat setup -15.0 ps at SS (scan_out), all others pass
+router_12,2026-12-25,router,signoff,24.6,0,4.7,0,0,57724,"whole sign-off of router_11 with --record: SIGNOFF OPEN, 28 passed, goals open (throughput); own checks: flat setup -15.0 ps at SS (scan_out), all others pass"
 router_13,2026-12-25,router,finish (flat check),20.1,0,5.8,0,0,57724,tile chains end on a top register in the west strip; flat func setup +43.2 ps (was -10.0 on scan_out[28] by the same extraction)
 router_14,2026-12-25,router,route,-126.4,,29.9,0,0,,first route of the throughput revision; long tile-to-tile nets buffered at about 1.1 ps/um
 router_15,2026-12-25,router,route,-37.8,,32.8,0,0,,occupancy count selected by the late grants; tile chain starts registered; layout tool prices speed over area
 router_16,2026-12-25,router,eco+finish (signoff slack),71.3,0,6.7,0,0,,buffers of every net planned anew at most 80 um apart; sign-off slack 36 of 36
-port_tile_10,2026-12-25,port_tile,place,25.2,0,10.6,,,,first placement of the throughput revision from RTL in progress: 18,025 cells after synthesis; ideal clock; 48.32% after placement, 111.78 x 74.52 um; stopped after placement
-port_tile_11,2026-12-25,port_tile,signoff slack+electrical,1.3,0,2.8,0,0,,closure of the revised tile: late grants through one gate, loop paths balanced by their own steps, flow at SS TT FF; 52.8%, 118.26 x 78.84 um
+port_tile_10,2026-12-25,port_tile,place,25.2,0,10.6,,,,"first placement of the throughput revision from RTL in progress: 18,025 cells after synthesis; ideal clock; 48.32% after placement, 111.78 x 74.52 um; stopped after placement"
+port_tile_11,2026-12-25,port_tile,signoff slack+electrical,1.3,0,2.8,0,0,,"closure of the revised tile: late grants through one gate, loop paths balanced by their own steps, flow at SS TT FF; 52.8%, 118.26 x 78.84 um"
 router_17,2026-12-25,router,eco (signoff slack),-4.7,,3.7,0,0,,closed tile's views: credit levels between east and west tiles -4.7 ps at sign-off; hold ECO buffer on three tight link inputs missed setup by 27.8 ps
-port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF PASS (26 passed)
-router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF FAIL: rtl (tile scan_in pins and two undecided busy registers), open equiv and goals (751,300 ppm); own checks all pass
-router_19,2026-12-25,router,eco+finish (rtl and equiv),42.9,0,4.2,0,0,,tile chain-start registers written in the RTL; sign-off --only rtl,equiv: every item passes, the three pending rows removed
+port_tile_12,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,"release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF PASS (26 passed)"
+router_18,2026-12-25,router,signoff,3.3,0,0.4,0,0,4501,"release build (clone of 01fa9b3, ECO of 89c51f9) with --record; SIGNOFF FAIL: rtl (tile scan_in pins and two undecided busy registers), open equiv and goals (751,300 ppm); own checks all pass"
+router_19,2026-12-25,router,eco+finish (rtl and equiv),42.9,0,4.2,0,0,,"tile chain-start registers written in the RTL; sign-off --only rtl,equiv: every item passes, the three pending rows removed"
 port_tile_13,2026-12-25,port_tile,signoff,1.3,0,2.8,0,0,4633,release 1.0 build (clean clone of 8590c9f into an empty build folder) with make signoff and --record; SIGNOFF PASS (26 passed)
-router_20,2026-12-25,router,signoff,44.3,0,2.7,0,0,3908,release 1.0 build (clean clone of 8590c9f) with make signoff and --record; SIGNOFF OPEN (28 passed; goals open at 741,856 ppm); own checks, bump check and hand-off pass; flat hold +0.8 ps at FF
+router_20,2026-12-25,router,signoff,44.3,0,2.7,0,0,3908,"release 1.0 build (clean clone of 8590c9f) with make signoff and --record; SIGNOFF OPEN (28 passed; goals open at 741,856 ppm); own checks, bump check and hand-off pass; flat hold +0.8 ps at FF"
 router_21,2026-12-25,router,finish (power and ir only),16.4,0,3.9,0,0,,rebuild of 89c51f9 (router_18's layout); tiles at 0 mW give router_18's IR figures exactly (VDD 1.247%); tiles at 5.28 mW give 1.519% and 1.510%: router_18 left the tiles' current out
 router_22,2026-12-25,router,finish (power and ir only),44.3,0,2.7,0,0,3908,release 1.0's layout in a clone of 7912c42 (former workload); tiles at 0 mW 1.207% and 1.188%; at 5.28 mW 1.492% and 1.491%
 port_tile_14,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 trial build in the working folder (ECO stage on release 1.0's routed tile); SIGNOFF PASS (29 passed); frozen keeps ports pins pin_order outline placement; added 14 resized 22 moved 0 rerouted 77
 router_23,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 trial build in the working folder (timing ECO on release 1.0's top against the 1.1 tile views); SIGNOFF FAIL on record only (figures moved from router_20) and goals open; flat hold +5.1 ps at FF; own checks pass
 port_tile_15,2026-12-25,port_tile,signoff,6.3,0,1.4,0,0,4635,release 1.1 build (clean clone of 42270e4 into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_14
-router_24,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,release 1.1 build (clean clone of 42270e4) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen keeps logic placement ports pins pin_order outline clock_tree; own checks, bump check and hand-off pass; flat hold +5.1 ps at FF
+router_24,2026-12-25,router,signoff,12.3,0,9.5,0,0,3910,"release 1.1 build (clean clone of 42270e4) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen keeps logic placement ports pins pin_order outline clock_tree; own checks, bump check and hand-off pass; flat hold +5.1 ps at FF"
 port_tile_16,2026-12-26,port_tile,signoff,5.0,0,2.2,0,0,4651,release 1.2 trial in the working folder (spare stage on release 1.1's routed tile; hold step with setup aim 5.5 ps); SIGNOFF PASS (29 passed); sign-off read the loop inputs 0.6 ps under the stage so the aim went to 6.0; added 168 resized 19 moved 0 rerouted 74
-port_tile_17,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 trial in the working folder (setup aim 6.0 ps, clock leaf within 5 um with most slack); SIGNOFF PASS (29 passed); frozen keeps logic placement clock_tree ports pins pin_order outline with spare_g* excepted; utilisation 52.98%; added 168 resized 21 moved 0 rerouted 73
-router_25,2026-12-26,router,signoff,11.5,0,8.4,0,0,3945,release 1.2 trial in the working folder (spare stage on release 1.1's routed top; groups placed in row sites by the stage); SIGNOFF OPEN (30 passed; goals open at 741,856 ppm); added 433 resized 0 moved 0 rerouted 109; own checks pass; flat hold +5.1 ps at FF; skew 58.9 ps at SS
-port_tile_18,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.2 build (clean clone of 626aaaf into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_17; releases 1.0 and 1.1 rebuilt byte for byte (netlists, final DEFs, tile views)
-router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,release 1.2 build (clean clone of 626aaaf) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.1 with spare_g* excepted; layout equal to router_25; own checks, bump check and hand-off (42 files) pass; flat hold +5.1 ps at FF
+port_tile_17,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,"release 1.2 trial in the working folder (setup aim 6.0 ps, clock leaf within 5 um with most slack); SIGNOFF PASS (29 passed); frozen keeps logic placement clock_tree ports pins pin_order outline with spare_g* excepted; utilisation 52.98%; added 168 resized 21 moved 0 rerouted 73"
+router_25,2026-12-26,router,signoff,11.5,0,8.4,0,0,3945,"release 1.2 trial in the working folder (spare stage on release 1.1's routed top; groups placed in row sites by the stage); SIGNOFF OPEN (30 passed; goals open at 741,856 ppm); added 433 resized 0 moved 0 rerouted 109; own checks pass; flat hold +5.1 ps at FF; skew 58.9 ps at SS"
+port_tile_18,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,"release 1.2 build (clean clone of 626aaaf into an empty build folder) with make signoff and --record; SIGNOFF PASS (28 passed); layout equal to port_tile_17; releases 1.0 and 1.1 rebuilt byte for byte (netlists, final DEFs, tile views)"
+router_26,2026-12-26,router,signoff,11.6,0,8.4,0,0,3945,"release 1.2 build (clean clone of 626aaaf) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.1 with spare_g* excepted; layout equal to router_25; own checks, bump check and hand-off (42 files) pass; flat hold +5.1 ps at FF"
 router_27,2026-12-26,router,signoff,11.6,0,8.3,0,0,3945,release 1.3 trial in the working folder (metal-only stage on release 1.2's routed top; used spare registers renamed with two dollar signs and unescaped brackets); SIGNOFF FAIL: power and IR (the parasitics reader found no instance u_config_decoder.leave_count\[1\]$_DFF_P_$spare_g15_00) and parasitics (35 nets); levels (no tile run in that folder); every other check passed (DRC LVS equiv rtl frozen bench gatesim mutants); added 0 resized 0 moved 0 rerouted 148
 port_tile_19,2026-12-26,port_tile,signoff,5.8,0,1.9,0,0,4651,release 1.3 build (clean clone of 52a2663 into an empty build folder) with make signoff and --record; the tile is release 1.2's (netlist DEF and views byte for byte); SIGNOFF PASS (28 passed)
-router_28,2026-12-26,router,signoff,11.4,0,8.3,0,0,3945,release 1.3 build (clean clone of 52a2663) with make signoff and --record; metal-only stage: added 0 removed 0 resized 0 moved 0 rerouted 148 with 77 spares wired in; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.2 keeping base layers; equiv against release 1.3's synthesis and rtl pass; masks M2-M7 V1-V6 only; own checks and hand-off (42 files) pass; flat +44.0 / +5.1 ps
+router_28,2026-12-26,router,signoff,11.4,0,8.3,0,0,3945,"release 1.3 build (clean clone of 52a2663) with make signoff and --record; metal-only stage: added 0 removed 0 resized 0 moved 0 rerouted 148 with 77 spares wired in; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); frozen against release 1.2 keeping base layers; equiv against release 1.3's synthesis and rtl pass; masks M2-M7 V1-V6 only; own checks and hand-off (42 files) pass; flat +44.0 / +5.1 ps"
 router_29,2026-12-26,router,finish,3.0,0,3.3,0,0,2844,release 1.4 top from rtl/ with flow/release_1_4 as merged (tile from main's scripts with its spare stage passed over); signoff --only slack and electrical: setup +3.0 ps (credit_two tile 4 to tile 3) and hold +3.3 ps at FF (port counters' scan path); slew 115 pins over at SS (108 on the scan enable tree and 7 spine repeaters); flat +11.0 / +3.4 ps; clock skew 88.7 ps at SS
 router_30,2026-12-26,router,finish,42.3,0,10.2,0,0,2925,release 1.4 top with the tile insertion read from the tile's view and the scan enable tree kept from downsizing; routing repairs at 50 ps; spine nets split where slew reads high; hold ECO by register and port ends (same tile as router_29); signoff --only slack and electrical pass with no pin over; flat +22.7 / +5.7 ps with the worst paths inside tiles (+49.3 / +9.4 ps through the top); clock 552.8 ps insertion and 71.7 ps skew at SS
 port_tile_20,2026-12-26,port_tile,signoff slack+electrical,-3.0,-13.8,-3.2,,,4686,release 1.4's tile stages on release 1.4's netlist with the chain links padded by delay cells (the stages as they were stopped at the spares at 54.3%); loop registers' leaves 10.5 ps after the mean clock arrival at SS; misses sa_gnt to rx_credit[2] (setup) and request_port[0] (hold at FF)
 port_tile_21,2026-12-26,port_tile,signoff slack+electrical,5.7,0,3.0,,,4658,release 1.4 tile closed: delay-cell hold pads; loop leaves at the mean; loop balance in the routing stage and a new eco stage; hold +2.5 TT +3.3 SS; power 4.840 mW at the workload; SLVT 2.96%; utilization 52.70% with spares; two builds byte for byte equal
 port_tile_22,2026-12-26,port_tile,signoff,5.7,0,2.5,0,0,4625,release 1.4 build (clean clone of 8bb8cd6 into an empty build folder) with make signoff and --record; new base-layer build from rtl/ with flow/release_1_4; SIGNOFF PASS (28 passed); hold +3.0 ps at FF (+2.5 at TT); power 4.840 mW against 5.696; mutants 29 of 30 and 19 of 20; utilization 52.70% with the spares
-router_31,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,release 1.4 build (clean clone of 8bb8cd6) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); power 54.57 mW against 66.38 (17.8% less); frozen against release 1.3 keeping ports pins pin order outline; release 1.3 rebuilt byte for byte (26 files); make signoff FAIL router-checks: flat setup +22.0 ps at SS against 40 (RC1 to the VC allocation registers inside each tile) and flat hold +3.8 ps at FF against 5.0 (a FIFO entry inside each tile), and the floorplan check's chain trace (fixed after the run); IR 1.821% / 1.826%; clock 580.1 ps and 98.5 ps at SS
+router_31,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,"release 1.4 build (clean clone of 8bb8cd6) with make signoff and --record; SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); power 54.57 mW against 66.38 (17.8% less); frozen against release 1.3 keeping ports pins pin order outline; release 1.3 rebuilt byte for byte (26 files); make signoff FAIL router-checks: flat setup +22.0 ps at SS against 40 (RC1 to the VC allocation registers inside each tile) and flat hold +3.8 ps at FF against 5.0 (a FIFO entry inside each tile), and the floorplan check's chain trace (fixed after the run); IR 1.821% / 1.826%; clock 580.1 ps and 98.5 ps at SS"
+port_tile_23,2026-12-26,port_tile,signoff slack+electrical,4.6,0,0.7,,,,release 1.4 tile with the paths inside it repaired to 42 ps in the clock tree and routing stages (port paths false for that call; loop cells free) and chain links padded to 6.2 ps on the extracted wires; hold +2.9 ps at FF; misses the tile's floors; record Tile release 1.4's paths inside it against the flat floors
+router_32,2026-12-26,router,eco,,,,,,,release 1.4 top laid out again against port_tile_23's views; the top's hold stage stopped at -5.0 ps on scan_start[20]/SI behind a BUFx4 (an end that a port launches and no hold buffer drives); not signed off
+port_tile_24,2026-12-26,port_tile,signoff slack+electrical,5.5,0,1.7,,,,as port_tile_23 with the loop's cells held during the repair; hold +2.4 ps at FF under the floor of 2.8
+port_tile_25,2026-12-26,port_tile,signoff slack+electrical,4.96,0,0.5,,,,repair inside the tile to 38 ps and 237 chain-link pads on the extracted wires in the loop stage before the loop balance; hold +2.4 ps at FF; misses the tile's floors
+port_tile_26,2026-12-26,port_tile,signoff slack+electrical,4.4,0,2.0,,,,repair inside the tile and 228 pads after the loop balance; loop paths as in port_tile_22 but sign-off's budget reference register moved (late arrival 220.2 to 221.5 ps at SS); hold +2.3 ps at FF
+router_33,2026-12-26,router,signoff slack+electrical,37.5,0,4.1,,,,release 1.4 top laid out again against port_tile_26's views; hold +4.1 ps at FF on link inputs into the tiles under the top's floor of 8; not kept
+port_tile_27,2026-12-26,port_tile,signoff slack+electrical,4.6,0,1.8,,,,as port_tile_26 with every other net held while the new cells' nets were routed (no clock wire moved); the reference register moved again; hold +1.8 ps at FF
+port_tile_28,2026-12-26,port_tile,signoff slack+electrical,5.7,0,2.5,,,4658,release 1.4 tile with the stage for its paths inside it: 14 threshold swaps on the routed tile (no pad and no wire changed); reference registers as in port_tile_22; hold +3.0 ps at FF; inside the tile +39.9 ps in the flow's extraction
+router_34,2026-12-26,router,signoff slack+electrical,41.2,0,8.4,,,,router_31's top byte for byte (laid out against the views of the tile before its inside stage) signed off against port_tile_28's views; flat +51.2 ps setup at SS and +3.8 ps hold at FF (chain links inside the tiles; floor 5.0 missed)
+port_tile_29,2026-12-26,port_tile,signoff,5.7,0,2.5,0,0,4625,release 1.4 build (clean clone of 0271701 into an empty build folder) with make signoff and --record; the first build's tile with the stage for its paths inside it (14 threshold swaps to SLVT; no wire moved); SIGNOFF PASS (28 passed); hold +3.0 ps at FF (+2.5 at TT); reference registers of the port budgets as in port_tile_22; power 4.840 mW; SLVT 3.01%; mutants 29 of 30 and 19 of 20
+router_35,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,"release 1.4 build (clean clone of 0271701) with make signoff and --record in 74 min; top byte for byte as router_31 (laid out against the views of the tile before its inside stage); SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); power 54.57 mW; release 1.3 rebuilt byte for byte (26 files); make signoff FAIL router-checks on the flat check alone: setup +51.2 ps at SS (floor 40 met) and hold +3.8 ps at FF on scan chain links inside each tile (floor 5.0 missed); IR 1.821% / 1.826%; clock 580.1 ps and 98.5 ps at SS"

@@ -10,7 +10,7 @@ port_tile,excepted_endpoints,0
 port_tile,exceptions,2
 port_tile,hold_slack_ns,0.002517
 port_tile,period_ns,1
-port_tile,power_mw,4.83967
+port_tile,power_mw,4.83987
 port_tile,setup_slack_ns,0.005731
 port_tile,synth_cells,20900
 port_tile,timed_endpoints,33604
@@ -26,7 +26,7 @@ router,excepted_endpoints,0
 router,exceptions,2
 router,hold_slack_ns,0.008362
 router,period_ns,1
-router,power_mw,54.5719
+router,power_mw,54.5734
 router,setup_slack_ns,0.041187
 router,synth_cells,12670
 router,timed_endpoints,27412
