@@ -642,9 +642,10 @@ section Power recovery.
        its margin.
      - the floors of the sign-off margins at both levels, and ``make
        check-flat-timing``
-     - held at sign-off (tile +5.7 ps, top +41.2 ps, runs ``port_tile_22``
-       and ``router_31``); the flat check missed, +22.0 ps against 40 on
-       the RC1 registers behind their new gate
+     - held at sign-off (tile +5.7 ps, top +41.2 ps, runs ``port_tile_29``
+       and ``router_35``); the flat setup, +22.0 ps against 40 on the RC1
+       registers behind their new gate in the first build, is +51.2 ps
+       after the tile's stage for its paths inside it
    * - P2
      - Writing the patches into ``rtl/`` breaks the earlier releases'
        builds and the frozen start. The Makefile built release 1.0 from
@@ -684,8 +685,12 @@ section Power recovery.
        cones of the loop ports and link inputs, before the final repair,
        and registers at loop and link pins stay on ungated leaves.
      - sign-off at both levels, and ``make check-flat-timing``
-     - partly met: tile +5.7 and +3.0 ps, top +41.2 and +8.4 ps; flat +22.0
-       ps of setup and +3.8 ps of hold, under the floors
+     - partly met: tile +5.7 and +3.0 ps, top +41.2 and +8.4 ps, flat setup
+       +51.2 ps (runs ``port_tile_29`` and ``router_35``); flat hold +3.8 ps
+       at FF on scan chain links inside each tile, under its floor. The
+       tile's stage for its paths inside it makes 14 swaps to SLVT as setup
+       repair, none to a slower threshold (run record *Tile, release 1.4's
+       paths inside it against the flat floors*)
    * - P4
      - The goal could be met by measuring differently, and nothing held
        release 1.4 to release 1.3 cycle for cycle. The power figure is an

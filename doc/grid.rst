@@ -171,8 +171,9 @@ is 5.67 mW for the tile and 66.1 mW for the router. Release 1.2 reads
 ``port_tile_18`` and ``router_26``). Release 1.3 reads 2.062% and 2.091%
 (runs ``port_tile_19`` and ``router_28``). Release 1.4, with the same grid
 and 54.57 mW at the workload, reads 1.821% (VDD) and 1.826% (VSS), the tile
-0.453% and 0.472% and the top 1.368% and 1.354% (runs ``port_tile_22`` and
-``router_31``), and its maps are the ones kept in ``doc/images/ir/``.
+0.453% and 0.472% and the top 1.368% and 1.354% (runs ``port_tile_29`` and
+``router_35``, as in the first build's ``port_tile_22`` and ``router_31``),
+and its maps are the ones kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times

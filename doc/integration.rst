@@ -271,7 +271,8 @@ with the tile pins' spread unchanged and the reference arrival 347.3 ps at
 TT.
 
 Release 1.4 builds both trees anew, and its run of ``make check-clock`` on
-runs ``port_tile_22`` and ``router_31`` gives these figures. Match your
+runs ``port_tile_29`` and ``router_35`` gives these figures (the first
+build's runs ``port_tile_22`` and ``router_31`` gave the same). Match your
 link registers to them when you integrate release 1.4.
 
 ======================================  ========  ========  ========

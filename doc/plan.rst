@@ -2974,16 +2974,27 @@ Known weaknesses
 ----------------
 
 The weaknesses below are not sign-off misses. They hold for release 1.4
-(commit ``8bb8cd6``, sign-off runs ``port_tile_22`` and ``router_31``), and
-the README lists the one sign-off miss and the missed floors of the flat
+(commit ``178638c``, sign-off runs ``port_tile_29`` and ``router_35``), and
+the README lists the one sign-off miss and the missed floor of the flat
 check.
 
-* The flat check misses release 1.4's floors, with +22.0 ps of setup at SS
-  against 40 (the route unit's RC1 registers, now behind their gate, into
-  the VC allocation registers) and +3.8 ps of hold at FF against 5.0 (a
-  FIFO entry's data register), both inside each tile (*Essexite-RTR release
-  1.4*, section What is open). The tile's own margins are +0.7 ps of setup
-  and +0.2 ps of hold over its floors.
+* The flat check misses release 1.4's hold floor, with +3.8 ps at FF
+  against 5.0 on scan chain links inside each tile (a register's ``QN``
+  into the next register's ``SI``). Its setup floor holds (*Essexite-RTR
+  release 1.4*, section What is open).
+* The tile's own margins are +0.7 ps of setup and +0.2 ps of hold over its
+  floors, and sign-off's port budgets move with the register that it takes
+  as the mean clock arrival. Registers within 0.005 ps of the mean differ by
+  up to 3 ps in their late arrival at SS, and a change that moved a wire
+  near the clock tree moved that register and took the tile's loop paths,
+  unchanged, 1.3 ps of setup and 1.2 ps of hold under their earlier figures
+  (run record *Tile, release 1.4's paths inside it against the flat
+  floors*). A change to the tile that adds a cell or a wire can therefore
+  take it under its floors without touching the loop.
+* The top's hold stage grows an existing hold buffer on an end that a port
+  launches, and leaves such an end as it is when no hold buffer drives it.
+  A top laid out against another tile's views stopped there (run
+  ``router_32``).
 * On a host link of one cycle each way, a configuration response is lost
   when the host's level falls in the two cycles after the window, and a
   host dip of 1 or 2 cycles, below the 3 cycles that such a link needs,
@@ -3061,7 +3072,8 @@ check.
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_31`` and ``port_tile_22``. The router's two survivors in release
+``router_35`` and ``port_tile_29`` (the same counts and survivors as the
+first build's ``router_31`` and ``port_tile_22``). The router's two survivors in release
 1.4's new enables (the counters' upper part without the reset and a route
 field loaded in every cycle) are caught by the bench of the gated
 registers, ``tests/bench/gated_state_tb.sv``, which sign-off runs beside

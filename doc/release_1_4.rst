@@ -1,14 +1,14 @@
 Essexite-RTR release 1.4
 ========================
 
-Release 1.4 is the router of commit ``8bb8cd6``. It takes the router's power
+Release 1.4 is the router of commit ``0271701``. It takes the router's power
 at the link-rate workload from release 1.3's 66.38 mW to 54.57 mW by
 sign-off's power check, 17.8% less, with the function unchanged in every
 cycle and the abstract of both levels kept. It is a new base-layer build of
 both levels on release 1.3's floorplans. It was built from a clean clone of
 that commit into an empty build folder with one command::
 
-    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_22 HANDOFF_RUN_router=router_31
+    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_29 HANDOFF_RUN_router=router_35
 
 That run rebuilt releases 1.0 to 1.3 from ``rtl_1_0/``, the patches in
 ``eco/`` and the earlier releases' scripts, checked release 1.3 against the
@@ -16,10 +16,18 @@ sums of run ``router_28`` (26 files equal: netlists, final DEFs and tile
 views), synthesized release 1.4 from ``rtl/``, laid out both levels with the
 stages of ``flow/release_1_4/``, ran sign-off on the tile and then on the
 router, the project's own checks and the hand-off views. Its sign-off runs
-are ``port_tile_22`` and ``router_31``. Nothing was run by hand in its build
+are ``port_tile_29`` and ``router_35``. Nothing was run by hand in its build
 folder until the run had ended. Later commits change documents, run records,
-pictures and the run table, and one check script, the floorplan check's
-chain trace (section Sign-off).
+pictures and the run table.
+
+A first build of release 1.4, commit ``8bb8cd6`` (runs ``port_tile_22`` and
+``router_31``), missed both floors of the flat check inside each tile. The
+release adds a stage for the paths inside the tile (section Paths inside
+the tile), which takes the flat setup from +22.0 ps to +51.2 ps and
+leaves every other layout as the first build had it. The flat hold floor is
+still missed (section What is open). Between the two builds the floorplan
+check's chain trace was raised from 16 to 32 buffers, since it had stopped
+on an 18-buffer scan link of the first build.
 
 The change
 ----------
@@ -61,12 +69,53 @@ down before the final repair. The trials are in the run records *Release
 1.4, layout trials for power*, *Router, release 1.4's top closed to its
 floors* and *Tile, release 1.4 closed on its own netlist*.
 
+Paths inside the tile
+---------------------
+
+The flat check of the first build put every path under its setup floor
+between the route unit's RC1 registers ``weight_q``, which release 1.4 put
+behind a gate and clocks about 70 ps after the VC allocation registers, and
+those registers (``va_pointer``, ``out_port_q``, ``out_vc_q``,
+``va_request_q``). Moving RC1's clock could not give both sides 40 ps,
+since RC1's own input paths had +57.1 ps flat. Every path under its hold
+floor was a scan chain link, a register's ``QN`` straight into the next
+register's ``SI``.
+
+The tile's stage ``inside`` (``flow/release_1_4/port_tile/inside.tcl``)
+runs on the routed tile with its spares, ahead of the fill. It repairs the
+paths between the tile's own registers and clock gates to 38 ps in the
+flow's extraction, which read the worst of them 10.9 ps under flat timing,
+with the port paths left out of that call and the loop's inputs and cells
+held. It may only take cells to SLVT in their own footprint: 14 cells
+changed, the fill stage then gave four fill cells beside them the same
+threshold, no cell or wire moved, and no clock pin changed. This is setup
+repair toward the fastest threshold, not the swap back to a slower
+threshold that release 1.4 leaves out.
+
+In the trials, every change that added cells to the tile also moved the
+tile's port budgets. Sign-off counts them from the register whose clock
+arrival lies nearest the mean, and registers within 0.005 ps of the mean
+differ by up to 3 ps in their late arrival at SS. Trials that padded the
+chain links and routed the pads, even with every other net held, moved that
+register, and the tile's loop paths, unchanged, then read up to 1.3 ps less
+setup and 1.2 ps less hold, under the tile's floors. The run record *Tile,
+release 1.4's paths inside it against the flat floors* gives the trials.
+
+The top is synthesized and laid out against the views of the tile before
+this stage, which are the first build's views byte for byte, and signed
+off against the final tile's views. These differ in the minimum period
+(989.0 ps to 961.1 ps at SS) and by 0.01 ps at most on any arc. The top's
+layout is the first build's byte for byte.
+
 Power
 -----
 
 The figures by class and unit come from ``make power-breakdown`` on the
-final layouts of runs ``port_tile_22`` and ``router_31`` (the same final
-DEFs, by sha256), against the same breakdown of release 1.3. It reads
+final layouts of the first build's runs ``port_tile_22`` and ``router_31``,
+against the same breakdown of release 1.3. The release's top is that
+build's byte for byte, and its tile differs by the 14 threshold swaps of
+section Paths inside the tile, which sign-off reads as 0.0002 mW more a
+tile. It reads
 4.841 mW for the tile and 15.961 mW for the top's own cells, 54.687 mW for
 the router, within 0.3% of sign-off's figures.
 
@@ -123,8 +172,8 @@ buffers back. The FIFO units saved far more than estimated, since the
 write data reached the D pins of all 3,072 entry registers on every flit,
 and the per-channel copies cut that to a quarter.
 
-By sign-off the tile takes 4.840 mW (run ``port_tile_22``, against 5.696
-mW in run ``port_tile_19``) and the router 54.57 mW (run ``router_31``,
+By sign-off the tile takes 4.840 mW (run ``port_tile_29``, against 5.696
+mW in run ``port_tile_19``) and the router 54.57 mW (run ``router_35``,
 against 66.38 mW in run ``router_28``), of which 38.72 mW is the eight tiles
 and 15.85 mW the top's own cells and wires. The goal of 59.7 mW at most is
 met with 5.1 mW to spare. The workload run and every other FIGURE line are
@@ -142,12 +191,12 @@ tile setup at SS                       +5.8 ps         +5.7 ps
 tile hold at FF                        +1.9 ps         +3.0 ps
 top setup at SS                        +11.4 ps        +41.2 ps
 top hold at FF                         +8.3 ps         +8.4 ps
-flat setup at SS                       +44.0 ps        **+22.0 ps**
+flat setup at SS                       +44.0 ps        +51.2 ps
 flat hold at FF                        +5.1 ps         **+3.8 ps**
 clock insertion at SS, TT, FF          525.4, 397.7,   580.1, 433.0,
                                        324.4 ps        349.1 ps
 clock skew at SS                       59.0 ps         98.5 ps
-SLVT share, tile and top               3.74%, 10.09%   2.96%, 11.18%
+SLVT share, tile and top               3.74%, 10.09%   3.01%, 11.18%
 power at the workload, tile            5.696 mW        4.840 mW
 power at the workload, router          66.38 mW        54.57 mW
 IR drop at 1.25 times, VDD / VSS       2.062% /        1.821% /
@@ -163,8 +212,11 @@ mutants, router                        27/30, 19/20    27/30, 19/20
 The tile's worst setup path runs from ``xb_vc[3]`` to ``credits_q[1][4]``
 and its worst hold at FF from ``cfg_cmd_ready`` to ``rx_credit[0]``. The
 top's worst setup path runs between the credit levels of tiles 4 and 3,
-and its worst hold ends on a port counter's scan input. The flat figures
-in bold miss release 1.4's floors (section What is open). The clock's
+and its worst hold ends on a port counter's scan input. The worst flat
+setup path runs from ``weight_q`` to the VC allocation registers inside a
+tile, and the worst flat hold, in bold, misses release 1.4's floor on a scan
+chain link inside each tile (section What is open). Every figure but the
+flat setup and the tile's SLVT share is the first build's. The clock's
 insertion and skew pass the specification's 600 ps and 100 ps with 19.9 ps
 and 1.5 ps to spare at SS. The router's mutants count the bench of the
 gated registers (``tests/bench/gated_state_tb.sv``), which catches the two
@@ -184,14 +236,12 @@ are left out, since release 1.4 builds them anew, and ``equiv`` and ``rtl``
 prove both levels against release 1.4's RTL. The lock check passes with the
 locked testbench.
 
-``make signoff`` ended with ``signoff: FAIL router-checks``. The flat check
-misses release 1.4's floors, and the floorplan check's chain trace stopped
-on chain 13, whose link from ``scan_start[13]`` to its tile passes 18
-buffers where the trace followed 16. The scan shift through all 36 chains
-passed in the same run. A later commit lets the trace follow 32 buffers,
-and the floorplan check then passes on the same layouts (1,518 of 1,518
-flops on the chains). The other own checks pass: the clock at three
-corners, the SLVT share, the tile's floorplan, the IR drop of both rails,
+``make signoff`` ended with ``signoff: FAIL router-checks`` after 74
+minutes: the flat check passes its setup floor (+51.2 ps at SS against 40)
+and misses its hold floor (+3.8 ps at FF against 5.0) in both modes. Every
+other own check passes: the clock at three corners, the SLVT share, both
+floorplans (8,108 of 8,108 tile flops and 1,518 of 1,518 top flops on the
+chains), the IR drop of both rails,
 the scan shift, the four-state reset of every register on the RTL and both
 netlists, from unknown and from random values, and in the same run the
 mask comparison of releases 1.2 and 1.3, the bump feed points and the
@@ -210,7 +260,9 @@ tile and router GDS                    every layer, from the new placement,
                                        tree and routing, on the same outlines
 LEFs, SDC templates, grid reports      none (the abstract and the grid are kept)
 netlists and SPEF                      the new builds
-Liberty of both levels                 new timing from the new builds
+Liberty of both levels                 new timing from the new builds; the
+                                       tile's paths inside it give a minimum
+                                       period of 961.1 ps at SS
 SDC by mode                            the reference register of the port
                                        budgets, picked near the new mean clock
                                        arrival
@@ -221,24 +273,27 @@ IR maps                                the new power
 What is open
 ------------
 
-* The flat check misses both of release 1.4's floors. Its setup at SS is
-  +22.0 ps against +40 ps on the path from the route unit's RC1 registers,
-  now behind their gate, to the VC allocation registers (``weight_q`` to
-  ``va_pointer``) inside each tile. Behind the gate those registers are
-  clocked about 57 ps after the free leaves. Clocking the gate from a level
-  up gained 42 ps there but took the RC1 paths into those registers from
-  +42.3 to +4.3 ps, because the IN register that launches them is also
-  behind a gate, and the tile then missed its own floors (-4.2 ps of setup,
-  -1.1 ps of hold at FF). Taking the RC1 gate out again left the tile's
-  closure at -0.1 ps of setup. Neither went into the release. Flat hold at
-  FF is +3.8 ps against +5.0 ps, on a FIFO entry's data register inside each
-  tile. The tile's own sign-off holds its floors, since it times these
-  paths with the tile alone.
+* The flat check misses release 1.4's hold floor: +3.8 ps at FF against
+  +5.0 ps, on scan chain links inside each tile, a FIFO entry register's
+  ``QN`` straight into the next register's ``SI`` (for example
+  ``u_tile1/u_input.g_vc[2].g_entry[1].data_q[55]`` to ``g_entry[2].data_q[57]``).
+  These links pass the tile's own floor of 2.8 ps. Delay cells on them
+  (228 and 229 pads in runs ``port_tile_26`` and ``port_tile_27``) move
+  sign-off's reference register for the tile's port budgets, and the
+  tile's loop paths, unchanged, then fell under the tile's floors (+4.4 and
+  +4.6 ps of setup, +2.3 and +1.8 ps of hold at FF). No cure that leaves
+  the tile's wires as they are was found: the launching registers are RVT
+  already. The first build's flat setup miss is cured (section Paths inside
+  the tile). Before it, clocking the RC1 gate from a level up had taken the
+  tile under its floors (-4.2 ps of setup, -1.1 ps of hold at FF), and
+  taking the gate out left it at -0.1 ps of setup.
 * Throughput stays 741,856 ppm against 780,000 (the pending row).
 * The tile's margins are thin, +0.7 ps of setup and +0.2 ps of hold over
   its floors. Builds that differed only in the balance stage's settings
   fell on either side of them (run record *Tile, release 1.4 closed on its
-  own netlist*).
+  own netlist*), and any change that moves a wire in the tile can move
+  sign-off's reference register and the budgets by up to 3 ps (run record
+  *Tile, release 1.4's paths inside it against the flat floors*).
 * The top's port groups hold no spare register. The nearest free leaf lies
   99 to 287 um from a port group, and a tap of their own cost about 0.25
   mW of clock power (run record *Router, release 1.4's top closed to its
