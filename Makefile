@@ -332,6 +332,13 @@ $(eval $(call layout_level_1_4,router,ROUTER_1_4,$(ROUTER_SYNTH)/synth.v,$(ROUTE
 TILE_BALANCED_FLOW := $(BUILD)/flow/port_tile_balanced
 $(eval $(call layout_stage,port_tile,finish,$(TILE_FLOW)/spares.odb,$(TILE_BALANCED_FLOW),$(TILE_1_4_FINISH_SCRIPT),$(call release_1_4_settings,port_tile)))
 
+# A trial in no release: the tile of release 1.4 with hold pads on its chain
+# links, placed and routed with every other cell and net held, then filled
+# (run record port_tile_31). make port_tile_link_pads-finish builds it.
+TILE_LINK_PADS_FLOW := $(BUILD)/flow/port_tile_link_pads
+$(eval $(call layout_stage,port_tile,link_pads,$(TILE_FLOW)/inside.odb,$(TILE_LINK_PADS_FLOW),flow/release_1_4/port_tile/trials/link_pads.tcl,$(call release_1_4_settings,port_tile)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_LINK_PADS_FLOW)/link_pads.odb,$(TILE_LINK_PADS_FLOW),$(TILE_1_4_FINISH_SCRIPT),$(call release_1_4_settings,port_tile)))
+
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
 # flow's folder. A run-time copy for each level names every LEF by its full
@@ -490,6 +497,7 @@ help:
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"
+	@echo "         port_tile_link_pads-finish (a trial in no release: hold pads on the tile's chain links, every other net held)"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0 to 1.4, 1.4 by default)"
 	@echo "         bench-extra (the bench of the registers behind release 1.4's gates, and its bad cases)"
 	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"

@@ -1,0 +1,57 @@
+# Trial, in no release: hold pads on the tile's chain links
+#
+# Runs on the tile's database after the stage for the paths inside it, in
+# place of that database's fill. Every register pin that is under the
+# target of hold at a corner in the flow's extraction gets one delay cell,
+# or more, as the loop stage pads its chain links (pad_holds), except the
+# pins that the allocator loop's inputs reach. The pads are placed into
+# free sites with every other cell held, and their nets are routed with
+# every other net held, so that no wire of any other net moves. The
+# question is whether sign-off then still counts the tile's port budgets
+# from the same reference registers (run records port_tile_30 and
+# port_tile_31).
+
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/port_tile/layers.tcl
+source $::env(FLOW_DIR)/port_tile/loop.tcl
+source $::env(FLOW_DIR)/release_1_4/port_tile/balance.tcl
+set rules $platform_dir/rcx_patterns.rules
+set block [ord::get_db_block]
+
+# Hold target of the chain links in the flow's extraction, and the setup
+# that a padded pin must keep
+set link_hold_target 6.5
+set link_setup_floor 20.0
+
+extract_for_timing $rules
+read_tree_constraints
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+
+set masters [cell_masters]
+global_route -start_incremental
+pad_holds $link_hold_target $link_setup_floor
+set changed [changed_cells $masters]
+legalise_only $changed
+set touched [lsort -unique [concat [cell_nets $changed] [unrouted_nets]]]
+puts "link_pads: [llength $changed] cells added, [llength $touched] nets to route"
+
+# Hold every other net while these are routed
+set held {}
+foreach net [$block getNets] {
+  if {[lsearch -exact -sorted $touched [$net getName]] < 0 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+reroute_nets $touched
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+extract_for_timing $rules
+read_tree_constraints
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_checks -path_delay min -corner FF -group_path_count 5 -format end -digits 2
+save_stage
