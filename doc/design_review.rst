@@ -690,7 +690,11 @@ section Power recovery.
        at FF on scan chain links inside each tile, under its floor. The
        tile's stage for its paths inside it makes 14 swaps to SLVT as setup
        repair, none to a slower threshold (run record *Tile, release 1.4's
-       paths inside it against the flat floors*)
+       paths inside it against the flat floors*). Pads on those links met
+       the flat floor in trial ``port_tile_31`` but took the tile under
+       both of its floors through sign-off's reference registers (run
+       record *Tile, chain-link pads against the reference registers of
+       its budgets*)
    * - P4
      - The goal could be met by measuring differently, and nothing held
        release 1.4 to release 1.3 cycle for cycle. The power figure is an

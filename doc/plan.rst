@@ -2718,9 +2718,13 @@ comes from tile 0's pin through the port group's LVT buffer and one more
 by the decoder. The grant drives its new loads through two LVT buffers.
 The four gates that find the second word come from g23, by the VC
 allocator, the group nearest to the allocator's output 0 logic. No
-``XOR2xp5`` is used, because the kit's fast library has no timing arc for
-it, so its paths would go untimed at FF. An XOR is an ``AOI21`` fed by a
-``NOR2`` of the same two inputs.
+``XOR2xp5`` is used, because release 1.3 took the kit's fast library to
+have no timing arc for it; the fast libraries as installed do have arcs for
+it, and the flat check times the paths through every ``XOR2xp5`` and
+``XNOR2xp5`` of release 1.4 at FF (run record *Tile, chain-link pads
+against the reference registers of its budgets*, section Also read: the
+XOR cells). An XOR is an ``AOI21`` fed by a ``NOR2`` of the same two
+inputs.
 
 ================  ==============  ========================================================
 Spare             Cell            Function
@@ -2974,7 +2978,7 @@ Known weaknesses
 ----------------
 
 The weaknesses below are not sign-off misses. They hold for release 1.4
-(commit ``178638c``, sign-off runs ``port_tile_29`` and ``router_35``), and
+(commit ``0271701``, sign-off runs ``port_tile_29`` and ``router_35``), and
 the README lists the one sign-off miss and the missed floor of the flat
 check.
 
@@ -2990,7 +2994,15 @@ check.
   unchanged, 1.3 ps of setup and 1.2 ps of hold under their earlier figures
   (run record *Tile, release 1.4's paths inside it against the flat
   floors*). A change to the tile that adds a cell or a wire can therefore
-  take it under its floors without touching the loop.
+  take it under its floors without touching the loop. Among the 200
+  registers nearest the mean the late arrival at SS spans 4.8 ps and the
+  early arrival at FF 2.3 ps, and the loop ends' setup at SS and hold at FF
+  leave too little room between them to hold the floors under all of
+  them (``credits_q[1][4]``: +5.7 and +4.2 ps). Hold pads on the chain
+  links, routed with every other net held, changed the capacitance of 321
+  of the tile's 1,130 clock nets in sign-off's extraction by coupling and
+  moved the reference registers at both corners (run record *Tile,
+  chain-link pads against the reference registers of its budgets*).
 * The top's hold stage grows an existing hold buffer on an end that a port
   launches, and leaves such an end as it is when no hold buffer drives it.
   A top laid out against another tile's views stopped there (run
@@ -3004,10 +3016,7 @@ check.
 * The top's port groups and the hold groups by the port counters hold no
   register. The nearest free leaf of release 1.4's tree lies 99 to 287 um
   from a port group, and a tap of their own cost about 0.25 mW of clock
-  power. Release 1.4's spares take the LVT ``XOR2xp5``, which the fast
-  library times, but about 20 logic cells of the netlists are RVT
-  ``XNOR2xp5`` or ``XOR2xp5``, which the kit's fast library leaves without
-  an arc, so their paths are not timed at FF.
+  power.
 * Links of at most one cycle of delay each way are supported. On a link of
   one cycle a partner must hold its level low for at least 3 cycles, and
   the router's own level stays low that long (*Essexite-RTR integration

@@ -18,7 +18,8 @@ stages of ``flow/release_1_4/``, ran sign-off on the tile and then on the
 router, the project's own checks and the hand-off views. Its sign-off runs
 are ``port_tile_29`` and ``router_35``. Nothing was run by hand in its build
 folder until the run had ended. Later commits change documents, run records,
-pictures and the run table.
+pictures and the run table, and add a trial stage that no release reads
+(``make port_tile_link_pads-finish``, run ``port_tile_31``).
 
 A first build of release 1.4, commit ``8bb8cd6`` (runs ``port_tile_22`` and
 ``router_31``), missed both floors of the flat check inside each tile. The
@@ -281,9 +282,18 @@ What is open
   (228 and 229 pads in runs ``port_tile_26`` and ``port_tile_27``) move
   sign-off's reference register for the tile's port budgets, and the
   tile's loop paths, unchanged, then fell under the tile's floors (+4.4 and
-  +4.6 ps of setup, +2.3 and +1.8 ps of hold at FF). No cure that leaves
+  +4.6 ps of setup, +2.3 and +1.8 ps of hold at FF). After the release,
+  the trial ``port_tile_31`` padded the links on the release's own tile
+  with every other net's wires unchanged and met the flat floor (+5.1 ps),
+  but sign-off's extraction still changed 321 of the tile's 1,130 clock
+  nets by coupling, took other reference registers, and read the tile at
+  +4.3 ps of setup and +1.8 ps of hold at FF. The loop ends leave too
+  little room between setup and hold to pass the tile's floors under every
+  register that sign-off may take (run record *Tile, chain-link pads
+  against the reference registers of its budgets*). No cure that leaves
   the tile's wires as they are was found: the launching registers are RVT
-  already. The first build's flat setup miss is cured (section Paths inside
+  already, and capturing registers in LVT, whose ``SI`` needs less hold,
+  launch their own links 6 to 7 ps sooner. The first build's flat setup miss is cured (section Paths inside
   the tile). Before it, clocking the RC1 gate from a level up had taken the
   tile under its floors (-4.2 ps of setup, -1.1 ps of hold at FF), and
   taking the gate out left it at -0.1 ps of setup.
@@ -292,8 +302,11 @@ What is open
   its floors. Builds that differed only in the balance stage's settings
   fell on either side of them (run record *Tile, release 1.4 closed on its
   own netlist*), and any change that moves a wire in the tile can move
-  sign-off's reference register and the budgets by up to 3 ps (run record
-  *Tile, release 1.4's paths inside it against the flat floors*).
+  sign-off's reference register and the budgets: by up to 1.5 ps in the
+  trials, and by up to 4.8 ps of late arrival at SS among the 200
+  registers nearest the mean (run records *Tile, release 1.4's paths
+  inside it against the flat floors* and *Tile, chain-link pads against
+  the reference registers of its budgets*).
 * The top's port groups hold no spare register. The nearest free leaf lies
   99 to 287 um from a port group, and a tap of their own cost about 0.25
   mW of clock power (run record *Router, release 1.4's top closed to its

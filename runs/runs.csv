@@ -65,3 +65,5 @@ port_tile_28,2026-12-26,port_tile,signoff slack+electrical,5.7,0,2.5,,,4658,rele
 router_34,2026-12-26,router,signoff slack+electrical,41.2,0,8.4,,,,router_31's top byte for byte (laid out against the views of the tile before its inside stage) signed off against port_tile_28's views; flat +51.2 ps setup at SS and +3.8 ps hold at FF (chain links inside the tiles; floor 5.0 missed)
 port_tile_29,2026-12-26,port_tile,signoff,5.7,0,2.5,0,0,4625,release 1.4 build (clean clone of 0271701 into an empty build folder) with make signoff and --record; the first build's tile with the stage for its paths inside it (14 threshold swaps to SLVT; no wire moved); SIGNOFF PASS (28 passed); hold +3.0 ps at FF (+2.5 at TT); reference registers of the port budgets as in port_tile_22; power 4.840 mW; SLVT 3.01%; mutants 29 of 30 and 19 of 20
 router_35,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,"release 1.4 build (clean clone of 0271701) with make signoff and --record in 74 min; top byte for byte as router_31 (laid out against the views of the tile before its inside stage); SIGNOFF OPEN (29 passed; goals open at 741,856 ppm); power 54.57 mW; release 1.3 rebuilt byte for byte (26 files); make signoff FAIL router-checks on the flat check alone: setup +51.2 ps at SS (floor 40 met) and hold +3.8 ps at FF on scan chain links inside each tile (floor 5.0 missed); IR 1.821% / 1.826%; clock 580.1 ps and 98.5 ps at SS"
+port_tile_30,2026-12-26,port_tile,signoff slack,4.5,0,2.1,,,,"trial in no release: port_tile_29's tile with 186 chain-link hold pads (target 6.0 ps in the flow's extraction) placed and routed with every other cell and net held; sign-off's reference register moved (late arrival 220.2 to 221.5 ps at SS); hold +3.3 ps at FF; flat hold +4.98 ps at FF"
+port_tile_31,2026-12-26,port_tile,signoff slack,4.3,0,1.7,,,,"trial in no release (make port_tile_link_pads-finish): 302 chain-link pads (target 6.5 ps), no other net's wires changed, 321 of 1,130 clock nets' capacitance changed in sign-off's extraction; reference registers moved at both corners; hold +1.8 ps at FF; flat hold +5.1 ps at FF (floor met) with the tile under both its floors"
