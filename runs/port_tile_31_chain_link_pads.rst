@@ -103,13 +103,26 @@ floors*). With the release's own reference registers the tile passes; under
 most of the others it does not, and every change in the tile so far has
 moved them.
 
+The spread comes from the tree. Release 1.3's tile (release 1.2's layout,
+whose tree put ``BUFx24`` roots behind the gates and ``BUFx12f`` to
+``BUFx24`` in the inner levels) was judged the same way, its final DEF in
+the place of the tile's in a work copy, with ``--only slack``: among its
+200 registers nearest the mean the late arrival at SS spans 2.3 ps (211.9
+to 214.2 ps) and the early arrival at FF 1.3 ps (106.5 to 107.8 ps), about
+half of release 1.4's. Release 1.4's tree of ``BUFx4`` to ``BUFx8`` with
+``BUFx12f`` roots saves 0.35 mW of clock power in each tile (run record
+*Release 1.4, layout trials for power*, section Tile clock tree). In the
+gated path read above, the stages whose early and late delays differ most
+are the ``BUFx6f`` that drives the clock gates (28.6 and 37.7 ps at SS) and
+the gate itself.
+
 Release 1.4 therefore keeps the build without the pads: its tile meets its
 floors, and the flat check misses its hold floor by 1.2 ps on chain links
 that pass the tile's own floor. With the pads the flat floor is met and the
 tile misses its floors on loop paths that did not change. A cure for both
 needs wider windows at the loop ends, from the loop logic or from a clock
-tree whose gated branches spread less, in a new build of the tile and the
-top.
+tree whose branches spread less, such as release 1.3's at its power, in a
+new build of the tile and of the top against the tile's new views.
 
 Also read: capturing registers in LVT
 -------------------------------------
