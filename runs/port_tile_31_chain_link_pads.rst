@@ -18,9 +18,9 @@ run the trial stage ``flow/release_1_4/port_tile/trials/link_pads.tcl``,
 then the tile's fill stage. ``port_tile_31`` is
 ``make port_tile_link_pads-finish`` at 8 layout threads, with the stage's
 hold target of 6.5 ps in the flow's extraction; ``port_tile_30`` ran the
-same steps with a target of 6.0 ps. The stage pads every register pin under
-the target at a corner with one delay cell, as the loop stage pads its chain
-links, leaves out the pins that the allocator loop's inputs reach, places
+same steps by hand with a target of 6.0 ps. The stage pads every register
+pin under the target at a corner with delay cells (one on each pin in both
+trials), as the loop stage pads its chain links, leaves out the pins that the allocator loop's inputs reach, places
 the pads with every other cell held, and routes the pads' nets with every
 other net held.
 
