@@ -116,6 +116,19 @@ gated path read above, the stages whose early and late delays differ most
 are the ``BUFx6f`` that drives the clock gates (28.6 and 37.7 ps at SS) and
 the gate itself.
 
+Run ``port_tile_32`` built release 1.4's tile from its clock tree on with
+release 1.3's buffers instead (``make port_tile-finish
+TILE_1_4_CTS_SCRIPT=flow/release_1_4/port_tile/trials/cts_wide.tcl`` at 6
+layout threads, in a work copy's build folder): the builder reported 213.1
+to 229.1 ps of insertion and 16.1 ps of skew, and under sign-off's
+extraction the 200 registers nearest the mean spread over 2.9 ps of late
+arrival at SS (217.4 to 220.2 ps) and 1.7 ps of early arrival at FF. The
+loop stage, set for release 1.4's tree, did not balance the loop ends on
+it: the tile read -8.8 ps of setup at SS and -1.2 ps of hold at FF
+(``--only slack``), and its loop ends stayed up to 17.5 ps under their aims
+in the flow. A tree of that kind needs its own loop leaf balance, and the
+top a build against the tile's new views.
+
 Release 1.4 therefore keeps the build without the pads: its tile meets its
 floors, and the flat check misses its hold floor by 1.2 ps on chain links
 that pass the tile's own floor. With the pads the flat floor is met and the
