@@ -339,6 +339,15 @@ TILE_LINK_PADS_FLOW := $(BUILD)/flow/port_tile_link_pads
 $(eval $(call layout_stage,port_tile,link_pads,$(TILE_FLOW)/inside.odb,$(TILE_LINK_PADS_FLOW),flow/release_1_4/port_tile/trials/link_pads.tcl,$(call release_1_4_settings,port_tile)))
 $(eval $(call layout_stage,port_tile,finish,$(TILE_LINK_PADS_FLOW)/link_pads.odb,$(TILE_LINK_PADS_FLOW),$(TILE_1_4_FINISH_SCRIPT),$(call release_1_4_settings,port_tile)))
 
+# Trials in no release: four clock trees on the tile's placed database,
+# each read for its insertion, the spread of the registers nearest the mean
+# and the loop ends' windows before any balance (run record port_tile_33).
+# make port_tile_tree_NAME-tree_probe, for NAME in release, wide,
+# wide_clusters and large, builds each; the log beside each database holds
+# the figures.
+TILE_TREE_PROBES := release wide wide_clusters large
+$(foreach tree,$(TILE_TREE_PROBES),$(eval $(call layout_stage,port_tile,tree_probe,$(TILE_FLOW)/place.odb,$(BUILD)/flow/port_tile_tree_$(tree),flow/release_1_4/port_tile/trials/tree_probe.tcl,$(call release_1_4_settings,port_tile))))
+
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
 # flow's folder. A run-time copy for each level names every LEF by its full
@@ -498,6 +507,8 @@ help:
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"
 	@echo "         port_tile_link_pads-finish (a trial in no release: hold pads on the tile's chain links, every other net held)"
+	@echo "         port_tile_tree_NAME-tree_probe for NAME in release wide wide_clusters large"
+	@echo "         (trials in no release: clock trees on the placed tile, read against the loop ends' windows)"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0 to 1.4, 1.4 by default)"
 	@echo "         bench-extra (the bench of the registers behind release 1.4's gates, and its bad cases)"
 	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"

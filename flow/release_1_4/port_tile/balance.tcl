@@ -94,6 +94,13 @@ proc net_driver {net} {
   return {}
 }
 
+# Drives that the loop leaves and the buffers ahead of them may take: the
+# tree's own list. A trial with another tree sets its list before this
+# file is read.
+if {![info exists ::loop_leaf_sizes]} {
+  set ::loop_leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+}
+
 # Bring the ungated leaves of the allocator loop registers to the mean
 # clock arrival of all registers at the slow corner, which the port budgets
 # count from. The tree builder balances the free leaves against the gated
@@ -105,7 +112,7 @@ proc net_driver {net} {
 # nearest the mean.
 proc balance_loop_leaves {} {
   set db [ord::get_db]
-  set sizes [lmap name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {$db findMaster $name}]
+  set sizes [lmap name $::loop_leaf_sizes {$db findMaster $name}]
   set mean [mean_clock_arrival clk SS]
   set leaves {}
   foreach inst [loop_cells] {
