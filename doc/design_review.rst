@@ -694,7 +694,10 @@ section Power recovery.
        the flat floor in trial ``port_tile_31`` but took the tile under
        both of its floors through sign-off's reference registers (run
        record *Tile, chain-link pads against the reference registers of
-       its budgets*)
+       its budgets*); a tile built anew with a clock tree of larger buffers
+       and padded links, trial ``port_tile_33``, missed the tile's hold
+       floor (+0.3 ps at FF; run record *Tile, clock trees against the loop
+       ends' windows*)
    * - P4
      - The goal could be met by measuring differently, and nothing held
        release 1.4 to release 1.3 cycle for cycle. The power figure is an

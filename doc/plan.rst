@@ -3003,6 +3003,13 @@ check.
   of the tile's 1,130 clock nets in sign-off's extraction by coupling and
   moved the reference registers at both corners (run record *Tile,
   chain-link pads against the reference registers of its budgets*).
+  Under the 60 registers nearest the mean, release 1.4's tile passes its
+  setup floor under 23 and its hold floor under 20, so a tile built anew
+  with these loop margins passes both about once in eight builds; clock
+  trees of larger buffers halve the spread but did not widen the loop
+  ends (run record *Tile, clock trees against the loop ends' windows*).
+  Margins that hold under any of them need wider windows at the loop ends,
+  from the allocator loop's logic or its budget between tile and top.
 * The top's hold stage grows an existing hold buffer on an end that a port
   launches, and leaves such an end as it is when no hold buffer drives it.
   A top laid out against another tile's views stopped there (run

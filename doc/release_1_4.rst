@@ -18,8 +18,9 @@ stages of ``flow/release_1_4/``, ran sign-off on the tile and then on the
 router, the project's own checks and the hand-off views. Its sign-off runs
 are ``port_tile_29`` and ``router_35``. Nothing was run by hand in its build
 folder until the run had ended. Later commits change documents, run records,
-pictures and the run table, and add a trial stage that no release reads
-(``make port_tile_link_pads-finish``, run ``port_tile_31``).
+pictures and the run table, and add trial stages that no release reads
+(``make port_tile_link_pads-finish``, run ``port_tile_31``; the clock tree
+trials of run ``port_tile_33``).
 
 A first build of release 1.4, commit ``8bb8cd6`` (runs ``port_tile_22`` and
 ``router_31``), missed both floors of the flat check inside each tile. The
@@ -293,7 +294,15 @@ What is open
   against the reference registers of its budgets*). No cure that leaves
   the tile's wires as they are was found: the launching registers are RVT
   already, and capturing registers in LVT, whose ``SI`` needs less hold,
-  launch their own links 6 to 7 ps sooner. The first build's flat setup miss is cured (section Paths inside
+  launch their own links 6 to 7 ps sooner. Trial ``port_tile_33`` built
+  the tile anew with a clock tree of larger buffers, whose registers near
+  the mean spread half as far, and with the chain links padded: the loop
+  stage then left the tile at +0.3 ps of hold at FF, and its links reached
+  +4.9 ps in the tile alone. Under the 60 registers nearest the mean that
+  sign-off may take, release 1.4's own tile passes its setup floor under 23
+  and its hold floor under 20, so a tile built anew with these loop
+  margins passes both about once in eight builds (run record *Tile, clock
+  trees against the loop ends' windows*). The first build's flat setup miss is cured (section Paths inside
   the tile). Before it, clocking the RC1 gate from a level up had taken the
   tile under its floors (-4.2 ps of setup, -1.1 ps of hold at FF), and
   taking the gate out left it at -0.1 ps of setup.

@@ -68,3 +68,4 @@ router_35,2026-12-26,router,signoff,41.2,0,8.4,0,0,2941,"release 1.4 build (clea
 port_tile_30,2026-12-26,port_tile,signoff slack,4.5,0,2.1,,,,"trial in no release: port_tile_29's tile with 186 chain-link hold pads (target 6.0 ps in the flow's extraction) placed and routed with every other cell and net held; sign-off's reference register moved (late arrival 220.2 to 221.5 ps at SS); hold +3.3 ps at FF; flat hold +4.98 ps at FF"
 port_tile_31,2026-12-26,port_tile,signoff slack,4.3,0,1.7,,,,"trial in no release (make port_tile_link_pads-finish): 302 chain-link pads (target 6.5 ps), no other net's wires changed, 321 of 1,130 clock nets' capacitance changed in sign-off's extraction; reference registers moved at both corners; hold +1.8 ps at FF; flat hold +5.1 ps at FF (floor met) with the tile under both its floors"
 port_tile_32,2026-12-26,port_tile,signoff slack,-8.8,,-1.2,,,,"trial in no release: release 1.4's tile from the clock tree on with release 1.3's buffers (BUFx4 to BUFx24, BUFx24 root; trials/cts_wide.tcl); 200 registers nearest the mean spread 2.9 ps late at SS and 1.7 ps early at FF (4.8 and 2.3 in port_tile_29), but the loop stage left the loop ends up to 17.5 ps under its aims; not kept"
+port_tile_33,2026-12-26,port_tile,signoff slack,5.7,0,0.3,,,,"trial in no release: release 1.4's tile from the clock tree on with BUFx24 roots and BUFx6f to BUFx16f (trials/large_tree/), loop leaves sized from that list, registers' hold padded to 6.5 ps in the loop stage; hold +0.3 ps at FF (xb_vc[1] into credits_q[1][4]), under the floor of 2.8; worst hold inside the tile +4.9 ps at FF; four tree probes on the placed tile (make port_tile_tree_NAME-tree_probe) beside it; not kept"

@@ -6,7 +6,7 @@ Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die
 
 ## Releases
 
-The figures below are those of release 1.4, commit `0271701`, from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone into an empty build folder. Its sign-off runs are `port_tile_29` and `router_35`. Release 1.4 is a new base-layer build of both levels that takes the router's power at the link-rate workload from 66.38 mW to 54.57 mW, 17.8% less, with the function unchanged cycle for cycle and the abstract kept. `rtl/` holds its RTL without a patch, and release 1.0's RTL stays in `rtl_1_0/`, from which releases 1.0 to 1.3 are rebuilt. *Essexite-RTR release 1.0* to *Essexite-RTR release 1.4* give each release's commit, runs, change and figures. Every run has a row in `runs/runs.csv`, and a run that decided something has a record in `runs/`. Later commits change documents, run records, pictures and the run table, and add a trial stage that no release reads (`make port_tile_link_pads-finish`). A first build of release 1.4, commit `8bb8cd6` (runs `port_tile_22` and `router_31`), missed the flat check's floors inside each tile; the release adds a stage that repairs the tile's paths inside it by threshold swaps alone, and leaves every other layout as that build had it.
+The figures below are those of release 1.4, commit `0271701`, from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone into an empty build folder. Its sign-off runs are `port_tile_29` and `router_35`. Release 1.4 is a new base-layer build of both levels that takes the router's power at the link-rate workload from 66.38 mW to 54.57 mW, 17.8% less, with the function unchanged cycle for cycle and the abstract kept. `rtl/` holds its RTL without a patch, and release 1.0's RTL stays in `rtl_1_0/`, from which releases 1.0 to 1.3 are rebuilt. *Essexite-RTR release 1.0* to *Essexite-RTR release 1.4* give each release's commit, runs, change and figures. Every run has a row in `runs/runs.csv`, and a run that decided something has a record in `runs/`. Later commits change documents, run records, pictures and the run table, and add trial stages that no release reads (`make port_tile_link_pads-finish`, the clock tree trials of run `port_tile_33`). A first build of release 1.4, commit `8bb8cd6` (runs `port_tile_22` and `router_31`), missed the flat check's floors inside each tile; the release adds a stage that repairs the tile's paths inside it by threshold swaps alone, and leaves every other layout as that build had it.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_til
 
 `signoff/pending` holds the open row with its figure and cause. Throughput is 741,856 ppm against 780,000 after four attempts, the last of them modelled but not built (*Essexite-RTR plan*, section Fourth attempt: a shorter credit loop).
 
-The release build's `make signoff` ended with `FAIL router-checks`, on one miss: the flat check holds its setup floor (+51.2 ps against 40) but misses its hold floor, +3.8 ps at FF against 5.0, on scan chain links inside each tile (*Essexite-RTR release 1.4*, section What is open). Delay cells on those links, even routed with every other net held, met the flat floor but moved the reference registers of sign-off's port budgets and took the tile under its own floors; that trade was not made (run record *Tile, chain-link pads against the reference registers of its budgets*). The other own checks pass.
+The release build's `make signoff` ended with `FAIL router-checks`, on one miss: the flat check holds its setup floor (+51.2 ps against 40) but misses its hold floor, +3.8 ps at FF against 5.0, on scan chain links inside each tile (*Essexite-RTR release 1.4*, section What is open). Delay cells on those links, even routed with every other net held, met the flat floor but moved the reference registers of sign-off's port budgets and took the tile under its own floors; that trade was not made (run record *Tile, chain-link pads against the reference registers of its budgets*). Clock trees of larger buffers did not widen the tile's loop margins enough to make up for it (run record *Tile, clock trees against the loop ends' windows*). The other own checks pass.
 
 The weaknesses that are not sign-off misses, and the surviving mutants with their reasons, are listed in *Essexite-RTR plan*, section Known weaknesses.
 
