@@ -34,7 +34,7 @@ The figures below are those of release 1.4, commit `0271701`, from one `make sig
 | Coverage | 90% of lines and branches | tile 100%, router 99.7% and 99.6% | `port_tile_29`, `router_35` |
 | Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20, tile 29 of 30 and 19 of 20 | `port_tile_29`, `router_35` |
 
-Each make target in the last column ran on the layouts of run `router_35` in the release build, except `make bench` and `make trace-compare`, which run the RTL (CI at `b403b28`, 14 steps passed in a fresh clone with an empty HOME).
+Each make target in the last column ran on the layouts of run `router_35` in the release build, except `make bench` and `make trace-compare`, which run the RTL (CI at `faf9796`, 14 steps passed in a fresh clone with an empty HOME).
 
 ## Status
 
