@@ -506,6 +506,7 @@ help:
 	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares finish"
 	@echo "         (each stage's script is TILE_1_4_STAGE_SCRIPT or ROUTER_1_4_STAGE_SCRIPT, such as TILE_1_4_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"
+	@echo "         check-release-1-4 (byte for byte against runs/router_35.sha256)"
 	@echo "         port_tile_link_pads-finish (a trial in no release: hold pads on the tile's chain links, every other net held)"
 	@echo "         port_tile_tree_NAME-tree_probe for NAME in release wide wide_clusters large"
 	@echo "         (trials in no release: clock trees on the placed tile, read against the loop ends' windows)"

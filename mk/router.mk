@@ -243,6 +243,15 @@ check-cases: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
 	  RELEASE_1_3_ROOT=$(CASES)/check_release/files > $(CASE_OUT)/release_same.log 2>&1 \
 	  || { cat $(CASE_OUT)/release_same.log; echo "case release_same: failed equal files"; exit 1; }
 	@grep '^release 1.3:' $(CASE_OUT)/release_same.log
+	$(call expect_failure,release_1_4_changed,$(MAKE) --no-print-directory check-release-1-4 \
+	  RELEASE_1_4_SUMS=$(CASES)/check_release/changed_1_4.sha256 RELEASE_1_4_ROOT=$(CASES)/check_release/files,port_tile_balanced/finish.def: FAILED)
+	$(call expect_failure,release_1_4_missing,$(MAKE) --no-print-directory check-release-1-4 \
+	  RELEASE_1_4_SUMS=$(CASES)/check_release/missing_1_4.sha256 RELEASE_1_4_ROOT=$(CASES)/check_release/files,synth/router/synth.v: FAILED open or read)
+	@echo "== case release_1_4_same, equal files that must pass"
+	@$(MAKE) --no-print-directory check-release-1-4 RELEASE_1_4_SUMS=$(CASES)/check_release/same_1_4.sha256 \
+	  RELEASE_1_4_ROOT=$(CASES)/check_release/files > $(CASE_OUT)/release_1_4_same.log 2>&1 \
+	  || { cat $(CASE_OUT)/release_1_4_same.log; echo "case release_1_4_same: failed equal files"; exit 1; }
+	@grep '^release 1.4:' $(CASE_OUT)/release_1_4_same.log
 	@echo "check-cases: every check failed on its bad input"
 .PHONY: check-cases
 
@@ -261,21 +270,42 @@ check-masks-1-1:
 mask-checks: check-masks check-masks-1-1
 .PHONY: check-masks check-masks-1-1 mask-checks
 
-# Release 1.3 rebuilt byte for byte: its netlists, final DEFs and tile views
-# against those of run router_28. The sums name build/, which stands for
-# RELEASE_1_3_ROOT here. A missing file fails as a changed one does.
+# A release rebuilt byte for byte against the sums of its release build. The
+# sums name build/, which stands for ROOT here. A missing file fails as a
+# changed one does. Keep the checks free of prerequisites, because make must
+# never rebuild the files that they compare.
+#   $(call check_release,RELEASE,SUMS,ROOT)
+define check_release
+	@echo "== release $(1) against $(2)"
+	@if grep -v '^#' $(2) | sed 's|  build/|  $(3)/|' | sha256sum --check --strict --quiet; then \
+	  echo "release $(1): $$(grep -cv '^#' $(2)) files equal to $(2)"; \
+	else echo "FAIL: release $(1) differs from $(2)"; exit 1; fi
+endef
+
+# Release 1.3: its netlists, final DEFs and tile views against those of run
+# router_28
 RELEASE_1_3_SUMS ?= runs/router_28.sha256
 RELEASE_1_3_ROOT ?= $(BUILD)
 check-release-1-3:
-	@echo "== release 1.3 against $(RELEASE_1_3_SUMS)"
-	@if grep -v '^#' $(RELEASE_1_3_SUMS) | sed 's|  build/|  $(RELEASE_1_3_ROOT)/|' | sha256sum --check --strict --quiet; then \
-	  echo "release 1.3: $$(grep -cv '^#' $(RELEASE_1_3_SUMS)) files equal to $(RELEASE_1_3_SUMS)"; \
-	else echo "FAIL: release 1.3 differs from $(RELEASE_1_3_SUMS)"; exit 1; fi
+	$(call check_release,1.3,$(RELEASE_1_3_SUMS),$(RELEASE_1_3_ROOT))
 
 # Write the sums from release 1.3's release build of commit 52a2663
 RELEASE_1_3_BUILD ?=
 release-1-3-sums:
 	@test -n "$(RELEASE_1_3_BUILD)" || { echo "release-1-3-sums: RELEASE_1_3_BUILD names no build folder"; exit 1; }
-	$(PYTHON) scripts/release_sums.py $(RELEASE_1_3_BUILD) --out $(RELEASE_1_3_SUMS)
+	$(PYTHON) scripts/release_sums.py $(RELEASE_1_3_BUILD) --release 1.3 --out $(RELEASE_1_3_SUMS)
 
-.PHONY: check-release-1-3 release-1-3-sums
+# Release 1.4: its netlists, final DEFs and tile views, the balanced tile's
+# among them, against those of run router_35
+RELEASE_1_4_SUMS ?= runs/router_35.sha256
+RELEASE_1_4_ROOT ?= $(BUILD)
+check-release-1-4:
+	$(call check_release,1.4,$(RELEASE_1_4_SUMS),$(RELEASE_1_4_ROOT))
+
+# Write the sums from release 1.4's release build of commit 0271701
+RELEASE_1_4_BUILD ?=
+release-1-4-sums:
+	@test -n "$(RELEASE_1_4_BUILD)" || { echo "release-1-4-sums: RELEASE_1_4_BUILD names no build folder"; exit 1; }
+	$(PYTHON) scripts/release_sums.py $(RELEASE_1_4_BUILD) --release 1.4 --out $(RELEASE_1_4_SUMS)
+
+.PHONY: check-release-1-3 release-1-3-sums check-release-1-4 release-1-4-sums

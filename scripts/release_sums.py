@@ -1,24 +1,39 @@
 #!/usr/bin/env python3
-"""Release 1.3 checksums"""
+"""Release checksums"""
 
 import argparse
 import hashlib
 import os
 import sys
 
-# Synthesis, layout and view folders of release 1.3's build, by the names
-# that it was built under
-NETLISTS = ["synth/port_tile_1_0", "synth/router_1_0", "synth/port_tile", "synth/router_1_3"]
-LAYOUTS = ["flow/port_tile_1_0", "flow/router_1_0", "flow/port_tile_1_1", "flow/router_1_1",
-           "flow/port_tile", "flow/router_1_2", "flow/router"]
-VIEWS = ["views/port_tile_1_0", "views/port_tile_1_1", "views/port_tile"]
-
-# Folders that release 1.4 took the plain names of
-RENAMED = {
-    "synth/port_tile": "synth/port_tile_1_1",
-    "flow/port_tile": "flow/port_tile_1_2",
-    "flow/router": "flow/router_1_3",
-    "views/port_tile": "views/port_tile_1_2",
+# Synthesis, layout and view folders of each release's build, by the names
+# that it was built under, with the commit and sign-off run of that build
+RELEASES = {
+    "1.3": {
+        "commit": "52a2663",
+        "run": "router_28",
+        "netlists": ["synth/port_tile_1_0", "synth/router_1_0", "synth/port_tile", "synth/router_1_3"],
+        "layouts": ["flow/port_tile_1_0", "flow/router_1_0", "flow/port_tile_1_1", "flow/router_1_1",
+                    "flow/port_tile", "flow/router_1_2", "flow/router"],
+        "views": ["views/port_tile_1_0", "views/port_tile_1_1", "views/port_tile"],
+        # Folders that release 1.4 took the plain names of
+        "renamed": {
+            "synth/port_tile": "synth/port_tile_1_1",
+            "flow/port_tile": "flow/port_tile_1_2",
+            "flow/router": "flow/router_1_3",
+            "views/port_tile": "views/port_tile_1_2",
+        },
+        "note": ", with the folders renamed for release 1.4",
+    },
+    "1.4": {
+        "commit": "0271701",
+        "run": "router_35",
+        "netlists": ["synth/port_tile", "synth/router"],
+        "layouts": ["flow/port_tile", "flow/router", "flow/port_tile_balanced"],
+        "views": ["views/port_tile", "views/port_tile_balanced"],
+        "renamed": {},
+        "note": "",
+    },
 }
 
 
@@ -31,35 +46,48 @@ def digest(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the sha256 of release 1.3's netlists, final DEFs and tile views")
-    parser.add_argument("build", help="release 1.3's build folder, as make wrote it at commit 52a2663")
-    parser.add_argument("--run", default="router_28", help="sign-off run of that build")
-    parser.add_argument("--out", default="runs/router_28.sha256")
+    parser = argparse.ArgumentParser(description="Write the sha256 of a release's netlists, final DEFs and tile views")
+    parser.add_argument("build", help="the release's build folder, as make wrote it at the release's commit")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="1.3")
+    parser.add_argument("--run", help="sign-off run of that build (router_28 for release 1.3, router_35 for 1.4)")
+    parser.add_argument("--out", help="sums file (runs/RUN.sha256 by default)")
     args = parser.parse_args()
+    release = RELEASES[args.release]
+    run = args.run or release["run"]
+    out = args.out or f"runs/{run}.sha256"
+    renamed = release["renamed"]
 
     # List the files, each view folder's logs left out
-    files = [(folder, "synth.v") for folder in NETLISTS]
-    files += [(folder, "finish.def") for folder in LAYOUTS]
-    for folder in VIEWS:
-        names = sorted(name for name in os.listdir(os.path.join(args.build, folder)) if not name.endswith(".log"))
+    files = [(folder, "synth.v") for folder in release["netlists"]]
+    files += [(folder, "finish.def") for folder in release["layouts"]]
+    for folder in release["views"]:
+        path = os.path.join(args.build, folder)
+        if not os.path.isdir(path):
+            sys.exit(f"FAIL: missing {path}")
+        names = sorted(name for name in os.listdir(path) if not name.endswith(".log"))
         if not names:
-            sys.exit(f"FAIL: no views in {os.path.join(args.build, folder)}")
+            sys.exit(f"FAIL: no views in {path}")
         files += [(folder, name) for name in names]
 
-    # Hash each file under its folder's new name
+    # Hash each file, under its folder's new name where a later release took it
     lines = []
     for folder, name in files:
         path = os.path.join(args.build, folder, name)
         if not os.path.isfile(path):
             sys.exit(f"FAIL: missing {path}")
-        lines.append(f"{digest(path)}  build/{RENAMED.get(folder, folder)}/{name}")
-        print(f"sums: {folder}/{name} as {RENAMED.get(folder, folder)}/{name}")
+        listed = renamed.get(folder, folder)
+        lines.append(f"{digest(path)}  build/{listed}/{name}")
+        if renamed:
+            print(f"sums: {folder}/{name} as {listed}/{name}")
+        else:
+            print(f"sums: {folder}/{name}")
 
-    with open(args.out, "w") as stream:
-        stream.write(f"# Generated by scripts/release_sums.py (make release-1-3-sums) from the release build of run {args.run}\n")
-        stream.write("# at commit 52a2663, with the folders renamed for release 1.4; view logs are left out\n")
+    target = "release-" + args.release.replace(".", "-") + "-sums"
+    with open(out, "w") as stream:
+        stream.write(f"# Generated by scripts/release_sums.py (make {target}) from the release build of run {run}\n")
+        stream.write(f"# at commit {release['commit']}{release['note']}; view logs are left out\n")
         stream.write("\n".join(lines) + "\n")
-    print(f"sums: {len(lines)} files written to {args.out}")
+    print(f"sums: {len(lines)} files written to {out}")
 
 
 if __name__ == "__main__":
