@@ -181,15 +181,15 @@ COMMON_FLOW := flow/common/load.tcl flow/common/cells.tcl $(LAYOUT_TOOL_FILES)
 STAGE_SCRIPTS := $(LAYOUT_STAGES) tile_eco eco_finish spares metal_eco metal_finish views
 level_settings = $(filter-out $(foreach stage,$(STAGE_SCRIPTS),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl))
 
-# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS]])
+# $(call layout_stage,LEVEL,STAGE,INPUT,FOLDER[,SCRIPT[,MORE_INPUTS[,SDC]]])
 define layout_stage
 $(STAMPS)/$(notdir $(4)).$(2).hash: FORCE | $(3) $(6)
-	$$(call hash_inputs,$(3) $(6) $(COMMON_FLOW) $$(call level_settings,$(1)) $(or $(5),flow/$(1)/$(2).tcl) constraints/$(1).sdc,)
+	$$(call hash_inputs,$(3) $(6) $(COMMON_FLOW) $$(call level_settings,$(1)) $(or $(5),flow/$(1)/$(2).tcl) $(or $(7),constraints/$(1).sdc),)
 
 $(4)/$(2).odb: export DESIGN = $(1)
 $(4)/$(2).odb: export STAGE_INPUT = $(3)
 $(4)/$(2).odb: export STAGE_OUTPUT = $(4)/$(2)
-$(4)/$(2).odb: export SDC = constraints/$(1).sdc
+$(4)/$(2).odb: export SDC = $(or $(7),constraints/$(1).sdc)
 $(4)/$(2).odb: export FLOW_DIR = flow
 $(4)/$(2).odb: $(STAMPS)/$(notdir $(4)).$(2).hash
 	@echo "layout: $(notdir $(4)) $(2)"
@@ -348,6 +348,80 @@ $(eval $(call layout_stage,port_tile,finish,$(TILE_LINK_PADS_FLOW)/link_pads.odb
 TILE_TREE_PROBES := release wide wide_clusters large
 $(foreach tree,$(TILE_TREE_PROBES),$(eval $(call layout_stage,port_tile,tree_probe,$(TILE_FLOW)/place.odb,$(BUILD)/flow/port_tile_tree_$(tree),flow/release_1_4/port_tile/trials/tree_probe.tcl,$(call release_1_4_settings,port_tile))))
 
+# Release 1.5, both levels built anew from rtl/ with release 1.4's stages,
+# but for the tile's budgets, refined from the top's measured arrivals,
+# which only release 1.5 reads, the top's clock tree, whose gated branches
+# are trimmed to the tile registers, and a stage that pads the tile's chain
+# links to the flat hold floor after the stage for the paths inside. The top
+# is synthesized, laid out and signed off against the final tile's views.
+# Release 1.5's own scripts are under flow/release_1_5/.
+TILE_1_5_SDC ?= constraints/port_tile_1_5.sdc
+TILE_1_5_ECO_SCRIPT ?= flow/release_1_5/port_tile/eco.tcl
+TILE_1_5_SPARES_SCRIPT ?= flow/release_1_5/port_tile/spares.tcl
+TILE_1_5_LINKS_SCRIPT ?= flow/release_1_5/port_tile/links.tcl
+ROUTER_1_5_CTS_SCRIPT ?= flow/release_1_5/router/cts.tcl
+ROUTER_1_5_ECO_SCRIPT ?= flow/release_1_5/router/eco.tcl
+TILE_1_5_SYNTH := $(BUILD)/synth/port_tile_1_5
+ROUTER_1_5_SYNTH := $(BUILD)/synth/router_1_5
+TILE_1_5_FLOW := $(BUILD)/flow/port_tile_1_5
+ROUTER_1_5_FLOW := $(BUILD)/flow/router_1_5
+TILE_1_5_VIEWS := $(BUILD)/views/port_tile_1_5
+
+$(STAMPS)/port_tile_1_5.synth.hash: FORCE
+	$(call hash_inputs,$(TILE_RTL) $(SYNTH_SOURCES) $(TILE_1_5_SDC),)
+
+$(TILE_1_5_SYNTH)/synth.v: $(STAMPS)/port_tile_1_5.synth.hash
+	$(call synthesize,port_tile,$(TILE_1_5_SYNTH),$(TILE_RTL),$(TILE_1_5_SDC),)
+
+$(STAMPS)/router_1_5.synth.hash: FORCE | $(ROUTER_1_5_TILE_VIEWS)/port_tile_SS.lib
+	$(call hash_inputs,$(ROUTER_RTL) $(SYNTH_SOURCES) constraints/router.sdc $(ROUTER_1_5_TILE_VIEWS)/port_tile_SS.lib,)
+
+$(ROUTER_1_5_SYNTH)/synth.v: $(STAMPS)/router_1_5.synth.hash
+	$(call synthesize,router,$(ROUTER_1_5_SYNTH),$(ROUTER_RTL),constraints/router.sdc,port_tile)
+
+port_tile_1_5-synth: $(TILE_1_5_SYNTH)/synth.v
+router_1_5-synth: $(ROUTER_1_5_SYNTH)/synth.v
+.PHONY: port_tile_1_5-synth router_1_5-synth
+
+# Settings of a level in release 1.5: release 1.4's and the Tcl files under
+# flow/release_1_5/ other than stage scripts
+release_1_5_settings = $(call release_1_4_settings,$(1)) $(filter-out $(foreach stage,$(RELEASE_1_4_STAGES) links,flow/release_1_5/$(1)/$(stage).tcl), \
+  $(wildcard flow/release_1_5/$(1)/*.tcl))
+
+# The tile: release 1.4's stages on its own constraints but for the loop
+# stage's setup aim and a spare stage that balances only loop ends near the
+# aims, then the chain links' pads ahead of the fill
+S15 = $(call release_1_5_settings,port_tile)
+$(eval $(call layout_stage,port_tile,floorplan,$(TILE_1_5_SYNTH)/synth.v,$(TILE_1_5_FLOW),$(TILE_1_4_FLOORPLAN_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,scan,$(TILE_1_5_FLOW)/floorplan.odb,$(TILE_1_5_FLOW),$(TILE_1_4_SCAN_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,pdn,$(TILE_1_5_FLOW)/scan.odb,$(TILE_1_5_FLOW),$(TILE_1_4_PDN_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,global_place,$(TILE_1_5_FLOW)/pdn.odb,$(TILE_1_5_FLOW),$(TILE_1_4_GLOBAL_PLACE_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,stitch,$(TILE_1_5_FLOW)/global_place.odb,$(TILE_1_5_FLOW),$(TILE_1_4_STITCH_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,place,$(TILE_1_5_FLOW)/stitch.odb,$(TILE_1_5_FLOW),$(TILE_1_4_PLACE_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,cts,$(TILE_1_5_FLOW)/place.odb,$(TILE_1_5_FLOW),$(TILE_1_4_CTS_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,resize,$(TILE_1_5_FLOW)/cts.odb,$(TILE_1_5_FLOW),$(TILE_1_4_RESIZE_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,route,$(TILE_1_5_FLOW)/resize.odb,$(TILE_1_5_FLOW),$(TILE_1_4_ROUTE_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,eco,$(TILE_1_5_FLOW)/route.odb,$(TILE_1_5_FLOW),$(TILE_1_5_ECO_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,spares,$(TILE_1_5_FLOW)/eco.odb,$(TILE_1_5_FLOW),$(TILE_1_5_SPARES_SCRIPT),$(SPARE_FLOW) $(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,inside,$(TILE_1_5_FLOW)/spares.odb,$(TILE_1_5_FLOW),$(TILE_1_4_INSIDE_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,links,$(TILE_1_5_FLOW)/inside.odb,$(TILE_1_5_FLOW),$(TILE_1_5_LINKS_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+$(eval $(call layout_stage,port_tile,finish,$(TILE_1_5_FLOW)/links.odb,$(TILE_1_5_FLOW),$(TILE_1_4_FINISH_SCRIPT),$(S15),$(TILE_1_5_SDC)))
+
+# The top: release 1.4's stages but for the clock tree and the hold ECO
+R15 = $(call release_1_5_settings,router) $(ROUTER_1_5_TILE_LEF) $(ROUTER_1_5_TILE_LIBS)
+$(eval $(call layout_stage,router,floorplan,$(ROUTER_1_5_SYNTH)/synth.v,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_FLOORPLAN_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,scan,$(ROUTER_1_5_FLOW)/floorplan.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_SCAN_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,pdn,$(ROUTER_1_5_FLOW)/scan.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_PDN_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,global_place,$(ROUTER_1_5_FLOW)/pdn.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_GLOBAL_PLACE_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,stitch,$(ROUTER_1_5_FLOW)/global_place.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_STITCH_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,place,$(ROUTER_1_5_FLOW)/stitch.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_PLACE_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,cts,$(ROUTER_1_5_FLOW)/place.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_5_CTS_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,resize,$(ROUTER_1_5_FLOW)/cts.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_RESIZE_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,route,$(ROUTER_1_5_FLOW)/resize.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_ROUTE_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,eco,$(ROUTER_1_5_FLOW)/route.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_5_ECO_SCRIPT),$(R15)))
+$(eval $(call layout_stage,router,spares,$(ROUTER_1_5_FLOW)/eco.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_SPARES_SCRIPT),$(SPARE_FLOW) $(R15)))
+$(eval $(call layout_stage,router,finish,$(ROUTER_1_5_FLOW)/spares.odb,$(ROUTER_1_5_FLOW),$(ROUTER_1_4_FINISH_SCRIPT),$(R15)))
+
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
 # technology file names only the technology LEF, by a path relative to the
 # flow's folder. A run-time copy for each level names every LEF by its full
@@ -368,14 +442,14 @@ $(BUILD)/flow/%/final.gds: $(BUILD)/flow/%/finish.odb $(BUILD)/flow/%/klayout.ly
 	if grep -q 'Macro not found in LEF' $(@D)/gds.log; then grep -m 5 'Macro not found' $(@D)/gds.log; exit 1; fi
 
 # Views of a tile: LEF, Liberty at SS, TT and FF, each corner in a session of its own, and netlist
-#   $(call tile_views,FLOW,VIEWS)
+#   $(call tile_views,FLOW,VIEWS[,SDC])
 define tile_views
 $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export DESIGN = port_tile
 $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export STAGE_INPUT = $(1)/finish.odb
-$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export SDC = constraints/port_tile.sdc
+$(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export SDC = $(or $(3),constraints/port_tile.sdc)
 $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export FLOW_DIR = flow
 $(foreach corner,SS TT FF,$(2)/port_tile_$(corner).lib): export VIEW_DIR = $(2)
-$(2)/port_tile_%.lib: $(1)/finish.odb flow/port_tile/views.tcl constraints/port_tile.sdc
+$(2)/port_tile_%.lib: $(1)/finish.odb flow/port_tile/views.tcl $(or $(3),constraints/port_tile.sdc)
 	$$(call layout,flow/port_tile/views.tcl,$(2)/views_$$*.log,CORNER=$$*)
 
 # The abstract and netlist come from the slow corner's session
@@ -396,6 +470,7 @@ $(eval $(call tile_views,$(TILE_1_1_FLOW),$(TILE_1_1_VIEWS)))
 $(eval $(call tile_views,$(TILE_1_2_FLOW),$(TILE_1_2_VIEWS)))
 $(eval $(call tile_views,$(TILE_FLOW),$(TILE_VIEWS)))
 $(eval $(call tile_views,$(TILE_BALANCED_FLOW),$(TILE_BALANCED_VIEWS)))
+$(eval $(call tile_views,$(TILE_1_5_FLOW),$(TILE_1_5_VIEWS),$(TILE_1_5_SDC)))
 
 port_tile_1_0-gds: $(TILE_1_0_FLOW)/final.gds
 router_1_0-gds: $(ROUTER_1_0_FLOW)/final.gds
@@ -406,8 +481,10 @@ router_1_2-gds: $(ROUTER_1_2_FLOW)/final.gds
 router_1_3-gds: $(ROUTER_1_3_FLOW)/final.gds
 port_tile-gds: $(TILE_FLOW)/final.gds
 router-gds: $(ROUTER_FLOW)/final.gds
+port_tile_1_5-gds: $(TILE_1_5_FLOW)/final.gds
+router_1_5-gds: $(ROUTER_1_5_FLOW)/final.gds
 .PHONY: port_tile_1_0-gds router_1_0-gds port_tile_1_1-gds router_1_1-gds port_tile_1_2-gds router_1_2-gds router_1_3-gds \
-  port_tile-gds router-gds
+  port_tile-gds router-gds port_tile_1_5-gds router_1_5-gds
 
 # Release 1.0 as built and signed off, the start of release 1.1
 release_1_0: port_tile_1_0-gds port_tile_1_0-views router_1_0-gds
@@ -431,6 +508,10 @@ release_1_3: port_tile_1_1-synth port_tile_1_2-gds port_tile_1_2-views router_1_
 release_1_4: port_tile-synth port_tile-gds port_tile-views router-synth router-gds
 .PHONY: release_1_4
 
+# Release 1.5, both levels built anew from rtl/ on the tile's refined budgets
+release_1_5: port_tile_1_5-synth port_tile_1_5-gds port_tile_1_5-views router_1_5-synth router_1_5-gds
+.PHONY: release_1_5
+
 # Picture of a layout
 %.png: export FLOW_DIR = flow
 %.png: %.def flow/common/picture.tcl
@@ -439,6 +520,7 @@ release_1_4: port_tile-synth port_tile-gds port_tile-views router-synth router-g
 
 PICTURE_RESOLUTION ?= 0.1
 $(BUILD)/flow/router/%.png: PICTURE_LEFS = $(abspath $(TILE_VIEWS)/port_tile.lef)
+$(BUILD)/flow/router_1_5/%.png: PICTURE_LEFS = $(abspath $(TILE_1_5_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_3/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_2/%.png: PICTURE_LEFS = $(abspath $(TILE_1_2_VIEWS)/port_tile.lef)
 $(BUILD)/flow/router_1_0/%.png: PICTURE_LEFS = $(abspath $(TILE_1_0_VIEWS)/port_tile.lef)
@@ -464,17 +546,18 @@ ci-flow: $(TILE_1_0_FLOW)/stitch.odb
 	$(call equivalence,port_tile,$(EQ_DIR),$(abspath $<),$(TILE_1_0_RTL),,$(TILE_1_0_SYNTH)/stages)
 .PHONY: ci-flow
 
-# Sign-off: releases 1.0 to 1.3 rebuilt as they were signed off, since
-# release 1.3's layouts are the frozen starts, and release 1.4 built anew
-# from rtl/. Release 1.3 is first compared byte for byte with its signed-off
-# build, then each level of release 1.4 is judged one at a time, then the
-# project's own checks and the hand-off views.
+# Sign-off: releases 1.0 to 1.4 rebuilt as they were signed off, since
+# release 1.4's layouts are the frozen starts, and release 1.5 built anew
+# from rtl/. Releases 1.3 and 1.4 are first compared byte for byte with
+# their signed-off builds, then each level of release 1.5 is judged one at a
+# time, then the project's own checks and the hand-off views.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 signoff: release_1_0 release_1_1 release_1_2 release_1_3 $(TILE_1_2_FLOW)/finish.def $(ROUTER_1_3_FLOW)/finish.def \
-    release_1_4 $(SIGNOFF_CHECKS)
+    release_1_4 $(TILE_FLOW)/finish.def $(ROUTER_FLOW)/finish.def release_1_5 $(SIGNOFF_CHECKS)
 	@failed=""; \
 	$(MAKE) --no-print-directory check-release-1-3 || failed="$$failed check-release-1-3"; \
+	$(MAKE) --no-print-directory check-release-1-4 || failed="$$failed check-release-1-4"; \
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
 	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
@@ -510,6 +593,10 @@ help:
 	@echo "         port_tile_link_pads-finish (a trial in no release: hold pads on the tile's chain links, every other net held)"
 	@echo "         port_tile_tree_NAME-tree_probe for NAME in release wide wide_clusters large"
 	@echo "         (trials in no release: clock trees on the placed tile, read against the loop ends' windows)"
+	@echo "release 1.5, from rtl/ on the tile's refined budgets: release_1_5 port_tile_1_5-synth router_1_5-synth port_tile_1_5-views"
+	@echo "         port_tile_1_5-gds router_1_5-gds, port_tile_1_5-STAGE and router_1_5-STAGE as for release 1.4 (the tile with links"
+	@echo "         between inside and finish), check-release-1-4 (byte for byte against runs/router_35.sha256),"
+	@echo "         check-tile-budgets check-tile-references (in router-checks)"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault (BENCH_RELEASE=1.0 to 1.4, 1.4 by default)"
 	@echo "         bench-extra (the bench of the registers behind release 1.4's gates, and its bad cases)"
 	@echo "         DEPTH=N port_tile_1_1-synth builds a trial FIFO depth of release 1.1's tile"

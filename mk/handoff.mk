@@ -11,9 +11,11 @@ HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_CHECKS := $(BUILD)/checks
 
 # Layouts and tile views of the release that is handed off
-HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile
-HANDOFF_FLOW_router := $(BUILD)/flow/router
-TILE_VIEW_DIR := $(BUILD)/views/port_tile
+HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile_1_5
+HANDOFF_FLOW_router := $(BUILD)/flow/router_1_5
+TILE_VIEW_DIR := $(BUILD)/views/port_tile_1_5
+HANDOFF_SDC_port_tile := constraints/port_tile_1_5.sdc
+HANDOFF_SDC_router := constraints/router.sdc
 ROUTER_VIEW_DIR ?= $(BUILD)/views/router
 
 # Router abstract, timing models and netlist, each corner in a session of its own
@@ -97,7 +99,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(1),$(1)_$(corner).lib,
 $(call handoff_copy,$(1),$(1)_$(corner).spef,$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(corner).spef)
 )
 $(call handoff_copy,$(1),$(1).v,$(HANDOFF_SIGNOFF)/$(1)/layout/final.v)
-$(call handoff_copy,$(1),$(1).sdc,constraints/$(1).sdc)
+$(call handoff_copy,$(1),$(1).sdc,$(HANDOFF_SDC_$(1)))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(1),$(1)_$(mode)_$(corner).sdc,$(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/effective.sdc)
 ))
 $(call handoff_copy,$(1),grid.rst,doc/grid.rst)

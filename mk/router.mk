@@ -64,6 +64,14 @@ $(BUILD)/synth/router_1_3/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_2_
 $(BUILD)/synth/router/synth.v: $(ROUTER_LAYOUT_TILE_VIEWS)/port_tile_SS.lib
 $(BUILD)/synth/router/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_LAYOUT_TILE_VIEWS)/port_tile_SS.lib
 
+# Release 1.5's top is synthesized, laid out and signed off against the
+# final tile's views, and its GDS takes the final tile's GDS
+ROUTER_1_5_TILE_VIEWS := $(BUILD)/views/port_tile_1_5
+ROUTER_1_5_TILE_LEF := $(ROUTER_1_5_TILE_VIEWS)/port_tile.lef
+ROUTER_1_5_TILE_LIBS := $(foreach corner,SS TT FF,$(ROUTER_1_5_TILE_VIEWS)/port_tile_$(corner).lib)
+$(eval $(call router_tiles,$(BUILD)/flow/router_1_5,$(ROUTER_1_5_TILE_VIEWS),$(BUILD)/flow/port_tile_1_5/final.gds))
+$(BUILD)/synth/router_1_5/synth.v: private export SYNTH_BOX_LIBS = $(ROUTER_1_5_TILE_VIEWS)/port_tile_SS.lib
+
 router-views: $(ROUTER_TILE_LEF) $(ROUTER_TILE_LIBS)
 .PHONY: router-views
 
@@ -108,16 +116,16 @@ check-clock:
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py port_tile=$(SIGNOFF_OUT)/port_tile/layout/final.v router=$(SIGNOFF_OUT)/router/layout/final.v
 
-# Floorplan and chains of each level, on release 1.4's final layout or, with
+# Floorplan and chains of each level, on release 1.5's final layout or, with
 # CHECK_STAGE=placed, on its placed one, which has no spares yet. Release
 # 1.3's final layouts are checked with CHECK_TILE_FLOW=$(BUILD)/flow/port_tile_1_2
 # CHECK_ROUTER_FLOW=$(BUILD)/flow/router_1_3 CHECK_TILE_VIEWS=$(BUILD)/views/port_tile_1_2
 # and its USED_SPARES.
 CHECK_STAGE ?= final
 CHECK_DEF_STAGE = $(if $(filter final,$(CHECK_STAGE)),finish,place)
-CHECK_TILE_FLOW ?= $(BUILD)/flow/port_tile
-CHECK_ROUTER_FLOW ?= $(BUILD)/flow/router
-CHECK_TILE_VIEWS ?= $(BUILD)/views/port_tile
+CHECK_TILE_FLOW ?= $(BUILD)/flow/port_tile_1_5
+CHECK_ROUTER_FLOW ?= $(BUILD)/flow/router_1_5
+CHECK_TILE_VIEWS ?= $(BUILD)/views/port_tile_1_5
 CHECK_SPARES = $(if $(filter final,$(CHECK_STAGE)),$(USED_SPARES),none)
 check-floorplan:
 	@mkdir -p $(CHECKS)
@@ -162,7 +170,8 @@ check-reset: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
 	$(call reset_runs,final,$(NETLISTS),$(RESET_TABLE)) \
 	exit $$status
 
-router-checks: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset
+router-checks: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset \
+  check-tile-budgets check-tile-references
 .PHONY: check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset router-checks
 
 # A testbench of the checks, from SIM_LIST, with SIM_TOP as its top
@@ -200,7 +209,7 @@ define reset_case_rtl
 	  || { echo "case $(1): $(2) does not apply to $(RESET_RTL_DIR)"; exit 1; }
 endef
 
-check-cases: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv))
+check-cases: $(patsubst rtl/%,$(RESET_RTL_DIR)/%,$(wildcard rtl/*.sv)) check-cases-budgets check-cases-references
 	$(call expect_failure,flat_timing,$(FLAT_CASE) $(ROUTER_TCL) scripts/flat_timing.tcl,FAIL: flat timing misses)
 	$(call expect_failure,clock_tree,$(FLAT_CASE) $(ROUTER_TCL) scripts/clock_tree.tcl,FAIL: tile clock pins spread)
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py port_tile=$(CASES)/check_slvt/port_tile.v,FAIL: port_tile SLVT share)
