@@ -661,7 +661,103 @@ spine wire's 250 ps and the skew and OCV of ST2, with 15 ps to spare.
      - 150
 
 Every input is driven by a ``BUFx4`` cell and every output carries 5 fF, as
-at the router's pins. The hold side of every budget is 0 ps.
+at the router's pins. Through release 1.4 the hold side of every budget is
+0 ps.
+
+Release 1.5 refines the budgets from the top's measured windows
+(``constraints/port_tile_1_5.sdc``, which only release 1.5 reads). On two
+builds of both levels that differ only in the tile (runs ``router_36`` and
+``router_37``), each tile pin's latest arrival at SS and earliest at FF, or
+for an output its setup and hold required times, were read in all eight
+instances and both modes against each instance's reference register, and
+the binding instance set each figure. Each port's guard is the movement of
+its figure between the two builds, at least 10 ps of setup and 5 ps of
+hold, which lie over the reference registers' own spread (4.8 ps late at SS
+and 2.3 ps early at FF among the 200 nearest the mean). The rules:
+
+* No setup side is loosened. A ``-max`` that the latest arrival and its
+  guard pass is tightened to cover them, and the router's 450 ps at its
+  pins stays checked end to end by the router's sign-off.
+* Each input's ``-min`` is its earliest arrival less its guard, but for
+  the link inputs, which get -5 ps. Their earliest arrival less the guard
+  would be 3 to 14 ps, and a tile built so left that delay to the top's
+  hold ECO, which also aimed the link inputs at 10 ps, in front of the link
+  pins, where the rows are full: 232 of its 289 hold buffers were legalised
+  out of reach and taken back, and the top stopped 9.7 ps under hold at FF
+  (run ``router_38``). The ECO now aims them at 2 ps, as in release 1.4. At -5 ps the tile
+  keeps the link inputs' hold delay behind its pins, as this section's
+  account of release 1.0 found it must, and the flat check's 5 ps floor on
+  them, which ``router_36`` missed at 3.7 ps, gains 5 ps.
+* A tile-to-tile path gives its hold slack to the receiving input only, so
+  every output keeps a hold side of 0 ps.
+* The budgets are set once. A pin that later leaves its budget is closed at
+  the top, by bringing the top's arrival back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Tile pins
+     - Latest, ps
+     - Earliest, ps
+     - ``-max``, ps
+     - ``-min``, ps
+   * - ``rx_data``, ``rx_head``, ``rx_tail``, ``rx_valid``, ``rx_vc``
+     - 516.6 to 533.3
+     - 14.9 to 19.1
+     - 527 to 544
+     - -5
+   * - ``tx_credit``, ``tx_ready``
+     - 525.5, 516.4
+     - 8.7, 9.3
+     - 536, 527
+     - -5
+   * - ``va_gnt``, ``sa_gnt``, ``xb_*``, ``cfg_cmd_ready``
+     - 543.8 to 773.5
+     - 122.9 to 178.5
+     - 825
+     - 115 to 172
+   * - ``scan_in``
+     - 576.9
+     - 78.5
+     - 640
+     - 60
+   * - ``spine_in``
+     - 555.1
+     - 64.6
+     - 566
+     - 59
+   * - ``credit_one_in``, ``credit_two_in``
+     - 455.0, 456.0
+     - 51.7, 47.9
+     - 500
+     - 46, 42
+   * - ``cfg_wr``, ``cfg_index``, ``cfg_wdata``
+     - 444.2 to 596.9
+     - 90.6 to 108.0
+     - 500, 500, 647
+     - 103, 69, 81
+   * - ``rst_n``
+     - 632.4
+     - 121.3
+     - 695
+     - 115
+   * - ``rx_credit``, ``tx_data``, ``scan_out``
+     -
+     -
+     - 491, 494, 521
+     - 0
+
+The loop inputs keep 825 ps, 51 ps or more past their latest arrival, so
+the flat check's 40 ps floor on the loop is where release 1.4 had it, and
+the loop stage spends the wider hold side on setup (the loop inputs' setup
+in the flow's extraction rose from 4.5 to 11.1 ps). The other outputs keep
+490 and 820 ps, which cover their windows with the tile's uncertainty
+counted. The run record *Tile, the pins' windows at the top and the refined
+budgets* gives every port's figures and guard. ``make check-tile-budgets``
+judges every pin of the final layouts against these budgets with guards of
+10 and 5 ps, and ``make check-tile-references`` holds the tile to its
+floors under each of the 200 registers nearest the mean.
 
 The VC allocator is built for the loop, which it can be because each tile
 asks for one output VC. A tile's grant is formed by comparing its request

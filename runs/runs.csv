@@ -69,3 +69,11 @@ port_tile_30,2026-12-26,port_tile,signoff slack,4.5,0,2.1,,,,"trial in no releas
 port_tile_31,2026-12-26,port_tile,signoff slack,4.3,0,1.7,,,,"trial in no release (make port_tile_link_pads-finish): 302 chain-link pads (target 6.5 ps), no other net's wires changed, 321 of 1,130 clock nets' capacitance changed in sign-off's extraction; reference registers moved at both corners; hold +1.8 ps at FF; flat hold +5.1 ps at FF (floor met) with the tile under both its floors"
 port_tile_32,2026-12-26,port_tile,signoff slack,-8.8,,-1.2,,,,"trial in no release: release 1.4's tile from the clock tree on with release 1.3's buffers (BUFx4 to BUFx24, BUFx24 root; trials/cts_wide.tcl); 200 registers nearest the mean spread 2.9 ps late at SS and 1.7 ps early at FF (4.8 and 2.3 in port_tile_29), but the loop stage left the loop ends up to 17.5 ps under its aims; not kept"
 port_tile_33,2026-12-26,port_tile,signoff slack,5.7,0,0.3,,,,"trial in no release: release 1.4's tile from the clock tree on with BUFx24 roots and BUFx6f to BUFx16f (trials/large_tree/), loop leaves sized from that list, registers' hold padded to 6.5 ps in the loop stage; hold +0.3 ps at FF (xb_vc[1] into credits_q[1][4]), under the floor of 2.8; worst hold inside the tile +4.9 ps at FF; four tree probes on the placed tile (make port_tile_tree_NAME-tree_probe) beside it; not kept"
+router_36,2026-12-26,router,signoff parasitics,,,,,,,"release 1.5 trial: release 1.4's tile (rebuilt byte for byte as port_tile_29) under a top built with release 1.5's clock tree stage (gated branches trimmed past the tile registers; 3 buffers taken out) and hold ECO; make check-clock skew 56.9/34.5/29.1 ps at SS/TT/FF, insertion 532.0 ps; windows measured by make check-tile-budgets on release 1.4's budgets (280 port bits not covered); flat outside the tiles setup +47.5 ps, hold +3.7 ps at rx_data[18]"
+port_tile_34,2026-12-26,port_tile,signoff slack,5.7,0,1.3,,,,"release 1.5 trial: release 1.5's flow on release 1.4's budgets (TILE_1_5_SDC=constraints/port_tile.sdc), release 1.4's tile with its chain links padded by the links stage; the second tile of the pair that sized the budgets' guards"
+router_37,2026-12-26,router,signoff parasitics,,,,,,,"release 1.5 trial: top built with release 1.5's clock tree stage and hold ECO against port_tile_34's views; make check-clock skew 73.0/51.2/40.7 ps, insertion 550.9 ps; 276 port bits not covered by release 1.4's budgets; flat outside the tiles setup +57.4 ps, hold -3.0 ps at scan_start[1] (port-launched end left at 2 ps by the ECO)"
+port_tile_35,2026-12-26,port_tile,signoff slack,11.5,0,5.9,,,,"release 1.5, first build on the refined budgets with the link inputs' hold side from their windows (3 to 14 ps): tile setup +11.5 ps, hold +5.9 ps at FF; floors held under all 200 registers nearest the mean (worst +9.79 setup, +5.89 hold); not kept, since its top stopped (router_38)"
+router_38,2026-12-26,router,eco,,,-9.7,,,,"release 1.5, first build: the top's hold ECO stopped 9.7 ps under hold at FF on rx_data; the tile had dropped the link inputs' hold delay, the ECO aimed port-launched ends at 10 ps, and 232 of 289 hold buffers in front of the link pins were legalised out of reach and taken back; the link inputs' hold side became -5 ps and their ECO aim 2 ps"
+port_tile_36,2026-12-26,port_tile,signoff slack,12.1,0,5.7,,,,"release 1.5 development build on the budgets as committed (link inputs' hold side -5 ps): tile setup +12.1 ps, hold +5.7 ps at FF; make check-tile-references 200/200 at SS and FF (worst +10.50 setup, +5.73 hold)"
+router_39,2026-12-26,router,signoff slack,37.2,0,6.7,,,,"release 1.5 development build, top against port_tile_36: ECO passed (flow hold +11.4 ps at FF) but sign-off read hold +6.7 ps at FF on the configuration decoder's chain links into the VC allocator, under the top's floor of 8; make check-clock skew 55.5/38.9/36.1 ps, insertion 530.6 ps; flat +43.7 / +5.8 ps; the ECO's own registers' ends now aim at 16 ps"
+router_40,2026-12-26,router,signoff slack,37.0,0,10.6,,,,"release 1.5 development build, router_39 rebuilt from its hold ECO with the 16 ps aim: top setup +37.0 ps, hold +10.6 ps; make check-flat-timing +43.5 / +5.8 ps (both floors met); make check-clock skew 55.5 ps at SS, insertion 530.7 ps; make check-tile-budgets FAIL on 11 port bits (scan_out[2] and rx_ready -max short by 55.7 and 51.7 ps, va_gnt[1] of u_tile3 by 8.8 ps, 8 more under 8 ps)"
