@@ -743,3 +743,131 @@ section Power recovery.
      - passed: every register known and every data register 0 on the RTL and
        both netlists; the bad gates fail; mutants 19 of 20 with the gated
        registers' bench
+
+Release 1.5
+-----------
+
+The plan of release 1.5, which refines the tile's budgets from the top's
+measured arrivals and takes on the flat hold floor and the clock skew
+margin, was read against the requirements with nothing run; its figures are
+estimates from the cited numbers. The reading covered *Essexite-RTR plan*,
+sections Floorplan, Timing budgets, Tile port budgets, Measured against the
+budgets, Clocking, Release 1.4 and Known weaknesses, both constraints files,
+the tile's sign-off configuration and limits, the sign-off command's notes
+on timing, levels and closing and its budget helper, *Essexite-RTR release
+1.4*, *Essexite-RTR integration notes* on port timing, pins, clock, reset
+and scan, the run records of runs ``port_tile_33``, ``port_tile_31`` and
+``router_30`` and parts of others, the Makefile's synthesis and stage
+rules, the release check, the synthesis script, and release 1.4's top ECO
+and the tile's resize, downsizing, balance and loop stages in part. The
+RTL, the testbench and models, the interface, the grid, the earlier release
+pages, most run records, the clock and flat scripts, the router's sign-off
+configuration and the hand-off rules were not read. Cases B1 to B5 come
+from that reading, and each fix is in *Essexite-RTR plan*, section Tile
+port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - The link pins fail the new coverage check on release 1.4's own top.
+       The tile's link budgets of 490 ps hold the router's 450 ps plus
+       25 ps of port buffer and 15 ps of wire, and the top's link hold
+       buffers (``HB2xp67``, about +31 ps at SS, up to 120 ps on some
+       inputs) put the latest arrival at ``rx_data``, ``tx_credit`` and
+       ``tx_ready`` beyond 490 ps. With a guard of 10 ps the check would
+       fail on hundreds of pins or leave out those furthest from their
+       budgets.
+     - serious
+     - The link pins are in the check, and a link ``-max`` that the
+       measured arrival and guard exceed is tightened to cover it. The
+       450 ps at the router's pins stays checked end to end by the router's
+       sign-off.
+     - ``make check-tile-budgets`` on the release build's layouts
+     - partly met: the link inputs' ``-max`` rose to 527 to 544 ps and two
+       link outputs' and the scan outputs' were tightened; release 1.4's
+       budgets fail on 281 port bits of release 1.4's layouts. On release
+       1.5's layouts ``rx_ready`` of ``u_tile0`` is 51.7 ps short and
+       ``rx_vc`` and ``rx_tail`` of ``u_tile3`` under 1 ps (run
+       ``router_41``)
+   * - B2
+     - Loosened loop budgets would spend the flat check's setup floor. The
+       loop's latest arrival lies about 40 ps before its 825 ps budget, so
+       a ``-max`` of arrival plus 10 ps would hand the tile some 35 ps that
+       synthesis, placement and the loop stage then use, and a tile closed
+       to its own +5.0 ps would leave the loop near +15 to +25 ps flat
+       against +40. The tile's sign-off configuration requires a ``-min``
+       of 0 on the loop entries, so a new ``-min`` cannot pass unnoticed.
+     - serious
+     - No setup budget is loosened. Only the inputs' hold side is raised,
+       to the earliest measured arrival less the guard, and the loop stage
+       turns the freed hold into setup. The configuration's entries change
+       in the open with their reason.
+     - ``make check-flat-timing`` at +40 and +5.0 ps, and ``make
+       check-tile-references``
+     - passed: no ``-max`` loosened (loops keep 825 ps), flat +43.5 ps setup
+       and +5.8 ps hold, the tile's floors under all 200 registers
+       (+10.50 and +5.73 ps at the worst; runs ``port_tile_37`` and
+       ``router_41``)
+   * - B3
+     - Output windows taken from the loosest instance, and path slack given
+       to both ends. For an output the latest setup required time over the
+       eight instances is the loosest (tiles 1, 2, 5 and 6 lie about 120 um
+       closer to the allocators than tiles 0, 3, 4 and 7, some 66 ps of
+       wire), and a budget taken from both a path's launching output and
+       its receiving input counts the same slack twice (the top's worst
+       path, tile 4's ``credit_two[0]`` to tile 3's ``credit_two_in[16]``,
+       +41.2 ps in run ``router_35``).
+     - serious
+     - The binding instance sets each figure (earliest setup required time,
+       latest hold required time), each tile-to-tile path's hold slack goes
+       to its receiving end only, and the outputs' hold side stays 0 ps.
+     - ``make check-tile-budgets`` over all eight instances and both modes
+     - passed on the rule: binding instances named in run record *Tile, the
+       pins' windows at the top and the refined budgets*, outputs' hold
+       side 0 ps; the check itself fails on 11 port bits (B1, B4)
+   * - B4
+     - Windows measured on release 1.4 move more than the guard in release
+       1.5 itself. The top's tree adds a delay buffer to a tap whose
+       registers are half a buffer early (about 26 ps a step), the tile
+       trees of run ``port_tile_33`` moved the mean by up to 9.8 ps, a skew
+       cut from 98.5 to 85 ps moves one end by at least 13.5 ps, and a top
+       rebuilt against another tile's views fell under its hold floor (runs
+       ``router_32`` and ``router_33``). The budgets and the top's views
+       depend on each other, and the insertion target was already missed
+       at 580.1 ps.
+     - serious
+     - The clock changes first, the windows are measured on a top built
+       against the re-clocked tile, the guard is sized from the movement
+       between two builds that differ only in the tile, the budgets are set
+       once, and a pin that later leaves its budget is closed at the top.
+       The insertion delay is held to release 1.4's 580.1 ps.
+     - ``make check-tile-budgets`` on the release build and ``make
+       check-clock``
+     - partly met: skew 55.5 ps and insertion 530.7 ps at SS (``make
+       check-clock``); guards sized per port from runs ``router_36`` and
+       ``router_37``, but the release's top moved 11 port bits past them
+       (up to 55.7 ps), and release 1.5's top stages do not yet close such a
+       pin at the top
+   * - B5
+     - A new tile budget breaks the byte-for-byte rebuilds of releases 1.0
+       to 1.4. Every release's tile synthesis, layout stage and view read
+       the one tile constraints file, and ``runs/router_28.sha256`` lists
+       their outputs, so changing it changes release 1.3's rebuild, and
+       release 1.4 had no sums file and no check.
+     - serious
+     - Release 1.5's budgets go into a constraints file that only release
+       1.5's stages, views and sign-off read. Release 1.4's sums are written
+       from run ``router_35``'s build, and a check compares release 1.4's
+       rebuild with them.
+     - ``make check-release-1-3`` and ``make check-release-1-4`` in the
+       release build
+     - passed: 26 and 15 files equal to runs ``router_28``'s and
+       ``router_35``'s sums in the release build

@@ -172,8 +172,11 @@ is 5.67 mW for the tile and 66.1 mW for the router. Release 1.2 reads
 (runs ``port_tile_19`` and ``router_28``). Release 1.4, with the same grid
 and 54.57 mW at the workload, reads 1.821% (VDD) and 1.826% (VSS), the tile
 0.453% and 0.472% and the top 1.368% and 1.354% (runs ``port_tile_29`` and
-``router_35``, as in the first build's ``port_tile_22`` and ``router_31``),
-and its maps are the ones kept in ``doc/images/ir/``.
+``router_35``, as in the first build's ``port_tile_22`` and ``router_31``).
+Release 1.5, with the same grid and 54.23 mW at the workload, reads 1.911%
+(VDD) and 1.772% (VSS), the tile 0.399% and 0.426% and the top 1.512% and
+1.346% (runs ``port_tile_37`` and ``router_41``), and its maps are the ones
+kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times

@@ -291,6 +291,28 @@ clock pins are held to the 320 ps slew limit that sign-off applies to every
 pin at each corner and mode. The worst pin of the top, a data buffer's
 input, has 267.5 ps at SS (run ``router_20``).
 
+Release 1.5 keeps the tile's tree and changes the top's: gated branches
+of the top that ended more than 30 ps past the tile registers lose their
+extra levels of buffers (run record *Top, the clock's spread over both
+levels and the gated branches*). Its run of ``make check-clock`` on runs
+``port_tile_37`` and ``router_41`` gives these figures. Match your link
+registers to them when you integrate release 1.5.
+
+======================================  ========  ========  ========
+Figure at ``clk`` of the router         SS        TT        FF
+======================================  ========  ========  ========
+reference arrival for port delays       454.7 ps  347.4 ps  286.9 ps
+mean arrival, link input registers      451.3 ps  344.8 ps  284.9 ps
+mean arrival, link output registers     450.7 ps  344.8 ps  284.8 ps
+insertion delay, latest register        530.7 ps  395.1 ps  325.1 ps
+skew over every register                55.5 ps   39.0 ps   36.1 ps
+spread of the eight tile clock pins     7.1 ps    6.6 ps    6.2 ps
+======================================  ========  ========  ========
+
+The reference arrival lies 8.5 ps before release 1.4's at SS and 3.9 ps
+before it at FF, so a link partner matched to release 1.4 must move its
+link registers by that much.
+
 Supplies and bumps
 ------------------
 
@@ -397,12 +419,17 @@ or if a level has no sign-off run or verdict.
 
 *Essexite-RTR power grid* describes both grids as built, the bumps and their
 feed points. The router's LEF and Liberty are written by
-``make router-abstract`` and the tile's by ``make port_tile-views``.
+``make router-abstract`` and the tile's by ``make port_tile_1_5-views`` in
+release 1.5. The tile's ``port_tile.sdc`` in the hand-off is release 1.5's
+``constraints/port_tile_1_5.sdc``, whose port budgets were refined from the
+top's measured arrivals (*Essexite-RTR plan*, section Tile port budgets).
+They concern only the tile inside the router; the router's own port
+delays are unchanged.
 
 Open items
 ----------
 
-The items below are open at release 1.4 and concern you at integration.
+The items below are open at release 1.5 and concern you at integration.
 The README lists every open item of the design.
 
 * The router accepts 741,856 ppm of the link-rate workload against the

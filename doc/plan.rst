@@ -3073,43 +3073,35 @@ dips). Its reason is the failing dip runs.
 Known weaknesses
 ----------------
 
-The weaknesses below are not sign-off misses. They hold for release 1.4
-(commit ``0271701``, sign-off runs ``port_tile_29`` and ``router_35``), and
-the README lists the one sign-off miss and the missed floor of the flat
-check.
+The weaknesses below are not sign-off misses. They hold for release 1.5
+(commit ``eeb4149``, sign-off runs ``port_tile_37`` and ``router_41``), and
+the README lists the one sign-off miss and the own check that fails.
 
-* The flat check misses release 1.4's hold floor, with +3.8 ps at FF
-  against 5.0 on scan chain links inside each tile (a register's ``QN``
-  into the next register's ``SI``). Its setup floor holds (*Essexite-RTR
-  release 1.4*, section What is open).
-* The tile's own margins are +0.7 ps of setup and +0.2 ps of hold over its
-  floors, and sign-off's port budgets move with the register that it takes
-  as the mean clock arrival. Registers within 0.005 ps of the mean differ by
-  up to 3 ps in their late arrival at SS, and a change that moved a wire
-  near the clock tree moved that register and took the tile's loop paths,
-  unchanged, 1.3 ps of setup and 1.2 ps of hold under their earlier figures
-  (run record *Tile, release 1.4's paths inside it against the flat
-  floors*). A change to the tile that adds a cell or a wire can therefore
-  take it under its floors without touching the loop. Among the 200
-  registers nearest the mean the late arrival at SS spans 4.8 ps and the
-  early arrival at FF 2.3 ps, and the loop ends' setup at SS and hold at FF
-  leave too little room between them to hold the floors under all of
-  them (``credits_q[1][4]``: +5.7 and +4.2 ps). Hold pads on the chain
-  links, routed with every other net held, changed the capacitance of 321
-  of the tile's 1,130 clock nets in sign-off's extraction by coupling and
-  moved the reference registers at both corners (run record *Tile,
-  chain-link pads against the reference registers of its budgets*).
-  Under the 60 registers nearest the mean, release 1.4's tile passes its
-  setup floor under 23 and its hold floor under 20, so a tile built anew
-  with these loop margins passes both about once in eight builds; clock
-  trees of larger buffers halve the spread but did not widen the loop
-  ends (run record *Tile, clock trees against the loop ends' windows*).
-  Margins that hold under any of them need wider windows at the loop ends,
-  from the allocator loop's logic or its budget between tile and top.
-* The top's hold stage grows an existing hold buffer on an end that a port
-  launches, and leaves such an end as it is when no hold buffer drives it.
-  A top laid out against another tile's views stopped there (run
-  ``router_32``).
+* The tile budget check fails on 11 port bits of release 1.5's final
+  layouts, which the budgets set from runs ``router_36`` and ``router_37``
+  do not cover: ``scan_out[2]`` of ``u_tile2`` and ``rx_ready`` of
+  ``u_tile0`` by 55.7 and 51.7 ps on their setup side, ``va_gnt[1]`` of
+  ``u_tile3`` by 8.8 ps, ``scan_out[3]`` of ``u_tile2`` by 7.5 ps, and seven
+  ``spine_in``, ``rx_vc`` and ``rx_tail`` bits by 1.7 ps or less (one
+  ``spine_in`` bit on its hold side). Every such path meets timing by a
+  wide margin at the top and flat (``va_gnt[1]`` +56.2 ps flat at SS,
+  ``rx_ready`` +116.9 ps, ``scan_out[2]`` +161.4 ps), but the top spends
+  what the tile's budget does not give it. The top was synthesized and
+  laid out against the new tile's views, whose Liberty asks for the loop
+  inputs up to 32 ps later at SS than release 1.4's did (``va_gnt[0]``),
+  since the wider hold side let the tile's loop paths run faster, and its
+  repairs stop once the Liberty's checks are met. The top's stages do not
+  hold their side of each budget, so such a pin is not closed at the top
+  yet: ``scan_out[2]`` runs through eight ``BUFx2`` slew buffers to a chain
+  end in the west strip, ``rx_ready`` through a ``BUFx12f`` and a
+  ``BUFx2`` port buffer, and the grant through the allocator's repaired
+  cone.
+* Sign-off's port budgets count from the register nearest the mean clock
+  arrival, and every change to the tile moves that register. The tile's
+  floors now hold under each of the 200 registers nearest the mean (+10.50
+  ps of setup and +5.73 ps of hold at the worst of them, ``make
+  check-tile-references``), so such a move no longer takes the tile under
+  its floors by itself.
 * On a host link of one cycle each way, a configuration response is lost
   when the host's level falls in the two cycles after the window, and a
   host dip of 1 or 2 cycles, below the 3 cycles that such a link needs,

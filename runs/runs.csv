@@ -77,3 +77,5 @@ router_38,2026-12-26,router,eco,,,-9.7,,,,"release 1.5, first build: the top's h
 port_tile_36,2026-12-26,port_tile,signoff slack,12.1,0,5.7,,,,"release 1.5 development build on the budgets as committed (link inputs' hold side -5 ps): tile setup +12.1 ps, hold +5.7 ps at FF; make check-tile-references 200/200 at SS and FF (worst +10.50 setup, +5.73 hold)"
 router_39,2026-12-26,router,signoff slack,37.2,0,6.7,,,,"release 1.5 development build, top against port_tile_36: ECO passed (flow hold +11.4 ps at FF) but sign-off read hold +6.7 ps at FF on the configuration decoder's chain links into the VC allocator, under the top's floor of 8; make check-clock skew 55.5/38.9/36.1 ps, insertion 530.6 ps; flat +43.7 / +5.8 ps; the ECO's own registers' ends now aim at 16 ps"
 router_40,2026-12-26,router,signoff slack,37.0,0,10.6,,,,"release 1.5 development build, router_39 rebuilt from its hold ECO with the 16 ps aim: top setup +37.0 ps, hold +10.6 ps; make check-flat-timing +43.5 / +5.8 ps (both floors met); make check-clock skew 55.5 ps at SS, insertion 530.7 ps; make check-tile-budgets FAIL on 11 port bits (scan_out[2] and rx_ready -max short by 55.7 and 51.7 ps, va_gnt[1] of u_tile3 by 8.8 ps, 8 more under 8 ps)"
+port_tile_37,2026-12-26,port_tile,signoff,12.1,0,5.7,0,0,4593,"release 1.5 build (clean clone of eeb4149) with make signoff and --record in 83 min; tile byte for byte as port_tile_36; SIGNOFF PASS (28 passed); power 4.796 mW; make check-tile-references 200/200 at SS and FF (worst +10.50 setup, +5.73 hold)"
+router_41,2026-12-26,router,signoff,37.0,0,10.6,0,0,2908,"release 1.5 build, top byte for byte as router_40; SIGNOFF OPEN (29 passed, only the throughput goal, 741,856 vs 780,000); power 54.23 mW; check-release-1-3 26 files and check-release-1-4 15 files equal; flat +43.5 / +5.8 ps; check-clock skew 55.5 ps, insertion 530.7 ps at SS; SLVT 3.19% / 4.03%; IR 1.911% / 1.772%; make signoff FAIL router-checks on check-tile-budgets alone (11 port bits not covered)"

@@ -1,72 +1,58 @@
 # Essexite-RTR
 
-Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die. It is an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`). Each output takes up to two flits a cycle into a 16-word output queue.
+Essexite-RTR is the eight-port fabric router of a training accelerator's I/O die. It is an input-queued virtual-channel router for 128-bit credit-based flit links, with one host port and seven fabric ports. It is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as eight identical hardened port tiles (`port_tile`) under one top (`router`).
 
-![Routed router of release 1.4 (run router_35): eight tiles in two rows around the spine](doc/images/router.png)
+![Routed router of release 1.5 (run router_41): eight tiles in two rows around the spine](doc/images/router.png)
 
-## Releases
+## Release 1.5
 
-The figures below are those of release 1.4, commit `0271701`, from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone into an empty build folder. Its sign-off runs are `port_tile_29` and `router_35`. Release 1.4 is a new base-layer build of both levels that takes the router's power at the link-rate workload from 66.38 mW to 54.57 mW, 17.8% less, with the function unchanged cycle for cycle and the abstract kept. `rtl/` holds its RTL without a patch, and release 1.0's RTL stays in `rtl_1_0/`, from which releases 1.0 to 1.3 are rebuilt. *Essexite-RTR release 1.0* to *Essexite-RTR release 1.4* give each release's commit, runs, change and figures. Every run has a row in `runs/runs.csv`, and a run that decided something has a record in `runs/`. Later commits change documents, run records, pictures and the run table, and add trial stages that no release reads (`make port_tile_link_pads-finish`, the clock tree trials of run `port_tile_33`). A first build of release 1.4, commit `8bb8cd6` (runs `port_tile_22` and `router_31`), missed the flat check's floors inside each tile; the release adds a stage that repairs the tile's paths inside it by threshold swaps alone, and leaves every other layout as that build had it.
+The figures below are those of release 1.5, commit `eeb4149`, from one `make signoff SIGNOFF_FLAGS=--record` on a clean clone into an empty build folder (sign-off runs `port_tile_37` and `router_41`). Release 1.5 keeps release 1.4's RTL, function, abstract and power grid. It sets the tile's port budgets from the arrivals that the top delivers at each tile pin, pads the tile's chain links to the flat hold floor, and trims the top's gated clock branches. *Essexite-RTR release 1.0* to *1.5* in `doc/` give each release's commit, runs and figures, and `runs/` holds the run table and records.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period, tile | 1.000 ns at SS 0.63 V 100 C, uncertainty 30 ps setup and 8 ps hold; release 1.4's floors +5.0 ps setup and +2.8 ps hold at FF | setup +5.7 ps, hold +3.0 ps at FF (+2.5 ps at TT) | `port_tile_29` |
-| Clock period, top on the tile's views | the same; floors +10.0 ps and +8.0 ps | setup +41.2 ps, hold +8.4 ps | `router_35` |
-| Clock period, flat | the same; floors +40 ps setup at SS and +5.0 ps hold at FF | setup +51.2 ps; **hold +3.8 ps, under its floor** (scan chain links inside each tile) | `make check-flat-timing` |
-| Port input and output delay | 450 ps | met in both modes | `router_35` |
-| Switch allocation | one cycle, tile request to grant | met (+5.7 ps in the tile) | `port_tile_29` |
-| Head latency, uncontended | 7 cycles at most | 7 cycles (`bench_head_latency_cycles`) | `router_35` |
-| Ready level dips, link of zero delay | any length | dips of 1 to 4 cycles at every offset pass (`+test=link_dips`) | `router_35` |
-| Configuration response across a host dip | one for each read (*Essexite-RTR interface*, section Configuration) | exactly one at zero delay, in 344 dip and 79 reset cases | `make bench` |
-| Clock insertion and skew | 600 ps and 100 ps at most | 580.1 ps and 98.5 ps at SS | `make check-clock` |
-| Tile outline and utilization | 3:2 at 52%, 9,400 um2 at most | 118.26 x 78.84 um (9,323.6 um2), 52.70% with the spares | `port_tile_29` |
-| Router die and channels | 117,500 um2, plain channels of 12 um at most | 501.12 x 233.28 um, channels 2.12 um | `make check-floorplan` |
-| Signal layers | tile M1 to M6, top to M7, M8 and M9 for power only | met | `port_tile_29`, `router_35` |
-| SLVT share | 32% of cells at most | tile 3.01%, top 11.18% | `make check-slvt` |
-| Static IR drop at 1.25 times peak | 3% per rail, tile 1.0% and top 1.4% at the workload's power | VDD 1.821%, VSS 1.826%, both levels added (tile 0.453% and 0.472%, top 1.368% and 1.354%) | `make check-ir` |
-| Throughput, link-rate workload | 780,000 ppm | **741,856 ppm** (saturated 749,700), open | `router_35` |
-| Power at the link-rate workload | 59.7 mW at most (10% under release 1.3's 66.38 mW) | 54.57 mW (tile 4.840 mW, eight times, and 15.85 mW for the top's own cells) | `router_35`, `port_tile_29` |
-| Function cycle for cycle against release 1.3 | FIGURE lines and port traces equal | equal on all 24 bench runs | `make trace-compare` |
-| Release 1.3 rebuilt | netlists, final DEFs and tile views byte for byte | 26 files equal to run `router_28`'s sums | `make check-release-1-3` |
-| Cells | about 22,500 a tile, 15,000 for the top's own logic | 20,900 and 12,670 after synthesis | `port_tile_29`, `router_35` |
-| Coverage | 90% of lines and branches | tile 100%, router 99.7% and 99.6% | `port_tile_29`, `router_35` |
-| Mutants | 26 of 30, 14 of 20 | router 27 of 30 and 19 of 20, tile 29 of 30 and 19 of 20 | `port_tile_29`, `router_35` |
+| Clock period, tile | 1.000 ns at SS 0.63 V 100 C; floors +5.0 ps setup at SS, +2.8 ps hold at FF | setup +12.1 ps, hold +5.7 ps; floors held under each of the 200 registers nearest the mean (+10.50 and +5.73 ps at the worst) | `port_tile_37`, `make check-tile-references` |
+| Clock period, top on the tile's views | floors +10.0 ps and +8.0 ps | setup +37.0 ps, hold +10.6 ps | `router_41` |
+| Clock period, flat | floors +40 ps setup at SS, +5.0 ps hold at FF | setup +43.5 ps, hold +5.8 ps | `make check-flat-timing` |
+| Tile budgets against the top's windows | every pin covered with guards of 10 and 5 ps | **11 of 1,598 port bits not covered** | `make check-tile-budgets` |
+| Port delays, allocator loop | 450 ps at the router's pins; one-cycle switch allocation | met in both modes | `router_41` |
+| Head latency, uncontended | 7 cycles at most | 7 cycles | `router_41` |
+| Clock insertion and skew | 600 ps and 100 ps; release 1.5: skew 85 ps at SS, insertion no more than 580.1 ps | 530.7 ps and 55.5 ps at SS | `make check-clock` |
+| Tile outline and utilization | 3:2 at 52%, 9,400 um2 at most | 118.26 x 78.84 um, 52.33% | `port_tile_37` |
+| Signal layers | tile M1 to M6, top to M7 | met | `port_tile_37`, `router_41` |
+| SLVT share | 32% of cells at most | tile 3.19%, top 4.03% | `make check-slvt` |
+| Static IR drop at 1.25 times peak | 3% per rail | VDD 1.911%, VSS 1.772% | `make check-ir` |
+| Throughput, link-rate workload | 780,000 ppm | **741,856 ppm**, open | `router_41` |
+| Power at the link-rate workload | 56.0 mW at most | 54.23 mW (tile 4.796 mW) | `router_41`, `port_tile_37` |
+| Function against release 1.3 | FIGURE lines and port traces equal | equal on all 24 bench runs | `make trace-compare` |
+| Releases 1.3 and 1.4 rebuilt | byte for byte | 26 and 15 files equal to their sums | `make check-release-1-3`, `check-release-1-4` |
+| Cells | about 22,500 a tile, 15,000 for the top's own logic | 20,930 and 12,804 after synthesis | `port_tile_37`, `router_41` |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | tile 100%, router 99.7% and 99.6%; tile 29 of 30 and 19 of 20, router 27 of 30 and 19 of 20 | `port_tile_37`, `router_41` |
 
-Each make target in the last column ran on the layouts of run `router_35` in the release build, except `make bench` and `make trace-compare`, which run the RTL (CI at `faf9796`, 14 steps passed in a fresh clone with an empty HOME).
+Each make target in the last column ran on the layouts of run `router_41` in the release build, except `make trace-compare`, which runs the RTL (CI at `eeb4149`: 14 steps passed in a fresh clone with an empty HOME and an empty build folder).
 
 ## Status
 
 Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_29`). The router ends `SIGNOFF OPEN` (run `router_35`), open only on throughput, and passes every other check, DRC, LVS, equivalence and the frozen check against release 1.3 among them.
+The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_37`). The router ends `SIGNOFF OPEN` (run `router_41`), open only on throughput, 741,856 ppm against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
 
-`signoff/pending` holds the open row with its figure and cause. Throughput is 741,856 ppm against 780,000 after four attempts, the last of them modelled but not built (*Essexite-RTR plan*, section Fourth attempt: a shorter credit loop).
+Closed in release 1.5: the flat hold floor that release 1.4 missed (+5.8 ps against 5.0), the skew margin (55.5 ps against the target of 85), the tile's floors under each of the 200 registers that sign-off may take as the budgets' reference (release 1.4's tile held them under 88 and 71), release 1.4's own rebuild byte for byte, and the hand-off views.
 
-The release build's `make signoff` ended with `FAIL router-checks`, on one miss: the flat check holds its setup floor (+51.2 ps against 40) but misses its hold floor, +3.8 ps at FF against 5.0, on scan chain links inside each tile (*Essexite-RTR release 1.4*, section What is open). Delay cells on those links, even routed with every other net held, met the flat floor but moved the reference registers of sign-off's port budgets and took the tile under its own floors; that trade was not made (run record *Tile, chain-link pads against the reference registers of its budgets*). Clock trees of larger buffers did not widen the tile's loop margins enough to make up for it (run record *Tile, clock trees against the loop ends' windows*). The other own checks pass.
-
-The weaknesses that are not sign-off misses, and the surviving mutants with their reasons, are listed in *Essexite-RTR plan*, section Known weaknesses.
-
-## Documents
-
-*Essexite-RTR interface* specifies what you see at the pins, and *Essexite-RTR plan* gives the pipeline, floorplan, clocking, budgets and models. *Essexite-RTR power grid* describes both grids, *Essexite-RTR integration notes* say what you must provide around the block, and *Essexite-RTR design review* keeps the review of each plan. They are in `doc/`.
+Open: the release build's `make signoff` ended with `FAIL router-checks` on one own check. `make check-tile-budgets` finds 11 of the tile's 1,598 port bits outside the refined budgets on the final layouts, two of them by about 52 and 56 ps (`rx_ready` of tile 0 and `scan_out[2]` of tile 2). The top, laid out against the new tile's views, spends at those pins what the budgets leave to the tile, and its stages do not yet close such a pin at the top (*Essexite-RTR release 1.5*, section What is open). The weaknesses that are not sign-off misses and the surviving mutants are in *Essexite-RTR plan*, section Known weaknesses.
 
 ## Build and test
 
-The tools for synthesis, place and route, simulation and equivalence, their versions and the step each runs are described in *Tools* in `tools/`. Open tools draw the pictures and merge the GDS.
-
-`make signoff` rebuilds releases 1.0 to 1.3, compares release 1.3 byte for byte with run `router_28`, builds release 1.4, signs off both levels, runs the project's own checks and writes the hand-off views. CI calls `bash .ci/run`, which runs the function checks, the trace comparison, release 1.0's tile through global placement, every own check on its bad input and early sign-off of both levels. `make help` lists the build targets, and these are the main ones:
+The tools for synthesis, place and route, simulation and equivalence, their versions and the step each runs are in *Tools* in `tools/`; open tools draw the pictures and merge the GDS. `make signoff` rebuilds releases 1.0 to 1.4, compares releases 1.3 and 1.4 byte for byte with their sums, builds release 1.5, signs off both levels, runs the project's own checks and writes the hand-off views. CI runs `bash .ci/run`: the function checks, the trace comparison, release 1.0's tile through global placement, every own check on its bad input and early sign-off of both levels.
 
 | Target | Builds or runs |
 |---|---|
-| `make release_1_4` | release 1.4 of both levels to GDS |
-| `make release_1_0` to `release_1_3` | an earlier release |
-| `make check-release-1-3` | release 1.3's build against the sums of run `router_28` |
-| `make bench`, `make bench-fault`, `make bench-extra` | the testbench (`BENCH_RELEASE=1.0` to `1.4`), its fault patches, and the bench of the gated registers |
-| `make trace-compare` | release 1.4's port traces against release 1.3's |
-| `make power-breakdown` | power by class, unit and register bank at the workload |
-| `make model` | the protocol models |
+| `make release_1_5` | release 1.5 of both levels to GDS (`make release_1_0` to `release_1_4` for the earlier ones) |
+| `make check-release-1-3`, `check-release-1-4` | a rebuild against the sums of runs `router_28` and `router_35` |
+| `make bench`, `make trace-compare` | the testbench, and the port traces against release 1.3's |
 | `make router-checks` | the own checks on the final layouts |
 | `make check-cases` | every own check on its bad input |
 | `make handoff` | the hand-off views |
+
+`make help` lists the rest. *Essexite-RTR interface* specifies the pins, *Essexite-RTR plan* the pipeline, floorplan, clocking and budgets, and *Essexite-RTR integration notes* what you must provide around the block.
