@@ -751,7 +751,7 @@ and 2.3 ps early at FF among the 200 nearest the mean). The rules:
 The loop inputs keep 825 ps, 51 ps or more past their latest arrival, so
 the flat check's 40 ps floor on the loop is where release 1.4 had it, and
 the loop stage spends the wider hold side on setup (the loop inputs' setup
-in the flow's extraction rose from 4.5 to 11.1 ps). The other outputs keep
+in the flow's extraction rose from 4.5 to 11.8 ps in the release build). The other outputs keep
 490 and 820 ps, which cover their windows with the tile's uncertainty
 counted. The run record *Tile, the pins' windows at the top and the refined
 budgets* gives every port's figures and guard. ``make check-tile-budgets``

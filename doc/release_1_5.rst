@@ -57,8 +57,14 @@ reference arrival for port delays, SS  463.2 ps        454.7 ps
 The skew is 29.5 ps under the target of 85 ps and the insertion delay
 49.4 ps under release 1.4's.
 
-One clock buffer fewer takes a little clock power away, too little to part
-from the rest of the release's changes in the power figures below.
+By sign-off's power check the top's clock network takes 0.899 mW at the
+workload against release 1.4's 0.909 mW, and the tile's, whose tree keeps
+release 1.4's settings, 1.068 mW against 1.104 mW. Both levels are new
+builds, so the one buffer taken out cannot be told apart from the rest of
+the 0.010 mW. The tile as a whole takes 4.796 mW against 4.840 mW. With the
+wider hold side its clock tree, routing and loop stages padded 1,029
+register pins against release 1.4's 1,475, and the links stage padded 555
+more.
 
 The budgets
 -----------
@@ -106,7 +112,7 @@ and balances only where a loop end lies within 4 ps of the aims, which the
 wider hold side leaves rare; the spare stage balances on the same
 condition; and a new stage between the stage for the paths inside and the
 fill pads every register pin under 7.5 ps of hold at any corner in the
-flow's extraction (590 pins, nearly all chain links), places the pads with
+flow's extraction (555 pins, nearly all chain links), places the pads with
 every other cell held and routes only their nets.
 
 ================================================  ==============  ==============
