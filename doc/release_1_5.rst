@@ -276,7 +276,13 @@ What is open
   end in the west strip, and ``rx_ready`` through a ``BUFx12f`` and a
   ``BUFx2`` port buffer. The plan closes such a pin at the top, by bringing
   the top's arrival back; release 1.5's top stages do not yet hold their
-  side of each budget, so these pins stay open.
+  side of each budget, so these pins stay open. A what-if on the release's
+  flat netlists with their wires kept (diagnosis, not committed) shows the
+  sizes involved: the eight slew buffers behind ``scan_out[2]`` as
+  ``BUFx6f`` move its far end by 241 ps, more than its shortfall, while a
+  ``BUFx6f`` port buffer on ``rx_ready`` gains 11.3 ps of its 51.7, the rest
+  lying in the wire from tile 0's pin, which the tile's own ``BUFx2``
+  output buffer drives.
 * Throughput stays open at 741,856 ppm against 780,000 (``signoff/pending``).
 * The surviving mutants and the other weaknesses are in *Essexite-RTR
   plan*, section Known weaknesses.
