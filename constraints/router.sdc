@@ -22,14 +22,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
-if {$mode eq "shift"} {
-  # Hold scan_en at 1 in shift mode, because the chains only shift there and
-  # every scan mux and clock gate test pin is open.
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # Hold scan_en at 0 in func mode, where every scan mux passes functional
-  # data. Its 450 ps input delay into the scan muxes and clock gates is then
-  # no functional path.
+# Leave scan_en free in shift mode, so that its 450 ps input delay is timed
+# into every scan mux and clock gate at the shift clock, for the shift and
+# capture edges alike. Hold it at 0 in func mode, where every scan mux passes
+# functional data.
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 

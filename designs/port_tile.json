@@ -70,7 +70,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/port_tile_1_5.sdc"
+      "constraints/port_tile_1_6.sdc"
     ]
   },
   "goal": {

@@ -7,21 +7,8 @@ FLOW_HOME      ?= /opt/orfs/flow
 # The clock gate wrapper instantiates a library cell, so the kit's model of it is read too.
 BENCH_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Release 1.4's RTL and fault patches, read from rtl/ and tests/faults/.
-# BENCH_RELEASE=1.3 runs the copies with every patch in eco/ that make writes
-# first, BENCH_RELEASE=1.2 the copies with the tile's patches alone, which are
-# release 1.1's too, and BENCH_RELEASE=1.0 runs release 1.0's from rtl_1_0/
-# and tests/faults_1_0/.
-BENCH_RELEASE  ?= 1.4
-ifeq ($(filter $(BENCH_RELEASE),1.0 1.1 1.2 1.3 1.4),)
-$(error BENCH_RELEASE=$(BENCH_RELEASE) names no release: 1.0, 1.1, 1.2, 1.3 or 1.4)
-endif
-BENCH_RTL_1.0  := rtl_1_0
-BENCH_RTL_1.1  := $(BUILD)/eco/rtl_1_2
-BENCH_RTL_1.2  := $(BUILD)/eco/rtl_1_2
-BENCH_RTL_1.3  := $(BUILD)/eco/rtl_1_3
-BENCH_RTL_1.4  := rtl
-BENCH_RTL_DIR  ?= $(BENCH_RTL_$(BENCH_RELEASE))
+# The RTL and fault patches, read from rtl/ and tests/faults/
+BENCH_RTL_DIR  ?= rtl
 BENCH_RTL      ?= $(BENCH_RTL_DIR)/router_pkg.sv \
                   $(addprefix $(BENCH_RTL_DIR)/,$(filter-out router_pkg.sv,$(sort $(notdir $(wildcard rtl/*.sv)))))
 
@@ -139,12 +126,7 @@ bench-source: $(SOURCE_LIST)
 # The simulator exits with an error when an assertion in the RTL fails, so
 # its exit status is not read here; the log's last line decides.
 # FAULT_RTL is the folder that BENCH_RTL lists.
-FAULT_DIR_1.0 := tests/faults_1_0
-FAULT_DIR_1.1 := $(BUILD)/eco/tests_1_2/faults
-FAULT_DIR_1.2 := $(BUILD)/eco/tests_1_2/faults
-FAULT_DIR_1.3 := $(BUILD)/eco/tests_1_3/faults
-FAULT_DIR_1.4 := tests/faults
-FAULT_DIR     ?= $(FAULT_DIR_$(BENCH_RELEASE))
+FAULT_DIR     ?= tests/faults
 FAULT_PATCHES ?= $(addprefix $(FAULT_DIR)/,$(sort $(notdir $(wildcard tests/faults/*.patch))))
 FAULT_RUN     ?= test=routing
 FAULT_RTL     ?= $(BENCH_RTL_DIR)

@@ -3,7 +3,7 @@
 # Guards in ps between the top's windows and the budgets that cover them
 SETUP_GUARD ?= 10
 HOLD_GUARD ?= 5
-TILE_SDC ?= constraints/port_tile_1_5.sdc
+TILE_SDC ?= constraints/port_tile_$(RELEASE).sdc
 BUDGET_MODES ?= func shift
 BUDGET_INPUTS ?= $(CHECK_INPUTS)
 BUDGET_OUT ?= $(CHECKS)/tile_budgets

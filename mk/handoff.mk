@@ -11,10 +11,10 @@ HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_CHECKS := $(BUILD)/checks
 
 # Layouts and tile views of the release that is handed off
-HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile_1_5
-HANDOFF_FLOW_router := $(BUILD)/flow/router_1_5
-TILE_VIEW_DIR := $(BUILD)/views/port_tile_1_5
-HANDOFF_SDC_port_tile := constraints/port_tile_1_5.sdc
+HANDOFF_FLOW_port_tile := $(BUILD)/flow/port_tile_$(RELEASE)
+HANDOFF_FLOW_router := $(BUILD)/flow/router_$(RELEASE)
+TILE_VIEW_DIR := $(BUILD)/views/port_tile_$(RELEASE)
+HANDOFF_SDC_port_tile := constraints/port_tile_$(RELEASE).sdc
 HANDOFF_SDC_router := constraints/router.sdc
 ROUTER_VIEW_DIR ?= $(BUILD)/views/router
 
@@ -166,35 +166,7 @@ doc/images/router.png: $(HANDOFF_FLOW_router)/finish.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS=$(abspath $(TILE_VIEW_DIR)/port_tile.lef) \
 	  $(call picture,flow/common/picture.tcl,$(HANDOFF_FLOW_router)/doc_picture.log)
 
-# The cells that release 1.1's ECO added to the tile, highlighted
-doc/images/port_tile_eco.png: $(BUILD)/flow/port_tile_1_1/finish.def $(BUILD)/flow/port_tile_1_1/eco.odb flow/common/picture.tcl
-	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.01 PICTURE_CHANGES=$(BUILD)/flow/port_tile_1_1/eco.changes \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile_1_1/eco_picture.log,-gui)
-
-# The spare groups of release 1.2 at each level, highlighted
-doc/images/port_tile_spares.png: $(BUILD)/flow/port_tile_1_2/finish.def $(BUILD)/flow/port_tile_1_2/spares.odb flow/common/picture.tcl
-	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.08 PICTURE_CHANGES=$(BUILD)/flow/port_tile_1_2/spares.changes \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/port_tile_1_2/spares_picture.log,-gui)
-
-doc/images/router_spares.png: $(BUILD)/flow/router_1_2/finish.def $(BUILD)/flow/router_1_2/spares.odb flow/common/picture.tcl \
-    $(BUILD)/views/port_tile_1_2/port_tile.lef
-	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.5 PICTURE_CHANGES=$(BUILD)/flow/router_1_2/spares.changes PICTURE_WHOLE=1 \
-	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile_1_2/port_tile.lef) \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_2/spares_picture.log,-gui)
-
-# The spares that release 1.3's metal-only change uses, highlighted
-doc/images/router_metal_eco.png: $(BUILD)/flow/router_1_3/finish.def flow/router/metal_eco_spares.tsv flow/common/picture.tcl \
-    $(BUILD)/views/port_tile_1_2/port_tile.lef
-	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.2 PICTURE_SPARES=flow/router/metal_eco_spares.tsv \
-	  PICTURE_LEFS=$(abspath $(BUILD)/views/port_tile_1_2/port_tile.lef) \
-	  $(call picture,flow/common/picture.tcl,$(BUILD)/flow/router_1_3/metal_eco_picture.log,-gui)
-
-pictures: doc/images/port_tile.png doc/images/router.png doc/images/port_tile_eco.png \
-  doc/images/port_tile_spares.png doc/images/router_spares.png doc/images/router_metal_eco.png
+pictures: doc/images/port_tile.png doc/images/router.png
 .PHONY: pictures
 
 # Committed copies of the IR maps that make check-ir draws

@@ -8,13 +8,13 @@ POWER_TILE_NETLIST ?= $(POWER_SIGNOFF)/port_tile/layout/final.v
 POWER_ROUTER_NETLIST ?= $(POWER_SIGNOFF)/router/layout/final.v
 POWER_TILE_SPEF ?= $(POWER_SIGNOFF)/port_tile/parasitics/TT.spef
 POWER_ROUTER_SPEF ?= $(POWER_SIGNOFF)/router/parasitics/TT.spef
-POWER_TILE_LIB ?= $(POWER_BUILD)/views/port_tile_1_5/port_tile_TT.lib
+POWER_TILE_LIB ?= $(POWER_BUILD)/views/port_tile_$(RELEASE)/port_tile_TT.lib
 POWER_RTL ?= rtl
 POWER_DIR ?= $(BUILD)/power
 POWER_THREADS ?= 4
 
 POWER_INPUTS := $(POWER_TILE_NETLIST) $(POWER_ROUTER_NETLIST) $(POWER_TILE_SPEF) $(POWER_ROUTER_SPEF) \
-  $(POWER_TILE_LIB) $(POWER_RTL)/router_pkg.sv constraints/port_tile_1_5.sdc constraints/router.sdc \
+  $(POWER_TILE_LIB) $(POWER_RTL)/router_pkg.sv constraints/port_tile_$(RELEASE).sdc constraints/router.sdc \
   designs/port_tile.json scripts/power_breakdown.py scripts/power.tcl scripts/power_dump.sv \
   model/router_model.sv $(sort $(wildcard tb/*.sv))
 

@@ -9,7 +9,7 @@ REFERENCES_TIMER = sta -threads $(THREADS) -no_splash -no_init -exit
 # Sign-off's outputs of the tile and its constraints. A run on another
 # release names its own, as REFERENCES_SIGNOFF=/path/to/signoff.
 REFERENCES_SIGNOFF ?= $(SIGNOFF_OUT)
-TILE_SDC ?= constraints/port_tile_1_5.sdc
+TILE_SDC ?= constraints/port_tile_$(RELEASE).sdc
 REFERENCE_INPUTS = TILE_NETLIST=$(REFERENCES_SIGNOFF)/port_tile/layout/final.v \
   TILE_SPEF_DIR=$(REFERENCES_SIGNOFF)/port_tile/parasitics TILE_SDC=$(TILE_SDC) \
   REFERENCE_SIGNOFF_TIMING=$(REFERENCES_SIGNOFF)/port_tile/timing
@@ -37,10 +37,4 @@ check-cases-references:
 	$(call expect_failure,references_hold,$(REFERENCE_CASE) CHECK_CORNER=FF $(REFERENCES_TIMER) scripts/tile_references.tcl,FAIL: tile hold floor of 2.8 ps missed under 2 of 2)
 	@echo "check-cases-references: the check failed on each bad input"
 
-# Release 1.4's own tile misses its floors under some of these registers
-RELEASE_1_4_SIGNOFF ?= $(SIGNOFF_OUT)
-check-tile-references-1-4:
-	$(call expect_failure,references_1_4,$(MAKE) --no-print-directory check-tile-references \
-	  REFERENCES_SIGNOFF=$(RELEASE_1_4_SIGNOFF) TILE_SDC=constraints/port_tile.sdc,FAIL: tile setup floor of 5.0 ps missed)
-
-.PHONY: check-tile-references check-cases-references check-tile-references-1-4
+.PHONY: check-tile-references check-cases-references

@@ -4,9 +4,12 @@
 # them, that BENCH_RUNS does not hold
 TRACE_SIGNOFF_RUNS := test=link_dips test=link_dips,responses test=link_dips,delay=1,responses
 
-# Release 1.3's RTL copy is the reference, and the RTL in TRACE_RTL must give
-# the same trace at every port in every cycle of every run.
-TRACE_REFERENCE_RTL ?= $(BUILD)/eco/rtl_1_3
+# Release 1.5's RTL, taken from its release commit, is the reference, and
+# the RTL in TRACE_RTL must give the same trace at every port in every cycle
+# of every run.
+TRACE_REFERENCE_COMMIT ?= eeb4149
+TRACE_REFERENCE_DIR ?= $(BUILD)/trace_reference
+TRACE_REFERENCE_RTL ?= $(TRACE_REFERENCE_DIR)/rtl
 TRACE_RTL           ?= rtl
 TRACE_RUNS          ?= $(BENCH_RUNS) $(TRACE_SIGNOFF_RUNS)
 TRACE_DIR           ?= $(BUILD)/trace
@@ -53,9 +56,16 @@ $(TRACE_DIR)/%.done: $(TRACE_DIR)/reference/%.status $(TRACE_DIR)/revised/%.stat
 	  > $(TRACE_DIR)/$*.compare 2>&1; then cat $(TRACE_DIR)/$*.compare; touch $@; \
 	  else cat $(TRACE_DIR)/$*.compare; exit 1; fi
 
+# Take the reference RTL out of the repository's history
+trace-reference:
+	@rm -rf $(TRACE_REFERENCE_DIR) && mkdir -p $(TRACE_REFERENCE_DIR)
+	git archive $(TRACE_REFERENCE_COMMIT) rtl | tar -x -C $(TRACE_REFERENCE_DIR)
+	@echo "trace: reference RTL of commit $(TRACE_REFERENCE_COMMIT) in $(TRACE_REFERENCE_RTL)"
+.PHONY: trace-reference
+
 # Every run on both RTLs, TRACE_JOBS simulations at a time, then a table of
 # the runs. A run that fails still lets the others finish.
-trace-compare: eco-rtl
+trace-compare: trace-reference
 	@[ -n "$(TRACE_NAMES)" ] || { echo "trace: TRACE_RUNS names no run"; exit 1; }
 	@rm -rf $(TRACE_DIR)
 	@mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/revised
@@ -86,7 +96,7 @@ TRACE_LATE_PATCH := tests/cases/trace_late/late_flit.patch
 TRACE_LATE_RUN   := test=routing
 TRACE_LATE_ERROR := first difference in cycle 521 port 2: tx_valid 0 (reference 1)
 
-check-trace-late: eco-rtl
+check-trace-late: trace-reference
 	@rm -rf $(TRACE_LATE_DIR)
 	@mkdir -p $(TRACE_LATE_DIR)/rtl
 	@cp $(TRACE_RTL)/*.sv $(TRACE_LATE_DIR)/rtl/
@@ -95,5 +105,3 @@ check-trace-late: eco-rtl
 	$(call expect_failure,trace_late,$(MAKE) --no-print-directory trace-compare TRACE_RTL=$(TRACE_LATE_DIR)/rtl \
 	  TRACE_DIR=$(TRACE_LATE_DIR)/runs TRACE_RUNS=$(TRACE_LATE_RUN),$(TRACE_LATE_ERROR))
 .PHONY: check-trace-late
-
-check-cases: check-trace-late

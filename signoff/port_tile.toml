@@ -3,26 +3,17 @@ include = "signoff/port_tile.limits.toml"
 design = "designs/port_tile.json"
 
 [files]
-synth = "build/synth/port_tile_1_5/synth.v"
-def = "build/flow/port_tile_1_5/finish.def"
-gds = "build/flow/port_tile_1_5/final.gds"
-
-# Release 1.5 builds the tile anew from synthesis on budgets refined from
-# the top's measured arrivals, with chain-link pads, so only the abstract is
-# kept from release 1.4's tile. Logic, netlist, placement and clock tree are
-# built anew.
-[frozen]
-start = "build/flow/port_tile/finish.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new build on refined budgets from synthesis on; logic, netlist, placement and clock tree are left out, since synthesis reads the new budgets and the chain links take pads, and the function is shown by the locked bench, the trace comparison, and equiv and rtl against the RTL, which is release 1.4's"
+synth = "build/synth/port_tile_1_6/synth.v"
+def = "build/flow/port_tile_1_6/finish.def"
+gds = "build/flow/port_tile_1_6/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/port_tile_1_5.sdc"]
+sdc = ["constraints/port_tile_1_6.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/port_tile_1_5.sdc"]
+sdc = ["constraints/port_tile_1_6.sdc"]
 
 # Scan flops are swapped in after the floorplan and stitched by location
 # after the first global placement
@@ -33,11 +24,10 @@ stage = "layout"
 reason = "scan flops and chains are added in layout"
 
 # Port budgets of the tile, from the router's port delays and the allocator
-# loop, refined in release 1.5 from the top's measured windows: each input's
-# hold side (the first figure) is its earliest arrival at the top less a
-# guard, a setup side that the latest arrival and guard passed is tightened,
-# and no setup side is loosened (*Essexite-RTR plan*, section Tile port
-# budgets). Release 1.4 held every hold side at 0.
+# loop, refined from the top's measured windows: each input's hold side (the
+# first figure) is its earliest arrival at the top less a guard, a setup
+# side that the latest arrival and guard passed is tightened, and no setup
+# side is loosened (*Essexite-RTR plan*, section Tile port budgets)
 
 # Link inputs: the top's link hold buffers delay them past 490 ps; their hold side of -5 ps keeps their hold delay in the tile, since the top's rows at the link pins are full
 [[timing.port]]
