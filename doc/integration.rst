@@ -16,10 +16,11 @@ Every link carries a ready level in each direction. The router drives
 link must treat the router's level as the router treats yours. When the
 router's level falls:
 
-* Send nothing from the cycle after it falls until it rises, and hold your
-  four credit counters for the link at ``DEPTH``. The router ignores a flit
-  that arrives while its level is 0 and returns no credit for it, and it
-  also drops a flit that it took in the cycle before its level fell.
+* Send nothing from the cycle after the one in which you see it fall until
+  it rises, and hold your four credit counters for the link at ``DEPTH``.
+  The router ignores a flit that arrives while its level is 0 and returns
+  no credit for it, and it also drops a flit that it took in the cycle
+  before its level fell.
 * Either treat the packet you were sending as ended, so that the next flit
   you send after the level rises is a head, or send its rest as the router
   does. The router counts such a rest as link errors and returns its
@@ -65,11 +66,16 @@ response that has already won output 0. The router watches the cycles from
 the response's grant to the cycle after it sends it, which on a link of zero
 delay are exactly the cycles in which a fall loses it, and after a fall in
 them it sends the same response again once the level is back. With zero
-delay you therefore get exactly one response for each read, whatever your
-level does, unless the router's own level on link 0 is still 0 when the
-response leaves. That can happen when the flush that your dip started
-outlasts the response's wait for output 0, and you then ignore the response
-by the rule above, and the router does not send it again.
+delay you therefore get exactly one response for each read that the
+configuration decoder has taken, whatever your level does. A read that is
+still in input 0's FIFO when your dip flushes the input is discarded like
+any other flit and gets no response. So is every command that is held back
+behind a read in progress, and a write discarded this way is not made. Once
+``rx_ready[0]`` has fallen, issue again every read that has no response and
+read back your writes. A read issued again whose first copy had already
+been taken gets two responses with the same label. For a counter
+read-and-clear both values count, since the second holds the events after
+the first.
 
 On a host link of one cycle each way the router sees your level one cycle
 late and you see its flits one cycle late. A fall of your level in the cycle
@@ -98,11 +104,11 @@ different input VCs can pass each other in the router, so a flow spread
 over VCs can arrive out of order. Host packets carry a hop count of 0.
 Configuration packets are accepted only on the host port, and each read
 returns its response on ``tx`` port 0 on the request's VC. A read holds back
-every later command until its response has left with your level high. A
+every other command until its response has left with your level high. A
 dip of your level sends a response again or holds it back, so that each
-read gets one response on a link of zero delay (section Link partners). To
-lose none, keep your level high while you expect responses, above all on a
-host link of one cycle.
+read that the configuration decoder has taken gets one response on a link
+of zero delay (section Link partners). To lose none, keep your level high
+while you expect responses, above all on a host link of one cycle.
 
 Route tables
 ------------
@@ -120,8 +126,9 @@ re-patch of the pod, program the tables in this order:
 4. Clear the counters with a counter read-and-clear of each, then start
    traffic.
 
-Commands run one at a time in arrival order, so a write is in place before
-any later read returns.
+Commands run one at a time. Commands on one host VC run in arrival order,
+but commands on different VCs may run in either order, so send the read
+that checks a write on the write's VC.
 
 A table that breaks the rules can leave a packet with no legal candidate at
 some router, where it is dropped with every later packet of its flow. Such
@@ -142,9 +149,10 @@ Credit return and link length
 -----------------------------
 
 The router returns the credit of a flit that can leave at once 4 cycles
-after the flit arrives. Your receivers should return credits with the same
-delay. With both sides doing so, the credit loop is 8 cycles on a link of
-zero length, and one VC carries at most ``DEPTH``/8 flits a cycle.
+after a body or tail flit arrives and 6 cycles after a head. Your receivers
+should return each credit 4 cycles after its flit arrives. With both sides
+doing so, the credit loop is 8 cycles on a link of zero length, and one VC
+carries at most ``DEPTH``/8 flits a cycle.
 
 A link that adds L cycles of delay in each direction lengthens the loop to
 8 + 2L cycles. One VC then carries at most ``DEPTH``/(8 + 2L) flits a cycle,
@@ -154,12 +162,12 @@ and a port whose traffic is spread over all four VCs at most
 A router reset holds ``rx_ready`` at 0 for as many cycles as ``rst_n`` is
 low, so for at least 4 cycles, from the third cycle after the one in which
 ``rst_n`` falls (*Essexite-RTR interface*, section Reset). Every flit that
-your side sends before it sees the level fall, or in that cycle or the next,
-must arrive while the level is still 0, so that the router ignores it.
-Counted from the first cycle of 0 as cycle 1, the level reaches you in cycle
-L + 1, your last flit leaves in cycle L + 2 and arrives in cycle 2L + 2.
-Hold ``rst_n`` low for at least 2L + 2 cycles, so the minimum reset of 4
-cycles serves links with L up to 1. The router supports links of at most
+your side sends before it sees the level fall, or in that cycle, must arrive
+while the level is still 0, so that the router ignores it. Counted from the
+first cycle of 0 as cycle 1, the level reaches you in cycle L + 1, your
+last flit leaves in cycle L + 1 and arrives in cycle 2L + 1. Hold ``rst_n``
+low for at least 2L + 1 cycles, so the minimum reset of 4 cycles serves
+links with L up to 1. The router supports links of at most
 1 cycle of delay each way, because its own level stays 0 for 3 cycles
 after a flush, which is 2L + 1 for L = 1 (section Link partners). On a link too long for its reset, a flit
 sent just before the reset can land in a FIFO whose credits the partner has
@@ -168,7 +176,7 @@ already restored.
 A credit that you return in the same cycles arrives by the same cycle. The
 router's credit counters stay at ``DEPTH`` through the reset and absorb
 credit pulses up to the last cycle but one of the level's 0, so a reset of
-at least 2L + 3 cycles also keeps your last credit from being counted as an
+at least 2L + 2 cycles also keeps your last credit from being counted as an
 excess credit. A link layer that passes credits end to end over a long
 physical link, rather than buffering at the router, adds the whole physical
 round trip to L.
@@ -432,9 +440,11 @@ Open items
 The items below are open at release 1.5 and concern you at integration.
 The README lists every open item of the design.
 
-* The router accepts 741,856 ppm of the link-rate workload against the
-  required 780,000 (sign-off run ``router_20``). Under that workload the
-  links lose slots in which no queued VC has a credit.
+* The router accepts 737,386 ppm of the link-rate workload against the
+  required 780,000, the mean over seeds 1 to 10, which range from 732,812
+  ppm (seed 9) to 741,856 ppm (seed 1, the seed that sign-off runs).
+  ``make bench-seeds`` at commit ``e21ac39`` gave these figures. Under that
+  workload the links lose slots in which no queued VC has a credit.
 * Links of at most 1 cycle of delay each way are supported. On a link of
   1 cycle a partner must hold its ready level low for at least 3 cycles,
   and ``rst_n`` must be held low for at least 4 cycles (sections Link

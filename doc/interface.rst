@@ -73,21 +73,23 @@ counter rises by one for each pulse. At most one pulse per VC is given in
 a cycle. When two credits of one VC fall due in the same cycle, the second
 is given in a later cycle, in order.
 
-A router returns the credit of a flit that arrives at an idle VC, and that
-can leave at once, in cycle k + 4 for a flit on ``rx`` in cycle k. The
-workload's partners take 4 cycles on each side of the loop as well
-(*Essexite-RTR plan*, section Throughput). The credit loop, from the cycle
-in which a sender's switch allocation takes a credit to the first cycle in
-which the returned credit can win allocation again, is 8 cycles on a link
-of zero length, so one VC streams at most ``DEPTH``/8 of a flit a cycle.
+A router returns the credit of a flit on ``rx`` in cycle k that arrives at
+an idle VC, and that can leave at once, in cycle k + 4 for a body or tail
+flit and k + 6 for a head. The workload's partners take 4 cycles on each
+side of the loop as well (*Essexite-RTR plan*, section Throughput). The
+credit loop, from the cycle in which a sender's switch allocation takes a
+credit to the first cycle in which the returned credit can win allocation
+again, is 8 cycles on a link of zero length, so one VC streams at most
+``DEPTH``/8 of a flit a cycle.
 The workload spreads traffic over the VCs, so each port still reaches its
 rate.
 
 Both directions of link ``p`` also carry a ready level. ``rx_ready[p]`` is
-0 while the router is in reset and while input ``p`` is being flushed, and
-1 otherwise. Once it falls it stays 0 for at least 3 cycles. The partner's
-level arrives on ``tx_ready[p]``, and it may fall for any number of cycles,
-one included. A sender sends nothing while its ``tx_ready`` is 0.
+0 while the router is in reset and while a flush of input ``p`` has
+something to clear, and 1 otherwise. Once it falls it stays 0 for at least
+3 cycles. The partner's level arrives on ``tx_ready[p]``, and it may fall
+for any number of cycles, one included. A sender sends nothing while its
+``tx_ready`` is 0.
 
 Take the cycle in which ``tx_ready[p]`` falls as cycle 0, and let it stay 0
 for d cycles. The output side of port ``p`` then acts as if the level were 0
@@ -111,9 +113,14 @@ for max(d, 3) cycles. The router:
   output VC, sent like any flit once a credit allows, and the output VC is
   free once the zero tail wins the switch. The next router therefore sees a
   complete packet. ``rx_ready[p]`` falls only if input ``p`` held flits or
-  output VCs, and rises again once they are gone and it has been 0 for 3
-  cycles. An input that is already empty keeps its level high, so two
-  partners never flush each other in turn;
+  output VCs, or ignores a flit. If it falls, it falls in cycle 2, or,
+  where input ``p`` holds nothing, two cycles after the flit that it
+  ignores. It rises 2 cycles after the first cycle in which input ``p``
+  holds no flit and no output VC, and no earlier than 3 cycles after its
+  fall. It can rise while ``tx_ready[p]`` is still 0, and flits that
+  arrive while ``tx_ready[p]`` is 0 are still ignored. An input that is
+  already empty and ignores no flit keeps its level high, so two partners
+  never flush each other in turn;
 * ignores flits on ``rx`` port ``p`` while ``tx_ready[p]`` is 0.
 
 A flit that arrives while ``rx_ready[p]`` or ``tx_ready[p]`` is 0 is
@@ -144,8 +151,9 @@ configuration response      one that won output 0 in cycle 0 or earlier and
                             had not left on ``tx`` before cycle 0 is discarded
                             or ignored, and the router sends it again after
                             the dip. A response arrives no earlier than cycle
-                            max(d, 3) + 4, and each read gets one (section
-                            Configuration)
+                            max(d, 3) + 4, and each read that the
+                            configuration decoder has taken gets one
+                            (section Configuration)
 ==========================  ==================================================
 
 The router continues a packet that a dip cut on its output, since the input
@@ -281,10 +289,11 @@ response. Every read sends one single-flit response packet on ``tx`` port 0,
 on the request's arrival VC. Its head flit has ``type`` 1, the request's
 label, opcode, target, counter and index in the same bits, the value read in
 bits 95:64 (a table entry in 91:64, zero above), and 0 in every other bit.
-Commands are carried out one at a time, in arrival order on the host VC. A
-read holds back every later command, on any host VC, until its response has
-left on ``tx`` port 0 with the host's level high. Three figures place the
-response on port 0:
+Commands are carried out one at a time. Commands on one host VC are carried
+out in arrival order, and commands on different VCs may run in either
+order. A read holds back every other command, on any host VC, until its
+response has left on ``tx`` port 0 with the host's level high. Three
+figures place the response on port 0:
 
 =====  ===================================================================
 Name   Meaning
@@ -314,16 +323,22 @@ level falls waits and wins after the dip. Every response, the first or a
 repeat, keeps the rule of section Link protocol: after a fall in cycle 0
 with the level 0 for d cycles, it wins output 0 no earlier than cycle
 max(d, 3) + 2 and is on ``tx`` no earlier than cycle max(d, 3) + 4. On a
-host link of zero delay each read therefore gets exactly one response,
-whatever the dips.
+host link of zero delay each read that the configuration decoder has taken
+therefore gets exactly one response, whatever the dips. A read that is
+still in input 0's FIFO when a dip flushes the input is discarded like any
+other flit and gets no response. So is every command that is held back
+behind a read in progress, and a write discarded this way is not made.
 
 The host ignores every flit while ``rx_ready[0]`` is 0, and after a dip the
 flush of input 0 can keep it at 0 for longer than the response waits for
 output 0, when a packet of input 0 still has to close an output VC (section
 Link protocol). The response therefore wins output 0 only when
 ``rx_ready[0]`` was 1 in the cycle before. It then stays 1 until the
-response is on ``tx``, since it falls again only in the cycle after a fall
-of ``tx_ready[0]``, and such a fall lies in the window.
+response is on ``tx``. Outside reset ``rx_ready[0]`` falls in a cycle c
+only if ``tx_ready[0]`` was 0 in cycle c - 2, so no earlier than in the
+second cycle after a fall of ``tx_ready[0]`` (section Link protocol). A dip
+that holds ``tx_ready[0]`` at 0 in cycle g - 2 or g - 1 keeps the response
+from winning in g, and a later fall lies in the window.
 
 On a host link of one cycle each way, the response on ``tx[0]`` in s + 1
 reaches the host in s + 2, and the host's level in cycle c is
@@ -432,12 +447,17 @@ Configuration response and traffic on output 0   The response is one more reques
                                                  never splits a packet.
 Configuration response and a dip on port 0       The response is sent again after a fall from its
                                                  grant g to s + 1 and not after any other, so each
-                                                 read gets one response at zero delay. Section
-                                                 Configuration gives the outcome for each cycle.
-Table write and a head that reads that entry     With no earlier command in progress, a write on ``rx``
-                                                 in cycle c is seen by heads on ``rx`` in cycle c+8
-                                                 or later and not by heads in cycle c+2 or earlier.
-                                                 Between them, either entry is used, never a mix.
+                                                 read that the configuration decoder has taken gets
+                                                 one response at zero delay. Section Configuration
+                                                 gives the outcome for each cycle.
+Table write and a head that reads that entry     With no earlier command in progress and no flit
+                                                 ahead of it on its VC, a write on ``rx`` in cycle c
+                                                 is seen by heads on ``rx`` in cycle c+8 or later and
+                                                 not by heads in cycle c+2 or earlier. Between them,
+                                                 either entry is used, never a mix.
+Table write and a table read of that entry       Commands on one host VC run in arrival order. On
+                                                 different VCs either may run first, so a read sent
+                                                 after the write can return the old entry.
 Counter read and an event of that counter        The read returns a value between the counts before
                                                  and after the events of its own cycle.
 Counter read-and-clear and an event              No event is lost or counted twice. The returned

@@ -1156,8 +1156,10 @@ output port              uniform over the seven other ports
 route table              random, the same in every tile. Each candidate's port
                          is uniform over 0 to 7, its distance is 0 to 3 one
                          time in four and 0 or 1 otherwise, and its weight is
-                         0 one time in five and 1 to 3 otherwise. Entries 48
-                         to 55 and 63 are fixed.
+                         0 one time in five and 1 to 3 otherwise. Entry d
+                         from 48 to 55 holds one candidate, port d mod 8,
+                         distance 0, weight 1, and entry 63 one candidate,
+                         port 0, distance 0, weight 1.
 flows                    4 for each pair of input and output, each a
                          destination and flow label that the table routes to
                          that output, found in at most 20,000 tries
@@ -1517,8 +1519,10 @@ to 3. With the first model's mix, which spreads hop counts 1 to 3 evenly,
 the same design accepts 779,372 ppm (10 seeds), so the testbench's table,
 with its 4 flows per pair, costs 15,000 to 18,000 ppm. Under the slot rule
 the design accepts 743,004 ppm. The shortfall and its cause stay on the
-pending list with the testbench's figure of the revised RTL, which section
-*Model and testbench* gives.
+pending list. On the delivered RTL the testbench accepts 737,386 ppm, the
+mean over seeds 1 to 10, with 732,812 ppm on seed 9 as the lowest and
+741,856 ppm on seed 1, the seed that sign-off runs, as the highest (``make
+bench-seeds`` at commit ``e21ac39``).
 
 Fourth attempt: a shorter credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2689,8 +2693,8 @@ and asks for an output VC and then the switch again. The label, the fields
 and the value read stay in their registers, so the response is the same
 and a counter read and clear is not read again. Otherwise the decoder
 returns to ``IDLE`` after cycle s + 2, and ``cfg_cmd_ready`` is 1 again
-from cycle s + 3. On a host link of zero delay every read therefore gets
-exactly one response, whatever the dips.
+from cycle s + 3. On a host link of zero delay every read that the decoder
+has taken therefore gets exactly one response, whatever the dips.
 
 The window's length comes from the switch allocator. At the grant the
 decoder loads a 5-bit counter (``leave_count``) with output 0's queue count
@@ -2726,9 +2730,10 @@ of every flit. Release 1.2's response could win one cycle earlier. The host
 ignores every flit while ``rx_ready[0]`` is 0, and after a dip a flush of
 input 0 that still has to close an output VC can hold it at 0 longer than
 the response waits (model run ``response_level``). ``rx_ready[0]`` falls
-only in the cycle after a fall of ``tx_ready[0]`` or in reset, so once the
-response has won with it at 1 in the cycle before, it stays 1 until the
-response is on ``tx`` or a fall in the window sends the response again.
+only in reset or two cycles after a cycle in which ``tx_ready[0]`` is 0, so
+once the response has won with it at 1 in the cycle before, it stays 1
+until the response is on ``tx`` or a fall in the window sends the response
+again.
 
 The change adds nine registers, all of the spares' kind, a scan flop
 without reset. None needs a reset, because each is loaded before it is
@@ -3106,8 +3111,9 @@ the README lists the one sign-off miss and the own check that fails.
   when the host's level falls in the two cycles after the window, and a
   host dip of 1 or 2 cycles, below the 3 cycles that such a link needs,
   gives the host two copies (*Essexite-RTR interface*, section
-  Configuration). Exactly one response per read holds for a host link of
-  zero delay.
+  Configuration). Exactly one response per read that the decoder has taken
+  holds for a host link of zero delay, and a read that a dip of the host's
+  level discards before the decoder takes it gets none.
 * The top's port groups and the hold groups by the port counters hold no
   register. The nearest free leaf of release 1.4's tree lies 99 to 287 um
   from a port group, and a tap of their own cost about 0.25 mW of clock

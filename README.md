@@ -23,20 +23,20 @@ The figures below are those of release 1.5, commit `eeb4149`, from one `make sig
 | Signal layers | tile M1 to M6, top to M7 | met | `port_tile_37`, `router_41` |
 | SLVT share | 32% of cells at most | tile 3.19%, top 4.03% | `make check-slvt` |
 | Static IR drop at 1.25 times peak | 3% per rail | VDD 1.911%, VSS 1.772% | `make check-ir` |
-| Throughput, link-rate workload | 780,000 ppm | **741,856 ppm**, open | `router_41` |
+| Throughput, link-rate workload | 780,000 ppm | **737,386 ppm**, open, the mean over seeds 1 to 10 (lowest 732,812 on seed 9, highest 741,856 on seed 1, which sign-off runs) | `make bench-seeds` at `e21ac39`, seed 1 in `router_41` |
 | Power at the link-rate workload | 56.0 mW at most | 54.23 mW (tile 4.796 mW) | `router_41`, `port_tile_37` |
 | Function against release 1.3 | FIGURE lines and port traces equal | equal on all 24 bench runs | `make trace-compare` |
 | Releases 1.3 and 1.4 rebuilt | byte for byte | 26 and 15 files equal to their sums | `make check-release-1-3`, `check-release-1-4` |
 | Cells | about 22,500 a tile, 15,000 for the top's own logic | 20,930 and 12,804 after synthesis | `port_tile_37`, `router_41` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | tile 100%, router 99.7% and 99.6%; tile 29 of 30 and 19 of 20, router 27 of 30 and 19 of 20 | `port_tile_37`, `router_41` |
 
-Each make target in the last column ran on the layouts of run `router_41` in the release build, except `make trace-compare`, which runs the RTL (CI at `eeb4149`: 14 steps passed in a fresh clone with an empty HOME and an empty build folder).
+Each make target in the last column ran on the layouts of run `router_41` in the release build, except `make trace-compare`, which runs the RTL (CI at `eeb4149`: 14 steps passed in a fresh clone with an empty HOME and an empty build folder), and `make bench-seeds`, which ran at `e21ac39` on the RTL and testbench of `eeb4149`.
 
 ## Status
 
 Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_37`). The router ends `SIGNOFF OPEN` (run `router_41`), open only on throughput, 741,856 ppm against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
+The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_37`). The router ends `SIGNOFF OPEN` (run `router_41`), open only on throughput, 737,386 ppm against 780,000 after four attempts, the mean over seeds 1 to 10 of the link-rate workload (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
 
 Closed in release 1.5: the flat hold floor that release 1.4 missed (+5.8 ps against 5.0), the skew margin (55.5 ps against the target of 85), the tile's floors under each of the 200 registers that sign-off may take as the budgets' reference (release 1.4's tile held them under 88 and 71), release 1.4's own rebuild byte for byte, and the hand-off views.
 
@@ -51,6 +51,7 @@ The tools for synthesis, place and route, simulation and equivalence, their vers
 | `make release_1_5` | release 1.5 of both levels to GDS (`make release_1_0` to `release_1_4` for the earlier ones) |
 | `make check-release-1-3`, `check-release-1-4` | a rebuild against the sums of runs `router_28` and `router_35` |
 | `make bench`, `make trace-compare` | the testbench, and the port traces against release 1.3's |
+| `make bench-seeds` | the link-rate workload on seeds 1 to 10, each seed's figure and their mean in `build/bench/seeds.txt` |
 | `make router-checks` | the own checks on the final layouts |
 | `make check-cases` | every own check on its bad input |
 | `make handoff` | the hand-off views |
