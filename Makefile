@@ -295,7 +295,8 @@ help:
 	@echo "         router-abstract grid-report handoff signoff"
 	@echo "checks:  router-checks (check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset"
 	@echo "         check-tile-budgets check-tile-references), check-cases, check-bumps"
-	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault bench-extra bench-levels bench-seeds"
+	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault bench-extra bench-levels"
+	@echo "         bench-seeds (the link-rate workload on seeds 1 to 10, BENCH_SEED_JOBS at a time, summary in $(SEED_SUMMARY))"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of the tile"
 	@echo "power:   power-breakdown power-breakdown-bad, on this build's sign-off netlists or on POWER_BUILD=DIR's"
 .PHONY: help

@@ -83,6 +83,52 @@ bench-one: $(BENCH_LIST)
 
 comma := ,
 
+# Link-rate workload on several seeds, since each seed draws its own route
+# table. The summary keeps each seed's figure, the mean and the extremes.
+BENCH_SEEDS     ?= 1 2 3 4 5 6 7 8 9 10
+BENCH_SEED_JOBS ?= 3
+SEED_DIR        := $(BENCH_DIR)/seeds
+SEED_SUMMARY    := $(BENCH_DIR)/seeds.txt
+
+bench-seeds: $(BENCH_LIST)
+	@rm -rf $(SEED_DIR) $(SEED_SUMMARY)
+	@mkdir -p $(SEED_DIR)
+	@running=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  if [ $$running -ge $(BENCH_SEED_JOBS) ]; then wait -n || true; running=$$((running - 1)); fi; \
+	  echo "seed $$seed: running the workload"; \
+	  ( status=0; \
+	    $(call simulate,$(BENCH_LIST),router_tb,+test=workload +seed=$$seed +period_ns=$(BENCH_PERIOD),$(SEED_DIR)/seed_$$seed.log) || status=$$?; \
+	    echo $$status > $(SEED_DIR)/seed_$$seed.status ) & \
+	  running=$$((running + 1)); \
+	done; \
+	wait
+	@failed=0; \
+	printf '%-8s %s\n' seed accepted_ppm > $(SEED_SUMMARY).new; \
+	for seed in $(BENCH_SEEDS); do \
+	  log=$(SEED_DIR)/seed_$$seed.log; \
+	  status=$$(cat $(SEED_DIR)/seed_$$seed.status 2> /dev/null || echo missing); \
+	  last=$$(grep -v '^- ' $$log 2> /dev/null | tail -n 1 || true); \
+	  ppm=$$(sed -n 's/^FIGURE accepted_ppm \([0-9][0-9]*\)$$/\1/p' $$log 2> /dev/null | head -n 1); \
+	  if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && [ -n "$$ppm" ]; then \
+	    echo "seed $$seed: pass, accepted_ppm $$ppm"; \
+	    printf '%-8s %s\n' $$seed $$ppm >> $(SEED_SUMMARY).new; \
+	  else \
+	    echo "seed $$seed: FAIL, exit $$status, accepted_ppm $${ppm:-missing} ($$log)"; \
+	    grep -m 5 '^ERROR' $$log || true; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then rm -f $(SEED_SUMMARY).new; exit 1; fi; \
+	awk 'NR > 1 { n++; sum += $$2; if (n == 1 || $$2 < low) { low = $$2; lowseed = $$1 } \
+	       if (n == 1 || $$2 > high) { high = $$2; highseed = $$1 } } \
+	     END { printf "mean     %.0f over %d seeds\nlowest   %d, seed %d\nhighest  %d, seed %d\n", \
+	           sum / n, n, low, lowseed, high, highseed }' $(SEED_SUMMARY).new >> $(SEED_SUMMARY).new; \
+	mv $(SEED_SUMMARY).new $(SEED_SUMMARY); \
+	cat $(SEED_SUMMARY)
+
+.PHONY: bench-seeds
+
 # Workload source check
 SOURCE_LIST := $(BENCH_DIR)/source_check_tb.f
 
