@@ -502,6 +502,16 @@ module input_unit
     end
   end
 
+  // An output shows credit_two without credit_one while its own level is
+  // 0. Its partner has then closed every open packet, so a flush may send
+  // the zero tail for that output without a credit. The pair is read a
+  // cycle late, off the path from the credit inputs to the pick.
+  logic [VCS-1:0] out_down_q;
+
+  always_ff @(posedge clk) begin
+    out_down_q <= credit_two & ~credit_one;
+  end
+
   // configuration command pick
   logic [VCS-1:0] cfg_candidate;
   logic           cfg_load;
@@ -525,11 +535,14 @@ module input_unit
 
   // A cycle that loads the command register borrows the FIFO read port. A
   // flush asks only for zero tails, on the output VCs whose head has left.
+  // The pair of a down output comes only after a cycle with both levels 0,
+  // so a data request of the cycle before never meets it, and credit_two
+  // alone still stands for two credits in the second pick.
   assign sa_block = flush | cfg_load;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible_held[v] = owns[v] & credit_one[v] & (flush ? head_sent[v] : ~cfg_load & occupancy[v][0]);
+      eligible_held[v] = owns[v] & (credit_one[v] | (flush & out_down_q[v])) & (flush ? head_sent[v] : ~cfg_load & occupancy[v][0]);
       eligible_granted[v] = requested[v] ? (~sa_block & owns[v] & occupancy[v][1] & credit_two[v] & ~request_tail) : eligible_held[v];
     end
   end

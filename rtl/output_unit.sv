@@ -8,6 +8,7 @@ module output_unit
   input  logic                   scan_en,
   input  logic                   link_ready,
   input  logic                   link_up,
+  input  logic                   own_down,
 
   // columns
   input  logic [7*SPINE_W-1:0]   spine_in,
@@ -273,15 +274,21 @@ module output_unit
 
   // Gate the credit outputs with a copy of the link level of their own,
   // since the tile's link_up register drives much of the input unit too.
+  // credit_two has a gate of its own, which also opens while the tile's own
+  // level has been 0 for two cycles. The counters are then at DEPTH and
+  // credit_one is 0, a pair that the thermometer code never gives, and a
+  // flush takes it as leave to send a zero tail without a credit.
   logic credit_link_q;
+  logic credit_two_link_q;
 
   always_ff @(posedge clk) begin
     credit_link_q <= link_ready;
+    credit_two_link_q <= link_ready | own_down;
   end
 
   for (genvar v = 0; v < VCS; v++) begin : g_credit
     assign credit_one[v] = credits_q[v][0] & credit_link_q;
-    assign credit_two[v] = credits_q[v][1] & credit_link_q;
+    assign credit_two[v] = credits_q[v][1] & credit_two_link_q;
   end
 
   // count excess credits

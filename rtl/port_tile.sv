@@ -100,7 +100,41 @@ module port_tile
     out_up_q <= out_ready;
   end
 
-  assign out_ready = tx_ready & ~fall_one_q & ~fall_two_q;
+  // A partner discards what it holds and ignores every flit while the
+  // tile's own level rx_ready is 0, so the output side's level also needs
+  // rx_ready. A flush in another tile may send its zero tail for this
+  // output without a credit once rx_ready has been 0 for two cycles
+  // (own_down), which it reads a cycle late. Such a tail wins the switch 4
+  // cycles after the earlier of the two, where the counters read the level
+  // of the cycle before, and reaches the output or its queue 4 cycles after
+  // the later. The level therefore also needs rx_ready of 3 and 4 cycles
+  // before, so that the tail is discarded and takes no credit. Once
+  // rx_ready falls it stays 0 for at least 3 cycles, so these samples also
+  // cover the cycles between.
+  logic own_up_one_q;
+  logic own_up_two_q;
+  logic own_up_three_q;
+  logic own_up_four_q;
+  logic own_down;
+
+  always_ff @(posedge clk) begin
+    own_up_one_q <= rx_ready;
+    own_up_two_q <= own_up_one_q;
+    own_up_three_q <= own_up_two_q;
+  end
+
+  // The last stage is reset, since the level of the first reset cycle
+  // reaches it only after a reset of the minimum length has ended.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      own_up_four_q <= 1'b0;
+    end else begin
+      own_up_four_q <= own_up_three_q;
+    end
+  end
+
+  assign out_ready = tx_ready & ~fall_one_q & ~fall_two_q & rx_ready & own_up_three_q & own_up_four_q;
+  assign own_down = ~rx_ready & ~own_up_one_q;
 
   // units
   logic                 head_valid;
@@ -199,6 +233,7 @@ module port_tile
     .scan_en      (scan_en),
     .link_ready   (out_ready),
     .link_up      (out_up_q),
+    .own_down     (own_down),
     .spine_in     (spine_in),
     .xb_valid     (xb_valid),
     .xb_sel       (xb_sel),

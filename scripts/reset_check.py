@@ -22,10 +22,12 @@ NONZERO = [
     ("u_tile*.u_input.read_base_q[*]", "one-hot FIFO read pointer, reset to entry 0"),
     ("u_tile*.u_input.ready_low_one_q", "ready state, set while rx_ready is low"),
     ("u_tile*.u_input.ready_low_two_q", "ready state, set while rx_ready is low"),
+    ("u_tile*.u_input.out_down_q", "credit pair of a down output, set while its rx_ready is low"),
     ("u_tile*.u_output.credits_q[*]", "credit counter, reset to DEPTH"),
     ("u_tile*.u_output.queue_write_q", "one-hot output queue write pointer, reset to entry 0"),
     ("u_tile*.u_output.queue_read_q", "one-hot output queue read pointer, reset to entry 0"),
     ("u_tile*.u_output.credit_link_q", "ready level of the output side, for the credits"),
+    ("u_tile*.u_output.credit_two_link_q", "ready level of the output side for credit_two, high while rx_ready is low"),
     ("u_config_decoder.host_ready_q", "ready level of the host port, follows tx_ready[0]"),
 ]
 
