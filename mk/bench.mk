@@ -244,3 +244,58 @@ bench-extra: $(BENCH_RTL) $(EXTRA_BENCH) $(EXTRA_CASES)
 	exit $$failed
 
 .PHONY: bench-extra
+
+# A directed bench of the router's own ready level, at the RTL's DEPTH of 6
+# and at DEPTH 3 from a copy of the package. Every run must pass at both
+# depths. Each patch in tests/cases/link_levels/ names its run on a line
+# "run: ..." and may name a pattern on a line "error: ..." above the diff.
+# The run on the patched RTL at DEPTH 6 must fail by the bench's own checks,
+# with an ERROR cycle line that matches the pattern.
+LEVELS_BENCH  := tests/bench/link_levels_tb.sv
+LEVELS_TOP    := link_levels_tb
+LEVELS_RUNS   ?= test=own_level test=crossing test=crossing_random test=crossing_random,seed=2
+LEVELS_CASES  ?= $(sort $(wildcard tests/cases/link_levels/*.patch))
+LEVELS_DIR    := $(BENCH_DIR)/link_levels
+LEVELS_PKG_3  := $(LEVELS_DIR)/depth_3/router_pkg.sv
+
+bench-levels: $(BENCH_RTL) $(LEVELS_BENCH) $(LEVELS_CASES)
+	@failed=0; \
+	rm -rf $(LEVELS_DIR) && mkdir -p $(dir $(LEVELS_PKG_3)); \
+	sed 's/^\( *localparam int DEPTH = \)[0-9]*;/\13;/' $(BENCH_RTL_DIR)/router_pkg.sv > $(LEVELS_PKG_3); \
+	grep -q '^ *localparam int DEPTH = 3;' $(LEVELS_PKG_3) || { echo "$(LEVELS_PKG_3) does not set DEPTH 3"; exit 1; }; \
+	printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(LEVELS_BENCH) > $(LEVELS_DIR)/depth_6.f; \
+	printf '%s\n' $(BENCH_CELLS) $(LEVELS_PKG_3) $(filter-out %/router_pkg.sv,$(BENCH_RTL)) $(LEVELS_BENCH) > $(LEVELS_DIR)/depth_3.f; \
+	for depth in 6 3; do \
+	  for run in $(LEVELS_RUNS); do \
+	    name=depth_$${depth}_$$(echo $$run | tr ',=' '_-'); \
+	    log=$(LEVELS_DIR)/$$name.log; \
+	    $(call simulate,$(LEVELS_DIR)/depth_$$depth.f,$(LEVELS_TOP),+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD),$$log) || true; \
+	    if ! grep -q "DEPTH $$depth, reset done" $$log; then \
+	      echo "$(LEVELS_TOP) DEPTH $$depth $$run FAIL, the bench did not report DEPTH $$depth ($$log)"; failed=1; \
+	    elif [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	      echo "$(LEVELS_TOP) DEPTH $$depth $$run pass"; \
+	    else \
+	      echo "$(LEVELS_TOP) DEPTH $$depth $$run FAIL ($$log)"; grep -m 5 '^ERROR' $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	for patch in $(LEVELS_CASES); do \
+	  name=$$(basename $$patch .patch); \
+	  run=$$(sed -n 's/^run: //p' $$patch | head -n 1); \
+	  pattern=$$(sed -n 's/^error: //p' $$patch | head -n 1); \
+	  work=$(LEVELS_DIR)/$$name; \
+	  mkdir -p $$work/rtl && cp $(BENCH_RTL_DIR)/*.sv $$work/rtl/; \
+	  patch -d $$work/rtl -p1 -s --fuzz=0 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  printf '%s\n' $(BENCH_CELLS) $(patsubst $(BENCH_RTL_DIR)/%,$$work/rtl/%,$(BENCH_RTL)) $(LEVELS_BENCH) > $$work/list.f; \
+	  echo "case $$name, run $$run"; \
+	  $(call simulate,$$work/list.f,$(LEVELS_TOP),+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD),$$work/run.log) || true; \
+	  grep -m 3 "^ERROR cycle [0-9]*: .*$$pattern" $$work/run.log || true; \
+	  if [ "$$(grep -v '^- ' $$work/run.log | tail -n 1)" = "BENCH FAIL" ] && grep -q "^ERROR cycle [0-9]*: .*$$pattern" $$work/run.log; then \
+	    echo "case $$name caught"; \
+	  else \
+	    echo "case $$name NOT caught"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: bench-levels
