@@ -35,6 +35,13 @@ top = "gated_state_tb"
 files = ["tests/bench/gated_state_tb.sv"]
 plusargs = ["+test=counters", "+test=held_route"]
 
+# Runs of the router's own ready level: a port's flush held by a zero tail
+# that waits for credit, and two flushes that each need the other's output
+[[extra_bench]]
+top = "link_levels_tb"
+files = ["tests/bench/link_levels_tb.sv"]
+plusargs = ["+test=own_level", "+test=crossing", "+test=crossing_random"]
+
 [[macro]]
 name = "port_tile"
 lef = "$tile_views/port_tile.lef"
