@@ -26,7 +26,11 @@ router's level falls:
   does. The router counts such a rest as link errors and returns its
   credits.
 * Discard what you hold from the router on that link, close any open
-  packet and ignore the router's flits until its level rises.
+  packet and ignore the router's flits until its level rises. The router
+  sends nothing on the link while its level is 0, and its first flit after
+  a rise in cycle b leaves in cycle b + 8 at the earliest. A zero tail that
+  would close one of your packets in that time is dropped inside the
+  router, since you have closed the packet already.
 * Drop your own level only while you hold such flits, and raise it once
   they are gone. If you held nothing, keep your level high, so that the two
   sides never flush each other in turn.
@@ -197,7 +201,9 @@ no delay outside the pin, so your paths need no minimum delay.
 The router's 550 ps on the inside hold its port buffer, the wire to the
 tile pin and the tile's own share. *Essexite-RTR plan*, section Tile port
 budgets, derives them. ``scan_en``, ``scan_in``, ``scan_out`` and
-``rst_n`` have the same budget as the links.
+``rst_n`` have the same budget as the links. ``scan_en`` is timed in shift
+mode, at the shift clock, for the shift and the capture edges, and is held
+at 0 in func mode, so switch it only with ``clk`` at 100 MHz.
 
 Pin map
 -------

@@ -123,6 +123,23 @@ for max(d, 3) cycles. The router:
   never flush each other in turn;
 * ignores flits on ``rx`` port ``p`` while ``tx_ready[p]`` is 0.
 
+The partner ignores the router's flits while ``rx_ready[p]`` is 0 and
+closes every open packet when it falls, so the output side of port ``p``
+also waits for ``rx_ready[p]``. Let ``rx_ready[p]`` fall in cycle a and rise
+again in cycle b. The router:
+
+* sends nothing on ``tx`` port ``p`` from cycle a to cycle b + 7, so the
+  first flit after the flush can leave in cycle b + 8;
+* grants no flit to port ``p``, a configuration response included, from
+  cycle a + 2 to cycle b + 5, discards the flits granted to port ``p`` in
+  cycles a and a + 1, and holds that port's four credit counters at
+  ``DEPTH`` from cycle a + 1 to cycle b + 4. Credit pulses in those cycles
+  are absorbed;
+* lets a zero tail for port ``p`` win the switch without a credit from
+  cycle a + 4 to cycle b + 2 and discards it, since the partner has closed
+  that packet. The zero tail frees its output VC as usual, so a flush never
+  waits for an output whose own level is 0.
+
 A flit that arrives while ``rx_ready[p]`` or ``tx_ready[p]`` is 0 is
 ignored. It is not counted, and no credit is returned for it. A flit taken
 in the cycle before ``rx_ready[p]`` falls is discarded too, since the
@@ -138,10 +155,12 @@ own level has been 0 for d cycles from cycle 0, for every d:
 Item                        What the partner sees
 ==========================  ==================================================
 flits from the router       one may arrive in cycle 0, which the partner
-                            ignores, then none up to cycle max(d, 3) + 3
+                            ignores, then none up to cycle max(d, 3) + 3,
+                            or up to cycle b + 7 where ``rx_ready[p]``
+                            falls in a and rises in b
 credits                     the router counts every VC from ``DEPTH`` again,
                             and its counters take credit pulses again from
-                            cycle max(d, 3) + 1
+                            cycle max(d, 3) + 1, or from cycle b + 5
 first flits on a VC         a head, or the rest of a packet that was cut at
                             the dip (body flits and its tail without a head),
                             which a receiver discards as link errors and
@@ -151,8 +170,8 @@ configuration response      one that won output 0 in cycle 0 or earlier and
                             had not left on ``tx`` before cycle 0 is discarded
                             or ignored, and the router sends it again after
                             the dip. A response arrives no earlier than cycle
-                            max(d, 3) + 4, and each read that the
-                            configuration decoder has taken gets one
+                            max(d, 3) + 4, or cycle b + 8, and each read that
+                            the configuration decoder has taken gets one
                             (section Configuration)
 ==========================  ==================================================
 
@@ -332,9 +351,10 @@ behind a read in progress, and a write discarded this way is not made.
 The host ignores every flit while ``rx_ready[0]`` is 0, and after a dip the
 flush of input 0 can keep it at 0 for longer than the response waits for
 output 0, when a packet of input 0 still has to close an output VC (section
-Link protocol). The response therefore wins output 0 only when
-``rx_ready[0]`` was 1 in the cycle before. It then stays 1 until the
-response is on ``tx``. Outside reset ``rx_ready[0]`` falls in a cycle c
+Link protocol). The response therefore wins output 0 no earlier than
+cycle b + 6 when ``rx_ready[0]`` rises in cycle b, as every flit for port 0
+does (section Link protocol). The level then stays 1 until the response is
+on ``tx``. Outside reset ``rx_ready[0]`` falls in a cycle c
 only if ``tx_ready[0]`` was 0 in cycle c - 2, so no earlier than in the
 second cycle after a fall of ``tx_ready[0]`` (section Link protocol). A dip
 that holds ``tx_ready[0]`` at 0 in cycle g - 2 or g - 1 keeps the response

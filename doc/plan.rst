@@ -987,13 +987,23 @@ The router has full scan at both levels and two modes.
 Mode      ``clk`` period   ``scan_en``  Use
 ========  ===============  ===========  ==========================================
 func      1.000 ns         0            functional operation
-shift     10.000 ns        1            scan shift at 100 MHz
+shift     10.000 ns        timed        scan shift and capture at 100 MHz
 ========  ===============  ===========  ==========================================
 
-The constraints hold ``scan_en`` at its value in each mode by case
-analysis. Left free in func mode, its input delay ran through its buffer
-tree into every scan flop and clock gate and set the worst slack of both
-levels (run ``router_01``).
+Func mode holds ``scan_en`` at 0 by case analysis. Left free there, its
+input delay ran through its buffer tree into every scan flop and clock gate
+and set the worst slack of both levels (run ``router_01``). Shift mode
+leaves it free, so that its 450 ps input delay is timed into every scan mux
+and clock gate at the shift clock, for the shift and the capture edges
+alike. The top's buffer tree is built for slew and brings ``scan_en`` to
+the tiles 1.3 to 2.4 ns after the clock at SS, so the tile's budget for
+``scan_en`` in shift mode is half the shift period, 5,000 ps, and 490 ps
+in the layout's timing, which times it at the core clock. The chain end
+registers and the tile reset register stand beside the ``scan_en`` pin and
+are clocked about 60 ps after the mean arrival that its input delay counts
+from, so a stage of the top between resize and routing puts delay cells
+ahead of them until each has 20 ps of hold in shift mode at SS and FF (run
+``router_42``).
 
 There are 36 chains. Chains 4k to 4k+3 run through tile k and chains 32 to
 35 through the top's own logic. The flops are replaced by scan flops after
@@ -2279,6 +2289,88 @@ other run gives the figures of release 1.0, except that both
 router's own flush dips there now last 3 cycles. Two revised routers
 exchanging dips, and dips shorter than 2L + 1 cycles on a delayed link,
 were not run.
+
+The tile's own level on the output side
+---------------------------------------
+
+A partner ignores the router's flits while ``rx_ready[p]`` is 0 and closes
+every open packet when it falls. Up to release 1.5 the output side's level
+came from ``tx_ready`` alone, so once the partner's level had been back for
+the 3-cycle hold, output ``p`` granted and sent while its own input was
+still being flushed. In the failing case input 5 held a packet whose head
+had left on output 6, which returned no credit, so the zero tail waited and
+``rx_ready[5]`` stayed 0, and output 5 sent 12 flits of four packets that
+partner 5 ignored. Those packets were lost, and output 5's counters stayed
+3 short on every VC, at ``DEPTH`` 3 all of them.
+
+Holding output ``p`` until ``rx_ready[p]`` rises is not enough on its own.
+When inputs p and q each hold an open packet whose head has left on the
+other's port and both partners dip together, input p's zero tail waits for
+output q, which waits for ``rx_ready[q]``, which waits for input q's zero
+tail on output p, and both levels stay 0. A zero tail for a port whose own
+level is 0 need not reach the partner, which closed that packet when the
+level fell, so release 1.6 lets it win the switch without a credit and
+discards it.
+
+The output side's level ``out_ready`` needs ``tx_ready`` with its 3-cycle
+hold, ``rx_ready``, and ``rx_ready`` of 3 and 4 cycles before
+(``own_up_one_q`` to ``own_up_four_q``). While ``rx_ready`` has been 0 for
+two cycles, output ``p`` shows ``credit_one`` 0 with ``credit_two`` 1 on
+every VC, a pair that the thermometer code never gives, through a gate
+register of ``credit_two``'s own (``credit_two_link_q``). Each input unit
+registers that pair for the output VC of each of its VCs (``out_down_q``),
+off the path from the credit inputs to the pick, and a flush picks the zero
+tail of such an output VC without a credit. The tail is picked in cycle c,
+wins in c + 1, and reaches the output in c + 2 or waits in its queue. The
+last such tail is picked in b + 1 at the latest, so the samples of 3 and 4
+cycles before keep the output's level at 0 until it has reached the output,
+where it is discarded as stale, and the counters, which read the level of
+the cycle before, are held at ``DEPTH`` until then, so it takes no credit.
+The pair comes only after a
+cycle in which both credit outputs are 0, so a data flit's second pick,
+which reads ``credit_two`` alone, never meets it.
+
+With ``rx_ready[p]`` 0 from cycle a and 1 again from cycle b (b >= a + 3):
+
+=====================================  ==========================================
+Item                                   Cycles
+=====================================  ==========================================
+nothing on ``tx[p]``                   a to b + 7
+``out_ready``                          0 from a to b + 3
+``credit_one`` of output ``p``         0 from a + 1 to b + 4
+``credit_one`` 0 with ``credit_two`` 1  a + 2 to b
+grants to port ``p``                   none from a + 2 to b + 5, and those of
+                                       a and a + 1 discarded
+counters at ``DEPTH``                  end of a + 1 to end of b + 4
+zero tail without a credit             picked from a + 3 to b + 1, wins one
+                                       cycle later, discarded, no credit taken
+=====================================  ==========================================
+
+The first flit after such a flush leaves 5 cycles later than in release 1.5,
+in b + 8, and so does a configuration response, which wins output 0 no
+earlier than b + 6. The change adds nine registers to the tile, of which
+only ``own_up_four_q`` has a reset: the others follow ``rx_ready``, which
+reset holds at 0 for 4 cycles or more, and the last stage would otherwise
+carry the level of the first reset cycle past a reset of the minimum
+length. The tile grows from 20,930 to 20,987 cells after synthesis, and the
+tile's pins are unchanged.
+
+The directed bench of the project (``make bench-levels``,
+``tests/bench/link_levels_tb.sv``) runs the failing case (``+test=own_level``),
+the crossing case (``+test=crossing``, dips of 1, 2, 3 and 6 cycles on ports
+3 and 4) and random dips of both partners with crossing traffic
+(``+test=crossing_random``, two seeds), each at ``DEPTH`` 6 and 3, and checks
+that nothing leaves on ``tx[p]`` while ``rx_ready[p]`` is 0, that every
+packet is delivered whole and in order, that every credit comes back, and
+that each level rises within max(d, 3) + 22 cycles of the last dip. Release
+1.5's output level (case ``sends_while_own_level_low``) fails the failing
+case, the mend without the zero tail's leave (``zero_tail_waits_for_own_level``)
+fails the crossing case with both levels stuck at 0, and the output level
+without the short dip's hold (``short_dip_not_held``) fails the random runs.
+The locked bench passes with every figure of release 1.5 but the two
+``reset_minimum`` runs' cycles (24,634 and 24,644), and it passes release
+1.5's output level as well, since its partners lower their own level after
+any flit that they ignore, which restores the router's credits.
 
 Spare cells
 -----------
