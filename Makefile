@@ -12,7 +12,7 @@ BUILD ?= build
 STAMPS := $(BUILD)/stamps
 
 # Release that make signoff builds, signs off and hands off, as it names its
-# folders. Releases 1.0 to 1.5 are built and signed off at commit 13e2685,
+# folders. Releases 1.0 to 1.5 are built and signed off at commit eeb4149,
 # where their targets are. Their scripts and patches stay in the tree.
 RELEASE := 1_6
 

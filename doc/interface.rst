@@ -131,7 +131,8 @@ again in cycle b. The router:
 * sends nothing on ``tx`` port ``p`` from cycle a to cycle b + 7, so the
   first flit after the flush can leave in cycle b + 8;
 * grants no flit to port ``p``, a configuration response included, from
-  cycle a + 2 to cycle b + 5, discards the flits granted to port ``p`` in
+  cycle a + 2 to cycle b + 5, but for the zero tails below, discards the
+  flits granted to port ``p`` in
   cycles a and a + 1, and holds that port's four credit counters at
   ``DEPTH`` from cycle a + 1 to cycle b + 4. Credit pulses in those cycles
   are absorbed;

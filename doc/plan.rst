@@ -68,7 +68,9 @@ The route is stored with each head's FIFO entry rather than in one register
 per VC, because later packets on a VC are routed while earlier ones still
 wait. The switch allocator is separable and input-first. The tile picks one
 of its VCs that owns an output VC, has a flit and sees a credit, and
-registers that pick as its request. The top runs one round-robin arbiter per
+registers that pick as its request. A flush's zero tail for an output whose
+own level is 0 needs no credit (section The tile's own level on the output
+side). The top runs one round-robin arbiter per
 output and sends the grant back within the cycle. The grant is used at the
 next edge in the input tile, to read the FIFO and form the next pick, and in
 the output tile, to load the column select and take the credit. This path,
@@ -255,7 +257,9 @@ edge.
      - ``credit_one``, ``credit_two``
      - out
      - 4, 4
-     - this output's credit counters at 1 or more, and at 2 or more
+     - this output's credit counters at 1 or more, and at 2 or more; 0 and
+       1 on every VC while the tile's own ``rx_ready`` has been 0 for two
+       cycles (section The tile's own level on the output side)
    * -
      - ``credit_one_in``, ``credit_two_in``
      - in
@@ -747,6 +751,19 @@ and 2.3 ps early at FF among the 200 nearest the mean). The rules:
      -
      - 491, 494, 521
      - 0
+   * - ``scan_en`` in shift mode
+     - 1,253 to 2,444
+     - 263 at FF
+     - 5,000
+     - 0
+
+``scan_en`` held its value by case analysis in both modes through release
+1.5, so no window of it was measured and its 490 ps bound only the tile's
+own layout, which times it at the core clock. Release 1.6 times it in shift
+mode (section Test), where the top's buffer tree, built for slew, brings it
+to the tile pins 1.3 to 2.4 ns after the clock at SS (run ``router_42``).
+Its shift-mode ``-max`` is half the shift period, 5,000 ps, which adds a
+budget where shift mode had none and loosens no budget that was timed.
 
 The loop inputs keep 825 ps, 51 ps or more past their latest arrival, so
 the flat check's 40 ps floor on the loop is where release 1.4 had it, and
@@ -2161,10 +2178,11 @@ Rules
    of input 0 still holds it at 0 is ignored by the host and lost
    (``response_level``). A switch request that also needs ``rx_ready[0]``
    at 1 in the cycle before gives one response in every case
-   (``response_once``), because ``rx_ready[0]`` falls again only in the
-   cycle after a fall of ``tx_ready[0]``, which the window sees, so it is
-   still 1 when the response is on ``tx``. Release 1.3 holds the request
-   so.
+   (``response_once``), because ``rx_ready[0]`` falls again only after a
+   fall of ``tx_ready[0]``, which the window sees, so it is still 1 when
+   the response is on ``tx``. The model lowers it in the cycle after such a
+   fall and the RTL two cycles after, which keeps the argument. Release 1.3
+   holds the request so.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2339,8 +2357,9 @@ nothing on ``tx[p]``                   a to b + 7
 ``out_ready``                          0 from a to b + 3
 ``credit_one`` of output ``p``         0 from a + 1 to b + 4
 ``credit_one`` 0 with ``credit_two`` 1  a + 2 to b
-grants to port ``p``                   none from a + 2 to b + 5, and those of
-                                       a and a + 1 discarded
+grants to port ``p``                   none but zero tails from a + 2 to
+                                       b + 5, and those of a and a + 1
+                                       discarded
 counters at ``DEPTH``                  end of a + 1 to end of b + 4
 zero tail without a credit             picked from a + 3 to b + 1, wins one
                                        cycle later, discarded, no credit taken
@@ -2349,10 +2368,13 @@ zero tail without a credit             picked from a + 3 to b + 1, wins one
 The first flit after such a flush leaves 5 cycles later than in release 1.5,
 in b + 8, and so does a configuration response, which wins output 0 no
 earlier than b + 6. The change adds nine registers to the tile, of which
-only ``own_up_four_q`` has a reset: the others follow ``rx_ready``, which
-reset holds at 0 for 4 cycles or more, and the last stage would otherwise
-carry the level of the first reset cycle past a reset of the minimum
-length. The tile grows from 20,930 to 20,987 cells after synthesis, and the
+only ``own_up_four_q`` has a reset, since it would otherwise carry the level
+of the first reset cycle past a reset of the minimum length. The three
+other samples follow ``rx_ready``, which reset holds at 0 for 4 cycles or
+more. ``credit_two_link_q`` and ``out_down_q`` follow the credit levels,
+and both read 1 after a reset, because every output's own level is then 0
+and a VC's output VC field resets to output 0 VC 0, whose pair is then
+shown; the reset check lists both among the registers that read 1. The tile grows from 20,930 to 20,987 cells after synthesis, and the
 tile's pins are unchanged.
 
 The directed bench of the project (``make bench-levels``,
