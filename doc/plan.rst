@@ -2380,12 +2380,22 @@ tile's pins are unchanged.
 The directed bench of the project (``make bench-levels``,
 ``tests/bench/link_levels_tb.sv``) runs the failing case (``+test=own_level``),
 the crossing case (``+test=crossing``, dips of 1, 2, 3 and 6 cycles on ports
-3 and 4) and random dips of both partners with crossing traffic
-(``+test=crossing_random``, two seeds), each at ``DEPTH`` 6 and 3, and checks
-that nothing leaves on ``tx[p]`` while ``rx_ready[p]`` is 0, that every
+3 and 4), random dips of both partners with crossing traffic
+(``+test=crossing_random``, two seeds) and a sweep of a zero tail around the
+rise of its output's level (``+test=edge_sweep``), each at ``DEPTH`` 6 and 3.
+It checks that nothing leaves on ``tx[p]`` from a to b + 7, that every
 packet is delivered whole and in order, that every credit comes back, and
-that each level rises within max(d, 3) + 22 cycles of the last dip. Release
-1.5's output level (case ``sends_while_own_level_low``) fails the failing
+that each level rises within max(d, 3) + 22 cycles of the last dip.
+
+The sweep runs on every fabric port p. Input p waits with its flush for the
+credits of another output, so that ``rx_ready[p]`` rises in a known cycle
+b, and the partner of an input r that holds an open packet on port p dips
+in each cycle from b - 8 to b + 6. The zero tail of input r first asks for
+the switch two cycles after that dip, so from b - 6 to b + 8. Partner p
+holds its credits from the start, and every VC of port p must then take
+exactly ``DEPTH`` flits in all, the zero tail included.
+
+Release 1.5's output level (case ``sends_while_own_level_low``) fails the failing
 case, the mend without the zero tail's leave (``zero_tail_waits_for_own_level``)
 fails the crossing case with both levels stuck at 0, and the output level
 without the short dip's hold (``short_dip_not_held``) fails the random runs.

@@ -253,7 +253,7 @@ bench-extra: $(BENCH_RTL) $(EXTRA_BENCH) $(EXTRA_CASES)
 # with an ERROR cycle line that matches the pattern.
 LEVELS_BENCH  := tests/bench/link_levels_tb.sv
 LEVELS_TOP    := link_levels_tb
-LEVELS_RUNS   ?= test=own_level test=crossing test=crossing_random test=crossing_random,seed=2
+LEVELS_RUNS   ?= test=own_level test=crossing test=crossing_random test=crossing_random,seed=2 test=edge_sweep
 LEVELS_CASES  ?= $(sort $(wildcard tests/cases/link_levels/*.patch))
 LEVELS_DIR    := $(BENCH_DIR)/link_levels
 LEVELS_PKG_3  := $(LEVELS_DIR)/depth_3/router_pkg.sv

@@ -19,6 +19,13 @@ module link_levels_tb;
   // VCs, and the level needs 2 cycles to rise once the output VCs are free.
   localparam int LEVEL_SLACK = 2 + 8 + 7 + 3 + 2;
 
+  // Offsets of the edge sweep's second dip from the rise of rx_ready[p], and
+  // the cycles from the first dip to the release of the credits that hold
+  // the flush of input p
+  localparam int EDGE_FIRST = -8;
+  localparam int EDGE_LAST = 6;
+  localparam int EDGE_HOLD = 16;
+
   localparam int PENDING = 0;
   localparam int DELIVERED = 1;
   localparam int CUT = 2;
@@ -121,6 +128,7 @@ module link_levels_tb;
   bit       level_next[PORTS];
   bit       strays_allowed = 0;
   int       strays = 0;
+  longint   stray_cycle[PORTS];
   int       ignored[PORTS];
 
   // level history
@@ -136,6 +144,10 @@ module link_levels_tb;
   bit [7:0] bound_ports = '0;
   longint bound_deadline = 0;
   bit     bound_reported[PORTS];
+
+  // edge sweep
+  int     edge_rise[PORTS];
+  bit     edge_reached[PORTS][EDGE_LAST - EDGE_FIRST + 1];
 
   function automatic void fail(string message);
     errors++;
@@ -280,6 +292,7 @@ module link_levels_tb;
         open_id[p][vc] = 0;
       end else begin
         strays++;
+        stray_cycle[p] = n;
         if (!strays_allowed) fail($sformatf("port %0d VC %0d: zero tail with no open packet", p, vc));
       end
       return;
@@ -307,6 +320,7 @@ module link_levels_tb;
     end
     if (open_id[p][vc] == 0) begin
       strays++;
+      stray_cycle[p] = n;
       if (!strays_allowed)
         fail($sformatf("port %0d VC %0d: flit %0d of packet %0d with no open packet", p, vc, data[95:88], id));
       return;
@@ -361,6 +375,11 @@ module link_levels_tb;
           fail($sformatf("rx_ready[%0d] was 0 for %0d cycles, fewer than 3", p, rx_low[p]));
         rx_low[p] = 0;
       end
+
+      // check the quiet cycles b to b + 7 after a rise of the own level in b
+      if (sent && rx_ready[p] === 1'b1 && rx_rise[p] >= 0 && n <= rx_rise[p] + 7)
+        fail($sformatf("tx[%0d] sent a flit in cycle b + %0d, where rx_ready[%0d] rose in cycle b, quiet up to b + 7", p,
+                       n - rx_rise[p], p));
 
       // move the deadline of the watched levels at the end of each dip
       if (bound_ports[p]) begin
@@ -551,14 +570,18 @@ module link_levels_tb;
 
   // Hold the partner's credits on output p and send DEPTH + 2 packets on
   // every output VC from input a. Exactly DEPTH per VC must leave before
-  // the router stops, and the rest once the credits return.
+  // the router stops, and the rest once the credits return. Flits that the
+  // partner already holds, with its credits held since it took them, count
+  // towards DEPTH.
   task automatic count_output_credits(int p, int a);
     int sent_before[VCS];
+    int held_before[VCS];
     int quiet;
     int waited;
     hold[p] = 1;
     for (int v = 0; v < VCS; v++) begin
       sent_before[v] = taken[p][v];
+      held_before[v] = outstanding[p][v];
       for (int k = 0; k < DEPTH + 2; k++) expected.push_back(send_packet(a, v, p, p == 0 ? 0 : v, 1));
     end
     quiet = 0;
@@ -569,9 +592,13 @@ module link_levels_tb;
       waited++;
     end
     for (int v = 0; v < VCS; v++) begin
-      $display("credits: output %0d VC %0d sent %0d flits on held credits, DEPTH %0d", p, v, taken[p][v] - sent_before[v], DEPTH);
-      if (taken[p][v] - sent_before[v] != DEPTH)
-        fail($sformatf("output %0d VC %0d sent %0d flits on its credits, not DEPTH %0d", p, v, taken[p][v] - sent_before[v], DEPTH));
+      int sent;
+      string held;
+      sent = taken[p][v] - sent_before[v];
+      held = held_before[v] == 0 ? "" : $sformatf(" after %0d held", held_before[v]);
+      $display("credits: output %0d VC %0d sent %0d flits on held credits%s, DEPTH %0d", p, v, sent, held, DEPTH);
+      if (sent + held_before[v] != DEPTH)
+        fail($sformatf("output %0d VC %0d sent %0d flits on its credits%s, not DEPTH %0d", p, v, sent, held, DEPTH));
     end
     hold[p] = 0;
     wait_idle($sformatf("credits of output %0d", p), 600);
@@ -820,6 +847,142 @@ module link_levels_tb;
     fresh_traffic(3, 4, "crossing_random after the dips");
   endtask
 
+  // Input r holds the head of an open packet that has left on port p, and a
+  // flush of input p waits for output q's credits. Partner r then dips in
+  // cycle b + offset, where rx_ready[p] rises in cycle b, so that the flush
+  // of input r asks for the switch with its zero tail for port p in the
+  // cycles around b. Partner p holds its credits from the start, so the
+  // fill afterwards counts the zero tail if it left without a credit.
+  task automatic edge_case(int p, int r, int q, int offset, int index);
+    int open_packet;
+    int held_packet;
+    int vc;
+    int sent_q;
+    int falls_p;
+    int falls_r;
+    int strays_before;
+    int waited;
+    int actual;
+    longint dip_cycle;
+    longint other_dip;
+    string phase;
+
+    phase = $sformatf("edge_sweep port %0d offset %0d", p, offset);
+    vc = index % VCS;
+    bound_ports = 8'hFF;
+    bound_ports[p] = 0;
+    bound_deadline = cycle;
+    strays_allowed = 1;
+    strays_before = strays;
+    falls_p = rx_falls[p];
+    falls_r = rx_falls[r];
+    sent_q = taken[q][1];
+    hold[p] = 1;
+    hold[q] = 1;
+
+    // open a packet of input r on port p, whose tail is never due
+    open_packet = send_packet(r, p % VCS, p, vc, 2, cycle, WATCHDOG);
+
+    // fill input p behind output q, which returns no credit
+    held_packet = send_packet(p, (p + 1) % VCS, q, 1, LONG_PACKET);
+    waited = 0;
+    while ((taken[q][1] - sent_q < DEPTH || source_credits[p][(p + 1) % VCS] != 0 || open_id[p][vc] != open_packet)
+           && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (taken[q][1] - sent_q != DEPTH || source_credits[p][(p + 1) % VCS] != 0)
+      fail($sformatf("%s: output %0d VC 1 sent %0d flits and input %0d holds %0d before the dip, expected DEPTH %0d",
+                     phase, q, taken[q][1] - sent_q, p, DEPTH - source_credits[p][(p + 1) % VCS], DEPTH));
+    if (open_id[p][vc] != open_packet)
+      fail($sformatf("%s: port %0d has not taken the head of %s before the dip", phase, p, describe(open_packet)));
+
+    // dip partner p for one cycle, and partner r at the offset once the rise is known
+    dip_cycle = cycle + 2;
+    dip(p, dip_cycle, 1);
+    other_dip = -1;
+    if (edge_rise[p] >= 0) begin
+      other_dip = dip_cycle + edge_rise[p] + offset;
+      if (other_dip < cycle + 2) stop_run($sformatf("%s: the dip of partner %0d would start in the past", phase, r));
+      dip(r, other_dip, 1);
+    end
+
+    // return output q's credits, so that the flush of input p ends
+    until_cycle(dip_cycle + EDGE_HOLD);
+    hold[q] = 0;
+
+    // on the first case of a port, wait for the rise and dip partner r after it
+    if (other_dip < 0) begin
+      waited = 0;
+      while (!(rx_falls[p] > falls_p && rx_rise[p] > rx_fall[p]) && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 100) stop_run($sformatf("%s: rx_ready[%0d] did not fall and rise", phase, p));
+      other_dip = rx_rise[p] + offset;
+      if (other_dip < cycle + 2) stop_run($sformatf("%s: the dip of partner %0d would start in the past", phase, r));
+      dip(r, other_dip, 1);
+    end
+    until_cycle(other_dip + 1);
+    wait_idle(phase, 400);
+    strays_allowed = 0;
+
+    // check both flushes and the offset that was reached
+    if (rx_falls[p] != falls_p + 1 || rx_fall[p] != dip_cycle + 2)
+      fail($sformatf("%s: rx_ready[%0d] fell %0d times, last in cycle %0d of the dip, expected once in cycle 2", phase,
+                     p, rx_falls[p] - falls_p, rx_fall[p] - dip_cycle));
+    if (rx_falls[r] != falls_r + 1)
+      fail($sformatf("%s: rx_ready[%0d] fell %0d times, though input %0d held an output VC", phase, r,
+                     rx_falls[r] - falls_r, r));
+    if (edge_rise[p] < 0) edge_rise[p] = int'(rx_rise[p] - dip_cycle);
+    actual = int'(other_dip - rx_rise[p]);
+    if (actual >= EDGE_FIRST && actual <= EDGE_LAST) edge_reached[p][actual - EDGE_FIRST] = 1;
+    if (packet_state[held_packet] != CUT) fail($sformatf("%s: %s was not closed by a zero tail", phase, describe(held_packet)));
+    if (strays - strays_before > 1)
+      fail($sformatf("%s: port %0d took %0d flits of closed packets, more than the zero tail", phase, p,
+                     strays - strays_before));
+    $display("%s: rx_ready[%0d] fell in cycle 2 and rose in cycle %0d of the dip, partner %0d dipped in cycle b %s%0d, %s",
+             phase, p, rx_rise[p] - dip_cycle, r, actual < 0 ? "- " : "+ ", actual < 0 ? -actual : actual,
+             strays == strays_before ? "zero tail discarded" :
+             $sformatf("zero tail on tx[%0d] VC %0d in cycle b + %0d", p, vc, stray_cycle[p] - rx_rise[p]));
+
+    // fill every VC of port p on the credits held since the rise
+    count_output_credits(p, r);
+    check_credits(phase);
+  endtask
+
+  // Sweep the second dip over every offset on every fabric port. The first
+  // case of a port measures the rise of its own level from the first dip.
+  task automatic run_edge_sweep();
+    configure();
+    for (int p = 1; p < PORTS; p++) begin
+      int r;
+      int q;
+      int index;
+      int missing;
+      r = p % (PORTS - 1) + 1;
+      q = (p + 1) % (PORTS - 1) + 1;
+      edge_rise[p] = -1;
+      for (int k = 0; k <= EDGE_LAST - EDGE_FIRST; k++) edge_reached[p][k] = 0;
+      $display("edge_sweep: port %0d, input %0d holds an open packet for it, input %0d waits for output %0d", p, r, p, q);
+      index = 0;
+      edge_case(p, r, q, EDGE_LAST, index);
+      for (int offset = EDGE_FIRST; offset < EDGE_LAST; offset++) begin
+        index++;
+        edge_case(p, r, q, offset, index);
+      end
+      missing = 0;
+      for (int k = 0; k <= EDGE_LAST - EDGE_FIRST; k++)
+        if (!edge_reached[p][k]) begin
+          missing++;
+          fail($sformatf("edge_sweep port %0d: no case dipped partner %0d in cycle b %s%0d", p, r,
+                         k + EDGE_FIRST < 0 ? "- " : "+ ", k + EDGE_FIRST < 0 ? -(k + EDGE_FIRST) : k + EDGE_FIRST));
+        end
+      $display("edge_sweep: port %0d done in cycle %0d, %0d of %0d offsets reached, %0d errors so far", p, cycle,
+               EDGE_LAST - EDGE_FIRST + 1 - missing, EDGE_LAST - EDGE_FIRST + 1, errors);
+    end
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -833,6 +996,8 @@ module link_levels_tb;
       dip_length[p] = 0;
       level_next[p] = 1;
       ignored[p] = 0;
+      stray_cycle[p] = -1;
+      edge_rise[p] = -1;
       tx_ready_before[p] = 1;
       rx_ready_before[p] = 1;
       tx_fall[p] = -100;
@@ -864,6 +1029,7 @@ module link_levels_tb;
     if (test_name == "own_level") run_own_level();
     else if (test_name == "crossing") run_crossing();
     else if (test_name == "crossing_random") run_crossing_random();
+    else if (test_name == "edge_sweep") run_edge_sweep();
     else fail($sformatf("no test %s", test_name));
     $display("%s: %0d errors", test_name, errors);
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
