@@ -2399,6 +2399,13 @@ Release 1.5's output level (case ``sends_while_own_level_low``) fails the failin
 case, the mend without the zero tail's leave (``zero_tail_waits_for_own_level``)
 fails the crossing case with both levels stuck at 0, and the output level
 without the short dip's hold (``short_dip_not_held``) fails the random runs.
+A down signal of the own level without ``rx_ready``
+(``own_down_one_cycle_long``) lasts one cycle past the rise. It fails the
+sweep on every port, because the zero tail of a dip in b + 1 then wins in
+b + 3 without a credit and leaves in b + 5, so the partner holds
+``DEPTH`` + 1 flits on that VC after the fill. The other runs miss it on
+port 1.
+
 The locked bench passes with every figure of release 1.5 but the two
 ``reset_minimum`` runs' cycles (24,634 and 24,644), and it passes release
 1.5's output level as well, since its partners lower their own level after
