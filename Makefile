@@ -111,6 +111,7 @@ ROUTER_RESIZE_SCRIPT ?= flow/release_1_4/router/resize.tcl
 ROUTER_SCAN_HOLD_SCRIPT ?= flow/release_1_6/router/scan_hold.tcl
 ROUTER_ROUTE_SCRIPT ?= flow/release_1_4/router/route.tcl
 ROUTER_ECO_SCRIPT ?= flow/release_1_5/router/eco.tcl
+ROUTER_BUDGETS_SCRIPT ?= flow/release_1_6/router/budgets.tcl
 ROUTER_SPARES_SCRIPT ?= flow/release_1_4/router/spares.tcl
 ROUTER_FINISH_SCRIPT ?= flow/router/finish.tcl
 
@@ -128,8 +129,9 @@ release_settings = $(filter-out $(foreach release,1_4 1_5 1_6,$(foreach folder,c
 # its chain links to the flat hold floor. The top is synthesized, laid out
 # and signed off against the final tile's views, with its gated clock
 # branches trimmed to the tile registers, a stage that delays scan_en into
-# the registers beside its pin for hold in shift mode, and a hold stage on
-# its routed database.
+# the registers beside its pin for hold in shift mode, a hold stage on its
+# routed database, and a stage that holds the top's side of every tile
+# budget.
 TILE_SDC_FILE ?= constraints/port_tile_$(RELEASE).sdc
 TILE_SYNTH := $(BUILD)/synth/port_tile_$(RELEASE)$(VARIANT)
 ROUTER_SYNTH := $(BUILD)/synth/router_$(RELEASE)
@@ -183,7 +185,9 @@ $(eval $(call layout_stage,router,resize,$(ROUTER_FLOW)/cts.odb,$(ROUTER_FLOW),$
 $(eval $(call layout_stage,router,scan_hold,$(ROUTER_FLOW)/resize.odb,$(ROUTER_FLOW),$(ROUTER_SCAN_HOLD_SCRIPT),$(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,router,route,$(ROUTER_FLOW)/scan_hold.odb,$(ROUTER_FLOW),$(ROUTER_ROUTE_SCRIPT),$(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,router,eco,$(ROUTER_FLOW)/route.odb,$(ROUTER_FLOW),$(ROUTER_ECO_SCRIPT),$(ROUTER_SETTINGS)))
-$(eval $(call layout_stage,router,spares,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW),$(ROUTER_SPARES_SCRIPT),$(SPARE_FLOW) $(ROUTER_SETTINGS)))
+$(ROUTER_FLOW)/budgets.odb: export TILE_SDC = $(TILE_SDC_FILE)
+$(eval $(call layout_stage,router,budgets,$(ROUTER_FLOW)/eco.odb,$(ROUTER_FLOW),$(ROUTER_BUDGETS_SCRIPT),$(ROUTER_SETTINGS) $(TILE_SDC_FILE)))
+$(eval $(call layout_stage,router,spares,$(ROUTER_FLOW)/budgets.odb,$(ROUTER_FLOW),$(ROUTER_SPARES_SCRIPT),$(SPARE_FLOW) $(ROUTER_SETTINGS)))
 $(eval $(call layout_stage,router,finish,$(ROUTER_FLOW)/spares.odb,$(ROUTER_FLOW),$(ROUTER_FINISH_SCRIPT),$(ROUTER_SETTINGS)))
 
 # GDS, merged from the final DEF and the cells' GDS by KLayout. The kit's
@@ -290,7 +294,7 @@ signoff: release $(TILE_FLOW)/finish.def $(ROUTER_FLOW)/finish.def $(SIGNOFF_CHE
 help:
 	@echo "release $(subst _,.,$(RELEASE)), from rtl/: release port_tile-synth router-synth port_tile-views port_tile-gds router-gds,"
 	@echo "         port_tile-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize route eco spares inside links finish,"
-	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize scan_hold route eco spares finish"
+	@echo "         router-STAGE for STAGE in floorplan scan pdn global_place stitch place cts resize scan_hold route eco budgets spares finish"
 	@echo "         (each stage's script is TILE_STAGE_SCRIPT or ROUTER_STAGE_SCRIPT, such as TILE_CTS_SCRIPT)"
 	@echo "         router-abstract grid-report handoff signoff"
 	@echo "checks:  router-checks (check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset"

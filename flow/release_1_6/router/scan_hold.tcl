@@ -47,11 +47,15 @@ proc scan_enable_ends {margin} {
 # The chain end registers and the tile reset register stand beside the
 # scan_en pin and are clocked about 60 ps after the mean arrival that its
 # input delay counts from, so scan_en reached them up to 95 ps inside the
-# hold window at SS (run router_42). Put a delay cell ahead of the loads that
-# are short, once a round, until each has the margin.
+# hold window at SS (run router_42). Put a delay cell and a buffer ahead of
+# the loads that are short, once a round, until each has the margin. A
+# delay cell that drove 15 loads alone gave them 398 ps of slew against the
+# limit of 320 ps (run router_44), so a buffer drives them.
 set margin 20.0
 set delay_cell HB4xp67_ASAP7_75t_R
+set drive_cell BUFx4f_ASAP7_75t_R
 set added 0
+set drivers {}
 for {set round 1} {$round <= 8} {incr round} {
   set ends [scan_enable_ends $margin]
   if {[dict size $ends] == 0} {
@@ -64,9 +68,11 @@ for {set round 1} {$round <= 8} {incr round} {
     dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
   }
   dict for {net pins} $by_net {
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name scan_hold -net_name scan_hold_net]
-    incr added
-    puts "scan hold: [get_full_name $buffer] ahead of [llength $pins] loads of $net"
+    set driver [insert_buffer -buffer_cell $drive_cell -load_pins $pins -buffer_name scan_hold_drive -net_name scan_hold_net]
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $driver]/A] -buffer_name scan_hold -net_name scan_hold_net]
+    incr added 2
+    lappend drivers [get_full_name $driver]
+    puts "scan hold: [get_full_name $delay] and [get_full_name $driver] ahead of [llength $pins] loads of $net"
   }
   estimate_parasitics -placement
 }
@@ -74,13 +80,24 @@ set ends [scan_enable_ends $margin]
 if {[dict size $ends] > 0} {
   error "scan hold: [dict size $ends] loads of scan_en still under $margin ps after $added delay cells"
 }
-puts "scan hold: $added delay cells added"
+puts "scan hold: $added cells added"
 
 detailed_placement
 check_placement -verbose
 
-# Report
+# Report, and stop on a slew over the limit at the new cells' loads
 estimate_parasitics -placement
+set slew_limit 320.0
+set worst_slew 0.0
+foreach driver $drivers {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver/Y]] -filter "direction == input"] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+}
+puts [format "scan hold: worst slew at the new loads %.1f ps" $worst_slew]
+if {$worst_slew > 0.9 * $slew_limit} {
+  error "scan hold: slew $worst_slew ps at the new loads, over 90% of $slew_limit ps"
+}
 foreach corner {SS FF} {
   set path [lindex [find_timing_paths -path_delay min -corner $corner -from [get_ports scan_en] -group_path_count 1] 0]
   puts [format "scan hold: scan_en hold at %s %.1f ps at %s" $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
