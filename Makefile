@@ -285,6 +285,7 @@ signoff: release $(TILE_FLOW)/finish.def $(ROUTER_FLOW)/finish.def $(SIGNOFF_CHE
 	signoff run signoff/port_tile.toml $(SIGNOFF_FLAGS) || failed="$$failed port_tile"; \
 	signoff run signoff/router.toml $(SIGNOFF_FLAGS) || failed="$$failed router"; \
 	$(MAKE) --no-print-directory -k router-checks || failed="$$failed router-checks"; \
+	$(MAKE) --no-print-directory bench-host-cycle || failed="$$failed bench-host-cycle"; \
 	$(MAKE) --no-print-directory check-bumps || failed="$$failed check-bumps"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
@@ -300,7 +301,8 @@ help:
 	@echo "checks:  router-checks (check-flat-timing check-clock check-slvt check-floorplan check-ir check-scan check-reset"
 	@echo "         check-tile-budgets check-tile-references), check-cases, check-bumps"
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault bench-extra"
-	@echo "         bench-levels (the bench of the router's own ready level at DEPTH 6 and 3, and its bad cases)"
+	@echo "         bench-levels (the bench of the router's own ready level at DEPTH 6 and 3, and its bad cases),"
+	@echo "         bench-host-cycle (its host_cycle run, a listed miss of the release)"
 	@echo "         bench-seeds (the link-rate workload on seeds 1 to 10, BENCH_SEED_JOBS at a time, summary in $(SEED_SUMMARY))"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of the tile"
 	@echo "power:   power-breakdown power-breakdown-bad, on this build's sign-off netlists or on POWER_BUILD=DIR's"

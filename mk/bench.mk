@@ -299,3 +299,11 @@ bench-levels: $(BENCH_RTL) $(LEVELS_BENCH) $(LEVELS_CASES)
 	exit $$failed
 
 .PHONY: bench-levels
+
+# The host's dip while a fabric partner returns its credits only as the host
+# takes flits: input 0's level waits for a zero tail's credit on that port,
+# which waits for output 0, which waits for input 0's level. A listed miss of
+# the release (*Essexite-RTR plan*, section Known weaknesses), outside CI.
+bench-host-cycle:
+	$(MAKE) --no-print-directory bench-levels LEVELS_RUNS=test=host_cycle LEVELS_CASES= BENCH_DIR=$(BENCH_DIR)/host_cycle
+.PHONY: bench-host-cycle

@@ -116,6 +116,8 @@ module link_levels_tb;
 
   // partners taking from tx
   bit       hold[PORTS];
+  bit       paced[PORTS];
+  int       pace_tokens[PORTS];
   int       withheld[PORTS][VCS];
   int       outstanding[PORTS][VCS];
   bit [7:0] credit_due[PORTS][VCS];
@@ -415,8 +417,14 @@ module link_levels_tb;
       own = tx_ready[p] === 1'b1;
       router_up = rx_ready[p] === 1'b1;
       if (started && tx_valid[p] === 1'b1) begin
-        if (own && router_up) take(p, int'(tx_vc[2*p +: 2]), tx_head[p], tx_tail[p], tx_data[128*p +: 128], n);
-        else ignored[p]++;
+        if (own && router_up) begin
+          take(p, int'(tx_vc[2*p +: 2]), tx_head[p], tx_tail[p], tx_data[128*p +: 128], n);
+          if (p == 0)
+            for (int q = 0; q < PORTS; q++)
+              if (paced[q]) pace_tokens[q]++;
+        end else begin
+          ignored[p]++;
+        end
       end
       if (!own) void'(discard(p));
       if (started && !router_up) begin
@@ -424,19 +432,23 @@ module link_levels_tb;
       end
     end
 
-    // drive credits and own levels for cycle n+1
+    // drive credits and own levels for cycle n+1. A paced partner returns a
+    // VC 0 credit only for a flit that the host has taken from output 0.
     for (int p = 0; p < PORTS; p++) begin
       bit up;
       for (int v = 0; v < VCS; v++) begin
         bit pulse;
+        bit gated;
         pulse = 0;
+        gated = paced[p] && v == 0;
         if (credit_due[p][v][(n + 1) % 8]) begin
           credit_due[p][v][(n + 1) % 8] = 1'b0;
-          if (hold[p]) withheld[p][v]++;
+          if (hold[p] || gated) withheld[p][v]++;
           else pulse = 1;
         end
-        if (!pulse && !hold[p] && withheld[p][v] > 0) begin
+        if (!pulse && !hold[p] && withheld[p][v] > 0 && (!gated || pace_tokens[p] > 0)) begin
           withheld[p][v]--;
+          if (gated) pace_tokens[p]--;
           pulse = 1;
         end
         if (pulse) outstanding[p][v]--;
@@ -707,6 +719,83 @@ module link_levels_tb;
     count_output_credits(5, 7);
     count_output_credits(6, 5);
     check_credits("own_level");
+  endtask
+
+  // Partner 3 returns output 3's VC 0 credits only as fast as output 0
+  // delivers to the slow host, and input 3 VC 0 is full of packets for the
+  // host. A host packet has its head out on output 3 VC 0 and its tail
+  // unsent when the host's level dips, so its zero tail needs a credit that
+  // only output 0 can bring.
+  task automatic run_host_cycle();
+    int cut_packet;
+    int dip_length;
+    int falls;
+    longint dip_cycle;
+
+    configure();
+    bound_ports = 8'hFF;
+    bound_deadline = cycle;
+    dip_length = 3;
+    $display("host_cycle: DEPTH %0d, the host holds its credits, input 3 VC 0 sends %0d packets for the host", DEPTH,
+             3 * DEPTH);
+    hold[0] = 1;
+    for (int k = 0; k < 3 * DEPTH; k++) void'(send_packet(3, 0, 0, 0, 1));
+    cycles(60);
+    $display("host_cycle: output 0 VC 0 sent %0d flits, input 3 holds %0d, partner 3 holds %0d unsent", taken[0][0],
+             DEPTH - source_credits[3][0], backlog(3));
+    if (taken[0][0] != DEPTH || source_credits[3][0] != 0)
+      fail($sformatf("output 0 VC 0 sent %0d flits and input 3 VC 0 holds %0d, expected DEPTH %0d for both",
+                     taken[0][0], DEPTH - source_credits[3][0], DEPTH));
+
+    // send a host packet on output 3 VC 0, whose credits now follow output 0
+    $display("host_cycle: partner 3 returns VC 0 credits only for flits that the host takes");
+    paced[3] = 1;
+    pace_tokens[3] = 0;
+    cut_packet = send_packet(0, 0, 3, 0, LONG_PACKET);
+    cycles(60);
+    $display("host_cycle: output 3 VC 0 sent %0d flits of packet %0d, input 0 holds %0d, the host holds %0d unsent",
+             taken[3][0], cut_packet, DEPTH - source_credits[0][0], backlog(0));
+    if (taken[3][0] != DEPTH)
+      fail($sformatf("output 3 VC 0 sent %0d flits of the host packet, expected DEPTH %0d", taken[3][0], DEPTH));
+
+    // dip the host's level, after which the host takes flits again
+    dip_cycle = cycle + 2;
+    dip(0, dip_cycle, dip_length);
+    $display("host_cycle: cycle %0d is cycle 0, tx_ready[0] falls for %0d cycles", dip_cycle, dip_length);
+    until_cycle(dip_cycle + 1);
+    hold[0] = 0;
+
+    // Dip again while the zero tail still waits, with input 0 empty. The
+    // input still holds the output VC, so its level falls once more.
+    dip_cycle = dip_cycle + 7;
+    until_cycle(dip_cycle - 2);
+    falls = rx_falls[0];
+    $display("host_cycle: in cycle 7 tx_ready[0] falls again for %0d cycles, packet %0d %s", dip_length, cut_packet,
+             packet_state[cut_packet] == CUT ? "closed" : "still open");
+    dip(0, dip_cycle, dip_length);
+    until_cycle(dip_cycle + max_of(dip_length, 3) + LEVEL_SLACK + 10);
+    if (rx_falls[0] != falls + 1)
+      fail($sformatf("rx_ready[0] fell %0d times at the second dip, though input 0 held an output VC", rx_falls[0] - falls));
+    if (rx_falls[0] == 0 || rx_fall[0] < dip_cycle - 7)
+      fail("rx_ready[0] did not fall, though input 0 held flits and an output VC");
+    else if (rx_rise[0] < rx_fall[0])
+      $display("host_cycle: rx_ready[0] fell in cycle %0d and has not risen, bound %0d", rx_fall[0] - dip_cycle + 7,
+               max_of(dip_length, 3) + LEVEL_SLACK);
+    else
+      $display("host_cycle: rx_ready[0] fell in cycle %0d and rose in cycle %0d, bound %0d", rx_fall[0] - dip_cycle + 7,
+               rx_rise[0] - dip_cycle + 7, max_of(dip_length, 3) + LEVEL_SLACK);
+    wait_idle("host_cycle", 600);
+    paced[3] = 0;
+    if (packet_state[cut_packet] != CUT)
+      fail($sformatf("%s was not closed by a zero tail on output 3", describe(cut_packet)));
+    else
+      $display("host_cycle: output 3 took head, %0d bodies and a zero tail of packet %0d", DEPTH - 1, cut_packet);
+    $display("host_cycle: the host took %0d flits on VC 0", taken[0][0]);
+
+    // count every credit of outputs 0 and 3, with both inputs in use again
+    count_output_credits(0, 3);
+    count_output_credits(3, 0);
+    check_credits("host_cycle");
   endtask
 
   // Inputs a and b each hold an open packet whose head has left on the
@@ -991,6 +1080,8 @@ module link_levels_tb;
     for (int p = 0; p < PORTS; p++) begin
       source_pointer[p] = 0;
       hold[p] = 0;
+      paced[p] = 0;
+      pace_tokens[p] = 0;
       reactive_low[p] = 0;
       dip_start[p] = -1;
       dip_length[p] = 0;
@@ -1030,6 +1121,7 @@ module link_levels_tb;
     else if (test_name == "crossing") run_crossing();
     else if (test_name == "crossing_random") run_crossing_random();
     else if (test_name == "edge_sweep") run_edge_sweep();
+    else if (test_name == "host_cycle") run_host_cycle();
     else fail($sformatf("no test %s", test_name));
     $display("%s: %0d errors", test_name, errors);
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
