@@ -871,3 +871,109 @@ port budgets.
        release build
      - passed: 26 and 15 files equal to runs ``router_28``'s and
        ``router_35``'s sums in the release build
+
+Release 1.6
+-----------
+
+The plan of release 1.6, which keeps every output quiet while its own
+tile's ready level is 0, lets a flush's zero tail for such an output pass
+without a credit, and times ``scan_en`` in shift mode, was read against the
+requirements with nothing run. The reading covered *Essexite-RTR plan*,
+sections Pipeline, Credit loop, Partitions, Tile ports, Output speedup and
+VC allocation (but its throughput material), Floorplan, Timing budgets,
+Tile port budgets, Measured against the budgets, Clocking, Reset, Test,
+Protocol models with their rules, Short level dips, The tile's own level on
+the output side, Configuration response kept across a dip up to the spare
+map, Size, RTL freeze, Known weaknesses and What was run. The plan's power
+grid, throughput, cycle model, fourth attempt, route table and spare cell
+sections, the RTL, the testbench, the interface and the integration notes
+were not read. Cases C1 to C5 come from that reading, and K1 to K6 are
+passages that contradicted each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 22 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Two neighbouring routers deadlock. Routers X and Y share a link
+       that does not dip; VC 0 of each one's input on it is full of
+       packets for the other's host, each host has a packet whose head is
+       out on the link, and both hosts dip. Input 0 of each router flushes,
+       and its zero tail on the link needs a credit, which needs the other
+       router's output 0 to drain, which waits for that router's
+       ``rx_ready[0]``, which waits for its own zero tail. Release 1.5
+       escaped only by sending into the ignoring host.
+     - serious
+     - Let ``rx_ready[p]`` rise once the flush has cleared the FIFOs,
+       while each zero tail still waiting for a credit keeps its output VC
+       in a state of its input VC, and new flits on that VC wait behind it.
+     - ``make bench-host-cycle`` (``+test=host_cycle``, the cycle in one
+       router through a partner that returns credits only as the host
+       takes flits)
+     - open: the run fails on the release's RTL, a listed miss in
+       ``signoff/pending``. The fix passed it as a trial, but the locked
+       testbench's ``reset_minimum`` and ``response_model`` runs require
+       the level to stay 0 while the input holds an output VC (record
+       *Testbench, the router's own ready level on the output side*)
+   * - C2
+     - No check shows that the last zero tail of a window is discarded. A
+       tail picked in b + 1 reaches the output in b + 3, where only the
+       sample of 4 cycles before holds the level at 0, and a mutant that
+       keeps the leave one cycle longer sends it in b + 4 without a credit.
+       The locked bench passes release 1.5's output level, so mutants of
+       the new registers survive unless the new bench runs beside it.
+     - moderate
+     - Run the ready-level bench in sign-off's mutants, check the quiet
+       time from b to b + 7, and sweep a zero tail across the rise.
+     - ``make bench-levels`` (``+test=edge_sweep``, case
+       ``own_down_one_cycle_long``), the bench as an extra bench of the
+       router's sign-off configuration
+     - passed: the sweep fails the mutant on every port with 7 flits held
+       against ``DEPTH`` 6; sign-off's mutation run on the release build
+       (see *Essexite-RTR release 1.6*)
+   * - C3
+     - The change to the link protocol is not model-checked. The link
+       model leaves out the sender's own input, the allocation model
+       leaves out flushes, and the response model's output level has no
+       own-level term, so C1 went unseen.
+     - moderate
+     - A model of two routers, or of two ports of one router, with the
+       own-level wait and a deadlock check.
+     - none
+     - open: not modelled; the directed runs of ``make bench-levels`` and
+       ``make bench-host-cycle`` stand in
+   * - C4
+     - Two new registers read 1 after a reset and were not named:
+       ``credit_two_link_q``, since every own level is 0 in reset, and
+       ``out_down_q``, since a VC's output VC field resets to output 0
+       VC 0.
+     - minor
+     - Name both in the plan and in the reset check's list.
+     - ``make check-reset``
+     - passed: both listed, and the check passes on the RTL and the
+       release's netlists
+   * - C5
+     - The ``rx_ready[0]`` term of the configuration decoder's
+       ``host_credit_q`` is now implied by ``credit_one[0]``, so a mutant
+       that removes it survives.
+     - minor
+     - List such a survivor with this reason.
+     - sign-off's mutants
+     - noted in *Essexite-RTR plan*, section Known weaknesses
+   * - K1 to K6
+     - The tile ports table defined ``credit_two`` as the counter at 2 or
+       more; the cycle table said no grants while zero tails win; rule 14
+       put ``rx_ready[0]``'s fall in the cycle after a fall of
+       ``tx_ready[0]``; the Pipeline's pick always needed a credit;
+       ``scan_en``'s budgets in Tile port budgets and Test disagreed; and
+       Known weaknesses and Size named release 1.5.
+     - minor
+     - Each passage corrected.
+     - reading
+     - passed

@@ -338,8 +338,9 @@ Column 0's word is always ahead of column 1's, and flits of one input VC are
 granted in order one a cycle, so per-flow order holds.
 
 Credits are still taken at the grant. A queued word therefore always has a
-place downstream, so the queue drains at one word a cycle without a stall,
-also while ``tx_ready`` is 0 (the words are then discarded). The switch
+place downstream, or is discarded, as a zero tail granted without a credit
+is, so the queue drains at one word a cycle without a stall, also while
+``tx_ready`` is 0 (the words are then discarded). The switch
 allocator can then keep each output's occupancy from its own grants. Let
 ``O(c)`` be the words in the queue at the start of the cycle in which the
 grants of cycle c arrive, and ``g(c)`` the grants of cycle c. Then
@@ -2152,7 +2153,9 @@ Rules
 #. From the fall of ``tx_ready[p]``, for at least 3 cycles and as long as
    it is 0, the output unit of port p discards every word that its columns
    deliver and marks every word in its queue, or written into it, as stale
-   (section Short level dips). A stale word leaves the queue in its turn but
+   (section Short level dips). The RTL does the same while the tile's own
+   level is 0 and for 3 cycles after (section The tile's own level on the
+   output side), which the link model leaves out. A stale word leaves the queue in its turn but
    is never sent. A word sent after the level rises carries a credit taken
    before the counters were set to ``DEPTH`` (``link_queue``), and a queue
    of 16 words may take 19 cycles to drain, longer than a reset.
