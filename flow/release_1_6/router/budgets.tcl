@@ -97,6 +97,21 @@ set hold_guard 5.0
 # tx_credit and 10.5 ps at the loop inputs.
 set setup_margin 6.0
 set output_setup_margin 20.0
+
+# The configuration inputs run from the decoder at the die's west side to
+# every tile, and on the mended tile sign-off read cfg_index[1] of u_tile4
+# 10.5 ps worse than this session (run router_46), so they aim for 14 ps.
+set input_setup_margins {
+  cfg_*  14.0
+}
+proc input_setup_margin {port} {
+  foreach {pattern margin} $::input_setup_margins {
+    if {[port_matches $pattern $port]} {
+      return $margin
+    }
+  }
+  return $::setup_margin
+}
 set hold_margins {
   va_gnt*        11.0
   sa_gnt         11.0
@@ -259,7 +274,7 @@ proc measure {label} {
         if {$setup eq "" && $hold eq ""} {
           continue
         }
-        set aim [expr {$direction eq "output" && !$setup_port ? $::output_setup_margin : $::setup_margin}]
+        set aim [expr {$direction eq "output" && !$setup_port ? $::output_setup_margin : [input_setup_margin $port]}]
         if {[dict exists $worst $name]} {
           lassign [dict get $worst $name] - - old_setup old_hold
           if {$old_setup ne "" && ($setup eq "" || $old_setup < $setup)} { set setup $old_setup }
@@ -391,7 +406,10 @@ proc top_holds {old new floor} {
 # Faster cells of the same function, the footprint kept first: the next
 # threshold down where the cell may take it, then up to three larger
 # drives up to x12, since some larger drives are slower (BUFx4 against
-# BUFx3). A delay cell steps to the next shorter one instead.
+# BUFx3). A delay cell steps to the next shorter one instead, and the
+# shortest back to the port buffer of its width that the hold stage took
+# out: on the mended tile the hold stage put HB2xp67 on every tile's
+# tx_credit[1], and HB1xp67 left them 21 to 29 ps short (run router_46).
 set flavours {R L SL}
 set delay_cells {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
 set sizes {}
@@ -419,7 +437,10 @@ proc faster_cells {master} {
   set at [lsearch -exact $::delay_cells ${base}x$drive]
   if {$at >= 0} {
     set shorter [lindex $::delay_cells [expr {$at + 1}]]
-    return [expr {$shorter eq "" ? {} : [list ${shorter}_ASAP7_75t_$flavour]}]
+    if {$shorter eq ""} {
+      return [list BUFx2_ASAP7_75t_$flavour]
+    }
+    return [list ${shorter}_ASAP7_75t_$flavour]
   }
   set found {}
   set next [lindex $::flavours [expr {[lsearch -exact $::flavours $flavour] + 1}]]
