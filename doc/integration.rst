@@ -443,14 +443,23 @@ delays are unchanged.
 Open items
 ----------
 
-The items below are open at release 1.5 and concern you at integration.
+The items below are open at release 1.6 and concern you at integration.
 The README lists every open item of the design.
 
 * The router accepts 737,386 ppm of the link-rate workload against the
   required 780,000, the mean over seeds 1 to 10, which range from 732,812
   ppm (seed 9) to 741,856 ppm (seed 1, the seed that sign-off runs).
-  ``make bench-seeds`` at commit ``e21ac39`` gave these figures. Under that
-  workload the links lose slots in which no queued VC has a credit.
+  ``make bench-seeds`` at commit ``e21ac39`` gave these figures, and it
+  gives the same on release 1.6's RTL. Under that workload the links lose
+  slots in which no queued VC has a credit.
+* A dip of a partner's level can stop a port for good when its input
+  still holds a packet whose head has left on another port, and that
+  port's VC 0 credits come back only as the first port's output delivers:
+  between two routers, when both hosts dip while the VC 0 FIFOs of the
+  link between them are full of packets for the hosts. The input's level
+  waits for its zero tail's credit, and its own output waits for that
+  level (*Essexite-RTR plan*, section Known weaknesses). Keep the hosts'
+  dips apart, or drain the pod before a planned dip.
 * Links of at most 1 cycle of delay each way are supported. On a link of
   1 cycle a partner must hold its ready level low for at least 3 cycles,
   and ``rst_n`` must be held low for at least 4 cycles (sections Link

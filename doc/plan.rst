@@ -3212,29 +3212,34 @@ dips). Its reason is the failing dip runs.
 Known weaknesses
 ----------------
 
-The weaknesses below are not sign-off misses. They hold for release 1.5
-(commit ``eeb4149``, sign-off runs ``port_tile_37`` and ``router_41``), and
-the README lists the one sign-off miss and the own check that fails.
+The weaknesses below are not sign-off misses. They hold for release 1.6
+(commit ``97092ad``, sign-off runs ``port_tile_39`` and ``router_48``),
+and the README lists the sign-off misses and the own checks that fail.
 
-* The tile budget check fails on 11 port bits of release 1.5's final
-  layouts, which the budgets set from runs ``router_36`` and ``router_37``
-  do not cover: ``scan_out[2]`` of ``u_tile2`` and ``rx_ready`` of
-  ``u_tile0`` by 55.7 and 51.7 ps on their setup side, ``va_gnt[1]`` of
-  ``u_tile3`` by 8.8 ps, ``scan_out[3]`` of ``u_tile2`` by 7.5 ps, and seven
-  ``spine_in``, ``rx_vc`` and ``rx_tail`` bits by 1.7 ps or less (one
-  ``spine_in`` bit on its hold side). Every such path meets timing by a
-  wide margin at the top and flat (``va_gnt[1]`` +56.2 ps flat at SS,
-  ``rx_ready`` +116.9 ps, ``scan_out[2]`` +161.4 ps), but the top spends
-  what the tile's budget does not give it. The top was synthesized and
-  laid out against the new tile's views, whose Liberty asks for the loop
-  inputs up to 32 ps later at SS than release 1.4's did (``va_gnt[0]``),
-  since the wider hold side let the tile's loop paths run faster, and its
-  repairs stop once the Liberty's checks are met. The top's stages do not
-  hold their side of each budget, so such a pin is not closed at the top
-  yet: ``scan_out[2]`` runs through eight ``BUFx2`` slew buffers to a chain
-  end in the west strip, ``rx_ready`` through a ``BUFx12f`` and a
-  ``BUFx2`` port buffer, and the grant through the allocator's repaired
-  cone.
+* The own-level mend opens a deadlock between two routers (*Essexite-RTR
+  design review*, case C1). With each input's VC 0 on the link between
+  them full of packets for the other router's host, and each host holding
+  a packet whose head is out on that link, a dip of both hosts leaves both
+  ``rx_ready[0]`` at 0 for good: each input 0's level waits for its zero
+  tail's credit on the link, which waits for the other router's output 0,
+  which waits for that router's level. ``make bench-host-cycle`` shows the
+  cycle in one router and fails. Letting the level rise while zero tails
+  wait for credits passes that run (``runs/ready_rise_trial.patch``), but
+  the locked testbench requires ``rx_ready`` to stay 0 while its input
+  holds an output VC, so the mend needs a change of the locked testbench
+  first. The own level's rules are not model-checked (case C3).
+* After a flush that lowers ``rx_ready[p]``, the first flit and a
+  configuration response leave port ``p`` 5 cycles later than in release
+  1.5, in cycle b + 8 for a level that rises in b.
+* The configuration decoder's ``host_credit_q`` still ANDs in
+  ``rx_ready[0]``, which ``credit_one[0]`` now implies (case C5), so a
+  mutant that removes that term makes no difference at the ports.
+* The tile budget check fails on one port bit, ``va_gnt[0]`` of
+  ``u_tile5``, whose earliest arrival lies 15.2 ps under its hold side at FF
+  (flat hold on it +118.5 ps, run ``router_47``). The top, synthesized again
+  against the mended tile's views, brings that grant about 16 ps earlier
+  than the windows that set the budget, and a delay cell at the pin costs
+  it more setup at SS than it has.
 * Sign-off's port budgets count from the register nearest the mean clock
   arrival, and every change to the tile moves that register. The tile's
   floors now hold under each of the 200 registers nearest the mean (+10.50

@@ -79,3 +79,10 @@ router_39,2026-12-26,router,signoff slack,37.2,0,6.7,,,,"release 1.5 development
 router_40,2026-12-26,router,signoff slack,37.0,0,10.6,,,,"release 1.5 development build, router_39 rebuilt from its hold ECO with the 16 ps aim: top setup +37.0 ps, hold +10.6 ps; make check-flat-timing +43.5 / +5.8 ps (both floors met); make check-clock skew 55.5 ps at SS, insertion 530.7 ps; make check-tile-budgets FAIL on 11 port bits (scan_out[2] and rx_ready -max short by 55.7 and 51.7 ps, va_gnt[1] of u_tile3 by 8.8 ps, 8 more under 8 ps)"
 port_tile_37,2026-12-26,port_tile,signoff,12.1,0,5.7,0,0,4593,"release 1.5 build (clean clone of eeb4149) with make signoff and --record in 83 min; tile byte for byte as port_tile_36; SIGNOFF PASS (28 passed); power 4.796 mW; make check-tile-references 200/200 at SS and FF (worst +10.50 setup, +5.73 hold)"
 router_41,2026-12-26,router,signoff,37.0,0,10.6,0,0,2908,"release 1.5 build, top byte for byte as router_40; SIGNOFF OPEN (29 passed, only the throughput goal, 741,856 vs 780,000); power 54.23 mW; check-release-1-3 26 files and check-release-1-4 15 files equal; flat +43.5 / +5.8 ps; check-clock skew 55.5 ps, insertion 530.7 ps at SS; SLVT 3.19% / 4.03%; IR 1.911% / 1.772%; make signoff FAIL router-checks on check-tile-budgets alone (11 port bits not covered)"
+router_42,2026-12-27,router,signoff parasitics,,,,,,,"rebuild of release 1.5 (13e2685, make release_1_5 in 9 min, layouts as router_41) timed with scan_en free in shift mode: flat hold misses at the 32 chain end registers and tile_rst_n, worst -95.5 ps at SS and -64.9 ps at FF (scan_end_0/SE); scan_en reaches the tiles 1,253 to 2,444 ps after the clock at SS; shift setup +8,286 ps"
+router_43,2026-12-27,router,signoff slack,47.1,0,9.8,,,,"release 1.6 flow on release 1.5's RTL (tile byte for byte as port_tile_37): scan_hold stage put 6 HB4xp67 ahead of the 33 short loads (+123.9 / +31.4 ps at SS / FF by estimate); shift mode timed: scan_en to u_tile7/scan_en +7,622 ps at SS; tile +12.1 / +5.7 ps, shift +4,598 ps"
+port_tile_38,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 development build, tile with the own-level mend (4622bca), 20,987 cells after synthesis: SIGNOFF FAIL on record alone (exceptions 1 against 2, power 4.922 mW against 4.796, timed endpoints 41,890 against 33,604, since shift mode now times scan_en); 27 passed; shift setup +4,596 ps"
+router_44,2026-12-27,router,signoff,50.3,0,5.3,0,0,2788,"release 1.6 development build over port_tile_38, no budget stage: SIGNOFF FAIL on electrical (slew 397.5 ps at 29 scan_end SE pins behind one HB4xp67 of scan_hold, limit 320), levels and record; DRC, LVS, bench, gatesim, coverage and mutants pass (26/30, 17/20, survivor 5 in own_down); power 55.20 mW; hold +5.3 ps on a link input"
+router_45,2026-12-27,router,signoff slack,37.1,0,10.5,0,0,,"trial of the budget stage on a copy of release 1.5's routed top (router_41's layouts): make check-tile-budgets from 11 uncovered port bits to none (scan_out[2] of u_tile2 -55.7 to +48.2 ps, rx_ready of u_tile0 -51.7 to +5.9 ps); flat +43.6 / +5.8 ps; 62 cells faster, 55 inserted"
+router_46,2026-12-27,router,signoff slack,32.0,0,5.0,,,,"release 1.6 development build over port_tile_38 with scan_hold driving through BUFx4f (22 cells, worst slew 75.8 ps) and the budget stage: electrical pass; make check-tile-budgets FAIL on 3 pins: tx_credit[1] of u_tile3 -max short by 24.9 ps (every tile's tx_credit[1] behind HB1xp67 after the stage), va_gnt[0] of u_tile5 -min short by 15.2 ps, cfg_index[1] of u_tile4 -max short by 4.1 ps; top hold +5.0 ps on rx_data[562] into u_tile4"
+router_47,2026-12-27,router,signoff slack,33.6,0,4.9,,,,"router_46 with the budget stage stepping HB1xp67 back to BUFx2 (+48.5 ps on each tx_credit[1]) and aiming cfg_* at 14 ps: make check-tile-budgets FAIL on va_gnt[0] of u_tile5 alone (-min short by 15.2 ps; flat hold on it +118.5 ps at FF); make check-flat-timing PASS (+43.0 / +6.1 ps); top hold +4.9 ps on a link input"
