@@ -14,7 +14,7 @@ MODEL_RUNS = link_obey link_continue link_junk link_spurious link_release \
              alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail \
              response_once response_delay response_delay_once response_delay_short \
              response_1_2 response_early response_window_short response_window_long \
-             response_level
+             response_level levels_built levels_rise levels_release_1_5
 
 LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1
 LINK_RELEASE = PACKETS=1 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=2 QUEUE_CLEAR=true \
@@ -170,6 +170,21 @@ response_window_long_FAILS = invariant "no second copy" failed
 response_level_MODEL = response
 response_level_CONST = $(filter-out LEVEL_GATE=%,$(RESPONSE)) LEVEL_GATE=false
 response_level_FAILS = invariant "finished read got its response" failed
+
+# Own ready level: the host and port 3 with one VC, partner 3 sending each
+# flit from output 3 back for port 0, and bounded dips of both partners
+LEVELS = DEPTH=2 HOST_DIPS=3 FABRIC_DIPS=2 RISE_WAITS_FOR_TAILS=true OWN_LEVEL_WAIT=true
+
+levels_built_MODEL = levels
+levels_built_CONST = $(LEVELS)
+levels_built_FAILS = deadlock
+
+levels_rise_MODEL = levels
+levels_rise_CONST = $(filter-out RISE_WAITS_FOR_TAILS=%,$(LEVELS)) RISE_WAITS_FOR_TAILS=false
+
+levels_release_1_5_MODEL = levels
+levels_release_1_5_CONST = $(filter-out OWN_LEVEL_WAIT=%,$(LEVELS)) OWN_LEVEL_WAIT=false
+levels_release_1_5_FAILS = invariant "credits conserved" failed
 
 .PHONY: model model-tools model-clean
 
