@@ -1778,9 +1778,9 @@ studied.
 Protocol models
 ---------------
 
-Three Murphi models check the link protocol, the allocation pipeline and
-the replay rule of the configuration response at the smallest size at which
-requests collide. ``make model`` writes each run's
+Four Murphi models check the link protocol, the allocation pipeline, the
+replay rule of the configuration response and the router's own ready level
+at the smallest size at which requests collide. ``make model`` writes each run's
 constants ahead of the model, translates it with rumur, compiles it with
 ``-O2 -mcx16`` and runs it on 2 threads with a limit of 300 s. A run either
 passes or must end with one named error, and any other outcome fails, a
@@ -1798,8 +1798,8 @@ ownership cap and the ready rank, which were modelled but not built (see
 *Parts that were not built*, which also gives the ordering argument for the
 cap). The ``response`` runs follow release 1.3's rule for the
 configuration response as planned, ahead of its RTL. Every other run is a
-mutant that must fail, or a response run in a setting where the planned
-rule falls short.
+mutant that must fail, a response run in a setting where the planned rule
+falls short, or a ``levels`` run (see *Ready level model*).
 
 Link model
 ~~~~~~~~~~
@@ -2046,6 +2046,38 @@ cycle after the dip in which tile 0's credit level is 1. In
 ``response_level`` input 0's flush must outlast the dip, which needs an
 output VC of input 0 whose zero tail waits for a credit.
 
+Ready level model
+~~~~~~~~~~~~~~~~~
+
+``model/murphi/levels.m`` holds the host cycle of section The tile's own
+level on the output side in one router with port 0 and port 3 on one VC,
+FIFOs of ``DEPTH`` = 2 entries, an output queue of one word and packets of
+2 flits. The host sends every packet to port 3 and takes every flit at
+once. Partner 3 sends each flit that it takes from output 3 back into input
+3 for port 0, so output 3's credits return only as output 0 delivers. One
+rule is one event, and the host dips at most 3 times and partner 3 at most
+twice, so rumur's deadlock check finds a stuck state once the dips are
+spent. ``levels_built`` follows release 1.6 and must end in the host
+cycle's deadlock. ``levels_rise`` lets ``rx_ready[p]`` rise with a zero
+tail pending once the FIFO is clear and ``tx_ready[p]`` is back, as the
+trial of *Testbench, the router's own ready level on the output side*
+(section What is open) does, and must pass. ``levels_release_1_5`` has
+release 1.5's output, which grants and sends while its own level is 0.
+
+The model checks that no partner is sent a flit while the router's own
+level is 0 (with ``OWN_LEVEL_WAIT``), that credits are conserved on both
+links while both levels are 1, that the host and partner 3 see only whole
+packets, and that no head of a VC leaves ahead of its pending zero tail.
+The passing run reaches a zero tail that waits past the rise of its level,
+one discarded without a credit, both inputs with zero tails and the loop
+full behind a head on output 3. The model leaves out VC allocation, resets,
+link delay, the configuration response, a fall of ``rx_ready`` after an
+ignored flit, and the cycles of the levels (the 3-cycle holds, the window
+of the zero tail's leave and the wait after the rise), since the router's
+own level falls in the step in which its partner's falls. Its partners
+never lower their level after a flit that they ignore, as the locked
+testbench's partners do.
+
 Results
 ~~~~~~~
 
@@ -2087,6 +2119,9 @@ Run                        Setting                                     Must  Res
 ``response_window_short``  LEAVE_WAIT one cycle shorter                fail  finished read got its response fails, 812 states
 ``response_window_long``   LEAVE_WAIT one cycle longer                 fail  no second copy fails, 11,498 states
 ``response_level``         request without tile 0's own level          fail  finished read got its response fails, 3,451 states
+``levels_built``           release 1.6, host cycle                     fail  deadlock, 10,892 states
+``levels_rise``            level rises with a zero tail pending        pass  17,225 states, under 1 s
+``levels_release_1_5``     output sends while its own level is 0       fail  credits conserved fails, 583 states
 =========================  ==========================================  ====  =============================================================
 
 The other link runs change ``link_obey`` as named. The mutants from
