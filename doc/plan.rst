@@ -2388,20 +2388,20 @@ which reads ``credit_two`` alone, never meets it.
 
 With ``rx_ready[p]`` 0 from cycle a and 1 again from cycle b (b >= a + 3):
 
-=====================================  ==========================================
-Item                                   Cycles
-=====================================  ==========================================
-nothing on ``tx[p]``                   a to b + 7
-``out_ready``                          0 from a to b + 3
-``credit_one`` of output ``p``         0 from a + 1 to b + 4
-``credit_one`` 0 with ``credit_two`` 1  a + 2 to b
-grants to port ``p``                   none but zero tails from a + 2 to
-                                       b + 5, and those of a and a + 1
-                                       discarded
-counters at ``DEPTH``                  end of a + 1 to end of b + 4
-zero tail without a credit             picked from a + 3 to b + 1, wins one
-                                       cycle later, discarded, no credit taken
-=====================================  ==========================================
+==========================================  ==========================================
+Item                                        Cycles
+==========================================  ==========================================
+nothing on ``tx[p]``                        a to b + 7
+``out_ready``                               0 from a to b + 3
+``credit_one`` of output ``p``              0 from a + 1 to b + 4
+``credit_one`` 0 with ``credit_two`` 1      a + 2 to b
+grants to port ``p``                        none but zero tails from a + 2 to
+                                            b + 5, and those of a and a + 1
+                                            discarded
+counters at ``DEPTH``                       end of a + 1 to end of b + 4
+zero tail without a credit                  picked from a + 3 to b + 1, wins one
+                                            cycle later, discarded, no credit taken
+==========================================  ==========================================
 
 The first flit after such a flush leaves 5 cycles later than in release 1.5,
 in b + 8, and so does a configuration response, which wins output 0 no
