@@ -59,17 +59,17 @@ for sign-off reading setup up to 1.4 ps worse than the session on run
 in doing so moved three start cells, so the ECO's finish stage pads
 nothing.
 
-=====================================  ===============  ===============
-Figure at sign-off                     ``port_tile_13``  ``port_tile_15``
-=====================================  ===============  ===============
-setup at SS (worst path, a loop input)  +1.3 ps          +6.3 ps
-hold, worst corner                     +2.8 ps (TT)     +1.4 ps (TT)
-hold at FF                             +3.1 ps          +2.2 ps
-cells after synthesis (RTL)            20,595           20,607
-placed cells                           26,703           26,717
-SLVT share                             3.74%            3.78%
-IR drop at 1.25 times, VDD / VSS       0.451% / 0.484%  0.448% / 0.481%
-=====================================  ===============  ===============
+======================================  ================  ================
+Figure at sign-off                      ``port_tile_13``  ``port_tile_15``
+======================================  ================  ================
+setup at SS (worst path, a loop input)  +1.3 ps           +6.3 ps
+hold, worst corner                      +2.8 ps (TT)      +1.4 ps (TT)
+hold at FF                              +3.1 ps           +2.2 ps
+cells after synthesis (RTL)             20,595            20,607
+placed cells                            26,703            26,717
+SLVT share                              3.74%             3.78%
+IR drop at 1.25 times, VDD / VSS        0.451% / 0.484%   0.448% / 0.481%
+======================================  ================  ================
 
 The hold margin paid for the setup gain. It stays above the 1 ps that the
 stage aims at, and flat hold at FF over both levels reads +5.1 ps (run

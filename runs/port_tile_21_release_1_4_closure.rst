@@ -100,23 +100,23 @@ eco stage 11, worst -2.5 ps on the flow's extraction.
 Results
 -------
 
-==========================================  ==================  ==================
-Sign-off, slack and electrical              ``port_tile_20``    ``port_tile_21``
-==========================================  ==================  ==================
-setup at SS                                 -3.0 ps             +5.7 ps
-worst setup path                            ``sa_gnt`` to       ``xb_vc[3]`` to
-                                            ``rx_credit[2]``    ``credits_q[1][4]``
-setup at TT / FF                            +40.8 / +64.5 ps    +45.9 / +67.2 ps
-hold at FF                                  -3.2 ps             +3.0 ps
-worst hold path at FF                       ``sa_gnt`` to       ``cfg_cmd_ready`` to
+==========================================  ====================================  ====================
+Sign-off, slack and electrical              ``port_tile_20``                      ``port_tile_21``
+==========================================  ====================================  ====================
+setup at SS                                 -3.0 ps                               +5.7 ps
+worst setup path                            ``sa_gnt`` to                         ``xb_vc[3]`` to
+                                            ``rx_credit[2]``                      ``credits_q[1][4]``
+setup at TT / FF                            +40.8 / +64.5 ps                      +45.9 / +67.2 ps
+hold at FF                                  -3.2 ps                               +3.0 ps
+worst hold path at FF                       ``sa_gnt`` to                         ``cfg_cmd_ready`` to
                                             ``request_port[0]`` ``rx_credit[0]``
-hold at TT / SS                             -2.4 / -0.3 ps      +2.5 / +3.3 ps
-output setup at SS                          +29.8 ps            +30.9 ps
-electrical checks                           pass                pass
-utilization with the spares                 52.98%              52.70%
-placed cells                                                    27,145
-SLVT share                                                      2.96% (804)
-==========================================  ==================  ==================
+hold at TT / SS                             -2.4 / -0.3 ps                        +2.5 / +3.3 ps
+output setup at SS                          +29.8 ps                              +30.9 ps
+electrical checks                           pass                                  pass
+utilization with the spares                 52.98%                                52.70%
+placed cells                                                                      27,145
+SLVT share                                                                        2.96% (804)
+==========================================  ====================================  ====================
 
 Sign-off's power check of ``port_tile_21`` reads 4.840 mW at the workload
 (clock 1.104, internal 2.917, switching 1.902, leakage 0.021 mW), against

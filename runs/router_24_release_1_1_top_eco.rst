@@ -36,20 +36,20 @@ new cell lands more than 10 um from its loads. Only the touched nets are
 routed again, and the stage fails on a setup or hold miss or a DRC
 violation.
 
-=====================================  ==============  ==============
-Figure                                 ``router_20``   ``router_24``
-=====================================  ==============  ==============
-setup at SS, sign-off                  +44.3 ps        +12.3 ps
-hold at FF, sign-off                   +2.7 ps         +9.5 ps
-flat setup at SS                       +54.0 ps        +46.0 ps
-flat hold at FF                        +0.8 ps         +5.1 ps
-cells added, resized, moved, removed   (none)          35, 8, 0, 0
-nets rerouted                          (none)          73
-clock insertion at SS, flat            520.6 ps        520.6 ps
-clock skew at SS, flat                 54.2 ps         54.3 ps
-SLVT share of the top                  10.23%          10.22%
+=====================================  ===============  ===============
+Figure                                 ``router_20``    ``router_24``
+=====================================  ===============  ===============
+setup at SS, sign-off                  +44.3 ps         +12.3 ps
+hold at FF, sign-off                   +2.7 ps          +9.5 ps
+flat setup at SS                       +54.0 ps         +46.0 ps
+flat hold at FF                        +0.8 ps          +5.1 ps
+cells added, resized, moved, removed   (none)           35, 8, 0, 0
+nets rerouted                          (none)           73
+clock insertion at SS, flat            520.6 ps         520.6 ps
+clock skew at SS, flat                 54.2 ps          54.3 ps
+SLVT share of the top                  10.23%           10.22%
 IR drop at 1.25 times, VDD / VSS       2.055% / 2.085%  2.054% / 2.084%
-=====================================  ==============  ==============
+=====================================  ===============  ===============
 
 The worst flat hold path at FF lies inside a tile now, so the top cannot
 raise it further. The top's own setup is set by ``tx_ready`` into the

@@ -39,13 +39,13 @@ What was run
 Release 1.4's spread
 --------------------
 
-=====  ==========  ====================================================  ==========  ================================================================
-Corner Latest, ps  Register                                              Earliest    Register
-=====  ==========  ====================================================  ==========  ================================================================
-SS     580.1       ``u_config_decoder.value[9]``                         481.6       ``u_tile7/u_input.g_vc[1].g_entry[3].data_q[71]``
-TT     433.0       ``u_config_decoder.value[9]``                         365.5       ``u_tile7/u_input.g_vc[1].g_entry[3].data_q[80]``
-FF     349.1       ``u_config_decoder.value[9]``                         296.6       ``u_port_counters.g_port[5].g_counter[2].low[0]``
-=====  ==========  ====================================================  ==========  ================================================================
+=================  ==========  ====================================================  ==========  ================================================================
+Corner Latest, ps              Register                                              Earliest    Register
+=================  ==========  ====================================================  ==========  ================================================================
+SS                 580.1       ``u_config_decoder.value[9]``                         481.6       ``u_tile7/u_input.g_vc[1].g_entry[3].data_q[71]``
+TT                 433.0       ``u_config_decoder.value[9]``                         365.5       ``u_tile7/u_input.g_vc[1].g_entry[3].data_q[80]``
+FF                 349.1       ``u_config_decoder.value[9]``                         296.6       ``u_port_counters.g_port[5].g_counter[2].low[0]``
+=================  ==========  ====================================================  ==========  ================================================================
 
 The skew is 98.5 ps at SS, 67.5 ps at TT and 52.5 ps at FF. At SS the
 tiles' 64,960 registers lie between 481.6 and 514.0 ps and the top's 1,535

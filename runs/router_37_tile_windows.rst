@@ -65,36 +65,36 @@ spread (4.8 ps late at SS and 2.3 ps early at FF among the 200 nearest the
 mean). A ``-max`` is only tightened; an input's ``-min`` is its earliest
 arrival less the guard; an output's hold side stays 0 ps.
 
-================  ===============  ===============  =====  ===============  =====  ===========  ========
-Port              Late A / B       Binding          Guard  Early A / B      Guard  ``-max``     ``-min``
-================  ===============  ===============  =====  ===============  =====  ===========  ========
-``rx_data``       533.3 / 525.2    ``u_tile0``      10.0   14.9 / 17.9      5.0    490 to 544   0 to -5
-``rx_head``       525.9 / 525.7                     10.0   19.1 / 22.1      5.0    490 to 536   0 to -5
-``rx_tail``       525.6 / 525.4                     10.0   19.0 / 22.1      5.0    490 to 536   0 to -5
-``rx_valid``      516.5 / 516.6                     10.0   15.2 / 18.2      5.0    490 to 527   0 to -5
-``rx_vc``         526.5 / 526.3    ``u_tile3``      10.0   19.0 / 22.0      5.0    490 to 537   0 to -5
-``tx_credit``     525.4 / 525.5                     10.0   8.7 / 11.7       5.0    490 to 536   0 to -5
-``tx_ready``      516.4 / 512.8                     10.0   9.3 / 10.1       5.0    490 to 527   0 to -5
-``va_gnt``        759.4 / 766.6                     10.0   122.9 / 124.0    5.0    825          0 to 117
-``sa_gnt``        764.2 / 773.5    ``u_tile3/7``    10.0   150.2 / 133.0    17.2   825          0 to 115
-``xb_valid``      754.1 / 772.5                     18.4   132.5 / 148.8    16.3   825          0 to 116
-``xb_sel``        697.5 / 730.9                     33.4   133.1 / 126.6    6.5    825          0 to 120
-``xb_vc``         747.3 / 750.7                     10.0   124.9 / 128.5    5.0    825          0 to 119
-``cfg_cmd_ready`` 543.8 / 442.6                     101.2  178.5 / 184.3    5.8    825          0 to 172
-``scan_in``       514.1 / 576.9                     62.8   78.5 / 96.5      18.0   490 to 640   0 to 60
-``spine_in``      555.1 / 553.1                     10.0   64.6 / 64.9      5.0    500 to 566   0 to 59
-``credit_one_in`` 446.7 / 455.0                     10.0   53.7 / 51.7      5.0    500          0 to 46
-``credit_two_in`` 456.0 / 443.0                     13.0   47.9 / 48.6      5.0    500          0 to 42
-``cfg_wr``        435.8 / 444.2                     10.0   108.0 / 108.2    5.0    500          0 to 103
-``cfg_index``     458.9 / 463.8                     10.0   90.6 / 111.2     20.6   500          0 to 69
-``cfg_wdata``     596.9 / 547.0                     49.9   90.9 / 99.9      9.0    500 to 647   0 to 81
-``rst_n``         632.4 / 570.5    ``u_tile7``      61.9   127.1 / 121.3    5.8    500 to 695   0 to 115
-``rx_credit``     489.3 / 493.1                     10.0   -24.7 / -26.5    5.0    490 to 491   0
-``tx_data``       486.8 / 490.5                     10.0   -24.4 / -26.2    5.0    490 to 494   0
-``scan_out``      459.5 / 464.3                     10.0   -31.6 / -45.2    13.6   490 to 521   0
-``sa_port``       232.5 / 227.5                     10.0   -91.7 / -86.9    5.0    820          0
-``credit_two``    226.2 / 243.9                     17.7   -105.5 / -107.1  5.0    820          0
-================  ===============  ===============  =====  ===============  =====  ===========  ========
+===============================  ===============  ===============  =====  ===============  =====  ===========  ========
+Port                             Late A / B       Binding          Guard  Early A / B      Guard  ``-max``     ``-min``
+===============================  ===============  ===============  =====  ===============  =====  ===========  ========
+``rx_data``                      533.3 / 525.2    ``u_tile0``      10.0   14.9 / 17.9      5.0    490 to 544   0 to -5
+``rx_head``                      525.9 / 525.7                     10.0   19.1 / 22.1      5.0    490 to 536   0 to -5
+``rx_tail``                      525.6 / 525.4                     10.0   19.0 / 22.1      5.0    490 to 536   0 to -5
+``rx_valid``                     516.5 / 516.6                     10.0   15.2 / 18.2      5.0    490 to 527   0 to -5
+``rx_vc``                        526.5 / 526.3    ``u_tile3``      10.0   19.0 / 22.0      5.0    490 to 537   0 to -5
+``tx_credit``                    525.4 / 525.5                     10.0   8.7 / 11.7       5.0    490 to 536   0 to -5
+``tx_ready``                     516.4 / 512.8                     10.0   9.3 / 10.1       5.0    490 to 527   0 to -5
+``va_gnt``                       759.4 / 766.6                     10.0   122.9 / 124.0    5.0    825          0 to 117
+``sa_gnt``                       764.2 / 773.5    ``u_tile3/7``    10.0   150.2 / 133.0    17.2   825          0 to 115
+``xb_valid``                     754.1 / 772.5                     18.4   132.5 / 148.8    16.3   825          0 to 116
+``xb_sel``                       697.5 / 730.9                     33.4   133.1 / 126.6    6.5    825          0 to 120
+``xb_vc``                        747.3 / 750.7                     10.0   124.9 / 128.5    5.0    825          0 to 119
+``cfg_cmd_ready`` 543.8 / 442.6                                    101.2  178.5 / 184.3    5.8    825          0 to 172
+``scan_in``                      514.1 / 576.9                     62.8   78.5 / 96.5      18.0   490 to 640   0 to 60
+``spine_in``                     555.1 / 553.1                     10.0   64.6 / 64.9      5.0    500 to 566   0 to 59
+``credit_one_in`` 446.7 / 455.0                                    10.0   53.7 / 51.7      5.0    500          0 to 46
+``credit_two_in`` 456.0 / 443.0                                    13.0   47.9 / 48.6      5.0    500          0 to 42
+``cfg_wr``                       435.8 / 444.2                     10.0   108.0 / 108.2    5.0    500          0 to 103
+``cfg_index``                    458.9 / 463.8                     10.0   90.6 / 111.2     20.6   500          0 to 69
+``cfg_wdata``                    596.9 / 547.0                     49.9   90.9 / 99.9      9.0    500 to 647   0 to 81
+``rst_n``                        632.4 / 570.5    ``u_tile7``      61.9   127.1 / 121.3    5.8    500 to 695   0 to 115
+``rx_credit``                    489.3 / 493.1                     10.0   -24.7 / -26.5    5.0    490 to 491   0
+``tx_data``                      486.8 / 490.5                     10.0   -24.4 / -26.2    5.0    490 to 494   0
+``scan_out``                     459.5 / 464.3                     10.0   -31.6 / -45.2    13.6   490 to 521   0
+``sa_port``                      232.5 / 227.5                     10.0   -91.7 / -86.9    5.0    820          0
+``credit_two``                   226.2 / 243.9                     17.7   -105.5 / -107.1  5.0    820          0
+===============================  ===============  ===============  =====  ===============  =====  ===========  ========
 
 The other link outputs keep 490 ps and the other outputs to the top 820 ps;
 ``scan_en`` and ``tile_id`` are constant at the top and keep 490 and 500
@@ -154,13 +154,13 @@ Flat figures
 Over paths that are not wholly inside one tile (the top's own endpoints and
 the far side of every tile pin), with release 1.4's budgets in the tile:
 
-==================  =====================  =====================
-Build               Setup at SS, ps        Hold at FF, ps
-==================  =====================  =====================
-``router_35``       54.6 (``credit_one``)  5.5 (``tile_rst_n``)
-``router_36``       47.5 (``credit_two``)  3.7 (``rx_data[18]``)
+==================  =================================================  =====================
+Build               Setup at SS, ps                                    Hold at FF, ps
+==================  =================================================  =====================
+``router_35``       54.6 (``credit_one``)                              5.5 (``tile_rst_n``)
+``router_36``       47.5 (``credit_two``)                              3.7 (``rx_data[18]``)
 ``router_37``       57.4 (``credit_two_in``) -3.0 (``scan_start[1]``)
-==================  =====================  =====================
+==================  =================================================  =====================
 
 The hold figures of ``router_36`` and ``router_37`` are under the flat
 floor of 5 ps on port-launched ends that the top's hold ECO left at 2 ps in
