@@ -935,8 +935,9 @@ passages that contradicted each other.
        ``own_down_one_cycle_long``), the bench as an extra bench of the
        router's sign-off configuration
      - passed: the sweep fails the mutant on every port with 7 flits held
-       against ``DEPTH`` 6; sign-off's mutation run on the release build
-       (see *Essexite-RTR release 1.6*)
+       against ``DEPTH`` 6, and sign-off's mutation run on the release build
+       left no survivor in the new logic (27 of 30 and 19 of 20, run
+       ``router_48``)
    * - C3
      - The change to the link protocol is not model-checked. The link
        model leaves out the sender's own input, the allocation model

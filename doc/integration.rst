@@ -327,6 +327,24 @@ The reference arrival lies 8.5 ps before release 1.4's at SS and 3.9 ps
 before it at FF, so a link partner matched to release 1.4 must move its
 link registers by that much.
 
+Release 1.6 keeps both trees' stages. Its run of ``make check-clock`` on
+runs ``port_tile_39`` and ``router_48`` gives these figures, against which
+you match your link registers when you integrate release 1.6.
+
+======================================  ========  ========  ========
+Figure at ``clk`` of the router         SS        TT        FF
+======================================  ========  ========  ========
+reference arrival for port delays       457.0 ps  351.1 ps  291.1 ps
+mean arrival, link input registers      456.1 ps  350.6 ps  291.0 ps
+mean arrival, link output registers     452.8 ps  347.3 ps  287.5 ps
+insertion delay, latest register        540.1 ps  405.2 ps  329.0 ps
+skew over every register                65.6 ps   49.2 ps   40.2 ps
+spread of the eight tile clock pins     5.0 ps    4.4 ps    4.1 ps
+======================================  ========  ========  ========
+
+The reference arrival lies 2.3 ps after release 1.5's at SS and 4.2 ps
+after it at FF.
+
 Supplies and bumps
 ------------------
 
@@ -433,12 +451,12 @@ or if a level has no sign-off run or verdict.
 
 *Essexite-RTR power grid* describes both grids as built, the bumps and their
 feed points. The router's LEF and Liberty are written by
-``make router-abstract`` and the tile's by ``make port_tile_1_5-views`` in
-release 1.5. The tile's ``port_tile.sdc`` in the hand-off is release 1.5's
-``constraints/port_tile_1_5.sdc``, whose port budgets were refined from the
-top's measured arrivals (*Essexite-RTR plan*, section Tile port budgets).
-They concern only the tile inside the router; the router's own port
-delays are unchanged.
+``make router-abstract`` and the tile's by ``make port_tile-views``. The
+tile's ``port_tile.sdc`` in the hand-off is ``constraints/port_tile_1_6.sdc``,
+whose port budgets were refined from the top's measured arrivals
+(*Essexite-RTR plan*, section Tile port budgets) and which times
+``scan_en`` in shift mode. They concern only the tile inside the router;
+the router's own port delays are unchanged.
 
 Open items
 ----------
@@ -449,9 +467,9 @@ The README lists every open item of the design.
 * The router accepts 737,386 ppm of the link-rate workload against the
   required 780,000, the mean over seeds 1 to 10, which range from 732,812
   ppm (seed 9) to 741,856 ppm (seed 1, the seed that sign-off runs).
-  ``make bench-seeds`` at commit ``e21ac39`` gave these figures, and it
-  gives the same on release 1.6's RTL. Under that workload the links lose
-  slots in which no queued VC has a credit.
+  ``make bench-seeds`` at commit ``97092ad`` gave these figures, the same
+  as on release 1.5's RTL. Under that workload the links lose slots in
+  which no queued VC has a credit.
 * A dip of a partner's level can stop a port for good when its input
   still holds a packet whose head has left on another port, and that
   port's VC 0 credits come back only as the first port's output delivers:

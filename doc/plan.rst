@@ -1550,7 +1550,7 @@ the design accepts 743,004 ppm. The shortfall and its cause stay on the
 pending list. On the delivered RTL the testbench accepts 737,386 ppm, the
 mean over seeds 1 to 10, with 732,812 ppm on seed 9 as the lowest and
 741,856 ppm on seed 1, the seed that sign-off runs, as the highest (``make
-bench-seeds`` at commit ``e21ac39``).
+bench-seeds`` at commit ``97092ad``).
 
 Fourth attempt: a shorter credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3210,15 +3210,19 @@ Cells                      Planned   Measured                     Run
 tile after synthesis       20,600    20,595                       ``port_tile_13``
 tile, placed                         26,703                       ``port_tile_13``
 top's own logic            12,600    12,795 after synthesis       ``router_20``
+tile after synthesis, 1.6            20,987                       ``port_tile_39``
+tile placed, 1.6                     26,816                       ``port_tile_39``
+top after synthesis, 1.6             12,701                       ``router_48``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
 revision. The first pass synthesized 13,836 cells in the tile and 11,442 in
 the top. The top's count includes the 32 chain-start registers that were
 written in its RTL after the freeze. The placed count is read from the final
-layout and leaves out fill, decaps and taps. ``make port_tile_1_0-synth``
-and ``make router_1_0-synth`` print the counts of release 1.0, and ``make
-port_tile_1_1-synth`` that of release 1.1's tile.
+layout and leaves out fill, decaps and taps. ``make port_tile-synth`` and
+``make router-synth`` print the counts of the release that the checkout
+builds; at commit ``eeb4149``, ``make port_tile_1_0-synth`` and ``make
+router_1_0-synth`` print those of release 1.0.
 
 RTL freeze
 ----------
@@ -3326,7 +3330,7 @@ and the README lists the sign-off misses and the own checks that fail.
      - Change
      - Why the ports see no difference
    * - router
-     - 6
+     - 7
      - ``config_decoder`` state bit
      - The next command comes at least 3 cycles after one is taken, and the
        state lasts one cycle.
@@ -3356,8 +3360,10 @@ and the README lists the sign-off misses and the own checks that fail.
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_35`` and ``port_tile_29`` (the same counts and survivors as the
-first build's ``router_31`` and ``port_tile_22``). The router's two survivors in release
+``router_48`` and ``port_tile_39``. The router's draw changed with the
+mended RTL, and its one survivor in the new logic (``~rx_ready`` stuck at 1
+in ``own_down``) is caught by the ready-level bench's edge sweep, which
+sign-off runs as an extra bench. The router's two survivors in release
 1.4's new enables (the counters' upper part without the reset and a route
 field loaded in every cycle) are caught by the bench of the gated
 registers, ``tests/bench/gated_state_tb.sv``, which sign-off runs beside

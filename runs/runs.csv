@@ -86,3 +86,5 @@ router_44,2026-12-27,router,signoff,50.3,0,5.3,0,0,2788,"release 1.6 development
 router_45,2026-12-27,router,signoff slack,37.1,0,10.5,0,0,,"trial of the budget stage on a copy of release 1.5's routed top (router_41's layouts): make check-tile-budgets from 11 uncovered port bits to none (scan_out[2] of u_tile2 -55.7 to +48.2 ps, rx_ready of u_tile0 -51.7 to +5.9 ps); flat +43.6 / +5.8 ps; 62 cells faster, 55 inserted"
 router_46,2026-12-27,router,signoff slack,32.0,0,5.0,,,,"release 1.6 development build over port_tile_38 with scan_hold driving through BUFx4f (22 cells, worst slew 75.8 ps) and the budget stage: electrical pass; make check-tile-budgets FAIL on 3 pins: tx_credit[1] of u_tile3 -max short by 24.9 ps (every tile's tx_credit[1] behind HB1xp67 after the stage), va_gnt[0] of u_tile5 -min short by 15.2 ps, cfg_index[1] of u_tile4 -max short by 4.1 ps; top hold +5.0 ps on rx_data[562] into u_tile4"
 router_47,2026-12-27,router,signoff slack,33.6,0,4.9,,,,"router_46 with the budget stage stepping HB1xp67 back to BUFx2 (+48.5 ps on each tx_credit[1]) and aiming cfg_* at 14 ps: make check-tile-budgets FAIL on va_gnt[0] of u_tile5 alone (-min short by 15.2 ps; flat hold on it +118.5 ps at FF); make check-flat-timing PASS (+43.0 / +6.1 ps); top hold +4.9 ps on a link input"
+port_tile_39,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 build (clean clone of 97092ad) with make signoff and --record in 67 min; tile byte for byte as port_tile_38; SIGNOFF PASS (27 passed); power 4.922 mW; 20,987 cells after synthesis; shift setup +4,596 ps (scan_en timed); make check-tile-references 200/200 at SS and FF (worst +9.49 setup, +6.05 hold); mutants 29/30, 19/20"
+router_48,2026-12-27,router,signoff,33.6,0,4.9,0,0,2825,"release 1.6 build, top byte for byte as router_47; SIGNOFF OPEN (28 passed, only the throughput goal, 741,856 vs 780,000 on seed 1); power 55.26 mW; shift setup +7,413 ps (scan_en to u_tile7); flat +43.0 / +6.1 ps; check-clock skew 65.6 ps, insertion 540.1 ps at SS; SLVT 3.90% / 12.44%; IR 1.894% / 1.832%; mutants 27/30, 19/20; make signoff FAIL router-checks (check-tile-budgets: va_gnt[0] of u_tile5 -min short by 15.2 ps, 1 of 1,599 port bits) and bench-host-cycle (the listed deadlock); top hold +4.9 ps under its own floor of 8"

@@ -3,31 +3,31 @@ port_tile,bench_accepted_ppm,741856
 port_tile,bench_cycles,24511
 port_tile,bench_head_latency_cycles,7
 port_tile,bench_saturation_ppm,749700
-port_tile,cell_area_um2,4593.22
+port_tile,cell_area_um2,4602.99
 port_tile,core_area_um2,8839.85
 port_tile,die_area_um2,9323.62
 port_tile,excepted_endpoints,0
-port_tile,exceptions,2
-port_tile,hold_slack_ns,0.005728
+port_tile,exceptions,1
+port_tile,hold_slack_ns,0.006052
 port_tile,period_ns,1
-port_tile,power_mw,4.79586
-port_tile,setup_slack_ns,0.012095
-port_tile,synth_cells,20930
-port_tile,timed_endpoints,33604
-port_tile,wire_length_um,162207
+port_tile,power_mw,4.92172
+port_tile,setup_slack_ns,0.009652
+port_tile,synth_cells,20987
+port_tile,timed_endpoints,41890
+port_tile,wire_length_um,165420
 router,bench_accepted_ppm,741856
 router,bench_cycles,24511
 router,bench_head_latency_cycles,7
 router,bench_saturation_ppm,749700
-router,cell_area_um2,2908.45
+router,cell_area_um2,2825.11
 router,core_area_um2,116109
 router,die_area_um2,116901
 router,excepted_endpoints,0
-router,exceptions,2
-router,hold_slack_ns,0.010638
+router,exceptions,1
+router,hold_slack_ns,0.004851
 router,period_ns,1
-router,power_mw,54.2258
-router,setup_slack_ns,0.036955
-router,synth_cells,12804
-router,timed_endpoints,27412
-router,wire_length_um,973870
+router,power_mw,55.2646
+router,setup_slack_ns,0.033561
+router,synth_cells,12701
+router,timed_endpoints,29003
+router,wire_length_um,973674
