@@ -18,7 +18,7 @@ The figures below are those of release 1.6, commit `97092ad`, from one `make sig
 | Tile budgets against the top's windows | every pin covered with guards of 10 and 5 ps | **1 of 1,599 port bits not covered** | `make check-tile-budgets` |
 | Port delays, allocator loop | 450 ps at the router's pins; one-cycle switch allocation | met in both modes; `scan_en` timed in shift mode, +7,413 ps | `router_48` |
 | Head latency, uncontended | 7 cycles at most | 7 cycles | `router_48` |
-| Clock insertion and skew | 600 ps and 100 ps; release 1.5: skew 85 ps at SS | 540.1 ps and 65.6 ps at SS | `make check-clock` |
+| Clock insertion and skew | 600 ps and 100 ps | 540.1 ps and 65.6 ps at SS | `make check-clock` |
 | Tile outline and utilization | 3:2 at 52%, 9,400 um2 at most | 118.26 x 78.84 um, 52.44% | `port_tile_39` |
 | Signal layers | tile M1 to M6, top to M7 | met | `port_tile_39`, `router_48` |
 | SLVT share | 32% of cells at most | tile 3.90%, top 12.44% | `make check-slvt` |
@@ -37,7 +37,7 @@ Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PA
 
 The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_39`). The router ends `SIGNOFF OPEN` (run `router_48`), open only on throughput, 737,386 ppm as the mean over seeds against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
 
-Closed in release 1.6: no port sends while its own ready level is 0, and no packet or credit is lost to that (`make bench-levels`, which release 1.5's RTL fails); `scan_en` is timed in shift mode against its 450 ps input delay; CI builds, checks and proves the delivered tile from `rtl/`; the reset check reads the release's own netlists; and 10 of the 11 port bits that release 1.5's top left outside the tile budgets.
+Closed in release 1.6: no port sends while its own ready level is 0, and no packet or credit is lost to that (`make bench-levels`, which release 1.5's RTL fails); `scan_en` is timed in shift mode against its 450 ps input delay; CI builds, checks and proves the delivered tile from `rtl/`; the reset check reads the release's own netlists; and a top stage holds the top's side of the tile budgets, which closed all 11 port bits that release 1.5's top left out (run `router_45`) and leaves one on release 1.6's top.
 
 Open:
 
