@@ -3270,6 +3270,14 @@ and the README lists the sign-off misses and the own checks that fail.
 * After a flush that lowers ``rx_ready[p]``, the first flit and a
   configuration response leave port ``p`` 5 cycles later than in release
   1.5, in cycle b + 8 for a level that rises in b.
+* The ready-level bench does not check that an input with nothing to
+  clear keeps its level high (the locked testbench catches that fault,
+  ``ready_falls_empty``), its crossing run does not require the zero tail
+  to appear, and its edge sweep covers the fabric ports with one dip length
+  and one VC, not the host port. No run has a partner send into an empty
+  input while the router's own level is 0, so the later fall of
+  ``rx_ready``, two cycles after a flit that it ignores, is covered by no
+  test.
 * The configuration decoder's ``host_credit_q`` still ANDs in
   ``rx_ready[0]``, which ``credit_one[0]`` now implies (case C5), so a
   mutant that removes that term makes no difference at the ports.
