@@ -707,9 +707,64 @@ proc pad_hold {name setup_aim hold_aim} {
     if {$new_hold <= $hold || $new_setup < $setup_aim || ![watch_holds $old_watch [watched_margins] $name] \
           || ![top_holds $old_setup [worst_through [get_pins $name] max] $::setup_floor]} {
       unbuffer $inst
-      return 0
+      return [pad_hold_branch $name $setup_aim $hold_aim]
     }
     puts [format "budgets: %s before %s, hold %+.1f ps, setup %+.1f ps" [$inst getName] $name [expr {$new_hold - $hold}] [expr {$new_setup - $setup}]]
+  }
+  expr {[lindex [pin_margins $name] 1] >= $hold_aim}
+}
+
+# Delay an input pin's earliest path on a branch of its own, nearest the
+# pin first, where a delay cell at the pin costs more setup than the pin
+# has. On the mended tile's top the earliest grant into u_tile5/va_gnt[0]
+# left the allocator 15.2 ps under its budget's hold side, and its latest
+# path joins the earliest one only at the last gates (run router_47).
+proc pad_hold_branch {name setup_aim hold_aim} {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set path [worst_path $pin min]
+  if {$path eq ""} {
+    return 0
+  }
+  set branches {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_full_name $point_pin] eq $name} {
+      break
+    }
+    if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
+      continue
+    }
+    set branches [linsert $branches 0 [get_full_name $point_pin]]
+  }
+  foreach branch $branches {
+    set load [$::block findITerm $branch]
+    if {$load eq "NULL" || [[$load getInst] isDoNotTouch]} {
+      continue
+    }
+    for {set count 0} {$count < 3} {incr count} {
+      lassign [pin_margins $name] setup hold
+      if {$hold >= $hold_aim} {
+        return 1
+      }
+      set old_watch [watched_margins]
+      set old_setup [worst_through [get_pins $name] max]
+      set inst [buffer_loads $::hold_cell [list $load] [place_of $load] budget_hold]
+      lassign [pin_margins $name] new_setup new_hold
+      if {$new_hold <= $hold || $new_setup < $setup_aim || ![watch_holds $old_watch [watched_margins] $name] \
+            || ![top_holds $old_setup [worst_through [get_pins $name] max] $::setup_floor]} {
+        unbuffer $inst
+        break
+      }
+      puts [format "budgets: %s before %s on the way to %s, hold %+.1f ps, setup %+.1f ps" [$inst getName] $branch $name \
+        [expr {$new_hold - $hold}] [expr {$new_setup - $setup}]]
+      set load [$::block findITerm $branch]
+    }
+    if {[lindex [pin_margins $name] 1] >= $hold_aim} {
+      return 1
+    }
   }
   expr {[lindex [pin_margins $name] 1] >= $hold_aim}
 }
