@@ -177,8 +177,8 @@ Release 1.5, with the same grid and 54.23 mW at the workload, reads 1.911%
 (VDD) and 1.772% (VSS), the tile 0.399% and 0.426% and the top 1.512% and
 1.346% (runs ``port_tile_37`` and ``router_41``). Release 1.6, with the same
 grid and 55.26 mW at the workload, reads 1.894% (VDD) and 1.832% (VSS), the
-tile 0.458% and 0.452% and the top 1.436% and 1.380% (runs ``port_tile_39``
-and ``router_48``), and its maps are the ones kept in ``doc/images/ir/``.
+tile 0.458% and 0.452% and the top 1.436% and 1.380% (runs ``port_tile_40``
+and ``router_50``), and its maps are the ones kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times

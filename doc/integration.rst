@@ -328,7 +328,7 @@ before it at FF, so a link partner matched to release 1.4 must move its
 link registers by that much.
 
 Release 1.6 keeps both trees' stages. Its run of ``make check-clock`` on
-runs ``port_tile_39`` and ``router_48`` gives these figures, against which
+runs ``port_tile_40`` and ``router_50`` gives these figures, against which
 you match your link registers when you integrate release 1.6.
 
 ======================================  ========  ========  ========

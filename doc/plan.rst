@@ -3210,9 +3210,9 @@ Cells                      Planned   Measured                     Run
 tile after synthesis       20,600    20,595                       ``port_tile_13``
 tile, placed                         26,703                       ``port_tile_13``
 top's own logic            12,600    12,795 after synthesis       ``router_20``
-tile after synthesis, 1.6            20,987                       ``port_tile_39``
-tile placed, 1.6                     26,816                       ``port_tile_39``
-top after synthesis, 1.6             12,701                       ``router_48``
+tile after synthesis, 1.6            20,987                       ``port_tile_40``
+tile placed, 1.6                     26,816                       ``port_tile_40``
+top after synthesis, 1.6             12,701                       ``router_50``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
@@ -3252,7 +3252,7 @@ Known weaknesses
 ----------------
 
 The weaknesses below are not sign-off misses. They hold for release 1.6
-(commit ``97092ad``, sign-off runs ``port_tile_39`` and ``router_48``),
+(commit ``6ae308f``, sign-off runs ``port_tile_40`` and ``router_50``),
 and the README lists the sign-off misses and the own checks that fail.
 
 * The own-level mend opens a deadlock between two routers (*Essexite-RTR
@@ -3281,16 +3281,10 @@ and the README lists the sign-off misses and the own checks that fail.
 * The configuration decoder's ``host_credit_q`` still ANDs in
   ``rx_ready[0]``, which ``credit_one[0]`` now implies (case C5), so a
   mutant that removes that term makes no difference at the ports.
-* The tile budget check fails on one port bit, ``va_gnt[0]`` of
-  ``u_tile5``, whose earliest arrival lies 15.2 ps under its hold side at FF
-  (flat hold on it +118.5 ps, run ``router_47``). The top, synthesized again
-  against the mended tile's views, brings that grant about 16 ps earlier
-  than the windows that set the budget, and a delay cell at the pin costs
-  it more setup at SS than it has.
 * Sign-off's port budgets count from the register nearest the mean clock
   arrival, and every change to the tile moves that register. The tile's
-  floors now hold under each of the 200 registers nearest the mean (+10.50
-  ps of setup and +5.73 ps of hold at the worst of them, ``make
+  floors now hold under each of the 200 registers nearest the mean (+9.49
+  ps of setup and +6.05 ps of hold at the worst of them, ``make
   check-tile-references``), so such a move no longer takes the tile under
   its floors by itself.
 * On a host link of one cycle each way, a configuration response is lost
@@ -3368,7 +3362,7 @@ and the README lists the sign-off misses and the own checks that fail.
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_48`` and ``port_tile_39``. The router's draw changed with the
+``router_50`` and ``port_tile_40``. The router's draw changed with the
 mended RTL, and its one survivor in the new logic (``~rx_ready`` stuck at 1
 in ``own_down``) is caught by the ready-level bench's edge sweep, which
 sign-off runs as an extra bench. The router's two survivors in release

@@ -1,7 +1,7 @@
 Essexite-RTR release 1.6
 ========================
 
-Release 1.6 is the router of commit ``97092ad``. It mends a defect of the
+Release 1.6 is the router of commit ``6ae308f``. It mends a defect of the
 tile's output side, which sent on a port's link while that port's own ready
 level was 0, so that the partner ignored those flits and the router lost
 their packets and credits. It also times ``scan_en`` in shift mode, builds
@@ -10,13 +10,13 @@ the reset check, and adds a top stage that holds the top's side of every
 tile budget. It was built from a clean clone of that commit into an empty
 build folder with one command::
 
-    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_39 HANDOFF_RUN_router=router_48
+    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_40 HANDOFF_RUN_router=router_50
 
 That run synthesized both levels from ``rtl/``, laid them out with the
 stages of releases 1.4 to 1.6, ran sign-off on the tile and then on the
 router, the project's own checks, the ready-level bench's listed miss and
-the hand-off views, in 67 minutes. Its sign-off runs are
-``port_tile_39`` and ``router_48``. Nothing was run by hand in its build
+the hand-off views, in 56 minutes. Its sign-off runs are
+``port_tile_40`` and ``router_50``. Nothing was run by hand in its build
 folder until the run had ended. Releases 1.0 to 1.5 are no longer rebuilt:
 ``make signoff`` at commit ``eeb4149`` builds them, and their scripts,
 patches and sums stay in the tree.
@@ -74,10 +74,11 @@ faster cells on the path, a buffer beside a tile output whose port buffer
 it reached by a detour, a hold cell at a pin short on hold, and a link
 input's shortest hold cell stepped back to its port buffer. Each change is
 kept only where the pin gains and no watched pin or top path falls under
-its aim. On release 1.5's top it closed all 11 uncovered port bits (run
-``router_45``). On release 1.6's top it leaves one: ``va_gnt[0]`` of
-``u_tile5``, whose earliest arrival is 15.2 ps under its hold side, where a
-delay cell would cost the grant more setup at SS than it has.
+its aim, and where a hold cell at an input pin costs too much setup it
+tries one on the earliest path's own branch. On release 1.5's top it closed
+all 11 uncovered port bits (run ``router_45``), and on release 1.6's top
+every tile pin is inside its budget (record *Top, a stage for the top's
+side of the tile budgets*).
 
 CI and the reset check
 ----------------------
@@ -98,15 +99,15 @@ Figure                                 Release 1.5     Release 1.6
 tile setup at SS                       +12.1 ps        +9.7 ps
 tile hold at FF                        +5.7 ps         +6.1 ps
 top setup at SS                        +37.0 ps        +33.6 ps
-top hold at FF                         +10.6 ps        **+4.9 ps**
-flat setup at SS                       +43.5 ps        +43.0 ps
+top hold at FF                         +10.6 ps        **+4.7 ps**
+flat setup at SS                       +43.5 ps        +43.1 ps
 flat hold at FF                        +5.8 ps         +6.1 ps
-flat, paths not wholly in one tile     +43.5 / +5.8    +43.0 / +11.6
+flat, paths not wholly in one tile     +43.5 / +5.8    +43.1 / +11.1
 shift setup at SS, tile and top        not timed       +4,596 ps,
                                                        +7,413 ps
 clock skew at SS                       55.5 ps         65.6 ps
 clock insertion at SS                  530.7 ps        540.1 ps
-tile budget check, port bits           11 uncovered    **1 uncovered**
+tile budget check, port bits           11 uncovered    none uncovered
 power at the workload, tile            4.796 mW        4.922 mW
 power at the workload, router          54.23 mW        55.26 mW
 SLVT share, tile and top               3.19%, 4.03%    3.90%, 12.44%
@@ -127,7 +128,7 @@ the 200 registers nearest the mean (+9.49 and +6.05 ps at the worst, ``make
 check-tile-references``). The top's worst setup is a credit broadcast from
 tile 3 into tile 4, and its worst hold is a link input, ``rx_data[562]``
 into ``u_tile4/rx_data[50]``, which the top's hold stage aims at 2 ps and
-which sign-off read at +4.9 ps, under the top's own floor of 8 ps; flat
+which sign-off read at +4.7 ps, under the top's own floor of 8 ps; flat
 hold over both levels is +6.1 ps against its floor of 5. The top's SLVT
 share rose from 4.03% to 12.44%, still far under the limit of 32%, and the
 tile's power by 0.126 mW at the same workload; neither cause was read cell
@@ -150,7 +151,7 @@ The run's own checks:
 ==================================  ===========================================
 Check                               Result
 ==================================  ===========================================
-``make check-flat-timing``          pass, +43.0 ps setup at SS, +6.1 ps hold
+``make check-flat-timing``          pass, +43.1 ps setup at SS, +6.1 ps hold
                                     at FF
 ``make check-clock``                pass, insertion 540.1 ps, skew 65.6 ps at SS
 ``make check-slvt``                 pass, 3.90% and 12.44%
@@ -160,17 +161,18 @@ Check                               Result
 ``make check-reset``                pass on the RTL and both netlists, from
                                     unknown and random values, 66,422 bits
 ``make check-tile-references``      pass, 200 of 200 at SS and FF
-``make check-tile-budgets``         **fail**, ``va_gnt[0]`` of ``u_tile5``
-                                    15.2 ps under its hold side, 1 of 1,599
-                                    port bits
+``make check-tile-budgets``         pass, all 1,599 port bits
 ``make bench-host-cycle``           **fail**, the listed deadlock
 ``make check-bumps``, ``handoff``   pass, 42 files
 ==================================  ===========================================
 
-``make signoff`` therefore ended ``FAIL router-checks bench-host-cycle``.
-CI (``bash .ci/run``) passed its 13 steps at ``97092ad`` in a fresh clone
-with an empty HOME and an empty build folder, in 29 minutes beside the
-release build.
+``make signoff`` therefore ended ``FAIL bench-host-cycle``. CI (``bash
+.ci/run``) passed its 13 steps at ``97092ad`` and at ``e5bc0b2`` (18.5
+minutes), each in a fresh clone with an empty HOME and an empty build
+folder; ``6ae308f`` changes only the top's budget stage, which CI does not
+run. A first release build of ``97092ad`` (runs ``port_tile_39`` and
+``router_48``) ended the same but for the budget check, which failed on
+``va_gnt[0]`` of ``u_tile5``.
 
 Hand-off views
 --------------
@@ -187,8 +189,7 @@ What is open
   The output side's own level), a listed miss in ``signoff/pending``.
 * Throughput, 737,386 ppm against 780,000 as the mean over seeds 1 to 10
   (``signoff/pending``).
-* The tile budget check's one pin, ``va_gnt[0]`` of ``u_tile5``.
-* The top's hold at FF, +4.9 ps on a link input against the top's own
+* The top's hold at FF, +4.7 ps on a link input against the top's own
   floor of 8 ps.
 * The own level's rules are not model-checked beyond the ready level model
   (*Essexite-RTR plan*, section Protocol models), which finds the deadlock

@@ -27,15 +27,15 @@ The stage legalizes and routes its changes, in up to two rounds.
 Runs
 ----
 
-=====================================  ==============  ==============  ==============
-Figure                                 ``router_45``   ``router_46``   ``router_47``
-=====================================  ==============  ==============  ==============
-top under the stage                    release 1.5     release 1.6     release 1.6
-port bits not covered before           11              not read        not read
-port bits not covered after            0               3               1
-top setup / hold, sign-off             +37.1 / +10.5   +32.0 / +5.0    +33.6 / +4.9
-flat setup / hold                      +43.6 / +5.8    not run         +43.0 / +6.1
-=====================================  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 ``router_45``   ``router_46``   ``router_47``   ``router_49``
+=====================================  ==============  ==============  ==============  ==============
+top under the stage                    release 1.5     release 1.6     release 1.6     release 1.6
+port bits not covered before           11              not read        not read        not read
+port bits not covered after            0               3               1               0
+top setup / hold, sign-off             +37.1 / +10.5   +32.0 / +5.0    +33.6 / +4.9    +33.6 / +4.7
+flat setup / hold                      +43.6 / +5.8    not run         +43.0 / +6.1    +43.1 / +6.1
+=====================================  ==============  ==============  ==============  ==============
 
 On release 1.5's top (``router_45``, a copy of run ``router_41``'s layouts)
 the stage took ``scan_out[2]`` of ``u_tile2`` from -55.7 to +48.2 ps, by
@@ -57,9 +57,16 @@ stage's session, aim for 14 ps. ``router_47`` then leaves ``va_gnt[0]`` of
 ``u_tile5`` alone: its earliest arrival lies 15.2 ps under the hold side of
 117 ps, and a hold cell at the pin costs about 45 ps at SS, more than the
 grant's setup margin, so the stage takes it back. Flat hold on that input
-is +118.5 ps at FF. The release build (``router_48``) repeats
+is +118.5 ps at FF. The first release build (``router_48``) repeats
 ``router_47`` byte for byte.
 
-Not run: a repair of that pin on its early branch alone, and the stage's
-figures against sign-off on every pin (only the check's worst pins were
-compared).
+The earliest grant into that pin leaves the allocator's ``ahead[63]``
+register and joins the grant's latest path only at the last gates, so the
+stage now walks the earliest path back from a pin that a hold cell at the
+pin cannot mend and tries one at each cell input on the way, nearest the
+pin first, under the same guards. In ``router_49`` one ``HB1xp67`` ahead of
+``rebuffer11568/A`` took the pin from -5.9 to +19.4 ps of hold margin in
+the stage's session with no setup cost, and the check passes on every pin.
+
+Not run: the stage's figures against sign-off on every pin (only the
+check's worst pins were compared).

@@ -88,3 +88,6 @@ router_46,2026-12-27,router,signoff slack,32.0,0,5.0,,,,"release 1.6 development
 router_47,2026-12-27,router,signoff slack,33.6,0,4.9,,,,"router_46 with the budget stage stepping HB1xp67 back to BUFx2 (+48.5 ps on each tx_credit[1]) and aiming cfg_* at 14 ps: make check-tile-budgets FAIL on va_gnt[0] of u_tile5 alone (-min short by 15.2 ps; flat hold on it +118.5 ps at FF); make check-flat-timing PASS (+43.0 / +6.1 ps); top hold +4.9 ps on a link input"
 port_tile_39,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 build (clean clone of 97092ad) with make signoff and --record in 67 min; tile byte for byte as port_tile_38; SIGNOFF PASS (27 passed); power 4.922 mW; 20,987 cells after synthesis; shift setup +4,596 ps (scan_en timed); make check-tile-references 200/200 at SS and FF (worst +9.49 setup, +6.05 hold); mutants 29/30, 19/20"
 router_48,2026-12-27,router,signoff,33.6,0,4.9,0,0,2825,"release 1.6 build, top byte for byte as router_47; SIGNOFF OPEN (28 passed, only the throughput goal, 741,856 vs 780,000 on seed 1); power 55.26 mW; shift setup +7,413 ps (scan_en to u_tile7); flat +43.0 / +6.1 ps; check-clock skew 65.6 ps, insertion 540.1 ps at SS; SLVT 3.90% / 12.44%; IR 1.894% / 1.832%; mutants 27/30, 19/20; make signoff FAIL router-checks (check-tile-budgets: va_gnt[0] of u_tile5 -min short by 15.2 ps, 1 of 1,599 port bits) and bench-host-cycle (the listed deadlock); top hold +4.9 ps under its own floor of 8"
+router_49,2026-12-27,router,signoff slack,33.6,0,4.7,,,,"router_47 with the budget stage delaying u_tile5/va_gnt[0]'s earliest path on its own branch (one HB1xp67 ahead of rebuffer11568/A, hold margin -5.9 to +19.4 ps in the stage, no setup cost): make check-tile-budgets PASS on every tile pin in func and shift; make check-flat-timing PASS (+43.1 / +6.1 ps); top hold +4.7 ps on a link input"
+port_tile_40,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 build (clean clone of 6ae308f) with make signoff and --record in 56 min; tile byte for byte as port_tile_39; SIGNOFF PASS (27 passed); power 4.922 mW; make check-tile-references 200/200 at SS and FF (worst +9.49 setup, +6.05 hold)"
+router_50,2026-12-27,router,signoff,33.6,0,4.7,0,0,2825,"release 1.6 build, top byte for byte as router_49; SIGNOFF OPEN (28 passed, only the throughput goal); power 55.26 mW; shift setup +7,413 ps; flat +43.1 / +6.1 ps; check-clock skew 65.6 ps, insertion 540.1 ps at SS; SLVT 3.90% / 12.44%; IR 1.894% / 1.832%; mutants 27/30, 19/20; make check-tile-budgets PASS on all 1,599 port bits; make signoff FAIL bench-host-cycle alone (the listed deadlock); top hold +4.7 ps under its own floor of 8"

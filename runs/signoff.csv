@@ -19,15 +19,15 @@ router,bench_accepted_ppm,741856
 router,bench_cycles,24511
 router,bench_head_latency_cycles,7
 router,bench_saturation_ppm,749700
-router,cell_area_um2,2825.11
+router,cell_area_um2,2825.27
 router,core_area_um2,116109
 router,die_area_um2,116901
 router,excepted_endpoints,0
 router,exceptions,1
-router,hold_slack_ns,0.004851
+router,hold_slack_ns,0.004678
 router,period_ns,1
-router,power_mw,55.2646
-router,setup_slack_ns,0.033561
+router,power_mw,55.2643
+router,setup_slack_ns,0.033574
 router,synth_cells,12701
 router,timed_endpoints,29003
-router,wire_length_um,973674
+router,wire_length_um,973651
