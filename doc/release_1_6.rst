@@ -86,9 +86,10 @@ CI and the reset check
 CI's flow step, floorplan check and early sign-off now run on the tile of
 the release, synthesized from ``rtl/`` on ``constraints/port_tile_1_6.sdc``
 and laid out with the release's stages through global placement and chain
-stitching, and eqcheck proves that netlist equal to ``rtl/``. CI no longer
-builds the earlier releases' RTL copies or runs the trace comparison. The
-reset check reads ``build/synth/port_tile_1_6`` and ``build/synth/router_1_6``.
+stitching, and the equivalence checker proves that netlist equal to
+``rtl/``. CI no longer builds the earlier releases' RTL copies or runs the
+trace comparison. The reset check reads ``build/synth/port_tile_1_6`` and
+``build/synth/router_1_6``.
 
 Figures
 -------
