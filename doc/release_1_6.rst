@@ -168,10 +168,9 @@ Check                               Result
 ==================================  ===========================================
 
 ``make signoff`` therefore ended ``FAIL bench-host-cycle``. CI (``bash
-.ci/run``) passed its 13 steps at ``97092ad`` and at ``e5bc0b2`` (18.5
-minutes), each in a fresh clone with an empty HOME and an empty build
-folder; ``6ae308f`` changes only the top's budget stage, which CI does not
-run. A first release build of ``97092ad`` (runs ``port_tile_39`` and
+.ci/run``) passed its 13 steps at ``97092ad``, at ``e5bc0b2`` and at ``5a454ef``
+(18.6 minutes), each in a fresh clone with an empty HOME and an empty
+build folder. A first release build of ``97092ad`` (runs ``port_tile_39`` and
 ``router_48``) ended the same but for the budget check, which failed on
 ``va_gnt[0]`` of ``u_tile5``.
 
