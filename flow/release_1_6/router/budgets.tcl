@@ -769,6 +769,142 @@ proc pad_hold_branch {name setup_aim hold_aim} {
   expr {[lindex [pin_margins $name] 1] >= $hold_aim}
 }
 
+# The top's own hold at FF on the tile's views keeps its floor of 8 ps. On
+# release 1.6's first top the earliest link inputs read 4.7 ps
+# (u_tile4/rx_data[50] from rx_data[562], behind the HB2xp67 that the hold
+# ECO put in place of the port buffer) and 103 tile pins under 10 ps, every
+# one with at least 115 ps of setup at SS (run router_50). Sign-off reads
+# the top's hold at such pins up to 4.7 ps under this session
+# (u_tile4/rx_data[50]: 10.0 ps here and 6.6 ps there in run router_51,
+# u_tile2/tx_ready: 13 ps or more here and 8.3 ps there in run router_52),
+# mostly in the clock arrival of the register that the port delays count
+# from, which sign-off read 6 ps later than a session of this kind, so the
+# aim stands 5 ps over the floor.
+set top_hold_aim 13.0
+
+# Return the tile input pins whose top hold at FF is under the aim, worst
+# first, and report the top's own ends under it, which this stage leaves to
+# the hold ECO before it
+proc top_hold_ends {aim} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -corner FF -slack_max $aim -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set name [get_full_name $end]
+    if {[get_property $end is_port] || [get_property [get_property $end instance] ref_name] ne "port_tile"} {
+      puts [format "budgets: top end %s at %.1f ps of hold, not a tile pin" $name [get_property $path slack]]
+      continue
+    }
+    if {$name ni $found} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc top_hold {name} {
+  set path [lindex [find_timing_paths -path_delay min -corner FF -to [get_pins $name]] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  get_property $path slack
+}
+
+# Keep a change to a pin's top side only where the pin's top hold gains,
+# its budget keeps its setup aim, no watched pin falls under its aim and
+# the top's setup through the pin keeps its floor
+proc top_hold_kept {name hold old_setup old_watch setup_aim what} {
+  set new_hold [top_hold $name]
+  set new_setup ""
+  if {[dict exists $::pins $name]} {
+    lassign [pin_margins $name] new_setup
+  }
+  set top_setup [worst_through [get_pins $name] max]
+  set reason ""
+  if {$new_hold eq "" || $new_hold <= $hold + 0.5} {
+    set reason [format "gains %.1f ps of hold" [expr {$new_hold eq "" ? 0 : $new_hold - $hold}]]
+  } elseif {$new_setup ne "" && $new_setup < $setup_aim} {
+    set reason [format "leaves its budget %.1f ps of setup" $new_setup]
+  } elseif {![watch_holds $old_watch [watched_margins] $name]} {
+    set reason "takes a watched pin under its aim"
+  } elseif {![top_holds $old_setup $top_setup $::setup_floor]} {
+    set reason [format "leaves the top %.1f ps of setup" $top_setup]
+  }
+  if {$reason ne ""} {
+    puts "budgets: $what for the top's hold at $name $reason"
+    return 0
+  }
+  return 1
+}
+
+# Delay a pin's top side by one step of its driver along the delay cells
+# that give the most delay at FF for their delay at SS, one step a round,
+# so that each step is judged again once routed. By the kit's Liberty at
+# light load (rise, ps at FF and SS) HB2xp67 in LVT gives 17.0 and 30.9,
+# HB3xp67 in LVT 23.4 and 42.3 and HB4xp67 in LVT 30.6 and 54.8, where the
+# RVT cells give 20.2 and 40.5 (HB2xp67), 27.9 and 56.1 (HB3xp67) and 36.4
+# and 73.1 (HB4xp67). The step from the hold ECO's HB2xp67 in RVT to
+# HB3xp67 in LVT thus adds 3.2 ps at FF for 1.8 ps at SS, where HB3xp67 in
+# RVT adds 7.7 ps for 15.6 ps: in run router_52, with the link inputs let
+# down to their budget's guard, it took ten rx_data bits under that guard
+# by up to 2.6 ps in the budget check. A
+# driver of another kind steps from LVT to RVT: the repair buffer on
+# u_tile0/tx_ready, which also feeds the configuration decoder, left that
+# pin 7.8 ps in run router_51.
+set longer_cells {
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L   HB2xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R   HB2xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}
+set top_hold_pins {}
+proc pad_top_hold {name} {
+  set port [get_property [get_pins $name] name]
+  set setup_aim [input_setup_margin $port]
+  set hold [top_hold $name]
+  if {$hold eq "" || $hold >= $::top_hold_aim} {
+    return 1
+  }
+  set pin [$::block findITerm $name]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver isDoNotTouch] || [$driver getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  set master [[$driver getMaster] getName]
+  if {[dict exists $::longer_cells $master]} {
+    set longer [dict get $::longer_cells $master]
+  } elseif {[regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base flavour] && [allowed ${base}_ASAP7_75t_R]} {
+    set longer ${base}_ASAP7_75t_R
+  } else {
+    puts "budgets: no longer cell for $master on $name"
+    return 0
+  }
+  set old_watch [watched_margins]
+  set old_setup [worst_through [get_pins $name] max]
+  replace_cell [get_cells [$driver getName]] $longer
+  touch_cell $driver
+  if {![top_hold_kept $name $hold $old_setup $old_watch $setup_aim "$master to $longer"]} {
+    replace_cell [get_cells [$driver getName]] $master
+    return 0
+  }
+  dict set ::changed [$driver getName] 1
+  if {![dict exists $::originals [$driver getName]]} {
+    dict set ::originals [$driver getName] $master
+  }
+  lappend ::top_hold_pins $name
+  puts [format "budgets: %s %s to %s for the top's hold at %s, %+.1f ps" [$driver getName] $master $longer $name [expr {[top_hold $name] - $hold}]]
+  expr {[top_hold $name] >= $::top_hold_aim}
+}
+
 # Repair in rounds: each round repairs the pins under their aims, worst
 # first, legalises and routes its changes and measures again, since the
 # routed wires move the windows by a few ps. Setup is repaired by the port
@@ -777,8 +913,8 @@ proc pad_hold_branch {name setup_aim hold_aim} {
 set originals {}
 set inserted {}
 set measured $before
-set rounds 2
-for {set round 1} {$round <= $rounds && [llength [under_aims $measured]]} {incr round} {
+set rounds 3
+for {set round 1} {$round <= $rounds && ([llength [under_aims $measured]] || [llength [top_hold_ends $top_hold_aim]])} {incr round} {
   watch_pins $measured
   global_route -start_incremental
   set touched {}
@@ -802,7 +938,12 @@ for {set round 1} {$round <= $rounds && [llength [under_aims $measured]]} {incr 
     puts [format "budgets: round %d, %-24s %-5s at %6.1f ps, aim %4.1f ps%s" $round $name $side \
       [expr {$side eq "setup" ? $setup : $hold}] [expr {$side eq "setup" ? $setup_aim : $hold_aim}] [expr {$met ? "" : ", not reached"}]]
   }
-  puts "budgets: round $round, [dict size $changed] cells made faster, [dict size $added] inserted"
+  foreach name [top_hold_ends $top_hold_aim] {
+    set met [pad_top_hold $name]
+    puts [format "budgets: round %d, %-24s top hold at %6.1f ps, aim %4.1f ps%s" $round $name \
+      [top_hold $name] $top_hold_aim [expr {$met ? "" : ", not reached"}]]
+  }
+  puts "budgets: round $round, [dict size $changed] cells changed, [dict size $added] inserted"
 
   # Legalise the new and grown cells, letting their neighbours give way a
   # few sites in their rows. The clock tree, the cells under dont_touch and
@@ -924,6 +1065,19 @@ foreach entry [under_aims $after] {
   if {$margin < 0} {
     puts [format "budgets: %s still short of its %s guard by %.1f ps in this session" $name $side [expr {-$margin}]]
   }
+}
+
+# Report each pin that the top's hold repair changed, with its budget's
+# setup margin in this session
+foreach name [lsort -unique $top_hold_pins] {
+  lassign [pin_margins $name] setup
+  puts [format "budgets: top hold at %-22s %6.1f ps, budget setup margin %6.1f ps" $name [top_hold $name] $setup]
+}
+
+# List the tile pins that this session still reads under the top's hold
+# floor. Sign-off's reading of the top on the tile's views judges them.
+foreach name [top_hold_ends 8.0] {
+  puts [format "budgets: %s still under the top's hold floor at %.1f ps in this session" $name [top_hold $name]]
 }
 
 # Fail on a miss, a top that lost timing under its floors or a routing
