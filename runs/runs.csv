@@ -91,3 +91,6 @@ router_48,2026-12-27,router,signoff,33.6,0,4.9,0,0,2825,"release 1.6 build, top 
 router_49,2026-12-27,router,signoff slack,33.6,0,4.7,,,,"router_47 with the budget stage delaying u_tile5/va_gnt[0]'s earliest path on its own branch (one HB1xp67 ahead of rebuffer11568/A, hold margin -5.9 to +19.4 ps in the stage, no setup cost): make check-tile-budgets PASS on every tile pin in func and shift; make check-flat-timing PASS (+43.1 / +6.1 ps); top hold +4.7 ps on a link input"
 port_tile_40,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 build (clean clone of 6ae308f) with make signoff and --record in 56 min; tile byte for byte as port_tile_39; SIGNOFF PASS (27 passed); power 4.922 mW; make check-tile-references 200/200 at SS and FF (worst +9.49 setup, +6.05 hold)"
 router_50,2026-12-27,router,signoff,33.6,0,4.7,0,0,2825,"release 1.6 build, top byte for byte as router_49; SIGNOFF OPEN (28 passed, only the throughput goal); power 55.26 mW; shift setup +7,413 ps; flat +43.1 / +6.1 ps; check-clock skew 65.6 ps, insertion 540.1 ps at SS; SLVT 3.90% / 12.44%; IR 1.894% / 1.832%; mutants 27/30, 19/20; make check-tile-budgets PASS on all 1,599 port bits; make signoff FAIL bench-host-cycle alone (the listed deadlock); top hold +4.7 ps under its own floor of 8"
+router_51,2026-12-27,router,signoff slack,33.6,0,6.6,,,,"router_50's routed top with the budget stage holding the top's hold floor by a shorter port buffer and a delay cell at the pin (budget aim 6 ps, top hold aim 11 ps): top hold +6.6 ps at u_tile4/rx_data[50] (10.0 ps in the stage's session), u_tile0/tx_ready +7.8 ps; make check-tile-budgets PASS; make check-flat-timing PASS (+43.1 / +6.1 ps)"
+router_52,2026-12-27,router,signoff slack,33.9,0,8.3,,,,"as router_51 with HB3xp67 RVT in the port buffers' place, the link inputs' budget aim down to the guard, top hold aim 13 ps and the repair buffer on u_tile0/tx_ready to RVT: top hold +8.3 ps at u_tile2/tx_ready; make check-tile-budgets FAIL (10 rx_data bits -max short by up to 2.6 ps); make check-flat-timing PASS (+43.1 / +6.1 ps)"
+router_53,2026-12-27,router,signoff slack,33.4,0,8.1,,,,"the stage of 73b93d2 (but for comments) on router_50's routed top: one step a round along the LVT delay cells, budget aim 6 ps, three rounds; 114 HB2xp67 RVT to HB3xp67 LVT, rebuffer182 BUFx16f LVT to RVT; top hold +8.1 ps at u_tile2/rx_valid; make check-tile-budgets PASS; make check-flat-timing PASS (+42.9 / +6.1 ps)"
