@@ -35,6 +35,11 @@ router's level falls:
   they are gone. If you held nothing, keep your level high, so that the two
   sides never flush each other in turn.
 
+After a dip of your level the router's own level on that link rises at the
+latest 67 cycles after yours, even where a packet from your link still has
+to be closed on a port that has no credit (*Essexite-RTR interface*,
+section Link protocol).
+
 While your own level is 0, ignore every flit from the router, and return
 no credit for what you discard. The router may still send one flit in the
 cycle in which your level falls. Every flit that was granted or queued for
@@ -470,14 +475,12 @@ The README lists every open item of the design.
   ``make bench-seeds`` at commit ``97092ad`` gave these figures, the same
   as on release 1.5's RTL. Under that workload the links lose slots in
   which no queued VC has a credit.
-* A dip of a partner's level can stop a port for good when its input
-  still holds a packet whose head has left on another port, and that
-  port's VC 0 credits come back only as the first port's output delivers:
-  between two routers, when both hosts dip while the VC 0 FIFOs of the
-  link between them are full of packets for the hosts. The input's level
-  waits for its zero tail's credit, and its own output waits for that
-  level (*Essexite-RTR plan*, section Known weaknesses). Keep the hosts'
-  dips apart, or drain the pod before a planned dip.
+* After a dip, the router's level on a port can stay low for up to 67
+  cycles after the partner's level is back, where a zero tail of that
+  port's flush waits for a credit that only a later delivery returns, as
+  between two routers whose hosts dip together while the VC 0 FIFOs of the
+  link between them are full (*Essexite-RTR interface*, section Link
+  protocol). No flit is lost, and both ports run again without help.
 * Links of at most 1 cycle of delay each way are supported. On a link of
   1 cycle a partner must hold its ready level low for at least 3 cycles,
   and ``rst_n`` must be held low for at least 4 cycles (sections Link

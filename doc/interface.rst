@@ -121,6 +121,22 @@ for max(d, 3) cycles. The router:
   arrive while ``tx_ready[p]`` is 0 are still ignored. An input that is
   already empty and ignores no flit keeps its level high, so two partners
   never flush each other in turn;
+* waits exactly ``ZERO_TAIL_WAIT`` = 64 cycles for the credit of a zero
+  tail. Let ``tx_ready[p]`` be 1 again from cycle r on after the last dip.
+  If no credit comes for a zero tail of input ``p`` and the input holds
+  nothing else, ``rx_ready[p]`` rises in cycle r + 67, with that zero tail
+  pending. A credit that lets the zero tail win the
+  switch earlier lets the level rise earlier, by the rule above. The
+  pending zero tail leaves first on its output VC once a credit allows.
+  The partner may send again after the rise: the input stores those
+  flits, its other VCs work as usual, and the input VC of the pending zero
+  tail sends nothing and wins no output VC until the zero tail has won the
+  switch. A pending zero tail counts as an output VC that the input holds,
+  so a new dip lowers the level again, and the count starts again from
+  that dip's r. The wait is bounded because the credit can hang on another
+  router's output to its host, which waits for that router's own level:
+  two routers whose hosts dip together while the VC 0 FIFOs between them
+  are full would otherwise keep both levels low for good;
 * ignores flits on ``rx`` port ``p`` while ``tx_ready[p]`` is 0.
 
 The partner ignores the router's flits while ``rx_ready[p]`` is 0 and

@@ -125,6 +125,8 @@ module input_unit
   logic [VCS-1:0]   head_sent;
   logic [VCS-1:0]   head_sent_q;
   logic [VCS-1:0]   requested_q;
+  logic [VCS-1:0]   zero_tail;
+  logic [VCS-1:0]   zero_tail_q;
   logic [2:0]       out_port_q [VCS];
   logic [1:0]       out_vc_q [VCS];
 
@@ -169,7 +171,9 @@ module input_unit
   end
 
   // Flush the input while the link partner is down, and until every output
-  // VC that this input held is released.
+  // VC that this input held without sending its head is released and every
+  // zero tail has won the switch, or has waited ZERO_TAIL_WAIT cycles with
+  // the partner up. A zero tail that outwaits the flush stays pending.
   assign flush = ~link_up | flush_q;
 
   // IN register
@@ -471,7 +475,7 @@ module input_unit
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      pop_granted[v] = ~reset_or_flush & requested[v];
+      pop_granted[v] = ~reset_or_flush & requested[v] & ~request_zero;
       pop_accepted[v] = ~reset_or_flush & offered[v];
     end
   end
@@ -534,15 +538,16 @@ module input_unit
   logic           sa_block;
 
   // A cycle that loads the command register borrows the FIFO read port. A
-  // flush asks only for zero tails, on the output VCs whose head has left.
-  // The pair of a down output comes only after a cycle with both levels 0,
-  // so a data request of the cycle before never meets it, and credit_two
-  // alone still stands for two credits in the second pick.
+  // flush asks only for zero tails, and a VC with a zero tail pending asks
+  // for nothing else. The pair of a down output comes only after a cycle
+  // with both levels 0, so a data request of the cycle before never meets
+  // it, and credit_two alone still stands for two credits in the second
+  // pick.
   assign sa_block = flush | cfg_load;
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      eligible_held[v] = owns[v] & (credit_one[v] | (flush & out_down_q[v])) & (flush ? head_sent[v] : ~cfg_load & occupancy[v][0]);
+      eligible_held[v] = owns[v] & (credit_one[v] | (zero_tail[v] & out_down_q[v])) & ~cfg_load & (zero_tail[v] | (~flush & occupancy[v][0]));
       eligible_granted[v] = requested[v] ? (~sa_block & owns[v] & occupancy[v][1] & credit_two[v] & ~request_tail) : eligible_held[v];
     end
   end
@@ -550,19 +555,19 @@ module input_unit
   assign first_granted = request_valid ? read_vc + 2'd1 : sa_pointer;
   assign pick_held = round_robin(eligible_held, sa_pointer);
   assign pick_granted = round_robin(eligible_granted, first_granted);
-  assign tail_held = flush | front_tail[pick_held];
-  assign tail_granted = flush | (requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted]);
+  assign tail_held = zero_tail[pick_held] | front_tail[pick_held];
+  assign tail_granted = zero_tail[pick_granted] | (requested[pick_granted] ? second_tail[pick_granted] : front_tail[pick_granted]);
 
   // Both next requests carry the reset, so the grant is the last select in
   // front of each register. The grant is also kept for the ownership bits.
-  logic [10:0] request_granted;
-  logic [10:0] request_held;
+  logic [11:0] request_granted;
+  logic [11:0] request_held;
 
   always_comb begin
     request_granted = {eligible_granted != '0, cfg_load ? cfg_pick : pick_granted, out_port_q[pick_granted],
-                       out_vc_q[pick_granted], tail_granted, first_granted};
+                       out_vc_q[pick_granted], tail_granted, first_granted, ~cfg_load & zero_tail[pick_granted]};
     request_held = {eligible_held != '0, cfg_load ? cfg_pick : pick_held, out_port_q[pick_held],
-                    out_vc_q[pick_held], tail_held, sa_pointer};
+                    out_vc_q[pick_held], tail_held, sa_pointer, ~cfg_load & zero_tail[pick_held]};
     if (reset) begin
       request_granted = '0;
       request_held = '0;
@@ -571,9 +576,8 @@ module input_unit
 
   // A zero tail reads no FIFO entry, so its word is zero but for the tail.
   always_ff @(posedge clk) begin
-    {request_valid, read_vc, request_port, request_vc, request_tail, sa_pointer} <= sa_gnt ? request_granted : request_held;
+    {request_valid, read_vc, request_port, request_vc, request_tail, sa_pointer, request_zero} <= sa_gnt ? request_granted : request_held;
     sa_granted_q <= sa_gnt & ~reset;
-    request_zero <= flush & ~reset;
   end
 
   // VC allocation candidates. A head asks with its stored route, or with
@@ -677,6 +681,42 @@ module input_unit
     end
   end
 
+  // A flush leaves every owned output VC whose head has left with a zero
+  // tail pending, which outlives the flush, so that the ready level never
+  // waits for a credit. The VC sends nothing else and wins no new output
+  // VC until its zero tail has won the switch.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      zero_tail[v] = owns[v] & (flush ? head_sent[v] : zero_tail_q[v]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      zero_tail_q[v] <= ~reset & zero_tail[v];
+    end
+  end
+
+  // The ready level waits for the zero tails of a flush only so long: a
+  // zero tail's credit can hang on another router's output to its host,
+  // which waits for that router's own level, which waits for its own zero
+  // tails, so two routers whose hosts dip together would otherwise keep
+  // both levels low for good. The count runs while the partner is up and a
+  // zero tail waits, and starts again at each dip.
+  localparam int WAIT_W = $clog2(ZERO_TAIL_WAIT + 1);
+  logic [WAIT_W-1:0] zero_wait_q;
+  logic              zero_waited;
+
+  assign zero_waited = zero_wait_q == WAIT_W'(ZERO_TAIL_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (reset | ~link_up | ~flush_q) begin
+      zero_wait_q <= '0;
+    end else if (((owns & head_sent) != '0) & ~zero_waited) begin
+      zero_wait_q <= zero_wait_q + WAIT_W'(1);
+    end
+  end
+
   // Release owned output VCs whose head has not left, one a cycle during a
   // flush, once no VC request is out. A VC whose head is in the switch
   // request in flight waits until that grant is seen.
@@ -746,7 +786,8 @@ module input_unit
       release_q <= release_now;
       release_port_q <= out_port_q[release_pick];
       release_vc_q <= out_vc_q[release_pick];
-      flush_q <= flush & (request_valid | (va_request_q != '0) | (owns != '0));
+      flush_q <= flush & ((request_valid & ~request_zero) | (va_request_q != '0) | ((owns & ~head_sent) != '0)
+                          | (((owns & head_sent) != '0) & ~zero_waited));
     end
   end
 
@@ -834,7 +875,8 @@ module input_unit
 
   // Drop the ready level for a flush that has something to clear. A flit
   // ignored while the partner is down counts too, because the partner must
-  // then restore the credit that it spent.
+  // then restore the credit that it spent. A pending zero tail keeps the
+  // level low only until the flush ends, after ZERO_TAIL_WAIT cycles at most.
   logic dirty;
 
   always_comb begin

@@ -13,6 +13,9 @@ package router_pkg;
   localparam int ENTRY_W = 28;
   localparam int COUNTERS = 4;
   localparam int COUNT_W = 32;
+  // cycles with the partner up that a flush's ready level waits, at most,
+  // for the credit of a zero tail
+  localparam int ZERO_TAIL_WAIT = 64;
 
   // head flit fields
   localparam int DEST_LSB = 0;
