@@ -253,7 +253,8 @@ bench-extra: $(BENCH_RTL) $(EXTRA_BENCH) $(EXTRA_CASES)
 # with an ERROR cycle line that matches the pattern.
 LEVELS_BENCH  := tests/bench/link_levels_tb.sv
 LEVELS_TOP    := link_levels_tb
-LEVELS_RUNS   ?= test=own_level test=crossing test=crossing_random test=crossing_random,seed=2 test=edge_sweep
+LEVELS_RUNS   ?= test=own_level test=crossing test=crossing_random test=crossing_random,seed=2 test=edge_sweep \
+                 test=zero_tail_wait
 LEVELS_CASES  ?= $(sort $(wildcard tests/cases/link_levels/*.patch))
 LEVELS_DIR    := $(BENCH_DIR)/link_levels
 LEVELS_PKG_3  := $(LEVELS_DIR)/depth_3/router_pkg.sv
@@ -301,9 +302,9 @@ bench-levels: $(BENCH_RTL) $(LEVELS_BENCH) $(LEVELS_CASES)
 .PHONY: bench-levels
 
 # The host's dip while a fabric partner returns its credits only as the host
-# takes flits: input 0's level waits for a zero tail's credit on that port,
-# which waits for output 0, which waits for input 0's level. A listed miss of
-# the release (*Essexite-RTR plan*, section Known weaknesses), outside CI.
+# takes flits: input 0's zero tail on that port waits for a credit that only
+# output 0 brings, and output 0 waits for input 0's level, which must rise
+# once the wait for the zero tail's credit runs out. Outside CI.
 bench-host-cycle:
 	$(MAKE) --no-print-directory bench-levels LEVELS_RUNS=test=host_cycle LEVELS_CASES= BENCH_DIR=$(BENCH_DIR)/host_cycle
 .PHONY: bench-host-cycle

@@ -19,6 +19,13 @@ module link_levels_tb;
   // VCs, and the level needs 2 cycles to rise once the output VCs are free.
   localparam int LEVEL_SLACK = 2 + 8 + 7 + 3 + 2;
 
+  // A zero tail for an output that is up holds rx_ready low for at most
+  // ZERO_TAIL_WAIT cycles with the partner up. From cycle r, the first with
+  // tx_ready up after the last dip, the level rises in cycle r + WAIT_RISE
+  // while the zero tail still waits.
+  localparam int ZERO_TAIL_WAIT = 64;
+  localparam int WAIT_RISE = ZERO_TAIL_WAIT + 3;
+
   // Offsets of the edge sweep's second dip from the rise of rx_ready[p], and
   // the cycles from the first dip to the release of the credits that hold
   // the flush of input p
@@ -107,6 +114,9 @@ module link_levels_tb;
   int flow_last[PORTS][VCS][PORTS];
   int expected[$];
   int whole[PORTS][PORTS];
+  int behind[MAX_PACKETS];
+  int closed_index[MAX_PACKETS];
+  longint closed_cycle[MAX_PACKETS];
 
   // partners sending into rx
   item_t source_queue[PORTS][VCS][$];
@@ -271,6 +281,7 @@ module link_levels_tb;
       fail($sformatf("port %0d: %s delivered after a later packet of its flow", p, describe(id)));
     flow_last[s][v][p] = packet_sequence[id];
     packet_state[id] = DELIVERED;
+    closed_cycle[id] = cycle;
     whole[s][p]++;
   endfunction
 
@@ -291,6 +302,8 @@ module link_levels_tb;
     if (!head && tail && data == '0) begin
       if (open_id[p][vc] != 0) begin
         packet_state[open_id[p][vc]] = CUT;
+        closed_cycle[open_id[p][vc]] = n;
+        closed_index[open_id[p][vc]] = taken[p][vc];
         open_id[p][vc] = 0;
       end else begin
         strays++;
@@ -303,6 +316,9 @@ module link_levels_tb;
       fail($sformatf("port %0d VC %0d: flit with unknown data %h", p, vc, data));
       return;
     end
+    if (behind[id] != 0 && packet_state[behind[id]] != CUT)
+      fail($sformatf("port %0d VC %0d: flit %0d of %s left before the zero tail of packet %0d that its input VC waits for",
+                     p, vc, data[95:88], describe(id), behind[id]));
     if (head) begin
       if (open_id[p][vc] != 0)
         fail($sformatf("port %0d VC %0d: head of packet %0d inside open packet %0d", p, vc, id, open_id[p][vc]));
@@ -721,25 +737,48 @@ module link_levels_tb;
     check_credits("own_level");
   endtask
 
+  // Check the rise of rx_ready[p] in cycle r + WAIT_RISE, with the zero tail
+  // of packet cut still waiting and the level fallen falls times in all
+  task automatic check_wait_rise(string phase, int p, longint r, int cut, int falls);
+    until_cycle(r + WAIT_RISE + 1);
+    if (rx_falls[p] != falls)
+      fail($sformatf("%s: rx_ready[%0d] fell %0d times, expected %0d", phase, p, rx_falls[p], falls));
+    if (!rx_ready_before[p]) begin
+      fail($sformatf("%s: rx_ready[%0d] still 0 in cycle r + %0d, where tx_ready[%0d] is up from cycle r = %0d", phase, p,
+                     WAIT_RISE, p, r));
+      stop_run($sformatf("rx_ready[%0d] did not rise, so the later steps cannot run", p));
+    end
+    if (rx_rise[p] != r + WAIT_RISE)
+      fail($sformatf("%s: rx_ready[%0d] rose in cycle r + %0d, expected r + %0d with the zero tail of packet %0d waiting",
+                     phase, p, rx_rise[p] - r, WAIT_RISE, cut));
+    if (packet_state[cut] == CUT && closed_cycle[cut] <= rx_rise[p])
+      fail($sformatf("%s: the zero tail of packet %0d left in cycle r + %0d, before the rise, so it did not wait", phase,
+                     cut, closed_cycle[cut] - r));
+    $display("%s: tx_ready[%0d] up from cycle %0d, rx_ready[%0d] rose in cycle r + %0d, zero tail of packet %0d %s",
+             phase, p, r, p, rx_rise[p] - r, cut, packet_state[cut] == CUT ? "sent" : "waiting");
+  endtask
+
   // Partner 3 returns output 3's VC 0 credits only as fast as output 0
   // delivers to the slow host, and input 3 VC 0 is full of packets for the
   // host. A host packet has its head out on output 3 VC 0 and its tail
   // unsent when the host's level dips, so its zero tail needs a credit that
-  // only output 0 can bring.
+  // only output 0 can bring, and rx_ready[0] rises while it waits.
   task automatic run_host_cycle();
     int cut_packet;
     int dip_length;
     int falls;
+    longint first_dip;
     longint dip_cycle;
 
     configure();
     bound_ports = 8'hFF;
+    bound_ports[0] = 0;
     bound_deadline = cycle;
     dip_length = 3;
     $display("host_cycle: DEPTH %0d, the host holds its credits, input 3 VC 0 sends %0d packets for the host", DEPTH,
              3 * DEPTH);
     hold[0] = 1;
-    for (int k = 0; k < 3 * DEPTH; k++) void'(send_packet(3, 0, 0, 0, 1));
+    for (int k = 0; k < 3 * DEPTH; k++) expected.push_back(send_packet(3, 0, 0, 0, 1));
     cycles(60);
     $display("host_cycle: output 0 VC 0 sent %0d flits, input 3 holds %0d, partner 3 holds %0d unsent", taken[0][0],
              DEPTH - source_credits[3][0], backlog(3));
@@ -759,43 +798,155 @@ module link_levels_tb;
       fail($sformatf("output 3 VC 0 sent %0d flits of the host packet, expected DEPTH %0d", taken[3][0], DEPTH));
 
     // dip the host's level, after which the host takes flits again
-    dip_cycle = cycle + 2;
-    dip(0, dip_cycle, dip_length);
-    $display("host_cycle: cycle %0d is cycle 0, tx_ready[0] falls for %0d cycles", dip_cycle, dip_length);
-    until_cycle(dip_cycle + 1);
+    falls = rx_falls[0];
+    first_dip = cycle + 2;
+    dip(0, first_dip, dip_length);
+    $display("host_cycle: cycle %0d is cycle 0, tx_ready[0] falls for %0d cycles", first_dip, dip_length);
+    until_cycle(first_dip + 1);
     hold[0] = 0;
 
-    // Dip again while the zero tail still waits, with input 0 empty. The
-    // input still holds the output VC, so its level falls once more.
-    dip_cycle = dip_cycle + 7;
+    // Dip again while the zero tail still waits. The level is still low
+    // from the first dip, and the count starts again.
+    dip_cycle = first_dip + 7;
     until_cycle(dip_cycle - 2);
-    falls = rx_falls[0];
-    $display("host_cycle: in cycle 7 tx_ready[0] falls again for %0d cycles, packet %0d %s", dip_length, cut_packet,
-             packet_state[cut_packet] == CUT ? "closed" : "still open");
+    $display("host_cycle: in cycle 7 tx_ready[0] falls again for %0d cycles, packet %0d %s, rx_ready[0] %b",
+             dip_length, cut_packet, packet_state[cut_packet] == CUT ? "closed" : "still open", rx_ready[0]);
     dip(0, dip_cycle, dip_length);
-    until_cycle(dip_cycle + max_of(dip_length, 3) + LEVEL_SLACK + 10);
-    if (rx_falls[0] != falls + 1)
-      fail($sformatf("rx_ready[0] fell %0d times at the second dip, though input 0 held an output VC", rx_falls[0] - falls));
-    if (rx_falls[0] == 0 || rx_fall[0] < dip_cycle - 7)
-      fail("rx_ready[0] did not fall, though input 0 held flits and an output VC");
-    else if (rx_rise[0] < rx_fall[0])
-      $display("host_cycle: rx_ready[0] fell in cycle %0d and has not risen, bound %0d", rx_fall[0] - dip_cycle + 7,
-               max_of(dip_length, 3) + LEVEL_SLACK);
-    else
-      $display("host_cycle: rx_ready[0] fell in cycle %0d and rose in cycle %0d, bound %0d", rx_fall[0] - dip_cycle + 7,
-               rx_rise[0] - dip_cycle + 7, max_of(dip_length, 3) + LEVEL_SLACK);
+    until_cycle(dip_cycle + 1);
+    if (rx_falls[0] != falls + 1 || rx_fall[0] != first_dip + 2)
+      fail($sformatf("rx_ready[0] fell %0d times, last in cycle %0d, expected once in cycle 2", rx_falls[0] - falls,
+                     rx_fall[0] - first_dip));
+    if (rx_ready_before[0])
+      fail("rx_ready[0] was 1 at the second dip, though input 0 held an output VC");
+    check_wait_rise("host_cycle", 0, dip_cycle + dip_length, cut_packet, falls + 1);
+    $display("host_cycle: rx_ready[0] fell in cycle 2 and rose in cycle %0d", rx_rise[0] - first_dip);
+
+    // the host takes its flits, and the zero tail then closes the packet
     wait_idle("host_cycle", 600);
     paced[3] = 0;
     if (packet_state[cut_packet] != CUT)
       fail($sformatf("%s was not closed by a zero tail on output 3", describe(cut_packet)));
     else
-      $display("host_cycle: output 3 took head, %0d bodies and a zero tail of packet %0d", DEPTH - 1, cut_packet);
+      $display("host_cycle: output 3 took head, %0d bodies and a zero tail of packet %0d in cycle %0d", DEPTH - 1,
+               cut_packet, closed_cycle[cut_packet] - first_dip);
     $display("host_cycle: the host took %0d flits on VC 0", taken[0][0]);
+    if (taken[0][0] != 3 * DEPTH) fail($sformatf("the host took %0d flits on VC 0, expected %0d", taken[0][0], 3 * DEPTH));
+    check_expected("host_cycle");
 
     // count every credit of outputs 0 and 3, with both inputs in use again
     count_output_credits(0, 3);
     count_output_credits(3, 0);
     check_credits("host_cycle");
+  endtask
+
+  // Input 5's zero tail for output 6 outwaits the flush, since output 6
+  // holds its credits past both rises. Partner 5 dips again before and after
+  // the first rise, and input 5 VC 2 takes new packets behind the zero tail.
+  task automatic run_zero_tail_wait();
+    int cut_packet;
+    int falls;
+    int first_index;
+    int stored[$];
+    int free_packet;
+    int late_packet;
+    longint dip_cycle;
+    longint release_cycle;
+
+    configure();
+    bound_ports = 8'hFF;
+    bound_ports[5] = 0;
+    bound_deadline = cycle;
+    $display("zero_tail_wait: DEPTH %0d, input 5 VC 2 sends a %0d-flit packet for port 6 with hops 1", DEPTH,
+             LONG_PACKET);
+    hold[6] = 1;
+    cut_packet = send_packet(5, 2, 6, 1, LONG_PACKET);
+    cycles(60);
+    if (taken[6][1] != DEPTH || source_credits[5][2] != 0)
+      fail($sformatf("output 6 VC 1 sent %0d flits and input 5 VC 2 holds %0d, expected DEPTH %0d for both",
+                     taken[6][1], DEPTH - source_credits[5][2], DEPTH));
+
+    // dip for 2 cycles, then for 1 cycle while the level is still low
+    falls = rx_falls[5];
+    dip_cycle = cycle + 2;
+    dip(5, dip_cycle, 2);
+    until_cycle(dip_cycle + 2 + 40);
+    if (rx_falls[5] != falls + 1 || rx_fall[5] != dip_cycle + 2)
+      fail($sformatf("rx_ready[5] fell %0d times, last in cycle %0d of the dip, expected once in cycle 2",
+                     rx_falls[5] - falls, rx_fall[5] - dip_cycle));
+    $display("zero_tail_wait: tx_ready[5] up from cycle %0d, dips again in cycle r + 42 with rx_ready[5] %b",
+             dip_cycle + 2, rx_ready[5]);
+    dip_cycle = cycle + 2;
+    dip(5, dip_cycle, 1);
+    check_wait_rise("zero_tail_wait", 5, dip_cycle + 1, cut_packet, falls + 1);
+
+    // store new packets behind the zero tail, while VC 0 still flows
+    stored.push_back(send_packet(5, 2, 7, 1, 3));
+    stored.push_back(send_packet(5, 2, 1, 2, DEPTH - 1));
+    foreach (stored[i]) behind[stored[i]] = cut_packet;
+    free_packet = send_packet(5, 0, 7, 1, 3);
+    expected.push_back(free_packet);
+    cycles(40);
+    $display("zero_tail_wait: input 5 VC 2 holds %0d flits behind the zero tail, partner 5 holds %0d unsent",
+             DEPTH - source_credits[5][2], source_queue[5][2].size());
+    if (source_credits[5][2] != 0 || source_queue[5][2].size() != 2)
+      fail($sformatf("input 5 VC 2 holds %0d flits and partner 5 holds %0d unsent, expected DEPTH %0d and 2",
+                     DEPTH - source_credits[5][2], source_queue[5][2].size(), DEPTH));
+    if (packet_state[free_packet] != DELIVERED)
+      fail($sformatf("%s not delivered while the zero tail waited on VC 2", describe(free_packet)));
+    if (rx_falls[5] != falls + 1 || rx_ready[5] !== 1'b1)
+      fail("rx_ready[5] fell while input 5 stored flits behind the zero tail");
+
+    // dip while the zero tail waits: the level falls, and the count starts again
+    dip_cycle = cycle + 2;
+    dip(5, dip_cycle, 3);
+    until_cycle(dip_cycle + 4);
+    if (rx_falls[5] != falls + 2 || rx_fall[5] != dip_cycle + 2)
+      fail($sformatf("rx_ready[5] fell %0d times at the dip after the rise, last in cycle %0d, expected once in cycle 2",
+                     rx_falls[5] - falls - 1, rx_fall[5] - dip_cycle));
+    check_wait_rise("zero_tail_wait", 5, dip_cycle + 3, cut_packet, falls + 2);
+
+    // store packets behind the zero tail again, and one for its output VC
+    stored.delete();
+    stored.push_back(send_packet(5, 2, 7, 1, 2));
+    stored.push_back(send_packet(5, 2, 1, 2, 3));
+    foreach (stored[i]) begin
+      behind[stored[i]] = cut_packet;
+      expected.push_back(stored[i]);
+    end
+    late_packet = send_packet(7, 1, 6, 1, 2);
+    expected.push_back(late_packet);
+    free_packet = send_packet(5, 3, 1, 3, 2);
+    expected.push_back(free_packet);
+    cycles(40);
+    if (packet_state[free_packet] != DELIVERED)
+      fail($sformatf("%s not delivered while the zero tail waited on VC 2", describe(free_packet)));
+
+    // return the credits of output 6, so that the zero tail leaves first
+    first_index = taken[6][1];
+    release_cycle = cycle;
+    hold[6] = 0;
+    $display("zero_tail_wait: output 6 returns its credits from cycle %0d", release_cycle);
+    wait_idle("zero_tail_wait", 600);
+    if (packet_state[cut_packet] != CUT)
+      fail($sformatf("%s was not closed by a zero tail on output 6", describe(cut_packet)));
+    else if (closed_index[cut_packet] != first_index + 1)
+      fail($sformatf("output 6 VC 1 sent %0d flits after the credits returned before the zero tail of packet %0d",
+                     closed_index[cut_packet] - first_index - 1, cut_packet));
+    else if (closed_cycle[cut_packet] > release_cycle + LEVEL_SLACK)
+      fail($sformatf("the zero tail of packet %0d left %0d cycles after the credits returned, more than %0d", cut_packet,
+                     closed_cycle[cut_packet] - release_cycle, LEVEL_SLACK));
+    else
+      $display("zero_tail_wait: the zero tail of packet %0d was the first flit on output 6 VC 1, %0d cycles after the release",
+               cut_packet, closed_cycle[cut_packet] - release_cycle);
+    if (rx_falls[5] != falls + 2)
+      fail($sformatf("rx_ready[5] fell %0d times after the last rise", rx_falls[5] - falls - 2));
+    check_expected("zero_tail_wait");
+
+    // count every credit of outputs 5, 6 and 7, with input 5 in use again
+    count_output_credits(5, 7);
+    count_output_credits(6, 5);
+    count_output_credits(7, 5);
+    check_credits("zero_tail_wait");
   endtask
 
   // Inputs a and b each hold an open packet whose head has left on the
@@ -1122,6 +1273,7 @@ module link_levels_tb;
     else if (test_name == "crossing_random") run_crossing_random();
     else if (test_name == "edge_sweep") run_edge_sweep();
     else if (test_name == "host_cycle") run_host_cycle();
+    else if (test_name == "zero_tail_wait") run_zero_tail_wait();
     else fail($sformatf("no test %s", test_name));
     $display("%s: %0d errors", test_name, errors);
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
