@@ -36,13 +36,15 @@ files = ["tests/bench/gated_state_tb.sv"]
 plusargs = ["+test=counters", "+test=held_route"]
 
 # Runs of the router's own ready level: a port's flush held by a zero tail
-# that waits for credit, two flushes that each need the other's output, and
-# a zero tail that asks for the switch in each cycle around the rise of its
-# output's level
+# that waits for credit, two flushes that each need the other's output, a
+# zero tail that asks for the switch in each cycle around the rise of its
+# output's level, the bounded wait for a zero tail's credit, and the host
+# cycle that the bound breaks
 [[extra_bench]]
 top = "link_levels_tb"
 files = ["tests/bench/link_levels_tb.sv"]
-plusargs = ["+test=own_level", "+test=crossing", "+test=crossing_random", "+test=edge_sweep"]
+plusargs = ["+test=own_level", "+test=crossing", "+test=crossing_random", "+test=edge_sweep",
+            "+test=zero_tail_wait", "+test=host_cycle"]
 
 [[macro]]
 name = "port_tile"
