@@ -14,7 +14,7 @@ MODEL_RUNS = link_obey link_continue link_junk link_spurious link_release \
              alloc_cap_plain alloc_cap_late alloc_cap_zero alloc_move alloc_tail \
              response_once response_delay response_delay_once response_delay_short \
              response_1_2 response_early response_window_short response_window_long \
-             response_level levels_built levels_rise levels_release_1_5
+             response_level levels_built levels_unbounded levels_release_1_5
 
 LINK_OBEY = PACKETS=2 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=1 QUEUE_CLEAR=true FLUSH_RULE=1
 LINK_RELEASE = PACKETS=1 JUNK=0 SPURIOUS=0 RESETS=1 QUEUE=2 QUEUE_CLEAR=true \
@@ -173,17 +173,20 @@ response_level_FAILS = invariant "finished read got its response" failed
 
 # Own ready level: the host and port 3 with one VC, partner 3 sending each
 # flit from output 3 back for port 0, and bounded dips of both partners
-LEVELS = DEPTH=2 HOST_DIPS=3 FABRIC_DIPS=2 RISE_WAITS_FOR_TAILS=true OWN_LEVEL_WAIT=true
+LEVELS = DEPTH=2 HOST_DIPS=3 FABRIC_DIPS=2 RISE_WAITS_FOR_TAILS=false OWN_LEVEL_WAIT=true
 
+# The level may rise with a zero tail pending in any cycle once the FIFO is
+# clear and the partner's level is back, which holds the design's rise
+# after ZERO_TAIL_WAIT cycles, since the model counts no cycles
 levels_built_MODEL = levels
 levels_built_CONST = $(LEVELS)
-levels_built_FAILS = deadlock
 
-levels_rise_MODEL = levels
-levels_rise_CONST = $(filter-out RISE_WAITS_FOR_TAILS=%,$(LEVELS)) RISE_WAITS_FOR_TAILS=false
+levels_unbounded_MODEL = levels
+levels_unbounded_CONST = $(filter-out RISE_WAITS_FOR_TAILS=%,$(LEVELS)) RISE_WAITS_FOR_TAILS=true
+levels_unbounded_FAILS = deadlock
 
 levels_release_1_5_MODEL = levels
-levels_release_1_5_CONST = $(filter-out OWN_LEVEL_WAIT=%,$(LEVELS)) OWN_LEVEL_WAIT=false
+levels_release_1_5_CONST = $(filter-out OWN_LEVEL_WAIT=% RISE_WAITS_FOR_TAILS=%,$(LEVELS)) OWN_LEVEL_WAIT=false RISE_WAITS_FOR_TAILS=true
 levels_release_1_5_FAILS = invariant "credits conserved" failed
 
 .PHONY: model model-tools model-clean
