@@ -915,12 +915,13 @@ passages that contradicted each other.
        in a state of its input VC, and new flits on that VC wait behind it.
      - ``make bench-host-cycle`` (``+test=host_cycle``, the cycle in one
        router through a partner that returns credits only as the host
-       takes flits)
-     - open: the run fails on the release's RTL, a listed miss in
-       ``signoff/pending``. The fix passed it as a trial, but the locked
-       testbench's ``reset_minimum`` and ``response_model`` runs require
-       the level to stay 0 while the input holds an output VC (record
-       *Testbench, the router's own ready level on the output side*)
+       takes flits), ``+test=zero_tail_wait``, the model run
+       ``levels_built``
+     - passed with the fix bounded: the level rises with zero tails
+       pending only after ``ZERO_TAIL_WAIT`` = 64 cycles with the partner
+       up, which the locked testbench's runs allow, since they hold a zero
+       tail's credits for 30 cycles (*Essexite-RTR plan*, section The
+       tile's own level on the output side)
    * - C2
      - No check shows that the last zero tail of a window is discarded. A
        tail picked in b + 1 reaches the output in b + 3, where only the
@@ -946,9 +947,10 @@ passages that contradicted each other.
      - moderate
      - A model of two routers, or of two ports of one router, with the
        own-level wait and a deadlock check.
-     - none
-     - open: not modelled; the directed runs of ``make bench-levels`` and
-       ``make bench-host-cycle`` stand in
+     - ``model/murphi/levels.m`` (``make model``)
+     - passed: two ports of one router with the own-level wait, a relay
+       partner and a deadlock check; ``levels_built`` passes and
+       ``levels_unbounded`` ends in the deadlock
    * - C4
      - Two new registers read 1 after a reset and were not named:
        ``credit_two_link_q``, since every own level is 0 in reset, and

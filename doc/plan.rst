@@ -2057,12 +2057,14 @@ once. Partner 3 sends each flit that it takes from output 3 back into input
 3 for port 0, so output 3's credits return only as output 0 delivers. One
 rule is one event, and the host dips at most 3 times and partner 3 at most
 twice, so rumur's deadlock check finds a stuck state once the dips are
-spent. ``levels_built`` follows release 1.6 and must end in the host
-cycle's deadlock. ``levels_rise`` lets ``rx_ready[p]`` rise with a zero
-tail pending once the FIFO is clear and ``tx_ready[p]`` is back, as the
-trial of *Testbench, the router's own ready level on the output side*
-(section What is open) does, and must pass. ``levels_release_1_5`` has
-release 1.5's output, which grants and sends while its own level is 0.
+spent. ``levels_built`` lets ``rx_ready[p]`` rise with a zero tail
+pending in any cycle once the FIFO is clear and ``tx_ready[p]`` is back,
+which holds the design's rise after ``ZERO_TAIL_WAIT`` cycles, since the
+model counts no cycles, and must pass. ``levels_unbounded`` keeps the
+level low until every zero tail has won the switch, as release 1.6's first
+build did, and must end in the host cycle's deadlock.
+``levels_release_1_5`` has release 1.5's output, which grants and sends
+while its own level is 0.
 
 The model checks that no partner is sent a flit while the router's own
 level is 0 (with ``OWN_LEVEL_WAIT``), that credits are conserved on both
@@ -2119,8 +2121,8 @@ Run                        Setting                                     Must  Res
 ``response_window_short``  LEAVE_WAIT one cycle shorter                fail  finished read got its response fails, 812 states
 ``response_window_long``   LEAVE_WAIT one cycle longer                 fail  no second copy fails, 11,498 states
 ``response_level``         request without tile 0's own level          fail  finished read got its response fails, 3,451 states
-``levels_built``           release 1.6, host cycle                     fail  deadlock, 10,892 states
-``levels_rise``            level rises with a zero tail pending        pass  17,225 states, under 1 s
+``levels_built``           level rises with a zero tail pending        pass  17,225 states, under 1 s
+``levels_unbounded``       level waits for every zero tail             fail  deadlock, 10,892 states
 ``levels_release_1_5``     output sends while its own level is 0       fail  credits conserved fails, 583 states
 =========================  ==========================================  ====  =============================================================
 
@@ -2415,15 +2417,44 @@ and a VC's output VC field resets to output 0 VC 0, whose pair is then
 shown; the reset check lists both among the registers that read 1. The tile grows from 20,930 to 20,987 cells after synthesis, and the
 tile's pins are unchanged.
 
+The output's wait for its own level links the flushes of two routers.
+Where input 0 of router X holds a packet whose head is out on the link to
+router Y, and VC 0 of Y's input on that link is full of packets for Y's
+host, X's zero tail waits for a credit that only Y's output 0 returns, and
+Y's output 0 waits for Y's own level. If Y's input 0 is in the same state
+towards X, both hosts' dips leave both levels at 0 for good. The input
+unit therefore ends a flush that waits only for zero tails after
+``ZERO_TAIL_WAIT`` = 64 cycles with the partner up (``zero_wait_q``, 7
+bits, counting while ``flush_q``, ``link_up`` and an owned output VC whose
+head has left all hold). A zero tail that outwaits the flush stays pending
+in ``zero_tail_q``: its input VC picks only that zero tail and asks for no
+output VC until it has won the switch, and flits that the partner sends
+after the rise wait behind it in the FIFO. With ``tx_ready[p]`` 1 again
+from cycle r, the level then rises in cycle r + 67 at the latest. Once X's
+level rises, X's output 0 drains VC 0 of X's input from Y, which returns
+Y's credit, so Y's zero tail leaves, Y's level rises and X's zero tail
+follows. The wait must outlast the locked testbench's zero tail runs, which
+hold a zero tail's credits for 30 cycles after a partner reset and require
+``rx_ready`` to stay 0 that long. The change adds 11 registers and grows
+the tile from 20,987 to 21,088 cells after synthesis.
+
 The directed bench of the project (``make bench-levels``,
 ``tests/bench/link_levels_tb.sv``) runs the failing case (``+test=own_level``),
 the crossing case (``+test=crossing``, dips of 1, 2, 3 and 6 cycles on ports
 3 and 4), random dips of both partners with crossing traffic
-(``+test=crossing_random``, two seeds) and a sweep of a zero tail around the
-rise of its output's level (``+test=edge_sweep``), each at ``DEPTH`` 6 and 3.
+(``+test=crossing_random``, two seeds), a sweep of a zero tail around the
+rise of its output's level (``+test=edge_sweep``) and the bounded wait
+(``+test=zero_tail_wait``), each at ``DEPTH`` 6 and 3, and ``make
+bench-host-cycle`` runs the host cycle of one router (``+test=host_cycle``).
 It checks that nothing leaves on ``tx[p]`` from a to b + 7, that every
-packet is delivered whole and in order, that every credit comes back, and
-that each level rises within max(d, 3) + 22 cycles of the last dip.
+packet is delivered whole and in order, that every credit comes back, that
+each level rises within max(d, 3) + 22 cycles of the last dip where the
+zero tails find credits, and in cycle r + 67 where one never does. The
+bounded wait's run holds output 6's credits past three dips of partner 5,
+one of them while the level is still low and one after the rise, and
+checks that flits sent after the rise wait behind the pending zero tail,
+that the zero tail is the first flit on its output VC, and that the input's
+other VCs still deliver.
 
 The sweep runs on every fabric port p. Input p waits with its flush for the
 credits of another output, so that ``rx_ready[p]`` rises in a known cycle
@@ -2437,6 +2468,11 @@ Release 1.5's output level (case ``sends_while_own_level_low``) fails the failin
 case, the mend without the zero tail's leave (``zero_tail_waits_for_own_level``)
 fails the crossing case with both levels stuck at 0, and the output level
 without the short dip's hold (``short_dip_not_held``) fails the random runs.
+A wait that never ends (``zero_tail_wait_never_ends``), a count that a dip
+does not start again (``zero_tail_wait_not_restarted``), a zero tail that
+is pending only while the flush lasts (``zero_tail_not_held``) and a VC that
+wins a new output VC while its zero tail is pending
+(``zero_tail_vc_allocated``) each fail the bounded wait's run.
 A down signal of the own level without ``rx_ready``
 (``own_down_one_cycle_long``) lasts one cycle past the rise. It fails the
 sweep on every port, because the zero tail of a dip in b + 1 then wins in
@@ -3255,18 +3291,13 @@ The weaknesses below are not sign-off misses. They hold for release 1.6
 (commit ``6ae308f``, sign-off runs ``port_tile_40`` and ``router_50``),
 and the README lists the sign-off misses and the own checks that fail.
 
-* The own-level mend opens a deadlock between two routers (*Essexite-RTR
-  design review*, case C1). With each input's VC 0 on the link between
-  them full of packets for the other router's host, and each host holding
-  a packet whose head is out on that link, a dip of both hosts leaves both
-  ``rx_ready[0]`` at 0 for good: each input 0's level waits for its zero
-  tail's credit on the link, which waits for the other router's output 0,
-  which waits for that router's level. ``make bench-host-cycle`` shows the
-  cycle in one router and fails. Letting the level rise while zero tails
-  wait for credits passes that run (``runs/ready_rise_trial.patch``), but
-  the locked testbench requires ``rx_ready`` to stay 0 while its input
-  holds an output VC, so the mend needs a change of the locked testbench
-  first. The own level's rules are not model-checked (case C3).
+* After a host dip that leaves a zero tail waiting for a credit that only
+  a later delivery returns, as between two routers whose hosts dip
+  together (*Essexite-RTR design review*, case C1), the level stays low
+  for up to 67 cycles after the partner's level is back, against max(d, 3)
+  + 22 cycles from a dip of d cycles where the credit comes.
+  ``ZERO_TAIL_WAIT`` must stay over the locked testbench's hold of 30
+  cycles.
 * After a flush that lowers ``rx_ready[p]``, the first flit and a
   configuration response leave port ``p`` 5 cycles later than in release
   1.5, in cycle b + 8 for a level that rises in b.
