@@ -97,7 +97,7 @@ TILE_ROUTE_SCRIPT ?= flow/release_1_4/port_tile/route.tcl
 TILE_ECO_SCRIPT ?= flow/release_1_5/port_tile/eco.tcl
 TILE_SPARES_SCRIPT ?= flow/release_1_5/port_tile/spares.tcl
 TILE_INSIDE_SCRIPT ?= flow/release_1_4/port_tile/inside.tcl
-TILE_LINKS_SCRIPT ?= flow/release_1_5/port_tile/links.tcl
+TILE_LINKS_SCRIPT ?= flow/release_1_6/port_tile/links.tcl
 TILE_FINISH_SCRIPT ?= flow/port_tile/eco_finish.tcl
 
 ROUTER_FLOORPLAN_SCRIPT ?= flow/router/floorplan.tcl
