@@ -463,12 +463,40 @@ proc worst_path {pin side} {
   lindex [find_timing_paths -through $pin -path_delay $side -corner $corner] 0
 }
 
+# Return the path of the latest arrival at an input pin, of either edge.
+# The worst slack through a tile input can come on the other edge than the
+# latest arrival, which the budget counts, and on u_tile4/va_gnt[2] every
+# cell of that path then gained 0.0 ps.
+proc latest_path {pin} {
+  set found ""
+  set latest ""
+  foreach edge {-rise_through -fall_through} {
+    set path [lindex [find_timing_paths $edge $pin -path_delay max -corner SS] 0]
+    if {$path eq ""} {
+      continue
+    }
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+        set arrival [get_property $point arrival]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+          set found $path
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # Return the top's cells on the worst setup path through a tile pin, on the
 # pin's side of the top, slowest stage first
 proc path_stages {name} {
   set pin [get_pins $name]
   set direction [get_property $pin direction]
   set path [worst_path $pin max]
+  if {$direction eq "input"} {
+    set path [latest_path $pin]
+  }
   if {$path eq ""} {
     return {}
   }
@@ -542,6 +570,7 @@ proc try_faster {cell target} {
     set new_hold [worst_through $outputs min]
     set reason ""
     if {$gain < 0.5} {
+      set reason [format "gains %.1f ps" $gain]
     } elseif {![watch_holds $old_watch [watched_margins] $target]} {
       set reason "takes a watched pin under its aim"
     } elseif {![top_holds $old_setup $new_setup $::setup_floor]} {
