@@ -94,3 +94,9 @@ router_50,2026-12-27,router,signoff,33.6,0,4.7,0,0,2825,"release 1.6 build, top 
 router_51,2026-12-27,router,signoff slack,33.6,0,6.6,,,,"router_50's routed top with the budget stage holding the top's hold floor by a shorter port buffer and a delay cell at the pin (budget aim 6 ps, top hold aim 11 ps): top hold +6.6 ps at u_tile4/rx_data[50] (10.0 ps in the stage's session), u_tile0/tx_ready +7.8 ps; make check-tile-budgets PASS; make check-flat-timing PASS (+43.1 / +6.1 ps)"
 router_52,2026-12-27,router,signoff slack,33.9,0,8.3,,,,"as router_51 with HB3xp67 RVT in the port buffers' place, the link inputs' budget aim down to the guard, top hold aim 13 ps and the repair buffer on u_tile0/tx_ready to RVT: top hold +8.3 ps at u_tile2/tx_ready; make check-tile-budgets FAIL (10 rx_data bits -max short by up to 2.6 ps); make check-flat-timing PASS (+43.1 / +6.1 ps)"
 router_53,2026-12-27,router,signoff slack,33.4,0,8.1,,,,"the stage of 73b93d2 (but for comments) on router_50's routed top: one step a round along the LVT delay cells, budget aim 6 ps, three rounds; 114 HB2xp67 RVT to HB3xp67 LVT, rebuffer182 BUFx16f LVT to RVT; top hold +8.1 ps at u_tile2/rx_valid; make check-tile-budgets PASS; make check-flat-timing PASS (+42.9 / +6.1 ps)"
+port_tile_41,2026-12-27,port_tile,signoff,9.7,0,6.1,0,0,4603,"release 1.6 build of 73b93d2 (clean clone, make signoff and --record, 66 min); tile byte for byte as port_tile_40 (same final DEF); SIGNOFF PASS (27 passed); superseded by the bounded zero tail wait"
+router_54,2026-12-27,router,signoff,33.4,0,8.1,0,0,2825,"release 1.6 build of 73b93d2, top byte for byte as router_53; SIGNOFF OPEN (28 passed, only the throughput goal); power 55.27 mW; make check-flat-timing PASS (+42.9 / +6.1 ps); check-tile-budgets and check-tile-references PASS; make signoff FAIL bench-host-cycle alone; superseded by the bounded zero tail wait"
+port_tile_42,2026-12-27,port_tile,signoff slack,3.1,0,6.0,,,,"tile of ef1c2be (bounded zero tail wait, 21,088 cells after synthesis) on release 1.6's stages: setup +3.1 ps at xb_vc[0] into u_output.credits_q[0][0], under the floor of 5.0 ps; tree 1,172 buffers in 8 levels, 223 to 232 ps (release 1.6: 884 in 6, 200 to 214 ps); tx_ready's earliest paths 6.5 ps; power 4.809 mW"
+router_55,2026-12-27,router,signoff slack,42.6,0,8.9,,,,"top on port_tile_42: the hold ECO stopped at -6.5 ps on u_tile0/tx_ready, its two buffers at tx_ready pins taken back; with them joined to the port strip (24ae80d): top +42.6 / +8.9 ps, make check-flat-timing PASS (+48.9 / +6.0 ps), make check-tile-budgets FAIL (u_tile1/tx_ready -max short by 15.7 ps)"
+port_tile_43,2026-12-27,port_tile,signoff slack,8.3,0,6.0,,,,"port_tile_42 with tx_ready's earliest paths padded to 20 ps (6e511c2, four cells) and the loop leaves left as routed (a38b3e6): setup +8.3 ps, loop ends +10.3 ps, hold +6.0 ps; make check-tile-references PASS 200/200 (+6.59 / +6.02 ps)"
+router_56,2026-12-27,router,signoff slack,38.0,0,11.8,,,,"top on port_tile_43: make check-tile-budgets FAIL on u_tile4/va_gnt[2] -max by 1.9 ps, then PASS with the budget stage following the latest arrival (ddde529, 814.1 ps); top +38.0 / +11.8 ps; make check-flat-timing PASS (+45.2 / +6.0 ps)"
