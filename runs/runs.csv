@@ -100,3 +100,6 @@ port_tile_42,2026-12-27,port_tile,signoff slack,3.1,0,6.0,,,,"tile of ef1c2be (b
 router_55,2026-12-27,router,signoff slack,42.6,0,8.9,,,,"top on port_tile_42: the hold ECO stopped at -6.5 ps on u_tile0/tx_ready, its two buffers at tx_ready pins taken back; with them joined to the port strip (24ae80d): top +42.6 / +8.9 ps, make check-flat-timing PASS (+48.9 / +6.0 ps), make check-tile-budgets FAIL (u_tile1/tx_ready -max short by 15.7 ps)"
 port_tile_43,2026-12-27,port_tile,signoff slack,8.3,0,6.0,,,,"port_tile_42 with tx_ready's earliest paths padded to 20 ps (6e511c2, four cells) and the loop leaves left as routed (a38b3e6): setup +8.3 ps, loop ends +10.3 ps, hold +6.0 ps; make check-tile-references PASS 200/200 (+6.59 / +6.02 ps)"
 router_56,2026-12-27,router,signoff slack,38.0,0,11.8,,,,"top on port_tile_43: make check-tile-budgets FAIL on u_tile4/va_gnt[2] -max by 1.9 ps, then PASS with the budget stage following the latest arrival (ddde529, 814.1 ps); top +38.0 / +11.8 ps; make check-flat-timing PASS (+45.2 / +6.0 ps)"
+port_tile_44,2026-12-27,port_tile,signoff,8.3,0,6.0,0,0,4681,"release 1.6 build (clean clone of ddde529) with make signoff and --record in 65 min; tile byte for byte as port_tile_43; SIGNOFF PASS (27 passed); power 4.795 mW; 21,088 cells after synthesis; make check-tile-references 200/200 (worst +6.59 setup, +6.02 hold); make check-floorplan FAIL, utilization 53.32% against 52% within one point; mutants 29/30, 18/20 (survivors 4, 104, 106)"
+router_57,2026-12-27,router,signoff,38.0,0,11.8,0,0,2922,"release 1.6 build of ddde529, top byte for byte as router_56; SIGNOFF OPEN (28 passed, only the throughput goal); power 54.31 mW; shift setup +7,413 ps; flat +45.2 / +6.0 ps; check-clock insertion 549.7 ps, skew 57.4 ps at SS; SLVT 3.17% / 3.75%; IR 1.923% / 1.849%; check-tile-budgets PASS; bench-host-cycle PASS; mutants 27/30, 19/20; make signoff FAIL router-checks on check-floorplan (the tile's utilization) alone"
+port_tile_45,2026-12-27,port_tile,signoff slack,4.9,0,6.2,,,,"port_tile_43 with leaf clusters of 16 registers in the tree stage: 917 clock buffers in 7 levels (213 to 228 ps), utilization 52.97% (in band), but setup +4.9 ps at xb_vc[0] into u_output.credits_q[1][4], under the floor of 5.0 ps; not taken"
