@@ -333,22 +333,22 @@ before it at FF, so a link partner matched to release 1.4 must move its
 link registers by that much.
 
 Release 1.6 keeps both trees' stages. Its run of ``make check-clock`` on
-runs ``port_tile_40`` and ``router_50`` gives these figures, against which
+runs ``port_tile_44`` and ``router_57`` gives these figures, against which
 you match your link registers when you integrate release 1.6.
 
 ======================================  ========  ========  ========
 Figure at ``clk`` of the router         SS        TT        FF
 ======================================  ========  ========  ========
-reference arrival for port delays       457.0 ps  351.1 ps  291.1 ps
-mean arrival, link input registers      456.1 ps  350.6 ps  291.0 ps
-mean arrival, link output registers     452.8 ps  347.3 ps  287.5 ps
-insertion delay, latest register        540.1 ps  405.2 ps  329.0 ps
-skew over every register                65.6 ps   49.2 ps   40.2 ps
-spread of the eight tile clock pins     5.0 ps    4.4 ps    4.1 ps
+reference arrival for port delays       469.0 ps  357.4 ps  294.3 ps
+mean arrival, link input registers      467.3 ps  357.0 ps  294.5 ps
+mean arrival, link output registers     464.2 ps  354.0 ps  292.0 ps
+insertion delay, latest register        549.7 ps  412.2 ps  334.1 ps
+skew over every register                57.4 ps   44.6 ps   37.9 ps
+spread of the eight tile clock pins     5.1 ps    4.8 ps    4.5 ps
 ======================================  ========  ========  ========
 
-The reference arrival lies 2.3 ps after release 1.5's at SS and 4.2 ps
-after it at FF.
+The reference arrival lies 14.3 ps after release 1.5's at SS and 7.4 ps
+after it at FF, since the tile's own tree is deeper.
 
 Supplies and bumps
 ------------------

@@ -2468,8 +2468,10 @@ Release 1.5's output level (case ``sends_while_own_level_low``) fails the failin
 case, the mend without the zero tail's leave (``zero_tail_waits_for_own_level``)
 fails the crossing case with both levels stuck at 0, and the output level
 without the short dip's hold (``short_dip_not_held``) fails the random runs.
-A wait that never ends (``zero_tail_wait_never_ends``), a count that a dip
-does not start again (``zero_tail_wait_not_restarted``), a zero tail that
+A wait that never ends (``zero_tail_wait_never_ends``), a count that runs
+only while no zero tail waits (``zero_tail_wait_count_inverted``, sign-off's
+tile mutant 106), a count that a dip does not start again
+(``zero_tail_wait_not_restarted``), a zero tail that
 is pending only while the flush lasts (``zero_tail_not_held``) and a VC that
 wins a new output VC while its zero tail is pending
 (``zero_tail_vc_allocated``) each fail the bounded wait's run.
@@ -3246,9 +3248,9 @@ Cells                      Planned   Measured                     Run
 tile after synthesis       20,600    20,595                       ``port_tile_13``
 tile, placed                         26,703                       ``port_tile_13``
 top's own logic            12,600    12,795 after synthesis       ``router_20``
-tile after synthesis, 1.6            20,987                       ``port_tile_40``
-tile placed, 1.6                     26,816                       ``port_tile_40``
-top after synthesis, 1.6             12,701                       ``router_50``
+tile after synthesis, 1.6            21,088                       ``port_tile_44``
+tile placed, 1.6                     27,577                       ``port_tile_44``
+top after synthesis, 1.6             12,608                       ``router_57``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
@@ -3288,7 +3290,7 @@ Known weaknesses
 ----------------
 
 The weaknesses below are not sign-off misses. They hold for release 1.6
-(commit ``6ae308f``, sign-off runs ``port_tile_40`` and ``router_50``),
+(commit ``ddde529``, sign-off runs ``port_tile_44`` and ``router_57``),
 and the README lists the sign-off misses and the own checks that fail.
 
 * After a host dip that leaves a zero tail waiting for a credit that only
@@ -3314,8 +3316,8 @@ and the README lists the sign-off misses and the own checks that fail.
   mutant that removes that term makes no difference at the ports.
 * Sign-off's port budgets count from the register nearest the mean clock
   arrival, and every change to the tile moves that register. The tile's
-  floors now hold under each of the 200 registers nearest the mean (+9.49
-  ps of setup and +6.05 ps of hold at the worst of them, ``make
+  floors now hold under each of the 200 registers nearest the mean (+6.59
+  ps of setup and +6.02 ps of hold at the worst of them, ``make
   check-tile-references``), so such a move no longer takes the tile under
   its floors by itself.
 * On a host link of one cycle each way, a configuration response is lost
@@ -3350,9 +3352,14 @@ and the README lists the sign-off misses and the own checks that fail.
   ``a4a5860``) every run still passed with the VC request times of a head
   and of a table read's response, the table write window, the minimum
   reset or the ready time after reset moved by one cycle.
-* Mutants pass the bars with the six survivors in the table below. Each
-  was reasoned from the RTL to make no difference at the ports, and none
-  was proved.
+* Mutants pass the bars with the seven survivors below. The six in the
+  table were reasoned from the RTL to make no difference at the ports, and
+  none was proved. Tile mutant 106 inverts the condition of the bounded
+  wait's count, so a zero tail that finds no credit holds the level low for
+  good. The ready-level bench catches it (``+test=zero_tail_wait``, case
+  ``zero_tail_wait_count_inverted``), but sign-off counts that bench only
+  as an extra bench, not at a release, and the locked testbench holds a
+  zero tail's credits for 30 cycles, under the count of 64.
 
 .. list-table::
    :header-rows: 1
@@ -3393,10 +3400,10 @@ and the README lists the sign-off misses and the own checks that fail.
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_50`` and ``port_tile_40``. The router's draw changed with the
-mended RTL, and its one survivor in the new logic (``~rx_ready`` stuck at 1
-in ``own_down``) is caught by the ready-level bench's edge sweep, which
-sign-off runs as an extra bench. The router's two survivors in release
+``router_57`` and ``port_tile_44``. The router's draw of the mended RTL
+left one survivor in the new logic (``~rx_ready`` stuck at 1 in
+``own_down``), which the ready-level bench's edge sweep catches, and sign-off
+runs that bench as an extra bench. The router's two survivors in release
 1.4's new enables (the counters' upper part without the reset and a route
 field loaded in every cycle) are caught by the bench of the gated
 registers, ``tests/bench/gated_state_tb.sv``, which sign-off runs beside

@@ -1,94 +1,125 @@
 Essexite-RTR release 1.6
 ========================
 
-Release 1.6 is the router of commit ``6ae308f``. It mends a defect of the
+Release 1.6 is the router of commit ``ddde529``. It mends a defect of the
 tile's output side, which sent on a port's link while that port's own ready
 level was 0, so that the partner ignored those flits and the router lost
-their packets and credits. It also times ``scan_en`` in shift mode, builds
-and proves the delivered tile in CI, reads the release's own netlists in
-the reset check, and adds a top stage that holds the top's side of every
-tile budget. It was built from a clean clone of that commit into an empty
-build folder with one command::
+their packets and credits, and it bounds the wait of a flush's ready level
+for a zero tail's credit, which the mend alone would leave open to a
+deadlock between two routers. It also times ``scan_en`` in shift mode,
+builds and proves the delivered tile in CI, reads the release's own
+netlists in the reset check, and adds a top stage that holds the top's side
+of every tile budget and the top's hold floor. It was built from a clean
+clone of that commit into an empty build folder with one command::
 
-    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_40 HANDOFF_RUN_router=router_50
+    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_44 HANDOFF_RUN_router=router_57
 
 That run synthesized both levels from ``rtl/``, laid them out with the
 stages of releases 1.4 to 1.6, ran sign-off on the tile and then on the
-router, the project's own checks, the ready-level bench's listed miss and
-the hand-off views, in 56 minutes. Its sign-off runs are
-``port_tile_40`` and ``router_50``. Nothing was run by hand in its build
-folder until the run had ended. Releases 1.0 to 1.5 are no longer rebuilt:
-``make signoff`` at commit ``eeb4149`` builds them, and their scripts,
-patches and sums stay in the tree.
+router, the project's own checks, the host cycle run of the ready-level
+bench and the hand-off views, in 65 minutes. Its sign-off runs are
+``port_tile_44`` and ``router_57``. Nothing was run by hand in its build
+folder until the run had ended. It replaces the build of commit
+``6ae308f`` (runs ``port_tile_40`` and ``router_50``), which had the mend
+without the bound. Releases 1.0 to 1.5 are no longer rebuilt: ``make
+signoff`` at commit ``eeb4149`` builds them, and their scripts, patches and
+sums stay in the tree.
 
 The output side's own level
 ---------------------------
 
-Output ``p`` now also waits for ``rx_ready[p]`` and its samples of 3 and 4
+Output ``p`` also waits for ``rx_ready[p]`` and its samples of 3 and 4
 cycles before, and while ``rx_ready[p]`` has been 0 for two cycles it shows
 ``credit_one`` 0 with ``credit_two`` 1, so that a flush's zero tail for it
 wins the switch without a credit and is discarded (*Essexite-RTR plan*,
 section The tile's own level on the output side; *Essexite-RTR interface*,
 section Link protocol). With ``rx_ready[p]`` 0 from cycle a to b - 1, nothing
-leaves on ``tx[p]`` from a to b + 7. The tile's pins are unchanged, and it
-grows from 20,930 to 20,987 cells after synthesis.
+leaves on ``tx[p]`` from a to b + 7.
+
+A flush's ready level waits at most ``ZERO_TAIL_WAIT`` = 64 cycles with the
+partner up for a zero tail's credit. A zero tail's credit can hang on
+another router's output to its host, which waits for that router's own
+level, so two routers whose hosts dip together while the VC 0 FIFOs
+between them are full kept both levels at 0 for good. A zero tail that
+outwaits the flush stays pending: its input VC sends nothing else and wins
+no output VC until the zero tail has won the switch, and flits that the
+partner sends after the rise wait behind it. With ``tx_ready[p]`` back from
+cycle r and no credit, the level rises in cycle r + 67. The locked
+testbench's zero tail runs hold the credits for 30 cycles and require the
+level to stay 0 that long, which the bound allows. The tile's pins are
+unchanged, and it grows from 20,930 cells in release 1.5 to 21,088 after
+synthesis.
 
 ``make bench-levels`` runs the project's directed bench of the ready level
 at ``DEPTH`` 6 and 3: the failing case, the crossing case that a simpler
-mend deadlocks, random dips of two partners with crossing traffic, and a
-sweep of a zero tail across the rise of its output's level, with four bad
-RTLs that it must catch. Release 1.5's RTL fails the first three runs. The
-locked testbench passes with every figure of release 1.5 but the two
-``reset_minimum`` runs' cycles, and ``make bench-seeds`` gives the same
-737,386 ppm, the mean over seeds 1 to 10 (record *Testbench, the router's
-own ready level on the output side*).
+mend deadlocks, random dips of two partners with crossing traffic, a sweep
+of a zero tail across the rise of its output's level and the bounded wait,
+with nine bad RTLs that it must catch. ``make bench-host-cycle`` runs the
+host cycle of one router, through a partner that returns credits only as
+the host takes flits, and passes: the level rises in r + 67, the host
+takes its 18 packets and the cut packet's zero tail follows. The model
+run ``levels_built`` passes and ``levels_unbounded`` ends in the deadlock.
+The locked testbench passes with every figure as before, and ``make
+bench-seeds`` gives the same 737,386 ppm, the mean over seeds 1 to 10
+(records *Testbench, the router's own ready level on the output side* and
+*Tile and top, the bounded wait for a zero tail's credit*).
 
-The mend opens one case that stays open: with a port whose VC 0 credits
-come back only as output 0 delivers, a host dip leaves ``rx_ready[0]`` at 0
-for good, because input 0's level waits for its zero tail's credit and
-output 0 waits for that level. Between two routers it needs both hosts to
-dip while the VC 0 FIFOs of the link between them are full. ``make
-bench-host-cycle`` shows it and fails. A level that rises while zero tails
-still wait closes it in a trial, but fails the locked testbench, which
-requires the level to stay 0 while its input holds an output VC.
+Layout
+------
+
+Both levels are laid out again from the new RTL. The tile's loop stage now
+leaves the loop registers' clock leaves where routing put them, since
+bringing them back to the mean clock arrival left the loop ends at +3.1
+ps, and its link stage pads the earliest paths from ``tx_ready`` to 20 ps
+of hold, so that the top's window on ``tx_ready`` stays open. At the top,
+the hold ECO puts a hold buffer at a tile's link input into the port strip
+beside the pin, the budget stage follows the latest arrival at a tile input
+when it speeds one up, and the same stage brings the top's own hold at FF
+over its floor of 8 ps by slower cells in the port buffers' place,
+HB3xp67 in LVT where the ECO had put HB2xp67 in RVT (records *Top, the
+hold floor at the link inputs* and *Tile and top, the bounded wait for a
+zero tail's credit*).
+
+The tile's clock tree came out at 1,172 buffers in 8 levels, against 884 in
+6 on the tile of ``6ae308f``, and with 273 more hold cells the tile's cells
+and taps fill 53.32% of its core, over the floorplan check's band of 52%
+within one point. A tree with clusters of 16 registers (run
+``port_tile_45``) held it at 52.97% but left the loop ends at +4.9 ps,
+under the tile's floor of 5.0 ps, and was not taken.
 
 scan_en in shift mode
 ---------------------
 
-Both constraints files now leave ``scan_en`` free in shift mode, where
-sign-off times its 450 ps input delay into every scan mux and clock gate at
-the 100 MHz shift clock, and hold it at 0 in func mode. That showed hold
-misses of up to 95.5 ps at the top's chain end registers and tile reset
-register beside the ``scan_en`` pin (run ``router_42``). A top stage between
-resize and routing puts a delay cell and a ``BUFx4f`` ahead of such loads
-until each has 20 ps of hold at SS and FF. The tile's shift-mode budget for
-``scan_en`` is half the shift period, since the top's tree brings it to the
-tiles 1.3 to 2.4 ns after the clock.
+Both constraints files leave ``scan_en`` free in shift mode, where sign-off
+times its 450 ps input delay into every scan mux and clock gate at the
+100 MHz shift clock, and hold it at 0 in func mode. A top stage between
+resize and routing puts a delay cell and a ``BUFx4f`` ahead of the chain
+end registers beside the ``scan_en`` pin until each has 20 ps of hold at SS
+and FF. The tile's shift-mode budget for ``scan_en`` is half the shift
+period, since the top's tree brings it to the tiles 1.3 to 2.4 ns after the
+clock.
 
 The top's side of the tile budgets
 ----------------------------------
 
 A top stage after the hold stage measures every tile pin's window as the
-budget check does and repairs a pin short of its budget with its guard:
-faster cells on the path, a buffer beside a tile output whose port buffer
-it reached by a detour, a hold cell at a pin short on hold, and a link
-input's shortest hold cell stepped back to its port buffer. Each change is
-kept only where the pin gains and no watched pin or top path falls under
-its aim, and where a hold cell at an input pin costs too much setup it
-tries one on the earliest path's own branch. On release 1.5's top it closed
-all 11 uncovered port bits (run ``router_45``), and on release 1.6's top
-every tile pin is inside its budget (record *Top, a stage for the top's
-side of the tile budgets*).
+budget check does and repairs a pin short of its budget with its guard, and
+a tile input short of the top's hold floor: faster cells on the path of the
+latest arrival, a buffer beside a tile output whose port buffer it reached
+by a detour, hold cells at a pin or on the earliest path's own branch, and
+longer delay cells in a port buffer's place. Each change is kept only where
+the pin gains and no watched pin or top path falls under its aim (records
+*Top, a stage for the top's side of the tile budgets* and *Top, the hold
+floor at the link inputs*).
 
 CI and the reset check
 ----------------------
 
-CI's flow step, floorplan check and early sign-off now run on the tile of
-the release, synthesized from ``rtl/`` on ``constraints/port_tile_1_6.sdc``
-and laid out with the release's stages through global placement and chain
+CI's flow step, floorplan check and early sign-off run on the tile of the
+release, synthesized from ``rtl/`` on ``constraints/port_tile_1_6.sdc`` and
+laid out with the release's stages through global placement and chain
 stitching, and the equivalence checker proves that netlist equal to
-``rtl/``. CI no longer builds the earlier releases' RTL copies or runs the
-trace comparison. The reset check reads ``build/synth/port_tile_1_6`` and
+``rtl/``. The reset check reads ``build/synth/port_tile_1_6`` and
 ``build/synth/router_1_6``.
 
 Figures
@@ -97,82 +128,76 @@ Figures
 =====================================  ==============  ==============
 Figure                                 Release 1.5     Release 1.6
 =====================================  ==============  ==============
-tile setup at SS                       +12.1 ps        +9.7 ps
-tile hold at FF                        +5.7 ps         +6.1 ps
-top setup at SS                        +37.0 ps        +33.6 ps
-top hold at FF                         +10.6 ps        **+4.7 ps**
-flat setup at SS                       +43.5 ps        +43.1 ps
-flat hold at FF                        +5.8 ps         +6.1 ps
-flat, paths not wholly in one tile     +43.5 / +5.8    +43.1 / +11.1
-shift setup at SS, tile and top        not timed       +4,596 ps,
+tile setup at SS                       +12.1 ps        +8.3 ps
+tile hold at FF                        +5.7 ps         +6.0 ps
+top setup at SS                        +37.0 ps        +38.0 ps
+top hold at FF                         +10.6 ps        +11.8 ps
+flat setup at SS                       +43.5 ps        +45.2 ps
+flat hold at FF                        +5.8 ps         +6.0 ps
+flat, paths not wholly in one tile     +43.5 / +5.8    +45.2 / +11.8
+shift setup at SS, tile and top        not timed       +4,600 ps,
                                                        +7,413 ps
-clock skew at SS                       55.5 ps         65.6 ps
-clock insertion at SS                  530.7 ps        540.1 ps
+clock skew at SS                       55.5 ps         57.4 ps
+clock insertion at SS                  530.7 ps        549.7 ps
 tile budget check, port bits           11 uncovered    none uncovered
-power at the workload, tile            4.796 mW        4.922 mW
-power at the workload, router          54.23 mW        55.26 mW
-SLVT share, tile and top               3.19%, 4.03%    3.90%, 12.44%
-IR drop at 1.25 times, VDD / VSS       1.911% /        1.894% /
-                                       1.772%          1.832%
-tile cells after synthesis, placed     20,930, 26,893  20,987, 26,816
-tile utilization with the spares       52.33%          52.44%
-top cells after synthesis              12,804          12,701
+power at the workload, tile            4.796 mW        4.795 mW
+power at the workload, router          54.23 mW        54.31 mW
+SLVT share, tile and top               3.19%, 4.03%    3.17%, 3.75%
+IR drop at 1.25 times, VDD / VSS       1.911% /        1.923% /
+                                       1.772%          1.849%
+tile cells after synthesis, placed     20,930, 26,893  21,088, 27,577
+tile utilization with the spares       52.33%          **53.32%**
+top cells after synthesis              12,804          12,608
 coverage, router lines and branches    99.7%, 99.6%    99.7%, 99.6%
-mutants, tile                          29/30, 19/20    29/30, 19/20
+mutants, tile                          29/30, 19/20    29/30, 18/20
 mutants, router                        27/30, 19/20    27/30, 19/20
 =====================================  ==============  ==============
 
-The worst tile setup path runs from ``xb_vc[2]`` to ``credits_q[1][3]``,
-and the worst tile hold at FF is a chain link between two FIFO entries
-(``data_q[12]`` of entry 4 into entry 3); the tile's floors hold under each of
-the 200 registers nearest the mean (+9.49 and +6.05 ps at the worst, ``make
-check-tile-references``). The top's worst setup is a credit broadcast from
-tile 3 into tile 4, and its worst hold is a link input, ``rx_data[562]``
-into ``u_tile4/rx_data[50]``, which the top's hold stage aims at 2 ps and
-which sign-off read at +4.7 ps, under the top's own floor of 8 ps; flat
-hold over both levels is +6.1 ps against its floor of 5. The top's SLVT
-share rose from 4.03% to 12.44%, still far under the limit of 32%, and the
-tile's power by 0.126 mW at the same workload; neither cause was read cell
-by cell (the budget stage moved 3 cells of the top to SLVT). The router's
-power counts each tile at its own run's 4.922 mW.
+The worst tile setup path runs from ``credit_two_in[11]`` to
+``u_input.request_zero``, the loop ends from ``xb_vc`` at +10.3 ps, and the
+worst tile hold at FF is a chain link between two output queue words; the
+tile's floors hold under each of the 200 registers nearest the mean (+6.59
+and +6.02 ps at the worst, ``make check-tile-references``). The top's worst
+setup is a path from tile 3 into tile 4 and its worst hold a link input,
+``rx_data[638]`` into ``u_tile4``, at +11.8 ps. The budget stage changed 11
+port buffers from HB2xp67 in RVT to HB3xp67 in LVT and four to RVT for the
+top's hold. The router's power counts each tile at its own run's 4.795 mW.
 
 Sign-off
 --------
 
 The tile passes sign-off (``SIGNOFF PASS``, 27 checks). The router ends
 ``SIGNOFF OPEN`` with only the throughput goal open, at 741,856 ppm on seed
-1 against 780,000, so the design is not signed off. Neither configuration
-has a frozen table: release 1.6 is a new build from the RTL, and its
-start, release 1.5, is not rebuilt. The function is shown by the locked
-testbench, the ready-level bench, sign-off's equiv and rtl checks against
-``rtl/``, and CI's equivalence of the placed tile with ``rtl/``.
+1 against 780,000, so the design is not signed off. The function is shown
+by the locked testbench, the ready-level bench, sign-off's equiv and rtl
+checks against ``rtl/``, and CI's equivalence of the placed tile with
+``rtl/``.
 
 The run's own checks:
 
 ==================================  ===========================================
 Check                               Result
 ==================================  ===========================================
-``make check-flat-timing``          pass, +43.1 ps setup at SS, +6.1 ps hold
+``make check-flat-timing``          pass, +45.2 ps setup at SS, +6.0 ps hold
                                     at FF
-``make check-clock``                pass, insertion 540.1 ps, skew 65.6 ps at SS
-``make check-slvt``                 pass, 3.90% and 12.44%
-``make check-floorplan``            pass at both levels
-``make check-ir``                   pass, 1.894% and 1.832%
+``make check-clock``                pass, insertion 549.7 ps, skew 57.4 ps at SS
+``make check-slvt``                 pass, 3.17% and 3.75%
+``make check-floorplan``            **fail** on the tile's utilization,
+                                    53.32%; pass at the top
+``make check-ir``                   pass, 1.923% and 1.849%
 ``make check-scan``                 pass, 36 chains
 ``make check-reset``                pass on the RTL and both netlists, from
-                                    unknown and random values, 66,422 bits
+                                    unknown and random values, 66,510 bits
 ``make check-tile-references``      pass, 200 of 200 at SS and FF
-``make check-tile-budgets``         pass, all 1,599 port bits
-``make bench-host-cycle``           **fail**, the listed deadlock
+``make check-tile-budgets``         pass, every tile pin in both modes
+``make bench-host-cycle``           pass at ``DEPTH`` 6 and 3
 ``make check-bumps``, ``handoff``   pass, 42 files
 ==================================  ===========================================
 
-``make signoff`` therefore ended ``FAIL bench-host-cycle``. CI (``bash
-.ci/run``) passed its 13 steps at ``97092ad``, at ``e5bc0b2`` and at ``5a454ef``
-(18.6 minutes), each in a fresh clone with an empty HOME and an empty
-build folder. A first release build of ``97092ad`` (runs ``port_tile_39`` and
-``router_48``) ended the same but for the budget check, which failed on
-``va_gnt[0]`` of ``u_tile5``.
+``make signoff`` therefore ended ``FAIL router-checks``. CI (``bash
+.ci/run``) passed its 13 steps at ``ddde529`` (23.3 minutes, beside the
+release build), in a fresh clone with an empty HOME and an empty build
+folder.
 
 Hand-off views
 --------------
@@ -185,12 +210,11 @@ release 1.6's (*Essexite-RTR power grid*).
 What is open
 ------------
 
-* The deadlock between two routers that the own-level mend opens (section
-  The output side's own level), a listed miss in ``signoff/pending``.
+* The tile's utilization, 53.32% against the floorplan's 52% within one
+  point. The outline is release 1.4's, and setting it again from this
+  netlist moves the top's floorplan.
 * Throughput, 737,386 ppm against 780,000 as the mean over seeds 1 to 10
   (``signoff/pending``).
-* The top's hold at FF, +4.7 ps on a link input against the top's own
-  floor of 8 ps.
-* The own level's rules are not model-checked beyond the ready level model
-  (*Essexite-RTR plan*, section Protocol models), which finds the deadlock
-  and shows that the trial's rule removes it.
+* After such a host dip the level can stay low for up to 67 cycles after
+  the partner's level is back (*Essexite-RTR plan*, section Known
+  weaknesses).
