@@ -196,8 +196,8 @@ Check                               Result
 
 ``make signoff`` therefore ended ``FAIL router-checks``. CI (``bash
 .ci/run``) passed its 13 steps at ``ddde529`` (23.3 minutes, beside the
-release build), in a fresh clone with an empty HOME and an empty build
-folder.
+release build) and at ``4e00ac9`` (19.5 minutes), each in a fresh clone with
+an empty HOME and an empty build folder.
 
 Hand-off views
 --------------

@@ -29,7 +29,7 @@ The figures below are those of release 1.6, commit `ddde529`, from one `make sig
 | Cells | about 22,500 a tile, 15,000 for the top's own logic | 21,088 and 12,608 after synthesis | `port_tile_44`, `router_57` |
 | Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 | tile 100%, router 99.7% and 99.6%; tile 29 of 30 and 18 of 20, router 27 of 30 and 19 of 20 | `port_tile_44`, `router_57` |
 
-Each make target in the last column ran on the layouts of run `router_57` in the release build, except `make bench-seeds` and `make bench-levels`, which run the RTL. CI passed its 13 steps at `ddde529` (23.3 minutes, beside the release build) in a fresh clone with an empty HOME and an empty build folder.
+Each make target in the last column ran on the layouts of run `router_57` in the release build, except `make bench-seeds` and `make bench-levels`, which run the RTL. CI passed its 13 steps at `ddde529` (23.3 minutes, beside the release build) and at `4e00ac9` (19.5 minutes), each in a fresh clone with an empty HOME and an empty build folder.
 
 ## Status
 
