@@ -303,7 +303,7 @@ help:
 	@echo "other:   ci-flow tool-versions model model-cycle model-fabric bench bench-fault bench-extra"
 	@echo "         bench-levels (the bench of the router's own ready level at DEPTH 6 and 3, and its bad cases),"
 	@echo "         bench-host-cycle (its host_cycle run, the host cycle of one router, run by signoff)"
-	@echo "         bench-seeds (the link-rate workload on seeds 1 to 10, BENCH_SEED_JOBS at a time, summary in $(SEED_SUMMARY))"
+	@echo "         bench-seeds (the link-rate workload on seeds 1 to 200, BENCH_SEED_JOBS at a time, summary in $(SEED_SUMMARY))"
 	@echo "         DEPTH=N port_tile-synth builds a trial FIFO depth of the tile"
 	@echo "power:   power-breakdown power-breakdown-bad, on this build's sign-off netlists or on POWER_BUILD=DIR's"
 .PHONY: help

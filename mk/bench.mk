@@ -84,8 +84,10 @@ bench-one: $(BENCH_LIST)
 comma := ,
 
 # Link-rate workload on several seeds, since each seed draws its own route
-# table. The summary keeps each seed's figure, the mean and the extremes.
-BENCH_SEEDS     ?= 1 2 3 4 5 6 7 8 9 10
+# table. Seeds spread by about 5,000 ppm, so 200 of them are run to bring
+# the standard error of the mean well under 1,000 ppm. The summary keeps
+# each seed's figure, the mean, the deviation, the error and the extremes.
+BENCH_SEEDS     ?= $(shell seq 1 200)
 BENCH_SEED_JOBS ?= 3
 SEED_DIR        := $(BENCH_DIR)/seeds
 SEED_SUMMARY    := $(BENCH_DIR)/seeds.txt
@@ -120,10 +122,14 @@ bench-seeds: $(BENCH_LIST)
 	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then rm -f $(SEED_SUMMARY).new; exit 1; fi; \
-	awk 'NR > 1 { n++; sum += $$2; if (n == 1 || $$2 < low) { low = $$2; lowseed = $$1 } \
+	awk 'NR > 1 { n++; ppm[n] = $$2; sum += $$2; if (n == 1 || $$2 < low) { low = $$2; lowseed = $$1 } \
 	       if (n == 1 || $$2 > high) { high = $$2; highseed = $$1 } } \
-	     END { printf "mean     %.0f over %d seeds\nlowest   %d, seed %d\nhighest  %d, seed %d\n", \
-	           sum / n, n, low, lowseed, high, highseed }' $(SEED_SUMMARY).new >> $(SEED_SUMMARY).new; \
+	     END { mean = sum / n; for (i = 1; i <= n; i++) squares += (ppm[i] - mean) ^ 2; \
+	           deviation = n > 1 ? sqrt(squares / (n - 1)) : 0; \
+	           printf "mean     %.0f over %d seeds\ndeviation %.0f between seeds, error of the mean %.0f\n", \
+	           mean, n, deviation, deviation / sqrt(n); \
+	           printf "lowest   %d, seed %d\nhighest  %d, seed %d\n", low, lowseed, high, highseed }' \
+	  $(SEED_SUMMARY).new >> $(SEED_SUMMARY).new; \
 	mv $(SEED_SUMMARY).new $(SEED_SUMMARY); \
 	cat $(SEED_SUMMARY)
 
