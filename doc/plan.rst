@@ -1159,14 +1159,16 @@ testbench reports this as ``FIGURE accepted_ppm``, and the limit is 780,000.
 Each input's link has 781 slots in every 1000-cycle frame, spread evenly.
 Cycle p of a frame (0 to 999) is a slot when 781(p + 1)/1000 and 781p/1000,
 rounded down, differ, so slots are at most 2 cycles apart. Each frame's 781
-flits are planned as packets of 1 to 8 flits, and a packet is queued whole,
-in one of four per-VC queues in front of the link, at the slot of its first
-flit. In each slot the upstream sends one flit from a queue that has a flit
-and a credit, round-robin over the VCs. It can use a credit pulse on
-``rx_credit`` in cycle c for a flit on ``rx`` in cycle c + 4. The link has
-no spare slots, so a slot in which no queued VC has a credit is lost for
-good. Each output's receiver takes every flit and pulses its credit on
-``tx_credit`` 4 cycles after the flit is on ``tx``.
+flits are planned as packets of 1 to 8 flits. A packet whose first flit is
+flit f of its frame (0 to 780) is queued whole, in one of four per-VC queues
+in front of the link, in cycle 1000f/781 of the frame, rounded down. That is
+1 or 2 cycles before slot f, counting slots from 0, and the packet can leave
+in the cycle in which it is queued. In each slot the upstream sends one flit
+from a queue that has a flit and a credit, round-robin over the VCs. It can
+use a credit pulse on ``rx_credit`` in cycle c for a flit on ``rx`` in cycle
+c + 4. The link has no spare slots, so a slot in which no queued VC has a
+credit is lost for good. Each output's receiver takes every flit and pulses
+its credit on ``tx_credit`` 4 cycles after the flit is on ``tx``.
 
 The draws below are part of the workload, and so are the partners' delays
 of 4 cycles each way. They stay as they are when the router's own pipeline
@@ -1188,19 +1190,33 @@ route table              random, the same in every tile. Each candidate's port
                          from 48 to 55 holds one candidate, port d mod 8,
                          distance 0, weight 1, and entry 63 one candidate,
                          port 0, distance 0, weight 1.
-flows                    4 for each pair of input and output, each a
-                         destination and flow label that the table routes to
-                         that output, found in at most 20,000 tries
+flows                    4 for each pair of input and output, found in at
+                         most 20,000 tries. A try draws a destination uniform
+                         over the 64 entries, a flow label uniform over 16
+                         bits and a VC, and is kept when the table routes it
+                         to that output at one or more of the input's hop
+                         counts. Two flows of a pair may be the same.
 hop count                0 on the host port. On a fabric input, drawn per
-                         packet from the counts at which its flow's route is
-                         legal, starting at 1, so 1 to 3 for a fabric output
-                         and 1 to 4 for the host output.
+                         packet, uniform over those of the counts 1 to 4 at
+                         which the table routes its flow to the flow's
+                         output, so 1 to 3 for a fabric output and 1 to 4 for
+                         the host output. The route is worked out at each
+                         count, because the legal candidates, and with them
+                         the weighted pick, change with the count.
 VC                       per flow on the host port, and per packet on a fabric
                          input, uniform over the four
-payload                  random in body flits. A head carries the testbench's
-                         tag, flow and sequence number in bits 127:64.
-figure                   flits accepted on ``rx`` in the 20 measured frames,
-                         per million port-cycles, rounded down
+payload                  random in body flits and in bits 63:26 of a head. A
+                         head carries the testbench's tag, flow and sequence
+                         number in bits 127:64.
+random stream            one stream of the testbench's own generator for each
+                         seed (``+seed=N``), drawn in this order: the table,
+                         the fields of the table writes and read-backs, the
+                         flows, the plans of every frame and input, and then
+                         each packet as it is queued
+figure                   flits accepted on ``rx`` at all eight inputs in the
+                         20 measured frames, per million port-cycles, rounded
+                         down. A flit counts in the cycle in which it is on
+                         ``rx`` while both ready levels of its link are 1.
 =======================  ====================================================
 
 The VC of a fabric input's packet is spread evenly over the four, as the
