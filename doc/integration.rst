@@ -469,12 +469,14 @@ Open items
 The items below are open at release 1.6 and concern you at integration.
 The README lists every open item of the design.
 
-* The router accepts 737,386 ppm of the link-rate workload against the
-  required 780,000, the mean over seeds 1 to 10, which range from 732,812
-  ppm (seed 9) to 741,856 ppm (seed 1, the seed that sign-off runs).
-  ``make bench-seeds`` at commit ``97092ad`` gave these figures, the same
-  as on release 1.5's RTL. Under that workload the links lose slots in
-  which no queued VC has a credit.
+* The router accepts 732,766 ppm of the link-rate workload against the
+  required 780,000, the mean over seeds 1 to 200, with a standard deviation
+  of 4,944 ppm between seeds and a standard error of 350 ppm. The seeds
+  range from 712,943 ppm (seed 101) to 741,931 ppm (seed 16), and seed 1,
+  which sign-off runs, gives 741,856 ppm. ``make bench-seeds`` at commit
+  ``1d850c9`` gave these figures, and release 1.5's RTL gives the same on
+  every seed. Under that workload the links lose slots in which no queued
+  VC has a credit.
 * After a dip, the router's level on a port can stay low for up to 67
   cycles after the partner's level is back, where a zero tail of that
   port's flush waits for a credit that only a later delivery returns, as

@@ -1244,6 +1244,30 @@ expect of the pipeline stand once, as named constants, in the testbench's
 pipeline package (``tb/router_pipeline.sv``), and the workload's own
 constants in ``tb/workload_pkg.sv``.
 
+Each seed draws its own route table, flows and packets, and the figures of
+single seeds spread by about 5,000 ppm. The workload's figure is therefore
+the mean over many seeds, and ``make bench-seeds`` runs seeds 1 to 200. At
+commit ``1d850c9`` it gives these figures on the delivered RTL.
+
+=====================================  ==========
+Link-rate run, seeds 1 to 200          ppm
+=====================================  ==========
+mean                                   732,766
+standard deviation between seeds       4,944
+standard error of the mean             350
+lowest, seed 101                       712,943
+highest, seed 16                       741,931
+seed 1, which sign-off runs            741,856
+=====================================  ==========
+
+The saturated run (``make bench-one TEST=saturation SEED=n`` at the same
+commit) gives a mean of 737,346 ppm over the same seeds, with a standard
+deviation of 8,202 ppm. With its own generator in place of the
+testbench's (``--own-draws``), the cycle model gives 732,526 ppm over
+seeds 1 to 200, against 732,840 on the testbench's draws, so the figure
+follows from the draws as the table above gives them and not from the
+testbench's stream (commands of section *Model and testbench* below).
+
 Cycle model
 ~~~~~~~~~~~
 
@@ -1348,8 +1372,8 @@ follows the workload in the first two.
   own hop counts, 0 among them.
 * The saturated run keeps only 24 flits queued at each input and is not
   paced to the slots. It reads above the link-rate run on 9 of seeds 1 to
-  10, but with so short a queue it doesn't show the router's margin above
-  the link rate.
+  10 and on 150 of seeds 1 to 200, but with so short a queue it doesn't
+  show the router's margin above the link rate.
 * With ``+frames=400`` the drain after the window needs more than its
   20,000 cycles, so the run prints its figure and then fails.
 
@@ -1363,23 +1387,30 @@ the cycle model of the built design on the same draws (``router_model --run
 ``--slot-rule --fabric-hops-from 1 --upstream-delay 4`` for the new
 workload).
 
-=========  ==========================  ==========================  ==================
-Seeds      Workload before, ppm        Workload now, ppm           Saturation, ppm
-           testbench / model           testbench / model           before / now
-=========  ==========================  ==========================  ==================
-1          751,300 / 754,219           741,856 / 738,231           733,275 / 749,700
-2          763,375 / 767,006           737,550 / 740,900           726,800 / 745,400
-3          770,337 / 768,856           736,612 / 734,488           743,550 / 751,100
-mean 1-10  760,553 / 760,780           737,386 / 737,613           735,145 / 745,513
-=========  ==========================  ==========================  ==================
+==========  ==========================  ==========================  ==================
+Seeds       Workload before, ppm        Workload now, ppm           Saturation, ppm
+            testbench / model           testbench / model           before / now
+==========  ==========================  ==========================  ==================
+1           751,300 / 754,219           741,856 / 738,231           733,275 / 749,700
+2           763,375 / 767,006           737,550 / 740,900           726,800 / 745,400
+3           770,337 / 768,856           736,612 / 734,488           743,550 / 751,100
+mean 1-10   760,553 / 760,780           737,386 / 737,613           735,145 / 745,513
+mean 1-200  not run                     732,766 / 732,840           not run / 737,346
+==========  ==========================  ==========================  ==================
+
+The workload before the change was run on seeds 1 to 10 only. Seeds 1 to
+10 lie above the mean of seeds 1 to 200 by 4,620 ppm on the link-rate run,
+about three standard errors of a mean of ten, so ten seeds are too few for
+the workload's figure.
 
 The model does not follow the revised RTL flit for flit. On seeds 1 to 10
 it is within 3,700 ppm of the testbench on each seed and within 230 ppm on
-the mean, before the change and after it, so it checks the size of the
-change and not each seed. Over 400 frames and 10 seeds, on the same
-draws, it gives the built design 763,150 ppm as the testbench sent before,
-737,054 under the slot rule alone, 743,532 with hop counts from 1 as well
-and 738,471 with the credit timing too. The slot rule costs about
+the mean, before the change and after it. Over seeds 1 to 200 it is within
+74 ppm on the mean but up to 10,495 ppm on a single seed, so it checks the
+size of the change and not each seed. Over 400 frames and 10 seeds, on the
+same draws, it gives the built design 763,150 ppm as the testbench sent
+before, 737,054 under the slot rule alone, 743,532 with hop counts from 1
+as well and 738,471 with the credit timing too. The slot rule costs about
 26,000 ppm, hop counts from 1 give back about 6,500, and the later credit
 costs about 5,000 under the slot rule but under 200 without it (762,963).
 The 743,004 above includes the ready rank, which was not built. The
@@ -1563,10 +1594,8 @@ to 3. With the first model's mix, which spreads hop counts 1 to 3 evenly,
 the same design accepts 779,372 ppm (10 seeds), so the testbench's table,
 with its 4 flows per pair, costs 15,000 to 18,000 ppm. Under the slot rule
 the design accepts 743,004 ppm. The shortfall and its cause stay on the
-pending list. On the delivered RTL the testbench accepts 737,386 ppm, the
-mean over seeds 1 to 10, with 732,812 ppm on seed 9 as the lowest and
-741,856 ppm on seed 1, the seed that sign-off runs, as the highest (``make
-bench-seeds`` at commit ``97092ad``).
+pending list. On the delivered RTL the testbench accepts 732,766 ppm, the
+mean over seeds 1 to 200 (section *Throughput*).
 
 Fourth attempt: a shorter credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -60,9 +60,10 @@ the host takes flits, and passes: the level rises in r + 67, the host
 takes its 18 packets and the cut packet's zero tail follows. The model
 run ``levels_built`` passes and ``levels_unbounded`` ends in the deadlock.
 The locked testbench passes with every figure as before, and ``make
-bench-seeds`` gives the same 737,386 ppm, the mean over seeds 1 to 10
-(records *Testbench, the router's own ready level on the output side* and
-*Tile and top, the bounded wait for a zero tail's credit*).
+bench-seeds`` gives 732,766 ppm, the mean over seeds 1 to 200, on release
+1.6's RTL as on release 1.5's (records *Testbench, the router's own ready
+level on the output side*, *Tile and top, the bounded wait for a zero
+tail's credit* and *Testbench, the link-rate workload over 200 seeds*).
 
 Layout
 ------
@@ -213,7 +214,7 @@ What is open
 * The tile's utilization, 53.32% against the floorplan's 52% within one
   point. The outline is release 1.4's, and setting it again from this
   netlist moves the top's floorplan.
-* Throughput, 737,386 ppm against 780,000 as the mean over seeds 1 to 10
+* Throughput, 732,766 ppm against 780,000 as the mean over seeds 1 to 200
   (``signoff/pending``).
 * After such a host dip the level can stay low for up to 67 cycles after
   the partner's level is back (*Essexite-RTR plan*, section Known

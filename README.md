@@ -23,7 +23,7 @@ The figures below are those of release 1.6, commit `ddde529`, from one `make sig
 | Signal layers | tile M1 to M6, top to M7 | met | `port_tile_44`, `router_57` |
 | SLVT share | 32% of cells at most | tile 3.17%, top 3.75% | `make check-slvt` |
 | Static IR drop at 1.25 times peak | 3% per rail | VDD 1.923%, VSS 1.849% | `make check-ir` |
-| Throughput, link-rate workload | 780,000 ppm | **737,386 ppm**, mean over seeds 1 to 10 (lowest 732,812 on seed 9, highest 741,856 on seed 1), open | `make bench-seeds` at `ddde529`; sign-off runs seed 1 |
+| Throughput, link-rate workload | 780,000 ppm | **732,766 ppm**, mean over seeds 1 to 200 (standard deviation 4,944 ppm between seeds, standard error 350 ppm; lowest 712,943 on seed 101, highest 741,931 on seed 16), open | `make bench-seeds` at `1d850c9`; sign-off runs seed 1 (741,856 ppm) |
 | Power at the workload | 56.0 mW at most | 54.31 mW (tile 4.795 mW) | `router_57`, `port_tile_44` |
 | Own ready level | nothing on `tx[p]` while `rx_ready[p]` is 0, no packet or credit lost, no flush waiting for another | met by the directed bench at DEPTH 6 and 3, the host cycle included; a flush waits at most 64 cycles for a zero tail's credit | `make bench-levels`, `make bench-host-cycle` |
 | Cells | about 22,500 a tile, 15,000 for the top's own logic | 21,088 and 12,608 after synthesis | `port_tile_44`, `router_57` |
@@ -35,7 +35,7 @@ Each make target in the last column ran on the layouts of run `router_57` in the
 
 Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PASS` at every level, with the project's own checks passing, counts as signed off.
 
-The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_44`). The router ends `SIGNOFF OPEN` (run `router_57`), open only on throughput, 737,386 ppm as the mean over seeds against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
+The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_44`). The router ends `SIGNOFF OPEN` (run `router_57`), open only on throughput, 732,766 ppm as the mean over seeds 1 to 200 against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
 
 Closed in release 1.6: no port sends while its own ready level is 0, and no packet or credit is lost to that (`make bench-levels`, which release 1.5's RTL fails); a flush's ready level waits at most 64 cycles for a zero tail's credit, so the host cycle between two routers ends (`make bench-host-cycle` passes, and the ready level model finds the deadlock only without the bound); `scan_en` is timed in shift mode against its 450 ps input delay; CI builds, checks and proves the delivered tile from `rtl/`; the reset check reads the release's own netlists; a top stage holds the top's side of the tile budgets, so that every tile pin is inside its budget again (release 1.5's top left 11 port bits out); and the top's hold is over its floor of 8 ps (+11.8 ps).
 
@@ -52,7 +52,7 @@ The tools for synthesis, place and route, simulation and equivalence, their vers
 | Target | Builds or runs |
 |---|---|
 | `make release` | release 1.6 of both levels to GDS and the tile's views |
-| `make bench`, `make bench-levels`, `make bench-seeds` | the testbench, the ready-level bench at DEPTH 6 and 3, and the workload on seeds 1 to 10 |
+| `make bench`, `make bench-levels`, `make bench-seeds` | the testbench, the ready-level bench at DEPTH 6 and 3, and the workload on seeds 1 to 200 |
 | `make router-checks` | the own checks on the final layouts |
 | `make check-cases` | every own check on its bad input |
 | `make handoff` | the hand-off views |
