@@ -3506,6 +3506,12 @@ What was run
        link-rate source was paced to the link's slots
      - the testbench's workload figure, its source's checks and the model's
        agreement with it
+   * - ``make bench-seeds`` on seeds 1 to 200 at commit ``1d850c9``, also
+       on release 1.5's RTL, ``make bench-one TEST=saturation`` on the same
+       seeds, and ``router_model --run`` on them with the testbench's draws
+       and with its own
+     - the workload's figure and spread, and that the draws as stated give
+       it
    * - ``make model-cycle`` with the shorter credit loop halves, ``make
        loop-trials``, ``make loop-bench`` and ``make loop-request`` (at
        commit ``a4a5860``)
