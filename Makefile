@@ -91,7 +91,7 @@ TILE_PDN_SCRIPT ?= flow/port_tile/pdn.tcl
 TILE_GLOBAL_PLACE_SCRIPT ?= flow/port_tile/global_place.tcl
 TILE_STITCH_SCRIPT ?= flow/port_tile/stitch.tcl
 TILE_PLACE_SCRIPT ?= flow/port_tile/place.tcl
-TILE_CTS_SCRIPT ?= flow/release_1_4/port_tile/cts.tcl
+TILE_CTS_SCRIPT ?= flow/release_1_6/port_tile/cts.tcl
 TILE_RESIZE_SCRIPT ?= flow/release_1_4/port_tile/resize.tcl
 TILE_ROUTE_SCRIPT ?= flow/release_1_4/port_tile/route.tcl
 TILE_ECO_SCRIPT ?= flow/release_1_6/port_tile/eco.tcl
@@ -124,9 +124,10 @@ release_settings = $(filter-out $(foreach release,1_4 1_5 1_6,$(foreach folder,c
   flow/release_$(release)/common/*.tcl flow/release_$(release)/$(1)/*.tcl))) $(SPARE_FLOW)
 
 # Release 1.6, both levels built from rtl/. The tile is hardened on the
-# budgets of constraints/port_tile_1_6.sdc, with a loop stage that balances
-# its loop ends, spare cells, a stage for its paths inside and one that pads
-# its chain links to the flat hold floor. The top is synthesized, laid out
+# budgets of constraints/port_tile_1_6.sdc, with its scan chains stitched
+# again by clock leaf behind the tree, a loop stage that balances its loop
+# ends, spare cells, a stage for its paths inside and one that pads its
+# chain links to the flat hold floor. The top is synthesized, laid out
 # and signed off against the final tile's views, with its gated clock
 # branches trimmed to the tile registers, a stage that delays scan_en into
 # the registers beside its pin for hold in shift mode, a hold stage on its
