@@ -93,8 +93,9 @@ set hold_guard 5.0
 # the top's registers or another tile capture up to 19 ps worse
 # (scan_out[3] of u_tile2, through eight BUFx2 repeaters), since it lumps
 # the wire of each long net.
-# It read hold up to 3.4 ps worse at the spine and credit inputs, 6 ps at
-# tx_credit and 10.5 ps at the loop inputs.
+# It read hold up to 3.4 ps worse at the spine and credit inputs and 6 ps
+# at tx_credit, and at the loop inputs up to 15.1 ps worse on release
+# 1.6's top (u_tile1/va_gnt[3], run router_59).
 set setup_margin 6.0
 set output_setup_margin 20.0
 
@@ -113,10 +114,10 @@ proc input_setup_margin {port} {
   return $::setup_margin
 }
 set hold_margins {
-  va_gnt*        11.0
-  sa_gnt         11.0
-  xb_*           11.0
-  cfg_cmd_ready  11.0
+  va_gnt*        17.0
+  sa_gnt         17.0
+  xb_*           17.0
+  cfg_cmd_ready  17.0
   tx_credit*      6.5
   tx_ready        6.5
   *               4.0
