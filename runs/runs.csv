@@ -103,3 +103,12 @@ router_56,2026-12-27,router,signoff slack,38.0,0,11.8,,,,"top on port_tile_43: m
 port_tile_44,2026-12-27,port_tile,signoff,8.3,0,6.0,0,0,4681,"release 1.6 build (clean clone of ddde529) with make signoff and --record in 65 min; tile byte for byte as port_tile_43; SIGNOFF PASS (27 passed); power 4.795 mW; 21,088 cells after synthesis; make check-tile-references 200/200 (worst +6.59 setup, +6.02 hold); make check-floorplan FAIL, utilization 53.32% against 52% within one point; mutants 29/30, 18/20 (survivors 4, 104, 106)"
 router_57,2026-12-27,router,signoff,38.0,0,11.8,0,0,2922,"release 1.6 build of ddde529, top byte for byte as router_56; SIGNOFF OPEN (28 passed, only the throughput goal); power 54.31 mW; shift setup +7,413 ps; flat +45.2 / +6.0 ps; check-clock insertion 549.7 ps, skew 57.4 ps at SS; SLVT 3.17% / 3.75%; IR 1.923% / 1.849%; check-tile-budgets PASS; bench-host-cycle PASS; mutants 27/30, 19/20; make signoff FAIL router-checks on check-floorplan (the tile's utilization) alone"
 port_tile_45,2026-12-27,port_tile,signoff slack,4.9,0,6.2,,,,"port_tile_43 with leaf clusters of 16 registers in the tree stage: 917 clock buffers in 7 levels (213 to 228 ps), utilization 52.97% (in band), but setup +4.9 ps at xb_vc[0] into u_output.credits_q[1][4], under the floor of 5.0 ps; not taken"
+port_tile_46,2026-12-27,port_tile,signoff slack,7.9,0,6.2,,,4643,"trial flow/release_1_6/port_tile/trials/wide_leaves.tcl on port_tile_44's placed tile, route stage of release 1.4: leaf clusters up to 80 um, first stitch kept; 917 clock buffers in 7 levels (145.5 um2), 52.90%, 1,714 cells on chain links; power 4.970 mW (clock 1.209 against 1.030 mW), about 55.7 mW for the router; not taken"
+port_tile_47,2026-12-27,port_tile,signoff slack,11.6,0,8.7,,,4569,"trial flow/release_1_6/port_tile/trials/wide_leaves_by_leaf.tcl, route stage of release 1.4: the wider leaves with the chains stitched by leaf; 52.05%, 262 cells on chain links, routed wire 180.9 mm; power 5.045 mW, over the router's 56.0 mW by estimate; not taken"
+port_tile_48,2026-12-27,port_tile,signoff slack,10.0,0,6.9,0,0,4600,"chains stitched again by clock leaf behind the tree (41cd87b): 866 of 8,124 links join two leaves (6,719 before), 287 cells on chain links (1,758), 52.41%, routed wire 176.3 mm (162.2), no routing violations; power 4.837 mW"
+router_58,2026-12-27,router,budgets,,,,,,,"top on port_tile_48: budget stage stopped on the top's setup, 38.0 ps at SS at tx_ready[4] under the stage's floor of 40 ps, since the tile's route stage had put a 26 ps BUFx2 on tx_ready; 78 tile pins short of their guards before the stage (21 on router_57), 8 after"
+port_tile_49,2026-12-27,port_tile,signoff slack,10.2,0,6.9,0,0,4601,"port_tile_48 with the route stage's hold repair kept off tx_ready (b1a6852): tx_ready to the input gate +96.1 ps at SS (71.2 on port_tile_48); 52.42%, 286 cells on chain links; power 4.839 mW"
+router_59,2026-12-27,router,signoff slack,42.4,0,13.6,,,,"top on port_tile_49: budget stage from 52.7 ps of setup, 15 tile pins short before, none after; make check-tile-budgets FAIL on u_tile1/va_gnt[3] -min by 2.6 ps (+12.5 ps in the stage's session)"
+router_60,2026-12-27,router,signoff slack,42.0,0,13.5,,,,"router_59 with the budget stage's hold aim 17 ps at the loop inputs (b7f7694): make check-tile-budgets PASS, make check-flat-timing PASS (+49.3 / +6.9 ps), make check-tile-references 200/200 (+8.42 / +6.85 ps); top's own power 16.04 mW"
+port_tile_50,2026-12-27,port_tile,signoff,10.2,0,6.9,0,0,4601,"release 1.6 build (clean clone of b7f7694) with make signoff and --record in 50 min; tile byte for byte as port_tile_49 (same final DEF); SIGNOFF PASS (27 passed); power 4.839 mW; 21,088 cells after synthesis, 26,147 placed; make check-floorplan PASS, utilization 52.42%; make check-tile-references 200/200 (worst +8.42 setup, +6.85 hold); mutants 29/30, 18/20 (survivors 4, 104, 106)"
+router_61,2026-12-27,router,signoff,42.0,0,13.5,0,0,2867,"release 1.6 build of b7f7694, top byte for byte as router_60; SIGNOFF OPEN (28 passed, only the throughput goal); power 54.75 mW; shift setup +7,512 ps; flat +49.3 / +6.9 ps; check-clock insertion 557.3 ps, skew 60.2 ps at SS; SLVT 3.64% / 8.65%; IR 1.938% / 1.849%; check-tile-budgets PASS; bench-host-cycle PASS; mutants 27/30, 19/20; make signoff ended without a failure"

@@ -15,8 +15,8 @@ sdc = ["constraints/port_tile_1_6.sdc"]
 name = "shift"
 sdc = ["constraints/port_tile_1_6.sdc"]
 
-# Scan flops are swapped in after the floorplan and stitched by location
-# after the first global placement
+# Scan flops are swapped in after the floorplan, stitched by location
+# after the first global placement and again by clock leaf behind the tree
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
