@@ -938,7 +938,7 @@ passages that contradicted each other.
      - passed: the sweep fails the mutant on every port with 7 flits held
        against ``DEPTH`` 6, and sign-off's mutation run on the release build
        left no survivor in the new logic (27 of 30 and 19 of 20, run
-       ``router_57``)
+       ``router_61``)
    * - C3
      - The change to the link protocol is not model-checked. The link
        model leaves out the sender's own input, the allocation model

@@ -176,9 +176,9 @@ and 54.57 mW at the workload, reads 1.821% (VDD) and 1.826% (VSS), the tile
 Release 1.5, with the same grid and 54.23 mW at the workload, reads 1.911%
 (VDD) and 1.772% (VSS), the tile 0.399% and 0.426% and the top 1.512% and
 1.346% (runs ``port_tile_37`` and ``router_41``). Release 1.6, with the same
-grid and 54.31 mW at the workload, reads 1.923% (VDD) and 1.849% (VSS), the
-tile 0.524% and 0.505% and the top 1.399% and 1.343% (runs ``port_tile_44``
-and ``router_57``), and its maps are the ones kept in ``doc/images/ir/``.
+grid and 54.75 mW at the workload, reads 1.938% (VDD) and 1.849% (VSS), the
+tile 0.569% and 0.492% and the top 1.369% and 1.356% (runs ``port_tile_50``
+and ``router_61``), and its maps are the ones kept in ``doc/images/ir/``.
 
 =====  ====================  =====================  =====================
 Level  Share at workload     VDD at 1.25 times      VSS at 1.25 times

@@ -333,21 +333,21 @@ before it at FF, so a link partner matched to release 1.4 must move its
 link registers by that much.
 
 Release 1.6 keeps both trees' stages. Its run of ``make check-clock`` on
-runs ``port_tile_44`` and ``router_57`` gives these figures, against which
+runs ``port_tile_50`` and ``router_61`` gives these figures, against which
 you match your link registers when you integrate release 1.6.
 
 ======================================  ========  ========  ========
 Figure at ``clk`` of the router         SS        TT        FF
 ======================================  ========  ========  ========
-reference arrival for port delays       469.0 ps  357.4 ps  294.3 ps
-mean arrival, link input registers      467.3 ps  357.0 ps  294.5 ps
-mean arrival, link output registers     464.2 ps  354.0 ps  292.0 ps
-insertion delay, latest register        549.7 ps  412.2 ps  334.1 ps
-skew over every register                57.4 ps   44.6 ps   37.9 ps
-spread of the eight tile clock pins     5.1 ps    4.8 ps    4.5 ps
+reference arrival for port delays       474.6 ps  362.6 ps  299.1 ps
+mean arrival, link input registers      473.5 ps  362.5 ps  299.5 ps
+mean arrival, link output registers     469.0 ps  358.4 ps  295.8 ps
+insertion delay, latest register        557.3 ps  415.2 ps  334.4 ps
+skew over every register                60.2 ps   40.8 ps   32.4 ps
+spread of the eight tile clock pins     9.7 ps    8.7 ps    8.0 ps
 ======================================  ========  ========  ========
 
-The reference arrival lies 14.3 ps after release 1.5's at SS and 7.4 ps
+The reference arrival lies 19.9 ps after release 1.5's at SS and 12.2 ps
 after it at FF, since the tile's own tree is deeper.
 
 Supplies and bumps

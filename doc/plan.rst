@@ -1026,21 +1026,30 @@ ahead of them until each has 20 ps of hold in shift mode at SS and FF (run
 There are 36 chains. Chains 4k to 4k+3 run through tile k and chains 32 to
 35 through the top's own logic. The flops are replaced by scan flops after
 the floorplan, and the chains are stitched by location after a first global
-placement. The top's flops are cut into four columns of equal count, west to
+placement. The flops are cut into four columns of equal count, west to
 east, and each column is walked in bands of four rows.
+
+The tile's clock tree stage stitches its chains again, leaf by leaf. A link
+between flops on two clock leaves carries the skew and derates between
+them, and on the first stitch about one such link in ten came under 5 ps
+of hold at FF and took delay cells, while links within a leaf did not. The
+flops are grouped by leaf, the groups are cut into four columns of equal
+count by their centres and walked in bands of four rows, and each leaf is
+walked from the flop nearest the last one taken. Then 866 of the 8,124
+links join two leaves, and the links take about 27 mm of wire against 10 mm.
 
 =====================  ================  ==================================
 Chains                 Flops per chain   Run
 =====================  ================  ==================================
-tile, 4 per tile       1,467 and 1,468   stitch stage of the tile
-                                         (``make port_tile_1_0-stitch``)
-top, 4                 351 and 352       first run of the top
+tile, 4 per tile       2,032             clock tree stage of the tile
+                                         (``make port_tile_1_6-cts``)
+top, 4                 363 and 364       ``make check-floorplan``
 =====================  ================  ==================================
 
-The tile chains set the shift length, so a full load takes 1,468 shift
-cycles, 14.7 us at 100 MHz. Every clock gate (``ICGx1`` in the
-``clock_gate`` wrapper) takes ``scan_en`` as its test enable, so gated
-registers shift. The gates cover each FIFO entry, each table row, the
+The tile chains set the shift length. With the top's register at each end
+of a tile chain, a full load takes 2,034 shift cycles, 20.3 us at 100 MHz.
+Every clock gate (``ICGx1`` in the ``clock_gate`` wrapper) takes
+``scan_en`` as its test enable, so gated registers shift. The gates cover each FIFO entry, each table row, the
 output register's payload and the counters.
 
 Power grid
@@ -3293,9 +3302,9 @@ Cells                      Planned   Measured                     Run
 tile after synthesis       20,600    20,595                       ``port_tile_13``
 tile, placed                         26,703                       ``port_tile_13``
 top's own logic            12,600    12,795 after synthesis       ``router_20``
-tile after synthesis, 1.6            21,088                       ``port_tile_44``
-tile placed, 1.6                     27,577                       ``port_tile_44``
-top after synthesis, 1.6             12,608                       ``router_57``
+tile after synthesis, 1.6            21,088                       ``port_tile_50``
+tile placed, 1.6                     26,147                       ``port_tile_50``
+top after synthesis, 1.6             12,691                       ``router_61``
 =========================  ========  ===========================  ====================
 
 The planned counts are corrected to the synthesis of the throughput
@@ -3335,7 +3344,7 @@ Known weaknesses
 ----------------
 
 The weaknesses below are not sign-off misses. They hold for release 1.6
-(commit ``ddde529``, sign-off runs ``port_tile_44`` and ``router_57``),
+(commit ``b7f7694``, sign-off runs ``port_tile_50`` and ``router_61``),
 and the README lists the sign-off misses and the own checks that fail.
 
 * After a host dip that leaves a zero tail waiting for a credit that only
@@ -3445,7 +3454,7 @@ and the README lists the sign-off misses and the own checks that fail.
        reset has already freed.
 
 The mutant numbers are those of ``mutants/mutants.csv`` in runs
-``router_57`` and ``port_tile_44``. The router's draw of the mended RTL
+``router_61`` and ``port_tile_50``. The router's draw of the mended RTL
 left one survivor in the new logic (``~rx_ready`` stuck at 1 in
 ``own_down``), which the ready-level bench's edge sweep catches, and sign-off
 runs that bench as an extra bench. The router's two survivors in release
@@ -3527,6 +3536,10 @@ What was run
      - the response's rule and the spare map
    * - ``router_27`` and ``router_28``
      - release 1.3's metal-only stage, its equivalence, names and figures
+   * - ``port_tile_46`` to ``port_tile_49`` on the placed tile of
+       ``port_tile_44``, and ``router_58`` to ``router_60`` on them
+     - the tile's chains stitched by clock leaf, its utilization, and the
+       tile's and top's stages that followed from it
 
 The runs named ``port_tile_*`` and ``router_*`` have rows in the run table
 in ``runs/``, and those that decided something have records there. The

@@ -1,29 +1,32 @@
 Essexite-RTR release 1.6
 ========================
 
-Release 1.6 is the router of commit ``ddde529``. It mends a defect of the
+Release 1.6 is the router of commit ``b7f7694``. It mends a defect of the
 tile's output side, which sent on a port's link while that port's own ready
 level was 0, so that the partner ignored those flits and the router lost
 their packets and credits, and it bounds the wait of a flush's ready level
 for a zero tail's credit, which the mend alone would leave open to a
 deadlock between two routers. It also times ``scan_en`` in shift mode,
 builds and proves the delivered tile in CI, reads the release's own
-netlists in the reset check, and adds a top stage that holds the top's side
-of every tile budget and the top's hold floor. It was built from a clean
+netlists in the reset check, adds a top stage that holds the top's side
+of every tile budget and the top's hold floor, and stitches the tile's scan
+chains again by clock leaf behind its clock tree. It was built from a clean
 clone of that commit into an empty build folder with one command::
 
-    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_44 HANDOFF_RUN_router=router_57
+    make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN_port_tile=port_tile_50 HANDOFF_RUN_router=router_61
 
 That run synthesized both levels from ``rtl/``, laid them out with the
 stages of releases 1.4 to 1.6, ran sign-off on the tile and then on the
 router, the project's own checks, the host cycle run of the ready-level
-bench and the hand-off views, in 65 minutes. Its sign-off runs are
-``port_tile_44`` and ``router_57``. Nothing was run by hand in its build
-folder until the run had ended. It replaces the build of commit
-``6ae308f`` (runs ``port_tile_40`` and ``router_50``), which had the mend
-without the bound. Releases 1.0 to 1.5 are no longer rebuilt: ``make
-signoff`` at commit ``eeb4149`` builds them, and their scripts, patches and
-sums stay in the tree.
+bench and the hand-off views, in 50 minutes. Its sign-off runs are
+``port_tile_50`` and ``router_61``. Nothing was run by hand in its build
+folder until the run had ended. It replaces the build of commit ``ddde529``
+(runs ``port_tile_44`` and ``router_57``), whose tile filled 53.32% of its
+core, and that build replaced the one of commit ``6ae308f`` (runs
+``port_tile_40`` and ``router_50``), which had the mend without the bound.
+``make signoff`` at ``ddde529`` still builds that tile. Releases 1.0 to 1.5
+are no longer rebuilt: ``make signoff`` at commit ``eeb4149`` builds them,
+and their scripts, patches and sums stay in the tree.
 
 The output side's own level
 ---------------------------
@@ -81,12 +84,19 @@ HB3xp67 in LVT where the ECO had put HB2xp67 in RVT (records *Top, the
 hold floor at the link inputs* and *Tile and top, the bounded wait for a
 zero tail's credit*).
 
-The tile's clock tree came out at 1,172 buffers in 8 levels, against 884 in
-6 on the tile of ``6ae308f``, and with 273 more hold cells the tile's cells
-and taps fill 53.32% of its core, over the floorplan check's band of 52%
-within one point. A tree with clusters of 16 registers (run
-``port_tile_45``) held it at 52.97% but left the loop ends at +4.9 ps,
-under the tile's floor of 5.0 ps, and was not taken.
+The tile's clock tree stage stitches the scan chains again behind the
+tree, leaf by leaf, since a chain link between two clock leaves carries
+their skew and derates and about one in ten of them took delay cells for
+hold. Of the 8,124 links 866 join two leaves, against 6,719 on the first
+stitch, and the tile's chain links carry 286 delay cells against 1,758 on
+the build of ``ddde529``, so the tile's cells and taps fill 52.42% of its
+core against 53.32%. The links' wire grows from about 10 to 27 mm, and the
+tile's power from 4.795 to 4.839 mW. The tile's route stage keeps its hold
+repair off ``tx_ready``, where a buffer delays every path from the pin and
+took the top's setup at ``tx_ready`` under the budget stage's floor, and
+the top's budget stage aims 17 ps past the hold guard at the loop inputs,
+where sign-off read the earliest arrival up to 15.1 ps earlier than the
+stage (record *Tile, chains stitched by clock leaf*).
 
 scan_en in shift mode
 ---------------------
@@ -129,40 +139,41 @@ Figures
 =====================================  ==============  ==============
 Figure                                 Release 1.5     Release 1.6
 =====================================  ==============  ==============
-tile setup at SS                       +12.1 ps        +8.3 ps
-tile hold at FF                        +5.7 ps         +6.0 ps
-top setup at SS                        +37.0 ps        +38.0 ps
-top hold at FF                         +10.6 ps        +11.8 ps
-flat setup at SS                       +43.5 ps        +45.2 ps
-flat hold at FF                        +5.8 ps         +6.0 ps
-flat, paths not wholly in one tile     +43.5 / +5.8    +45.2 / +11.8
+tile setup at SS                       +12.1 ps        +10.2 ps
+tile hold at FF                        +5.7 ps         +6.9 ps
+top setup at SS                        +37.0 ps        +42.0 ps
+top hold at FF                         +10.6 ps        +13.5 ps
+flat setup at SS                       +43.5 ps        +49.3 ps
+flat hold at FF                        +5.8 ps         +6.9 ps
+flat, paths not wholly in one tile     +43.5 / +5.8    +49.3 / +9.7
 shift setup at SS, tile and top        not timed       +4,600 ps,
-                                                       +7,413 ps
-clock skew at SS                       55.5 ps         57.4 ps
-clock insertion at SS                  530.7 ps        549.7 ps
+                                                       +7,512 ps
+clock skew at SS                       55.5 ps         60.2 ps
+clock insertion at SS                  530.7 ps        557.3 ps
 tile budget check, port bits           11 uncovered    none uncovered
-power at the workload, tile            4.796 mW        4.795 mW
-power at the workload, router          54.23 mW        54.31 mW
-SLVT share, tile and top               3.19%, 4.03%    3.17%, 3.75%
-IR drop at 1.25 times, VDD / VSS       1.911% /        1.923% /
+power at the workload, tile            4.796 mW        4.839 mW
+power at the workload, router          54.23 mW        54.75 mW
+SLVT share, tile and top               3.19%, 4.03%    3.64%, 8.65%
+IR drop at 1.25 times, VDD / VSS       1.911% /        1.938% /
                                        1.772%          1.849%
-tile cells after synthesis, placed     20,930, 26,893  21,088, 27,577
-tile utilization with the spares       52.33%          **53.32%**
-top cells after synthesis              12,804          12,608
+tile cells after synthesis, placed     20,930, 26,893  21,088, 26,147
+tile utilization with the spares       52.33%          52.42%
+top cells after synthesis              12,804          12,691
 coverage, router lines and branches    99.7%, 99.6%    99.7%, 99.6%
 mutants, tile                          29/30, 19/20    29/30, 18/20
 mutants, router                        27/30, 19/20    27/30, 19/20
 =====================================  ==============  ==============
 
-The worst tile setup path runs from ``credit_two_in[11]`` to
-``u_input.request_zero``, the loop ends from ``xb_vc`` at +10.3 ps, and the
-worst tile hold at FF is a chain link between two output queue words; the
-tile's floors hold under each of the 200 registers nearest the mean (+6.59
-and +6.02 ps at the worst, ``make check-tile-references``). The top's worst
-setup is a path from tile 3 into tile 4 and its worst hold a link input,
-``rx_data[638]`` into ``u_tile4``, at +11.8 ps. The budget stage changed 11
-port buffers from HB2xp67 in RVT to HB3xp67 in LVT and four to RVT for the
-top's hold. The router's power counts each tile at its own run's 4.795 mW.
+The worst tile setup path is a loop end, ``xb_valid[1]`` into
+``u_output.credits_q[1][4]`` at +10.2 ps, and the worst tile hold at FF a
+chain link between two FIFO entries' ``data_q[110]`` at +6.9 ps; the
+tile's floors hold under each of the 200 registers nearest the mean (+8.42
+and +6.85 ps at the worst, ``make check-tile-references``). The top's worst
+setup is a path from tile 3 into tile 4 and its worst hold a chain link
+between two of the VC allocator's registers, at +13.5 ps. The budget stage
+changed 77 cells on the setup side of tile budgets, among them 23 delay
+cells from HB2xp67 to HB1xp67, and none for the top's hold. The router's
+power counts each tile at its own run's 4.839 mW.
 
 Sign-off
 --------
@@ -179,13 +190,12 @@ The run's own checks:
 ==================================  ===========================================
 Check                               Result
 ==================================  ===========================================
-``make check-flat-timing``          pass, +45.2 ps setup at SS, +6.0 ps hold
+``make check-flat-timing``          pass, +49.3 ps setup at SS, +6.9 ps hold
                                     at FF
-``make check-clock``                pass, insertion 549.7 ps, skew 57.4 ps at SS
-``make check-slvt``                 pass, 3.17% and 3.75%
-``make check-floorplan``            **fail** on the tile's utilization,
-                                    53.32%; pass at the top
-``make check-ir``                   pass, 1.923% and 1.849%
+``make check-clock``                pass, insertion 557.3 ps, skew 60.2 ps at SS
+``make check-slvt``                 pass, 3.64% and 8.65%
+``make check-floorplan``            pass, the tile at 52.42%
+``make check-ir``                   pass, 1.938% and 1.849%
 ``make check-scan``                 pass, 36 chains
 ``make check-reset``                pass on the RTL and both netlists, from
                                     unknown and random values, 66,510 bits
@@ -195,10 +205,9 @@ Check                               Result
 ``make check-bumps``, ``handoff``   pass, 42 files
 ==================================  ===========================================
 
-``make signoff`` therefore ended ``FAIL router-checks``. CI (``bash
-.ci/run``) passed its 13 steps at ``ddde529`` (23.3 minutes, beside the
-release build) and at ``4e00ac9`` (19.5 minutes), each in a fresh clone with
-an empty HOME and an empty build folder.
+``make signoff`` therefore ended without a failure. CI (``bash .ci/run``)
+passed its 13 steps at ``b7f7694`` (19.3 minutes, beside the release
+build) in a fresh clone with an empty HOME and an empty build folder.
 
 Hand-off views
 --------------
@@ -211,9 +220,6 @@ release 1.6's (*Essexite-RTR power grid*).
 What is open
 ------------
 
-* The tile's utilization, 53.32% against the floorplan's 52% within one
-  point. The outline is release 1.4's, and setting it again from this
-  netlist moves the top's floorplan.
 * Throughput, 732,766 ppm against 780,000 as the mean over seeds 1 to 200
   (``signoff/pending``).
 * After such a host dip the level can stay low for up to 67 cycles after
