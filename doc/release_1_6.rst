@@ -84,19 +84,17 @@ HB3xp67 in LVT where the ECO had put HB2xp67 in RVT (records *Top, the
 hold floor at the link inputs* and *Tile and top, the bounded wait for a
 zero tail's credit*).
 
-The tile's clock tree stage stitches the scan chains again behind the
-tree, leaf by leaf, since a chain link between two clock leaves carries
-their skew and derates and about one in ten of them took delay cells for
-hold. Of the 8,124 links 866 join two leaves, against 6,719 on the first
-stitch, and the tile's chain links carry 286 delay cells against 1,758 on
-the build of ``ddde529``, so the tile's cells and taps fill 52.42% of its
-core against 53.32%. The links' wire grows from about 10 to 27 mm, and the
-tile's power from 4.795 to 4.839 mW. The tile's route stage keeps its hold
-repair off ``tx_ready``, where a buffer delays every path from the pin and
-took the top's setup at ``tx_ready`` under the budget stage's floor, and
-the top's budget stage aims 17 ps past the hold guard at the loop inputs,
-where sign-off read the earliest arrival up to 15.1 ps earlier than the
-stage (record *Tile, chains stitched by clock leaf*).
+The tile's clock tree stage stitches the scan chains again behind the tree,
+leaf by leaf, since a chain link between two clock leaves carries their
+skew and derates and about one in ten of them took delay cells for hold. Of
+the 8,124 links 866 join two leaves, the chain links carry 286 delay cells
+and about 27 mm of wire, and the tile's cells and taps fill 52.42% of its
+core. The tile's route stage keeps its hold repair off ``tx_ready``, since
+a buffer there delays every path from the pin and can take the top's setup
+at ``tx_ready`` under the budget stage's floor, and the top's budget stage
+aims 17 ps past the hold guard at the loop inputs, where sign-off read the
+earliest arrival up to 15.1 ps earlier than the stage (record *Tile, chains
+stitched by clock leaf*).
 
 scan_en in shift mode
 ---------------------

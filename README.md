@@ -37,7 +37,7 @@ Sign-off is the installed command `signoff`. Only a run that ends in `SIGNOFF PA
 
 The design is **not signed off**. The tile passes (`SIGNOFF PASS`, run `port_tile_50`). The router ends `SIGNOFF OPEN` (run `router_61`), open only on throughput, 732,766 ppm as the mean over seeds 1 to 200 against 780,000 after four attempts (`signoff/pending`, *Essexite-RTR plan*, section Fourth attempt: a shorter credit loop), and passes every other check.
 
-Closed in release 1.6: no port sends while its own ready level is 0, and no packet or credit is lost to that (`make bench-levels`, which release 1.5's RTL fails); a flush's ready level waits at most 64 cycles for a zero tail's credit, so the host cycle between two routers ends (`make bench-host-cycle` passes, and the ready level model finds the deadlock only without the bound); `scan_en` is timed in shift mode against its 450 ps input delay; CI builds, checks and proves the delivered tile from `rtl/`; the reset check reads the release's own netlists; a top stage holds the top's side of the tile budgets, so that every tile pin is inside its budget again (release 1.5's top left 11 port bits out); the top's hold is over its floor of 8 ps (+13.5 ps); and the tile's cells and taps fill 52.42% of its core, inside the floorplan check's 52% within one point, since its chains are stitched by clock leaf and need far fewer hold cells (record *Tile, chains stitched by clock leaf*).
+Closed in release 1.6: no port sends while its own ready level is 0, and no packet or credit is lost to that (`make bench-levels`, which release 1.5's RTL fails); a flush's ready level waits at most 64 cycles for a zero tail's credit, so the host cycle between two routers ends (`make bench-host-cycle` passes, and the ready level model finds the deadlock only without the bound); `scan_en` is timed in shift mode against its 450 ps input delay; CI builds, checks and proves the delivered tile from `rtl/`; the reset check reads the release's own netlists; a top stage holds the top's side of the tile budgets, so that every tile pin is inside its budget again (release 1.5's top left 11 port bits out); the top's hold is over its floor of 8 ps (+13.5 ps); and the tile's cells and taps fill 52.42% of its core, inside the floorplan check's 52% within one point, with its scan chains stitched by clock leaf so that few chain links need hold cells (record *Tile, chains stitched by clock leaf*).
 
 The release build's `make signoff` ended without a failure: the tile passed, the router ended `SIGNOFF OPEN` on the throughput goal alone, and every own check, the host cycle run and the hand-off views passed. The weaknesses that are not sign-off misses and the surviving mutants are in *Essexite-RTR plan*, section Known weaknesses.
 
