@@ -3347,6 +3347,11 @@ The weaknesses below are not sign-off misses. They hold for release 1.6
 (commit ``b7f7694``, sign-off runs ``port_tile_50`` and ``router_61``),
 and the README lists the sign-off misses and the own checks that fail.
 
+* The top's budget stage aims past the budget check's guards by margins
+  read from the gap between its own extraction and sign-off's on earlier
+  tops, 17 ps of hold at the loop inputs where release 1.6's top showed a
+  gap of 15.1 ps (``u_tile1/va_gnt[3]``). A new draw of the top can show a
+  larger gap, and ``make check-tile-budgets`` then fails on that pin.
 * After a host dip that leaves a zero tail waiting for a credit that only
   a later delivery returns, as between two routers whose hosts dip
   together (*Essexite-RTR design review*, case C1), the level stays low
